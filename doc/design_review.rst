@@ -1,0 +1,93 @@
+Design review
+=============
+
+The plan was reviewed once before design work, against the requirements
+alone, by working concrete cases through it. Each finding below gives the
+failing case, its severity, the fix that the specification now carries, and
+the testbench run or layout run that covers it. Runs are the testbench's
+``+test`` names (doc/verification.rst) and the layout records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the sideband delayed by the latency and the data four rows
+       behind, out_sof at the start of frame N+1 marked row H-4 of frame N,
+       and a frame's last four rows were lost when the next frame was
+       narrower or never came.
+     - Serious
+     - The sideband travels in the row tags with the data. Row ``y`` leaves
+       during the fourth line after it, rows leaving during shorter or longer
+       lines are cut or padded, and the last four rows wait for more lines.
+     - ``gaps``, ``frames``, ``stop``, ``width_change``
+   * - R2
+     - Exposure ratio 8.0 in frame N and 4.0 in frame N+1 with back-to-back
+       lines: frame N's last pixels, still in the pipe, were blended with
+       4.0.
+     - Serious
+     - Every row carries its frame's bank tag, and every stage reads the bank
+       of its own sample.
+     - ``frames`` (settings change on every frame, no idle cycles)
+   * - R3
+     - Lines of 8 sites with one idle cycle between them made the even macro
+       read column 0 in the cycle of its write of column 6.
+     - Serious
+     - Reads win and the write waits one cycle in its register. At most one
+       write waits per macro.
+     - ``gaps`` (idle gaps of 0 to 3 cycles)
+   * - R4
+     - With chip enable low in idle cycles, the writes of a line's last
+       columns after its EOL were dropped.
+     - Serious
+     - Chip enable follows each macro's own reads and writes, including the
+       writes after a line's end.
+     - ``gaps``, ``workload``
+   * - R5
+     - An update during a long core reset opened a request that was never
+       acknowledged, and a second update copied a mix of two ring values.
+     - Serious
+     - ``ring_update`` loads a pending rank, which moves into the holding
+       registers only while no transfer is open. The newest update wins.
+     - ``ring`` (two updates during a core reset, an update while a transfer
+       is open)
+   * - R6
+     - At 270 x 180 um the channels between the macros ran at 91 to 138%
+       density.
+     - Serious
+     - Utilization is counted over the core less the macros grown by a 2 um
+       halo, and the north band is a logic region.
+     - First placement run in runs/ (density per channel and band)
+   * - R7
+     - An SOF three cycles after a core reset copied staging registers still
+       at their reset values.
+     - Minor
+     - The pixel port accepts from the 128th cycle after a core reset,
+       beyond the worst transfer time.
+     - ``core_reset`` (SOF at the first accepted cycle and one cycle before)
+   * - R8
+     - A one-row frame followed by another reloaded the settings before its
+       row reached the resampler.
+     - Minor
+     - Frames hold at least 8 rows. An SOF is ignored while the open frame
+       has fewer.
+     - ``errors`` (a frame of fewer than 8 rows), ``gaps`` (8-row frames)
+   * - R9
+     - About 10,000 tap cells in the row segments between macros would have
+       pushed N_GREEN to 3 for no functional reason.
+     - Minor
+     - The size count is the sign-off command's placed_cells, without fill,
+       decap or tap cells.
+     - First placement run in runs/ (placed cells and taps reported apart)
+   * - R10
+     - The SRAM clock's 50 ps lead shrinks to about 28 ps at FF, so an SLVT
+       launch flop leaves no hold margin at the macro inputs.
+     - Minor
+     - The 520 launch registers stay LVT or slower, and hold into the macros
+       is checked at FF from the first routed run.
+     - First routed run (open until then)
