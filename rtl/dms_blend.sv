@@ -7,7 +7,7 @@ module dms_blend (
     input  logic [15:0] short_scaled,
     input  logic        active,
     output logic [15:0] fused,
-    output logic        out_active
+    output logic        active_out
 );
 
     // controls, never gated
@@ -56,6 +56,6 @@ module dms_blend (
     end
 
     assign fused = s19_fused;
-    assign out_active = s19_active;
+    assign active_out = s19_active;
 
 endmodule

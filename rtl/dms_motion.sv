@@ -13,8 +13,8 @@ module dms_motion (
     output logic [7:0]   weight,
     output logic [10:0]  long_sample,
     output logic [15:0]  short_scaled,
-    output logic         out_active,
-    output logic         out_tag
+    output logic         active_out,
+    output logic         tag_out
 );
 
     // controls, never gated
@@ -117,16 +117,20 @@ module dms_motion (
     assign left_one = s13_left_distance == 2'd1;
     assign left_two = s13_left_distance[1];
 
-    // One-hot over the offsets -2, -1, 0, +1, +2 (bits 0 to 4). The west
-    // reflection comes first and its result is reflected again at the east
-    // edge, so at x = 0 of a two-site span the site x-2 reads x, not x+1.
+    // One-hot over the offsets -2, -1, 0, +1, +2 (bits 0 to 4). A reflected
+    // offset is clamped into the span, never reflected at the other edge, so
+    // at x = 0 of a two-site span the site x-2 reads x+1.
     always_comb begin
         if (left_two) begin
             west_select = 5'b00001;
-        end else if (left_one || east_distance != 2'd2) begin
+        end else if (left_one) begin
             west_select = 5'b00100;
         end else begin
-            west_select = 5'b10000;
+            case (east_distance)
+                2'd0: west_select = 5'b00100;
+                2'd1: west_select = 5'b01000;
+                default: west_select = 5'b10000;
+            endcase
         end
 
         case (east_distance)
@@ -258,8 +262,8 @@ module dms_motion (
     assign weight = s17_weight;
     assign long_sample = s17_long;
     assign short_scaled = s17_short_scaled;
-    assign out_active = s17_active;
-    assign out_tag = s17_tag;
+    assign active_out = s17_active;
+    assign tag_out = s17_tag;
 
     logic unused_settings;
     assign unused_settings = ^{settings0[170:169], settings0[9:0], settings1[170:169], settings1[9:0]};

@@ -9,10 +9,10 @@ module dms_vresample (
     input  logic        tag,
     output logic [10:0] long_center,
     output logic [10:0] short_center,
-    output logic        out_active,
-    output logic [1:0]  out_left_distance,
-    output logic        out_span_last,
-    output logic        out_tag
+    output logic        active_out,
+    output logic [1:0]  left_distance_out,
+    output logic        span_last_out,
+    output logic        tag_out
 );
 
     // controls, never gated
@@ -98,9 +98,9 @@ module dms_vresample (
 
     assign long_center = s11_long_center;
     assign short_center = s11_short_center;
-    assign out_active = s11_active;
-    assign out_left_distance = s11_left_distance;
-    assign out_span_last = s11_span_last;
-    assign out_tag = s11_tag;
+    assign active_out = s11_active;
+    assign left_distance_out = s11_left_distance;
+    assign span_last_out = s11_span_last;
+    assign tag_out = s11_tag;
 
 endmodule
