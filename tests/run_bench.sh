@@ -1,0 +1,87 @@
+#!/usr/bin/env bash
+# Builds the testbench with Verilator and runs it from the project root.
+# usage: tests/run_bench.sh [RUN ...]   (RUN as in +test=RUN; default: every run)
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/bench
+logs=$build/logs
+mkdir -p "$logs"
+
+# sources and runs from design.json, else the defaults below
+read_design() {
+  python3 -c '
+import json, sys
+bench = json.load(open("design.json"))
+key = sys.argv[1]
+if key == "files":
+    print("\n".join(bench["files"]))
+elif key == "bench_files":
+    print("\n".join(bench["bench"]["files"]))
+else:
+    print("\n".join(bench["bench"]["plusargs"]))
+' "$1" 2>/dev/null
+}
+
+rtl_files=$(read_design files)
+if [ -z "$rtl_files" ]; then
+  rtl_files=$(ls rtl/*_pkg.sv 2>/dev/null; ls rtl/*.sv 2>/dev/null | grep -v '_pkg\.sv$')
+fi
+bench_files=$(read_design bench_files)
+if [ -z "$bench_files" ]; then
+  bench_files="tb/fakeram7_2048x39.sv tb/dms_tb.sv"
+fi
+plusargs=$(read_design plusargs)
+if [ $# -gt 0 ]; then
+  plusargs=$(printf '+test=%s\n' "$@")
+elif [ -z "$plusargs" ]; then
+  plusargs=$(printf '+test=%s\n' workload gaps frames extremes ring core_reset ring_reset \
+    width_change errors stop random)
+fi
+period_ns=0.8889
+
+if [ -z "$rtl_files" ]; then
+  echo "no RTL found under rtl/"
+  exit 1
+fi
+
+# build
+echo "building the testbench in $build"
+# shellcheck disable=SC2086
+if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --threads 1 \
+    --top-module dms_tb -Mdir "$build/obj" -o dms_tb \
+    $rtl_files $bench_files > "$logs/build.log" 2>&1; then
+  tail -30 "$logs/build.log"
+  echo "build failed, see $logs/build.log"
+  exit 1
+fi
+
+# runs
+passed=0
+failed=0
+while IFS= read -r entry; do
+  [ -z "$entry" ] && continue
+  name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+  log=$logs/$name.log
+  start=$(date +%s%N)
+  # shellcheck disable=SC2086
+  "$build/obj/dms_tb" $entry +period_ns=$period_ns > "$log" 2>&1
+  status=$?
+  seconds=$(awk -v start="$start" -v stop="$(date +%s%N)" 'BEGIN { print (stop - start) / 1e9 }')
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    result=pass
+    passed=$((passed + 1))
+  else
+    result=FAIL
+    failed=$((failed + 1))
+  fi
+  printf '%-22s %-5s %7.2f s\n' "$name" "$result" "$seconds"
+  if [ "$result" = FAIL ]; then
+    grep -E 'MISMATCH|mismatches|missing|holds' "$log" | head -12 | sed 's/^/    /'
+  fi
+  grep '^FIGURE' "$log" | sed 's/^/    /'
+done <<< "$plusargs"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ] && [ $passed -gt 0 ]
