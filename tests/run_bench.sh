@@ -31,6 +31,12 @@ bench_files=$(read_design bench_files)
 if [ -z "$bench_files" ]; then
   bench_files="tb/fakeram7_2048x39.sv tb/dms_tb.sv"
 fi
+
+# simulation models of kit cells that the RTL instantiates
+for model in tb/models/*.sv; do
+  [ -e "$model" ] || continue
+  echo "$rtl_files $bench_files" | grep -qw "$model" || bench_files="$model $bench_files"
+done
 plusargs=$(read_design plusargs)
 if [ $# -gt 0 ]; then
   plusargs=$(printf '+test=%s\n' "$@")

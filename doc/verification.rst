@@ -1,0 +1,328 @@
+Landrail-DMS verification
+=========================
+
+The block is verified at its ports by one self-checking testbench,
+``tb/dms_tb.sv`` (module ``dms_tb``). It holds the design once as ``dut``
+with its default parameters and reads the stimulus and the expected outputs
+that the reference model's generator (``model/generate_cases.py``) writes into
+``tests/cases/<run>/``. Besides comparing against those files, the testbench
+derives the output sideband, the latency of every pixel and the ring's serial
+output from the interface description alone, so that a fault shared by the
+model and the RTL can still show.
+
+Files
+-----
+
+==================================  ===============================================
+file                                content
+==================================  ===============================================
+``tb/dms_tb.sv``                    testbench top ``dms_tb``
+``tb/fakeram7_2048x39.sv``          behavioural model of the SRAM macro
+``tb/models/ICGx1_ASAP7_75t_L.sv``  simulation model of the clock gate cell
+``tests/cases/<run>/``              ``stimulus.hex``, ``expected.hex``, ``ring.hex``
+``tests/run_bench.sh``              builds the testbench and runs every run
+==================================  ===============================================
+
+The SRAM model has the ports of the kit's macro. At a rising edge with
+``ce_in`` high it puts the word that ``addr_in`` held before the edge on
+``rd_out``, and writes ``wd_in`` over it when ``we_in`` is high. At an edge
+with ``ce_in`` low ``rd_out`` becomes unknown, so that a read taken from an
+idle macro shows in a four-state simulation.
+
+Clocks and cycles
+-----------------
+
+Time zero begins core cycle 0. The ``clk`` rising edge that ends cycle ``n``
+is at ``(n + 0.5) P`` and the falling edge inside cycle ``n + 1`` at
+``(n + 1) P``, where ``P`` is the ``+period_ns`` plusarg (0.8889 ns by
+default). The edges are placed from absolute times, so rounding to the 1 ps
+precision does not accumulate over a long run. ``ring_clk`` is low at time
+zero and its rising edge ``m`` is at ``5 + 10 m`` ns.
+
+==================================  ==================================  ===============
+signals                             testbench                           time
+==================================  ==================================  ===============
+pixel port and ``rst_n``, cycle n   driven                              ``n P``
+outputs of cycle ``n``              sampled, before the inputs change   ``n P``
+ring inputs for edge ``m``          driven                              ``10 m`` ns
+``ring_sdo`` after edge ``m``       sampled                             ``10 (m + 1)`` ns
+==================================  ==================================  ===============
+
+The outputs come from registers, so the value seen in the middle of a cycle
+is the value just before the rising edge that ends it, which is what
+``expected.hex`` gives. ``scan_en``, ``test_mode`` and ``scan_in`` are held
+at zero.
+
+Case files
+----------
+
+Each run has three files in ``$readmemh`` format. Their first line is the
+generator's comment, and every other line holds one word per core cycle
+(``stimulus.hex``, ``expected.hex``) or per ring operation (``ring.hex``).
+The run lasts as many core cycles as ``stimulus.hex`` has words, and
+``expected.hex`` must have as many. ``run.txt`` repeats that count and is not
+read. The testbench takes up to 524,287 cycles and 4,095 ring operations.
+
+============  ===========  ====================================================
+file          bits         field
+============  ===========  ====================================================
+stimulus      [39:0]       ``in_px``
+stimulus      40, 41, 42   ``in_valid``, ``in_sof``, ``in_eol``
+stimulus      43           ``rst_n``
+expected      [15:0]       ``out_r``
+expected      [31:16]      ``out_g``
+expected      [47:32]      ``out_b``
+expected      48, 49, 50   ``out_valid``, ``out_sof``, ``out_eol``
+expected      51           data known: compare the three channels
+expected      52           check: compare ``out_valid``, ``out_sof``, ``out_eol``
+ring          [170:0]      value, bit 0 shifted first
+ring          [175:172]    operation
+ring          [207:176]    start cycle
+============  ===========  ====================================================
+
+Unused bits are zero.
+
+Ring operations
+~~~~~~~~~~~~~~~
+
+=========  ===================================================  ===========
+operation  ring inputs, from its start edge ``m``                edges taken
+=========  ===================================================  ===========
+1          shift the value in at edges ``m`` to ``m + 170``,    172
+           then ``ring_update`` alone at ``m + 171``
+2          ``ring_rst_n`` low at edges ``m`` to ``m + 3``       4
+3          ``ring_update`` alone at edge ``m``                   1
+4          shift the value in, as operation 1, with no update   171
+=========  ===================================================  ===========
+
+An operation starts at the first ring edge later than the ``clk`` rising edge
+that begins its start cycle ``s`` (at ``(s - 0.5) P``, or time zero for
+``s = 0``), but not before the edge at which the previous operation ends. An
+operation that starts at edge ``m`` ends at ``m`` plus the edges it takes.
+With ``P`` = 0.8889 ns a ring edge never falls exactly on a ``clk`` rising
+edge. Between operations ``ring_shift``, ``ring_update`` and ``ring_sdi`` are
+low and ``ring_rst_n`` is high.
+
+A ring reset that starts at edge ``m`` drives ``ring_rst_n`` low at time
+``10 m`` ns and high again at ``10 (m + 4)`` ns, so ``R0 = m + 4``. The
+interface ignores ``ring_shift`` and ``ring_update`` up to edge ``R0 + 1``,
+so an operation that follows a ring reset at once loses its first two edges.
+
+Every run begins with a ring reset. ``ring_rst_n`` falls at 0.1 ns. When the
+first operation is a ring reset at edge 0 it keeps ``ring_rst_n`` low through
+edge 3. Otherwise ``ring_rst_n`` rises at 1 ns, before the first edge, and
+``R0`` is edge 0.
+
+Checks
+------
+
+All checks are procedural, so they do not depend on the simulator's
+assertion options, and every check runs in every run. A mismatch is printed
+with its cycle or ring edge and the values seen and expected. The run stops
+with ``BENCH FAIL`` after the tenth mismatch, or at its end after any.
+Otherwise its last line is ``BENCH PASS``. Every run prints ``FIGURE cycles``
+with its length in core cycles.
+
+The outputs are undefined until a reset has acted, so the checks that do not
+use the case files begin in the cycle after the first cycle with ``rst_n``
+low.
+
+==================  ===============================================  =========================
+check               compared                                         when
+==================  ===============================================  =========================
+case sideband       ``out_valid``, ``out_sof``, ``out_eol`` against  check bit set
+                    ``expected.hex``
+case data           ``out_r``, ``out_g``, ``out_b`` against          data known bit set
+                    ``expected.hex``
+port rules          ``out_valid``, ``out_sof``, ``out_eol`` against  every cycle
+                    the testbench's own input parse
+quiet outputs       ``out_sof``, ``out_eol`` and the channels are    every cycle with
+                    zero                                             ``out_valid`` low
+pixel latency       cycle of each valid pixel less the cycle of its  every valid pixel
+                    own input cluster is 31
+ring model          ``ring_sdo`` against the testbench's copy of     every ring edge
+                    the ring
+ring reset          ``ring_shift`` ignored at ``R0 + 1``, taken at   ``ring_reset`` run
+                    ``R0 + 2``
+workload            throughput of 1 and latency of 31                ``workload`` run
+watchdog            the run ends within its length plus 20 us        always
+==================  ===============================================  =========================
+
+Sideband from the port rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the run starts, the testbench applies the input stage rules of the
+interface description to the whole stimulus. These are the accept window of
+128 cycles after ``E0``, the end of a line at its EOL, at its 4,096th cluster
+or before an idle cycle, the drop of lines under 4 clusters, frame starts
+that need 8 rows in the open frame, and the drop of lines with no open frame.
+The cluster of column ``x`` of processed line ``g``, sampled in cycle ``t``,
+sets the sideband of cycle ``t + 31``. ``out_valid`` is high when ``g >= 4``
+and ``x < W[g-4]``, ``out_sof`` at ``x = 0`` of a frame's first row and
+``out_eol`` at ``x = W[g-4] - 1``. A cycle with ``rst_n`` low clears the next
+31 cycles and forgets every row.
+
+This gives the sideband of every cycle and the list of output pixels in the
+order in which they leave, each with the cycle of its input cluster. The list
+drives the latency check, which therefore also finds a pixel that is missing
+or one too many. Nothing in it depends on pixel data, settings or the ring,
+so it also judges the cycles that the case files leave open. In particular
+``out_valid`` must stay low from the first rising edge after ``rst_n`` falls
+until 31 cycles after the first cluster of the fifth row of the first
+accepted frame.
+
+Ring model
+~~~~~~~~~~
+
+The testbench keeps its own copy of the 171-bit ring. At a ring edge the copy
+is cleared when ``ring_rst_n`` is sampled low and at ``R0`` and ``R0 + 1``,
+and otherwise takes ``ring_sdi`` into bit 170 when ``ring_shift`` is high.
+``ring_sdo`` must equal bit 0 of the copy after every edge, which includes
+the rule that ``ring_sdo`` is low during a ring reset.
+
+Ring reset check
+~~~~~~~~~~~~~~~~
+
+In the ``ring_reset`` run, after the last stimulus cycle and the last ring
+operation, the testbench fills the ring with ones, so that ``ring_sdo`` is
+high, and resets it for four edges with ``ring_shift`` held high.
+``ring_sdi`` stays high through edge ``R0 + 2`` and low after it. Only the bit
+shifted at ``R0 + 2`` may enter, so ``ring_sdo`` must be low after every edge
+from the reset to ``R0 + 171``, high after ``R0 + 172`` and low after
+``R0 + 173``. A shift taken at ``R0 + 1`` makes it high one edge early, and a
+shift lost at ``R0 + 2`` leaves it low. The pixel port is idle by then, so
+the check cannot disturb the compared outputs.
+
+Workload figures
+~~~~~~~~~~~~~~~~
+
+The ``workload`` run measures at the ports, not from ``expected.hex``:
+
+``FIGURE pixels_per_cycle``
+    Valid output pixels over the cycles from the first valid pixel to the
+    ``out_eol`` of the 16th output row, both included. Each of the 16 rows
+    must hold 4,096 pixels and the figure must be 1.
+``FIGURE latency_cycles``
+    Cycle of the first valid pixel (row 0, column 0) less the cycle in which
+    the cluster of row 4, column 0 was on the input port. It must be 31, and
+    so must the latency of every other pixel of the run.
+
+Runs
+----
+
+Each run is one ``+test=NAME`` entry of the bench's plusargs, and the
+sign-off command adds ``+period_ns=0.8889`` after it. Times are for the
+Verilator build on this machine, one thread.
+
+==============  ========  =======  ====================================================
+run             cycles    seconds  content
+==============  ========  =======  ====================================================
+workload        84,596    0.70     16 lines of 4,096 clusters with no idle cycle and four
+                                   more lines, one frame, with settings written through
+                                   the ring before it
+gaps            928       0.07     frames of 8 to 16 clusters with 0 to 3 idle cycles
+                                   between lines and between frames
+frames          10,256    0.16     five frames of 256 x 8 back to back, each with settings
+                                   of its own written during the frame before
+extremes        12,304    0.17     the same with extreme settings (black level 0 and
+                                   1,023, exposure ratio 0, 1 and 255, saturation 0 and
+                                   2,047, motion shift 0 and 15, every Bayer phase) and
+                                   extreme scenes
+ring            12,983    0.14     updates well before, just after and at a start of
+                                   frame, an update while a transfer is open, two updates
+                                   during a core reset
+core_reset      3,721     0.09     a core reset in the middle of a line with rows still
+                                   leaving, traffic inside the accept window, an SOF at
+                                   ``E0 + 128``, and after a one-cycle reset an SOF at
+                                   ``E0 + 127`` whose frame is dropped
+ring_reset      7,877     0.13     a ring reset in mid-traffic, an update after it, a ring
+                                   reset right behind an update, a core reset that finds
+                                   the holding registers empty, then the ring reset check
+width_change    1,025     0.09     frames of 16, 24, 8, 16 and 24 clusters, so rows leave
+                                   during lines of other widths
+errors          5,569     0.11     every protocol error of the interface description, then
+                                   recovery
+stop            1,559     0.08     frames followed by 300 idle cycles, so the last four
+                                   rows stay inside until the next frame
+random          6,116     0.10     random widths (some odd), heights, gaps, errors, scenes
+                                   and settings, with a core reset
+==============  ========  =======  ====================================================
+
+The ring operations in the case files are placed so that every compared
+frame takes settings that the interface fixes. A frame whose settings the
+update bounds leave open is compared for sideband only.
+
+Mutation-killing points
+-----------------------
+
+A mutant in the RTL is caught only when a run fails, so the testbench judges
+the outputs also where the case files say nothing:
+
+* ``out_valid``, ``out_sof`` and ``out_eol`` are compared in every cycle after
+  the first reset, idle cycles and reset cycles included. A mutant that raises
+  ``out_sof`` in an idle cycle or holds ``out_valid`` one cycle too long fails
+  at once.
+* The three channels must be zero whenever ``out_valid`` is low, so the
+  zeroing in the output stage is checked in every cycle, not only under the
+  data known bit.
+* ``ring_sdo`` is compared at every ring edge of every run. This covers the
+  ring shift register, its reset and the release of the ring reset two edges
+  after ``R0``.
+* The accept window is pinned at both ends. ``core_reset`` puts an SOF at
+  ``E0 + 127`` and at ``E0 + 128``, and the port rules judge ``out_valid``
+  through the whole window.
+* The 8-row frame minimum, the 4-cluster line minimum and the close at 4,096
+  clusters act on the sideband and are exercised by ``errors`` and
+  ``random``.
+* ``frames`` and ``extremes`` change every setting at every frame with no idle
+  cycle between frames, so a stage that reads the wrong settings bank changes
+  data at the frame boundary.
+* A line-buffer write that waits for a read is only reached with an idle gap
+  of one cycle between lines (``gaps``, ``random``).
+* A clock gate that closes too early loses the samples still in the pipe
+  after a line. ``stop`` and the per-pixel latency check catch that.
+
+Mutants that only change values which the case files leave open survive.
+These are pixels whose windows reach stale columns after a width change
+inside a frame, and frames whose settings lie between the update bounds. The
+exact cycle of a settings transfer is seen only through which frame takes
+the new settings, so a transfer a few cycles slower survives unless it
+crosses a bound.
+
+What is not covered
+-------------------
+
+* ``scan_en``, ``test_mode`` and ``scan_in`` are held at zero and ``scan_out``
+  is not checked, because it is tied low in the RTL and carries a chain after
+  stitching. Scan and the test-mode reset path are covered by the scan shift
+  simulation.
+* The clock domain crossings run without metastability, and the two clocks
+  keep one phase relation, so each transfer takes one value of its range.
+* ``ring_update`` before ``R0 + 2`` is judged only through the settings of
+  later frames.
+* The case files assume ``P`` = 0.8889 ns. Another ``+period_ns`` moves the
+  ring operations to other core cycles, and the expected outputs may no longer
+  hold.
+* Only the default ``N_GREEN`` (5) is simulated.
+* Outputs before the first reset are not judged.
+
+Running the testbench
+---------------------
+
+``tests/run_bench.sh`` builds the testbench with Verilator (``--binary
+--timing``, four build jobs, one simulation thread, no host-specific code
+generation) in ``build/bench/obj`` and runs every plusargs entry of
+``design.json`` from the project root, with ``+period_ns=0.8889`` added last.
+Run names given as arguments select a subset. Each run's log is kept in
+``build/bench/logs``. The script prints each run's result and time and ends
+with a count of passed and failed runs, and its exit status is non-zero when
+any run fails::
+
+    tests/run_bench.sh
+    tests/run_bench.sh ring_reset errors
+
+The sign-off command runs the same runs with ``signoff run signoff/dms.toml
+--only design,bench``. The case files are rebuilt with
+``python3 model/generate_cases.py``. The testbench uses no construct that is
+specific to Verilator and also runs in the team's four-state simulator
+(``tools/``).
