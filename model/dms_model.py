@@ -8,6 +8,7 @@ for) is None, and every output pixel derived from it has data_known = 0.
 """
 
 import argparse
+import os
 import sys
 from dataclasses import dataclass, field
 from typing import Callable, Dict, List, NamedTuple, Optional, Sequence, Tuple, Union
@@ -523,10 +524,9 @@ def main(argv=None):
     cycles = [PortCycle.from_word(word) for word in read_hex(args.stimulus)]
     settings = None
     if args.ring:
-        sys.path.insert(0, __file__.rsplit("/", 1)[0] if "/" in __file__ else ".")
+        sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
         from generate_cases import RingSchedule
-        schedule = RingSchedule.from_file(args.ring)
-        settings = schedule.frame_settings(parse_input(cycles).frames)
+        settings = RingSchedule.from_file(args.ring).frame_settings(parse_input(cycles))
     outputs = DmsModel(args.n_green).run(cycles, settings)
     valid = sum(o.valid for o in outputs)
     known = sum(o.valid and o.known for o in outputs)
@@ -535,10 +535,10 @@ def main(argv=None):
         write_hex(args.output, [o.word() for o in outputs], 16)
     if args.compare:
         reference = read_hex(args.compare)
-        mismatches = [t for t, (a, b) in enumerate(zip(outputs, reference)) if a.word() != b]
         if len(reference) != len(outputs):
-            print(f"length differs: {len(reference)} against {len(outputs)}")
+            print(f"{args.compare} holds {len(reference)} cycles")
             return 1
+        mismatches = [t for t, (a, b) in enumerate(zip(outputs, reference)) if a.word() != b]
         for t in mismatches[:10]:
             print(f"cycle {t}: model {outputs[t].word():016x} file {reference[t]:016x}")
         print(f"{len(mismatches)} mismatching cycles")
