@@ -171,7 +171,8 @@ The core's staging registers and settings banks keep their values, and a
 transfer that was open completes without loading them. Let ``R0`` be the first
 rising edge of ``ring_clk`` at which ``ring_rst_n`` is sampled high.
 ``ring_shift`` and ``ring_update`` are ignored at every edge before ``R0 + 2``
-and take effect from that edge on. ``ring_sdo`` is low during a ring reset.
+and take effect from that edge on. ``ring_sdo`` is low from the first rising
+edge of ``ring_clk`` after ``ring_rst_n`` falls until the ring shifts again.
 
 Requests that meet
 ------------------
