@@ -1,0 +1,364 @@
+module dms_raw_lines (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        in_active,
+    input  logic [11:0] in_column,
+    input  logic [1:0]  c_left_distance,
+    input  logic        c_span_last,
+    input  logic        c_tag,
+    input  logic        c_top0,
+    input  logic        c_top1,
+    input  logic        c_bottom0,
+    input  logic        c_bottom1,
+    input  logic [10:0] long_sum,
+    input  logic [10:0] short_sum,
+    output logic [65:0] rows,
+    output logic        active,
+    output logic [1:0]  left_distance,
+    output logic        span_last,
+    output logic        tag
+);
+
+    // controls, never gated
+    logic       s6_active;
+    logic       s7_active;
+    logic       s8_active;
+    logic       s9_active;
+
+    // clock gate
+    logic gated_clk;
+
+    dms_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(in_active | s6_active | s7_active | s8_active | (|queue_busy)),
+        .test_enable(scan_en),
+        .gated_clk(gated_clk)
+    );
+
+    // control delay
+    logic [11:0] s6_column;
+    logic [11:0] s7_column;
+    logic [11:0] s8_column;
+    logic [1:0]  s6_left_distance;
+    logic [1:0]  s7_left_distance;
+    logic [1:0]  s8_left_distance;
+    logic        s6_span_last;
+    logic        s7_span_last;
+    logic        s8_span_last;
+    logic        s6_tag;
+    logic        s7_tag;
+    logic        s8_tag;
+    logic [3:0]  s6_edges;
+    logic [3:0]  s7_edges;
+    logic [3:0]  s8_edges;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            s6_active <= 1'b0;
+            s7_active <= 1'b0;
+            s8_active <= 1'b0;
+            s9_active <= 1'b0;
+        end else begin
+            s6_active <= in_active;
+            s7_active <= s6_active;
+            s8_active <= s7_active;
+            s9_active <= s8_active;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        s6_column <= in_column;
+        s7_column <= s6_column;
+        s8_column <= s7_column;
+        s6_left_distance <= c_left_distance;
+        s7_left_distance <= s6_left_distance;
+        s8_left_distance <= s7_left_distance;
+        s6_span_last <= c_span_last;
+        s7_span_last <= s6_span_last;
+        s8_span_last <= s7_span_last;
+        s6_tag <= c_tag;
+        s7_tag <= s6_tag;
+        s8_tag <= s7_tag;
+        s6_edges <= {c_bottom1, c_bottom0, c_top1, c_top0};
+        s7_edges <= s6_edges;
+        s8_edges <= s7_edges;
+    end
+
+    // binned row g
+    logic [10:0] s7_long;
+    logic [10:0] s7_short;
+    logic [10:0] s8_long;
+    logic [10:0] s8_short;
+
+    always_ff @(posedge gated_clk) begin
+        s7_long <= long_sum;
+        s7_short <= short_sum;
+        s8_long <= s7_long;
+        s8_short <= s7_short;
+    end
+
+    // macro ports
+    // a read always takes the port, and a write that meets it waits in the
+    // macro's queue. back-to-back lines of odd length give the even macro two
+    // reads in a row, so the queue has two places, and a read whose word is
+    // still queued takes it from there and leaves the port to the queue.
+    logic [5:0]  read_request;
+    logic [5:0]  write_request;
+    logic [10:0] read_address;
+    logic [10:0] write_address;
+    logic [38:0] write_word [3];
+    logic [5:0]  chip_enable;
+    logic [5:0]  write_enable;
+    logic [5:0]  queue_busy;
+    logic [5:0]  forwarded;
+    logic [38:0] forward_data [6];
+    logic [10:0] address [6];
+    logic [38:0] write_data [6];
+    logic [38:0] read_data [6];
+
+    assign read_address = in_column[11:1];
+    assign write_address = s8_column[11:1];
+
+    for (genvar m = 0; m < 6; m++) begin : port
+        localparam int BITS = m < 4 ? 33 : 22;
+
+        logic [1:0]      queued;
+        logic [10:0]     queue_address [2];
+        logic [BITS-1:0] queue_data [2];
+        logic [BITS-1:0] new_data;
+        logic [BITS-1:0] pin_data;
+        logic            port_read;
+        logic            issue_queued;
+        logic            issue_new;
+
+        assign read_request[m] = in_active & (in_column[0] == m[0]);
+        assign write_request[m] = s8_active & (s8_column[0] == m[0]);
+        assign new_data = write_word[m / 2][BITS-1:0];
+
+        always_comb begin
+            forwarded[m] = 1'b0;
+            forward_data[m] = 39'(queue_data[0]);
+            for (int k = 0; k < 2; k++) begin
+                if (queued[k] && queue_address[k] == read_address) begin
+                    forwarded[m] = read_request[m];
+                    forward_data[m] = 39'(queue_data[k]);
+                end
+            end
+        end
+
+        assign port_read = read_request[m] & ~forwarded[m];
+        assign issue_queued = ~port_read & queued[0];
+        assign issue_new = ~port_read & ~queued[0] & write_request[m];
+        assign queue_busy[m] = queued[0];
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                chip_enable[m] <= 1'b0;
+                write_enable[m] <= 1'b0;
+                queued <= 2'b00;
+            end else begin
+                chip_enable[m] <= port_read | issue_queued | issue_new;
+                write_enable[m] <= issue_queued | issue_new;
+                if (issue_queued) begin
+                    queued <= {queued[1] & write_request[m], queued[1] | write_request[m]};
+                end else if (port_read && write_request[m]) begin
+                    queued <= {queued[0], 1'b1};
+                end
+            end
+        end
+
+        // a new write on a full queue pushes out the oldest one
+        always_ff @(posedge gated_clk) begin
+            if (issue_queued) begin
+                queue_address[0] <= queued[1] ? queue_address[1] : write_address;
+                queue_data[0] <= queued[1] ? queue_data[1] : new_data;
+                queue_address[1] <= write_address;
+                queue_data[1] <= new_data;
+            end else if (port_read && write_request[m]) begin
+                if (!queued[0]) begin
+                    queue_address[0] <= write_address;
+                    queue_data[0] <= new_data;
+                end else begin
+                    if (queued[1]) begin
+                        queue_address[0] <= queue_address[1];
+                        queue_data[0] <= queue_data[1];
+                    end
+                    queue_address[1] <= write_address;
+                    queue_data[1] <= new_data;
+                end
+            end
+
+            if (port_read) begin
+                address[m] <= read_address;
+            end else if (issue_queued) begin
+                address[m] <= queue_address[0];
+                pin_data <= queue_data[0];
+            end else if (issue_new) begin
+                address[m] <= write_address;
+                pin_data <= new_data;
+            end
+        end
+
+        assign write_data[m] = 39'(pin_data);
+    end
+
+    dms_sram u_pair0_even (
+        .clk(clk),
+        .chip_enable(chip_enable[0]),
+        .write_enable(write_enable[0]),
+        .address(address[0]),
+        .write_data(write_data[0]),
+        .read_data(read_data[0])
+    );
+
+    dms_sram u_pair0_odd (
+        .clk(clk),
+        .chip_enable(chip_enable[1]),
+        .write_enable(write_enable[1]),
+        .address(address[1]),
+        .write_data(write_data[1]),
+        .read_data(read_data[1])
+    );
+
+    dms_sram u_pair1_even (
+        .clk(clk),
+        .chip_enable(chip_enable[2]),
+        .write_enable(write_enable[2]),
+        .address(address[2]),
+        .write_data(write_data[2]),
+        .read_data(read_data[2])
+    );
+
+    dms_sram u_pair1_odd (
+        .clk(clk),
+        .chip_enable(chip_enable[3]),
+        .write_enable(write_enable[3]),
+        .address(address[3]),
+        .write_data(write_data[3]),
+        .read_data(read_data[3])
+    );
+
+    dms_sram u_pair2_even (
+        .clk(clk),
+        .chip_enable(chip_enable[4]),
+        .write_enable(write_enable[4]),
+        .address(address[4]),
+        .write_data(write_data[4]),
+        .read_data(read_data[4])
+    );
+
+    dms_sram u_pair2_odd (
+        .clk(clk),
+        .chip_enable(chip_enable[5]),
+        .write_enable(write_enable[5]),
+        .address(address[5]),
+        .write_data(write_data[5]),
+        .read_data(read_data[5])
+    );
+
+    // queued words taken by a read, carried beside the macro access
+    logic [2:0]  s6_forwarded;
+    logic [32:0] s6_forward_word0;
+    logic [32:0] s6_forward_word1;
+    logic [21:0] s6_forward_word2;
+    logic [2:0]  s7_forwarded;
+    logic [32:0] s7_forward_word0;
+    logic [32:0] s7_forward_word1;
+    logic [21:0] s7_forward_word2;
+
+    always_ff @(posedge gated_clk) begin
+        s6_forwarded <= {forwarded[5] | forwarded[4], forwarded[3] | forwarded[2], forwarded[1] | forwarded[0]};
+        s6_forward_word0 <= in_column[0] ? forward_data[1][32:0] : forward_data[0][32:0];
+        s6_forward_word1 <= in_column[0] ? forward_data[3][32:0] : forward_data[2][32:0];
+        s6_forward_word2 <= in_column[0] ? forward_data[5][21:0] : forward_data[4][21:0];
+        s7_forwarded <= s6_forwarded;
+        s7_forward_word0 <= s6_forward_word0;
+        s7_forward_word1 <= s6_forward_word1;
+        s7_forward_word2 <= s6_forward_word2;
+    end
+
+    // read registers
+    // pair 0 holds L, S of row g-1 and L of g-2, pair 1 holds S of g-2 and
+    // L, S of g-3, pair 2 holds L, S of g-4, each with the older row in the
+    // upper bits
+    logic [32:0] s8_word0;
+    logic [32:0] s8_word1;
+    logic [21:0] s8_word2;
+
+    always_ff @(posedge gated_clk) begin
+        if (s7_forwarded[0]) begin
+            s8_word0 <= s7_forward_word0;
+        end else begin
+            s8_word0 <= s7_column[0] ? read_data[1][32:0] : read_data[0][32:0];
+        end
+        if (s7_forwarded[1]) begin
+            s8_word1 <= s7_forward_word1;
+        end else begin
+            s8_word1 <= s7_column[0] ? read_data[3][32:0] : read_data[2][32:0];
+        end
+        if (s7_forwarded[2]) begin
+            s8_word2 <= s7_forward_word2;
+        end else begin
+            s8_word2 <= s7_column[0] ? read_data[5][21:0] : read_data[4][21:0];
+        end
+    end
+
+    // write-back words, moved down one row with row g added
+    assign write_word[0] = {6'd0, s8_word0[10:0], s8_short, s8_long};
+    assign write_word[1] = {6'd0, s8_word1[10:0], s8_word0[32:22], s8_word0[21:11]};
+    assign write_word[2] = {17'd0, s8_word1[32:22], s8_word1[21:11]};
+
+    // same-color rows c-2, c and c+2, mirrored at the frame edges
+    logic [21:0] previous_row;
+    logic [21:0] center_row;
+    logic [21:0] next_row;
+    logic [21:0] mirrored_previous;
+    logic [21:0] mirrored_next;
+
+    assign previous_row = s8_word2;
+    assign center_row = {s8_word1[10:0], s8_word0[32:22]};
+    assign next_row = {s8_short, s8_long};
+
+    always_comb begin
+        if (s8_edges[0]) begin
+            mirrored_previous = next_row;
+        end else if (s8_edges[1]) begin
+            mirrored_previous = center_row;
+        end else begin
+            mirrored_previous = previous_row;
+        end
+
+        if (s8_edges[2]) begin
+            mirrored_next = previous_row;
+        end else if (s8_edges[3]) begin
+            mirrored_next = center_row;
+        end else begin
+            mirrored_next = next_row;
+        end
+    end
+
+    logic [65:0] s9_rows;
+    logic [1:0]  s9_left_distance;
+    logic        s9_span_last;
+    logic        s9_tag;
+
+    always_ff @(posedge gated_clk) begin
+        s9_rows <= {mirrored_next, center_row, mirrored_previous};
+        s9_left_distance <= s8_left_distance;
+        s9_span_last <= s8_span_last;
+        s9_tag <= s8_tag;
+    end
+
+    assign rows = s9_rows;
+    assign active = s9_active;
+    assign left_distance = s9_left_distance;
+    assign span_last = s9_span_last;
+    assign tag = s9_tag;
+
+    logic unused_bits;
+    assign unused_bits = ^{read_data[0][38:33], read_data[1][38:33], read_data[2][38:33], read_data[3][38:33],
+                           read_data[4][38:22], read_data[5][38:22], forward_data[4][38:22], forward_data[5][38:22],
+                           write_word[2][38:22]};
+
+endmodule
