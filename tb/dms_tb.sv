@@ -73,13 +73,6 @@ module dms_tb;
   string test_name = "";
   real period_ns = 0.8889;
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "";
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.8889;
-  end
-
   // core clock: edge n at (n + 0.5) periods, placed from absolute times so
   // that rounding to the picosecond never accumulates
   initial begin
@@ -157,6 +150,10 @@ module dms_tb;
   function automatic bit load_case();
     string folder;
     int length;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8889;
     folder = {"tests/cases/", test_name, "/"};
     if (test_name == "") begin
       $display("no run selected, give +test=NAME");
