@@ -260,13 +260,19 @@ module dms_in (
     end
 
     // per-cluster controls
-    logic [1:0]  bayer_phase;
-    logic        pixel_valid;
-    logic        d_last_column;
+    // the column compares use the tags both as held and as shifted, so the
+    // row start only selects between them. a row starts at column 0.
+    logic [1:0] bayer_phase;
+    logic       c_at_last;
+    logic       d_at_last;
+    logic       d_inside;
+    logic       pixel_valid;
 
+    assign c_at_last = new_row ? (row_last_column[1] == 12'd0) : (s4_position == row_last_column[2]);
+    assign d_at_last = new_row ? (row_last_column[3] == 12'd0) : (s4_position == row_last_column[4]);
+    assign d_inside = new_row ? row_exists[3] : (row_exists[4] & (s4_position <= row_last_column[4]));
+    assign pixel_valid = next_active & d_inside;
     assign bayer_phase = next_tag[4] ? settings1[170:169] : settings0[170:169];
-    assign d_last_column = s4_position == next_last_column[4];
-    assign pixel_valid = next_active & next_exists[4] & (s4_position <= next_last_column[4]);
 
     logic s5_active;
     logic s5_pixel_valid;
@@ -283,7 +289,7 @@ module dms_in (
             s5_active <= next_active;
             s5_pixel_valid <= pixel_valid;
             s5_pixel_sof <= pixel_valid & next_first[4] & (s4_position == 12'd0);
-            s5_pixel_eol <= pixel_valid & d_last_column;
+            s5_pixel_eol <= pixel_valid & d_at_last;
         end
     end
 
@@ -303,10 +309,10 @@ module dms_in (
         s5_pixels <= s4_pixels;
         s5_tag <= next_tag[0];
         s5_left_distance <= (s4_position >= 12'd2) ? 2'd2 : s4_position[1:0];
-        s5_c_span_last <= s4_last | (s4_position == next_last_column[2]);
+        s5_c_span_last <= s4_last | c_at_last;
         s5_c_tag <= next_tag[2];
         s5_c_edges <= {next_first[0], next_first[1], next_first[3], next_first[2]};
-        s5_d_span_last <= s4_last | d_last_column;
+        s5_d_span_last <= s4_last | d_at_last;
         s5_d_edges <= {next_first[2], next_first[3], next_first[5], next_first[4]};
         s5_d_color <= bayer_phase ^ {next_parity[4], s4_position[0]};
     end
