@@ -99,10 +99,11 @@ module dms_raw_lines (
     end
 
     // macro ports
-    // a read always takes the port, and a write that meets it waits in the
-    // macro's queue. back-to-back lines of odd length give the even macro two
-    // reads in a row, so the queue has two places, and a read whose word is
-    // still queued takes it from there and leaves the port to the queue.
+    // a read always takes the port, and a write that meets it waits. a line
+    // starts on an even column, so only the even macro can see two reads in a
+    // row (after a line of odd length), and only its queue needs a second
+    // place. a read of a word that is still in that queue takes it from
+    // there and leaves the port to the queue.
     logic [5:0]  read_request;
     logic [5:0]  write_request;
     logic [10:0] read_address;
@@ -111,8 +112,8 @@ module dms_raw_lines (
     logic [5:0]  chip_enable;
     logic [5:0]  write_enable;
     logic [5:0]  queue_busy;
-    logic [5:0]  forwarded;
-    logic [38:0] forward_data [6];
+    logic [2:0]  forwarded;
+    logic [32:0] forward_data [3];
     logic [10:0] address [6];
     logic [38:0] write_data [6];
     logic [38:0] read_data [6];
@@ -123,9 +124,6 @@ module dms_raw_lines (
     for (genvar m = 0; m < 6; m++) begin : port
         localparam int BITS = m < 4 ? 33 : 22;
 
-        logic [1:0]      queued;
-        logic [10:0]     queue_address [2];
-        logic [BITS-1:0] queue_data [2];
         logic [BITS-1:0] new_data;
         logic [BITS-1:0] pin_data;
         logic            port_read;
@@ -135,72 +133,116 @@ module dms_raw_lines (
         assign read_request[m] = in_active & (in_column[0] == m[0]);
         assign write_request[m] = s8_active & (s8_column[0] == m[0]);
         assign new_data = write_word[m / 2][BITS-1:0];
+        assign issue_new = ~port_read & ~queue_busy[m] & write_request[m];
+        assign write_data[m] = 39'(pin_data);
 
-        always_comb begin
-            forwarded[m] = 1'b0;
-            forward_data[m] = 39'(queue_data[0]);
-            for (int k = 0; k < 2; k++) begin
-                if (queued[k] && queue_address[k] == read_address) begin
-                    forwarded[m] = read_request[m];
-                    forward_data[m] = 39'(queue_data[k]);
+        if (m % 2 == 0) begin : even
+            logic [1:0]      queued;
+            logic [10:0]     queue_address [2];
+            logic [BITS-1:0] queue_data [2];
+
+            always_comb begin
+                forwarded[m / 2] = 1'b0;
+                forward_data[m / 2] = 33'(queue_data[0]);
+                for (int k = 0; k < 2; k++) begin
+                    if (queued[k] && queue_address[k] == read_address) begin
+                        forwarded[m / 2] = read_request[m];
+                        forward_data[m / 2] = 33'(queue_data[k]);
+                    end
                 end
             end
-        end
 
-        assign port_read = read_request[m] & ~forwarded[m];
-        assign issue_queued = ~port_read & queued[0];
-        assign issue_new = ~port_read & ~queued[0] & write_request[m];
-        assign queue_busy[m] = queued[0];
+            assign port_read = read_request[m] & ~forwarded[m / 2];
+            assign issue_queued = ~port_read & queued[0];
+            assign queue_busy[m] = queued[0];
 
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                chip_enable[m] <= 1'b0;
-                write_enable[m] <= 1'b0;
-                queued <= 2'b00;
-            end else begin
-                chip_enable[m] <= port_read | issue_queued | issue_new;
-                write_enable[m] <= issue_queued | issue_new;
-                if (issue_queued) begin
+            always_ff @(posedge clk) begin
+                if (!rst_n) begin
+                    queued <= 2'b00;
+                end else if (issue_queued) begin
                     queued <= {queued[1] & write_request[m], queued[1] | write_request[m]};
                 end else if (port_read && write_request[m]) begin
                     queued <= {queued[0], 1'b1};
                 end
             end
-        end
 
-        // a new write on a full queue pushes out the oldest one
-        always_ff @(posedge gated_clk) begin
-            if (issue_queued) begin
-                queue_address[0] <= queued[1] ? queue_address[1] : write_address;
-                queue_data[0] <= queued[1] ? queue_data[1] : new_data;
-                queue_address[1] <= write_address;
-                queue_data[1] <= new_data;
-            end else if (port_read && write_request[m]) begin
-                if (!queued[0]) begin
-                    queue_address[0] <= write_address;
-                    queue_data[0] <= new_data;
-                end else begin
-                    if (queued[1]) begin
-                        queue_address[0] <= queue_address[1];
-                        queue_data[0] <= queue_data[1];
-                    end
+            // a new write on a full queue pushes out the oldest one
+            always_ff @(posedge gated_clk) begin
+                if (issue_queued) begin
+                    queue_address[0] <= queued[1] ? queue_address[1] : write_address;
+                    queue_data[0] <= queued[1] ? queue_data[1] : new_data;
                     queue_address[1] <= write_address;
                     queue_data[1] <= new_data;
+                end else if (port_read && write_request[m]) begin
+                    if (!queued[0]) begin
+                        queue_address[0] <= write_address;
+                        queue_data[0] <= new_data;
+                    end else begin
+                        if (queued[1]) begin
+                            queue_address[0] <= queue_address[1];
+                            queue_data[0] <= queue_data[1];
+                        end
+                        queue_address[1] <= write_address;
+                        queue_data[1] <= new_data;
+                    end
+                end
+
+                if (port_read) begin
+                    address[m] <= read_address;
+                end else if (issue_queued) begin
+                    address[m] <= queue_address[0];
+                    pin_data <= queue_data[0];
+                end else if (issue_new) begin
+                    address[m] <= write_address;
+                    pin_data <= new_data;
+                end
+            end
+        end else begin : odd
+            logic            waiting;
+            logic [10:0]     waiting_address;
+            logic [BITS-1:0] waiting_data;
+
+            assign port_read = read_request[m];
+            assign issue_queued = ~port_read & waiting;
+            assign queue_busy[m] = waiting;
+
+            always_ff @(posedge clk) begin
+                if (!rst_n) begin
+                    waiting <= 1'b0;
+                end else if (port_read) begin
+                    waiting <= waiting | write_request[m];
+                end else begin
+                    waiting <= waiting & write_request[m];
                 end
             end
 
-            if (port_read) begin
-                address[m] <= read_address;
-            end else if (issue_queued) begin
-                address[m] <= queue_address[0];
-                pin_data <= queue_data[0];
-            end else if (issue_new) begin
-                address[m] <= write_address;
-                pin_data <= new_data;
+            always_ff @(posedge gated_clk) begin
+                if (write_request[m] & (port_read | waiting)) begin
+                    waiting_address <= write_address;
+                    waiting_data <= new_data;
+                end
+
+                if (port_read) begin
+                    address[m] <= read_address;
+                end else if (issue_queued) begin
+                    address[m] <= waiting_address;
+                    pin_data <= waiting_data;
+                end else if (issue_new) begin
+                    address[m] <= write_address;
+                    pin_data <= new_data;
+                end
             end
         end
 
-        assign write_data[m] = 39'(pin_data);
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                chip_enable[m] <= 1'b0;
+                write_enable[m] <= 1'b0;
+            end else begin
+                chip_enable[m] <= port_read | issue_queued | issue_new;
+                write_enable[m] <= issue_queued | issue_new;
+            end
+        end
     end
 
     dms_sram u_pair0_even (
@@ -268,10 +310,10 @@ module dms_raw_lines (
     logic [21:0] s7_forward_word2;
 
     always_ff @(posedge gated_clk) begin
-        s6_forwarded <= {forwarded[5] | forwarded[4], forwarded[3] | forwarded[2], forwarded[1] | forwarded[0]};
-        s6_forward_word0 <= in_column[0] ? forward_data[1][32:0] : forward_data[0][32:0];
-        s6_forward_word1 <= in_column[0] ? forward_data[3][32:0] : forward_data[2][32:0];
-        s6_forward_word2 <= in_column[0] ? forward_data[5][21:0] : forward_data[4][21:0];
+        s6_forwarded <= forwarded;
+        s6_forward_word0 <= forward_data[0];
+        s6_forward_word1 <= forward_data[1];
+        s6_forward_word2 <= forward_data[2][21:0];
         s7_forwarded <= s6_forwarded;
         s7_forward_word0 <= s6_forward_word0;
         s7_forward_word1 <= s6_forward_word1;
@@ -358,7 +400,6 @@ module dms_raw_lines (
 
     logic unused_bits;
     assign unused_bits = ^{read_data[0][38:33], read_data[1][38:33], read_data[2][38:33], read_data[3][38:33],
-                           read_data[4][38:22], read_data[5][38:22], forward_data[4][38:22], forward_data[5][38:22],
-                           write_word[2][38:22]};
+                           read_data[4][38:22], read_data[5][38:22], forward_data[2][32:22], write_word[2][38:22]};
 
 endmodule
