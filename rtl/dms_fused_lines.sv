@@ -72,99 +72,146 @@ module dms_fused_lines (
     end
 
     // macro ports
-    // a read always takes the port, and a write that meets it waits in the
-    // macro's queue. back-to-back lines of odd length give the even macro two
-    // reads in a row, so the queue has two places, and a read whose word is
-    // still queued takes it from there and leaves the port to the queue.
+    // a read always takes the port, and a write that meets it waits. a line
+    // starts on an even column, so only the even macro can see two reads in a
+    // row (after a line of odd length), and only its queue needs a second
+    // place. a read of a word that is still in that queue takes it from
+    // there and leaves the port to the queue.
     logic [3:0]  read_request;
     logic [3:0]  write_request;
     logic [11:0] read_column;
     logic [11:0] write_column;
+    logic [10:0] read_address;
+    logic [10:0] write_address;
     logic [31:0] write_word [2];
     logic [3:0]  chip_enable;
     logic [3:0]  write_enable;
     logic [3:0]  queue_busy;
-    logic [3:0]  forwarded;
-    logic [31:0] forward_data [4];
+    logic [1:0]  forwarded;
+    logic [31:0] forward_data [2];
     logic [10:0] address [4];
     logic [31:0] pin_data [4];
     logic [38:0] read_data [4];
 
     assign read_column = delayed_column[17];
     assign write_column = delayed_column[20];
+    assign read_address = read_column[11:1];
+    assign write_address = write_column[11:1];
 
     for (genvar m = 0; m < 4; m++) begin : port
-        logic [1:0]  queued;
-        logic [10:0] queue_address [2];
-        logic [31:0] queue_data [2];
-        logic        port_read;
-        logic        issue_queued;
-        logic        issue_new;
+        logic port_read;
+        logic issue_queued;
+        logic issue_new;
 
         assign read_request[m] = delayed_active[17] & (read_column[0] == m[0]);
         assign write_request[m] = s20_fused_active & (write_column[0] == m[0]);
+        assign issue_new = ~port_read & ~queue_busy[m] & write_request[m];
 
-        always_comb begin
-            forwarded[m] = 1'b0;
-            forward_data[m] = queue_data[0];
-            for (int k = 0; k < 2; k++) begin
-                if (queued[k] && queue_address[k] == read_column[11:1]) begin
-                    forwarded[m] = read_request[m];
-                    forward_data[m] = queue_data[k];
+        if (m % 2 == 0) begin : even
+            logic [1:0]  queued;
+            logic [10:0] queue_address [2];
+            logic [31:0] queue_data [2];
+
+            always_comb begin
+                forwarded[m / 2] = 1'b0;
+                forward_data[m / 2] = queue_data[0];
+                for (int k = 0; k < 2; k++) begin
+                    if (queued[k] && queue_address[k] == read_address) begin
+                        forwarded[m / 2] = read_request[m];
+                        forward_data[m / 2] = queue_data[k];
+                    end
                 end
             end
-        end
 
-        assign port_read = read_request[m] & ~forwarded[m];
-        assign issue_queued = ~port_read & queued[0];
-        assign issue_new = ~port_read & ~queued[0] & write_request[m];
-        assign queue_busy[m] = queued[0];
+            assign port_read = read_request[m] & ~forwarded[m / 2];
+            assign issue_queued = ~port_read & queued[0];
+            assign queue_busy[m] = queued[0];
 
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                chip_enable[m] <= 1'b0;
-                write_enable[m] <= 1'b0;
-                queued <= 2'b00;
-            end else begin
-                chip_enable[m] <= port_read | issue_queued | issue_new;
-                write_enable[m] <= issue_queued | issue_new;
-                if (issue_queued) begin
+            always_ff @(posedge clk) begin
+                if (!rst_n) begin
+                    queued <= 2'b00;
+                end else if (issue_queued) begin
                     queued <= {queued[1] & write_request[m], queued[1] | write_request[m]};
                 end else if (port_read && write_request[m]) begin
                     queued <= {queued[0], 1'b1};
                 end
             end
-        end
 
-        // a new write on a full queue pushes out the oldest one
-        always_ff @(posedge gated_clk) begin
-            if (issue_queued) begin
-                queue_address[0] <= queued[1] ? queue_address[1] : write_column[11:1];
-                queue_data[0] <= queued[1] ? queue_data[1] : write_word[m / 2];
-                queue_address[1] <= write_column[11:1];
-                queue_data[1] <= write_word[m / 2];
-            end else if (port_read && write_request[m]) begin
-                if (!queued[0]) begin
-                    queue_address[0] <= write_column[11:1];
-                    queue_data[0] <= write_word[m / 2];
-                end else begin
-                    if (queued[1]) begin
-                        queue_address[0] <= queue_address[1];
-                        queue_data[0] <= queue_data[1];
-                    end
-                    queue_address[1] <= write_column[11:1];
+            // a new write on a full queue pushes out the oldest one
+            always_ff @(posedge gated_clk) begin
+                if (issue_queued) begin
+                    queue_address[0] <= queued[1] ? queue_address[1] : write_address;
+                    queue_data[0] <= queued[1] ? queue_data[1] : write_word[m / 2];
+                    queue_address[1] <= write_address;
                     queue_data[1] <= write_word[m / 2];
+                end else if (port_read && write_request[m]) begin
+                    if (!queued[0]) begin
+                        queue_address[0] <= write_address;
+                        queue_data[0] <= write_word[m / 2];
+                    end else begin
+                        if (queued[1]) begin
+                            queue_address[0] <= queue_address[1];
+                            queue_data[0] <= queue_data[1];
+                        end
+                        queue_address[1] <= write_address;
+                        queue_data[1] <= write_word[m / 2];
+                    end
+                end
+
+                if (port_read) begin
+                    address[m] <= read_address;
+                end else if (issue_queued) begin
+                    address[m] <= queue_address[0];
+                    pin_data[m] <= queue_data[0];
+                end else if (issue_new) begin
+                    address[m] <= write_address;
+                    pin_data[m] <= write_word[m / 2];
+                end
+            end
+        end else begin : odd
+            logic        waiting;
+            logic [10:0] waiting_address;
+            logic [31:0] waiting_data;
+
+            assign port_read = read_request[m];
+            assign issue_queued = ~port_read & waiting;
+            assign queue_busy[m] = waiting;
+
+            always_ff @(posedge clk) begin
+                if (!rst_n) begin
+                    waiting <= 1'b0;
+                end else if (port_read) begin
+                    waiting <= waiting | write_request[m];
+                end else begin
+                    waiting <= waiting & write_request[m];
                 end
             end
 
-            if (port_read) begin
-                address[m] <= read_column[11:1];
-            end else if (issue_queued) begin
-                address[m] <= queue_address[0];
-                pin_data[m] <= queue_data[0];
-            end else if (issue_new) begin
-                address[m] <= write_column[11:1];
-                pin_data[m] <= write_word[m / 2];
+            always_ff @(posedge gated_clk) begin
+                if (write_request[m] & (port_read | waiting)) begin
+                    waiting_address <= write_address;
+                    waiting_data <= write_word[m / 2];
+                end
+
+                if (port_read) begin
+                    address[m] <= read_address;
+                end else if (issue_queued) begin
+                    address[m] <= waiting_address;
+                    pin_data[m] <= waiting_data;
+                end else if (issue_new) begin
+                    address[m] <= write_address;
+                    pin_data[m] <= write_word[m / 2];
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                chip_enable[m] <= 1'b0;
+                write_enable[m] <= 1'b0;
+            end else begin
+                chip_enable[m] <= port_read | issue_queued | issue_new;
+                write_enable[m] <= issue_queued | issue_new;
             end
         end
     end
@@ -214,9 +261,9 @@ module dms_fused_lines (
     logic [31:0] s19_forward_word1;
 
     always_ff @(posedge gated_clk) begin
-        s18_forwarded <= {forwarded[3] | forwarded[2], forwarded[1] | forwarded[0]};
-        s18_forward_word0 <= read_column[0] ? forward_data[1] : forward_data[0];
-        s18_forward_word1 <= read_column[0] ? forward_data[3] : forward_data[2];
+        s18_forwarded <= forwarded;
+        s18_forward_word0 <= forward_data[0];
+        s18_forward_word1 <= forward_data[1];
         s19_forwarded <= s18_forwarded;
         s19_forward_word0 <= s18_forward_word0;
         s19_forward_word1 <= s18_forward_word1;
