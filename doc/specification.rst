@@ -269,8 +269,12 @@ one row with the new row added, written to the same address three cycles after
 the read, in the cycle in which the other macro of the pair reads. When a read
 falls on that cycle (a new line that starts one cycle after the previous one
 ended, for example), the read wins and the write waits one cycle in its
-register. Reads of one macro never come in consecutive cycles, so at most one
-write waits. Chip enable is high only in a macro's own read and write cycles,
+register. A line starts on an even column, so the odd macro never reads in
+consecutive cycles and one waiting register serves it. The even macro reads in
+consecutive cycles only when a line of odd width (a protocol error) is followed
+without an idle cycle, so each even macro has a queue of two writes, and a
+read of a word that is still queued takes the queued word. Three or more such
+boundaries in a row overrun the queue, and one idle cycle drains it. Chip enable is high only in a macro's own read and write cycles,
 including the writes that finish a line after its last cluster. A line of at
 least four clusters never reads a column before the previous line's write of
 that column is done, which is why shorter lines are dropped at the input.
