@@ -145,7 +145,8 @@ ring model          ``ring_sdo`` against the testbench's copy of     every ring 
 ring reset          ``ring_shift`` ignored at ``R0 + 1``, taken at   ``ring_reset`` run
                     ``R0 + 2``
 workload            throughput of 1 and latency of 31                ``workload`` run
-watchdog            the run ends within its length plus 20 us        always
+watchdog            the run ends within the time of its stimulus     always
+                    and ring operations plus 20 us
 ==================  ===============================================  =========================
 
 Sideband from the port rules
@@ -211,20 +212,21 @@ Runs
 ----
 
 Each run is one ``+test=NAME`` entry of the bench's plusargs, and the
-sign-off command adds ``+period_ns=0.8889`` after it. Times are for the
-Verilator build on this machine, one thread.
+sign-off command adds ``+period_ns=0.8889`` after it. Times are wall-clock
+seconds of the Verilator build with one simulation thread. All eleven runs
+together take about 2 s, and the build about 20 s.
 
 ==============  ========  =======  ====================================================
 run             cycles    seconds  content
 ==============  ========  =======  ====================================================
-workload        84,596    0.70     16 lines of 4,096 clusters with no idle cycle and four
+workload        84,596    0.79     16 lines of 4,096 clusters with no idle cycle and four
                                    more lines, one frame, with settings written through
                                    the ring before it
-gaps            928       0.07     frames of 8 to 16 clusters with 0 to 3 idle cycles
+gaps            928       0.08     frames of 8 to 16 clusters with 0 to 3 idle cycles
                                    between lines and between frames
-frames          10,256    0.16     five frames of 256 x 8 back to back, each with settings
+frames          10,256    0.14     five frames of 256 x 8 back to back, each with settings
                                    of its own written during the frame before
-extremes        12,304    0.17     the same with extreme settings (black level 0 and
+extremes        12,304    0.16     the same with extreme settings (black level 0 and
                                    1,023, exposure ratio 0, 1 and 255, saturation 0 and
                                    2,047, motion shift 0 and 15, every Bayer phase) and
                                    extreme scenes
@@ -235,16 +237,16 @@ core_reset      3,721     0.09     a core reset in the middle of a line with row
                                    leaving, traffic inside the accept window, an SOF at
                                    ``E0 + 128``, and after a one-cycle reset an SOF at
                                    ``E0 + 127`` whose frame is dropped
-ring_reset      7,877     0.13     a ring reset in mid-traffic, an update after it, a ring
+ring_reset      7,820     0.12     a ring reset in mid-traffic, an update after it, a ring
                                    reset right behind an update, a core reset that finds
                                    the holding registers empty, then the ring reset check
-width_change    1,025     0.09     frames of 16, 24, 8, 16 and 24 clusters, so rows leave
+width_change    1,025     0.07     frames of 16, 24, 8, 16 and 24 clusters, so rows leave
                                    during lines of other widths
-errors          5,569     0.11     every protocol error of the interface description, then
+errors          5,569     0.12     every protocol error of the interface description, then
                                    recovery
 stop            1,559     0.08     frames followed by 300 idle cycles, so the last four
                                    rows stay inside until the next frame
-random          6,116     0.10     random widths (some odd), heights, gaps, errors, scenes
+random          6,116     0.11     random widths (some odd), heights, gaps, errors, scenes
                                    and settings, with a core reset
 ==============  ========  =======  ====================================================
 
