@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Builds the testbench with Verilator and runs it from the project root.
-# usage: tests/run_bench.sh [RUN ...]   (RUN as in +test=RUN; default: every run)
+# usage: tests/run_bench.sh [RUN ...]   (default: every run in design.json)
 set -u
 cd "$(dirname "$0")/.."
 
@@ -12,14 +11,14 @@ mkdir -p "$logs"
 read_design() {
   python3 -c '
 import json, sys
-bench = json.load(open("design.json"))
+design = json.load(open("design.json"))
 key = sys.argv[1]
 if key == "files":
-    print("\n".join(bench["files"]))
+    print("\n".join(design["files"]))
 elif key == "bench_files":
-    print("\n".join(bench["bench"]["files"]))
+    print("\n".join(design["bench"]["files"]))
 else:
-    print("\n".join(bench["bench"]["plusargs"]))
+    print("\n".join(design["bench"]["plusargs"]))
 ' "$1" 2>/dev/null
 }
 
@@ -37,6 +36,7 @@ for model in tb/models/*.sv; do
   [ -e "$model" ] || continue
   echo "$rtl_files $bench_files" | grep -qw "$model" || bench_files="$model $bench_files"
 done
+
 plusargs=$(read_design plusargs)
 if [ $# -gt 0 ]; then
   plusargs=$(printf '+test=%s\n' "$@")
@@ -53,7 +53,6 @@ fi
 
 # build
 echo "building the testbench in $build"
-# shellcheck disable=SC2086
 if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --threads 1 \
     --top-module dms_tb -Mdir "$build/obj" -o dms_tb \
     $rtl_files $bench_files > "$logs/build.log" 2>&1; then
@@ -70,7 +69,6 @@ while IFS= read -r entry; do
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
   log=$logs/$name.log
   start=$(date +%s%N)
-  # shellcheck disable=SC2086
   "$build/obj/dms_tb" $entry +period_ns=$period_ns > "$log" 2>&1
   status=$?
   seconds=$(awk -v start="$start" -v stop="$(date +%s%N)" 'BEGIN { print (stop - start) / 1e9 }')
