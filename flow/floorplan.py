@@ -1,0 +1,308 @@
+#!/usr/bin/env python3
+"""Outline, macro slots, regions and strap positions of the floorplan."""
+
+import argparse
+import json
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import lef  # noqa: E402
+
+PAIRS = ["raw0", "raw1", "raw2", "fused0", "fused1"]
+REGIONS = ["west", "raw0", "raw1", "raw2", "motion", "fused0", "fused1", "east"]
+SITE_NAME = "asap7sc7p5t"
+
+
+def setting(name):
+    if name not in os.environ:
+        raise SystemExit(f"setting {name} is not in the environment")
+    return os.environ[name]
+
+
+def snap(value, grid):
+    return round(round(value / grid) * grid, 4)
+
+
+def floor_to(value, grid):
+    return round(math.floor(value / grid + 1e-9) * grid, 4)
+
+
+def read_counts(path):
+    counts = {}
+    with open(path) as table:
+        header = table.readline().split()
+        if header != ["master", "count"]:
+            raise SystemExit(f"{path}: unexpected header {header}")
+        for line in table:
+            if line.strip():
+                master, count = line.split()
+                counts[master] = counts.get(master, 0) + int(count)
+    return counts
+
+
+def scan_map():
+    pairs = {}
+    for word in setting("SCAN_MAP").split():
+        plain, scan = word.split(":")
+        pairs[plain] = scan
+    return pairs
+
+
+def scan_master(master, pairs):
+    for plain, scan in pairs.items():
+        if master.startswith(plain + "_"):
+            return scan + master[len(plain):]
+    return None
+
+
+def weights():
+    found = {}
+    for word in setting("FP_REGION_WEIGHTS").split():
+        name, value = word.split(":")
+        found[name] = float(value)
+    if sorted(found) != sorted(REGIONS):
+        raise SystemExit(f"FP_REGION_WEIGHTS must name exactly {REGIONS}")
+    return found
+
+
+class Plan:
+    def __init__(self, macro_size, site, halo, gap, margin, aspect):
+        self.macro_w, self.macro_h = macro_size
+        self.site_w, self.row_h = site
+        self.halo = halo
+        self.gap = gap
+        self.margin = margin
+        self.aspect = aspect
+
+    def fixed_width(self):
+        """Core width taken by macros, back-to-back gaps and the halos that every region keeps."""
+        gaps = 3 * self.gap
+        halos = self.halo * (1 + 2 * 5 + 2 + 1)
+        return 10 * self.macro_w + gaps + halos
+
+    def layout(self, die_h, region_weights):
+        die_w = self.aspect * die_h
+        core_w = floor_to(die_w - 2 * self.margin, self.site_w)
+        core_h = floor_to(die_h - 2 * self.margin, self.row_h)
+        core = (self.margin, self.margin, self.margin + core_w, self.margin + core_h)
+        share = core_w - self.fixed_width()
+        total = sum(region_weights.values())
+        width = {}
+        for name in REGIONS:
+            halos = 1 if name in ("west", "east") else 2
+            width[name] = halos * self.halo + share * region_weights[name] / total
+
+        macros = []
+        x = core[0] + width["west"]
+        for pair in PAIRS:
+            x = snap(x, self.site_w)
+            macros.append({"pair": pair, "side": "even", "x": x, "y": core[1], "orient": "MY"})
+            x = snap(x + self.macro_w + width[pair], self.site_w)
+            macros.append({"pair": pair, "side": "odd", "x": x, "y": core[1], "orient": "R0"})
+            x += self.macro_w
+            if pair == "raw2":
+                x += width["motion"]
+            elif pair != PAIRS[-1]:
+                x += self.gap
+        top = round(core[1] + self.macro_h, 4)
+
+        boxes = {}
+        boxes["west"] = [core[0], core[1], macros[0]["x"], top]
+        for index, pair in enumerate(PAIRS):
+            even, odd = macros[2 * index], macros[2 * index + 1]
+            boxes[pair] = [round(even["x"] + self.macro_w, 4), core[1], odd["x"], top]
+        boxes["motion"] = [round(macros[5]["x"] + self.macro_w, 4), core[1], macros[6]["x"], top]
+        boxes["east"] = [round(macros[-1]["x"] + self.macro_w, 4), core[1], core[2], top]
+        boxes["band"] = [core[0], top, core[2], core[3]]
+        return {"die": [0.0, 0.0, round(core[2] + self.margin, 4), round(core[3] + self.margin, 4)],
+                "core": list(core), "macros": macros, "regions": boxes, "share": share}
+
+    def blocked_intervals(self, layout):
+        spans = sorted((m["x"] - self.halo, m["x"] + self.macro_w + self.halo) for m in layout["macros"])
+        merged = []
+        for low, high in spans:
+            if merged and low <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], high)
+            else:
+                merged.append([low, high])
+        core = layout["core"]
+        return [[max(low, core[0]), min(high, core[2])] for low, high in merged]
+
+    def placeable_area(self, layout):
+        core = layout["core"]
+        height = min(self.macro_h + self.halo, core[3] - core[1])
+        blocked = sum(high - low for low, high in self.blocked_intervals(layout)) * height
+        return (core[2] - core[0]) * (core[3] - core[1]) - blocked
+
+    def tap_estimate(self, layout, distance):
+        core = layout["core"]
+        rows = int(round((core[3] - core[1]) / self.row_h))
+        cut_top = core[1] + self.macro_h + self.halo
+        free = []
+        x = core[0]
+        for low, high in self.blocked_intervals(layout):
+            if low > x:
+                free.append(low - x)
+            x = max(x, high)
+        if core[2] > x:
+            free.append(core[2] - x)
+        count = 0
+        for row in range(rows):
+            y = core[1] + row * self.row_h
+            segments = free if y < cut_top else [core[2] - core[0]]
+            for length in segments:
+                count += 2 + int(length // (2 * distance))
+        return count
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cells", required=True, help="master and count table of the synthesized netlist")
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--tcl", required=True)
+    args = parser.parse_args()
+
+    paths = lef.platform_lefs(setting("PLATFORM_DIR"))
+    sizes, classes = lef.read_sizes(paths)
+    site = lef.read_site(paths, SITE_NAME)
+    counts = read_counts(args.cells)
+
+    macro_master = setting("FP_MACRO_MASTER")
+    macros = counts.pop(macro_master, 0)
+    if macros != 10:
+        raise SystemExit(f"expected 10 instances of {macro_master}, the netlist has {macros}")
+    missing = [m for m in counts if m not in sizes]
+    if missing:
+        raise SystemExit(f"cells without a LEF size: {missing[:5]}")
+    blocks = [m for m in counts if classes.get(m, "").startswith("BLOCK")]
+    if blocks:
+        raise SystemExit(f"unexpected blocks in the netlist: {blocks}")
+
+    def area(master):
+        width, height = sizes[master]
+        return width * height
+
+    cell_area = sum(count * area(master) for master, count in counts.items())
+    pairs = scan_map()
+    scan_area = 0.0
+    scan_flops = 0
+    for master, count in counts.items():
+        target = scan_master(master, pairs)
+        if target:
+            if target not in sizes:
+                raise SystemExit(f"scan twin {target} of {master} has no LEF")
+            scan_area += count * (area(target) - area(master))
+            scan_flops += count
+    tap_master = setting("TAP_MASTER")
+    tap_area = area(tap_master)
+    distance = float(setting("TAP_DISTANCE"))
+
+    plan = Plan(sizes[macro_master], site, float(setting("FP_MACRO_HALO")), float(setting("FP_PAIR_GAP")),
+                float(setting("FP_CORE_MARGIN")), float(setting("FP_ASPECT")))
+    target = float(setting("FP_UTILIZATION"))
+    region_weights = weights()
+
+    def utilization(die_h):
+        layout = plan.layout(die_h, region_weights)
+        taps = plan.tap_estimate(layout, distance)
+        return (cell_area + scan_area + taps * tap_area) / plan.placeable_area(layout), layout, taps
+
+    low = plan.macro_h + plan.halo + 2 * plan.margin
+    high = 10 * low
+    if utilization(low)[0] < target:
+        raise SystemExit("the netlist is too small for the macros at the target utilization")
+    for _ in range(60):
+        middle = (low + high) / 2
+        if utilization(middle)[0] > target:
+            low = middle
+        else:
+            high = middle
+    achieved, layout, taps = utilization(high)
+
+    core = layout["core"]
+    band = core[3] - (core[1] + plan.macro_h)
+    if band < float(setting("FP_MIN_BAND")):
+        raise SystemExit(f"north band of {band:.1f} um is under FP_MIN_BAND")
+    if layout["share"] <= 0:
+        raise SystemExit("no width left for logic between the macros")
+
+    for macro in layout["macros"]:
+        macro["name"] = f"{macro['pair']}_{macro['side']}"
+
+    # one VDD and VSS pair of M9 straps per pitch in every region, narrowed where a channel is
+    # thinner than a pair, and one pair over every macro for its M4 pins
+    straps = []
+    width = float(setting("PDN_STRAP_WIDTH"))
+    spacing = float(setting("PDN_STRAP_SPACING"))
+    pitch = float(setting("PDN_STRAP_PITCH"))
+    for name in REGIONS:
+        x0, _, x1, _ = layout["regions"][name]
+        inner0 = x0 + (plan.halo if name != "west" else 0.0)
+        inner1 = x1 - (plan.halo if name != "east" else 0.0)
+        count = max(1, int((inner1 - inner0) // pitch))
+        step = (inner1 - inner0) / count
+        pair_width, pair_spacing = width, spacing
+        room = step - 0.4
+        if 2 * width + spacing > room:
+            pair_spacing = max(float(setting("PDN_STRAP_MIN_SPACING")), floor_to(room / 5, 0.004))
+            pair_width = floor_to((room - pair_spacing) / 2, 0.004)
+        for k in range(count):
+            centre = inner0 + step * (k + 0.5)
+            start = snap(centre - pair_width - pair_spacing / 2, 0.004)
+            straps.append((start, pair_width, pair_spacing))
+    for macro in layout["macros"]:
+        centre = macro["x"] + plan.macro_w / 2
+        straps.append((snap(centre - width - spacing / 2, 0.004), width, spacing))
+    straps.sort()
+
+    result = {
+        "die": layout["die"],
+        "core": layout["core"],
+        "site": list(site),
+        "macro_master": macro_master,
+        "macro_size": list(sizes[macro_master]),
+        "halo": plan.halo,
+        "pair_gap": plan.gap,
+        "macros": layout["macros"],
+        "regions": layout["regions"],
+        "band_um": round(band, 3),
+        "cell_area_um2": round(cell_area, 3),
+        "scan_area_um2": round(scan_area, 3),
+        "scan_flops": scan_flops,
+        "tap_estimate": taps,
+        "tap_area_um2": round(taps * tap_area, 3),
+        "placeable_area_um2": round(plan.placeable_area(layout), 3),
+        "utilization": round(achieved, 4),
+        "target_utilization": target,
+        "straps": [list(strap) for strap in straps],
+    }
+    with open(args.json, "w") as out:
+        json.dump(result, out, indent=1)
+
+    with open(args.tcl, "w") as out:
+        out.write(f"set die_area {{{' '.join(str(v) for v in layout['die'])}}}\n")
+        out.write(f"set core_area {{{' '.join(str(v) for v in layout['core'])}}}\n")
+        out.write(f"set macro_halo {plan.halo}\n")
+        out.write(f"set macro_master {macro_master}\n")
+        out.write("set macro_slots [dict create]\n")
+        for macro in layout["macros"]:
+            out.write(f"dict set macro_slots {macro['name']} {{{macro['x']} {macro['y']} {macro['orient']}}}\n")
+        out.write("set straps {\n")
+        for start, pair_width, pair_spacing in straps:
+            out.write(f"    {{{start} {pair_width} {pair_spacing}}}\n")
+        out.write("}\n")
+
+    die = layout["die"]
+    print(f"die {die[2]:.3f} x {die[3]:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
+          f"north band {band:.1f} um")
+    print(f"cells {cell_area:.1f} um2 + scan {scan_area:.1f} um2 ({scan_flops} flops) + taps {taps * tap_area:.1f} um2 "
+          f"({taps}) over {plan.placeable_area(layout):.1f} um2 placeable: {100 * achieved:.2f}%")
+    for name in REGIONS:
+        x0, _, x1, _ = layout["regions"][name]
+        print(f"  {name:7s} {x1 - x0:7.2f} um wide")
+
+
+if __name__ == "__main__":
+    main()

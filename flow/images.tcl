@@ -1,0 +1,9 @@
+set platform $::env(PLATFORM_DIR)
+set lefs [file join $platform lef]
+read_lef [file join $lefs asap7_tech_1x_201209.lef]
+read_lef [file join $lefs asap7sc7p5t_28_L_1x_220121a.lef]
+read_lef [file join $lefs asap7sc7p5t_28_SL_1x_220121a.lef]
+read_lef [file join $lefs fakeram7_2048x39.lef]
+read_def $::env(IMAGE_DEF)
+
+save_image -width 1600 $::env(IMAGE_DIR)/layout.png

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] common.tcl]
+load_stage
+source $::env(PLAN_TCL)
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M8 and M9 need a resistance before the grid can be analysed
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+set core_width [expr {[lindex $core_area 2] - [lindex $core_area 0]}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $::env(PDN_RAIL_WIDTH) -followpins
+
+# the macros cut every rail, so each channel, strip and macro gets its own pair of M9 straps
+foreach strap $straps {
+    lassign $strap start width spacing
+    add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing \
+        -pitch $core_width -offset [expr {$start - [lindex $core_area 0]}] -number_of_straps 1
+}
+add_pdn_connect -grid core -layers {M1 M9}
+
+# M8 runs parallel to the rails, so a strap over a row would stop the stacks of the rails beneath
+# it; the M8 straps stay over the SRAMs, where they tie the M9 straps together
+define_pdn_grid -name sram -macro -cells $macro_master -grid_over_boundary
+add_pdn_stripe -grid sram -layer M8 -width $::env(PDN_STRAP_WIDTH) -spacing $::env(PDN_STRAP_SPACING) \
+    -pitch $::env(PDN_M8_PITCH) -offset [expr {$::env(PDN_M8_PITCH) / 2}]
+add_pdn_connect -grid sram -layers {M4 M9}
+add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage

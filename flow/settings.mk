@@ -1,0 +1,52 @@
+# run
+export THREADS = 8
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+# synthesis
+export DESIGN_TOP = dms
+export SYNTH_SDC = constraints/func.sdc
+export SHIFT_SDC = constraints/shift.sdc
+
+# floorplan
+export FP_UTILIZATION = 0.53
+export FP_ASPECT = 1.5
+export FP_CORE_MARGIN = 1.08
+export FP_MACRO_MASTER = fakeram7_2048x39
+export FP_MACRO_HALO = 2.0
+export FP_PAIR_GAP = 2.0
+export FP_REGION_WEIGHTS = west:1 raw0:1 raw1:1 raw2:1 motion:3 fused0:1 fused1:1 east:4
+export FP_MIN_BAND = 8.0
+export FP_UTILIZATION_TOLERANCE = 0.02
+
+# pins
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export PIN_PITCH = 0.96
+
+# taps and ties
+export TAP_MASTER = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+export TIE_SEPARATION = 0.5
+
+# power grid
+export PDN_RAIL_WIDTH = 0.018
+export PDN_STRAP_WIDTH = 1.6
+export PDN_STRAP_SPACING = 1.6
+export PDN_STRAP_PITCH = 20.0
+export PDN_STRAP_MIN_SPACING = 0.5
+export PDN_M8_PITCH = 24.0
+
+# scan
+export SCAN_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+export SCAN_CHAINS = 16
+export SCAN_RING_CHAIN = 15
+
+# routing layers
+export SIGNAL_LAYERS = M2-M7
+export CLOCK_LAYERS = M4-M7
+export SUPPLY_LAYERS = M8 M9
+
+# placement
+export PLACE_DENSITY = 0.65
+export PLACE_SEED = 1
