@@ -1,0 +1,245 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import def_reader  # noqa: E402
+import lef  # noqa: E402
+
+PAIRS = ["raw0", "raw1", "raw2", "fused0", "fused1"]
+MACRO_NAME = re.compile(r"u_(raw|fused)_lines\W+u_pair(\d)_(even|odd)\W+u_macro$")
+WEST = re.compile(r"^in_(valid|sof|eol|px\[\d+\])$")
+EAST = re.compile(r"^out_(valid|sof|eol|[rgb]\[\d+\])$")
+NORTH = re.compile(r"^(clk|rst_n|ring_(clk|rst_n|sdi|shift|update|sdo)|scan_en|test_mode|scan_(in|out)\[\d+\])$")
+SETTING = re.compile(r"^\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$")
+EPSILON = 0.0015
+
+
+def read_settings(path):
+    values = {}
+    with open(path) as text:
+        for line in text:
+            match = SETTING.match(line)
+            if match:
+                values[match.group(1)] = match.group(2)
+    return values
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    if not match:
+        raise ValueError(f"not a metal layer: {name}")
+    return int(match.group(1))
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - EPSILON and b[0] < a[2] - EPSILON and a[1] < b[3] - EPSILON and b[1] < a[3] - EPSILON
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+        self.notes = []
+
+    def expect(self, condition, message):
+        if not condition:
+            self.failures.append(message)
+        return condition
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF after detailed placement")
+    parser.add_argument("--floorplan-def", help="DEF of the netlist entering placement, for utilization")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
+    args = parser.parse_args()
+    if not args.platform:
+        raise SystemExit("no platform folder: give --platform or PLATFORM_DIR")
+
+    settings = read_settings(args.settings)
+    needed = ["FP_UTILIZATION", "FP_UTILIZATION_TOLERANCE", "FP_ASPECT", "FP_MACRO_MASTER", "FP_MACRO_HALO",
+              "FP_PAIR_GAP", "SIGNAL_LAYERS", "CLOCK_LAYERS", "SUPPLY_LAYERS", "SCAN_CHAINS", "SCAN_MAP"]
+    missing = [name for name in needed if name not in settings]
+    if missing:
+        raise SystemExit(f"settings missing from {args.settings}: {missing}")
+
+    sizes, classes = lef.read_sizes(lef.platform_lefs(args.platform))
+    design = def_reader.Def(args.def_path)
+    unit = design.units
+    check = Check()
+
+    die = [v / unit for v in design.die]
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = float(settings["FP_ASPECT"])
+    check.expect(abs(width / height - aspect) <= 0.01 * aspect,
+                 f"outline {width:.2f} x {height:.2f} um is not {aspect}:1 with the long side east-west")
+
+    rows = [(r[2] / unit, r[3] / unit) for r in design.rows]
+    check.expect(rows, "no rows in the DEF")
+    site_w, row_h = lef.read_site(lef.platform_lefs(args.platform), design.rows[0][1]) if rows else (0, 0)
+    row_boxes = [(r[2] / unit, r[3] / unit, r[2] / unit + r[5] * site_w, r[3] / unit + row_h) for r in design.rows]
+    core = (min(b[0] for b in row_boxes), min(b[1] for b in row_boxes),
+            max(b[2] for b in row_boxes), max(b[3] for b in row_boxes)) if rows else die
+
+    # macros: count, slots, order, orientation, south edge, channels
+    master = settings["FP_MACRO_MASTER"]
+    halo = float(settings["FP_MACRO_HALO"])
+    gap = float(settings["FP_PAIR_GAP"])
+    macro_w, macro_h = sizes[master]
+    macros = {}
+    for component in design.components:
+        if component.master != master:
+            continue
+        match = MACRO_NAME.search(component.name.replace("\\", ""))
+        if not check.expect(match, f"macro {component.name} has no slot"):
+            continue
+        slot = f"{match.group(1)}{match.group(2)}_{match.group(3)}"
+        check.expect(slot not in macros, f"two macros in slot {slot}")
+        check.expect(component.status in ("FIXED", "FIRM", "PLACED", "COVER"), f"macro {slot} is not placed")
+        macros[slot] = component
+    order = [f"{pair}_{side}" for pair in PAIRS for side in ("even", "odd")]
+    check.expect(sorted(macros) == sorted(order), f"macros found {sorted(macros)}, expected {order}")
+    boxes = {}
+    for slot in order:
+        component = macros.get(slot)
+        if component is None or component.x is None:
+            continue
+        x, y = component.x / unit, component.y / unit
+        boxes[slot] = (x, y, x + macro_w, y + macro_h)
+        wanted = "FN" if slot.endswith("even") else "N"
+        check.expect(component.orient == wanted,
+                     f"macro {slot} is {component.orient}; its pins must face the pair's channel ({wanted})")
+        check.expect(abs(y - core[1]) <= EPSILON, f"macro {slot} is not on the south edge of the core")
+    if len(boxes) == len(order):
+        xs = [boxes[slot][0] for slot in order]
+        check.expect(xs == sorted(xs), "macros are not west to east in data-flow order")
+        channels = {}
+        for pair in PAIRS:
+            channels[pair] = boxes[f"{pair}_odd"][0] - boxes[f"{pair}_even"][2]
+            check.expect(channels[pair] > 2 * halo, f"pair {pair} has no channel between its macros")
+        for first, second in zip(PAIRS, PAIRS[1:]):
+            space = boxes[f"{second}_even"][0] - boxes[f"{first}_odd"][2]
+            if first == "raw2":
+                check.expect(space > max(channels.values()), "the channel between raw2 and fused0 is not the widest")
+            else:
+                check.expect(abs(space - gap) <= 0.06, f"pairs {first} and {second} are {space:.3f} um apart, not back to back")
+
+    # keep-outs: no row and no cell centre inside a macro halo
+    grown = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
+    for box in row_boxes:
+        if any(overlaps(box, g) for g in grown):
+            check.failures.append(f"a row at {box[0]:.3f},{box[1]:.3f} lies inside a macro halo")
+            break
+    inside = []
+    unplaced = []
+    for component in design.components:
+        if classes.get(component.master, "").startswith("BLOCK"):
+            continue
+        if component.x is None:
+            unplaced.append(component.name)
+            continue
+        w, h = sizes[component.master]
+        x, y = component.x / unit + w / 2, component.y / unit + h / 2
+        if any(g[0] + EPSILON < x < g[2] - EPSILON and g[1] + EPSILON < y < g[3] - EPSILON for g in grown):
+            inside.append(component.name)
+    check.expect(not unplaced, f"{len(unplaced)} cells are not placed, such as {unplaced[:3]}")
+    check.expect(not inside, f"{len(inside)} cells lie inside a macro halo, such as {inside[:3]}")
+
+    # utilization by the plan's measure
+    source = def_reader.Def(args.floorplan_def) if args.floorplan_def else design
+    cell_area = 0.0
+    for component in source.components:
+        kind = classes.get(component.master, "")
+        if component.master not in sizes:
+            check.failures.append(f"cell {component.master} has no LEF size")
+            continue
+        if kind.startswith("BLOCK") or "SPACER" in kind or "DECAP" in kind:
+            continue
+        w, h = sizes[component.master]
+        cell_area += w * h
+    spans = sorted((g[0], g[2]) for g in grown)
+    merged = []
+    for low, high in spans:
+        if merged and low <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], high)
+        else:
+            merged.append([low, high])
+    blocked_height = min(macro_h + halo, core[3] - core[1])
+    blocked = sum(min(high, core[2]) - max(low, core[0]) for low, high in merged) * blocked_height
+    placeable = (core[2] - core[0]) * (core[3] - core[1]) - blocked
+    utilization = cell_area / placeable if placeable > 0 else float("inf")
+    target = float(settings["FP_UTILIZATION"])
+    tolerance = float(settings["FP_UTILIZATION_TOLERANCE"])
+    check.expect(abs(utilization - target) <= tolerance,
+                 f"utilization {100 * utilization:.2f}% is not {100 * target:.0f}% within {100 * tolerance:.0f} points")
+
+    # pin sides
+    middle = (die[0] + die[2]) / 2
+    signal_low, signal_high = (layer_number(n) for n in settings["SIGNAL_LAYERS"].split("-"))
+    for pin in design.pins:
+        if pin.use in ("POWER", "GROUND"):
+            continue
+        if not check.expect(pin.x is not None, f"pin {pin.name} is not placed"):
+            continue
+        x, y = pin.x / unit, pin.y / unit
+        if WEST.match(pin.name):
+            side, on_side = "west", abs(x - die[0]) < 0.5
+        elif EAST.match(pin.name):
+            side, on_side = "east", abs(x - die[2]) < 0.5
+        elif NORTH.match(pin.name):
+            side, on_side = "north", abs(y - die[3]) < 0.5
+        else:
+            check.failures.append(f"pin {pin.name} has no side in the plan")
+            continue
+        check.expect(on_side, f"pin {pin.name} is not on the {side} edge")
+        if pin.name in ("clk", "rst_n"):
+            check.expect(abs(x - middle) <= 0.1 * width, f"pin {pin.name} is not near the middle of the north edge")
+        for layer in pin.layers:
+            check.expect(1 <= layer_number(layer) <= 7, f"pin {pin.name} is on {layer}, above M7")
+
+    # routing layers
+    clock_low, clock_high = (layer_number(n) for n in settings["CLOCK_LAYERS"].split("-"))
+    check.expect(1 <= signal_low <= signal_high <= 7, f"signal layers {settings['SIGNAL_LAYERS']} leave M1 to M7")
+    check.expect(signal_low <= clock_low <= clock_high <= signal_high,
+                 f"clock layers {settings['CLOCK_LAYERS']} leave the signal layers")
+    supply = set(settings["SUPPLY_LAYERS"].split())
+    check.expect(supply == {"M8", "M9"}, f"supply straps on {sorted(supply)}, not M8 and M9")
+    for net, layers in design.special_layers.items():
+        for layer in layers:
+            check.expect(layer == "M1" or layer in supply, f"supply net {net} has wires on {layer}")
+    for net in ("VDD", "VSS"):
+        check.expect(net in design.special_layers, f"no supply wiring for {net}")
+
+    # scan chains, once a scan input reaches a flop
+    scan_masters = tuple(pair.split(":")[1] for pair in settings["SCAN_MAP"].split())
+    flops = sum(1 for c in design.components if c.master.startswith(scan_masters))
+    check.expect(flops, "no scan flops in the DEF")
+    chains = 0
+    for connections in design.nets.values():
+        if any(i == "PIN" and p.startswith("scan_in") for i, p in connections) and any(p == "SI" for _, p in connections):
+            chains += 1
+    if chains == 0:
+        check.notes.append(f"{flops} scan flops, chains not stitched yet")
+    else:
+        check.expect(chains == int(settings["SCAN_CHAINS"]), f"{chains} scan chains, not {settings['SCAN_CHAINS']}")
+        check.notes.append(f"{chains} scan chains over {flops} flops")
+
+    print(f"outline {width:.3f} x {height:.3f} um, utilization {100 * utilization:.2f}% of {placeable:.1f} um2")
+    for note in check.notes:
+        print(note)
+    if check.failures:
+        for failure in check.failures:
+            print(f"FAIL {failure}")
+        print(f"floorplan check: {len(check.failures)} failed")
+        return 1
+    print("floorplan check: passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
