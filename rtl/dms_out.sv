@@ -37,9 +37,9 @@ module dms_out (
       s31_eol   <= pixel_valid && pixel_eol;
     end
 
-  // The channels load only a valid pixel or the zeros that follow one. The
-  // gate stays open in reset so that the channels are cleared from the first
-  // edge, even at power-up.
+  // the channels load only a valid pixel or the zeros that follow one; the
+  // gate stays open in reset so that they clear from the first edge, even at
+  // power-up
   assign gate_enable = !rst_n || pixel_valid || s31_valid;
   assign load        = rst_n && pixel_valid;
 
