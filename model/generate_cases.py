@@ -37,6 +37,9 @@ OP_SHIFT = 4
 OP_LENGTH = {OP_SHIFT_UPDATE: 172, OP_RING_RESET: 4, OP_UPDATE: 1, OP_SHIFT: 171}
 # a ring reset op holds four edges low, so R0 + 2 is six edges after its start
 RING_RESET_QUIET = 6
+# the top's default N_GREEN, which the testbench simulates
+N_GREEN = 9
+
 RUNS = ("workload", "gaps", "frames", "extremes", "ring", "core_reset", "ring_reset",
         "width_change", "errors", "stop", "random")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -407,7 +410,8 @@ def run_gaps() -> Run:
     run = new_run("gaps", 2)
     run.idle_until(RESET_CYCLES + ACCEPT_DELAY)
     plan = ((8, (0, 1, 2, 3), 0), (8, (1,), 1), (10, (2, 3), 2), (12, (3, 0), 3),
-            (8, (0,), 0), (8, (1, 0, 0, 2), 1), (16, (0, 3), 0))
+            (8, (0,), 0), (8, (1, 0, 0, 2), 1), (16, (0, 3), 0),
+            (160, (1,), 1))
     for width, gaps, after in plan:
         scene = Scene(run.rng)
         run.frame(scene, width, gaps=gaps, expect=DEFAULT_SETTINGS)
@@ -796,7 +800,7 @@ class Case:
                 f"{self.pixels:7d} output pixels {self.known:7d} known")
 
 
-def build(name: str, n_green: int = 5) -> Case:
+def build(name: str, n_green: int = N_GREEN) -> Case:
     run = BUILDERS[name]()
     schedule = RingSchedule(run.ops)
     parse = parse_input(run.cycles)
@@ -825,7 +829,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Generate the Landrail-DMS testbench cases.")
     parser.add_argument("runs", nargs="*", default=list(RUNS), help="runs to build (default: all)")
     parser.add_argument("--out", default=CASES, help="folder of the case folders")
-    parser.add_argument("--n-green", type=int, default=5)
+    parser.add_argument("--n-green", type=int, default=N_GREEN)
     args = parser.parse_args(argv)
     for name in args.runs:
         if name not in BUILDERS:

@@ -1,5 +1,5 @@
 module dms #(
-    parameter int N_GREEN = 5
+    parameter int N_GREEN = 9
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,5 +1,6 @@
 import filecmp
 import os
+import re
 import random
 import sys
 from functools import lru_cache
@@ -457,3 +458,9 @@ def test_committed_cases_are_current(tmp_path):
             committed = os.path.join(gc.CASES, name, filename)
             assert os.path.exists(committed), f"{committed} missing, run model/generate_cases.py"
             assert filecmp.cmp(fresh, committed, shallow=False), f"{committed} is stale, run model/generate_cases.py"
+
+
+def test_cases_follow_the_top_parameter():
+    with open(os.path.join(os.path.dirname(gc.CASES), "..", "rtl", "dms.sv")) as handle:
+        default = re.search(r"parameter int N_GREEN = (\d+)", handle.read())
+    assert default and int(default.group(1)) == gc.N_GREEN
