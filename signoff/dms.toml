@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/synth/dms.v"
+synth = "build/flow/1_synth/dms.v"
 def = "build/flow/final/dms.def"
 gds = "build/flow/final/dms.gds"
 

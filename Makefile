@@ -1,0 +1,25 @@
+PYTHON ?= python3
+
+include flow/flow.mk
+
+SIGNOFF_CONFIG = signoff/dms.toml
+SIGNOFF_OUT = build/signoff
+
+.PHONY: all ci model-test cases bench signoff-function
+
+all: flow-detail flow-reports
+
+# checks run on every landing
+ci: model-test signoff-function flow-ci
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+cases:
+	$(PYTHON) model/generate_cases.py
+
+bench:
+	bash tests/run_bench.sh
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
