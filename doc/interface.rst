@@ -210,11 +210,12 @@ error                              outcome
 gap inside a line                  the line ends at the cluster before the gap;
                                    the clusters after it open a new line with
                                    no start of frame
-odd line length                    processed as an ordinary row; three or
-                                   more odd lines in a row with no idle
-                                   cycle between them can lose line-buffer
-                                   writes, and later pixels whose windows
-                                   read those columns carry undefined values
+odd line length                    processed as an ordinary row; odd
+                                   lines with too few idle cycles between
+                                   them (specification, Line buffers) can
+                                   lose line-buffer writes, and later pixels
+                                   whose windows read those columns carry
+                                   undefined values
 line of 4 to 7 clusters            processed as an ordinary row
 line of fewer than 4 clusters      dropped; it makes no row
 line longer than 4,096 clusters    closed at the 4,096th cluster; the next

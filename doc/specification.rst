@@ -273,8 +273,11 @@ register. A line starts on an even column, so the odd macro never reads in
 consecutive cycles and one waiting register serves it. The even macro reads in
 consecutive cycles only when a line of odd width (a protocol error) is followed
 without an idle cycle, so each even macro has a queue of two writes, and a
-read of a word that is still queued takes the queued word. Three or more such
-boundaries in a row overrun the queue, and one idle cycle drains it. Chip enable is high only in a macro's own read and write cycles,
+read of a word that is still queued takes the queued word. A line of odd
+width asks for one access more than it has cycles, so each one followed by no
+idle cycle leaves one more write waiting, and each idle cycle after the first
+behind such a line lets one out. More than two waiting writes overrun the
+queue. Chip enable is high only in a macro's own read and write cycles,
 including the writes that finish a line after its last cluster. A line of at
 least four clusters never reads a column before the previous line's write of
 that column is done, which is why shorter lines are dropped at the input.

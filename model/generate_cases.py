@@ -411,7 +411,7 @@ def run_gaps() -> Run:
     run.idle_until(RESET_CYCLES + ACCEPT_DELAY)
     plan = ((8, (0, 1, 2, 3), 0), (8, (1,), 1), (10, (2, 3), 2), (12, (3, 0), 3),
             (8, (0,), 0), (8, (1, 0, 0, 2), 1), (16, (0, 3), 0),
-            (160, (1,), 1))
+            (160, (1,), 1), (161, (0, 0, 2, 2), 1))
     for width, gaps, after in plan:
         scene = Scene(run.rng)
         run.frame(scene, width, gaps=gaps, expect=DEFAULT_SETTINGS)
