@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Hold into the SRAM macros at FF: worst slack at every macro input and the Vt of its launch register."""
+
+import argparse
+import re
+import sys
+
+COLUMNS = ["macro", "pin", "slack", "launch", "master"]
+VT = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
+VT_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}
+LISTED = 20
+
+
+class ReportError(Exception):
+    pass
+
+
+def read_table(path):
+    header = {}
+    rows = []
+    with open(path) as text:
+        lines = [line.rstrip("\n") for line in text if line.strip()]
+    for line in lines:
+        if line.startswith("# "):
+            key, _, value = line[2:].partition(" ")
+            header[key] = value
+    for key in ("stage", "corner", "parasitics", "clocks"):
+        if key not in header:
+            raise ReportError(f"{path}: no '{key}' line")
+    body = [(number, line) for number, line in enumerate(lines, 1) if not line.startswith("# ")]
+    if not body or body[0][1].split("\t") != COLUMNS:
+        raise ReportError(f"{path}: the column line is missing or changed")
+    for number, line in body[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(COLUMNS):
+            raise ReportError(f"{path}:{number}: cannot read '{line}'")
+        row = dict(zip(COLUMNS, fields))
+        if row["slack"] in ("tied", "none"):
+            row["vt"] = "-"
+        else:
+            try:
+                row["slack"] = float(row["slack"])
+            except ValueError:
+                raise ReportError(f"{path}:{number}: cannot read the slack in '{line}'") from None
+            match = VT.search(row["master"])
+            if not match:
+                raise ReportError(f"{path}:{number}: launch master {row['master']} has no known Vt suffix")
+            row["vt"] = VT_NAMES[match.group(1)]
+        rows.append(row)
+    if not any(isinstance(row["slack"], float) for row in rows):
+        raise ReportError(f"{path}: no timed macro input")
+    return header, rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--table", required=True, help="table written by flow/report_macro_hold.tcl")
+    parser.add_argument("--report")
+    args = parser.parse_args()
+
+    try:
+        header, rows = read_table(args.table)
+    except (OSError, ReportError) as error:
+        print(f"FAIL macro hold: {error}")
+        return 1
+    if header["corner"] != "ff":
+        print(f"FAIL macro hold: the table is at {header['corner']}, the check is at FF")
+        return 1
+
+    lines = [f"hold into the macros of {header['stage']} at FF ({header['parasitics']}, {header['clocks']} clocks)", "",
+             f"{'macro':36s} {'inputs':>6s} {'tied':>5s} {'worst ps':>9s} {'LVT':>5s} {'SLVT':>5s} {'RVT':>5s}  worst pin"]
+    for macro in sorted({row["macro"] for row in rows}):
+        own = [row for row in rows if row["macro"] == macro]
+        timed = [row for row in own if isinstance(row["slack"], float)]
+        tied = sum(row["slack"] == "tied" for row in own)
+        worst = min(timed, key=lambda row: row["slack"]) if timed else None
+        counts = {vt: sum(row["vt"] == vt for row in timed) for vt in ("LVT", "SLVT", "RVT")}
+        lines.append(f"{macro:36s} {len(own):6d} {tied:5d} "
+                     f"{worst['slack'] if worst else float('nan'):9.1f} {counts['LVT']:5d} {counts['SLVT']:5d} "
+                     f"{counts['RVT']:5d}  {worst['pin'] + ' from ' + worst['launch'] if worst else '-'}")
+
+    failures = []
+    for row in rows:
+        where = f"{row['macro']}/{row['pin']}"
+        if row["slack"] == "none":
+            failures.append(f"{where}: a register reaches it but no hold path was timed")
+        elif isinstance(row["slack"], float) and row["slack"] < 0:
+            failures.append(f"{where}: hold slack {row['slack']:.1f} ps from {row['launch']}")
+        if row["vt"] == "SLVT":
+            failures.append(f"{where}: launch register {row['launch']} is SLVT ({row['master']})")
+    lines.append("")
+    if failures:
+        lines += failures[:LISTED]
+        if len(failures) > LISTED:
+            lines.append(f"... and {len(failures) - LISTED} more")
+        lines.append(f"FAIL macro hold: {len(failures)} findings")
+    else:
+        lines.append("PASS macro hold")
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    if args.report:
+        with open(args.report, "w") as out:
+            out.write(text)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
