@@ -224,12 +224,12 @@ s8     dms_raw_lines       raw read registers beside the macros
 s9     dms_raw_lines       same-color rows of the five-row column, mirrored; write-back launched
 s10    dms_vresample       weighted terms
 s11    dms_vresample       Lc and Sc
-s12    dms_motion          horizontal window (column ``x+1`` arrives)
-s13    dms_motion          horizontal window (column ``x+2`` arrives)
+s12    dms_motion          scaled short sample ``Ss`` of the entering column, horizontal window (column ``x+1`` arrives)
+s13    dms_motion          horizontal window of ``Lc`` and ``Ss`` (column ``x+2`` arrives)
 s14    dms_motion          mirrored sites ``x-2``, ``x``, ``x+2``
-s15    dms_motion          scaled short samples
-s16    dms_motion          difference sum, shift and limit
-s17    dms_motion          table interpolation and saturation
+s15    dms_motion          difference sum ``D``
+s16    dms_motion          shift and limit, table entries ``T[i]`` and ``T[i+1]`` of the row's bank, fraction and saturation flag
+s17    dms_motion          interpolation and saturation override
 s18    dms_blend           products; fused read launched
 s19    dms_blend           sum and rounding (fused macro access)
 s20    dms_fused_lines     fused read registers beside the macros

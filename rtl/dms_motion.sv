@@ -83,27 +83,36 @@ module dms_motion (
         .gated_clk(gated_clk)
     );
 
+    // exposure scaling, once per column
+    // The unregistered product is also the east tap (x+2) of the mirror, so
+    // the multiply and the tap mux lie on one path into s14.
+    logic [7:0]  exposure_ratio;
+    logic [15:0] entering_short_scaled;
+
+    assign exposure_ratio = tag ? settings1[17:10] : settings0[17:10];
+    assign entering_short_scaled = 16'((short_center * exposure_ratio + 19'd4) >> 3);
+
     // horizontal window
-    // The input is the east tap (x+2). The two west taps keep stale data
-    // across an idle gap, which the mirror never selects.
+    // The two west taps keep stale data across an idle gap, which the mirror
+    // never selects.
     logic [10:0] s12_long;
-    logic [10:0] s12_short;
+    logic [15:0] s12_short_scaled;
     logic [10:0] s13_long;
-    logic [10:0] s13_short;
+    logic [15:0] s13_short_scaled;
     logic [10:0] s13_long_west1;
-    logic [10:0] s13_short_west1;
+    logic [15:0] s13_short_scaled_west1;
     logic [10:0] s13_long_west2;
-    logic [10:0] s13_short_west2;
+    logic [15:0] s13_short_scaled_west2;
 
     always_ff @(posedge gated_clk) begin
         s12_long <= long_center;
-        s12_short <= short_center;
+        s12_short_scaled <= entering_short_scaled;
         s13_long <= s12_long;
-        s13_short <= s12_short;
+        s13_short_scaled <= s12_short_scaled;
         s13_long_west1 <= s13_long;
-        s13_short_west1 <= s13_short;
+        s13_short_scaled_west1 <= s13_short_scaled;
         s13_long_west2 <= s13_long_west1;
-        s13_short_west2 <= s13_short_west1;
+        s13_short_scaled_west2 <= s13_short_scaled_west1;
     end
 
     // mirror offsets of the sites x-2 and x+2
@@ -148,113 +157,123 @@ module dms_motion (
         endcase
     end
 
-    logic [21:0] taps [5];
-    logic [21:0] west_site;
-    logic [21:0] east_site;
+    logic [26:0] taps [5];
+    logic [26:0] west_site;
+    logic [26:0] east_site;
 
-    assign taps[0] = {s13_long_west2, s13_short_west2};
-    assign taps[1] = {s13_long_west1, s13_short_west1};
-    assign taps[2] = {s13_long, s13_short};
-    assign taps[3] = {s12_long, s12_short};
-    assign taps[4] = {long_center, short_center};
+    assign taps[0] = {s13_long_west2, s13_short_scaled_west2};
+    assign taps[1] = {s13_long_west1, s13_short_scaled_west1};
+    assign taps[2] = {s13_long, s13_short_scaled};
+    assign taps[3] = {s12_long, s12_short_scaled};
+    assign taps[4] = {long_center, entering_short_scaled};
 
     always_comb begin
         west_site = '0;
         east_site = '0;
         for (int k = 0; k < 5; k++) begin
-            west_site = west_site | (taps[k] & {22{west_select[k]}});
-            east_site = east_site | (taps[k] & {22{east_select[k]}});
+            west_site = west_site | (taps[k] & {27{west_select[k]}});
+            east_site = east_site | (taps[k] & {27{east_select[k]}});
         end
     end
 
     // mirrored sites, index 0 is x-2, 1 is x, 2 is x+2
     logic [10:0] s14_long [3];
-    logic [10:0] s14_short [3];
-    logic [7:0]  s14_ratio;
+    logic [15:0] s14_short_scaled [3];
 
     always_ff @(posedge gated_clk) begin
-        s14_long[0] <= west_site[21:11];
-        s14_short[0] <= west_site[10:0];
+        s14_long[0] <= west_site[26:16];
+        s14_short_scaled[0] <= west_site[15:0];
         s14_long[1] <= s13_long;
-        s14_short[1] <= s13_short;
-        s14_long[2] <= east_site[21:11];
-        s14_short[2] <= east_site[10:0];
-        s14_ratio <= s13_tag ? settings1[17:10] : settings0[17:10];
+        s14_short_scaled[1] <= s13_short_scaled;
+        s14_long[2] <= east_site[26:16];
+        s14_short_scaled[2] <= east_site[15:0];
     end
 
-    // scaled short samples
-    logic [15:0] short_product [3];
-    logic [10:0] s15_long [3];
-    logic [15:0] s15_short_scaled [3];
-
-    always_comb begin
-        for (int k = 0; k < 3; k++) begin
-            short_product[k] = 16'((s14_short[k] * s14_ratio + 19'd4) >> 3);
-        end
-    end
-
-    always_ff @(posedge gated_clk) begin
-        for (int k = 0; k < 3; k++) begin
-            s15_long[k] <= s14_long[k];
-            s15_short_scaled[k] <= short_product[k];
-        end
-    end
-
-    // difference sum, shift and limit
-    logic [3:0]  motion_shift;
+    // difference sum
     logic [15:0] difference [3];
-    logic [17:0] difference_sum;
-    logic [17:0] shifted_sum;
-    logic [7:0]  s16_motion;
-    logic [10:0] s16_long;
-    logic [15:0] s16_short_scaled;
-
-    assign motion_shift = s15_tag ? settings1[32:29] : settings0[32:29];
+    logic [17:0] s15_difference_sum;
+    logic [3:0]  s15_motion_shift;
+    logic [10:0] s15_long;
+    logic [15:0] s15_short_scaled;
 
     always_comb begin
         for (int k = 0; k < 3; k++) begin
-            if (s15_short_scaled[k] >= {5'd0, s15_long[k]}) begin
-                difference[k] = s15_short_scaled[k] - {5'd0, s15_long[k]};
+            if (s14_short_scaled[k] >= {5'd0, s14_long[k]}) begin
+                difference[k] = s14_short_scaled[k] - {5'd0, s14_long[k]};
             end else begin
-                difference[k] = {5'd0, s15_long[k]} - s15_short_scaled[k];
+                difference[k] = {5'd0, s14_long[k]} - s14_short_scaled[k];
             end
         end
     end
 
-    assign difference_sum = {2'd0, difference[0]} + {2'd0, difference[1]} + {2'd0, difference[2]};
-    assign shifted_sum = difference_sum >> motion_shift;
-
     always_ff @(posedge gated_clk) begin
-        s16_motion <= (|shifted_sum[17:8]) ? 8'd255 : shifted_sum[7:0];
-        s16_long <= s15_long[1];
-        s16_short_scaled <= s15_short_scaled[1];
+        s15_difference_sum <= {2'd0, difference[0]} + {2'd0, difference[1]} + {2'd0, difference[2]};
+        s15_motion_shift <= s14_tag ? settings1[32:29] : settings0[32:29];
+        s15_long <= s14_long[1];
+        s15_short_scaled <= s14_short_scaled[1];
     end
 
-    // table interpolation
+    // shift, limit and table entries
     logic [10:0]  saturation_level;
-    logic [3:0]   index;
-    logic [3:0]   fraction;
+    logic [135:0] motion_table;
+    logic [17:0]  shifted_sum;
+    logic [7:0]   motion;
+    logic [15:0]  index;
     logic [7:0]   entry_low;
     logic [7:0]   entry_high;
-    logic [4:0]   low_share;
-    logic [7:0]   interpolated;
-    logic [7:0]   s17_weight;
-    logic [10:0]  s17_long;
-    logic [15:0]  s17_short_scaled;
+    logic [7:0]   s16_entry_low;
+    logic [7:0]   s16_entry_high;
+    logic [3:0]   s16_fraction;
+    logic         s16_saturated;
+    logic [10:0]  s16_long;
+    logic [15:0]  s16_short_scaled;
 
-    assign saturation_level = s16_tag ? settings1[28:18] : settings0[28:18];
-    assign index = s16_motion[7:4];
-    assign fraction = s16_motion[3:0];
+    assign saturation_level = s15_tag ? settings1[28:18] : settings0[28:18];
+    assign motion_table = s15_tag ? settings1[168:33] : settings0[168:33];
+    assign shifted_sum = s15_difference_sum >> s15_motion_shift;
+    assign motion = (|shifted_sum[17:8]) ? 8'd255 : shifted_sum[7:0];
+    assign index = 16'd1 << motion[7:4];
 
-    // The entries are picked from both banks before the bank select, so the
-    // tag drives 16 muxes instead of the whole table.
-    assign entry_low = s16_tag ? settings1[33 + 8 * index +: 8] : settings0[33 + 8 * index +: 8];
-    assign entry_high = s16_tag ? settings1[41 + 8 * index +: 8] : settings0[41 + 8 * index +: 8];
-    assign low_share = 5'd16 - {1'b0, fraction};
-    assign interpolated = 8'((entry_low * low_share + entry_high * fraction + 12'd8) >> 4);
+    // The table lies in the settings registers along the north edge. Its
+    // entries are picked and registered here, so that the long wires end in
+    // this rank and s17 keeps only the arithmetic. The bank is chosen first
+    // because the tag is known at the start of the cycle and the index late.
+    always_comb begin
+        entry_low = '0;
+        entry_high = '0;
+        for (int i = 0; i < 16; i++) begin
+            entry_low = entry_low | (motion_table[8 * i +: 8] & {8{index[i]}});
+            entry_high = entry_high | (motion_table[8 * i + 8 +: 8] & {8{index[i]}});
+        end
+    end
 
     always_ff @(posedge gated_clk) begin
-        s17_weight <= (s16_long >= saturation_level) ? 8'd0 : interpolated;
+        s16_entry_low <= entry_low;
+        s16_entry_high <= entry_high;
+        s16_fraction <= motion[3:0];
+        s16_saturated <= s15_long >= saturation_level;
+        s16_long <= s15_long;
+        s16_short_scaled <= s15_short_scaled;
+    end
+
+    // interpolation
+    // 16 T[i] has no bits below the rounding point, so T[i] is added after the
+    // shift and the result equals (T[i] (16 - f) + T[i+1] f + 8) >> 4.
+    logic signed [8:0]  step;
+    logic signed [13:0] step_product;
+    logic [7:0]         rounded_step;
+    logic [7:0]         interpolated;
+    logic [7:0]         s17_weight;
+    logic [10:0]        s17_long;
+    logic [15:0]        s17_short_scaled;
+
+    assign step = $signed({1'b0, s16_entry_high}) - $signed({1'b0, s16_entry_low});
+    assign step_product = step * $signed({1'b0, s16_fraction});
+    assign rounded_step = 8'((step_product + 14'sd8) >>> 4);
+    assign interpolated = s16_entry_low + rounded_step;
+
+    always_ff @(posedge gated_clk) begin
+        s17_weight <= s16_saturated ? 8'd0 : interpolated;
         s17_long <= s16_long;
         s17_short_scaled <= s16_short_scaled;
     end
