@@ -40,9 +40,21 @@ follows the table.
      - not routed
      - 22,978
      - 48,785
+   * - p3 (N_GREEN 9, motion ranks rebalanced)
+     - 958ba28
+     - detailed placement
+     - -5.7
+     - -5.7
+     - -7.8
+     - not routed
+     - not routed
+     - 22,882
+     - 48,644
 
 Records
 -------
 
 * p1_p2_first_placement.rst: the first placements, the cell count by unit
   and the choice of N_GREEN.
+* p3_motion_ranks.rst: the motion detector's ranks rebalanced, which brought
+  placed timing within 5% of the period.
