@@ -26,9 +26,9 @@ routing, GDS and the first whole sign-off run are open.
 | bench runs | all pass | 11 of 11 | sign-off bench check, 0a8cd41 |
 | coverage | 90% lines and branches | passes | sign-off coverage check, 75f3672 |
 | mutants | 26 of 30, 14 of 20 control | passes (6 survivors listed) | sign-off mutants check, 75f3672 |
-| placed setup slack at SS, func | at least -44 ps before the tree | -97.9 ps | p2, 0a8cd41 |
-| placed cells (N_GREEN = 9) | about 50,000 planned | 22,978 | p2, 0a8cd41 |
-| utilization, plan's measure | 53% at the outline | 52.5% | p2, 0a8cd41 |
+| placed setup slack at SS, func | at least -44 ps before the tree | -5.7 ps | p3, 958ba28 |
+| placed cells (N_GREEN = 9) | about 50,000 planned | 22,882 | p3, 958ba28 |
+| utilization, plan's measure | 53% at the outline | 53.0% | p3, 958ba28 |
 | setup and hold, both modes, SS and FF | no negative slack | not routed yet | open |
 | SLVT share | at most 28% of cells | not measured yet | open |
 | static IR drop | at most 3% per rail | not measured yet | open |
