@@ -222,8 +222,11 @@ run             cycles    seconds  content
 workload        84,596    0.79     16 lines of 4,096 clusters with no idle cycle and four
                                    more lines, one frame, with settings written through
                                    the ring before it
-gaps            928       0.08     frames of 8 to 16 clusters with 0 to 3 idle cycles
-                                   between lines and between frames
+gaps            3,511     0.10     frames of 8 to 16 clusters with 0 to 3 idle cycles
+                                   between lines and between frames, a 160-wide frame
+                                   with one-cycle gaps and a 161-wide frame with gaps
+                                   of 0, 0, 2 and 2 cycles, which fills the even
+                                   macros' write queues at high column addresses
 frames          10,256    0.14     five frames of 256 x 8 back to back, each with settings
                                    of its own written during the frame before
 extremes        12,304    0.16     the same with extreme settings (black level 0 and
@@ -291,6 +294,41 @@ exact cycle of a settings transfer is seen only through which frame takes
 the new settings, so a transfer a few cycles slower survives unless it
 crosses a bound.
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The last run of the sign-off mutant check (commit 958ba28) caught 27 of 30
+mutants over all modules and 17 of 20 in control logic, which meets both
+bars. Six survivors remain. Each was read against the RTL, and none is
+visible at the ports with the inputs that the interface allows, as argued
+here. No proof was run, so they stay listed.
+
+======================================  ==============================================
+mutant                                  why no run fails
+======================================  ==============================================
+dms_raw_lines.sv:136, a new write       the write goes out with the read's address
+issues while the port reads             and stale data, but the read returns the old
+                                        word and that column's own write-back
+                                        overwrites it three cycles later
+dms_raw_lines.sv:182, bit 6 of the      the second queue place is compared with a
+second queued write's address           read address only when a line re-reads a
+                                        column whose write still waits, which needs a
+                                        line shorter than the queue's delay, while
+                                        bit 6 needs a column of 128 or more
+dms_fused_lines.sv:214, write enable    as the first: a read becomes a write of stale
+stuck high                              data, which the column's write-back
+                                        overwrites
+dms_fused_lines.sv:37, no reset of      the flag is stale for one cycle after a core
+s20_fused_active                        reset; the stray write lands in a word that
+                                        the first accepted line writes again before
+                                        any existing row reads it
+dms_motion.sv:81, clock gate held open  power only: the gated registers take the same
+                                        values one stage later anyway
+dms_settings.sv:79, state code of the   changes only the cycle in which a transfer
+transfer after new data                 ends, which the case files place well inside
+                                        the update bounds
+======================================  ==============================================
+
 What is not covered
 -------------------
 
@@ -305,7 +343,7 @@ What is not covered
 * The case files assume ``P`` = 0.8889 ns. Another ``+period_ns`` moves the
   ring operations to other core cycles, and the expected outputs may no longer
   hold.
-* Only the default ``N_GREEN`` (5) is simulated.
+* Only the default ``N_GREEN`` (9) is simulated.
 * Outputs before the first reset are not judged.
 
 Running the testbench
