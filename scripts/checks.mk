@@ -13,7 +13,9 @@ STAGE_RANKS = bin:s6 vresample:s10 vresample:s11 motion:s15 motion:s16 motion:s1
 SLVT_MAX = 0.28
 MACRO_CLOCK_LEAD = 50
 
-.PHONY: checks check-stages check-vt check-clocks check-macro-hold check-regions check-scripts
+include tools/sim.mk
+
+.PHONY: checks check-stages check-vt check-clocks check-macro-hold check-regions check-scripts check-xprop clone-record
 
 $(CHECK_DIR):
 	@mkdir -p $@
@@ -53,4 +55,33 @@ check-regions: | $(CHECK_DIR)
 check-scripts:
 	$(PYTHON) -m pytest -q tests/test_scripts.py
 
-checks: check-stages check-vt check-clocks check-macro-hold check-regions
+# four-state run of the RTL; the same bench without any reset must fail
+XPROP_DIR = $(FLOW_DIR)/checks/xprop
+XPROP_FILES = $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.sv tb/fakeram7_2048x39.sv tests/xprop/dms_xprop_tb.sv
+
+check-xprop:
+	@mkdir -p $(XPROP_DIR)
+	$(call sim_run,$(XPROP_FILES),dms_xprop_tb,) > $(XPROP_DIR)/reset.log 2>&1 \
+	  || { grep -m 20 "ERROR\|error" $(XPROP_DIR)/reset.log; exit 1; }
+	@grep "^four-state\|^PASS" $(XPROP_DIR)/reset.log
+	@if $(call sim_run,$(XPROP_FILES),dms_xprop_tb,+no_reset) > $(XPROP_DIR)/no_reset.log 2>&1; then \
+	  echo "FAIL four-state: the run without a reset passed"; exit 1; \
+	  elif grep -q "ERROR.*out_valid x" $(XPROP_DIR)/no_reset.log; then echo "the run without a reset fails as it must"; \
+	  else tail -20 $(XPROP_DIR)/no_reset.log; exit 1; fi
+
+# cloning of high-fanout registers: fanout counted through buffers and inverters, slack at SS
+# with placement estimates, which leave out the tree and the routing, so a quarter of the period
+# counts as near failing; copies spread over the die took 100 to 250 ps from the shared data
+# input on the placed design, so that input needs a margin too
+export CLONE_MIN_FANOUT = 32
+export CLONE_SLACK_MARGIN = 222
+export CLONE_INPUT_MARGIN = 150
+export CLONE_LOADS_PER_COPY = 32
+export CLONE_MAX_COPIES = 8
+export CLONE_INVERTER = INVx2_ASAP7_75t_L
+CLONE_TABLE = $(FLOW_DIR)/11_clone.clones.tsv
+
+# the cloning stage itself is the flow's flow-clone; this turns its table into the record
+clone-record:
+	@test -f $(CLONE_TABLE) || { echo "FAIL: no $(CLONE_TABLE); run the cloning stage first"; exit 1; }
+	$(PYTHON) $(FLOW_ROOT)/clone_record.py --table $(CLONE_TABLE) $(if $(RECORD),--record runs/cloning.rst)

@@ -115,3 +115,40 @@ def test_macro_hold_refuses_another_corner(tmp_path):
     status, text = run("macro_hold.py", "--table", str(path))
     assert status == 1
     assert "the check is at FF" in text
+
+
+# cloning record
+
+def record(*arguments):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "clone_record.py"), *arguments],
+                            capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_clone_record_fails_when_copies_lose_loads():
+    status, text = record("--table", case("clone_record_bad", "lost_loads.tsv"))
+    assert status == 1
+    assert "u_window.s22_span_last: its copies drive fewer loads than it did" in text
+
+
+def test_clone_record_writes_the_run_record(tmp_path):
+    with open(case("clone_record_bad", "lost_loads.tsv")) as text:
+        table = text.read().replace("_clone2\t32\t", "_clone2\t48\t")
+    path = tmp_path / "clones.tsv"
+    path.write_text(table)
+    rst = tmp_path / "cloning.rst"
+    status, text = record("--table", str(path), "--record", str(rst))
+    assert status == 0, text
+    written = rst.read_text()
+    assert written.startswith("Cloning of high-fanout registers\n")
+    assert "clone2    48            580.6" in written
+
+
+def test_clone_record_fails_on_unreadable_settings(tmp_path):
+    with open(case("clone_record_bad", "lost_loads.tsv")) as text:
+        table = text.read().replace("max_copies 8", "max_copies")
+    path = tmp_path / "clones.tsv"
+    path.write_text(table)
+    status, text = record("--table", str(path))
+    assert status == 1
+    assert "cannot read '# settings" in text
