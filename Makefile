@@ -1,6 +1,7 @@
 PYTHON ?= python3
 
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF_CONFIG = signoff/dms.toml
 SIGNOFF_OUT = build/signoff
@@ -10,7 +11,7 @@ SIGNOFF_OUT = build/signoff
 all: flow-detail flow-reports
 
 # checks run on every landing
-ci: model-test signoff-function flow-ci
+ci: model-test signoff-function check-xprop flow-ci check-vt
 
 model-test:
 	$(PYTHON) -m pytest -q tests
