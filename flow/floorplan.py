@@ -13,6 +13,7 @@ import lef  # noqa: E402
 PAIRS = ["raw0", "raw1", "raw2", "fused0", "fused1"]
 REGIONS = ["west", "raw0", "raw1", "raw2", "motion", "fused0", "fused1", "east"]
 SITE_NAME = "asap7sc7p5t"
+M4_PITCH = 0.048
 
 
 def setting(name):
@@ -94,19 +95,22 @@ class Plan:
             halos = 1 if name in ("west", "east") else 2
             width[name] = halos * self.halo + share * region_weights[name] / total
 
+        # the SRAM pins are 24 nm tall on M4, so they must lie on M4 tracks to be reached; their
+        # centres sit 12 nm above a multiple of the pitch, as the tracks do, so y is a multiple too
+        bottom = round(math.ceil(core[1] / M4_PITCH - 1e-9) * M4_PITCH, 4)
         macros = []
         x = core[0] + width["west"]
         for pair in PAIRS:
             x = snap(x, self.site_w)
-            macros.append({"pair": pair, "side": "even", "x": x, "y": core[1], "orient": "MY"})
+            macros.append({"pair": pair, "side": "even", "x": x, "y": bottom, "orient": "MY"})
             x = snap(x + self.macro_w + width[pair], self.site_w)
-            macros.append({"pair": pair, "side": "odd", "x": x, "y": core[1], "orient": "R0"})
+            macros.append({"pair": pair, "side": "odd", "x": x, "y": bottom, "orient": "R0"})
             x += self.macro_w
             if pair == "raw2":
                 x += width["motion"]
             elif pair != PAIRS[-1]:
                 x += self.gap
-        top = round(core[1] + self.macro_h, 4)
+        top = round(bottom + self.macro_h, 4)
 
         boxes = {}
         boxes["west"] = [core[0], core[1], macros[0]["x"], top]

@@ -17,6 +17,7 @@ EAST = re.compile(r"^out_(valid|sof|eol|[rgb]\[\d+\])$")
 NORTH = re.compile(r"^(clk|rst_n|ring_(clk|rst_n|sdi|shift|update|sdo)|scan_en|test_mode|scan_(in|out)\[\d+\])$")
 SETTING = re.compile(r"^\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$")
 EPSILON = 0.0015
+M4_PITCH = 0.048
 
 
 def read_settings(path):
@@ -114,7 +115,8 @@ def main():
         wanted = "FN" if slot.endswith("even") else "N"
         check.expect(component.orient == wanted,
                      f"macro {slot} is {component.orient}; its pins must face the pair's channel ({wanted})")
-        check.expect(abs(y - core[1]) <= EPSILON, f"macro {slot} is not on the south edge of the core")
+        # the macro may stand up to one M4 pitch above the core edge, which puts its pins on tracks
+        check.expect(-EPSILON <= y - core[1] <= M4_PITCH + EPSILON, f"macro {slot} is not on the south edge of the core")
     if len(boxes) == len(order):
         xs = [boxes[slot][0] for slot in order]
         check.expect(xs == sorted(xs), "macros are not west to east in data-flow order")
@@ -219,10 +221,21 @@ def main():
     scan_masters = tuple(pair.split(":")[1] for pair in settings["SCAN_MAP"].split())
     flops = sum(1 for c in design.components if c.master.startswith(scan_masters))
     check.expect(flops, "no scan flops in the DEF")
+    # a scan input reaches its first SI through the port buffer and any hold cells
+    masters = {c.name: c.master for c in design.components}
+    net_of = {pin: name for name, connections in design.nets.items() for pin in connections}
     chains = 0
     for connections in design.nets.values():
-        if any(i == "PIN" and p.startswith("scan_in") for i, p in connections) and any(p == "SI" for _, p in connections):
-            chains += 1
+        if not any(i == "PIN" and p.startswith("scan_in") for i, p in connections):
+            continue
+        for _ in range(16):
+            if any(p == "SI" for _, p in connections):
+                chains += 1
+                break
+            passing = [i for i, p in connections if p == "A" and masters.get(i, "").startswith(("BUF", "HB"))]
+            if len(passing) != 1 or (passing[0], "Y") not in net_of:
+                break
+            connections = design.nets[net_of[(passing[0], "Y")]]
     if chains == 0:
         check.notes.append(f"{flops} scan flops, chains not stitched yet")
     else:
