@@ -33,10 +33,48 @@ proc save_stage {} {
 # timing setup shared by the stages that time
 proc read_timing {} {
     read_sdc $::env(SYNTH_SDC)
+    wire_values
+}
+
+proc wire_values {} {
     source [file join $::platform setRC.tcl]
     lassign [split $::env(SIGNAL_LAYERS) -] low high
     lassign [split $::env(CLOCK_LAYERS) -] clock_low clock_high
     set_routing_layers -signal $low-$high -clock $clock_low-$clock_high
+
+    # the platform estimates clock wires at 51 ohm/um, but the tree runs on M5 with 19
+    set_wire_rc -clock -layer M5
+
+    # the platform leaves M8 and M9 without resistance
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# worst slacks of a stage: setup at SS, hold at FF (or SS alone before the tree), SLVT share
+proc report_stage {name} {
+    set scenes [sta::scenes]
+    set setup [expr {[sta::worst_slack_scene [lindex $scenes 0] max] * 1e12}]
+    set tns [expr {[sta::total_negative_slack_scene_cmd [lindex $scenes 0] max] * 1e12}]
+    set hold [expr {[sta::worst_slack_scene [lindex $scenes end] min] * 1e12}]
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} {
+            continue
+        }
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set row [list $name [format %.1f $setup] [format %.1f $tns] [format %.1f $hold] $cells \
+        [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]]
+    puts "stage [join $row { }]"
+    file mkdir $::env(REPORT_DIR)
+    set out [open [file join $::env(REPORT_DIR) stages.tsv] a]
+    puts $out [join $row \t]
+    close $out
 }
 
 # the same cells that synthesis leaves alone stay out of repair

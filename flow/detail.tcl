@@ -6,4 +6,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+estimate_parasitics -placement
+report_stage detail
+
 save_stage

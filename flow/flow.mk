@@ -20,7 +20,15 @@ SYNTH_NETLIST = $(FLOW_DIR)/1_synth/$(DESIGN_TOP).v
 PLAN_JSON = $(FLOW_DIR)/plan/plan.json
 PLAN_TCL = $(FLOW_DIR)/plan/plan.tcl
 PINS_TCL = $(FLOW_DIR)/plan/pins.tcl
-PLACED_DEF = $(FLOW_DIR)/8_place.def
+DETAIL_ODB = $(FLOW_DIR)/12_detail.odb
+DETAIL_DEF = $(FLOW_DIR)/12_detail.def
+DETAIL_NETLIST = $(FLOW_DIR)/12_detail.v
+SCAN_CHAIN_LIST = $(FLOW_DIR)/scan_chains.tsv
+FINAL_DEF = $(FLOW_DIR)/final/$(DESIGN_TOP).def
+FINAL_NETLIST = $(FLOW_DIR)/final/$(DESIGN_TOP).v
+FINAL_GDS = $(FLOW_DIR)/final/$(DESIGN_TOP).gds
+CLONE_SCRIPT ?= $(wildcard $(FLOW_ROOT)/clone.tcl)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # stage hashes: a stage reruns only when its own files, its settings or an earlier stage change
 define stage_hash
@@ -38,17 +46,27 @@ $(eval $(call stage_hash,taps,pins,$(FLOW_ROOT)/taps.tcl,TAP_MASTER TAP_DISTANCE
 $(eval $(call stage_hash,pdn,taps,$(FLOW_ROOT)/pdn.tcl,PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_M8_PITCH SUPPLY_LAYERS))
 $(eval $(call stage_hash,scan,pdn,$(FLOW_ROOT)/scan_swap.tcl,SCAN_MAP))
 $(eval $(call stage_hash,place,scan,$(FLOW_ROOT)/place.tcl $(SYNTH_SDC),PLACE_DENSITY PLACE_SEED SIGNAL_LAYERS CLOCK_LAYERS))
-$(eval $(call stage_hash,repair,place,$(FLOW_ROOT)/repair.tcl,))
-$(eval $(call stage_hash,detail,repair,$(FLOW_ROOT)/detail.tcl,))
+$(eval $(call stage_hash,stitch,place,$(FLOW_ROOT)/scan_stitch.tcl,SCAN_CHAINS SCAN_RING_CHAIN))
+$(eval $(call stage_hash,repair,stitch,$(FLOW_ROOT)/repair.tcl,))
+$(eval $(call stage_hash,clone,repair,$(FLOW_ROOT)/common.tcl $(CLONE_SCRIPT),CLONE_SCRIPT))
+$(eval $(call stage_hash,detail,clone,$(FLOW_ROOT)/detail.tcl,))
+$(eval $(call stage_hash,cts,detail,$(FLOW_ROOT)/cts.tcl $(FLOW_ROOT)/tree_common.tcl,CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_LEAD))
+$(eval $(call stage_hash,timing,cts,$(FLOW_ROOT)/timing.tcl $(FLOW_ROOT)/tree_common.tcl,SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call stage_hash,groute,timing,$(FLOW_ROOT)/groute.tcl $(FLOW_ROOT)/tree_common.tcl,ROUTE_ADJUSTMENTS SIGNAL_LAYERS CLOCK_LAYERS))
+$(eval $(call stage_hash,route,groute,$(FLOW_ROOT)/route.tcl $(FLOW_ROOT)/tree_common.tcl,ROUTE_SEED))
+$(eval $(call stage_hash,fill,route,$(FLOW_ROOT)/fill.tcl,FILL_CELLS))
+$(eval $(call stage_hash,eco,fill,$(FLOW_ROOT)/eco.tcl $(FLOW_ROOT)/tree_common.tcl,SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call stage_hash,final,eco,$(FLOW_ROOT)/final.tcl,))
+$(eval $(call stage_hash,gds,final,$(FLOW_ROOT)/gds.py,))
 
-$(STAMPS) $(LOGS) $(REPORTS) $(FLOW_DIR)/plan $(FLOW_DIR)/1_synth:
+$(STAMPS) $(LOGS) $(REPORTS) $(FLOW_DIR)/plan $(FLOW_DIR)/1_synth $(FLOW_DIR)/final:
 	@mkdir -p $@
 
 # each stage logs its wall time in seconds to logs/times.tsv
 timed = start=$$(date +%s); $(1); status=$$?; \
 	printf '%s\t%s\n' $(2) $$(( $$(date +%s) - start )) >> $(LOGS)/times.tsv; exit $$status
 
-pnr_stage = STAGE_IN=$(1) STAGE_OUT=$(2) PLAN_TCL=$(PLAN_TCL) PINS_TCL=$(PINS_TCL) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+pnr_stage = STAGE_IN=$(1) STAGE_OUT=$(2) REPORT_DIR=$(REPORTS) PLAN_TCL=$(PLAN_TCL) PINS_TCL=$(PINS_TCL) SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	$(PNR_RUN) -log $(LOGS)/$(3).log $(FLOW_ROOT)/$(3).tcl > /dev/null
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.hash | $(FLOW_DIR)/1_synth $(LOGS)
@@ -83,56 +101,104 @@ $(FLOW_DIR)/7_scan.odb: $(STAMPS)/scan.hash $(FLOW_DIR)/6_pdn.odb
 $(FLOW_DIR)/8_place.odb: $(STAMPS)/place.hash $(FLOW_DIR)/7_scan.odb
 	$(call timed,$(call pnr_stage,$(FLOW_DIR)/7_scan,$(basename $@),place),place)
 
-$(FLOW_DIR)/9_repair.odb: $(STAMPS)/repair.hash $(FLOW_DIR)/8_place.odb
-	$(call timed,$(call pnr_stage,$(FLOW_DIR)/8_place,$(basename $@),repair),repair)
+$(FLOW_DIR)/9_stitch.odb: $(STAMPS)/stitch.hash $(FLOW_DIR)/8_place.odb
+	$(call timed,SCAN_CHAIN_LIST=$(SCAN_CHAIN_LIST) $(call pnr_stage,$(FLOW_DIR)/8_place,$(basename $@),scan_stitch),stitch)
 
-$(FLOW_DIR)/10_detail.odb: $(STAMPS)/detail.hash $(FLOW_DIR)/9_repair.odb
-	$(call timed,$(call pnr_stage,$(FLOW_DIR)/9_repair,$(basename $@),detail),detail)
+$(FLOW_DIR)/10_repair.odb: $(STAMPS)/repair.hash $(FLOW_DIR)/9_stitch.odb
+	$(call timed,$(call pnr_stage,$(FLOW_DIR)/9_stitch,$(basename $@),repair),repair)
+
+# cloning of the high-fanout phase and setting registers; with no script (CLONE_SCRIPT empty)
+# the stage passes its input on unchanged
+$(FLOW_DIR)/11_clone.odb: $(STAMPS)/clone.hash $(FLOW_DIR)/10_repair.odb
+ifneq ($(CLONE_SCRIPT),)
+	$(call timed,$(call pnr_stage,$(FLOW_DIR)/10_repair,$(basename $@),clone),clone)
+else
+	cp $(FLOW_DIR)/10_repair.odb $@
+	cp $(FLOW_DIR)/10_repair.def $(basename $@).def
+	@echo "no clone script: 11_clone is a copy of 10_repair"
+endif
+
+$(DETAIL_ODB): $(STAMPS)/detail.hash $(FLOW_DIR)/11_clone.odb
+	$(call timed,$(call pnr_stage,$(FLOW_DIR)/11_clone,$(basename $@),detail),detail)
+
+$(FLOW_DIR)/13_cts.odb: $(STAMPS)/cts.hash $(DETAIL_ODB)
+	$(call timed,$(call pnr_stage,$(basename $(DETAIL_ODB)),$(basename $@),cts),cts)
+
+$(FLOW_DIR)/14_timing.odb: $(STAMPS)/timing.hash $(FLOW_DIR)/13_cts.odb
+	$(call timed,$(call pnr_stage,$(FLOW_DIR)/13_cts,$(basename $@),timing),timing)
+
+$(FLOW_DIR)/15_groute.odb: $(STAMPS)/groute.hash $(FLOW_DIR)/14_timing.odb
+	$(call timed,$(call pnr_stage,$(FLOW_DIR)/14_timing,$(basename $@),groute),groute)
+
+$(FLOW_DIR)/16_route.odb: $(STAMPS)/route.hash $(FLOW_DIR)/15_groute.odb
+	$(call timed,$(call pnr_stage,$(FLOW_DIR)/15_groute,$(basename $@),route),route)
+
+$(FLOW_DIR)/17_fill.odb: $(STAMPS)/fill.hash $(FLOW_DIR)/16_route.odb
+	$(call timed,$(call pnr_stage,$(FLOW_DIR)/16_route,$(basename $@),fill),fill)
+
+$(FLOW_DIR)/18_eco.odb: $(STAMPS)/eco.hash $(FLOW_DIR)/17_fill.odb
+	$(call timed,STAGE_SPEF=$(FLOW_DIR)/16_route.spef $(call pnr_stage,$(FLOW_DIR)/17_fill,$(basename $@),eco),eco)
+
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMPS)/final.hash $(FLOW_DIR)/18_eco.odb | $(FLOW_DIR)/final
+	$(call timed,FINAL_NETLIST=$(FINAL_NETLIST) $(call pnr_stage,$(FLOW_DIR)/18_eco,$(basename $(FINAL_DEF)),final),final)
+
+$(FINAL_GDS): $(STAMPS)/gds.hash $(FINAL_DEF)
+	$(call timed,$(KLAYOUT_PYTHON) $(FLOW_ROOT)/gds.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) \
+	  --out $@ > $(LOGS)/gds.log 2>&1,gds)
+	@tail -1 $(LOGS)/gds.log
+
+$(REPORTS)/layout_final.png: $(FINAL_DEF) | $(REPORTS)
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=1000 $(VIEW_RUN) $(FLOW_ROOT)/images.tcl > $(LOGS)/images_final.log 2>&1
 
 # reports of the placed design
-$(REPORTS)/timing.rpt: $(FLOW_DIR)/10_detail.odb | $(REPORTS)
-	STAGE_IN=$(FLOW_DIR)/10_detail REPORT_DIR=$(REPORTS) $(PNR_RUN) -log $(LOGS)/report_timing.log \
+$(REPORTS)/timing.rpt: $(DETAIL_ODB) | $(REPORTS)
+	STAGE_IN=$(basename $(DETAIL_ODB)) REPORT_DIR=$(REPORTS) $(PNR_RUN) -log $(LOGS)/report_timing.log \
 	  $(FLOW_ROOT)/report_timing.tcl > /dev/null
 	@tail -1 $(LOGS)/report_timing.log
 
-$(REPORTS)/regions.rpt: $(FLOW_DIR)/10_detail.odb $(FLOW_ROOT)/report_regions.py | $(REPORTS)
-	$(PYTHON) $(FLOW_ROOT)/report_regions.py --def $(FLOW_DIR)/10_detail.def --plan $(PLAN_JSON) \
+$(REPORTS)/regions.rpt: $(DETAIL_ODB) $(FLOW_ROOT)/report_regions.py | $(REPORTS)
+	$(PYTHON) $(FLOW_ROOT)/report_regions.py --def $(DETAIL_DEF) --plan $(PLAN_JSON) \
 	  --report $@ --image $(REPORTS)/density.png
 
-$(REPORTS)/layout.png: $(FLOW_DIR)/10_detail.odb | $(REPORTS)
-	IMAGE_DEF=$(FLOW_DIR)/10_detail.def IMAGE_DIR=$(REPORTS) $(VIEW_RUN) $(FLOW_ROOT)/images.tcl > $(LOGS)/images.log 2>&1
+$(REPORTS)/layout.png: $(DETAIL_ODB) | $(REPORTS)
+	IMAGE_DEF=$(DETAIL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=1600 $(VIEW_RUN) $(FLOW_ROOT)/images.tcl > $(LOGS)/images.log 2>&1
 
 # checks for continuous integration
 CHECK_CASE = tests/cases/floorplan_bad
 
-flow-check: $(FLOW_DIR)/10_detail.odb
+flow-check: $(DETAIL_ODB)
 	STAGE_IN=$(FLOW_DIR)/8_place $(PNR_RUN) -log $(LOGS)/check_placed.log $(FLOW_ROOT)/check_placed.tcl > /dev/null \
 	  || { grep -A40 "check failed" $(LOGS)/check_placed.log; exit 1; }
 	@tail -1 $(LOGS)/check_placed.log
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/10_detail.def --floorplan-def $(FLOW_DIR)/7_scan.def \
+	$(PYTHON) scripts/check_floorplan.py --def $(DETAIL_DEF) --floorplan-def $(FLOW_DIR)/7_scan.def \
 	  --settings $(FLOW_ROOT)/settings.mk
 	@if $(PYTHON) scripts/check_floorplan.py --def $(CHECK_CASE)/bad.def --settings $(FLOW_ROOT)/settings.mk \
 	  > $(LOGS)/check_bad.log 2>&1; then echo "the bad floorplan case passed"; exit 1; \
 	  elif grep -q "^FAIL" $(LOGS)/check_bad.log; then echo "the bad floorplan case fails as it must"; \
 	  else cat $(LOGS)/check_bad.log; exit 1; fi
 
-$(FLOW_DIR)/10_detail.v: $(FLOW_DIR)/10_detail.odb
-	STAGE_IN=$(FLOW_DIR)/10_detail NETLIST_OUT=$@ $(PNR_RUN) -log $(LOGS)/write_netlist.log \
+$(DETAIL_NETLIST): $(DETAIL_ODB)
+	STAGE_IN=$(basename $(DETAIL_ODB)) NETLIST_OUT=$@ $(PNR_RUN) -log $(LOGS)/write_netlist.log \
 	  $(FLOW_ROOT)/write_netlist.tcl > /dev/null
 
-flow-equiv: $(FLOW_DIR)/10_detail.v
+flow-equiv: $(DETAIL_NETLIST)
 	$(call equiv_run,$(FLOW_DIR)/equiv,$<)
 
-flow-early: $(FLOW_DIR)/10_detail.odb
-	$(SIGNOFF_EARLY) $(FLOW_DIR)/10_detail.def
+flow-early: $(DETAIL_ODB)
+	$(SIGNOFF_EARLY) $(DETAIL_DEF)
 
 flow-reports: $(REPORTS)/timing.rpt $(REPORTS)/regions.rpt $(REPORTS)/layout.png
 	@cat $(LOGS)/times.tsv
 
 flow-ci: flow-check flow-equiv flow-early
 
+# whole sign-off of the final layout; the configuration names build/flow's outputs
+flow-signoff: $(FINAL_GDS)
+	$(SIGNOFF_RUN) signoff/dms.toml
+
 .PHONY: FORCE flow-synth flow-floorplan flow-macros flow-pins flow-taps flow-pdn flow-scan flow-place \
-	flow-repair flow-detail flow-reports flow-check flow-equiv flow-early flow-ci flow-clean
+	flow-stitch flow-repair flow-clone flow-detail flow-cts flow-timing flow-groute flow-route flow-fill \
+	flow-eco flow-final flow-gds flow-signoff flow-reports flow-check flow-equiv flow-early flow-ci flow-clean
 FORCE:
 
 flow-synth: $(SYNTH_NETLIST)
@@ -143,8 +209,18 @@ flow-taps: $(FLOW_DIR)/5_taps.odb
 flow-pdn: $(FLOW_DIR)/6_pdn.odb
 flow-scan: $(FLOW_DIR)/7_scan.odb
 flow-place: $(FLOW_DIR)/8_place.odb
-flow-repair: $(FLOW_DIR)/9_repair.odb
-flow-detail: $(FLOW_DIR)/10_detail.odb
+flow-stitch: $(FLOW_DIR)/9_stitch.odb
+flow-repair: $(FLOW_DIR)/10_repair.odb
+flow-clone: $(FLOW_DIR)/11_clone.odb
+flow-detail: $(DETAIL_ODB)
+flow-cts: $(FLOW_DIR)/13_cts.odb
+flow-timing: $(FLOW_DIR)/14_timing.odb
+flow-groute: $(FLOW_DIR)/15_groute.odb
+flow-route: $(FLOW_DIR)/16_route.odb
+flow-fill: $(FLOW_DIR)/17_fill.odb
+flow-eco: $(FLOW_DIR)/18_eco.odb
+flow-final: $(FINAL_DEF)
+flow-gds: $(FINAL_GDS) $(REPORTS)/layout_final.png
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

@@ -6,4 +6,4 @@ read_lef [file join $lefs asap7sc7p5t_28_SL_1x_220121a.lef]
 read_lef [file join $lefs fakeram7_2048x39.lef]
 read_def $::env(IMAGE_DEF)
 
-save_image -width 1600 $::env(IMAGE_DIR)/layout.png
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)

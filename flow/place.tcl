@@ -5,4 +5,7 @@ bar_cells
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+estimate_parasitics -placement
+report_stage place
+
 save_stage

@@ -50,3 +50,21 @@ export SUPPLY_LAYERS = M8 M9
 # placement
 export PLACE_DENSITY = 0.65
 export PLACE_SEED = 1
+
+# clock tree
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_MAX_SKEW = 30
+export MACRO_CLOCK_LEAD = 50
+
+# timing repair behind the tree
+export SETUP_MARGIN = 5
+export HOLD_MARGIN = 5
+
+# global route: share of each layer's tracks held back
+export ROUTE_ADJUSTMENTS = M2:0.1 M3-M7:0.2
+
+# fill
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

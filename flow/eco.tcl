@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] tree_common.tcl]
+load_corners_stage
+read_tree_timing $::env(STAGE_SPEF)
+bar_cells
+report_stage before_eco
+
+# a round only where the routed timing misses: repair on the extracted parasitics, then the
+# router mends the wires of the nets that changed
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+if {$setup < 0 || $hold < 0} {
+    remove_fillers
+    global_route -start_incremental
+    if {$setup < 0} {
+        repair_timing -setup
+    }
+    if {[sta::worst_slack -min] < 0} {
+        repair_hold 0
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    save_stage
+    extract_stage
+} else {
+    save_stage
+}
+
+check_launch_registers
+report_macro_hold
+report_stage eco

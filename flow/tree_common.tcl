@@ -1,0 +1,94 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# behind the tree, setup is repaired at SS and hold at FF; the SRAM has one view, read for both
+proc read_corners {} {
+    define_corners ss ff
+    set libs [file join $::platform lib NLDM]
+    foreach {corner tag} {ss SS ff FF} {
+        foreach vt {LVT SLVT} {
+            foreach group {AO INVBUF OA SIMPLE} {
+                read_liberty -corner $corner [glob [file join $libs asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]]
+            }
+            read_liberty -corner $corner [file join $libs asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib]
+        }
+        read_liberty -corner $corner [file join $libs fakeram7_2048x39.lib]
+    }
+}
+
+proc load_corners_stage {} {
+    read_corners
+    read_db $::env(STAGE_IN).odb
+}
+
+# behind the tree the port budgets count from the mean clock arrival, so the SDC is read
+# again once the parasitics are there
+proc read_tree_timing {parasitics} {
+    wire_values
+    if {[file exists $parasitics]} {
+        foreach scene [sta::scenes] {
+            read_spef -corner [$scene name] $parasitics
+        }
+    } else {
+        estimate_parasitics -$parasitics
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(SYNTH_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+# extraction drops the router's patches, so it runs once the stage is saved
+proc extract_stage {} {
+    set spef $::env(STAGE_OUT).spef
+    extract_parasitics -ext_model_file [file join $::platform rcx_patterns.rules]
+    write_spef $spef
+    read_tree_timing $spef
+}
+
+# the registers that launch into the SRAMs stay LVT, since the SRAM clock leads theirs and an
+# SLVT clock-to-output leaves no hold at FF
+proc check_launch_registers {} {
+    set block [ord::get_db_block]
+    set count 0
+    set fast {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(FP_MACRO_MASTER)} {
+            continue
+        }
+        set name [$inst getName]
+        foreach start [get_fanin -to [get_pins "$name/we_in $name/ce_in $name/addr_in* $name/wd_in*"] -startpoints_only] {
+            set register [$block findInst [get_full_name [get_cells -of_objects $start]]]
+            if {$register eq "NULL" || [$register findITerm CLK] eq "NULL"} {
+                continue
+            }
+            incr count
+            if {[string match *_SL [[$register getMaster] getName]]} {
+                lappend fast [$register getName]
+            }
+        }
+    }
+    puts "launch registers of the SRAMs: $count, SLVT [llength $fast]"
+    if {[llength $fast]} {
+        error "SLVT registers launch into the SRAMs: [lrange $fast 0 9]"
+    }
+}
+
+# hold into the SRAM inputs at FF
+proc report_macro_hold {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::env(FP_MACRO_MASTER)} {
+            set name [$inst getName]
+            lappend pins {*}[get_pins "$name/we_in $name/ce_in $name/addr_in* $name/wd_in*"]
+        }
+    }
+    report_checks -path_delay min -to $pins -scenes [lindex [sta::scenes] end] -digits 1 -format end \
+        -group_path_count 5
+}
+
+# hold repair may use the delay cells, which the bar on *xp* cells otherwise keeps out; with
+# buffers alone the scan paths take several cells each
+proc repair_hold {margin} {
+    unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+    repair_timing -hold -hold_margin $margin
+    bar_cells
+}
