@@ -1,0 +1,82 @@
+# hand-off views of the hard macro; the top Makefile includes this file after flow.mk
+
+HANDOFF_ROOT := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+include $(HANDOFF_ROOT)/../tools/handoff.mk
+
+HANDOFF_DIR = build/handoff
+HANDOFF_WORK = build/handoff_work
+
+# the views come from the routed database; a trial on a placed stage takes estimated wires
+# and ideal clocks: make handoff-views HANDOFF_STAGE=build/flow/12_detail HANDOFF_WIRES=placed
+HANDOFF_STAGE ?= $(FLOW_DIR)/final/$(DESIGN_TOP)
+HANDOFF_WIRES ?= routed
+HANDOFF_CORNERS = SS FF
+
+HANDOFF_LAYOUT = $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.spef
+HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_CONSTRAINTS = $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
+HANDOFF_GDS = $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+
+.PHONY: handoff handoff-views handoff-check handoff-clean
+
+handoff: handoff-check $(HANDOFF_GDS)
+	@test -s $(HANDOFF_GDS) || { echo "FAIL $(HANDOFF_GDS) is empty"; exit 1; }
+	@echo "views from $(HANDOFF_STAGE).odb ($(HANDOFF_WIRES)) in $(HANDOFF_DIR)"
+
+handoff-views: $(HANDOFF_LAYOUT) $(HANDOFF_MODELS) $(HANDOFF_CONSTRAINTS)
+
+$(HANDOFF_DIR) $(HANDOFF_WORK):
+	@mkdir -p $@
+
+# the final stage writes its database beside its DEF
+$(FLOW_DIR)/final/$(DESIGN_TOP).odb: $(FINAL_DEF)
+	@test -f $@ || { echo "no $@ beside $(FINAL_DEF)"; exit 1; }
+
+# a change of input stage or wires rebuilds every view
+$(HANDOFF_WORK)/source: FORCE | $(HANDOFF_WORK)
+	@echo '$(HANDOFF_STAGE) $(HANDOFF_WIRES)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_LAYOUT) &: $(HANDOFF_STAGE).odb $(HANDOFF_WORK)/source $(FLOW_ROOT)/handoff.tcl $(FLOW_ROOT)/common.tcl \
+		| $(HANDOFF_DIR)
+	STAGE_IN=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WIRES=$(HANDOFF_WIRES) \
+	  $(HANDOFF_RUN) -log $(HANDOFF_WORK)/layout.log $(FLOW_ROOT)/handoff.tcl > /dev/null
+
+# the models are written from the functional constraints less set_driving_cell
+$(HANDOFF_WORK)/views.sdc: $(SYNTH_SDC) | $(HANDOFF_WORK)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.spef $(HANDOFF_WORK)/views.sdc \
+		$(FLOW_ROOT)/handoff_timing.tcl
+	STAGE_IN=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WIRES=$(HANDOFF_WIRES) HANDOFF_CORNER=$* \
+	  HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc \
+	  $(HANDOFF_RUN) -log $(HANDOFF_WORK)/timing_$*.log $(FLOW_ROOT)/handoff_timing.tcl > /dev/null
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc: $(SYNTH_SDC) | $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc: $(SHIFT_SDC) | $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_GDS): $(FINAL_GDS) | $(HANDOFF_DIR)
+	cp $< $@
+
+# the abstract against the RTL's ports, with a copy of one pin turned round that must fail, and
+# both models read back as one design at two corners
+HANDOFF_RTL = $(filter %/$(DESIGN_TOP).sv,$(RTL_FILES))
+
+handoff-check: handoff-views
+	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef --rtl $(HANDOFF_RTL) --top $(DESIGN_TOP)
+	@sed '0,/DIRECTION INPUT/s//DIRECTION OUTPUT/' $(HANDOFF_DIR)/$(DESIGN_TOP).lef > $(HANDOFF_WORK)/bad.lef
+	@if $(PYTHON) scripts/check_abstract.py --lef $(HANDOFF_WORK)/bad.lef --rtl $(HANDOFF_RTL) --top $(DESIGN_TOP) \
+	  > $(HANDOFF_WORK)/check_bad.log 2>&1; then echo "the abstract with a turned pin passed"; exit 1; \
+	  elif grep -q "^FAIL" $(HANDOFF_WORK)/check_bad.log; then echo "the abstract with a turned pin fails as it must"; \
+	  else cat $(HANDOFF_WORK)/check_bad.log; exit 1; fi
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) $(MODEL_CHECK_RUN) $(FLOW_ROOT)/check_models.tcl \
+	  > $(HANDOFF_WORK)/check_models.log 2>&1 || { grep -h "FAIL\|Error" $(HANDOFF_WORK)/check_models.log; exit 1; }
+	@tail -2 $(HANDOFF_WORK)/check_models.log
+	@for view in $(HANDOFF_LAYOUT) $(HANDOFF_MODELS) $(HANDOFF_CONSTRAINTS); do \
+	  test -s $$view || { echo "FAIL $$view is empty"; exit 1; }; done
+
+handoff-clean:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
