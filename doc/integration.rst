@@ -25,6 +25,12 @@ view                use
 ``dms_shift.sdc``   constraints of the scan shift mode
 ==================  ==========================================================
 
+The views are written from the routed database. The timing models are those of
+the functional mode. They carry the block's clock insertion delay, so a top
+must time them with propagated clocks, and ``scan_en`` and ``test_mode`` have
+no arcs because the mode holds them low. ASAP7 has one set of extraction rules,
+so ``dms_SS.spef`` also serves timing at FF.
+
 The reference model is ``model/dms_model.py`` (Python 3, no packages beyond
 the standard library). It takes the cycles of the pixel port and the settings
 of each frame and gives the expected output of every cycle.
