@@ -2,6 +2,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/dms.toml
 SIGNOFF_OUT = build/signoff
