@@ -366,3 +366,75 @@ The sign-off command runs the same runs with ``signoff run signoff/dms.toml
 ``python3 model/generate_cases.py``. The testbench uses no construct that is
 specific to Verilator and also runs in the team's four-state simulator
 (``tools/``).
+
+Scan shift simulation
+---------------------
+
+The stitched netlist is shifted through every chain by ``tests/scan/dms_scan_tb.sv`` (module
+``dms_scan_tb``) with ``make check-scan``. The target writes the netlist of one stage of the
+layout flow, which is the routed block (``final/dms``) when it exists and otherwise the latest stage
+from ``9_stitch`` on. ``CHECK_STAGE`` on the command line selects another stage. The cells are
+simulated from models that are built at run time from the kit's SS Liberty (LVT and SLVT), since
+these are the views that timing uses. Fill, decap and tap cells get empty models. The clock gate
+and the SRAM use the models in ``tb/``. The simulator runs in four states from all-X, so a flop that
+never receives a defined value is seen at ``scan_out``.
+
+Chain list
+~~~~~~~~~~
+
+``scripts/scan_chains.py`` reads the chain list of the stitching stage (``scan_chains.tsv``) and
+traces each link in the netlist through buffers and inverters before anything is simulated. Every
+rule below must hold, or the check fails.
+
+===========================  ===============================================================
+Rule                         Held to
+===========================  ===============================================================
+chain count                  16, numbered 0 to 15, positions without a gap
+clock                        chain 15 on ``ring_clk``, chains 0 to 14 on ``clk``, traced
+                             from each flop's ``CLK`` through the tree and clock gates
+balance                      chains 0 to 14 within one flop of each other
+chain end                    never the first stage of a synchronizer (``*_sync.first_stage``)
+membership                   every SDFH flop of the netlist in exactly one chain
+links                        ``scan_in`` to the first ``SI``, each ``QN`` to the next ``SI``,
+                             the last ``QN`` to ``scan_out``, in the listed order
+enable                       every ``SE`` driven from ``scan_en``
+===========================  ===============================================================
+
+The script passes each chain's length and inversion to the testbench as plusargs. A chain inverts
+when its flop count plus the inverters found on its links is odd, because every SDFH stage drives
+only ``QN``.
+
+Shift
+~~~~~
+
+The testbench holds ``scan_en`` and ``test_mode`` high and both resets released, ties the functional
+inputs to zero and runs ``clk`` and ``ring_clk`` in phase at 4 ns. Each chain gets its own xorshift
+sequence (seed ``0x9e3779b9 * (chain + 1)``). A new bit is driven on every ``scan_in`` at each
+falling edge, after every ``scan_out`` has been sampled at that edge. After rising edge
+``n`` a chain of length ``L`` must show the bit that entered before edge ``n - L + 1``, inverted when
+the chain inverts. The run lasts 128 shifts longer than the longest chain, so every chain is
+compared over at least 128 pseudo-random bits, which pins its length exactly. Any wrong or unknown
+bit fails the chain. The run ends with ``PASS scan shift`` or with ``FAIL chain N`` for each failing
+chain and a fatal error.
+
+The same run is then made on a copy of the netlist in which the ``SI`` of the middle flop of chain 7
+is tied low. That run must fail on chain 7 and on no other chain, which shows that the comparison
+can see a broken chain.
+
+Result on the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ============  =====  =========  ============
+Chains     Clock         Flops  Inverting  Bits checked
+=========  ============  =====  =========  ============
+0 to 6     ``clk``       407    yes        241
+7          ``clk``       408    no         240
+8 to 14    ``clk``       407    yes        241
+15         ``ring_clk``  519    yes        129
+=========  ============  =====  =========  ============
+
+The 6,625 scan flops shift without a wrong bit in 647 shifts, and the copy with chain 7 cut fails
+with 114 wrong bits on that chain alone. The whole target takes about 16 s.
+
+The shift check runs without cell delays, so hold on the shift paths is left to the timing of the
+shift mode at sign-off. Capture and the test-mode reset bypass are not simulated.
