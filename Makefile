@@ -2,6 +2,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/scan.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/dms.toml

@@ -334,8 +334,8 @@ What is not covered
 
 * ``scan_en``, ``test_mode`` and ``scan_in`` are held at zero and ``scan_out``
   is not checked, because it is tied low in the RTL and carries a chain after
-  stitching. Scan and the test-mode reset path are covered by the scan shift
-  simulation.
+  stitching. Shifting through every chain is covered by the scan shift
+  simulation. The test-mode reset bypass and scan capture are not simulated.
 * The clock domain crossings run without metastability, and the two clocks
   keep one phase relation, so each transfer takes one value of its range.
 * ``ring_update`` before ``R0 + 2`` is judged only through the settings of

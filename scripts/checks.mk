@@ -1,7 +1,7 @@
 # the project's own checks of the targets that the sign-off command does not measure, on any stage
 # of the flow: make check-stages CHECK_STAGE=10_detail, or CHECK_STAGE=final/dms once routed
 
-CHECK_STAGE ?= 10_detail
+CHECK_STAGE ?= 12_detail
 CHECK_DB = $(FLOW_DIR)/$(CHECK_STAGE)
 CHECK_SPEF ?= $(wildcard $(CHECK_DB).spef)
 CHECK_DIR = $(FLOW_DIR)/checks/$(subst /,_,$(CHECK_STAGE))
