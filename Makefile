@@ -26,3 +26,19 @@ bench:
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# the whole sign-off: the command on the final layout, then the own checks of what it does not
+# measure; -k lets every check run and report even when an earlier one fails
+.PHONY: signoff signoff-run signoff-checks final-checks
+
+signoff:
+	$(MAKE) flow-gds
+	$(MAKE) -k signoff-run signoff-checks
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG)
+
+signoff-checks: final-checks check-scan check-xprop handoff
+
+final-checks:
+	$(MAKE) -k check-stages check-vt check-clocks check-macro-hold check-regions CHECK_STAGE=final/dms
