@@ -4,18 +4,20 @@ read_tree_timing $::env(STAGE_SPEF)
 bar_cells
 report_stage before_eco
 
-# a round only where the routed timing misses: repair on the extracted parasitics, then the
-# router mends the wires of the nets that changed
+# a round only where the routed timing misses or hold is within ECO_HOLD_MARGIN, which covers the
+# few ps by which sign-off's extraction reads hold worse; repair works on the extracted
+# parasitics, then the router mends the wires of the nets that changed
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup < 0 || $hold < 0} {
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {$setup < 0 || $hold < $hold_margin} {
     remove_fillers
     global_route -start_incremental
     if {$setup < 0} {
         repair_timing -setup
     }
-    if {[sta::worst_slack -min] < 0} {
-        repair_hold 0
+    if {[sta::worst_slack -min] < $hold_margin} {
+        repair_hold $hold_margin
     }
     detailed_placement
     global_route -end_incremental

@@ -48,14 +48,14 @@ $(eval $(call stage_hash,scan,pdn,$(FLOW_ROOT)/scan_swap.tcl,SCAN_MAP))
 $(eval $(call stage_hash,place,scan,$(FLOW_ROOT)/place.tcl $(SYNTH_SDC),PLACE_DENSITY PLACE_SEED SIGNAL_LAYERS CLOCK_LAYERS))
 $(eval $(call stage_hash,stitch,place,$(FLOW_ROOT)/scan_stitch.tcl,SCAN_CHAINS SCAN_RING_CHAIN))
 $(eval $(call stage_hash,repair,stitch,$(FLOW_ROOT)/repair.tcl,))
-$(eval $(call stage_hash,clone,repair,$(FLOW_ROOT)/common.tcl $(CLONE_SCRIPT),CLONE_SCRIPT))
+$(eval $(call stage_hash,clone,repair,$(FLOW_ROOT)/common.tcl $(CLONE_SCRIPT),CLONE_SCRIPT CLONE_MIN_FANOUT CLONE_SLACK_MARGIN CLONE_INPUT_MARGIN CLONE_LOADS_PER_COPY CLONE_MAX_COPIES CLONE_INVERTER))
 $(eval $(call stage_hash,detail,clone,$(FLOW_ROOT)/detail.tcl,))
 $(eval $(call stage_hash,cts,detail,$(FLOW_ROOT)/cts.tcl $(FLOW_ROOT)/tree_common.tcl,CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_LEAD))
-$(eval $(call stage_hash,timing,cts,$(FLOW_ROOT)/timing.tcl $(FLOW_ROOT)/tree_common.tcl,SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call stage_hash,timing,cts,$(FLOW_ROOT)/timing.tcl $(FLOW_ROOT)/tree_common.tcl,SETUP_MARGIN HOLD_MARGIN RESET_DELAY_CELLS))
 $(eval $(call stage_hash,groute,timing,$(FLOW_ROOT)/groute.tcl $(FLOW_ROOT)/tree_common.tcl,ROUTE_ADJUSTMENTS SIGNAL_LAYERS CLOCK_LAYERS))
 $(eval $(call stage_hash,route,groute,$(FLOW_ROOT)/route.tcl $(FLOW_ROOT)/tree_common.tcl,ROUTE_SEED))
 $(eval $(call stage_hash,fill,route,$(FLOW_ROOT)/fill.tcl,FILL_CELLS))
-$(eval $(call stage_hash,eco,fill,$(FLOW_ROOT)/eco.tcl $(FLOW_ROOT)/tree_common.tcl,SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call stage_hash,eco,fill,$(FLOW_ROOT)/eco.tcl $(FLOW_ROOT)/tree_common.tcl,ECO_HOLD_MARGIN))
 $(eval $(call stage_hash,final,eco,$(FLOW_ROOT)/final.tcl,))
 $(eval $(call stage_hash,gds,final,$(FLOW_ROOT)/gds.py,))
 
@@ -111,7 +111,7 @@ $(FLOW_DIR)/10_repair.odb: $(STAMPS)/repair.hash $(FLOW_DIR)/9_stitch.odb
 # the stage passes its input on unchanged
 $(FLOW_DIR)/11_clone.odb: $(STAMPS)/clone.hash $(FLOW_DIR)/10_repair.odb
 ifneq ($(CLONE_SCRIPT),)
-	$(call timed,$(call pnr_stage,$(FLOW_DIR)/10_repair,$(basename $@),clone),clone)
+	$(call timed,CLONE_TABLE=$(basename $@).clones.tsv $(call pnr_stage,$(FLOW_DIR)/10_repair,$(basename $@),clone),clone)
 else
 	cp $(FLOW_DIR)/10_repair.odb $@
 	cp $(FLOW_DIR)/10_repair.def $(basename $@).def

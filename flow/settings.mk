@@ -62,9 +62,13 @@ export MACRO_CLOCK_LEAD = 50
 # timing repair behind the tree
 export SETUP_MARGIN = 5
 export HOLD_MARGIN = 5
+export RESET_DELAY_CELLS = 2
 
 # global route: share of each layer's tracks held back
 export ROUTE_ADJUSTMENTS = M2:0.1 M3-M7:0.2
 
 # fill
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+# routed ECO
+export ECO_HOLD_MARGIN = 4

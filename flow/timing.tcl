@@ -3,6 +3,7 @@ load_corners_stage
 read_tree_timing placement
 bar_cells
 
+delay_reset_synchronizers $::env(RESET_DELAY_CELLS)
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold $::env(HOLD_MARGIN)

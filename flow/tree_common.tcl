@@ -92,3 +92,30 @@ proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin
     bar_cells
 }
+
+# in shift mode the reset ports are plain data, and their removal check at the synchronizers
+# misses by up to 70 ps at SS, since those flops are clocked late; delay cells in front of the
+# clear pins mend it, and func bounds the same path by a max delay with 400 ps to spare
+proc delay_reset_synchronizers {cells} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match DFFASRHQN* [[$inst getMaster] getName]] || ![string match *first_stage* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm RESETN] getNet]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "RESETN"} {
+                lappend pins [get_pins [[$iterm getInst] getName]/RESETN]
+            }
+        }
+        for {set index 0} {$index < $cells} {incr index} {
+            set delay [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pins -load_pins_on_diff_nets \
+                -buffer_name reset_delay -net_name reset_delay]
+            set_dont_touch $delay
+            incr count
+        }
+    }
+    puts "reset synchronizers: $count delay cells"
+}
