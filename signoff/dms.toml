@@ -25,7 +25,7 @@ workload = "test=workload"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched after placement"
+reason = "scan flops are swapped in after the floorplan and the 16 chains stitched after global placement, so scan_out is driven only in the layout"
 
 [[crossing]]
 scheme = "reset"
@@ -38,3 +38,15 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in test mode the synchronized resets follow the reset ports directly, so scan controls the resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings.request", "u_ring.acknowledge", "u_ring.new_data"]
+to = ["u_ring.u_request_sync.first_stage", "u_settings.u_acknowledge_sync.first_stage", "u_settings.u_new_data_sync.first_stage"]
+reason = "the handshake's request and acknowledge and the new data level each enter a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.holding", "u_ring.holding_loaded"]
+to = ["u_settings.staging"]
+reason = "the holding registers stay still while a transfer is open, and staging loads them only behind the synchronized acknowledge"
