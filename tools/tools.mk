@@ -37,7 +37,7 @@ comma = ,
 EQUIV_REMOVED_PORTS = scan_out
 define equiv_run
 	rm -rf $(1) && mkdir -p $(1)/ref $(1)/net
-	perl -0pe '$(foreach port,$(EQUIV_REMOVED_PORTS),s/(module\s+$(DESIGN_TOP)\s*\([^;]*?)(,\s*$(port)\b|\b$(port)\s*,)/$$1/s; s/\boutput(\s*\[[^]]*\])?\s+$(port)\s*;/wire$$1 $(port);/;)' \
+	perl -0pe '$(foreach port,$(EQUIV_REMOVED_PORTS),s/(module\s+$(DESIGN_TOP)\s*\x28[^;]*?)(,\s*$(port)\b|\b$(port)\s*,)/$$1/s; s/\boutput(\s*\[[^]]*\])?\s+$(port)\s*;/wire$$1 $(port);/;)' \
 	  $(2) > $(1)/net/$(DESIGN_TOP).v
 	cp -r $(FLOW_DIR)/1_synth/stages $(1)/st
 	$(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
