@@ -259,10 +259,14 @@ foreach candidate [lsort -index 0 $candidates] {
         if {$i == $own} {
             set copy $inst
             set copy_name $name
+            set escaped [$inst getName]
             set net $qn
         } else {
             set copy_name "${name}_clone$i"
-            set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+            # the database keeps the escaped brackets of the original's name, or the DEF and SPEF
+            # read the copy's brackets as a bus index and lose its parasitics
+            set escaped "[$inst getName]_clone$i"
+            set copy [odb::dbInst_create $block [$inst getMaster] $escaped]
             foreach iterm [$inst getITerms] {
                 set pin [[$iterm getMTerm] getName]
                 set source [$iterm getNet]
@@ -271,7 +275,7 @@ foreach candidate [lsort -index 0 $candidates] {
                 }
                 [$copy findITerm $pin] connect $source
             }
-            set net [odb::dbNet_create $block "${copy_name}_qn"]
+            set net [odb::dbNet_create $block "${escaped}_qn"]
             [$copy findITerm QN] connect $net
             [$copy findITerm SI] connect $net
             incr copies
@@ -283,9 +287,9 @@ foreach candidate [lsort -index 0 $candidates] {
             lassign [lindex $moving $member] iterm polarity
             if {$polarity} {
                 if {$inverted eq "NULL"} {
-                    set flip [odb::dbInst_create $block $inverter "${copy_name}_inverter"]
+                    set flip [odb::dbInst_create $block $inverter "${escaped}_inverter"]
                     [$flip findITerm A] connect $net
-                    set inverted [odb::dbNet_create $block "${copy_name}_qn_inverted"]
+                    set inverted [odb::dbNet_create $block "${escaped}_qn_inverted"]
                     [$flip findITerm Y] connect $inverted
                     place_at $flip $cx $cy
                 }
