@@ -236,7 +236,8 @@ def main():
         macro["name"] = f"{macro['pair']}_{macro['side']}"
 
     # one VDD and VSS pair of M9 straps per pitch in every region, narrowed where a channel is
-    # thinner than a pair, and one pair over every macro for its M4 pins
+    # thinner than a pair, and PDN_MACRO_STRAPS pairs over every macro for its M4 pins and for the
+    # band's rails above it, which a single pair left at 3.4% of drop
     straps = []
     width = float(setting("PDN_STRAP_WIDTH"))
     spacing = float(setting("PDN_STRAP_SPACING"))
@@ -256,9 +257,11 @@ def main():
             centre = inner0 + step * (k + 0.5)
             start = snap(centre - pair_width - pair_spacing / 2, 0.004)
             straps.append((start, pair_width, pair_spacing))
+    over_macro = int(setting("PDN_MACRO_STRAPS"))
     for macro in layout["macros"]:
-        centre = macro["x"] + plan.macro_w / 2
-        straps.append((snap(centre - width - spacing / 2, 0.004), width, spacing))
+        for k in range(over_macro):
+            centre = macro["x"] + plan.macro_w * (k + 0.5) / over_macro
+            straps.append((snap(centre - width - spacing / 2, 0.004), width, spacing))
     straps.sort()
 
     result = {

@@ -22,15 +22,17 @@ foreach strap $straps {
     add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing \
         -pitch $core_width -offset [expr {$start - [lindex $core_area 0]}] -number_of_straps 1
 }
-add_pdn_connect -grid core -layers {M1 M9}
+# the stacks keep their M7 at its least width, since M7 may be at most 0.64 um wide across, and
+# their cuts at 114 nm, since the default arrays set V6 closer than its 45 nm spacing
+add_pdn_connect -grid core -layers {M1 M9} -cut_pitch $::env(PDN_CUT_PITCH) -min_width_layers {M7}
 
 # M8 runs parallel to the rails, so a strap over a row would stop the stacks of the rails beneath
 # it; the M8 straps stay over the SRAMs, where they tie the M9 straps together
 define_pdn_grid -name sram -macro -cells $macro_master -grid_over_boundary
 add_pdn_stripe -grid sram -layer M8 -width $::env(PDN_STRAP_WIDTH) -spacing $::env(PDN_STRAP_SPACING) \
     -pitch $::env(PDN_M8_PITCH) -offset [expr {$::env(PDN_M8_PITCH) / 2}]
-add_pdn_connect -grid sram -layers {M4 M9}
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $::env(PDN_CUT_PITCH) -min_width_layers {M7}
+add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $::env(PDN_CUT_PITCH)
 
 pdngen
 check_power_grid -net VDD
