@@ -50,3 +50,25 @@ scheme = "qualified"
 from = ["u_ring.holding", "u_ring.holding_loaded"]
 to = ["u_settings.staging"]
 reason = "the holding registers stay still while a transfer is open, and staging loads them only behind the synchronized acknowledge"
+
+# the chains shift only in the shift mode, but func times their ports with the budgets of the
+# domain that each chain serves, as constraints/func.sdc sets them
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
