@@ -9,6 +9,7 @@
     "rtl/dms_settings.sv",
     "rtl/dms_in.sv",
     "rtl/dms_bin.sv",
+    "rtl/dms_line_port.sv",
     "rtl/dms_raw_lines.sv",
     "rtl/dms_vresample.sv",
     "rtl/dms_motion.sv",

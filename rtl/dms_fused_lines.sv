@@ -72,13 +72,6 @@ module dms_fused_lines (
     end
 
     // macro ports
-    // a read always takes the port, and a write that meets it waits. a line
-    // starts on an even column, so only the even macro can see two reads in a
-    // row (after a line of odd length), and only its queue needs a second
-    // place. a read of a word that is still in that queue takes it from
-    // there and leaves the port to the queue.
-    logic [3:0]  read_request;
-    logic [3:0]  write_request;
     logic [11:0] read_column;
     logic [11:0] write_column;
     logic [10:0] read_address;
@@ -99,120 +92,36 @@ module dms_fused_lines (
     assign write_address = write_column[11:1];
 
     for (genvar m = 0; m < 4; m++) begin : port
-        logic port_read;
-        logic issue_queued;
-        logic issue_new;
+        logic        port_forwarded;
+        logic [31:0] forward_word;
 
-        assign read_request[m] = delayed_active[17] & (read_column[0] == m[0]);
-        assign write_request[m] = s20_fused_active & (write_column[0] == m[0]);
-        assign issue_new = ~port_read & ~queue_busy[m] & write_request[m];
+        dms_line_port #(
+            .WIDTH(32),
+            .EVEN(m % 2 == 0)
+        ) u_port (
+            .clk(clk),
+            .gated_clk(gated_clk),
+            .rst_n(rst_n),
+            .read_request(delayed_active[17] & (read_column[0] == m[0])),
+            .read_address(read_address),
+            .write_request(s20_fused_active & (write_column[0] == m[0])),
+            .write_address(write_address),
+            .write_word(write_word[m / 2]),
+            .busy(queue_busy[m]),
+            .forwarded(port_forwarded),
+            .forward_data(forward_word),
+            .chip_enable(chip_enable[m]),
+            .write_enable(write_enable[m]),
+            .address(address[m]),
+            .write_data(pin_data[m])
+        );
 
-        if (m % 2 == 0) begin : even
-            logic [1:0]  queued;
-            logic [10:0] queue_address [2];
-            logic [31:0] queue_data [2];
-
-            always_comb begin
-                forwarded[m / 2] = 1'b0;
-                forward_data[m / 2] = queue_data[0];
-                for (int k = 0; k < 2; k++) begin
-                    if (queued[k] && queue_address[k] == read_address) begin
-                        forwarded[m / 2] = read_request[m];
-                        forward_data[m / 2] = queue_data[k];
-                    end
-                end
-            end
-
-            assign port_read = read_request[m] & ~forwarded[m / 2];
-            assign issue_queued = ~port_read & queued[0];
-            assign queue_busy[m] = queued[0];
-
-            always_ff @(posedge clk) begin
-                if (!rst_n) begin
-                    queued <= 2'b00;
-                end else if (issue_queued) begin
-                    queued <= {queued[1] & write_request[m], queued[1] | write_request[m]};
-                end else if (port_read && write_request[m]) begin
-                    queued <= {queued[0], 1'b1};
-                end
-            end
-
-            // a new write on a full queue pushes out the oldest one
-            always_ff @(posedge gated_clk) begin
-                if (issue_queued) begin
-                    queue_address[0] <= queued[1] ? queue_address[1] : write_address;
-                    queue_data[0] <= queued[1] ? queue_data[1] : write_word[m / 2];
-                    queue_address[1] <= write_address;
-                    queue_data[1] <= write_word[m / 2];
-                end else if (port_read && write_request[m]) begin
-                    if (!queued[0]) begin
-                        queue_address[0] <= write_address;
-                        queue_data[0] <= write_word[m / 2];
-                    end else begin
-                        if (queued[1]) begin
-                            queue_address[0] <= queue_address[1];
-                            queue_data[0] <= queue_data[1];
-                        end
-                        queue_address[1] <= write_address;
-                        queue_data[1] <= write_word[m / 2];
-                    end
-                end
-
-                if (port_read) begin
-                    address[m] <= read_address;
-                end else if (issue_queued) begin
-                    address[m] <= queue_address[0];
-                    pin_data[m] <= queue_data[0];
-                end else if (issue_new) begin
-                    address[m] <= write_address;
-                    pin_data[m] <= write_word[m / 2];
-                end
-            end
-        end else begin : odd
-            logic        waiting;
-            logic [10:0] waiting_address;
-            logic [31:0] waiting_data;
-
-            assign port_read = read_request[m];
-            assign issue_queued = ~port_read & waiting;
-            assign queue_busy[m] = waiting;
-
-            always_ff @(posedge clk) begin
-                if (!rst_n) begin
-                    waiting <= 1'b0;
-                end else if (port_read) begin
-                    waiting <= waiting | write_request[m];
-                end else begin
-                    waiting <= waiting & write_request[m];
-                end
-            end
-
-            always_ff @(posedge gated_clk) begin
-                if (write_request[m] & (port_read | waiting)) begin
-                    waiting_address <= write_address;
-                    waiting_data <= write_word[m / 2];
-                end
-
-                if (port_read) begin
-                    address[m] <= read_address;
-                end else if (issue_queued) begin
-                    address[m] <= waiting_address;
-                    pin_data[m] <= waiting_data;
-                end else if (issue_new) begin
-                    address[m] <= write_address;
-                    pin_data[m] <= write_word[m / 2];
-                end
-            end
-        end
-
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                chip_enable[m] <= 1'b0;
-                write_enable[m] <= 1'b0;
-            end else begin
-                chip_enable[m] <= port_read | issue_queued | issue_new;
-                write_enable[m] <= issue_queued | issue_new;
-            end
+        if (m % 2 == 0) begin : forward
+            assign forwarded[m / 2] = port_forwarded;
+            assign forward_data[m / 2] = forward_word;
+        end else begin : no_forward
+            logic unused_forward;
+            assign unused_forward = ^{port_forwarded, forward_word};
         end
     end
 

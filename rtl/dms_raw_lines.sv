@@ -99,13 +99,6 @@ module dms_raw_lines (
     end
 
     // macro ports
-    // a read always takes the port, and a write that meets it waits. a line
-    // starts on an even column, so only the even macro can see two reads in a
-    // row (after a line of odd length), and only its queue needs a second
-    // place. a read of a word that is still in that queue takes it from
-    // there and leaves the port to the queue.
-    logic [5:0]  read_request;
-    logic [5:0]  write_request;
     logic [10:0] read_address;
     logic [10:0] write_address;
     logic [38:0] write_word [3];
@@ -124,124 +117,39 @@ module dms_raw_lines (
     for (genvar m = 0; m < 6; m++) begin : port
         localparam int BITS = m < 4 ? 33 : 22;
 
-        logic [BITS-1:0] new_data;
+        logic            port_forwarded;
+        logic [BITS-1:0] forward_word;
         logic [BITS-1:0] pin_data;
-        logic            port_read;
-        logic            issue_queued;
-        logic            issue_new;
 
-        assign read_request[m] = in_active & (in_column[0] == m[0]);
-        assign write_request[m] = s8_active & (s8_column[0] == m[0]);
-        assign new_data = write_word[m / 2][BITS-1:0];
-        assign issue_new = ~port_read & ~queue_busy[m] & write_request[m];
+        dms_line_port #(
+            .WIDTH(BITS),
+            .EVEN(m % 2 == 0)
+        ) u_port (
+            .clk(clk),
+            .gated_clk(gated_clk),
+            .rst_n(rst_n),
+            .read_request(in_active & (in_column[0] == m[0])),
+            .read_address(read_address),
+            .write_request(s8_active & (s8_column[0] == m[0])),
+            .write_address(write_address),
+            .write_word(write_word[m / 2][BITS-1:0]),
+            .busy(queue_busy[m]),
+            .forwarded(port_forwarded),
+            .forward_data(forward_word),
+            .chip_enable(chip_enable[m]),
+            .write_enable(write_enable[m]),
+            .address(address[m]),
+            .write_data(pin_data)
+        );
+
         assign write_data[m] = 39'(pin_data);
 
-        if (m % 2 == 0) begin : even
-            logic [1:0]      queued;
-            logic [10:0]     queue_address [2];
-            logic [BITS-1:0] queue_data [2];
-
-            always_comb begin
-                forwarded[m / 2] = 1'b0;
-                forward_data[m / 2] = 33'(queue_data[0]);
-                for (int k = 0; k < 2; k++) begin
-                    if (queued[k] && queue_address[k] == read_address) begin
-                        forwarded[m / 2] = read_request[m];
-                        forward_data[m / 2] = 33'(queue_data[k]);
-                    end
-                end
-            end
-
-            assign port_read = read_request[m] & ~forwarded[m / 2];
-            assign issue_queued = ~port_read & queued[0];
-            assign queue_busy[m] = queued[0];
-
-            always_ff @(posedge clk) begin
-                if (!rst_n) begin
-                    queued <= 2'b00;
-                end else if (issue_queued) begin
-                    queued <= {queued[1] & write_request[m], queued[1] | write_request[m]};
-                end else if (port_read && write_request[m]) begin
-                    queued <= {queued[0], 1'b1};
-                end
-            end
-
-            // a new write on a full queue pushes out the oldest one
-            always_ff @(posedge gated_clk) begin
-                if (issue_queued) begin
-                    queue_address[0] <= queued[1] ? queue_address[1] : write_address;
-                    queue_data[0] <= queued[1] ? queue_data[1] : new_data;
-                    queue_address[1] <= write_address;
-                    queue_data[1] <= new_data;
-                end else if (port_read && write_request[m]) begin
-                    if (!queued[0]) begin
-                        queue_address[0] <= write_address;
-                        queue_data[0] <= new_data;
-                    end else begin
-                        if (queued[1]) begin
-                            queue_address[0] <= queue_address[1];
-                            queue_data[0] <= queue_data[1];
-                        end
-                        queue_address[1] <= write_address;
-                        queue_data[1] <= new_data;
-                    end
-                end
-
-                if (port_read) begin
-                    address[m] <= read_address;
-                end else if (issue_queued) begin
-                    address[m] <= queue_address[0];
-                    pin_data <= queue_data[0];
-                end else if (issue_new) begin
-                    address[m] <= write_address;
-                    pin_data <= new_data;
-                end
-            end
-        end else begin : odd
-            logic            waiting;
-            logic [10:0]     waiting_address;
-            logic [BITS-1:0] waiting_data;
-
-            assign port_read = read_request[m];
-            assign issue_queued = ~port_read & waiting;
-            assign queue_busy[m] = waiting;
-
-            always_ff @(posedge clk) begin
-                if (!rst_n) begin
-                    waiting <= 1'b0;
-                end else if (port_read) begin
-                    waiting <= waiting | write_request[m];
-                end else begin
-                    waiting <= waiting & write_request[m];
-                end
-            end
-
-            always_ff @(posedge gated_clk) begin
-                if (write_request[m] & (port_read | waiting)) begin
-                    waiting_address <= write_address;
-                    waiting_data <= new_data;
-                end
-
-                if (port_read) begin
-                    address[m] <= read_address;
-                end else if (issue_queued) begin
-                    address[m] <= waiting_address;
-                    pin_data <= waiting_data;
-                end else if (issue_new) begin
-                    address[m] <= write_address;
-                    pin_data <= new_data;
-                end
-            end
-        end
-
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                chip_enable[m] <= 1'b0;
-                write_enable[m] <= 1'b0;
-            end else begin
-                chip_enable[m] <= port_read | issue_queued | issue_new;
-                write_enable[m] <= issue_queued | issue_new;
-            end
+        if (m % 2 == 0) begin : forward
+            assign forwarded[m / 2] = port_forwarded;
+            assign forward_data[m / 2] = 33'(forward_word);
+        end else begin : no_forward
+            logic unused_forward;
+            assign unused_forward = ^{port_forwarded, forward_word};
         end
     end
 
