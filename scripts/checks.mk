@@ -57,7 +57,7 @@ check-scripts:
 
 # four-state run of the RTL; the same bench without any reset must fail
 XPROP_DIR = $(FLOW_DIR)/checks/xprop
-XPROP_FILES = $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.sv tb/fakeram7_2048x39.sv tests/xprop/dms_xprop_tb.sv
+XPROP_FILES = $(RTL_FILES) $(wildcard tb/models/*.sv) tb/fakeram7_2048x39.sv tests/xprop/dms_xprop_tb.sv
 
 check-xprop:
 	@mkdir -p $(XPROP_DIR)

@@ -1,0 +1,9 @@
+// simulation model only, the library ships none for the lvt cell
+module INVx1_ASAP7_75t_L (
+    input  logic A,
+    output logic Y
+);
+
+    assign Y = ~A;
+
+endmodule
