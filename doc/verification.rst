@@ -297,36 +297,32 @@ crosses a bound.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The last run of the sign-off mutant check (commit 958ba28) caught 27 of 30
-mutants over all modules and 17 of 20 in control logic, which meets both
-bars. Six survivors remain. Each was read against the RTL, and none is
-visible at the ports with the inputs that the interface allows, as argued
-here. No proof was run, so they stay listed.
+The last run of the sign-off mutant check (the RTL of commit 6ed490d) caught
+29 of 30 mutants over all modules and 17 of 20 in control logic, which meets
+both bars. Five survivors remain. Each was read against the RTL, and four are
+argued below to be invisible at the ports with the inputs that the interface
+allows. No proof was run, so all five stay listed.
 
 ======================================  ==============================================
 mutant                                  why no run fails
 ======================================  ==============================================
-dms_raw_lines.sv:136, a new write       the write goes out with the read's address
-issues while the port reads             and stale data, but the read returns the old
-                                        word and that column's own write-back
-                                        overwrites it three cycles later
-dms_raw_lines.sv:182, bit 6 of the      the second queue place is compared with a
-second queued write's address           read address only when a line re-reads a
-                                        column whose write still waits, which needs a
-                                        line shorter than the queue's delay, while
-                                        bit 6 needs a column of 128 or more
-dms_fused_lines.sv:214, write enable    as the first: a read becomes a write of stale
-stuck high                              data, which the column's write-back
-                                        overwrites
 dms_fused_lines.sv:37, no reset of      the flag is stale for one cycle after a core
 s20_fused_active                        reset; the stray write lands in a word that
                                         the first accepted line writes again before
                                         any existing row reads it
+dms_reset_sync.sv:41, the inverted      with test_mode high the output becomes
+test_mode stuck high at the             reset_n_in OR second_stage, and second_stage
+synchronized gate                       is cleared whenever reset_n_in is low, so the
+                                        output is the same in every state
 dms_motion.sv:81, clock gate held open  power only: the gated registers take the same
                                         values one stage later anyway
 dms_settings.sv:79, state code of the   changes only the cycle in which a transfer
 transfer after new data                 ends, which the case files place well inside
                                         the update bounds
+dms_line_port.sv:110, load condition    not explained. The same change made on all
+of the odd port's waiting write         ten ports fails six runs (gaps, ring,
+inverted, in fused pair 1's odd port    width_change, errors, stop, random); on this
+                                        one port alone no run fails. Open.
 ======================================  ==============================================
 
 What is not covered
