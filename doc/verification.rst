@@ -369,7 +369,7 @@ Scan shift simulation
 The stitched netlist is shifted through every chain by ``tests/scan/dms_scan_tb.sv`` (module
 ``dms_scan_tb``) with ``make check-scan``. The target writes the netlist of one stage of the
 layout flow, which is the routed block (``final/dms``) when it exists and otherwise the latest stage
-from ``9_stitch`` on. ``CHECK_STAGE`` on the command line selects another stage. The cells are
+from ``10_stitch`` on. ``CHECK_STAGE`` on the command line selects another stage. The cells are
 simulated from models that are built at run time from the kit's SS Liberty (LVT and SLVT), since
 these are the views that timing uses. Fill, decap and tap cells get empty models. The clock gate
 and the SRAM use the models in ``tb/``. The simulator runs in four states from all-X, so a flop that

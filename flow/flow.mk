@@ -43,13 +43,13 @@ $(eval $(call stage_hash,floorplan,synth,$(FLOW_ROOT)/floorplan.py $(FLOW_ROOT)/
 $(eval $(call stage_hash,macros,floorplan,$(FLOW_ROOT)/macros.tcl,))
 $(eval $(call stage_hash,pins,macros,$(FLOW_ROOT)/pins.py $(FLOW_ROOT)/pins.tcl,PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PITCH))
 $(eval $(call stage_hash,taps,pins,$(FLOW_ROOT)/taps.tcl,TAP_MASTER TAP_DISTANCE TIE_SEPARATION))
-$(eval $(call stage_hash,pdn,taps,$(FLOW_ROOT)/pdn.tcl,PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_M8_PITCH PDN_CUT_PITCH SUPPLY_LAYERS))
+$(eval $(call stage_hash,pdn,taps,$(FLOW_ROOT)/pdn.tcl,PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_M8_PITCH PDN_CUT_PITCH PDN_V1_TRACK_OFFSET PDN_V1_END_KEEPOUT SUPPLY_LAYERS))
 $(eval $(call stage_hash,scan,pdn,$(FLOW_ROOT)/scan_swap.tcl,SCAN_MAP))
 $(eval $(call stage_hash,place,scan,$(FLOW_ROOT)/place.tcl $(SYNTH_SDC),PLACE_DENSITY PLACE_SEED SIGNAL_LAYERS CLOCK_LAYERS))
-$(eval $(call stage_hash,stitch,place,$(FLOW_ROOT)/scan_stitch.tcl,SCAN_CHAINS SCAN_RING_CHAIN))
+$(eval $(call stage_hash,clone,place,$(FLOW_ROOT)/common.tcl $(CLONE_SCRIPT),CLONE_SCRIPT CLONE_MIN_FANOUT CLONE_SLACK_MARGIN CLONE_INPUT_MARGIN CLONE_LOADS_PER_COPY CLONE_MAX_COPIES CLONE_INVERTER))
+$(eval $(call stage_hash,stitch,clone,$(FLOW_ROOT)/scan_stitch.tcl,SCAN_CHAINS SCAN_RING_CHAIN))
 $(eval $(call stage_hash,repair,stitch,$(FLOW_ROOT)/repair.tcl,))
-$(eval $(call stage_hash,clone,repair,$(FLOW_ROOT)/common.tcl $(CLONE_SCRIPT),CLONE_SCRIPT CLONE_MIN_FANOUT CLONE_SLACK_MARGIN CLONE_INPUT_MARGIN CLONE_LOADS_PER_COPY CLONE_MAX_COPIES CLONE_INVERTER))
-$(eval $(call stage_hash,detail,clone,$(FLOW_ROOT)/detail.tcl,))
+$(eval $(call stage_hash,detail,repair,$(FLOW_ROOT)/detail.tcl,))
 $(eval $(call stage_hash,cts,detail,$(FLOW_ROOT)/cts.tcl $(FLOW_ROOT)/tree_common.tcl,CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_LEAD))
 $(eval $(call stage_hash,timing,cts,$(FLOW_ROOT)/timing.tcl $(FLOW_ROOT)/tree_common.tcl,SETUP_MARGIN HOLD_MARGIN RESET_DELAY_CELLS))
 $(eval $(call stage_hash,groute,timing,$(FLOW_ROOT)/groute.tcl $(FLOW_ROOT)/tree_common.tcl,ROUTE_ADJUSTMENTS SIGNAL_LAYERS CLOCK_LAYERS))
@@ -101,25 +101,25 @@ $(FLOW_DIR)/7_scan.odb: $(STAMPS)/scan.hash $(FLOW_DIR)/6_pdn.odb
 $(FLOW_DIR)/8_place.odb: $(STAMPS)/place.hash $(FLOW_DIR)/7_scan.odb
 	$(call timed,$(call pnr_stage,$(FLOW_DIR)/7_scan,$(basename $@),place),place)
 
-$(FLOW_DIR)/9_stitch.odb: $(STAMPS)/stitch.hash $(FLOW_DIR)/8_place.odb
-	$(call timed,SCAN_CHAIN_LIST=$(SCAN_CHAIN_LIST) $(call pnr_stage,$(FLOW_DIR)/8_place,$(basename $@),scan_stitch),stitch)
-
-$(FLOW_DIR)/10_repair.odb: $(STAMPS)/repair.hash $(FLOW_DIR)/9_stitch.odb
-	$(call timed,$(call pnr_stage,$(FLOW_DIR)/9_stitch,$(basename $@),repair),repair)
-
-# cloning of the high-fanout phase and setting registers; with no script (CLONE_SCRIPT empty)
-# the stage passes its input on unchanged
-$(FLOW_DIR)/11_clone.odb: $(STAMPS)/clone.hash $(FLOW_DIR)/10_repair.odb
+# cloning of the high-fanout phase and setting registers, ahead of stitching so that every copy
+# joins a chain; with no script (CLONE_SCRIPT empty) the stage passes its input on unchanged
+$(FLOW_DIR)/9_clone.odb: $(STAMPS)/clone.hash $(FLOW_DIR)/8_place.odb
 ifneq ($(CLONE_SCRIPT),)
-	$(call timed,CLONE_TABLE=$(basename $@).clones.tsv $(call pnr_stage,$(FLOW_DIR)/10_repair,$(basename $@),clone),clone)
+	$(call timed,CLONE_TABLE=$(basename $@).clones.tsv $(call pnr_stage,$(FLOW_DIR)/8_place,$(basename $@),clone),clone)
 else
-	cp $(FLOW_DIR)/10_repair.odb $@
-	cp $(FLOW_DIR)/10_repair.def $(basename $@).def
-	@echo "no clone script: 11_clone is a copy of 10_repair"
+	cp $(FLOW_DIR)/8_place.odb $@
+	cp $(FLOW_DIR)/8_place.def $(basename $@).def
+	@echo "no clone script: 9_clone is a copy of 8_place"
 endif
 
-$(DETAIL_ODB): $(STAMPS)/detail.hash $(FLOW_DIR)/11_clone.odb
-	$(call timed,$(call pnr_stage,$(FLOW_DIR)/11_clone,$(basename $@),detail),detail)
+$(FLOW_DIR)/10_stitch.odb: $(STAMPS)/stitch.hash $(FLOW_DIR)/9_clone.odb
+	$(call timed,SCAN_CHAIN_LIST=$(SCAN_CHAIN_LIST) $(call pnr_stage,$(FLOW_DIR)/9_clone,$(basename $@),scan_stitch),stitch)
+
+$(FLOW_DIR)/11_repair.odb: $(STAMPS)/repair.hash $(FLOW_DIR)/10_stitch.odb
+	$(call timed,$(call pnr_stage,$(FLOW_DIR)/10_stitch,$(basename $@),repair),repair)
+
+$(DETAIL_ODB): $(STAMPS)/detail.hash $(FLOW_DIR)/11_repair.odb
+	$(call timed,$(call pnr_stage,$(FLOW_DIR)/11_repair,$(basename $@),detail),detail)
 
 $(FLOW_DIR)/13_cts.odb: $(STAMPS)/cts.hash $(DETAIL_ODB)
 	$(call timed,$(call pnr_stage,$(basename $(DETAIL_ODB)),$(basename $@),cts),cts)
@@ -209,9 +209,9 @@ flow-taps: $(FLOW_DIR)/5_taps.odb
 flow-pdn: $(FLOW_DIR)/6_pdn.odb
 flow-scan: $(FLOW_DIR)/7_scan.odb
 flow-place: $(FLOW_DIR)/8_place.odb
-flow-stitch: $(FLOW_DIR)/9_stitch.odb
-flow-repair: $(FLOW_DIR)/10_repair.odb
-flow-clone: $(FLOW_DIR)/11_clone.odb
+flow-clone: $(FLOW_DIR)/9_clone.odb
+flow-stitch: $(FLOW_DIR)/10_stitch.odb
+flow-repair: $(FLOW_DIR)/11_repair.odb
 flow-detail: $(DETAIL_ODB)
 flow-cts: $(FLOW_DIR)/13_cts.odb
 flow-timing: $(FLOW_DIR)/14_timing.odb

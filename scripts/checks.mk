@@ -79,7 +79,7 @@ export CLONE_INPUT_MARGIN = 150
 export CLONE_LOADS_PER_COPY = 32
 export CLONE_MAX_COPIES = 8
 export CLONE_INVERTER = INVx2_ASAP7_75t_L
-CLONE_TABLE = $(FLOW_DIR)/11_clone.clones.tsv
+CLONE_TABLE = $(FLOW_DIR)/9_clone.clones.tsv
 
 # the cloning stage itself is the flow's flow-clone; this turns its table into the record
 clone-record:

@@ -2,8 +2,8 @@
 
 include tools/scan.mk
 
-SCAN_STAGES = final/$(DESIGN_TOP) 18_eco 17_fill 16_route 15_groute 14_timing 13_cts 12_detail 11_clone \
-	10_repair 9_stitch
+SCAN_STAGES = final/$(DESIGN_TOP) 18_eco 17_fill 16_route 15_groute 14_timing 13_cts 12_detail 11_repair \
+	10_stitch
 SCAN_LATEST = $(firstword $(foreach stage,$(SCAN_STAGES),$(if $(wildcard $(FLOW_DIR)/$(stage).odb),$(stage))))
 
 # checks.mk gives CHECK_STAGE a default of its own, so only a stage named by the caller counts here
