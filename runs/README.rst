@@ -2,10 +2,13 @@ Layout runs
 ===========
 
 Each row is one run of the layout flow at a fixed thread count (8) and
-placement seed (1). Slack is in ps at SS (0.63 V, 100 C) with 5% derates,
-3% setup uncertainty and parasitics estimated from placement, in mode
-``func``. Area is the die. A record of each run that decided something
-follows the table.
+placement seed (1). Slack is in ps in mode ``func``: setup at SS (0.63 V,
+100 C) with 5% derates and 3% setup uncertainty, hold at FF for routed runs
+(at SS with ideal clocks for placed ones). Placed runs use parasitics
+estimated from placement, routed runs the sign-off command's extraction.
+DRC counts the sign-off deck's markers in rules that stock blocks do not
+break. Area is the die. A record of each run that decided something follows
+the table.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +53,26 @@ follows the table.
      - not routed
      - 22,882
      - 48,644
+   * - r1 (first full pass)
+     - 8c76327
+     - GDS, whole sign-off
+     - +23.7
+     - 0
+     - +9.1
+     - none short
+     - 41,156
+     - 29,112
+     - 48,644
+   * - r2 (reset bypass, line port)
+     - bf64ea1
+     - GDS, whole sign-off
+     - +31.6
+     - 0
+     - +6.6
+     - none short
+     - 73
+     - 29,293
+     - 48,644
 
 Records
 -------
@@ -58,3 +81,5 @@ Records
   and the choice of N_GREEN.
 * p3_motion_ranks.rst: the motion detector's ranks rebalanced, which brought
   placed timing within 5% of the period.
+* r1_first_full_pass.rst: the first layout to GDS and its whole sign-off.
+* r2_sign_off.rst: the second whole sign-off, with the reset bypass fixed.
