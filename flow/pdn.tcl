@@ -38,4 +38,45 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# V1 keepouts at the ends of the rail vias
+# The end cuts of each rail's V1 row have only 2 nm of M2 beyond them, so the deck wants 30 nm corner
+# to corner to a pin via on the first M2 track (V1.S.3), a rule missing from the router's LEF. A V1
+# obstruction over each end on that track keeps most of the router's cuts clear; an M2 one broke
+# M2's end-of-line rules.
+set block [ord::get_db_block]
+set v1 [[ord::get_db_tech] findLayer V1]
+set reach [expr {int(round($::env(PDN_V1_END_KEEPOUT) * 1000))}]
+set track [expr {int(round($::env(PDN_V1_TRACK_OFFSET) * 1000))}]
+set keepouts 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set cuts {}
+            foreach box [$sbox getViaBoxes] {
+                if {[[$box getTechLayer] getName] eq "V1"} {
+                    lappend cuts $box
+                }
+            }
+            if {[llength $cuts] == 0} {
+                continue
+            }
+            set left [lindex [lsort -integer [lmap box $cuts {$box xMin}]] 0]
+            set right [lindex [lsort -integer [lmap box $cuts {$box xMax}]] end]
+            set rail [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            foreach end [list $left $right] {
+                foreach side {-1 1} {
+                    set centre [expr {$rail + $side * $track}]
+                    odb::dbObstruction_create $block $v1 [expr {$end - $reach}] [expr {$centre - $reach}] \
+                        [expr {$end + $reach}] [expr {$centre + $reach}]
+                    incr keepouts
+                }
+            }
+        }
+    }
+}
+puts "V1 end keepouts: $keepouts"
+
 save_stage
