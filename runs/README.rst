@@ -73,6 +73,16 @@ the table.
      - 73
      - 29,293
      - 48,644
+   * - r3 (clone before stitch, V1 keepouts)
+     - 211a928
+     - GDS, whole sign-off
+     - +44.3
+     - 0
+     - +2.9
+     - none short
+     - 22
+     - 28,431
+     - 48,644
 
 Records
 -------
@@ -83,3 +93,6 @@ Records
   placed timing within 5% of the period.
 * r1_first_full_pass.rst: the first layout to GDS and its whole sign-off.
 * r2_sign_off.rst: the second whole sign-off, with the reset bypass fixed.
+* r3_sign_off.rst: the third whole sign-off, SIGNOFF OPEN on one DRC rule.
+* cloning.rst and stage_report.txt: written by ``make clone-record`` and
+  ``make check-stages`` with ``RECORD=1`` on run r3.

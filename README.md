@@ -11,58 +11,103 @@ cycles. Ten fakeram7_2048x39 macros hold four lines of both exposures and four
 lines of fused data. Settings arrive on a daisy-chained ring on their own
 clock and take effect at start of frame.
 
-![Placed layout, run p2](doc/layout.png)
+![Routed layout, run r3](doc/layout.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the testbench
-and the layout flow through detailed placement are in place. The clock tree,
-routing, GDS and the first whole sign-off run are open.
+The design is **not signed off**. The last whole run of the sign-off command
+(run r3, commit 211a928) ends SIGNOFF OPEN: 27 checks pass and one, drc, is open with 22 markers of one rule. Everything else that the command
+judges passes there, and the project's own checks pass. What is open is
+listed in `signoff/pending` and below.
+
+**RTL freeze** is declared. The RTL was last changed at commit 6ed490d. The netlist that enters the
+floorplan holds 3,269.6 um2 of standard cells, plus 483.0 um2 added by the scan
+swap and 298.5 um2 of tap cells, 4,051.1 um2 in all. At 53% of the placeable
+area (the core less the macros grown by a 2 um halo) that needs 7,654 um2, and
+the 3:2 outline, long side east-west, that gives it is a die of
+**270.108 um x 180.090 um = 48,643.7 um2** (core 1.08 um inside each edge).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 1 pixel per cycle | 1.0 | bench `workload`, 0a8cd41 |
-| latency, every pixel | at most 44, fixed | 31 | bench `workload`, 0a8cd41 |
-| bench runs | all pass | 11 of 11 | sign-off bench check, 0a8cd41 |
-| coverage | 90% lines and branches | passes | sign-off coverage check, 75f3672 |
-| mutants | 26 of 30, 14 of 20 control | passes (6 survivors listed) | sign-off mutants check, 75f3672 |
-| placed setup slack at SS, func | at least -44 ps before the tree | -5.7 ps | p3, 958ba28 |
-| placed cells (N_GREEN = 9) | about 50,000 planned | 22,882 | p3, 958ba28 |
-| utilization, plan's measure | 53% at the outline | 53.0% | p3, 958ba28 |
-| setup and hold, both modes, SS and FF | no negative slack | not routed yet | open |
-| SLVT share | at most 28% of cells | not measured yet | open |
-| static IR drop | at most 3% per rail | not measured yet | open |
-| stage balance after routing | within 25% of the period | not measured yet | open |
-| DRC, LVS | clean | not routed yet | open |
+| throughput | 1 pixel per cycle | 1.0 | bench `workload`, r3 |
+| latency, every pixel and setting | at most 44, fixed | 31 | bench `workload`, r3 |
+| setup, func, SS with 5% OCV | no negative slack | +44.3 ps | sign-off, r3 |
+| hold, func, FF | no negative slack | +2.9 ps | sign-off, r3 |
+| setup and hold, shift (4 ns) | no negative slack | +428.9 / +2.9 ps | sign-off, r3 |
+| input delay, west port | 355 ps | constrained, met | sign-off, r3 |
+| output delay, east port | 400 ps | constrained, met | sign-off, r3 |
+| SLVT share | at most 28% of cells | 7.65% | `make check-vt`, r3 |
+| static IR drop | at most 3% per rail | VDD 1.52%, VSS 2.62% | sign-off, r3 |
+| signal layers | M1 to M7 | M2 to M7 used | sign-off routing, r3 |
+| stage balance after routing | spread at most 222 ps | 127.8 ps | `make check-stages`, r3 |
+| cloned registers recorded | fanout, slack before and after | runs/cloning.rst | r3 |
+| full scan, 16 chains | every chain shifts | 16 of 16 | `make check-scan`, r3 |
+| coverage | 90% lines and branches | 99.4% / 99.2% | sign-off, r3 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off, r3 |
+| utilization, plan's measure | 53% at the outline | 52.9% | floorplan, r3 |
+| placed cells (N_GREEN = 9) | about 50,000 planned | 28,431 | sign-off, r3 |
+| DRC | no marker beyond a stock block's | 22 markers of V1.S.3 (open) | sign-off, r3 |
+| LVS | clean | passes | sign-off, r3 |
 
-## Layout of the repository
+The design came out at less than half the planned 50,000 cells; N_GREEN is at
+its largest accepted value, 9, and no logic was added to reach a size
+(runs/p1_p2_first_placement.rst). Figures marked r3 come from the run of the
+commit given in runs/README.rst.
+
+## Open items
+
+* **DRC, rule V1.S.3** (22 markers in the 107 of 532 windows that the deck
+  checks): where the router's pin vias meet the end cuts of the grid's rail V1
+  rows, a corner-to-corner spacing that the router's LEF does not hold. Three
+  attempts (grid cut pitch, V1 keepouts over the row ends, wider keepouts)
+  took it from 73 to 22. It stands in `signoff/pending`, and the hand-off
+  views come from this layout.
+* **One unexplained mutant survivor** (`dms_line_port.sv:110` in fused pair
+  1's odd port); the other four are argued invisible at the ports. See
+  doc/verification.rst, Surviving mutants.
+* **Clock tree**: built by the tree builder from the north edge with a 30 ps
+  skew bound and the SRAM clocks hung 50 ps ahead, not as a hand-placed trunk
+  with one branch per channel; its shape follows the sinks in the band and the
+  channels.
+* **IR drop** is the block's own, fed at its M9 pins; the chip grid's drop
+  comes on top (VSS reads 2.62% of 3%). SRAM timing and power rest on the
+  kit's typical-only SRAM views and are estimates.
+* **North band** is 11.3 um high, not the plan's 24 um, because the logic is
+  less than half the planned area.
+* **Cloning** made the global placement's worst slack 21.7 ps worse (-34.5 to
+  -56.2 ps); repair after the tree recovers it (runs/cloning.rst).
+
+## Repository
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `rtl/dms.sv` |
 | `model/` | bit-exact Python reference model and the case generator |
-| `tb/`, `tests/` | self-checking testbench, its cases, model and script tests |
+| `tb/`, `tests/` | self-checking testbench, its cases, model and script tests, scan and four-state benches |
 | `constraints/` | one SDC per mode (`func.sdc`, `shift.sdc`) |
-| `flow/` | layout stages (Tcl, Python for floorplan and pins) and their settings |
+| `flow/` | layout stages (Tcl, Python for floorplan, pins and GDS) and their settings |
 | `scripts/` | the project's own checks of targets that the sign-off command does not measure |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, verification, model, design review |
-| `runs/` | table of layout runs and a record of each run that decided something |
+| `doc/` | specification, interface, physical design, integration, verification, model, design review |
+| `runs/` | table of layout runs, a record of each run that decided something, the cloning record and stage report |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with versions |
 
 ## Building and testing
 
 The project needs the installed sign-off command `signoff`, the ASAP7
-platform of the open flow (`$FLOW_HOME/platforms/asap7`), Verilator, Python 3
-with pytest, and the tools named in `tools/README.rst`.
+platform of the open flow (`$FLOW_HOME/platforms/asap7`), Verilator, Yosys,
+KLayout's Python module, Python 3 with pytest, and the tools named in
+`tools/README.rst`.
 
-    make ci            # the test command: model tests, sign-off function checks, flow to placement with its checks
+    make ci            # the test command run by CI
+    make signoff       # from a clean checkout to GDS, the whole sign-off, the own checks and the hand-off views
     make bench         # every testbench run in the simulator
     make cases         # regenerate tests/cases from the model
-    make all           # the layout flow and its reports
+    make handoff       # GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in build/handoff/
 
-CI (`.ci/run`) runs `make ci`: the model tests, `signoff run signoff/dms.toml
---only lock,design,bench,coverage,mutants`, and the layout flow through
-detailed placement followed by the placed-design and floorplan checks,
-equivalence of the placed netlist with the RTL, and `signoff run --early` on
-the placed DEF.
+`make ci` runs the model and script tests, `signoff run signoff/dms.toml
+--only lock,design,bench,coverage,mutants`, the four-state reset check, the
+layout flow through detailed placement (without the clone stage) followed by
+the placed-design and floorplan checks, equivalence of the placed netlist with
+the RTL, `signoff run --early` on the placed DEF, and the Vt mix.
