@@ -32,6 +32,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 |---|---|---|---|
 | throughput | 1 pixel per cycle | 1.0 | bench `workload`, r3 |
 | latency, every pixel and setting | at most 44, fixed | 31 | bench `workload`, r3 |
+| placed setup, func, SS, before the tree | at least -44 ps (5% of the period) | -41.7 ps | CI's placement, a2f260f |
 | setup, func, SS with 5% OCV | no negative slack | +44.3 ps | sign-off, r3 |
 | hold, func, FF | no negative slack | +2.9 ps | sign-off, r3 |
 | setup and hold, shift (4 ns) | no negative slack | +428.9 / +2.9 ps | sign-off, r3 |
