@@ -40,7 +40,9 @@ signoff:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG)
 
-signoff-checks: final-checks check-scan check-xprop handoff
+signoff-checks: final-checks check-scan check-xprop
 
-final-checks:
-	$(MAKE) -k check-stages check-vt check-clocks check-macro-hold check-regions CHECK_STAGE=final/dms
+# the hand-off views come first, so that the checks of the routed layout read its extracted SPEF
+final-checks: handoff
+	$(MAKE) -k check-stages check-vt check-clocks check-macro-hold check-regions CHECK_STAGE=final/dms \
+	  CHECK_SPEF=build/handoff/dms_SS.spef

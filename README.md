@@ -16,9 +16,12 @@ clock and take effect at start of frame.
 ## Status
 
 The design is **not signed off**. The last whole run of the sign-off command
-(run r3, commit 211a928) ends SIGNOFF OPEN: 27 checks pass and one, drc, is open with 22 markers of one rule. Everything else that the command
-judges passes there, and the project's own checks pass. What is open is
-listed in `signoff/pending` and below.
+on the layout (run r3, commit 211a928) ends SIGNOFF OPEN: 27 checks pass and
+one, drc, is open with 22 markers of one rule. `make signoff` from a clean
+checkout of commit a2f260f rebuilt the block to GDS and gave the same layout
+and SIGNOFF OPEN with 28 checks passed (the record check now among them) and
+drc open, and the project's own checks and the hand-off views passed, in
+15 minutes. What is open is listed in `signoff/pending` and below.
 
 **RTL freeze** is declared. The RTL was last changed at commit 6ed490d. The netlist that enters the
 floorplan holds 3,269.6 um2 of standard cells, plus 483.0 um2 added by the scan
