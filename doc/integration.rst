@@ -75,9 +75,10 @@ The latency is 31 cycles from a cluster at the input to its output pixel,
 with the row delay on top: output row ``y`` leaves during input row ``y+4``.
 The latency does not depend on the settings or on ``N_GREEN``, so the tone
 mapper can delay its own sideband by a fixed count. The output's own sideband
-(``out_valid``, ``out_sof``, ``out_eol``) is the input sideband of the same
-site, so the tone mapper can also take frame and line boundaries from it
-directly.
+(``out_valid``, ``out_sof``, ``out_eol``) marks frame and line boundaries, so
+the tone mapper can take them from it directly. Every output row ends with
+exactly one ``out_eol``, also a row that is cut because it leaves during a
+shorter line after a change of line length.
 
 Configuration ring
 ------------------

@@ -76,10 +76,14 @@ frame those belong to. The last four rows of a frame leave during the first
 four rows of the next frame, and stay inside until more rows arrive.
 
 ``out_valid`` is high when row ``d`` exists and ``x`` is less than the width of
-row ``d``. ``out_sof`` and ``out_eol`` are the input sideband of the same site
-(``in_sof`` of the frame's first cluster, and the row's last cluster). A row
-that leaves during a shorter input line is cut at that line's end, and one
-that leaves during a longer line has ``out_valid`` low beyond its own width.
+row ``d``. ``out_sof`` is high at column 0 of a frame's first row. A row that
+leaves during a shorter input line is cut at that line's end, and one that
+leaves during a longer line has ``out_valid`` low beyond its own width.
+``out_eol`` is high on the last pixel that is sent of each row, which is
+column ``min(W[d], W[d+4]) - 1`` for a row of width ``W[d]`` that leaves
+during a line of width ``W[d+4]``. Every output row therefore ends with
+exactly one ``out_eol``, also when it is cut, and no row is longer than 4,096
+pixels.
 While ``out_valid`` is low the other outputs are zero.
 
 Configuration ring
@@ -130,6 +134,13 @@ one set of settings throughout. With ``ring_clk`` at 10 ns or faster:
   512 core cycles before that edge.
 * An update whose ``ring_update`` edge comes after that edge never applies to
   that frame.
+* The first frame that is accepted after a core reset runs with the newest
+  update whose ``ring_update`` edge came before ``rst_n`` fell and that no
+  ring reset has cleared since, or with the reset values when there is none.
+  This holds for a reset of any length and at any point of a transfer,
+  because the core waits for the acknowledge to fall before it requests
+  again, and an update that waited behind the old transfer moves into the
+  holding registers before the new one opens.
 
 Between these bounds the frame gets either the new or the old settings, and
 never a mix.
@@ -168,8 +179,15 @@ Ring reset
 A ring reset alone clears the ring, the pending rank and the holding
 registers, marks the holding registers as empty, and drops the acknowledge.
 The core's staging registers and settings banks keep their values, and a
-transfer that was open completes without loading them. Let ``R0`` be the first
-rising edge of ``ring_clk`` at which ``ring_rst_n`` is sampled high.
+transfer that was open completes without loading them, because the holding
+registers are marked empty and the core loads only from filled ones. The next
+accepted start of frame therefore runs with the last settings that the core
+loaded before the ring reset. An update whose acknowledge had not reached the
+core when the ring reset came never applies. A ring reset with ``ring_rst_n``
+low at one of the first three ``ring_clk`` rising edges after an update's
+``ring_update`` edge always comes before that acknowledge, so that update is
+lost. Let ``R0`` be the first rising edge of ``ring_clk`` at which
+``ring_rst_n`` is sampled high.
 ``ring_shift`` and ``ring_update`` are ignored at every edge before ``R0 + 2``
 and take effect from that edge on. ``ring_sdo`` is low from the first rising
 edge of ``ring_clk`` after ``ring_rst_n`` falls until the ring shifts again.

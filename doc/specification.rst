@@ -196,9 +196,13 @@ B (3)      Xd           G0           F(0,0)
 Output
 ~~~~~~
 
-Output pixel ``(d, x)`` is valid when row ``d`` exists and ``x < W[d]``. Its
-``out_sof`` is set at ``x = 0`` of a row with ``first`` set, and its
-``out_eol`` at ``x = W[d] - 1``. These are the input sideband of the same site.
+Output pixel ``(d, x)`` leaves during line ``g = d + 4`` and is valid when
+row ``d`` exists and ``x < W[d]``. Its ``out_sof`` is set at ``x = 0`` of a
+row with ``first`` set, and its ``out_eol`` at ``x = min(W[d], W[g]) - 1``,
+the last pixel that is sent of the row. A row that is not cut ends at its own
+last site, so both flags are then the input sideband of the same site. A cut
+row ends at the last column of the shorter line, so every output row ends
+with exactly one ``out_eol``.
 While ``out_valid`` is low, ``out_sof``, ``out_eol`` and the three channels are
 zero.
 
