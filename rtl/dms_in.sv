@@ -289,7 +289,7 @@ module dms_in (
             s5_active <= next_active;
             s5_pixel_valid <= pixel_valid;
             s5_pixel_sof <= pixel_valid & next_first[4] & (s4_position == 12'd0);
-            s5_pixel_eol <= pixel_valid & d_at_last;
+            s5_pixel_eol <= pixel_valid & (d_at_last | s4_last);
         end
     end
 
