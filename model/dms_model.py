@@ -463,7 +463,7 @@ class DmsModel:
                 first = row_d.frame.first_row == d
                 for x in range(right + 1):
                     sof = int(first and x == 0)
-                    eol = int(x == row_d.width - 1)
+                    eol = int(x == right)
                     cycle = line.start + x + LATENCY
                     columns = [reflect(x + j, 0, right) for j in range(-2, 3)]
                     window = [[view[col] for col in columns] for view in views]

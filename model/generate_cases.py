@@ -402,6 +402,10 @@ def run_workload() -> Run:
     run.idle_until(update + APPLY_CYCLES + 60)
     scene = Scene(run.rng, black=WORKLOAD_SETTINGS.black_level, ratio=9.0)
     run.frame(scene, MAX_LINE, rows=20, expect=WORKLOAD_SETTINGS)
+
+    # a narrower frame at once, so rows 16 to 19 leave cut at its width
+    scene = Scene(run.rng, black=WORKLOAD_SETTINGS.black_level, ratio=9.0)
+    run.frame(scene, MAX_LINE // 2, rows=4)
     run.finish()
     return run
 

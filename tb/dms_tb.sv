@@ -108,6 +108,7 @@ module dms_tb;
   int sideband_errors = 0;
   int idle_errors = 0;
   int latency_errors = 0;
+  int row_errors = 0;
   int ring_errors = 0;
   int other_errors = 0;
   bit finished = 1'b0;
@@ -239,6 +240,7 @@ module dms_tb;
     bit starts_frame;
     int center;
     int width;
+    int last;
     int slot;
     line_open = 1'b0;
     if (line_length < MIN_LINE)
@@ -256,10 +258,11 @@ module dms_tb;
     if (row_count >= 4) begin
       center = row_count - 4;
       width = row_width[center % 8];
-      for (int x = 0; x < line_length && x < width; x++) begin
+      last = (line_length < width ? line_length : width) - 1;
+      for (int x = 0; x <= last; x++) begin
         slot = line_start + x + LATENCY;
         if (slot < MAX_CYCLES) begin
-          sideband_expected[slot] = {x == width - 1, row_first[center % 8] && x == 0, 1'b1};
+          sideband_expected[slot] = {x == last, row_first[center % 8] && x == 0, 1'b1};
           pixel_input[pixel_total] = line_start + x;
           pixel_row[pixel_total] = center;
           pixel_column[pixel_total] = x;
@@ -321,6 +324,44 @@ module dms_tb;
       close_line();
   endfunction
 
+  // row ends from the outputs alone
+  //
+  // A pixel without out_eol must be followed by a pixel of the same row, so
+  // every row ends with exactly one out_eol. A core reset may cut a row: rst_n
+  // low in the cycle before silences the outputs, and the open row is dropped.
+  bit row_open = 1'b0;
+  int row_length = 0;
+
+  function automatic void check_row_end(int cycle);
+    if (stimulus[cycle - 1][43] !== 1'b1) begin
+      row_open = 1'b0;
+      row_length = 0;
+    end
+
+    if (out_valid !== 1'b1) begin
+      if (row_open) begin
+        row_errors++;
+        report($sformatf("cycle %0d: no pixel after pixel %0d of a row without out_eol", cycle, row_length));
+      end
+      row_open = 1'b0;
+      row_length = 0;
+      return;
+    end
+
+    row_length++;
+    if (row_open && out_sof === 1'b1) begin
+      row_errors++;
+      report($sformatf("cycle %0d: out_sof on pixel %0d of a row", cycle, row_length));
+    end
+    if (row_length == MAX_LINE + 1) begin
+      row_errors++;
+      report($sformatf("cycle %0d: row longer than %0d pixels", cycle, MAX_LINE));
+    end
+    row_open = (out_eol !== 1'b1);
+    if (!row_open)
+      row_length = 0;
+  endfunction
+
   // per-cycle output checks
   int pixels_seen = 0;
   int first_output_cycle = -1;
@@ -370,6 +411,8 @@ module dms_tb;
       report($sformatf("cycle %0d: out_valid %b with sof/eol %b/%b r/g/b %h/%h/%h", cycle, out_valid, out_sof,
                        out_eol, out_r, out_g, out_b));
     end
+
+    check_row_end(cycle);
 
     if (out_valid !== 1'b1)
       return;
@@ -451,8 +494,9 @@ module dms_tb;
     end
     $display("FIGURE cycles %0d", cycle_total);
     if (error_count != 0) begin
-      $display("mismatches: %0d case file, %0d sideband, %0d idle outputs, %0d latency, %0d ring, %0d other",
-               case_errors, sideband_errors, idle_errors, latency_errors, ring_errors, other_errors);
+      $display("mismatches: %0d case file, %0d sideband, %0d idle outputs, %0d latency, %0d row ends, %0d ring, %0d other",
+               case_errors, sideband_errors, idle_errors, latency_errors, row_errors, ring_errors,
+               other_errors);
       $display("BENCH FAIL");
     end else begin
       $display("pixels checked %0d, ring operations %0d", pixels_seen, op_total);
@@ -617,6 +661,10 @@ module dms_tb;
       rst_n = word[43];
       if (error_count >= REPORT_LIMIT)
         return;
+    end
+    if (row_open) begin
+      row_errors++;
+      report($sformatf("cycle %0d: run ends inside a row of %0d pixels", cycle_total - 1, row_length));
     end
 
     @(negedge clk);

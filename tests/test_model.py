@@ -297,15 +297,42 @@ def test_rows_cut_and_padded_by_other_widths():
     cycles = stream(ACCEPT, *flat_frame(8, 12), *flat_frame(8, 8), *flat_frame(4, 16), ("idle", 40))
     outputs = m.DmsModel().run(cycles)
     rows = m.parse_input(cycles).epochs[0].rows
-    # row 4 of the wide frame leaves during the first narrow line: cut, no EOL
+    # row 4 of the wide frame leaves during the first narrow line: cut, EOL on its last pixel sent
     line = rows[8]
     assert [outputs[line.start + x + 31].valid for x in range(8)] == [1] * 8
-    assert not any(outputs[line.start + x + 31].eol for x in range(8))
+    assert [outputs[line.start + x + 31].eol for x in range(8)] == [0] * 7 + [1]
     # row 12 of the narrow frame leaves during a wide line: padded with valid low
     line = rows[16]
     assert [outputs[line.start + x + 31].valid for x in range(16)] == [1] * 8 + [0] * 8
     assert outputs[line.start + 7 + 31].eol
     assert outputs[line.start + 8 + 31] == m.IDLE
+
+
+def output_rows(outputs):
+    """Pixels, EOLs and late SOFs of every run of valid pixels that ends at an EOL or an idle cycle."""
+    rows = []
+    row = None
+    for output in outputs:
+        if not output.valid:
+            if row:
+                rows.append(tuple(row))
+            row = None
+            continue
+        if row is None:
+            row = [0, 0, 0]
+        row[0] += 1
+        row[1] += output.eol
+        row[2] += int(output.sof and row[0] > 1)
+        if output.eol:
+            rows.append(tuple(row))
+            row = None
+    return rows
+
+
+def test_every_row_ends_with_one_eol_after_a_change_to_a_shorter_line():
+    cycles = stream(ACCEPT, *flat_frame(8, 24), *flat_frame(8, 8), *flat_frame(4, 16), ("idle", 40))
+    outputs = m.DmsModel().run(cycles)
+    assert output_rows(outputs) == [(24, 1, 0)] * 4 + [(8, 1, 0)] * 12
 
 
 def test_core_reset_silences_outputs_from_the_next_cycle():
@@ -380,7 +407,7 @@ def frame_reference(cycles, settings_of_frame, n_green=5):
             code = m.color_code(frame_settings[d].bayer_phase, d - lo, x)
             rgb = m.demosaic(window, code, n_green)
             sof = int(x == 0 and rows[d].frame.first_row == d)
-            expected[rows[line].start + x + m.LATENCY] = (1, sof, int(x == width[d] - 1)) + rgb
+            expected[rows[line].start + x + m.LATENCY] = (1, sof, int(x == right)) + rgb
     return expected
 
 
