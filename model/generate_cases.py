@@ -37,6 +37,8 @@ OP_SHIFT = 4
 OP_LENGTH = {OP_SHIFT_UPDATE: 172, OP_RING_RESET: 4, OP_UPDATE: 1, OP_SHIFT: 171}
 # a ring reset op holds four edges low, so R0 + 2 is six edges after its start
 RING_RESET_QUIET = 6
+# a ring reset low within this many edges after an update always comes before its acknowledge
+RING_RESET_CANCELS = 3
 # the top's default N_GREEN, which the testbench simulates
 N_GREEN = 9
 
@@ -154,9 +156,7 @@ class RingSchedule:
             if op.op in (OP_SHIFT_UPDATE, OP_UPDATE):
                 self.updates.append(Update(op.end_edge - 1, ring))
         for update in self.updates:
-            # the acknowledge rises two ring edges after the update at the
-            # earliest, so a ring reset from the next edge on kills the transfer
-            if any(0 < edge - update.edge <= 1 for edge in reset_edges):
+            if any(0 < edge - update.edge <= RING_RESET_CANCELS for edge in reset_edges):
                 update.cancelled = True
 
     def update_cycles(self) -> List[int]:
@@ -346,16 +346,20 @@ class Run:
             value = settings.pack()
         self.ops.append(RingOp(op, start, value))
 
-    def update_from_edge(self, start_edge: int, settings: Settings) -> int:
-        """Places an op 1 whose first shift is at a given ring edge, returns its update cycle."""
+    def ring_at_edge(self, op: int, start_edge: int, settings: Optional[Settings] = None, value: int = 0):
+        """Places a ring op whose first step is at a given ring edge."""
         start = cycle_of_ns(ring_edge_ns(start_edge - 1)) + 1
         while first_ring_edge_after(cycle_begin_ns(start)) > start_edge:
             start -= 1
         while first_ring_edge_after(cycle_begin_ns(start)) < start_edge:
             start += 1
-        self.ring(OP_SHIFT_UPDATE, start, settings)
+        self.ring(op, start, settings, value)
         if RingSchedule(self.ops).ops[-1].start_edge != start_edge:
             raise ValueError(f"{self.name}: op at ring edge {start_edge} would chain onto the previous op")
+
+    def update_from_edge(self, start_edge: int, settings: Settings) -> int:
+        """Places an op 1 whose first shift is at a given ring edge, returns its update cycle."""
+        self.ring_at_edge(OP_SHIFT_UPDATE, start_edge, settings)
         return cycle_of_ns(ring_edge_ns(start_edge + OP_LENGTH[OP_SHIFT_UPDATE] - 1))
 
     def update_near(self, cycle: int, settings: Settings) -> int:
@@ -595,7 +599,7 @@ def run_core_reset() -> Run:
 
 def run_ring_reset() -> Run:
     run = new_run("ring_reset", 7)
-    a, b, c = RING_SETTINGS[2], RING_SETTINGS[5], RING_SETTINGS[0]
+    a, b, c, d, e = (RING_SETTINGS[k] for k in (2, 5, 0, 3, 6))
     width = 16
     run.idle_until(RESET_CYCLES + ACCEPT_DELAY)
     update_a = run.update_near(2064, a)
@@ -615,11 +619,13 @@ def run_ring_reset() -> Run:
     run.idle_until(update_b + APPLY_CYCLES + 60)
     run.frame(Scene(run.rng, black=b.black_level), width, expect=b)
 
-    # a ring reset right behind an update: that transfer never loads
-    update_c = run.update_near(ring_end_cycle(run) + 1935 + 40, c)
-    run.ring(OP_RING_RESET, update_c)
-    run.idle_until(update_c + APPLY_CYCLES + 60)
-    run.frame(Scene(run.rng, black=b.black_level), width, expect=b)
+    # ring resets one, two and three edges behind an update never load, although
+    # the core may already have raised its request
+    for delay, lost in zip(range(1, RING_RESET_CANCELS + 1), (c, d, e)):
+        update = run.update_near(ring_end_cycle(run) + 1935 + 40, lost)
+        run.ring_at_edge(OP_RING_RESET, RingSchedule(run.ops).updates[-1].edge + delay)
+        run.idle_until(update + APPLY_CYCLES + 60)
+        run.frame(Scene(run.rng, black=b.black_level), width, expect=b)
 
     # a core reset now finds the holding registers empty
     run.reset(16)

@@ -449,13 +449,22 @@ def test_update_applies_only_with_512_cycles_to_spare():
     assert seen == [default, default, None, None, None, None, new, new]
 
 
-def test_ring_reset_right_behind_an_update_cancels_it():
+def ring_reset_behind_update(delay):
     run = gc.new_run("probe", 0)
     update = run.update_near(2100, settings(black_level=3))
-    run.ring(gc.OP_RING_RESET, update)
+    run.ring_at_edge(gc.OP_RING_RESET, gc.RingSchedule(run.ops).updates[-1].edge + delay)
     run.idle_until(update + 700)
     start = run.frame(gc.Scene(random.Random(1)), 4)
-    assert gc.RingSchedule(run.ops).frame_settings(m.parse_input(run.cycles))[start] == m.DEFAULT_SETTINGS
+    return gc.RingSchedule(run.ops).frame_settings(m.parse_input(run.cycles))[start]
+
+
+@pytest.mark.parametrize("delay", [1, 2, 3])
+def test_ring_reset_up_to_three_edges_behind_an_update_cancels_it(delay):
+    assert ring_reset_behind_update(delay) == m.DEFAULT_SETTINGS
+
+
+def test_ring_reset_four_edges_behind_an_update_leaves_it_open():
+    assert ring_reset_behind_update(4) is None
 
 
 def test_core_reset_fetches_the_holding_registers():
