@@ -74,7 +74,8 @@
       "+test=width_change",
       "+test=errors",
       "+test=stop",
-      "+test=random"
+      "+test=random",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

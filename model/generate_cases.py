@@ -34,7 +34,10 @@ OP_SHIFT_UPDATE = 1
 OP_RING_RESET = 2
 OP_UPDATE = 3
 OP_SHIFT = 4
-OP_LENGTH = {OP_SHIFT_UPDATE: 172, OP_RING_RESET: 4, OP_UPDATE: 1, OP_SHIFT: 171}
+OP_NIBBLE_UPDATE = 5
+OP_LENGTH = {OP_SHIFT_UPDATE: 172, OP_RING_RESET: 4, OP_UPDATE: 1, OP_SHIFT: 171, OP_NIBBLE_UPDATE: 5}
+NIBBLE_BITS = 4
+RING_MASK = (1 << RING_BITS) - 1
 # a ring reset op holds four edges low, so R0 + 2 is six edges after its start
 RING_RESET_QUIET = 6
 # a ring reset low within this many edges after an update always comes before its acknowledge
@@ -43,7 +46,7 @@ RING_RESET_CANCELS = 3
 N_GREEN = 9
 
 RUNS = ("workload", "gaps", "frames", "extremes", "ring", "core_reset", "ring_reset",
-        "width_change", "errors", "stop", "random")
+        "width_change", "errors", "stop", "random", "reset_sweep")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
@@ -118,7 +121,9 @@ class RingSchedule:
     begun, or where the previous one ends, and that edge samples its first
     step, so an op 1 shifts at 171 edges and updates at the next one. Every
     update is taken to land anywhere from RING_SLACK_NS before its edge up to
-    512 core cycles plus RING_SLACK_NS after it.
+    512 core cycles plus RING_SLACK_NS after it, but an update from more than
+    RING_SLACK_NS before a core reset is in the holding registers when the
+    core fetches after that reset.
     """
 
     def __init__(self, ops: Sequence[RingOp]):
@@ -153,7 +158,10 @@ class RingSchedule:
                 raise ValueError(f"ring op at cycle {op.start} comes too close after a ring reset")
             if op.op in (OP_SHIFT_UPDATE, OP_SHIFT):
                 ring = op.value
-            if op.op in (OP_SHIFT_UPDATE, OP_UPDATE):
+            elif op.op == OP_NIBBLE_UPDATE:
+                nibble = op.value & ((1 << NIBBLE_BITS) - 1)
+                ring = (ring >> NIBBLE_BITS) | (nibble << (RING_BITS - NIBBLE_BITS))
+            if op.op in (OP_SHIFT_UPDATE, OP_UPDATE, OP_NIBBLE_UPDATE):
                 self.updates.append(Update(op.end_edge - 1, ring))
         for update in self.updates:
             if any(0 < edge - update.edge <= RING_RESET_CANCELS for edge in reset_edges):
@@ -182,20 +190,43 @@ class RingSchedule:
         open_fetches = [k for k, release in enumerate(releases)
                         if inside(edge_ns(release), edge_ns(release + FETCH_CYCLES),
                                   (edge_ns(release), edge_ns(release + FETCH_CYCLES)))]
-        if len(open_updates) + len(open_fetches) > 14:
+
+        # open choices whose windows overlap form a group, and each group is
+        # enumerated on its own from every state that the groups before it leave
+        windows = [(self.updates[k].earliest, self.updates[k].latest, ("update", k)) for k in open_updates]
+        windows += [(edge_ns(releases[k]), edge_ns(releases[k] + FETCH_CYCLES), ("fetch", k))
+                    for k in open_fetches]
+        groups = []
+        for low, high, item in sorted(windows):
+            if groups and low <= groups[-1][0]:
+                groups[-1][0] = max(groups[-1][0], high)
+                groups[-1][1].append(item)
+            else:
+                groups.append([high, [item]])
+        groups.append([math.inf, []])
+        if max(len(items) for _, items in groups) > 14:
             raise ValueError("too many ring events near each other")
 
         candidates: Dict[int, set] = {frame.start: set() for frame in frames}
-        for choice in itertools.product((False, True), repeat=len(open_updates) + len(open_fetches)):
-            late_updates = {k for k, late in zip(open_updates, choice) if late}
-            late_fetches = {k for k, late in zip(open_fetches, choice[len(open_updates):]) if late}
-            seen = self._simulate(frames, resets, releases, late_updates, late_fetches)
-            for start, settings in seen.items():
-                candidates[start].add(settings)
+        states = {(None, DEFAULT_SETTINGS, True, -1)}
+        begin = -math.inf
+        for end, items in groups:
+            following = set()
+            for choice in itertools.product((False, True), repeat=len(items)):
+                late = {item for item, flag in zip(items, choice) if flag}
+                events = [event for event in self._events(frames, resets, releases, late)
+                          if begin < event[0] <= end]
+                for state in states:
+                    after, seen = self._simulate(events, state)
+                    following.add(after)
+                    for start, settings in seen.items():
+                        candidates[start].add(settings)
+            states = following
+            begin = end
         return {start: (next(iter(values)) if len(values) == 1 else None)
                 for start, values in candidates.items()}
 
-    def _simulate(self, frames, resets, releases, late_updates, late_fetches):
+    def _events(self, frames, resets, releases, late):
         # order among equal times: ring reset, arrival, core reset, release, fetch, frame
         events = []
         for time in self.ring_resets:
@@ -203,36 +234,45 @@ class RingSchedule:
         for k, update in enumerate(self.updates):
             if update.cancelled:
                 continue
-            arrival = update.latest if k in late_updates else update.earliest
+            arrival = update.latest if ("update", k) in late else update.earliest
             events.append((arrival, 1, "arrival", k))
         for time, _ in resets:
             events.append((time, 2, "core_reset", None))
         for k, release in enumerate(releases):
             events.append((edge_ns(release), 3, "release", None))
-            fetch = release + (FETCH_CYCLES if k in late_fetches else 0)
+            fetch = release + (FETCH_CYCLES if ("fetch", k) in late else 0)
             events.append((edge_ns(fetch), 4, "fetch", None))
         for frame in frames:
             events.append((edge_ns(frame.start), 5, "frame", frame.start))
         events.sort(key=lambda event: (event[0], event[1]))
+        return events
 
-        holding = None
-        staging = DEFAULT_SETTINGS
-        in_reset = True
-        newest = -1
+    def _lost(self, update: Update, time: float) -> bool:
+        return any(update.earliest < reset < time for reset in self.ring_resets)
+
+    def _simulate(self, events, state):
+        holding, staging, in_reset, newest = state
         seen = {}
         for time, _, kind, payload in events:
             if kind == "ring_reset":
                 holding = None
             elif kind == "arrival":
                 update = self.updates[payload]
-                lost = any(update.earliest < reset < time for reset in self.ring_resets)
-                if lost or payload < newest:
+                if self._lost(update, time) or payload < newest:
                     continue
                 newest = payload
                 holding = Settings.unpack(update.value)
                 if not in_reset:
                     staging = holding
             elif kind == "core_reset":
+                # an update from before the reset reaches the holding registers
+                # before the core's first fetch, whatever the transfer was doing
+                arrived = [k for k, update in enumerate(self.updates)
+                           if not update.cancelled and update.time + RING_SLACK_NS < time
+                           and not self._lost(update, time)]
+                if arrived and arrived[-1] > newest:
+                    newest = arrived[-1]
+                    holding = Settings.unpack(self.updates[newest].value)
                 in_reset = True
                 staging = DEFAULT_SETTINGS
             elif kind == "release":
@@ -242,7 +282,7 @@ class RingSchedule:
                     staging = holding
             else:
                 seen[payload] = staging
-        return seen
+        return (holding, staging, in_reset, newest), seen
 
 
 # scenes
@@ -777,10 +817,49 @@ def run_random() -> Run:
     return run
 
 
+SWEEP_SETTINGS = [Settings(black_level=32 + 9 * k, exposure_ratio=48 + 7 * k, saturation_level=1600 + 23 * k,
+                           motion_shift=k % 6, motion_table=tuple(max(250 - (6 + k % 7) * j, 0) for j in range(17)),
+                           bayer_phase=k % 4)
+                  for k in range(20)]
+SWEEP_RESET_LENGTHS = (1, 2, 3, 5, 9, 17, 40)
+SWEEP_FIRST_OFFSET = 15
+SWEEP_LAST_OFFSET = 170
+
+
+def run_reset_sweep() -> Run:
+    run = new_run("reset_sweep", 12)
+    width = 8
+    count = len(SWEEP_SETTINGS)
+    op_start = RESET_CYCLES
+    top = RING_BITS - NIBBLE_BITS
+    for k, target in enumerate(SWEEP_SETTINGS):
+        # an op 5 behind an op 1 turns the ring from first into target
+        first = ((target.pack() << NIBBLE_BITS) | ((5 * k + 3) & 15)) & RING_MASK
+        run.ring(OP_SHIFT_UPDATE, op_start, value=first)
+        run.ring(OP_NIBBLE_UPDATE, op_start, value=target.pack() >> top)
+        second = RingSchedule(run.ops).updates[-1]
+        if second.value != target.pack():
+            raise ValueError(f"reset_sweep: ring holds {second.value:x} after the op 5")
+
+        # core reset at an offset from the second update that moves past both transfers
+        offset = SWEEP_FIRST_OFFSET + round(k * (SWEEP_LAST_OFFSET - SWEEP_FIRST_OFFSET) / (count - 1))
+        run.idle_until(cycle_of_ns(second.time) + offset)
+        run.reset(SWEEP_RESET_LENGTHS[k % len(SWEEP_RESET_LENGTHS)])
+        run.idle(ACCEPT_DELAY)
+        run.frame(Scene(run.rng, black=target.black_level), width, expect=target)
+
+        # the next op 1 follows the op 5 at once
+        op_start = cycle_of_ns(second.time)
+    run.frame(Scene(run.rng), width, rows=4)
+    run.finish()
+    return run
+
+
 BUILDERS = {
     "workload": run_workload, "gaps": run_gaps, "frames": run_frames, "extremes": run_extremes,
     "ring": run_ring, "core_reset": run_core_reset, "ring_reset": run_ring_reset,
     "width_change": run_width_change, "errors": run_errors, "stop": run_stop, "random": run_random,
+    "reset_sweep": run_reset_sweep,
 }
 
 

@@ -10,6 +10,7 @@ module dms_tb;
   localparam int MIN_LINE = 4;
   localparam int MIN_FRAME_ROWS = 8;
   localparam int RING_BITS = 171;
+  localparam int NIBBLE_BITS = 4;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_FIRST_EDGE_NS = 5.0;
   localparam int REPORT_LIMIT = 10;
@@ -134,6 +135,7 @@ module dms_tb;
       4'd2: return 4;
       4'd3: return 1;
       4'd4: return RING_BITS;
+      4'd5: return NIBBLE_BITS + 1;
       default: return -1;
     endcase
   endfunction
@@ -564,6 +566,11 @@ module dms_tb;
       4'd4: begin
         for (int bit_index = 0; bit_index < RING_BITS; bit_index++)
           ring_step(1'b1, 1'b1, 1'b0, value[bit_index]);
+      end
+      4'd5: begin
+        for (int bit_index = 0; bit_index < NIBBLE_BITS; bit_index++)
+          ring_step(1'b1, 1'b1, 1'b0, value[bit_index]);
+        ring_step(1'b1, 1'b0, 1'b1, 1'b0);
       end
       default: ;
     endcase

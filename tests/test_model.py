@@ -467,6 +467,44 @@ def test_ring_reset_four_edges_behind_an_update_leaves_it_open():
     assert ring_reset_behind_update(4) is None
 
 
+def test_nibble_op_shifts_four_bits_and_updates():
+    run = gc.new_run("probe", 0)
+    first = (1 << 170) | (0xABC << 3) | 0x5
+    run.ring(gc.OP_SHIFT_UPDATE, 200, value=first)
+    run.ring(gc.OP_NIBBLE_UPDATE, 200, value=0x9)
+    schedule = gc.RingSchedule(run.ops)
+    one, five = schedule.ops[1:]
+    assert five.start_edge == one.end_edge and five.end_edge == one.end_edge + 5
+    assert [update.edge for update in schedule.updates] == [one.end_edge - 1, five.end_edge - 1]
+    assert [update.value for update in schedule.updates] == [first, (first >> 4) | (0x9 << 167)]
+
+
+def reset_behind_second_update(offset, length=1):
+    """An op 1 and an op 5 behind it, then a core reset offset cycles after the op 5's update."""
+    run = gc.new_run("probe", 0)
+    target = settings(black_level=21, exposure_ratio=90, bayer_phase=3)
+    first = ((target.pack() << 4) | 0xD) & gc.RING_MASK
+    run.ring(gc.OP_SHIFT_UPDATE, 200, value=first)
+    run.ring(gc.OP_NIBBLE_UPDATE, 200, value=target.pack() >> 167)
+    second = gc.RingSchedule(run.ops).updates[-1]
+    run.idle_until(gc.cycle_of_ns(second.time) + offset)
+    run.reset(length)
+    run.idle(m.ACCEPT_DELAY)
+    start = run.frame(gc.Scene(random.Random(1)), 8)
+    return gc.RingSchedule(run.ops).frame_settings(m.parse_input(run.cycles))[start], target
+
+
+@pytest.mark.parametrize("offset,length", [(15, 1), (40, 2), (90, 40), (170, 3)])
+def test_first_frame_after_a_core_reset_takes_the_newest_update(offset, length):
+    seen, target = reset_behind_second_update(offset, length)
+    assert seen == target
+
+
+def test_core_reset_within_the_slack_of_an_update_leaves_the_frame_open():
+    seen, _ = reset_behind_second_update(3)
+    assert seen is None
+
+
 def test_core_reset_fetches_the_holding_registers():
     run = gc.new_run("probe", 0)
     new = settings(exposure_ratio=9)
