@@ -23,8 +23,8 @@ Regenerate every run, or only the named ones::
 
 The generator prints one line per run with its cycles, accepted frames,
 output pixels and output pixels whose data is known. The committed cases are
-for ``N_GREEN = 5``. An RTL built with another value needs the cases from
-``--n-green``. The model alone runs on a stimulus file and, optionally, the
+for ``N_GREEN = 9``, the default of the top. An RTL built with another value
+needs the cases from ``--n-green``. The model alone runs on a stimulus file and, optionally, the
 ring file that decides the frame settings::
 
     python3 model/dms_model.py tests/cases/ring/stimulus.hex \
@@ -45,7 +45,9 @@ for every core cycle, with a check bit and a data known bit), ``ring.hex``
 cycles). Their bit layout, the clock phases and the timing of the ring
 operations are given in the verification description (doc/verification.rst).
 The generator uses the same timing: an operation's first step is taken at its
-start edge, so the update of an op 1 is at its start edge plus 171.
+start edge, so the update of an op 1 is at its start edge plus 171 and that of
+an op 5 at its start edge plus 4. After an op 5 the ring holds its old value
+shifted down by four places, with the op's four bits at 167 to 170.
 
 Every run starts with a ring reset at cycle 0 and holds ``rst_n`` low for
 cycles 0 to 99, so the first accepted cycle is 228. The check bit is 0 only
@@ -61,7 +63,9 @@ Runs
 run            content
 =============  ================================================================
 workload       a ring update with non-default settings, then one frame of 20
-               lines of 4,096 clusters without idle cycles, so rows 0 to 15 leave
+               lines of 4,096 clusters without idle cycles, so rows 0 to 15 leave,
+               and at once four lines of a 2,048-wide frame, which cut rows 16
+               to 19 at column 2,047
 gaps           idle gaps of 0 to 3 cycles between lines and between frames,
                back-to-back frames, 8-row frames of widths 8 to 16
 frames         four 256 x 8 frames without idle cycles, each with its own
@@ -79,11 +83,13 @@ core_reset     a core reset in the middle of a line while rows leave, traffic
                the ring's settings), a one-cycle reset followed by an SOF at
                E0 + 127 whose frame is dropped
 ring_reset     a ring reset in mid-traffic (settings kept), an update whose
-               first shift is at R0 + 2, a ring reset right behind an update
-               (never loaded), a core reset that finds the holding registers
-               empty (reset values)
-width_change   frames of widths 16, 24, 8, 16, 24 and 8: rows leave during
-               shorter lines (cut) and longer lines (padded)
+               first shift is at R0 + 2, ring resets that start one, two and
+               three ring edges after an update's edge (never loaded, each
+               followed by a frame on the old settings), a core reset that finds
+               the holding registers empty (reset values)
+width_change   frames of widths 16, 24, 8, 16, 24 and 8 with no idle cycle
+               between frames: rows leave during shorter lines (cut, with
+               ``out_eol`` at the cut) and longer lines (padded)
 errors         lines before any SOF, an SOF on a short line, an SOF inside a
                line, missing EOL before an idle cycle and before the next
                line, an EOL while idle, lines of 1 to 3 clusters, a frame of 5
@@ -94,9 +100,20 @@ stop           idle time of 300 cycles inside a frame and after it, with the
                last four rows kept until more lines arrive
 random         seed 11: random widths, gaps, frame heights, data and protocol
                errors, one ring update and one core reset
+reset_sweep    20 times an op 1 and an op 5 right behind it, a core reset of
+               1 to 40 cycles that starts 15 to 170 cycles after the op 5's
+               update, and an 8 x 8 frame at E0 + 128 that must run with the
+               op 5's value
 =============  ================================================================
 
-The workload has 84,596 cycles, and the other runs add up to about 62,000.
+The workload has 92,788 cycles, and the other runs add up to about 109,000.
+
+In reset_sweep the op 1 carries the frame's settings shifted up by four bits
+with four other bits below, so that the op 5 turns the ring into the
+settings. The two updates then differ in every field. The reset offsets step
+by about 8 core cycles, which is not a multiple of the ring period, and the
+reset lengths cycle through 1, 2, 3, 5, 9, 17 and 40 cycles. The generator
+fails when it cannot decide the op 5's settings for one of the frames.
 
 Settings of a frame
 -------------------
@@ -110,11 +127,24 @@ its pixels, including pass 2 of its rows, are marked unknown. The generator
 uses the 512-cycle bound for every update, also where the interface gives 256
 cycles, and widens each window by 12 ns on both sides. A ring reset clears
 the holding registers and cancels an update whose transfer it overlaps. A
-ring reset asserted within one ring edge after an update always cancels it,
-because the acknowledge needs two ring edges to rise. A core reset returns
-the staging registers to their reset values, and the fetch after its release
-loads the holding registers if they are loaded. The generator checks every
-frame that a run names against the settings it was written for.
+ring reset that starts one to three ring edges after an update's edge, so
+that ``ring_rst_n`` is low at one of the first three edges after it, always
+cancels that update.
+
+A core reset returns the staging registers to their reset values, and the
+fetch after its release loads the holding registers if they are loaded. At
+the reset, every update whose edge lies more than 12 ns before ``rst_n``
+falls and that no ring reset has cleared since is taken to be in the holding
+registers, so the fetch loads the newest of them. The first frame after a
+core reset that comes more than 12 ns after the last update is therefore
+decided, at any point of that update's transfer and for a reset of any
+length.
+
+The generator tries both ends of every window that holds another event.
+Windows that overlap are tried together, and each such group starts from
+every state that the groups before it can leave, so a run can hold many
+updates as long as they lie apart. The generator checks every frame that a
+run names against the settings it was written for.
 
 Unknown data
 ------------
@@ -130,7 +160,9 @@ does not hold. Three cases make such values:
 * Pass-1 values at columns at or beyond ``min(W[c], W[g])``, and every value
   computed with settings that the ring timing leaves open.
 
-The sideband never depends on data and is checked everywhere.
+The sideband never depends on data and is checked everywhere. A row that
+leaves during a shorter line ends at that line's last column, with
+``out_eol`` there, so every row has exactly one ``out_eol``.
 
 Readings of the specification
 -----------------------------
@@ -154,6 +186,7 @@ below.
 * ``in_sof`` is read at the cluster that opens a line after a 4,096-cluster
   close. No run sets it there.
 * No ring operation drives ``ring_shift`` and ``ring_update`` at one edge,
-  so that case is not in the runs. The update while a transfer is open is an
-  op 3 right behind an op 1 and carries the same ring value twice, so a mix of
-  two values cannot show.
+  so that case is not in the runs. In ring, the update while a transfer is
+  open is an op 3 right behind an op 1 and carries the same ring value twice.
+  In reset_sweep an op 5 follows an op 1, and its update differs from the
+  first in every field, so a frame with a mix of the two would show.

@@ -6,9 +6,9 @@ The block is verified at its ports by one self-checking testbench,
 with its default parameters and reads the stimulus and the expected outputs
 that the reference model's generator (``model/generate_cases.py``) writes into
 ``tests/cases/<run>/``. Besides comparing against those files, the testbench
-derives the output sideband, the latency of every pixel and the ring's serial
-output from the interface description alone, so that a fault shared by the
-model and the RTL can still show.
+derives the output sideband, the latency of every pixel, the ends of the
+output rows and the ring's serial output from the interface description
+alone, so that a fault shared by the model and the RTL can still show.
 
 Files
 -----
@@ -93,7 +93,14 @@ operation  ring inputs, from its start edge ``m``                edges taken
 2          ``ring_rst_n`` low at edges ``m`` to ``m + 3``       4
 3          ``ring_update`` alone at edge ``m``                   1
 4          shift the value in, as operation 1, with no update   171
+5          shift bits 0 to 3 of the value in at edges ``m`` to  5
+           ``m + 3``, then ``ring_update`` alone at ``m + 4``
 =========  ===================================================  ===========
+
+After operation 5 the ring holds its old value shifted down by four places,
+with the four new bits at 167 to 170. Right behind an operation 1 it gives a
+second, different update five edges after the first, while the first one's
+transfer is still open, which two full shifts cannot do.
 
 An operation starts at the first ring edge later than the ``clk`` rising edge
 that begins its start cycle ``s`` (at ``(s - 0.5) P``, or time zero for
@@ -107,6 +114,9 @@ A ring reset that starts at edge ``m`` drives ``ring_rst_n`` low at time
 ``10 m`` ns and high again at ``10 (m + 4)`` ns, so ``R0 = m + 4``. The
 interface ignores ``ring_shift`` and ``ring_update`` up to edge ``R0 + 1``,
 so an operation that follows a ring reset at once loses its first two edges.
+Edge ``m`` is the first edge with ``ring_rst_n`` low, so a ring reset that
+starts at ``u + 1``, ``u + 2`` or ``u + 3`` after an update at edge ``u`` is
+low at one of the first three edges after it, and that update is lost.
 
 Every run begins with a ring reset. ``ring_rst_n`` falls at 0.1 ns. When the
 first operation is a ring reset at edge 0 it keeps ``ring_rst_n`` low through
@@ -140,6 +150,8 @@ quiet outputs       ``out_sof``, ``out_eol`` and the channels are    every cycle
                     zero                                             ``out_valid`` low
 pixel latency       cycle of each valid pixel less the cycle of its  every valid pixel
                     own input cluster is 31
+row ends            every output row ends with exactly one           every cycle
+                    ``out_eol``, judged from the outputs alone
 ring model          ``ring_sdo`` against the testbench's copy of     every ring edge
                     the ring
 ring reset          ``ring_shift`` ignored at ``R0 + 1``, taken at   ``ring_reset`` run
@@ -160,8 +172,8 @@ that need 8 rows in the open frame, and the drop of lines with no open frame.
 The cluster of column ``x`` of processed line ``g``, sampled in cycle ``t``,
 sets the sideband of cycle ``t + 31``. ``out_valid`` is high when ``g >= 4``
 and ``x < W[g-4]``, ``out_sof`` at ``x = 0`` of a frame's first row and
-``out_eol`` at ``x = W[g-4] - 1``. A cycle with ``rst_n`` low clears the next
-31 cycles and forgets every row.
+``out_eol`` at ``x = min(W[g-4], W[g]) - 1``, the last pixel sent of the row.
+A cycle with ``rst_n`` low clears the next 31 cycles and forgets every row.
 
 This gives the sideband of every cycle and the list of output pixels in the
 order in which they leave, each with the cycle of its input cluster. The list
@@ -171,6 +183,18 @@ so it also judges the cycles that the case files leave open. In particular
 ``out_valid`` must stay low from the first rising edge after ``rst_n`` falls
 until 31 cycles after the first cluster of the fifth row of the first
 accepted frame.
+
+Row ends
+~~~~~~~~
+
+The row end check reads only the outputs and ``rst_n``. A valid pixel
+without ``out_eol`` must be followed by a valid pixel in the next cycle,
+``out_sof`` is allowed only on the first pixel of a row, and a row must not
+grow past 4,096 pixels. ``rst_n`` low in a cycle silences the outputs from
+the next one, so the row open at that point is dropped without an error. A
+run that ends inside a row fails. The check has its own count (``row ends``)
+in the mismatch summary, so a fault that the model and the port rules share
+still shows.
 
 Ring model
 ~~~~~~~~~~
@@ -208,50 +232,81 @@ The ``workload`` run measures at the ports, not from ``expected.hex``:
     the cluster of row 4, column 0 was on the input port. It must be 31, and
     so must the latency of every other pixel of the run.
 
+The 20 lines of 4,096 clusters are followed at once by four lines of a
+2,048-wide frame. Rows 16 to 19 leave during those lines and end at column
+2,047. They come after the 16 measured rows and do not enter the figures.
+
 Runs
 ----
 
 Each run is one ``+test=NAME`` entry of the bench's plusargs, and the
 sign-off command adds ``+period_ns=0.8889`` after it. Times are wall-clock
-seconds of the Verilator build with one simulation thread. All eleven runs
-together take about 2 s, and the build about 20 s.
+seconds of the Verilator build with one simulation thread. All twelve runs
+together take about 2.3 s, and the build about 20 s.
 
 ==============  ========  =======  ====================================================
 run             cycles    seconds  content
 ==============  ========  =======  ====================================================
-workload        84,596    0.79     16 lines of 4,096 clusters with no idle cycle and four
+workload        92,788    0.79     16 lines of 4,096 clusters with no idle cycle and four
                                    more lines, one frame, with settings written through
-                                   the ring before it
-gaps            3,511     0.10     frames of 8 to 16 clusters with 0 to 3 idle cycles
+                                   the ring before it, then at once four lines of a
+                                   2,048-wide frame, which cut rows 16 to 19
+gaps            3,511     0.09     frames of 8 to 16 clusters with 0 to 3 idle cycles
                                    between lines and between frames, a 160-wide frame
                                    with one-cycle gaps and a 161-wide frame with gaps
                                    of 0, 0, 2 and 2 cycles, which fills the even
                                    macros' write queues at high column addresses
-frames          10,256    0.14     five frames of 256 x 8 back to back, each with settings
+frames          10,256    0.13     five frames of 256 x 8 back to back, each with settings
                                    of its own written during the frame before
 extremes        12,304    0.16     the same with extreme settings (black level 0 and
                                    1,023, exposure ratio 0, 1 and 255, saturation 0 and
                                    2,047, motion shift 0 and 15, every Bayer phase) and
                                    extreme scenes
-ring            12,983    0.14     updates well before, just after and at a start of
+ring            12,983    0.15     updates well before, just after and at a start of
                                    frame, an update while a transfer is open, two updates
                                    during a core reset
 core_reset      3,721     0.09     a core reset in the middle of a line with rows still
                                    leaving, traffic inside the accept window, an SOF at
                                    ``E0 + 128``, and after a one-cycle reset an SOF at
                                    ``E0 + 127`` whose frame is dropped
-ring_reset      7,820     0.12     a ring reset in mid-traffic, an update after it, a ring
-                                   reset right behind an update, a core reset that finds
-                                   the holding registers empty, then the ring reset check
+ring_reset      11,949    0.16     a ring reset in mid-traffic, an update after it, ring
+                                   resets that start one, two and three edges after an
+                                   update, each followed by a frame that keeps the old
+                                   settings, a core reset that finds the holding
+                                   registers empty, then the ring reset check
 width_change    1,025     0.07     frames of 16, 24, 8, 16 and 24 clusters, so rows leave
-                                   during lines of other widths
-errors          5,569     0.12     every protocol error of the interface description, then
+                                   during lines of other widths, 24 to 8 with no idle
+                                   cycle between the frames
+errors          5,569     0.11     every protocol error of the interface description, then
                                    recovery
 stop            1,559     0.08     frames followed by 300 idle cycles, so the last four
                                    rows stay inside until the next frame
 random          6,116     0.11     random widths (some odd), heights, gaps, errors, scenes
                                    and settings, with a core reset
+reset_sweep     40,371    0.31     20 times an operation 1 and an operation 5 behind it,
+                                   a core reset of 1 to 40 cycles that starts 15 to 170
+                                   cycles after the second update, and an 8 x 8 frame at
+                                   ``E0 + 128`` that must run with the second update
 ==============  ========  =======  ====================================================
+
+In ``reset_sweep`` the reset offsets step by about 8 core cycles, so the
+resets meet the transfers at changing phases of the ring clock. At the cycle
+in which ``rst_n`` falls, the transfer signals of ``dms_ring`` and
+``dms_settings`` are in these states:
+
+==========  ========================================================================
+iterations  state of the transfers when ``rst_n`` falls
+==========  ========================================================================
+0           first update loaded, its acknowledge still high, second update pending
+1, 2        acknowledge fallen, second update still pending
+3 to 6      second update in the holding registers, the core's request high
+7 to 10     acknowledge of the second transfer high, request low
+11 to 19    both transfers complete
+==========  ========================================================================
+
+The first update's request and acknowledge are never both high when the
+second update arrives, because the core drops its request a few core cycles
+after the acknowledge rises, one ring edge before the operation 5 updates.
 
 The ring operations in the case files are placed so that every compared
 frame takes settings that the interface fixes. A frame whose settings the
@@ -286,6 +341,15 @@ the outputs also where the case files say nothing:
   of one cycle between lines (``gaps``, ``random``).
 * A clock gate that closes too early loses the samples still in the pipe
   after a line. ``stop`` and the per-pixel latency check catch that.
+* Every output row must end with exactly one ``out_eol``. The row end check
+  judges this from the outputs alone, and rows cut by a shorter line leave in
+  ``workload``, ``gaps``, ``width_change``, ``errors`` and ``random``.
+* ``ring_reset`` starts ring resets one, two and three edges after an update.
+  At two and three edges the core may already have raised its request, and
+  the transfer that follows must not load the cleared holding registers.
+* ``reset_sweep`` resets the core at every phase of two transfers that follow
+  each other, and the first frame after each reset must run with the second
+  update.
 
 Mutants that only change values which the case files leave open survive.
 These are pixels whose windows reach stale columns after a width change
@@ -293,6 +357,56 @@ inside a frame, and frames whose settings lie between the update bounds. The
 exact cycle of a settings transfer is seen only through which frame takes
 the new settings, so a transfer a few cycles slower survives unless it
 crosses a bound.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+The checks added for the row end, the first frame after a core reset and the
+ring reset against an open request were each run on a bad design. Each bad
+design is the RTL with one change, run over all twelve runs.
+
+=============================  ================================  ==============================
+bad design                     change                            failing runs
+=============================  ================================  ==============================
+RTL before the ``out_eol``     ``dms_in.sv``: ``s5_pixel_eol``   workload, gaps, width_change,
+fix                            from ``d_at_last`` alone          errors, random
+holding registers stay         ``dms_ring.sv``: no clear of      ring_reset
+marked full after a ring       ``holding_loaded`` in the reset
+reset                          branch
+fetch after a core reset       ``dms_settings.sv``: START goes   none
+without waiting for the        to FETCH at once
+acknowledge to fall
+acknowledge synchronizer       ``dms_settings.sv``:              none
+resets low                     ``RESET_VALUE(1'b0)``
+=============================  ================================  ==============================
+
+The RTL before the ``out_eol`` fix fails on the case sideband, the port rules
+and the row end check at once. In ``workload`` row 16 leaves without
+``out_eol`` at cycle 86,634 and runs into row 17, which the row end check
+reports as a row longer than 4,096 pixels at cycle 88,683. In
+``width_change`` and ``gaps`` a cut row runs into the first row of the next
+frame, so ``out_sof`` shows on pixel 33 of a row. In ``errors`` and
+``random`` a cut row is followed by an idle cycle.
+
+The ring that keeps ``holding_loaded`` through a ring reset fails
+``ring_reset`` at cycle 9,470, the first pixel of the frame after the ring
+reset two edges behind an update. The core's request for that update gets its
+acknowledge after the ring reset, and the core loads the cleared holding
+registers, so the frame runs with all-zero settings. The reset one edge
+behind an update passes with this design, because it comes before the ring
+moves the update and no request is raised. In a copy of the run without the
+two-edge reset, the frame after the three-edge reset failed the same way.
+
+Both bad designs of the core's fetch pass every run, ``reset_sweep``
+included, so the rule that the core waits for the acknowledge to fall is not
+checked at the ports. In iteration 0 (and iteration 1 for the first of them)
+they load the holding registers a few cycles after the release, while these
+still hold the first update. The ring then moves the second update and raises
+its new-data flag, and a second transfer loads it about 50 core cycles after
+the reset, long before the frame at ``E0 + 128``. The first frame therefore
+runs with the second update as specified. A run would only see these designs
+if the early request were acknowledged after the second update had moved,
+which clears the new-data flag, and no run reaches that.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -340,6 +454,11 @@ What is not covered
   ring operations to other core cycles, and the expected outputs may no longer
   hold.
 * Only the default ``N_GREEN`` (9) is simulated.
+* The core's wait for the acknowledge to fall after a core reset is not seen
+  at the ports (see Checks seen to fail).
+* A core reset less than 12 ns after an update leaves the first frame open
+  in the model, so no run has one. ``reset_sweep`` starts 15 cycles after
+  the second update.
 * Outputs before the first reset are not judged.
 
 Running the testbench
