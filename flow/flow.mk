@@ -43,7 +43,7 @@ $(eval $(call stage_hash,floorplan,synth,$(FLOW_ROOT)/floorplan.py $(FLOW_ROOT)/
 $(eval $(call stage_hash,macros,floorplan,$(FLOW_ROOT)/macros.tcl,))
 $(eval $(call stage_hash,pins,macros,$(FLOW_ROOT)/pins.py $(FLOW_ROOT)/pins.tcl,PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PITCH))
 $(eval $(call stage_hash,taps,pins,$(FLOW_ROOT)/taps.tcl,TAP_MASTER TAP_DISTANCE TIE_SEPARATION))
-$(eval $(call stage_hash,pdn,taps,$(FLOW_ROOT)/pdn.tcl,PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_M8_PITCH PDN_CUT_PITCH PDN_V1_TRACK_OFFSET PDN_V1_END_KEEPOUT SUPPLY_LAYERS))
+$(eval $(call stage_hash,pdn,taps,$(FLOW_ROOT)/pdn.tcl,PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_M8_PITCH PDN_CUT_PITCH PDN_V1_TRACK_OFFSET PDN_V1_END_KEEPOUT PDN_M2_END_CAP SUPPLY_LAYERS))
 $(eval $(call stage_hash,scan,pdn,$(FLOW_ROOT)/scan_swap.tcl,SCAN_MAP))
 $(eval $(call stage_hash,place,scan,$(FLOW_ROOT)/place.tcl $(SYNTH_SDC),PLACE_DENSITY PLACE_SEED SIGNAL_LAYERS CLOCK_LAYERS))
 $(eval $(call stage_hash,clone,place,$(FLOW_ROOT)/common.tcl $(CLONE_SCRIPT),CLONE_SCRIPT CLONE_MIN_FANOUT CLONE_SLACK_MARGIN CLONE_INPUT_MARGIN CLONE_LOADS_PER_COPY CLONE_MAX_COPIES CLONE_INVERTER))

@@ -38,16 +38,21 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# V1 keepouts at the ends of the rail vias
-# The end cuts of each rail's V1 row have only 2 nm of M2 beyond them, so the deck wants 30 nm corner
-# to corner to a pin via on the first M2 track (V1.S.3), a rule missing from the router's LEF. A V1
-# obstruction over each end on that track keeps most of the router's cuts clear; an M2 one broke
-# M2's end-of-line rules.
+# M2 end-caps and V1 keepouts at the ends of the rail vias
+# The end cuts of each rail's V1 row have only 5 nm of M2 beyond them, which the deck does not
+# count as an end-cap, so it wants 30 nm corner to corner to any V1 beside them (V1.S.3), a rule
+# missing from the router's LEF. Scan flops hold such a V1 of their own (the SE pin) 27 nm from the
+# rail, so an M2 cap that carries the rail's M2 a little further past each end cut turns the rule
+# into the 27 nm one (V1.S.4). A V1 obstruction over each end on the first M2 track keeps the
+# router's pin vias clear as well; an M2 obstruction there broke M2's end-of-line rules.
 set block [ord::get_db_block]
 set v1 [[ord::get_db_tech] findLayer V1]
+set m2 [[ord::get_db_tech] findLayer M2]
 set reach [expr {int(round($::env(PDN_V1_END_KEEPOUT) * 1000))}]
 set track [expr {int(round($::env(PDN_V1_TRACK_OFFSET) * 1000))}]
+set cap [expr {int(round($::env(PDN_M2_END_CAP) * 1000))}]
 set keepouts 0
+set caps 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach sbox [$swire getWires] {
@@ -65,6 +70,10 @@ foreach net_name {VDD VSS} {
             }
             set left [lindex [lsort -integer [lmap box $cuts {$box xMin}]] 0]
             set right [lindex [lsort -integer [lmap box $cuts {$box xMax}]] end]
+            set bottom [lindex [lsort -integer [lmap box $cuts {$box yMin}]] 0]
+            set top [lindex [lsort -integer [lmap box $cuts {$box yMax}]] end]
+            odb::dbSBox_create $swire $m2 [expr {$left - $cap}] $bottom [expr {$right + $cap}] $top STRIPE
+            incr caps
             set rail [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
             foreach end [list $left $right] {
                 foreach side {-1 1} {
@@ -77,6 +86,6 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-puts "V1 end keepouts: $keepouts"
+puts "rail via ends: $caps M2 caps, $keepouts V1 keepouts"
 
 save_stage
