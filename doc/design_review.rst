@@ -1,10 +1,12 @@
 Design review
 =============
 
-The plan was reviewed once before design work, against the requirements
-alone, by working concrete cases through it. Each finding below gives the
-failing case, its severity, the fix that the specification now carries, and
-the testbench run or layout run that covers it. Runs are the testbench's
+The plan was reviewed before design work, against the requirements alone,
+by working concrete cases through it (R1 to R10). A second reading of the plan
+on the same terms added R11 to R13 while the design was built, and each was
+then tested on the RTL. Each finding below gives the failing case, its
+severity, the fix that the specification now carries, and the testbench run
+or layout run that covers it. Runs are the testbench's
 ``+test`` names (doc/verification.rst) and the layout records in runs/.
 
 .. list-table::
@@ -90,4 +92,41 @@ the testbench run or layout run that covers it. Runs are the testbench's
      - Minor
      - The 520 launch registers stay LVT or slower, and hold into the macros
        is checked at FF from the first routed run.
-     - First routed run (open until then)
+     - Own macro hold check on every routed run (``make signoff``)
+   * - R11
+     - A core reset meets an open transfer, with request and acknowledge high
+       and a newer update waiting. Back from reset, the core sees the old
+       acknowledge still high and loads staging while the ring moves the
+       waiting update into the holding registers, so the first frame gets a
+       mix of two settings. Waiting for the acknowledge to fall instead takes
+       two transfers, about 74 to 115 core cycles, which an accept delay of 64
+       does not cover.
+     - Serious
+     - The acknowledge synchronizer resets high and the core requests only
+       after it reads low. The pixel port accepts from ``E0 + 128``, beyond
+       both transfers. The first accepted frame runs with the newest update
+       from before the reset.
+     - ``reset_sweep`` (core resets of 1 to 40 cycles at every phase of two
+       transfers, SOF at ``E0 + 128``)
+   * - R12
+     - Lines of 4,096 sites followed at once by lines of 2,048: the old
+       frame's last four rows are cut at column 2,047, and with ``out_eol``
+       taken from the site's own input EOL they leave without one, so the
+       port shows 8,192 pixels as one line.
+     - Serious
+     - ``out_eol`` is raised on the last pixel sent of every row, which is
+       the last column of the shorter line for a cut row.
+     - ``workload`` (four lines of 2,048 after the 4,096-wide frame),
+       ``width_change``, the testbench's row-end check in every run
+   * - R13
+     - With one request and acknowledge pair, a ring reset clears the
+       holding registers while the core's request is open. The acknowledge
+       that follows the reset copies the cleared values into staging, and
+       the next frame changes although a ring reset must leave the core's
+       settings in place.
+     - Serious
+     - The holding registers carry a filled flag, cleared by a ring reset and
+       set when an update moves in, and the core loads staging only from
+       filled registers. An interrupted transfer completes without a load.
+     - ``ring_reset`` (ring resets two and three edges after an update, with
+       the core's request open)
