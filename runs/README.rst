@@ -83,6 +83,16 @@ the table.
      - 22
      - 28,431
      - 48,644
+   * - r4 (cut-row EOL, M2 end-caps on rail vias)
+     - 2b4e308
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +59.3
+     - 0
+     - +4.6
+     - none short
+     - 0
+     - 27,373
+     - 48,644
 
 Records
 -------
@@ -94,5 +104,7 @@ Records
 * r1_first_full_pass.rst: the first layout to GDS and its whole sign-off.
 * r2_sign_off.rst: the second whole sign-off, with the reset bypass fixed.
 * r3_sign_off.rst: the third whole sign-off, SIGNOFF OPEN on one DRC rule.
+* r4_sign_off.rst: the fourth whole sign-off, SIGNOFF PASS, with the cause
+  and fix of the last DRC rule.
 * cloning.rst and stage_report.txt: written by ``make clone-record`` and
-  ``make check-stages`` with ``RECORD=1`` on run r3.
+  ``make check-stages`` with ``RECORD=1`` on run r4.

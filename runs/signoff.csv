@@ -1,17 +1,17 @@
 name,figure,value
-dms,bench_cycles,84596
+dms,bench_cycles,92788
 dms,bench_latency_cycles,31
 dms,bench_pixels_per_cycle,1
-dms,cell_area_um2,4391.22
+dms,cell_area_um2,4341.18
 dms,core_area_um2,47676
 dms,die_area_um2,48643.7
 dms,excepted_endpoints,708
 dms,exceptions,24
-dms,hold_slack_ns,0.002928
+dms,hold_slack_ns,0.004625
 dms,max_delays_ns,6.3329
 dms,period_ns,0.8889
-dms,power_mw,76.9402
-dms,setup_slack_ns,0.044267
-dms,synth_cells,20628
-dms,timed_endpoints,27648
-dms,wire_length_um,253129
+dms,power_mw,77.0138
+dms,setup_slack_ns,0.059271
+dms,synth_cells,20626
+dms,timed_endpoints,27588
+dms,wire_length_um,257441
