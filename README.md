@@ -11,76 +11,82 @@ cycles. Ten fakeram7_2048x39 macros hold four lines of both exposures and four
 lines of fused data. Settings arrive on a daisy-chained ring on their own
 clock and take effect at start of frame.
 
-![Routed layout, run r3](doc/layout.png)
+![Routed layout, run r4](doc/layout.png)
 
 ## Status
 
-The design is **not signed off**. The last whole run of the sign-off command
-on the layout (run r3, commit 211a928) ends SIGNOFF OPEN: 27 checks pass and
-one, drc, is open with 22 markers of one rule. `make signoff` from a clean
-checkout of commit a2f260f rebuilt the block to GDS and gave the same layout
-and SIGNOFF OPEN with 28 checks passed (the record check now among them) and
-drc open, and the project's own checks and the hand-off views passed, in
-15 minutes. What is open is listed in `signoff/pending` and below.
+The last whole run of the sign-off command on the layout (run r4, commit
+2b4e308) ends **SIGNOFF PASS**: 28 checks pass, and frozen, antenna, rebuilt,
+levels, faults and record have nothing to judge. The project's own checks
+(stage balance, Vt mix, clock skew by region, hold into the macros, scan
+shift through all 16 chains, the four-state reset check) and the hand-off
+views passed on the same layout. `signoff/pending` is empty. The layout of
+r4 was built in the working tree by the stage-by-stage flow, which redoes a
+stage when its inputs change; a `make signoff` from a clean checkout of this
+commit has not been run yet.
 
-**RTL freeze** is declared. The RTL was last changed at commit 6ed490d. The netlist that enters the
-floorplan holds 3,269.6 um2 of standard cells, plus 483.0 um2 added by the scan
-swap and 298.5 um2 of tap cells, 4,051.1 um2 in all. At 53% of the placeable
-area (the core less the macros grown by a 2 um halo) that needs 7,654 um2, and
-the 3:2 outline, long side east-west, that gives it is a die of
-**270.108 um x 180.090 um = 48,643.7 um2** (core 1.08 um inside each edge).
-Later RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze** was declared at commit 6ed490d with the outline below. One RTL
+change followed it, for a failing case of the second design review (R12 in
+doc/design_review.rst): commit 526f2b0 raises `out_eol` on the last pixel of
+a row that a shorter line cuts. The outline stays as frozen. The netlist that
+entered the floorplan at the freeze held 3,269.6 um2 of standard cells, plus
+483.0 um2 added by the scan swap and 298.5 um2 of tap cells, 4,051.1 um2 in
+all. At 53% of the placeable area (the core less the macros grown by a 2 um
+halo) that needs 7,654 um2, and the 3:2 outline, long side east-west, that
+gives it is a die of **270.108 um x 180.090 um = 48,643.7 um2** (core
+1.08 um inside each edge). Later RTL changes need a reason from a report, a
+review or a failing test.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 1 pixel per cycle | 1.0 | bench `workload`, r3 |
-| latency, every pixel and setting | at most 44, fixed | 31 | bench `workload`, r3 |
+| throughput | 1 pixel per cycle | 1.0 | bench `workload`, r4 |
+| latency, every pixel and setting | at most 44, fixed | 31 | bench `workload`, r4 |
 | placed setup, func, SS, before the tree | at least -44 ps (5% of the period) | -41.7 ps | CI's placement, a2f260f |
-| setup, func, SS with 5% OCV | no negative slack | +44.3 ps | sign-off, r3 |
-| hold, func, FF | no negative slack | +2.9 ps | sign-off, r3 |
-| setup and hold, shift (4 ns) | no negative slack | +428.9 / +2.9 ps | sign-off, r3 |
-| input delay, west port | 355 ps | constrained, met | sign-off, r3 |
-| output delay, east port | 400 ps | constrained, met | sign-off, r3 |
-| SLVT share | at most 28% of cells | 7.65% | `make check-vt`, r3 |
-| static IR drop | at most 3% per rail | VDD 1.52%, VSS 2.62% | sign-off, r3 |
-| signal layers | M1 to M7 | M2 to M7 used | sign-off routing, r3 |
-| stage balance after routing | spread at most 222 ps | 127.8 ps | `make check-stages`, r3 |
-| cloned registers recorded | fanout, slack before and after | runs/cloning.rst | r3 |
-| full scan, 16 chains | every chain shifts | 16 of 16 | `make check-scan`, r3 |
-| coverage | 90% lines and branches | 99.4% / 99.2% | sign-off, r3 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off, r3 |
-| utilization, plan's measure | 53% at the outline | 52.9% | floorplan, r3 |
-| placed cells (N_GREEN = 9) | about 50,000 planned | 28,431 | sign-off, r3 |
-| DRC | no marker beyond a stock block's | 22 markers of V1.S.3 (open) | sign-off, r3 |
-| LVS | clean | passes | sign-off, r3 |
+| setup, func, SS with 5% OCV | no negative slack | +59.3 ps | sign-off, r4 |
+| hold, func, FF | no negative slack | +4.6 ps | sign-off, r4 |
+| setup and hold, shift (4 ns) | no negative slack | +412.1 / +4.6 ps | sign-off, r4 |
+| input delay, west port | 355 ps | constrained, met | sign-off, r4 |
+| output delay, east port | 400 ps | constrained, met | sign-off, r4 |
+| SLVT share | at most 28% of cells | 9.99% | `make check-vt`, r4 |
+| static IR drop | at most 3% per rail | VDD 1.48%, VSS 1.90% | sign-off, r4 |
+| signal layers | M1 to M7 | M2 to M7 used | sign-off routing, r4 |
+| stage balance after routing | spread at most 222 ps | 114.8 ps | `make check-stages`, r4 |
+| cloned registers recorded | fanout, slack before and after | runs/cloning.rst | r4 |
+| full scan, 16 chains | every chain shifts | 16 of 16 | `make check-scan`, r4 |
+| coverage | 90% lines and branches | 99.4% / 99.2% | sign-off, r4 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off, r4 |
+| utilization, plan's measure | 53% at the outline | 53.0% | floorplan, r4 |
+| placed cells (N_GREEN = 9) | about 50,000 planned | 27,373 | sign-off, r4 |
+| DRC | no marker beyond a stock block's | none | sign-off, r4 |
+| LVS | clean | passes | sign-off, r4 |
 
 The design came out at less than half the planned 50,000 cells; N_GREEN is at
 its largest accepted value, 9, and no logic was added to reach a size
-(runs/p1_p2_first_placement.rst). Figures marked r3 come from the run of the
-commit given in runs/README.rst.
+(runs/p1_p2_first_placement.rst). Figures marked r4 come from the run of the
+commit given in runs/README.rst, and the sign-off output's verdicts and
+items are in runs/r4_signoff_excerpt.txt.
 
 ## Open items
 
-* **DRC, rule V1.S.3** (22 markers in the 107 of 532 windows that the deck
-  checks): where the router's pin vias meet the end cuts of the grid's rail V1
-  rows, a corner-to-corner spacing that the router's LEF does not hold. Three
-  attempts (grid cut pitch, V1 keepouts over the row ends, wider keepouts)
-  took it from 73 to 22. It stands in `signoff/pending`, and the hand-off
-  views come from this layout.
-* **One unexplained mutant survivor** (`dms_line_port.sv:110` in fused pair
-  1's odd port); the other four are argued invisible at the ports. See
-  doc/verification.rst, Surviving mutants.
+* **DRC windows**: the deck checks 107 of the die's 532 windows, so markers in
+  the other windows are not counted.
+* **Surviving mutants**: one is unexplained (`dms_line_port.sv:110` in fused
+  pair 1's odd port), four are argued invisible at the ports. Two hand-made
+  faults of the settings fetch after a core reset (no wait for the
+  acknowledge to fall, an acknowledge synchronizer that resets low) pass every
+  run, because a second transfer still ends before the first accepted cycle.
+  See doc/verification.rst.
 * **Clock tree**: built by the tree builder from the north edge with a 30 ps
   skew bound and the SRAM clocks hung 50 ps ahead, not as a hand-placed trunk
   with one branch per channel; its shape follows the sinks in the band and the
   channels.
+* **Hold at FF** is thin (+4.6 ps, on a scan path) and rests on the kit's one
+  set of RC rules.
 * **IR drop** is the block's own, fed at its M9 pins; the chip grid's drop
-  comes on top (VSS reads 2.62% of 3%). SRAM timing and power rest on the
-  kit's typical-only SRAM views and are estimates.
+  comes on top. SRAM timing and power rest on the kit's typical-only SRAM
+  views and are estimates.
 * **North band** is 11.3 um high, not the plan's 24 um, because the logic is
   less than half the planned area.
-* **Cloning** made the global placement's worst slack 21.7 ps worse (-34.5 to
-  -56.2 ps); repair after the tree recovers it (runs/cloning.rst).
 
 ## Repository
 
