@@ -411,9 +411,9 @@ which clears the new-data flag, and no run reaches that.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The last run of the sign-off mutant check (the RTL of commit 6ed490d) caught
-29 of 30 mutants over all modules and 17 of 20 in control logic, which meets
-both bars. Five survivors remain. Each was read against the RTL, and four are
+The last run of the sign-off mutant check (run r4, commit 2b4e308) caught 28
+of 30 mutants over all modules and 17 of 20 in control logic, which meets both
+bars. Five survivors remain. Each was read against the RTL, and four are
 argued below to be invisible at the ports with the inputs that the interface
 allows. No proof was run, so all five stay listed.
 
