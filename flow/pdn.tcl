@@ -39,20 +39,20 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # M2 end-caps and V1 keepouts at the ends of the rail vias
-# The end cuts of each rail's V1 row have only 5 nm of M2 beyond them, which the deck does not
+# The rail vias' M2 runs only 5 nm past their end cuts (2 nm of their own), which the deck does not
 # count as an end-cap, so it wants 30 nm corner to corner to any V1 beside them (V1.S.3), a rule
 # missing from the router's LEF. Scan flops hold such a V1 of their own (the SE pin) 27 nm from the
-# rail, so an M2 cap that carries the rail's M2 a little further past each end cut turns the rule
-# into the 27 nm one (V1.S.4). A V1 obstruction over each end on the first M2 track keeps the
-# router's pin vias clear as well; an M2 obstruction there broke M2's end-of-line rules.
+# rail, so the rail vias take a wider M2 enclosure along the rail, which turns the rule into the
+# 27 nm one (V1.S.4) and keeps every supply shape below M8 inside a via stack. A V1 obstruction over
+# each end on the first M2 track keeps the router's pin vias clear as well; an M2 obstruction there
+# broke M2's end-of-line rules.
 set block [ord::get_db_block]
 set v1 [[ord::get_db_tech] findLayer V1]
-set m2 [[ord::get_db_tech] findLayer M2]
 set reach [expr {int(round($::env(PDN_V1_END_KEEPOUT) * 1000))}]
 set track [expr {int(round($::env(PDN_V1_TRACK_OFFSET) * 1000))}]
 set cap [expr {int(round($::env(PDN_M2_END_CAP) * 1000))}]
 set keepouts 0
-set caps 0
+set widened {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach sbox [$swire getWires] {
@@ -70,10 +70,13 @@ foreach net_name {VDD VSS} {
             }
             set left [lindex [lsort -integer [lmap box $cuts {$box xMin}]] 0]
             set right [lindex [lsort -integer [lmap box $cuts {$box xMax}]] end]
-            set bottom [lindex [lsort -integer [lmap box $cuts {$box yMin}]] 0]
-            set top [lindex [lsort -integer [lmap box $cuts {$box yMax}]] end]
-            odb::dbSBox_create $swire $m2 [expr {$left - $cap}] $bottom [expr {$right + $cap}] $top STRIPE
-            incr caps
+            set via [$sbox getBlockVia]
+            if {$via ne "NULL" && [$via hasParams] && [lsearch -exact $widened [$via getName]] < 0} {
+                set params [$via getViaParams]
+                $params setXTopEnclosure $cap
+                $via setViaParams $params
+                lappend widened [$via getName]
+            }
             set rail [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
             foreach end [list $left $right] {
                 foreach side {-1 1} {
@@ -86,6 +89,6 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-puts "rail via ends: $caps M2 caps, $keepouts V1 keepouts"
+puts "rail via ends: M2 enclosure widened on [llength $widened] via definitions, $keepouts V1 keepouts"
 
 save_stage
