@@ -93,6 +93,16 @@ the table.
      - 0
      - 27,373
      - 48,644
+   * - r5 (end-caps in the rail vias' enclosure)
+     - 70a09ff
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +65.5
+     - 0
+     - +5.0
+     - none short
+     - 0
+     - 27,262
+     - 48,644
 
 Records
 -------
@@ -105,6 +115,8 @@ Records
 * r2_sign_off.rst: the second whole sign-off, with the reset bypass fixed.
 * r3_sign_off.rst: the third whole sign-off, SIGNOFF OPEN on one DRC rule.
 * r4_sign_off.rst: the fourth whole sign-off, SIGNOFF PASS, with the cause
-  and fix of the last DRC rule.
+  and fix of the last DRC rule, and the floorplan check that then failed.
+* r5_sign_off.rst: the fifth whole sign-off, SIGNOFF PASS, the layout that is
+  handed off.
 * cloning.rst and stage_report.txt: written by ``make clone-record`` and
-  ``make check-stages`` with ``RECORD=1`` on run r4.
+  ``make check-stages`` with ``RECORD=1`` on run r5.

@@ -58,6 +58,19 @@ not of the same stimulus. Cloning copied two registers on this placement
 the global placement's worst slack at -64.3 ps (runs/cloning.rst). Hold into
 the macros at FF is at least 10.5 ps with no SLVT launch register.
 
+After the run
+-------------
+
+CI's placement check then failed on this flow, which the whole sign-off does
+not run::
+
+    FAIL supply net VDD has wires on M2
+    FAIL supply net VSS has wires on M2
+
+The cap rectangles were supply wires on M2, and the specification keeps power
+on M8 and M9. Run r5 (runs/r5_sign_off.rst) moved the end-cap into the rail
+vias' own M2 enclosure, so r4's layout is not the one handed off.
+
 What was not checked
 --------------------
 
