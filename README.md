@@ -11,17 +11,17 @@ cycles. Ten fakeram7_2048x39 macros hold four lines of both exposures and four
 lines of fused data. Settings arrive on a daisy-chained ring on their own
 clock and take effect at start of frame.
 
-![Routed layout, run r4](doc/layout.png)
+![Routed layout, run r5](doc/layout.png)
 
 ## Status
 
-The last whole run of the sign-off command on the layout (run r4, commit
-2b4e308) ends **SIGNOFF PASS**: 28 checks pass, and frozen, antenna, rebuilt,
+The last whole run of the sign-off command on the layout (run r5, commit
+70a09ff) ends **SIGNOFF PASS**: 28 checks pass, and frozen, antenna, rebuilt,
 levels, faults and record have nothing to judge. The project's own checks
 (stage balance, Vt mix, clock skew by region, hold into the macros, scan
 shift through all 16 chains, the four-state reset check) and the hand-off
 views passed on the same layout. `signoff/pending` is empty. The layout of
-r4 was built in the working tree by the stage-by-stage flow, which redoes a
+r5 was built in the working tree by the stage-by-stage flow, which redoes a
 stage when its inputs change; a `make signoff` from a clean checkout of this
 commit has not been run yet.
 
@@ -39,32 +39,32 @@ review or a failing test.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 1 pixel per cycle | 1.0 | bench `workload`, r4 |
-| latency, every pixel and setting | at most 44, fixed | 31 | bench `workload`, r4 |
+| throughput | 1 pixel per cycle | 1.0 | bench `workload`, r5 |
+| latency, every pixel and setting | at most 44, fixed | 31 | bench `workload`, r5 |
 | placed setup, func, SS, before the tree | at least -44 ps (5% of the period) | -41.7 ps | CI's placement, a2f260f |
-| setup, func, SS with 5% OCV | no negative slack | +59.3 ps | sign-off, r4 |
-| hold, func, FF | no negative slack | +4.6 ps | sign-off, r4 |
-| setup and hold, shift (4 ns) | no negative slack | +412.1 / +4.6 ps | sign-off, r4 |
-| input delay, west port | 355 ps | constrained, met | sign-off, r4 |
-| output delay, east port | 400 ps | constrained, met | sign-off, r4 |
-| SLVT share | at most 28% of cells | 9.99% | `make check-vt`, r4 |
-| static IR drop | at most 3% per rail | VDD 1.48%, VSS 1.90% | sign-off, r4 |
-| signal layers | M1 to M7 | M2 to M7 used | sign-off routing, r4 |
-| stage balance after routing | spread at most 222 ps | 114.8 ps | `make check-stages`, r4 |
-| cloned registers recorded | fanout, slack before and after | runs/cloning.rst | r4 |
-| full scan, 16 chains | every chain shifts | 16 of 16 | `make check-scan`, r4 |
-| coverage | 90% lines and branches | 99.4% / 99.2% | sign-off, r4 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off, r4 |
-| utilization, plan's measure | 53% at the outline | 53.0% | floorplan, r4 |
-| placed cells (N_GREEN = 9) | about 50,000 planned | 27,373 | sign-off, r4 |
-| DRC | no marker beyond a stock block's | none | sign-off, r4 |
-| LVS | clean | passes | sign-off, r4 |
+| setup, func, SS with 5% OCV | no negative slack | +65.5 ps | sign-off, r5 |
+| hold, func, FF | no negative slack | +5.0 ps | sign-off, r5 |
+| setup and hold, shift (4 ns) | no negative slack | +415.8 / +5.0 ps | sign-off, r5 |
+| input delay, west port | 355 ps | constrained, met | sign-off, r5 |
+| output delay, east port | 400 ps | constrained, met | sign-off, r5 |
+| SLVT share | at most 28% of cells | 9.23% | `make check-vt`, r5 |
+| static IR drop | at most 3% per rail | VDD 1.52%, VSS 1.97% | sign-off, r5 |
+| signal layers | M1 to M7 | M2 to M7 used | sign-off routing, r5 |
+| stage balance after routing | spread at most 222 ps | 119.6 ps | `make check-stages`, r5 |
+| cloned registers recorded | fanout, slack before and after | runs/cloning.rst | r5 |
+| full scan, 16 chains | every chain shifts | 16 of 16 | `make check-scan`, r5 |
+| coverage | 90% lines and branches | 99.4% / 99.2% | sign-off, r5 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off, r5 |
+| utilization, plan's measure | 53% at the outline | 53.0% | floorplan, r5 |
+| placed cells (N_GREEN = 9) | about 50,000 planned | 27,262 | sign-off, r5 |
+| DRC | no marker beyond a stock block's | none | sign-off, r5 |
+| LVS | clean | passes | sign-off, r5 |
 
 The design came out at less than half the planned 50,000 cells; N_GREEN is at
 its largest accepted value, 9, and no logic was added to reach a size
-(runs/p1_p2_first_placement.rst). Figures marked r4 come from the run of the
-commit given in runs/README.rst, and the sign-off output's verdicts and
-items are in runs/r4_signoff_excerpt.txt.
+(runs/p1_p2_first_placement.rst). Figures marked r5 come from the run
+of the commit given in runs/README.rst, and the sign-off output's verdicts
+and items are in runs/r5_signoff_excerpt.txt.
 
 ## Open items
 
@@ -80,7 +80,7 @@ items are in runs/r4_signoff_excerpt.txt.
   skew bound and the SRAM clocks hung 50 ps ahead, not as a hand-placed trunk
   with one branch per channel; its shape follows the sinks in the band and the
   channels.
-* **Hold at FF** is thin (+4.6 ps, on a scan path) and rests on the kit's one
+* **Hold at FF** is thin (+5.0 ps, on a scan path) and rests on the kit's one
   set of RC rules.
 * **IR drop** is the block's own, fed at its M9 pins; the chip grid's drop
   comes on top. SRAM timing and power rest on the kit's typical-only SRAM
