@@ -41,7 +41,7 @@ review or a failing test.
 |---|---|---|---|
 | throughput | 1 pixel per cycle | 1.0 | bench `workload`, r5 |
 | latency, every pixel and setting | at most 44, fixed | 31 | bench `workload`, r5 |
-| placed setup, func, SS, before the tree | at least -44 ps (5% of the period) | -41.7 ps | CI's placement, a2f260f |
+| placed setup, func, SS, before the tree | at least -44 ps (5% of the period) | -61.2 ps (missed) | CI's placement, 70a09ff |
 | setup, func, SS with 5% OCV | no negative slack | +65.5 ps | sign-off, r5 |
 | hold, func, FF | no negative slack | +5.0 ps | sign-off, r5 |
 | setup and hold, shift (4 ns) | no negative slack | +415.8 / +5.0 ps | sign-off, r5 |
@@ -80,6 +80,14 @@ and items are in runs/r5_signoff_excerpt.txt.
   skew bound and the SRAM clocks hung 50 ps ahead, not as a hand-placed trunk
   with one branch per channel; its shape follows the sinks in the band and the
   channels.
+* **Placed setup before the tree** is -61.2 ps in CI's placement of commit
+  70a09ff, beyond the plan's -44 ps (5% of the period), after the one-line
+  RTL change of the second review moved the placement (it was -41.7 ps at
+  a2f260f). The worst path runs from a window register
+  (`u_window.s24_sites`, an SDFHx1 with a 215 ps output slew) into the
+  vertical gradient of `u_direction`, and legalization costs it about 18 ps.
+  A trial that let repair upsize LVT scan flops reached -48.7 ps and was not
+  taken. The routed layout meets setup by 65.5 ps.
 * **Hold at FF** is thin (+5.0 ps, on a scan path) and rests on the kit's one
   set of RC rules.
 * **IR drop** is the block's own, fed at its M9 pins; the chip grid's drop
