@@ -15,15 +15,18 @@ clock and take effect at start of frame.
 
 ## Status
 
-The last whole run of the sign-off command on the layout (run r5, commit
-70a09ff) ends **SIGNOFF PASS**: 28 checks pass, and frozen, antenna, rebuilt,
-levels, faults and record have nothing to judge. The project's own checks
-(stage balance, Vt mix, clock skew by region, hold into the macros, scan
-shift through all 16 chains, the four-state reset check) and the hand-off
-views passed on the same layout. `signoff/pending` is empty. The layout of
-r5 was built in the working tree by the stage-by-stage flow, which redoes a
-stage when its inputs change; a `make signoff` from a clean checkout of this
-commit has not been run yet.
+The design is **signed off**. The last whole run of the sign-off command on
+the layout (run r5, commit 70a09ff) ends **SIGNOFF PASS**: 28 checks pass, and
+frozen, antenna, rebuilt, levels, faults and record have nothing to judge. The
+project's own checks (stage balance, Vt mix, clock skew by region, hold into
+the macros, scan shift through all 16 chains, the four-state reset check) and
+the hand-off views passed on the same layout. `signoff/pending` is empty.
+`make signoff` from a clean checkout of commit 86fb880 rebuilt the block to
+GDS in 12 min 46 s with the same figures as r5, and gave SIGNOFF PASS with the
+record check comparing its figures against runs/signoff.csv; the own checks
+passed too. That checkout stood outside the project's folder, where the lock
+check found no locked copy to compare and printed N/A; it passes in the
+project's folder (run r5).
 
 **RTL freeze** was declared at commit 6ed490d with the outline below. One RTL
 change followed it, for a failing case of the second design review (R12 in
