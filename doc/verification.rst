@@ -448,6 +448,11 @@ What is not covered
   simulation. The test-mode reset bypass and scan capture are not simulated.
 * The clock domain crossings run without metastability, and the two clocks
   keep one phase relation, so each transfer takes one value of its range.
+  A ring reset whose clearing edge falls inside the setup and hold window of
+  the core edge that loads the staging registers can leave them with part of
+  the old and part of the cleared value. The holding registers are a
+  qualified crossing only while the ring is out of reset, so this window is
+  not closed by the design, and no simulation here can show it.
 * ``ring_update`` before ``R0 + 2`` is judged only through the settings of
   later frames.
 * The case files assume ``P`` = 0.8889 ns. Another ``+period_ns`` moves the
