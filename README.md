@@ -72,7 +72,9 @@ and items are in runs/r5_signoff_excerpt.txt.
 ## Open items
 
 * **DRC windows**: the deck checks 107 of the die's 532 windows, so markers in
-  the other windows are not counted.
+  the other windows are not counted. Two more draws of 107 windows on r5's
+  GDS (`--only drc` with seeds 2 and 3) found no marker either; the windows
+  that no draw reached are not checked.
 * **Surviving mutants**: one is unexplained (`dms_line_port.sv:110` in fused
   pair 1's odd port), four are argued invisible at the ports. Two hand-made
   faults of the settings fetch after a core reset (no wait for the
