@@ -1,12 +1,3 @@
-"""Bit-exact reference model of Landrail-DMS (doc/specification.rst).
-
-The model follows the hardware's own bookkeeping: the input stage's line
-parse, row tags, line buffers as per-column slots and the fixed latency. A
-value that the hardware computes from data it does not hold (memory never
-written since reset, or a slot that holds another row than the formula asks
-for) is None, and every output pixel derived from it has data_known = 0.
-"""
-
 import argparse
 import os
 import sys
@@ -24,7 +15,7 @@ TABLE_LSB = 33
 PHASE_LSB = 169
 
 NEIGHBORS = ((0, -1), (0, 1), (-1, 0), (1, 0), (-1, -1), (-1, 1), (1, -1), (1, 1))
-W_, E_, N_, S_ = NEIGHBORS[:4]
+WEST, EAST, NORTH, SOUTH = NEIGHBORS[:4]
 DIAGONALS = NEIGHBORS[4:]
 
 
@@ -50,7 +41,7 @@ class Settings:
             value = getattr(self, name)
             if not 0 <= value < (1 << bits):
                 raise ValueError(f"{name} = {value} does not fit {bits} bits")
-        if len(self.motion_table) != 17 or not all(0 <= v <= 255 for v in self.motion_table):
+        if len(self.motion_table) != 17 or not all(0 <= entry <= 255 for entry in self.motion_table):
             raise ValueError("motion_table needs 17 entries of 8 bits")
         object.__setattr__(self, "motion_table", tuple(self.motion_table))
 
@@ -121,9 +112,9 @@ def scale_short(short: int, exposure_ratio: int) -> int:
 
 
 def motion_weight(longs: Sequence[int], shorts: Sequence[int], settings: Settings) -> int:
-    """Weight of the long sample from sites x-2, x and x+2 of the center row."""
-    scaled = [scale_short(s, settings.exposure_ratio) for s in shorts]
-    difference = sum(abs(l - s) for l, s in zip(longs, scaled))
+    """Weight w of the long sample, from sites x-2, x and x+2 of center row c."""
+    scaled = [scale_short(short, settings.exposure_ratio) for short in shorts]
+    difference = sum(abs(long - scaled_short) for long, scaled_short in zip(longs, scaled))
     q = min(difference >> settings.motion_shift, 255)
     i, f = q >> 4, q & 15
     table = settings.motion_table
@@ -147,7 +138,7 @@ def color_code(bayer_phase: int, row_parity: int, x: int) -> int:
 
 
 def demosaic(window: Sequence[Sequence[int]], code: int, n_green: int = 5) -> Tuple[int, int, int]:
-    """RGB of the center of a mirrored 5x5 window, window[i + 2][j + 2] = F(i, j)."""
+    """RGB of the center of a mirrored 5x5 window, with window[i + 2][j + 2] = F(i, j)."""
 
     def f(i, j):
         return window[i + 2][j + 2]
@@ -157,6 +148,7 @@ def demosaic(window: Sequence[Sequence[int]], code: int, n_green: int = 5) -> Tu
     v = abs(f(-1, 0) - f(1, 0)) + abs(2 * center - f(-2, 0) - f(2, 0))
     gh = clamp16((2 * (f(0, -1) + f(0, 1)) + 2 * center - f(0, -2) - f(0, 2) + 2) >> 2)
     gv = clamp16((2 * (f(-1, 0) + f(1, 0)) + 2 * center - f(-2, 0) - f(2, 0) + 2) >> 2)
+
     green_center = code in (1, 2)
     if green_center:
         g0 = center
@@ -179,11 +171,12 @@ def demosaic(window: Sequence[Sequence[int]], code: int, n_green: int = 5) -> Tu
         return f(*p) - green[p]
 
     if green_center:
-        xh = clamp16((2 * g0 + difference(W_) + difference(E_) + 1) >> 1)
-        xv = clamp16((2 * g0 + difference(N_) + difference(S_) + 1) >> 1)
+        xh = clamp16((2 * g0 + difference(WEST) + difference(EAST) + 1) >> 1)
+        xv = clamp16((2 * g0 + difference(NORTH) + difference(SOUTH) + 1) >> 1)
         if code == 1:
             return xh, center, xv
         return xv, center, xh
+
     xd = clamp16((4 * g0 + sum(difference(p) for p in DIAGONALS) + 2) >> 2)
     if code == 0:
         return center, g0, xd
@@ -355,9 +348,10 @@ class DmsModel:
     def run(self, cycles: Sequence[PortCycle], settings: SettingsSource = None) -> List[Output]:
         """Expected output ports for every cycle of the stimulus.
 
-        settings gives each accepted frame's settings (None: not known), as a
-        function of the Frame or a dict keyed by the frame's start cycle.
-        Frames that it does not name run with the reset values.
+        settings maps each accepted frame to its settings, either as a function
+        of the Frame or as a dict keyed by the frame's start cycle. A frame that
+        it does not name runs with the reset values, and a frame mapped to None
+        has unknown data.
         """
         if settings is None:
             lookup = lambda frame: DEFAULT_SETTINGS
@@ -380,7 +374,7 @@ class DmsModel:
 
     def _epoch_pixels(self, epoch: Epoch, frame_settings):
         rows = epoch.rows
-        uid = [(epoch.index, g) for g in range(len(rows))]
+        identity = [(epoch.index, g) for g in range(len(rows))]
         frame_end = {}
         for k, frame in enumerate(epoch.frames):
             if k + 1 < len(epoch.frames):
@@ -391,7 +385,10 @@ class DmsModel:
             hi = frame_end.get(id(frame), line)
             return frame.first_row, min(hi, line)
 
-        # line buffers, forgotten at reset since the hardware never reads them again
+        # line buffers
+        # A slot keeps the row that wrote it beside the value, and a read that finds
+        # another row gives None. The buffers start empty at every core reset because
+        # the hardware never reads a word written before it.
         raw: List[List[Optional[tuple]]] = [[None] * 4 for _ in range(MAX_LINE)]
         fused: List[List[Optional[tuple]]] = [[None] * 4 for _ in range(MAX_LINE)]
 
@@ -415,12 +412,13 @@ class DmsModel:
                     if source == 0:
                         planes.append(current)
                         continue
-                    want = uid[g - source]
+                    want = identity[g - source]
                     plane = []
                     for x in range(width):
                         slot = raw[x][source - 1]
                         plane.append(slot[1] if slot is not None and slot[0] == want else None)
                     planes.append(plane)
+
                 long_c: List[Optional[int]] = [None] * width
                 short_c: List[Optional[int]] = [None] * width
                 for x in range(width):
@@ -429,6 +427,7 @@ class DmsModel:
                         continue
                     long_c[x] = resample_long(above[0], center[0], below[0])
                     short_c[x] = resample_short(above[1], center[1], below[1])
+
                 right = min(rows[c].width, width) - 1
                 if settings_c is not None:
                     for x in range(right + 1):
@@ -452,12 +451,13 @@ class DmsModel:
                         views.append(fused_row)
                         continue
                     back = c - r
-                    want = uid[r]
+                    want = identity[r]
                     view = []
                     for x in range(width):
                         slot = fused[x][back - 1]
                         view.append(slot[1] if slot is not None and slot[0] == want else None)
                     views.append(view)
+
                 right = min(row_d.width, width) - 1
                 parity = (d - lo) & 1
                 first = row_d.frame.first_row == d
@@ -474,20 +474,20 @@ class DmsModel:
                     red, green, blue = demosaic(window, code, self.n_green)
                     yield cycle, Output(1, sof, eol, red, green, blue)
 
-            # write-back, only the columns this line touches
-            row_uid = uid[g]
-            center_uid = uid[c] if c >= 0 else None
+            # write-back of the columns that this line reaches
+            row_identity = identity[g]
+            center_identity = identity[c] if c >= 0 else None
             for x in range(width):
                 slots = raw[x]
                 slots[3] = slots[2]
                 slots[2] = slots[1]
                 slots[1] = slots[0]
-                slots[0] = (row_uid, current[x])
+                slots[0] = (row_identity, current[x])
                 slots = fused[x]
                 slots[3] = slots[2]
                 slots[2] = slots[1]
                 slots[1] = slots[0]
-                slots[0] = (center_uid, fused_row[x])
+                slots[0] = (center_identity, fused_row[x])
 
 
 # files
@@ -528,17 +528,19 @@ def main(argv=None):
         from generate_cases import RingSchedule
         settings = RingSchedule.from_file(args.ring).frame_settings(parse_input(cycles))
     outputs = DmsModel(args.n_green).run(cycles, settings)
-    valid = sum(o.valid for o in outputs)
-    known = sum(o.valid and o.known for o in outputs)
+
+    valid = sum(output.valid for output in outputs)
+    known = sum(output.valid and output.known for output in outputs)
     print(f"{len(outputs)} cycles, {valid} output pixels, {known} known")
+
     if args.output:
-        write_hex(args.output, [o.word() for o in outputs], 16)
+        write_hex(args.output, [output.word() for output in outputs], 16)
     if args.compare:
         reference = read_hex(args.compare)
         if len(reference) != len(outputs):
             print(f"{args.compare} holds {len(reference)} cycles")
             return 1
-        mismatches = [t for t, (a, b) in enumerate(zip(outputs, reference)) if a.word() != b]
+        mismatches = [t for t, (output, word) in enumerate(zip(outputs, reference)) if output.word() != word]
         for t in mismatches[:10]:
             print(f"cycle {t}: model {outputs[t].word():016x} file {reference[t]:016x}")
         print(f"{len(mismatches)} mismatching cycles")

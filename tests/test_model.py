@@ -10,10 +10,10 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-import dms_model as m  # noqa: E402
-import generate_cases as gc  # noqa: E402
+import dms_model as model  # noqa: E402
+import generate_cases as generator  # noqa: E402
 
-# window used by the demosaic checks, F(i, j) = WINDOW[i + 2][j + 2]
+# demosaic window, F(i, j) = WINDOW[i + 2][j + 2]
 WINDOW = (
     (10, 20, 30, 40, 50),
     (12, 60, 14, 80, 16),
@@ -24,81 +24,81 @@ WINDOW = (
 
 
 def settings(**fields):
-    return m.Settings(**fields)
+    return model.Settings(**fields)
 
 
 # binning, resampler, motion, blend
 
 def test_binning_subtracts_black_and_clamps_at_zero():
-    px = m.pack_cluster(100, 30, 64, 1023)
-    assert m.binning(px, 64) == (36 + 0, 0 + 959)
-    assert m.binning(m.pack_cluster(1023, 1023, 0, 0), 0) == (2046, 0)
-    assert m.binning(m.pack_cluster(1023, 1023, 1023, 1023), 1023) == (0, 0)
+    px = model.pack_cluster(100, 30, 64, 1023)
+    assert model.binning(px, 64) == (36 + 0, 0 + 959)
+    assert model.binning(model.pack_cluster(1023, 1023, 0, 0), 0) == (2046, 0)
+    assert model.binning(model.pack_cluster(1023, 1023, 1023, 1023), 1023) == (0, 0)
 
 
 def test_cluster_bit_positions():
     px = (1 << 0) | (2 << 10) | (3 << 20) | (4 << 30)
-    assert m.unpack_cluster(px) == (1, 2, 3, 4)
+    assert model.unpack_cluster(px) == (1, 2, 3, 4)
 
 
 def test_resampler_weights_and_rounding():
-    # long: 1, 5, 2 eighths from above; short: 2, 5, 1
-    assert m.resample_long(100, 200, 300) == (100 + 1000 + 600 + 4) // 8 == 213
-    assert m.resample_short(100, 200, 300) == (200 + 1000 + 300 + 4) // 8 == 188
-    assert m.resample_long(4, 0, 0) == 1
-    assert m.resample_long(3, 0, 0) == 0
-    assert m.resample_short(2, 0, 0) == 1
-    assert m.resample_long(2046, 2046, 2046) == 2046
+    # eighths from above, 1, 5, 2 for long and 2, 5, 1 for short
+    assert model.resample_long(100, 200, 300) == (100 + 1000 + 600 + 4) // 8 == 213
+    assert model.resample_short(100, 200, 300) == (200 + 1000 + 300 + 4) // 8 == 188
+    assert model.resample_long(4, 0, 0) == 1
+    assert model.resample_long(3, 0, 0) == 0
+    assert model.resample_short(2, 0, 0) == 1
+    assert model.resample_long(2046, 2046, 2046) == 2046
 
 
 def test_scaled_short():
-    assert m.scale_short(100, 64) == 800
-    assert m.scale_short(1, 4) == 1
-    assert m.scale_short(1, 3) == 0
-    assert m.scale_short(2046, 255) == 65216
+    assert model.scale_short(100, 64) == 800
+    assert model.scale_short(1, 4) == 1
+    assert model.scale_short(1, 3) == 0
+    assert model.scale_short(2046, 255) == 65216
 
 
 def test_motion_table_last_segment():
-    # D = 100 + 50 + 100 = 250 with zero shorts and shift 0: i = 15, f = 10
+    # zero shorts and shift 0 give D = 100 + 50 + 100 = 250, i = 15, f = 10
     table = (0,) * 15 + (100, 20)
-    s = settings(motion_shift=0, motion_table=table)
-    assert m.motion_weight((100, 50, 100), (0, 0, 0), s) == (100 * 6 + 20 * 10 + 8) >> 4 == 50
-    # blend: (50 * 50 + 206 * 0 + 128) >> 8
-    assert m.fuse((100, 50, 100), (0, 0, 0), s) == 10
+    chosen = settings(motion_shift=0, motion_table=table)
+    assert model.motion_weight((100, 50, 100), (0, 0, 0), chosen) == (100 * 6 + 20 * 10 + 8) >> 4 == 50
+    # blend (50 * 50 + 206 * 0 + 128) >> 8
+    assert model.fuse((100, 50, 100), (0, 0, 0), chosen) == 10
 
 
 def test_motion_shift_and_limit():
     table = tuple(range(0, 255, 15))
     assert len(table) == 17
-    # D = 1200 >> 2 = 300, limited to 255: i = 15, f = 15
-    s = settings(motion_shift=2, motion_table=table)
-    assert m.motion_weight((400, 400, 400), (0, 0, 0), s) == (225 * 1 + 240 * 15 + 8) >> 4 == 239
-    # shorts scaled by 8.0 cancel the longs: D = 0, w = T[0]
-    s = settings(exposure_ratio=64, motion_table=(77,) + (0,) * 16)
-    assert m.motion_weight((80, 160, 240), (10, 20, 30), s) == 77
-    # D = |50 - 40| * 3 = 30 >> 1 = 15: i = 0, f = 15
-    s = settings(exposure_ratio=64, motion_shift=1, motion_table=(16, 32) + (0,) * 15)
-    assert m.motion_weight((50, 50, 50), (5, 5, 5), s) == (16 * 1 + 32 * 15 + 8) >> 4 == 31
+    # D = 1200 >> 2 = 300 is limited to 255, i = 15, f = 15
+    chosen = settings(motion_shift=2, motion_table=table)
+    assert model.motion_weight((400, 400, 400), (0, 0, 0), chosen) == (225 * 1 + 240 * 15 + 8) >> 4 == 239
+    # shorts scaled by 8.0 cancel the longs, D = 0 and w = T[0]
+    chosen = settings(exposure_ratio=64, motion_table=(77,) + (0,) * 16)
+    assert model.motion_weight((80, 160, 240), (10, 20, 30), chosen) == 77
+    # D = |50 - 40| * 3 = 30 >> 1 = 15, i = 0, f = 15
+    chosen = settings(exposure_ratio=64, motion_shift=1, motion_table=(16, 32) + (0,) * 15)
+    assert model.motion_weight((50, 50, 50), (5, 5, 5), chosen) == (16 * 1 + 32 * 15 + 8) >> 4 == 31
 
 
 def test_saturation_forces_zero_weight():
-    s = settings(saturation_level=1000, motion_table=(255,) * 17)
-    assert m.motion_weight((0, 999, 0), (0, 0, 0), s) == 255
-    assert m.motion_weight((0, 1000, 0), (0, 0, 0), s) == 0
+    chosen = settings(saturation_level=1000, motion_table=(255,) * 17)
+    assert model.motion_weight((0, 999, 0), (0, 0, 0), chosen) == 255
+    assert model.motion_weight((0, 1000, 0), (0, 0, 0), chosen) == 0
     # with w = 0 the result is the scaled short sample
-    assert m.fuse((0, 1000, 0), (0, 90, 0), s) == m.scale_short(90, 64) == 720
-    s = settings(saturation_level=0, motion_table=(255,) * 17)
-    assert m.motion_weight((0, 0, 0), (0, 0, 0), s) == 0
-    s = settings(saturation_level=2047, motion_table=(255,) * 17)
-    assert m.motion_weight((0, 2046, 0), (0, 0, 0), s) == 255
+    assert model.fuse((0, 1000, 0), (0, 90, 0), chosen) == model.scale_short(90, 64) == 720
+    chosen = settings(saturation_level=0, motion_table=(255,) * 17)
+    assert model.motion_weight((0, 0, 0), (0, 0, 0), chosen) == 0
+    chosen = settings(saturation_level=2047, motion_table=(255,) * 17)
+    assert model.motion_weight((0, 2046, 0), (0, 0, 0), chosen) == 255
 
 
 def test_blend_rounds_half_up():
-    assert m.blend(128, 3, 0) == 2
-    assert m.blend(1, 128, 0) == 1
-    assert m.blend(1, 127, 0) == 0
-    assert m.blend(0, 2046, 65216) == 65216
-    assert m.blend(255, 2046, 0) == (255 * 2046 + 128) >> 8 == 2038
+    assert model.blend(128, 3, 0) == 2
+    assert model.blend(1, 128, 0) == 1
+    assert model.blend(1, 127, 0) == 0
+    assert model.blend(0, 2046, 65216) == 65216
+    assert model.blend(255, 2046, 0) == (255 * 2046 + 128) >> 8 == 2038
 
 
 # demosaic
@@ -106,82 +106,84 @@ def test_blend_rounds_half_up():
 def test_direction_and_center_green():
     # H = |70 - 90| + |200 - 30 - 20| = 170, V = |14 - 22| + |200 - 30 - 80| = 98
     # Gv = (2 (14 + 22) + 200 - 30 - 80 + 2) >> 2 = 41, vertical since H > V
-    red, green, blue = m.demosaic(WINDOW, 0)
+    red, green, blue = model.demosaic(WINDOW, 0)
     assert (red, green) == (100, 41)
 
 
 def test_red_center():
-    # diagonals use G0 with N_GREEN = 5: Xd = (4 * 41 + (60 + 80 + 40 + 50 - 4 * 41) + 2) >> 2
-    assert m.demosaic(WINDOW, 0, 5) == (100, 41, 58)
+    # diagonals use G0 with N_GREEN = 5, Xd = (4 * 41 + (60 + 80 + 40 + 50 - 4 * 41) + 2) >> 2
+    assert model.demosaic(WINDOW, 0, 5) == (100, 41, 58)
 
 
 def test_blue_center():
-    assert m.demosaic(WINDOW, 3, 5) == (58, 41, 100)
+    assert model.demosaic(WINDOW, 3, 5) == (58, 41, 100)
 
 
 def test_green_centers():
-    # W: H 70 > V 20, (60 + 40 + 1) >> 1 = 50; E: H 80 > V 30, (80 + 50 + 1) >> 1 = 65
-    # N: H 20 <= V 70, (60 + 80 + 1) >> 1 = 70; S: H 10 <= V 20, (40 + 50 + 1) >> 1 = 45
+    # W vertical, H 70 > V 20, (60 + 40 + 1) >> 1 = 50
+    # E vertical, H 80 > V 30, (80 + 50 + 1) >> 1 = 65
+    # N horizontal, H 20 <= V 70, (60 + 80 + 1) >> 1 = 70
+    # S horizontal, H 10 <= V 20, (40 + 50 + 1) >> 1 = 45
     # Xh = (200 + (70 - 50) + (90 - 65) + 1) >> 1 = 123
     # Xv = (200 + (14 - 70) + (22 - 45) + 1) >> 1 = 61
-    assert m.demosaic(WINDOW, 1, 5) == (123, 100, 61)
-    assert m.demosaic(WINDOW, 2, 5) == (61, 100, 123)
+    assert model.demosaic(WINDOW, 1, 5) == (123, 100, 61)
+    assert model.demosaic(WINDOW, 2, 5) == (61, 100, 123)
 
 
 def test_n_green_fallback():
-    # N_GREEN = 3: N and S use G0 = 100, Xv = (200 + (14 - 100) + (22 - 100) + 1) >> 1 = 18
-    assert m.demosaic(WINDOW, 1, 3) == (123, 100, 18)
-    # N_GREEN = 9: NW 13, NE 15, SW 70, SE 90 from their own gradients
+    # N_GREEN = 3 leaves N and S on G0 = 100, Xv = (200 + (14 - 100) + (22 - 100) + 1) >> 1 = 18
+    assert model.demosaic(WINDOW, 1, 3) == (123, 100, 18)
+    # N_GREEN = 9 gives NW 13, NE 15, SW 70 and SE 90 from their own gradients
     # Xd = (164 + (60 - 13) + (80 - 15) + (40 - 70) + (50 - 90) + 2) >> 2 = 52
-    assert m.demosaic(WINDOW, 0, 9) == (100, 41, 52)
-    # N_GREEN = 6 gives NW its own estimate only: (164 + 47 + 20 + 6 + 2 + 9 + 2) >> 2
-    assert m.demosaic(WINDOW, 0, 6) == (100, 41, (164 + 47 + (80 - 41) + (40 - 41) + (50 - 41) + 2) >> 2)
+    assert model.demosaic(WINDOW, 0, 9) == (100, 41, 52)
+    # N_GREEN = 6 gives only NW its own estimate, the other diagonals use G0 = 41
+    assert model.demosaic(WINDOW, 0, 6) == (100, 41, (164 + 47 + (80 - 41) + (40 - 41) + (50 - 41) + 2) >> 2)
     for n_green in range(3, 10):
-        assert m.demosaic(WINDOW, 2, n_green)[1] == 100
+        assert model.demosaic(WINDOW, 2, n_green)[1] == 100
 
 
 def test_demosaic_clamps():
-    # Xh below zero: W and E estimates of 30,000 around a zero center
+    # Xh below zero, with W and E estimates of 30,000 around a zero center
     low = [[0] * 5 for _ in range(5)]
     low[2][0] = low[2][4] = 60000
     low[1][1] = low[1][3] = 65000
-    assert m.demosaic(low, 1, 5)[0] == 0
-    # Xh above 65,535: estimates of zero beside a bright center
+    assert model.demosaic(low, 1, 5)[0] == 0
+    # Xh above 65,535, with estimates of zero beside a bright center
     high = [[0] * 5 for _ in range(5)]
     high[2][1] = high[2][2] = high[2][3] = 65000
-    assert m.demosaic(high, 1, 5)[0] == 65535
-    # Gh below zero: (2 * 1000 ... ) with bright sites two away
+    assert model.demosaic(high, 1, 5)[0] == 65535
+    # Gh below zero, with bright sites two away from a dark center
     dark = [[0] * 5 for _ in range(5)]
     dark[2][0] = dark[2][4] = 1000
     dark[0][2] = dark[4][2] = 1000
-    assert m.demosaic(dark, 0, 5)[1] == 0
+    assert model.demosaic(dark, 0, 5)[1] == 0
     flat = [[65000] * 5 for _ in range(5)]
-    assert m.demosaic(flat, 0, 5) == (65000, 65000, 65000)
+    assert model.demosaic(flat, 0, 5) == (65000, 65000, 65000)
 
 
 def test_color_codes():
-    # RGGB: red at (0, 0), Gr at (0, 1), Gb at (1, 0), blue at (1, 1)
-    assert [m.color_code(0, r, x) for r in (0, 1) for x in (0, 1)] == [0, 1, 2, 3]
-    assert [m.color_code(3, r, x) for r in (0, 1) for x in (0, 1)] == [3, 2, 1, 0]
-    assert m.color_code(1, 2, 5) == 0
+    # RGGB has red at (0, 0), Gr at (0, 1), Gb at (1, 0) and blue at (1, 1)
+    assert [model.color_code(0, r, x) for r in (0, 1) for x in (0, 1)] == [0, 1, 2, 3]
+    assert [model.color_code(3, r, x) for r in (0, 1) for x in (0, 1)] == [3, 2, 1, 0]
+    assert model.color_code(1, 2, 5) == 0
 
 
 # borders
 
 def test_reflect_inside_and_at_each_border():
-    assert [m.reflect(i, 0, 9) for i in range(-2, 12)] == [2, 1] + list(range(10)) + [8, 7]
-    assert m.reflect(6, 8, 20) == 10
-    assert m.reflect(23, 8, 21) == 19
+    assert [model.reflect(i, 0, 9) for i in range(-2, 12)] == [2, 1] + list(range(10)) + [8, 7]
+    assert model.reflect(6, 8, 20) == 10
+    assert model.reflect(23, 8, 21) == 19
 
 
 def test_reflect_narrow_spans_clamp():
-    assert [m.reflect(i, 0, 0) for i in (-2, -1, 0, 1, 2)] == [0, 0, 0, 0, 0]
-    assert [m.reflect(i, 0, 1) for i in (-2, -1, 0, 1, 2, 3)] == [1, 1, 0, 1, 0, 0]
-    assert [m.reflect(i, 0, 2) for i in (-2, -1, 0, 1, 2, 3, 4)] == [2, 1, 0, 1, 2, 1, 0]
+    assert [model.reflect(i, 0, 0) for i in (-2, -1, 0, 1, 2)] == [0, 0, 0, 0, 0]
+    assert [model.reflect(i, 0, 1) for i in (-2, -1, 0, 1, 2, 3)] == [1, 1, 0, 1, 0, 0]
+    assert [model.reflect(i, 0, 2) for i in (-2, -1, 0, 1, 2, 3, 4)] == [2, 1, 0, 1, 2, 1, 0]
 
 
 def test_settings_ring_layout():
-    value = m.DEFAULT_SETTINGS.pack()
+    value = model.DEFAULT_SETTINGS.pack()
     assert value & 0x3FF == 64
     assert (value >> 10) & 0xFF == 64
     assert (value >> 18) & 0x7FF == 1900
@@ -192,7 +194,7 @@ def test_settings_ring_layout():
     assert value >> 169 == 0
     odd = settings(bayer_phase=3, black_level=1023)
     assert odd.pack() >> 169 == 3
-    assert m.Settings.unpack(odd.pack()) == odd
+    assert model.Settings.unpack(odd.pack()) == odd
     with pytest.raises(ValueError):
         settings(saturation_level=2048)
 
@@ -201,33 +203,33 @@ def test_settings_ring_layout():
 
 def stream(*parts, reset=10):
     """Stimulus from parts: ("idle", n), ("reset", n) or ("line", width, flags)."""
-    cycles = [m.PortCycle(0)] * reset
+    cycles = [model.PortCycle(0)] * reset
     for part in parts:
         if part[0] == "idle":
-            cycles += [m.PortCycle(1)] * part[1]
+            cycles += [model.PortCycle(1)] * part[1]
         elif part[0] == "reset":
-            cycles += [m.PortCycle(0)] * part[1]
+            cycles += [model.PortCycle(0)] * part[1]
         else:
             _, width, flags = part
             flags = flags.split()
             for x in range(width):
                 eol = x == width - 1 and "noeol" not in flags
                 sof = (x == 0 and "sof" in flags) or ("sof5" in flags and x == 5)
-                cycles.append(m.PortCycle(1, 1, int(sof), int(eol), x))
+                cycles.append(model.PortCycle(1, 1, int(sof), int(eol), x))
     return cycles
 
 
-ACCEPT = ("idle", m.ACCEPT_DELAY)
+ACCEPT = ("idle", model.ACCEPT_DELAY)
 
 
 def widths(cycles):
-    return [line.width for line in m.parse_input(cycles).epochs[-1].rows]
+    return [line.width for line in model.parse_input(cycles).epochs[-1].rows]
 
 
 def test_line_parse_gap_odd_short_and_missing_eol():
     cycles = stream(ACCEPT, ("line", 8, "sof"), ("line", 9, "noeol"), ("idle", 1), ("line", 3, ""),
                     ("line", 6, ""), ("line", 5, "noeol"), ("line", 7, ""), ("idle", 2), ("line", 2, "sof"))
-    parse = m.parse_input(cycles)
+    parse = model.parse_input(cycles)
     assert [line.width for line in parse.lines] == [8, 9, 3, 6, 12, 2]
     assert [line.dropped for line in parse.lines] == ["", "", "short", "", "", "short"]
     assert widths(cycles) == [8, 9, 6, 12]
@@ -241,29 +243,29 @@ def test_line_longer_than_4096_closes():
 def test_lines_without_open_frame_are_dropped():
     cycles = stream(ACCEPT, ("line", 8, ""), ("line", 3, "sof"), ("line", 8, ""), ("line", 8, "sof5"),
                     ("line", 8, "sof"), ("line", 8, ""))
-    parse = m.parse_input(cycles)
+    parse = model.parse_input(cycles)
     assert [line.dropped for line in parse.lines] == ["no frame", "short", "no frame", "no frame", "", ""]
 
 
 def test_frame_needs_eight_rows_before_next_sof():
     parts = [ACCEPT] + [("line", 8, "sof")] * 5 + [("line", 8, "sof")] * 3 + [("line", 8, "sof")] * 2
-    frames = m.parse_input(stream(*parts)).frames
+    frames = model.parse_input(stream(*parts)).frames
     assert [(frame.first_row, frame.rows) for frame in frames] == [(0, 8), (8, 2)]
 
 
 def test_accept_window_after_reset():
     # an SOF sampled at E0 + 127 opens its line one cluster later, without SOF
-    late = m.parse_input(stream(("idle", m.ACCEPT_DELAY - 1), ("line", 8, "sof"), ("line", 8, "")))
+    late = model.parse_input(stream(("idle", model.ACCEPT_DELAY - 1), ("line", 8, "sof"), ("line", 8, "")))
     assert late.frames == []
     assert [line.width for line in late.lines] == [7, 8]
-    exact = m.parse_input(stream(ACCEPT, ("line", 8, "sof")))
-    assert [frame.start for frame in exact.frames] == [10 + m.ACCEPT_DELAY]
+    exact = model.parse_input(stream(ACCEPT, ("line", 8, "sof")))
+    assert [frame.start for frame in exact.frames] == [10 + model.ACCEPT_DELAY]
 
 
 def test_reset_forgets_rows_and_cuts_the_open_line():
     cycles = stream(ACCEPT, ("line", 8, "sof"), ("line", 8, ""), ("line", 6, "noeol"), ("reset", 3), ACCEPT,
                     ("line", 8, ""), ("line", 8, "sof"))
-    parse = m.parse_input(cycles)
+    parse = model.parse_input(cycles)
     assert [len(epoch.rows) for epoch in parse.epochs] == [3, 1]
     assert parse.epochs[0].rows[-1].cut_by_reset
     assert parse.epochs[1].release == parse.epochs[0].end + 3
@@ -271,7 +273,7 @@ def test_reset_forgets_rows_and_cuts_the_open_line():
 
 # output timing
 
-def flat_frame(rows, width, value=300, sof=True):
+def flat_frame(rows, width, sof=True):
     parts = []
     for y in range(rows):
         parts.append(("line", width, "sof" if sof and y == 0 else ""))
@@ -280,10 +282,10 @@ def flat_frame(rows, width, value=300, sof=True):
 
 def test_latency_is_31_cycles():
     cycles = stream(ACCEPT, *flat_frame(8, 8), ("idle", 3), *flat_frame(8, 8), ("idle", 60))
-    outputs = m.DmsModel().run(cycles)
-    rows = m.parse_input(cycles).epochs[0].rows
+    outputs = model.DmsModel().run(cycles)
+    rows = model.parse_input(cycles).epochs[0].rows
     first = next(t for t, output in enumerate(outputs) if output.valid)
-    assert first == rows[4].start + m.LATENCY
+    assert first == rows[4].start + model.LATENCY
     assert outputs[first].sof == 1
     for line in rows[4:]:
         for x in range(line.width):
@@ -295,17 +297,17 @@ def test_latency_is_31_cycles():
 
 def test_rows_cut_and_padded_by_other_widths():
     cycles = stream(ACCEPT, *flat_frame(8, 12), *flat_frame(8, 8), *flat_frame(4, 16), ("idle", 40))
-    outputs = m.DmsModel().run(cycles)
-    rows = m.parse_input(cycles).epochs[0].rows
-    # row 4 of the wide frame leaves during the first narrow line: cut, EOL on its last pixel sent
+    outputs = model.DmsModel().run(cycles)
+    rows = model.parse_input(cycles).epochs[0].rows
+    # row 4 of the wide frame leaves during the first narrow line, cut with EOL on its last pixel sent
     line = rows[8]
     assert [outputs[line.start + x + 31].valid for x in range(8)] == [1] * 8
     assert [outputs[line.start + x + 31].eol for x in range(8)] == [0] * 7 + [1]
-    # row 12 of the narrow frame leaves during a wide line: padded with valid low
+    # row 12 of the narrow frame leaves during a wide line, padded with valid low
     line = rows[16]
     assert [outputs[line.start + x + 31].valid for x in range(16)] == [1] * 8 + [0] * 8
     assert outputs[line.start + 7 + 31].eol
-    assert outputs[line.start + 8 + 31] == m.IDLE
+    assert outputs[line.start + 8 + 31] == model.IDLE
 
 
 def output_rows(outputs):
@@ -331,22 +333,22 @@ def output_rows(outputs):
 
 def test_every_row_ends_with_one_eol_after_a_change_to_a_shorter_line():
     cycles = stream(ACCEPT, *flat_frame(8, 24), *flat_frame(8, 8), *flat_frame(4, 16), ("idle", 40))
-    outputs = m.DmsModel().run(cycles)
+    outputs = model.DmsModel().run(cycles)
     assert output_rows(outputs) == [(24, 1, 0)] * 4 + [(8, 1, 0)] * 12
 
 
 def test_core_reset_silences_outputs_from_the_next_cycle():
     cycles = stream(ACCEPT, *flat_frame(8, 16), ("reset", 4), ("idle", 200))
-    outputs = m.DmsModel().run(cycles)
+    outputs = model.DmsModel().run(cycles)
     fall = next(t for t in range(20, len(cycles)) if not cycles[t].rst_n)
     assert outputs[fall].valid
-    assert all(output == m.IDLE for output in outputs[fall + 1:])
+    assert all(output == model.IDLE for output in outputs[fall + 1:])
     assert outputs[0].check == 0 and outputs[1].check == 1
 
 
 def test_width_change_inside_frame_is_unknown():
     parts = [ACCEPT] + flat_frame(4, 16) + [("line", 8, "")] + flat_frame(7, 16, sof=False) + [("idle", 40)]
-    outputs = m.DmsModel().run(stream(*parts))
+    outputs = model.DmsModel().run(stream(*parts))
     valid = [output for output in outputs if output.valid]
     assert any(not output.known for output in valid)
     assert any(output.known for output in valid)
@@ -355,46 +357,46 @@ def test_width_change_inside_frame_is_unknown():
 
 def test_unknown_settings_mark_pixels_unknown():
     cycles = stream(ACCEPT, *flat_frame(8, 8), *flat_frame(8, 8), ("idle", 40))
-    second = m.parse_input(cycles).frames[1].start
-    outputs = m.DmsModel().run(cycles, {second: None})
-    rows = m.parse_input(cycles).epochs[0].rows
+    second = model.parse_input(cycles).frames[1].start
+    outputs = model.DmsModel().run(cycles, {second: None})
+    rows = model.parse_input(cycles).epochs[0].rows
     own = [outputs[rows[g].start + x + 31] for g in range(4, 12) for x in range(8)]
     assert all(output.known for output in own)
     later = [outputs[rows[g].start + x + 31] for g in range(12, 16) for x in range(8)]
     assert not any(output.known for output in later)
 
 
-# model against a straight evaluation of the formulas over whole rows
+# model against the formulas row by row
 
 def frame_reference(cycles, settings_of_frame, n_green=5):
-    parse = m.parse_input(cycles)
+    parse = model.parse_input(cycles)
     assert len(parse.epochs) == 1
     rows = parse.epochs[0].rows
-    firsts = [frame.first_row for frame in parse.epochs[0].frames]
+    first_rows = [frame.first_row for frame in parse.epochs[0].frames]
     width = [row.width for row in rows]
     frame_settings = [settings_of_frame(row.frame) for row in rows]
 
     def bounds(row, line):
-        later = [first for first in firsts if row < first <= line]
+        later = [first for first in first_rows if row < first <= line]
         return rows[row].frame.first_row, (min(later) - 1 if later else line)
 
     @lru_cache(maxsize=None)
     def binned(row, x):
-        return m.binning(rows[row].pixels[x], frame_settings[row].black_level)
+        return model.binning(rows[row].pixels[x], frame_settings[row].black_level)
 
     def centered(row, x, line):
         lo, hi = bounds(row, line)
-        above, center, below = (binned(m.reflect(row + k, lo, hi), x) for k in (-2, 0, 2))
-        return (m.resample_long(above[0], center[0], below[0]),
-                m.resample_short(above[1], center[1], below[1]))
+        above, center, below = (binned(model.reflect(row + k, lo, hi), x) for k in (-2, 0, 2))
+        return (model.resample_long(above[0], center[0], below[0]),
+                model.resample_short(above[1], center[1], below[1]))
 
     @lru_cache(maxsize=None)
     def fused(row, x):
         line = row + 2
         right = min(width[row], width[line]) - 1
-        sites = (m.reflect(x - 2, 0, right), x, m.reflect(x + 2, 0, right))
+        sites = (model.reflect(x - 2, 0, right), x, model.reflect(x + 2, 0, right))
         values = [centered(row, site, line) for site in sites]
-        return m.fuse([v[0] for v in values], [v[1] for v in values], frame_settings[row])
+        return model.fuse([value[0] for value in values], [value[1] for value in values], frame_settings[row])
 
     expected = {}
     for line in range(4, len(rows)):
@@ -402,21 +404,21 @@ def frame_reference(cycles, settings_of_frame, n_green=5):
         lo, hi = bounds(d, line)
         right = min(width[d], width[line]) - 1
         for x in range(right + 1):
-            window = [[fused(m.reflect(d + i, lo, hi), m.reflect(x + j, 0, right)) for j in range(-2, 3)]
-                      for i in range(-2, 3)]
-            code = m.color_code(frame_settings[d].bayer_phase, d - lo, x)
-            rgb = m.demosaic(window, code, n_green)
+            window = [[fused(model.reflect(d + i, lo, hi), model.reflect(x + j, 0, right))
+                       for j in range(-2, 3)] for i in range(-2, 3)]
+            code = model.color_code(frame_settings[d].bayer_phase, d - lo, x)
+            rgb = model.demosaic(window, code, n_green)
             sof = int(x == 0 and rows[d].frame.first_row == d)
-            expected[rows[line].start + x + m.LATENCY] = (1, sof, int(x == right)) + rgb
+            expected[rows[line].start + x + model.LATENCY] = (1, sof, int(x == right)) + rgb
     return expected
 
 
 @pytest.mark.parametrize("name,n_green", [("gaps", 5), ("width_change", 3), ("stop", 9), ("frames", 5)])
 def test_model_matches_row_evaluation(name, n_green):
-    run = gc.BUILDERS[name]()
-    parse = m.parse_input(run.cycles)
-    frame_settings = gc.RingSchedule(run.ops).frame_settings(parse)
-    outputs = m.DmsModel(n_green).run(run.cycles, frame_settings)
+    run = generator.BUILDERS[name]()
+    parse = model.parse_input(run.cycles)
+    frame_settings = generator.RingSchedule(run.ops).frame_settings(parse)
+    outputs = model.DmsModel(n_green).run(run.cycles, frame_settings)
     reference = frame_reference(run.cycles, lambda frame: frame_settings[frame.start], n_green)
     assert len(reference) > 300
     for t, output in enumerate(outputs):
@@ -424,43 +426,43 @@ def test_model_matches_row_evaluation(name, n_green):
             assert output.known
             assert (output.valid, output.sof, output.eol, output.r, output.g, output.b) == reference[t], t
         else:
-            assert t not in reference and output == (m.UNCHECKED if t == 0 else m.IDLE)
+            assert t not in reference and output == (model.UNCHECKED if t == 0 else model.IDLE)
 
 
 # settings from the ring
 
 def ring_case(update_to_frame):
-    """One op 1 and frames whose first clusters lie the given cycles after its update."""
-    run = gc.new_run("probe", 0)
+    """One operation 1, and frames whose first clusters lie the given numbers of cycles after its update."""
+    run = generator.new_run("probe", 0)
     new = settings(black_level=10, bayer_phase=2)
     update = run.update_near(2100, new)
     starts = sorted(update + offset for offset in update_to_frame)
-    run.idle_until(m.ACCEPT_DELAY + gc.RESET_CYCLES)
+    run.idle_until(model.ACCEPT_DELAY + generator.RESET_CYCLES)
     for start in starts:
         run.idle_until(start)
-        run.frame(gc.Scene(random.Random(1)), 4, rows=8)
-    frame_settings = gc.RingSchedule(run.ops).frame_settings(m.parse_input(run.cycles))
+        run.frame(generator.Scene(random.Random(1)), 4, rows=8)
+    frame_settings = generator.RingSchedule(run.ops).frame_settings(model.parse_input(run.cycles))
     return [frame_settings[start] for start in starts], new
 
 
 def test_update_applies_only_with_512_cycles_to_spare():
     seen, new = ring_case([-1800, -40, 0, 100, 460, 500, 540, 700])
-    default = m.DEFAULT_SETTINGS
+    default = model.DEFAULT_SETTINGS
     assert seen == [default, default, None, None, None, None, new, new]
 
 
 def ring_reset_behind_update(delay):
-    run = gc.new_run("probe", 0)
+    run = generator.new_run("probe", 0)
     update = run.update_near(2100, settings(black_level=3))
-    run.ring_at_edge(gc.OP_RING_RESET, gc.RingSchedule(run.ops).updates[-1].edge + delay)
+    run.ring_at_edge(generator.OP_RING_RESET, generator.RingSchedule(run.ops).updates[-1].edge + delay)
     run.idle_until(update + 700)
-    start = run.frame(gc.Scene(random.Random(1)), 4)
-    return gc.RingSchedule(run.ops).frame_settings(m.parse_input(run.cycles))[start]
+    start = run.frame(generator.Scene(random.Random(1)), 4)
+    return generator.RingSchedule(run.ops).frame_settings(model.parse_input(run.cycles))[start]
 
 
 @pytest.mark.parametrize("delay", [1, 2, 3])
 def test_ring_reset_up_to_three_edges_behind_an_update_cancels_it(delay):
-    assert ring_reset_behind_update(delay) == m.DEFAULT_SETTINGS
+    assert ring_reset_behind_update(delay) == model.DEFAULT_SETTINGS
 
 
 def test_ring_reset_four_edges_behind_an_update_leaves_it_open():
@@ -468,11 +470,11 @@ def test_ring_reset_four_edges_behind_an_update_leaves_it_open():
 
 
 def test_nibble_op_shifts_four_bits_and_updates():
-    run = gc.new_run("probe", 0)
+    run = generator.new_run("probe", 0)
     first = (1 << 170) | (0xABC << 3) | 0x5
-    run.ring(gc.OP_SHIFT_UPDATE, 200, value=first)
-    run.ring(gc.OP_NIBBLE_UPDATE, 200, value=0x9)
-    schedule = gc.RingSchedule(run.ops)
+    run.ring(generator.OP_SHIFT_UPDATE, 200, value=first)
+    run.ring(generator.OP_NIBBLE_UPDATE, 200, value=0x9)
+    schedule = generator.RingSchedule(run.ops)
     one, five = schedule.ops[1:]
     assert five.start_edge == one.end_edge and five.end_edge == one.end_edge + 5
     assert [update.edge for update in schedule.updates] == [one.end_edge - 1, five.end_edge - 1]
@@ -480,18 +482,18 @@ def test_nibble_op_shifts_four_bits_and_updates():
 
 
 def reset_behind_second_update(offset, length=1):
-    """An op 1 and an op 5 behind it, then a core reset offset cycles after the op 5's update."""
-    run = gc.new_run("probe", 0)
+    """An operation 1 and an operation 5 behind it, then a core reset offset cycles after the second update."""
+    run = generator.new_run("probe", 0)
     target = settings(black_level=21, exposure_ratio=90, bayer_phase=3)
-    first = ((target.pack() << 4) | 0xD) & gc.RING_MASK
-    run.ring(gc.OP_SHIFT_UPDATE, 200, value=first)
-    run.ring(gc.OP_NIBBLE_UPDATE, 200, value=target.pack() >> 167)
-    second = gc.RingSchedule(run.ops).updates[-1]
-    run.idle_until(gc.cycle_of_ns(second.time) + offset)
+    first = ((target.pack() << 4) | 0xD) & generator.RING_MASK
+    run.ring(generator.OP_SHIFT_UPDATE, 200, value=first)
+    run.ring(generator.OP_NIBBLE_UPDATE, 200, value=target.pack() >> 167)
+    second = generator.RingSchedule(run.ops).updates[-1]
+    run.idle_until(generator.cycle_of_ns(second.time) + offset)
     run.reset(length)
-    run.idle(m.ACCEPT_DELAY)
-    start = run.frame(gc.Scene(random.Random(1)), 8)
-    return gc.RingSchedule(run.ops).frame_settings(m.parse_input(run.cycles))[start], target
+    run.idle(model.ACCEPT_DELAY)
+    start = run.frame(generator.Scene(random.Random(1)), 8)
+    return generator.RingSchedule(run.ops).frame_settings(model.parse_input(run.cycles))[start], target
 
 
 @pytest.mark.parametrize("offset,length", [(15, 1), (40, 2), (90, 40), (170, 3)])
@@ -506,35 +508,35 @@ def test_core_reset_within_the_slack_of_an_update_leaves_the_frame_open():
 
 
 def test_core_reset_fetches_the_holding_registers():
-    run = gc.new_run("probe", 0)
+    run = generator.new_run("probe", 0)
     new = settings(exposure_ratio=9)
     update = run.update_near(2100, new)
     run.idle_until(update + 20)
     run.reset(1000)
-    run.idle(m.ACCEPT_DELAY)
-    start = run.frame(gc.Scene(random.Random(1)), 4)
-    assert gc.RingSchedule(run.ops).frame_settings(m.parse_input(run.cycles))[start] == new
+    run.idle(model.ACCEPT_DELAY)
+    start = run.frame(generator.Scene(random.Random(1)), 4)
+    assert generator.RingSchedule(run.ops).frame_settings(model.parse_input(run.cycles))[start] == new
 
 
 def test_ring_words():
-    op = gc.RingOp(1, 0x1234, (1 << 170) | 5)
+    op = generator.RingOp(1, 0x1234, (1 << 170) | 5)
     assert op.word() == (0x1234 << 176) | (1 << 172) | (1 << 170) | 5
-    assert gc.RingOp.from_word(op.word()) == gc.RingOp(1, 0x1234, (1 << 170) | 5)
+    assert generator.RingOp.from_word(op.word()) == generator.RingOp(1, 0x1234, (1 << 170) | 5)
 
 
 # committed cases
 
 def test_committed_cases_are_current(tmp_path):
-    for name in gc.RUNS:
-        gc.write_case(gc.build(name), str(tmp_path))
+    for name in generator.RUNS:
+        generator.write_case(generator.build(name), str(tmp_path))
         for filename in ("stimulus.hex", "expected.hex", "ring.hex", "run.txt"):
             fresh = tmp_path / name / filename
-            committed = os.path.join(gc.CASES, name, filename)
+            committed = os.path.join(generator.CASES, name, filename)
             assert os.path.exists(committed), f"{committed} missing, run model/generate_cases.py"
             assert filecmp.cmp(fresh, committed, shallow=False), f"{committed} is stale, run model/generate_cases.py"
 
 
 def test_cases_follow_the_top_parameter():
-    with open(os.path.join(os.path.dirname(gc.CASES), "..", "rtl", "dms.sv")) as handle:
+    with open(os.path.join(os.path.dirname(generator.CASES), "..", "rtl", "dms.sv")) as handle:
         default = re.search(r"parameter int N_GREEN = (\d+)", handle.read())
-    assert default and int(default.group(1)) == gc.N_GREEN
+    assert default and int(default.group(1)) == generator.N_GREEN
