@@ -44,10 +44,10 @@ output pixels whose data is known. The committed cases are built for
 cases made with ``--n-green``.
 
 The model alone runs on a stimulus file, optionally with the ring file that
-decides the frame settings. Its own default is ``--n-green 5``, so a comparison
-with the committed cases must give ``--n-green 9``::
+decides the frame settings. Its command line takes the top's default,
+``--n-green 9``, like the committed cases::
 
-    python3 model/dms_model.py tests/cases/ring/stimulus.hex --n-green 9 \
+    python3 model/dms_model.py tests/cases/ring/stimulus.hex \
         --ring tests/cases/ring/ring.hex --compare tests/cases/ring/expected.hex
 
 The model's tests are run with ``python3 -m pytest tests/test_model.py`` and

@@ -516,7 +516,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Run the Landrail-DMS reference model on a stimulus file.")
     parser.add_argument("stimulus", help="stimulus.hex")
     parser.add_argument("--ring", help="ring.hex that decides each frame's settings")
-    parser.add_argument("--n-green", type=int, default=5)
+    parser.add_argument("--n-green", type=int, default=9)
     parser.add_argument("--output", help="expected.hex to write (default: print a summary only)")
     parser.add_argument("--compare", help="expected.hex to compare against")
     args = parser.parse_args(argv)
