@@ -337,8 +337,11 @@ the outputs also where the case files say nothing:
 * ``frames`` and ``extremes`` change every setting at every frame with no idle
   cycle between frames, so a stage that reads the wrong settings bank changes
   data at the frame boundary.
-* A line-buffer write that waits for a read is only reached with an idle gap
-  of one cycle between lines (``gaps``, ``random``).
+* A line-buffer write waits for a read when one idle cycle lies between
+  lines, or none after a line of odd width. ``gaps``, ``ring``,
+  ``width_change``, ``errors``, ``stop`` and ``random`` reach this on every
+  odd port, and a waiting write that takes the word of the column before it
+  fails all six.
 * A clock gate that closes too early loses the samples still in the pipe
   after a line. ``stop`` and the per-pixel latency check catch that.
 * Every output row must end with exactly one ``out_eol``. The row end check
@@ -413,9 +416,9 @@ Surviving mutants
 
 The last run of the sign-off mutant check (run r4, commit 2b4e308) caught 28
 of 30 mutants over all modules and 17 of 20 in control logic, which meets both
-bars. Five survivors remain. Each was read against the RTL, and four are
-argued below to be invisible at the ports with the inputs that the interface
-allows. No proof was run, so all five stay listed.
+bars. Five survivors remain. Each was read against the RTL and is argued
+below to be invisible at the ports with the inputs that the interface allows.
+No proof was run, so all five stay listed.
 
 ======================================  ==============================================
 mutant                                  why no run fails
@@ -433,10 +436,22 @@ dms_motion.sv:81, clock gate held open  power only: the gated registers take the
 dms_settings.sv:79, state code of the   changes only the cycle in which a transfer
 transfer after new data                 ends, which the case files place well inside
                                         the update bounds
-dms_line_port.sv:110, load condition    not explained. The same change made on all
-of the odd port's waiting write         ten ports fails six runs (gaps, ring,
-inverted, in fused pair 1's odd port    width_change, errors, stop, random); on this
-                                        one port alone no run fails. Open.
+dms_line_port.sv:110, load condition    the mutant inverts the enable of
+of the odd port's waiting address       waiting_address alone. A write waits on an odd
+inverted, in fused pair 1's odd port    port only for an odd column x and only for one
+                                        cycle. In the cycle before, column x-1 of the
+                                        same line is in the write stage with the enable
+                                        low, so the mutant loads word x >> 1 one cycle
+                                        early and the waiting write lands in the right
+                                        word. This holds for any input, because every
+                                        line counts its columns up from 0 and a core
+                                        reset clears the write request. A probe saw
+                                        both addresses agree at all 172 waits of this
+                                        port in the twelve runs. The condition
+                                        inverted for waiting_data as well fails gaps,
+                                        ring, width_change, errors, stop and random,
+                                        on this port alone, on any other odd port and
+                                        on all five together
 ======================================  ==============================================
 
 What is not covered
