@@ -75,8 +75,11 @@ and items are in runs/r5_signoff_excerpt.txt.
   the other windows are not counted. Two more draws of 107 windows on r5's
   GDS (`--only drc` with seeds 2 and 3) found no marker either; the windows
   that no draw reached are not checked.
-* **Surviving mutants**: one is unexplained (`dms_line_port.sv:110` in fused
-  pair 1's odd port), four are argued invisible at the ports. Two hand-made
+* **Surviving mutants**: the five survivors of the sign-off mutant check are
+  each argued invisible at the ports, none by proof. The one in
+  `dms_line_port.sv:110` flips only the enable of an odd port's waiting
+  address, which then holds the previous column's address, the same word
+  for an odd column. Two hand-made
   faults of the settings fetch after a core reset (no wait for the
   acknowledge to fall, an acknowledge synchronizer that resets low) pass every
   run, because a second transfer still ends before the first accepted cycle.
