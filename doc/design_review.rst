@@ -107,7 +107,8 @@ or layout run that covers it. Runs are the testbench's
        both transfers. The first accepted frame runs with the newest update
        from before the reset.
      - ``reset_sweep`` (core resets of 1 to 40 cycles at every phase of two
-       transfers, SOF at ``E0 + 128``)
+       transfers, SOF at ``E0 + 128``). The wait for the acknowledge is not
+       seen at the ports (doc/verification.rst, Checks seen to fail).
    * - R12
      - Lines of 4,096 sites followed at once by lines of 2,048: the old
        frame's last four rows are cut at column 2,047, and with ``out_eol``
