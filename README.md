@@ -26,7 +26,9 @@ GDS in 12 min 46 s with the same figures as r5, and gave SIGNOFF PASS with the
 record check comparing its figures against runs/signoff.csv; the own checks
 passed too. That checkout stood outside the project's folder, where the lock
 check found no locked copy to compare and printed N/A; it passes in the
-project's folder (run r5).
+project's folder (run r5). `signoff run --release`, the release bars with
+nothing allowed open, also gives SIGNOFF PASS on r5's layout at commit 1052ac8
+(29 checks passed, the record check among them).
 
 **RTL freeze** was declared at commit 6ed490d with the outline below. One RTL
 change followed it, for a failing case of the second design review (R12 in
