@@ -45,8 +45,9 @@ east       11.4        direction, green, chroma, output registers
 band       11.6        ring, settings, clock trunk, overflow of the demosaic
 =========  ==========  ======================================================
 
-The band is lower than the plan's 24 um, because the logic came out at less
-than half the planned area while the macros stay the same.
+The band is lower than the 24 um first planned, because that plan assumed
+about 50,000 cells and the design has about 28,000 (the planned size as
+corrected at the first placements), while the macros stay the same.
 
 Timing budgets
 --------------

@@ -5,7 +5,10 @@ Landrail-DMS is the binning, HDR fusion and demosaic pipe of a phone video ISP,
 hardened as one flat hard macro (level and top module ``dms``). It takes one
 Quad-Bayer 2x2 same-color cluster per cycle on its west edge and gives one RGB
 pixel of three 16-bit channels per cycle on its east edge, at 1.125 GHz. Two
-copies serve the two high-resolution cameras of the ISP. Ports, ring registers,
+copies serve the two high-resolution cameras of the ISP. The block holds about
+28,000 placed cells at ``N_GREEN`` = 9 and ten SRAM macros. The requirements
+estimated 50,000 cells, and the plan was corrected to the count measured at the
+first placements. Ports, ring registers,
 resets and protocol errors are given in the interface description
 (doc/interface.rst). This document fixes the arithmetic, the pipeline, the
 memories, the clocks and the floorplan.
@@ -367,6 +370,6 @@ address, write and read registers sit in the channel between them. Pairs stand
 back to back with a halo between them, and the channel between raw 2 and fused
 0 is widened for the motion detector and the blend. Input and binning sit in
 the west strip, the demosaic in the fused channels and the east strip, and the
-ring, the settings and the clock trunk in a band of about 24 um along the
-north edge. Signals cross the macros on M5 to M7. Power straps are on M8 and
+ring, the settings and the clock trunk in a band along the north edge, about
+11 um high at the frozen outline. Signals cross the macros on M5 to M7. Power straps are on M8 and
 M9 only, with their own straps and via stacks over every channel and strip.

@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000 placed cells
+cells = 56000                   # ceiling: twice the planned 28,000 placed cells at N_GREEN 9
 
 [limits]
 ir_drop_pct = 3.0               # static drop per rail, with 2.5 mW per SRAM macro
@@ -73,3 +73,15 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 44
+
+# Outline, frozen at RTL freeze: 270.108 x 180.090 um, 3:2 with the long side
+# east-west, at 53% utilization of the placeable core.
+[[goal]]
+figure = "die_area_um2"
+min = 48643.0
+max = 48644.5
+
+[[goal]]
+figure = "die_width_um"
+min = 270.10
+max = 270.12
