@@ -118,7 +118,8 @@ bayer_phase       [170:169]  0               color of the first site: 0 RGGB,
                                              1 GRBG, 2 GBRG, 3 BGGR
 ================  =========  ==============  ==================================
 
-The ring, the pending rank and the holding registers reset to zero. The
+The ring and the pending rank reset to zero. The holding registers have no
+reset value: a ring reset marks them empty and leaves their contents. The
 staging registers and both settings banks reset to the values in the table.
 
 When an update takes effect
@@ -176,17 +177,20 @@ frame's fifth row.
 Ring reset
 ~~~~~~~~~~
 
-A ring reset alone clears the ring, the pending rank and the holding
-registers, marks the holding registers as empty, and drops the acknowledge.
-The core's staging registers and settings banks keep their values, and a
-transfer that was open completes without loading them, because the holding
-registers are marked empty and the core loads only from filled ones. The next
-accepted start of frame therefore runs with the last settings that the core
-loaded before the ring reset. An update whose acknowledge had not reached the
-core when the ring reset came never applies. A ring reset with ``ring_rst_n``
-low at one of the first three ``ring_clk`` rising edges after an update's
-``ring_update`` edge always comes before that acknowledge, so that update is
-lost. Let ``R0`` be the first rising edge of ``ring_clk`` at which
+A ring reset alone clears the ring and the pending rank, marks the holding
+registers as empty without changing their contents, and drops the
+acknowledge. The core's staging registers and settings banks keep their
+values. The core loads the staging registers only from holding registers
+marked full, and it reads that mark and the acknowledge through synchronizers
+of its own, so a transfer that is open when the ring reset comes loads either
+the whole of the holding registers or nothing. The next accepted start of
+frame therefore runs with either that transfer's update or the last settings
+that the core loaded before it, never with a mix of the two and never with
+cleared registers. An update whose acknowledge had not risen when the ring
+reset came never applies, and one that the core had loaded stays. A ring
+reset with ``ring_rst_n`` low at one of the first three ``ring_clk`` rising
+edges after an update's ``ring_update`` edge always comes before that
+acknowledge, so that update is lost. Let ``R0`` be the first rising edge of ``ring_clk`` at which
 ``ring_rst_n`` is sampled high.
 ``ring_shift`` and ``ring_update`` are ignored at every edge before ``R0 + 2``
 and take effect from that edge on. ``ring_sdo`` is low from the first rising
@@ -210,9 +214,9 @@ an SOF inside a line                     ignored
 a core reset during a transfer           the core drops its request, waits for
                                          the acknowledge to fall, then fetches
                                          the holding registers again
-a ring reset during a transfer           the acknowledge falls, the transfer
-                                         completes without loading the staging
-                                         registers
+a ring reset during a transfer           the acknowledge falls; the staging
+                                         registers take either the whole
+                                         update or nothing
 =======================================  ========================================
 
 Protocol errors

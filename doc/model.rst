@@ -94,8 +94,8 @@ included. The generator uses the 512-cycle bound for every update, also where
 the interface allows 256 cycles, and widens each of these windows by 12 ns on
 both sides.
 
-A ring reset clears the holding registers and cancels an update whose transfer
-it overlaps. A ring reset that starts one to three ring edges after an update's
+A ring reset marks the holding registers empty and cancels an update whose
+transfer it overlaps, unless the core has loaded that update already. A ring reset that starts one to three ring edges after an update's
 edge has ``ring_rst_n`` low at one of the first three edges after it, and it
 always cancels that update.
 

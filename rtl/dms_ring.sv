@@ -68,19 +68,17 @@ module dms_ring (
     end
 
     // holding registers, read by the core only while the transfer is open
+    // a ring reset leaves them as they are and clears only holding_loaded, so
+    // that a core edge loading staging during the reset reads one whole value
     dms_clock_gate u_holding_gate (
         .clk(clk),
-        .enable(move_pending | ~rst_n),
+        .enable(move_pending),
         .test_enable(scan_en),
         .gated_clk(holding_clk)
     );
 
     always_ff @(posedge holding_clk) begin
-        if (!rst_n) begin
-            holding <= '0;
-        end else begin
-            holding <= pending;
-        end
+        holding <= pending;
     end
 
     // transfer control

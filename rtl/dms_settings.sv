@@ -39,6 +39,7 @@ module dms_settings (
     state_t       state;
     logic         acknowledge_sync;
     logic         new_data_sync;
+    logic         loaded_sync;
     logic         load_staging;
     logic [170:0] staging;
     logic         bank0_clk;
@@ -60,6 +61,13 @@ module dms_settings (
         .rst_n(rst_n),
         .d(new_data),
         .q(new_data_sync)
+    );
+
+    dms_sync u_loaded_sync (
+        .clk(clk),
+        .rst_n(rst_n),
+        .d(holding_loaded),
+        .q(loaded_sync)
     );
 
     // four-phase fetch
@@ -96,8 +104,8 @@ module dms_settings (
         end
     end
 
-    // staging registers, qualified by the synchronized acknowledge
-    assign load_staging = (state == FETCH) & acknowledge_sync & holding_loaded;
+    // staging registers, qualified by the synchronized acknowledge and flag
+    assign load_staging = (state == FETCH) & acknowledge_sync & loaded_sync;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

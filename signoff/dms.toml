@@ -41,15 +41,15 @@ reason = "in test mode the synchronized resets follow the reset ports directly, 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_settings.request", "u_ring.acknowledge", "u_ring.new_data"]
-to = ["u_ring.u_request_sync.first_stage", "u_settings.u_acknowledge_sync.first_stage", "u_settings.u_new_data_sync.first_stage"]
-reason = "the handshake's request and acknowledge and the new data level each enter a two-flop synchronizer of the other domain"
+from = ["u_settings.request", "u_ring.acknowledge", "u_ring.new_data", "u_ring.holding_loaded"]
+to = ["u_ring.u_request_sync.first_stage", "u_settings.u_acknowledge_sync.first_stage", "u_settings.u_new_data_sync.first_stage", "u_settings.u_loaded_sync.first_stage"]
+reason = "the handshake's request and acknowledge, the new data level and the holding registers' full mark each enter a two-flop synchronizer of the other domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.holding", "u_ring.holding_loaded"]
+from = ["u_ring.holding"]
 to = ["u_settings.staging"]
-reason = "the holding registers stay still while a transfer is open, and staging loads them only behind the synchronized acknowledge"
+reason = "the holding registers load only while no transfer is open and a ring reset leaves them as they are, so they stay still while a transfer is open; staging loads them only behind the synchronized acknowledge and full mark"
 
 # the chains shift only in the shift mode, but func times their ports with the budgets of the
 # domain that each chain serves, as constraints/func.sdc sets them
