@@ -63,19 +63,23 @@ proc crossing_pins {pattern} {
 set core_request_sync [crossing_pins {*u_ring?u_request_sync?first_stage*/D}]
 set ring_ack_sync [crossing_pins {*u_settings?u_acknowledge_sync?first_stage*/D}]
 set new_data_sync [crossing_pins {*u_settings?u_new_data_sync?first_stage*/D}]
+set loaded_sync [crossing_pins {*u_settings?u_loaded_sync?first_stage*/D}]
 set staging_registers [crossing_pins {*u_settings?staging?*/D}]
 
-# the request and acknowledge of the settings handshake and the new data level each enter a
-# two-flop synchronizer; one core period bounds the wire so the handshake's round trip holds
+# the request and acknowledge of the settings handshake, the new data level and the holding
+# registers' full mark each enter a two-flop synchronizer; one core period bounds the wire so
+# the handshake's round trip holds
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks clk] -to $core_request_sync
 set_false_path -hold -from [get_clocks clk] -to $core_request_sync
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ring_clk] -to $ring_ack_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_ack_sync
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ring_clk] -to $new_data_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $new_data_sync
+set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ring_clk] -to $loaded_sync
+set_false_path -hold -from [get_clocks ring_clk] -to $loaded_sync
 
-# the holding registers and their loaded flag stay still while a transfer is open, and the
-# staging registers load them only behind the synchronized acknowledge, so one core period is
-# a safe bound for the data
+# the holding registers stay still while a transfer is open, a ring reset included, and the
+# staging registers load them only behind the synchronized acknowledge and full mark, so one
+# core period is a safe bound for the data
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ring_clk] -to $staging_registers
 set_false_path -hold -from [get_clocks ring_clk] -to $staging_registers
