@@ -101,8 +101,8 @@ set_false_path -hold -from [get_clocks ring_clk] -to $new_data_sync
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ring_clk] -to $loaded_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $loaded_sync
 
-# the holding registers stay still while a transfer is open, a ring reset included, and the
-# staging registers load them only behind the synchronized acknowledge and full mark, so one
-# core period is a safe bound for the data
+# the holding registers change only while the acknowledge is low, a ring reset does not clear
+# them, and the staging registers load them only behind the synchronized acknowledge and full
+# mark, so one core period is a safe bound for the data
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ring_clk] -to $staging_registers
 set_false_path -hold -from [get_clocks ring_clk] -to $staging_registers

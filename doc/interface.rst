@@ -119,7 +119,7 @@ bayer_phase       [170:169]  0               color of the first site: 0 RGGB,
 ================  =========  ==============  ==================================
 
 The ring and the pending rank reset to zero. The holding registers have no
-reset value: a ring reset marks them empty and leaves their contents. The
+reset value: a ring reset does not clear them and marks them empty. The
 staging registers and both settings banks reset to the values in the table.
 
 When an update takes effect
@@ -178,8 +178,7 @@ Ring reset
 ~~~~~~~~~~
 
 A ring reset alone clears the ring and the pending rank, marks the holding
-registers as empty without changing their contents, and drops the
-acknowledge. The core's staging registers and settings banks keep their
+registers as empty without clearing them, and drops the acknowledge. The core's staging registers and settings banks keep their
 values. The core loads the staging registers only from holding registers
 marked full, and it reads that mark and the acknowledge through synchronizers
 of its own, so a transfer that is open when the ring reset comes loads either
@@ -188,9 +187,11 @@ frame therefore runs with either that transfer's update or the last settings
 that the core loaded before it, never with a mix of the two and never with
 cleared registers. An update whose acknowledge had not risen when the ring
 reset came never applies, and one that the core had loaded stays. A ring
-reset with ``ring_rst_n`` low at one of the first three ``ring_clk`` rising
+reset with ``ring_rst_n`` low at one of the first two ``ring_clk`` rising
 edges after an update's ``ring_update`` edge always comes before that
-acknowledge, so that update is lost. Let ``R0`` be the first rising edge of ``ring_clk`` at which
+acknowledge, so that update is lost. The acknowledge can rise at the second
+edge when the core's request for an earlier update is already on its way, so
+a ring reset at the third edge may leave the update loaded. Let ``R0`` be the first rising edge of ``ring_clk`` at which
 ``ring_rst_n`` is sampled high.
 ``ring_shift`` and ``ring_update`` are ignored at every edge before ``R0 + 2``
 and take effect from that edge on. ``ring_sdo`` is low from the first rising

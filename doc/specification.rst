@@ -323,11 +323,16 @@ Clocks and resets
 -----------------
 
 ``clk`` runs the pipe at 888.9 ps and ``ring_clk`` runs the ring at 10 ns. The
-two are asynchronous. Four signals cross, each through a two-flop synchronizer
+two are asynchronous. These signals cross, each through a two-flop synchronizer
 (``dms_sync``): the core's request, the ring's acknowledge, the ring's
-new-data flag, and the two resets into their own domains. The holding
-registers cross as qualified data: they do not change while a transfer is
-open, and the core samples them only under the synchronized acknowledge.
+new-data flag, the full mark of the holding registers, and the two resets
+into their own domains. The holding registers cross as qualified data. They
+change only at a ring edge at which the acknowledge has been low since the
+edge before, and a ring reset does not clear them. The core loads them into
+the staging registers only at the first core edge that sees both the
+synchronized acknowledge and the synchronized full mark high, within four core
+cycles of the acknowledge rising, and the acknowledge then stays high for at
+least one ring period.
 
 Every register bank with an enable is clocked through ``dms_clock_gate``, an
 integrated clock gate whose test enable is ``scan_en``. A unit's gate is open

@@ -68,8 +68,8 @@ module dms_ring (
     end
 
     // holding registers, read by the core only while the transfer is open
-    // a ring reset leaves them as they are and clears only holding_loaded, so
-    // that a core edge loading staging during the reset reads one whole value
+    // a ring reset does not clear them and clears only holding_loaded, so that
+    // a core edge loading staging during the reset reads one whole value
     dms_clock_gate u_holding_gate (
         .clk(clk),
         .enable(move_pending),

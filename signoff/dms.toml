@@ -49,7 +49,7 @@ reason = "the handshake's request and acknowledge, the new data level and the ho
 scheme = "qualified"
 from = ["u_ring.holding"]
 to = ["u_settings.staging"]
-reason = "the holding registers load only while no transfer is open and a ring reset leaves them as they are, so they stay still while a transfer is open; staging loads them only behind the synchronized acknowledge and full mark"
+reason = "the holding registers change only at a ring edge with the acknowledge low since the edge before, and a ring reset does not clear them; staging loads them only at the first core edge that sees the synchronized acknowledge and full mark, within four core cycles of the acknowledge rising, and the acknowledge then stays high for at least one ring period"
 
 # the chains shift only in the shift mode, but func times their ports with the budgets of the
 # domain that each chain serves, as constraints/func.sdc sets them

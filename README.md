@@ -86,10 +86,6 @@ and items are in runs/r5_signoff_excerpt.txt.
   (no wait for the acknowledge to fall, an acknowledge synchronizer that
   resets low) pass every run, because a second transfer still ends before the
   first accepted cycle. See doc/verification.rst.
-* **Ring reset against the staging load**: a ring reset whose clearing edge
-  lands in the setup and hold window of the core edge that loads the staging
-  registers can leave them part old, part cleared. The design does not close
-  this window, and no simulation shows it (doc/verification.rst).
 * **Clock tree**: built by the tree builder from the north edge with a 30 ps
   skew bound and the SRAM clocks hung 50 ps ahead, not as a hand-placed trunk
   with one branch per channel; its shape follows the sinks in the band and the
