@@ -61,22 +61,41 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc: $(SHIFT_SDC) | $(HANDOFF_DIR)
 $(HANDOFF_GDS): $(FINAL_GDS) | $(HANDOFF_DIR)
 	cp $< $@
 
-# the abstract against the RTL's ports, with a copy of one pin turned round that must fail, and
-# both models read back as one design at two corners
+# the checks read the RTL's ports, the layout the views came from and the kit's LEFs
 HANDOFF_RTL = $(filter %/$(DESIGN_TOP).sv,$(RTL_FILES))
+HANDOFF_LIBRARY = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef $(FP_MACRO_MASTER).lef)
+CHECK_ABSTRACT = $(PYTHON) scripts/check_abstract.py --rtl $(HANDOFF_RTL) --top $(DESIGN_TOP) \
+	--def $(HANDOFF_STAGE).def --library $(HANDOFF_LIBRARY) --lef
+CHECK_NETLIST = $(PYTHON) scripts/check_netlist.py --rtl $(HANDOFF_RTL) --top $(DESIGN_TOP) --netlist
+
+# each check must also fail on a bad copy of its view, for the reason that it names
+must_fail = if $(1) > $(2) 2>&1; then echo "FAIL $(strip $(3)) passed"; exit 1; \
+	elif grep -q "^FAIL .*$(strip $(4))" $(2); then echo "$(strip $(3)) fails as it must"; else cat $(2); exit 1; fi
 
 handoff-check: handoff-views
-	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef --rtl $(HANDOFF_RTL) --top $(DESIGN_TOP)
-	@sed '0,/DIRECTION INPUT/s//DIRECTION OUTPUT/' $(HANDOFF_DIR)/$(DESIGN_TOP).lef > $(HANDOFF_WORK)/bad.lef
-	@if $(PYTHON) scripts/check_abstract.py --lef $(HANDOFF_WORK)/bad.lef --rtl $(HANDOFF_RTL) --top $(DESIGN_TOP) \
-	  > $(HANDOFF_WORK)/check_bad.log 2>&1; then echo "the abstract with a turned pin passed"; exit 1; \
-	  elif grep -q "^FAIL" $(HANDOFF_WORK)/check_bad.log; then echo "the abstract with a turned pin fails as it must"; \
-	  else cat $(HANDOFF_WORK)/check_bad.log; exit 1; fi
+	@for view in $(HANDOFF_LAYOUT) $(HANDOFF_MODELS) $(HANDOFF_CONSTRAINTS); do \
+	  test -s $$view || { echo "FAIL $$view is empty"; exit 1; }; done
+
+	$(CHECK_ABSTRACT) $(HANDOFF_DIR)/$(DESIGN_TOP).lef
+	@sed '0,/DIRECTION INPUT/s//DIRECTION OUTPUT/' $(HANDOFF_DIR)/$(DESIGN_TOP).lef > $(HANDOFF_WORK)/turned_pin.lef
+	@$(call must_fail,$(CHECK_ABSTRACT) $(HANDOFF_WORK)/turned_pin.lef,$(HANDOFF_WORK)/turned_pin.log,\
+	  the abstract with a turned pin,OUTPUT in the abstract)
+	@sed -E 's/^(  SIZE )([0-9.]+) BY ([0-9.]+)/\1\3 BY \2/' $(HANDOFF_DIR)/$(DESIGN_TOP).lef > $(HANDOFF_WORK)/turned_outline.lef
+	@$(call must_fail,$(CHECK_ABSTRACT) $(HANDOFF_WORK)/turned_outline.lef,$(HANDOFF_WORK)/turned_outline.log,\
+	  the abstract with a turned outline,outline:)
+	@sed '/^  OBS/,/^  END/{/LAYER M5 ;/,+1d}' $(HANDOFF_DIR)/$(DESIGN_TOP).lef > $(HANDOFF_WORK)/open_m5.lef
+	@$(call must_fail,$(CHECK_ABSTRACT) $(HANDOFF_WORK)/open_m5.lef,$(HANDOFF_WORK)/open_m5.log,\
+	  the abstract without its M5 obstruction,on M5 lie outside)
+
+	$(CHECK_NETLIST) $(HANDOFF_DIR)/$(DESIGN_TOP).v
+	@sed '0,/^ output /s// input /' $(HANDOFF_DIR)/$(DESIGN_TOP).v > $(HANDOFF_WORK)/turned_port.v
+	@$(call must_fail,$(CHECK_NETLIST) $(HANDOFF_WORK)/turned_port.v,$(HANDOFF_WORK)/turned_port.log,\
+	  the netlist with a turned port,INPUT in the netlist)
+
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) $(MODEL_CHECK_RUN) $(FLOW_ROOT)/check_models.tcl \
 	  > $(HANDOFF_WORK)/check_models.log 2>&1 || { grep -h "FAIL\|Error" $(HANDOFF_WORK)/check_models.log; exit 1; }
 	@tail -2 $(HANDOFF_WORK)/check_models.log
-	@for view in $(HANDOFF_LAYOUT) $(HANDOFF_MODELS) $(HANDOFF_CONSTRAINTS); do \
-	  test -s $$view || { echo "FAIL $$view is empty"; exit 1; }; done
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
