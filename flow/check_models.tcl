@@ -1,42 +1,33 @@
-set views $::env(HANDOFF_DIR)
+source [file join [file dirname [info script]] port_timing.tcl]
 set top $::env(DESIGN_TOP)
-set failures {}
+set corner $::env(HANDOFF_CORNER)
 
-# both corners of the model
-define_corners SS FF
-foreach corner {SS FF} {
-    read_liberty -corner $corner [file join $views ${top}_$corner.lib]
+# the kit's buffers of this corner give the driver that the constraints name
+read_liberty [glob [file join $::env(PLATFORM_DIR) lib NLDM asap7sc7p5t_INVBUF_LVT_${corner}_nldm_*.lib.gz]]
+read_liberty $::env(HANDOFF_MODEL)
+set cell [get_lib_cells */$top]
+if {[llength $cell] != 1} {
+    puts "FAIL $::env(HANDOFF_MODEL) holds no single cell $top"
+    exit 1
 }
-
-proc ports_of {library} {
-    set ports {}
-    foreach port [get_lib_pins $library/$::top/*] {
-        if {![$port is_bus] && ![$port is_pwr_gnd]} {
-            lappend ports [list [get_name $port] [get_property $port direction]]
-        }
-    }
-    return [lsort $ports]
-}
-if {[ports_of ${top}_SS] ne [ports_of ${top}_FF]} {
-    lappend failures "the SS and FF models differ in their ports"
-}
+set library [get_name [$cell liberty_library]]
 
 # one instance of the model in a wrapper of its own ports
 set buses {}
 set declarations {}
-foreach port [get_lib_pins ${top}_SS/$top/*] {
+foreach port [get_lib_pins $library/$top/*] {
     if {[$port is_bus_bit] || [$port is_pwr_gnd]} {
         continue
     }
     set name [get_name $port]
     set width ""
     if {[$port is_bus]} {
-        set width "\[[expr {[llength [get_lib_pins ${top}_SS/$top/$name\[*\]]] - 1}]:0\] "
+        set width "\[[expr {[llength [get_lib_pins $library/$top/$name\[*\]]] - 1}]:0\] "
     }
     lappend buses $name
     lappend declarations "[get_property $port direction] $width$name;"
 }
-set wrapper [file join $::env(HANDOFF_WORK) model_wrapper.v]
+set wrapper [file join $::env(HANDOFF_WORK) model_wrapper_$corner.v]
 set out [open $wrapper w]
 puts $out "module model_wrapper ([join $buses {, }]);"
 puts $out [join $declarations \n]
@@ -46,67 +37,35 @@ close $out
 read_verilog $wrapper
 link_design model_wrapper
 
-create_clock -name clk -period 888.9 [get_ports clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
-# the models carry the block's clock tree as its insertion delay, which an ideal clock takes
-# off the arcs, so the clocks are propagated as at a routed top
+# clocks, driver, load and derates as the functional constraints give them, with propagated
+# clocks since the models hold the block's tree. The models' clock to output leaves the derates
+# to the top, while setup and hold carry them already and a derate does not touch a check. The
+# macros' own derates name cells inside the block and stay out.
+set sdc [open $::env(HANDOFF_SDC)]
+foreach line [split [read $sdc] \n] {
+    if {[regexp {^\s*(create_clock|set_driving_cell|set_load|set_timing_derate)\s} $line]
+            && ![string match {*get_lib_cells*} $line]} {
+        eval $line
+    }
+}
+close $sdc
 set_propagated_clock [all_clocks]
-set_input_delay -clock clk 0 [get_ports {in_* rst_n}]
-set_input_delay -clock ring_clk 0 [get_ports {ring_rst_n ring_sdi ring_shift ring_update}]
-set_output_delay -clock clk 0 [get_ports out_*]
-set_output_delay -clock ring_clk 0 [get_ports ring_sdo]
+constrain_ports
+set rows [measure_ports]
 
-# a few arcs, as min and max at SS then FF
-report_edges -from u_block/clk -to u_block/out_valid
-report_edges -from u_block/clk -to u_block/in_px\[0\]
-report_edges -from u_block/ring_clk -to u_block/ring_sdo
-foreach corner {SS FF} {
-    puts "\n$corner"
-    report_checks -corner $corner -to [get_ports out_valid] -format end
-    report_checks -corner $corner -from [get_ports in_valid] -format end
-    report_checks -corner $corner -path_delay min -from [get_ports in_valid] -format end
-}
-
-# every port has an arc, except the two test controls that func.sdc holds by case analysis
-foreach corner {SS FF} {
-    set linked {}
-    foreach arcs [[get_lib_cells ${top}_$corner/$top] timing_arc_sets] {
-        # the clock tree arcs have no from port, and naming them crashes the timer
-        if {[string match {*clock tree*} [$arcs role]]} {
-            continue
-        }
-        if {[regexp {^\S+ (\S+) -> (\S+)$} [$arcs full_name] -> from to] && $from ne $to} {
-            lappend linked $from $to
-        }
+# insertion delay: the driver to the pin and the model's clock tree arcs, which no derate moves
+foreach clock {clk ring_clk} {
+    sta::with_output_to_variable report [list report_clock_latency -include_internal_latency -clock $clock]
+    if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\n} $report -> min max]} {
+        puts "FAIL no insertion delay of $clock in the model:\n$report"
+        exit 1
     }
-    set bare {}
-    foreach port [ports_of ${top}_$corner] {
-        set name [lindex $port 0]
-        if {$name ni {scan_en test_mode} && $name ni $linked} {
-            lappend bare $name
-        }
+    if {![string match "*internal clock latency*" $report]} {
+        puts "FAIL the model gives $clock no clock tree arcs"
+        exit 1
     }
-    if {[llength $bare]} {
-        lappend failures "ports without an arc at $corner: $bare"
-    }
+    lappend rows [list insertion_min $clock $clock $min] [list insertion_max $clock $clock $max]
 }
 
-# the fast model must give the earlier clock-to-output
-proc latest_output {corner} {
-    set path [lindex [find_timing_paths -corner $corner -path_delay max -to [get_ports out_*]] 0]
-    return [get_property [lindex [get_property $path points] end] arrival]
-}
-set slow [latest_output SS]
-set fast [latest_output FF]
-puts [format "\nlatest pixel output after clk: SS %.1f ps, FF %.1f ps" $slow $fast]
-if {$fast >= $slow} {
-    lappend failures "the FF model is not faster than the SS model at the outputs"
-}
-
-if {[llength $failures]} {
-    foreach failure $failures {
-        puts "FAIL $failure"
-    }
-    exit 1
-}
-puts "models pass: [llength [ports_of ${top}_SS]] ports, [llength [[get_lib_cells ${top}_SS/$top] timing_arc_sets]] arc sets"
+write_rows $::env(HANDOFF_TABLE) [list "corner $corner" "model $::env(HANDOFF_MODEL)"] $rows
+puts "model $library at $corner: [llength $rows] figures in $::env(HANDOFF_TABLE)"

@@ -69,11 +69,35 @@ CHECK_ABSTRACT = $(PYTHON) scripts/check_abstract.py --rtl $(HANDOFF_RTL) --top 
 	--def $(HANDOFF_STAGE).def --library $(HANDOFF_LIBRARY) --lef
 CHECK_NETLIST = $(PYTHON) scripts/check_netlist.py --rtl $(HANDOFF_RTL) --top $(DESIGN_TOP) --netlist
 
+# the models may stray from the routed block by table interpolation alone, under 1 ps at the
+# constraints' driver and load. Clock to output without the 5% derates is 17 ps or more off, and
+# the FF model read at SS moves every figure by 5 ps or more.
+HANDOFF_TOLERANCE = 3
+CHECK_MODELS = $(PYTHON) scripts/check_models.py --rtl $(HANDOFF_RTL) --top $(DESIGN_TOP) \
+	--tolerance $(HANDOFF_TOLERANCE) $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
+
+# the routed block's own timing at one corner a run, with the SPEF and the functional constraints
+$(HANDOFF_WORK)/reference_%.tsv: $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.spef $(SYNTH_SDC) $(FLOW_ROOT)/handoff_reference.tcl \
+		$(FLOW_ROOT)/port_timing.tcl $(FLOW_ROOT)/report_common.tcl
+	STAGE_IN=$(HANDOFF_STAGE) HANDOFF_WIRES=$(HANDOFF_WIRES) HANDOFF_CORNER=$* HANDOFF_SPEF=$< \
+	  HANDOFF_SDC=$(SYNTH_SDC) HANDOFF_TABLE=$@ \
+	  $(HANDOFF_RUN) -log $(HANDOFF_WORK)/reference_$*.log $(FLOW_ROOT)/handoff_reference.tcl > /dev/null
+
+# the same figures from each model as another design reads it
+model_figures = HANDOFF_CORNER=$(1) HANDOFF_MODEL=$(2) HANDOFF_SDC=$(SYNTH_SDC) HANDOFF_WORK=$(HANDOFF_WORK) \
+	HANDOFF_TABLE=$(3) $(MODEL_CHECK_RUN) $(FLOW_ROOT)/check_models.tcl > $(basename $(3)).log 2>&1 \
+	|| { grep -h "FAIL\|Error" $(basename $(3)).log; exit 1; }
+
+$(HANDOFF_WORK)/model_%.tsv: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(SYNTH_SDC) $(FLOW_ROOT)/check_models.tcl \
+		$(FLOW_ROOT)/port_timing.tcl
+	$(call model_figures,$*,$<,$@)
+
 # each check must also fail on a bad copy of its view, for the reason that it names
 must_fail = if $(1) > $(2) 2>&1; then echo "FAIL $(strip $(3)) passed"; exit 1; \
 	elif grep -q "^FAIL .*$(strip $(4))" $(2); then echo "$(strip $(3)) fails as it must"; else cat $(2); exit 1; fi
 
-handoff-check: handoff-views
+handoff-check: handoff-views $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/reference_$(corner).tsv \
+		$(HANDOFF_WORK)/model_$(corner).tsv)
 	@for view in $(HANDOFF_LAYOUT) $(HANDOFF_MODELS) $(HANDOFF_CONSTRAINTS); do \
 	  test -s $$view || { echo "FAIL $$view is empty"; exit 1; }; done
 
@@ -93,9 +117,12 @@ handoff-check: handoff-views
 	@$(call must_fail,$(CHECK_NETLIST) $(HANDOFF_WORK)/turned_port.v,$(HANDOFF_WORK)/turned_port.log,\
 	  the netlist with a turned port,INPUT in the netlist)
 
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) $(MODEL_CHECK_RUN) $(FLOW_ROOT)/check_models.tcl \
-	  > $(HANDOFF_WORK)/check_models.log 2>&1 || { grep -h "FAIL\|Error" $(HANDOFF_WORK)/check_models.log; exit 1; }
-	@tail -2 $(HANDOFF_WORK)/check_models.log
+	$(CHECK_MODELS) $(foreach corner,$(HANDOFF_CORNERS),--reference $(corner)=$(HANDOFF_WORK)/reference_$(corner).tsv \
+	  --model $(corner)=$(HANDOFF_WORK)/model_$(corner).tsv) --report $(HANDOFF_WORK)/models.tsv
+	@$(call model_figures,SS,$(HANDOFF_DIR)/$(DESIGN_TOP)_FF.lib,$(HANDOFF_WORK)/wrong_corner.tsv)
+	@$(call must_fail,$(CHECK_MODELS) --reference SS=$(HANDOFF_WORK)/reference_SS.tsv \
+	  --model SS=$(HANDOFF_WORK)/wrong_corner.tsv,$(HANDOFF_WORK)/wrong_corner_check.log,\
+	  the FF model against the block at SS,apart)
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
