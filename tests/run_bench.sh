@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # usage: tests/run_bench.sh [RUN ...]   (default: every run in design.json)
+# BENCH_RTL=DIR takes the RTL from a copy, BENCH_BUILD=DIR builds there, and
+# BENCH_OPTIONS adds Verilator options such as +define+NAME=VALUE
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 logs=$build/logs
 mkdir -p "$logs"
 
@@ -26,10 +28,16 @@ rtl_files=$(read_design files)
 if [ -z "$rtl_files" ]; then
   rtl_files=$(ls rtl/*_pkg.sv 2>/dev/null; ls rtl/*.sv 2>/dev/null | grep -v '_pkg\.sv$')
 fi
+if [ -n "${BENCH_RTL:-}" ]; then
+  rtl_files=$(echo "$rtl_files" | sed "s|^rtl/|$BENCH_RTL/|")
+fi
 bench_files=$(read_design bench_files)
 if [ -z "$bench_files" ]; then
   bench_files="tb/fakeram7_2048x39.sv tb/dms_tb.sv"
 fi
+
+# checks bound inside the design, which the sign-off bench must not hold
+bench_files="$bench_files tb/dms_transfer_checks.sv"
 
 # simulation models of kit cells that the RTL instantiates
 for model in tb/models/*.sv; do
@@ -54,7 +62,7 @@ fi
 # build
 echo "building the testbench in $build"
 if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --threads 1 \
-    --top-module dms_tb -Mdir "$build/obj" -o dms_tb \
+    --top-module dms_tb -Mdir "$build/obj" -o dms_tb ${BENCH_OPTIONS:-} \
     $rtl_files $bench_files > "$logs/build.log" 2>&1; then
   tail -30 "$logs/build.log"
   echo "build failed, see $logs/build.log"
@@ -82,7 +90,7 @@ while IFS= read -r entry; do
   fi
   printf '%-22s %-5s %7.2f s\n' "$name" "$result" "$seconds"
   if [ "$result" = FAIL ]; then
-    grep -E 'MISMATCH|mismatches|missing|holds' "$log" | head -12 | sed 's/^/    /'
+    grep -E 'MISMATCH|mismatches|missing|holds|Error' "$log" | head -12 | sed 's/^/    /'
   fi
   grep '^FIGURE' "$log" | sed 's/^/    /'
 done <<< "$plusargs"
