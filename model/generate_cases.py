@@ -42,6 +42,9 @@ RING_MASK = (1 << RING_BITS) - 1
 RING_RESET_QUIET = 6
 # a ring reset low within this many edges after an update always comes before its acknowledge
 RING_RESET_CANCELS = 3
+# the acknowledge rises four edges after an update, so a ring reset five edges after it
+# is the first that meets the core with the update loaded and the acknowledge still high
+RING_RESET_LOADED = 5
 # the top's default N_GREEN, which the testbench simulates
 N_GREEN = 9
 
@@ -639,7 +642,7 @@ def run_core_reset() -> Run:
 
 def run_ring_reset() -> Run:
     run = new_run("ring_reset", 7)
-    a, b, c, d, e = (RING_SETTINGS[k] for k in (2, 5, 0, 3, 6))
+    a, b, c, d, e, f, g, h = (RING_SETTINGS[k] for k in (2, 5, 0, 3, 6, 1, 4, 7))
     width = 16
     run.idle_until(RESET_CYCLES + ACCEPT_DELAY)
     update_a = run.update_near(2064, a)
@@ -666,6 +669,15 @@ def run_ring_reset() -> Run:
         run.ring_at_edge(OP_RING_RESET, RingSchedule(run.ops).updates[-1].edge + delay)
         run.idle_until(update + APPLY_CYCLES + 60)
         run.frame(Scene(run.rng, black=b.black_level), width, expect=b)
+
+    # ring resets five, six and seven edges behind an update come after the
+    # core has loaded it, while its synchronized acknowledge is still high;
+    # the bounds leave each update open, so the frames after them are not compared
+    for delay, late in zip(range(RING_RESET_LOADED, RING_RESET_LOADED + 3), (f, g, h)):
+        update = run.update_near(ring_end_cycle(run) + 1935 + 40, late)
+        run.ring_at_edge(OP_RING_RESET, RingSchedule(run.ops).updates[-1].edge + delay)
+        run.idle_until(update + APPLY_CYCLES + 60)
+        run.frame(Scene(run.rng, black=late.black_level), width, expect=None)
 
     # a core reset now finds the holding registers empty
     run.reset(16)
