@@ -95,9 +95,10 @@ the interface allows 256 cycles, and widens each of these windows by 12 ns on
 both sides.
 
 A ring reset marks the holding registers empty and cancels an update whose
-transfer it overlaps, unless the core has loaded that update already. A ring reset that starts one to three ring edges after an update's
-edge has ``ring_rst_n`` low at one of the first three edges after it, and it
-always cancels that update.
+transfer it overlaps, unless the core has loaded that update already. A ring reset that starts one or two ring edges after an update's
+edge has ``ring_rst_n`` low at one of the first two edges after it, and it
+always cancels that update. A later ring reset inside the update's window
+leaves the update open, because the acknowledge may have risen before it.
 
 A core reset returns the staging registers to their reset values, and the
 fetch after its release loads the holding registers when they are loaded. Every

@@ -41,9 +41,10 @@ RING_MASK = (1 << RING_BITS) - 1
 # a ring reset op holds four edges low, so R0 + 2 is six edges after its start
 RING_RESET_QUIET = 6
 # a ring reset low within this many edges after an update always comes before its acknowledge
-RING_RESET_CANCELS = 3
-# the acknowledge rises four edges after an update, so a ring reset five edges after it
-# is the first that meets the core with the update loaded and the acknowledge still high
+RING_RESET_CANCELS = 2
+# with no transfer open the acknowledge rises four edges after an update, so a ring reset
+# five edges after it is the first that meets the core with the update loaded and the
+# synchronized acknowledge still high
 RING_RESET_LOADED = 5
 # the top's default N_GREEN, which the testbench simulates
 N_GREEN = 9
@@ -662,13 +663,15 @@ def run_ring_reset() -> Run:
     run.idle_until(update_b + APPLY_CYCLES + 60)
     run.frame(Scene(run.rng, black=b.black_level), width, expect=b)
 
-    # ring resets one, two and three edges behind an update never load, although
-    # the core may already have raised its request
-    for delay, lost in zip(range(1, RING_RESET_CANCELS + 1), (c, d, e)):
+    # ring resets one and two edges behind an update never load, although the
+    # core may already have raised its request; at three edges the interface
+    # lets an acknowledge that came early keep the update, so that frame is open
+    for delay, lost in zip((1, 2, 3), (c, d, e)):
         update = run.update_near(ring_end_cycle(run) + 1935 + 40, lost)
         run.ring_at_edge(OP_RING_RESET, RingSchedule(run.ops).updates[-1].edge + delay)
         run.idle_until(update + APPLY_CYCLES + 60)
-        run.frame(Scene(run.rng, black=b.black_level), width, expect=b)
+        run.frame(Scene(run.rng, black=b.black_level), width,
+                  expect=b if delay <= RING_RESET_CANCELS else None)
 
     # ring resets five, six and seven edges behind an update come after the
     # core has loaded it, while its synchronized acknowledge is still high;

@@ -460,13 +460,14 @@ def ring_reset_behind_update(delay):
     return generator.RingSchedule(run.ops).frame_settings(model.parse_input(run.cycles))[start]
 
 
-@pytest.mark.parametrize("delay", [1, 2, 3])
-def test_ring_reset_up_to_three_edges_behind_an_update_cancels_it(delay):
+@pytest.mark.parametrize("delay", [1, 2])
+def test_ring_reset_up_to_two_edges_behind_an_update_cancels_it(delay):
     assert ring_reset_behind_update(delay) == model.DEFAULT_SETTINGS
 
 
-def test_ring_reset_four_edges_behind_an_update_leaves_it_open():
-    assert ring_reset_behind_update(4) is None
+@pytest.mark.parametrize("delay", [3, 4, 7])
+def test_later_ring_reset_behind_an_update_leaves_it_open(delay):
+    assert ring_reset_behind_update(delay) is None
 
 
 def test_nibble_op_shifts_four_bits_and_updates():
