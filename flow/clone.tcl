@@ -21,7 +21,8 @@ if {$inverter eq "NULL"} {
     error "no master $::env(CLONE_INVERTER)"
 }
 
-# risk groups by register name; a register takes the first group that matches
+# expected risk groups by register name; a register takes the first group that matches, and
+# every other register of any unit is a candidate too, under the group other
 set risks {
     color  {^u_settings\.settings[01]\[(169|170)\]|_color\[}
     column {_column\[0\]\$|left_distance|span_last}
@@ -157,14 +158,14 @@ set tns_before [sta::total_negative_slack -max]
 set candidates {}
 foreach inst [$block getInsts] {
     set name [plain [$inst getName]]
-    set group ""
+    set group other
     foreach {risk pattern} $risks {
         if {[regexp $pattern $name]} {
             set group $risk
             break
         }
     }
-    if {$group eq "" || [$inst findITerm QN] eq "NULL" || [$inst findITerm SI] eq "NULL"} {
+    if {[$inst findITerm QN] eq "NULL" || [$inst findITerm SI] eq "NULL"} {
         continue
     }
     set net [[$inst findITerm QN] getNet]
@@ -181,9 +182,9 @@ foreach inst [$block getInsts] {
     lappend candidates [list $name $group $fanout [slack_ps $name] $inst $ports [slack_ps $name D]]
 }
 if {[llength $candidates] == 0} {
-    error "no register matches the risk patterns"
+    error "no scan register found"
 }
-puts "clone: [llength $candidates] registers match the risk patterns"
+puts "clone: [llength $candidates] scan registers read"
 foreach candidate [lrange [lsort -integer -decreasing -index 2 $candidates] 0 19] {
     puts [format "  %-48s %-6s fanout %4d slack %7.1f ps" {*}[lrange $candidate 0 3]]
 }

@@ -77,8 +77,10 @@ proc report_stage {name} {
     close $out
 }
 
-# the same cells that synthesis leaves alone stay out of repair
+# the same cells that synthesis leaves alone stay out of repair, except that the scan flops
+# may change size among the LVT rising-edge masters; no register becomes SLVT, to keep hold
+# into the macros
 proc bar_cells {} {
-    set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* ICG* \
+    set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDF*_ASAP7_75t_SL DFFHQx4* ICG* \
         DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL]
 }

@@ -64,8 +64,9 @@ export CTS_CLUSTER_DIAMETER = 30
 export CTS_MAX_SKEW = 30
 export MACRO_CLOCK_LEAD = 50
 
-# timing repair behind the tree
-export SETUP_MARGIN = 5
+# timing repair behind the tree; setup keeps 30 ps in hand, because the spread of the clock
+# between the units' gated branches moves by about 25 ps from one placement to the next
+export SETUP_MARGIN = 30
 export HOLD_MARGIN = 5
 export RESET_DELAY_CELLS = 2
 
