@@ -1,105 +1,435 @@
 Integration notes
 =================
 
-Landrail-DMS is delivered as one hard macro, ``dms``, with a fixed outline.
-The ISP instantiates it once per high-resolution camera. This page gives what
-the chip integration needs beyond the interface description
-(doc/interface.rst).
+Landrail-DMS is delivered as one flat hard macro, ``dms``, in the ASAP7 kit.
+The ISP instantiates two copies, one for each high-resolution camera. This
+page gives what the chip integration needs beyond the interface description
+(doc/interface.rst), which defines the ports, the ring registers and the
+protocol.
+
+Every figure below names the run that made it. Run r6 is the layout built from
+commit 070c9ea in ``build/flow``, with the views that ``make handoff`` wrote
+from it. The figures of the release run will replace those of r6 in the same
+tables. Figures that rest on the kit's typical-only SRAM views are marked as
+estimates.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the committed sources into
-``build/handoff/``:
+``make handoff`` writes every view from the routed database
+``build/flow/final/dms.odb`` into ``build/handoff/`` and then checks them
+(see Checks of the views).
 
 ==================  ==========================================================
-view                use
+view                content
 ==================  ==========================================================
 ``dms.gds``         layout, cells kept as instances, SRAM macros as the kit's
-``dms.lef``         abstract: outline, pins, blockages, supply pins on M9
-``dms_SS.lib``      timing model at SS (0.63 V, 100 C)
-``dms_FF.lib``      timing model at FF, for hold
-``dms.v``           final netlist
-``dms_SS.spef``     parasitics at maximum RC
+``dms.lef``         abstract with the outline, pins, obstructions and the M9
+                    supply pins
+``dms.v``           final netlist, without taps and fill
+``dms_SS.spef``     parasitics of the routed block (the kit's one RC set)
+``dms_SS.lib``      timing model at SS (0.63 V, 100 C), functional mode
+``dms_FF.lib``      timing model at FF, functional mode
 ``dms_func.sdc``    constraints of the functional mode
 ``dms_shift.sdc``   constraints of the scan shift mode
 ==================  ==========================================================
 
-The views are written from the routed database. The timing models are those of
-the functional mode. They carry the block's clock insertion delay, so a top
-must time them with propagated clocks, and ``scan_en`` and ``test_mode`` have
-no arcs because the mode holds them low. ASAP7 has one set of extraction rules,
-so ``dms_SS.spef`` also serves timing at FF.
+ASAP7 has one set of extraction rules, so ``dms_SS.spef`` also serves timing
+at FF. Each model was written in a session with the libraries of its own
+corner alone, from ``func.sdc`` without the ``set_driving_cell`` line.
 
-The reference model is ``model/dms_model.py`` (Python 3, no packages beyond
-the standard library). It takes the cycles of the pixel port and the settings
-of each frame and gives the expected output of every cycle.
+Outline
+-------
+
+The abstract is ``CLASS BLOCK`` with its origin at the lower left corner of
+the die, so the block's coordinates run from (0, 0) to its size. The long side
+runs east to west. The block is placed in orientation N, which keeps the pixel
+input on the west edge toward the front end and the pixel output on the east
+edge toward the tone mapper.
+
+=================  ======================  ======
+item               value                   run
+=================  ======================  ======
+die                270.162 x 180.090 um    r6
+area               48,653.5 um2            r6
+origin             (0, 0), lower left      r6
+core inset         1.08 um on every side   r6
+=================  ======================  ======
 
 Pins
 ----
 
-The pixel input is on the west edge and the pixel output on the east edge, so
-the front end abuts on the west and the tone mapper on the east. Clock,
-resets, the configuration ring, the scan controls and the 16 scan chains are
-on the north edge, with ``clk`` and ``rst_n`` near its middle. Pins are on M4
-(west and east) and M5 (north).
+Every signal pin is a shape 0.084 um deep and 0.024 um wide on the die edge,
+0.96 um from its neighbours within a group. The LEF gives the exact
+positions, and the table below gives their spans (run r6).
 
-Clocks and resets
------------------
+=====================================  =====  =====  ==============================
+pins                                   edge   layer  span (um)
+=====================================  =====  =====  ==============================
+``in_eol``, ``in_px[39:0]``,           west   M4     y 69.900 to 110.220
+``in_sof``, ``in_valid``
+``out_b``, ``out_eol``, ``out_g``,     east   M4     y 66.060 to 114.060
+``out_r``, ``out_sof``, ``out_valid``
+``ring_clk``, ``ring_rst_n``,          north  M5     x 126.924 to 133.644
+``ring_sdi``, ``ring_shift``,
+``ring_update``, ``ring_sdo``,
+``scan_in[15]``, ``scan_out[15]``
+``clk``, ``rst_n``                     north  M5     x 134.604, 135.564
+``scan_en``, ``test_mode``             north  M5     x 136.524, 137.484
+``scan_in[14:0]``, ``scan_out[14:0]``  north  M5     x 12.108 to 256.956, chain 0
+                                                     westmost, each chain's
+                                                     ``scan_out`` 0.96 um east of
+                                                     its ``scan_in``
+=====================================  =====  =====  ==============================
 
-``clk`` must be delivered at 888.9 ps or slower. ``ring_clk`` may run at any
-period of 10 ns or more and has no phase relation to ``clk``. Both resets are
-active low and may be asserted at any time. Each is synchronized inside, so
-the block needs no reset sequencing between the two. After a core reset the
-pixel port accepts from the 128th cycle, and the first frame must start with
-``in_sof`` no earlier.
+The west and east pins are centred on the core's height. No pin is on the
+south edge.
 
-Timing at the boundary
+Routing over the block
 ----------------------
 
-=================  ===========================================================
-port group         budget outside the block
-=================  ===========================================================
-``in_*``           355 ps after the clock's mean arrival at the block's registers
-``out_*``          400 ps before the next edge
-``ring_*``         5 ns each way on ``ring_clk``
-every port, shift  2 ns each way at the 4 ns shift period
-=================  ===========================================================
+The abstract blocks every routing layer from M1 to M9 over the whole outline,
+along with the Vt implant layers. The top therefore routes no signal over the
+block. It reaches the block only at the edge pins on M4 and M5 and at the
+supply pins on M9, and every other top shape must stay outside the outline.
+The abstract's check holds that these obstructions cover every wire, via, pin
+and cell of the layout.
 
-Every port is specified against a BUFx2 driver and a 4 fF load.
+Supplies
+--------
 
-Sideband alignment
-------------------
+VDD and VSS are the block's only supplies. Their pins are the block's M9
+straps, which run north to south over the whole core height. The top's grid
+must land on these straps, by pads or by M9 shapes that lie on them. Inside
+the block the M9 straps feed horizontal M8 straps over the macros and via
+stacks down to the M1 rails in every channel and strip.
 
-The latency is 31 cycles from a cluster at the input to its output pixel,
-with the row delay on top: output row ``y`` leaves during input row ``y+4``.
-The latency does not depend on the settings or on ``N_GREEN``, so the tone
-mapper can delay its own sideband by a fixed count. The output's own sideband
-(``out_valid``, ``out_sof``, ``out_eol``) marks frame and line boundaries, so
-the tone mapper can take them from it directly. Every output row ends with
-exactly one ``out_eol``, also a row that is cut because it leaves during a
-shorter line after a change of line length.
+=====  =====  ======  =====================================  =================  ======
+net    layer  straps  widths                                 extent (y, um)     run
+=====  =====  ======  =====================================  =================  ======
+VDD    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.071 to 179.050   r6
+VSS    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.040 to 179.019   r6
+=====  =====  ======  =====================================  =================  ======
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The power is that of the final netlist with its parasitics on the testbench's
+``workload`` run (82.5 us, sustained full-width lines) at 888.9 ps, at the
+typical corner (0.7 V), as the sign-off command measures it. The SRAM power
+comes from the kit's typical-only macro view plus the 2.5 mW per macro that
+the specification adds for IR drop, so the total, the rail current and the
+drop are estimates.
+
+===========================================  ============  ======
+figure                                       value         run
+===========================================  ============  ======
+total power (estimate)                       76.97 mW      r6
+of which SRAM macros (estimate)              56.75 mW      r6
+of which standard cells                      20.22 mW      r6
+current on VDD, and back on VSS (estimate)   110 mA        r6
+===========================================  ============  ======
+
+The rail current is the total power over the 0.7 V supply. Both copies of the
+block draw it, so the chip grid carries twice this current to the two blocks.
+
+The specification allows a static drop of 3% on each rail. The drops of the
+block and of the chip grid add, so the limit is shared out between the levels.
+The block's drop is measured from its M9 pins, which are taken as ideal
+sources, to every cell and macro pin. The block takes 2.5% of each rail, which
+covers its measured drop, and the chip grid keeps the remaining 0.5% (3.5 mV
+at 0.7 V) from its bumps to the block's M9 pins, with both blocks drawing
+their current.
+
+=====  ======================  ===========  ===========  ======
+rail   block drop (estimate)   block share  chip share   run
+=====  ======================  ===========  ===========  ======
+VDD    2.31% (16.2 mV)         2.5%         0.5%         r6
+VSS    2.42% (17.0 mV)         2.5%         0.5%         r6
+=====  ======================  ===========  ===========  ======
+
+The worst VDD drop is at a clock buffer near the east edge (260.4, 111.5 um)
+and the worst VSS drop at a cell by the east pins (268.8, 76.7 um), so the
+chip grid should feed the straps at the east end of the block well.
+
+Clocks
+------
+
+``clk`` must be delivered at 888.9 ps or slower, and ``ring_clk`` at 10 ns or
+slower with no phase relation to ``clk``. Each drives a separate tree from
+its north pin. The models carry the tree as its insertion delay, so the top must
+time them with propagated clocks, and its tree must deliver ``clk`` to the
+block's pin early enough that the block's registers see it together with the
+front end's and the tone mapper's.
+
+The table gives the clock arrival at the block's register and macro clock
+pins, counted from the edge at the clock pin with a BUFx2 driving it, without
+OCV derates (as the models give it). Clock gates are inner nodes of the tree
+and are left out. The SRAM clocks are taken about 50 ps ahead of the
+registers on purpose (doc/physical.rst, Timing budgets).
+
+========  ======  ============  ==========  ========  ============  ======
+clock     corner  insertion     registers,  register  SRAM macros   run
+                  min, max      mean        spread
+========  ======  ============  ==========  ========  ============  ======
+clk       SS      232.4, 339.3  307.5       47.4      239.2, 269.0  r6
+clk       FF      142.5, 195.8  182.5       24.3      146.2, 158.5  r6
+ring_clk  SS      223.4, 244.1  238.6       8.6       none          r6
+ring_clk  FF      130.6, 144.3  139.4       8.1       none          r6
+========  ======  ============  ==========  ========  ============  ======
+
+Figures are in ps. The insertion range runs from the earliest arrival at any
+sink to the latest, and the register spread is the latest register arrival
+less the earliest. The sign-off command measures the skew of the registers on
+port paths against their mean arrival, from which the port budgets count.
+
+============================  =======  =======  =======  ======
+sign-off clock figure         SS       TT       FF       run
+============================  =======  =======  =======  ======
+clk mean arrival, port regs   300.5    223.5    179.8    r6
+clk port register skew        19.9     15.0     12.5     r6
+ring_clk port register skew   6.9      4.6      5.0      r6
+clock slew, worst pin                  26.2              r6
+============================  =======  =======  =======  ======
+
+The sign-off command's clock skew figure for run r6 is 49.4 ps.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain, so the block needs no reset
+sequencing. Either may be asserted at any time, also while the other domain
+runs. In test mode the synchronized resets follow the reset pins.
+
+==============  ========  ==================================================
+reset           domain    first accepted cycle after the release
+==============  ========  ==================================================
+``rst_n``       clk       the pixel port accepts the cluster sampled at edge
+                          ``E0 + 128``, where ``E0`` is the first rising edge
+                          of ``clk`` at which ``rst_n`` is sampled high
+``ring_rst_n``  ring_clk  ``ring_shift`` and ``ring_update`` take effect from
+                          edge ``R0 + 2``, where ``R0`` is the first rising
+                          edge of ``ring_clk`` at which ``ring_rst_n`` is
+                          sampled high
+==============  ========  ==================================================
+
+What each reset alone clears, and what it leaves, is in the interface
+description (Resets).
+
+The first frame after a core reset must start with ``in_sof`` no earlier than
+``E0 + 128``. The top may drive both resets from any clock or none, because
+each release passes through a synchronizer. Inside the block the constraints bound
+the wire from ``rst_n`` to its synchronizer to 444 ps and from ``ring_rst_n``
+to 5 ns, and sign-off of run r6 gives the release a recovery slack of +293 ps
+at SS.
 
 Configuration ring
 ------------------
 
-The ring is 171 bits long, from ``ring_sdi`` to ``ring_sdo``, and passes
-through unchanged while the block is not updated. A block behind this one on
-the same ring can therefore be written by shifting through it; the update
-pulse of this block is only needed when its own settings change.
+The ring is 171 bits long, from ``ring_sdi`` to ``ring_sdo``. At a rising
+edge of ``ring_clk`` with ``ring_shift`` high it moves one place toward bit 0,
+``ring_sdi`` enters at bit 170 and ``ring_sdo`` shows bit 0, so software
+shifts bit 0 of the value first. The fields are in the interface description
+(Registers). The ring passes data through unchanged while the block is not
+updated, so a block behind this one on the same ring is written by shifting
+through it, and this block's ``ring_update`` is needed only when its own
+settings change. With the two blocks on one ring, the far block's value is
+shifted in first and 342 bits make one write of both.
 
-Power
------
+Timing at the boundary
+----------------------
 
-The block's supplies are VDD and VSS, on the M9 straps, which are its supply
-pins. The chip grid joins them from above. The SRAM macros draw 2.5 mW each,
-which the IR drop analysis adds to the cells' power.
+The specification budgets the time outside the block for every port, counted
+from the mean clock arrival at the block's registers (the sign-off clock
+figures above). ``dms_func.sdc`` and ``dms_shift.sdc`` hold these budgets.
 
-Test
-----
+===================  ==========  ==============================================
+port group           clock       budget outside the block
+===================  ==========  ==============================================
+``in_*``             clk         355 ps after the mean arrival, hold from 0
+``out_*``            clk         400 ps before the next edge, hold from 0
+``ring_*``           ring_clk    5 ns each way
+``scan_in[14:0]``,   clk         355 ps in, 400 ps out (functional mode)
+``scan_out[14:0]``
+``scan_in[15]``,     ring_clk    5 ns each way (functional mode)
+``scan_out[15]``
+every port, shift    both        2 ns each way at the 4 ns shift period
+===================  ==========  ==============================================
 
-Full scan uses 16 chains: chains 0 to 14 hold the ``clk`` domain and chain 15
-the ``ring_clk`` domain. In shift mode ``scan_en`` and ``test_mode`` are high
-and both clocks run at 4 ns. The scan flops of the kit have an inverting
-output, so a chain's output is inverted from its input for chains of odd
-length. ``scan_out`` is low in functional mode.
+Every port is specified against a BUFx2 driver and a 4 fF load.
+
+The next two tables give the block's figures at its pins, as the models
+give them to the top. They are counted from the clock edge at the block's
+clock pin, with a BUFx2 on every input, 4 fF on every output and the
+specification's 5% derates, and without clock uncertainty, which the top
+adds. Each figure is the worst over the group. A negative setup time means
+that data may arrive after the edge at the clock pin, because the registers
+see the clock later.
+
+=====================  ========  =========  ========  =========  ======
+inputs (ps)            setup SS  hold SS    setup FF  hold FF    run
+=====================  ========  =========  ========  =========  ======
+``in_*``               -13.0     218.4      -16.5     135.2      r6
+``ring_sdi``,          18.9      161.0      6.3       101.7      r6
+``ring_shift``,
+``ring_update``
+``scan_in[14:0]``      -73.5     237.0      -62.0     144.0      r6
+``scan_in[15]``        -29.6     119.8      -35.9     81.7       r6
+=====================  ========  =========  ========  =========  ======
+
+=====================  ===============  ===============  ======
+outputs (ps)           clock to output  clock to output  run
+                       at SS            at FF
+=====================  ===============  ===============  ======
+``out_*``              361.4 to 541.2   211.5 to 301.3   r6
+``ring_sdo``           373.6 to 435.5   226.8 to 259.8   r6
+``scan_out[14:0]``     367.1 to 513.5   214.0 to 293.0   r6
+``scan_out[15]``       326.4 to 377.8   183.1 to 210.3   r6
+=====================  ===============  ===============  ======
+
+Against the budgets, sign-off of run r6 gives the outputs a setup slack of
++259.5 ps at SS (``out_valid``) and a hold slack of +36.3 ps at FF
+(``out_g[9]``). The inputs' hold times of up to 237 ps are met because the
+budgets count from the mean register arrival. A top that launches the pixel
+inputs from registers clocked well before the block's registers will miss
+hold, so the tree of the front end and the tone mapper must be balanced to
+the block's insertion delay.
+
+Note that the models' setup and hold times already carry the block's 5%
+derates, while their clock to output does not and takes the derates that the
+top sets. A top that times the models without the specification's 5% cell
+derates sees every clock to output about 5% too early (25 ps at SS on
+``out_*``). ``rst_n`` and ``ring_rst_n`` have a setup arc in the models for
+their release bound and no hold arc. ``scan_en`` and ``test_mode`` have no
+arcs, because the functional mode holds them low.
+
+Scan and test
+-------------
+
+Full scan uses 16 chains. In shift mode ``scan_en`` and ``test_mode`` are
+high and both clocks run at 4 ns. The kit's scan flops have an inverting
+output, so a chain of odd length gives its data out inverted. In functional
+mode each ``scan_out`` follows the last flop of its chain, so the top must not
+use it there.
+
+==========================  ========  =======  ========  ======
+chains                      domain    length   output    run
+==========================  ========  =======  ========  ======
+0 to 2, 4 to 10, 12 to 14   clk       408      as in     r6
+3 and 11                    clk       407      inverted  r6
+15                          ring_clk  519      inverted  r6
+==========================  ========  =======  ========  ======
+
+The models leave the shift mode out. The top times it with the block's
+netlist and parasitics read flat into the chip's netlist (``dms.v`` and
+``dms_SS.spef``, read with ``read_spef -path`` for each instance), with its
+shift clocks at 4 ns, ``scan_en`` and ``test_mode`` held high, and the kit's
+libraries of one corner in each session, at SS and at FF. The block was
+signed off in shift mode against ``dms_shift.sdc``, which gives every port
+2 ns outside the block on each side, so a top that keeps its scan wiring and
+tester paths inside these 2 ns needs no more from the block. Sign-off of run
+r6 gives the shift mode a setup slack of +686.7 ps at SS and a hold slack of
++6.5 ps at FF. The hold margin inside the block is thin in both modes, so flat
+timing at the top with the chip's clock tree is where it is confirmed.
+
+Reference model
+---------------
+
+``model/dms_model.py`` is the bit-exact model of the block (doc/model.rst),
+plain Python 3 without packages. It reads the pixel port of every core cycle
+and gives the expected output ports of every cycle. To check a copy of the
+block in a chip simulation, capture its ports once a cycle, just before each
+rising edge of ``clk``, into a ``$readmemh`` file of one hexadecimal word per
+cycle, bits [39:0] ``in_px``, 40 ``in_valid``, 41 ``in_sof``, 42 ``in_eol``
+and 43 ``rst_n``, and run the model on it with ``N_GREEN`` 9::
+
+    python3 model/dms_model.py capture/stimulus.hex --ring capture/ring.hex \
+        --n-green 9 --output capture/expected.hex
+
+Each word of ``expected.hex`` holds ``out_r`` in [15:0], ``out_g`` in
+[31:16], ``out_b`` in [47:32], ``out_valid``, ``out_sof`` and ``out_eol`` in
+bits 48 to 50, a data known bit 51 and a check bit 52. The captured outputs
+of each cycle must equal these wherever the bits allow: the sideband where the
+check bit is set, the channels where the data known bit is set. ``--compare``
+takes a file in the model's format, flags included, so a capture is
+compared by this rule instead.
+
+``ring.hex`` lists the ring operations of the capture with their start cycles
+in the form that the verification description gives (Case files and Ring
+operations). Without ``--ring`` every frame runs with the reset values of the
+settings.
+
+The model rests on the specification's numbers in these places, and a
+capture that departs from them is not modelled.
+
+===============================  =============================================
+number                           where it acts
+===============================  =============================================
+latency 31 cycles                position of every output pixel
+first accepted cycle ``E0+128``  clusters ignored after a core reset
+lines of 4 to 4,096 clusters,    line parse and frame starts
+frames of at least 8 rows
+171 ring bits, field positions,  settings decoded from ``ring.hex``, and every
+reset values                     frame without a named update
+``clk`` 888.9 ps, ``ring_clk``   which frame an update applies to, with the
+10 ns                            512-cycle bound of the interface widened by
+                                 12 ns on both sides (``generate_cases.py``)
+===============================  =============================================
+
+The model also places the ring edges at the testbench's phase (the first at
+5 ns). A capture with ring traffic must therefore run ``clk`` at 888.9 ps and
+``ring_clk`` at 10 ns in that phase. With other periods the pixels of a frame
+are still right for the settings it ran with, but the model cannot tell which
+update a frame near it received.
+
+Checks of the views
+-------------------
+
+``make handoff`` runs the checks below on every run, and each check must also
+fail on a bad copy of its view. Once the layout exists, the whole target takes
+about 70 s.
+
+===========  ================================================  ===================================
+view         compared                                          bad copy that must fail
+===========  ================================================  ===================================
+abstract     every RTL port with its direction, each port on   first input turned to an output,
+             its edge and layer (west M4, east M4, north M5),  width and height swapped, the M5
+             pin shapes equal to the DEF's pins, the outline   obstruction removed
+             equal to the DEF's die at (0, 0), VDD and VSS
+             on M9 alone, and every wire, via, pin and cell
+             of the DEF inside the obstructions of its layer
+netlist      every port with the RTL's name, direction and     first output turned to an input
+             width, and no other port
+models       both read back in OpenSTA; every RTL port with    the FF model read in place of the
+             its direction; setup and hold on every clocked    SS one
+             input, clock to output on every output, both
+             clock tree paths on ``clk`` and ``ring_clk``;
+             port figures and insertion delay against the
+             routed block; FF faster than SS at every output
+===========  ================================================  ===================================
+
+For the models, the routed block is timed at each corner in a separate
+session, on the final database with ``dms_SS.spef`` and the functional
+constraints, with every port delay set to zero at the clock pin and no
+uncertainty. Each model is read into a wrapper with the model's ports and the same
+clocks, driver, load and derates, and must give the same figures. The figures
+are the setup and hold times of every input group and of ``in_valid``,
+``in_px[39]`` and ``ring_sdi``, the latest and earliest clock to output of
+every output group and of ``out_valid``, ``out_r[0]`` and ``ring_sdo``, and
+the earliest and latest insertion delay of both clocks, 32 figures at each
+corner. The tolerance is 3 ps. A model differs from the routed block only
+where the top's slew or load falls between the points of its tables, which at
+the specification's driver and load gave at most 0.7 ps in run r6. Leaving
+out the 5% derates moves a clock to output by 17 ps or more, and the FF model
+read at SS moves every figure by 5.7 ps or more, so 3 ps separates these
+faults from interpolation and stays below the 8 ps hold uncertainty.
+
+Signal wires are taken along their centre lines and supply wires with their
+width. Not compared: the obstructions on the cut layers, the supply pins'
+shapes against the DEF's (only their layer and use), the models' figures at
+other drivers and loads than the specification's, the recovery and removal
+of the resets, the minimum period and pulse width arcs, the shift mode (which
+the models leave out), the GDS against the abstract (sign-off compares the
+GDS with the database), and the SPEF and the constraint copies, which are
+checked only for being present and not empty.
