@@ -180,7 +180,9 @@ ring_clk  FF      130.6, 144.3  139.4       8.1       none          r6
 
 Figures are in ps. The insertion range runs from the earliest arrival at any
 sink to the latest, and the register spread is the latest register arrival
-less the earliest. The sign-off command measures the skew of the registers on
+less the earliest. The arrivals at the SRAM clock pins load the tree with the
+pin capacitance of the typical-only SRAM view, so they are estimates, and so
+is the earliest ``clk`` insertion, which is at an SRAM. The sign-off command measures the skew of the registers on
 port paths against their mean arrival, from which the port budgets count.
 
 ============================  =======  =======  =======  ======
