@@ -13,8 +13,11 @@ Utilization is counted as the plan defines it: the standard-cell area of the
 netlist that enters the floorplan (scan flops and tap cells included, no
 fill, tree or repair buffers) over the core less the macros grown by a 2 um
 halo. The outline is the 3:2 die, long side east-west, whose core gives 53%
-by this measure. ``flow/floorplan.py`` solves for it from the synthesized
-cell list, so the outline follows the RTL until RTL freeze.
+by this measure. ``flow/floorplan.py`` solved for it from the synthesized
+cell list until RTL freeze. Since then the die height is a setting
+(``FP_DIE_HEIGHT``), so every later netlist is placed in the frozen outline of
+270.108 x 180.090 um, and the script reports the utilization that it gives
+(53.05% after the ring reset change).
 
 At N_GREEN = 9 (run p2 in runs/), the netlist holds 3,313 um2 of cells. The
 scan swap adds 482 um2 and the taps about 299 um2, so the placeable area is

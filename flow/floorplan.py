@@ -213,17 +213,22 @@ def main():
         taps = plan.tap_estimate(layout, distance)
         return (cell_area + scan_area + taps * tap_area) / plan.placeable_area(layout), layout, taps
 
-    low = plan.macro_h + plan.halo + 2 * plan.margin
-    high = 10 * low
-    if utilization(low)[0] < target:
-        raise SystemExit("the netlist is too small for the macros at the target utilization")
-    for _ in range(60):
-        middle = (low + high) / 2
-        if utilization(middle)[0] > target:
-            low = middle
-        else:
-            high = middle
-    achieved, layout, taps = utilization(high)
+    # the outline frozen at RTL freeze stands; before it, the die height is solved for the target
+    frozen = os.environ.get("FP_DIE_HEIGHT", "")
+    if frozen:
+        achieved, layout, taps = utilization(float(frozen))
+    else:
+        low = plan.macro_h + plan.halo + 2 * plan.margin
+        high = 10 * low
+        if utilization(low)[0] < target:
+            raise SystemExit("the netlist is too small for the macros at the target utilization")
+        for _ in range(60):
+            middle = (low + high) / 2
+            if utilization(middle)[0] > target:
+                low = middle
+            else:
+                high = middle
+        achieved, layout, taps = utilization(high)
 
     core = layout["core"]
     band = core[3] - (core[1] + plan.macro_h)

@@ -18,6 +18,9 @@ export FP_PAIR_GAP = 2.0
 export FP_REGION_WEIGHTS = west:1 raw0:1 raw1:1 raw2:1 motion:3 fused0:1 fused1:1 east:4
 export FP_MIN_BAND = 8.0
 export FP_UTILIZATION_TOLERANCE = 0.02
+# outline frozen at RTL freeze (die 270.108 x 180.090 um); later netlists are placed in it and
+# report the utilization that it gives them
+export FP_DIE_HEIGHT = 180.09
 
 # pins
 export PIN_LAYER_HORIZONTAL = M4
