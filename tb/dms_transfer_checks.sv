@@ -42,6 +42,7 @@ module dms_settings_checks (
   bit high_seen = 1'b0;
   bit observed = 1'b0;
   bit window = 1'b0;
+  string source;
   bit last_reset_n = 1'b0;
   bit last_request = 1'b0;
   bit last_window = 1'b0;
@@ -61,37 +62,28 @@ module dms_settings_checks (
 
     if (armed) begin
       // holding registers still while the transfer is acknowledged
-      assert (!(window && last_window) || (holding === last_holding && loaded === last_loaded))
+      holding_still: assert (!(window && last_window) || (holding === last_holding && loaded === last_loaded))
         else $error("cycle %0d: holding registers or their full mark changed while the transfer is acknowledged",
                     cycle);
 
       // four phases on the core side
-      assert (!(request === 1'b1 && !last_request && last_reset_n) || low_seen)
+      request_rise: assert (!(request === 1'b1 && !last_request && last_reset_n) || low_seen)
         else $error("cycle %0d: request rose before the acknowledge was seen low", cycle);
-      assert (!(request === 1'b0 && last_request && last_reset_n) || high_seen)
+      request_fall: assert (!(request === 1'b0 && last_request && last_reset_n) || high_seen)
         else $error("cycle %0d: request fell before the acknowledge was seen high", cycle);
 
       // staging from full holding registers in the acknowledged phase only
-      if (!last_reset_n)
-        assert (staging === RESET_SETTINGS)
-          else $error("cycle %0d: staging registers not at their reset values", cycle);
-      else if (last_load)
-        assert (staging === last_holding)
-          else $error("cycle %0d: staging registers did not take the holding registers", cycle);
-      else
-        assert (staging === last_staging)
-          else $error("cycle %0d: staging registers changed outside a load", cycle);
+      source = !last_reset_n ? "reset values" : last_load ? "holding registers" : "value before";
+      staging_load: assert (staging === (!last_reset_n ? RESET_SETTINGS : last_load ? last_holding : last_staging))
+        else $error("cycle %0d: staging registers differ from the %s", cycle, source);
 
       // banks at the frame load of their own tag
-      if (!last_reset_n)
-        assert (settings0 === RESET_SETTINGS && settings1 === RESET_SETTINGS)
-          else $error("cycle %0d: settings banks not at their reset values", cycle);
-      else begin
-        assert (settings0 === (last_load0 ? last_staging : last_settings0))
-          else $error("cycle %0d: settings bank 0 changed outside its frame load", cycle);
-        assert (settings1 === (last_load1 ? last_staging : last_settings1))
-          else $error("cycle %0d: settings bank 1 changed outside its frame load", cycle);
-      end
+      source = !last_reset_n ? "reset values" : last_load0 ? "staging registers" : "value before";
+      bank0_load: assert (settings0 === (!last_reset_n ? RESET_SETTINGS : last_load0 ? last_staging : last_settings0))
+        else $error("cycle %0d: settings bank 0 differs from the %s", cycle, source);
+      source = !last_reset_n ? "reset values" : last_load1 ? "staging registers" : "value before";
+      bank1_load: assert (settings1 === (!last_reset_n ? RESET_SETTINGS : last_load1 ? last_staging : last_settings1))
+        else $error("cycle %0d: settings bank 1 differs from the %s", cycle, source);
     end
 
     // the acknowledge synchronizer shows its reset value for two edges after
@@ -147,9 +139,9 @@ module dms_ring_checks (
   // acknowledge follows the synchronized request
   always @(posedge clk) begin
     if (armed) begin
-      assert (!(acknowledge === 1'b1 && last_acknowledge === 1'b0) || (last_reset_n && last_request))
+      acknowledge_rise: assert (!(acknowledge === 1'b1 && last_acknowledge === 1'b0) || (last_reset_n && last_request))
         else $error("ring edge %0d: acknowledge rose without the synchronized request", edge_index - 1);
-      assert (!(acknowledge === 1'b0 && last_acknowledge === 1'b1) || !last_reset_n || !last_request)
+      acknowledge_fall: assert (!(acknowledge === 1'b0 && last_acknowledge === 1'b1) || !last_reset_n || !last_request)
         else $error("ring edge %0d: acknowledge fell while the synchronized request was high", edge_index - 1);
     end
 
