@@ -10,6 +10,14 @@ derives the output sideband, the latency of every pixel, the ends of the
 output rows and the ring's serial output from the interface description
 alone, so that a fault shared by the model and the RTL can still show.
 
+The transfer of the settings between the two clock domains is also checked
+from inside the design. ``tb/dms_transfer_checks.sv`` binds assertions into
+``dms_settings`` and ``dms_ring`` (see Transfer assertions), and
+``tests/run_bench.sh`` compiles it with the testbench. The sign-off command's
+bench leaves it out, because the command's design check refuses a bench that
+reaches inside the design and its gate-level runs have no such modules. Its
+bench, coverage and mutant checks therefore do not count these assertions.
+
 Files
 -----
 
@@ -17,6 +25,7 @@ Files
 file                                content
 ==================================  ===============================================
 ``tb/dms_tb.sv``                    testbench top ``dms_tb``
+``tb/dms_transfer_checks.sv``       transfer assertions, bound into the RTL
 ``tb/fakeram7_2048x39.sv``          behavioural model of the SRAM macro
 ``tb/models/ICGx1_ASAP7_75t_L.sv``  simulation model of the clock gate cell
 ``tests/cases/<run>/``              ``stimulus.hex``, ``expected.hex``, ``ring.hex``
@@ -114,9 +123,10 @@ A ring reset that starts at edge ``m`` drives ``ring_rst_n`` low at time
 ``10 m`` ns and high again at ``10 (m + 4)`` ns, so ``R0 = m + 4``. The
 interface ignores ``ring_shift`` and ``ring_update`` up to edge ``R0 + 1``,
 so an operation that follows a ring reset at once loses its first two edges.
-Edge ``m`` is the first edge with ``ring_rst_n`` low, so a ring reset that
-starts at ``u + 1``, ``u + 2`` or ``u + 3`` after an update at edge ``u`` is
-low at one of the first three edges after it, and that update is lost.
+Edge ``m`` is the first edge with ``ring_rst_n`` low, and the ring's
+registers are cleared at that edge. A ring reset that starts at ``u + 1`` or
+``u + 2`` after an update at edge ``u`` is low at one of the first two edges
+after it, and that update is lost.
 
 Every run begins with a ring reset. ``ring_rst_n`` falls at 0.1 ns. When the
 first operation is a ring reset at edge 0 it keeps ``ring_rst_n`` low through
@@ -126,8 +136,8 @@ edge 3. Otherwise ``ring_rst_n`` rises at 1 ns, before the first edge, and
 Checks
 ------
 
-All checks are procedural, so they do not depend on the simulator's
-assertion options, and every check runs in every run. A mismatch is printed
+The checks of the testbench are procedural, so they do not depend on the
+simulator's assertion options, and every check runs in every run. A mismatch is printed
 with its cycle or ring edge and the values seen and expected. The run stops
 with ``BENCH FAIL`` after the tenth mismatch, or at its end after any.
 Otherwise its last line is ``BENCH PASS``. Every run prints ``FIGURE cycles``
@@ -157,6 +167,8 @@ ring model          ``ring_sdo`` against the testbench's copy of     every ring 
 ring reset          ``ring_shift`` ignored at ``R0 + 1``, taken at   ``ring_reset`` run
                     ``R0 + 2``
 workload            throughput of 1 and latency of 31                ``workload`` run
+transfer            rules of the settings crossing, see Transfer     every edge, with
+assertions          assertions                                       ``tests/run_bench.sh``
 watchdog            the run ends within the time of its stimulus     always
                     and ring operations plus 20 us
 ==================  ===============================================  =========================
@@ -218,6 +230,72 @@ from the reset to ``R0 + 171``, high after ``R0 + 172`` and low after
 shift lost at ``R0 + 2`` leaves it low. The pixel port is idle by then, so
 the check cannot disturb the compared outputs.
 
+Transfer assertions
+~~~~~~~~~~~~~~~~~~~
+
+The settings cross from ``ring_clk`` to ``clk`` by a four-phase handshake.
+The core raises ``request`` and enters ``FETCH``. The ring raises
+``acknowledge`` once its synchronized request is high. The core loads the
+staging registers from the holding registers when its synchronized
+acknowledge and its synchronized full mark are high, drops ``request``,
+enters ``RELEASE`` and waits for the synchronized acknowledge to fall. Every
+accepted start of frame copies the staging registers into the settings bank
+of its tag.
+
+``tb/dms_transfer_checks.sv`` holds the rules of this crossing as immediate
+assertions in blocks clocked by their own domain's clock. Each reports with
+``$error``, which stops a Verilator run at once and makes the simulator exit
+with 1. Values are read before the clock edge, so a register that changes at
+one edge is judged at the next against the values seen at the edge that
+loaded it. The assertions start at the first edge with the module's
+synchronized reset low. Their messages give the core cycle or the ring edge.
+
+====================  ========================================================  ================
+assertion             rule                                                      bound in
+====================  ========================================================  ================
+``holding_still``     while the core is in ``FETCH`` or ``RELEASE`` with its    ``dms_settings``
+                      synchronized acknowledge high, the holding registers and
+                      the full mark as the staging load reads it
+                      (``loaded_sync``) are the same at consecutive core edges
+``request_rise``      ``request`` rises only after the core has seen its        ``dms_settings``
+                      synchronized acknowledge low since ``request`` last fell
+``request_fall``      ``request`` falls only after the core has seen its        ``dms_settings``
+                      synchronized acknowledge high since ``request`` rose, or
+                      at a core reset
+``staging_load``      the staging registers take the holding registers at an    ``dms_settings``
+                      edge that sees ``FETCH``, the synchronized acknowledge
+                      and the full mark, take the interface's reset values at
+                      a core reset, and keep their value at every other edge
+``bank0_load``        settings bank 0 takes the staging registers at a frame    ``dms_settings``
+                      load with tag 0, the reset values at a core reset, and
+                      keeps its value at every other edge
+``bank1_load``        the same for bank 1 and tag 1                             ``dms_settings``
+``acknowledge_rise``  ``acknowledge`` rises only with the ring's synchronized   ``dms_ring``
+                      request high
+``acknowledge_fall``  ``acknowledge`` falls only with the synchronized request  ``dms_ring``
+                      low, or at a ring reset
+====================  ========================================================  ================
+
+After a core reset the acknowledge synchronizer shows its reset value for two
+edges, which is no observation of the ring's acknowledge. ``request_rise`` and
+``request_fall`` therefore count the synchronized acknowledge only from the
+third edge with the synchronized reset high.
+
+The define ``DMS_LOADED_MARK`` names the full mark and is ``loaded_sync`` by
+default. The RTL before commit c2942b3 had no synchronizer for the mark and
+read ``holding_loaded`` directly. It was run as a copy of ``rtl/`` with
+``dms_ring.sv`` and ``dms_settings.sv`` of commit cdcf3b7, with that define
+set to ``holding_loaded``::
+
+    mkdir -p /var/cache/dms-vwork/old_rtl && cp rtl/*.sv /var/cache/dms-vwork/old_rtl/
+    git show cdcf3b7:rtl/dms_ring.sv > /var/cache/dms-vwork/old_rtl/dms_ring.sv
+    git show cdcf3b7:rtl/dms_settings.sv > /var/cache/dms-vwork/old_rtl/dms_settings.sv
+    BENCH_RTL=/var/cache/dms-vwork/old_rtl BENCH_BUILD=/var/cache/dms-vwork/b_old \
+      BENCH_OPTIONS=+define+DMS_LOADED_MARK=holding_loaded tests/run_bench.sh
+
+The other bad designs in Checks seen to fail were run the same way, with the
+default define.
+
 Workload figures
 ~~~~~~~~~~~~~~~~
 
@@ -241,53 +319,71 @@ Runs
 
 Each run is one ``+test=NAME`` entry of the bench's plusargs, and the
 sign-off command adds ``+period_ns=0.8889`` after it. Times are wall-clock
-seconds of the Verilator build with one simulation thread. All twelve runs
-together take about 2.3 s, and the build about 20 s.
+seconds of the Verilator build of ``tests/run_bench.sh``, with the transfer
+assertions and one simulation thread. All twelve runs together take about
+2.2 s.
 
 ==============  ========  =======  ====================================================
 run             cycles    seconds  content
 ==============  ========  =======  ====================================================
-workload        92,788    0.79     16 lines of 4,096 clusters with no idle cycle and four
+workload        92,788    0.76     16 lines of 4,096 clusters with no idle cycle and four
                                    more lines, one frame, with settings written through
                                    the ring before it, then at once four lines of a
                                    2,048-wide frame, which cut rows 16 to 19
-gaps            3,511     0.09     frames of 8 to 16 clusters with 0 to 3 idle cycles
+gaps            3,511     0.08     frames of 8 to 16 clusters with 0 to 3 idle cycles
                                    between lines and between frames, a 160-wide frame
                                    with one-cycle gaps and a 161-wide frame with gaps
                                    of 0, 0, 2 and 2 cycles, which fills the even
                                    macros' write queues at high column addresses
-frames          10,256    0.13     five frames of 256 x 8 back to back, each with settings
+frames          10,256    0.16     five frames of 256 x 8 back to back, each with settings
                                    of its own written during the frame before
-extremes        12,304    0.16     the same with extreme settings (black level 0 and
+extremes        12,304    0.17     the same with extreme settings (black level 0 and
                                    1,023, exposure ratio 0, 1 and 255, saturation 0 and
                                    2,047, motion shift 0 and 15, every Bayer phase) and
                                    extreme scenes
-ring            12,983    0.15     updates well before, just after and at a start of
+ring            12,983    0.09     updates well before, just after and at a start of
                                    frame, an update while a transfer is open, two updates
                                    during a core reset
 core_reset      3,721     0.09     a core reset in the middle of a line with rows still
                                    leaving, traffic inside the accept window, an SOF at
                                    ``E0 + 128``, and after a one-cycle reset an SOF at
                                    ``E0 + 127`` whose frame is dropped
-ring_reset      11,949    0.16     a ring reset in mid-traffic, an update after it, ring
+ring_reset      18,249    0.19     a ring reset in mid-traffic, an update after it, ring
                                    resets that start one, two and three edges after an
-                                   update, each followed by a frame that keeps the old
-                                   settings, a core reset that finds the holding
-                                   registers empty, then the ring reset check
+                                   update, the first two followed by a frame that keeps
+                                   the old settings, ring resets that start five, six
+                                   and seven edges after an update, a core reset that
+                                   finds the holding registers empty, then the ring
+                                   reset check
 width_change    1,025     0.07     frames of 16, 24, 8, 16 and 24 clusters, so rows leave
                                    during lines of other widths, 24 to 8 with no idle
                                    cycle between the frames
-errors          5,569     0.11     every protocol error of the interface description, then
+errors          5,569     0.08     every protocol error of the interface description, then
                                    recovery
-stop            1,559     0.08     frames followed by 300 idle cycles, so the last four
+stop            1,559     0.05     frames followed by 300 idle cycles, so the last four
                                    rows stay inside until the next frame
-random          6,116     0.11     random widths (some odd), heights, gaps, errors, scenes
+random          6,116     0.12     random widths (some odd), heights, gaps, errors, scenes
                                    and settings, with a core reset
-reset_sweep     40,371    0.31     20 times an operation 1 and an operation 5 behind it,
+reset_sweep     40,371    0.34     20 times an operation 1 and an operation 5 behind it,
                                    a core reset of 1 to 40 cycles that starts 15 to 170
                                    cycles after the second update, and an 8 x 8 frame at
                                    ``E0 + 128`` that must run with the second update
 ==============  ========  =======  ====================================================
+
+In ``ring_reset`` the ring reset three edges after an update is followed by
+an open frame, because the interface lets an acknowledge that rose early keep
+that update. The last three updates come at ring edges 1,151, 1,338 and
+1,526, and their ring resets start at edges 1,156, 1,344 and 1,533. With no
+transfer open, an update at edge ``u`` moves into the holding registers at
+``u + 1``, the ring's synchronized request is high after ``u + 3``, the
+acknowledge rises at ``u + 4``, and the core loads the staging registers and
+drops its request within four core cycles. The acknowledge falls at ``u + 7``
+and the core's synchronized acknowledge two core edges later. A ring reset
+that starts at ``u + 5``, ``u + 6`` or ``u + 7`` therefore meets the core in
+``RELEASE`` with its synchronized acknowledge high. The interface lets the
+core keep an update that it had loaded, but the update bounds leave these
+frames open, so they are compared for sideband only. In a copy of the case
+that compared them against their updates, the RTL passed.
 
 In ``reset_sweep`` the reset offsets step by about 8 core cycles, so the
 resets meet the transfers at changing phases of the ring clock. At the cycle
@@ -347,9 +443,10 @@ the outputs also where the case files say nothing:
 * Every output row must end with exactly one ``out_eol``. The row end check
   judges this from the outputs alone, and rows cut by a shorter line leave in
   ``workload``, ``gaps``, ``width_change``, ``errors`` and ``random``.
-* ``ring_reset`` starts ring resets one, two and three edges after an update.
-  At two and three edges the core may already have raised its request, and
-  the transfer that follows must not load the cleared holding registers.
+* ``ring_reset`` starts ring resets one and two edges after an update. At two
+  edges the core may already have raised its request, and the transfer that
+  follows must not load the holding registers, which the ring reset marked
+  empty.
 * ``reset_sweep`` resets the core at every phase of two transfers that follow
   each other, and the first frame after each reset must run with the second
   update.
@@ -364,24 +461,42 @@ crosses a bound.
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
-The checks added for the row end, the first frame after a core reset and the
-ring reset against an open request were each run on a bad design. Each bad
-design is the RTL with one change, run over all twelve runs.
+The checks added for the row end, the first frame after a core reset, the
+ring reset against an open request and the settings transfer were each run on
+a bad design. Each bad design is a copy of ``rtl/`` with one change, or with
+two files of an earlier commit, run over all twelve runs twice. The first run
+is ``tests/run_bench.sh`` with ``BENCH_RTL``, which holds the transfer
+assertions. The second is a build of the bench files of ``design.json``
+alone, the sign-off command's bench with the port checks only. The table gives
+the run and the core cycle (or ring edge) of the first failure. A Verilator
+run stops at its first failed assertion.
 
-=============================  ================================  ==============================
-bad design                     change                            failing runs
-=============================  ================================  ==============================
-RTL before the ``out_eol``     ``dms_in.sv``: ``s5_pixel_eol``   workload, gaps, width_change,
-fix                            from ``d_at_last`` alone          errors, random
-holding registers stay         ``dms_ring.sv``: no clear of      ring_reset
-marked full after a ring       ``holding_loaded`` in the reset
-reset                          branch
-fetch after a core reset       ``dms_settings.sv``: START goes   none
-without waiting for the        to FETCH at once
-acknowledge to fall
-acknowledge synchronizer       ``dms_settings.sv``:              none
-resets low                     ``RESET_VALUE(1'b0)``
-=============================  ================================  ==============================
+========================  ============================  ===========================  ==========================
+bad design                change                        with the assertions          port checks alone
+========================  ============================  ===========================  ==========================
+RTL before the            ``dms_in.sv``:                the same as alone            workload 86,634, gaps 621,
+``out_eol`` fix           ``s5_pixel_eol`` from                                      width_change 593, errors
+                          ``d_at_last`` alone                                        774, random 833
+holding registers stay    ``dms_ring.sv``: no clear     the same as alone            ring_reset 9,470
+marked full after a       of ``holding_loaded`` in
+ring reset                the reset branch
+RTL before the full       ``dms_ring.sv`` and           ring_reset 13,010            none
+mark's synchronizer       ``dms_settings.sv`` of        (``holding_still``)
+                          commit cdcf3b7
+fetch after a core        ``dms_settings.sv``: START    every run at 103             core_reset 3,104, random
+reset without waiting     goes to FETCH at once         (``request_rise``)           4,899, reset_sweep 12,307
+for the acknowledge to
+fall
+acknowledge               ``dms_settings.sv``:          every run at 103             none
+synchronizer resets low   ``RESET_VALUE(1'b0)``         (``request_rise``)
+acknowledge falls one     ``dms_ring.sv``: the          every run at ring edge 12    none
+edge after it rises       acknowledge clears at every   (``acknowledge_fall``)
+                          edge that does not raise it
+bank 0 loads at every     ``dms_settings.sv``: bank     frames and extremes 3,053,   frames 3,081, extremes
+frame load                0's gate enabled by           ring, core_reset and         3,068, ring 2,668,
+                          ``frame_load`` alone          ring_reset 2,641, random     core_reset 2,667,
+                                                        2,654 (``bank0_load``)       ring_reset 2,668
+========================  ============================  ===========================  ==========================
 
 The RTL before the ``out_eol`` fix fails on the case sideband, the port rules
 and the row end check at once. In ``workload`` row 16 leaves without
@@ -394,31 +509,71 @@ frame, so ``out_sof`` shows on pixel 33 of a row. In ``errors`` and
 The ring that keeps ``holding_loaded`` through a ring reset fails
 ``ring_reset`` at cycle 9,470, the first pixel of the frame after the ring
 reset two edges behind an update. The core's request for that update gets its
-acknowledge after the ring reset, and the core loads the cleared holding
-registers, so the frame runs with all-zero settings. The reset one edge
-behind an update passes with this design, because it comes before the ring
-moves the update and no request is raised. In a copy of the run without the
-two-edge reset, the frame after the three-edge reset failed the same way.
+acknowledge after the ring reset and finds the holding registers still marked
+full, so it loads them. The ring reset does not clear them, so they hold the
+update that the interface says is lost, and the frame runs with it. No
+transfer assertion fails, because the core loads holding registers that are
+marked full, as the crossing allows. The ring reset one edge behind an update
+passes with this design, because the ring raises no new-data flag for that
+update and the core does not request it.
 
-Both bad designs of the core's fetch pass every run, ``reset_sweep``
-included, so the rule that the core waits for the acknowledge to fall is not
-checked at the ports. In iteration 0 (and iteration 1 for the first of them)
-they load the holding registers a few cycles after the release, while these
-still hold the first update. The ring then moves the second update and raises
-its new-data flag, and a second transfer loads it about 50 core cycles after
-the reset, long before the frame at ``E0 + 128``. The first frame therefore
-runs with the second update as specified. A run would only see these designs
-if the early request were acknowledged after the second update had moved,
-which clears the new-data flag, and no run reaches that.
+The RTL before the full mark's synchronizer fails ``holding_still`` in
+``ring_reset`` at cycles 13,010, 15,125 and 17,252, the first core edges after
+ring edges 1,156, 1,344 and 1,533. There the ring resets five, six and seven
+edges after an update clear the holding registers and ``holding_loaded``
+while the core is in ``RELEASE`` with its synchronized acknowledge high. All
+three show with ``+verilator+error+limit+20``, and the simulator reports the
+same cycles. The ports pass every run, because the core had loaded each update
+before its ring reset. In copies of the run with these ring resets four to
+six and six to eight edges after their updates, the resets at four and at
+eight edges did not fail. At four edges the ring reset keeps the
+acknowledge from rising, and at eight the core has already seen it fall.
+
+The fetch that does not wait for the acknowledge to fall raises its request
+at the first edge after the core's synchronized reset is released, on the
+reset value of the acknowledge synchronizer, and ``request_rise`` fails every
+run at cycle 103, after the run's first core reset. On the current RTL the
+ports see this design too. The reset value of the acknowledge synchronizer
+(high) ends the transfer at the next edge, and the full mark's synchronizer,
+which resets low, keeps the staging registers from loading, so the core never
+fetches the update after a core reset. The same change on the RTL before the
+full mark's synchronizer passes all twelve runs at the ports, because that
+core read ``holding_loaded`` directly and loaded at once.
+
+The acknowledge synchronizer that resets low still passes every run at the
+ports. In ``reset_sweep`` with the error limit raised, ``request_rise`` fails
+after every one of the 21 core resets of the run, not only after the first.
+
+The ring that drops the acknowledge at the edge after it rose, whatever its
+synchronized request, raises it again at the next edge. The core takes the
+first pulse, so the ports pass, and ``acknowledge_fall`` fails every run at
+ring edge 12, in the transfer that follows the run's first core reset. Bank 0
+enabled by every frame load also takes the staging registers at frame loads
+of tag 1. ``bank0_load`` fails six runs at the first such load that changes
+the bank, and the port checks see five of them 15 to 28 cycles later.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The last run of the sign-off mutant check (run r4, commit 2b4e308) caught 28
-of 30 mutants over all modules and 17 of 20 in control logic, which meets both
-bars. Five survivors remain. Each was read against the RTL and is argued
-below to be invisible at the ports with the inputs that the interface allows.
-No proof was run, so all five stay listed.
+The mutant check of the sign-off command was run twice. The first run
+(``signoff run signoff/dms.toml -j 4 --only design,bench,mutants --out
+build/v_mutants``) took the RTL of commit c2942b3, which later commits change
+only in comments, and the ``ring_reset`` case before the ring resets five to
+seven edges after an update were added. The
+second (``--out build/v_mutants_end``) ran at commit 33cca8e with the extended
+case. Both caught 28 of 30 mutants over all modules, with 3 more proved
+equivalent and 1 set aside, and 17 of 20 in control logic, with 2 more proved
+equivalent and 1 set aside, which meets both bars. Both left the same five
+survivors. The sign-off bench does not hold the transfer assertions, so they
+do not enter these figures.
+
+Each survivor was read against the RTL and is argued below to be invisible at
+the ports with the inputs that the interface allows, and to break no rule of
+the interface or of the crossing that an assertion could check. Copies of the
+RTL with survivors 0 (``dms_fused_lines.sv``), 93 (``dms_motion.sv``) and 94
+(``dms_settings.sv``) made by hand pass all twelve runs of
+``tests/run_bench.sh``, transfer assertions included. No proof was run, so
+all five stay listed.
 
 ======================================  ==============================================
 mutant                                  why no run fails
@@ -433,9 +588,15 @@ synchronized gate                       is cleared whenever reset_n_in is low, s
                                         output is the same in every state
 dms_motion.sv:81, clock gate held open  power only: the gated registers take the same
                                         values one stage later anyway
-dms_settings.sv:79, state code of the   changes only the cycle in which a transfer
-transfer after new data                 ends, which the case files place well inside
-                                        the update bounds
+dms_settings.sv:87, bit 1 of the state  IDLE goes to START instead of FETCH, with
+code of the transfer after new data     ``request`` already raised. START moves on to
+                                        FETCH at the next edge, because the ring's
+                                        acknowledge cannot rise within one core cycle
+                                        of the request, so the transfer ends one core
+                                        cycle later. The interface bounds a transfer
+                                        only to 256 or 512 core cycles, and the four
+                                        phases hold, so neither a run nor an honest
+                                        assertion sees the extra cycle
 dms_line_port.sv:110, load condition    the mutant inverts the enable of
 of the odd port's waiting address       waiting_address alone. A write waits on an odd
 inverted, in fused pair 1's odd port    port only for an odd column x and only for one
@@ -461,21 +622,28 @@ What is not covered
   is not checked, because it is tied low in the RTL and carries a chain after
   stitching. Shifting through every chain is covered by the scan shift
   simulation. The test-mode reset bypass and scan capture are not simulated.
-* The clock domain crossings run without metastability, and the two clocks
-  keep one phase relation, so each transfer takes one value of its range.
-  A ring reset whose clearing edge falls inside the setup and hold window of
-  the core edge that loads the staging registers can leave them with part of
-  the old and part of the cleared value. The holding registers are a
-  qualified crossing only while the ring is out of reset, so this window is
-  not closed by the design, and no simulation here can show it.
+* The clock domain crossings run without delays or metastability, and the
+  two clocks keep one phase relation. Each synchronizer therefore resolves in
+  exactly two edges, the acknowledge and the full mark fall at the same core
+  edge after a ring reset, and no ring edge falls inside the setup and hold
+  window of a core edge. ``holding_still`` shows that the holding registers
+  and the full mark stay still while the core can load them, which is how the
+  design closes the ring reset window. Whether they are still for long enough
+  around the loading core edge when a synchronizer resolves a cycle late, or
+  when the two synchronizers resolve a cycle apart, rests on the crossing's
+  constraints and on timing, and no simulation here can show it.
+* The transfer assertions run only in ``tests/run_bench.sh`` and in the
+  simulator, not in the sign-off command's bench, coverage, mutant and
+  gate-level checks.
 * ``ring_update`` before ``R0 + 2`` is judged only through the settings of
   later frames.
 * The case files assume ``P`` = 0.8889 ns. Another ``+period_ns`` moves the
   ring operations to other core cycles, and the expected outputs may no longer
   hold.
 * Only the default ``N_GREEN`` (9) is simulated.
-* The core's wait for the acknowledge to fall after a core reset is not seen
-  at the ports (see Checks seen to fail).
+* The core's wait for the acknowledge to fall after a core reset is seen by
+  ``request_rise`` alone. At the ports an acknowledge synchronizer that resets
+  low passes every run (see Checks seen to fail).
 * A core reset less than 12 ns after an update leaves the first frame open
   in the model, so no run has one. ``reset_sweep`` starts 15 cycles after
   the second update.
@@ -484,11 +652,12 @@ What is not covered
 Running the testbench
 ---------------------
 
-``tests/run_bench.sh`` builds the testbench with Verilator (``--binary
---timing``, four build jobs, one simulation thread, no host-specific code
-generation) in ``build/bench/obj`` and runs every plusargs entry of
-``design.json`` from the project root, with ``+period_ns=0.8889`` added last.
-Run names given as arguments select a subset. Each run's log is kept in
+``tests/run_bench.sh`` builds the testbench and ``tb/dms_transfer_checks.sv``
+with Verilator (``--binary --timing``, four build jobs, one simulation thread,
+no host-specific code generation) in ``build/bench/obj`` and runs every
+plusargs entry of ``design.json`` from the project root, with
+``+period_ns=0.8889`` added last. Run names given as arguments select a
+subset. Each run's log is kept in
 ``build/bench/logs``. The script prints each run's result and time and ends
 with a count of passed and failed runs, and its exit status is non-zero when
 any run fails::
@@ -496,11 +665,19 @@ any run fails::
     tests/run_bench.sh
     tests/run_bench.sh ring_reset errors
 
-The sign-off command runs the same runs with ``signoff run signoff/dms.toml
---only design,bench``. The case files are rebuilt with
-``python3 model/generate_cases.py``. The testbench uses no construct that is
-specific to Verilator and also runs in the team's four-state simulator
-(``tools/``).
+Three variables change the build. ``BENCH_RTL`` takes the RTL files from a
+copy of ``rtl/``, ``BENCH_BUILD`` puts the build and the logs in another
+folder, and ``BENCH_OPTIONS`` adds Verilator options, such as the define of
+Transfer assertions.
+
+The sign-off command runs the same runs without the transfer assertions with
+``signoff run signoff/dms.toml --only design,bench``. The case files are
+rebuilt with ``python3 model/generate_cases.py``. The testbench and the
+transfer assertions use no construct that is specific to Verilator and also
+run in the team's four-state simulator (``tools/``). All twelve runs pass
+there with the assertions, and the failures of the RTL before the full mark's
+synchronizer in ``ring_reset`` and of the other four designs that the
+assertions catch, in ``ring``, come at the same cycles as in Verilator.
 
 Scan shift simulation
 ---------------------
