@@ -13,8 +13,9 @@ SIGNOFF_OUT = build/signoff
 all: flow-detail flow-reports
 
 # checks run on every landing; the placement runs without the clone stage, because register
-# copies leave the equivalence check undecided, and the whole sign-off proves the cloned netlist
-ci: model-test signoff-function check-xprop
+# copies leave the equivalence check undecided, and the whole sign-off proves the cloned netlist;
+# bench adds the transfer assertions, which the sign-off bench must not hold
+ci: model-test signoff-function check-xprop bench
 	$(MAKE) flow-ci check-vt CLONE_SCRIPT=
 
 model-test:

@@ -135,7 +135,8 @@ KLayout's Python module, Python 3 with pytest, and the tools named in
     make handoff       # GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in build/handoff/
 
 `make ci` runs the model and script tests, `signoff run signoff/dms.toml
---only lock,design,bench,coverage,mutants`, the four-state reset check, the
+--only lock,design,bench,coverage,mutants`, the four-state reset check, every
+testbench run with the transfer assertions bound in (`make bench`), the
 layout flow through detailed placement (without the clone stage) followed by
 the placed-design and floorplan checks, equivalence of the placed netlist with
 the RTL, `signoff run --early` on the placed DEF, and the Vt mix.
