@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work, against the requirements alone,
 by working concrete cases through it (R1 to R10). A second reading of the plan
 on the same terms added R11 to R13 while the design was built, and each was
-then tested on the RTL. Each finding below gives the failing case, its
+then tested on the RTL. A third reading, of the change after the freeze that
+keeps a ring reset from loading a mix of values into the staging registers
+(the holding registers are no longer cleared, and the core reads their full
+mark through a synchronizer of its own), added R14. Each finding below gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run
 or layout run that covers it. Runs are the testbench's
 ``+test`` names (doc/verification.rst) and the layout records in runs/.
@@ -107,8 +110,9 @@ or layout run that covers it. Runs are the testbench's
        both transfers. The first accepted frame runs with the newest update
        from before the reset.
      - ``reset_sweep`` (core resets of 1 to 40 cycles at every phase of two
-       transfers, SOF at ``E0 + 128``). The wait for the acknowledge is not
-       seen at the ports (doc/verification.rst, Checks seen to fail).
+       transfers, SOF at ``E0 + 128``), and the transfer assertion
+       ``request_rise`` in every run, which fails a core that does not wait
+       for the acknowledge (doc/verification.rst, Checks seen to fail).
    * - R12
      - Lines of 4,096 sites followed at once by lines of 2,048: the old
        frame's last four rows are cut at column 2,047, and with ``out_eol``
@@ -129,5 +133,28 @@ or layout run that covers it. Runs are the testbench's
      - The holding registers carry a filled flag, cleared by a ring reset and
        set when an update moves in, and the core loads staging only from
        filled registers. An interrupted transfer completes without a load.
-     - ``ring_reset`` (ring resets two and three edges after an update, with
-       the core's request open)
+     - ``ring_reset`` (ring resets one, two and three edges after an update,
+       with the core's request open)
+   * - R14
+     - The interface said that a ring reset at one of the first three ring
+       edges after an update always loses it. Update A at edge U-2 moves into
+       the holding registers at U-1 and the core requests it. Update B at U
+       moves at U+1, before the ring sees that request, and the acknowledge
+       rises at U+2, so the core loads B. A ring reset at U+3 then leaves B
+       applied, against the text and against the case generator, which
+       expected the old settings. The review also found the crossing's
+       written reason untrue while a request is on its way, a ring reset that
+       can still move a pending update at its own edge, and the new
+       synchronizer without a constraint.
+     - Serious
+     - Only a ring reset at the first two edges after an update always loses
+       it, and the model cancels only those. The crossing's reason and the
+       constraints state the invariant exactly: the holding registers change
+       only with the acknowledge low since the edge before, and the core
+       loads them at the first edge that sees the synchronized acknowledge
+       and full mark. The full mark's synchronizer has the same bound as the
+       other handshake synchronizers.
+     - ``ring_reset`` (ring resets one to three and five to seven edges after
+       an update) with the ``holding_still`` assertion, which fails the RTL
+       before the change at the five-, six- and seven-edge resets; the
+       crossings check of the sign-off command
