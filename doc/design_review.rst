@@ -157,4 +157,7 @@ or layout run that covers it. Runs are the testbench's
      - ``ring_reset`` (ring resets one to three and five to seven edges after
        an update) with the ``holding_still`` assertion, which fails the RTL
        before the change at the five-, six- and seven-edge resets; the
-       crossings check of the sign-off command
+       crossings check of the sign-off command. No run places a second,
+       different update one edge behind the first, so the failing case itself
+       is not simulated (the generator's ring operations cannot shift between
+       two updates that close).
