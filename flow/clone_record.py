@@ -118,9 +118,11 @@ def record(header, totals, cloned, kept):
     lines = ["Cloning of high-fanout registers", "================================", "",
              f"The cloning stage read ``{stage}`` and took the registers of every unit whose fanout,",
              f"counted through buffers and inverters, is above {values['min_fanout']:.0f} and whose worst setup "
-             f"slack at placement is under {values['slack_margin']:.0f} ps. The risk column names the expected",
-             "group (color phase, column phase or frame settings) that a register's name matches, and",
-             "other where it matches none. Because the copies share the data input, whose net then",
+             f"slack at placement",
+             f"is under {values['slack_margin']:.0f} ps. The risk column names the expected group (color "
+             "phase, column phase or",
+             "frame settings) that a register's name matches, and other where it matches none. Because",
+             "the copies share the data input, whose net then",
              f"spans every cluster, a register also needs {values['input_margin']:.0f} ps of setup slack at that input.",
              f"The loads of each were split by location into one cluster per {values['loads_per_copy']:.0f} "
              f"loads, at most {values['max_copies']:.0f}.",

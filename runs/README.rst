@@ -103,6 +103,66 @@ the table.
      - 0
      - 27,262
      - 48,644
+   * - r6 (ring reset change, c2942b3 and 070c9ea)
+     - 070c9ea
+     - GDS, slack and electrical checks
+     - +53.9
+     - 0
+     - +6.5
+     - not kept
+     - not run
+     - not run
+     - 48,653
+   * - r7a (scan flop sizing, clone in every unit)
+     - 070c9ea with the flow change of 523c1ea, margin 5 ps
+     - GDS, slack and electrical checks
+     - +32.7
+     - 0
+     - +7.0
+     - not kept
+     - not run
+     - not run
+     - 48,653
+   * - r7b (tree with 30 ps of useful skew)
+     - as r7a
+     - GDS; the flow's stage figures equal r7a's, not judged further
+     - as r7a
+     - as r7a
+     - as r7a
+     - not kept
+     - not run
+     - not run
+     - 48,653
+   * - r7c (tree skew bound 15 ps)
+     - as r7a
+     - GDS, flow's own timing only
+     - +18.0 (flow)
+     - 0
+     - +5.6 (flow)
+     - not kept
+     - not run
+     - not run
+     - 48,653
+   * - r8 (setup margin 30 ps, widened die)
+     - 523c1ea
+     - GDS, whole sign-off, SIGNOFF FAIL
+     - +56.5
+     - 0
+     - +6.9
+     - none short
+     - 0 (3 router cut shorts)
+     - 28,299
+     - 48,653
+   * - r9 (frozen outline)
+     - e4c818d
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +47.4
+     - 0
+     - +6.5
+     - none short
+     - 0
+     - 29,274
+     - 48,644
 
 Records
 -------
@@ -116,7 +176,15 @@ Records
 * r3_sign_off.rst: the third whole sign-off, SIGNOFF OPEN on one DRC rule.
 * r4_sign_off.rst: the fourth whole sign-off, SIGNOFF PASS, with the cause
   and fix of the last DRC rule, and the floorplan check that then failed.
-* r5_sign_off.rst: the fifth whole sign-off, SIGNOFF PASS, the layout that is
-  handed off.
+* r5_sign_off.rst: the fifth whole sign-off, SIGNOFF PASS, the layout handed
+  off before the closure changes.
+* r6_ring_reset_crossing.rst: the layout after the ring reset change, with
+  the unconstrained synchronizer of its first attempt.
+* r7_placed_timing.rst: placed timing taken to its cause, scan flop sizing
+  and cloning in every unit, and two trials on the clock tree.
+* r8_sign_off.rst: the sixth whole sign-off, SIGNOFF FAIL on a die one site
+  wider than the frozen outline, and its fix.
+* r9_sign_off.rst: the seventh whole sign-off, SIGNOFF PASS, the layout that
+  is handed off.
 * cloning.rst and stage_report.txt: written by ``make clone-record`` and
-  ``make check-stages`` with ``RECORD=1`` on run r5.
+  ``make check-stages`` with ``RECORD=1`` on run r9.

@@ -11,98 +11,94 @@ cycles. Ten fakeram7_2048x39 macros hold four lines of both exposures and four
 lines of fused data. Settings arrive on a daisy-chained ring on their own
 clock and take effect at start of frame.
 
-![Routed layout, run r5](doc/layout.png)
+![Routed layout, run r9](doc/layout.png)
 
 ## Status
 
-The design is **signed off**. The last whole run of the sign-off command on
-the layout (run r5, commit 70a09ff) ends **SIGNOFF PASS**: 28 checks pass, and
-frozen, antenna, rebuilt, levels, faults and record have nothing to judge. The
-project's own checks (stage balance, Vt mix, clock skew by region, hold into
-the macros, scan shift through all 16 chains, the four-state reset check) and
-the hand-off views passed on the same layout. `signoff/pending` is empty.
-`make signoff` from a clean checkout of commit 86fb880 rebuilt the block to
-GDS in 12 min 46 s with the same figures as r5, and gave SIGNOFF PASS with the
-record check comparing its figures against runs/signoff.csv; the own checks
-passed too. That checkout stood outside the project's folder, where the lock
-check found no locked copy to compare and printed N/A; it passes in the
-project's folder (run r5). `signoff run --release`, the release bars with
-nothing allowed open, also gives SIGNOFF PASS on r5's layout at commit 1052ac8
-(29 checks passed, the record check among them).
+The design is **signed off**. The whole sign-off of the layout (run r9,
+commit e4c818d, built from a clean checkout) ends **SIGNOFF PASS**: 28 checks
+pass, among them the locked outline goals, and frozen, antenna, rebuilt,
+levels, faults and record have nothing to judge. The project's own checks
+(stage balance, Vt mix, clock skew by region, hold into the macros, scan shift
+through all 16 chains, the four-state reset check) and the hand-off views with
+their checks passed on the same layout. `signoff/pending` is empty. Run r9 is
+recorded in runs/r9_sign_off.rst, with the command's verdicts and items in
+runs/r9_signoff_excerpt.txt.
 
-**RTL freeze** was declared at commit 6ed490d with the outline below. One RTL
-change followed it, for a failing case of the second design review (R12 in
-doc/design_review.rst): commit 526f2b0 raises `out_eol` on the last pixel of
-a row that a shorter line cuts. The outline stays as frozen. The netlist that
-entered the floorplan at the freeze held 3,269.6 um2 of standard cells, plus
-483.0 um2 added by the scan swap and 298.5 um2 of tap cells, 4,051.1 um2 in
-all. At 53% of the placeable area (the core less the macros grown by a 2 um
-halo) that needs 7,654 um2, and the 3:2 outline, long side east-west, that
-gives it is a die of **270.108 um x 180.090 um = 48,643.7 um2** (core
-1.08 um inside each edge). Later RTL changes need a reason from a report, a
-review or a failing test.
+**RTL freeze** was declared at commit 6ed490d with the outline below. Two RTL
+changes followed it, each for a finding: commit 526f2b0 raises `out_eol` on
+the last pixel of a row that a shorter line cuts (R12 in
+doc/design_review.rst), and commit c2942b3 keeps a ring reset from loading a
+mix of values into the staging registers: the holding registers are no longer
+cleared, and the core reads their full mark through a synchronizer of its own
+(R14). The outline is held as frozen: **270.108 um x 180.090 um =
+48,643.7 um2** (core 1.08 um inside each edge), where the netlist now sits at
+53.05% of the placeable area (the core less the macros grown by a 2 um halo).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 1 pixel per cycle | 1.0 | bench `workload`, r5 |
-| latency, every pixel and setting | at most 44, fixed | 31 | bench `workload`, r5 |
-| placed setup, func, SS, before the tree | at least -44 ps (5% of the period) | -61.2 ps (missed) | CI's placement, 70a09ff |
-| setup, func, SS with 5% OCV | no negative slack | +65.5 ps | sign-off, r5 |
-| hold, func, FF | no negative slack | +5.0 ps | sign-off, r5 |
-| setup and hold, shift (4 ns) | no negative slack | +415.8 / +5.0 ps | sign-off, r5 |
-| input delay, west port | 355 ps | constrained, met | sign-off, r5 |
-| output delay, east port | 400 ps | constrained, met | sign-off, r5 |
-| SLVT share | at most 28% of cells | 9.23% | `make check-vt`, r5 |
-| static IR drop | at most 3% per rail | VDD 1.52%, VSS 1.97% | sign-off, r5 |
-| signal layers | M1 to M7 | M2 to M7 used | sign-off routing, r5 |
-| stage balance after routing | spread at most 222 ps | 119.6 ps | `make check-stages`, r5 |
-| cloned registers recorded | fanout, slack before and after | runs/cloning.rst | r5 |
-| full scan, 16 chains | every chain shifts | 16 of 16 | `make check-scan`, r5 |
-| coverage | 90% lines and branches | 99.4% / 99.2% | sign-off, r5 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off, r5 |
-| utilization, plan's measure | 53% at the outline | 53.0% | floorplan, r5 |
-| placed cells (N_GREEN = 9) | about 28,000 planned, at most 56,000 | 27,262 | sign-off, r5 |
-| DRC | no marker beyond a stock block's | none | sign-off, r5 |
-| LVS | clean | passes | sign-off, r5 |
+| throughput | 1 pixel per cycle | 1.0 | bench `workload`, r9 |
+| latency, every pixel and setting | at most 44, fixed | 31 | bench `workload`, r9 |
+| placed setup, func, SS, before the tree: the layout's placement | at least -44 ps (5% of the period) | +19.6 ps | r9 trial, 6eefec6 (runs/r9_sign_off.rst) |
+| placed setup, as above: CI's placement (no clone stage) | at least -44 ps | +18.9 ps | r9 trial, 6eefec6 |
+| setup, func, SS with 5% OCV | no negative slack | +47.4 ps | sign-off, r9 |
+| hold, func, FF | no negative slack | +6.5 ps | sign-off, r9 |
+| setup and hold, shift (4 ns) | no negative slack | +691.8 / +6.5 ps | sign-off, r9 |
+| input delay, west port | 355 ps | constrained, met | sign-off, r9 |
+| output delay, east port | 400 ps | constrained, met | sign-off, r9 |
+| SLVT share | at most 28% of cells | 10.59% | `make check-vt`, r9 |
+| static IR drop | at most 3% per rail | VDD 1.74%, VSS 1.97% | sign-off, r9 |
+| signal layers | M1 to M7 | M2 to M7 used | sign-off routing, r9 |
+| stage balance after routing | spread at most 222 ps | 148.4 ps | `make check-stages`, r9 |
+| cloned registers recorded | fanout, slack before and after | runs/cloning.rst | r9 |
+| full scan, 16 chains | every chain shifts | 16 of 16 | `make check-scan`, r9 |
+| coverage | 90% lines and branches | 99.4% / 99.2% | sign-off, r9 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off, r9 |
+| outline | frozen 270.108 x 180.090 um | as frozen, goals pass | sign-off, r9 |
+| utilization, plan's measure | 53% at the outline | 53.05% | floorplan, r9 |
+| placed cells (N_GREEN = 9) | about 28,000 planned, at most 56,000 | 29,274 | sign-off, r9 |
+| DRC | no marker beyond a stock block's | none | sign-off, r9 |
+| LVS | clean | passes | sign-off, r9 |
 
 The planned size is about 28,000 placed cells at N_GREEN = 9, the largest
 accepted value: the requirements' estimate of 50,000 was corrected to the
 count measured at the first placements (runs/p1_p2_first_placement.rst), and
-no logic was added to reach a size. Figures marked r5 come from the run
-of the commit given in runs/README.rst, and the sign-off output's verdicts
-and items are in runs/r5_signoff_excerpt.txt.
+no logic was added to reach a size. The runs and their commits are in
+runs/README.rst. The placed figures come from the placement stages of the same
+flow and outline as r9: the layout continues from the placement with the clone
+stage, and CI places without it.
 
 ## Open items
 
-* **DRC windows**: the deck checks 107 of the die's 532 windows, so markers in
-  the other windows are not counted. Two more draws of 107 windows on r5's
-  GDS (`--only drc` with seeds 2 and 3) found no marker either; the windows
-  that no draw reached are not checked.
+* **DRC windows**: the deck checks 107 of the die's 532 windows per draw, so
+  markers in the other windows are not counted. Three draws on r5's GDS found
+  none; r9's GDS had one draw (the default seed).
 * **Surviving mutants**: the five survivors of the sign-off mutant check are
-  each argued invisible at the ports, none by proof. The one in
-  `dms_line_port.sv:110` flips only the enable of an odd port's waiting
-  address, which then holds the previous column's address, the same word for
-  an odd column. Two hand-made faults of the settings fetch after a core reset
-  (no wait for the acknowledge to fall, an acknowledge synchronizer that
-  resets low) pass every run, because a second transfer still ends before the
-  first accepted cycle. See doc/verification.rst.
+  each argued invisible at the ports and to the transfer assertions, none by
+  proof (doc/verification.rst). The two hand-made faults of the settings fetch
+  after a core reset now fail the transfer assertion `request_rise` in every
+  run, and the first also fails at the ports.
+* **Transfer assertions outside the sign-off bench**: the sign-off command
+  refuses a bench that reaches inside the design, so the assertions on the
+  settings transfer run in `make bench` (and `make ci`) only, and do not count
+  in the command's bench, coverage or mutant figures.
+* **Crossing timing**: the testbench runs the clock crossings at one phase
+  without metastability, so the settings crossing's behaviour when the
+  acknowledge and full-mark synchronizers resolve a cycle apart rests on the
+  design's argument and the constraints, not on a simulation. The failing case
+  of R14 (a second update one edge behind the first) is not simulated.
+* **Routed setup** is +47.4 ps, 18.1 ps below r5 and 5.4 ps below the same RTL
+  without the placed-timing changes. The worst path crosses two units' gated
+  clock branches with the launch clock 49 ps late (runs/r9_sign_off.rst).
 * **Clock tree**: built by the tree builder from the north edge with a 30 ps
   skew bound and the SRAM clocks hung 50 ps ahead, not as a hand-placed trunk
-  with one branch per channel; its shape follows the sinks in the band and the
-  channels.
-* **Placed setup before the tree** is -61.2 ps in CI's placement of commit
-  70a09ff, beyond the plan's -44 ps (5% of the period), after the one-line
-  RTL change of the second review moved the placement (it was -41.7 ps at
-  a2f260f). The worst path runs from a window register
-  (`u_window.s24_sites`, an SDFHx1 with a 215 ps output slew) into the
-  vertical gradient of `u_direction`, and legalization costs it about 18 ps.
-  A trial that let repair upsize LVT scan flops reached -48.7 ps and was not
-  taken. The routed layout meets setup by 65.5 ps.
-* **Hold at FF** is thin (+5.0 ps, on a scan path) and rests on the kit's one
-  set of RC rules.
+  with one branch per channel. The spread between gated branches moves by
+  about 25 ps from one placement to the next.
+* **Hold at FF** is thin (+6.5 ps, on a scan path into the fused line
+  buffer's forwarding registers) and rests on the kit's one set of RC rules.
 * **IR drop** is the block's own, fed at its M9 pins; the chip grid's drop
-  comes on top. SRAM timing and power rest on the kit's typical-only SRAM
-  views and are estimates.
+  comes on top (doc/integration.rst). SRAM timing and power rest on the kit's
+  typical-only SRAM views and are estimates.
 * **North band** is 11.3 um high, not the 24 um first planned for 50,000
   cells, because the design holds about 28,000.
 
