@@ -7,11 +7,11 @@ page gives what the chip integration needs beyond the interface description
 (doc/interface.rst), which defines the ports, the ring registers and the
 protocol.
 
-Every figure below names the run that made it. Run r6 is the layout built from
-commit 070c9ea in ``build/flow``, with the views that ``make handoff`` wrote
-from it. The figures of the release run will replace those of r6 in the same
-tables. Figures that rest on the kit's typical-only SRAM views are marked as
-estimates.
+Every figure below names the run that made it. Run r9 is the signed-off
+layout that is handed off (runs/r9_sign_off.rst). It was built from a clean
+checkout of commit e4c818d, and its views are those that ``make handoff``
+wrote from it. Figures that rest on the kit's typical-only SRAM views are
+marked as estimates.
 
 Hand-off views
 --------------
@@ -50,10 +50,10 @@ edge toward the tone mapper.
 =================  ======================  ======
 item               value                   run
 =================  ======================  ======
-die                270.162 x 180.090 um    r6
-area               48,653.5 um2            r6
-origin             (0, 0), lower left      r6
-core inset         1.08 um on every side   r6
+die                270.108 x 180.090 um    r9
+area               48,643.7 um2            r9
+origin             (0, 0), lower left      r9
+core inset         1.08 um on every side   r9
 =================  ======================  ======
 
 Pins
@@ -61,7 +61,7 @@ Pins
 
 Every signal pin is a shape 0.084 um deep and 0.024 um wide on the die edge,
 0.96 um from its neighbours within a group. The LEF gives the exact
-positions, and the table below gives their spans (run r6).
+positions, and the table below gives their spans (run r9).
 
 =====================================  =====  =====  ==============================
 pins                                   edge   layer  span (um)
@@ -70,13 +70,13 @@ pins                                   edge   layer  span (um)
 ``in_sof``, ``in_valid``
 ``out_b``, ``out_eol``, ``out_g``,     east   M4     y 66.060 to 114.060
 ``out_r``, ``out_sof``, ``out_valid``
-``ring_clk``, ``ring_rst_n``,          north  M5     x 126.924 to 133.644
+``ring_clk``, ``ring_rst_n``,          north  M5     x 126.876 to 133.596
 ``ring_sdi``, ``ring_shift``,
 ``ring_update``, ``ring_sdo``,
 ``scan_in[15]``, ``scan_out[15]``
-``clk``, ``rst_n``                     north  M5     x 134.604, 135.564
-``scan_en``, ``test_mode``             north  M5     x 136.524, 137.484
-``scan_in[14:0]``, ``scan_out[14:0]``  north  M5     x 12.108 to 256.956, chain 0
+``clk``, ``rst_n``                     north  M5     x 134.556, 135.516
+``scan_en``, ``test_mode``             north  M5     x 136.476, 137.436
+``scan_in[14:0]``, ``scan_out[14:0]``  north  M5     x 12.108 to 256.908, chain 0
                                                      westmost, each chain's
                                                      ``scan_out`` 0.96 um east of
                                                      its ``scan_in``
@@ -107,8 +107,8 @@ stacks down to the M1 rails in every channel and strip.
 =====  =====  ======  =====================================  =================  ======
 net    layer  straps  widths                                 extent (y, um)     run
 =====  =====  ======  =====================================  =================  ======
-VDD    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.071 to 179.050   r6
-VSS    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.040 to 179.019   r6
+VDD    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.071 to 179.050   r9
+VSS    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.040 to 179.019   r9
 =====  =====  ======  =====================================  =================  ======
 
 Power and IR drop
@@ -124,10 +124,10 @@ drop are estimates.
 ===========================================  ============  ======
 figure                                       value         run
 ===========================================  ============  ======
-total power (estimate)                       76.97 mW      r6
-of which SRAM macros (estimate)              56.75 mW      r6
-of which standard cells                      20.22 mW      r6
-current on VDD, and back on VSS (estimate)   110 mA        r6
+total power (estimate)                       77.08 mW      r9
+of which SRAM macros (estimate)              56.74 mW      r9
+of which standard cells                      20.34 mW      r9
+current on VDD, and back on VSS (estimate)   110 mA        r9
 ===========================================  ============  ======
 
 The rail current is the total power over the 0.7 V supply. Both copies of the
@@ -136,21 +136,22 @@ block draw it, so the chip grid carries twice this current to the two blocks.
 The specification allows a static drop of 3% on each rail. The drops of the
 block and of the chip grid add, so the limit is shared out between the levels.
 The block's drop is measured from its M9 pins, which are taken as ideal
-sources, to every cell and macro pin. The block takes 2.5% of each rail, which
-covers its measured drop, and the chip grid keeps the remaining 0.5% (3.5 mV
-at 0.7 V) from its bumps to the block's M9 pins, with both blocks drawing
-their current.
+sources, to every cell and macro pin. The block takes 2.0% of each rail, which
+covers its measured drop, and the chip grid keeps the remaining 1.0% (7 mV at
+0.7 V) from its bumps to the block's M9 pins, with both blocks drawing their
+current.
 
 =====  ======================  ===========  ===========  ======
 rail   block drop (estimate)   block share  chip share   run
 =====  ======================  ===========  ===========  ======
-VDD    2.31% (16.2 mV)         2.5%         0.5%         r6
-VSS    2.42% (17.0 mV)         2.5%         0.5%         r6
+VDD    1.74% (12.2 mV)         2.0%         1.0%         r9
+VSS    1.97% (13.8 mV)         2.0%         1.0%         r9
 =====  ======================  ===========  ===========  ======
 
-The worst VDD drop is at a clock buffer near the east edge (260.4, 111.5 um)
-and the worst VSS drop at a cell by the east pins (268.8, 76.7 um), so the
-chip grid should feed the straps at the east end of the block well.
+The VSS drop comes within 0.3 mV of the block's share (14.0 mV). The worst
+VDD drop is at a hold buffer near the east edge (260.1, 80.2 um) and the worst
+VSS drop at an inverter on the east edge, below the east pins (268.8, 49.1 um),
+so the chip grid should feed the straps at the east end of the block well.
 
 Clocks
 ------
@@ -172,10 +173,10 @@ registers on purpose (doc/physical.rst, Timing budgets).
 clock     corner  insertion     registers,  register  SRAM macros   run
                   min, max      mean        spread
 ========  ======  ============  ==========  ========  ============  ======
-clk       SS      232.4, 339.3  307.5       47.4      239.2, 269.0  r6
-clk       FF      142.5, 195.8  182.5       24.3      146.2, 158.5  r6
-ring_clk  SS      223.4, 244.1  238.6       8.6       none          r6
-ring_clk  FF      130.6, 144.3  139.4       8.1       none          r6
+clk       SS      240.0, 338.3  309.8       43.1      246.7, 279.2  r9
+clk       FF      138.1, 199.9  183.9       25.5      141.6, 163.5  r9
+ring_clk  SS      215.7, 243.2  238.2       14.7      none          r9
+ring_clk  FF      127.1, 140.1  136.6       6.9       none          r9
 ========  ======  ============  ==========  ========  ============  ======
 
 Figures are in ps. The insertion range runs from the earliest arrival at any
@@ -188,13 +189,13 @@ port paths against their mean arrival, from which the port budgets count.
 ============================  =======  =======  =======  ======
 sign-off clock figure         SS       TT       FF       run
 ============================  =======  =======  =======  ======
-clk mean arrival, port regs   300.5    223.5    179.8    r6
-clk port register skew        19.9     15.0     12.5     r6
-ring_clk port register skew   6.9      4.6      5.0      r6
-clock slew, worst pin                  26.2              r6
+clk mean arrival, port regs   301.1    223.9    180.2    r9
+clk port register skew        28.9     21.7     17.1     r9
+ring_clk port register skew   3.1      2.3      2.1      r9
+clock slew, worst pin                  27.0              r9
 ============================  =======  =======  =======  ======
 
-The sign-off command's clock skew figure for run r6 is 49.4 ps.
+The sign-off command's clock skew figure for run r9 is 47.0 ps.
 
 Resets
 ------
@@ -223,7 +224,7 @@ The first frame after a core reset must start with ``in_sof`` no earlier than
 ``E0 + 128``. The top may drive both resets from any clock or none, because
 each release passes through a synchronizer. Inside the block the constraints bound
 the wire from ``rst_n`` to its synchronizer to 444 ps and from ``ring_rst_n``
-to 5 ns, and sign-off of run r6 gives the release a recovery slack of +293 ps
+to 5 ns, and sign-off of run r9 gives the release a recovery slack of +278 ps
 at SS.
 
 Configuration ring
@@ -272,27 +273,27 @@ see the clock later.
 =====================  ========  =========  ========  =========  ======
 inputs (ps)            setup SS  hold SS    setup FF  hold FF    run
 =====================  ========  =========  ========  =========  ======
-``in_*``               -13.0     218.4      -16.5     135.2      r6
-``ring_sdi``,          18.9      161.0      6.3       101.7      r6
+``in_*``               1.7       232.7      -6.5      146.1      r9
+``ring_sdi``,          57.8      156.6      31.0      97.5       r9
 ``ring_shift``,
 ``ring_update``
-``scan_in[14:0]``      -73.5     237.0      -62.0     144.0      r6
-``scan_in[15]``        -29.6     119.8      -35.9     81.7       r6
+``scan_in[14:0]``      -55.2     228.2      -56.4     141.9      r9
+``scan_in[15]``        -89.9     162.6      -57.8     98.2       r9
 =====================  ========  =========  ========  =========  ======
 
 =====================  ===============  ===============  ======
 outputs (ps)           clock to output  clock to output  run
                        at SS            at FF
 =====================  ===============  ===============  ======
-``out_*``              361.4 to 541.2   211.5 to 301.3   r6
-``ring_sdo``           373.6 to 435.5   226.8 to 259.8   r6
-``scan_out[14:0]``     367.1 to 513.5   214.0 to 293.0   r6
-``scan_out[15]``       326.4 to 377.8   183.1 to 210.3   r6
+``out_*``              372.4 to 575.7   215.8 to 325.0   r9
+``ring_sdo``           388.0 to 456.3   214.6 to 245.5   r9
+``scan_out[14:0]``     363.6 to 516.6   215.8 to 291.1   r9
+``scan_out[15]``       346.5 to 400.6   192.5 to 221.0   r9
 =====================  ===============  ===============  ======
 
-Against the budgets, sign-off of run r6 gives the outputs a setup slack of
-+259.5 ps at SS (``out_valid``) and a hold slack of +36.3 ps at FF
-(``out_g[9]``). The inputs' hold times of up to 237 ps are met because the
+Against the budgets, sign-off of run r9 gives the outputs a setup slack of
++228.9 ps at SS (``out_valid``) and a hold slack of +42.7 ps at FF
+(``out_r[5]``). The inputs' hold times of up to 233 ps are met because the
 budgets count from the mean register arrival. A top that launches the pixel
 inputs from registers clocked well before the block's registers will miss
 hold, so the tree of the front end and the tone mapper must be balanced to
@@ -301,7 +302,7 @@ the block's insertion delay.
 Note that the models' setup and hold times already carry the block's 5%
 derates, while their clock to output does not and takes the derates that the
 top sets. A top that times the models without the specification's 5% cell
-derates sees every clock to output about 5% too early (25 ps at SS on
+derates sees every clock to output about 5% too early (27 ps at SS on
 ``out_*``). ``rst_n`` and ``ring_rst_n`` have a setup arc in the models for
 their release bound and no hold arc. ``scan_en`` and ``test_mode`` have no
 arcs, because the functional mode holds them low.
@@ -315,13 +316,13 @@ output, so a chain of odd length gives its data out inverted. In functional
 mode each ``scan_out`` follows the last flop of its chain, so the top must not
 use it there.
 
-==========================  ========  =======  ========  ======
-chains                      domain    length   output    run
-==========================  ========  =======  ========  ======
-0 to 2, 4 to 10, 12 to 14   clk       408      as in     r6
-3 and 11                    clk       407      inverted  r6
-15                          ring_clk  519      inverted  r6
-==========================  ========  =======  ========  ======
+==============================  ========  =======  ========  ======
+chains                          domain    length   output    run
+==============================  ========  =======  ========  ======
+0, 1, 3 to 6, 8 to 11, 13, 14   clk       409      inverted  r9
+2, 7 and 12                     clk       408      as in     r9
+15                              ring_clk  519      inverted  r9
+==============================  ========  =======  ========  ======
 
 The models leave the shift mode out. The top times it with the block's
 netlist and parasitics read flat into the chip's netlist (``dms.v`` and
@@ -331,7 +332,7 @@ libraries of one corner in each session, at SS and at FF. The block was
 signed off in shift mode against ``dms_shift.sdc``, which gives every port
 2 ns outside the block on each side, so a top that keeps its scan wiring and
 tester paths inside these 2 ns needs no more from the block. Sign-off of run
-r6 gives the shift mode a setup slack of +686.7 ps at SS and a hold slack of
+r9 gives the shift mode a setup slack of +691.8 ps at SS and a hold slack of
 +6.5 ps at FF. The hold margin inside the block is thin in both modes, so flat
 timing at the top with the chip's clock tree is where it is confirmed.
 
@@ -390,7 +391,7 @@ Checks of the views
 
 ``make handoff`` runs the checks below on every run, and each check must also
 fail on a bad copy of its view. Once the layout exists, the whole target takes
-about 70 s.
+about 80 s.
 
 ===========  ================================================  ===================================
 view         compared                                          bad copy that must fail
@@ -422,9 +423,10 @@ every output group and of ``out_valid``, ``out_r[0]`` and ``ring_sdo``, and
 the earliest and latest insertion delay of both clocks, 32 figures at each
 corner. The tolerance is 3 ps. A model differs from the routed block only
 where the top's slew or load falls between the points of its tables, which at
-the specification's driver and load gave at most 0.7 ps in run r6. Leaving
-out the 5% derates moves a clock to output by 17 ps or more, and the FF model
-read at SS moves every figure by 5.7 ps or more, so 3 ps separates these
+the specification's driver and load gave at most 1.3 ps in run r9 (the
+``ring_clk`` insertion delay at SS). Leaving out the 5% derates moves a clock
+to output by 18 ps or more at SS and 9.6 ps or more at FF, and the FF model
+read at SS moves every figure by 5.1 ps or more, so 3 ps separates these
 faults from interpolation and stays below the 8 ps hold uncertainty.
 
 Signal wires are taken along their centre lines and supply wires with their
