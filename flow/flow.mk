@@ -30,10 +30,12 @@ FINAL_GDS = $(FLOW_DIR)/final/$(DESIGN_TOP).gds
 CLONE_SCRIPT ?= $(wildcard $(FLOW_ROOT)/clone.tcl)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# stage hashes: a stage reruns only when its own files, its settings or an earlier stage change
+# stage hashes: a stage reruns only when its own files, its settings or an earlier stage change;
+# the settings are read when the recipe runs, after every makefile is in, because some are set
+# in files included after this one and would read empty here at the top level only
 define stage_hash
 $(STAMPS)/$(1).hash: $(if $(2),$(STAMPS)/$(2).hash) FORCE | $(STAMPS)
-	@{ $(if $(2),cat $(STAMPS)/$(2).hash;) sha256sum $(3); echo '$(foreach name,$(4),$(name)=$($(name)))'; } \
+	@{ $(if $(2),cat $(STAMPS)/$(2).hash;) sha256sum $(3); echo '$$(foreach name,$(4),$$(name)=$$($$(name)))'; } \
 	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
