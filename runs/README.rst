@@ -163,6 +163,26 @@ the table.
      - 0
      - 29,274
      - 48,644
+   * - r10 (release candidate)
+     - a07db3c
+     - GDS from a clean checkout, make signoff, make handoff, --release: all PASS
+     - +47.4
+     - 0
+     - +6.5
+     - none short
+     - 0
+     - 29,274
+     - 48,644
+   * - r11 (release 1.0)
+     - 0255c87
+     - GDS from a clean checkout, make signoff, make handoff, --release: all PASS
+     - +47.4
+     - 0
+     - +6.5
+     - none short
+     - 0
+     - 29,274
+     - 48,644
 
 Records
 -------
@@ -186,5 +206,7 @@ Records
   wider than the frozen outline, and its fix.
 * r9_sign_off.rst: the seventh whole sign-off, SIGNOFF PASS, the layout that
   is handed off.
+* r10_r11_release.rst: the release runs from clean checkouts, with their
+  times, and the build fault that r10 showed.
 * cloning.rst and stage_report.txt: written by ``make clone-record`` and
   ``make check-stages`` with ``RECORD=1`` on run r9.

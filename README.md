@@ -15,15 +15,22 @@ clock and take effect at start of frame.
 
 ## Status
 
-The design is **signed off**. The whole sign-off of the layout (run r9,
-commit e4c818d, built from a clean checkout) ends **SIGNOFF PASS**: 28 checks
-pass, among them the locked outline goals, and frozen, antenna, rebuilt,
-levels, faults and record have nothing to judge. The project's own checks
-(stage balance, Vt mix, clock skew by region, hold into the macros, scan shift
-through all 16 chains, the four-state reset check) and the hand-off views with
-their checks passed on the same layout. `signoff/pending` is empty. Run r9 is
-recorded in runs/r9_sign_off.rst, with the command's verdicts and items in
-runs/r9_signoff_excerpt.txt.
+**Release 1.0** is commit 0255c87 (tag `v1.0`), and it is **signed off**.
+`make signoff` from a clean checkout of that commit, with an empty build
+folder, rebuilt the block to GDS and ended **SIGNOFF PASS** (29 checks, the
+record check among them, which compared its figures with runs/signoff.csv),
+and the project's own checks and `make handoff` passed; `signoff run
+--release` on the same layout also ended SIGNOFF PASS (run r11,
+runs/r10_r11_release.rst). The release notes are in doc/release_notes.rst, the
+notes for chip integration in doc/integration.rst, and the tools with their
+versions and the step that each runs in tools/README.rst.
+
+The figures below were first measured by run r9 (commit e4c818d), the whole
+sign-off of the layout that 1.0 carries, and the release run r11 gave the same
+figures (its report differs from r9's only in the simulator's run time). That run ends **SIGNOFF PASS** with 28 checks passed, among them the
+locked outline goals; frozen, antenna, rebuilt, levels, faults and record have
+nothing to judge there. `signoff/pending` is empty. The sign-off output's
+verdicts and items are in runs/r9_signoff_excerpt.txt.
 
 **RTL freeze** was declared at commit 6ed490d with the outline below. Two RTL
 changes followed it, each for a finding: commit 526f2b0 raises `out_eol` on
@@ -37,28 +44,28 @@ cleared, and the core reads their full mark through a synchronizer of its own
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 1 pixel per cycle | 1.0 | bench `workload`, r9 |
-| latency, every pixel and setting | at most 44, fixed | 31 | bench `workload`, r9 |
+| throughput | 1 pixel per cycle | 1.0 | bench `workload`, r9 and r11 |
+| latency, every pixel and setting | at most 44, fixed | 31 | bench `workload`, r9 and r11 |
 | placed setup, func, SS, before the tree: the layout's placement | at least -44 ps (5% of the period) | +19.6 ps | r9 trial, 6eefec6 (runs/r9_sign_off.rst) |
 | placed setup, as above: CI's placement (no clone stage) | at least -44 ps | +18.9 ps | r9 trial, 6eefec6 |
-| setup, func, SS with 5% OCV | no negative slack | +47.4 ps | sign-off, r9 |
-| hold, func, FF | no negative slack | +6.5 ps | sign-off, r9 |
-| setup and hold, shift (4 ns) | no negative slack | +691.8 / +6.5 ps | sign-off, r9 |
-| input delay, west port | 355 ps | constrained, met | sign-off, r9 |
-| output delay, east port | 400 ps | constrained, met | sign-off, r9 |
-| SLVT share | at most 28% of cells | 10.59% | `make check-vt`, r9 |
-| static IR drop | at most 3% per rail | VDD 1.74%, VSS 1.97% | sign-off, r9 |
-| signal layers | M1 to M7 | M2 to M7 used | sign-off routing, r9 |
-| stage balance after routing | spread at most 222 ps | 148.4 ps | `make check-stages`, r9 |
-| cloned registers recorded | fanout, slack before and after | runs/cloning.rst | r9 |
-| full scan, 16 chains | every chain shifts | 16 of 16 | `make check-scan`, r9 |
-| coverage | 90% lines and branches | 99.4% / 99.2% | sign-off, r9 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off, r9 |
-| outline | frozen 270.108 x 180.090 um | as frozen, goals pass | sign-off, r9 |
-| utilization, plan's measure | 53% at the outline | 53.05% | floorplan, r9 |
-| placed cells (N_GREEN = 9) | about 28,000 planned, at most 56,000 | 29,274 | sign-off, r9 |
-| DRC | no marker beyond a stock block's | none | sign-off, r9 |
-| LVS | clean | passes | sign-off, r9 |
+| setup, func, SS with 5% OCV | no negative slack | +47.4 ps | sign-off, r9 and r11 |
+| hold, func, FF | no negative slack | +6.5 ps | sign-off, r9 and r11 |
+| setup and hold, shift (4 ns) | no negative slack | +691.8 / +6.5 ps | sign-off, r9 and r11 |
+| input delay, west port | 355 ps | constrained, met | sign-off, r9 and r11 |
+| output delay, east port | 400 ps | constrained, met | sign-off, r9 and r11 |
+| SLVT share | at most 28% of cells | 10.59% | `make check-vt`, r9 and r11 |
+| static IR drop | at most 3% per rail | VDD 1.74%, VSS 1.97% | sign-off, r9 and r11 |
+| signal layers | M1 to M7 | M2 to M7 used | sign-off routing, r9 and r11 |
+| stage balance after routing | spread at most 222 ps | 148.4 ps | `make check-stages`, r9 and r11 |
+| cloned registers recorded | fanout, slack before and after | runs/cloning.rst | r9 and r11 |
+| full scan, 16 chains | every chain shifts | 16 of 16 | `make check-scan`, r9 and r11 |
+| coverage | 90% lines and branches | 99.4% / 99.2% | sign-off, r9 and r11 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off, r9 and r11 |
+| outline | frozen 270.108 x 180.090 um | as frozen, goals pass | sign-off, r9 and r11 |
+| utilization, plan's measure | 53% at the outline | 53.05% | floorplan, r9 and r11 |
+| placed cells (N_GREEN = 9) | about 28,000 planned, at most 56,000 | 29,274 | sign-off, r9 and r11 |
+| DRC | no marker beyond a stock block's | none | sign-off, r9 and r11 |
+| LVS | clean | passes | sign-off, r9 and r11 |
 
 The planned size is about 28,000 placed cells at N_GREEN = 9, the largest
 accepted value: the requirements' estimate of 50,000 was corrected to the
@@ -71,8 +78,9 @@ stage, and CI places without it.
 ## Open items
 
 * **DRC windows**: the deck checks 107 of the die's 532 windows per draw, so
-  markers in the other windows are not counted. Three draws on r5's GDS found
-  none; r9's GDS had one draw (the default seed).
+  markers in the other windows are not counted. Three draws on r9's GDS (the
+  default seed, 2 and 3) found none; windows that no draw reached are not
+  checked.
 * **Surviving mutants**: the five survivors of the sign-off mutant check are
   each argued invisible at the ports and to the transfer assertions, none by
   proof (doc/verification.rst). The two hand-made faults of the settings fetch
