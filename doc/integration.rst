@@ -10,8 +10,10 @@ protocol.
 Every figure below names the run that made it. Run r9 is the signed-off
 layout that is handed off (runs/r9_sign_off.rst). It was built from a clean
 checkout of commit e4c818d, and its views are those that ``make handoff``
-wrote from it. Figures that rest on the kit's typical-only SRAM views are
-marked as estimates.
+wrote from it. Release 1.0 (commit 0255c87, run r11) rebuilt the same layout,
+with the same DEF and the same sign-off figures (runs/r10_r11_release.rst).
+Figures that rest on the kit's typical-only SRAM views are marked as
+estimates.
 
 Hand-off views
 --------------
