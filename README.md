@@ -27,10 +27,19 @@ versions and the step that each runs in tools/README.rst.
 
 The figures below were first measured by run r9 (commit e4c818d), the whole
 sign-off of the layout that 1.0 carries, and the release run r11 gave the same
-figures (its report differs from r9's only in the simulator's run time). That run ends **SIGNOFF PASS** with 28 checks passed, among them the
-locked outline goals; frozen, antenna, rebuilt, levels, faults and record have
-nothing to judge there. `signoff/pending` is empty. The sign-off output's
-verdicts and items are in runs/r9_signoff_excerpt.txt.
+figures (its report differs from r9's only in the simulator's run time). Run
+r9 ends **SIGNOFF PASS** with 28 checks passed, among them the locked outline
+goals; frozen, antenna, rebuilt, levels, faults and record have nothing to
+judge there, since r9 wrote the record that r11 compared against.
+`signoff/pending` is empty. The sign-off output's verdicts and items are in
+runs/r9_signoff_excerpt.txt and runs/r11_release_excerpt.txt.
+
+Closed since the layout of run r5: a ring reset can no longer load a mix of
+values into the staging registers (R14); the two hand-made faults of the
+settings fetch are caught by the transfer assertions; placed setup is within
+the plan's 5% of the period in both placements (it was -61.2 ps in CI's
+placement of r5's commit); the floorplan holds the frozen outline; and every
+hand-off view is checked against the layout or the routed block's timing.
 
 **RTL freeze** was declared at commit 6ed490d with the outline below. Two RTL
 changes followed it, each for a finding: commit 526f2b0 raises `out_eol` on
@@ -121,7 +130,7 @@ stage, and CI places without it.
 | `flow/` | layout stages (Tcl, Python for floorplan, pins and GDS) and their settings |
 | `scripts/` | the project's own checks of targets that the sign-off command does not measure |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, physical design, integration, verification, model, design review |
+| `doc/` | specification, interface, physical design, integration, verification, model, design review, release notes |
 | `runs/` | table of layout runs, a record of each run that decided something, the cloning record and stage report |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with versions |
 
