@@ -40,18 +40,18 @@ Hand-off views
 (doc/integration.rst, Checks of the views). ``make signoff`` builds them as
 part of its own checks. No view is committed.
 
-================  ==========================================================
-view              content
-================  ==========================================================
-``dms.gds``       layout, with the kit's cells and SRAM macros merged
-``dms.lef``       abstract: outline, pins, obstructions, M9 supply pins
-``dms.v``         final netlist
-``dms_SS.spef``   parasitics of the routed block
-``dms_SS.lib``    timing model at SS, functional mode
-``dms_FF.lib``    timing model at FF, functional mode
-``dms_func.sdc``  constraints of the functional mode
-``dms_shift.sdc`` constraints of the scan shift mode
-================  ==========================================================
+==================  ==========================================================
+view                content
+==================  ==========================================================
+``dms.gds``         layout, with the kit's cells and SRAM macros merged
+``dms.lef``         abstract: outline, pins, obstructions, M9 supply pins
+``dms.v``           final netlist
+``dms_SS.spef``     parasitics of the routed block
+``dms_SS.lib``      timing model at SS, functional mode
+``dms_FF.lib``      timing model at FF, functional mode
+``dms_func.sdc``    constraints of the functional mode
+``dms_shift.sdc``   constraints of the scan shift mode
+==================  ==========================================================
 
 Figures
 ~~~~~~~

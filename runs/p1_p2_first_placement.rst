@@ -50,11 +50,11 @@ die, so the pair channels hold only 6.4 um of rows and the north band is
 11.6 um high, not the plan's 24 um. Utilization by the plan's measure after
 repair (p2, from flow/report_regions.py):
 
-======  ======  ======  ======  ======  ======  ======  ======  ======
-west    raw 0   raw 1   raw 2   motion  fused 0 fused 1 east    band
-======  ======  ======  ======  ======  ======  ======  ======  ======
-45.1    58.0    64.7    58.9    45.2    58.7    57.8    56.3    56.4
-======  ======  ======  ======  ======  ======  ======  ======  ======
+=======  =======  =======  =======  =======  =======  =======  =======  =======
+west     raw 0    raw 1    raw 2    motion   fused 0  fused 1  east     band
+=======  =======  =======  =======  =======  =======  =======  =======  =======
+45.1     58.0     64.7     58.9     45.2     58.7     57.8     56.3     56.4
+=======  =======  =======  =======  =======  =======  =======  =======  =======
 
 Every region stays under the plan's 65%.
 

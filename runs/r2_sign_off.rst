@@ -21,21 +21,21 @@ Verdict excerpt::
 Crossings and record failed only on pending rows that had nothing left under
 them. Both rows were removed, which leaves drc as the one open check.
 
-================================  ==========  ==========
-figure                            r1          r2
-================================  ==========  ==========
-setup slack, func SS (ps)         +23.7       +31.6
-hold slack, func FF (ps)          +9.1        +6.6
-setup slack, shift SS (ps)        +422.6      +434.1
-clock skew (ps)                   46.1        47.0
-port skew (ps)                    22.4        30.5
-clock slew at TT (ps)             26.9        27.9
-placed cells                      29,112      29,293
-IR drop VDD / VSS (%)             not run     1.80 / 2.93
-power on the workload (mW)        not run     76.8
-DRC markers (non-stock rules)     41,156      73
-router violations                 0           0
-================================  ==========  ==========
+================================  ============  ============
+figure                            r1            r2
+================================  ============  ============
+setup slack, func SS (ps)         +23.7         +31.6
+hold slack, func FF (ps)          +9.1          +6.6
+setup slack, shift SS (ps)        +422.6        +434.1
+clock skew (ps)                   46.1          47.0
+port skew (ps)                    22.4          30.5
+clock slew at TT (ps)             26.9          27.9
+placed cells                      29,112        29,293
+IR drop VDD / VSS (%)             not run       1.80 / 2.93
+power on the workload (mW)        not run       76.8
+DRC markers (non-stock rules)     41,156        73
+router violations                 0             0
+================================  ============  ============
 
 The worst setup path runs from the window's mirrored sites to the center
 green sums of the direction unit (u_window.s24_sites to

@@ -18,23 +18,23 @@ Verdict excerpt::
           instances, both without a 5 nm M2 end-cap : 30nm'
     SIGNOFF OPEN dms (not signed off): 27 passed; open: drc
 
-================================  ==========  ==========
-figure                            r2          r3
-================================  ==========  ==========
-setup slack, func SS (ps)         +31.6       +44.3
-hold slack, func FF (ps)          +6.6        +2.9
-setup slack, shift SS (ps)        +434.1      +428.9
-clock skew (ps)                   47.0        55.2
-port skew (ps)                    30.5        24.9
-clock slew at TT (ps)             27.9        22.3
-placed cells                      29,293      28,431
-SLVT share (%)                    11.24       7.65
-IR drop VDD / VSS (%)             1.80 / 2.93 1.52 / 2.62
-power on the workload (mW)        76.8        76.9
-V1.S.3 markers                    73          22
-stage spread (ps, extracted)      115.6       127.8
-scan shift                        copies out  16 of 16
-================================  ==========  ==========
+================================  ============  ============
+figure                            r2            r3
+================================  ============  ============
+setup slack, func SS (ps)         +31.6         +44.3
+hold slack, func FF (ps)          +6.6          +2.9
+setup slack, shift SS (ps)        +434.1        +428.9
+clock skew (ps)                   47.0          55.2
+port skew (ps)                    30.5          24.9
+clock slew at TT (ps)             27.9          22.3
+placed cells                      29,293        28,431
+SLVT share (%)                    11.24         7.65
+IR drop VDD / VSS (%)             1.80 / 2.93   1.52 / 2.62
+power on the workload (mW)        76.8          76.9
+V1.S.3 markers                    73            22
+stage spread (ps, extracted)      115.6         127.8
+scan shift                        copies out    16 of 16
+================================  ============  ============
 
 The scan shift check passes on r3: 6,649 scan flops, the 24 register copies
 among them, shift through all 16 chains (chains 0 to 14 hold 408 or 409 flops

@@ -33,23 +33,23 @@ of the 5,980 rail via rows (``PDN_M2_END_CAP``). The pair then falls under
 V1.S.4, 27 nm with one end-cap, which it meets. The deck found no V1.S.3
 marker in its windows, and no new rule broke.
 
-================================  ==========  ==========
-figure                            r3          r4
-================================  ==========  ==========
-setup slack, func SS (ps)         +44.3       +59.3
-hold slack, func FF (ps)          +2.9        +4.6
-setup slack, shift SS (ps)        +428.9      +412.1
-clock skew (ps)                   55.2        51.3
-port skew (ps)                    24.9        33.8
-clock slew at TT (ps)             22.3        26.5
-placed cells                      28,431      27,373
-SLVT share (%)                    7.65        9.99
-IR drop VDD / VSS (%)             1.52 / 2.62 1.48 / 1.90
-power on the workload (mW)        76.9        77.0
-V1.S.3 markers                    22          0
-stage spread (ps, extracted)      127.8       114.8
-scan shift                        16 of 16    16 of 16
-================================  ==========  ==========
+================================  ============  ============
+figure                            r3            r4
+================================  ============  ============
+setup slack, func SS (ps)         +44.3         +59.3
+hold slack, func FF (ps)          +2.9          +4.6
+setup slack, shift SS (ps)        +428.9        +412.1
+clock skew (ps)                   55.2          51.3
+port skew (ps)                    24.9          33.8
+clock slew at TT (ps)             22.3          26.5
+placed cells                      28,431        27,373
+SLVT share (%)                    7.65          9.99
+IR drop VDD / VSS (%)             1.52 / 2.62   1.48 / 1.90
+power on the workload (mW)        76.9          77.0
+V1.S.3 markers                    22            0
+stage spread (ps, extracted)      127.8         114.8
+scan shift                        16 of 16      16 of 16
+================================  ============  ============
 
 The workload run is 92,788 cycles long in r4 against 84,596 in r3, because
 it now ends with four lines of a 2,048-wide frame, so the power figures are

@@ -23,24 +23,24 @@ Verdict excerpt (runs/r5_signoff_excerpt.txt)::
     PASS  drc          3 of 3 items passed, 668 s
     SIGNOFF PASS dms: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-================================  ==========  ==========
-figure                            r4          r5
-================================  ==========  ==========
-setup slack, func SS (ps)         +59.3       +65.5
-hold slack, func FF (ps)          +4.6        +5.0
-setup slack, shift SS (ps)        +412.1      +415.8
-clock skew (ps)                   51.3        50.1
-port skew (ps)                    33.8        32.5
-clock slew at TT (ps)             26.5        26.6
-placed cells                      27,373      27,262
-SLVT share (%)                    9.99        9.23
-IR drop VDD / VSS (%)             1.48 / 1.90 1.52 / 1.97
-power on the workload (mW)        77.0        76.9
-V1.S.3 markers                    0           0
-stage spread (ps, extracted)      114.8       119.6
-hold into the macros at FF (ps)   10.5        9.1
-supply wires below M8             on M2       none
-================================  ==========  ==========
+================================  ============  ============
+figure                            r4            r5
+================================  ============  ============
+setup slack, func SS (ps)         +59.3         +65.5
+hold slack, func FF (ps)          +4.6          +5.0
+setup slack, shift SS (ps)        +412.1        +415.8
+clock skew (ps)                   51.3          50.1
+port skew (ps)                    33.8          32.5
+clock slew at TT (ps)             26.5          26.6
+placed cells                      27,373        27,262
+SLVT share (%)                    9.99          9.23
+IR drop VDD / VSS (%)             1.48 / 1.90   1.52 / 1.97
+power on the workload (mW)        77.0          76.9
+V1.S.3 markers                    0             0
+stage spread (ps, extracted)      114.8         119.6
+hold into the macros at FF (ps)   10.5          9.1
+supply wires below M8             on M2         none
+================================  ============  ============
 
 The worst hold path at FF is a scan path in the ring
 (``u_ring.pending[78]`` to the SI of ``u_ring.holding_loaded``), with 5.0 ps.

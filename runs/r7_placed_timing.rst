@@ -74,18 +74,18 @@ placement to the next (39 ps in r6, 63 ps in r7a), and the repair behind the
 tree stopped at its 5 ps margin. The setup margin of that repair is now
 30 ps. Run r8 (runs/r8_sign_off.rst) is r7a with that margin.
 
-================================  ==========  ==========  ==========
-figure                            r6          r7a         r8
-================================  ==========  ==========  ==========
-placed setup, clone stage (ps)    -11.0       +13.5       +13.5
-placed setup, detail (ps)         -26.0       +8.7        +8.7
-placed setup, CI's placement      -14.5       +6.1        +6.1
-setup at global route, unrepaired -9.1        +30.2       +42.2
-setup at global route, repaired   +46.2       +22.3       +42.2
-sign-off setup, func SS (ps)      +53.9       +32.7       +56.5
-sign-off hold, func FF (ps)       +6.5        +7.0        +6.9
-SLVT share at routing (%)         10.7        6.9         8.8
-================================  ==========  ==========  ==========
+==================================  ==========  ==========  ==========
+figure                              r6          r7a         r8
+==================================  ==========  ==========  ==========
+placed setup, clone stage (ps)      -11.0       +13.5       +13.5
+placed setup, detail (ps)           -26.0       +8.7        +8.7
+placed setup, CI's placement        -14.5       +6.1        +6.1
+setup at global route, unrepaired   -9.1        +30.2       +42.2
+setup at global route, repaired     +46.2       +22.3       +42.2
+sign-off setup, func SS (ps)        +53.9       +32.7       +56.5
+sign-off hold, func FF (ps)         +6.5        +7.0        +6.9
+SLVT share at routing (%)           10.7        6.9         8.8
+==================================  ==========  ==========  ==========
 
 The CI column for r8 is the same placement as r7a's, since the margin acts
 only behind the tree. The r8 sign-off figures here come from the slack and

@@ -38,17 +38,17 @@ reports the utilization that it gives (53.05%). The same flow at that outline
 (run r9) passes routing and gives VDD 1.74% and VSS 1.97% in the sign-off
 command's power and IR checks.
 
-================================  ==========  ==========
-figure                            r8          r9 trial
-================================  ==========  ==========
-die (um)                          270.162     270.108
-                                  x 180.090   x 180.090
-sign-off setup, func SS (ps)      +56.5       +47.4
-sign-off hold, func FF (ps)       +6.9        +6.5
-V1 cut shorts with obstructions   3           0
-IR drop VDD / VSS (%)             2.37 / 3.11 1.74 / 1.97
-power on the workload (mW)        77.2        77.1
-================================  ==========  ==========
+================================  ============  ============
+figure                            r8            r9 trial
+================================  ============  ============
+die (um)                          270.162       270.108
+                                  x 180.090     x 180.090
+sign-off setup, func SS (ps)      +56.5         +47.4
+sign-off hold, func FF (ps)       +6.9          +6.5
+V1 cut shorts with obstructions   3             0
+IR drop VDD / VSS (%)             2.37 / 3.11   1.74 / 1.97
+power on the workload (mW)        77.2          77.1
+================================  ============  ============
 
 The r9 trial column comes from ``--only slack,electrical,routing`` and
 ``--only power,ir`` on the same commit's layout, ahead of its whole sign-off.

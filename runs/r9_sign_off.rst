@@ -15,23 +15,23 @@ Verdict excerpt (runs/r9_signoff_excerpt.txt)::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS dms: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-================================  ==========  ==========  ==========
-figure                            r5          r9 base     r9
-================================  ==========  ==========  ==========
-placed setup, detail (ps)         not kept    -17.3       +19.6
-placed setup, CI's placement      -61.2       not run     +18.9
-sign-off setup, func SS (ps)      +65.5       +52.8       +47.4
-sign-off hold, func FF (ps)       +5.0        +8.5        +6.5
-setup slack, shift SS (ps)        +415.8      not run     +691.8
-clock skew (ps)                   50.1        not run     47.0
-port skew (ps)                    32.5        not run     31.5
-placed cells                      27,262      not run     29,274
-SLVT share (%)                    9.23        not run     10.59
-IR drop VDD / VSS (%)             1.52 / 1.97 not run     1.74 / 1.97
-power on the workload (mW)        76.9        not run     77.1
-stage spread (ps, extracted)      119.6       104.3       148.4
-hold into the macros at FF (ps)   9.1         not run     11.5
-================================  ==========  ==========  ==========
+================================  ============  ============  ============
+figure                            r5            r9 base       r9
+================================  ============  ============  ============
+placed setup, detail (ps)         not kept      -17.3         +19.6
+placed setup, CI's placement      -61.2         not run       +18.9
+sign-off setup, func SS (ps)      +65.5         +52.8         +47.4
+sign-off hold, func FF (ps)       +5.0          +8.5          +6.5
+setup slack, shift SS (ps)        +415.8        not run       +691.8
+clock skew (ps)                   50.1          not run       47.0
+port skew (ps)                    32.5          not run       31.5
+placed cells                      27,262        not run       29,274
+SLVT share (%)                    9.23          not run       10.59
+IR drop VDD / VSS (%)             1.52 / 1.97   not run       1.74 / 1.97
+power on the workload (mW)        76.9          not run       77.1
+stage spread (ps, extracted)      119.6         104.3         148.4
+hold into the macros at FF (ps)   9.1           not run       11.5
+================================  ============  ============  ============
 
 The r9 base column is the same RTL and outline without the changes of r7a and
 the 30 ps margin (commit 070c9ea with the outline fix), judged with
