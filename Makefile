@@ -5,8 +5,8 @@ include scripts/checks.mk
 include scripts/scan.mk
 include flow/handoff.mk
 
-SIGNOFF_CONFIG = signoff/dms.toml
-SIGNOFF_OUT = build/signoff
+SIGNOFF_CONFIG = signoff/$(GRADE).toml
+SIGNOFF_OUT = $(GRADE_BUILD)/signoff
 
 .PHONY: all ci model-test cases bench signoff-function
 
@@ -21,11 +21,17 @@ ci: model-test signoff-function check-xprop bench
 model-test:
 	$(PYTHON) -m pytest -q tests
 
+# each grade's cases come from the model at its own core period, since the ratio of the core and
+# ring clocks decides which frame an update reaches
+GRADE_DESIGN.dms = design.json
+GRADE_DESIGN.dms_1200 = design_1200.json
+
 cases:
 	$(PYTHON) model/generate_cases.py
+	$(PYTHON) model/generate_cases.py --period-ns 0.8333 --out tests/cases/dms_1200
 
 bench:
-	bash tests/run_bench.sh
+	BENCH_DESIGN=$(GRADE_DESIGN.$(GRADE)) BENCH_BUILD=$(GRADE_BUILD)/bench bash tests/run_bench.sh
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -46,4 +52,4 @@ signoff-checks: final-checks check-scan check-xprop
 # the hand-off views come first, so that the checks of the routed layout read its extracted SPEF
 final-checks: handoff
 	$(MAKE) -k check-stages check-vt check-clocks check-macro-hold check-regions CHECK_STAGE=final/dms \
-	  CHECK_SPEF=build/handoff/dms_SS.spef
+	  CHECK_SPEF=$(HANDOFF_DIR)/dms_SS.spef

@@ -1,8 +1,11 @@
 # units are ps and fF
 
 # core clock
-create_clock -name clk -period 888.9 [get_ports clk]
-set_clock_uncertainty -setup 26.7 [get_clocks clk]
+# the speed grade gives the period (CORE_PERIOD, in ps); setup uncertainty is 3% of it, rounded up
+# to 0.1 ps
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup [expr {ceil(0.3 * $core_period - 1e-6) / 10.0}] [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # configuration ring clock
@@ -69,7 +72,7 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 # resets
 # both resets are asserted asynchronously and only reach the clear pins of their two-flop
 # synchronizers, so the release is bounded, by half a period of its clock, instead of timed
-set_max_delay -ignore_clock_latency 444 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency [expr {round($core_period / 2)}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
@@ -92,17 +95,17 @@ set staging_registers [crossing_pins {*u_settings?staging?*/D}]
 # the request and acknowledge of the settings handshake, the new data level and the holding
 # registers' full mark each enter a two-flop synchronizer; one core period bounds the wire so
 # the handshake's round trip holds
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks clk] -to $core_request_sync
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to $core_request_sync
 set_false_path -hold -from [get_clocks clk] -to $core_request_sync
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ring_clk] -to $ring_ack_sync
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to $ring_ack_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_ack_sync
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ring_clk] -to $new_data_sync
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to $new_data_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $new_data_sync
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ring_clk] -to $loaded_sync
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to $loaded_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $loaded_sync
 
 # the holding registers change only while the acknowledge is low, a ring reset does not clear
 # them, and the staging registers load them only behind the synchronized acknowledge and full
 # mark, so one core period is a safe bound for the data
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ring_clk] -to $staging_registers
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to $staging_registers
 set_false_path -hold -from [get_clocks ring_clk] -to $staging_registers

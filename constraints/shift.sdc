@@ -1,6 +1,8 @@
 # units are ps and fF
 
 # scan shift clocks
+# the crossings keep the bound of one period of the speed grade's core clock (CORE_PERIOD, in ps)
+set core_period $::env(CORE_PERIOD)
 create_clock -name clk -period 4000 [get_ports clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 120 [all_clocks]
@@ -69,17 +71,17 @@ set staging_registers [crossing_pins {*u_settings?staging?*/D}]
 # the request and acknowledge of the settings handshake, the new data level and the holding
 # registers' full mark each enter a two-flop synchronizer; one core period bounds the wire so
 # the handshake's round trip holds
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks clk] -to $core_request_sync
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to $core_request_sync
 set_false_path -hold -from [get_clocks clk] -to $core_request_sync
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ring_clk] -to $ring_ack_sync
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to $ring_ack_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_ack_sync
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ring_clk] -to $new_data_sync
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to $new_data_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $new_data_sync
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ring_clk] -to $loaded_sync
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to $loaded_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $loaded_sync
 
 # the holding registers change only while the acknowledge is low, a ring reset does not clear
 # them, and the staging registers load them only behind the synchronized acknowledge and full
 # mark, so one core period is a safe bound for the data
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ring_clk] -to $staging_registers
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to $staging_registers
 set_false_path -hold -from [get_clocks ring_clk] -to $staging_registers

@@ -4,7 +4,7 @@ FLOW_ROOT := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 include $(FLOW_ROOT)/settings.mk
 include $(FLOW_ROOT)/../tools/tools.mk
 
-FLOW_DIR = build/flow
+FLOW_DIR = $(GRADE_BUILD)/flow
 STAMPS = $(FLOW_DIR)/stamps
 LOGS = $(FLOW_DIR)/logs
 REPORTS = $(FLOW_DIR)/reports
@@ -40,7 +40,7 @@ $(STAMPS)/$(1).hash: $(if $(2),$(STAMPS)/$(2).hash) FORCE | $(STAMPS)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage_hash,synth,,$(RTL_FILES) $(DESIGN_JSON) $(TOOLS_DIR)synth.tcl $(SYNTH_SDC),DESIGN_TOP RTL_INCLUDES THREADS))
+$(eval $(call stage_hash,synth,,$(RTL_FILES) $(DESIGN_JSON) $(TOOLS_DIR)synth.tcl $(SYNTH_SDC),DESIGN_TOP RTL_INCLUDES THREADS CORE_PERIOD))
 $(eval $(call stage_hash,floorplan,synth,$(FLOW_ROOT)/floorplan.py $(FLOW_ROOT)/lef.py $(FLOW_ROOT)/common.tcl $(FLOW_ROOT)/floorplan.tcl,FP_UTILIZATION FP_DIE_HEIGHT FP_ASPECT FP_CORE_MARGIN FP_MACRO_MASTER FP_MACRO_HALO FP_PAIR_GAP FP_REGION_WEIGHTS FP_MIN_BAND TAP_MASTER TAP_DISTANCE SCAN_MAP PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_STRAP_PITCH PDN_STRAP_MIN_SPACING PDN_MACRO_STRAPS))
 $(eval $(call stage_hash,macros,floorplan,$(FLOW_ROOT)/macros.tcl,))
 $(eval $(call stage_hash,pins,macros,$(FLOW_ROOT)/pins.py $(FLOW_ROOT)/pins.tcl,PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PITCH))
@@ -194,9 +194,9 @@ flow-reports: $(REPORTS)/timing.rpt $(REPORTS)/regions.rpt $(REPORTS)/layout.png
 
 flow-ci: flow-check flow-equiv flow-early
 
-# whole sign-off of the final layout; the configuration names build/flow's outputs
+# whole sign-off of the final layout; the grade's configuration names its flow folder's outputs
 flow-signoff: $(FINAL_GDS)
-	$(SIGNOFF_RUN) signoff/dms.toml
+	$(SIGNOFF_RUN) signoff/$(GRADE).toml
 
 .PHONY: FORCE flow-synth flow-floorplan flow-macros flow-pins flow-taps flow-pdn flow-scan flow-place \
 	flow-stitch flow-repair flow-clone flow-detail flow-cts flow-timing flow-groute flow-route flow-fill \

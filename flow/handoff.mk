@@ -3,8 +3,8 @@
 HANDOFF_ROOT := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 include $(HANDOFF_ROOT)/../tools/handoff.mk
 
-HANDOFF_DIR = build/handoff
-HANDOFF_WORK = build/handoff_work
+HANDOFF_DIR = $(GRADE_BUILD)/handoff
+HANDOFF_WORK = $(GRADE_BUILD)/handoff_work
 
 # the views come from the routed database; a trial on a placed stage takes estimated wires
 # and ideal clocks: make handoff-views HANDOFF_STAGE=build/flow/12_detail HANDOFF_WIRES=placed

@@ -1,3 +1,11 @@
+# speed grade: the level that is built, its core period in ps and its build folder; the grade
+# dms is built in build/ and every other grade in a folder of its own under it
+GRADE ?= dms
+GRADE_PERIOD.dms = 888.9
+GRADE_PERIOD.dms_1200 = 833.3
+export CORE_PERIOD = $(or $(GRADE_PERIOD.$(GRADE)),$(error no core period for the grade $(GRADE)))
+GRADE_BUILD = build$(if $(filter-out dms,$(GRADE)),/$(GRADE))
+
 # run
 export THREADS = 8
 FLOW_HOME ?= /opt/orfs/flow
