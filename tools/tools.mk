@@ -23,7 +23,7 @@ EQUIV_RUN = $(EQUIV_TOOL) --config
 EQUIV_TEMPLATE = $(TOOLS_DIR)equiv.yaml.in
 
 # sign-off of the placed design
-SIGNOFF_EARLY = signoff run signoff/dms.toml --early
+SIGNOFF_EARLY = signoff run signoff/$(GRADE).toml --early
 SIGNOFF_RUN = signoff run
 
 # equivalence: reference from the RTL, job from the template, run in the real folder because
