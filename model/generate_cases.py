@@ -13,7 +13,7 @@ import os
 import random
 import sys
 from dataclasses import dataclass, field
-from typing import Dict, List, Optional, Sequence
+from typing import Dict, List, Optional, Sequence, Tuple
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -48,6 +48,11 @@ RING_RESET_CANCELS = 2
 RING_RESET_LOADED = 5
 # the top's default N_GREEN, which the testbench simulates
 N_GREEN = 9
+# first shift of the op 1 that opens most runs, six edges after the ring is free again
+FIRST_SHIFT_EDGE = 12
+
+# core period of the cases being built, set by build()
+period_ns = CLK_NS
 
 RUNS = ("workload", "gaps", "frames", "extremes", "ring", "core_reset", "ring_reset",
         "width_change", "errors", "stop", "random", "reset_sweep")
@@ -58,11 +63,11 @@ CASES = os.path.join(ROOT, "tests", "cases")
 # clocks
 
 def edge_ns(cycle: int) -> float:
-    return (cycle + 0.5) * CLK_NS
+    return (cycle + 0.5) * period_ns
 
 
 def cycle_begin_ns(cycle: int) -> float:
-    return max(cycle - 0.5, 0.0) * CLK_NS
+    return max(cycle - 0.5, 0.0) * period_ns
 
 
 def ring_edge_ns(edge: int) -> float:
@@ -78,7 +83,17 @@ def first_ring_edge_after(time_ns: float) -> int:
 
 def cycle_of_ns(time_ns: float) -> int:
     """Core cycle in which a time falls (the cycle ends at its rising edge)."""
-    return math.ceil(time_ns / CLK_NS - 0.5)
+    return math.ceil(time_ns / period_ns - 0.5)
+
+
+def op_cycles(op: int) -> int:
+    """Core cycles that a ring op spans, rounded."""
+    return round(OP_LENGTH[op] * RING_NS / period_ns)
+
+
+def first_update_cycle() -> int:
+    """Earliest update cycle of an op 1 behind the ring reset that opens every run."""
+    return cycle_of_ns(ring_edge_ns(RING_RESET_QUIET + OP_LENGTH[OP_SHIFT_UPDATE] - 1))
 
 
 # ring and settings
@@ -115,7 +130,7 @@ class Update:
 
     @property
     def latest(self) -> float:
-        return self.time + RING_SLACK_NS + APPLY_CYCLES * CLK_NS
+        return self.time + RING_SLACK_NS + APPLY_CYCLES * period_ns
 
 
 class RingSchedule:
@@ -446,7 +461,7 @@ def random_settings(rng: random.Random) -> Settings:
 
 def run_workload() -> Run:
     run = new_run("workload", 1)
-    update = run.update_near(2064, WORKLOAD_SETTINGS)
+    update = run.update_from_edge(FIRST_SHIFT_EDGE, WORKLOAD_SETTINGS)
     run.idle_until(update + APPLY_CYCLES + 60)
     scene = Scene(run.rng, black=WORKLOAD_SETTINGS.black_level, ratio=9.0)
     run.frame(scene, MAX_LINE, rows=20, expect=WORKLOAD_SETTINGS)
@@ -483,12 +498,20 @@ FRAME_SETTINGS = (
 )
 
 
+def frame_updates(run: Run, updates: Sequence[Settings]) -> Tuple[int, List[int]]:
+    """Places one op 1 per setting from cycle 1100 of the frames, returns the first frame and the update cycles."""
+    # an op 1 at 833.3 ps spans more than a 2,048-cycle frame, so there the updates drift later in
+    # their frames, and the frames wait until the first op 1 fits behind the opening ring reset
+    spacing = op_cycles(OP_SHIFT_UPDATE) + 55
+    start = max(1000, first_update_cycle() - 1100)
+    return start, [run.update_near(start + 1100 + k * spacing, settings) for k, settings in enumerate(updates)]
+
+
 def run_frames() -> Run:
     run = new_run("frames", 3)
     width = 256
     frame_cycles = 8 * width
-    start = 1000
-    updates = [run.update_near(start + 1100 + k * 1990, settings) for k, settings in enumerate(FRAME_SETTINGS)]
+    start, updates = frame_updates(run, FRAME_SETTINGS)
     run.idle_until(start)
     expected = (DEFAULT_SETTINGS,) + FRAME_SETTINGS
     for k, settings in enumerate(expected):
@@ -519,8 +542,7 @@ def run_extremes() -> Run:
     run = new_run("extremes", 4)
     width = 256
     frame_cycles = 8 * width
-    start = 1000
-    updates = [run.update_near(start + 1100 + k * 1990, settings) for k, settings in enumerate(EXTREME_SETTINGS)]
+    start, updates = frame_updates(run, EXTREME_SETTINGS)
     run.idle_until(start)
     expected = (DEFAULT_SETTINGS,) + EXTREME_SETTINGS
     for k, settings in enumerate(expected):
@@ -551,7 +573,7 @@ def run_ring() -> Run:
 
     # an update after a start of frame never applies to it
     run.idle_until(RESET_CYCLES + ACCEPT_DELAY)
-    update_a = run.update_near(2064, a)
+    update_a = run.update_from_edge(FIRST_SHIFT_EDGE, a)
     small_frame(DEFAULT_SETTINGS)
 
     # well before
@@ -559,7 +581,7 @@ def run_ring() -> Run:
     small_frame(a)
 
     # just after the edge that samples the first cluster
-    frame_2 = ring_end_cycle(run) + 1935 + 25
+    frame_2 = ring_end_cycle(run) + op_cycles(OP_SHIFT_UPDATE) + 25
     update_b = run.update_near(frame_2 + 40, b)
     run.idle_until(frame_2)
     small_frame(a)
@@ -567,7 +589,7 @@ def run_ring() -> Run:
     small_frame(b)
 
     # at the edge: either
-    frame_4 = ring_end_cycle(run) + 1935 + 25
+    frame_4 = ring_end_cycle(run) + op_cycles(OP_SHIFT_UPDATE) + 25
     update_c = run.update_near(frame_4, c)
     run.idle_until(frame_4)
     small_frame(None)
@@ -575,7 +597,7 @@ def run_ring() -> Run:
     small_frame(c)
 
     # a second update while the first one's transfer is open
-    update_d = run.update_near(ring_end_cycle(run) + 1935, d)
+    update_d = run.update_near(ring_end_cycle(run) + op_cycles(OP_SHIFT_UPDATE), d)
     run.ring(OP_UPDATE, update_d)
     run.idle_until(update_d + APPLY_CYCLES + 60)
     small_frame(d)
@@ -583,8 +605,8 @@ def run_ring() -> Run:
     # two updates during a core reset, the first accepted frame takes the second
     run.idle(20)
     reset_start = run.now
-    update_e = run.update_near(ring_end_cycle(run) + 1935, e)
-    update_g = run.update_near(ring_end_cycle(run) + 1935, g)
+    update_e = run.update_near(ring_end_cycle(run) + op_cycles(OP_SHIFT_UPDATE), e)
+    update_g = run.update_near(ring_end_cycle(run) + op_cycles(OP_SHIFT_UPDATE), g)
     if update_e < reset_start + 20:
         raise ValueError("ring: first update before the core reset")
     release = update_g + APPLY_CYCLES - ACCEPT_DELAY + 40
@@ -602,7 +624,7 @@ def run_core_reset() -> Run:
     a = RING_SETTINGS[7]
     width = 16
     run.idle_until(RESET_CYCLES + ACCEPT_DELAY)
-    update = run.update_near(2064, a)
+    update = run.update_from_edge(FIRST_SHIFT_EDGE, a)
     run.frame(Scene(run.rng), width, gaps=(2,), expect=DEFAULT_SETTINGS)
     run.idle_until(update + APPLY_CYCLES + 60)
     run.frame(Scene(run.rng, black=a.black_level), width, expect=a)
@@ -646,7 +668,7 @@ def run_ring_reset() -> Run:
     a, b, c, d, e, f, g, h = (RING_SETTINGS[k] for k in (2, 5, 0, 3, 6, 1, 4, 7))
     width = 16
     run.idle_until(RESET_CYCLES + ACCEPT_DELAY)
-    update_a = run.update_near(2064, a)
+    update_a = run.update_from_edge(FIRST_SHIFT_EDGE, a)
     run.frame(Scene(run.rng), width, expect=DEFAULT_SETTINGS)
     run.idle_until(update_a + APPLY_CYCLES + 60)
 
@@ -667,7 +689,7 @@ def run_ring_reset() -> Run:
     # core may already have raised its request; at three edges the interface
     # lets an acknowledge that came early keep the update, so that frame is open
     for delay, lost in zip((1, 2, 3), (c, d, e)):
-        update = run.update_near(ring_end_cycle(run) + 1935 + 40, lost)
+        update = run.update_near(ring_end_cycle(run) + op_cycles(OP_SHIFT_UPDATE) + 40, lost)
         run.ring_at_edge(OP_RING_RESET, RingSchedule(run.ops).updates[-1].edge + delay)
         run.idle_until(update + APPLY_CYCLES + 60)
         run.frame(Scene(run.rng, black=b.black_level), width,
@@ -677,7 +699,7 @@ def run_ring_reset() -> Run:
     # core has loaded it, while its synchronized acknowledge is still high;
     # the bounds leave each update open, so the frames after them are not compared
     for delay, late in zip(range(RING_RESET_LOADED, RING_RESET_LOADED + 3), (f, g, h)):
-        update = run.update_near(ring_end_cycle(run) + 1935 + 40, late)
+        update = run.update_near(ring_end_cycle(run) + op_cycles(OP_SHIFT_UPDATE) + 40, late)
         run.ring_at_edge(OP_RING_RESET, RingSchedule(run.ops).updates[-1].edge + delay)
         run.idle_until(update + APPLY_CYCLES + 60)
         run.frame(Scene(run.rng, black=late.black_level), width, expect=None)
@@ -796,7 +818,8 @@ def run_stop() -> Run:
 def run_random() -> Run:
     run = new_run("random", 11)
     rng = run.rng
-    run.update_near(rng.randrange(2000, 2400), random_settings(rng))
+    # one update from cycle 2000 on, or later where an op 1 does not fit behind the ring reset by then
+    run.update_near(max(2000, first_update_cycle()) + rng.randrange(400), random_settings(rng))
     run.idle_until(RESET_CYCLES + ACCEPT_DELAY + rng.randrange(20))
     reset_done = False
     while run.now < 6000:
@@ -837,7 +860,6 @@ SWEEP_SETTINGS = [Settings(black_level=32 + 9 * k, exposure_ratio=48 + 7 * k, sa
                            bayer_phase=k % 4)
                   for k in range(20)]
 SWEEP_RESET_LENGTHS = (1, 2, 3, 5, 9, 17, 40)
-SWEEP_FIRST_OFFSET = 15
 SWEEP_LAST_OFFSET = 170
 
 
@@ -847,6 +869,10 @@ def run_reset_sweep() -> Run:
     count = len(SWEEP_SETTINGS)
     op_start = RESET_CYCLES
     top = RING_BITS - NIBBLE_BITS
+
+    # the first reset starts more than the slack after the update, whatever the update's phase
+    # within its cycle, so that the frame after it is decided
+    first_offset = math.floor(RING_SLACK_NS / period_ns) + 2
     for k, target in enumerate(SWEEP_SETTINGS):
         # an op 5 behind an op 1 turns the ring from first into target
         first = ((target.pack() << NIBBLE_BITS) | ((5 * k + 3) & 15)) & RING_MASK
@@ -857,7 +883,7 @@ def run_reset_sweep() -> Run:
             raise ValueError(f"reset_sweep: ring holds {second.value:x} after the op 5")
 
         # core reset at an offset from the second update that moves past both transfers
-        offset = SWEEP_FIRST_OFFSET + round(k * (SWEEP_LAST_OFFSET - SWEEP_FIRST_OFFSET) / (count - 1))
+        offset = first_offset + round(k * (SWEEP_LAST_OFFSET - first_offset) / (count - 1))
         run.idle_until(cycle_of_ns(second.time) + offset)
         run.reset(SWEEP_RESET_LENGTHS[k % len(SWEEP_RESET_LENGTHS)])
         run.idle(ACCEPT_DELAY)
@@ -904,11 +930,16 @@ class Case:
                 f"{self.pixels:7d} output pixels {self.known:7d} known")
 
 
-def build(name: str, n_green: int = N_GREEN) -> Case:
-    run = BUILDERS[name]()
-    schedule = RingSchedule(run.ops)
-    parse = parse_input(run.cycles)
-    settings = schedule.frame_settings(parse)
+def build(name: str, n_green: int = N_GREEN, period: float = CLK_NS) -> Case:
+    global period_ns
+    period_ns = period
+    try:
+        run = BUILDERS[name]()
+        schedule = RingSchedule(run.ops)
+        parse = parse_input(run.cycles)
+        settings = schedule.frame_settings(parse)
+    finally:
+        period_ns = CLK_NS
     for start, want in run.expect.items():
         if start not in settings:
             raise ValueError(f"{name}: no accepted frame starts at cycle {start}")
@@ -934,12 +965,13 @@ def main(argv=None):
     parser.add_argument("runs", nargs="*", default=list(RUNS), help="runs to build (default: all)")
     parser.add_argument("--out", default=CASES, help="folder of the case folders")
     parser.add_argument("--n-green", type=int, default=N_GREEN)
+    parser.add_argument("--period-ns", type=float, default=CLK_NS, help="core clock period")
     args = parser.parse_args(argv)
     for name in args.runs:
         if name not in BUILDERS:
             parser.error(f"unknown run {name}")
     for name in args.runs:
-        case = build(name, args.n_green)
+        case = build(name, args.n_green, args.period_ns)
         write_case(case, args.out)
         print(case.summary())
     return 0

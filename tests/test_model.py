@@ -1,4 +1,5 @@
 import filecmp
+import json
 import os
 import re
 import random
@@ -525,16 +526,23 @@ def test_ring_words():
     assert generator.RingOp.from_word(op.word()) == generator.RingOp(1, 0x1234, (1 << 170) | 5)
 
 
-# committed cases
+# committed cases of each speed grade, at its design's core period
 
-def test_committed_cases_are_current(tmp_path):
-    for name in generator.RUNS:
-        generator.write_case(generator.build(name), str(tmp_path))
+@pytest.mark.parametrize("design", ["design.json", "design_1200.json"])
+def test_committed_cases_are_current(tmp_path, design):
+    with open(os.path.join(ROOT, design)) as handle:
+        config = json.load(handle)
+    period = config["clocks"][0]["period_ns"]
+    tests = [entry.split("=", 1)[1] for entry in config["bench"]["plusargs"]]
+    assert sorted(os.path.basename(test) for test in tests) == sorted(generator.RUNS)
+    for test in tests:
+        name = os.path.basename(test)
+        generator.write_case(generator.build(name, period=period), str(tmp_path))
         for filename in ("stimulus.hex", "expected.hex", "ring.hex", "run.txt"):
             fresh = tmp_path / name / filename
-            committed = os.path.join(generator.CASES, name, filename)
-            assert os.path.exists(committed), f"{committed} missing, run model/generate_cases.py"
-            assert filecmp.cmp(fresh, committed, shallow=False), f"{committed} is stale, run model/generate_cases.py"
+            committed = os.path.join(generator.CASES, test, filename)
+            assert os.path.exists(committed), f"{committed} missing, run make cases"
+            assert filecmp.cmp(fresh, committed, shallow=False), f"{committed} is stale, run make cases"
 
 
 def test_cases_follow_the_top_parameter():
