@@ -1,27 +1,36 @@
 #!/usr/bin/env bash
-# usage: tests/run_bench.sh [RUN ...]   (default: every run in design.json)
-# BENCH_RTL=DIR takes the RTL from a copy, BENCH_BUILD=DIR builds there, and
-# BENCH_OPTIONS adds Verilator options such as +define+NAME=VALUE
+# usage: tests/run_bench.sh [RUN ...]   (default: every run of the design file)
+# BENCH_DESIGN=FILE reads the sources, runs and core period from another design
+# file (default design.json), BENCH_RTL=DIR takes the RTL from a copy,
+# BENCH_BUILD=DIR builds there, and BENCH_OPTIONS adds Verilator options such
+# as +define+NAME=VALUE
 set -u
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
 logs=$build/logs
 mkdir -p "$logs"
+design=${BENCH_DESIGN:-design.json}
+if [ ! -f "$design" ]; then
+  echo "design file $design not found"
+  exit 1
+fi
 
-# sources and runs from design.json, else the defaults below
+# sources and runs from the design file, else the defaults below
 read_design() {
   python3 -c '
 import json, sys
-design = json.load(open("design.json"))
-key = sys.argv[1]
+design = json.load(open(sys.argv[1]))
+key = sys.argv[2]
 if key == "files":
     print("\n".join(design["files"]))
 elif key == "bench_files":
     print("\n".join(design["bench"]["files"]))
+elif key == "period":
+    print(design["clocks"][0]["period_ns"])
 else:
     print("\n".join(design["bench"]["plusargs"]))
-' "$1" 2>/dev/null
+' "$design" "$1" 2>/dev/null
 }
 
 rtl_files=$(read_design files)
@@ -46,13 +55,31 @@ for model in tb/models/*.sv; do
 done
 
 plusargs=$(read_design plusargs)
-if [ $# -gt 0 ]; then
-  plusargs=$(printf '+test=%s\n' "$@")
-elif [ -z "$plusargs" ]; then
+if [ -z "$plusargs" ]; then
   plusargs=$(printf '+test=%s\n' workload gaps frames extremes ring core_reset ring_reset \
     width_change errors stop random)
 fi
-period_ns=0.8889
+
+# named runs are taken from the design's own entries, so that a grade keeps its case folder
+if [ $# -gt 0 ]; then
+  selected=""
+  for run in "$@"; do
+    entry=$(echo "$plusargs" | grep -E "^\+test=([^ ]*/)?$run( |\$)" | head -1)
+    if [ -z "$entry" ]; then
+      echo "no run $run in $design"
+      exit 1
+    fi
+    selected=$(printf '%s\n%s' "$selected" "$entry")
+  done
+  plusargs=$selected
+fi
+
+# the core period of the design's first clock, which the cases were made for
+period_ns=$(read_design period)
+if ! [[ "$period_ns" =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+  echo "no core period in $design (clocks[0].period_ns)"
+  exit 1
+fi
 
 if [ -z "$rtl_files" ]; then
   echo "no RTL found under rtl/"
@@ -75,13 +102,25 @@ failed=0
 while IFS= read -r entry; do
   [ -z "$entry" ] && continue
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
-  log=$logs/$name.log
+  log=$logs/$(echo "$name" | tr / _).log
   start=$(date +%s%N)
   "$build/obj/dms_tb" $entry +period_ns=$period_ns > "$log" 2>&1
   status=$?
   seconds=$(awk -v start="$start" -v stop="$(date +%s%N)" 'BEGIN { print (stop - start) / 1e9 }')
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+
+  # checks that the testbench makes in one run only must have run
+  run=$(echo "$entry" | sed -n 's/.*+test=\([^ ]*\).*/\1/p')
+  missing=""
+  case ${run##*/} in
+    workload)
+      grep -q '^FIGURE pixels_per_cycle' "$log" && grep -q '^FIGURE latency_cycles' "$log" \
+        || missing="workload figures" ;;
+    ring_reset)
+      grep -q '^ring reset check done' "$log" || missing="ring reset check" ;;
+  esac
+
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log" && [ -z "$missing" ]; then
     result=pass
     passed=$((passed + 1))
   else
@@ -91,6 +130,7 @@ while IFS= read -r entry; do
   printf '%-22s %-5s %7.2f s\n' "$name" "$result" "$seconds"
   if [ "$result" = FAIL ]; then
     grep -E 'MISMATCH|mismatches|missing|holds|Error' "$log" | head -12 | sed 's/^/    /'
+    [ -n "$missing" ] && echo "    the log holds no $missing"
   fi
   grep '^FIGURE' "$log" | sed 's/^/    /'
 done <<< "$plusargs"
