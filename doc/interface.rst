@@ -13,7 +13,7 @@ Ports
 =============  =====  ======  =========  =========================================
 port           width  dir     clock      use
 =============  =====  ======  =========  =========================================
-clk            1      in                 core clock, 888.9 ps
+clk            1      in                 core clock, 888.9 ps (833.3 ps in dms_1200)
 rst_n          1      in      async      core reset, active low
 in_valid       1      in      clk        cluster present
 in_sof         1      in      clk        start of frame, read at a line's first cluster
@@ -126,7 +126,10 @@ When an update takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Only the last update before a start of frame takes effect, and a frame uses
-one set of settings throughout. With ``ring_clk`` at 10 ns or faster:
+one set of settings throughout. ``ring_clk`` must run at 100 MHz (10 ns),
+because the bounds below and the acceptance after a core reset (Resets) are
+counted in core cycles while the ring clock paces the transfer. With the ring
+at that rate they hold at both core periods, 888.9 ps and 833.3 ps:
 
 * An update whose ``ring_update`` edge comes at least 256 core cycles before
   the rising edge that samples the frame's first cluster applies to that frame,

@@ -43,6 +43,14 @@ output pixels whose data is known. The committed cases are built for
 ``N_GREEN = 9``, the default of the top. An RTL built with another value needs
 cases made with ``--n-green``.
 
+``--period-ns`` sets the core period (0.8889 ns by default). Core edges, the
+cycle of a ring edge, the 512-cycle window and the fetch after a core reset
+all follow it, so an update can reach another frame at another period. The
+speed grade ``dms_1200`` has its own cases, built at 0.8333 ns into
+``tests/cases/dms_1200/``. ``make cases`` rebuilds both sets::
+
+    python3 model/generate_cases.py --period-ns 0.8333 --out tests/cases/dms_1200
+
 The model alone runs on a stimulus file, optionally with the ring file that
 decides the frame settings. Its command line takes the top's default,
 ``--n-green 9``, like the committed cases::
@@ -51,9 +59,10 @@ decides the frame settings. Its command line takes the top's default,
         --ring tests/cases/ring/ring.hex --compare tests/cases/ring/expected.hex
 
 The model's tests are run with ``python3 -m pytest tests/test_model.py`` and
-take about 15 s. One of them rebuilds every run and fails when a committed case
-file differs. The cases must be regenerated and committed with every change of
-the model or the generator.
+take about 15 s. One of them rebuilds every run of both grades, at the core
+period of each grade's design file, and fails when a committed case file
+differs. The cases must be regenerated and committed with every change of the
+model or the generator.
 
 Case files
 ----------
@@ -163,6 +172,24 @@ reset_sweep    20 times an operation 1 with an operation 5 right behind it, a
                the second update, and an 8 x 8 frame at ``E0 + 128`` that must
                run with the second update
 =============  ================================================================
+
+The runs place their ring operations from the period, so the 0.8333 ns cases
+hold the same events at other core cycles. An operation 1 spans 1,935 core
+cycles at 0.8889 ns and 2,064 at 0.8333 ns, and a run that places an
+operation 1 right behind the previous operation allows that span for it. At
+0.8333 ns these runs differ as follows:
+
+* In ``ring`` the update after a start of frame comes 35 cycles after it, and
+  the one at the edge 1 cycle before it.
+* In ``frames`` and ``extremes`` an operation 1 is longer than a 2,048-cycle
+  frame. The frames start at cycle 1,030, so that the first operation fits
+  behind the opening ring reset, and the updates drift later in their frames,
+  from cycle 1,100 to cycle 1,304 of each.
+* The first reset of ``reset_sweep`` starts 16 cycles after the second update,
+  the fewest that put it more than 12 ns behind the update at any phase.
+
+The ring resets of ``ring_reset`` come at the same ring edges after their
+updates in both grades.
 
 In reset_sweep the operation 1 carries the frame's settings shifted up by four
 bits with four other bits below them, and the operation 5 shifts the ring into

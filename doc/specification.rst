@@ -322,8 +322,9 @@ bayer_phase       2       dms_window onwards (row ``d``)
 Clocks and resets
 -----------------
 
-``clk`` runs the pipe at 888.9 ps and ``ring_clk`` runs the ring at 10 ns. The
-two are asynchronous. These signals cross, each through a two-flop synchronizer
+``clk`` runs the pipe at 888.9 ps, or at 833.3 ps in the speed grade
+``dms_1200``, and ``ring_clk`` runs the ring at 10 ns. The two are
+asynchronous. These signals cross, each through a two-flop synchronizer
 (``dms_sync``): the core's request, the ring's acknowledge, the ring's
 new-data flag, the full mark of the holding registers, and the two resets
 into their own domains. The holding registers cross as qualified data. They
@@ -347,16 +348,37 @@ reset ports directly.
 Worst-case transfer time
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-One ring cycle is 11.25 core cycles. A transfer after an update takes one ring
-cycle to move the pending rank into the holding registers, up to three core
-cycles to see the new-data flag, one to raise the request, up to three ring
-cycles to see it there and one to acknowledge, and up to four core cycles to
-see the acknowledge and load the staging registers: about 65 core cycles.
-After a core reset an acknowledge still high from an earlier transfer must fall
-first, which adds about 48 core cycles, so the first transfer ends within about
-115 core cycles. The pixel port therefore accepts from the 128th cycle after a
-core reset (interface description, Resets), and the first accepted frame runs
-with the ring's settings.
+The transfer is paced by both clocks. With ``R`` core cycles in one ring
+cycle, a transfer after an update takes one ring cycle to move the pending
+rank into the holding registers, up to three core cycles to see the new-data
+flag, one to raise the request, up to three ring cycles to see it there and
+one to acknowledge, and up to four core cycles to see the acknowledge and load
+the staging registers. That is ``5 R + 8`` core cycles. After a core reset an
+acknowledge still high from an earlier transfer must fall first. The ring
+takes up to three ring cycles to see the request low and one to drop the
+acknowledge, and the core up to three core cycles to see it fall, which adds
+``4 R + 3``. The first transfer after a core reset therefore ends within
+``9 R + 11`` core cycles.
+
+With ``ring_clk`` at 100 MHz the grades give these figures, in core cycles
+rounded up:
+
+=========  =========  =====  ==============  =================  ==================
+grade      ``clk``    R      after update    acknowledge fall   first after reset
+=========  =========  =====  ==============  =================  ==================
+dms        1.125 GHz  11.25  65              48                 113
+dms_1200   1.2 GHz    12.0   68              51                 119
+=========  =========  =====  ==============  =================  ==================
+
+The first transfer ends within about 115 core cycles at 1.125 GHz and about
+120 at 1.2 GHz. The pixel port therefore accepts from the 128th cycle after a
+core reset in both grades (interface description, Resets), and the first
+accepted frame runs with the ring's settings.
+
+The acceptance is counted in core cycles, but ``R`` grows as the ring clock
+slows. At 90 MHz ``R`` is 13.3 at 1.2 GHz and the first transfer takes about
+131 core cycles, past the acceptance. The 128-cycle acceptance therefore holds
+only with ``ring_clk`` at 100 MHz.
 
 Floorplan
 ---------

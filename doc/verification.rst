@@ -115,8 +115,8 @@ An operation starts at the first ring edge later than the ``clk`` rising edge
 that begins its start cycle ``s`` (at ``(s - 0.5) P``, or time zero for
 ``s = 0``), but not before the edge at which the previous operation ends. An
 operation that starts at edge ``m`` ends at ``m`` plus the edges it takes.
-With ``P`` = 0.8889 ns a ring edge never falls exactly on a ``clk`` rising
-edge. Between operations ``ring_shift``, ``ring_update`` and ``ring_sdi`` are
+With ``P`` at 0.8889 ns or 0.8333 ns a ring edge never falls exactly on a
+``clk`` rising edge. Between operations ``ring_shift``, ``ring_update`` and ``ring_sdi`` are
 low and ``ring_rst_n`` is high.
 
 A ring reset that starts at edge ``m`` drives ``ring_rst_n`` low at time
@@ -322,6 +322,16 @@ sign-off command adds ``+period_ns=0.8889`` after it. Times are wall-clock
 seconds of the Verilator build of ``tests/run_bench.sh``, with the transfer
 assertions and one simulation thread. All twelve runs together take about
 2.2 s.
+
+The speed grade ``dms_1200`` runs the same twelve runs at ``P`` = 0.8333 ns,
+from cases of its own in ``tests/cases/dms_1200/<run>/``. The model builds
+them at that period (``make cases``), because the ratio of the two clocks
+decides which frame an update reaches. ``design_1200.json`` names them as
+``+test=dms_1200/NAME``, and ``signoff/dms_1200.toml`` adds
+``+period_ns=0.8333``. ``make bench GRADE=dms_1200`` runs them with the
+transfer assertions. The runs with ring operations last longer in this grade
+(``ring`` 13,776 cycles, ``ring_reset`` 19,347 and ``reset_sweep`` 43,023),
+and the model description lists where their events moved.
 
 ==============  ========  =======  ====================================================
 run             cycles    seconds  content
@@ -637,16 +647,24 @@ What is not covered
   gate-level checks.
 * ``ring_update`` before ``R0 + 2`` is judged only through the settings of
   later frames.
-* The case files assume ``P`` = 0.8889 ns. Another ``+period_ns`` moves the
-  ring operations to other core cycles, and the expected outputs may no longer
-  hold.
+* The case files of each grade assume its own ``P``, 0.8889 ns in
+  ``tests/cases/`` and 0.8333 ns in ``tests/cases/dms_1200/``. Another
+  ``+period_ns`` moves the ring operations to other core cycles, and the
+  expected outputs may no longer hold.
+* The testbench makes the workload figures and the ring reset check only
+  when ``+test`` is exactly ``workload`` or ``ring_reset``. In the grade
+  ``dms_1200`` these runs are ``dms_1200/workload`` and
+  ``dms_1200/ring_reset``, so both checks are skipped there, in
+  ``tests/run_bench.sh`` and in the sign-off command's bench alike. The
+  script fails the two runs for it, and the grade has no throughput or
+  latency figure from the bench.
 * Only the default ``N_GREEN`` (9) is simulated.
 * The core's wait for the acknowledge to fall after a core reset is seen by
   ``request_rise`` alone. At the ports an acknowledge synchronizer that resets
   low passes every run (see Checks seen to fail).
 * A core reset less than 12 ns after an update leaves the first frame open
   in the model, so no run has one. ``reset_sweep`` starts 15 cycles after
-  the second update.
+  the second update (16 at 0.8333 ns).
 * Outputs before the first reset are not judged.
 
 Running the testbench
@@ -655,23 +673,31 @@ Running the testbench
 ``tests/run_bench.sh`` builds the testbench and ``tb/dms_transfer_checks.sv``
 with Verilator (``--binary --timing``, four build jobs, one simulation thread,
 no host-specific code generation) in ``build/bench/obj`` and runs every
-plusargs entry of ``design.json`` from the project root, with
-``+period_ns=0.8889`` added last. Run names given as arguments select a
-subset. Each run's log is kept in
-``build/bench/logs``. The script prints each run's result and time and ends
+plusargs entry of the design file from the project root. The period of the
+design's first clock (``clocks[0].period_ns``) is added last as
+``+period_ns``, and a design file without it stops the script. Run names
+given as arguments select a subset of the design's runs, by the last part of
+their ``+test`` value. Each run's log is kept in
+``build/bench/logs``. A run passes when its log ends with ``BENCH PASS``, and
+``workload`` and ``ring_reset`` must also show their workload figures and
+their ring reset check. The script prints each run's result and time and ends
 with a count of passed and failed runs, and its exit status is non-zero when
 any run fails::
 
     tests/run_bench.sh
     tests/run_bench.sh ring_reset errors
+    BENCH_DESIGN=design_1200.json BENCH_BUILD=build/dms_1200/bench tests/run_bench.sh
 
-Three variables change the build. ``BENCH_RTL`` takes the RTL files from a
-copy of ``rtl/``, ``BENCH_BUILD`` puts the build and the logs in another
-folder, and ``BENCH_OPTIONS`` adds Verilator options, such as the define of
-Transfer assertions.
+Four variables change the build. ``BENCH_DESIGN`` reads the sources, runs and
+period from another design file than ``design.json``, ``BENCH_RTL`` takes the
+RTL files from a copy of ``rtl/``, ``BENCH_BUILD`` puts the build and the logs
+in another folder, and ``BENCH_OPTIONS`` adds Verilator options, such as the
+define of Transfer assertions. ``make bench`` sets the first and third for
+the grade that ``GRADE`` selects.
 
 The sign-off command runs the same runs without the transfer assertions with
-``signoff run signoff/dms.toml --only design,bench``. The case files are
+``signoff run signoff/dms.toml --only design,bench``, or
+``signoff/dms_1200.toml`` for the other grade. The case files are
 rebuilt with ``python3 model/generate_cases.py``. The testbench and the
 transfer assertions use no construct that is specific to Verilator and also
 run in the team's four-state simulator (``tools/``). All twelve runs pass
