@@ -54,6 +54,13 @@ FIRST_SHIFT_EDGE = 12
 # core period of the cases being built, set by build()
 period_ns = CLK_NS
 
+# core periods of the speed grades dms and dms_1200
+GRADE_PERIODS_NS = (0.8889, 0.8333)
+# The testbench makes the workload figures only under the run name workload, so one case must
+# serve every grade. It is laid out at the shortest period, where a ring operation spans the most
+# core cycles, and its ring operations then take the same ring edges at every grade's period.
+SHARED_RUNS = ("workload",)
+
 RUNS = ("workload", "gaps", "frames", "extremes", "ring", "core_reset", "ring_reset",
         "width_change", "errors", "stop", "random", "reset_sweep")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -930,11 +937,19 @@ class Case:
                 f"{self.pixels:7d} output pixels {self.known:7d} known")
 
 
+def layout_period(name: str, period: float) -> float:
+    """Core period at which a run places its cycles and ring operations."""
+    if name in SHARED_RUNS:
+        return min(GRADE_PERIODS_NS + (period,))
+    return period
+
+
 def build(name: str, n_green: int = N_GREEN, period: float = CLK_NS) -> Case:
     global period_ns
-    period_ns = period
+    period_ns = layout_period(name, period)
     try:
         run = BUILDERS[name]()
+        period_ns = period
         schedule = RingSchedule(run.ops)
         parse = parse_input(run.cycles)
         settings = schedule.frame_settings(parse)

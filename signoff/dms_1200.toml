@@ -19,4 +19,4 @@ sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD = "833.3" }
 
 [power]
-workload = "test=dms_1200/workload"
+workload = "test=workload"

@@ -545,6 +545,33 @@ def test_committed_cases_are_current(tmp_path, design):
             assert filecmp.cmp(fresh, committed, shallow=False), f"{committed} is stale, run make cases"
 
 
+def test_workload_case_is_shared_by_both_grades():
+    assert "workload" in generator.SHARED_RUNS
+    designs = []
+    for design in ("design.json", "design_1200.json"):
+        with open(os.path.join(ROOT, design)) as handle:
+            designs.append(json.load(handle)["bench"]["plusargs"])
+    for name in generator.SHARED_RUNS:
+        for plusargs in designs:
+            assert f"+test={name}" in plusargs
+        for filename in ("stimulus.hex", "expected.hex", "ring.hex", "run.txt"):
+            shared = os.path.join(generator.CASES, name, filename)
+            grade = os.path.join(generator.CASES, "dms_1200", name, filename)
+            assert filecmp.cmp(shared, grade, shallow=False), f"{grade} differs from {shared}"
+
+        # the ring operations take the same edges at every grade's period
+        generator.period_ns = generator.layout_period(name, generator.CLK_NS)
+        try:
+            ops = generator.BUILDERS[name]().ops
+            edges = set()
+            for period in generator.GRADE_PERIODS_NS:
+                generator.period_ns = period
+                edges.add(tuple(op.start_edge for op in generator.RingSchedule(ops).ops))
+        finally:
+            generator.period_ns = generator.CLK_NS
+        assert len(edges) == 1
+
+
 def test_cases_follow_the_top_parameter():
     with open(os.path.join(os.path.dirname(generator.CASES), "..", "rtl", "dms.sv")) as handle:
         default = re.search(r"parameter int N_GREEN = (\d+)", handle.read())
