@@ -97,20 +97,33 @@ if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --threads 1
 fi
 
 # runs
+binary=$(cd "$build/obj" && pwd)/dms_tb
 passed=0
 failed=0
 while IFS= read -r entry; do
   [ -z "$entry" ] && continue
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
   log=$logs/$(echo "$name" | tr / _).log
+  run=$(echo "$entry" | sed -n 's/.*+test=\([^ ]*\).*/\1/p')
+
+  # The testbench makes its ring reset check only under +test=ring_reset, so a grade's own
+  # ring_reset case is run from a scratch folder whose tests/cases/ring_reset links to it.
+  folder=.
+  if [ "${run##*/}" = ring_reset ] && [ "$run" != ring_reset ]; then
+    folder=$build/ring_reset_link
+    rm -rf "$folder"
+    mkdir -p "$folder/tests/cases"
+    ln -s "$PWD/tests/cases/$run" "$folder/tests/cases/ring_reset"
+    entry=$(echo "$entry" | sed "s|+test=$run|+test=ring_reset|")
+  fi
+
   start=$(date +%s%N)
-  "$build/obj/dms_tb" $entry +period_ns=$period_ns > "$log" 2>&1
+  (cd "$folder" && "$binary" $entry +period_ns=$period_ns) > "$log" 2>&1
   status=$?
   seconds=$(awk -v start="$start" -v stop="$(date +%s%N)" 'BEGIN { print (stop - start) / 1e9 }')
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
 
   # checks that the testbench makes in one run only must have run
-  run=$(echo "$entry" | sed -n 's/.*+test=\([^ ]*\).*/\1/p')
   missing=""
   case ${run##*/} in
     workload)
@@ -128,6 +141,7 @@ while IFS= read -r entry; do
     failed=$((failed + 1))
   fi
   printf '%-22s %-5s %7.2f s\n' "$name" "$result" "$seconds"
+  [ "$folder" != . ] && echo "    run as ring_reset from $folder"
   if [ "$result" = FAIL ]; then
     grep -E 'MISMATCH|mismatches|missing|holds|Error' "$log" | head -12 | sed 's/^/    /'
     [ -n "$missing" ] && echo "    the log holds no $missing"
