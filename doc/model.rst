@@ -61,8 +61,10 @@ decides the frame settings. Its command line takes the top's default,
 The model's tests are run with ``python3 -m pytest tests/test_model.py`` and
 take about 15 s. One of them rebuilds every run of both grades, at the core
 period of each grade's design file, and fails when a committed case file
-differs. The cases must be regenerated and committed with every change of the
-model or the generator.
+differs. Another fails when the two copies of the ``workload`` case differ,
+or when its ring operations take other ring edges at either period. The cases
+must be regenerated and committed with every change of the model or the
+generator.
 
 Case files
 ----------
@@ -190,6 +192,19 @@ operation 1 right behind the previous operation allows that span for it. At
 
 The ring resets of ``ring_reset`` come at the same ring edges after their
 updates in both grades.
+
+The testbench prints the workload figures only when the run is named exactly
+``workload``, and makes its ring reset check only for ``ring_reset``. The
+``workload`` case is therefore shared by both grades. The runs named in
+``SHARED_RUNS`` are laid out at the shortest period of ``GRADE_PERIODS_NS``,
+where a ring operation spans the most core cycles, and their settings are
+then decided at the period being built. The operation 1 of ``workload``
+starts at cycle 139 and ring edge 12 at both periods, and the first frame at
+cycle 2,774, so the generator writes the same files at 0.8889 ns and at
+0.8333 ns, with every pixel known. ``ring_reset`` cannot be shared, because
+its ring resets two to seven edges after an update would land at other edges
+at the other period. The bench script runs each grade's own case under the
+name ``ring_reset`` instead (see the verification description).
 
 In reset_sweep the operation 1 carries the frame's settings shifted up by four
 bits with four other bits below them, and the operation 5 shifts the ring into

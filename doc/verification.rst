@@ -323,20 +323,48 @@ seconds of the Verilator build of ``tests/run_bench.sh``, with the transfer
 assertions and one simulation thread. All twelve runs together take about
 2.2 s.
 
-The speed grade ``dms_1200`` runs the same twelve runs at ``P`` = 0.8333 ns,
-from cases of its own in ``tests/cases/dms_1200/<run>/``. The model builds
-them at that period (``make cases``), because the ratio of the two clocks
-decides which frame an update reaches. ``design_1200.json`` names them as
-``+test=dms_1200/NAME``, and ``signoff/dms_1200.toml`` adds
-``+period_ns=0.8333``. ``make bench GRADE=dms_1200`` runs them with the
-transfer assertions. The runs with ring operations last longer in this grade
-(``ring`` 13,776 cycles, ``ring_reset`` 19,347 and ``reset_sweep`` 43,023),
-and the model description lists where their events moved.
+The speed grade ``dms_1200`` runs the same twelve runs at ``P`` = 0.8333 ns.
+Except for ``workload``, it has cases of its own in
+``tests/cases/dms_1200/<run>/``. The model builds them at that period
+(``make cases``), because the ratio of the two clocks decides which frame an
+update reaches. ``design_1200.json`` names them as ``+test=dms_1200/NAME``,
+and ``signoff/dms_1200.toml`` adds ``+period_ns=0.8333``. ``make bench
+GRADE=dms_1200`` runs them with the transfer assertions. The runs with ring
+operations last longer in this grade (``ring`` 13,776 cycles, ``ring_reset``
+19,347 and ``reset_sweep`` 43,023), and the model description lists where
+their events moved.
+
+The testbench prints the workload figures only when ``+test`` is exactly
+``workload``, and makes the ring reset check only when it is exactly
+``ring_reset``. The ``workload`` case is therefore laid out to serve both
+grades. Its ring operation and first frame are placed for 0.8333 ns, where
+the settings transfer takes the most core cycles, so the model writes the
+same files at both periods with every frame's settings known. Both design
+files name it ``+test=workload``, and the copy in
+``tests/cases/dms_1200/workload/`` is kept for ``make cases``. The model
+tests fail when the two copies differ.
+
+``ring_reset`` cannot be shared. An operation that does not follow the one
+before it at once starts at the first ring edge after its start cycle, and
+from cycle 181 on the start of a cycle lies more than one ring period apart
+at the two core periods. Only a ring reset that follows its update at once
+keeps its distance in ring edges, and that distance is one edge. The ring
+resets two to seven edges after their updates, laid out at 0.8333 ns, land
+14 to 19 edges after them at 0.8889 ns.
+
+For a ``ring_reset`` entry with a folder in its name, ``tests/run_bench.sh``
+therefore runs the testbench from ``ring_reset_link/`` in its build folder,
+where ``tests/cases/ring_reset`` is a symbolic link to the grade's case, with
+``+test=ring_reset``. The run makes every check on the grade's own case, the
+ring reset check included. With the ring's reset synchronizer cut to one
+stage in a copy of the RTL, that run fails on the ring reset check alone, at
+``R0 + 171``. The sign-off command's bench runs ``dms_1200/ring_reset``
+without the ring reset check.
 
 ==============  ========  =======  ====================================================
 run             cycles    seconds  content
 ==============  ========  =======  ====================================================
-workload        92,788    0.76     16 lines of 4,096 clusters with no idle cycle and four
+workload        92,926    0.76     16 lines of 4,096 clusters with no idle cycle and four
                                    more lines, one frame, with settings written through
                                    the ring before it, then at once four lines of a
                                    2,048-wide frame, which cut rows 16 to 19
@@ -484,7 +512,7 @@ run stops at its first failed assertion.
 ========================  ============================  ===========================  ==========================
 bad design                change                        with the assertions          port checks alone
 ========================  ============================  ===========================  ==========================
-RTL before the            ``dms_in.sv``:                the same as alone            workload 86,634, gaps 621,
+RTL before the            ``dms_in.sv``:                the same as alone            workload 86,772, gaps 621,
 ``out_eol`` fix           ``s5_pixel_eol`` from                                      width_change 593, errors
                           ``d_at_last`` alone                                        774, random 833
 holding registers stay    ``dms_ring.sv``: no clear     the same as alone            ring_reset 9,470
@@ -648,16 +676,13 @@ What is not covered
 * ``ring_update`` before ``R0 + 2`` is judged only through the settings of
   later frames.
 * The case files of each grade assume its own ``P``, 0.8889 ns in
-  ``tests/cases/`` and 0.8333 ns in ``tests/cases/dms_1200/``. Another
-  ``+period_ns`` moves the ring operations to other core cycles, and the
-  expected outputs may no longer hold.
-* The testbench makes the workload figures and the ring reset check only
-  when ``+test`` is exactly ``workload`` or ``ring_reset``. In the grade
-  ``dms_1200`` these runs are ``dms_1200/workload`` and
-  ``dms_1200/ring_reset``, so both checks are skipped there, in
-  ``tests/run_bench.sh`` and in the sign-off command's bench alike. The
-  script fails the two runs for it, and the grade has no throughput or
-  latency figure from the bench.
+  ``tests/cases/`` and 0.8333 ns in ``tests/cases/dms_1200/``, and the shared
+  ``workload`` case holds at both. Another ``+period_ns`` moves the ring
+  operations to other core cycles, and the expected outputs may no longer
+  hold.
+* The ring reset check of the grade ``dms_1200`` runs only in
+  ``tests/run_bench.sh``, through the link described in Runs. The sign-off
+  command's bench runs ``dms_1200/ring_reset`` without it.
 * Only the default ``N_GREEN`` (9) is simulated.
 * The core's wait for the acknowledge to fall after a core reset is seen by
   ``request_rise`` alone. At the ports an acknowledge synchronizer that resets
@@ -680,9 +705,10 @@ given as arguments select a subset of the design's runs, by the last part of
 their ``+test`` value. Each run's log is kept in
 ``build/bench/logs``. A run passes when its log ends with ``BENCH PASS``, and
 ``workload`` and ``ring_reset`` must also show their workload figures and
-their ring reset check. The script prints each run's result and time and ends
-with a count of passed and failed runs, and its exit status is non-zero when
-any run fails::
+their ring reset check. A ``ring_reset`` entry with a folder in its name is
+run from ``ring_reset_link/`` in the build folder (see Runs). The script
+prints each run's result and time and ends with a count of passed and failed
+runs, and its exit status is non-zero when any run fails::
 
     tests/run_bench.sh
     tests/run_bench.sh ring_reset errors
