@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] port_timing.tcl]
+source [file join [file dirname [info script]] handoff_standalone.tcl]
 set top $::env(DESIGN_TOP)
 set corner $::env(HANDOFF_CORNER)
 
@@ -36,6 +37,7 @@ puts $out "endmodule"
 close $out
 read_verilog $wrapper
 link_design model_wrapper
+seal_session
 
 # clocks, driver, load and derates as the functional constraints give them, with propagated
 # clocks since the models hold the block's tree. The models' clock to output leaves the derates

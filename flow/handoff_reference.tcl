@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] report_common.tcl]
 source [file join [file dirname [info script]] port_timing.tcl]
+source [file join [file dirname [info script]] handoff_standalone.tcl]
 
 # the routed block at one corner, as the models were written from it
 set corner $::env(HANDOFF_CORNER)
@@ -7,10 +8,7 @@ read_corner_libraries $corner
 read_db $::env(STAGE_IN).odb
 read_spef $::env(HANDOFF_SPEF)
 set routed [expr {$::env(HANDOFF_WIRES) eq "routed"}]
-if {$routed} {
-    set ::clock_tree_built 1
-}
-read_sdc $::env(HANDOFF_SDC)
+read_standalone_sdc $::env(HANDOFF_SDC)
 if {$routed} {
     set_propagated_clock [all_clocks]
 }
