@@ -32,6 +32,7 @@ puts $out "# parasitics $::parasitics"
 puts $out "kind\tclock\tinstance\tmacro\tx\ty\tarrival"
 
 # register sinks of each clock; clock gates are inner nodes of the tree, not sinks
+set core_registers [dict create]
 foreach clock {clk ring_clk} {
     set count 0
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -44,6 +45,9 @@ foreach clock {clk ring_clk} {
         set name [get_full_name $cell]
         lassign [centre $name] x y
         puts $out [format "sink\t%s\t%s\t-\t%.3f\t%.3f\t%.1f" $clock $name $x $y [clock_arrival $pin]]
+        if {$clock eq "clk"} {
+            dict set core_registers $name 1
+        }
         incr count
     }
     if {$count == 0} {
@@ -77,6 +81,46 @@ foreach macro $macros {
     foreach {cell pin} $launches {
         lassign [centre $cell] x y
         puts $out [format "launch\tclk\t%s\t%s\t%.3f\t%.3f\t%.1f" $cell $name $x $y [clock_arrival $pin]]
+    }
+}
+
+# worst setup path at SS to the D pin of every clk register; the scan inputs are left out,
+# because the chains join neighbours rather than units that exchange data
+if {$corner eq "ss"} {
+    set data_pins {}
+    foreach name [dict keys $core_registers] {
+        lappend data_pins [get_pins $name/D]
+    }
+    set scene [[lindex [sta::scenes] 0] name]
+    set ends [find_timing_paths -to $data_pins -path_delay max -scenes $scene \
+                  -group_path_count [llength $data_pins] -endpoint_path_count 1]
+    puts $out "kind\tlaunch\tcapture\tslack\tskew"
+    set count 0
+    foreach end $ends {
+        if {![$end is_check] || [$end is_path_delay] || [$end startpoint_clock] eq "NULL"
+            || [get_name [$end startpoint_clock]] ne "clk" || [get_name [$end endpoint_clock]] ne "clk"} {
+            continue
+        }
+        set start [$end startpoint]
+        if {[get_property $start is_port]} {
+            continue
+        }
+        set launch [get_full_name [get_cells -of_objects $start]]
+        if {![dict exists $core_registers $launch]} {
+            continue
+        }
+
+        # the timer's clock skew also holds the setup uncertainty, which is a margin and not
+        # skew, so it is taken out again; the capture arrival plus the pessimism removal, less
+        # the setup time and the required time, is that uncertainty
+        set uncertainty [expr {[$end target_clk_arrival] + [$end crpr] - [$end margin] - [$end data_required_time]}]
+        set skew [expr {[$end clk_skew] - $uncertainty}]
+        puts $out [format "path\t%s\t%s\t%.1f\t%.1f" $launch [get_full_name [get_cells -of_objects [$end pin]]] \
+                       [expr {[$end slack] * 1e12}] [expr {$skew * 1e12}]]
+        incr count
+    }
+    if {$count == 0} {
+        error "no setup path between clk registers"
     }
 }
 close $out

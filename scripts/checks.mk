@@ -34,17 +34,22 @@ check-vt:
 	$(check_db)
 	$(PYTHON) scripts/vt_mix.py --def $(CHECK_DB).def --slvt-max $(SLVT_MAX)
 
+# largest launch-late skew between units at SS, an aim that is reported and never failed
+CLOCK_SKEW_AIM = 25
+
 check-clocks: | $(CHECK_DIR)
 	$(check_db)
 	$(call check_report,report_clocks,CHECK_CORNER=ss CLOCK_TABLE=$(CHECK_DIR)/clocks_ss.tsv)
 	$(call check_report,report_clocks,CHECK_CORNER=ff CLOCK_TABLE=$(CHECK_DIR)/clocks_ff.tsv)
 	$(PYTHON) scripts/clock_report.py --table $(CHECK_DIR)/clocks_ss.tsv --table $(CHECK_DIR)/clocks_ff.tsv \
-	  --plan $(PLAN_JSON) --lead $(MACRO_CLOCK_LEAD) --report $(CHECK_DIR)/clocks.rpt
+	  --plan $(PLAN_JSON) --lead $(MACRO_CLOCK_LEAD) --skew-aim $(CLOCK_SKEW_AIM) --report $(CHECK_DIR)/clocks.rpt
 
-check-macro-hold: | $(CHECK_DIR)
+# the SRAM clock lead at FF comes from the clock table that check-clocks writes
+check-macro-hold: check-clocks | $(CHECK_DIR)
 	$(check_db)
 	$(call check_report,report_macro_hold,CHECK_CORNER=ff HOLD_TABLE=$(CHECK_DIR)/macro_hold.tsv)
-	$(PYTHON) scripts/macro_hold.py --table $(CHECK_DIR)/macro_hold.tsv --report $(CHECK_DIR)/macro_hold.rpt
+	$(PYTHON) scripts/macro_hold.py --table $(CHECK_DIR)/macro_hold.tsv --clocks $(CHECK_DIR)/clocks_ff.tsv \
+	  --report $(CHECK_DIR)/macro_hold.rpt
 
 # utilization by the plan's measure, from the flow's own region report
 check-regions: | $(CHECK_DIR)

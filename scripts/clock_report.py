@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""Clock skew and insertion delay by floorplan region, and the SRAM clock's lead over its launch registers."""
+"""Clock insertion delay and skew by floorplan region, the SRAM clock's lead over its launch registers, and the setup skew between units."""
 
 import argparse
 import json
+import math
 import statistics
 import sys
 
 COLUMNS = ["kind", "clock", "instance", "macro", "x", "y", "arrival"]
+PATH_COLUMNS = ["kind", "launch", "capture", "slack", "skew"]
 ORDER = ["west", "raw0", "raw1", "raw2", "motion", "fused0", "fused1", "east", "band"]
 CLOCKS = ["clk", "ring_clk"]
 
@@ -15,9 +17,17 @@ class ReportError(Exception):
     pass
 
 
+def number_of(text):
+    value = float(text)
+    if not math.isfinite(value):
+        raise ValueError(text)
+    return value
+
+
 def read_table(path):
     header = {}
     rows = []
+    paths = []
     with open(path) as text:
         lines = [line.rstrip("\n") for line in text if line.strip()]
     body = [(number, line) for number, line in enumerate(lines, 1) if not line.startswith("# ")]
@@ -30,21 +40,48 @@ def read_table(path):
             raise ReportError(f"{path}: no '{key}' line")
     if not body or body[0][1].split("\t") != COLUMNS:
         raise ReportError(f"{path}: the column line is missing or changed")
-    for number, line in body[1:]:
+
+    # the setup paths between clk registers follow under a column line of their own, at SS only
+    starts = [index for index, (_, line) in enumerate(body) if line.split("\t") == PATH_COLUMNS]
+    if header["corner"] == "ss" and not starts:
+        raise ReportError(f"{path}: no section of setup paths between registers")
+    if header["corner"] != "ss" and starts:
+        raise ReportError(f"{path}: a section of setup paths at {header['corner']}, where none is made")
+    split = starts[0] if starts else len(body)
+
+    for number, line in body[1:split]:
         fields = line.split("\t")
         if len(fields) != len(COLUMNS) or fields[0] not in ("sink", "macro", "launch"):
             raise ReportError(f"{path}:{number}: cannot read '{line}'")
         row = dict(zip(COLUMNS, fields))
         try:
             for key in ("x", "y", "arrival"):
-                row[key] = float(row[key])
+                row[key] = number_of(row[key])
         except ValueError:
             raise ReportError(f"{path}:{number}: cannot read '{line}'") from None
         rows.append(row)
     for kind in ("sink", "macro", "launch"):
         if not any(row["kind"] == kind for row in rows):
             raise ReportError(f"{path}: no {kind} rows")
-    return header, rows
+
+    captures = set()
+    for number, line in body[split + 1:]:
+        fields = line.split("\t")
+        if len(fields) != len(PATH_COLUMNS) or fields[0] != "path" or not fields[1] or not fields[2]:
+            raise ReportError(f"{path}:{number}: cannot read '{line}'")
+        row = dict(zip(PATH_COLUMNS, fields))
+        try:
+            for key in ("slack", "skew"):
+                row[key] = number_of(row[key])
+        except ValueError:
+            raise ReportError(f"{path}:{number}: cannot read '{line}'") from None
+        if row["capture"] in captures:
+            raise ReportError(f"{path}:{number}: a second path to {row['capture']}")
+        captures.add(row["capture"])
+        paths.append(row)
+    if starts and not paths:
+        raise ReportError(f"{path}: the section of setup paths is empty")
+    return header, rows, paths
 
 
 def region_of(regions, x, y):
@@ -58,7 +95,7 @@ def region_of(regions, x, y):
 def report(header, rows, regions, lead_target):
     corner = header["corner"].upper()
     lines = [f"clock report of {header['stage']} at {corner} ({header['parasitics']})", ""]
-    lines.append(f"{'clock':9s} {'region':8s} {'sinks':>6s} {'min ps':>8s} {'max ps':>8s} {'skew ps':>8s}")
+    lines.append(f"{'clock':9s} {'region':8s} {'sinks':>6s} {'min ps':>8s} {'mean ps':>8s} {'max ps':>8s} {'skew ps':>8s}")
     for clock in CLOCKS:
         by_region = {name: [] for name in ORDER}
         for row in rows:
@@ -74,10 +111,10 @@ def report(header, rows, regions, lead_target):
         for name in ORDER + ["all"]:
             values = every if name == "all" else by_region[name]
             if not values:
-                lines.append(f"{clock:9s} {name:8s} {0:6d} {'-':>8s} {'-':>8s} {'-':>8s}")
+                lines.append(f"{clock:9s} {name:8s} {0:6d} {'-':>8s} {'-':>8s} {'-':>8s} {'-':>8s}")
                 continue
-            lines.append(f"{clock:9s} {name:8s} {len(values):6d} {min(values):8.1f} {max(values):8.1f} "
-                         f"{max(values) - min(values):8.1f}")
+            lines.append(f"{clock:9s} {name:8s} {len(values):6d} {min(values):8.1f} {statistics.fmean(values):8.1f} "
+                         f"{max(values):8.1f} {max(values) - min(values):8.1f}")
     lines += ["", f"SRAM clock lead over the registers that launch into the macro (plan: about {lead_target:.0f} ps at SS)",
               f"{'macro':36s} {'clock ps':>9s} {'launches':>9s} {'earliest':>9s} {'mean':>8s} {'lead min':>9s} "
               f"{'lead mean':>10s}"]
@@ -92,11 +129,60 @@ def report(header, rows, regions, lead_target):
     return lines
 
 
+def unit_of(instance):
+    return instance.split(".")[0] if "." in instance else "dms"
+
+
+def worst_of(paths):
+    worst = min(paths, key=lambda path: path["slack"])
+    return worst, max(path["skew"] for path in paths)
+
+
+def skew_report(paths, clock_sinks, skew_aim):
+    pairs = {}
+    inside = {}
+    for path in paths:
+        launch, capture = unit_of(path["launch"]), unit_of(path["capture"])
+        if launch == capture:
+            inside.setdefault(launch, []).append(path)
+        else:
+            pairs.setdefault((launch, capture), []).append(path)
+    if not pairs:
+        raise ReportError("no setup path between two units")
+    if not inside:
+        raise ReportError("no setup path inside a unit")
+
+    lines = ["Launch-late skew of the worst setup paths at SS (derated, less the pessimism removal, "
+             "without the setup uncertainty)",
+             f"{len(paths)} of {clock_sinks} clk registers take their worst setup path from a clk register",
+             f"{'launch':18s} {'capture':18s} {'ends':>6s} {'worst slack':>12s} {'its skew':>9s} {'max skew':>9s}"]
+    worst_paths = []
+    for (launch, capture), members in sorted(pairs.items(), key=lambda item: worst_of(item[1])[0]["slack"]):
+        worst, largest = worst_of(members)
+        worst_paths.append((worst["skew"], launch, capture))
+        lines.append(f"{launch:18s} {capture:18s} {len(members):6d} {worst['slack']:12.1f} {worst['skew']:9.1f} "
+                     f"{largest:9.1f}")
+    skew, launch, capture = max(worst_paths)
+    ends = sum(len(members) for members in pairs.values())
+    lines.append(f"between units: {ends} endpoints, largest skew on a pair's worst path {skew:.1f} ps "
+                 f"({launch} to {capture}) against an aim of {skew_aim:.0f} ps")
+
+    every = [path for members in inside.values() for path in members]
+    worst, largest = worst_of(every)
+    skew, unit = max((worst_of(members)[0]["skew"], unit) for unit, members in inside.items())
+    lines.append(f"inside one unit: {len(every)} endpoints, worst slack {worst['slack']:.1f} ps "
+                 f"({unit_of(worst['capture'])}) with skew {worst['skew']:.1f} ps, largest skew on a unit's worst "
+                 f"path {skew:.1f} ps ({unit}), largest skew {largest:.1f} ps")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", action="append", required=True, help="table of flow/report_clocks.tcl, one a corner")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--lead", type=float, default=50.0, help="planned SRAM clock lead at SS in ps")
+    parser.add_argument("--skew-aim", type=float, default=25.0,
+                        help="aimed largest launch-late skew between units at SS in ps, reported only")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -108,8 +194,15 @@ def main():
         if missing:
             raise ReportError(f"{args.plan}: no region {', '.join(missing)}")
         for path in args.table:
-            header, rows = read_table(path)
+            header, rows, paths = read_table(path)
             lines += report(header, rows, regions, args.lead) + [""]
+            if paths:
+                registers = {row["instance"] for row in rows if row["kind"] == "sink" and row["clock"] == "clk"}
+                for path_row in paths:
+                    for key in ("launch", "capture"):
+                        if path_row[key] not in registers:
+                            raise ReportError(f"{path}: setup path {key} {path_row[key]} is no clk register sink")
+                lines += skew_report(paths, len(registers), args.skew_aim) + [""]
     except (OSError, KeyError, ValueError, ReportError) as error:
         print(f"FAIL clock report: {error}")
         return 1

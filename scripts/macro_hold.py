@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
-"""Hold into the SRAM macros at FF: worst slack at every macro input and the Vt of its launch register."""
+"""Hold into the SRAM macros at FF: worst slack at every macro input, the Vt of its launch register and the SRAM clock's lead."""
 
 import argparse
 import re
+import statistics
 import sys
+
+from clock_report import ReportError as ClockTableError, read_table as read_clock_table
 
 COLUMNS = ["macro", "pin", "slack", "launch", "master"]
 VT = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
@@ -52,19 +55,55 @@ def read_table(path):
     return header, rows
 
 
+def lead_rows(header, rows, clock_path):
+    clock_header, clock_rows, _ = read_clock_table(clock_path)
+    if clock_header["corner"] != "ff":
+        raise ReportError(f"{clock_path}: the clock table is at {clock_header['corner']}, the lead is taken at FF")
+    for key in ("stage", "parasitics"):
+        if clock_header[key] != header[key]:
+            raise ReportError(f"{clock_path}: {key} '{clock_header[key]}' differs from the hold table's '{header[key]}'")
+
+    lines = ["SRAM clock lead over its launch registers at FF beside the hold slack",
+             f"{'macro':36s} {'worst ps':>9s} {'its lead':>9s} {'lead min':>9s} {'lead mean':>10s}  earliest launch"]
+    for macro in sorted({row["macro"] for row in rows}):
+        clocks = [row["arrival"] for row in clock_rows if row["kind"] == "macro" and row["instance"] == macro]
+        if len(clocks) != 1:
+            raise ReportError(f"{clock_path}: {len(clocks)} clock rows for {macro}")
+        arrivals = {row["instance"]: row["arrival"] for row in clock_rows
+                    if row["kind"] == "launch" and row["macro"] == macro}
+        if not arrivals:
+            raise ReportError(f"{clock_path}: no launch register of {macro}")
+        timed = [row for row in rows if row["macro"] == macro and isinstance(row["slack"], float)]
+        for row in timed:
+            if row["launch"] not in arrivals:
+                raise ReportError(f"{clock_path}: no clock arrival at {row['launch']}, which launches into "
+                                  f"{macro}/{row['pin']}")
+        worst = min(timed, key=lambda row: row["slack"]) if timed else None
+        earliest = min(arrivals, key=arrivals.get)
+        lines.append(f"{macro:36s} {worst['slack'] if worst else float('nan'):9.1f} "
+                     f"{arrivals[worst['launch']] - clocks[0] if worst else float('nan'):9.1f} "
+                     f"{arrivals[earliest] - clocks[0]:9.1f} {statistics.fmean(arrivals.values()) - clocks[0]:10.1f}  "
+                     f"{earliest}")
+    extra = sorted({row["instance"] for row in clock_rows if row["kind"] == "macro"} - {row["macro"] for row in rows})
+    if extra:
+        raise ReportError(f"{clock_path}: macros without hold rows: {', '.join(extra)}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", required=True, help="table written by flow/report_macro_hold.tcl")
+    parser.add_argument("--clocks", required=True, help="clock table of flow/report_clocks.tcl at FF")
     parser.add_argument("--report")
     args = parser.parse_args()
 
     try:
         header, rows = read_table(args.table)
-    except (OSError, ReportError) as error:
+        if header["corner"] != "ff":
+            raise ReportError(f"the table is at {header['corner']}, the check is at FF")
+        leads = lead_rows(header, rows, args.clocks)
+    except (OSError, ReportError, ClockTableError) as error:
         print(f"FAIL macro hold: {error}")
-        return 1
-    if header["corner"] != "ff":
-        print(f"FAIL macro hold: the table is at {header['corner']}, the check is at FF")
         return 1
 
     lines = [f"hold into the macros of {header['stage']} at FF ({header['parasitics']}, {header['clocks']} clocks)", "",
@@ -78,6 +117,8 @@ def main():
         lines.append(f"{macro:36s} {len(own):6d} {tied:5d} "
                      f"{worst['slack'] if worst else float('nan'):9.1f} {counts['LVT']:5d} {counts['SLVT']:5d} "
                      f"{counts['RVT']:5d}  {worst['pin'] + ' from ' + worst['launch'] if worst else '-'}")
+
+    lines += [""] + leads
 
     failures = []
     for row in rows:

@@ -86,25 +86,77 @@ def test_clock_report_fails_on_a_sink_outside_the_plan():
     assert "u_bin.b at (95.0, 50.0) lies in no region" in text
 
 
-def test_clock_report_gives_skew_and_lead_by_region(tmp_path):
+def inside_table(tmp_path, corner="ss"):
     with open(case("clock_report_bad", "outside.tsv")) as text:
-        table = text.read().replace("\t95.0\t50.0\t", "\t75.0\t50.0\t")
+        table = text.read().replace("\t95.0\t50.0\t", "\t75.0\t50.0\t").replace("# corner ss", f"# corner {corner}")
     path = tmp_path / "inside.tsv"
     path.write_text(table)
-    status, text = run("clock_report.py", "--table", str(path), "--plan", case("clock_report_bad", "plan.json"))
+    return str(path)
+
+
+def test_clock_report_gives_skew_and_lead_by_region(tmp_path):
+    status, text = run("clock_report.py", "--table", inside_table(tmp_path),
+                       "--plan", case("clock_report_bad", "plan.json"))
     assert status == 0, text
-    assert "clk       all           2    370.0    380.0     10.0" in text
+    assert "clk       all           7    370.0    374.4    380.0     10.0" in text
     assert "     50.0       50.0" in text
+
+
+def test_clock_report_gives_setup_skew_between_units(tmp_path):
+    status, text = run("clock_report.py", "--table", inside_table(tmp_path),
+                       "--plan", case("clock_report_bad", "plan.json"), "--skew-aim", "25")
+    assert status == 0, text
+    worst = "u_in               u_bin                   2         20.0      30.0      45.0"
+    top = "dms                u_out                   1         60.0      12.0      12.0"
+    assert worst in text and top in text
+    assert text.index(worst) < text.index(top)
+    assert "largest skew on a pair's worst path 30.0 ps (u_in to u_bin) against an aim of 25 ps" in text
+    assert "inside one unit: 1 endpoints, worst slack 40.0 ps (u_bin) with skew 5.0 ps" in text
+
+
+def test_clock_report_fails_without_the_setup_paths():
+    status, text = run("clock_report.py", "--table", case("clock_report_bad", "no_paths.tsv"),
+                       "--plan", case("clock_report_bad", "plan.json"))
+    assert status == 1
+    assert "no section of setup paths between registers" in text
+
+
+def test_clock_report_fails_on_an_unreadable_path():
+    status, text = run("clock_report.py", "--table", case("clock_report_bad", "unreadable_path.tsv"),
+                       "--plan", case("clock_report_bad", "plan.json"))
+    assert status == 1
+    assert "unreadable_path.tsv:17: cannot read 'path\tu_in.d" in text
+
+
+def test_clock_report_fails_on_setup_paths_at_ff(tmp_path):
+    status, text = run("clock_report.py", "--table", inside_table(tmp_path, "ff"),
+                       "--plan", case("clock_report_bad", "plan.json"))
+    assert status == 1
+    assert "a section of setup paths at ff" in text
+
+
+def test_clock_report_fails_on_an_arrival_that_is_not_a_number():
+    status, text = run("clock_report.py", "--table", case("clock_report_bad", "nan_arrival.tsv"),
+                       "--plan", case("clock_report_bad", "plan.json"))
+    assert status == 1
+    assert "nan_arrival.tsv:6: cannot read" in text
 
 
 # hold into the macros
 
 def test_macro_hold_fails_on_negative_slack_and_slvt_launch():
-    status, text = run("macro_hold.py", "--table", case("macro_hold_bad", "slvt_and_negative.tsv"))
+    status, text = run("macro_hold.py", "--table", case("macro_hold_bad", "slvt_and_negative.tsv"),
+                       "--clocks", case("macro_hold_bad", "clocks_ff.tsv"))
     assert status == 1
     assert "u_m/addr_in[1]: hold slack -3.0 ps from u_b" in text
     assert "u_m/wd_in[0]: launch register u_c is SLVT" in text
     assert "FAIL macro hold: 2 findings" in text
+
+
+def test_macro_hold_gives_the_clock_lead_at_ff():
+    status, text = run("macro_hold.py", "--table", case("macro_hold_bad", "slvt_and_negative.tsv"),
+                       "--clocks", case("macro_hold_bad", "clocks_ff.tsv"))
+    assert "u_m                                       -3.0      24.0      18.0       20.7  u_c" in text
 
 
 def test_macro_hold_refuses_another_corner(tmp_path):
@@ -112,9 +164,27 @@ def test_macro_hold_refuses_another_corner(tmp_path):
         table = text.read().replace("# corner ff", "# corner ss")
     path = tmp_path / "ss.tsv"
     path.write_text(table)
-    status, text = run("macro_hold.py", "--table", str(path))
+    status, text = run("macro_hold.py", "--table", str(path), "--clocks", case("macro_hold_bad", "clocks_ff.tsv"))
     assert status == 1
     assert "the check is at FF" in text
+
+
+def test_macro_hold_refuses_a_clock_table_at_ss(tmp_path):
+    with open(case("macro_hold_bad", "clocks_ff.tsv")) as text:
+        table = text.read().replace("# corner ff", "# corner ss")
+    path = tmp_path / "clocks_ss.tsv"
+    path.write_text(table + "kind\tlaunch\tcapture\tslack\tskew\npath\tu_a\tu_b\t10.0\t4.0\n")
+    status, text = run("macro_hold.py", "--table", case("macro_hold_bad", "slvt_and_negative.tsv"),
+                       "--clocks", str(path))
+    assert status == 1
+    assert "the clock table is at ss, the lead is taken at FF" in text
+
+
+def test_macro_hold_fails_without_a_launch_arrival():
+    status, text = run("macro_hold.py", "--table", case("macro_hold_bad", "slvt_and_negative.tsv"),
+                       "--clocks", case("macro_hold_bad", "clocks_missing_launch.tsv"))
+    assert status == 1
+    assert "no clock arrival at u_b, which launches into u_m/addr_in[1]" in text
 
 
 # cloning record
