@@ -52,7 +52,7 @@ $(eval $(call stage_hash,clone,place,$(FLOW_ROOT)/common.tcl $(CLONE_SCRIPT),CLO
 $(eval $(call stage_hash,stitch,clone,$(FLOW_ROOT)/scan_stitch.tcl,SCAN_CHAINS SCAN_RING_CHAIN))
 $(eval $(call stage_hash,repair,stitch,$(FLOW_ROOT)/repair.tcl,))
 $(eval $(call stage_hash,detail,repair,$(FLOW_ROOT)/detail.tcl,))
-$(eval $(call stage_hash,cts,detail,$(FLOW_ROOT)/cts.tcl $(FLOW_ROOT)/tree_common.tcl,CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_LEAD))
+$(eval $(call stage_hash,cts,detail,$(FLOW_ROOT)/cts.tcl $(FLOW_ROOT)/tree_common.tcl,CTS_ROOT_BUFFER CTS_TRUNK_BUFFER CTS_TRUNK_FANOUT CTS_SPINE_BUFFER CTS_SPINE_BUFFERS CTS_SPINE_SEGMENTS CTS_GATE_MIN_SINKS CTS_GATE_MAX_LEAVES CTS_MATCH_BUFFER CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_BALANCE_TOLERANCE CTS_BALANCE_ROUNDS CTS_BUFFERS CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_LEAD))
 $(eval $(call stage_hash,timing,cts,$(FLOW_ROOT)/timing.tcl $(FLOW_ROOT)/tree_common.tcl,SETUP_MARGIN HOLD_MARGIN RESET_DELAY_CELLS))
 $(eval $(call stage_hash,groute,timing,$(FLOW_ROOT)/groute.tcl $(FLOW_ROOT)/tree_common.tcl,ROUTE_ADJUSTMENTS SIGNAL_LAYERS CLOCK_LAYERS))
 $(eval $(call stage_hash,route,groute,$(FLOW_ROOT)/route.tcl $(FLOW_ROOT)/tree_common.tcl,ROUTE_SEED))

@@ -67,8 +67,23 @@ export SUPPLY_LAYERS = M8 M9
 export PLACE_DENSITY = 0.65
 export PLACE_SEED = 1
 
-# clock tree
+# clock tree: a root buffer at the pin, a trunk along the band, spine buffers down each channel
+# and strip, clock gates (copied per tap) and matched buffers at one level, then leaf buffers;
+# the ring clock keeps the tree builder's tree
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_TRUNK_FANOUT = 2
+export CTS_SPINE_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_SPINE_BUFFERS = 2
+export CTS_SPINE_SEGMENTS = 3
+export CTS_GATE_MIN_SINKS = 1
+export CTS_GATE_MAX_LEAVES = 3
+export CTS_MATCH_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_LEAF_BUFFER = BUFx8_ASAP7_75t_L
+export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export CTS_DELAY_STEP = 20
+export CTS_BALANCE_TOLERANCE = 10
+export CTS_BALANCE_ROUNDS = 3
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
@@ -76,9 +91,11 @@ export CTS_MAX_SKEW = 30
 export MACRO_CLOCK_LEAD = 50
 
 # timing repair behind the tree; setup keeps 30 ps in hand, because the spread of the clock
-# between the units' gated branches moves by about 25 ps from one placement to the next
+# between the units' gated branches moves by about 25 ps from one placement to the next, and
+# hold keeps 14 ps so that the routed block holds at least 10 ps at FF, since flat timing of
+# the chip reads hold inside a block a few ps worse than the block alone
 export SETUP_MARGIN = 30
-export HOLD_MARGIN = 5
+export HOLD_MARGIN = 14
 export RESET_DELAY_CELLS = 2
 
 # global route: share of each layer's tracks held back
@@ -88,4 +105,4 @@ export ROUTE_ADJUSTMENTS = M2:0.1 M3-M7:0.2
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
 # routed ECO
-export ECO_HOLD_MARGIN = 4
+export ECO_HOLD_MARGIN = 13
