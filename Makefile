@@ -12,11 +12,14 @@ SIGNOFF_OUT = $(GRADE_BUILD)/signoff
 
 all: flow-detail flow-reports
 
-# checks run on every landing; the placement runs without the clone stage, because register
+# checks run on every landing, for each speed grade; the placement runs without the clone stage, because register
 # copies leave the equivalence check undecided, and the whole sign-off proves the cloned netlist;
 # bench adds the transfer assertions, which the sign-off bench must not hold
-ci: model-test signoff-function check-xprop bench
+ci: model-test check-xprop
+	$(MAKE) signoff-function bench
+	$(MAKE) signoff-function bench GRADE=dms_1200
 	$(MAKE) flow-ci check-vt CLONE_SCRIPT=
+	$(MAKE) flow-ci check-vt CLONE_SCRIPT= GRADE=dms_1200
 
 model-test:
 	$(PYTHON) -m pytest -q tests
