@@ -99,7 +99,7 @@ proc place {inst x y} {
 proc add_buffer {master name input x y} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     [$inst findITerm A] connect $input
-    set output [clock_net $name]
+    set output [clock_net ${name}_net]
     [$inst findITerm Y] connect $output
     place $inst $x $y
     return $output
@@ -229,7 +229,7 @@ dict for {gate groups} $gate_groups {
                 set cell [odb::dbInst_create $block [$gate getMaster] $name]
                 [$cell findITerm ENA] connect $enable
                 [$cell findITerm SE] connect $test
-                set net [clock_net $name]
+                set net [clock_net ${name}_net]
                 [$cell findITerm GCLK] connect $net
             }
             [$cell findITerm CLK] connect [dict get $spine_nets $spine [part_of $segment]]
@@ -333,7 +333,7 @@ for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $input \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name clock_delay -net_name clock_delay
+                -buffer_name clock_delay -net_name clock_delay_net
             incr delays
         }
     }
@@ -404,7 +404,7 @@ dict for {macro old_net} $macros {
     set py [expr {[[$macro getBBox] yMax] + $halo + round(0.5 * $dbu)}]
     set buffer [odb::dbInst_create $block $buffer_master "${name}_clock_buffer"]
     place $buffer $px $py
-    set macro_net [clock_net "${name}_clock"]
+    set macro_net [clock_net "${name}_clock_net"]
     [$buffer findITerm Y] connect $macro_net
     $clock_pin connect $macro_net
     set input [$buffer findITerm A]
