@@ -6,9 +6,9 @@ Version 1.0
 
 Landrail-DMS 1.0 is the Quad-Bayer staggered-HDR binning demosaic hardened as
 one flat ASAP7 hard macro, ``dms``, at 1.125 GHz with ten fakeram7_2048x39
-SRAM macros and ``N_GREEN`` = 9. It is released from commit 0255c87 (tag
-``v1.0``), and the layout of that commit is signed off: ``make signoff`` from a
-clean checkout of it, with an empty build folder, ended SIGNOFF PASS with the
+SRAM macros and ``N_GREEN`` = 9. It is released from commit 0255c87, and the
+layout of that commit is signed off: ``make signoff`` from a clean checkout of
+it, with an empty build folder, ended SIGNOFF PASS with the
 record check comparing its figures against ``runs/signoff.csv``, and the
 project's own checks and ``make handoff`` passed (run r11,
 runs/r10_r11_release.rst). ``signoff run --release`` on the same layout also

@@ -15,7 +15,7 @@ clock and take effect at start of frame.
 
 ## Status
 
-**Release 1.0** is commit 0255c87 (tag `v1.0`), and it is **signed off**.
+**Release 1.0** is commit 0255c87, and it is **signed off**.
 `make signoff` from a clean checkout of that commit, with an empty build
 folder, rebuilt the block to GDS and ended **SIGNOFF PASS** (29 checks, the
 record check among them, which compared its figures with runs/signoff.csv),
