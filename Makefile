@@ -47,8 +47,9 @@ signoff:
 	$(MAKE) flow-gds
 	$(MAKE) -k signoff-run signoff-checks
 
+# SIGNOFF_FLAGS passes options such as --record to the whole run
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 signoff-checks: final-checks check-scan check-xprop
 

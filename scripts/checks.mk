@@ -6,6 +6,8 @@ CHECK_DB = $(FLOW_DIR)/$(CHECK_STAGE)
 CHECK_SPEF ?= $(wildcard $(CHECK_DB).spef)
 CHECK_DIR = $(FLOW_DIR)/checks/$(subst /,_,$(CHECK_STAGE))
 RECORD ?=
+# the records of the grade dms stand in runs/, every other grade's in a folder of its own there
+RECORD_DIR = runs$(if $(filter-out dms,$(GRADE)),/$(GRADE))
 
 # arithmetic stages: ranks whose registers take the result of arithmetic
 STAGE_RANKS = bin:s6 vresample:s10 vresample:s11 motion:s15 motion:s16 motion:s17 blend:s18 blend:s19 \
@@ -27,8 +29,8 @@ check_report = STAGE_IN=$(CHECK_DB) STAGE_SPEF=$(CHECK_SPEF) $(2) $(PNR_RUN) -lo
 check-stages: | $(CHECK_DIR)
 	$(check_db)
 	$(call check_report,report_stages,STAGE_RANKS="$(STAGE_RANKS)" STAGE_TABLE=$(CHECK_DIR)/stages.tsv)
-	$(PYTHON) scripts/stage_report.py --table $(CHECK_DIR)/stages.tsv --stages "$(STAGE_RANKS)" \
-	  $(if $(RECORD),--record runs/stage_report.txt)
+	$(if $(RECORD),mkdir -p $(RECORD_DIR) &&) $(PYTHON) scripts/stage_report.py --table $(CHECK_DIR)/stages.tsv --stages "$(STAGE_RANKS)" \
+	  $(if $(RECORD),--record $(RECORD_DIR)/stage_report.txt)
 
 check-vt:
 	$(check_db)
@@ -89,4 +91,4 @@ CLONE_TABLE = $(FLOW_DIR)/9_clone.clones.tsv
 # the cloning stage itself is the flow's flow-clone; this turns its table into the record
 clone-record:
 	@test -f $(CLONE_TABLE) || { echo "FAIL: no $(CLONE_TABLE); run the cloning stage first"; exit 1; }
-	$(PYTHON) $(FLOW_ROOT)/clone_record.py --table $(CLONE_TABLE) $(if $(RECORD),--record runs/cloning.rst)
+	$(if $(RECORD),mkdir -p $(RECORD_DIR) &&) $(PYTHON) $(FLOW_ROOT)/clone_record.py --table $(CLONE_TABLE) $(if $(RECORD),--record $(RECORD_DIR)/cloning.rst)
