@@ -7,6 +7,18 @@ page gives what the chip integration needs beyond the interface description
 (doc/interface.rst), which defines the ports, the ring registers and the
 protocol.
 
+The block comes in two speed grades built from the same sources: ``dms`` with
+a core clock of 888.9 ps (1.125 GHz), which is release 1.0, and ``dms_1200``
+with 833.3 ps (1.2 GHz). Both grades have the same RTL, pins, outline, latency
+and throughput, and both name the macro ``dms``. Every view is written from
+the grade's own layout, so the GDS, netlist, parasitics, timing models and
+constraints differ between the grades, while the abstract keeps the same
+outline and pins. ``make handoff`` writes the views of ``dms`` to
+``build/handoff/``, and ``make handoff GRADE=dms_1200`` those of ``dms_1200``
+to ``build/dms_1200/handoff/``. Where a figure of ``dms_1200`` differs from
+release 1.0's, it is given beside it. A table without a ``dms_1200`` column
+holds release 1.0's figures only.
+
 Every figure below names the run that made it. Run r9 is the signed-off
 layout that is handed off (runs/r9_sign_off.rst). It was built from a clean
 checkout of commit e4c818d, and its views are those that ``make handoff``
@@ -20,7 +32,8 @@ Hand-off views
 
 ``make handoff`` writes every view from the routed database
 ``build/flow/final/dms.odb`` into ``build/handoff/`` and then checks them
-(see Checks of the views).
+(see Checks of the views). For ``dms_1200`` the database and the views lie
+under ``build/dms_1200/`` in the same places.
 
 ==================  ==========================================================
 view                content
@@ -38,7 +51,40 @@ view                content
 
 ASAP7 has one set of extraction rules, so ``dms_SS.spef`` also serves timing
 at FF. Each model was written in a session with the libraries of its own
-corner alone, from ``func.sdc`` without the ``set_driving_cell`` line.
+corner alone, from ``dms_func.sdc`` without the ``set_driving_cell`` line.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+``dms_func.sdc`` and ``dms_shift.sdc`` are written by ``make handoff`` from the
+routed block. Every figure in them is a number, and they neither source a file
+nor read an environment variable, so they are read on their own. Each holds
+both clocks with their uncertainties, the case analysis of ``scan_en`` and
+``test_mode``, a BUFx2 driver on every input and a 4 fF load on every output,
+the 5% derates and the SRAM's 10% derates, propagated clocks, the port
+budgets, the reset bounds, and the crossing bounds of one core period with
+their hold exceptions. Each crossing is given by its register pins. The views
+of release 1.0 (run r9) carry copies of the project's constraints instead,
+which source a file of the sign-off command's installation and so do not
+read on their own.
+
+The constraints are written in a session that reads the routed database and
+its SPEF at SS and FF together, and then the project's constraints at the
+grade's core period. Every port budget counts from the clock pin of one
+register (``-reference_pin``), the register whose clock arrival lies nearest
+the mean at both corners. A reference pin follows the register's arrival at
+every corner, whereas a number would hold at one corner only. Read back on the
+routed block at SS and FF, the hand-off constraints must give the same slack
+as the project's own at every port, every crossing and the whole block
+(Checks of the views).
+
+Timers differ in which arrival of the reference register they take for an
+output delay. In a trial build, not a recorded run, OpenSTA gave output
+figures 10 to 30 ps higher at SS than the timer that wrote the file, while
+inputs and crossings agreed within 0.2 ps. Sign-off reads the project's
+constraints one corner at a time and counts from the register nearest that
+corner's mean, so its port figures can differ from those of the hand-off
+constraints, by up to 17 ps in the same trial.
 
 Outline
 -------
@@ -158,18 +204,30 @@ so the chip grid should feed the straps at the east end of the block well.
 Clocks
 ------
 
-``clk`` must be delivered at 888.9 ps or slower, and ``ring_clk`` at 10 ns or
-slower with no phase relation to ``clk``. Each drives a separate tree from
-its north pin. The models carry the tree as its insertion delay, so the top must
-time them with propagated clocks, and its tree must deliver ``clk`` to the
-block's pin early enough that the block's registers see it together with the
-front end's and the tone mapper's.
+``clk`` must be delivered at the grade's core period or slower, 888.9 ps for
+``dms`` and 833.3 ps for ``dms_1200``. ``ring_clk`` must run at 100 MHz
+(10 ns), with no phase relation to ``clk``, and not slower. The pixel port
+accepts from the 128th core cycle after a core reset, which holds only while
+the first settings transfer after the reset ends before that cycle. With the
+ring at 100 MHz the transfer takes about 113 core cycles at 1.125 GHz and
+119 at 1.2 GHz. With the ring at 90 MHz it takes about 131 cycles at 1.2 GHz,
+past the acceptance (specification, Worst-case transfer time).
+
+Each clock drives a separate tree from its north pin. In release 1.0 both
+trees were built by the tree builder. The flow now builds ``clk`` in both
+grades as a designed structure of root, trunk, spine, gate-level and leaf
+buffers (physical design notes, Clock structure), and ``ring_clk`` keeps the
+tree builder's tree. The models carry the tree as its insertion delay, so the
+top must time them with propagated clocks, and its tree must deliver ``clk``
+to the block's pin early enough that the block's registers see it together
+with the front end's and the tone mapper's.
 
 The table gives the clock arrival at the block's register and macro clock
 pins, counted from the edge at the clock pin with a BUFx2 driving it, without
 OCV derates (as the models give it). Clock gates are inner nodes of the tree
 and are left out. The SRAM clocks are taken about 50 ps ahead of the
-registers on purpose (doc/physical.rst, Timing budgets).
+registers that launch into them on purpose (physical design notes, Clock
+structure).
 
 ========  ======  ============  ==========  ========  ============  ======
 clock     corner  insertion     registers,  register  SRAM macros   run
@@ -224,10 +282,10 @@ description (Resets).
 
 The first frame after a core reset must start with ``in_sof`` no earlier than
 ``E0 + 128``. The top may drive both resets from any clock or none, because
-each release passes through a synchronizer. Inside the block the constraints bound
-the wire from ``rst_n`` to its synchronizer to 444 ps and from ``ring_rst_n``
-to 5 ns, and sign-off of run r9 gives the release a recovery slack of +278 ps
-at SS.
+each release passes through a synchronizer. Inside the block the constraints
+bound the wire from ``rst_n`` to its synchronizer to half a core period
+(444 ps in ``dms``, 417 ps in ``dms_1200``) and from ``ring_rst_n`` to 5 ns,
+and sign-off of run r9 gives the release a recovery slack of +278 ps at SS.
 
 Configuration ring
 ------------------
@@ -247,7 +305,9 @@ Timing at the boundary
 
 The specification budgets the time outside the block for every port, counted
 from the mean clock arrival at the block's registers (the sign-off clock
-figures above). ``dms_func.sdc`` and ``dms_shift.sdc`` hold these budgets.
+figures above). The hand-off constraints hold these budgets, counted from the
+clock pin of the register nearest that mean (Hand-off constraints). The
+budgets are the same in both grades.
 
 ===================  ==========  ==============================================
 port group           clock       budget outside the block
@@ -412,11 +472,20 @@ models       both read back in OpenSTA; every RTL port with    the FF model read
              clock tree paths on ``clk`` and ``ring_clk``;
              port figures and insertion delay against the
              routed block; FF faster than SS at every output
+constraints  worst setup and hold slack of each mode at SS     ``func.sdc`` of the project read
+             and FF, at every port, every crossing and the     alone (it reads ``CORE_PERIOD``);
+             whole block, with the project's constraints and   the same with the period filled in
+             with the hand-off copy, at most 0.5 ps apart      (it sources a file); a copy with
+                                                               one input budget 10 ps longer
 ===========  ================================================  ===================================
 
+The hand-off constraints are read, here and for the models, in a session that
+refuses to source any file and has no ``CORE_PERIOD`` in its environment, as a
+top with nothing of the project around it would read them.
+
 For the models, the routed block is timed at each corner in a separate
-session, on the final database with ``dms_SS.spef`` and the functional
-constraints, with every port delay set to zero at the clock pin and no
+session, on the final database with ``dms_SS.spef`` and ``dms_func.sdc``,
+with every port delay set to zero at the clock pin and no
 uncertainty. Each model is read into a wrapper with the model's ports and the same
 clocks, driver, load and derates, and must give the same figures. The figures
 are the setup and hold times of every input group and of ``in_valid``,
@@ -437,5 +506,6 @@ shapes against the DEF's (only their layer and use), the models' figures at
 other drivers and loads than the specification's, the recovery and removal
 of the resets, the minimum period and pulse width arcs, the shift mode (which
 the models leave out), the GDS against the abstract (sign-off compares the
-GDS with the database), and the SPEF and the constraint copies, which are
-checked only for being present and not empty.
+GDS with the database), the hand-off constraints' slacks in any timer other
+than the one that wrote them, and the SPEF, which is checked only for being
+present and not empty.
