@@ -409,15 +409,17 @@ dict for {macro old_net} $macros {
     $clock_pin connect $macro_net
     set input [$buffer findITerm A]
 
-    set best ""
-    foreach candidate [lsort -real -index 1 $candidates] {
+    # the CTS_MACRO_TRIALS nearby nets that arrive closest before the target are tried in turn
+    set near {}
+    foreach candidate $candidates {
         lassign $candidate net at x y
-        if {$at > $target - 10 || $at < $target - 120} {
-            continue
+        if {$at <= $target - 10 && $at >= $target - 120 && abs($x - $px) + abs($y - $py) <= 150 * $dbu} {
+            lappend near $candidate
         }
-        if {abs($x - $px) + abs($y - $py) > 150 * $dbu} {
-            continue
-        }
+    }
+    set best ""
+    foreach candidate [lrange [lsort -real -decreasing -index 1 $near] 0 $::env(CTS_MACRO_TRIALS)-1] {
+        lassign $candidate net at x y
         $input connect $net
         estimate_parasitics -placement
         set reached [arrival [get_pins $name/clk] ss]
