@@ -55,19 +55,119 @@ corrected at the first placements), while the macros stay the same.
 Timing budgets
 --------------
 
-The core period is 888.9 ps, less 26.7 ps of setup uncertainty (3%), with
-5% derates on cells and nets and 10% on the SRAM macros, which have only a
-typical view.
+The core period is set by the speed grade, 888.9 ps in ``dms`` and 833.3 ps in
+``dms_1200``. The constraints take it from ``CORE_PERIOD`` and set the setup
+uncertainty to 3% of it, rounded up to 0.1 ps. Cells and nets carry 5%
+derates, and the SRAM macros, which have only a typical view, carry 10%.
+
+==============================================  ========  ============
+budget (ps)                                     ``dms``   ``dms_1200``
+==============================================  ========  ============
+core period                                     888.9     833.3
+setup uncertainty                               26.7      25.0
+pixel input, west pins to input registers       507       453
+pixel output, output registers to east pins     462       408
+SRAM read, after the access                     622       568
+``rst_n`` release bound                         444       417
+clock crossing bound                            888.9     833.3
+==============================================  ========  ============
 
 * Pixel input: 355 ps of the period lie outside the block, so the path from
-  the west pins to the input registers has about 507 ps.
+  the west pins to the input registers has the period less 355 ps and the
+  uncertainty.
 * Pixel output: 400 ps lie outside, so the output registers' clock-to-output
-  and the wire to the east pins have about 462 ps.
+  and the wire to the east pins have the period less 400 ps and the
+  uncertainty.
 * SRAM read: 218 ps of access, 240 ps with the derate, into a register
-  beside the macro, leaves about 600 ps for the wire, the register's setup
-  and the clock skew.
+  beside the macro. The period less the uncertainty and the access is left
+  for the wire, the register's setup and the clock skew.
 * SRAM inputs: the macro needs 50 ps of setup and 50 ps of hold. Its clock is
-  taken about 50 ps ahead of the registers that drive its inputs at SS, which
-  gives the read path that time and covers the hold. At FF the lead shrinks
-  to about 28 ps, so those launch registers stay LVT (review finding R10).
+  taken 50 ps ahead of the earliest register that drives its inputs at SS,
+  which gives the read path that time and covers the hold (Clock structure).
+  At FF the lead shrinks to about 28 ps, so those launch registers stay LVT
+  (review finding R10).
+* Resets and crossings: the release of ``rst_n`` is bounded by half a core
+  period, rounded to the ps, and each crossing into a synchronizer or the
+  staging registers by one core period.
 * Ring: 5 ns of the 10 ns ring period lie outside on each ring port.
+* Hold: repair behind the tree keeps 14 ps (``HOLD_MARGIN``) and the routed
+  ECO 13 ps (``ECO_HOLD_MARGIN``), so that routed hold at FF stays at 10 ps
+  or more, because flat timing of the chip reads hold inside a block a few ps
+  worse than the block alone.
+
+Clock structure
+---------------
+
+The core clock is built as a fixed structure on the placed design, the same
+recipe in both grades (``flow/cts.tcl``). Every register of ``clk`` sees the
+same five stages from the pin: root, trunk, spine buffer, gate-level cell and
+leaf buffer. The settings are those under the clock tree in
+``flow/settings.mk``.
+
+=============  ==========================  ======================================================
+stage          cell (setting)              placed
+=============  ==========================  ======================================================
+root           BUFx16f                     in the band below the ``clk`` pin
+               (``CTS_ROOT_BUFFER``)
+trunk          BUFx16f                     in the band, one for every ``CTS_TRUNK_FANOUT`` (2)
+               (``CTS_TRUNK_BUFFER``)      spines, midway between them
+spine          BUFx16f                     ``CTS_SPINE_BUFFERS`` (2) on each spine, each in the
+               (``CTS_SPINE_BUFFER``)      middle of the lengths that it drives
+gate level     clock gate or BUFx4         at the centroid of its registers, one for every
+               (``CTS_MATCH_BUFFER``)      ``CTS_GATE_MAX_LEAVES`` (3) leaves of a tap
+leaf           BUFx8                       at the centroid of a run of at most
+               (``CTS_LEAF_BUFFER``)       ``CTS_CLUSTER_SIZE`` (20) registers
+delay          BUFx2                       in front of a gate-level cell, one for every
+               (``CTS_DELAY_BUFFER``)      ``CTS_DELAY_STEP`` (20 ps) that it is early
+SRAM clock     BUFx4                       in the band above the macro's clock pin
+=============  ==========================  ======================================================
+
+The spines are found from the placed macros: the west strip, each channel
+between two macros and the east strip, eight in all. Each spine is cut into
+``CTS_SPINE_SEGMENTS`` (3) lengths below the band, and the band above the
+macros is a fourth length of every spine. A register's tap is its spine and
+length, where a register in the band belongs to the spine nearest it. The
+upper spine buffer drives the band and the upper length, the lower one the two
+lower lengths.
+
+Each of the 14 clock gates of ``clk`` is copied so that every tap that holds
+its registers has a gate of its own for every three leaf buffers. A copy takes
+the gate's enable and test enable and stands among its registers. The
+ungated registers of a tap hang on BUFx4 buffers at the same level, one for
+every three leaf buffers, which gives them a delay matched to the gate's where
+a tap straight on the spine would be shorter and earlier. The registers of a
+gate at a tap, and the ungated registers of a tap, are sorted along the longer
+side of their spread and cut into even runs, one for each leaf buffer.
+
+The structure serves setup timing between units. The 5% derate applies to
+every part of the launch and capture clock paths below their common point, so
+two registers whose paths part at the root see nearly all of the insertion
+derated, while two that part below the spine buffer see only the last stages.
+Units in one tap therefore share their path down to the spine buffer, and
+gated and ungated registers see the same stages, so that a clock gate does not
+set its registers apart from their neighbours. A deep common point and a short
+insertion keep the skew that setup timing sees small.
+
+Once the structure stands, the registers of every gate-level cell are timed
+at SS. A cell whose registers' mean arrival lies more than
+``CTS_BALANCE_TOLERANCE`` (10 ps) ahead of the latest cell's gets delay
+buffers in front of it, rounded down so that no branch overtakes the latest.
+This is repeated up to ``CTS_BALANCE_ROUNDS`` (3) times against the latest
+mean of the first round. The early branches are delayed to meet the latest,
+since the latest could be made earlier only by a shorter wire, and its wire is
+set by how far its tap lies from the pin.
+
+The SRAM clock pins are taken off ``clk`` before the structure is built. Each
+SRAM is then clocked through its own BUFx4 above the macro, driven from the
+net of the trunk or a spine that brings the SRAM clock closest to
+``MACRO_CLOCK_LEAD`` (50 ps) ahead of the earliest of the macro's launch registers at SS. The lead
+counts from the earliest register and not from their mean, because the hold
+at the SRAM inputs is set by the register with the least lead, and at FF the
+lead is only about 56% of its SS value. The lead meets the SRAM's hold on its
+520 inputs without hold cells. Every stage after the tree fails if a launch
+register is SLVT.
+
+``ring_clk`` and its clock gates keep the tree builder's tree, with the
+buffers of ``CTS_BUFFERS``, leaf clusters of ``CTS_CLUSTER_SIZE`` (20) within
+``CTS_CLUSTER_DIAMETER`` (30 um) and a skew bound of ``CTS_MAX_SKEW``
+(30 ps). The ring runs at 10 ns, where its skew matters little.
