@@ -409,17 +409,18 @@ dict for {macro old_net} $macros {
     $clock_pin connect $macro_net
     set input [$buffer findITerm A]
 
-    # the CTS_MACRO_TRIALS nearby nets that arrive closest before the target are tried in turn
+    # the CTS_MACRO_TRIALS nearest nets that arrive early enough are tried in turn
     set near {}
     foreach candidate $candidates {
         lassign $candidate net at x y
-        if {$at <= $target - 10 && $at >= $target - 120 && abs($x - $px) + abs($y - $py) <= 150 * $dbu} {
-            lappend near $candidate
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$at <= $target - 10 && $at >= $target - 120 && $distance <= 150 * $dbu} {
+            lappend near [list $net $distance]
         }
     }
     set best ""
-    foreach candidate [lrange [lsort -real -decreasing -index 1 $near] 0 $::env(CTS_MACRO_TRIALS)-1] {
-        lassign $candidate net at x y
+    foreach candidate [lrange [lsort -integer -index 1 $near] 0 $::env(CTS_MACRO_TRIALS)-1] {
+        set net [lindex $candidate 0]
         $input connect $net
         estimate_parasitics -placement
         set reached [arrival [get_pins $name/clk] ss]
