@@ -409,18 +409,12 @@ dict for {macro old_net} $macros {
     $clock_pin connect $macro_net
     set input [$buffer findITerm A]
 
-    # the CTS_MACRO_TRIALS nearest nets that arrive early enough are tried in turn
-    set near {}
+    set best ""
     foreach candidate $candidates {
         lassign $candidate net at x y
-        set distance [expr {abs($x - $px) + abs($y - $py)}]
-        if {$at <= $target - 10 && $at >= $target - 120 && $distance <= 150 * $dbu} {
-            lappend near [list $net $distance]
+        if {$at > $target - 10 || $at < $target - 120 || abs($x - $px) + abs($y - $py) > 150 * $dbu} {
+            continue
         }
-    }
-    set best ""
-    foreach candidate [lrange [lsort -integer -index 1 $near] 0 $::env(CTS_MACRO_TRIALS)-1] {
-        set net [lindex $candidate 0]
         $input connect $net
         estimate_parasitics -placement
         set reached [arrival [get_pins $name/clk] ss]

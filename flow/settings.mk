@@ -89,7 +89,6 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_MAX_SKEW = 30
 export MACRO_CLOCK_LEAD = 50
-export CTS_MACRO_TRIALS = 12
 
 # timing repair behind the tree; setup keeps 30 ps in hand, because the spread of the clock
 # between the units' gated branches moves by about 25 ps from one placement to the next, and
