@@ -410,7 +410,11 @@ cycle, bits [39:0] ``in_px``, 40 ``in_valid``, 41 ``in_sof``, 42 ``in_eol``
 and 43 ``rst_n``, and run the model on it with ``N_GREEN`` 9::
 
     python3 model/dms_model.py capture/stimulus.hex --ring capture/ring.hex \
-        --n-green 9 --output capture/expected.hex
+        --n-green 9 --period-ns 0.8333 --output capture/expected.hex
+
+``--period-ns`` is the core period of the capture, 0.8889 (the default) for
+the grade ``dms`` and 0.8333 for ``dms_1200``, since the ratio of the core and
+ring clocks decides which frame an update reaches.
 
 Each word of ``expected.hex`` holds ``out_r`` in [15:0], ``out_g`` in
 [31:16], ``out_b`` in [47:32], ``out_valid``, ``out_sof`` and ``out_eol`` in
@@ -437,8 +441,8 @@ lines of 4 to 4,096 clusters,    line parse and frame starts
 frames of at least 8 rows
 171 ring bits, field positions,  settings decoded from ``ring.hex``, and every
 reset values                     frame without a named update
-``clk`` 888.9 ps, ``ring_clk``   which frame an update applies to, with the
-10 ns                            512-cycle bound of the interface widened by
+``clk`` at ``--period-ns``,      which frame an update applies to, with the
+``ring_clk`` 10 ns               512-cycle bound of the interface widened by
                                  12 ns on both sides (``generate_cases.py``)
 ===============================  =============================================
 

@@ -517,6 +517,8 @@ def main(argv=None):
     parser.add_argument("stimulus", help="stimulus.hex")
     parser.add_argument("--ring", help="ring.hex that decides each frame's settings")
     parser.add_argument("--n-green", type=int, default=9)
+    parser.add_argument("--period-ns", type=float, default=0.8889,
+                        help="core clock period of the capture, which decides the frame an update reaches")
     parser.add_argument("--output", help="expected.hex to write (default: print a summary only)")
     parser.add_argument("--compare", help="expected.hex to compare against")
     args = parser.parse_args(argv)
@@ -525,8 +527,12 @@ def main(argv=None):
     settings = None
     if args.ring:
         sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-        from generate_cases import RingSchedule
-        settings = RingSchedule.from_file(args.ring).frame_settings(parse_input(cycles))
+        import generate_cases
+        generate_cases.period_ns = args.period_ns
+        try:
+            settings = generate_cases.RingSchedule.from_file(args.ring).frame_settings(parse_input(cycles))
+        finally:
+            generate_cases.period_ns = generate_cases.CLK_NS
     outputs = DmsModel(args.n_green).run(cycles, settings)
 
     valid = sum(output.valid for output in outputs)

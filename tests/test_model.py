@@ -576,3 +576,12 @@ def test_cases_follow_the_top_parameter():
     with open(os.path.join(os.path.dirname(generator.CASES), "..", "rtl", "dms.sv")) as handle:
         default = re.search(r"parameter int N_GREEN = (\d+)", handle.read())
     assert default and int(default.group(1)) == generator.N_GREEN
+
+
+def test_model_command_takes_the_grade_period(capsys):
+    folder = os.path.join(ROOT, "tests", "cases", "dms_1200", "ring")
+    files = [os.path.join(folder, name) for name in ("stimulus.hex", "ring.hex", "expected.hex")]
+    assert model.main([files[0], "--ring", files[1], "--period-ns", "0.8333", "--compare", files[2]]) == 0
+    assert "0 mismatching cycles" in capsys.readouterr().out
+    assert model.main([files[0], "--ring", files[1], "--compare", files[2]]) != 0
+    assert "0 mismatching cycles" not in capsys.readouterr().out
