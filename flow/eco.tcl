@@ -12,11 +12,7 @@ set hold [sta::worst_slack -min]
 set hold_margin $::env(ECO_HOLD_MARGIN)
 if {$setup < 0 || $hold < $hold_margin} {
     remove_fillers
-    set block [ord::get_db_block]
-    set places [dict create]
-    foreach inst [$block getInsts] {
-        dict set places [$inst getName] [$inst getLocation]
-    }
+    set places [instance_places]
     global_route -start_incremental
     if {$setup < 0} {
         repair_timing -setup
@@ -26,27 +22,10 @@ if {$setup < 0 || $hold < $hold_margin} {
     }
     detailed_placement
 
-    # the incremental route leaves the old wires of nets whose cells moved, which then end short of
-    # the pins; those wires go, so that the router draws the nets again
-    set redrawn {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                dict set redrawn [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $redrawn {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: [dict size $redrawn] nets drawn again"
+    puts "eco: [clear_moved_wires $places] nets drawn again"
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+    mend_route_violations $::env(REPORT_DIR)/eco_drc.rpt
     filler_placement $::env(FILL_CELLS)
     global_connect
     save_stage

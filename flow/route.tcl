@@ -17,6 +17,8 @@ if {$antennas > 0} {
     check_antennas -report_file $::env(REPORT_DIR)/antennas.rpt
 }
 
+mend_route_violations $::env(REPORT_DIR)/route_drc.rpt
+
 save_stage
 extract_stage
 check_launch_registers

@@ -104,5 +104,10 @@ export ROUTE_ADJUSTMENTS = M2:0.1 M3-M7:0.2
 # fill
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
+# routing: a cut that the router leaves against the grid's via rows moves its cell, in up to
+# ROUTE_DRC_ROUNDS rounds of ROUTE_NUDGE_SITES sites times the round
+export ROUTE_DRC_ROUNDS = 4
+export ROUTE_NUDGE_SITES = 4
+
 # routed ECO
 export ECO_HOLD_MARGIN = 13

@@ -119,3 +119,102 @@ proc delay_reset_synchronizers {cells} {
     }
     puts "reset synchronizers: $count delay cells"
 }
+
+# the places of every instance, so that the nets of cells that a later step moves can be found
+proc instance_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    return $places
+}
+
+# the incremental route leaves the old wires of nets whose cells moved, which then end short of
+# the pins; those wires go, so that the router draws the nets again
+proc clear_moved_wires {places} {
+    set redrawn {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                dict set redrawn [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $redrawn {
+        odb::dbWire_destroy [$net getWire]
+    }
+    return [dict size $redrawn]
+}
+
+# the router can leave a few cuts against the grid's via rows at a cell's pin, where drawing the
+# net again meets the same obstruction; the cell at each such point moves ROUTE_NUDGE_SITES sites
+# times the round, east in odd rounds and west in even ones, legalization settles it, and the nets
+# of every cell that moved are drawn again, in up to ROUTE_DRC_ROUNDS rounds
+proc violations {report} {
+    set found {}
+    set text [open $report]
+    set nets {}
+    foreach line [split [read $text] \n] {
+        if {[regexp {srcs:} $line]} {
+            set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $line] {set name}]
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            foreach name $nets {
+                lappend found [list $name [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+            }
+        }
+    }
+    close $text
+    return $found
+}
+
+proc mend_route_violations {report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set site [[lindex [$block getRows] 0] getSite]
+    for {set round 1} {$round <= $::env(ROUTE_DRC_ROUNDS)} {incr round} {
+        set found [violations $report]
+        if {[llength $found] == 0} {
+            break
+        }
+        set places [instance_places]
+        set held {}
+        global_route -start_incremental
+        foreach violation $found {
+            lassign $violation name x y
+            set px [expr {round($x * $dbu)}]
+            set py [expr {round($y * $dbu)}]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set box [$inst getBBox]
+                if {[$inst isFixed] || $px < [$box xMin] || $px > [$box xMax] || $py < [$box yMin] || $py > [$box yMax]} {
+                    continue
+                }
+                lassign [$inst getLocation] ix iy
+                set step [expr {($round % 2 ? 1 : -1) * $round * $::env(ROUTE_NUDGE_SITES) * [$site getWidth]}]
+                $inst setLocation [expr {$ix + $step}] $iy
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+                puts [format "route round %d: %s moves %.3f um, at %s (%.3f, %.3f)" $round [$inst getName] \
+                    [expr {$step / double($dbu)}] $name $x $y]
+                break
+            }
+        }
+        # legalization moves the neighbours, since the moved cells would otherwise go back
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+        puts "route round $round: [clear_moved_wires $places] nets drawn again"
+        global_route -end_incremental
+        detailed_route -output_drc $report -verbose 1
+    }
+}
