@@ -114,7 +114,7 @@ trunk          BUFx16f                     in the band, one for every ``CTS_TRUN
 spine          BUFx16f                     ``CTS_SPINE_BUFFERS`` (2) on each spine, each in the
                (``CTS_SPINE_BUFFER``)      middle of the lengths that it drives
 gate level     clock gate or BUFx4         at the centroid of its registers, one for every
-               (``CTS_MATCH_BUFFER``)      ``CTS_GATE_MAX_LEAVES`` (3) leaves of a tap
+               (``CTS_MATCH_BUFFER``)      ``CTS_GATE_MAX_LEAVES`` (1) leaf of a tap
 leaf           BUFx8                       at the centroid of a run of at most
                (``CTS_LEAF_BUFFER``)       ``CTS_CLUSTER_SIZE`` (20) registers
 delay          BUFx2                       in front of a gate-level cell, one for every
@@ -131,11 +131,13 @@ upper spine buffer drives the band and the upper length, the lower one the two
 lower lengths.
 
 Each of the 14 clock gates of ``clk`` is copied so that every tap that holds
-its registers has a gate of its own for every three leaf buffers. A copy takes
-the gate's enable and test enable and stands among its registers. The
-ungated registers of a tap hang on BUFx4 buffers at the same level, one for
-every three leaf buffers, which gives them a delay matched to the gate's where
-a tap straight on the spine would be shorter and earlier. The registers of a
+its registers has a gate of its own for every leaf buffer. A copy takes the
+gate's enable and test enable and stands among its registers. Every gate then
+drives one leaf, so the gates' delays differ little; with three leaves to a
+gate they spread by about 30 ps and routed setup came out 7 to 22 ps lower
+(runs r16 and r17). The ungated registers of a tap hang on BUFx4 buffers at
+the same level, one for every leaf buffer, which gives them a delay matched to
+the gate's where a tap straight on the spine would be shorter and earlier. The registers of a
 gate at a tap, and the ungated registers of a tap, are sorted along the longer
 side of their spread and cut into even runs, one for each leaf buffer.
 

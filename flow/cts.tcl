@@ -363,11 +363,11 @@ proc ungated {net} {
     expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}
 }
 
-# candidates are the nets of the trunk and the spines ahead of the gate level
+# candidates are the nets of the root, the trunk and the spines, ahead of the gate level
 set candidates {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^clock_(root|trunk|spine|delay)} [[$driver getInst] getName]] || ![ungated $net]} {
+    if {$driver eq "NULL" || ![regexp {^clock_(root|trunk|spine)} [[$driver getInst] getName]] || ![ungated $net]} {
         continue
     }
     if {[catch {arrival [get_pins [[$driver getInst] getName]/Y] ss} at]} {
