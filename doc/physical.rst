@@ -161,8 +161,9 @@ set by how far its tap lies from the pin.
 
 The SRAM clock pins are taken off ``clk`` before the structure is built. Each
 SRAM is then clocked through its own BUFx4 above the macro, driven from the
-net of the trunk or a spine that brings the SRAM clock closest to
-``MACRO_CLOCK_LEAD`` (50 ps) ahead of the earliest of the macro's launch registers at SS. The lead
+net of the spine of its channel (its spine buffer or a delay buffer ahead of
+a gate copy) that brings the SRAM clock closest to ``MACRO_CLOCK_LEAD`` (50
+ps) ahead of the earliest of the macro's launch registers at SS. The lead
 counts from the earliest register and not from their mean, because the hold
 at the SRAM inputs is set by the register with the least lead, and at FF the
 lead is only about 56% of its SS value. The lead meets the SRAM's hold on its

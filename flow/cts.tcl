@@ -61,8 +61,7 @@ proc centroid {iterms} {
 # a register's tap: its spine, and one of CTS_SPINE_SEGMENTS lengths of the channel or the band
 set segments $::env(CTS_SPINE_SEGMENTS)
 set step [expr {($band_bottom - [$core yMin]) / double($segments)}]
-proc tap_of {iterm} {
-    lassign [centre $iterm] x y
+proc spine_at {x} {
     set spine 0
     set distance inf
     set index 0
@@ -75,8 +74,13 @@ proc tap_of {iterm} {
         }
         incr index
     }
+    return $spine
+}
+
+proc tap_of {iterm} {
+    lassign [centre $iterm] x y
     set segment [expr {$y >= $::band_bottom ? $::segments : min(int(($y - [$::core yMin]) / $::step), $::segments - 1)}]
-    list $spine $segment
+    list [spine_at $x] $segment
 }
 
 proc tap_distance {first second} {
@@ -363,11 +367,12 @@ proc ungated {net} {
     expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}
 }
 
-# candidates are the nets of the root, the trunk and the spines, ahead of the gate level
+# candidates are the nets of the root, the trunk, the spines and the delay buffers, ahead of the
+# gate level; an SRAM takes one of the spine of the channel that its pins face
 set candidates {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^clock_(root|trunk|spine)} [[$driver getInst] getName]] || ![ungated $net]} {
+    if {$driver eq "NULL" || ![regexp {^clock_(root|trunk|spine|delay)} [[$driver getInst] getName]] || ![ungated $net]} {
         continue
     }
     if {[catch {arrival [get_pins [[$driver getInst] getName]/Y] ss} at]} {
@@ -412,7 +417,7 @@ dict for {macro old_net} $macros {
     set best ""
     foreach candidate $candidates {
         lassign $candidate net at x y
-        if {$at > $target - 10 || $at < $target - 120 || abs($x - $px) + abs($y - $py) > 150 * $dbu} {
+        if {$at > $target - 10 || $at < $target - 120 || [spine_at $x] != [spine_at $px]} {
             continue
         }
         $input connect $net
