@@ -172,6 +172,31 @@ proc violations {report} {
     return $found
 }
 
+# whether a cell fits at another x in its own row, clear of the row's ends and of fixed cells
+# (taps and end caps), which legalization does not move
+proc free_span {inst x} {
+    set block [ord::get_db_block]
+    lassign [$inst getLocation] ix y
+    set width [[$inst getMaster] getWidth]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] != $y || $x < [$box xMin] || $x + $width > [$box xMax]} {
+            continue
+        }
+        foreach other [$block getInsts] {
+            if {![$other isFixed] || [[$other getBBox] yMin] != $y} {
+                continue
+            }
+            set other_box [$other getBBox]
+            if {[$other_box xMin] < $x + $width && [$other_box xMax] > $x} {
+                return 0
+            }
+        }
+        return 1
+    }
+    return 0
+}
+
 proc mend_route_violations {report} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -200,6 +225,13 @@ proc mend_route_violations {report} {
                 }
                 lassign [$inst getLocation] ix iy
                 set step [expr {($round % 2 ? 1 : -1) * $round * $::env(ROUTE_NUDGE_SITES) * [$site getWidth]}]
+                if {![free_span $inst [expr {$ix + $step}]]} {
+                    set step [expr {-$step}]
+                }
+                if {![free_span $inst [expr {$ix + $step}]]} {
+                    puts "route round $round: [$inst getName] has no free place beside it"
+                    break
+                }
                 $inst setLocation [expr {$ix + $step}] $iy
                 $inst setPlacementStatus FIRM
                 lappend held $inst
