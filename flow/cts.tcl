@@ -61,6 +61,34 @@ proc centroid {iterms} {
 # a register's tap: its spine, and one of CTS_SPINE_SEGMENTS lengths of the channel or the band
 set segments $::env(CTS_SPINE_SEGMENTS)
 set step [expr {($band_bottom - [$core yMin]) / double($segments)}]
+# the big clock buffers draw their current where the rails are fed: each stands midway between
+# the nearest VDD and VSS straps of the top supply layer, found from the supply nets
+proc strap_centres {name} {
+    set layer [lindex $::env(SUPPLY_LAYERS) end]
+    set xs {}
+    foreach swire [[$::block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $layer && [$box getDY] > [$box getDX]} {
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    if {[llength $xs] == 0} {
+        error "no straps of $name on $layer"
+    }
+    lsort -integer -unique $xs
+}
+set power_straps [strap_centres VDD]
+set ground_straps [strap_centres VSS]
+
+proc nearest {values x} {
+    lindex [lsort -real -index 1 [lmap value $values {list $value [expr {abs($value - $x)}]}]] 0 0
+}
+
+proc fed_x {x} {
+    expr {([nearest $::power_straps $x] + [nearest $::ground_straps $x]) / 2}
+}
+
 proc spine_at {x} {
     set spine 0
     set distance inf
@@ -179,7 +207,7 @@ foreach gate $gates {
 # CTS_TRUNK_FANOUT spines each, midway between their outer spines, and CTS_SPINE_BUFFERS spine
 # buffers down each spine, each in the middle of the lengths that it drives
 lassign [[lindex [$clock_port getBTerms] 0] getFirstPinLocation] found pin_x pin_y
-set root_net [add_buffer $::env(CTS_ROOT_BUFFER) clock_root $clock_port $pin_x $band_y]
+set root_net [add_buffer $::env(CTS_ROOT_BUFFER) clock_root $clock_port [fed_x $pin_x] $band_y]
 set fanout $::env(CTS_TRUNK_FANOUT)
 set parts $::env(CTS_SPINE_BUFFERS)
 set part_length [expr {int(ceil(($segments + 1) / double($parts)))}]
@@ -196,14 +224,15 @@ set spine_nets {}
 for {set trunk 0} {$trunk < $trunks} {incr trunk} {
     set members [lrange $indices [expr {$trunk * $per_trunk}] [expr {($trunk + 1) * $per_trunk - 1}]]
     set trunk_x [expr {([spine_x [lindex $members 0]] + [spine_x [lindex $members end]]) / 2}]
-    set trunk_net [add_buffer $::env(CTS_TRUNK_BUFFER) clock_trunk_$trunk $root_net $trunk_x $band_y]
+    set trunk_net [add_buffer $::env(CTS_TRUNK_BUFFER) clock_trunk_$trunk $root_net [fed_x $trunk_x] $band_y]
     foreach spine $members {
         for {set part 0} {$part < $parts} {incr part} {
             set ys [lmap segment [lsearch -all [lrepeat [expr {$segments + 1}] x] x] {
                 expr {[part_of $segment] == $part ? [segment_y $segment] : [continue]}
             }]
             set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-            dict set spine_nets $spine $part [add_buffer $::env(CTS_SPINE_BUFFER) clock_spine_${spine}_$part $trunk_net [spine_x $spine] $y]
+            dict set spine_nets $spine $part [add_buffer $::env(CTS_SPINE_BUFFER) clock_spine_${spine}_$part $trunk_net \
+                [fed_x [spine_x $spine]] $y]
         }
     }
 }
