@@ -8,22 +8,25 @@ page gives what the chip integration needs beyond the interface description
 protocol.
 
 The block comes in two speed grades built from the same sources: ``dms`` with
-a core clock of 888.9 ps (1.125 GHz), which is release 1.0, and ``dms_1200``
-with 833.3 ps (1.2 GHz). Both grades have the same RTL, pins, outline, latency
-and throughput, and both name the macro ``dms``. Every view is written from
-the grade's own layout, so the GDS, netlist, parasitics, timing models and
-constraints differ between the grades, while the abstract keeps the same
-outline and pins. ``make handoff`` writes the views of ``dms`` to
-``build/handoff/``, and ``make handoff GRADE=dms_1200`` those of ``dms_1200``
-to ``build/dms_1200/handoff/``. Where a figure of ``dms_1200`` differs from
-release 1.0's, it is given beside it. A table without a ``dms_1200`` column
-holds release 1.0's figures only.
+a core clock of 888.9 ps (1.125 GHz), the grade of release 1.0, and
+``dms_1200`` with 833.3 ps (1.2 GHz). Both grades have the same RTL, pins,
+outline, latency and throughput, and both name the macro ``dms``. Every view
+is written from the grade's own layout, so the GDS, netlist, parasitics,
+timing models and constraints differ between the grades, while the abstract
+keeps the same outline and pins. ``make handoff`` writes the views of ``dms``
+to ``build/handoff/``, and ``make handoff GRADE=dms_1200`` those of
+``dms_1200`` to ``build/dms_1200/handoff/``. Every table whose figures depend
+on the layout gives them for both grades.
 
-Every figure below names the run that made it. Run r9 is the signed-off
-layout that is handed off (runs/r9_sign_off.rst). It was built from a clean
-checkout of commit e4c818d, and its views are those that ``make handoff``
-wrote from it. Release 1.0 (commit 0255c87, run r11) rebuilt the same layout,
-with the same DEF and the same sign-off figures (runs/r10_r11_release.rst).
+Every figure below names the run that made it. Release 1.1 hands off the
+layout of run r22 for ``dms`` and of run r23 for ``dms_1200``, both built from
+clean checkouts of commit 672d95a, and its views are those that ``make
+handoff`` wrote from them. Since release 1.0 (commit 0255c87) the core clock
+has become a designed structure, so both layouts are new and none of release
+1.0's layout figures carries over. Run r23 passed the whole sign-off. Run r22
+passed every check but one, the random simulation of the final netlist
+against the RTL, which found 15 differences in ``u_raw_lines.s8_word1``, so
+the figures of ``dms`` below are measured on a layout that is not signed off.
 Figures that rest on the kit's typical-only SRAM views are marked as
 estimates.
 
@@ -64,9 +67,9 @@ both clocks with their uncertainties, the case analysis of ``scan_en`` and
 the 5% derates and the SRAM's 10% derates, propagated clocks, the port
 budgets, the reset bounds, and the crossing bounds of one core period with
 their hold exceptions. Each crossing is given by its register pins. The views
-of release 1.0 (run r9) carry copies of the project's constraints instead,
-which source a file of the sign-off command's installation and so do not
-read on their own.
+of release 1.0 (commit 0255c87) carried copies of the project's constraints
+instead, which source a file of the sign-off command's installation and so
+did not read on their own.
 
 The constraints are written in a session that reads the routed database and
 its SPEF at SS and FF together, and then the project's constraints at the
@@ -76,15 +79,37 @@ the mean at both corners. A reference pin follows the register's arrival at
 every corner, whereas a number would hold at one corner only. Read back on the
 routed block at SS and FF, the hand-off constraints must give the same slack
 as the project's own at every port, every crossing and the whole block
-(Checks of the views).
+(Checks of the views). In runs r22 and r23 they differ by 0.00 ps on all 548
+slacks of the functional mode and 552 of the shift mode.
 
 Timers differ in which arrival of the reference register they take for an
-output delay. In a trial build, not a recorded run, OpenSTA gave output
-figures 10 to 30 ps higher at SS than the timer that wrote the file, while
-inputs and crossings agreed within 0.2 ps. Sign-off reads the project's
+output delay. In a trial build before release 1.1, not a recorded run,
+OpenSTA gave output figures 10 to 30 ps higher at SS than the timer that wrote
+the file, while inputs and crossings agreed within 0.2 ps. The checks of runs
+r22 and r23 do not repeat that comparison. Sign-off reads the project's
 constraints one corner at a time and counts from the register nearest that
-corner's mean, so its port figures can differ from those of the hand-off
-constraints, by up to 17 ps in the same trial.
+corner's mean, so its figures differ from those of the session that writes
+the hand-off constraints. The table gives both at the whole block and at the
+output that sign-off finds worst.
+
+==================  ===============  ==================  ========  ===========
+slack (ps)          where            grade (run)         sign-off  hand-off
+                                                                   constraints
+==================  ===============  ==================  ========  ===========
+setup at SS         whole block      ``dms`` (r22)       +67.0     +47.9
+setup at SS         whole block      ``dms_1200`` (r23)  +55.0     +42.1
+hold at FF          whole block      ``dms`` (r22)       +14.4     +14.6
+hold at FF          whole block      ``dms_1200`` (r23)  +14.3     +14.3
+output setup at SS  ``out_valid``    ``dms`` (r22)       +241.4    +184.6
+output setup at SS  ``scan_out[5]``  ``dms_1200`` (r23)  +187.1    +140.3
+output hold at FF   ``scan_out[3]``  ``dms`` (r22)       +50.4     +34.9
+output hold at FF   ``scan_out[8]``  ``dms_1200`` (r23)  +53.5     +32.7
+==================  ===============  ==================  ========  ===========
+
+In these figures the hand-off constraints give the lower setup slack and the
+lower output hold slack, by up to 57 ps at the outputs, and the whole block's
+hold within 0.2 ps of sign-off. At the outputs they are therefore the more
+pessimistic of the two.
 
 Outline
 -------
@@ -95,21 +120,22 @@ runs east to west. The block is placed in orientation N, which keeps the pixel
 input on the west edge toward the front end and the pixel output on the east
 edge toward the tone mapper.
 
-=================  ======================  ======
-item               value                   run
-=================  ======================  ======
-die                270.108 x 180.090 um    r9
-area               48,643.7 um2            r9
-origin             (0, 0), lower left      r9
-core inset         1.08 um on every side   r9
-=================  ======================  ======
+=================  ======================  ========
+item               value                   runs
+=================  ======================  ========
+die                270.108 x 180.090 um    r22, r23
+area               48,643.7 um2            r22, r23
+origin             (0, 0), lower left      r22, r23
+core inset         1.08 um on every side   r22, r23
+=================  ======================  ========
 
 Pins
 ----
 
 Every signal pin is a shape 0.084 um deep and 0.024 um wide on the die edge,
 0.96 um from its neighbours within a group. The LEF gives the exact
-positions, and the table below gives their spans (run r9).
+positions, and the table below gives their spans, which are the same in runs
+r22 and r23.
 
 =====================================  =====  =====  ==============================
 pins                                   edge   layer  span (um)
@@ -152,54 +178,71 @@ must land on these straps, by pads or by M9 shapes that lie on them. Inside
 the block the M9 straps feed horizontal M8 straps over the macros and via
 stacks down to the M1 rails in every channel and strip.
 
-=====  =====  ======  =====================================  =================  ======
-net    layer  straps  widths                                 extent (y, um)     run
-=====  =====  ======  =====================================  =================  ======
-VDD    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.071 to 179.050   r9
-VSS    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.040 to 179.019   r9
-=====  =====  ======  =====================================  =================  ======
+=====  =====  ======  =====================================  =================  ========
+net    layer  straps  widths                                 extent (y, um)     runs
+=====  =====  ======  =====================================  =================  ========
+VDD    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.071 to 179.050   r22, r23
+VSS    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.040 to 179.019   r22, r23
+=====  =====  ======  =====================================  =================  ========
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The power is that of the final netlist with its parasitics on the testbench's
-``workload`` run (82.5 us, sustained full-width lines) at 888.9 ps, at the
-typical corner (0.7 V), as the sign-off command measures it. The SRAM power
-comes from the kit's typical-only macro view plus the 2.5 mW per macro that
-the specification adds for IR drop, so the total, the rail current and the
-drop are estimates.
+``workload`` run (sustained full-width lines) at the grade's core period, at
+the typical corner (0.7 V), as the sign-off command measures it. The run
+lasts 82.6 us at 888.9 ps and 77.4 us at 833.3 ps. The SRAM power comes from
+the kit's typical-only macro view plus the power per macro that the
+specification adds for IR drop, 2.5 mW at 1.125 GHz and 2.67 mW at 1.2 GHz,
+so the total, the rail current and the drop are estimates.
 
-===========================================  ============  ======
-figure                                       value         run
-===========================================  ============  ======
-total power (estimate)                       77.08 mW      r9
-of which SRAM macros (estimate)              56.74 mW      r9
-of which standard cells                      20.34 mW      r9
-current on VDD, and back on VSS (estimate)   110 mA        r9
-===========================================  ============  ======
+===========================================  =============  ==============
+figure                                       ``dms`` (r22)  ``dms_1200``
+                                                            (r23)
+===========================================  =============  ==============
+total power (estimate)                       79.33 mW       85.81 mW
+of which SRAM macros (estimate)              56.74 mW       60.47 mW
+of which standard cells                      22.59 mW       25.34 mW
+current on VDD, and back on VSS (estimate)   113 mA         123 mA
+===========================================  =============  ==============
 
 The rail current is the total power over the 0.7 V supply. Both copies of the
 block draw it, so the chip grid carries twice this current to the two blocks.
 
-The specification allows a static drop of 3% on each rail. The drops of the
-block and of the chip grid add, so the limit is shared out between the levels.
-The block's drop is measured from its M9 pins, which are taken as ideal
-sources, to every cell and macro pin. The block takes 2.0% of each rail, which
-covers its measured drop, and the chip grid keeps the remaining 1.0% (7 mV at
-0.7 V) from its bumps to the block's M9 pins, with both blocks drawing their
-current.
+The specification allows a static drop of 3% (21 mV at 0.7 V) on each rail.
+The drops of the block and of the chip grid add, so the limit is shared out
+between the levels. The block's drop is measured from its M9 pins, which are
+taken as ideal sources, to every cell and macro pin. The block's share is its
+measured drop, and the chip grid has what is left of the 3% from its bumps to
+the block's M9 pins, with both blocks drawing their current.
 
-=====  ======================  ===========  ===========  ======
-rail   block drop (estimate)   block share  chip share   run
-=====  ======================  ===========  ===========  ======
-VDD    1.74% (12.2 mV)         2.0%         1.0%         r9
-VSS    1.97% (13.8 mV)         2.0%         1.0%         r9
-=====  ======================  ===========  ===========  ======
+=====  ==================  ===============  ============  ========  ============
+rail   grade (run)         block drop       worst point   share of  left for the
+                           (estimate)       x, y (um)     the 3%    chip grid
+=====  ==================  ===============  ============  ========  ============
+VDD    ``dms`` (r22)       1.59% (11.1 mV)  54.5, 174.7   53%       1.41%
+                                                                    (9.9 mV)
+VDD    ``dms_1200`` (r23)  2.16% (15.1 mV)  101.6, 174.7  72%       0.84%
+                                                                    (5.9 mV)
+VSS    ``dms`` (r22)       2.68% (18.8 mV)  268.2, 57.8   89%       0.32%
+                                                                    (2.2 mV)
+VSS    ``dms_1200`` (r23)  2.51% (17.6 mV)  268.8, 155.5  84%       0.49%
+                                                                    (3.4 mV)
+=====  ==================  ===============  ============  ========  ============
 
-The VSS drop comes within 0.3 mV of the block's share (14.0 mV). The worst
-VDD drop is at a hold buffer near the east edge (260.1, 80.2 um) and the worst
-VSS drop at an inverter on the east edge, below the east pins (268.8, 49.1 um),
-so the chip grid should feed the straps at the east end of the block well.
+The chip grid's share is small. A chip that may take either grade must hold
+its own drop to 0.84% (5.9 mV) on VDD and 0.32% (2.2 mV) on VSS, with both
+blocks drawing their current, and no chip grid has yet been shown to do so.
+The split is therefore an open item of the chip integration. In release 1.0
+the block took at most 1.97% (VSS, run r9), and the notes gave the block 2.0%
+and the chip grid 1.0%.
+
+The worst VDD drop lies in the north band at a buffer of the core clock in
+both grades, a delay buffer (``clock_delay3752``, BUFx2) in ``dms`` and a
+trunk buffer (``clock_trunk_1``, BUFx16f) in ``dms_1200``. The worst VSS drop
+lies on the east edge in both grades, at a scan flop of ``u_green`` below the
+east pins in ``dms`` and at an inverter above them in ``dms_1200``. The chip
+grid should therefore feed the straps at the east end of the block well.
 
 Clocks
 ------
@@ -214,7 +257,7 @@ ring at 100 MHz the transfer takes about 113 core cycles at 1.125 GHz and
 past the acceptance (specification, Worst-case transfer time).
 
 Each clock drives a separate tree from its north pin. In release 1.0 both
-trees were built by the tree builder. The flow now builds ``clk`` in both
+trees were built by the tree builder. Release 1.1 builds ``clk`` in both
 grades as a designed structure of root, trunk, spine, gate-level and leaf
 buffers (physical design notes, Clock structure), and ``ring_clk`` keeps the
 tree builder's tree. The models carry the tree as its insertion delay, so the
@@ -225,37 +268,75 @@ with the front end's and the tone mapper's.
 The table gives the clock arrival at the block's register and macro clock
 pins, counted from the edge at the clock pin with a BUFx2 driving it, without
 OCV derates (as the models give it). Clock gates are inner nodes of the tree
-and are left out. The SRAM clocks are taken about 50 ps ahead of the
-registers that launch into them on purpose (physical design notes, Clock
-structure).
+and are left out.
 
-========  ======  ============  ==========  ========  ============  ======
-clock     corner  insertion     registers,  register  SRAM macros   run
-                  min, max      mean        spread
-========  ======  ============  ==========  ========  ============  ======
-clk       SS      240.0, 338.3  309.8       43.1      246.7, 279.2  r9
-clk       FF      138.1, 199.9  183.9       25.5      141.6, 163.5  r9
-ring_clk  SS      215.7, 243.2  238.2       14.7      none          r9
-ring_clk  FF      127.1, 140.1  136.6       6.9       none          r9
-========  ======  ============  ==========  ========  ============  ======
+========  ======  ==================  ============  ==========  ========  ============
+clock     corner  grade (run)         insertion     registers,  register  SRAM macros
+                                      min, max      mean        spread
+========  ======  ==================  ============  ==========  ========  ============
+clk       SS      ``dms`` (r22)       189.9, 290.5  266.9       43.7      198.1, 223.8
+clk       SS      ``dms_1200`` (r23)  218.8, 319.3  295.9       43.2      227.3, 245.8
+clk       FF      ``dms`` (r22)       113.0, 188.4  164.6       42.4      117.5, 138.4
+clk       FF      ``dms_1200`` (r23)  126.7, 198.1  180.0       33.0      131.2, 149.0
+ring_clk  SS      ``dms`` (r22)       33.6, 208.5   198.4       171.7     none
+ring_clk  SS      ``dms_1200`` (r23)  41.3, 221.4   211.5       176.9     none
+ring_clk  FF      ``dms`` (r22)       20.1, 122.9   116.2       101.2     none
+ring_clk  FF      ``dms_1200`` (r23)  23.2, 128.1   122.1       103.5     none
+========  ======  ==================  ============  ==========  ========  ============
 
 Figures are in ps. The insertion range runs from the earliest arrival at any
 sink to the latest, and the register spread is the latest register arrival
 less the earliest. The arrivals at the SRAM clock pins load the tree with the
 pin capacitance of the typical-only SRAM view, so they are estimates, and so
-is the earliest ``clk`` insertion, which is at an SRAM. The sign-off command measures the skew of the registers on
+is the earliest ``clk`` insertion, which is at an SRAM.
+
+The ``ring_clk`` spread comes from eight registers in the north band, the two
+stages of the ring reset synchronizer, the ring's request synchronizer and
+``u_ring.acknowledge``, ``holding_loaded``, ``new_data`` and
+``pending_full``. Their clock arrives 37 ps after the edge at the pin at SS in
+r22 and 44 ps in r23, while the other ring registers see about 200 ps. In
+release 1.0 the spread was 14.7 ps. The ring ports have 5 ns outside the block
+each way, so the spread costs little at the boundary.
+
+The SRAM clocks are taken ahead of the registers that launch into them on
+purpose, by 50 ps at SS as the tree stage aims (physical design notes, Clock
+structure). The project's clock report gives the lead over the earliest launch
+register of each macro, and its macro hold check the hold slack at the SRAM
+inputs.
+
+==================  ======  ===================  ===============
+grade (run)         corner  lead, smallest and   worst hold at
+                            largest of the ten   the SRAM inputs
+                            macros (ps)          (ps)
+==================  ======  ===================  ===============
+``dms`` (r22)       SS      37.3 to 55.6
+``dms`` (r22)       FF      18.3 to 35.0         +25.0
+``dms_1200`` (r23)  SS      41.1 to 58.8
+``dms_1200`` (r23)  FF      20.2 to 41.0         +25.0
+==================  ======  ===================  ===============
+
+The smallest leads belong to the second fused pair (``u_fused_lines.u_pair1``)
+in both grades. The sign-off command measures the skew of the registers on
 port paths against their mean arrival, from which the port budgets count.
 
-============================  =======  =======  =======  ======
-sign-off clock figure         SS       TT       FF       run
-============================  =======  =======  =======  ======
-clk mean arrival, port regs   301.1    223.9    180.2    r9
-clk port register skew        28.9     21.7     17.1     r9
-ring_clk port register skew   3.1      2.3      2.1      r9
-clock slew, worst pin                  27.0              r9
-============================  =======  =======  =======  ======
+============================  ==================  =======  =======  =======
+sign-off clock figure (ps)    grade (run)         SS       TT       FF
+============================  ==================  =======  =======  =======
+clk mean arrival, port regs   ``dms`` (r22)       261.3    198.3    163.0
+clk mean arrival, port regs   ``dms_1200`` (r23)  289.8    218.8    178.4
+clk port register skew        ``dms`` (r22)       20.0     19.6     19.3
+clk port register skew        ``dms_1200`` (r23)  14.7     17.6     19.5
+ring_clk port register skew   ``dms`` (r22)       159.4    117.8    94.1
+ring_clk port register skew   ``dms_1200`` (r23)  164.3    121.0    96.4
+clock slew, worst pin         ``dms`` (r22)                30.1
+clock slew, worst pin         ``dms_1200`` (r23)           30.8
+============================  ==================  =======  =======  =======
 
-The sign-off command's clock skew figure for run r9 is 47.0 ps.
+The ``clk`` port register skew stays within its limit of 5% of the period
+(44.4 ps in ``dms`` and 41.7 ps in ``dms_1200``), and the ``ring_clk`` one
+within 500 ps. The sign-off command's clock skew figure is 169.6 ps in r22 and
+177.7 ps in r23, which the early ``ring_clk`` registers set (47.0 ps in
+release 1.0).
 
 Resets
 ------
@@ -284,8 +365,9 @@ The first frame after a core reset must start with ``in_sof`` no earlier than
 ``E0 + 128``. The top may drive both resets from any clock or none, because
 each release passes through a synchronizer. Inside the block the constraints
 bound the wire from ``rst_n`` to its synchronizer to half a core period
-(444 ps in ``dms``, 417 ps in ``dms_1200``) and from ``ring_rst_n`` to 5 ns,
-and sign-off of run r9 gives the release a recovery slack of +278 ps at SS.
+(444 ps in ``dms``, 417 ps in ``dms_1200``) and from ``ring_rst_n`` to 5 ns.
+The sign-off command gives the release a recovery slack of +283 ps at SS in
+run r22 and +248 ps in run r23.
 
 Configuration ring
 ------------------
@@ -328,46 +410,54 @@ The next two tables give the block's figures at its pins, as the models
 give them to the top. They are counted from the clock edge at the block's
 clock pin, with a BUFx2 on every input, 4 fF on every output and the
 specification's 5% derates, and without clock uncertainty, which the top
-adds. Each figure is the worst over the group. A negative setup time means
+adds. Each figure is the worst over the group, and the ring inputs are
+``ring_sdi``, ``ring_shift`` and ``ring_update``. A negative setup time means
 that data may arrive after the edge at the clock pin, because the registers
 see the clock later.
 
-=====================  ========  =========  ========  =========  ======
-inputs (ps)            setup SS  hold SS    setup FF  hold FF    run
-=====================  ========  =========  ========  =========  ======
-``in_*``               1.7       232.7      -6.5      146.1      r9
-``ring_sdi``,          57.8      156.6      31.0      97.5       r9
-``ring_shift``,
-``ring_update``
-``scan_in[14:0]``      -55.2     228.2      -56.4     141.9      r9
-``scan_in[15]``        -89.9     162.6      -57.8     98.2       r9
-=====================  ========  =========  ========  =========  ======
+=====================  ==================  ========  =========  ========  =========
+inputs (ps)            grade (run)         setup SS  hold SS    setup FF  hold FF
+=====================  ==================  ========  =========  ========  =========
+``in_*``               ``dms`` (r22)       39.9      160.7      15.2      109.6
+``in_*``               ``dms_1200`` (r23)  -10.9     202.3      -20.9     134.5
+ring inputs            ``dms`` (r22)       68.7      92.5       34.1      62.2
+ring inputs            ``dms_1200`` (r23)  61.4      103.3      31.7      66.4
+``scan_in[14:0]``      ``dms`` (r22)       -29.5     168.7      -37.6     110.1
+``scan_in[14:0]``      ``dms_1200`` (r23)  -47.9     191.0      -47.0     122.4
+``scan_in[15]``        ``dms`` (r22)       15.1      21.7       7.4       15.2
+``scan_in[15]``        ``dms_1200`` (r23)  -0.7      90.4       -16.7     58.3
+=====================  ==================  ========  =========  ========  =========
 
-=====================  ===============  ===============  ======
-outputs (ps)           clock to output  clock to output  run
-                       at SS            at FF
-=====================  ===============  ===============  ======
-``out_*``              372.4 to 575.7   215.8 to 325.0   r9
-``ring_sdo``           388.0 to 456.3   214.6 to 245.5   r9
-``scan_out[14:0]``     363.6 to 516.6   215.8 to 291.1   r9
-``scan_out[15]``       346.5 to 400.6   192.5 to 221.0   r9
-=====================  ===============  ===============  ======
+=====================  ==================  ===============  ===============
+outputs (ps)           grade (run)         clock to output  clock to output
+                                           at SS            at FF
+=====================  ==================  ===============  ===============
+``out_*``              ``dms`` (r22)       326.8 to 527.5   206.5 to 293.1
+``out_*``              ``dms_1200`` (r23)  359.0 to 538.1   220.2 to 304.6
+``ring_sdo``           ``dms`` (r22)       350.3 to 411.5   196.4 to 224.2
+``ring_sdo``           ``dms_1200`` (r23)  402.8 to 467.7   222.2 to 255.5
+``scan_out[14:0]``     ``dms`` (r22)       361.7 to 462.4   208.1 to 261.6
+``scan_out[14:0]``     ``dms_1200`` (r23)  398.6 to 540.3   225.2 to 298.7
+``scan_out[15]``       ``dms`` (r22)       307.8 to 353.8   170.0 to 194.2
+``scan_out[15]``       ``dms_1200`` (r23)  321.8 to 370.2   179.1 to 204.7
+=====================  ==================  ===============  ===============
 
-Against the budgets, sign-off of run r9 gives the outputs a setup slack of
-+228.9 ps at SS (``out_valid``) and a hold slack of +42.7 ps at FF
-(``out_r[5]``). The inputs' hold times of up to 233 ps are met because the
-budgets count from the mean register arrival. A top that launches the pixel
-inputs from registers clocked well before the block's registers will miss
-hold, so the tree of the front end and the tone mapper must be balanced to
-the block's insertion delay.
+Against the budgets, the sign-off command gives the outputs a setup slack of
++241.4 ps at SS (``out_valid``) and a hold slack of +50.4 ps at FF
+(``scan_out[3]``) in run r22, and +187.1 ps (``scan_out[5]``) and +53.5 ps
+(``scan_out[8]``) in run r23. The inputs' hold times of up to 169 ps in
+``dms`` and 202 ps in ``dms_1200`` are met because the budgets count from the
+mean register arrival. A top that launches the pixel inputs from registers
+clocked well before the block's registers will miss hold, so the tree of the
+front end and the tone mapper must be balanced to the block's insertion delay.
 
 Note that the models' setup and hold times already carry the block's 5%
 derates, while their clock to output does not and takes the derates that the
 top sets. A top that times the models without the specification's 5% cell
-derates sees every clock to output about 5% too early (27 ps at SS on
-``out_*``). ``rst_n`` and ``ring_rst_n`` have a setup arc in the models for
-their release bound and no hold arc. ``scan_en`` and ``test_mode`` have no
-arcs, because the functional mode holds them low.
+derates sees every clock to output about 5% too early (about 25 ps at SS on
+``out_*`` in both grades). ``rst_n`` and ``ring_rst_n`` have a setup arc in
+the models for their release bound and no hold arc. ``scan_en`` and
+``test_mode`` have no arcs, because the functional mode holds them low.
 
 Scan and test
 -------------
@@ -376,27 +466,31 @@ Full scan uses 16 chains. In shift mode ``scan_en`` and ``test_mode`` are
 high and both clocks run at 4 ns. The kit's scan flops have an inverting
 output, so a chain of odd length gives its data out inverted. In functional
 mode each ``scan_out`` follows the last flop of its chain, so the top must not
-use it there.
+use it there. The ``clk`` chains differ in length between the grades, so the
+tester must use the lengths of the grade that it tests.
 
-==============================  ========  =======  ========  ======
-chains                          domain    length   output    run
-==============================  ========  =======  ========  ======
-0, 1, 3 to 6, 8 to 11, 13, 14   clk       409      inverted  r9
-2, 7 and 12                     clk       408      as in     r9
-15                              ring_clk  519      inverted  r9
-==============================  ========  =======  ========  ======
+=================================  ==================  ========  =======  ========
+chains                             grade (run)         domain    length   output
+=================================  ==================  ========  =======  ========
+0, 1, 3 to 6, 8 to 11, 13, 14      ``dms`` (r22)       clk       409      inverted
+2, 7 and 12                        ``dms`` (r22)       clk       408      as in
+0, 2, 3, 5, 6, 8, 9, 11, 12, 14    ``dms_1200`` (r23)  clk       409      inverted
+1, 4, 7, 10 and 13                 ``dms_1200`` (r23)  clk       410      as in
+15                                 both (r22, r23)     ring_clk  519      inverted
+=================================  ==================  ========  =======  ========
 
 The models leave the shift mode out. The top times it with the block's
 netlist and parasitics read flat into the chip's netlist (``dms.v`` and
 ``dms_SS.spef``, read with ``read_spef -path`` for each instance), with its
 shift clocks at 4 ns, ``scan_en`` and ``test_mode`` held high, and the kit's
-libraries of one corner in each session, at SS and at FF. The block was
-signed off in shift mode against ``dms_shift.sdc``, which gives every port
-2 ns outside the block on each side, so a top that keeps its scan wiring and
-tester paths inside these 2 ns needs no more from the block. Sign-off of run
-r9 gives the shift mode a setup slack of +691.8 ps at SS and a hold slack of
-+6.5 ps at FF. The hold margin inside the block is thin in both modes, so flat
-timing at the top with the chip's clock tree is where it is confirmed.
+libraries of one corner in each session, at SS and at FF. Sign-off times the
+shift mode against ``dms_shift.sdc``, which gives every port 2 ns outside the
+block on each side, so a top that keeps its scan wiring and tester paths
+inside these 2 ns needs no more from the block. The sign-off command gives the
+shift mode a setup slack of +688.4 ps at SS and a hold slack of +14.4 ps at FF
+in run r22, and +638.9 ps and +14.3 ps in run r23. The hold margin inside the
+block is thin in both modes, so flat timing at the top with the chip's clock
+tree is where it is confirmed.
 
 Reference model
 ---------------
@@ -498,11 +592,15 @@ every output group and of ``out_valid``, ``out_r[0]`` and ``ring_sdo``, and
 the earliest and latest insertion delay of both clocks, 32 figures at each
 corner. The tolerance is 3 ps. A model differs from the routed block only
 where the top's slew or load falls between the points of its tables, which at
-the specification's driver and load gave at most 1.3 ps in run r9 (the
-``ring_clk`` insertion delay at SS). Leaving out the 5% derates moves a clock
-to output by 18 ps or more at SS and 9.6 ps or more at FF, and the FF model
-read at SS moves every figure by 5.1 ps or more, so 3 ps separates these
-faults from interpolation and stays below the 8 ps hold uncertainty.
+the specification's driver and load gave at most 0.61 ps in run r22 (the
+``clk`` insertion delay at SS) and 0.84 ps in run r23 (the ``ring_clk``
+insertion delay at SS). Leaving out the 5% derates moved a clock to output by
+18 ps or more at SS and 9.6 ps or more at FF in the views before release 1.1,
+which runs r22 and r23 do not measure. The FF model read at SS moves every
+figure by 3.4 ps or more in r23, and every figure but the setup of
+``ring_sdi`` (0.3 ps) in r22. A model of the wrong corner therefore still
+fails on nearly every figure, while interpolation stays below 1 ps, and the
+3 ps tolerance stays below the 8 ps hold uncertainty.
 
 Signal wires are taken along their centre lines and supply wires with their
 width. Not compared: the obstructions on the cut layers, the supply pins'
