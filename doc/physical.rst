@@ -128,7 +128,11 @@ between two macros and the east strip, eight in all. Each spine is cut into
 macros is a fourth length of every spine. A register's tap is its spine and
 length, where a register in the band belongs to the spine nearest it. The
 upper spine buffer drives the band and the upper length, the lower one the two
-lower lengths.
+lower lengths. The root, trunk and spine buffers stand midway between the
+nearest VDD and VSS straps of M9, found from the supply nets, because a
+BUFx16f draws its current through one rail row: 2.5 um from its VSS strap in
+the east strip it raised the VSS drop to 3.18% (run r20), and midway between
+the straps the drop is 2.68% at most (runs r22 and r23).
 
 Each of the 14 clock gates of ``clk`` is copied so that every tap that holds
 its registers has a gate of its own for every leaf buffer. A copy takes the
