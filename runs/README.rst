@@ -183,6 +183,136 @@ the table.
      - 0
      - 29,274
      - 48,644
+   * - r12 (dms_1200, release 1.0's tree)
+     - c0f2617
+     - GDS, --only parasitics,slack,clocks
+     - +59.3
+     - 0
+     - +7.1
+     - none short
+     - not run
+     - 28,705
+     - 48,644
+   * - r13 (tree stage trials)
+     - c0f2617, trial scripts not kept
+     - tree stage on r12's placement
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not run
+     - not kept
+     - 48,644
+   * - r14 (designed tree, dms_1200)
+     - 7942a0f
+     - GDS, whole sign-off stopped in power and IR
+     - +48.1 (flow)
+     - 0
+     - +14.6 (flow)
+     - none short
+     - not run
+     - 29,910
+     - 48,644
+   * - r15 (SRAM clock search trials)
+     - 6f1acd6 and 9a42661
+     - GDS, flow figures only
+     - +39.7 (flow)
+     - 0
+     - +15.1 (flow)
+     - none short
+     - not run
+     - 31,521
+     - 48,644
+   * - r16 (dms_1200, three leaves a gate)
+     - 091a5fc
+     - GDS, whole sign-off, SIGNOFF FAIL on 2 V1 cuts
+     - +58.9
+     - 0
+     - +12.6
+     - none short
+     - 2 router cuts
+     - not kept
+     - 48,644
+   * - r17 (one leaf a gate, both grades)
+     - 16c1531 with CTS_GATE_MAX_LEAVES = 1
+     - routing, flow figures only
+     - +48.1 / +55.1 (flow)
+     - 0
+     - +9.3 / +11.0 (flow)
+     - none short
+     - not run
+     - 31,584 / 31,778
+     - 48,644
+   * - r18 (dms_1200, SRAM clocks from spine nets)
+     - a331bb5
+     - routing, stopped
+     - +32.9 (flow)
+     - 0
+     - +3.1 (flow)
+     - none short
+     - not run
+     - 29,257
+     - 48,644
+   * - r19 (dms_1200)
+     - fd06165
+     - fill stage, placement check failed
+     - +34.3 (flow)
+     - 0
+     - +11.3 (flow)
+     - none short
+     - not run
+     - 31,795
+     - 48,644
+   * - r20 (dms)
+     - fd06165
+     - GDS, whole sign-off, SIGNOFF FAIL on IR drop
+     - +66.7
+     - 0
+     - +14.7
+     - none short
+     - 0
+     - 34,390
+     - 48,644
+   * - r21 (dms_1200)
+     - ccf7942
+     - stopped before its sign-off
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not kept
+     - 48,644
+   * - r22 (dms, release 1.1)
+     - 672d95a
+     - GDS, whole sign-off, SIGNOFF FAIL on rtl random runs
+     - +67.0
+     - 0
+     - +14.4
+     - none short
+     - 0
+     - 34,152
+     - 48,644
+   * - r23 (dms_1200, release 1.1)
+     - 672d95a
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +55.0
+     - 0
+     - +14.3
+     - none short
+     - 0
+     - 35,059
+     - 48,644
+   * - r24 (dms, with the pending row)
+     - ecae313
+     - whole sign-off, SIGNOFF OPEN on rtl random runs
+     - +67.0
+     - 0
+     - +14.4
+     - none short
+     - 0
+     - 34,152
+     - 48,644
 
 Records
 -------
@@ -208,5 +338,16 @@ Records
   is handed off.
 * r10_r11_release.rst: the release runs from clean checkouts, with their
   times, and the build fault that r10 showed.
+* r12_grade_base_tree.rst: the 1.2 GHz grade on release 1.0's tree, the
+  figures that the designed clock is measured against.
+* r13_r18_clock_structure.rst: the designed clock structure, from the tree
+  stage trials to one leaf buffer a gate copy and the SRAM clocks from the
+  channel's spine.
+* r16_sign_off.rst: the first whole sign-off of the 1.2 GHz grade, SIGNOFF
+  FAIL on two router cuts, and the mending step that followed.
+* r19_r24_release.rst: the failed runs before release 1.1 and the release
+  runs of both grades, r22 and r23.
 * cloning.rst and stage_report.txt: written by ``make clone-record`` and
-  ``make check-stages`` with ``RECORD=1`` on run r9.
+  ``make check-stages`` with ``RECORD=1`` on run r22 (grade ``dms``); the
+  cloning record is unchanged since run r9, since the placement is.
+* dms_1200/cloning.rst and dms_1200/stage_report.txt: the same for run r23.

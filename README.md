@@ -6,118 +6,137 @@ takes one 2x2 same-color cluster of four 10-bit pixels per cycle on its west
 edge, bins the long and short exposures, moves both planes to the cluster
 center, blends them by a motion-weighted table into 16-bit linear Bayer data,
 and demosaics that over a 5x5 window into one RGB pixel of three 16-bit
-channels per cycle on its east edge, at 1.125 GHz, with a fixed latency of 31
-cycles. Ten fakeram7_2048x39 macros hold four lines of both exposures and four
-lines of fused data. Settings arrive on a daisy-chained ring on their own
-clock and take effect at start of frame.
+channels per cycle on its east edge, with a fixed latency of 31 cycles. Ten
+fakeram7_2048x39 macros hold four lines of both exposures and four lines of
+fused data. Settings arrive on a daisy-chained ring on their own clock and
+take effect at start of frame. The block comes in two speed grades from the
+same sources: `dms` with the core clock at 1.125 GHz and `dms_1200` at 1.2
+GHz, with the same RTL, pins, outline, latency and throughput.
 
-![Routed layout, run r9](doc/layout.png)
+![Routed layout of the 1.2 GHz grade, run r23](doc/layout.png)
 
 ## Status
 
-**Release 1.0** is commit 0255c87, and it is **signed off**.
-`make signoff` from a clean checkout of that commit, with an empty build
-folder, rebuilt the block to GDS and ended **SIGNOFF PASS** (29 checks, the
-record check among them, which compared its figures with runs/signoff.csv),
-and the project's own checks and `make handoff` passed; `signoff run
---release` on the same layout also ended SIGNOFF PASS (run r11,
-runs/r10_r11_release.rst). The release notes are in doc/release_notes.rst, the
-notes for chip integration in doc/integration.rst, and the tools with their
-versions and the step that each runs in tools/README.rst.
+**Release 1.1** is commit 672d95a. Both grades were built from clean
+checkouts of it, in folders beside the project's, with `make signoff`
+(`GRADE=dms_1200` for the second) and `SIGNOFF_FLAGS=--record`; the commits
+after it add only the records and documents of the release.
 
-The figures below were first measured by run r9 (commit e4c818d), the whole
-sign-off of the layout that 1.0 carries, and the release run r11 gave the same
-figures (its report differs from r9's only in the simulator's run time). Run
-r9 ends **SIGNOFF PASS** with 28 checks passed, among them the locked outline
-goals; frozen, antenna, rebuilt, levels, faults and record have nothing to
-judge there, since r9 wrote the record that r11 compared against.
-`signoff/pending` is empty. The sign-off output's verdicts and items are in
-runs/r9_signoff_excerpt.txt and runs/r11_release_excerpt.txt.
+* **`dms_1200` (1.2 GHz) is signed off.** Run r23 ended **SIGNOFF PASS** with
+  28 checks passed, among them the locked goals (latency 31 cycles, one pixel
+  per cycle, the frozen outline), and the project's own checks and
+  `make handoff` passed on the same layout. `signoff run --release` on the
+  same layout also ended **SIGNOFF PASS**, with 29 checks passed, the record
+  check among them (594 s).
+* **`dms` (1.125 GHz) is not signed off in release 1.1.** Run r22 passed 27
+  checks and every own check and hand-off view, and failed one item: the
+  random runs of the sign-off command's comparison with the RTL showed
+  `u_raw_lines.s8_word1` apart from the RTL in cycle 266 of one of its 64 runs,
+  while the same check proves all 52 outputs, the next state of 6,656 of 6,735
+  registers (`s8_word1` among them) and all 530 macro inputs equal. Another
+  draw (`--seed 2`) passes on the same layout. The item stands in
+  `signoff/pending`, and the whole sign-off of the same layout with that row
+  (run r24) ended SIGNOFF OPEN with 28 checks passed, the record check among
+  them, and rtl open. The cause is not found. Release 1.0 (commit 0255c87,
+  run r11) remains the signed-off layout of this grade.
 
-Closed since the layout of run r5: a ring reset can no longer load a mix of
-values into the staging registers (R14); the two hand-made faults of the
-settings fetch are caught by the transfer assertions; placed setup is within
-the plan's 5% of the period in both placements (it was -61.2 ps in CI's
-placement of r5's commit); the floorplan holds the frozen outline; and every
-hand-off view is checked against the layout or the routed block's timing.
+The records are in runs/ (runs/r12_grade_base_tree.rst to
+runs/r19_r24_release.rst), the release notes in doc/release_notes.rst, the
+notes for chip integration in doc/integration.rst, the review findings S1 to
+S3 and V1 to V6 with the runs that cover them in doc/design_review.rst, and the
+tools with their versions in tools/README.rst. The sign-off output's verdicts
+and items are in runs/r22_signoff_excerpt.txt and runs/r23_signoff_excerpt.txt.
 
-**RTL freeze** was declared at commit 6ed490d with the outline below. Two RTL
-changes followed it, each for a finding: commit 526f2b0 raises `out_eol` on
-the last pixel of a row that a shorter line cuts (R12 in
-doc/design_review.rst), and commit c2942b3 keeps a ring reset from loading a
-mix of values into the staging registers: the holding registers are no longer
-cleared, and the core reads their full mark through a synchronizer of its own
-(R14). The outline is held as frozen: **270.108 um x 180.090 um =
-48,643.7 um2** (core 1.08 um inside each edge), where the netlist now sits at
-53.05% of the placeable area (the core less the macros grown by a 2 um halo).
+**RTL freeze** stands at commit 6ed490d, with the two changes for findings R12
+and R14 (commits 526f2b0 and c2942b3); release 1.1 changed no RTL. The
+outline is the frozen **270.108 um x 180.090 um = 48,643.7 um2**, where the
+netlist sits at 53.05% (`dms`) and 53.23% (`dms_1200`) of the placeable area
+(the core less the macros grown by a 2 um halo).
 
-| target (specification) | limit | measured | run, commit |
+| target (specification) | limit, `dms` / `dms_1200` | `dms`, run r22 | `dms_1200`, run r23 |
 |---|---|---|---|
-| throughput | 1 pixel per cycle | 1.0 | bench `workload`, r9 and r11 |
-| latency, every pixel and setting | at most 44, fixed | 31 | bench `workload`, r9 and r11 |
-| placed setup, func, SS, before the tree: the layout's placement | at least -44 ps (5% of the period) | +19.6 ps | r9 trial, 6eefec6 (runs/r9_sign_off.rst) |
-| placed setup, as above: CI's placement (no clone stage) | at least -44 ps | +18.9 ps | r9 trial, 6eefec6 |
-| setup, func, SS with 5% OCV | no negative slack | +47.4 ps | sign-off, r9 and r11 |
-| hold, func, FF | no negative slack | +6.5 ps | sign-off, r9 and r11 |
-| setup and hold, shift (4 ns) | no negative slack | +691.8 / +6.5 ps | sign-off, r9 and r11 |
-| input delay, west port | 355 ps | constrained, met | sign-off, r9 and r11 |
-| output delay, east port | 400 ps | constrained, met | sign-off, r9 and r11 |
-| SLVT share | at most 28% of cells | 10.59% | `make check-vt`, r9 and r11 |
-| static IR drop | at most 3% per rail | VDD 1.74%, VSS 1.97% | sign-off, r9 and r11 |
-| signal layers | M1 to M7 | M2 to M7 used | sign-off routing, r9 and r11 |
-| stage balance after routing | spread at most 222 ps | 148.4 ps | `make check-stages`, r9 and r11 |
-| cloned registers recorded | fanout, slack before and after | runs/cloning.rst | r9 and r11 |
-| full scan, 16 chains | every chain shifts | 16 of 16 | `make check-scan`, r9 and r11 |
-| coverage | 90% lines and branches | 99.4% / 99.2% | sign-off, r9 and r11 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off, r9 and r11 |
-| outline | frozen 270.108 x 180.090 um | as frozen, goals pass | sign-off, r9 and r11 |
-| utilization, plan's measure | 53% at the outline | 53.05% | floorplan, r9 and r11 |
-| placed cells (N_GREEN = 9) | about 28,000 planned, at most 56,000 | 29,274 | sign-off, r9 and r11 |
-| DRC | no marker beyond a stock block's | none | sign-off, r9 and r11 |
-| LVS | clean | passes | sign-off, r9 and r11 |
+| core clock | 888.9 ps / 833.3 ps | constrained | constrained |
+| throughput | 1 pixel per cycle | 1.0 | 1.0 |
+| latency, every pixel and setting | fixed, at most 44 (31 locked) | 31 | 31 |
+| placed setup before the tree, the layout's placement | 5% of the period (-44.4 / -41.7 ps) | +19.6 ps | -21.0 ps |
+| placed setup before the tree, CI's placement | as above | +18.9 ps | -5.8 ps |
+| setup, func, SS with 5% OCV | no negative slack | +67.0 ps | +55.0 ps |
+| hold, func, FF | no negative slack (10 ps kept for the chip) | +14.4 ps | +14.3 ps |
+| setup and hold, shift (4 ns) | no negative slack | +688.4 / +14.4 ps | +638.9 / +14.3 ps |
+| input and output delay | 355 ps in, 400 ps out | constrained, met | constrained, met |
+| SLVT share | at most 28% of cells | 8.27% | 11.02% |
+| static IR drop (estimate) | at most 3% per rail | VDD 1.59%, VSS 2.68% | VDD 2.16%, VSS 2.51% |
+| power on the workload (estimate) | none | 79.3 mW | 85.8 mW |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
+| stage balance after routing | spread at most 222.2 / 208.3 ps | 105.0 ps | 108.2 ps |
+| cloned registers recorded | fanout, slack before and after | runs/cloning.rst | runs/dms_1200/cloning.rst |
+| full scan, 16 chains | every chain shifts | 16 of 16 | 16 of 16 |
+| coverage | 90% lines and branches | 99.4% / 99.2% | 99.4% / 99.2% |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
+| RTL comparison | every item | random runs fail (pending) | passes |
+| outline | frozen 270.108 x 180.090 um | as frozen, goals pass | as frozen, goals pass |
+| placed cells | at most 56,000 | 34,152 | 35,059 |
+| DRC (deck's window draw) and LVS | clean | clean | clean |
+| clock: mean register insertion at SS (aim 250 ps) | plan's aim | 280.2 ps | 310.7 ps |
+| clock: largest register spread in a region at SS (aim 25 ps) | plan's aim | 41.6 ps (band) | 39.4 ps (band) |
+| clock: launch-late skew between units, worst pair (aim 25 ps) | plan's aim | 45.4 ps | 55.6 ps |
+| hold into the SRAMs at FF, smallest slack and lead | no negative slack | 25.0 ps, lead 18.3 ps | 25.0 ps, lead 20.2 ps |
 
-The planned size is about 28,000 placed cells at N_GREEN = 9, the largest
-accepted value: the requirements' estimate of 50,000 was corrected to the
-count measured at the first placements (runs/p1_p2_first_placement.rst), and
-no logic was added to reach a size. The runs and their commits are in
-runs/README.rst. The placed figures come from the placement stages of the same
-flow and outline as r9: the layout continues from the placement with the clone
-stage, and CI places without it.
+Every figure of a column comes from that run at commit 672d95a: the sign-off
+command's figures from its whole run, the own figures from `make signoff`'s
+checks on the same layout (`make check-clocks`, `check-macro-hold`,
+`check-stages`, `check-vt`, `check-scan`). The placed figures come from the
+placement stages of the same flow; CI's placement, without the clone stage,
+is from `.ci/run` on a clean clone of commit fd06165, whose flow through
+placement equals 672d95a's. Release 1.0's figures are in its release notes.
+
+Closed in release 1.1: the 1.2 GHz grade (signed off); the core clock as the
+plan's designed structure in both grades, with a clock report of what setup
+timing sees (V1, S1); the SRAM clocks set against their earliest launch
+register (V2, S2); hold at FF at 14 ps or more in both grades (V3); hand-off
+constraints that stand alone (V4); the ring clock required at 100 MHz, with
+the acceptance after a core reset derived for each grade (V5, S3); releases
+named by commit (V6).
 
 ## Open items
 
+* **`dms` RTL comparison**: the random runs of the sign-off command's RTL
+  comparison fail on run r22's layout (see Status), so the 1.125 GHz grade of
+  release 1.1 is SIGNOFF OPEN, not signed off; the cause is not found.
+* **Clock aims**: the plan's aims for the designed clock (mean insertion 250
+  ps, spread 25 ps in a region, launch-late skew 25 ps between units) are not
+  met in either grade (table above). The delay buffers that match each branch
+  to the latest one, in the east strip, raise every branch to about 280 to 310
+  ps, and the 5% derate on that depth below the common point gives most of the
+  skew. Setup is met by Vt, size and placement, as the plan allows.
+* **Ring clock port skew**: the ring clock keeps the tree builder's tree, but
+  its ungated registers now hang straight on the root while its gated ones sit
+  behind the builder's trees, so `u_ring.pending_full` is clocked about 157 ps
+  ahead of the ring's mean at SS. The sign-off limit in shift mode is 200 ps
+  (it was 3.1 ps in release 1.0).
+* **IR drop share**: the block now takes up to 2.68% of a rail's 3% (VSS of
+  `dms`, at the east edge), which leaves about 0.3% for the chip grid
+  (doc/integration.rst).
+* **Run-to-run spread**: routed setup moved by up to 22 ps between runs with
+  small changes of the tree (runs/r13_r18_clock_structure.rst).
 * **DRC windows**: the deck checks 107 of the die's 532 windows per draw, so
-  markers in the other windows are not counted. Three draws on r9's GDS (the
-  default seed, 2 and 3) found none; windows that no draw reached are not
-  checked.
-* **Surviving mutants**: the five survivors of the sign-off mutant check are
-  each argued invisible at the ports and to the transfer assertions, none by
-  proof (doc/verification.rst). The two hand-made faults of the settings fetch
-  after a core reset now fail the transfer assertion `request_rise` in every
-  run, and the first also fails at the ports.
+  markers in the other windows are not counted.
+* **Surviving mutants**: five survivors of the sign-off mutant check are each
+  argued invisible at the ports and to the transfer assertions, none proved
+  (doc/verification.rst).
 * **Transfer assertions outside the sign-off bench**: the sign-off command
   refuses a bench that reaches inside the design, so the assertions on the
-  settings transfer run in `make bench` (and `make ci`) only, and do not count
-  in the command's bench, coverage or mutant figures.
+  settings transfer run in `make bench` (and `make ci`) only. The testbench
+  prints its workload figures and runs its ring reset check only under the run
+  names `workload` and `ring_reset`, so the workload case is laid out for both
+  grades and shared, and the grade's own `ring_reset` case runs its check only
+  in `make bench GRADE=dms_1200`.
 * **Crossing timing**: the testbench runs the clock crossings at one phase
-  without metastability, so the settings crossing's behaviour when the
-  acknowledge and full-mark synchronizers resolve a cycle apart rests on the
-  design's argument and the constraints, not on a simulation. The failing case
-  of R14 (a second update one edge behind the first) is not simulated.
-* **Routed setup** is +47.4 ps, 18.1 ps below r5 and 5.4 ps below the same RTL
-  without the placed-timing changes. The worst path crosses two units' gated
-  clock branches with the launch clock 49 ps late (runs/r9_sign_off.rst).
-* **Clock tree**: built by the tree builder from the north edge with a 30 ps
-  skew bound and the SRAM clocks hung 50 ps ahead, not as a hand-placed trunk
-  with one branch per channel. The spread between gated branches moves by
-  about 25 ps from one placement to the next.
-* **Hold at FF** is thin (+6.5 ps, on a scan path into the fused line
-  buffer's forwarding registers) and rests on the kit's one set of RC rules.
-* **IR drop** is the block's own, fed at its M9 pins; the chip grid's drop
-  comes on top (doc/integration.rst). SRAM timing and power rest on the kit's
-  typical-only SRAM views and are estimates.
+  without metastability; the failing case of R14 is not simulated.
+* **Estimates**: SRAM timing and power rest on the kit's typical-only SRAM
+  views.
 * **North band** is 11.3 um high, not the 24 um first planned for 50,000
-  cells, because the design holds about 28,000.
+  cells, because the design holds about 28,000 before the tree.
 
 ## Repository
 
@@ -144,12 +163,18 @@ KLayout's Python module, Python 3 with pytest, and the tools named in
     make ci            # the test command run by CI
     make signoff       # from a clean checkout to GDS, the whole sign-off, the own checks and the hand-off views
     make bench         # every testbench run in the simulator
-    make cases         # regenerate tests/cases from the model
+    make cases         # regenerate tests/cases of both grades from the model
     make handoff       # GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in build/handoff/
 
-`make ci` runs the model and script tests, `signoff run signoff/dms.toml
---only lock,design,bench,coverage,mutants`, the four-state reset check, every
+Each of these takes `GRADE=dms_1200` for the 1.2 GHz grade, which builds in
+`build/dms_1200/` and signs off with `signoff/dms_1200.toml`; the default grade
+`dms` builds in `build/`. `make signoff SIGNOFF_FLAGS=--record` also writes the
+grade's figures to runs/signoff.csv.
+
+`make ci` runs the model and script tests and the four-state reset check, and
+for each grade `signoff run --only lock,design,bench,coverage,mutants`, every
 testbench run with the transfer assertions bound in (`make bench`), the
 layout flow through detailed placement (without the clone stage) followed by
 the placed-design and floorplan checks, equivalence of the placed netlist with
-the RTL, `signoff run --early` on the placed DEF, and the Vt mix.
+the RTL, `signoff run --early` on the placed DEF, and the Vt mix. On a clean
+clone of commit fd06165 it took 707 s.
