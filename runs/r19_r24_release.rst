@@ -81,7 +81,13 @@ is among those proved, so the two designs must already differ in a register
 or a macro output that feeds it in that cycle, and the check names none. A
 second run of the check on the same layout failed the same way, and a run
 with ``--seed 2`` passed. The same flow passed this item on r20's layout, and
-the 1.2 GHz grade passed it in r23. The cause is not found; the item stands
+the 1.2 GHz grade passed it in r23. Two of the register's inputs, the
+select ``u_raw_lines.s7_column[0]`` and ``s7_forwarded[1]``, are cloned in
+this grade (runs/cloning.rst), and their copies stand behind other copies of
+the unit's clock gate, whose state the random runs start apart from the
+RTL's. That would let a copy and its original hold different values until the
+gate next opens, which fits one register apart in one cycle, but it is not
+shown. The cause is not found; the item stands
 in signoff/pending, and run r24, the whole sign-off of r22's layout at commit
 ecae313 with that row, ended SIGNOFF OPEN with the record check comparing
 its 18 figures against runs/signoff.csv (515 s)::
