@@ -20,7 +20,7 @@ GHz, with the same RTL, pins, outline, latency and throughput.
 **Release 1.1** is commit 672d95a. Both grades were built from clean
 checkouts of it, in folders beside the project's, with `make signoff`
 (`GRADE=dms_1200` for the second) and `SIGNOFF_FLAGS=--record`; the commits
-after it add only the records and documents of the release.
+after it add only the records, the pending row of `dms` and documents.
 
 * **`dms_1200` (1.2 GHz) is signed off.** Run r23 ended **SIGNOFF PASS** with
   28 checks passed, among them the locked goals (latency 31 cycles, one pixel
