@@ -177,4 +177,4 @@ testbench run with the transfer assertions bound in (`make bench`), the
 layout flow through detailed placement (without the clone stage) followed by
 the placed-design and floorplan checks, equivalence of the placed netlist with
 the RTL, `signoff run --early` on the placed DEF, and the Vt mix. On a clean
-clone of commit fd06165 it took 707 s.
+clone of commit 1b18fc1, with an empty HOME, it took 536 s.
