@@ -110,3 +110,9 @@ of its target::
         clock at 238.0 ps from clock_delay_net4306
     u_raw_lines.u_pair1_odd.u_macro: 46 launch registers at 288.3 to 305.3 ps, target 238.3 ps,
         clock at 241.9 ps from clock_delay_net4598
+
+The SRAM clocks do not explain r18's loss, though: run r19, with the clocks
+back within 4 ps of their targets, routed at +34.3 ps of flow setup, and the
+release run r23 (with the buffers moved for IR drop) at +42.1 ps. Routed
+setup moves by up to 22 ps between runs that change the tree a little, so a
+single run's figure does not rank two trees closer than that.
