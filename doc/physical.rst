@@ -177,4 +177,8 @@ register is SLVT.
 ``ring_clk`` and its clock gates keep the tree builder's tree, with the
 buffers of ``CTS_BUFFERS``, leaf clusters of ``CTS_CLUSTER_SIZE`` (20) within
 ``CTS_CLUSTER_DIAMETER`` (30 um) and a skew bound of ``CTS_MAX_SKEW``
-(30 ps). The ring runs at 10 ns, where its skew matters little.
+(30 ps). The ring runs at 10 ns, where its skew matters little. The builder
+gets the ring's root net and its three gates' nets as separate nets, so it
+balances none against another: the eight ungated ring registers hang straight
+on the root, about 160 ps ahead of the gated ones at SS (runs r22 and r23),
+against a limit of 200 ps for the ring's port registers in shift mode.
