@@ -29,6 +29,11 @@ set risks {
     frame  {^u_settings\.settings[01]\[|tag}
 }
 
+# synthesis names each register after its cell, and the name's suffix tells whether it has a reset
+proc has_reset {name} {
+    return [regexp {\$_(SDFFE?_PP[01]|DFF_PN[01])} $name]
+}
+
 proc plain {name} {
     return [string map {\\ ""} $name]
 }
@@ -184,6 +189,9 @@ foreach inst [$block getInsts] {
 if {[llength $candidates] == 0} {
     error "no scan register found"
 }
+if {[llength [lsearch -all -regexp -index 0 $candidates {\$_S?DFF}]] == 0} {
+    error "no register name carries its cell's suffix from synthesis, so resets cannot be told"
+}
 puts "clone: [llength $candidates] scan registers read"
 foreach candidate [lrange [lsort -integer -decreasing -index 2 $candidates] 0 19] {
     puts [format "  %-48s %-6s fanout %4d slack %7.1f ps" {*}[lrange $candidate 0 3]]
@@ -196,8 +204,11 @@ set copies 0
 foreach candidate [lsort -index 0 $candidates] {
     # the copies share the data input, whose net then spans every cluster, so a register whose
     # input is itself short of slack is left alone
+    # a register without a reset can power up apart from its copies, and a clock gate that stays
+    # shut until the first line keeps them apart, so such registers are not cloned
     lassign $candidate name group fanout slack inst ports input_slack
-    if {$fanout <= $min_fanout || $slack >= $slack_margin || $ports > 0 || $input_slack < $input_margin} {
+    if {$fanout <= $min_fanout || $slack >= $slack_margin || $ports > 0 || $input_slack < $input_margin ||
+            ![has_reset $name]} {
         continue
     }
     set qn [[$inst findITerm QN] getNet]
@@ -332,7 +343,8 @@ foreach record $records {
 foreach candidate [lsort -index 0 $candidates] {
     lassign $candidate name group fanout slack inst ports input_slack
     if {$fanout > $min_fanout && [lsearch -exact -index 0 $records $name] < 0} {
-        set reason [expr {$ports > 0 ? "port" : $input_slack < $input_margin ? "input" : "-"}]
+        set reason [expr {$ports > 0 ? "port" : $input_slack < $input_margin ? "input" :
+            $slack < $slack_margin && ![has_reset $name] ? "reset" : "-"}]
         puts $out [format "%s\t%s\t%d\t%.1f\t%.1f\t%s\t%d\t%.1f\t%.1f" $name $group $fanout $slack $input_slack \
             $reason $fanout [slack_ps $name] [slack_ps $name D]]
     }

@@ -7,7 +7,7 @@ from collections import OrderedDict
 
 COLUMNS = ["register", "risk", "fanout_before", "slack_before", "input_before", "copy", "fanout_after", "slack_after",
            "input_after"]
-REASONS = {"-": "slack", "port": "drives a port", "input": "input slack"}
+REASONS = {"-": "slack", "port": "drives a port", "input": "input slack", "reset": "no reset"}
 
 
 class RecordError(Exception):
@@ -124,6 +124,8 @@ def record(header, totals, cloned, kept):
              "frame settings) that a register's name matches, and other where it matches none. Because",
              "the copies share the data input, whose net then",
              f"spans every cluster, a register also needs {values['input_margin']:.0f} ps of setup slack at that input.",
+             "A register without a reset is not cloned, because its copies can power up with different",
+             "values and keep them until the unit's clock gate first opens.",
              f"The loads of each were split by location into one cluster per {values['loads_per_copy']:.0f} "
              f"loads, at most {values['max_copies']:.0f}.",
              "The original keeps the cluster nearest to it, and every other cluster gets a copy that takes",
@@ -149,7 +151,7 @@ def record(header, totals, cloned, kept):
     if kept:
         lines += ["", "Not cloned", "----------", "",
                   "These registers have the fanout but were left alone, because their slack is above the margin,",
-                  "their data input is short of slack, or their tree also drives a port.", ""]
+                  "their data input is short of slack, they have no reset, or their tree also drives a port.", ""]
         lines += rst_table(["register", "risk", "fanout", "slack", "input", "reason"],
                            [[f"``{row['register']}``", row["risk"], str(row["fanout_before"]),
                              f"{row['slack_before']:.1f}", f"{row['input_before']:.1f}", REASONS[row["copy"]]]
