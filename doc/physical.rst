@@ -174,11 +174,14 @@ lead is only about 56% of its SS value. The lead meets the SRAM's hold on its
 520 inputs without hold cells. Every stage after the tree fails if a launch
 register is SLVT.
 
-``ring_clk`` and its clock gates keep the tree builder's tree, with the
-buffers of ``CTS_BUFFERS``, leaf clusters of ``CTS_CLUSTER_SIZE`` (20) within
-``CTS_CLUSTER_DIAMETER`` (30 um) and a skew bound of ``CTS_MAX_SKEW``
-(30 ps). The ring runs at 10 ns, where its skew matters little. The builder
-gets the ring's root net and its three gates' nets as separate nets, so it
-balances none against another: the eight ungated ring registers hang straight
-on the root, about 160 ps ahead of the gated ones at SS (runs r22 and r23),
-against a limit of 200 ps for the ring's port registers in shift mode.
+``ring_clk`` has its own small structure. Its eight ungated registers hang on
+one BUFx4 at their centroid, as the core's ungated registers do, and the tree
+builder grows a tree below the root, below that cell and below each of the
+ring's three clock gates, with the buffers of ``CTS_BUFFERS``, leaf clusters
+of ``CTS_CLUSTER_SIZE`` (20) within ``CTS_CLUSTER_DIAMETER`` (30 um) and a
+skew bound of ``CTS_MAX_SKEW`` (30 ps). The builder balances none of these
+nets against another, so the same matched delay as the core's then brings the
+four gate-level cells of the ring to the latest one within about 10 ps. The
+ring's port registers must lie within 200 ps of each other in shift mode, and
+without the matched cell the ungated ones hung straight on the root, about
+160 ps ahead of the gated ones at SS (runs r22 and r23).

@@ -285,13 +285,26 @@ dict for {tap iterms} $ungated {
 }
 puts "clock structure: [llength $spines] spines, [llength $gate_level] gate-level cells"
 
-# the ring clock and its gates get the tree builder's tree
-set ring_nets [list [$block findNet ring_clk]]
-foreach iterm [[$block findNet ring_clk] getITerms] {
+# the ring clock: its ungated registers hang on a matched cell, as the core's do, and the tree
+# builder grows a tree below the root, each gate and that cell
+set ring_clock [$block findNet ring_clk]
+set ring_free {}
+set ring_gates {}
+foreach iterm [$ring_clock getITerms] {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        lappend ring_nets [[[$iterm getInst] findITerm GCLK] getNet]
+        lappend ring_gates [[[$iterm getInst] findITerm GCLK] getNet]
+    } else {
+        lappend ring_free $iterm
     }
 }
+set ring_free_net [add_buffer $::env(CTS_MATCH_BUFFER) clock_free_ring $ring_clock {*}[centroid $ring_free]]
+foreach iterm $ring_free {
+    $iterm disconnect
+    $iterm connect $ring_free_net
+}
+set ring_level [concat $ring_gates [list $ring_free_net]]
+set ring_nets [concat [list $ring_clock] $ring_level]
+puts "ring clock: [llength $ring_gates] gates, [llength $ring_free] ungated registers"
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
     -clk_nets [lmap net $ring_nets {$net getName}] \
@@ -308,14 +321,16 @@ read_tree_timing placement
 # buffers in front, one for each CTS_DELAY_STEP ps of the gap, over a few rounds
 proc register_pins {net} {
     set pins {}
-    foreach leaf [$net getITerms] {
-        if {[$leaf isOutputSignal]} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
             continue
         }
-        foreach iterm [[[[$leaf getInst] findITerm Y] getNet] getITerms] {
-            if {![$iterm isOutputSignal]} {
-                lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            lappend pins {*}[register_pins [$output getNet]]
+        } else {
+            lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
         }
     }
     return $pins
@@ -333,46 +348,51 @@ proc mean_arrival {pins} {
     expr {$sum / [llength $pins]}
 }
 
-set registers {}
-foreach net $gate_level {
-    dict set registers [$net getName] [register_pins $net]
-}
-set delays 0
-set target ""
-for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
-    set means [dict map {name pins} $registers {mean_arrival $pins}]
-    set latest [lindex [lsort -real -stride 2 -index 1 $means] end-1]
-    if {$target eq ""} {
-        set target [dict get $means $latest]
+proc balance {label nets} {
+    set registers {}
+    foreach net $nets {
+        dict set registers [$net getName] [register_pins $net]
     }
-    set early [dict filter $means script {name mean} {expr {$target - $mean > $::env(CTS_BALANCE_TOLERANCE)}}]
-    puts [format "balance round %d: gate-level means %.1f to %.1f ps (latest %s), target %.1f ps, %d of %d early" \
-        $round [tcl::mathfunc::min {*}[dict values $means]] [dict get $means $latest] $latest $target \
-        [dict size $early] [dict size $means]]
-    if {[dict size $early] == 0} {
-        break
-    }
+    set delays 0
+    set target ""
+    for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+        set means [dict map {name pins} $registers {mean_arrival $pins}]
+        set latest [lindex [lsort -real -stride 2 -index 1 $means] end-1]
+        if {$target eq ""} {
+            set target [dict get $means $latest]
+        }
+        set early [dict filter $means script {name mean} {expr {$target - $mean > $::env(CTS_BALANCE_TOLERANCE)}}]
+        puts [format "%s balance round %d: gate-level means %.1f to %.1f ps (latest %s), target %.1f ps, %d of %d early" \
+            $label $round [tcl::mathfunc::min {*}[dict values $means]] [dict get $means $latest] $latest $target \
+            [dict size $early] [dict size $means]]
+        if {[dict size $early] == 0} {
+            break
+        }
 
-    # a chain of delay buffers beside the gate-level cell, rounded down so that no net overtakes
-    # the target
-    dict for {name mean} $early {
-        set count [expr {int(($target - $mean) / $::env(CTS_DELAY_STEP))}]
-        if {$count == 0} {
-            continue
+        # a chain of delay buffers beside the gate-level cell, rounded down so that no net overtakes
+        # the target
+        dict for {name mean} $early {
+            set count [expr {int(($target - $mean) / $::env(CTS_DELAY_STEP))}]
+            if {$count == 0} {
+                continue
+            }
+            set cell [[[$::block findNet $name] getFirstOutput] getInst]
+            set input [get_pins "[$cell getName]/[expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]"]
+            lassign [$cell getLocation] x y
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $input \
+                    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+                    -buffer_name clock_delay -net_name clock_delay_net
+                incr delays
+            }
         }
-        set cell [[[$block findNet $name] getFirstOutput] getInst]
-        set input [get_pins "[$cell getName]/[expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]"]
-        lassign [$cell getLocation] x y
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $input \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name clock_delay -net_name clock_delay_net
-            incr delays
-        }
+        estimate_parasitics -placement
     }
-    estimate_parasitics -placement
+    puts "$label matched delay: $delays buffers"
 }
-puts "matched delay: $delays buffers"
+
+balance core $gate_level
+balance ring $ring_level
 
 proc arrival {pin corner} {
     sta::with_output_to_variable text {
