@@ -105,7 +105,7 @@ def summary(header, totals, cloned, kept):
 def rst_table(headings, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(headings, *rows)]
     rule = "  ".join("=" * width for width in widths)
-    out = [rule, "  ".join(f"{cell:{width}s}" for cell, width in zip(headings, widths)), rule]
+    out = [rule, "  ".join(f"{cell:{width}s}" for cell, width in zip(headings, widths)).rstrip(), rule]
     for row in rows:
         out.append("  ".join(f"{str(cell):{width}s}" for cell, width in zip(row, widths)).rstrip())
     out.append(rule)
