@@ -7,6 +7,8 @@ is under 222 ps. The risk column names the expected group (color phase, column p
 frame settings) that a register's name matches, and other where it matches none. Because
 the copies share the data input, whose net then
 spans every cluster, a register also needs 150 ps of setup slack at that input.
+A register without a reset is not cloned, because its copies can power up with different
+values and keep them until the unit's clock gate first opens.
 The loads of each were split by location into one cluster per 32 loads, at most 8.
 The original keeps the cluster nearest to it, and every other cluster gets a copy that takes
 the original's data input, clock and scan enable, stands at the cluster's centroid and drives
@@ -27,10 +29,6 @@ register                                                      risk    fanout  sl
 ``u_fused_lines.port[2].u_port.even.queued[0]$_SDFFE_PP0P_``  other   69      144.0  442.8  original  9             166.0        431.1
                                                                                             clone1    22            579.6        308.4
                                                                                             clone2    38            532.5        305.8
-``u_motion.s15_motion_shift[0]$_DFF_P_``                      other   37      96.8   628.9  clone0    20            43.9         621.0
-                                                                                            original  17            49.6         621.1
-``u_motion.s15_motion_shift[1]$_DFF_P_``                      other   48      113.9  629.4  clone0    29            90.8         622.3
-                                                                                            original  19            113.9        622.3
 ``u_motion.s15_tag$_SDFF_PP0_``                               frame   266     140.7  436.0  clone0    22            392.5        460.7
                                                                                             clone1    38            338.5        346.7
                                                                                             clone2    4             492.9        457.9
@@ -39,11 +37,6 @@ register                                                      risk    fanout  sl
                                                                                             clone5    44            320.8        349.7
                                                                                             original  47            316.3        363.3
                                                                                             clone7    32            285.9        345.2
-``u_motion.s17_weight[2]$_DFF_P_``                            other   34      72.8   236.0  clone0    23            134.2        229.9
-                                                                                            original  11            75.1         230.0
-``u_raw_lines.s7_forwarded[1]$_DFF_P_``                       other   67      219.0  709.5  clone0    39            351.9        533.7
-                                                                                            original  16            580.3        534.8
-                                                                                            clone2    12            668.2        528.6
 ``u_window.s23_left_distance[1]$_SDFF_PP0_``                  column  127     140.4  498.7  original  34            102.5        469.3
                                                                                             clone1    24            563.4        365.9
                                                                                             clone2    49            529.4        356.4
@@ -62,11 +55,11 @@ Not cloned
 ----------
 
 These registers have the fanout but were left alone, because their slack is above the margin,
-their data input is short of slack, or their tree also drives a port.
+their data input is short of slack, they have no reset, or their tree also drives a port.
 
-============================================================  ======  ======  =====  =====  ======
+============================================================  ======  ======  =====  =====  ========
 register                                                      risk    fanout  slack  input  reason
-============================================================  ======  ======  =====  =====  ======
+============================================================  ======  ======  =====  =====  ========
 ``u_fused_lines.delayed_column[19][0]$_DFF_P_``               other   67      344.6  723.1  slack
 ``u_fused_lines.delayed_controls[20][3]$_DFF_P_``             other   65      431.2  729.7  slack
 ``u_fused_lines.delayed_controls[20][5]$_DFF_P_``             other   65      306.5  759.2  slack
@@ -76,6 +69,9 @@ register                                                      risk    fanout  sl
 ``u_fused_lines.s19_forwarded[0]$_DFF_P_``                    other   65      355.4  743.4  slack
 ``u_fused_lines.s19_forwarded[1]$_DFF_P_``                    other   65      341.4  744.8  slack
 ``u_motion.s13_left_distance[1]$_SDFF_PP0_``                  column  51      329.6  421.0  slack
+``u_motion.s15_motion_shift[0]$_DFF_P_``                      other   37      96.8   628.9  no reset
+``u_motion.s15_motion_shift[1]$_DFF_P_``                      other   48      113.9  629.4  no reset
+``u_motion.s17_weight[2]$_DFF_P_``                            other   34      72.8   236.0  no reset
 ``u_raw_lines.port[0].u_port.even.queued[0]$_SDFFE_PP0P_``    other   46      226.2  337.5  slack
 ``u_raw_lines.port[1].u_port.odd.waiting$_SDFF_PP0_``         other   81      375.9  374.0  slack
 ``u_raw_lines.port[2].u_port.even.queued[0]$_SDFFE_PP0P_``    other   72      278.8  374.5  slack
@@ -84,11 +80,12 @@ register                                                      risk    fanout  sl
 ``u_raw_lines.port[5].u_port.odd.waiting$_SDFF_PP0_``         other   59      336.6  419.9  slack
 ``u_raw_lines.s7_column[0]$_DFF_P_``                          column  92      243.3  669.3  slack
 ``u_raw_lines.s7_forwarded[0]$_DFF_P_``                       other   67      377.7  747.5  slack
+``u_raw_lines.s7_forwarded[1]$_DFF_P_``                       other   67      219.0  709.5  no reset
 ``u_raw_lines.s7_forwarded[2]$_DFF_P_``                       other   45      352.7  642.9  slack
 ``u_raw_lines.s8_edges[0]$_DFF_P_``                           other   37      328.4  754.8  slack
 ``u_raw_lines.s8_edges[2]$_DFF_P_``                           other   39      426.5  626.9  slack
 ``u_window.s22_span_last$_SDFF_PP0_``                         column  99      309.5  513.8  slack
-============================================================  ======  ======  =====  =====  ======
+============================================================  ======  ======  =====  =====  ========
 
 Not checked here
 ----------------

@@ -7,13 +7,15 @@ is under 222 ps. The risk column names the expected group (color phase, column p
 frame settings) that a register's name matches, and other where it matches none. Because
 the copies share the data input, whose net then
 spans every cluster, a register also needs 150 ps of setup slack at that input.
+A register without a reset is not cloned, because its copies can power up with different
+values and keep them until the unit's clock gate first opens.
 The loads of each were split by location into one cluster per 32 loads, at most 8.
 The original keeps the cluster nearest to it, and every other cluster gets a copy that takes
 the original's data input, clock and scan enable, stands at the cluster's centroid and drives
 that cluster alone. The new nets were then repaired and the placement legalized. Slack is at
 SS with placement-estimated parasitics, on the legalized placement both before and after.
 
-Setup WNS went from 8.1 ps to -21.5 ps and TNS from 0.0 ps to -43.9 ps.
+Setup WNS went from 8.1 ps to 2.4 ps and TNS from 0.0 ps to 0.0 ps.
 
 Cloned registers
 ----------------
@@ -24,12 +26,6 @@ register, and input the worst setup slack at its data input, in picoseconds.
 ============================================================  ======  ======  =====  =====  ========  ============  ===========  ===========
 register                                                      risk    fanout  slack  input  copy      fanout after  slack after  input after
 ============================================================  ======  ======  =====  =====  ========  ============  ===========  ===========
-``u_fused_lines.delayed_column[19][0]$_DFF_P_``               other   67      208.2  570.9  clone0    18            322.3        443.1
-                                                                                            original  17            368.5        458.8
-                                                                                            clone2    32            517.8        435.8
-``u_fused_lines.delayed_controls[20][5]$_DFF_P_``             other   65      171.4  687.7  original  18            458.4        581.8
-                                                                                            clone1    13            466.2        444.8
-                                                                                            clone2    34            398.4        444.5
 ``u_fused_lines.port[0].u_port.even.queued[0]$_SDFFE_PP0P_``  other   57      194.8  373.2  clone0    30            554.2        288.6
                                                                                             original  27            142.2        299.2
 ``u_fused_lines.port[1].u_port.odd.waiting$_SDFF_PP0_``       other   80      185.9  440.1  clone0    18            588.2        282.3
@@ -38,10 +34,6 @@ register                                                      risk    fanout  sl
 ``u_fused_lines.port[2].u_port.even.queued[0]$_SDFFE_PP0P_``  other   65      23.1   458.2  original  25            2.4          264.4
                                                                                             clone1    14            418.9        177.6
                                                                                             clone2    26            427.2        183.4
-``u_motion.s15_motion_shift[0]$_DFF_P_``                      other   37      39.9   588.9  clone0    18            -3.8         581.2
-                                                                                            original  19            -21.5        581.3
-``u_motion.s15_motion_shift[1]$_DFF_P_``                      other   43      51.6   590.3  clone0    25            49.8         580.0
-                                                                                            original  18            62.0         580.1
 ``u_motion.s15_tag$_SDFF_PP0_``                               frame   266     118.6  485.7  original  22            325.7        472.8
                                                                                             clone1    32            250.7        359.2
                                                                                             clone2    32            242.9        358.0
@@ -50,13 +42,11 @@ register                                                      risk    fanout  sl
                                                                                             clone5    48            353.9        379.6
                                                                                             clone6    24            321.6        369.1
                                                                                             clone7    46            356.1        365.2
-``u_raw_lines.s8_edges[0]$_DFF_P_``                           other   45      196.1  691.6  original  19            457.9        464.1
-                                                                                            clone1    26            524.5        464.0
 ``u_window.s22_span_last$_SDFF_PP0_``                         column  117     76.3   559.4  clone0    33            263.9        388.2
                                                                                             original  12            482.2        461.5
                                                                                             clone2    46            324.8        397.9
                                                                                             clone3    26            494.6        377.1
-``u_window.s23_left_distance[1]$_SDFF_PP0_``                  column  117     56.5   542.9  original  20            89.3         475.3
+``u_window.s23_left_distance[1]$_SDFF_PP0_``                  column  117     56.5   542.9  original  20            89.7         475.3
                                                                                             clone1    25            521.0        378.4
                                                                                             clone2    60            143.5        382.1
                                                                                             clone3    12            593.1        372.4
@@ -74,16 +64,20 @@ Not cloned
 ----------
 
 These registers have the fanout but were left alone, because their slack is above the margin,
-their data input is short of slack, or their tree also drives a port.
+their data input is short of slack, they have no reset, or their tree also drives a port.
 
-==========================================================  ======  ======  =====  =====  ======
+==========================================================  ======  ======  =====  =====  ========
 register                                                    risk    fanout  slack  input  reason
-==========================================================  ======  ======  =====  =====  ======
+==========================================================  ======  ======  =====  =====  ========
+``u_fused_lines.delayed_column[19][0]$_DFF_P_``             other   67      208.2  570.9  no reset
 ``u_fused_lines.delayed_controls[20][3]$_DFF_P_``           other   65      273.7  700.2  slack
+``u_fused_lines.delayed_controls[20][5]$_DFF_P_``           other   65      171.4  687.7  no reset
 ``u_fused_lines.port[3].u_port.odd.waiting$_SDFF_PP0_``     other   50      264.7  408.0  slack
 ``u_fused_lines.s19_forwarded[0]$_DFF_P_``                  other   65      427.7  595.8  slack
 ``u_fused_lines.s19_forwarded[1]$_DFF_P_``                  other   65      273.2  636.1  slack
 ``u_motion.s13_left_distance[1]$_SDFF_PP0_``                column  56      352.0  427.6  slack
+``u_motion.s15_motion_shift[0]$_DFF_P_``                    other   37      39.9   588.9  no reset
+``u_motion.s15_motion_shift[1]$_DFF_P_``                    other   43      51.6   590.3  no reset
 ``u_raw_lines.port[0].u_port.even.queued[0]$_SDFFE_PP0P_``  other   75      301.3  290.0  slack
 ``u_raw_lines.port[1].u_port.odd.waiting$_SDFF_PP0_``       other   81      308.7  438.3  slack
 ``u_raw_lines.port[2].u_port.even.queued[0]$_SDFFE_PP0P_``  other   73      305.8  368.1  slack
@@ -94,8 +88,9 @@ register                                                    risk    fanout  slac
 ``u_raw_lines.s7_forwarded[0]$_DFF_P_``                     other   67      253.4  704.2  slack
 ``u_raw_lines.s7_forwarded[1]$_DFF_P_``                     other   67      232.0  663.7  slack
 ``u_raw_lines.s7_forwarded[2]$_DFF_P_``                     other   45      428.8  458.2  slack
+``u_raw_lines.s8_edges[0]$_DFF_P_``                         other   45      196.1  691.6  no reset
 ``u_raw_lines.s8_edges[2]$_DFF_P_``                         other   43      363.3  600.9  slack
-==========================================================  ======  ======  =====  =====  ======
+==========================================================  ======  ======  =====  =====  ========
 
 Not checked here
 ----------------
