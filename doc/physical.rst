@@ -132,7 +132,7 @@ lower lengths. The root, trunk and spine buffers stand midway between the
 nearest VDD and VSS straps of M9, found from the supply nets, because a
 BUFx16f draws its current through one rail row: 2.5 um from its VSS strap in
 the east strip it raised the VSS drop to 3.18% (run r20), and midway between
-the straps the drop is 2.68% at most (runs r22 and r23).
+the straps the drop is 2.65% at most (runs r27 and r28).
 
 Each of the 14 clock gates of ``clk`` is copied so that every tap that holds
 its registers has a gate of its own for every leaf buffer. A copy takes the
@@ -181,7 +181,9 @@ ring's three clock gates, with the buffers of ``CTS_BUFFERS``, leaf clusters
 of ``CTS_CLUSTER_SIZE`` (20) within ``CTS_CLUSTER_DIAMETER`` (30 um) and a
 skew bound of ``CTS_MAX_SKEW`` (30 ps). The builder balances none of these
 nets against another, so the same matched delay as the core's then brings the
-four gate-level cells of the ring to the latest one within about 10 ps. The
-ring's port registers must lie within 200 ps of each other in shift mode, and
-without the matched cell the ungated ones hung straight on the root, about
-160 ps ahead of the gated ones at SS (runs r22 and r23).
+four gate-level cells of the ring toward the latest one. Its last round found
+them within 10.8 ps of the latest in run r27 and 16.0 ps in run r28. The
+ring's port registers must lie within 200 ps of each other in shift mode.
+Without the matched cell the ungated ones hung straight on the root, about
+160 ps ahead of the gated ones at SS (runs r22 and r23). With it the ring's
+port register skew at SS is 11.0 ps in run r27 and 11.8 ps in run r28.

@@ -287,10 +287,10 @@ read ``holding_loaded`` directly. It was run as a copy of ``rtl/`` with
 ``dms_ring.sv`` and ``dms_settings.sv`` of commit cdcf3b7, with that define
 set to ``holding_loaded``::
 
-    mkdir -p /var/cache/dms-vwork/old_rtl && cp rtl/*.sv /var/cache/dms-vwork/old_rtl/
-    git show cdcf3b7:rtl/dms_ring.sv > /var/cache/dms-vwork/old_rtl/dms_ring.sv
-    git show cdcf3b7:rtl/dms_settings.sv > /var/cache/dms-vwork/old_rtl/dms_settings.sv
-    BENCH_RTL=/var/cache/dms-vwork/old_rtl BENCH_BUILD=/var/cache/dms-vwork/b_old \
+    mkdir -p build/old_rtl && cp rtl/*.sv build/old_rtl/
+    git show cdcf3b7:rtl/dms_ring.sv > build/old_rtl/dms_ring.sv
+    git show cdcf3b7:rtl/dms_settings.sv > build/old_rtl/dms_settings.sv
+    BENCH_RTL=build/old_rtl BENCH_BUILD=build/bench_old_rtl \
       BENCH_OPTIONS=+define+DMS_LOADED_MARK=holding_loaded tests/run_bench.sh
 
 The other bad designs in Checks seen to fail were run the same way, with the
