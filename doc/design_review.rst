@@ -177,12 +177,12 @@ or layout run that covers it. Runs are the testbench's
        spread of at most 25 ps inside a region. The clock is a designed
        structure with every register at the same depth and units of one tap
        under one spine buffer. The clock report gives these figures for each
-       grade. They are not met (mean insertion 280.2 and 310.7 ps, up to 41.6
-       ps of spread in a region, 45.4 and 55.6 ps of launch-late skew between
-       units, in runs r22 and r23), so the grades' margin comes from Vt, size
+       grade. They are not met (mean insertion 282.1 and 311.6 ps, up to 44.8
+       ps of spread in a region, 49.7 and 57.8 ps of launch-late skew between
+       units, in runs r27 and r28), so the grades' margin comes from Vt, size
        and placement, as the plan allows.
      - r12 (the grade on release 1.0's tree), r13 to r18, and the clock
-       reports of r22 and r23
+       reports of r22, r23, r27 and r28
    * - S2
      - An SRAM clock set 50 ps ahead of the mean of its launch registers,
        with those registers behind different gates 15 ps from the mean, is 35
@@ -195,8 +195,8 @@ or layout run that covers it. Runs are the testbench's
        leaf buffers are formed by place, so they are not forced onto one
        leaf. The report of hold into the macros gives each macro's smallest
        lead and slack at FF.
-     - ``make check-macro-hold`` on r22 and r23 (smallest slack 25.0 ps in
-       both, smallest lead 18.3 and 20.2 ps at FF)
+     - ``make check-macro-hold`` on r27 and r28 (smallest slack 22.5 and
+       22.4 ps, smallest lead 18.5 and 19.6 ps at FF)
    * - S3
      - The first transfer after a core reset takes about 115 core cycles at
        1.125 GHz with the ring at 100 MHz, about 120 at 1.2 GHz and about 131
@@ -210,7 +210,7 @@ or layout run that covers it. Runs are the testbench's
        ps (the workload case is laid out for both grades and shared, since the
        testbench prints its figures only under that run name).
      - ``core_reset`` and ``reset_sweep`` of ``make bench GRADE=dms_1200``
-       and of the grade's sign-off bench in r23
+       and of the grade's sign-off bench in r23 and r28
    * - V1
      - The core clock of release 1.0 was the tree builder's tree from the
        north pin, not the plan's trunk and spines: 309.8 ps of mean register
@@ -223,20 +223,22 @@ or layout run that covers it. Runs are the testbench's
        copies and matched buffers at one level, leaf buffers, and delay
        buffers that match each branch's mean arrival. The clock report gives
        the mean insertion, the spread by region and the launch-late skew
-       between units. Figures before (r12) and after (r22, r23) are in runs/.
-     - r12 to r23
+       between units. Figures before (r12) and after (r22, r23, r27, r28)
+       are in runs/. The ring clock's ungated registers hang on a matched
+       cell and its gates are balanced the same way (r26).
+     - r12 to r28
    * - V2
      - The SRAM clock was set against the mean of its launch registers (S2).
      - Serious
      - As S2.
-     - ``make check-macro-hold`` on r22 and r23
+     - ``make check-macro-hold`` on r27 and r28
    * - V3
      - Routed hold at FF was +6.5 ps, and flat timing of the chip reads hold
        inside a block a few ps worse than the block alone.
      - Minor
      - Hold repair behind the tree keeps 14 ps and the routed ECO 13 ps, so
        that routed hold at FF stays at 10 ps or more in both grades.
-     - r22 and r23 (hold at FF +14.4 and +14.3 ps from the sign-off command)
+     - r27 and r28 (hold at FF +14.6 and +14.2 ps from the sign-off command)
    * - V4
      - The handed-off SDCs were copies of the project's, which source a file
        of the sign-off command's installation and, since the grades, read the
@@ -247,7 +249,7 @@ or layout run that covers it. Runs are the testbench's
        every figure a number and each port budget on a reference register,
        and the view checks read them in a session that refuses to source any
        file; a copy of the project's functional constraints fails there.
-     - ``make handoff`` of r22 and r23
+     - ``make handoff`` of r27 and r28
    * - V5
      - The integration notes allowed ``ring_clk`` at 10 ns or slower, but the
        128-cycle acceptance after a core reset holds only with the ring at

@@ -19,16 +19,21 @@ to ``build/handoff/``, and ``make handoff GRADE=dms_1200`` those of
 on the layout gives them for both grades.
 
 Every figure below names the run that made it. Release 1.1 hands off the
-layout of run r22 for ``dms`` and of run r23 for ``dms_1200``, both built from
-clean checkouts of commit 672d95a, and its views are those that ``make
-handoff`` wrote from them. Since release 1.0 (commit 0255c87) the core clock
-has become a designed structure, so both layouts are new and none of release
-1.0's layout figures carries over. Run r23 passed the whole sign-off. Run r22
-passed every check but one, the random simulation of the final netlist
-against the RTL, which found 15 differences in ``u_raw_lines.s8_word1``, so
-the figures of ``dms`` below are measured on a layout that is not signed off.
-Figures that rest on the kit's typical-only SRAM views are marked as
-estimates.
+layout of run r27 for ``dms`` and of run r28 for ``dms_1200``, both built from
+clean checkouts of commit 7aa9874, and its views are those that ``make
+handoff`` wrote from them. Both runs passed the whole sign-off, all 28 checks.
+Since release 1.0 (commit 0255c87) the core clock has become a designed
+structure, so both layouts are new and none of release 1.0's layout figures
+carries over. Figures that rest on the kit's typical-only SRAM views are
+marked as estimates.
+
+The layout flow clones only registers that have a reset. A copy of a register
+without a reset can power up apart from its original and stay apart until the
+unit's clock gate first opens. In run r22, an earlier layout of ``dms`` built
+from commit 672d95a, ``u_raw_lines.s8_word1`` took a clone of
+``s7_forwarded[1]``, which has no reset, and the random simulation of the final
+netlist against the RTL found 15 differences in it. Runs r27 and r28 pass
+that comparison.
 
 Hand-off views
 --------------
@@ -79,14 +84,14 @@ the mean at both corners. A reference pin follows the register's arrival at
 every corner, whereas a number would hold at one corner only. Read back on the
 routed block at SS and FF, the hand-off constraints must give the same slack
 as the project's own at every port, every crossing and the whole block
-(Checks of the views). In runs r22 and r23 they differ by 0.00 ps on all 548
+(Checks of the views). In runs r27 and r28 they differ by 0.00 ps on all 548
 slacks of the functional mode and 552 of the shift mode.
 
 Timers differ in which arrival of the reference register they take for an
 output delay. In a trial build before release 1.1, not a recorded run,
 OpenSTA gave output figures 10 to 30 ps higher at SS than the timer that wrote
 the file, while inputs and crossings agreed within 0.2 ps. The checks of runs
-r22 and r23 do not repeat that comparison. Sign-off reads the project's
+r27 and r28 do not repeat that comparison. Sign-off reads the project's
 constraints one corner at a time and counts from the register nearest that
 corner's mean, so its figures differ from those of the session that writes
 the hand-off constraints. The table gives both at the whole block and at the
@@ -96,19 +101,19 @@ output that sign-off finds worst.
 slack (ps)          where            grade (run)         sign-off  hand-off
                                                                    constraints
 ==================  ===============  ==================  ========  ===========
-setup at SS         whole block      ``dms`` (r22)       +67.0     +47.9
-setup at SS         whole block      ``dms_1200`` (r23)  +55.0     +42.1
-hold at FF          whole block      ``dms`` (r22)       +14.4     +14.6
-hold at FF          whole block      ``dms_1200`` (r23)  +14.3     +14.3
-output setup at SS  ``out_valid``    ``dms`` (r22)       +241.4    +184.6
-output setup at SS  ``scan_out[5]``  ``dms_1200`` (r23)  +187.1    +140.3
-output hold at FF   ``scan_out[3]``  ``dms`` (r22)       +50.4     +34.9
-output hold at FF   ``scan_out[8]``  ``dms_1200`` (r23)  +53.5     +32.7
+setup at SS         whole block      ``dms`` (r27)       +59.7     +46.9
+setup at SS         whole block      ``dms_1200`` (r28)  +50.2     +37.5
+hold at FF          whole block      ``dms`` (r27)       +14.6     +15.0
+hold at FF          whole block      ``dms_1200`` (r28)  +14.2     +14.6
+output setup at SS  ``out_valid``    ``dms`` (r27)       +238.7    +197.2
+output setup at SS  ``out_valid``    ``dms_1200`` (r28)  +198.2    +149.3
+output hold at FF   ``scan_out[3]``  ``dms`` (r27)       +40.8     +25.6
+output hold at FF   ``scan_out[7]``  ``dms_1200`` (r28)  +48.0     +31.9
 ==================  ===============  ==================  ========  ===========
 
 In these figures the hand-off constraints give the lower setup slack and the
-lower output hold slack, by up to 57 ps at the outputs, and the whole block's
-hold within 0.2 ps of sign-off. At the outputs they are therefore the more
+lower output hold slack, by up to 49 ps at the outputs, and the whole block's
+hold within 0.4 ps of sign-off. At the outputs they are therefore the more
 pessimistic of the two.
 
 Outline
@@ -123,10 +128,10 @@ edge toward the tone mapper.
 =================  ======================  ========
 item               value                   runs
 =================  ======================  ========
-die                270.108 x 180.090 um    r22, r23
-area               48,643.7 um2            r22, r23
-origin             (0, 0), lower left      r22, r23
-core inset         1.08 um on every side   r22, r23
+die                270.108 x 180.090 um    r27, r28
+area               48,643.7 um2            r27, r28
+origin             (0, 0), lower left      r27, r28
+core inset         1.08 um on every side   r27, r28
 =================  ======================  ========
 
 Pins
@@ -135,7 +140,7 @@ Pins
 Every signal pin is a shape 0.084 um deep and 0.024 um wide on the die edge,
 0.96 um from its neighbours within a group. The LEF gives the exact
 positions, and the table below gives their spans, which are the same in runs
-r22 and r23.
+r27 and r28.
 
 =====================================  =====  =====  ==============================
 pins                                   edge   layer  span (um)
@@ -181,8 +186,8 @@ stacks down to the M1 rails in every channel and strip.
 =====  =====  ======  =====================================  =================  ========
 net    layer  straps  widths                                 extent (y, um)     runs
 =====  =====  ======  =====================================  =================  ========
-VDD    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.071 to 179.050   r22, r23
-VSS    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.040 to 179.019   r22, r23
+VDD    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.071 to 179.050   r27, r28
+VSS    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.040 to 179.019   r27, r28
 =====  =====  ======  =====================================  =================  ========
 
 Power and IR drop
@@ -197,13 +202,13 @@ specification adds for IR drop, 2.5 mW at 1.125 GHz and 2.67 mW at 1.2 GHz,
 so the total, the rail current and the drop are estimates.
 
 ===========================================  =============  ==============
-figure                                       ``dms`` (r22)  ``dms_1200``
-                                                            (r23)
+figure                                       ``dms`` (r27)  ``dms_1200``
+                                                            (r28)
 ===========================================  =============  ==============
-total power (estimate)                       79.33 mW       85.81 mW
+total power (estimate)                       79.25 mW       85.43 mW
 of which SRAM macros (estimate)              56.74 mW       60.47 mW
-of which standard cells                      22.59 mW       25.34 mW
-current on VDD, and back on VSS (estimate)   113 mA         123 mA
+of which standard cells                      22.51 mW       24.96 mW
+current on VDD, and back on VSS (estimate)   113 mA         122 mA
 ===========================================  =============  ==============
 
 The rail current is the total power over the 0.7 V supply. Both copies of the
@@ -220,29 +225,30 @@ the block's M9 pins, with both blocks drawing their current.
 rail   grade (run)         block drop       worst point   share of  left for the
                            (estimate)       x, y (um)     the 3%    chip grid
 =====  ==================  ===============  ============  ========  ============
-VDD    ``dms`` (r22)       1.59% (11.1 mV)  54.5, 174.7   53%       1.41%
-                                                                    (9.9 mV)
-VDD    ``dms_1200`` (r23)  2.16% (15.1 mV)  101.6, 174.7  72%       0.84%
-                                                                    (5.9 mV)
-VSS    ``dms`` (r22)       2.68% (18.8 mV)  268.2, 57.8   89%       0.32%
-                                                                    (2.2 mV)
-VSS    ``dms_1200`` (r23)  2.51% (17.6 mV)  268.8, 155.5  84%       0.49%
-                                                                    (3.4 mV)
+VDD    ``dms`` (r27)       1.57% (11.0 mV)  54.5, 174.7   52%       1.43%
+                                                                    (10.0 mV)
+VDD    ``dms_1200`` (r28)  2.25% (15.7 mV)  101.6, 174.7  75%       0.75%
+                                                                    (5.3 mV)
+VSS    ``dms`` (r27)       2.65% (18.5 mV)  268.3, 57.8   88%       0.35%
+                                                                    (2.5 mV)
+VSS    ``dms_1200`` (r28)  2.54% (17.8 mV)  268.8, 155.5  85%       0.46%
+                                                                    (3.2 mV)
 =====  ==================  ===============  ============  ========  ============
 
 The chip grid's share is small. A chip that may take either grade must hold
-its own drop to 0.84% (5.9 mV) on VDD and 0.32% (2.2 mV) on VSS, with both
+its own drop to 0.75% (5.3 mV) on VDD and 0.35% (2.5 mV) on VSS, with both
 blocks drawing their current, and no chip grid has yet been shown to do so.
 The split is therefore an open item of the chip integration. In release 1.0
 the block took at most 1.97% (VSS, run r9), and the notes gave the block 2.0%
 and the chip grid 1.0%.
 
 The worst VDD drop lies in the north band at a buffer of the core clock in
-both grades, a delay buffer (``clock_delay3752``, BUFx2) in ``dms`` and a
+both grades, a delay buffer (``clock_delay3747``, BUFx2) in ``dms`` and a
 trunk buffer (``clock_trunk_1``, BUFx16f) in ``dms_1200``. The worst VSS drop
-lies on the east edge in both grades, at a scan flop of ``u_green`` below the
-east pins in ``dms`` and at an inverter above them in ``dms_1200``. The chip
-grid should therefore feed the straps at the east end of the block well.
+lies on the east edge in both grades, at a buffer (``rebuffer332``, BUFx12f)
+below the east pins in ``dms`` and at an inverter above them in
+``dms_1200``. The chip grid should therefore feed the straps at the east end
+of the block well.
 
 Clocks
 ------
@@ -259,11 +265,15 @@ past the acceptance (specification, Worst-case transfer time).
 Each clock drives a separate tree from its north pin. In release 1.0 both
 trees were built by the tree builder. Release 1.1 builds ``clk`` in both
 grades as a designed structure of root, trunk, spine, gate-level and leaf
-buffers (physical design notes, Clock structure), and ``ring_clk`` keeps the
-tree builder's tree. The models carry the tree as its insertion delay, so the
-top must time them with propagated clocks, and its tree must deliver ``clk``
-to the block's pin early enough that the block's registers see it together
-with the front end's and the tone mapper's.
+buffers. ``ring_clk`` has a small structure of its own. The tree builder grows
+its trees below the root, below each of the ring's three clock gates and below
+one BUFx4 that drives the ring's eight ungated registers, and delay buffers
+bring these four gate-level cells to the latest of them within about 10 ps,
+as in ``clk`` (physical design notes, Clock structure). The models carry the
+tree as its insertion delay, so the top must time them with propagated
+clocks, and its tree must deliver ``clk`` to the block's pin early enough that
+the block's registers see it together with the front end's and the tone
+mapper's.
 
 The table gives the clock arrival at the block's register and macro clock
 pins, counted from the edge at the clock pin with a BUFx2 driving it, without
@@ -274,14 +284,14 @@ and are left out.
 clock     corner  grade (run)         insertion     registers,  register  SRAM macros
                                       min, max      mean        spread
 ========  ======  ==================  ============  ==========  ========  ============
-clk       SS      ``dms`` (r22)       189.9, 290.5  266.9       43.7      198.1, 223.8
-clk       SS      ``dms_1200`` (r23)  218.8, 319.3  295.9       43.2      227.3, 245.8
-clk       FF      ``dms`` (r22)       113.0, 188.4  164.6       42.4      117.5, 138.4
-clk       FF      ``dms_1200`` (r23)  126.7, 198.1  180.0       33.0      131.2, 149.0
-ring_clk  SS      ``dms`` (r22)       33.6, 208.5   198.4       171.7     none
-ring_clk  SS      ``dms_1200`` (r23)  41.3, 221.4   211.5       176.9     none
-ring_clk  FF      ``dms`` (r22)       20.1, 122.9   116.2       101.2     none
-ring_clk  FF      ``dms_1200`` (r23)  23.2, 128.1   122.1       103.5     none
+clk       SS      ``dms`` (r27)       191.2, 293.5  268.7       45.7      199.4, 225.8
+clk       SS      ``dms_1200`` (r28)  220.1, 321.6  296.8       45.8      228.6, 246.4
+clk       FF      ``dms`` (r27)       113.8, 190.7  165.9       44.1      118.2, 139.9
+clk       FF      ``dms_1200`` (r28)  127.0, 197.8  180.7       32.4      131.6, 150.1
+ring_clk  SS      ``dms`` (r27)       203.6, 230.5  219.2       19.0      none
+ring_clk  SS      ``dms_1200`` (r28)  188.6, 221.9  212.2       24.4      none
+ring_clk  FF      ``dms`` (r27)       119.5, 131.0  128.0       6.9       none
+ring_clk  FF      ``dms_1200`` (r28)  108.5, 130.4  124.0       17.6      none
 ========  ======  ==================  ============  ==========  ========  ============
 
 Figures are in ps. The insertion range runs from the earliest arrival at any
@@ -290,13 +300,14 @@ less the earliest. The arrivals at the SRAM clock pins load the tree with the
 pin capacitance of the typical-only SRAM view, so they are estimates, and so
 is the earliest ``clk`` insertion, which is at an SRAM.
 
-The ``ring_clk`` spread comes from eight registers in the north band, the two
-stages of the ring reset synchronizer, the ring's request synchronizer and
-``u_ring.acknowledge``, ``holding_loaded``, ``new_data`` and
-``pending_full``. Their clock arrives 37 ps after the edge at the pin at SS in
-r22 and 44 ps in r23, while the other ring registers see about 200 ps. In
-release 1.0 the spread was 14.7 ps. The ring ports have 5 ns outside the block
-each way, so the spread costs little at the boundary.
+The eight ungated ``ring_clk`` registers are the two stages of the ring reset
+synchronizer, the ring's request synchronizer, ``u_ring.acknowledge``,
+``holding_loaded``, ``new_data`` and ``pending_full``. On the matched BUFx4
+they see the clock together with the gated ring registers, and the
+``ring_clk`` register spread is 19.0 ps at SS in r27 and 24.4 ps in r28
+(14.7 ps in release 1.0). In runs r22 and r23 these registers hung straight
+on the root and saw the clock about 160 ps ahead of the others, which gave a
+spread of 171.7 ps and 176.9 ps.
 
 The SRAM clocks are taken ahead of the registers that launch into them on
 purpose, by 50 ps at SS as the tree stage aims (physical design notes, Clock
@@ -309,10 +320,10 @@ grade (run)         corner  lead, smallest and   worst hold at
                             largest of the ten   the SRAM inputs
                             macros (ps)          (ps)
 ==================  ======  ===================  ===============
-``dms`` (r22)       SS      37.3 to 55.6
-``dms`` (r22)       FF      18.3 to 35.0         +25.0
-``dms_1200`` (r23)  SS      41.1 to 58.8
-``dms_1200`` (r23)  FF      20.2 to 41.0         +25.0
+``dms`` (r27)       SS      37.1 to 55.9
+``dms`` (r27)       FF      18.5 to 34.6         +22.5
+``dms_1200`` (r28)  SS      41.5 to 55.8
+``dms_1200`` (r28)  FF      19.6 to 41.2         +22.4
 ==================  ======  ===================  ===============
 
 The smallest leads belong to the second fused pair (``u_fused_lines.u_pair1``)
@@ -322,21 +333,24 @@ port paths against their mean arrival, from which the port budgets count.
 ============================  ==================  =======  =======  =======
 sign-off clock figure (ps)    grade (run)         SS       TT       FF
 ============================  ==================  =======  =======  =======
-clk mean arrival, port regs   ``dms`` (r22)       261.3    198.3    163.0
-clk mean arrival, port regs   ``dms_1200`` (r23)  289.8    218.8    178.4
-clk port register skew        ``dms`` (r22)       20.0     19.6     19.3
-clk port register skew        ``dms_1200`` (r23)  14.7     17.6     19.5
-ring_clk port register skew   ``dms`` (r22)       159.4    117.8    94.1
-ring_clk port register skew   ``dms_1200`` (r23)  164.3    121.0    96.4
-clock slew, worst pin         ``dms`` (r22)                30.1
-clock slew, worst pin         ``dms_1200`` (r23)           30.8
+clk mean arrival, port regs   ``dms`` (r27)       263.1    200.0    164.4
+clk mean arrival, port regs   ``dms_1200`` (r28)  291.2    220.1    179.5
+clk port register skew        ``dms`` (r27)       20.1     19.4     19.0
+clk port register skew        ``dms_1200`` (r28)  14.2     16.9     18.7
+ring_clk port register skew   ``dms`` (r27)       10.9     6.0      2.9
+ring_clk port register skew   ``dms_1200`` (r28)  11.6     8.4      6.4
+clock slew, worst pin         ``dms`` (r27)                31.5
+clock slew, worst pin         ``dms_1200`` (r28)           31.8
 ============================  ==================  =======  =======  =======
 
 The ``clk`` port register skew stays within its limit of 5% of the period
 (44.4 ps in ``dms`` and 41.7 ps in ``dms_1200``), and the ``ring_clk`` one
-within 500 ps. The sign-off command's clock skew figure is 169.6 ps in r22 and
-177.7 ps in r23, which the early ``ring_clk`` registers set (47.0 ps in
-release 1.0).
+within 500 ps. The sign-off command's clock skew figure, the widest spread of
+one clock's register arrivals at one corner, is 44.8 ps in r27 and 41.6 ps in
+r28 (47.0 ps in release 1.0), and ``clk`` sets it in both. In runs r22 and
+r23 the early ungated ``ring_clk`` registers set it at 169.6 ps and 177.7 ps,
+and the ``ring_clk`` port register skew at SS was 159.4 ps and 164.3 ps. The
+matched BUFx4 brings both down to the figures above.
 
 Resets
 ------
@@ -367,7 +381,7 @@ each release passes through a synchronizer. Inside the block the constraints
 bound the wire from ``rst_n`` to its synchronizer to half a core period
 (444 ps in ``dms``, 417 ps in ``dms_1200``) and from ``ring_rst_n`` to 5 ns.
 The sign-off command gives the release a recovery slack of +283 ps at SS in
-run r22 and +248 ps in run r23.
+run r27 and +252 ps in run r28.
 
 Configuration ring
 ------------------
@@ -418,35 +432,35 @@ see the clock later.
 =====================  ==================  ========  =========  ========  =========
 inputs (ps)            grade (run)         setup SS  hold SS    setup FF  hold FF
 =====================  ==================  ========  =========  ========  =========
-``in_*``               ``dms`` (r22)       39.9      160.7      15.2      109.6
-``in_*``               ``dms_1200`` (r23)  -10.9     202.3      -20.9     134.5
-ring inputs            ``dms`` (r22)       68.7      92.5       34.1      62.2
-ring inputs            ``dms_1200`` (r23)  61.4      103.3      31.7      66.4
-``scan_in[14:0]``      ``dms`` (r22)       -29.5     168.7      -37.6     110.1
-``scan_in[14:0]``      ``dms_1200`` (r23)  -47.9     191.0      -47.0     122.4
-``scan_in[15]``        ``dms`` (r22)       15.1      21.7       7.4       15.2
-``scan_in[15]``        ``dms_1200`` (r23)  -0.7      90.4       -16.7     58.3
+``in_*``               ``dms`` (r27)       48.8      172.6      14.3      117.5
+``in_*``               ``dms_1200`` (r28)  -34.2     188.1      -23.8     127.3
+ring inputs            ``dms`` (r27)       56.1      124.6      29.7      78.8
+ring inputs            ``dms_1200`` (r28)  64.0      115.6      33.5      72.3
+``scan_in[14:0]``      ``dms`` (r27)       -59.6     182.0      -50.9     119.2
+``scan_in[14:0]``      ``dms_1200`` (r28)  -52.4     209.1      -53.0     129.8
+``scan_in[15]``        ``dms`` (r27)       -50.2     126.8      -35.6     78.4
+``scan_in[15]``        ``dms_1200`` (r28)  -23.6     128.1      -31.6     76.3
 =====================  ==================  ========  =========  ========  =========
 
 =====================  ==================  ===============  ===============
 outputs (ps)           grade (run)         clock to output  clock to output
                                            at SS            at FF
 =====================  ==================  ===============  ===============
-``out_*``              ``dms`` (r22)       326.8 to 527.5   206.5 to 293.1
-``out_*``              ``dms_1200`` (r23)  359.0 to 538.1   220.2 to 304.6
-``ring_sdo``           ``dms`` (r22)       350.3 to 411.5   196.4 to 224.2
-``ring_sdo``           ``dms_1200`` (r23)  402.8 to 467.7   222.2 to 255.5
-``scan_out[14:0]``     ``dms`` (r22)       361.7 to 462.4   208.1 to 261.6
-``scan_out[14:0]``     ``dms_1200`` (r23)  398.6 to 540.3   225.2 to 298.7
-``scan_out[15]``       ``dms`` (r22)       307.8 to 353.8   170.0 to 194.2
-``scan_out[15]``       ``dms_1200`` (r23)  321.8 to 370.2   179.1 to 204.7
+``out_*``              ``dms`` (r27)       313.9 to 516.2   200.7 to 289.5
+``out_*``              ``dms_1200`` (r28)  360.7 to 535.9   221.8 to 303.6
+``ring_sdo``           ``dms`` (r27)       367.5 to 429.2   206.0 to 234.3
+``ring_sdo``           ``dms_1200`` (r28)  412.7 to 479.7   229.9 to 264.4
+``scan_out[14:0]``     ``dms`` (r27)       353.6 to 466.6   204.4 to 264.8
+``scan_out[14:0]``     ``dms_1200`` (r28)  391.1 to 492.3   223.3 to 279.8
+``scan_out[15]``       ``dms`` (r27)       324.1 to 371.5   181.5 to 206.7
+``scan_out[15]``       ``dms_1200`` (r28)  327.0 to 374.6   180.2 to 205.1
 =====================  ==================  ===============  ===============
 
 Against the budgets, the sign-off command gives the outputs a setup slack of
-+241.4 ps at SS (``out_valid``) and a hold slack of +50.4 ps at FF
-(``scan_out[3]``) in run r22, and +187.1 ps (``scan_out[5]``) and +53.5 ps
-(``scan_out[8]``) in run r23. The inputs' hold times of up to 169 ps in
-``dms`` and 202 ps in ``dms_1200`` are met because the budgets count from the
++238.7 ps at SS (``out_valid``) and a hold slack of +40.8 ps at FF
+(``scan_out[3]``) in run r27, and +198.2 ps (``out_valid``) and +48.0 ps
+(``scan_out[7]``) in run r28. The inputs' hold times of up to 182 ps in
+``dms`` and 209 ps in ``dms_1200`` are met because the budgets count from the
 mean register arrival. A top that launches the pixel inputs from registers
 clocked well before the block's registers will miss hold, so the tree of the
 front end and the tone mapper must be balanced to the block's insertion delay.
@@ -454,10 +468,11 @@ front end and the tone mapper must be balanced to the block's insertion delay.
 Note that the models' setup and hold times already carry the block's 5%
 derates, while their clock to output does not and takes the derates that the
 top sets. A top that times the models without the specification's 5% cell
-derates sees every clock to output about 5% too early (about 25 ps at SS on
-``out_*`` in both grades). ``rst_n`` and ``ring_rst_n`` have a setup arc in
-the models for their release bound and no hold arc. ``scan_en`` and
-``test_mode`` have no arcs, because the functional mode holds them low.
+derates sees every clock to output about 5% too early (about 26 ps at SS on
+``out_*`` in run r27 and 27 ps in run r28). ``rst_n`` and ``ring_rst_n``
+have a setup arc in the models for their release bound and no hold arc.
+``scan_en`` and ``test_mode`` have no arcs, because the functional mode holds
+them low.
 
 Scan and test
 -------------
@@ -472,11 +487,11 @@ tester must use the lengths of the grade that it tests.
 =================================  ==================  ========  =======  ========
 chains                             grade (run)         domain    length   output
 =================================  ==================  ========  =======  ========
-0, 1, 3 to 6, 8 to 11, 13, 14      ``dms`` (r22)       clk       409      inverted
-2, 7 and 12                        ``dms`` (r22)       clk       408      as in
-0, 2, 3, 5, 6, 8, 9, 11, 12, 14    ``dms_1200`` (r23)  clk       409      inverted
-1, 4, 7, 10 and 13                 ``dms_1200`` (r23)  clk       410      as in
-15                                 both (r22, r23)     ring_clk  519      inverted
+1, 3, 5, 7, 9, 11 and 13           ``dms`` (r27)       clk       409      inverted
+0, 2, 4, 6, 8, 10, 12 and 14       ``dms`` (r27)       clk       408      as in
+0 to 2, 4 to 10, 12 to 14          ``dms_1200`` (r28)  clk       409      inverted
+3 and 11                           ``dms_1200`` (r28)  clk       408      as in
+15                                 both (r27, r28)     ring_clk  519      inverted
 =================================  ==================  ========  =======  ========
 
 The models leave the shift mode out. The top times it with the block's
@@ -487,8 +502,8 @@ libraries of one corner in each session, at SS and at FF. Sign-off times the
 shift mode against ``dms_shift.sdc``, which gives every port 2 ns outside the
 block on each side, so a top that keeps its scan wiring and tester paths
 inside these 2 ns needs no more from the block. The sign-off command gives the
-shift mode a setup slack of +688.4 ps at SS and a hold slack of +14.4 ps at FF
-in run r22, and +638.9 ps and +14.3 ps in run r23. The hold margin inside the
+shift mode a setup slack of +691.6 ps at SS and a hold slack of +14.6 ps at FF
+in run r27, and +643.4 ps and +14.2 ps in run r28. The hold margin inside the
 block is thin in both modes, so flat timing at the top with the chip's clock
 tree is where it is confirmed.
 
@@ -592,15 +607,16 @@ every output group and of ``out_valid``, ``out_r[0]`` and ``ring_sdo``, and
 the earliest and latest insertion delay of both clocks, 32 figures at each
 corner. The tolerance is 3 ps. A model differs from the routed block only
 where the top's slew or load falls between the points of its tables, which at
-the specification's driver and load gave at most 0.61 ps in run r22 (the
-``clk`` insertion delay at SS) and 0.84 ps in run r23 (the ``ring_clk``
-insertion delay at SS). Leaving out the 5% derates moved a clock to output by
-18 ps or more at SS and 9.6 ps or more at FF in the views before release 1.1,
-which runs r22 and r23 do not measure. The FF model read at SS moves every
-figure by 3.4 ps or more in r23, and every figure but the setup of
-``ring_sdi`` (0.3 ps) in r22. A model of the wrong corner therefore still
-fails on nearly every figure, while interpolation stays below 1 ps, and the
-3 ps tolerance stays below the 8 ps hold uncertainty.
+the specification's driver and load gave at most 0.62 ps in run r27 and
+0.61 ps in run r28, both on the latest ``clk`` insertion delay at SS. Leaving
+out the 5% derates moved a clock to output by 18 ps or more at SS and 9.6 ps
+or more at FF in the views before release 1.1, which runs r27 and r28 do not
+measure. The FF model read at SS moves every figure but one by 4.5 ps or more
+in r27 and by 5.0 ps or more in r28. The exception is the setup of
+``in_px[39]`` in r27 (0.2 ps) and of ``ring_sdi`` in r28 (0.9 ps). A model of
+the wrong corner therefore still fails on nearly every figure, while
+interpolation stays below 1 ps, and the 3 ps tolerance stays below the 8 ps
+hold uncertainty.
 
 Signal wires are taken along their centre lines and supply wires with their
 width. Not compared: the obstructions on the cut layers, the supply pins'

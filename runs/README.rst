@@ -283,7 +283,7 @@ the table.
      - not run
      - not kept
      - 48,644
-   * - r22 (dms, release 1.1)
+   * - r22 (dms, first release commit of 1.1)
      - 672d95a
      - GDS, whole sign-off, SIGNOFF FAIL on rtl random runs
      - +67.0
@@ -293,7 +293,7 @@ the table.
      - 0
      - 34,152
      - 48,644
-   * - r23 (dms_1200, release 1.1)
+   * - r23 (dms_1200, first release commit of 1.1)
      - 672d95a
      - GDS, whole sign-off, SIGNOFF PASS
      - +55.0
@@ -312,6 +312,46 @@ the table.
      - none short
      - 0
      - 34,152
+     - 48,644
+   * - r25 (both grades, cloning of registers with a reset only)
+     - 9d8eb9f
+     - GDS, RTL comparison only; slack is the flow's estimate
+     - +48.1 / +50.2
+     - 0
+     - +14.5 / +14.6
+     - none short
+     - not run
+     - not counted
+     - 48,644
+   * - r26 (both grades, ring clock's matched cell)
+     - 92de1fd
+     - GDS, sign-off of slack, clocks and electrical only
+     - +59.7 / +50.2
+     - 0
+     - +14.6 / +14.2
+     - none short
+     - not run
+     - 33,877 / 32,938
+     - 48,644
+   * - r27 (dms, release 1.1)
+     - 7aa9874
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +59.7
+     - 0
+     - +14.6
+     - none short
+     - 0
+     - 33,877
+     - 48,644
+   * - r28 (dms_1200, release 1.1)
+     - 7aa9874
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +50.2
+     - 0
+     - +14.2
+     - none short
+     - 0
+     - 32,938
      - 48,644
 
 Records
@@ -345,9 +385,11 @@ Records
   channel's spine.
 * r16_sign_off.rst: the first whole sign-off of the 1.2 GHz grade, SIGNOFF
   FAIL on two router cuts, and the mending step that followed.
-* r19_r24_release.rst: the failed runs before release 1.1 and the release
-  runs of both grades, r22 and r23.
+* r19_r24_release.rst: the failed runs before release 1.1 and the runs of
+  both grades at its first release commit, r22 and r23.
+* r25_r28_release.rst: the cause of r22's failure and the cloning rule that
+  mends it (r25), the ring clock's matched cell (r26), and the release runs
+  of both grades, r27 and r28.
 * cloning.rst and stage_report.txt: written by ``make clone-record`` and
-  ``make check-stages`` with ``RECORD=1`` on run r22 (grade ``dms``); the
-  cloning record is unchanged since run r9, since the placement is.
-* dms_1200/cloning.rst and dms_1200/stage_report.txt: the same for run r23.
+  ``make check-stages`` with ``RECORD=1`` on run r27 (grade ``dms``).
+* dms_1200/cloning.rst and dms_1200/stage_report.txt: the same for run r28.

@@ -13,39 +13,40 @@ take effect at start of frame. The block comes in two speed grades from the
 same sources: `dms` with the core clock at 1.125 GHz and `dms_1200` at 1.2
 GHz, with the same RTL, pins, outline, latency and throughput.
 
-![Routed layout of the 1.2 GHz grade, run r23](doc/layout.png)
+![Routed layout of the 1.2 GHz grade, run r28](doc/layout.png)
 
 ## Status
 
-**Release 1.1** is commit 672d95a. Both grades were built from clean
-checkouts of it, in folders beside the project's, with `make signoff`
-(`GRADE=dms_1200` for the second) and `SIGNOFF_FLAGS=--record`; the commits
-after it add only the records, the pending row of `dms` and documents.
+**Release 1.1** is commit 7aa9874, and **both grades are signed off** from
+it. Each was built from a clean checkout of it, in a folder beside the
+project's, with `make signoff SIGNOFF_FLAGS=--record` (`GRADE=dms_1200` for
+the second); the commits after it add only records and documents.
 
-* **`dms_1200` (1.2 GHz) is signed off.** Run r23 ended **SIGNOFF PASS** with
-  28 checks passed, among them the locked goals (latency 31 cycles, one pixel
-  per cycle, the frozen outline), and the project's own checks and
+* **`dms` (1.125 GHz)**: run r27 ended **SIGNOFF PASS** with 28 checks
+  passed, among them the locked goals (latency 31 cycles, one pixel per
+  cycle, the frozen outline), and the project's own checks and
   `make handoff` passed on the same layout. `signoff run --release` on the
-  same layout also ended **SIGNOFF PASS**, with 29 checks passed, the record
-  check among them (594 s).
-* **`dms` (1.125 GHz) is not signed off in release 1.1.** Run r22 passed 27
-  checks and every own check and hand-off view, and failed one item: the
-  random runs of the sign-off command's comparison with the RTL showed
-  `u_raw_lines.s8_word1` apart from the RTL in cycle 266 of one of its 64 runs,
-  while the same check proves all 52 outputs, the next state of 6,656 of 6,735
-  registers (`s8_word1` among them) and all 530 macro inputs equal. Another
-  draw (`--seed 2`) passes on the same layout. The item stands in
-  `signoff/pending`, and the whole sign-off of the same layout with that row
-  (run r24) ended SIGNOFF OPEN with 28 checks passed, the record check among
-  them, and rtl open. The cause is not found. Release 1.0 (commit 0255c87,
-  run r11) remains the signed-off layout of this grade.
+  same layout also ended **SIGNOFF PASS**, with 29 checks passed, the
+  record check among them (840 s).
+* **`dms_1200` (1.2 GHz)**: run r28 ended **SIGNOFF PASS** with 28 checks
+  passed, the locked goals among them, and the own checks and
+  `make handoff` passed on the same layout. `signoff run --release` on the
+  same layout also ended **SIGNOFF PASS**, with 29 checks passed, the
+  record check among them (775 s).
+
+A first release commit, 672d95a, signed off `dms_1200` (run r23) but not
+`dms`: in run r22 the random runs of the RTL comparison found
+`u_raw_lines.s8_word1` apart from the RTL, because it read a copy of a
+register without a reset, which can start apart from its original. The
+cloning stage now copies only registers with a reset, and the ring clock's
+ungated registers got a matched cell (runs/r25_r28_release.rst).
 
 The records are in runs/ (runs/r12_grade_base_tree.rst to
-runs/r19_r24_release.rst), the release notes in doc/release_notes.rst, the
+runs/r25_r28_release.rst), the release notes in doc/release_notes.rst, the
 notes for chip integration in doc/integration.rst, the review findings S1 to
 S3 and V1 to V6 with the runs that cover them in doc/design_review.rst, and the
 tools with their versions in tools/README.rst. The sign-off output's verdicts
-and items are in runs/r22_signoff_excerpt.txt and runs/r23_signoff_excerpt.txt.
+and items are in runs/r27_signoff_excerpt.txt and runs/r28_signoff_excerpt.txt.
 
 **RTL freeze** stands at commit 6ed490d, with the two changes for findings R12
 and R14 (commits 526f2b0 and c2942b3); release 1.1 changed no RTL. The
@@ -53,44 +54,48 @@ outline is the frozen **270.108 um x 180.090 um = 48,643.7 um2**, where the
 netlist sits at 53.05% (`dms`) and 53.23% (`dms_1200`) of the placeable area
 (the core less the macros grown by a 2 um halo).
 
-| target (specification) | limit, `dms` / `dms_1200` | `dms`, run r22 | `dms_1200`, run r23 |
+| target (specification) | limit, `dms` / `dms_1200` | `dms`, run r27 | `dms_1200`, run r28 |
 |---|---|---|---|
 | core clock | 888.9 ps / 833.3 ps | constrained | constrained |
 | throughput | 1 pixel per cycle | 1.0 | 1.0 |
 | latency, every pixel and setting | fixed, at most 44 (31 locked) | 31 | 31 |
-| placed setup before the tree, the layout's placement | 5% of the period (-44.4 / -41.7 ps) | +19.6 ps | -21.0 ps |
+| placed setup before the tree, the layout's placement | 5% of the period (-44.4 / -41.7 ps) | +19.6 ps | -9.5 ps |
 | placed setup before the tree, CI's placement | as above | +18.9 ps | -5.8 ps |
-| setup, func, SS with 5% OCV | no negative slack | +67.0 ps | +55.0 ps |
-| hold, func, FF | no negative slack (10 ps kept for the chip) | +14.4 ps | +14.3 ps |
-| setup and hold, shift (4 ns) | no negative slack | +688.4 / +14.4 ps | +638.9 / +14.3 ps |
+| setup, func, SS with 5% OCV | no negative slack | +59.7 ps | +50.2 ps |
+| hold, func, FF | no negative slack (10 ps kept for the chip) | +14.6 ps | +14.2 ps |
+| setup and hold, shift (4 ns) | no negative slack | +691.6 / +14.6 ps | +643.4 / +14.2 ps |
 | input and output delay | 355 ps in, 400 ps out | constrained, met | constrained, met |
-| SLVT share | at most 28% of cells | 8.27% | 11.02% |
-| static IR drop (estimate) | at most 3% per rail | VDD 1.59%, VSS 2.68% | VDD 2.16%, VSS 2.51% |
-| power on the workload (estimate) | none | 79.3 mW | 85.8 mW |
+| SLVT share | at most 28% of cells | 9.82% | 10.89% |
+| static IR drop (estimate) | at most 3% per rail | VDD 1.57%, VSS 2.65% | VDD 2.25%, VSS 2.54% |
+| power on the workload (estimate) | none | 79.3 mW | 85.4 mW |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
-| stage balance after routing | spread at most 222.2 / 208.3 ps | 105.0 ps | 108.2 ps |
+| stage balance after routing | spread at most 222.2 / 208.3 ps | 110.6 ps | 134.3 ps |
 | cloned registers recorded | fanout, slack before and after | runs/cloning.rst | runs/dms_1200/cloning.rst |
 | full scan, 16 chains | every chain shifts | 16 of 16 | 16 of 16 |
 | coverage | 90% lines and branches | 99.4% / 99.2% | 99.4% / 99.2% |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
-| RTL comparison | every item | random runs fail (pending) | passes |
+| RTL comparison | every item | passes | passes |
 | outline | frozen 270.108 x 180.090 um | as frozen, goals pass | as frozen, goals pass |
-| placed cells | at most 56,000 | 34,152 | 35,059 |
+| placed cells | at most 56,000 | 33,877 | 32,938 |
 | DRC (deck's window draw) and LVS | clean | clean | clean |
-| clock: mean register insertion at SS (aim 250 ps) | plan's aim | 280.2 ps | 310.7 ps |
-| clock: largest register spread in a region at SS (aim 25 ps) | plan's aim | 41.6 ps (band) | 39.4 ps (band) |
-| clock: launch-late skew between units, worst pair (aim 25 ps) | plan's aim | 45.4 ps | 55.6 ps |
-| hold into the SRAMs at FF, smallest slack and lead | no negative slack | 25.0 ps, lead 18.3 ps | 25.0 ps, lead 20.2 ps |
+| clock: mean register insertion at SS (aim 250 ps) | plan's aim | 282.1 ps | 311.6 ps |
+| clock: largest register spread in a region at SS (aim 25 ps) | plan's aim | 44.8 ps (band) | 40.1 ps (band) |
+| clock: launch-late skew between units, worst pair (aim 25 ps) | plan's aim | 49.7 ps | 57.8 ps |
+| hold into the SRAMs at FF, smallest slack and lead | no negative slack | 22.5 ps, lead 18.5 ps | 22.4 ps, lead 19.6 ps |
+| ring clock: port register skew at SS, shift | at most 200 ps | 11.0 ps | 11.8 ps |
 
-Every figure of a column comes from that run at commit 672d95a: the sign-off
+Every figure of a column comes from that run at commit 7aa9874: the sign-off
 command's figures from its whole run, the own figures from `make signoff`'s
 checks on the same layout (`make check-clocks`, `check-macro-hold`,
 `check-stages`, `check-vt`, `check-scan`). The placed figures come from the
 placement stages of the same flow; CI's placement, without the clone stage,
 is from `.ci/run` on a clean clone of commit fd06165, whose flow through
-placement equals 672d95a's. Release 1.0's figures are in its release notes.
+placement equals 7aa9874's. Release 1.0's figures are in its release notes.
 
-Closed in release 1.1: the 1.2 GHz grade (signed off); the core clock as the
+Closed in release 1.1: both grades signed off from one commit; the 1.2 GHz
+grade; cloning of registers with a reset only, so that no copy can start apart
+from its original; the ring clock's ungated registers on a matched cell; the
+core clock as the
 plan's designed structure in both grades, with a clock report of what setup
 timing sees (V1, S1); the SRAM clocks set against their earliest launch
 register (V2, S2); hold at FF at 14 ps or more in both grades (V3); hand-off
@@ -100,23 +105,19 @@ named by commit (V6).
 
 ## Open items
 
-* **`dms` RTL comparison**: the random runs of the sign-off command's RTL
-  comparison fail on run r22's layout (see Status), so the 1.125 GHz grade of
-  release 1.1 is SIGNOFF OPEN, not signed off; the cause is not found.
 * **Clock aims**: the plan's aims for the designed clock (mean insertion 250
   ps, spread 25 ps in a region, launch-late skew 25 ps between units) are not
   met in either grade (table above). The delay buffers that match each branch
   to the latest one, in the east strip, raise every branch to about 280 to 310
   ps, and the 5% derate on that depth below the common point gives most of the
   skew. Setup is met by Vt, size and placement, as the plan allows.
-* **Ring clock port skew**: the ring clock keeps the tree builder's tree, but
-  its ungated registers now hang straight on the root while its gated ones sit
-  behind the builder's trees, so `u_ring.pending_full` is clocked about 157 ps
-  ahead of the ring's mean at SS. The sign-off limit in shift mode is 200 ps
-  (it was 3.1 ps in release 1.0).
-* **IR drop share**: the block now takes up to 2.68% of a rail's 3% (VSS of
-  `dms`, at the east edge), which leaves about 0.3% for the chip grid
+* **IR drop share**: the block now takes up to 2.65% of a rail's 3% (VSS of
+  `dms`, at the east edge), which leaves about 0.35% for the chip grid
   (doc/integration.rst).
+* **Ring reset removal**: the ring's reset synchronizer is now clocked with
+  the rest of the ring, about 200 ps later than before, and its removal check
+  in shift mode at FF is the block's worst: +31.3 ps (`dms`, r27) and +36.7 ps
+  (`dms_1200`, r28), where r22's worst removal was the core reset's +44.0 ps.
 * **Run-to-run spread**: routed setup moved by up to 22 ps between runs with
   small changes of the tree (runs/r13_r18_clock_structure.rst).
 * **DRC windows**: the deck checks 107 of the die's 532 windows per draw, so
