@@ -89,19 +89,18 @@ command's figures from its whole run, the own figures from `make signoff`'s
 checks on the same layout (`make check-clocks`, `check-macro-hold`,
 `check-stages`, `check-vt`, `check-scan`). The placed figures come from the
 placement stages of the same flow; CI's placement, without the clone stage,
-is from `.ci/run` on a clean clone of commit fd06165, whose flow through
+is from `.ci/run` on a clean clone of commit 4cdec5f, whose flow through
 placement equals 7aa9874's. Release 1.0's figures are in its release notes.
 
 Closed in release 1.1: both grades signed off from one commit; the 1.2 GHz
 grade; cloning of registers with a reset only, so that no copy can start apart
 from its original; the ring clock's ungated registers on a matched cell; the
-core clock as the
-plan's designed structure in both grades, with a clock report of what setup
-timing sees (V1, S1); the SRAM clocks set against their earliest launch
-register (V2, S2); hold at FF at 14 ps or more in both grades (V3); hand-off
-constraints that stand alone (V4); the ring clock required at 100 MHz, with
-the acceptance after a core reset derived for each grade (V5, S3); releases
-named by commit (V6).
+core clock as the plan's designed structure in both grades, with a clock
+report of what setup timing sees (V1, S1); the SRAM clocks set against their
+earliest launch register (V2, S2); hold at FF at 14 ps or more in both grades
+(V3); hand-off constraints that stand alone (V4); the ring clock required at
+100 MHz, with the acceptance after a core reset derived for each grade (V5,
+S3); releases named by commit (V6).
 
 ## Open items
 
@@ -178,4 +177,4 @@ testbench run with the transfer assertions bound in (`make bench`), the
 layout flow through detailed placement (without the clone stage) followed by
 the placed-design and floorplan checks, equivalence of the placed netlist with
 the RTL, `signoff run --early` on the placed DEF, and the Vt mix. On a clean
-clone of commit 1b18fc1, with an empty HOME, it took 536 s.
+clone of commit 4cdec5f, with an empty HOME, it took 690 s.
