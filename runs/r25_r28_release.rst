@@ -158,5 +158,20 @@ smallest SRAM clock lead at FF (ps)              18.3      18.5      20.2      1
 worst hold into the SRAMs at FF (ps)             +25.0     +22.5     +25.0     +22.4
 ===============================================  ========  ========  ========  ========
 
-Not run: no DRC draw beyond the sign-off command's one in each run, and no
-``--seed`` draw of the random runs other than the default.
+Further draws
+-------------
+
+After the release runs, other draws of the sampled checks were run on both
+layouts with ``signoff run ... --only rtl --seed N`` and
+``--only drc --seed N``, each in an output folder of its own:
+
+=================================  =====================  =====================
+draw                               r27, ``dms``           r28, ``dms_1200``
+=================================  =====================  =====================
+RTL comparison, seeds 2 and 3      PASS, 0 differences    PASS, 0 differences
+DRC windows, seeds 2, 3 and 4      PASS, no marker        PASS, no marker
+=================================  =====================  =====================
+
+Each DRC draw checks 107 of the die's 532 windows, and the command does not
+report how many distinct windows the four draws of a grade reached together,
+so windows that no draw reached are unchecked.

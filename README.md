@@ -119,8 +119,10 @@ S3); releases named by commit (V6).
   (`dms_1200`, r28), where r22's worst removal was the core reset's +44.0 ps.
 * **Run-to-run spread**: routed setup moved by up to 22 ps between runs with
   small changes of the tree (runs/r13_r18_clock_structure.rst).
-* **DRC windows**: the deck checks 107 of the die's 532 windows per draw, so
-  markers in the other windows are not counted.
+* **DRC windows**: the deck checks 107 of the die's 532 windows per draw.
+  Three more draws on each release layout found no marker either
+  (runs/r25_r28_release.rst), but windows that no draw reached are
+  unchecked.
 * **Surviving mutants**: five survivors of the sign-off mutant check are each
   argued invisible at the ports and to the transfer assertions, none proved
   (doc/verification.rst).
