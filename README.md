@@ -20,7 +20,9 @@ GHz, with the same RTL, pins, outline, latency and throughput.
 **Release 1.1** is commit 7aa9874, and **both grades are signed off** from
 it. Each was built from a clean checkout of it, in a folder beside the
 project's, with `make signoff SIGNOFF_FLAGS=--record` (`GRADE=dms_1200` for
-the second); the commits after it add only records and documents.
+the second). The commits after it add records and documents, and one of them
+(ad37c0c) drops trailing blanks from the table headings that the cloning
+record's generator writes, which the layout does not read.
 
 * **`dms` (1.125 GHz)**: run r27 ended **SIGNOFF PASS** with 28 checks
   passed, among them the locked goals (latency 31 cycles, one pixel per
