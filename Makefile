@@ -18,8 +18,8 @@ all: flow-detail flow-reports
 ci: model-test check-xprop
 	$(MAKE) signoff-function bench
 	$(MAKE) signoff-function bench GRADE=dms_1200
-	$(MAKE) flow-ci check-vt CLONE_SCRIPT=
-	$(MAKE) flow-ci check-vt CLONE_SCRIPT= GRADE=dms_1200
+	$(MAKE) flow-ci check-vt check-spares CLONE_SCRIPT=
+	$(MAKE) flow-ci check-vt check-spares CLONE_SCRIPT= GRADE=dms_1200
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -55,5 +55,5 @@ signoff-checks: final-checks check-scan check-xprop
 
 # the hand-off views come first, so that the checks of the routed layout read its extracted SPEF
 final-checks: handoff
-	$(MAKE) -k check-stages check-vt check-clocks check-macro-hold check-regions CHECK_STAGE=final/dms \
+	$(MAKE) -k check-stages check-vt check-clocks check-macro-hold check-regions check-spares CHECK_STAGE=final/dms \
 	  CHECK_SPEF=$(HANDOFF_DIR)/dms_SS.spef

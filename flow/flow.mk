@@ -48,8 +48,9 @@ $(eval $(call stage_hash,taps,pins,$(FLOW_ROOT)/taps.tcl,TAP_MASTER TAP_DISTANCE
 $(eval $(call stage_hash,pdn,taps,$(FLOW_ROOT)/pdn.tcl,PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_M8_PITCH PDN_CUT_PITCH PDN_V1_TRACK_OFFSET PDN_V1_END_KEEPOUT PDN_M2_END_CAP SUPPLY_LAYERS))
 $(eval $(call stage_hash,scan,pdn,$(FLOW_ROOT)/scan_swap.tcl,SCAN_MAP))
 $(eval $(call stage_hash,place,scan,$(FLOW_ROOT)/place.tcl $(SYNTH_SDC),PLACE_DENSITY PLACE_SEED SIGNAL_LAYERS CLOCK_LAYERS))
+$(eval $(call stage_hash,spares,clone,$(FLOW_ROOT)/spares.tcl,SPARE_PREFIX SPARE_CELLS SPARE_TIE_HIGH SPARE_TIE_LOW SPARE_REGION_GROUPS SPARE_BAND_GROUPS SPARE_COVER SPARE_RESERVE_RANKS SPARE_RESERVE_GROUPS SPARE_RESERVE_DISTANCE SPARE_CLEARANCE_SITES SPARE_GROUP_WIDTH SPARE_ROUNDS PLACE_DENSITY PLACE_SEED))
 $(eval $(call stage_hash,clone,place,$(FLOW_ROOT)/common.tcl $(CLONE_SCRIPT),CLONE_SCRIPT CLONE_MIN_FANOUT CLONE_SLACK_MARGIN CLONE_INPUT_MARGIN CLONE_LOADS_PER_COPY CLONE_MAX_COPIES CLONE_INVERTER))
-$(eval $(call stage_hash,stitch,clone,$(FLOW_ROOT)/scan_stitch.tcl,SCAN_CHAINS SCAN_RING_CHAIN))
+$(eval $(call stage_hash,stitch,spares,$(FLOW_ROOT)/scan_stitch.tcl,SCAN_CHAINS SCAN_RING_CHAIN SPARE_PREFIX))
 $(eval $(call stage_hash,repair,stitch,$(FLOW_ROOT)/repair.tcl,))
 $(eval $(call stage_hash,detail,repair,$(FLOW_ROOT)/detail.tcl,))
 $(eval $(call stage_hash,cts,detail,$(FLOW_ROOT)/cts.tcl $(FLOW_ROOT)/tree_common.tcl,CTS_ROOT_BUFFER CTS_TRUNK_BUFFER CTS_TRUNK_FANOUT CTS_SPINE_BUFFER CTS_SPINE_BUFFERS CTS_SPINE_SEGMENTS CTS_GATE_MIN_SINKS CTS_GATE_MAX_LEAVES CTS_MATCH_BUFFER CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_BALANCE_TOLERANCE CTS_BALANCE_ROUNDS CTS_BUFFERS CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_LEAD SUPPLY_LAYERS))
@@ -114,8 +115,13 @@ else
 	@echo "no clone script: 9_clone is a copy of 8_place"
 endif
 
-$(FLOW_DIR)/10_stitch.odb: $(STAMPS)/stitch.hash $(FLOW_DIR)/9_clone.odb
-	$(call timed,SCAN_CHAIN_LIST=$(SCAN_CHAIN_LIST) $(call pnr_stage,$(FLOW_DIR)/9_clone,$(basename $@),scan_stitch),stitch)
+# spare groups, placed around the registers and their copies and fixed before any later step can
+# use their room
+$(FLOW_DIR)/9_spares.odb: $(STAMPS)/spares.hash $(FLOW_DIR)/9_clone.odb
+	$(call timed,$(call pnr_stage,$(FLOW_DIR)/9_clone,$(basename $@),spares),spares)
+
+$(FLOW_DIR)/10_stitch.odb: $(STAMPS)/stitch.hash $(FLOW_DIR)/9_spares.odb
+	$(call timed,SCAN_CHAIN_LIST=$(SCAN_CHAIN_LIST) $(call pnr_stage,$(FLOW_DIR)/9_spares,$(basename $@),scan_stitch),stitch)
 
 $(FLOW_DIR)/11_repair.odb: $(STAMPS)/repair.hash $(FLOW_DIR)/10_stitch.odb
 	$(call timed,$(call pnr_stage,$(FLOW_DIR)/10_stitch,$(basename $@),repair),repair)
@@ -169,7 +175,7 @@ $(REPORTS)/layout.png: $(DETAIL_ODB) | $(REPORTS)
 CHECK_CASE = tests/cases/floorplan_bad
 
 flow-check: $(DETAIL_ODB)
-	STAGE_IN=$(FLOW_DIR)/8_place $(PNR_RUN) -log $(LOGS)/check_placed.log $(FLOW_ROOT)/check_placed.tcl > /dev/null \
+	STAGE_IN=$(FLOW_DIR)/9_spares $(PNR_RUN) -log $(LOGS)/check_placed.log $(FLOW_ROOT)/check_placed.tcl > /dev/null \
 	  || { grep -A40 "check failed" $(LOGS)/check_placed.log; exit 1; }
 	@tail -1 $(LOGS)/check_placed.log
 	$(PYTHON) scripts/check_floorplan.py --def $(DETAIL_DEF) --floorplan-def $(FLOW_DIR)/7_scan.def \
@@ -199,7 +205,7 @@ flow-signoff: $(FINAL_GDS)
 	$(SIGNOFF_RUN) signoff/$(GRADE).toml
 
 .PHONY: FORCE flow-synth flow-floorplan flow-macros flow-pins flow-taps flow-pdn flow-scan flow-place \
-	flow-stitch flow-repair flow-clone flow-detail flow-cts flow-timing flow-groute flow-route flow-fill \
+	flow-spares flow-stitch flow-repair flow-clone flow-detail flow-cts flow-timing flow-groute flow-route flow-fill \
 	flow-eco flow-final flow-gds flow-signoff flow-reports flow-check flow-equiv flow-early flow-ci flow-clean
 FORCE:
 
@@ -212,6 +218,7 @@ flow-pdn: $(FLOW_DIR)/6_pdn.odb
 flow-scan: $(FLOW_DIR)/7_scan.odb
 flow-place: $(FLOW_DIR)/8_place.odb
 flow-clone: $(FLOW_DIR)/9_clone.odb
+flow-spares: $(FLOW_DIR)/9_spares.odb
 flow-stitch: $(FLOW_DIR)/10_stitch.odb
 flow-repair: $(FLOW_DIR)/11_repair.odb
 flow-detail: $(DETAIL_ODB)

@@ -42,7 +42,7 @@ proc location {inst} {
 set domains [dict create clk {} ring_clk {}]
 set followers [dict create]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match $::env(SPARE_PREFIX)* [$inst getName]]} {
         continue
     }
     set name [$inst getName]

@@ -67,6 +67,27 @@ export SUPPLY_LAYERS = M8 M9
 export PLACE_DENSITY = 0.65
 export PLACE_SEED = 1
 
+# spare cells for metal-only changes: groups placed after global placement, within SPARE_COVER of
+# every register and at least SPARE_RESERVE_GROUPS within SPARE_RESERVE_DISTANCE of the ranks
+# that the next functional change is expected to touch; both distances keep 3 to 4 um in hand
+# against the spare report's 25 and 40 um, since legalization and repair still move the registers
+export SPARE_PREFIX = spare_
+export SPARE_CELLS = INVx2_ASAP7_75t_L:2 BUFx2_ASAP7_75t_L:1 BUFx4_ASAP7_75t_L:1 BUFx8_ASAP7_75t_L:1 \
+	NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 AOI22x1_ASAP7_75t_L:1 OAI22x1_ASAP7_75t_L:1 \
+	XNOR2x1_ASAP7_75t_L:2 XOR2x1_ASAP7_75t_L:1 FAx1_ASAP7_75t_L:1 HB2xp67_ASAP7_75t_L:1 \
+	HB4xp67_ASAP7_75t_L:1 SDFHx1_ASAP7_75t_L:2 ICGx1_ASAP7_75t_L:1
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
+export SPARE_REGION_GROUPS = 4
+export SPARE_BAND_GROUPS = 6
+export SPARE_COVER = 22
+export SPARE_RESERVE_RANKS = u_vresample.s10 u_vresample.s11 u_motion.s15 u_motion.s16 u_motion.s17
+export SPARE_RESERVE_GROUPS = 8
+export SPARE_RESERVE_DISTANCE = 36
+export SPARE_CLEARANCE_SITES = 3
+export SPARE_GROUP_WIDTH = 3.6
+export SPARE_ROUNDS = 4
+
 # clock tree: a root buffer at the pin, a trunk along the band, spine buffers down each channel
 # and strip, clock gates (copied per tap) and matched buffers at one level, then leaf buffers;
 # the ring clock keeps the tree builder's tree

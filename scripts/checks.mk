@@ -59,6 +59,28 @@ check-regions: | $(CHECK_DIR)
 	@test -f $(PLAN_JSON) || { echo "FAIL: no $(PLAN_JSON)"; exit 1; }
 	$(PYTHON) $(FLOW_ROOT)/report_regions.py --def $(CHECK_DB).def --plan $(PLAN_JSON) --report $(CHECK_DIR)/regions.rpt
 
+# spare groups, then two planted faults that must fail; SPARE_USED lists the spares that a
+# metal-only change has taken, one per line with the register or net each serves
+SPARE_REPORT_COVER = 25
+SPARE_REPORT_RESERVE_DISTANCE = 40
+SPARE_REPORT_RESERVE_GROUPS = 8
+SPARE_USED ?=
+spare_report = $(PYTHON) scripts/spare_report.py --def $(CHECK_DB).def --plan $(PLAN_JSON) --prefix $(SPARE_PREFIX) \
+	--cells "$(SPARE_CELLS)" --tie-high $(SPARE_TIE_HIGH) --tie-low $(SPARE_TIE_LOW) --tap $(TAP_MASTER) \
+	--clearance-sites $(SPARE_CLEARANCE_SITES) --cover $(SPARE_REPORT_COVER) \
+	--reserve-distance $(SPARE_REPORT_RESERVE_DISTANCE) --reserve-groups $(SPARE_REPORT_RESERVE_GROUPS) \
+	--ranks "$(SPARE_RESERVE_RANKS)" $(if $(SPARE_USED),--used $(SPARE_USED))
+spare_fault = @if out=$$($(spare_report) --fault $(1) 2>&1); then echo "the $(1) case passed"; exit 1; \
+	  elif echo "$$out" | grep "^FAIL spare ties: .*$(2)"; then echo "the $(1) case fails as it must"; \
+	  else echo "$$out"; exit 1; fi
+
+.PHONY: check-spares
+check-spares: | $(CHECK_DIR)
+	$(if $(RECORD),mkdir -p $(RECORD_DIR) &&) $(spare_report) \
+	  --report $(if $(RECORD),$(RECORD_DIR)/spare_report.txt,$(CHECK_DIR)/spares.rpt)
+	$(call spare_fault,open_input,is open)
+	$(call spare_fault,clock_net,on the clock net clk)
+
 check-scripts:
 	$(PYTHON) -m pytest -q tests/test_scripts.py
 

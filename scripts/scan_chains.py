@@ -9,6 +9,7 @@ CHAINS = 16
 RING_CHAIN = 15
 HEADER = ["chain", "position", "instance", "clock"]
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE_PREFIX = "spare_"
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -139,7 +140,12 @@ def check(chains, netlist):
     if max(core_lengths) - min(core_lengths) > 1:
         errors.append(f"clk chains range from {min(core_lengths)} to {max(core_lengths)} flops")
 
-    scan_flops = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)}
+    # a spare flop counts only once an ECO has stitched it in
+    scan_flops = {
+        name
+        for name, (master, _) in netlist.instances.items()
+        if SCAN_FLOP.match(master) and (not name.startswith(SPARE_PREFIX) or name in listed)
+    }
     for name in sorted(scan_flops - listed.keys()):
         errors.append(f"scan flop {name} is in no chain")
     for name in sorted(listed.keys() - scan_flops):

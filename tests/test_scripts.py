@@ -1,3 +1,4 @@
+import json
 import os
 import subprocess
 import sys
@@ -222,3 +223,145 @@ def test_clone_record_fails_on_unreadable_settings(tmp_path):
     status, text = record("--table", str(path))
     assert status == 1
     assert "cannot read '# settings" in text
+
+
+# spare report
+
+SPARE_LEF = """SITE asap7sc7p5t
+  SIZE 0.054 BY 0.27 ;
+END asap7sc7p5t
+MACRO TAPCELL_ASAP7_75t_L
+  CLASS CORE WELLTAP ;
+  SIZE 0.108 BY 0.27 ;
+END TAPCELL_ASAP7_75t_L
+MACRO TIEHIx1_ASAP7_75t_L
+  CLASS CORE TIEHIGH ;
+  SIZE 0.162 BY 0.27 ;
+  PIN H
+    DIRECTION OUTPUT ;
+  END H
+END TIEHIx1_ASAP7_75t_L
+MACRO TIELOx1_ASAP7_75t_L
+  CLASS CORE TIELOW ;
+  SIZE 0.162 BY 0.27 ;
+  PIN L
+    DIRECTION OUTPUT ;
+  END L
+END TIELOx1_ASAP7_75t_L
+MACRO INVx2_ASAP7_75t_L
+  CLASS CORE ;
+  SIZE 0.216 BY 0.27 ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+  END VDD
+END INVx2_ASAP7_75t_L
+MACRO SDFHx1_ASAP7_75t_L
+  CLASS CORE ;
+  SIZE 1.35 BY 0.27 ;
+  PIN CLK
+    DIRECTION INPUT ;
+    USE CLOCK ;
+  END CLK
+  PIN D
+    DIRECTION INPUT ;
+  END D
+  PIN QN
+    DIRECTION OUTPUT ;
+  END QN
+END SDFHx1_ASAP7_75t_L
+"""
+
+SPARE_DEF = """VERSION 5.8 ;
+DESIGN dms ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 21600 10000 ) ;
+ROW ROW_1 asap7sc7p5t 0 0 N DO 400 BY 1 STEP 54 0 ;
+COMPONENTS 6 ;
+    - TAP_0 TAPCELL_ASAP7_75t_L + FIXED ( 0 0 ) N ;
+    - spare_00_TIEHIx1_0 TIEHIx1_ASAP7_75t_L + FIXED ( 540 0 ) N ;
+    - spare_00_TIELOx1_0 TIELOx1_ASAP7_75t_L + FIXED ( 702 0 ) N ;
+    - spare_00_INVx2_0 INVx2_ASAP7_75t_L + FIXED ( 864 0 ) N ;
+    - spare_00_SDFHx1_0 SDFHx1_ASAP7_75t_L + FIXED ( 1080 0 ) N ;
+    - u_a.s1_flag SDFHx1_ASAP7_75t_L + PLACED ( 5400 270 ) FS ;
+END COMPONENTS
+NETS 3 ;
+    - spare_00_tie_high ( spare_00_TIEHIx1_0 H ) ( spare_00_INVx2_0 A ) + USE SIGNAL ;
+    - spare_00_tie_low ( spare_00_TIELOx1_0 L ) ( spare_00_SDFHx1_0 CLK ) ( spare_00_SDFHx1_0 D ) + USE SIGNAL ;
+    - clk ( PIN clk ) ( u_a.s1_flag CLK ) + USE SIGNAL ;
+END NETS
+END DESIGN
+"""
+
+
+def spares(tmp_path, *extra, text=SPARE_DEF):
+    (tmp_path / "cells.lef").write_text(SPARE_LEF)
+    (tmp_path / "spares.def").write_text(text)
+    regions = {name: [40.0, 0.0, 40.0, 0.0] for name in
+               ("raw0", "raw1", "raw2", "motion", "fused0", "fused1", "east", "band")}
+    regions["west"] = [0.0, 0.0, 21.6, 10.0]
+    (tmp_path / "plan.json").write_text(json.dumps({"regions": regions, "halo": 2.0}))
+    return run("spare_report.py", "--def", str(tmp_path / "spares.def"), "--plan", str(tmp_path / "plan.json"),
+               "--lef", str(tmp_path / "cells.lef"), "--prefix", "spare_",
+               "--cells", "INVx2_ASAP7_75t_L:1 SDFHx1_ASAP7_75t_L:1", "--tie-high", "TIEHIx1_ASAP7_75t_L",
+               "--tie-low", "TIELOx1_ASAP7_75t_L", "--clearance-sites", "3", "--cover", "25",
+               "--reserve-distance", "40", "--reserve-groups", "1", "--ranks", "u_a.s1", *extra)
+
+
+def test_spare_report_passes_a_complete_group(tmp_path):
+    status, text = spares(tmp_path)
+    assert status == 0, text
+    assert "00    west        1.03     0.14     4     8    0  as set" in text
+    assert "PASS spare reserve: at least 1 groups within 40 um of every register of the 1 ranks" in text
+
+
+def test_spare_report_fails_on_planted_faults(tmp_path):
+    status, text = spares(tmp_path, "--fault", "open_input")
+    assert status == 1
+    assert "FAIL spare ties: spare_00_INVx2_0 A is open" in text
+    status, text = spares(tmp_path, "--fault", "clock_net")
+    assert status == 1
+    assert "FAIL spare ties: spare_00_SDFHx1_0 CLK is on the clock net clk, not on spare_00_tie_low" in text
+
+
+def test_spare_report_fails_on_a_far_register_and_a_near_tap(tmp_path):
+    text = SPARE_DEF.replace("( 5400 270 ) FS", "( 40000 270 ) FS").replace("FIXED ( 0 0 )", "FIXED ( 2484 0 )")
+    status, text = spares(tmp_path, text=text)
+    assert status == 1
+    assert "FAIL spare placement: spare_00_SDFHx1_0 stands 1 sites from a row end or tap" in text
+    assert "FAIL spare cover: u_a.s1_flag is 39.6 um from the nearest group" in text
+
+
+def test_spare_report_fails_on_a_group_without_its_tie_low(tmp_path):
+    text = SPARE_DEF.replace("    - spare_00_TIELOx1_0 TIELOx1_ASAP7_75t_L + FIXED ( 702 0 ) N ;\n", "")
+    status, text = spares(tmp_path, text=text)
+    assert status == 1
+    assert "FAIL spare groups: group 00 lacks 1 TIELOx1_ASAP7_75t_L" in text
+    assert "FAIL spare ties: group 00 has no TIELOx1_ASAP7_75t_L" in text
+
+
+def test_spare_report_exempts_a_used_spare(tmp_path):
+    text = SPARE_DEF.replace("( spare_00_INVx2_0 A ) + USE", "+ USE").replace(
+        "( u_a.s1_flag CLK )", "( u_a.s1_flag CLK ) ( spare_00_INVx2_0 A )")
+    used = tmp_path / "used.tsv"
+    used.write_text("# first change\nspare_00_INVx2_0\tu_a.s1_flag_n\n")
+    status, text = spares(tmp_path, "--used", str(used), text=text)
+    assert status == 0, text
+    assert "spare_00_INVx2_0             INVx2_ASAP7_75t_L      u_a.s1_flag_n" in text
+
+
+def test_spare_report_fails_on_what_it_cannot_read(tmp_path):
+    used = tmp_path / "used.tsv"
+    used.write_text("spare_00_INVx2_0 u_a.s1_flag_n\n")
+    status, text = spares(tmp_path, "--used", str(used))
+    assert status == 1
+    assert "used.tsv:1: cannot read" in text
+    status, text = spares(tmp_path, text=SPARE_DEF.replace("spare_00_", "keep_00_"))
+    assert status == 1
+    assert "FAIL spare report:" in text and "no spare cells" in text
