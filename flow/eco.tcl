@@ -4,9 +4,9 @@ read_tree_timing $::env(STAGE_SPEF)
 bar_cells
 report_stage before_eco
 
-# a round only where the routed timing misses or hold is within ECO_HOLD_MARGIN, which covers the
-# few ps by which sign-off's extraction reads hold worse; repair works on the extracted
-# parasitics, then the router mends the wires of the nets that changed
+# a round only where the routed timing misses or hold is within ECO_HOLD_MARGIN, which keeps the
+# 10 ps for flat timing of the chip and a few ps for the wires that the round adds; repair works on
+# the extracted parasitics, then the router mends the wires of the nets that changed
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set hold_margin $::env(ECO_HOLD_MARGIN)

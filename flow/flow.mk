@@ -58,7 +58,7 @@ $(eval $(call stage_hash,timing,cts,$(FLOW_ROOT)/timing.tcl $(FLOW_ROOT)/tree_co
 $(eval $(call stage_hash,groute,timing,$(FLOW_ROOT)/groute.tcl $(FLOW_ROOT)/tree_common.tcl,ROUTE_ADJUSTMENTS SIGNAL_LAYERS CLOCK_LAYERS))
 $(eval $(call stage_hash,route,groute,$(FLOW_ROOT)/route.tcl $(FLOW_ROOT)/tree_common.tcl,ROUTE_SEED ROUTE_DRC_ROUNDS ROUTE_NUDGE_SITES))
 $(eval $(call stage_hash,fill,route,$(FLOW_ROOT)/fill.tcl,FILL_CELLS))
-$(eval $(call stage_hash,eco,fill,$(FLOW_ROOT)/eco.tcl $(FLOW_ROOT)/tree_common.tcl,ECO_HOLD_MARGIN ROUTE_DRC_ROUNDS ROUTE_NUDGE_SITES))
+$(eval $(call stage_hash,eco,fill,$(FLOW_ROOT)/eco.tcl $(FLOW_ROOT)/extract.tcl $(FLOW_ROOT)/tree_common.tcl,ECO_HOLD_MARGIN ROUTE_DRC_ROUNDS ROUTE_NUDGE_SITES))
 $(eval $(call stage_hash,final,eco,$(FLOW_ROOT)/final.tcl,))
 $(eval $(call stage_hash,gds,final,$(FLOW_ROOT)/gds.py,))
 
@@ -144,8 +144,12 @@ $(FLOW_DIR)/16_route.odb: $(STAMPS)/route.hash $(FLOW_DIR)/15_groute.odb
 $(FLOW_DIR)/17_fill.odb: $(STAMPS)/fill.hash $(FLOW_DIR)/16_route.odb
 	$(call timed,$(call pnr_stage,$(FLOW_DIR)/16_route,$(basename $@),fill),fill)
 
+# the routed repair reads the open extractor that sign-off runs, because the flow's own read 16% less
+# coupling on the long clock wires down the channels and 13 ps more hold at FF than sign-off did
 $(FLOW_DIR)/18_eco.odb: $(STAMPS)/eco.hash $(FLOW_DIR)/17_fill.odb
-	$(call timed,STAGE_SPEF=$(FLOW_DIR)/16_route.spef $(call pnr_stage,$(FLOW_DIR)/17_fill,$(basename $@),eco),eco)
+	$(call timed,EXTRACT_DEF=$(FLOW_DIR)/17_fill.def EXTRACT_SPEF=$(FLOW_DIR)/17_fill.spef \
+	  $(VIEW_RUN) $(FLOW_ROOT)/extract.tcl > $(LOGS)/extract.log 2>&1 \
+	  && STAGE_SPEF=$(FLOW_DIR)/17_fill.spef $(call pnr_stage,$(FLOW_DIR)/17_fill,$(basename $@),eco),eco)
 
 $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMPS)/final.hash $(FLOW_DIR)/18_eco.odb | $(FLOW_DIR)/final
 	$(call timed,FINAL_NETLIST=$(FINAL_NETLIST) $(call pnr_stage,$(FLOW_DIR)/18_eco,$(basename $(FINAL_DEF)),final),final)
