@@ -4,6 +4,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 SIGNOFF_CONFIG = signoff/$(GRADE).toml
 SIGNOFF_OUT = $(GRADE_BUILD)/signoff

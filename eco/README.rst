@@ -1,0 +1,111 @@
+Metal-only changes
+==================
+
+The base layers of each grade hold groups of about 22 LVT spare cells, placed by the spares stage
+after global placement and fixed. A change after release is made on that routed base by rewiring
+spares, so that only the metal and via masks change. Each change has a folder here, named after
+the change, with its change list, its name map and, for a functional change, ``rtl.patch``. The
+stage script is ``flow/eco_metal.tcl`` and the make targets are in ``flow/eco.mk``.
+
+Running
+-------
+
+::
+
+   make eco ECO=NAME [GRADE=dms_1200]
+   make eco-checks ECO=NAME [GRADE=dms_1200]
+   signoff run signoff/dms_eco.toml -D eco=NAME
+
+``make eco`` builds the grade's base if needed, copies its final database and DEF into
+``eco/NAME/`` of the grade's flow folder, and checks the DEF's SHA-256 against the grade's row in
+``runs/base_checksums.tsv``. A missing row or another checksum stops the run. ``ECO_BASE_CHECK=no``
+lets it go on, with a banner that the start is not proven and a file ``base.sha256.unproven`` in
+the output. ``make eco-base-checksum RUN=rNN`` records the grade's present base in that file.
+``ECO_BASE_DIR`` takes the base from another flow folder, which is then only read, and
+``ECO_ROOT`` writes the result under another folder than the grade's flow folder.
+
+A change may make its lists with a script of its own, ``select.tcl``, which ``make eco-select
+ECO=NAME`` runs on the base's routed timing.
+
+When ``rtl.patch`` exists, it is applied with ``patch -p1`` to a copy of ``rtl/``, ``tb/``,
+``tests/`` and ``model/`` in ``source/`` of the output, and the bench runs on that copy.
+
+The output folder then holds:
+
+=====================  ==========================================================================
+File                   Content
+=====================  ==========================================================================
+``dms.odb``, ``.def``  the changed layout, saved before extraction
+``dms.spef``           its extraction
+``dms.v``              the netlist, without taps and fill
+``dms.gds``            the GDS, merged as for the base
+``scan_chains.tsv``    the chain list, with the used spare flops stitched in
+``names.tsv``          the name map, with the spares that the stage took on its own
+``base.def``           the start, which ``[frozen]`` of the sign-off compares with
+``reports/eco.rpt``    changes, router markers, timing before and after, SRAM hold, spare flops
+=====================  ==========================================================================
+
+``make eco-checks`` runs the stage report, the clock and SRAM hold reports, the scan shift on the
+new chain list, the Vt share and the spare report with the complete name map on that output.
+``signoff/dms_eco.toml`` and ``signoff/dms_1200_eco.toml`` take the ECO's name as ``eco``, the
+folder that holds ``eco/NAME`` as ``root`` and the base's flow folder as ``base``.
+
+Change list
+-----------
+
+``changes.tsv`` has one change a line, with tab-separated fields. ``#`` starts a comment.
+
+=============  =====================  ===================================================
+Action         Second field           Third field
+=============  =====================  ===================================================
+``connect``    input pin of a spare   existing net, or one that a ``drive`` line makes
+``drive``      output pin of a spare  new net
+``move``       any input pin          net that the pin goes onto
+``tie``        input pin of a spare   ``high`` or ``low``, the group's own tie net
+``clock``      spare flop             none
+``scan``       spare flop             none
+=============  =====================  ===================================================
+
+Pins are written as ``instance/pin`` with the names of the database, escapes included
+(``u_chroma.s29_center\[8\]$_DFF_P_/D``). Inputs of a used spare that no line names stay on their
+ties. Every spare in the list must be free: all its inputs on its own group's tie nets and its
+outputs open. The stage stops before any edit on an unknown action, instance, pin or net, a spare
+that is already used, a tie cell, a supply or tie net named as a design net, a new net that exists,
+or a dont_touch cell that is not a spare.
+
+``clock`` hangs the flop on the leaf net of its rank's clock gate nearest to it, within
+``ECO_CLOCK_REACH`` (25 um). Every register of the core clock lies five cells below the root, and
+each copy of a clock gate drives one leaf buffer, so a flop on a gate's own output would be clocked
+about 45 ps early at SS and 25 ps early at FF, more than the 22.5 ps of hold into the SRAMs at FF.
+A flop whose output reaches an SRAM takes the leaf of that SRAM's earliest launch register instead.
+With no leaf of the gate within reach, the group's ``ICGx1`` copies the nearest copy of the gate
+(its clock net behind the delay buffers, its enable and test enable) and drives the group's
+``BUFx8`` as the leaf. The rank is read from the name map (``u_motion.s15_weight`` gives
+``u_motion.s15_*``), or the unit where no register of that rank exists.
+
+``scan`` stitches all such flops as one run, latest clock first, into the link of a clock chain
+where they add the least wire. The ring's chain (15) takes none. The run takes the scan input of
+the link's second flop, hold cells included, and that flop takes the run's last output. Every link
+of the run and its far end that holds less than ``ECO_HOLD_MARGIN`` (13 ps) at FF gets a delay cell
+of the flop's own group, or of the nearest group with one free, in up to three rounds.
+
+Name map
+--------
+
+``names.tsv`` lists each spare that the change uses and the register or net that it serves, one
+a line, tab-separated, with ``#`` comments. The spare report reads it as ``--used``. A spare keeps
+its own name in the layout, and the map is how the reports find it. A spare that the map lists
+but the change list does not use, or the reverse, stops the stage.
+
+What a change can do
+--------------------
+
+A change rewires: it connects spares, moves load pins between nets and ties spare inputs. Every
+cell keeps its master, place, orientation and status, fill and spares included. The stage compares
+them with the start after routing and stops if any differs. It never adds, removes, resizes or
+moves a cell. Only the nets whose pins changed are routed again, in one incremental session, and
+the router may move neighbouring wires. A router marker is mended by routing its nets again, in
+up to ``ECO_DRC_ROUNDS`` (4) rounds, and the stage fails if any is left. The change is judged by
+whole-block timing, DRC and LVS, and by the frozen check (``base_layers``, ``pins``,
+``pin_order``, ``outline``), with ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` at 0.

@@ -1,0 +1,30 @@
+Scratch change
+==============
+
+This change proves the ECO stage on one grade and is not released. It keeps the function, so its
+sign-off configuration, ``signoff/dms_eco_scratch.toml``, also keeps ``logic`` frozen. It uses two
+spares:
+
+=====================  =====================================================================
+Spare                  Use
+=====================  =====================================================================
+a ``BUFx8`` or         driven from a data net of the core clock with at least four loads and
+``BUFx4``              200 ps or more of setup slack at SS, it takes the loads that lie within
+                       5 um of it, two or three and at most half of them
+an ``HB2xp67`` or      put in series in front of the D pin of the register with the least
+``HB4xp67``            hold at FF under 30 ps, of those with 200 ps of setup slack and a spare
+                       delay cell within 5 um
+=====================  =====================================================================
+
+The buffer's net is the one with the most such loads, and the largest setup slack among equals.
+Scan pins and nets that the case analysis leaves untimed are passed over. ``select.tcl`` makes
+``changes.tsv`` and ``names.tsv`` from the base's routed timing, so the list is made again for a
+new base with::
+
+   make eco-select ECO=scratch [ECO_BASE_DIR=FOLDER]
+   make eco ECO=scratch [ECO_BASE_DIR=FOLDER]
+   signoff run signoff/dms_eco_scratch.toml --only frozen,equiv,slack,routing -D root=FOLDER
+
+On the development base the buffer was ``spare_36_BUFx8_0`` on ``_13345_`` (12 loads, 585.6 ps of
+setup slack), and the delay cell ``spare_17_HB2xp67_0`` in front of
+``u_fused_lines.delayed_column[12][3]`` (21.3 ps of hold at FF, 760.1 ps of setup).
