@@ -9,11 +9,34 @@ puts $out "# clocks [expr {$::tree_built ? {propagated} : {ideal}}]"
 puts $out "# period $period"
 puts $out "unit\trank\tendpoints\tdelay\tslack\tstartpoint\tendpoint"
 
+# a spare flop that a metal-only change has put to use counts in the rank of the register that
+# the change's name map gives it
+set served [dict create]
+if {[info exists ::env(STAGE_NAMES)] && $::env(STAGE_NAMES) ne ""} {
+    set text [open $::env(STAGE_NAMES)]
+    foreach line [split [read $text] \n] {
+        if {[string trim $line] eq "" || [string match #* $line]} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 2} {
+            error "$::env(STAGE_NAMES): cannot read '$line'"
+        }
+        dict set served {*}$fields
+    }
+    close $text
+}
+
 # path delay is the data arrival less the clock arrival at the launch register; an ideal clock
 # arrives at 0, and the pin's arrival property would give the unbuffered net's delay instead
 foreach stage $::env(STAGE_RANKS) {
     lassign [split $stage :] unit rank
     set endpoints [get_pins -quiet u_${unit}.${rank}_*/D]
+    dict for {spare name} $served {
+        if {[string match u_${unit}.${rank}_* $name]} {
+            lappend endpoints {*}[get_pins -quiet $spare/D]
+        }
+    }
     if {[llength $endpoints] == 0} {
         error "no registers match u_${unit}.${rank}_*"
     }

@@ -28,7 +28,7 @@ check_report = STAGE_IN=$(CHECK_DB) STAGE_SPEF=$(CHECK_SPEF) $(2) $(PNR_RUN) -lo
 
 check-stages: | $(CHECK_DIR)
 	$(check_db)
-	$(call check_report,report_stages,STAGE_RANKS="$(STAGE_RANKS)" STAGE_TABLE=$(CHECK_DIR)/stages.tsv)
+	$(call check_report,report_stages,STAGE_RANKS="$(STAGE_RANKS)" STAGE_TABLE=$(CHECK_DIR)/stages.tsv STAGE_NAMES=$(SPARE_USED))
 	$(if $(RECORD),mkdir -p $(RECORD_DIR) &&) $(PYTHON) scripts/stage_report.py --table $(CHECK_DIR)/stages.tsv --stages "$(STAGE_RANKS)" \
 	  $(if $(RECORD),--record $(RECORD_DIR)/stage_report.txt)
 
@@ -44,7 +44,8 @@ check-clocks: | $(CHECK_DIR)
 	$(call check_report,report_clocks,CHECK_CORNER=ss CLOCK_TABLE=$(CHECK_DIR)/clocks_ss.tsv)
 	$(call check_report,report_clocks,CHECK_CORNER=ff CLOCK_TABLE=$(CHECK_DIR)/clocks_ff.tsv)
 	$(PYTHON) scripts/clock_report.py --table $(CHECK_DIR)/clocks_ss.tsv --table $(CHECK_DIR)/clocks_ff.tsv \
-	  --plan $(PLAN_JSON) --lead $(MACRO_CLOCK_LEAD) --skew-aim $(CLOCK_SKEW_AIM) --report $(CHECK_DIR)/clocks.rpt
+	  --plan $(PLAN_JSON) --lead $(MACRO_CLOCK_LEAD) --skew-aim $(CLOCK_SKEW_AIM) $(if $(SPARE_USED),--names $(SPARE_USED)) \
+	  --report $(CHECK_DIR)/clocks.rpt
 
 # the SRAM clock lead at FF comes from the clock table that check-clocks writes
 check-macro-hold: check-clocks | $(CHECK_DIR)
@@ -74,12 +75,17 @@ spare_fault = @if out=$$($(spare_report) --fault $(1) 2>&1); then echo "the $(1)
 	  elif echo "$$out" | grep "^FAIL spare ties: .*$(2)"; then echo "the $(1) case fails as it must"; \
 	  else echo "$$out"; exit 1; fi
 
-.PHONY: check-spares
+.PHONY: check-spares spare-map
 check-spares: | $(CHECK_DIR)
 	$(if $(RECORD),mkdir -p $(RECORD_DIR) &&) $(spare_report) \
 	  --report $(if $(RECORD),$(RECORD_DIR)/spare_report.txt,$(CHECK_DIR)/spares.rpt)
 	$(call spare_fault,open_input,is open)
 	$(call spare_fault,clock_net,on the clock net clk)
+
+# picture of the spare groups on a placed or routed stage
+spare-map: | $(CHECK_DIR)
+	$(check_db)
+	$(PYTHON) scripts/spare_map.py --def $(CHECK_DB).def --prefix $(SPARE_PREFIX) --image $(CHECK_DIR)/spares.png
 
 check-scripts:
 	$(PYTHON) -m pytest -q tests/test_scripts.py

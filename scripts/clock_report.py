@@ -129,8 +129,25 @@ def report(header, rows, regions, lead_target):
     return lines
 
 
+SERVED = {}
+
+
 def unit_of(instance):
+    instance = SERVED.get(instance, instance)
     return instance.split(".")[0] if "." in instance else "dms"
+
+
+def read_served(path):
+    served = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                raise ReportError(f"{path}:{number}: cannot read '{line.strip()}'")
+            served[fields[0]] = fields[1]
+    return served
 
 
 def worst_of(paths):
@@ -183,11 +200,14 @@ def main():
     parser.add_argument("--lead", type=float, default=50.0, help="planned SRAM clock lead at SS in ps")
     parser.add_argument("--skew-aim", type=float, default=25.0,
                         help="aimed largest launch-late skew between units at SS in ps, reported only")
+    parser.add_argument("--names", help="spares put to use by a metal-only change: instance, tab, the register it serves")
     parser.add_argument("--report")
     args = parser.parse_args()
 
     lines = []
     try:
+        if args.names:
+            SERVED.update(read_served(args.names))
         with open(args.plan) as text:
             regions = json.load(text)["regions"]
         missing = [name for name in ORDER if name not in regions]

@@ -136,7 +136,12 @@ def check(chains, netlist):
         if SYNC_FIRST_STAGE.search(rows[-1][1]):
             errors.append(f"chain {chain} ends on the synchronizer stage {rows[-1][1]}")
 
-    core_lengths = [len(chains[chain]) for chain in range(CHAINS) if chain != RING_CHAIN]
+    # the stitching balances the base's flops; spare flops that an ECO adds ride on one chain
+    core_lengths = [
+        sum(1 for row in chains[chain] if not row[1].startswith(SPARE_PREFIX))
+        for chain in range(CHAINS)
+        if chain != RING_CHAIN
+    ]
     if max(core_lengths) - min(core_lengths) > 1:
         errors.append(f"clk chains range from {min(core_lengths)} to {max(core_lengths)} flops")
 
@@ -206,7 +211,12 @@ def main():
     for chain in range(CHAINS):
         rows = chains[chain]
         print(f"{chain:5d} {rows[0][2]:9s} {len(rows):5d} {inversion[chain]:9d}  {rows[-1][1]}")
-    core_lengths = [len(chains[chain]) for chain in range(CHAINS) if chain != RING_CHAIN]
+    # the stitching balances the base's flops; spare flops that an ECO adds ride on one chain
+    core_lengths = [
+        sum(1 for row in chains[chain] if not row[1].startswith(SPARE_PREFIX))
+        for chain in range(CHAINS)
+        if chain != RING_CHAIN
+    ]
     print(f"scan chains: {sum(len(rows) for rows in chains.values())} flops in {CHAINS} chains, "
           f"clk chains {min(core_lengths)} to {max(core_lengths)}, ring_clk chain {len(chains[RING_CHAIN])}")
 
