@@ -10,9 +10,6 @@ ECO_CHECKSUMS = runs/base_checksums.tsv
 ECO_ROOT ?= $(FLOW_DIR)
 ECO_DIR = $(ECO_ROOT)/eco/$(ECO)
 
-# the base's timing comes from the same open extractor that the flow's routed repair and sign-off use
-ECO_BASE_SPEF = $(ECO_DIR)/base.spef
-
 export ECO_DRC_ROUNDS = 4
 export ECO_CLOCK_REACH = 25
 
@@ -30,15 +27,15 @@ eco: $(ECO_BASE_TARGET)
 	cp $(ECO_BASE).odb $(ECO_DIR)/base.odb
 	cp $(ECO_BASE).def $(ECO_DIR)/base.def
 	$(call eco_start,$(ECO_DIR)/base.def)
-	EXTRACT_DEF=$(ECO_DIR)/base.def EXTRACT_SPEF=$(ECO_BASE_SPEF) $(VIEW_RUN) $(FLOW_ROOT)/extract.tcl \
-	  > $(ECO_DIR)/extract.log 2>&1 || { tail -5 $(ECO_DIR)/extract.log; exit 1; }
 	$(if $(wildcard $(ECO_SOURCE)/rtl.patch),$(call eco_rtl))
-	$(call timed_eco,STAGE_IN=$(ECO_DIR)/base STAGE_OUT=$(ECO_DIR)/$(DESIGN_TOP) STAGE_SPEF=$(ECO_BASE_SPEF) \
+	$(call timed_eco,STAGE_IN=$(ECO_DIR)/base STAGE_OUT=$(ECO_DIR)/$(DESIGN_TOP) \
 	  REPORT_DIR=$(ECO_DIR)/reports ECO_CHANGES=$(ECO_SOURCE)/changes.tsv ECO_NAMES=$(ECO_SOURCE)/names.tsv \
 	  ECO_NAMES_OUT=$(ECO_DIR)/names.tsv ECO_CHAINS_IN=$(ECO_BASE_DIR)/scan_chains.tsv \
 	  ECO_CHAINS_OUT=$(ECO_DIR)/scan_chains.tsv FINAL_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v \
 	  $(PNR_RUN) -log $(ECO_DIR)/eco_metal.log $(FLOW_ROOT)/eco_metal.tcl > /dev/null \
 	  || { grep -h "Error\|ERROR" $(ECO_DIR)/eco_metal.log; exit 1; })
+	EXTRACT_DEF=$(ECO_DIR)/$(DESIGN_TOP).def EXTRACT_SPEF=$(ECO_DIR)/$(DESIGN_TOP).spef $(VIEW_RUN) \
+	  $(FLOW_ROOT)/extract.tcl > $(ECO_DIR)/extract.log 2>&1 || { tail -5 $(ECO_DIR)/extract.log; exit 1; }
 	$(KLAYOUT_PYTHON) $(FLOW_ROOT)/gds.py --def $(ECO_DIR)/$(DESIGN_TOP).def --platform $(PLATFORM_DIR) \
 	  --out $(ECO_DIR)/$(DESIGN_TOP).gds > $(ECO_DIR)/gds.log 2>&1 || { cat $(ECO_DIR)/gds.log; exit 1; }
 	@tail -1 $(ECO_DIR)/gds.log

@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] tree_common.tcl]
 load_corners_stage
-read_tree_timing $::env(STAGE_SPEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -8,6 +7,12 @@ set prefix $::env(SPARE_PREFIX)
 set spare_pattern "^${prefix}(\\d+)_(\[A-Za-z0-9\]+)_(\\d+)\$"
 set reports $::env(REPORT_DIR)
 file mkdir $reports
+
+# the base is extracted here as the changed layout will be, so that before and after compare alike;
+# make extracts the result again with sign-off's extractor
+extract_parasitics -ext_model_file [file join $::platform rcx_patterns.rules]
+write_spef [file join $reports base.spef]
+read_tree_timing [file join $reports base.spef]
 set summary {}
 
 proc note {line} {

@@ -1,3 +1,3 @@
 # spare	serves
-spare_36_BUFx8_0	_13345_
-spare_17_HB2xp67_0	_17038_
+spare_52_BUFx8_0	_13909_
+spare_04_HB4xp67_0	_17470_
