@@ -6,12 +6,34 @@ set failures {}
 
 # every endpoint constrained, no clock missing
 sta::with_output_to_variable text {
-    check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    check_setup -unconstrained_endpoints -multiple_clock -loops -generated_clocks
 }
 set found [string trim $text]
 if {$found ne ""} {
     lappend failures "check_setup:\n$found"
 }
+
+# the only registers without a clock are unused spare flops, whose clock pin is on their group's
+# low tie until a metal-only change joins it to a leaf
+sta::with_output_to_variable text {
+    check_setup -verbose -no_clock
+}
+set spare_clocks 0
+foreach line [split $text \n] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match Warning:* $pin]} {
+        continue
+    }
+    set inst [$block findInst [file dirname $pin]]
+    set net [expr {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+    if {[file tail $pin] eq "CLK" && $net ne "NULL"
+        && [regexp "^($::env(SPARE_PREFIX)\\d+)_" [$inst getName] -> group] && [$net getName] eq "${group}_tie_low"} {
+        incr spare_clocks
+    } else {
+        lappend failures "unclocked register pin $pin"
+    }
+}
+puts "unclocked: $spare_clocks clock pins of unused spare flops on their ties"
 
 # macros inside the core, fixed, on the grid and apart
 set core [$block getCoreArea]
