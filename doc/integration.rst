@@ -18,21 +18,23 @@ to ``build/handoff/``, and ``make handoff GRADE=dms_1200`` those of
 ``dms_1200`` to ``build/dms_1200/handoff/``. Every table whose figures depend
 on the layout gives them for both grades.
 
-Every figure below names the run that made it. Release 1.1 hands off the
-layout of run r27 for ``dms`` and of run r28 for ``dms_1200``, both built from
-clean checkouts of commit 7aa9874, and its views are those that ``make
-handoff`` wrote from them. Both runs passed the whole sign-off, all 28 checks.
-Since release 1.0 (commit 0255c87) the core clock has become a designed
-structure, so both layouts are new and none of release 1.0's layout figures
-carries over. Figures that rest on the kit's typical-only SRAM views are
-marked as estimates.
+Every figure below names the run that made it. Release 1.2 hands off the
+layouts of runs r31 (``dms``) and r32 (``dms_1200``), the release builds of
+commit 9040b92 from a clean checkout. Their final DEFs are byte for byte
+those of the first builds r29 and r30 in the project folder, from whose
+outputs the figures below were read. Both layouts hold spare cells for
+metal-only changes (Spare cells and metal-only changes), so none of release
+1.1's layout figures (runs r27 and r28) carries over. Runs r31 and r32 ended
+SIGNOFF PASS with 28 checks passed, and ``signoff run --release`` on the same
+layouts passed the record check as well. Figures that rest on the kit's
+typical-only SRAM views are marked as estimates.
 
 The layout flow clones only registers that have a reset. A copy of a register
 without a reset can power up apart from its original and stay apart until the
 unit's clock gate first opens. In run r22, an earlier layout of ``dms`` built
 from commit 672d95a, ``u_raw_lines.s8_word1`` took a clone of
 ``s7_forwarded[1]``, which has no reset, and the random simulation of the final
-netlist against the RTL found 15 differences in it. Runs r27 and r28 pass
+netlist against the RTL found 15 differences in it. Runs r29 and r30 pass
 that comparison.
 
 Hand-off views
@@ -49,7 +51,8 @@ view                content
 ``dms.gds``         layout, cells kept as instances, SRAM macros as the kit's
 ``dms.lef``         abstract with the outline, pins, obstructions and the M9
                     supply pins
-``dms.v``           final netlist, without taps and fill
+``dms.v``           final netlist, without taps and fill, spare cells
+                    included
 ``dms_SS.spef``     parasitics of the routed block (the kit's one RC set)
 ``dms_SS.lib``      timing model at SS (0.63 V, 100 C), functional mode
 ``dms_FF.lib``      timing model at FF, functional mode
@@ -84,14 +87,14 @@ the mean at both corners. A reference pin follows the register's arrival at
 every corner, whereas a number would hold at one corner only. Read back on the
 routed block at SS and FF, the hand-off constraints must give the same slack
 as the project's own at every port, every crossing and the whole block
-(Checks of the views). In runs r27 and r28 they differ by 0.00 ps on all 548
+(Checks of the views). In runs r29 and r30 they differ by 0.00 ps on all 548
 slacks of the functional mode and 552 of the shift mode.
 
 Timers differ in which arrival of the reference register they take for an
 output delay. In a trial build before release 1.1, not a recorded run,
 OpenSTA gave output figures 10 to 30 ps higher at SS than the timer that wrote
 the file, while inputs and crossings agreed within 0.2 ps. The checks of runs
-r27 and r28 do not repeat that comparison. Sign-off reads the project's
+r29 and r30 do not repeat that comparison. Sign-off reads the project's
 constraints one corner at a time and counts from the register nearest that
 corner's mean, so its figures differ from those of the session that writes
 the hand-off constraints. The table gives both at the whole block and at the
@@ -101,20 +104,20 @@ output that sign-off finds worst.
 slack (ps)          where            grade (run)         sign-off  hand-off
                                                                    constraints
 ==================  ===============  ==================  ========  ===========
-setup at SS         whole block      ``dms`` (r27)       +59.7     +46.9
-setup at SS         whole block      ``dms_1200`` (r28)  +50.2     +37.5
-hold at FF          whole block      ``dms`` (r27)       +14.6     +15.0
-hold at FF          whole block      ``dms_1200`` (r28)  +14.2     +14.6
-output setup at SS  ``out_valid``    ``dms`` (r27)       +238.7    +197.2
-output setup at SS  ``out_valid``    ``dms_1200`` (r28)  +198.2    +149.3
-output hold at FF   ``scan_out[3]``  ``dms`` (r27)       +40.8     +25.6
-output hold at FF   ``scan_out[7]``  ``dms_1200`` (r28)  +48.0     +31.9
+setup at SS         whole block      ``dms`` (r29)       +84.3     +74.5
+setup at SS         whole block      ``dms_1200`` (r30)  +53.5     +37.6
+hold at FF          whole block      ``dms`` (r29)       +13.2     +13.5
+hold at FF          whole block      ``dms_1200`` (r30)  +15.0     +15.1
+output setup at SS  ``out_valid``    ``dms`` (r29)       +213.2    +178.9
+output setup at SS  ``out_valid``    ``dms_1200`` (r30)  +211.6    +171.2
+output hold at FF   ``out_r[14]``    ``dms`` (r29)       +47.2     +23.2
+output hold at FF   ``scan_out[1]``  ``dms_1200`` (r30)  +48.3     +37.6
 ==================  ===============  ==================  ========  ===========
 
 In these figures the hand-off constraints give the lower setup slack and the
-lower output hold slack, by up to 49 ps at the outputs, and the whole block's
-hold within 0.4 ps of sign-off. At the outputs they are therefore the more
-pessimistic of the two.
+lower output hold slack, by up to 40.4 ps at the outputs, and the whole
+block's hold within 0.3 ps of sign-off. At the outputs they are therefore the
+more pessimistic of the two.
 
 Outline
 -------
@@ -128,10 +131,10 @@ edge toward the tone mapper.
 =================  ======================  ========
 item               value                   runs
 =================  ======================  ========
-die                270.108 x 180.090 um    r27, r28
-area               48,643.7 um2            r27, r28
-origin             (0, 0), lower left      r27, r28
-core inset         1.08 um on every side   r27, r28
+die                270.108 x 180.090 um    r29, r30
+area               48,643.7 um2            r29, r30
+origin             (0, 0), lower left      r29, r30
+core inset         1.08 um on every side   r29, r30
 =================  ======================  ========
 
 Pins
@@ -140,7 +143,7 @@ Pins
 Every signal pin is a shape 0.084 um deep and 0.024 um wide on the die edge,
 0.96 um from its neighbours within a group. The LEF gives the exact
 positions, and the table below gives their spans, which are the same in runs
-r27 and r28.
+r29 and r30.
 
 =====================================  =====  =====  ==============================
 pins                                   edge   layer  span (um)
@@ -186,8 +189,8 @@ stacks down to the M1 rails in every channel and strip.
 =====  =====  ======  =====================================  =================  ========
 net    layer  straps  widths                                 extent (y, um)     runs
 =====  =====  ======  =====================================  =================  ========
-VDD    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.071 to 179.050   r27, r28
-VSS    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.040 to 179.019   r27, r28
+VDD    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.071 to 179.050   r29, r30
+VSS    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.040 to 179.019   r29, r30
 =====  =====  ======  =====================================  =================  ========
 
 Power and IR drop
@@ -202,13 +205,13 @@ specification adds for IR drop, 2.5 mW at 1.125 GHz and 2.67 mW at 1.2 GHz,
 so the total, the rail current and the drop are estimates.
 
 ===========================================  =============  ==============
-figure                                       ``dms`` (r27)  ``dms_1200``
-                                                            (r28)
+figure                                       ``dms`` (r29)  ``dms_1200``
+                                                            (r30)
 ===========================================  =============  ==============
-total power (estimate)                       79.25 mW       85.43 mW
-of which SRAM macros (estimate)              56.74 mW       60.47 mW
-of which standard cells                      22.51 mW       24.96 mW
-current on VDD, and back on VSS (estimate)   113 mA         122 mA
+total power (estimate)                       79.56 mW       85.35 mW
+of which SRAM macros (estimate)              56.74 mW       60.48 mW
+of which standard cells                      22.82 mW       24.87 mW
+current on VDD, and back on VSS (estimate)   114 mA         122 mA
 ===========================================  =============  ==============
 
 The rail current is the total power over the 0.7 V supply. Both copies of the
@@ -225,30 +228,31 @@ the block's M9 pins, with both blocks drawing their current.
 rail   grade (run)         block drop       worst point   share of  left for the
                            (estimate)       x, y (um)     the 3%    chip grid
 =====  ==================  ===============  ============  ========  ============
-VDD    ``dms`` (r27)       1.57% (11.0 mV)  54.5, 174.7   52%       1.43%
-                                                                    (10.0 mV)
-VDD    ``dms_1200`` (r28)  2.25% (15.7 mV)  101.6, 174.7  75%       0.75%
-                                                                    (5.3 mV)
-VSS    ``dms`` (r27)       2.65% (18.5 mV)  268.3, 57.8   88%       0.35%
-                                                                    (2.5 mV)
-VSS    ``dms_1200`` (r28)  2.54% (17.8 mV)  268.8, 155.5  85%       0.46%
-                                                                    (3.2 mV)
+VDD    ``dms`` (r29)       1.70% (11.9 mV)  102.5, 174.7  57%       1.30%
+                                                                    (9.1 mV)
+VDD    ``dms_1200`` (r30)  2.09% (14.7 mV)  101.8, 174.7  70%       0.91%
+                                                                    (6.3 mV)
+VSS    ``dms`` (r29)       1.92% (13.4 mV)  268.8, 15.1   64%       1.08%
+                                                                    (7.6 mV)
+VSS    ``dms_1200`` (r30)  1.99% (13.9 mV)  268.4, 57.2   66%       1.01%
+                                                                    (7.1 mV)
 =====  ==================  ===============  ============  ========  ============
 
-The chip grid's share is small. A chip that may take either grade must hold
-its own drop to 0.75% (5.3 mV) on VDD and 0.35% (2.5 mV) on VSS, with both
-blocks drawing their current, and no chip grid has yet been shown to do so.
-The split is therefore an open item of the chip integration. In release 1.0
-the block took at most 1.97% (VSS, run r9), and the notes gave the block 2.0%
-and the chip grid 1.0%.
+The block takes at most 1.92% of the 3% on either rail in ``dms`` (VSS) and
+2.09% in ``dms_1200`` (VDD). A chip that may take either grade must hold its
+own drop to 0.91% (6.3 mV) on VDD and 1.01% (7.1 mV) on VSS, with both blocks
+drawing their current, and no chip grid has yet been shown to do so. The
+split is therefore an open item of the chip integration. In release 1.0 the
+block took at most 1.97% (VSS, run r9), and the notes gave the block 2.0% and
+the chip grid 1.0%. ``dms`` keeps within that split on both rails, while
+``dms_1200`` exceeds the block's 2.0% on VDD by 0.09%.
 
-The worst VDD drop lies in the north band at a buffer of the core clock in
-both grades, a delay buffer (``clock_delay3747``, BUFx2) in ``dms`` and a
-trunk buffer (``clock_trunk_1``, BUFx16f) in ``dms_1200``. The worst VSS drop
-lies on the east edge in both grades, at a buffer (``rebuffer332``, BUFx12f)
-below the east pins in ``dms`` and at an inverter above them in
-``dms_1200``. The chip grid should therefore feed the straps at the east end
-of the block well.
+The worst VDD drop lies in the north band at x 102 um in both grades, at a
+logic cell (``_34117_``, AO32x1, in ``dms`` and ``_29978_``, AO221x1, in
+``dms_1200``). The worst VSS drop lies on the east edge in both grades, at an
+inverter (``_22259_``, INVx2) near the south end of the edge in ``dms`` and
+at an XOR2x1 (``_35749_``) below the east pins in ``dms_1200``. The chip grid
+should therefore feed the straps at the east end of the block well.
 
 Clocks
 ------
@@ -263,17 +267,17 @@ ring at 100 MHz the transfer takes about 113 core cycles at 1.125 GHz and
 past the acceptance (specification, Worst-case transfer time).
 
 Each clock drives a separate tree from its north pin. In release 1.0 both
-trees were built by the tree builder. Release 1.1 builds ``clk`` in both
-grades as a designed structure of root, trunk, spine, gate-level and leaf
+trees were built by the tree builder. Since release 1.1 ``clk`` is built in
+both grades as a designed structure of root, trunk, spine, gate-level and leaf
 buffers. ``ring_clk`` has a small structure of its own. The tree builder grows
 its trees below the root, below each of the ring's three clock gates and below
 one BUFx4 that drives the ring's eight ungated registers, and delay buffers
-bring these four gate-level cells to the latest of them within about 10 ps,
-as in ``clk`` (physical design notes, Clock structure). The models carry the
-tree as its insertion delay, so the top must time them with propagated
-clocks, and its tree must deliver ``clk`` to the block's pin early enough that
-the block's registers see it together with the front end's and the tone
-mapper's.
+bring these four gate-level cells to the latest of them within 14.2 ps in run
+r29 and 9.5 ps in run r30, as in ``clk`` (physical design notes, Clock
+structure). The models carry the tree as its insertion delay, so the top must
+time them with propagated clocks, and its tree must deliver ``clk`` to the
+block's pin early enough that the block's registers see it together with the
+front end's and the tone mapper's.
 
 The table gives the clock arrival at the block's register and macro clock
 pins, counted from the edge at the clock pin with a BUFx2 driving it, without
@@ -284,14 +288,14 @@ and are left out.
 clock     corner  grade (run)         insertion     registers,  register  SRAM macros
                                       min, max      mean        spread
 ========  ======  ==================  ============  ==========  ========  ============
-clk       SS      ``dms`` (r27)       191.2, 293.5  268.7       45.7      199.4, 225.8
-clk       SS      ``dms_1200`` (r28)  220.1, 321.6  296.8       45.8      228.6, 246.4
-clk       FF      ``dms`` (r27)       113.8, 190.7  165.9       44.1      118.2, 139.9
-clk       FF      ``dms_1200`` (r28)  127.0, 197.8  180.7       32.4      131.6, 150.1
-ring_clk  SS      ``dms`` (r27)       203.6, 230.5  219.2       19.0      none
-ring_clk  SS      ``dms_1200`` (r28)  188.6, 221.9  212.2       24.4      none
-ring_clk  FF      ``dms`` (r27)       119.5, 131.0  128.0       6.9       none
-ring_clk  FF      ``dms_1200`` (r28)  108.5, 130.4  124.0       17.6      none
+clk       SS      ``dms`` (r29)       195.7, 295.2  276.3       39.2      204.1, 221.3
+clk       SS      ``dms_1200`` (r30)  205.6, 310.7  289.5       35.8      214.6, 246.1
+clk       FF      ``dms`` (r29)       117.8, 186.3  169.7       30.1      122.7, 135.0
+clk       FF      ``dms_1200`` (r30)  124.6, 190.9  176.7       28.0      129.8, 149.1
+ring_clk  SS      ``dms`` (r29)       253.2, 290.9  277.1       28.9      none
+ring_clk  SS      ``dms_1200`` (r30)  225.6, 247.3  239.7       12.7      none
+ring_clk  FF      ``dms`` (r29)       145.4, 167.6  158.9       18.0      none
+ring_clk  FF      ``dms_1200`` (r30)  129.1, 141.5  138.4       7.7       none
 ========  ======  ==================  ============  ==========  ========  ============
 
 Figures are in ps. The insertion range runs from the earliest arrival at any
@@ -304,10 +308,13 @@ The eight ungated ``ring_clk`` registers are the two stages of the ring reset
 synchronizer, the ring's request synchronizer, ``u_ring.acknowledge``,
 ``holding_loaded``, ``new_data`` and ``pending_full``. On the matched BUFx4
 they see the clock together with the gated ring registers, and the
-``ring_clk`` register spread is 19.0 ps at SS in r27 and 24.4 ps in r28
+``ring_clk`` register spread is 28.9 ps at SS in r29 and 12.7 ps in r30
 (14.7 ps in release 1.0). In runs r22 and r23 these registers hung straight
 on the root and saw the clock about 160 ps ahead of the others, which gave a
-spread of 171.7 ps and 176.9 ps.
+spread of 171.7 ps and 176.9 ps. The ring's registers now lie among the spare
+groups reserved for ``u_motion`` in the motion channel, further from the
+``ring_clk`` pin than in release 1.1, so the ring's insertion at SS in
+``dms`` rose from a register mean of 219.2 ps (run r27) to 277.1 ps (r29).
 
 The SRAM clocks are taken ahead of the registers that launch into them on
 purpose, by 50 ps at SS as the tree stage aims (physical design notes, Clock
@@ -320,37 +327,41 @@ grade (run)         corner  lead, smallest and   worst hold at
                             largest of the ten   the SRAM inputs
                             macros (ps)          (ps)
 ==================  ======  ===================  ===============
-``dms`` (r27)       SS      37.1 to 55.9
-``dms`` (r27)       FF      18.5 to 34.6         +22.5
-``dms_1200`` (r28)  SS      41.5 to 55.8
-``dms_1200`` (r28)  FF      19.6 to 41.2         +22.4
+``dms`` (r29)       SS      53.6 to 59.5
+``dms`` (r29)       FF      29.8 to 41.0         +16.1
+``dms_1200`` (r30)  SS      37.9 to 65.6
+``dms_1200`` (r30)  FF      15.1 to 40.9         +22.5
 ==================  ======  ===================  ===============
 
-The smallest leads belong to the second fused pair (``u_fused_lines.u_pair1``)
-in both grades. The sign-off command measures the skew of the registers on
-port paths against their mean arrival, from which the port budgets count.
+At FF the SRAM clocks of the second fused pair (``u_fused_lines.u_pair1``)
+come closest to their launch registers in both grades, and the worst hold lies
+at its odd macro. In ``dms_1200`` that pair's clocks at SS came out 37.9 and
+41.7 ps ahead, short of the 50 ps aimed at. The sign-off command measures the skew of the
+registers on port paths against their mean arrival, from which the port
+budgets count.
 
 ============================  ==================  =======  =======  =======
 sign-off clock figure (ps)    grade (run)         SS       TT       FF
 ============================  ==================  =======  =======  =======
-clk mean arrival, port regs   ``dms`` (r27)       263.1    200.0    164.4
-clk mean arrival, port regs   ``dms_1200`` (r28)  291.2    220.1    179.5
-clk port register skew        ``dms`` (r27)       20.1     19.4     19.0
-clk port register skew        ``dms_1200`` (r28)  14.2     16.9     18.7
-ring_clk port register skew   ``dms`` (r27)       10.9     6.0      2.9
-ring_clk port register skew   ``dms_1200`` (r28)  11.6     8.4      6.4
-clock slew, worst pin         ``dms`` (r27)                31.5
-clock slew, worst pin         ``dms_1200`` (r28)           31.8
+clk mean arrival, port regs   ``dms`` (r29)       273.3    207.7    170.4
+clk mean arrival, port regs   ``dms_1200`` (r30)  283.9    214.7    175.5
+clk port register skew        ``dms`` (r29)       20.8     12.6     14.7
+clk port register skew        ``dms_1200`` (r30)  18.4     12.5     13.2
+ring_clk port register skew   ``dms`` (r29)       12.2     9.3      8.8
+ring_clk port register skew   ``dms_1200`` (r30)  7.6      2.8      1.9
+clock slew, worst pin         ``dms`` (r29)                30.1
+clock slew, worst pin         ``dms_1200`` (r30)           26.9
 ============================  ==================  =======  =======  =======
 
 The ``clk`` port register skew stays within its limit of 5% of the period
 (44.4 ps in ``dms`` and 41.7 ps in ``dms_1200``), and the ``ring_clk`` one
 within 500 ps. The sign-off command's clock skew figure, the widest spread of
-one clock's register arrivals at one corner, is 44.8 ps in r27 and 41.6 ps in
-r28 (47.0 ps in release 1.0), and ``clk`` sets it in both. In runs r22 and
-r23 the early ungated ``ring_clk`` registers set it at 169.6 ps and 177.7 ps,
-and the ``ring_clk`` port register skew at SS was 159.4 ps and 164.3 ps. The
-matched BUFx4 brings both down to the figures above.
+one clock's register arrivals at one corner, is 46.7 ps in r29, at SS, and
+36.4 ps in r30, at FF (47.0 ps in release 1.0), and ``clk`` sets it in both.
+In runs r22 and r23 the early ungated ``ring_clk`` registers set it at
+169.6 ps and 177.7 ps, and the ``ring_clk`` port register skew at SS was
+159.4 ps and 164.3 ps. The matched BUFx4 brings both down to the figures
+above.
 
 Resets
 ------
@@ -380,8 +391,8 @@ The first frame after a core reset must start with ``in_sof`` no earlier than
 each release passes through a synchronizer. Inside the block the constraints
 bound the wire from ``rst_n`` to its synchronizer to half a core period
 (444 ps in ``dms``, 417 ps in ``dms_1200``) and from ``ring_rst_n`` to 5 ns.
-The sign-off command gives the release a recovery slack of +283 ps at SS in
-run r27 and +252 ps in run r28.
+The sign-off command gives the release a recovery slack of +285 ps at SS in
+run r29 and +273 ps in run r30.
 
 Configuration ring
 ------------------
@@ -432,35 +443,35 @@ see the clock later.
 =====================  ==================  ========  =========  ========  =========
 inputs (ps)            grade (run)         setup SS  hold SS    setup FF  hold FF
 =====================  ==================  ========  =========  ========  =========
-``in_*``               ``dms`` (r27)       48.8      172.6      14.3      117.5
-``in_*``               ``dms_1200`` (r28)  -34.2     188.1      -23.8     127.3
-ring inputs            ``dms`` (r27)       56.1      124.6      29.7      78.8
-ring inputs            ``dms_1200`` (r28)  64.0      115.6      33.5      72.3
-``scan_in[14:0]``      ``dms`` (r27)       -59.6     182.0      -50.9     119.2
-``scan_in[14:0]``      ``dms_1200`` (r28)  -52.4     209.1      -53.0     129.8
-``scan_in[15]``        ``dms`` (r27)       -50.2     126.8      -35.6     78.4
-``scan_in[15]``        ``dms_1200`` (r28)  -23.6     128.1      -31.6     76.3
+``in_*``               ``dms`` (r29)       73.9      180.5      28.1      118.5
+``in_*``               ``dms_1200`` (r30)  0.7       189.6      -9.3      123.8
+ring inputs            ``dms`` (r29)       59.7      171.2      31.7      101.0
+ring inputs            ``dms_1200`` (r30)  48.6      144.2      25.8      90.2
+``scan_in[14:0]``      ``dms`` (r29)       -50.5     185.0      -49.9     118.6
+``scan_in[14:0]``      ``dms_1200`` (r30)  -29.4     199.9      -40.3     125.0
+``scan_in[15]``        ``dms`` (r29)       -46.6     138.6      -39.7     90.6
+``scan_in[15]``        ``dms_1200`` (r30)  -35.5     122.2      -37.4     79.8
 =====================  ==================  ========  =========  ========  =========
 
 =====================  ==================  ===============  ===============
 outputs (ps)           grade (run)         clock to output  clock to output
                                            at SS            at FF
 =====================  ==================  ===============  ===============
-``out_*``              ``dms`` (r27)       313.9 to 516.2   200.7 to 289.5
-``out_*``              ``dms_1200`` (r28)  360.7 to 535.9   221.8 to 303.6
-``ring_sdo``           ``dms`` (r27)       367.5 to 429.2   206.0 to 234.3
-``ring_sdo``           ``dms_1200`` (r28)  412.7 to 479.7   229.9 to 264.4
-``scan_out[14:0]``     ``dms`` (r27)       353.6 to 466.6   204.4 to 264.8
-``scan_out[14:0]``     ``dms_1200`` (r28)  391.1 to 492.3   223.3 to 279.8
-``scan_out[15]``       ``dms`` (r27)       324.1 to 371.5   181.5 to 206.7
-``scan_out[15]``       ``dms_1200`` (r28)  327.0 to 374.6   180.2 to 205.1
+``out_*``              ``dms`` (r29)       321.2 to 544.8   200.6 to 306.8
+``out_*``              ``dms_1200`` (r30)  346.6 to 501.8   214.1 to 282.7
+``ring_sdo``           ``dms`` (r29)       406.5 to 480.9   231.8 to 265.3
+``ring_sdo``           ``dms_1200`` (r30)  389.6 to 453.9   229.0 to 261.0
+``scan_out[14:0]``     ``dms`` (r29)       370.6 to 478.8   213.7 to 268.7
+``scan_out[14:0]``     ``dms_1200`` (r30)  375.3 to 502.8   217.7 to 281.7
+``scan_out[15]``       ``dms`` (r29)       384.6 to 447.6   215.8 to 247.6
+``scan_out[15]``       ``dms_1200`` (r30)  340.3 to 393.0   191.5 to 218.3
 =====================  ==================  ===============  ===============
 
 Against the budgets, the sign-off command gives the outputs a setup slack of
-+238.7 ps at SS (``out_valid``) and a hold slack of +40.8 ps at FF
-(``scan_out[3]``) in run r27, and +198.2 ps (``out_valid``) and +48.0 ps
-(``scan_out[7]``) in run r28. The inputs' hold times of up to 182 ps in
-``dms`` and 209 ps in ``dms_1200`` are met because the budgets count from the
++213.2 ps at SS (``out_valid``) and a hold slack of +47.2 ps at FF
+(``out_r[14]``) in run r29, and +211.6 ps (``out_valid``) and +48.3 ps
+(``scan_out[1]``) in run r30. The inputs' hold times of up to 185 ps in
+``dms`` and 200 ps in ``dms_1200`` are met because the budgets count from the
 mean register arrival. A top that launches the pixel inputs from registers
 clocked well before the block's registers will miss hold, so the tree of the
 front end and the tone mapper must be balanced to the block's insertion delay.
@@ -468,8 +479,8 @@ front end and the tone mapper must be balanced to the block's insertion delay.
 Note that the models' setup and hold times already carry the block's 5%
 derates, while their clock to output does not and takes the derates that the
 top sets. A top that times the models without the specification's 5% cell
-derates sees every clock to output about 5% too early (about 26 ps at SS on
-``out_*`` in run r27 and 27 ps in run r28). ``rst_n`` and ``ring_rst_n``
+derates sees every clock to output about 5% too early (about 27 ps at SS on
+``out_*`` in run r29 and 25 ps in run r30). ``rst_n`` and ``ring_rst_n``
 have a setup arc in the models for their release bound and no hold arc.
 ``scan_en`` and ``test_mode`` have no arcs, because the functional mode holds
 them low.
@@ -482,30 +493,99 @@ high and both clocks run at 4 ns. The kit's scan flops have an inverting
 output, so a chain of odd length gives its data out inverted. In functional
 mode each ``scan_out`` follows the last flop of its chain, so the top must not
 use it there. The ``clk`` chains differ in length between the grades, so the
-tester must use the lengths of the grade that it tests.
+tester must use the lengths of the grade that it tests. The unused spare flops
+are in no chain. A metal-only change that uses spare flops stitches them into
+one ``clk`` chain, which then grows by their count, and comes with its own
+chain list.
 
 =================================  ==================  ========  =======  ========
 chains                             grade (run)         domain    length   output
 =================================  ==================  ========  =======  ========
-1, 3, 5, 7, 9, 11 and 13           ``dms`` (r27)       clk       409      inverted
-0, 2, 4, 6, 8, 10, 12 and 14       ``dms`` (r27)       clk       408      as in
-0 to 2, 4 to 10, 12 to 14          ``dms_1200`` (r28)  clk       409      inverted
-3 and 11                           ``dms_1200`` (r28)  clk       408      as in
-15                                 both (r27, r28)     ring_clk  519      inverted
+1, 3, 5, 7, 9, 11 and 13           ``dms`` (r29)       clk       409      inverted
+0, 2, 4, 6, 8, 10, 12 and 14       ``dms`` (r29)       clk       408      as in
+0 to 2, 4 to 10, 12 to 14          ``dms_1200`` (r30)  clk       409      inverted
+3 and 11                           ``dms_1200`` (r30)  clk       408      as in
+15                                 both (r29, r30)     ring_clk  519      inverted
 =================================  ==================  ========  =======  ========
 
-The models leave the shift mode out. The top times it with the block's
-netlist and parasitics read flat into the chip's netlist (``dms.v`` and
+The models leave the shift mode out. The top times it with the block's netlist
+and parasitics read flat into the chip's netlist (``dms.v`` and
 ``dms_SS.spef``, read with ``read_spef -path`` for each instance), with its
 shift clocks at 4 ns, ``scan_en`` and ``test_mode`` held high, and the kit's
 libraries of one corner in each session, at SS and at FF. Sign-off times the
 shift mode against ``dms_shift.sdc``, which gives every port 2 ns outside the
 block on each side, so a top that keeps its scan wiring and tester paths
 inside these 2 ns needs no more from the block. The sign-off command gives the
-shift mode a setup slack of +691.6 ps at SS and a hold slack of +14.6 ps at FF
-in run r27, and +643.4 ps and +14.2 ps in run r28. The hold margin inside the
-block is thin in both modes, so flat timing at the top with the chip's clock
-tree is where it is confirmed.
+shift mode a setup slack of +691.5 ps at SS and a hold slack of +13.2 ps at FF
+in run r29, and +654.8 ps and +15.0 ps in run r30. The removal of the ring
+reset at its synchronizer keeps +27.1 ps at FF in r29 and +32.7 ps in r30. The
+hold margin inside the block is thin in both modes, so flat timing at the top
+with the chip's clock tree is where it is confirmed.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers of both grades hold groups of spare cells, so that a later
+change can be made in the metal and via masks alone, on the base layers of
+this release. Each group holds 22 LVT cells: two each of INVx2, NAND2x1,
+NOR2x1, XNOR2x1 and the scan flop SDFHx1, one each of BUFx2, BUFx4, BUFx8,
+AOI22x1, OAI22x1, XOR2x1, FAx1, the delay cells HB2xp67 and HB4xp67 and the
+clock gate ICGx1, and a tie high and a tie low of its own (physical design
+notes, Spare cells). The spares are in the netlist and the GDS with every
+input tied and every output open. They have no timing arc to a port and only
+add leakage, which the power figures above include.
+
+===================================================  =============  ==============
+figure                                               ``dms`` (r29)  ``dms_1200``
+                                                                    (r30)
+===================================================  =============  ==============
+groups                                               88             87
+spare cells                                          1,936          1,914
+of which spare flops                                 176            174
+placed cells, spares included                        34,534         37,128
+farthest register from a group                       21.3 um        21.1 um
+fewest groups within 40 um of a register of the      8              8
+reserved ranks
+===================================================  =============  ==============
+
+A metal-only change can:
+
+* change the function of the ranks that the next change is expected to touch
+  (``u_vresample`` s10 and s11, ``u_motion`` s15 to s17) by about the size
+  planned for it, since every register of these ranks has at least 8 groups
+  within 40 um.
+* add a buffer or delay cell beside any register of the block, for drive or
+  for hold, since every register lies within 25 um of a group.
+* add register bits with spare flops, each clocked from the leaf of its
+  rank's clock gate, or through its group's clock gate and BUFx8, and
+  stitched into a ``clk`` chain.
+
+It cannot:
+
+* use a cell that the groups do not hold, another drive strength or another
+  Vt, or more spares than lie near the logic that it changes.
+* move, resize, add or remove a cell.
+* change a pin, the pin order or the outline, which its sign-off holds frozen
+  with the base layers.
+
+The abstract, the pins and the supply straps of a changed block therefore stay
+as handed off, while its GDS, netlist, parasitics and timing models change,
+and a change that uses spare flops lengthens one ``clk`` chain.
+
+Each grade's hand-off GDS is streamed from the final DEF of its run, whose
+SHA-256 is recorded in ``runs/base_checksums.tsv``. ``make eco`` stops when
+the base of a change has another checksum, unless the change is run as not
+proven, and the sign-off report of a run lists the checksum of the DEF that it
+signed off. The start of a change can therefore be checked against the GDS
+that the chip took. The GDS's own checksum differs between two streams of the
+same DEF, because a GDS holds the time it was written.
+
+==================  ================================================================
+grade (run)         SHA-256 of ``final/dms.def``
+==================  ================================================================
+``dms`` (r29)       27fee0653fe93f241f997fc5ae3f2d7b6c8a1f6aad16937991293d076b49af16
+``dms_1200`` (r30)  2a3a385fd56c0ef08ff7df94804813e2f09c9a4c8b410add0bd8261bb1935ebd
+==================  ================================================================
 
 Reference model
 ---------------
@@ -566,7 +646,7 @@ Checks of the views
 
 ``make handoff`` runs the checks below on every run, and each check must also
 fail on a bad copy of its view. Once the layout exists, the whole target takes
-about 80 s.
+about 100 s (runs r29 and r30).
 
 ===========  ================================================  ===================================
 view         compared                                          bad copy that must fail
@@ -607,16 +687,16 @@ every output group and of ``out_valid``, ``out_r[0]`` and ``ring_sdo``, and
 the earliest and latest insertion delay of both clocks, 32 figures at each
 corner. The tolerance is 3 ps. A model differs from the routed block only
 where the top's slew or load falls between the points of its tables, which at
-the specification's driver and load gave at most 0.62 ps in run r27 and
-0.61 ps in run r28, both on the latest ``clk`` insertion delay at SS. Leaving
-out the 5% derates moved a clock to output by 18 ps or more at SS and 9.6 ps
-or more at FF in the views before release 1.1, which runs r27 and r28 do not
-measure. The FF model read at SS moves every figure but one by 4.5 ps or more
-in r27 and by 5.0 ps or more in r28. The exception is the setup of
-``in_px[39]`` in r27 (0.2 ps) and of ``ring_sdi`` in r28 (0.9 ps). A model of
-the wrong corner therefore still fails on nearly every figure, while
-interpolation stays below 1 ps, and the 3 ps tolerance stays below the 8 ps
-hold uncertainty.
+the specification's driver and load gave at most 0.66 ps in run r29, on the
+latest ``clk`` insertion delay at SS, and 1.21 ps in run r30, on the earliest
+clock to output of ``out_valid`` at SS. Leaving out the 5% derates moved a
+clock to output by 18 ps or more at SS and 9.6 ps or more at FF in the views
+before release 1.1, which runs r29 and r30 do not measure. The FF model read
+at SS moves every figure by 6.6 ps or more in r30, and every figure but two by
+5.3 ps or more in r29. The two are the setup of ``ring_sdi`` (0.5 ps) and of
+``scan_in`` (3.2 ps). A model of the wrong corner therefore still fails on
+nearly every figure, while interpolation stays at 1.2 ps or less, and the
+3 ps tolerance stays below the 8 ps hold uncertainty.
 
 Signal wires are taken along their centre lines and supply wires with their
 width. Not compared: the obstructions on the cut layers, the supply pins'

@@ -84,16 +84,26 @@ clock crossing bound                            888.9     833.3
 * SRAM inputs: the macro needs 50 ps of setup and 50 ps of hold. Its clock is
   taken 50 ps ahead of the earliest register that drives its inputs at SS,
   which gives the read path that time and covers the hold (Clock structure).
-  At FF the lead shrinks to about 28 ps, so those launch registers stay LVT
-  (review finding R10).
+  At FF the clock comes only 29.8 ps ahead at the least in run r29
+  (``dms``) and 15.1 ps in run r30 (``dms_1200``), so those launch registers
+  stay LVT (review finding R10).
 * Resets and crossings: the release of ``rst_n`` is bounded by half a core
   period, rounded to the ps, and each crossing into a synchronizer or the
   staging registers by one core period.
 * Ring: 5 ns of the 10 ns ring period lie outside on each ring port.
 * Hold: repair behind the tree keeps 14 ps (``HOLD_MARGIN``) and the routed
-  ECO 13 ps (``ECO_HOLD_MARGIN``), so that routed hold at FF stays at 10 ps
-  or more, because flat timing of the chip reads hold inside a block a few ps
-  worse than the block alone.
+  repair 13 ps (``ECO_HOLD_MARGIN``), so that routed hold at FF stays at
+  10 ps or more, because flat timing of the chip reads hold inside a block a
+  few ps worse than the block alone. Sign-off reads 13.2 ps in run r29 and
+  15.0 ps in run r30.
+
+The routed repair times on the parasitics that OpenROAD extracts from the
+filled layout's DEF with the platform's rules and via resistances, as
+sign-off does. The flow's own extraction, which the stages before it use, read
+16% less coupling on the clock wire from the trunk down to the spine of
+channel 6 (the second fused pair's) than sign-off, and 21.4 ps of hold at FF
+on a path behind it where sign-off read 8.0 ps, below the 10 ps that the
+margin is meant to keep.
 
 Clock structure
 ---------------
@@ -132,7 +142,7 @@ lower lengths. The root, trunk and spine buffers stand midway between the
 nearest VDD and VSS straps of M9, found from the supply nets, because a
 BUFx16f draws its current through one rail row: 2.5 um from its VSS strap in
 the east strip it raised the VSS drop to 3.18% (run r20), and midway between
-the straps the drop is 2.65% at most (runs r27 and r28).
+the straps the drop is 2.09% at most (runs r29 and r30).
 
 Each of the 14 clock gates of ``clk`` is copied so that every tap that holds
 its registers has a gate of its own for every leaf buffer. A copy takes the
@@ -154,6 +164,23 @@ gated and ungated registers see the same stages, so that a clock gate does not
 set its registers apart from their neighbours. A deep common point and a short
 insertion keep the skew that setup timing sees small.
 
+The project's clock report (``make check-clocks``) gives these figures of the
+routed layouts at SS, as late arrivals with the 5% derate. The skew between
+units is taken on the worst setup path of each pair of units, less the
+pessimism removal:
+
+============================================  =============  ==============
+clock report at SS (ps)                       ``dms`` (r29)  ``dms_1200``
+                                                             (r30)
+============================================  =============  ==============
+``clk`` mean insertion                        290.1          304.0
+``clk`` spread over all registers             41.2           37.6
+largest ``clk`` spread within a region        36.6 (east)    35.5 (motion)
+largest skew between units (aim 25)           50.9           59.4
+``ring_clk`` mean insertion                   291.0          251.7
+``ring_clk`` spread                           30.4           13.3
+============================================  =============  ==============
+
 Once the structure stands, the registers of every gate-level cell are timed
 at SS. A cell whose registers' mean arrival lies more than
 ``CTS_BALANCE_TOLERANCE`` (10 ps) ahead of the latest cell's gets delay
@@ -169,10 +196,10 @@ net of the spine of its channel (its spine buffer or a delay buffer ahead of
 a gate copy) that brings the SRAM clock closest to ``MACRO_CLOCK_LEAD`` (50
 ps) ahead of the earliest of the macro's launch registers at SS. The lead
 counts from the earliest register and not from their mean, because the hold
-at the SRAM inputs is set by the register with the least lead, and at FF the
-lead is only about 56% of its SS value. The lead meets the SRAM's hold on its
-520 inputs without hold cells. Every stage after the tree fails if a launch
-register is SLVT.
+at the SRAM inputs is set by the register with the least lead, and at FF a
+macro's least lead is only 40 to 75% of its SS value (runs r29 and r30). The
+lead meets the SRAM's hold on its 520 inputs without hold cells. Every stage
+after the tree fails if a launch register is SLVT.
 
 ``ring_clk`` has its own small structure. Its eight ungated registers hang on
 one BUFx4 at their centroid, as the core's ungated registers do, and the tree
@@ -182,8 +209,169 @@ of ``CTS_CLUSTER_SIZE`` (20) within ``CTS_CLUSTER_DIAMETER`` (30 um) and a
 skew bound of ``CTS_MAX_SKEW`` (30 ps). The builder balances none of these
 nets against another, so the same matched delay as the core's then brings the
 four gate-level cells of the ring toward the latest one. Its last round found
-them within 10.8 ps of the latest in run r27 and 16.0 ps in run r28. The
+them within 14.2 ps of each other in run r29 and 9.5 ps in run r30. The
 ring's port registers must lie within 200 ps of each other in shift mode.
 Without the matched cell the ungated ones hung straight on the root, about
 160 ps ahead of the gated ones at SS (runs r22 and r23). With it the ring's
-port register skew at SS is 11.0 ps in run r27 and 11.8 ps in run r28.
+port register skew at SS in shift mode is 12.2 ps in run r29 and 7.7 ps in
+run r30.
+
+The ring's registers lie further south in the motion channel than in release
+1.1 (mean y 107 um in run r29 against 123 um in run r27), among the reserve
+groups of ``u_motion`` (Spare cells). The builder's tree to them is longer.
+Its latest gate-level branch arrives at 316 ps at SS against 248 ps in r27,
+and the balance rounds bring the other three up to it. The mean ``ring_clk``
+insertion at SS in the clock report rose from 230.2 ps in r27 to 291.0 ps in
+r29, next to 290.1 ps of ``clk``.
+
+Spare cells
+-----------
+
+The base layers of both grades hold groups of spare cells, so that a change
+after release can be made by rewiring them in the metal and via masks alone.
+Each group holds 22 LVT cells in a few neighbouring rows:
+
+=======================  =========  ===============================================
+cells                    per group  use
+=======================  =========  ===============================================
+INVx2                    2          polarity of a changed signal
+BUFx2, BUFx4, BUFx8      1 each     drive and split loads, and the BUFx8 as the leaf
+                                    buffer of the group's flops
+NAND2x1, NOR2x1          2 each     plain logic
+AOI22x1, OAI22x1         1 each     two-way selects and and-or terms
+XNOR2x1, XOR2x1          2, 1       compares, sums and parity
+FAx1                     1          one bit of an adder in the arithmetic ranks
+HB2xp67, HB4xp67         1 each     hold delay
+SDFHx1                   2          added register bits, the base's scan flop, so
+                                    they can join a chain
+ICGx1                    1          copy of a clock gate for the group's flops
+TIEHIx1, TIELOx1         1 each     the group's own tie nets
+=======================  =========  ===============================================
+
+Every spare is LVT, the base Vt of the netlist, because a metal-only change
+cannot swap a Vt and an unused spare leaks for the life of the part. The gate
+mix follows what a change of a few bits in a datapath rank takes, and the
+delay cells and buffers what a timing fix takes.
+
+Every input of a spare is held on one of its group's tie nets, and every
+output is open. The flops and the clock gate have all their inputs low (clock,
+data, scan input, scan enable and gate enable), so they never toggle and no
+clock net reaches them. The other cells have every input high. Each group
+has its own ties, so a change frees an input by moving it off a short net
+inside the group, and no tie net leaves its group. The spares are fixed, the
+combinational ones, the ties and the tie nets are ``dont_touch``, and each
+stands at least 3 sites (``SPARE_CLEARANCE_SITES``) from the ends of its row
+and from taps and end caps, which leaves room for the pin vias of a later
+change.
+
+The spares stage (``flow/spares.tcl``) runs after cloning, on the legalized
+global placement, because global placement leaves some registers in the gaps
+between the macros, which hold no rows. It finds its regions from the placed
+macros and rows (each strip and channel between macro columns, and the band
+above them), and the registers from their masters, leaving out the spares. It
+places groups in three steps:
+
+#. Base cover: groups evenly down the centre line of every strip and channel
+   and along the band, at least 4 to a strip or channel and 6 to the band, and
+   as many as keep every point of the region within 22 um
+   (``SPARE_COVER``). This gives 39 groups.
+#. Top-up: a register still further than 22 um from a group gets one on its
+   region's centre line beside it.
+#. Reserve: every register of the ranks that the next functional change is
+   expected to touch (``u_vresample`` s10 and s11, ``u_motion`` s15 to s17)
+   must have 8 groups within 36 um. Spots every 2 um along the regions' centre
+   lines are tried, and the one that serves the most registers still short
+   takes the next group, until none is short.
+
+The groups take room that global placement had given to logic, most of it in
+the narrow channels beside the reserved ranks, and legalization alone pushed
+cells there up to 50 um away. With the groups fixed, timing-driven global
+placement therefore goes on incrementally from the present places, followed by
+detailed placement, and the registers that it moves out of reach get further
+groups, in up to 4 rounds (``SPARE_ROUNDS``). The stage aims at 22 and 36 um
+where the spare report holds 25 and 40 um, since repair and legalization
+still move the registers after it.
+
+===============================  =============  ==============
+figure                           ``dms`` (r29)  ``dms_1200``
+                                                (r30)
+===============================  =============  ==============
+groups after the base cover      39             39
+groups after the reserve         68             76
+groups after the rounds          88             87
+spare cells                      1,936          1,914
+farthest register from a group   21.3 um        21.1 um
+fewest groups within 40 um of a  8              8
+reserved register
+placed cells                     34,534         37,128
+placed cells without the spares  32,598         35,214
+utilization                      69.53%         71.61%
+utilization without the spares   65.96%         68.09%
+SLVT share                       8.70%          10.61%
+SLVT share without the spares    9.22%          11.19%
+===============================  =============  ==============
+
+The utilization here is the spare report's, the routed cells (tree, repair and
+hold buffers included) over the placeable area of the plan's regions,
+7,636.5 um2. It is not the 53% of the outline, which counts the netlist before
+placement.
+
+The plan estimated about 55 groups, and the reserve rule is what sets the
+count. The registers of the reserved ranks lie down the channel of raw 1, down
+the motion channel and along the band above them. Between the halos the rows
+of a pair channel are 2.35 um wide and those of the motion channel 7.1 um, so
+a channel is nearly a line. The groups within 36 um of a register there lie on
+about 72 um of it, and 8 of them need a group about every 9 um along the
+stretch that holds the ranks. The rounds of placement then move registers away
+from their groups, which adds 20 groups in r29 and 11 in r30.
+
+Each later step leaves the spares alone:
+
+* Cloning runs before the spares exist, so it never copies one.
+* Scan stitching skips every instance named ``spare_`` (``SPARE_PREFIX``), and
+  the scan check balances the chains on the base's flops only.
+* The clock tree finds its registers by tracing the clock nets, and no clock
+  net reaches a spare flop.
+* Repair and Vt swaps leave the combinational spares, which are
+  ``dont_touch``, and find no timed path through a spare flop, whose clock is
+  tied low.
+* Fill only fills the gaps between cells.
+
+``make check-spares`` checks the groups' content, ties and placement, the
+cover (every register within 25 um of a group) and the reserve (8 groups
+within 40 um of every register of the five ranks) on any placed or routed
+stage, and must fail on a copy with an open spare input and on one with a
+spare on the clock net. CI runs it on the detailed placement of both grades
+and the sign-off's own checks on the routed layout. ``make spare-map`` draws
+the groups over the placement.
+
+Metal-only changes
+------------------
+
+``make eco ECO=NAME`` applies a change list (``eco/NAME/``) to a copy of a
+grade's routed base. The stage starts only from the base whose final DEF has
+the SHA-256 recorded for the grade in ``runs/base_checksums.tsv``
+(``ECO_BASE_CHECK=no`` lets a trial start from another, marked as not proven).
+It lifts ``dont_touch`` only from the spares that the list names, rewires them
+and routes only the nets whose pins changed, and it mends a router marker by
+routing its nets again, never by moving a cell. A used spare flop is clocked
+from the leaf net of its rank's clock gate nearest to it, so that it sees the
+clock with its neighbours, or through the group's ``ICGx1`` and ``BUFx8``
+where no such leaf lies within 25 um. It is stitched into the link of a
+``clk`` chain where it adds the least wire. The stage compares every cell's
+master, place, orientation and status with the start and stops if one differs.
+The list's format and the outputs are in ``eco/README.rst``.
+
+The stage times the base and the change on the same extraction, and make
+extracts the result again with sign-off's extractor for the own checks
+(``make eco-checks``). Sign-off of a change uses ``signoff/dms_eco.toml`` or
+``signoff/dms_1200_eco.toml``, which freeze the base layers, pins, pin order
+and outline against the start and allow no cell added, removed, resized or
+moved.
+
+The scratch change (``eco/scratch/``) proved the stage on the ``dms`` base of
+run r29 in run r33, which is not released. A spare BUFx8 takes three of the
+six loads of a net, and a spare HB4xp67 in front of the D pin of
+``u_raw_lines.s7_forward_word0[11]`` raises its hold at FF from 20.0 to
+59.2 ps. Its sign-off configuration also keeps ``logic`` frozen, and the
+frozen check and the own checks passed.

@@ -76,7 +76,8 @@ or a dont_touch cell that is not a spare.
 ``clock`` hangs the flop on the leaf net of its rank's clock gate nearest to it, within
 ``ECO_CLOCK_REACH`` (25 um). Every register of the core clock lies five cells below the root, and
 each copy of a clock gate drives one leaf buffer, so a flop on a gate's own output would be clocked
-about 45 ps early at SS and 25 ps early at FF, more than the 22.5 ps of hold into the SRAMs at FF.
+about 45 ps early at SS and 25 ps early at FF, more than the
+16.1 ps (``dms``, r29) and 22.5 ps (``dms_1200``, r30) of hold into the SRAMs at FF.
 A flop whose output reaches an SRAM takes the leaf of that SRAM's earliest launch register instead.
 With no leaf of the gate within reach, the group's ``ICGx1`` copies the nearest copy of the gate
 (its clock net behind the delay buffers, its enable and test enable) and drives the group's

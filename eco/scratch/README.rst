@@ -23,8 +23,9 @@ new base with::
 
    make eco-select ECO=scratch [ECO_BASE_DIR=FOLDER]
    make eco ECO=scratch [ECO_BASE_DIR=FOLDER]
-   signoff run signoff/dms_eco_scratch.toml --only frozen,equiv,slack,routing -D root=FOLDER
+   signoff run signoff/dms_eco_scratch.toml --only frozen,equiv,rtl,slack,corners,electrical,routing,drc,lvs
 
-On the development base the buffer was ``spare_36_BUFx8_0`` on ``_13345_`` (12 loads, 585.6 ps of
-setup slack), and the delay cell ``spare_17_HB2xp67_0`` in front of
-``u_fused_lines.delayed_column[12][3]`` (21.3 ps of hold at FF, 760.1 ps of setup).
+On the ``dms`` base of run r29 the buffer is ``spare_52_BUFx8_0`` on ``_13909_`` (6 loads, 589.0
+ps of setup slack, three loads moved), and the delay cell ``spare_04_HB4xp67_0`` in front of
+``u_raw_lines.s7_forward_word0[11]`` (20.0 ps of hold at FF, 720.4 ps of setup). The run is r33
+in runs/.
