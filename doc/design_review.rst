@@ -9,7 +9,10 @@ keeps a ring reset from loading a mix of values into the staging registers
 (the holding registers are no longer cleared, and the core reads their full
 mark through a synchronizer of its own), added R14. The plan of the 1.2 GHz
 speed grade and its clock structure was read on the same terms and added S1
-to S3, and the findings on release 1.0 as handed off are V1 to V6. Each
+to S3, and the findings on release 1.0 as handed off are V1 to V6. The
+findings on release 1.1 as handed off are E1 to E3, and the plan of the
+ECO-ready base layers of release 1.2 was read on the same terms and added T1
+to T5. Each
 finding below gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run
 or layout run that covers it. Runs are the testbench's
@@ -264,3 +267,93 @@ or layout run that covers it. Runs are the testbench's
      - Minor
      - Each release is named by its commit; no tag is named.
      - README and release notes
+   * - E1
+     - Release 1.1 holds no spare cells, so once its base layers are taped
+       out no change of function or timing can be made on metal alone, and
+       any fix re-spins every mask.
+     - Serious
+     - Both grades' base layers hold spare groups (doc/physical.rst, Spare
+       cells), and a metal-only ECO stage works on the routed base
+       (eco/README.rst), proven on a scratch patch that keeps the function.
+     - r29 and r30 (spare report), r31 and r32 (release), r33 (scratch ECO)
+   * - E2
+     - The plan's clock aims (mean insertion 250 ps, spread 25 ps in a
+       region, launch-late skew 25 ps between units) are still missed in both
+       grades of release 1.1.
+     - Minor
+     - No fix in release 1.2. The delay buffers that match each branch to
+       the latest one set the mean insertion, and the 5% derate below the
+       common point gives most of the skew. Setup is met by Vt, size and
+       placement, as the plan allows, and the clock report of each grade
+       gives the figures (290.1 and 304.0 ps mean, 36.6 and 35.5 ps in a
+       region, 50.9 and 59.4 ps between units).
+     - ``make check-clocks`` on r29 and r30
+   * - E3
+     - The block took up to 2.65% of a rail's 3% static drop (VSS of
+       ``dms``), which leaves about 0.35% for the chip grid, whose drop adds
+       to the block's.
+     - Minor
+     - The worst rail is now 1.92% (``dms``) and 2.09% (``dms_1200``), which
+       leaves the chip grid at least 0.91% of each rail. The integration
+       notes give the block's share per grade and rail.
+     - the sign-off IR check of r29 and r30
+   * - T1
+     - At 2% of placed cells the 25 um cover takes every group, and within 40
+       um of a motion register lie 3 to 6 groups (39 to 78 logic cells)
+       against a next change of about 100 gates and 8 flops in the
+       resampler's and motion detector's ranks. The plan also put the
+       resampler in the motion channel, where it sits in the raw channels.
+     - Serious
+     - At least four groups down each channel and strip, about six along the
+       band, and a reserve so that at least eight groups lie within 40 um of
+       every register of u_vresample s10 and s11 and u_motion s15 to s17. The
+       stage finds the ranks by name wherever placement put them (raw 1 and
+       motion channels and the band), and needs 88 and 87 groups rather than
+       the plan's 55, because the reserve in 2.35 um wide channels needs a
+       group about every 9 um.
+     - ``make check-spares`` on r29, r30 and CI's placement
+   * - T2
+     - A used spare flop hung on a gate copy's output launches about 25 ps
+       early at FF, past the hold into the SRAMs and the 10 ps kept for the
+       chip.
+     - Serious
+     - The ECO stage clocks a used spare flop from the leaf net of its rank's
+       gate copy nearest to it, or for an SRAM launch register from the leaf
+       of that SRAM's earliest launch register, and otherwise from a spare
+       gate on the gate copy's clock input driving the group's x8 buffer. Its
+       report gives each used flop's clock arrival against its rank's and the
+       hold into the SRAMs at FF.
+     - The stage's own trial with two spare flops on the development base
+       (not released); the scratch patch r33 uses no flop
+   * - T3
+     - A used flop in the settings unit beside the ring would take the ring's
+       chain 15, whose clock differs at FF by about 38 ps, and no group held a
+       delay cell for the hold of the joined link.
+     - Minor
+     - Used flops are stitched as one run into the nearest chain of their own
+       clock, never the ring's, and each group holds two delay cells for the
+       ends of the run.
+     - A trial of the stage with two spare flops on a development base,
+       stitched into chain 2 with a delay cell at the far end (not released);
+       the scratch patch r33 uses no flop, and its scan shift covers the
+       unchanged chains only
+   * - T4
+     - A V1 marker at a newly joined spare pin is mended in the flow by moving
+       the cell, which a metal-only change forbids, and the deck checks about
+       a fifth of the windows per draw.
+     - Minor
+     - Groups stand at least three sites clear of row ends, taps and end
+       caps. The ECO stage mends markers by routing the marked nets again and
+       stops if a cell moved. Each ECO is judged by the whole-block DRC check
+       with further draws recorded.
+     - r33 (frozen check, router markers, DRC draws)
+   * - T5
+     - The stage report finds endpoints by unit and rank name, so a register
+       that keeps its spare name goes unreported, and cutting a tie on a
+       dont_touch spare stops the edit.
+     - Minor
+     - A name map with each patch lets the stage, clock and spare reports
+       find used spares as their RTL registers. The ECO stage lifts
+       dont_touch from the spares that it uses only, and spare flops never
+       carry it.
+     - r33 (stage and spare reports with the name map)
