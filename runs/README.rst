@@ -353,6 +353,96 @@ the table.
      - 0
      - 32,938
      - 48,644
+   * - trial A (dms, spares legalized only)
+     - eccb6a9*
+     - detailed placement
+     - -273.3
+     - -908.1
+     - +3.7
+     - not routed
+     - not routed
+     - 24,104
+     - 48,644
+   * - trial B (dms, spares before cloning)
+     - eccb6a9*
+     - detailed placement
+     - +17.1
+     - 0
+     - +3.1
+     - not routed
+     - not routed
+     - 23,749
+     - 48,644
+   * - trial C (dms, one placement round)
+     - eccb6a9*
+     - GDS
+     - -282.2 placed, +54.5 routed
+     - 0
+     - +14.7
+     - none short
+     - not judged
+     - 34,034
+     - 48,644
+   * - r29a (dms, spares, repair on the flow's extraction)
+     - eccb6a9
+     - GDS, whole sign-off, record fails
+     - +84.3
+     - 0
+     - +7.9
+     - none short
+     - 0
+     - 33,329
+     - 48,644
+   * - r29 (dms, spares)
+     - 9b99f06
+     - GDS, whole sign-off, record fails
+     - +84.3
+     - 0
+     - +13.2
+     - none short
+     - 0
+     - 34,534
+     - 48,644
+   * - r30 (dms_1200, spares)
+     - 9b99f06
+     - GDS, whole sign-off, record fails
+     - +53.5
+     - 0
+     - +15.0
+     - none short
+     - 0
+     - 37,128
+     - 48,644
+   * - r31 (dms, release 1.2)
+     - 9040b92
+     - GDS, whole sign-off, SIGNOFF PASS, --release PASS
+     - +84.3
+     - 0
+     - +13.2
+     - none short
+     - 0
+     - 34,534
+     - 48,644
+   * - r32 (dms_1200, release 1.2)
+     - 9040b92
+     - GDS, whole sign-off, SIGNOFF PASS, --release PASS
+     - +53.5
+     - 0
+     - +15.0
+     - none short
+     - 0
+     - 37,128
+     - 48,644
+   * - r33 (dms, scratch ECO on the base of r29 and r31)
+     - f65e83f
+     - metal-only ECO, sign-off --only
+     - +84.3
+     - 0
+     - +13.2
+     - none short
+     - 0
+     - 34,534
+     - 48,644
 
 Records
 -------
@@ -390,6 +480,15 @@ Records
 * r25_r28_release.rst: the cause of r22's failure and the cloning rule that
   mends it (r25), the ring clock's matched cell (r26), and the release runs
   of both grades, r27 and r28.
-* cloning.rst and stage_report.txt: written by ``make clone-record`` and
-  ``make check-stages`` with ``RECORD=1`` on run r27 (grade ``dms``).
-* dms_1200/cloning.rst and dms_1200/stage_report.txt: the same for run r28.
+* r29_r33_spares.rst: the spare groups (trials A to C), the extraction that
+  the routed repair now times on (r29a), the base layers of release 1.2 (r29,
+  r30), their release builds (r31, r32) and the scratch ECO (r33). Trials
+  marked with an asterisk ran on working copies of that commit with the
+  stage as the record describes.
+* base_checksums.tsv: the SHA-256 of each grade's final DEF, which the ECO
+  stage checks.
+* cloning.rst, stage_report.txt and spare_report.txt: written by ``make
+  clone-record``, ``make check-stages`` and ``make check-spares`` with
+  ``RECORD=1`` on run r31 (grade ``dms``).
+* dms_1200/cloning.rst, dms_1200/stage_report.txt and
+  dms_1200/spare_report.txt: the same for run r32.
