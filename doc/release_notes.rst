@@ -1,6 +1,89 @@
 Release notes
 =============
 
+Version 1.2
+-----------
+
+Landrail-DMS 1.2 rebuilds the base layers of both speed grades with spare
+cells, so that the next change of function or timing can be made on the metal
+and via masks alone, and adds the metal-only ECO stage that makes such a
+change. The RTL, top ``dms``, ``N_GREEN`` = 9, ports, pin places, frozen
+outline (270.108 x 180.090 um), latency (31 cycles), throughput (one pixel per
+cycle), constraints and clock structure are those of release 1.1. Release 1.2
+is commit 9040b92, and both grades are signed off from it, each built from a
+clean checkout with ``make signoff SIGNOFF_FLAGS=--record`` and then judged
+again with ``signoff run --release`` on the same layout.
+
+* ``dms``: run r31 ended SIGNOFF PASS with 28 checks passed, and the own
+  checks (the spare report among them) and ``make handoff`` passed on the same
+  layout. ``signoff run --release`` on the same layout also ended SIGNOFF PASS
+  with 29 checks passed, the record check among them.
+* ``dms_1200``: run r32 ended SIGNOFF PASS with 28 checks passed, and the own
+  checks and ``make handoff`` passed on the same layout. ``signoff run --release`` on the same layout also ended SIGNOFF PASS
+  with 29 checks passed, the record check among them.
+
+The final DEF of r31 and r32 is byte for byte that of the first builds r29 and
+r30, and its SHA-256 stands in runs/base_checksums.tsv, where the ECO stage
+checks the start of every change.
+
+=====================================  ======================  ==============  ==============
+target                                 limit                   dms, r31        dms_1200, r32
+=====================================  ======================  ==============  ==============
+setup, func, SS with 5% OCV            no negative slack       +84.3 ps        +53.5 ps
+hold, func, FF                         10 ps kept for chip     +13.2 ps        +15.0 ps
+setup and hold, shift                  no negative slack       +691.5/+13.2    +654.8/+15.0
+static IR drop, VDD / VSS (estimate)   at most 3% per rail     1.70 / 1.92%    2.09 / 1.99%
+power on the workload (estimate)       none                    79.6 mW         85.3 mW
+SLVT share, spares counted             at most 28%             8.70%           10.61%
+stage spread after routing             222.2 / 208.3 ps        122.4 ps        107.7 ps
+placed cells, spares counted           at most 56,000          34,534          37,128
+placed cells without spares                                    32,598          35,214
+spare groups and cells                 plan: about 55 groups   88, 1,936       87, 1,914
+register to the nearest group          at most 25 um           21.3 um         21.1 um
+groups within 40 um of the reserved    at least 8              8               8
+ranks
+hold into the SRAMs at FF              no negative slack       +16.1 ps        +22.5 ps
+=====================================  ======================  ==============  ==============
+
+Changes
+~~~~~~~
+
+* A stage after cloning (``flow/spares.tcl``) places groups of 22 LVT spare
+  cells by query down every channel and strip, along the band and beside the
+  ranks of the next expected change (``u_vresample`` s10 and s11,
+  ``u_motion`` s15 to s17), fixed and clear of row ends and taps, with every
+  input on the group's own ties, every output open and the combinational
+  spares ``dont_touch``. Placement goes on around the groups in rounds until
+  no register is out of reach.
+* Stitching and the scan check leave unused spare flops out, and the placed
+  design check of CI accepts them unclocked only on their own tie.
+* The routed repair of the flow times on the extraction that sign-off runs
+  (openroad, with the platform's via resistances). The flow's own extraction
+  read 13.4 ps more hold at FF than sign-off on one path (run r29a).
+* ``make eco ECO=NAME`` applies a metal-only change from eco/NAME/ to a copy
+  of the routed base, after checking the base's checksum (eco/README.rst).
+  Its sign-off configurations (``signoff/dms_eco.toml``,
+  ``signoff/dms_1200_eco.toml``) freeze base layers, pins, pin order and
+  outline against the base.
+* The spare report (``make check-spares``) runs in CI and in
+  ``make signoff``. The stage and clock reports read a change's name map.
+
+The scratch change of eco/scratch/ (a spare buffer and a spare delay cell,
+keeping the function) proved the stage on the ``dms`` base as run r33: the
+frozen check, keeping logic as well, read no cell added, removed, resized or
+moved, and equivalence, the RTL comparison, timing, routing, three DRC draws
+and LVS passed. It is not part of the release.
+
+Known limits
+~~~~~~~~~~~~
+
+The plan's clock aims are still missed (mean insertion 290.1 and 304.0 ps
+against 250, region spread 36.6 and 35.5 ps against 25, launch-late skew
+between units 50.9 and 59.4 ps against 25). The spare flop path of the ECO
+stage (leaf clock, spare gate, stitching) is tried on a development base only.
+Hold into the SRAMs of ``dms`` is 16.1 ps at FF. The open items of the README
+hold for this release.
+
 Version 1.1
 -----------
 
