@@ -62,7 +62,7 @@ Action         Second field           Third field
 ``drive``      output pin of a spare  new net
 ``move``       any input pin          net that the pin goes onto
 ``tie``        input pin of a spare   ``high`` or ``low``, the group's own tie net
-``clock``      spare flop             none
+``clock``      spare flop             none, or a register whose gate the flop takes
 ``scan``       spare flop             none
 =============  =====================  ===================================================
 
@@ -73,7 +73,7 @@ outputs open. The stage stops before any edit on an unknown action, instance, pi
 that is already used, a tie cell, a supply or tie net named as a design net, a new net that exists,
 or a dont_touch cell that is not a spare.
 
-``clock`` hangs the flop on the leaf net of its rank's clock gate nearest to it, within
+``clock`` hangs the flop on the leaf net of its clock gate nearest to it, within
 ``ECO_CLOCK_REACH`` (25 um). Every register of the core clock lies five cells below the root, and
 each copy of a clock gate drives one leaf buffer, so a flop on a gate's own output would be clocked
 about 45 ps early at SS and 25 ps early at FF, more than the
@@ -81,8 +81,11 @@ about 45 ps early at SS and 25 ps early at FF, more than the
 A flop whose output reaches an SRAM takes the leaf of that SRAM's earliest launch register instead.
 With no leaf of the gate within reach, the group's ``ICGx1`` copies the nearest copy of the gate
 (its clock net behind the delay buffers, its enable and test enable) and drives the group's
-``BUFx8`` as the leaf. The rank is read from the name map (``u_motion.s15_weight`` gives
-``u_motion.s15_*``), or the unit where no register of that rank exists.
+``BUFx8`` as the leaf. The gate is that of the register named in the line's third field, else
+that of the register that the name map says the flop serves, when it exists in the base (a copy
+must load when its original loads), else the gate that most of the flop's rank hangs on. The rank
+is read from the name map (``u_motion.s15_weight`` gives ``u_motion.s15_*``), or the unit where no
+register of that rank exists, and serves the report of clock arrivals.
 
 ``scan`` stitches all such flops as one run, latest clock first, into the link of a clock chain
 where they add the least wire. The ring's chain (15) takes none. The run takes the scan input of

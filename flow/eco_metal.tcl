@@ -182,6 +182,10 @@ foreach line [split [read $text] \n] {
     if {![dict exists $arity $action]} {
         error "$::env(ECO_CHANGES):$number: unknown action '$action'"
     }
+    if {$action eq "clock" && [llength $fields] == 3} {
+        lappend rows [list $number {*}$fields]
+        continue
+    }
     if {[llength $fields] != [dict get $arity $action]} {
         error "$::env(ECO_CHANGES):$number: $action takes [expr {[dict get $arity $action] - 1}] fields, tab-separated"
     }
@@ -488,17 +492,30 @@ foreach row $rows {
         continue
     }
 
-    set counts [dict create]
-    foreach register $registers {
-        set found [leaf_of $register]
-        if {$found ne ""} {
-            dict incr counts [family [lindex $found 2]]
+    # the gate is that of the register named on the line, else of the register that the flop
+    # copies, else the one that most of its rank hangs on; a copy on another gate of its rank would
+    # load while its original holds
+    set model [expr {[llength $row] > 3 ? [lindex $row 3] : $served}]
+    set own [$block findInst $model]
+    if {[llength $row] > 3 && $own eq "NULL"} {
+        error "$::env(ECO_CHANGES):$number: no register $model to take the clock of"
+    }
+    set gate ""
+    if {$own ne "NULL" && [leaf_of $own] ne ""} {
+        set gate [family [lindex [leaf_of $own] 2]]
+    } else {
+        set counts [dict create]
+        foreach register $registers {
+            set found [leaf_of $register]
+            if {$found ne ""} {
+                dict incr counts [family [lindex $found 2]]
+            }
         }
+        if {[dict size $counts] == 0} {
+            error "no register of $pattern hangs on a leaf of the clock tree"
+        }
+        set gate [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
     }
-    if {[dict size $counts] == 0} {
-        error "no register of $pattern hangs on a leaf of the clock tree"
-    }
-    set gate [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
     set best ""
     dict for {name leaf} $leaves {
         lassign $leaf net buffer cell kind
