@@ -323,8 +323,9 @@ or layout run that covers it. Runs are the testbench's
        gate on the gate copy's clock input driving the group's x8 buffer. Its
        report gives each used flop's clock arrival against its rank's and the
        hold into the SRAMs at FF.
-     - The stage's own trial with two spare flops on the development base
-       (not released); the scratch patch r33 uses no flop
+     - r34 (a spare flop copying a register, clocked from its original's
+       leaf, with its clock arrival against its rank's); the spare gate and
+       an SRAM launch register only on a development base
    * - T3
      - A used flop in the settings unit beside the ring would take the ring's
        chain 15, whose clock differs at FF by about 38 ps, and no group held a
@@ -333,10 +334,9 @@ or layout run that covers it. Runs are the testbench's
      - Used flops are stitched as one run into the nearest chain of their own
        clock, never the ring's, and each group holds two delay cells for the
        ends of the run.
-     - A trial of the stage with two spare flops on a development base,
-       stitched into chain 2 with a delay cell at the far end (not released);
-       the scratch patch r33 uses no flop, and its scan shift covers the
-       unchanged chains only
+     - r34 (one spare flop stitched into chain 7 with a spare delay cell
+       for the far link's hold, scan shift through all 16 chains); a run of
+       several flops only on a development base
    * - T4
      - A V1 marker at a newly joined spare pin is mended in the flow by moving
        the cell, which a metal-only change forbids, and the deck checks about
@@ -356,4 +356,4 @@ or layout run that covers it. Runs are the testbench's
        find used spares as their RTL registers. The ECO stage lifts
        dont_touch from the spares that it uses only, and spare flops never
        carry it.
-     - r33 (stage and spare reports with the name map)
+     - r33 and r34 (stage, clock and spare reports with the name map)

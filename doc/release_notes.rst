@@ -79,8 +79,11 @@ Known limits
 
 The plan's clock aims are still missed (mean insertion 290.1 and 304.0 ps
 against 250, region spread 36.6 and 35.5 ps against 25, launch-late skew
-between units 50.9 and 59.4 ps against 25). The spare flop path of the ECO
-stage (leaf clock, spare gate, stitching) is tried on a development base only.
+between units 50.9 and 59.4 ps against 25). After the release commit, a
+second scratch change with a spare flop (run r34) found the ECO stage
+clocking a copy from its rank's most common gate instead of its original's,
+which commit 487ad37 corrected; the spare gate and a run of several flops are
+tried on a development base only.
 Hold into the SRAMs of ``dms`` is 16.1 ps at FF. The open items of the README
 hold for this release.
 

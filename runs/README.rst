@@ -443,6 +443,16 @@ the table.
      - 0
      - 34,534
      - 48,644
+   * - r34 (dms, scratch ECO with a spare flop)
+     - 6b5bbe4
+     - metal-only ECO, sign-off --only
+     - +84.3
+     - 0
+     - +13.2
+     - none short
+     - 0
+     - 34,534
+     - 48,644
 
 Records
 -------
@@ -480,9 +490,10 @@ Records
 * r25_r28_release.rst: the cause of r22's failure and the cloning rule that
   mends it (r25), the ring clock's matched cell (r26), and the release runs
   of both grades, r27 and r28.
-* r29_r33_spares.rst: the spare groups (trials A to C), the extraction that
+* r29_r34_spares.rst: the spare groups (trials A to C), the extraction that
   the routed repair now times on (r29a), the base layers of release 1.2 (r29,
-  r30), their release builds (r31, r32) and the scratch ECO (r33). Trials
+  r30), their release builds (r31, r32) and the scratch ECOs (r33, and r34
+  with a spare flop). Trials
   marked with an asterisk ran on working copies of that commit with the
   stage as the record describes.
 * base_checksums.tsv: the SHA-256 of each grade's final DEF, which the ECO

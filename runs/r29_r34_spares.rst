@@ -1,4 +1,4 @@
-Runs r29 to r33: spare cells and the metal-only ECO stage
+Runs r29 to r34: spare cells and the metal-only ECO stage
 =========================================================
 
 Release 1.2 rebuilds both grades with spare groups in the base layers and adds
@@ -6,8 +6,9 @@ a metal-only ECO stage. The RTL, constraints, outline, pins and clock
 structure are those of release 1.1. Runs r29 (``dms``) and r30 (``dms_1200``)
 were built in the project folder at commit 9b99f06, whose flow equals the
 release commit's, and signed off there. Runs r31 and r32 are the release
-builds of the same grades from a clean checkout of the release commit, and r33
-is the scratch ECO on the ``dms`` base. Three trial placements came first.
+builds of the same grades from a clean checkout of the release commit, r33
+is the scratch ECO on the ``dms`` base, and r34 a second scratch ECO that uses
+a spare flop. Three trial placements came first.
 
 Placing the groups
 ------------------
@@ -219,9 +220,50 @@ draws (``--seed 2`` and ``--seed 3``) found nothing either. The own checks
 clock report, SRAM hold, scan shift, Vt mix and the spare report (2 of 1936
 spares in use).
 
-Not covered by r33: the patch uses no spare flop, so the clock join at a
-leaf, the spare gate, the stitching of a run into a chain and its hold cells
-were tried only on a development base (two flops stitched into chain 2, not
-released). The ECO configuration names the base's synthesized netlist for
-equivalence, so a functional change will need the patched RTL synthesized
-first.
+Scratch ECO with a spare flop, run r34
+--------------------------------------
+
+r33 uses no spare flop, so a second scratch change (eco/scratch_flop/, not
+released) makes ``spare_36_SDFHx1_0`` a copy of ``u_window.s24_active``: the
+same D net (its synchronous reset lies in that logic), two of its four loads,
+``clock`` and ``scan``. The first try took the leaf of
+``u_window.u_clock_gate.u_icg``, the gate that most of the rank
+``u_window.s24`` hangs on, while the original hangs on the matched buffer of
+the ungated registers, so the copy would have loaded only when the gate was
+open. The stage now takes the gate of the register that the flop copies
+(commit 487ad37). In the run the copy hangs on its original's leaf,
+``clock_free_5_3_0_leaf0_net``, 7.0 um away, and joined chain 7 ahead of
+position 279, where the far link's hold at FF of 8.0 ps took the group's
+``HB4xp67`` and rose to 49.5 ps::
+
+    flop                   rank                 corner     flop rank min rank mean rank max
+    spare_36_SDFHx1_0      u_window.s24_*           ss    292.7    284.2    294.9    309.3
+    spare_36_SDFHx1_0      u_window.s24_*           ff    176.3    169.7    179.5    190.5
+
+``signoff run signoff/dms_eco.toml -D eco=scratch_flop`` (the ECO
+configuration of the release, keeping base layers, pins, pin order and
+outline) with ``--only
+frozen,equiv,rtl,slack,corners,electrical,routing,drc,lvs,bench,placement,goals``
+passed all twelve checks (SIGNOFF PARTIAL, runs/r34_signoff_excerpt.txt)::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed        6651 of 6651 registers' next states proved
+    PASS  rtl          7 of 7 items passed        6731 of 6731 registers' clocks and edges proved
+    PASS  slack        45 of 45 items passed      setup +84.3 ps, hold +13.2 ps
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  goals        10 of 10 items passed
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=9
+
+``make eco-checks ECO=scratch_flop`` passed: the scan shift through 16 chains
+on the new chain list (chain 7 now 410 flops and no longer inverting), the
+stage and clock reports with the name map, the SRAM hold (16.1 ps) and the
+spare report (2 of 1936 spares in use).
+
+Not covered: a spare clock gate driving the group's leaf buffer (no leaf was
+out of reach), a spare flop launching into an SRAM, and a run of several
+flops; these were tried only on a development base before the release (two
+flops stitched into chain 2). The ECO configurations name the base's
+synthesized netlist for equivalence, so a functional change will need the
+patched RTL synthesized first. The stage's clock choice for a copy was
+corrected after the release commit; the base layers do not depend on it.

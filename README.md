@@ -24,8 +24,10 @@ it with spare cells in their base layers, so that the next change can be made
 on the metal and via masks alone. Each grade was built from a clean checkout
 of it, in a folder beside the project's, with `make signoff
 SIGNOFF_FLAGS=--record` (`GRADE=dms_1200` for the second), and then
-`signoff run --release` on the same layout. The commits after it add records
-and documents only.
+`signoff run --release` on the same layout. The commits after it add records,
+documents and a second scratch change, and one of them (487ad37) corrects the
+ECO stage's clock choice for a copied register, which no base layer depends
+on.
 
 * **`dms` (1.125 GHz)**: run r31 ended **SIGNOFF PASS** with 28 checks
   passed, among them the locked goals (latency 31 cycles, one pixel per cycle,
@@ -49,9 +51,13 @@ three loads of a net and a spare delay cell on a hold path, run r33, not
 released): the frozen check, keeping logic, base layers, pins, pin order and
 outline, read no cell added, removed, resized or moved, and equivalence, the
 RTL comparison, timing at both corners, routing, DRC (three draws) and LVS
-passed.
+passed. A second scratch change (run r34, after the release commit) made a
+spare flop a copy of a register, clocked from its original's leaf and
+stitched into scan chain 7, and passed the same checks with the release's ECO
+configuration (`signoff/dms_eco.toml`); it found the stage taking the wrong
+gate for a copy, which commit 487ad37 corrected.
 
-The records are in runs/ (runs/r29_r33_spares.rst for this release), the
+The records are in runs/ (runs/r29_r34_spares.rst for this release), the
 release notes in doc/release_notes.rst, the notes for chip integration in
 doc/integration.rst, the review findings with the runs that cover them in
 doc/design_review.rst (E1 to E3 on release 1.1, T1 to T5 on the plan of the
@@ -128,9 +134,9 @@ sign-off; the block's worst static drop down to 1.92% and 2.09% (E3).
   each branch to the latest one raise every branch to about 290 to 305 ps, and
   the 5% derate on that depth below the common point gives most of the skew.
   Setup is met by Vt, size and placement, as the plan allows.
-* **Spare flops in an ECO**: the scratch patch uses no spare flop, so the
-  clock join at a leaf, the spare gate, the stitching of a run and its hold
-  cells were tried only on a development base and are not proven on a release
+* **Spare flops in an ECO**: r34 proved one spare flop at a leaf and
+  stitched into a chain on the release base; the spare clock gate, an SRAM
+  launch register and a run of several flops were tried only on a development
   base. The ECO configurations compare with the base's synthesized netlist, so
   a functional change needs its patched RTL synthesized for the equivalence
   check first.
