@@ -324,8 +324,9 @@ or layout run that covers it. Runs are the testbench's
        report gives each used flop's clock arrival against its rank's and the
        hold into the SRAMs at FF.
      - r34 (a spare flop copying a register, clocked from its original's
-       leaf, with its clock arrival against its rank's); the spare gate and
-       an SRAM launch register only on a development base
+       leaf, with its clock arrival against its rank's) and r35 (the same
+       through a spare clock gate and the group's leaf buffer); an SRAM
+       launch register only on a development base
    * - T3
      - A used flop in the settings unit beside the ring would take the ring's
        chain 15, whose clock differs at FF by about 38 ps, and no group held a

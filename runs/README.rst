@@ -453,6 +453,16 @@ the table.
      - 0
      - 34,534
      - 48,644
+   * - r35 (dms, r34's change through a spare clock gate)
+     - c9f72ef
+     - metal-only ECO, sign-off --only
+     - +84.3
+     - 0
+     - +13.2
+     - none short
+     - 0
+     - 34,534
+     - 48,644
 
 Records
 -------
@@ -493,7 +503,7 @@ Records
 * r29_r34_spares.rst: the spare groups (trials A to C), the extraction that
   the routed repair now times on (r29a), the base layers of release 1.2 (r29,
   r30), their release builds (r31, r32) and the scratch ECOs (r33, and r34
-  with a spare flop). Trials
+  and r35 with a spare flop, at a leaf and through a spare clock gate). Trials
   marked with an asterisk ran on working copies of that commit with the
   stage as the record describes.
 * base_checksums.tsv: the SHA-256 of each grade's final DEF, which the ECO

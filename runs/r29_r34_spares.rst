@@ -220,8 +220,8 @@ draws (``--seed 2`` and ``--seed 3``) found nothing either. The own checks
 clock report, SRAM hold, scan shift, Vt mix and the spare report (2 of 1936
 spares in use).
 
-Scratch ECO with a spare flop, run r34
---------------------------------------
+Scratch ECO with a spare flop, runs r34 and r35
+----------------------------------------------
 
 r33 uses no spare flop, so a second scratch change (eco/scratch_flop/, not
 released) makes ``spare_36_SDFHx1_0`` a copy of ``u_window.s24_active``: the
@@ -260,10 +260,25 @@ on the new chain list (chain 7 now 410 flops and no longer inverting), the
 stage and clock reports with the name map, the SRAM hold (16.1 ps) and the
 spare report (2 of 1936 spares in use).
 
-Not covered: a spare clock gate driving the group's leaf buffer (no leaf was
-out of reach), a spare flop launching into an SRAM, and a run of several
-flops; these were tried only on a development base before the release (two
-flops stitched into chain 2). The ECO configurations name the base's
+Run r35 repeats the same change with ``ECO_CLOCK_REACH=1``, so that no leaf is
+within reach and the stage takes the group's spare clock gate
+(``spare_36_ICGx1_0``, its clock from the input of the matched buffer
+``clock_free_5_3_0``, its enable on the group's high tie) and the group's
+``BUFx8`` as the leaf::
+
+    make eco ECO=scratch_flop ECO_CLOCK_REACH=1 ECO_ROOT=build/eco_gate
+    spare_36_SDFHx1_0      u_window.s24_*           ss    287.7    284.2    295.0    309.3
+    spare_36_SDFHx1_0      u_window.s24_*           ff    171.7    169.7    179.5    190.5
+
+The far link's hold at FF was 1.2 ps before the group's ``HB4xp67`` and 41.5
+ps after. The same configuration with ``clocks`` added passed all thirteen
+checks (runs/r35_signoff_excerpt.txt), with no cell added, removed, resized
+or moved and eleven nets rerouted, and ``make eco-checks`` passed (4 of 1936
+spares in use).
+
+Not covered: a spare flop launching into an SRAM and a run of several flops;
+these were tried only on a development base before the release (two flops
+stitched into chain 2). The ECO configurations name the base's
 synthesized netlist for equivalence, so a functional change will need the
 patched RTL synthesized first. The stage's clock choice for a copy was
 corrected after the release commit; the base layers do not depend on it.

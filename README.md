@@ -54,8 +54,9 @@ RTL comparison, timing at both corners, routing, DRC (three draws) and LVS
 passed. A second scratch change (run r34, after the release commit) made a
 spare flop a copy of a register, clocked from its original's leaf and
 stitched into scan chain 7, and passed the same checks with the release's ECO
-configuration (`signoff/dms_eco.toml`); it found the stage taking the wrong
-gate for a copy, which commit 487ad37 corrected.
+configuration (`signoff/dms_eco.toml`), and again through a spare clock gate
+(r35); it found the stage taking the wrong gate for a copy, which commit
+487ad37 corrected.
 
 The records are in runs/ (runs/r29_r34_spares.rst for this release), the
 release notes in doc/release_notes.rst, the notes for chip integration in
@@ -134,10 +135,10 @@ sign-off; the block's worst static drop down to 1.92% and 2.09% (E3).
   each branch to the latest one raise every branch to about 290 to 305 ps, and
   the 5% derate on that depth below the common point gives most of the skew.
   Setup is met by Vt, size and placement, as the plan allows.
-* **Spare flops in an ECO**: r34 proved one spare flop at a leaf and
-  stitched into a chain on the release base; the spare clock gate, an SRAM
-  launch register and a run of several flops were tried only on a development
-  base. The ECO configurations compare with the base's synthesized netlist, so
+* **Spare flops in an ECO**: r34 and r35 proved one spare flop on the
+  release base, clocked at a leaf and through a spare clock gate, and
+  stitched into a chain; an SRAM launch register and a run of several flops
+  were tried only on a development base. The ECO configurations compare with the base's synthesized netlist, so
   a functional change needs its patched RTL synthesized for the equivalence
   check first.
 * **Spare count above the plan**: 88 and 87 groups instead of about 55,
