@@ -1,4 +1,4 @@
-Runs r29 to r34: spare cells and the metal-only ECO stage
+Runs r29 to r35: spare cells and the metal-only ECO stage
 =========================================================
 
 Release 1.2 rebuilds both grades with spare groups in the base layers and adds
@@ -221,7 +221,7 @@ clock report, SRAM hold, scan shift, Vt mix and the spare report (2 of 1936
 spares in use).
 
 Scratch ECO with a spare flop, runs r34 and r35
-----------------------------------------------
+-----------------------------------------------
 
 r33 uses no spare flop, so a second scratch change (eco/scratch_flop/, not
 released) makes ``spare_36_SDFHx1_0`` a copy of ``u_window.s24_active``: the
