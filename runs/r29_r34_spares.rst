@@ -114,9 +114,12 @@ south in the motion channel (mean y 107 against 123 um), among the reserve
 groups of ``u_motion``, so the tree builder's tree under the ring gate grew
 from 248 to 316 ps and the ring's balance raised the other ring branches to
 it. Hold into the SRAMs of ``dms`` fell to 16.1 ps at
-``u_fused_lines.u_pair1_odd`` (``wd_in[6]``), with its clock lead grown; it is
-the figure that a used spare flop launching into an SRAM must respect, and the
-ECO notes give it. Cells without spares grew by 2,276 in ``dms_1200`` and fell
+``u_fused_lines.u_pair1_odd`` (``wd_in[6]``): the path from
+``u_fused_lines.port[3].u_port.write_data[6]`` now holds 16.1 ps as placed,
+above the 14 ps that hold repair keeps, so it took no hold cell, where in r27
+it carried two (33.9 ps) and another input was the worst. It is the figure
+that a used spare flop launching into an SRAM must respect, and the ECO notes
+give it. Cells without spares grew by 2,276 in ``dms_1200`` and fell
 by 1,279 in ``dms``, from the repairs behind the tree. Both grades' worst
 VSS drop fell below release 1.1's 2.65%.
 

@@ -145,7 +145,9 @@ sign-off; the block's worst static drop down to 1.92% and 2.09% (E3).
   because the reserve rule needs a group about every 9 um in the 2.35 um wide
   channels, and placement moves registers away from the groups.
 * **Hold into the SRAMs** of `dms` fell to 16.1 ps at FF (22.5 ps in release
-  1.1), the figure that a used spare flop launching into an SRAM must respect.
+  1.1), because the worst input's path now meets the 14 ps of hold repair
+  without a hold cell; it is the figure that a used spare flop launching into
+  an SRAM must respect.
 * **Ring clock**: the ring's registers lie further south among the reserve
   groups of the motion channel, so its insertion rose to 291.0 ps (`dms`, from
   230.2 ps); its reset synchronizer's removal in shift mode at FF is +27.1 ps
