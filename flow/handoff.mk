@@ -3,12 +3,16 @@
 HANDOFF_ROOT := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 include $(HANDOFF_ROOT)/../tools/handoff.mk
 
-HANDOFF_DIR = $(GRADE_BUILD)/handoff
-HANDOFF_WORK = $(GRADE_BUILD)/handoff_work
+# a release made by a metal-only change takes its views from the change's layout and its model
+# from the patched copy, after make eco ECO=NAME; HANDOFF_ECO= gives the base's views
+HANDOFF_ECO ?= $(RELEASE_ECO)
+HANDOFF_DIR = $(GRADE_BUILD)/handoff$(if $(HANDOFF_ECO),_$(HANDOFF_ECO))
+HANDOFF_WORK = $(GRADE_BUILD)/handoff_work$(if $(HANDOFF_ECO),_$(HANDOFF_ECO))
+HANDOFF_PYTHON_MODEL = $(if $(HANDOFF_ECO),build/eco/$(HANDOFF_ECO)/)model/dms_model.py
 
 # the views come from the routed database; a trial on a placed stage takes estimated wires
 # and ideal clocks: make handoff-views HANDOFF_STAGE=build/flow/12_detail HANDOFF_WIRES=placed
-HANDOFF_STAGE ?= $(FLOW_DIR)/final/$(DESIGN_TOP)
+HANDOFF_STAGE ?= $(FLOW_DIR)/$(if $(HANDOFF_ECO),eco/$(HANDOFF_ECO),final)/$(DESIGN_TOP)
 HANDOFF_WIRES ?= routed
 HANDOFF_CORNERS = SS FF
 
@@ -19,7 +23,7 @@ HANDOFF_GDS = $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 
 .PHONY: handoff handoff-views handoff-check handoff-clean
 
-handoff: handoff-check $(HANDOFF_GDS)
+handoff: handoff-check $(HANDOFF_GDS) $(HANDOFF_DIR)/dms_model.py
 	@test -s $(HANDOFF_GDS) || { echo "FAIL $(HANDOFF_GDS) is empty"; exit 1; }
 	@echo "views from $(HANDOFF_STAGE).odb ($(HANDOFF_WIRES)) in $(HANDOFF_DIR)"
 
@@ -64,7 +68,10 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.spef $(SYNTH
 	  HANDOFF_MODE_SDC=$(or $(HANDOFF_MODE_SDC.$*),$(error no constraints of the mode $*)) HANDOFF_WRITTEN=$@ \
 	  $(HANDOFF_RUN) -log $(HANDOFF_WORK)/constraints_$*.log $(FLOW_ROOT)/handoff_sdc.tcl > /dev/null
 
-$(HANDOFF_GDS): $(FINAL_GDS) | $(HANDOFF_DIR)
+$(HANDOFF_GDS): $(HANDOFF_STAGE).gds | $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/dms_model.py: $(HANDOFF_PYTHON_MODEL) | $(HANDOFF_DIR)
 	cp $< $@
 
 # the checks read the RTL's ports, the layout the views came from and the kit's LEFs

@@ -17,7 +17,8 @@ MACRO_CLOCK_LEAD = 50
 
 include tools/sim.mk
 
-.PHONY: checks check-stages check-vt check-clocks check-macro-hold check-regions check-scripts check-xprop clone-record
+.PHONY: checks check-stages check-vt check-clocks check-macro-hold check-regions check-scripts check-xprop check-hold-margin \
+	clone-record
 
 $(CHECK_DIR):
 	@mkdir -p $@
@@ -93,6 +94,15 @@ check-scripts:
 # four-state run of the RTL; the same bench without any reset must fail
 XPROP_DIR = $(FLOW_DIR)/checks/xprop
 XPROP_FILES = $(RTL_FILES) $(wildcard tb/models/*.sv) tb/fakeram7_2048x39.sv tests/xprop/dms_xprop_tb.sv
+
+# hold at FF that the block keeps for the chip's flat timing, read from a whole sign-off run
+HOLD_CHIP_MARGIN = 10
+HOLD_REPORT ?= build/signoff/$(GRADE)/report.json
+
+check-hold-margin:
+	$(PYTHON) scripts/hold_margin.py --report $(HOLD_REPORT) --margin-ps $(HOLD_CHIP_MARGIN)
+	@if $(PYTHON) scripts/hold_margin.py --report $(HOLD_REPORT) --margin-ps $(HOLD_CHIP_MARGIN) --fault thin_hold \
+	  > /dev/null; then echo "FAIL hold margin: a thin hold passed"; exit 1; else echo "hold margin: a thin hold fails as it must"; fi
 
 check-xprop:
 	@mkdir -p $(XPROP_DIR)
