@@ -47,3 +47,6 @@ define equiv_run
 	  -e "s|@LIBS@|$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))|" $(EQUIV_TEMPLATE) > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
 endef
+
+# restricted synthesis of a metal-only change onto the spare masters; scripts/eco_map.py runs it
+SPARE_MAP_RUN = $(SYNTH_TOOL) $(TOOLS_DIR)spare_map.tcl
