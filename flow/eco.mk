@@ -83,8 +83,8 @@ ECO_COPY_INPUTS = rtl model tests design.json design_1200.json $(ECO_SOURCE)/rtl
 $(ECO_COPY).hash: FORCE
 	@test -f $(ECO_SOURCE)/rtl.patch || { echo "FAIL eco-source: no $(ECO_SOURCE)/rtl.patch"; exit 1; }
 	@mkdir -p $(dir $@)
-	@find $(ECO_COPY_INPUTS) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@find $(ECO_COPY_INPUTS) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum | sha256sum > $@.$$$$ \
+	  && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 eco-source: $(ECO_COPY)/ready
 
@@ -112,7 +112,7 @@ eco-map: eco-synth $(ECO_BASE_TARGET)
 	rm -rf $(ECO_MAP_DIR) && mkdir -p $(ECO_MAP_DIR)
 	$(PYTHON) scripts/eco_map.py --base-synth $(ECO_BASE_DIR)/1_synth/$(DESIGN_TOP).v --patched-synth $(ECO_SYNTH) \
 	  --def $(ECO_BASE).def --plan $(ECO_BASE_DIR)/plan/plan.json --platform $(PLATFORM_DIR) --prefix $(SPARE_PREFIX) \
-	  --map-command "$(SPARE_MAP_RUN)" --period-ps $(CORE_PERIOD) --out-dir $(ECO_MAP_DIR) \
+	  --map-command "$(SPARE_MAP_RUN)" --period-ps $(CORE_PERIOD) --name $(ECO) --out-dir $(ECO_MAP_DIR) \
 	  --report $(ECO_MAP_DIR)/eco_map.rpt > $(ECO_MAP_DIR)/eco_map.log 2>&1 || { tail -20 $(ECO_MAP_DIR)/eco_map.log; exit 1; }
 	@tail -3 $(ECO_MAP_DIR)/eco_map.log
 
