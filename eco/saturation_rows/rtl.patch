@@ -94,27 +94,31 @@ diff -ruN a/rtl/dms_vresample.sv b/rtl/dms_vresample.sv
  );
  
      // controls, never gated
-@@ -80,6 +83,19 @@
+@@ -80,6 +83,23 @@
          s10_short_middle <= {3'd0, short_current} + {1'b0, short_current, 2'd0};
      end
  
-+    // saturation of any row, against its own frame's level
++    // saturation of each row, against its own frame's level
++    // Each row's compare is registered at s10 and the three are ORed at s11,
++    // so that the compares reach the metal-only change's spare cells within
++    // the period.
 +    logic [10:0] saturation_level;
-+    logic        s10_row_saturated;
++    logic [2:0]  s10_row_saturated;
 +    logic        s11_row_saturated;
 +
 +    assign saturation_level = tag ? saturation_level1 : saturation_level0;
 +
 +    always_ff @(posedge gated_clk) begin
-+        s10_row_saturated <= (long_previous >= saturation_level) | (long_current >= saturation_level)
-+            | (long_next >= saturation_level);
-+        s11_row_saturated <= s10_row_saturated;
++        s10_row_saturated[0] <= long_previous >= saturation_level;
++        s10_row_saturated[1] <= long_current >= saturation_level;
++        s10_row_saturated[2] <= long_next >= saturation_level;
++        s11_row_saturated <= |s10_row_saturated;
 +    end
 +
      // sums and rounding
      // Eight times an 11-bit sample plus the rounding fits 14 bits, so the
      // sums are taken at that width.
-@@ -102,5 +118,6 @@
+@@ -102,5 +122,6 @@
      assign left_distance_out = s11_left_distance;
      assign span_last_out = s11_span_last;
      assign tag_out = s11_tag;
