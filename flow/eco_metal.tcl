@@ -182,7 +182,10 @@ foreach line [split [read $text] \n] {
     if {![dict exists $arity $action]} {
         error "$::env(ECO_CHANGES):$number: unknown action '$action'"
     }
-    if {$action eq "clock" && [llength $fields] == 3} {
+    if {$action eq "clock" && [llength $fields] in {3 4}} {
+        if {[llength $fields] == 4 && [lindex $fields 3] ne "latest"} {
+            error "$::env(ECO_CHANGES):$number: a clock line ends in latest or its model register"
+        }
         lappend rows [list $number {*}$fields]
         continue
     }
@@ -395,6 +398,17 @@ proc rank_registers {served} {
     error "no register of the base matches $served"
 }
 
+# a flop at the end of the change's longest path may take the latest leaf of its gate within
+# reach, since the 5% derates leave the launch ranks' clocks later than the nearest leaf
+proc leaf_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [is_register [$iterm getInst]]} {
+            return [clock_arrival [[$iterm getInst] getName]/CLK ss]
+        }
+    }
+    return ""
+}
+
 proc clock_arrival {pin scene} {
     sta::with_output_to_variable text {
         report_arrival -scene $scene -digits 3 [get_pins $pin]
@@ -517,6 +531,7 @@ foreach row $rows {
         set gate [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
     }
     set best ""
+    set late ""
     dict for {name leaf} $leaves {
         lassign $leaf net buffer cell kind
         if {$kind ne $gate} {
@@ -526,6 +541,16 @@ foreach row $rows {
         if {$best eq "" || $gap < [lindex $best 1]} {
             set best [list $net $gap $cell]
         }
+        if {[lindex $row 4] eq "latest" && $gap <= $::env(ECO_CLOCK_REACH)} {
+            set at [leaf_arrival $net]
+            if {$at ne "" && ($late eq "" || $at > [lindex $late 3])} {
+                set late [list $net $gap $cell $at]
+            }
+        }
+    }
+    if {$late ne ""} {
+        set best [lrange $late 0 2]
+        note [format "%s takes the latest leaf of %s within reach, %.1f ps at SS" $target $gate [lindex $late 3]]
     }
     lassign $best net gap copy
     if {$gap <= $::env(ECO_CLOCK_REACH)} {

@@ -1234,6 +1234,8 @@ def arguments(argv=None):
     parser.add_argument("--flop", default=SPARE_FLOP)
     parser.add_argument("--buffers", default="BUFx4 BUFx2", help="spare buffers for loaded nets, the first preferred")
     parser.add_argument("--max-buffers", type=int, default=16)
+    parser.add_argument("--slew-ps", type=float, default=240.0,
+                        help="slew at SS that no new net's estimated load may take its driver past")
     parser.add_argument("--aim", type=float, default=0.75, help="share of the period for the estimated worst path")
     parser.add_argument("--tap-weight", type=float, default=4.0, help="pull of a routed net's pin on a new cell")
     parser.add_argument("--tap-load", type=float, default=4.0,
@@ -1666,6 +1668,83 @@ def buffer_taps(args, layout, mapping, module, cells, copies, free):
     return inserted
 
 
+TRANSITION = re.compile(r'(?:rise|fall)_transition \(\w+\) \{\s*index_1 \("([^"]+)"\);\s*index_2 \("([^"]+)"\);'
+                        r'\s*values \((.*?)\);', re.S)
+
+
+def slew_loads(paths, masters, slew):
+    """The load in fF at which each master's slowest output edge reaches slew, at 40 ps of input
+    slew and SS, from the Liberty transition tables."""
+    found = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as text:
+            body = text.read()
+        for master in masters:
+            start = body.find(f"cell ({master})")
+            if start < 0 or master in found:
+                continue
+            end = body.find("\n  cell (", start + 1)
+            limits = []
+            for slews, loads, values in TRANSITION.findall(body[start:end if end > 0 else len(body)]):
+                loads = [float(value) for value in loads.split(",")]
+                row = [float(value) for value in re.findall(r'"([^"]+)"', values)[3].split(",")]
+                limit = loads[-1]
+                for k in range(1, len(loads)):
+                    if row[k] >= slew:
+                        limit = loads[k - 1] + (loads[k] - loads[k - 1]) * (slew - row[k - 1]) / (row[k] - row[k - 1])
+                        break
+                limits.append(limit)
+            if limits:
+                found[master] = min(limits)
+    missing = sorted(set(masters) - set(found))
+    if missing:
+        raise MapError(f"no transition tables for {', '.join(missing)}")
+    return found
+
+
+def buffer_slews(args, layout, mapping, module, cells, copies, free, limits):
+    """Spare buffers on every new net whose estimated load would take its driver past the slew aim.
+
+    A buffer goes toward the loads, as far from the driver as the driver's limit allows, and takes
+    the loads nearer to it than to the driver, until every new net is within its driver's limit."""
+    masters = [master + args.suffix for master in args.buffers.split()]
+    inserted = []
+    for _ in range(4 * len(cells)):
+        nets, net_names = change_nets(layout, mapping, module, copies)
+        over = []
+        for index, net in enumerate(nets):
+            head = net[0]
+            if head[0] != "cell":
+                continue
+            limit = limits[cells[head[1]].master]
+            if load_of(net, cells) > limit:
+                over.append((load_of(net, cells) - limit, index, limit))
+        if not over:
+            return inserted
+        _, index, limit = max(over)
+        name = net_names[index]
+        driver = cells[nets[index][0][1]].place
+        loads = [(inst, pin) for inst, pin in mapping.loads.get(name, []) if inst in cells]
+        if not loads:
+            raise MapError(f"slew: the loads of {name} are not new cells")
+        ends = [cells[inst].place for inst, _ in loads]
+        target = centroid(ends)
+        span = distance(driver, target)
+        reach = max((limit - 2 * PIN_CAP) / WIRE_CAP * 0.8, 1.0)
+        share = min(1.0, reach / span) if span > 0 else 1.0
+        point = (driver[0] + (target[0] - driver[0]) * share, driver[1] + (target[1] - driver[1]) * share)
+        taken = [(inst, pin) for inst, pin in loads
+                 if distance(cells[inst].place, point) < distance(cells[inst].place, driver)]
+        if not taken:
+            taken = loads
+        buffer = f"eco_slew{len(inserted)}"
+        if insert_buffer(mapping, cells, layout, free, masters, name, taken, point, buffer) is None:
+            raise MapError(f"slew: no free spare buffer for {name}")
+        inserted.append(buffer)
+    raise MapError("slew: the buffering did not converge")
+
+
 def buffer_nets(args, layout, mapping, module, cells, copies, free, required, inserted):
     """Spare buffers on the most loaded nets of the worst estimated path, while that path gets faster.
 
@@ -1909,7 +1988,7 @@ def write_lists(args, command, layout, base, mapping, module, cells, change, com
         models[register] = model
         changes.append(f"connect\t{spare}/D\t{layout_net(port)[1]}")
         changes.append(f"drive\t{spare}/QN\t{prefix}q_{short_name(register)}")
-        changes.append(f"clock\t{spare}\t{layout.raw[model]}")
+        changes.append(f"clock\t{spare}\t{layout.raw[model]}" + ("\tlatest" if cell.critical else ""))
         changes.append(f"scan\t{spare}")
         served.append(f"{spare}\t{register}")
     for register in combines:
@@ -1996,6 +2075,13 @@ def run(args, report, command):
     buffer_nets(args, layout, mapping, module, cells, copies, free, required, inserted)
     taps = buffer_taps(args, layout, mapping, module, cells, copies, free)
     buffer_nets(args, layout, mapping, module, cells, copies, free, required, inserted)
+    drivers = sorted({cell.master for cell in cells.values()}
+                     | {master + args.suffix for master in args.buffers.split() if free.get(master + args.suffix)})
+    limits = slew_loads(args.liberty or platform_libraries(args.platform), drivers, args.slew_ps)
+    slews = buffer_slews(args, layout, mapping, module, cells, copies, free, limits)
+    report.add(f"{len(slews)} spare buffers where a new net's estimated load would take its driver past "
+               f"{args.slew_ps:g} ps of slew at SS")
+    inserted += slews
     nets, net_names = change_nets(layout, mapping, module, copies)
     heaviest = max((load_of(net, cells) for net in nets if net[0][0] == "fixed" and net[0][2] is not None),
                    default=0.0)

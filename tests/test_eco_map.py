@@ -23,6 +23,12 @@ LIBERTY = """library (cells) {
     pin (Y) {
       direction : output;
       function : "!A";
+      rise_transition (slew) {
+        index_1 ("10, 20, 40, 80");
+        index_2 ("1, 2, 4, 8, 16, 32");
+        values ("10, 20, 40, 80, 160, 320", "10, 20, 40, 80, 160, 320", "10, 20, 40, 80, 160, 320", \\
+                "10, 20, 40, 80, 160, 320");
+      }
     }
   }
   cell (NAND2x1_ASAP7_75t_L) {
@@ -35,6 +41,12 @@ LIBERTY = """library (cells) {
     pin (Y) {
       direction : output;
       function : "(!A) + (!B)";
+      rise_transition (slew) {
+        index_1 ("10, 20, 40, 80");
+        index_2 ("1, 2, 4, 8, 16, 32");
+        values ("10, 20, 40, 80, 160, 320", "10, 20, 40, 80, 160, 320", "10, 20, 40, 80, 160, 320", \\
+                "10, 20, 40, 80, 160, 320");
+      }
     }
   }
   cell (NOR2x1_ASAP7_75t_L) {
@@ -47,6 +59,12 @@ LIBERTY = """library (cells) {
     pin (Y) {
       direction : output;
       function : "(!A * !B)";
+      rise_transition (slew) {
+        index_1 ("10, 20, 40, 80");
+        index_2 ("1, 2, 4, 8, 16, 32");
+        values ("10, 20, 40, 80, 160, 320", "10, 20, 40, 80, 160, 320", "10, 20, 40, 80, 160, 320", \\
+                "10, 20, 40, 80, 160, 320");
+      }
     }
   }
   cell (DFFHQNx1_ASAP7_75t_L) {
@@ -87,6 +105,12 @@ LIBERTY = """library (cells) {
     pin (QN) {
       direction : output;
       function : "IQN";
+      rise_transition (slew) {
+        index_1 ("10, 20, 40, 80");
+        index_2 ("1, 2, 4, 8, 16, 32");
+        values ("10, 20, 40, 80, 160, 320", "10, 20, 40, 80, 160, 320", "10, 20, 40, 80, 160, 320", \\
+                "10, 20, 40, 80, 160, 320");
+      }
     }
   }
   cell (TIEHIx1_ASAP7_75t_L) {
