@@ -27,8 +27,8 @@ the output. ``make eco-base-checksum RUN=rNN`` records the grade's present base 
 A change may make its lists with a script of its own, ``select.tcl``, which ``make eco-select
 ECO=NAME`` runs on the base's routed timing.
 
-When ``rtl.patch`` exists, it is applied with ``patch -p1`` to a copy of ``rtl/``, ``tb/``,
-``tests/`` and ``model/`` in ``source/`` of the output, and the bench runs on that copy.
+A change of function has ``rtl.patch`` instead of the two lists, and make derives the lists for
+each grade (next section).
 
 The output folder then holds:
 
@@ -49,6 +49,68 @@ File                   Content
 new chain list, the Vt share and the spare report with the complete name map on that output.
 ``signoff/dms_eco.toml`` and ``signoff/dms_1200_eco.toml`` take the ECO's name as ``eco``, the
 folder that holds ``eco/NAME`` as ``root`` and the base's flow folder as ``base``.
+
+Functional change
+-----------------
+
+``rtl.patch`` is a patch for ``patch -p1`` against ``rtl/``, ``model/`` and ``tests/``. The
+released RTL and layout scripts stay as they are, so that each base still rebuilds to its
+checksum, and the locked testbench is never patched.
+
+::
+
+   make eco-source ECO=NAME          # the patched copy, its cases and design files
+   make eco-synth ECO=NAME           # the copy, synthesized at the grade's period
+   make eco-map ECO=NAME             # change list and name map on the grade's spares
+   make eco ECO=NAME                 # all of the above, then the stage
+   make eco-bench ECO=NAME           # the copy's bench with the transfer assertions
+   make eco-function ECO=NAME        # sign-off's lock, design and bench checks of the copy
+
+``make eco-source`` copies ``rtl/``, ``model/``, ``tests/`` and both design files into
+``build/eco/NAME/`` and applies the patch. The copy serves both grades and is made again only
+when the content of its inputs changes. It then generates the copy's cases with the patched model
+at both grades' periods, runs the model's own tests and writes the copy's ``design.json`` and
+``design_1200.json``. These name the copy's RTL and model by their paths from the project's root,
+and each bench run names the copy's case folder through its test name
+(``+test=../../build/eco/NAME/tests/cases/gaps``), because the locked testbench reads
+``tests/cases/NAME`` under the root, where sign-off runs it. The workload run is the exception.
+The testbench prints the throughput and latency figures only for the run named exactly
+``workload``, so that run keeps the released case, and ``make eco-source`` stops unless the copy's
+model writes exactly the same case for both grades. That check is also run on a changed copy of
+the case every time and must fail there.
+
+``make eco-synth`` runs the project's synthesis script on the copy into
+``eco_synth/NAME/`` of the grade's build folder. That netlist is the ECO configuration's
+``files.synth``, which the equivalence check compares the layout with.
+
+``make eco-map`` runs ``scripts/eco_map.py`` on the base's synthesized netlist, the copy's
+netlist and the routed base. The script
+
+#. finds the registers that are new or whose next state changed, by name, from 4,096 random
+   draws over the registers, inputs and SRAM outputs that both netlists share, and fails on a
+   removed register or any other changed endpoint,
+#. cuts each changed cone at nets that the routed base already has, found through their drivers
+   with their polarity,
+#. writes a changed register's new next state, where it can, as a two-input function of its
+   base D net and one new net, so that only that gate is mapped and the base's own logic stays
+   in use,
+#. maps what is left onto the spare logic masters alone with ``tools/spare_map.tcl``, checks the
+   mapped logic against the cone by simulation (a swapped pair of inputs must fail), and maps
+   each new register onto a spare scan flop,
+#. buffers nets whose new loads would add more than 4 fF with spare buffers, and places every
+   cell on a free spare of its master near its pins, the critical path first,
+#. writes ``changes.tsv``, ``names.tsv`` and ``eco_map.rpt`` into ``eco_map/NAME/`` of the
+   grade's flow folder. The report gives the registers found, the cut nets, the cells by
+   master, each assignment, the spares used by type and region, the farthest group from its
+   rank, and fails if a master runs short.
+
+Each new flop is clocked from a register of its own rank on the same gate, named in the change
+list's ``clock`` line.
+
+The sign-off configuration of a functional change (``signoff/GRADE_NAME.toml``) takes the copy's
+design file as ``design`` and the copy's netlist as ``files.synth``, with ``ports`` frozen too.
+``make eco-signoff`` runs it, and ``make eco-signoff-checks`` runs ``make eco-checks`` with the
+four-state simulation of the copy's RTL, and the hold margin of 10 ps at FF from the run's report.
 
 Change list
 -----------
