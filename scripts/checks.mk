@@ -86,7 +86,8 @@ check-spares: | $(CHECK_DIR)
 # picture of the spare groups on a placed or routed stage
 spare-map: | $(CHECK_DIR)
 	$(check_db)
-	$(PYTHON) scripts/spare_map.py --def $(CHECK_DB).def --prefix $(SPARE_PREFIX) --image $(CHECK_DIR)/spares.png
+	$(PYTHON) scripts/spare_map.py --def $(CHECK_DB).def --prefix $(SPARE_PREFIX) --image $(CHECK_DIR)/spares.png \
+	  $(if $(SPARE_USED),--used $(SPARE_USED))
 
 check-scripts:
 	$(PYTHON) -m pytest -q tests/test_scripts.py

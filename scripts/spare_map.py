@@ -16,6 +16,8 @@ CORE = (45, 45, 60)
 MACRO = (110, 110, 120)
 CELL = (60, 140, 90)
 SPARE = (240, 60, 40)
+USED = (255, 230, 40)
+USED_HALO = 1.5
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -26,7 +28,16 @@ def main():
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--scale", type=float, default=3.0, help="pixels per um")
     parser.add_argument("--image", required=True)
+    parser.add_argument("--used", help="name map of a change: the spares that it uses are drawn apart")
     args = parser.parse_args()
+
+    used = set()
+    if args.used:
+        with open(args.used) as text:
+            for line in text:
+                fields = line.split("#")[0].split("\t")
+                if fields[0].strip():
+                    used.add(fields[0].strip())
 
     design = def_reader.Def(args.def_path)
     paths = lef.platform_lefs(args.platform)
@@ -59,14 +70,26 @@ def main():
             spares += 1
             continue
         fill(box, MACRO if size[1] > 10 else CELL)
+    marked = 0
     for component in design.components:
-        if component.name.startswith(args.prefix):
+        if component.name.startswith(args.prefix) and component.name not in used:
             size = sizes[component.master]
             fill((component.x, component.y, component.x + size[0] * unit, component.y + size[1] * unit), SPARE)
+
+    # used spares last and a little larger, so that they show at the picture's scale
+    halo = USED_HALO * unit
+    for component in design.components:
+        if component.name in used:
+            size = sizes[component.master]
+            fill((component.x - halo, component.y - halo, component.x + size[0] * unit + halo,
+                  component.y + size[1] * unit + halo), USED)
+            marked += 1
     if spares == 0:
         raise SystemExit(f"FAIL spare map: no instance named {args.prefix}* in {args.def_path}")
+    if marked != len(used):
+        raise SystemExit(f"FAIL spare map: {len(used) - marked} spares of {args.used} are not in {args.def_path}")
     png(args.image, pixels, width, height)
-    print(f"spare map: {spares} spare cells marked in {args.image}")
+    print(f"spare map: {spares} spare cells marked in {args.image}" + (f", {marked} of them in use" if used else ""))
 
 
 if __name__ == "__main__":
