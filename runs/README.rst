@@ -463,6 +463,96 @@ the table.
      - 0
      - 34,534
      - 48,644
+   * - r36 (dms, saturation change, first complete list)
+     - 19b3213
+     - metal-only ECO, whole sign-off, FAIL electrical
+     - +37.7
+     - 0
+     - +13.2
+     - none short
+     - 0
+     - 34,534
+     - 48,644
+   * - r37 (dms_1200, saturation change, first complete list)
+     - 19b3213
+     - metal-only ECO, sign-off --only slack, FAIL
+     - -2.2
+     - -2.2
+     - +10.9
+     - none short
+     - n/a
+     - 37,128
+     - 48,644
+   * - r37b (dms_1200, drive from Liberty)
+     - 19b3213*
+     - metal-only ECO, flow timing only
+     - -91.8 (flow)
+     - -91.8 (flow)
+     - +11.5 (flow)
+     - none short
+     - n/a
+     - 37,128
+     - 48,644
+   * - r37c (both grades, slew buffers)
+     - 19b3213*
+     - metal-only ECO, flow timing only
+     - +74.5 / -14.5 (flow)
+     - 0 / -14.5 (flow)
+     - +13.5 / +11.0 (flow)
+     - none short
+     - n/a
+     - 34,534 / 37,128
+     - 48,644
+   * - r37d (dms_1200, latest leaf)
+     - 19b3213*
+     - metal-only ECO, flow timing only
+     - -14.5 (flow)
+     - -14.5 (flow)
+     - +11.0 (flow)
+     - none short
+     - n/a
+     - 37,128
+     - 48,644
+   * - r38 (dms, compares registered apart)
+     - f8b1a6a
+     - metal-only ECO, own checks
+     - +53.4 (flow)
+     - 0
+     - +13.5 (flow)
+     - none short
+     - n/a
+     - 34,534
+     - 48,644
+   * - r39 (dms_1200, compares registered apart)
+     - f8b1a6a
+     - metal-only ECO, whole sign-off, FAIL record only
+     - +14.1
+     - 0
+     - +11.4
+     - none short
+     - 0
+     - 37,128
+     - 48,644
+   * - r40 (dms, release 1.3, clean checkout)
+     - 4f50b95
+     - base and change to GDS, whole sign-offs, SIGNOFF PASS both, --release PASS
+     - +62.9
+     - 0
+     - +12.5
+     - none short
+     - 0
+     - 34,534
+     - 48,644
+   * - r41 (dms_1200, release 1.3, clean checkout)
+     - 4f50b95
+     - base and change to GDS, whole sign-offs, SIGNOFF PASS both, --release PASS
+     - +14.1
+     - 0
+     - +11.4
+     - none short
+     - 0
+     - 37,128
+     - 48,644
 
 Records
 -------
@@ -506,6 +596,13 @@ Records
   and r35 with a spare flop, at a leaf and through a spare clock gate). Trials
   marked with an asterisk ran on working copies of that commit with the
   stage as the record describes.
+* r36_r41_saturation_rows.rst: release 1.3's change on metal only, its
+  mapping onto the spares, the runs that missed timing or the slew limit
+  (r36, r37, r37b to r37d), the compares registered apart (r38, r39) and the
+  release builds of both grades (r40, r41). Runs marked with an asterisk ran
+  on working copies of that commit with the script as the record describes.
+  The sign-off output is in r40_signoff_excerpt.txt and
+  r41_signoff_excerpt.txt.
 * base_checksums.tsv: the SHA-256 of each grade's final DEF, which the ECO
   stage checks.
 * cloning.rst, stage_report.txt and spare_report.txt: written by ``make
