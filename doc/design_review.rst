@@ -12,7 +12,11 @@ speed grade and its clock structure was read on the same terms and added S1
 to S3, and the findings on release 1.0 as handed off are V1 to V6. The
 findings on release 1.1 as handed off are E1 to E3, and the plan of the
 ECO-ready base layers of release 1.2 was read on the same terms and added T1
-to T5. Each
+to T5. The plan of the metal-only saturation change of release 1.3 was read
+against the specification, the RTL of the resampler and motion detector, the
+ECO stage and the spare report, and added U1 to U3. G1 and G2 are the
+findings on the ECO stage of release 1.2 as handed off, for a change of
+function. Each
 finding below gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run
 or layout run that covers it. Runs are the testbench's
@@ -358,3 +362,63 @@ or layout run that covers it. Runs are the testbench's
        dont_touch from the spares that it uses only, and spare flops never
        carry it.
      - r33 and r34 (stage, clock and spare reports with the name map)
+   * - U1
+     - The locked testbench reads ``tests/cases/NAME`` under the root, so the
+       change's sign-off would run the patched design against the released
+       expectations (a row of 1,918 over rows of 1,000 at level 1,900 gives
+       a weight of 0 in the patched RTL and a nonzero one in the released
+       case), and a design file copied unchanged would name the released
+       RTL.
+     - Serious
+     - ``make eco-source`` writes the change's design files into the patched
+       copy, naming the copy's RTL and each run's case folder from the root.
+       The testbench prints the throughput figures only for the run named
+       exactly ``workload``, so that run keeps the released case, whose
+       level now lies above every binned sum, and make stops unless the
+       copy's model writes exactly that case.
+     - the bench, rtl, coverage and mutant checks of r40 and r41 on the
+       copy; CI's lock, design and bench checks of the copy
+   * - U2
+     - Mapping the whole changed cone of ``u_motion.s16_saturated`` would
+       rebuild the base's 11-bit bank select and compare in spares (about
+       45 cells) and leave the base's compare driving nothing.
+     - Serious
+     - The mapping script writes a changed register's next state as a
+       two-input function of its base D net and one new net, and maps only
+       that gate (an OR with ``s15_row_saturated``).
+     - equivalence and the mapping report of r40 and r41
+   * - U3
+     - The plan counted 19 groups in raw 1, and eight band groups within
+       25 um of it, where the spare report gives 17 and eight, so the three
+       compares and the select cannot fit the 8-group reserve.
+     - Minor
+     - The plan expects the change beyond the reserve. The mapping report
+       gives the spares used by master and region and the farthest group:
+       175 spares over 39 groups in ``dms`` (farthest 178.8 um from the s10
+       rank), 206 over 40 in ``dms_1200`` (159.9 um).
+     - the mapping reports of r40 and r41
+   * - G1
+     - The ECO configurations of release 1.2 compare the layout with the
+       base's synthesized netlist and name the released RTL and cases, so a
+       change of function could not be signed off against its own design.
+     - Serious
+     - Each grade has a configuration of the change
+       (``signoff/GRADE_saturation_rows.toml``) whose design is the copy's
+       design file and whose synthesized netlist is the copy's, with the
+       locked limits, ``ports``, ``base_layers``, ``pins``, ``pin_order`` and
+       ``outline`` frozen against the base DEF, and cells added, removed,
+       resized and moved at most 0.
+     - r40 and r41, SIGNOFF PASS and --release PASS
+   * - G2
+     - Whether the spare mix carries a compare-heavy change within reach.
+       One AOI22 and one OAI22 per group are the scarce types, and the
+       restricted synthesis leaves the XNOR, XOR and full adder unused. Weak
+       x1 spares on 100 to 190 um wires broke the 320 ps slew limit (r36),
+       and at 833.3 ps the bank select, three compares and their OR missed
+       setup by 2.2 ps (r37).
+     - Medium
+     - The mapping takes the master set that fits within reach, buffers
+       every tap that would gain more than 4 fF and every new net that
+       would pass 240 ps of slew, and the three compares are registered
+       apart at s10 and ORed at s11.
+     - r36 to r39 (runs/r36_r41_saturation_rows.rst), r40 and r41

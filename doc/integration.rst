@@ -13,10 +13,45 @@ a core clock of 888.9 ps (1.125 GHz), the grade of release 1.0, and
 outline, latency and throughput, and both name the macro ``dms``. Every view
 is written from the grade's own layout, so the GDS, netlist, parasitics,
 timing models and constraints differ between the grades, while the abstract
-keeps the same outline and pins. ``make handoff`` writes the views of ``dms``
-to ``build/handoff/``, and ``make handoff GRADE=dms_1200`` those of
-``dms_1200`` to ``build/dms_1200/handoff/``. Every table whose figures depend
-on the layout gives them for both grades.
+keeps the same outline and pins. ``make handoff`` writes the views of
+release 1.3 for ``dms`` to ``build/handoff_saturation_rows/``, and ``make
+handoff GRADE=dms_1200`` those of ``dms_1200`` to
+``build/dms_1200/handoff_saturation_rows/``; ``HANDOFF_ECO=`` writes the
+base layers' views to ``build/handoff/`` instead. Every table whose figures
+depend on the layout gives them for both grades.
+
+Release 1.3
+-----------
+
+Release 1.3 is the base layers of release 1.2 with one change of function made
+on the metal and via masks alone (the saturation rule over the resampler's
+rows, doc/specification.rst). Its views come from the change's layouts, runs
+r40 (``dms``) and r41 (``dms_1200``) at commit 4f50b95, and its Python model
+is the patched copy's (``dms_model.py`` among the views). Every base-layer
+cell, fill included, keeps its master and place, and the ports, pins, outline,
+abstract, supplies and latency are those of release 1.2. The chip that took
+release 1.2 takes 1.3 with new metal and via masks, a new netlist, SPEF,
+timing models and constraints. The figures below that the change moved, read
+from the sign-off runs of the change and its own checks:
+
+==========================================  ==============  ==============
+figure                                      ``dms``, r40    ``dms_1200``,
+                                                            r41
+==========================================  ==============  ==============
+setup, func, SS                             +62.9 ps        +14.1 ps
+hold at FF, func and shift                  +12.5 ps        +11.4 ps
+hold into the SRAMs at FF                   +16.1 ps        +22.5 ps
+static IR drop VDD / VSS (estimate)         1.72 / 1.92%    2.14 / 1.99%
+power on the workload (estimate)            79.7 mW         85.5 mW
+spare cells in use                          177             207
+==========================================  ==============  ==============
+
+The block now takes at most 2.14% of the 3% (VDD, ``dms_1200``), which leaves
+the chip grid 0.86% on that rail. Hold at FF keeps the 10 ps that flat timing
+of the chip may take in both grades, with 1.4 ps to spare in ``dms_1200``.
+The rest of this page gives the base layers' figures (runs r29 to r32). The
+change touches no port path, and those figures were not read again on its
+layouts except where the table above gives them.
 
 Every figure below names the run that made it. Release 1.2 hands off the
 layouts of runs r31 (``dms``) and r32 (``dms_1200``), the release builds of

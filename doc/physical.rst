@@ -375,3 +375,39 @@ six loads of a net, and a spare HB4xp67 in front of the D pin of
 ``u_raw_lines.s7_forward_word0[11]`` raises its hold at FF from 20.0 to
 59.2 ps. Its sign-off configuration also keeps ``logic`` frozen, and the
 frozen check and the own checks passed.
+
+Functional change of release 1.3
+--------------------------------
+
+A change of function (``eco/saturation_rows/``) holds a patch of the RTL,
+the model and the tests instead of a change list. ``make eco`` applies it to
+a copy, synthesizes the copy with the project's script at the grade's period
+and maps it onto the grade's spares with ``scripts/eco_map.py``, which writes
+the change list and name map that the stage then takes (the steps are in
+``eco/README.rst``). The mapping compares every register's next state in the
+copy's netlist with the base's on random draws, cuts the changed logic at the
+routed nets that already carry its inputs (the s9 long rows, both settings
+banks' ``saturation_level`` and ``s9_tag``), and maps only the OR onto
+``u_motion.s16_saturated``, whose other input is the base's own net on that
+register's D pin. The rest goes through a synthesis restricted to the spare
+logic masters and is placed on free spares near its pins.
+
+The change spreads over about 40 groups of the raw 1 and raw 2 channels and
+the band, up to 179 um from the resampler's s10 registers, because the 33 long
+row registers lie along the whole raw 1 channel, the levels in the band and
+the tag at its west end. Three rules keep the base's timing and the limits:
+a routed net that would gain more than 4 fF takes its new loads behind a spare
+buffer, so that the base's paths through it keep their timing; a new net whose
+estimated load would take its spare driver past 240 ps of slew at SS takes a
+spare buffer toward its loads, because x1 spares on 100 to 190 um wires gave
+up to 412 ps against the 320 ps limit; and the worst path gets spare buffers
+on its most loaded nets. At 833.3 ps the bank select, three compares and
+their OR in one cycle missed setup by 2.2 ps on spares, so the three compares
+are registered apart at s10 and ORed at s11, within the flag's six stages.
+The runs are in runs/r36_r41_saturation_rows.rst.
+
+Each new flop takes its clock from the leaf of a register of its own rank on
+the same gate (``u_vresample``'s for s10 and s11, ``u_motion``'s for s12 to
+s15), and the most critical one the latest such leaf within reach. The eight
+flops join a ``clk`` chain as one run, with a spare delay cell where a link
+holds less than 13 ps at FF.

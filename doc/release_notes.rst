@@ -1,6 +1,92 @@
 Release notes
 =============
 
+Version 1.3
+-----------
+
+Landrail-DMS 1.3 changes one rule of the motion detector and makes the change
+on the metal and via masks alone, over the base layers of release 1.2 of both
+speed grades. The weight of the long sample is now also forced to zero where
+any of the three long rows of the vertical resampler (``L[c-2]``, ``L[c]``,
+``L[c+2]`` after black level and mirroring, at the center site) reaches the
+saturation level of the sample's own frame, so that a clipped row no longer
+hides in the resampled ``Lc``. The ports, pins, outline, latency (31 cycles),
+throughput, settings map, clocks and every base-layer cell are those of
+release 1.2, and ``rtl/`` keeps the base layers' rule. The change is
+``eco/saturation_rows/rtl.patch`` (RTL, model, case generator and model
+tests) with the flow that maps it onto the spare cells, at commit 4f50b95.
+Both grades were built from a clean checkout of that commit with ``make
+signoff SIGNOFF_FLAGS=--record``, which rebuilds each base to its recorded
+checksum, signs it off, makes the change and signs the change off, and then
+judged again with ``signoff run --release`` on the change's layout.
+
+* ``dms``, run r40: the base ended SIGNOFF PASS (28 checks) and the change
+  SIGNOFF PASS (29 checks), and the own checks of both and ``make handoff``
+  passed. ``signoff run --release`` on the change's layout also ended
+  SIGNOFF PASS with 30 checks passed, the record check among them.
+* ``dms_1200``, run r41: the base ended SIGNOFF PASS (28 checks) and the
+  change SIGNOFF PASS (29 checks), and the own checks of both and ``make
+  handoff`` passed. ``signoff run --release`` on the change's layout also
+  ended SIGNOFF PASS with 30 checks passed.
+
+=====================================  ======================  ==============  ==============
+figure                                 limit                   dms, r40        dms_1200, r41
+=====================================  ======================  ==============  ==============
+setup, func, SS with 5% OCV            no negative slack       +62.9 ps        +14.1 ps
+hold, func and shift, FF               10 ps kept for chip     +12.5 ps        +11.4 ps
+setup, shift, SS                       no negative slack       +691.5 ps       +654.8 ps
+static IR drop, VDD / VSS (estimate)   at most 3% per rail     1.72 / 1.92%    2.14 / 1.99%
+power on the workload (estimate)       none                    79.7 mW         85.5 mW
+stage spread after routing             222.2 / 208.3 ps        113.1 ps        106.4 ps
+hold into the SRAMs at FF              no negative slack       +16.1 ps        +22.5 ps
+spares used                            none set                177             207
+base-layer cells added, removed,       0                       0               0
+resized or moved
+nets rerouted                          reported                334             328
+=====================================  ======================  ==============  ==============
+
+Changes
+~~~~~~~
+
+* The rule above, in the RTL of the patched copy: ``u_vresample`` selects
+  the level of the bank that its entering tag names, registers the compare of
+  each of the three long rows at s10 and ORs them at s11, and ``u_motion``
+  carries the flag with its column from s12 to s15 and ORs it into
+  ``s16_saturated``. The three compares are registered apart because at
+  833.3 ps the select, the compares and their OR in one cycle missed setup by
+  2.2 ps on spare cells.
+* The model takes the same rule, and the generator adds directed frames to the
+  gaps, frames and extremes runs (each row alone above the level with ``Lc``
+  below it, the level and one below, mirrored rows at the top and bottom and
+  at line start and end, back-to-back frames of different levels, levels 0
+  and 2,047, idle gaps).
+* The workload's saturation level is 2,047 in the released cases too, so that
+  both rules give the workload the same output: the locked testbench prints
+  the throughput figures only for the run named exactly ``workload``.
+* ``make eco`` with a change that holds ``rtl.patch`` applies it to a copy,
+  writes the copy's design files, synthesizes the copy and maps the change
+  onto the grade's spares (``scripts/eco_map.py``), which finds the new and
+  changed registers, cuts the logic at the routed nets that carry its inputs,
+  maps only the OR onto ``s16_saturated``, buffers loaded taps and nets that
+  would pass 240 ps of slew, and places every cell on a free spare near its
+  pins.
+* Each grade has the change's sign-off configuration
+  (``signoff/dms_saturation_rows.toml``, ``signoff/dms_1200_saturation_rows.toml``).
+  ``make signoff`` runs it after the base's, and ``make handoff`` writes
+  release 1.3's views from the change's layout and the patched model into
+  ``handoff_saturation_rows/`` of the grade's build folder.
+* CI applies the patch and runs the lock, design and bench checks of the copy
+  for both grades. An own check holds the hold at FF of every whole sign-off
+  to the 10 ps kept for the chip.
+
+Known limits
+~~~~~~~~~~~~
+
+The margins of the change are small in ``dms_1200`` (setup +14.1 ps, hold
++11.4 ps). The change takes most of the scarce AOI22 and OAI22 spares of the
+raw 1 channel and the band. The workload no longer exercises the saturation
+logic. Release 1.2's other limits stand.
+
 Version 1.2
 -----------
 

@@ -653,6 +653,52 @@ inverted, in fused pair 1's odd port    port only for an odd column x and only f
                                         on all five together
 ======================================  ==============================================
 
+Release 1.3
+-----------
+
+Release 1.3's rule (eco/saturation_rows) is verified on the patched copy that
+``make eco-source`` writes into ``build/eco/saturation_rows/``. The testbench
+is not patched. The copy's design files name each run's case folder from
+``tests/cases/`` (``+test=../../build/eco/saturation_rows/tests/cases/gaps``),
+so that the locked testbench reads the patched model's cases. The workload run
+keeps the root's case under the name ``workload``, because the testbench
+prints the throughput figures only for that exact name, and make stops unless
+the copy's model writes exactly the same case. The workload's level of 2,047
+lies above every binned sum, so the two rules agree on it.
+
+The patched generator adds the directed frames of the rule to three runs, so
+that the bench keeps its twelve runs:
+
+==========  ==========================================================================
+Run         Frames added
+==========  ==========================================================================
+gaps        16-site frames at black level 64 and level 1,900 with single long sums of
+            1,918 over a flat 1,000 (each of the rows ``c-2``, ``c``, ``c+2`` alone
+            at the level's far side while ``Lc`` stays below it), sums of 1,900 and
+            1,899, sums read through the vertical mirror at the top and bottom rows
+            and through the horizontal mirror at line start and end, and a four-site
+            frame, with idle gaps of 0 to 3 cycles between lines
+frames      a 256-site frame at level 1,600 and a 16-site frame at level 1,800, back
+            to back, with sums of 1,650 and 1,850 on both sides of the boundary, so
+            that the other frame's level would give another output
+extremes    a frame at level 2,047 with sums of 2,046 and a frame at level 0
+==========  ==========================================================================
+
+The released RTL fails 9 of the 12 runs on the copy's cases (all but
+``workload``, ``core_reset`` and ``stop``), and on cases whose expectations
+follow the old rule outside the new frames it still fails ``gaps`` and
+``frames``, at both grades; it passes ``extremes``, where the two rules agree.
+The patched RTL passes all 12 at both grades. The model's own tests check the
+rule, the example of the specification and wrong variants of the rule on every
+directed frame. In the sign-off runs of the change (r40, r41) coverage reached
+99.4% of lines and 99.2% of branches of the copy's RTL, and the mutant check
+caught 28 of 30 and 17 of 20. That draw placed no mutant in the new logic. Four
+further draws with ``--seed`` 2 to 5 on the copy of ``dms`` (not part of
+sign-off) placed one each there: the OR of the three row flags inverted, a
+level bit stuck at 1 in a compare, and ``s15_row_saturated`` and
+``s12_row_saturated`` stuck at 1. Each was caught (by ``stop``, ``extremes``,
+``stop`` and ``width_change``).
+
 What is not covered
 -------------------
 

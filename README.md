@@ -19,52 +19,54 @@ GHz, with the same RTL, pins, outline, latency and throughput.
 
 ## Status
 
-**Release 1.2** is commit 9040b92, and **both grades are signed off** from
-it with spare cells in their base layers, so that the next change can be made
-on the metal and via masks alone. Each grade was built from a clean checkout
-of it, in a folder beside the project's, with `make signoff
-SIGNOFF_FLAGS=--record` (`GRADE=dms_1200` for the second), and then
-`signoff run --release` on the same layout. The commits after it add records,
-documents and a second scratch change, and one of them (487ad37) corrects the
-ECO stage's clock choice for a copied register, which no base layer depends
-on.
+**Release 1.3** is the base layers of release 1.2 (commit 9040b92, each
+grade's final DEF checked against runs/base_checksums.tsv) with one change
+made on the metal and via masks alone: the motion weight is now also forced
+to zero where any of the three long rows of the resampler reaches the
+saturation level (eco/saturation_rows, doc/specification.rst). The change
+and its flow are at commit 4f50b95, and **both grades are signed off** from
+it. Each grade was built from a clean checkout of 4f50b95, in a folder
+beside the project's, with `make signoff SIGNOFF_FLAGS=--record`
+(`GRADE=dms_1200` for the second), which rebuilds the base, signs it off,
+makes the change on it and signs that off, and then `signoff run --release`
+on the change's layout. The commits after 4f50b95 add records, documents
+and the spare picture's option for a change's spares.
 
-* **`dms` (1.125 GHz)**: run r31 ended **SIGNOFF PASS** with 28 checks
-  passed, among them the locked goals (latency 31 cycles, one pixel per cycle,
-  the frozen outline), and the project's own checks (the spare report among
-  them) and `make handoff` passed on the same layout (1,087 s for `make
-  signoff`). `signoff run --release` on the same layout also ended **SIGNOFF
-  PASS**, with 29 checks passed, the record check among them (594 s).
-* **`dms_1200` (1.2 GHz)**: run r32 ended **SIGNOFF PASS** with 28 checks
-  passed, the locked goals among them, and the own checks and `make handoff`
-  passed on the same layout (581 s for `make signoff`, after `make flow-gds`
-  in the same checkout). `signoff run --release` on the same layout also
-  ended **SIGNOFF PASS**, with 29 checks passed, the record check among them
-  (518 s).
+* **`dms` (1.125 GHz)**, run r40: the base ended **SIGNOFF PASS** (28
+  checks) and the change **SIGNOFF PASS** (29 checks, the frozen check and
+  the goals among them: no base-layer cell added, removed, resized or
+  moved), and the own checks of both and `make handoff` of both passed
+  (3,005 s for `make signoff`). `signoff run --release` on the change's
+  layout also ended **SIGNOFF PASS**, with 30 checks passed, the record check
+  among them (1,059 s).
+* **`dms_1200` (1.2 GHz)**, run r41: the base ended **SIGNOFF PASS** (28
+  checks) and the change **SIGNOFF PASS** (29 checks), and the own checks of
+  both and `make handoff` of both passed (2,476 s for `make signoff` after
+  `make flow-gds` in the same checkout). `signoff run --release` on the
+  change's layout also ended **SIGNOFF PASS**, with 30 checks passed
+  (717 s).
 
-Each base rebuilds exactly: the final DEF of r31 and r32 has the SHA-256 of
-the first builds r29 and r30 in the project folder (runs/base_checksums.tsv),
-and that checksum proves the start of every metal-only change. The
-metal-only ECO stage (`make eco ECO=NAME`, eco/README.rst) was proven on the
-`dms` base with a scratch patch that keeps the function (a spare buffer taking
-three loads of a net and a spare delay cell on a hold path, run r33, not
-released): the frozen check, keeping logic, base layers, pins, pin order and
-outline, read no cell added, removed, resized or moved, and equivalence, the
-RTL comparison, timing at both corners, routing, DRC (three draws) and LVS
-passed. A second scratch change (run r34, after the release commit) made a
-spare flop a copy of a register, clocked from its original's leaf and
-stitched into scan chain 7, and passed the same checks with the release's ECO
-configuration (`signoff/dms_eco.toml`), and again through a spare clock gate
-(r35); it found the stage taking the wrong gate for a copy, which commit
-487ad37 corrected.
+The change is mapped onto the grade's spare cells by `scripts/eco_map.py`
+(eco/README.rst): six new registers and one changed register are found by
+their simulated next state against the base's netlist, the logic is cut at
+the routed nets that already carry its inputs, only the OR is mapped onto
+`u_motion.s16_saturated`, and the rest goes through a synthesis restricted
+to the spare masters. It takes 177 spares in `dms` and 207 in `dms_1200`,
+over about 40 groups up to 179 um from the resampler's ranks. Four tries of
+`dms_1200` missed timing or the slew limit before the three row compares
+were registered apart at s10 and ORed at s11 (runs/r36_r41_saturation_rows.rst).
 
-The records are in runs/ (runs/r29_r34_spares.rst for this release), the
-release notes in doc/release_notes.rst, the notes for chip integration in
-doc/integration.rst, the review findings with the runs that cover them in
-doc/design_review.rst (E1 to E3 on release 1.1, T1 to T5 on the plan of the
-spare cells), and the tools with their versions in tools/README.rst. The
-sign-off output's verdicts and items are in runs/r31_signoff_excerpt.txt and
-runs/r32_signoff_excerpt.txt.
+The records are in runs/ (runs/r36_r41_saturation_rows.rst for this
+release), the release notes in doc/release_notes.rst, the notes for chip
+integration in doc/integration.rst, the review findings with the runs that
+cover them in doc/design_review.rst (U1 to U3 on the plan of the change, G1
+and G2 on the ECO stage), and the tools with their versions in
+tools/README.rst. The sign-off output's verdicts and items are in
+runs/r40_signoff_excerpt.txt and runs/r41_signoff_excerpt.txt, and those of
+the `--release` runs in runs/r40_release_excerpt.txt and
+runs/r41_release_excerpt.txt.
+
+![Spares used by release 1.3 (yellow) on the dms layout, run r40](doc/saturation_rows.png)
 
 **RTL freeze** stands at commit 6ed490d, with the two changes for findings R12
 and R14 (commits 526f2b0 and c2942b3); releases 1.1 and 1.2 changed no RTL.
@@ -72,50 +74,59 @@ The outline is the frozen **270.108 um x 180.090 um = 48,643.7 um2**, where the
 netlist sits at 53.05% (`dms`) and 53.23% (`dms_1200`) of the placeable area
 (the core less the macros grown by a 2 um halo) before the spare cells.
 
-| target (specification) | limit, `dms` / `dms_1200` | `dms`, r31 (= r29) | `dms_1200`, r32 (= r30) | release 1.1, r27 / r28 |
+| target (specification) | limit, `dms` / `dms_1200` | `dms` 1.3, r40 | `dms_1200` 1.3, r41 | release 1.2, r31 / r32 |
 |---|---|---|---|---|
 | core clock | 888.9 ps / 833.3 ps | constrained | constrained | constrained |
-| throughput | 1 pixel per cycle | 1.0 | 1.0 | 1.0 / 1.0 |
-| latency, every pixel and setting | fixed, at most 44 (31 locked) | 31 | 31 | 31 / 31 |
-| placed setup before the tree, the layout's placement | 5% of the period (-44.4 / -41.7 ps) | +3.8 ps | +3.5 ps | +19.6 / -9.5 ps |
-| placed setup before the tree, CI's placement | as above | +33.0 ps | +27.2 ps | +18.9 / -5.8 ps |
-| setup, func, SS with 5% OCV | no negative slack | +84.3 ps | +53.5 ps | +59.7 / +50.2 ps |
-| hold, func, FF | no negative slack (10 ps kept for the chip) | +13.2 ps | +15.0 ps | +14.6 / +14.2 ps |
-| setup and hold, shift (4 ns) | no negative slack | +691.5 / +13.2 ps | +654.8 / +15.0 ps | +691.6 / +14.6, +643.4 / +14.2 ps |
-| input and output delay | 355 ps in, 400 ps out | constrained, met | constrained, met | met |
-| SLVT share, spares counted | at most 28% of cells | 8.70% | 10.61% | 9.82% / 10.89% |
-| SLVT share without spares | as above | 9.22% | 11.19% | as above |
-| static IR drop (estimate) | at most 3% per rail | VDD 1.70%, VSS 1.92% | VDD 2.09%, VSS 1.99% | VSS 2.65% / 2.54% worst |
-| power on the workload (estimate) | none | 79.6 mW | 85.3 mW | 79.3 / 85.4 mW |
+| throughput | 1 pixel per cycle | 1.0 | 1.0 | 1.0 |
+| latency, every pixel and setting | fixed, at most 44 (31 locked) | 31 | 31 | 31 |
+| placed setup before the tree, the layout's placement | 5% of the period (-44.4 / -41.7 ps) | base layers of 1.2 | base layers of 1.2 | +3.8 ps / +3.5 ps |
+| placed setup before the tree, CI's placement | as above | base layers of 1.2 | base layers of 1.2 | +33.0 ps / +27.2 ps |
+| setup, func, SS with 5% OCV | no negative slack | +62.9 ps | +14.1 ps | +84.3 ps / +53.5 ps |
+| hold, func, FF | no negative slack (10 ps kept for the chip) | +12.5 ps | +11.4 ps | +13.2 ps / +15.0 ps |
+| setup and hold, shift (4 ns) | no negative slack | +691.5 / +12.5 ps | +654.8 / +11.4 ps | +691.5 / +13.2 ps and +654.8 / +15.0 ps |
+| input and output delay | 355 ps in, 400 ps out | constrained, met | constrained, met | constrained, met |
+| SLVT share, spares counted | at most 28% of cells | 8.70% | 10.61% | 8.70% / 10.61% |
+| SLVT share without spares | as above | 9.22% | 11.19% | 9.22% / 11.19% |
+| static IR drop (estimate) | at most 3% per rail | VDD 1.72%, VSS 1.92% | VDD 2.14%, VSS 1.99% | VDD 1.70%, VSS 1.92% and VDD 2.09%, VSS 1.99% |
+| power on the workload (estimate) | none | 79.7 mW | 85.5 mW | 79.6 mW / 85.3 mW |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| stage balance after routing | spread at most 222.2 / 208.3 ps | 122.4 ps | 107.7 ps | 110.6 / 134.3 ps |
-| cloned registers recorded | fanout, slack before and after | runs/cloning.rst | runs/dms_1200/cloning.rst | |
+| stage balance after routing | spread at most 222.2 / 208.3 ps | 113.1 ps | 106.4 ps | 122.4 ps / 107.7 ps |
+| cloned registers recorded | fanout, slack before and after | base layers of 1.2 | base layers of 1.2 | runs/cloning.rst / runs/dms_1200/cloning.rst |
 | full scan, 16 chains | every chain shifts | 16 of 16 | 16 of 16 | 16 of 16 |
-| coverage | 90% lines and branches | 99.4% / 99.2% | 99.4% / 99.2% | same |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | same |
+| coverage | 90% lines and branches | 99.4% / 99.2% | 99.4% / 99.2% | 99.4% / 99.2% |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
 | RTL comparison | every item | passes | passes | passes |
-| outline | frozen 270.108 x 180.090 um | as frozen, goals pass | as frozen, goals pass | as frozen |
-| placed cells, spares counted | at most 56,000 | 34,534 | 37,128 | 33,877 / 32,938 |
-| placed cells without spares | as above | 32,598 | 35,214 | as above |
-| routed cells over the placeable core, spares counted / without | none (53% before placement) | 69.53% / 65.96% | 71.61% / 68.09% | not reported |
-| spare groups and cells | plan: about 55 groups of 23 | 88, 1,936 | 87, 1,914 | none |
-| register to the nearest spare group | at most 25 um | 21.3 um | 21.1 um | none |
-| spare groups within 40 um of the next change's ranks | at least 8 | 8 | 8 | none |
+| outline | frozen 270.108 x 180.090 um | as frozen, goals pass | as frozen, goals pass | as frozen, goals pass |
+| placed cells, spares counted | at most 56,000 | 34,534 | 37,128 | 34,534 / 37,128 |
+| placed cells without spares | as above | 32,598 | 35,214 | 32,598 / 35,214 |
+| routed cells over the placeable core, spares counted / without | none (53% before placement) | 69.53% / 65.96% | 71.61% / 68.09% | 69.53% / 65.96% and 71.61% / 68.09% |
+| spare groups and cells | plan: about 55 groups of 23 | 88, 1,936; 177 in use | 87, 1,914; 207 in use | 88, 1,936 / 87, 1,914 |
+| register to the nearest spare group | at most 25 um | 21.3 um | 21.1 um | 21.3 um / 21.1 um |
+| spare groups within 40 um of the next change's ranks | at least 8 | 8 | 8 | 8 |
 | DRC (deck's window draw) and LVS | clean | clean | clean | clean |
-| clock: mean register insertion at SS (aim 250 ps) | plan's aim | 290.1 ps | 304.0 ps | 282.1 / 311.6 ps |
-| clock: largest register spread in a region at SS (aim 25 ps) | plan's aim | 36.6 ps (east) | 35.5 ps (motion) | 44.8 / 40.1 ps |
-| clock: launch-late skew between units, worst pair (aim 25 ps) | plan's aim | 50.9 ps | 59.4 ps | 49.7 / 57.8 ps |
-| hold into the SRAMs at FF, smallest slack and lead | no negative slack | 16.1 ps, lead 29.8 ps | 22.5 ps, lead 15.1 ps | 22.5, 18.5 / 22.4, 19.6 ps |
+| clock: mean register insertion at SS (aim 250 ps) | plan's aim | tree of 1.2 | tree of 1.2 | 290.1 ps / 304.0 ps |
+| clock: largest register spread in a region at SS (aim 25 ps) | plan's aim | tree of 1.2 | tree of 1.2 | 36.6 ps (east) / 35.5 ps (motion) |
+| clock: launch-late skew between units, worst pair (aim 25 ps) | plan's aim | 41.9 ps | 61.2 ps | 50.9 ps / 59.4 ps |
+| hold into the SRAMs at FF, smallest slack and lead | no negative slack | 16.1 ps (unchanged) | 22.5 ps (unchanged) | 16.1 ps, lead 29.8 ps and 22.5 ps, lead 15.1 ps |
 
-Every figure of the r31 and r32 columns comes from that run at commit
-9040b92, which repeated r29 and r30 exactly (same final DEF): the sign-off
-command's figures from its whole run, the own figures from `make signoff`'s
-checks on the same layout (`make check-clocks`, `check-macro-hold`,
-`check-stages`, `check-vt`, `check-scan`, `check-spares`). The placed figures
-come from the placement stages of the same flow; CI's placement, without the
-clone stage, is from `.ci/run` on a clean clone of commit 351b377, whose flow
-equals 9040b92's. The last column is release 1.1 at commit
-7aa9874.
+Every figure of the r40 and r41 columns comes from that run at commit
+4f50b95: the sign-off command's figures from the whole run of the change's
+configuration (`signoff/dms_saturation_rows.toml`,
+`signoff/dms_1200_saturation_rows.toml`), the own figures from `make
+signoff`'s checks on the change's layout (`make eco-signoff-checks`). The
+hold into the SRAMs is the ECO stage's report before and after the change on
+one extraction. Figures that a metal-only change cannot move (placement,
+cloning, cells, Vt share, the tree) are those of the base layers, which r40
+and r41 rebuilt exactly (same final DEF as r29 and r30). The release 1.2
+column is r31 and r32 at commit 9040b92, whose placed figures come from the
+placement stages of the same flow and CI's from `.ci/run` on commit 351b377.
+
+Closed in release 1.3: the saturation rule over the resampler's rows, made on
+metal only in both grades (U1 to U3); the change's own sign-off
+configuration per grade, with the patched copy's design file and netlist and
+the ports frozen too (G1); a mapping of a functional change onto the spares,
+checked by simulation and proved by equivalence, that keeps the spare mix
+within reach and the slew limit (G2).
 
 Closed in release 1.2: spare cells in the base layers of both grades, placed
 by query with every register within 25 um of a group and at least eight groups
@@ -135,12 +146,27 @@ sign-off; the block's worst static drop down to 1.92% and 2.09% (E3).
   each branch to the latest one raise every branch to about 290 to 305 ps, and
   the 5% derate on that depth below the common point gives most of the skew.
   Setup is met by Vt, size and placement, as the plan allows.
-* **Spare flops in an ECO**: r34 and r35 proved one spare flop on the
-  release base, clocked at a leaf and through a spare clock gate, and
-  stitched into a chain; an SRAM launch register and a run of several flops
-  were tried only on a development base. The ECO configurations compare with the base's synthesized netlist, so
-  a functional change needs its patched RTL synthesized for the equivalence
-  check first.
+* **Release 1.3's margins**: the change's longest path holds +14.1 ps of
+  setup in `dms_1200` (+62.9 ps in `dms`), and hold at FF is +11.4 ps
+  (`dms_1200`) and +12.5 ps (`dms`), the latter on the change's own link from
+  the s10 to the s11 flag flop; both keep the 10 ps for the chip, with
+  little to spare in `dms_1200`.
+* **Spares left for later changes**: release 1.3 used 16 to 22 of the
+  AOI22 and 28 to 35 of the OAI22 spares, most of them in the raw 1 channel
+  and the band, so a later change there finds fewer of the scarce types
+  within reach. The mapping's delay model (load over drive strength) is
+  rough and only routed timing judges a change; the slew buffering is
+  exercised by r38 to r41 but has no test of its own.
+* **Workload without saturation**: the locked testbench prints the throughput
+  figures only for the run named exactly `workload`, so a change's sign-off
+  must read the released workload case; its level is now 2,047, above every
+  binned sum, so that both rules give the same output, and the workload no
+  longer exercises the saturation logic (the other runs do).
+* **Spare flops in an ECO**: release 1.3 clocks eight spare flops from leaves
+  of their ranks' gates and stitches them into a chain; a spare flop as an
+  SRAM launch register was tried only on a development base. A line of fewer
+  than four sites is dropped at the input, so the two-site line of the
+  horizontal mirror is never driven by the cases.
 * **Spare count above the plan**: 88 and 87 groups instead of about 55,
   because the reserve rule needs a group about every 9 um in the 2.35 um wide
   channels, and placement moves registers away from the groups.
@@ -188,7 +214,7 @@ sign-off; the block's worst static drop down to 1.92% and 2.09% (E3).
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, physical design, integration, verification, model, design review, release notes |
 | `runs/` | table of layout runs, a record of each run that decided something, the cloning record, stage and spare reports, base checksums |
-| `eco/` | metal-only changes on a routed base: the scratch change that proves the stage |
+| `eco/` | metal-only changes on a routed base: release 1.3's saturation change and the scratch changes that proved the stage |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with versions |
 
 ## Building and testing
@@ -202,8 +228,8 @@ KLayout's Python module, Python 3 with pytest, and the tools named in
     make signoff       # from a clean checkout to GDS, the whole sign-off, the own checks and the hand-off views
     make bench         # every testbench run in the simulator
     make cases         # regenerate tests/cases of both grades from the model
-    make handoff       # GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in build/handoff/
-    make eco ECO=NAME  # a metal-only change on the routed base (eco/README.rst); make eco-checks runs the own checks on it
+    make handoff       # release 1.3's views from the change's layout in build/handoff_saturation_rows/ (HANDOFF_ECO= for the base's in build/handoff/)
+    make eco ECO=NAME  # a metal-only change on the routed base (eco/README.rst); make eco-signoff eco-signoff-checks signs it off
 
 Each of these takes `GRADE=dms_1200` for the 1.2 GHz grade, which builds in
 `build/dms_1200/` and signs off with `signoff/dms_1200.toml`; the default grade
@@ -216,4 +242,7 @@ testbench run with the transfer assertions bound in (`make bench`), the
 layout flow through detailed placement (without the clone stage) followed by
 the placed-design and floorplan checks, equivalence of the placed netlist with
 the RTL, `signoff run --early` on the placed DEF, the Vt mix and the spare
-report. On a clean clone of commit 351b377, with an empty HOME, it took 503 s.
+report. It also applies release 1.3's patch to its copy (`make eco-source`)
+and runs `signoff run --only lock,design,bench` on the change's configuration
+of each grade. On a clean clone of commit 23622e2, with an empty HOME and
+with the release builds running beside it, it took 1,167 s.
