@@ -26,6 +26,14 @@ function                               specification
 ``demosaic``                           Pass 2, on one mirrored 5x5 window
 =====================================  =====================================
 
+The model of release 1.3 is the patched copy's (``eco/saturation_rows/rtl.patch``,
+written to ``build/eco/saturation_rows/`` by ``make eco-source``). It adds
+``rows_saturated``, which ``motion_weight`` and ``fuse`` take as a flag of the
+three mirrored long rows at the center site, each against the level of its
+own frame, and its generator adds the directed frames of that rule
+(doc/verification.rst, Release 1.3). ``model/`` holds the rule of the base
+layers.
+
 The case generator (``model/generate_cases.py``) builds the testbench runs from
 fixed seeds, places their ring operations, decides which settings every
 accepted frame runs with, and writes ``tests/cases/``.
