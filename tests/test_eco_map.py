@@ -317,3 +317,15 @@ def test_map_fails_when_a_master_runs_short(tmp_path):
                                .replace("( spare_01_NOR2x1_0 A ) ( spare_01_NOR2x1_0 B )", "")))
     assert status == 1
     assert "spares run short: NOR2x1_ASAP7_75t_L needs 1, 1 missing" in text
+
+
+def test_map_fails_when_a_new_net_passes_the_slew_aim_without_a_spare_buffer(tmp_path):
+    status, text = mapper(files(tmp_path))
+    assert status == 0, text
+    assert "0 spare buffers where a new net's estimated load would take its driver past 240 ps" in text
+
+    # at 15 ps a new net of 5 um or more is over; the net onto the moved D pin has no new cell to
+    # put behind a buffer, and the fixture holds no spare buffer for the others
+    status, text = mapper(tmp_path, "--slew-ps", "15")
+    assert status == 1
+    assert "FAIL eco map: slew: the loads of d_s3_out are not new cells" in text
