@@ -155,8 +155,9 @@ sign-off; the block's worst static drop down to 1.92% and 2.09% (E3).
   AOI22 and 28 to 35 of the OAI22 spares, most of them in the raw 1 channel
   and the band, so a later change there finds fewer of the scarce types
   within reach. The mapping's delay model (load over drive strength) is
-  rough and only routed timing judges a change; the slew buffering is
-  exercised by r38 to r41 but has no test of its own.
+  rough and only routed timing judges a change; the slew buffering cannot
+  put a buffer in front of pins of the base (a moved D pin), and the mapping
+  fails when such a net passes the slew aim.
 * **Workload without saturation**: the locked testbench prints the throughput
   figures only for the run named exactly `workload`, so a change's sign-off
   must read the released workload case; its level is now 2,047, above every
