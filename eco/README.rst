@@ -97,15 +97,19 @@ netlist and the routed base. The script
 #. maps what is left onto the spare logic masters alone with ``tools/spare_map.tcl``, checks the
    mapped logic against the cone by simulation (a swapped pair of inputs must fail), and maps
    each new register onto a spare scan flop,
-#. buffers nets whose new loads would add more than 4 fF with spare buffers, and places every
-   cell on a free spare of its master near its pins, the critical path first,
+#. puts spare buffers at every tap of a routed net that would gain more than 4 fF, on every new
+   net whose estimated load would take its driver past 240 ps of slew at SS (limits from the
+   Liberty transition tables), and on the most loaded nets of the worst estimated path, and
+   places every cell on a free spare of its master near its pins, the critical path first,
 #. writes ``changes.tsv``, ``names.tsv`` and ``eco_map.rpt`` into ``eco_map/NAME/`` of the
    grade's flow folder. The report gives the registers found, the cut nets, the cells by
    master, each assignment, the spares used by type and region, the farthest group from its
    rank, and fails if a master runs short.
 
 Each new flop is clocked from a register of its own rank on the same gate, named in the change
-list's ``clock`` line.
+list's ``clock`` line. The flop at the end of the worst estimated path takes the latest leaf of
+that gate within reach (``latest`` at the end of its line), because the derates leave the launch
+ranks' clocks later than the nearest leaf.
 
 The sign-off configuration of a functional change (``signoff/GRADE_NAME.toml``) takes the copy's
 design file as ``design`` and the copy's netlist as ``files.synth``, with ``ports`` frozen too.
@@ -124,7 +128,8 @@ Action         Second field           Third field
 ``drive``      output pin of a spare  new net
 ``move``       any input pin          net that the pin goes onto
 ``tie``        input pin of a spare   ``high`` or ``low``, the group's own tie net
-``clock``      spare flop             none, or a register whose gate the flop takes
+``clock``      spare flop             none, or a register whose gate the flop takes,
+                                      then ``latest`` or nothing
 ``scan``       spare flop             none
 =============  =====================  ===================================================
 
