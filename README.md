@@ -245,5 +245,5 @@ the placed-design and floorplan checks, equivalence of the placed netlist with
 the RTL, `signoff run --early` on the placed DEF, the Vt mix and the spare
 report. It also applies release 1.3's patch to its copy (`make eco-source`)
 and runs `signoff run --only lock,design,bench` on the change's configuration
-of each grade. On a clean clone of commit 23622e2, with an empty HOME and
-with the release builds running beside it, it took 1,167 s.
+of each grade. On a clean clone of commit 9f9cd6f, with an empty HOME, it
+took 626 s.
