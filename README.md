@@ -29,8 +29,9 @@ it. Each grade was built from a clean checkout of 4f50b95, in a folder
 beside the project's, with `make signoff SIGNOFF_FLAGS=--record`
 (`GRADE=dms_1200` for the second), which rebuilds the base, signs it off,
 makes the change on it and signs that off, and then `signoff run --release`
-on the change's layout. The commits after 4f50b95 add records, documents
-and the spare picture's option for a change's spares.
+on the change's layout. The commits after 4f50b95 add records, documents,
+the spare picture's option for a change's spares and a test of the mapping's
+slew pass; none of them changes a layout or a sign-off input.
 
 * **`dms` (1.125 GHz)**, run r40: the base ended **SIGNOFF PASS** (28
   checks) and the change **SIGNOFF PASS** (29 checks, the frozen check and
@@ -47,7 +48,7 @@ and the spare picture's option for a change's spares.
   (717 s).
 
 The change is mapped onto the grade's spare cells by `scripts/eco_map.py`
-(eco/README.rst): six new registers and one changed register are found by
+(eco/README.rst): eight new registers and one changed register are found by
 their simulated next state against the base's netlist, the logic is cut at
 the routed nets that already carry its inputs, only the OR is mapped onto
 `u_motion.s16_saturated`, and the rest goes through a synthesis restricted
