@@ -111,7 +111,13 @@ def scale_short(short: int, exposure_ratio: int) -> int:
     return (short * exposure_ratio + 4) >> 3
 
 
-def motion_weight(longs: Sequence[int], shorts: Sequence[int], settings: Settings) -> int:
+def rows_saturated(row_longs: Sequence[int], levels: Sequence[int]) -> bool:
+    """Whether any binned long of rows c-2, c and c+2 at the center site reaches its own frame's level."""
+    return any(long >= level for long, level in zip(row_longs, levels))
+
+
+def motion_weight(longs: Sequence[int], shorts: Sequence[int], settings: Settings,
+                  row_saturated: bool = False) -> int:
     """Weight w of the long sample, from sites x-2, x and x+2 of center row c."""
     scaled = [scale_short(short, settings.exposure_ratio) for short in shorts]
     difference = sum(abs(long - scaled_short) for long, scaled_short in zip(longs, scaled))
@@ -119,7 +125,7 @@ def motion_weight(longs: Sequence[int], shorts: Sequence[int], settings: Setting
     i, f = q >> 4, q & 15
     table = settings.motion_table
     weight = (table[i] * (16 - f) + table[i + 1] * f + 8) >> 4
-    if longs[1] >= settings.saturation_level:
+    if longs[1] >= settings.saturation_level or row_saturated:
         weight = 0
     return weight
 
@@ -128,8 +134,8 @@ def blend(weight: int, long: int, scaled_short: int) -> int:
     return (weight * long + (256 - weight) * scaled_short + 128) >> 8
 
 
-def fuse(longs: Sequence[int], shorts: Sequence[int], settings: Settings) -> int:
-    weight = motion_weight(longs, shorts, settings)
+def fuse(longs: Sequence[int], shorts: Sequence[int], settings: Settings, row_saturated: bool = False) -> int:
+    weight = motion_weight(longs, shorts, settings, row_saturated)
     return blend(weight, longs[1], scale_short(shorts[1], settings.exposure_ratio))
 
 
@@ -406,7 +412,9 @@ class DmsModel:
             if c >= 0:
                 settings_c = frame_settings[id(rows[c].frame)]
                 lo, hi = span(c, g)
-                sources = [g - reflect(c + k, lo, hi) for k in (-2, 0, 2)]
+                mirrored = [reflect(c + k, lo, hi) for k in (-2, 0, 2)]
+                sources = [g - r for r in mirrored]
+                row_settings = [frame_settings[id(rows[r].frame)] for r in mirrored]
                 planes = []
                 for source in sources:
                     if source == 0:
@@ -429,14 +437,17 @@ class DmsModel:
                     short_c[x] = resample_short(above[1], center[1], below[1])
 
                 right = min(rows[c].width, width) - 1
-                if settings_c is not None:
+                if settings_c is not None and None not in row_settings:
+                    levels = [bank.saturation_level for bank in row_settings]
                     for x in range(right + 1):
                         sites = (reflect(x - 2, 0, right), x, reflect(x + 2, 0, right))
                         longs = [long_c[s] for s in sites]
                         shorts = [short_c[s] for s in sites]
                         if None in longs or None in shorts:
                             continue
-                        fused_row[x] = fuse(longs, shorts, settings_c)
+                        # the row flag is taken at the center site only, never at a mirrored one
+                        saturated = rows_saturated([plane[x][0] for plane in planes], levels)
+                        fused_row[x] = fuse(longs, shorts, settings_c, saturated)
 
             # pass 2
             d = g - 4

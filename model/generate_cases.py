@@ -355,6 +355,27 @@ class Scene:
         return pack_cluster(*(min(max(int(v), 0), 1023) for v in long + short))
 
 
+class DirectedScene:
+    """Clusters of chosen binned sums, flat except for the long sums named by (row, column)."""
+
+    def __init__(self, black: int, longs: Dict[Tuple[int, int], int], long: int = 1000, short: int = 110):
+        self.black = black
+        self.longs = longs
+        self.long = long
+        self.short = short
+
+    def row(self, y: int, width: int) -> List[int]:
+        return [self.cluster(self.longs.get((y, x), self.long)) for x in range(width)]
+
+    def cluster(self, long: int) -> int:
+        short = self.short
+        values = (long // 2, long - long // 2, short // 2, short - short // 2)
+        values = [self.black + value for value in values]
+        if max(values) > 1023:
+            raise ValueError(f"binned sum {long} does not fit above black level {self.black}")
+        return pack_cluster(*values)
+
+
 # run builder
 
 UNSET = object()
@@ -367,6 +388,7 @@ class Run:
     ops: List[RingOp] = field(default_factory=list)
     expect: Dict[int, Optional[Settings]] = field(default_factory=dict)
     rng: random.Random = None
+    directed: List[int] = field(default_factory=list)
 
     @property
     def now(self) -> int:
@@ -433,6 +455,12 @@ class Run:
         edge = math.floor((edge_ns(cycle) - RING_FIRST_NS) / RING_NS)
         return self.update_from_edge(edge - OP_LENGTH[OP_SHIFT_UPDATE] + 1, settings)
 
+    def directed_frames(self, frames, settings: Sequence[Settings], gaps: Sequence[Sequence[int]] = ((0,),)):
+        """Drives frames of DirectedScene clusters, each given as (width, long sums)."""
+        for k, ((width, longs), chosen) in enumerate(zip(frames, settings)):
+            scene = DirectedScene(chosen.black_level, longs)
+            self.directed.append(self.frame(scene, width, gaps=gaps[k % len(gaps)], expect=chosen))
+
     def finish(self):
         self.idle(TAIL_CYCLES)
 
@@ -452,10 +480,8 @@ def ring_end_cycle(run: Run) -> int:
 
 # settings used by the runs
 
-# The level lies above every binned sum, so no sample of the workload saturates. The locked bench
-# prints the throughput figures only for the run named exactly workload, so a later change of the
-# saturation rule must keep this case as it is.
-WORKLOAD_SETTINGS = Settings(black_level=48, exposure_ratio=72, saturation_level=2047, motion_shift=3,
+# the images reach this level, so the throughput run also drives the saturation rule for power
+WORKLOAD_SETTINGS = Settings(black_level=48, exposure_ratio=72, saturation_level=1800, motion_shift=3,
                              motion_table=tuple(max(255 - 12 * k - k * k, 0) for k in range(17)),
                              bayer_phase=1)
 
@@ -483,6 +509,21 @@ def run_workload() -> Run:
     return run
 
 
+# Long sums of the row flag frames over a flat 1,000, at the reset values (black level 64,
+# saturation level 1,900). Each sum lies in one row of one column, so it raises the flag of
+# the center rows c that read it as row c-2, c or c+2 and leaves Lc below the level.
+ROW_FLAG_FRAMES = (
+    # one row alone, the level and one below it, line start and end, rows below read by the next frame
+    (16, {(2, 0): 1918, (5, 2): 1918, (3, 15): 1918, (4, 13): 1918, (3, 6): 1900, (3, 8): 1899,
+          (6, 9): 1918, (7, 9): 1918}),
+    # rows above read by the previous frame, the level and one below it in the top row
+    (16, {(0, 11): 1918, (1, 11): 1918, (0, 3): 1900, (0, 5): 1899, (2, 1): 1918}),
+    # the narrowest line, whose mirrored neighbours of sites 0 and 3 are sites 2 and 1
+    (4, {(2, 2): 1918, (5, 1): 1918}),
+)
+ROW_FLAG_GAPS = ((0, 1, 2, 3), (3, 0), (1, 2))
+
+
 def run_gaps() -> Run:
     run = new_run("gaps", 2)
     run.idle_until(RESET_CYCLES + ACCEPT_DELAY)
@@ -493,6 +534,7 @@ def run_gaps() -> Run:
         scene = Scene(run.rng)
         run.frame(scene, width, gaps=gaps, expect=DEFAULT_SETTINGS)
         run.idle(after)
+    run.directed_frames(ROW_FLAG_FRAMES, [DEFAULT_SETTINGS] * len(ROW_FLAG_FRAMES), ROW_FLAG_GAPS)
     run.frame(Scene(run.rng), 8, rows=4, gaps=(1,))
     run.finish()
     return run
@@ -517,16 +559,30 @@ def frame_updates(run: Run, updates: Sequence[Settings]) -> Tuple[int, List[int]
     return start, [run.update_near(start + 1100 + k * spacing, settings) for k, settings in enumerate(updates)]
 
 
+# Two frames back to back whose levels differ, with long sums between the two levels in the
+# last rows of the first frame and the first rows of the second, and one above both. The second
+# frame's update lands inside the first, which therefore spans 2,048 cycles like those before it.
+BANK_SETTINGS = (
+    Settings(black_level=64, saturation_level=1600),
+    Settings(black_level=32, saturation_level=1800),
+)
+BANK_FRAMES = (
+    (256, {(6, 4): 1650, (7, 6): 1650}),
+    (16, {(0, 8): 1650, (1, 10): 1650, (0, 12): 1850}),
+)
+
+
 def run_frames() -> Run:
     run = new_run("frames", 3)
     width = 256
     frame_cycles = 8 * width
-    start, updates = frame_updates(run, FRAME_SETTINGS)
+    start, updates = frame_updates(run, FRAME_SETTINGS + BANK_SETTINGS)
     run.idle_until(start)
     expected = (DEFAULT_SETTINGS,) + FRAME_SETTINGS
     for k, settings in enumerate(expected):
         scene = Scene(run.rng, black=settings.black_level, ratio=settings.exposure_ratio / 8)
         run.frame(scene, width, expect=settings)
+    run.directed_frames(BANK_FRAMES, BANK_SETTINGS)
     run.frame(Scene(run.rng, black=FRAME_SETTINGS[-1].black_level), width, rows=4)
     run.finish()
     for k, update in enumerate(updates):
@@ -548,16 +604,29 @@ EXTREME_SETTINGS = (
 )
 
 
+# The largest long sum is 2,046, so at level 2,047 no row raises the flag, and at level 0
+# every row does.
+LEVEL_SETTINGS = (
+    Settings(black_level=0, saturation_level=2047),
+    Settings(black_level=0, saturation_level=0),
+)
+LEVEL_FRAMES = (
+    (256, {(2, 4): 2046, (5, 6): 2046, **{(y, 8): 2046 for y in range(8)}}),
+    (16, {(y, 4): 0 for y in range(8)}),
+)
+
+
 def run_extremes() -> Run:
     run = new_run("extremes", 4)
     width = 256
     frame_cycles = 8 * width
-    start, updates = frame_updates(run, EXTREME_SETTINGS)
+    start, updates = frame_updates(run, EXTREME_SETTINGS + LEVEL_SETTINGS)
     run.idle_until(start)
     expected = (DEFAULT_SETTINGS,) + EXTREME_SETTINGS
     for k, settings in enumerate(expected):
         scene = Scene(run.rng, kind="extreme", black=settings.black_level)
         run.frame(scene, width, expect=settings)
+    run.directed_frames(LEVEL_FRAMES, LEVEL_SETTINGS)
     run.frame(Scene(run.rng, kind="random"), width, rows=4)
     run.finish()
     for k, update in enumerate(updates):

@@ -198,6 +198,7 @@ module dms #(
     logic [1:0]  center_left_distance;
     logic        center_span_last;
     logic        center_tag;
+    logic        center_row_saturated;
 
     dms_vresample u_vresample (
         .clk(clk),
@@ -208,12 +209,15 @@ module dms #(
         .left_distance(raw_left_distance),
         .span_last(raw_span_last),
         .tag(raw_tag),
+        .saturation_level0(settings0[28:18]),
+        .saturation_level1(settings1[28:18]),
         .long_center(long_center),
         .short_center(short_center),
         .active_out(center_active),
         .left_distance_out(center_left_distance),
         .span_last_out(center_span_last),
-        .tag_out(center_tag)
+        .tag_out(center_tag),
+        .row_saturated_out(center_row_saturated)
     );
 
     logic [7:0]  weight;
@@ -234,6 +238,7 @@ module dms #(
         .left_distance(center_left_distance),
         .span_last(center_span_last),
         .tag(center_tag),
+        .row_saturated(center_row_saturated),
         .weight(weight),
         .long_sample(long_sample),
         .short_scaled(short_scaled),

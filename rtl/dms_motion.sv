@@ -10,6 +10,7 @@ module dms_motion (
     input  logic [1:0]   left_distance,
     input  logic         span_last,
     input  logic         tag,
+    input  logic         row_saturated,
     output logic [7:0]   weight,
     output logic [10:0]  long_sample,
     output logic [15:0]  short_scaled,
@@ -113,6 +114,19 @@ module dms_motion (
         s13_short_scaled_west1 <= s13_short_scaled;
         s13_long_west2 <= s13_long_west1;
         s13_short_scaled_west2 <= s13_short_scaled_west1;
+    end
+
+    // row saturation flag of the center site x, which is never mirrored
+    logic s12_row_saturated;
+    logic s13_row_saturated;
+    logic s14_row_saturated;
+    logic s15_row_saturated;
+
+    always_ff @(posedge gated_clk) begin
+        s12_row_saturated <= row_saturated;
+        s13_row_saturated <= s12_row_saturated;
+        s14_row_saturated <= s13_row_saturated;
+        s15_row_saturated <= s14_row_saturated;
     end
 
     // mirror offsets of the sites x-2 and x+2
@@ -251,7 +265,7 @@ module dms_motion (
         s16_entry_low <= entry_low;
         s16_entry_high <= entry_high;
         s16_fraction <= motion[3:0];
-        s16_saturated <= s15_long >= saturation_level;
+        s16_saturated <= (s15_long >= saturation_level) | s15_row_saturated;
         s16_long <= s15_long;
         s16_short_scaled <= s15_short_scaled;
     end

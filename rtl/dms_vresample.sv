@@ -7,12 +7,15 @@ module dms_vresample (
     input  logic [1:0]  left_distance,
     input  logic        span_last,
     input  logic        tag,
+    input  logic [10:0] saturation_level0,
+    input  logic [10:0] saturation_level1,
     output logic [10:0] long_center,
     output logic [10:0] short_center,
     output logic        active_out,
     output logic [1:0]  left_distance_out,
     output logic        span_last_out,
-    output logic        tag_out
+    output logic        tag_out,
+    output logic        row_saturated_out
 );
 
     // controls, never gated
@@ -80,6 +83,23 @@ module dms_vresample (
         s10_short_middle <= {3'd0, short_current} + {1'b0, short_current, 2'd0};
     end
 
+    // saturation of each row, against its own frame's level
+    // Each row's compare is registered at s10 and the three are ORed at s11,
+    // so that the compares reach the metal-only change's spare cells within
+    // the period.
+    logic [10:0] saturation_level;
+    logic [2:0]  s10_row_saturated;
+    logic        s11_row_saturated;
+
+    assign saturation_level = tag ? saturation_level1 : saturation_level0;
+
+    always_ff @(posedge gated_clk) begin
+        s10_row_saturated[0] <= long_previous >= saturation_level;
+        s10_row_saturated[1] <= long_current >= saturation_level;
+        s10_row_saturated[2] <= long_next >= saturation_level;
+        s11_row_saturated <= |s10_row_saturated;
+    end
+
     // sums and rounding
     // Eight times an 11-bit sample plus the rounding fits 14 bits, so the
     // sums are taken at that width.
@@ -102,5 +122,6 @@ module dms_vresample (
     assign left_distance_out = s11_left_distance;
     assign span_last_out = s11_span_last;
     assign tag_out = s11_tag;
+    assign row_saturated_out = s11_row_saturated;
 
 endmodule

@@ -4,7 +4,9 @@ import os
 import re
 import random
 import sys
+from dataclasses import dataclass
 from functools import lru_cache
+from typing import Tuple
 
 import pytest
 
@@ -92,6 +94,40 @@ def test_saturation_forces_zero_weight():
     assert model.motion_weight((0, 0, 0), (0, 0, 0), chosen) == 0
     chosen = settings(saturation_level=2047, motion_table=(255,) * 17)
     assert model.motion_weight((0, 2046, 0), (0, 0, 0), chosen) == 255
+
+
+def test_row_flag_from_each_row_alone():
+    # L[c-2] = 1918 with L[c] = L[c+2] = 1000 gives Lc = 1115, below the level of 1900
+    chosen = settings(motion_table=(255,) * 17)
+    levels = (1900,) * 3
+    assert model.resample_long(1918, 1000, 1000) == 1115
+    assert model.motion_weight((1115,) * 3, (0,) * 3, chosen) == 255
+    for rows in ((1918, 1000, 1000), (1000, 1918, 1000), (1000, 1000, 1918)):
+        center = model.resample_long(*rows)
+        assert center < 1900
+        assert model.rows_saturated(rows, levels)
+        assert model.motion_weight((center,) * 3, (0,) * 3, chosen, model.rows_saturated(rows, levels)) == 0
+    assert not model.rows_saturated((1000,) * 3, levels)
+
+
+def test_row_flag_at_the_level():
+    assert model.rows_saturated((1000, 1000, 1900), (1900,) * 3)
+    assert not model.rows_saturated((1899,) * 3, (1900,) * 3)
+    # a binned long sum is at most 2046, so level 2047 never raises the flag and level 0 always does
+    assert model.rows_saturated((0,) * 3, (0,) * 3)
+    assert not model.rows_saturated((2046,) * 3, (2047,) * 3)
+
+
+def test_row_flag_takes_each_row_own_level():
+    assert not model.rows_saturated((1650, 1000, 1000), (1800, 1600, 1600))
+    assert model.rows_saturated((1000, 1000, 1650), (1800, 1800, 1600))
+
+
+def test_row_flag_adds_to_the_center_compare():
+    chosen = settings(saturation_level=1000, motion_table=(255,) * 17)
+    assert model.motion_weight((0, 1000, 0), (0, 0, 0), chosen, False) == 0
+    assert model.motion_weight((0, 999, 0), (0, 0, 0), chosen, True) == 0
+    assert model.fuse((0, 999, 0), (0, 90, 0), chosen, True) == model.scale_short(90, 64)
 
 
 def test_blend_rounds_half_up():
@@ -369,7 +405,19 @@ def test_unknown_settings_mark_pixels_unknown():
 
 # model against the formulas row by row
 
-def frame_reference(cycles, settings_of_frame, n_green=5):
+@dataclass(frozen=True)
+class RowFlag:
+    """The row flag as the formulas give it, and through its fields the near misses of it."""
+    enabled: bool = True
+    offsets: Tuple[int, ...] = (-2, 0, 2)
+    mirrored: bool = True
+    strict: bool = False
+    margin: int = 0
+    bank: str = "own"
+    neighbours: bool = False
+
+
+def frame_reference(cycles, settings_of_frame, n_green=5, flag=RowFlag(), frames=None):
     parse = model.parse_input(cycles)
     assert len(parse.epochs) == 1
     rows = parse.epochs[0].rows
@@ -391,17 +439,37 @@ def frame_reference(cycles, settings_of_frame, n_green=5):
         return (model.resample_long(above[0], center[0], below[0]),
                 model.resample_short(above[1], center[1], below[1]))
 
+    def raised(row, x, line, right):
+        if not flag.enabled:
+            return False
+        lo, hi = bounds(row, line) if flag.mirrored else (0, line)
+        sites = (model.reflect(x - 2, 0, right), x, model.reflect(x + 2, 0, right)) if flag.neighbours else (x,)
+        for site in sites:
+            for k in flag.offsets:
+                source = model.reflect(row + k, lo, hi)
+                if site >= width[source]:
+                    continue
+                bank = {"own": source, "incoming": line, "above": max(row - 2, 0)}[flag.bank]
+                level = frame_settings[bank].saturation_level - flag.margin
+                long = binned(source, site)[0]
+                if long > level if flag.strict else long >= level:
+                    return True
+        return False
+
     @lru_cache(maxsize=None)
     def fused(row, x):
         line = row + 2
         right = min(width[row], width[line]) - 1
         sites = (model.reflect(x - 2, 0, right), x, model.reflect(x + 2, 0, right))
         values = [centered(row, site, line) for site in sites]
-        return model.fuse([value[0] for value in values], [value[1] for value in values], frame_settings[row])
+        return model.fuse([value[0] for value in values], [value[1] for value in values], frame_settings[row],
+                          raised(row, x, line, right))
 
     expected = {}
     for line in range(4, len(rows)):
         d = line - 4
+        if frames is not None and rows[d].frame.start not in frames:
+            continue
         lo, hi = bounds(d, line)
         right = min(width[d], width[line]) - 1
         for x in range(right + 1):
@@ -428,6 +496,71 @@ def test_model_matches_row_evaluation(name, n_green):
             assert (output.valid, output.sof, output.eol, output.r, output.g, output.b) == reference[t], t
         else:
             assert t not in reference and output == (model.UNCHECKED if t == 0 else model.IDLE)
+
+
+# directed frames of the row flag
+
+@lru_cache(maxsize=None)
+def directed_run(name):
+    run = generator.BUILDERS[name]()
+    frame_settings = generator.RingSchedule(run.ops).frame_settings(model.parse_input(run.cycles))
+    outputs = model.DmsModel(generator.N_GREEN).run(run.cycles, frame_settings)
+    return run, frame_settings, outputs
+
+
+@lru_cache(maxsize=None)
+def directed_reference(name, index, flag=RowFlag()):
+    run, frame_settings, _ = directed_run(name)
+    return frame_reference(run.cycles, lambda frame: frame_settings[frame.start], generator.N_GREEN, flag,
+                           {run.directed[index]})
+
+
+@pytest.mark.parametrize("name,frames", [("gaps", 3), ("frames", 2), ("extremes", 2)])
+def test_model_matches_row_evaluation_in_directed_frames(name, frames):
+    run, _, outputs = directed_run(name)
+    assert len(run.directed) == frames
+    for index in range(frames):
+        reference = directed_reference(name, index)
+        assert len(reference) >= 32
+        for t, want in reference.items():
+            output = outputs[t]
+            assert output.known and (output.valid, output.sof, output.eol, output.r, output.g, output.b) == want, t
+
+
+NEAR_MISSES = {
+    "old rule": RowFlag(enabled=False),
+    "row c-2 left out": RowFlag(offsets=(0, 2)),
+    "row c left out": RowFlag(offsets=(-2, 2)),
+    "row c+2 left out": RowFlag(offsets=(-2, 0)),
+    "above the level only": RowFlag(strict=True),
+    "from one below the level": RowFlag(margin=1),
+    "rows not mirrored": RowFlag(mirrored=False),
+    "mirrored neighbour sites": RowFlag(neighbours=True),
+    "bank of the incoming row": RowFlag(bank="incoming"),
+    "bank of the row two above": RowFlag(bank="above"),
+}
+
+CAUGHT = [
+    ("gaps", 0, ("old rule", "row c-2 left out", "row c left out", "row c+2 left out", "above the level only",
+                 "from one below the level", "rows not mirrored", "mirrored neighbour sites")),
+    ("gaps", 1, ("old rule", "above the level only", "from one below the level", "rows not mirrored")),
+    ("gaps", 2, ("old rule", "mirrored neighbour sites")),
+    ("frames", 0, ("old rule", "bank of the incoming row")),
+    ("frames", 1, ("old rule", "bank of the row two above")),
+    ("extremes", 0, ("from one below the level",)),
+]
+
+
+@pytest.mark.parametrize("name,index,miss", [
+    pytest.param(name, index, miss, id=f"{name}-{index}-{miss}")
+    for name, index, misses in CAUGHT for miss in misses])
+def test_directed_frame_catches(name, index, miss):
+    assert directed_reference(name, index, NEAR_MISSES[miss]) != directed_reference(name, index)
+
+
+def test_levels_0_and_2047_keep_the_old_weights():
+    for index in (0, 1):
+        assert directed_reference("extremes", index, RowFlag(enabled=False)) == directed_reference("extremes", index)
 
 
 # settings from the ring
