@@ -1,8 +1,5 @@
 PYTHON ?= python3
 
-# release 1.3: the base layers of release 1.2 and this metal-only change
-RELEASE_ECO = saturation_rows
-
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan.mk
@@ -22,8 +19,6 @@ all: flow-detail flow-reports
 ci: model-test check-xprop
 	$(MAKE) signoff-function bench
 	$(MAKE) signoff-function bench GRADE=dms_1200
-	$(MAKE) eco-function ECO=$(RELEASE_ECO)
-	$(MAKE) eco-function ECO=$(RELEASE_ECO) GRADE=dms_1200
 	$(MAKE) flow-ci check-vt check-spares CLONE_SCRIPT=
 	$(MAKE) flow-ci check-vt check-spares CLONE_SCRIPT= GRADE=dms_1200
 
@@ -45,16 +40,13 @@ bench:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# the whole sign-off: the command on the base's final layout, then on the release's metal-only
-# change made on that layout, each followed by the own checks of what it does not measure; -k
-# lets every check run and report even when an earlier one fails
+# the whole sign-off: the command on the final layout, followed by the own checks of what it does
+# not measure; -k lets every check run and report even when an earlier one fails
 .PHONY: signoff signoff-run signoff-checks final-checks
 
 signoff:
 	$(MAKE) flow-gds
 	$(MAKE) -k signoff-run signoff-checks
-	$(MAKE) eco ECO=$(RELEASE_ECO)
-	$(MAKE) -k eco-signoff eco-signoff-checks handoff ECO=$(RELEASE_ECO) HANDOFF_ECO=$(RELEASE_ECO)
 
 # SIGNOFF_FLAGS passes options such as --record to the whole run
 signoff-run:
@@ -62,9 +54,8 @@ signoff-run:
 
 signoff-checks: final-checks check-scan check-xprop check-hold-margin
 
-# the base's hand-off views come first, so that the checks of the routed layout read its
-# extracted SPEF
+# the hand-off views come first, so that the checks of the routed layout read its extracted SPEF
 final-checks:
-	$(MAKE) handoff HANDOFF_ECO=
+	$(MAKE) handoff
 	$(MAKE) -k check-stages check-vt check-clocks check-macro-hold check-regions check-spares CHECK_STAGE=final/dms \
 	  CHECK_SPEF=$(GRADE_BUILD)/handoff/dms_SS.spef

@@ -4,8 +4,8 @@ HANDOFF_ROOT := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 include $(HANDOFF_ROOT)/../tools/handoff.mk
 
 # a release made by a metal-only change takes its views from the change's layout and its model
-# from the patched copy, after make eco ECO=NAME; HANDOFF_ECO= gives the base's views
-HANDOFF_ECO ?= $(RELEASE_ECO)
+# from the patched copy, after make eco ECO=NAME: make handoff HANDOFF_ECO=NAME
+HANDOFF_ECO ?=
 HANDOFF_DIR = $(GRADE_BUILD)/handoff$(if $(HANDOFF_ECO),_$(HANDOFF_ECO))
 HANDOFF_WORK = $(GRADE_BUILD)/handoff_work$(if $(HANDOFF_ECO),_$(HANDOFF_ECO))
 HANDOFF_PYTHON_MODEL = $(if $(HANDOFF_ECO),build/eco/$(HANDOFF_ECO)/)model/dms_model.py
