@@ -72,9 +72,11 @@ export PLACE_SEED = 1
 # that the next functional change is expected to touch; both distances keep 3 to 4 um in hand
 # against the spare report's 25 and 40 um, since legalization and repair still move the registers
 export SPARE_PREFIX = spare_
+# the mix follows what release 1.3's change drew: AOI22 and OAI22 twice, one XNOR2 for compares,
+# no XOR2 (never drawn), and the adder kept for an arithmetic change
 export SPARE_CELLS = INVx2_ASAP7_75t_L:2 BUFx2_ASAP7_75t_L:1 BUFx4_ASAP7_75t_L:1 BUFx8_ASAP7_75t_L:1 \
-	NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 AOI22x1_ASAP7_75t_L:1 OAI22x1_ASAP7_75t_L:1 \
-	XNOR2x1_ASAP7_75t_L:2 XOR2x1_ASAP7_75t_L:1 FAx1_ASAP7_75t_L:1 HB2xp67_ASAP7_75t_L:1 \
+	NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 AOI22x1_ASAP7_75t_L:2 OAI22x1_ASAP7_75t_L:2 \
+	XNOR2x1_ASAP7_75t_L:1 FAx1_ASAP7_75t_L:1 HB2xp67_ASAP7_75t_L:1 \
 	HB4xp67_ASAP7_75t_L:1 SDFHx1_ASAP7_75t_L:2 ICGx1_ASAP7_75t_L:1
 export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
 export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L

@@ -19,7 +19,7 @@ from spare_report import ReportError, load, region_of, size_of  # noqa: E402
 
 LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 LIBRARY_FLAVOURS = ("LVT", "SLVT")
-SPARE_LOGIC = "INVx2 BUFx2 BUFx4 NAND2x1 NOR2x1 AOI22x1 OAI22x1 XNOR2x1 XOR2x1"
+SPARE_LOGIC = "INVx2 BUFx2 BUFx4 NAND2x1 NOR2x1 AOI22x1 OAI22x1 XNOR2x1"
 SPARE_FLOP = "SDFHx1"
 SUFFIX = "_ASAP7_75t_L"
 CLONE = re.compile(r"_clone\d+$")
@@ -1227,9 +1227,9 @@ def arguments(argv=None):
     parser.add_argument("--input-delay", type=float, default=0.25, help="share of the period before the inputs")
     parser.add_argument("--output-delay", type=float, default=0.15, help="share of the period after the outputs")
     parser.add_argument("--masters", default=SPARE_LOGIC, help="spare logic masters, without the suffix")
-    parser.add_argument("--alternatives", default="INVx2 BUFx2 BUFx4 NAND2x1 NOR2x1 OAI22x1 XNOR2x1 XOR2x1;"
-                        "INVx2 BUFx2 BUFx4 NAND2x1 NOR2x1 AOI22x1 XNOR2x1 XOR2x1;"
-                        "INVx2 BUFx2 BUFx4 NAND2x1 NOR2x1 XNOR2x1 XOR2x1",
+    parser.add_argument("--alternatives", default="INVx2 BUFx2 BUFx4 NAND2x1 NOR2x1 OAI22x1 XNOR2x1;"
+                        "INVx2 BUFx2 BUFx4 NAND2x1 NOR2x1 AOI22x1 XNOR2x1;"
+                        "INVx2 BUFx2 BUFx4 NAND2x1 NOR2x1 XNOR2x1",
                         help="further master sets, parted by semicolons, mapped and weighed against the first")
     parser.add_argument("--flop", default=SPARE_FLOP)
     parser.add_argument("--buffers", default="BUFx4 BUFx2", help="spare buffers for loaded nets, the first preferred")
