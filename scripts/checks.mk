@@ -18,7 +18,7 @@ MACRO_CLOCK_LEAD = 50
 include tools/sim.mk
 
 .PHONY: checks check-stages check-vt check-clocks check-macro-hold check-regions check-scripts check-xprop check-hold-margin \
-	clone-record
+	check-lef-pins lef-pin-list clone-record
 
 $(CHECK_DIR):
 	@mkdir -p $@
@@ -104,6 +104,25 @@ check-hold-margin:
 	$(PYTHON) scripts/hold_margin.py --report $(HOLD_REPORT) --margin-ps $(HOLD_CHIP_MARGIN)
 	@if $(PYTHON) scripts/hold_margin.py --report $(HOLD_REPORT) --margin-ps $(HOLD_CHIP_MARGIN) --fault thin_hold \
 	  > /dev/null; then echo "FAIL hold margin: a thin hold passed"; exit 1; else echo "hold margin: a thin hold fails as it must"; fi
+
+# the hand-off abstract must keep release 1.3's pins, shapes, order along each edge and outline,
+# so that the block drops into the chip in its place; the grades' release 1.3 LEFs were the same,
+# so one list serves both
+LEF_PINS = flow/pins_release_1_3.tsv
+LEF_PINS_LEF ?= $(HANDOFF_DIR)/$(DESIGN_TOP).lef
+lef_pins = $(PYTHON) scripts/lef_pins.py --lef $(LEF_PINS_LEF) --list $(LEF_PINS) --pitch $(PIN_PITCH)
+
+check-lef-pins:
+	$(lef_pins)
+	@if out=$$($(lef_pins) --fault moved_pin 2>&1); then echo "FAIL lef pins: a moved pin passed"; exit 1; \
+	  elif echo "$$out" | grep -q "^FAIL lef pins: .* shapes moved"; then echo "lef pins: a moved pin fails as it must"; \
+	  else echo "$$out"; exit 1; fi
+
+# a new list from one LEF a grade: make lef-pin-list LEF="a.lef b.lef" LEF_GRADES="dms dms_1200" LEF_RELEASE=1.3
+LEF_GRADES ?= $(GRADE)
+lef-pin-list:
+	$(PYTHON) scripts/lef_pins.py $(addprefix --lef ,$(or $(LEF),$(error LEF names no abstract))) \
+	  $(addprefix --grade ,$(LEF_GRADES)) --release $(or $(LEF_RELEASE),$(error LEF_RELEASE is not set)) --write $(LEF_PINS)
 
 check-xprop:
 	@mkdir -p $(XPROP_DIR)
