@@ -52,7 +52,7 @@ signoff:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff-checks: final-checks check-scan check-xprop check-hold-margin check-lef-pins
+signoff-checks: final-checks check-scan check-xprop check-hold-margin check-lef-pins power-split
 
 # the hand-off views come first, so that the checks of the routed layout read its extracted SPEF
 final-checks:

@@ -124,6 +124,24 @@ lef-pin-list:
 	$(PYTHON) scripts/lef_pins.py $(addprefix --lef ,$(or $(LEF),$(error LEF names no abstract))) \
 	  $(addprefix --grade ,$(LEF_GRADES)) --release $(or $(LEF_RELEASE),$(error LEF_RELEASE is not set)) --write $(LEF_PINS)
 
+# power of the clock network against the rest, an estimate from a sign-off power run
+# POWER_RUN and POWER_DEF can name another release's run and layout. The clock pin energy of the
+# registers is read at 15 ps, where it matches the run's own figure on registers with idle data pins.
+POWER_RUN ?= build/signoff/$(GRADE)
+POWER_DEF ?= $(FINAL_DEF)
+POWER_REPORT ?= $(FLOW_DIR)/checks/power_split.rpt
+POWER_CLOCK_SLEW = 15
+power_split = $(PYTHON) scripts/power_split.py --table $(POWER_RUN)/power/instances.tsv --def $(POWER_DEF) \
+	--activity $(POWER_RUN)/activity/activity.tcl --power-script $(POWER_RUN)/power/power.tcl \
+	--figures $(POWER_RUN)/report.json --clock-slew-ps $(POWER_CLOCK_SLEW)
+
+power-split:
+	@mkdir -p $(dir $(POWER_REPORT))
+	$(power_split) --report $(POWER_REPORT)
+	@if out=$$($(power_split) --fault drop_clock_net 2>&1); then echo "FAIL power split: a dropped clock net passed"; \
+	  exit 1; elif echo "$$out" | grep "^FAIL power split: clock cells"; then \
+	  echo "power split: a dropped clock net fails as it must"; else echo "$$out"; exit 1; fi
+
 check-xprop:
 	@mkdir -p $(XPROP_DIR)
 	$(call sim_run,$(XPROP_FILES),dms_xprop_tb,) > $(XPROP_DIR)/reset.log 2>&1 \
