@@ -42,8 +42,10 @@ proc wire_values {} {
     lassign [split $::env(CLOCK_LAYERS) -] clock_low clock_high
     set_routing_layers -signal $low-$high -clock $clock_low-$clock_high
 
-    # the platform estimates clock wires at 51 ohm/um, but the tree runs on M5 with 19
-    set_wire_rc -clock -layer M5
+    # the platform estimates clock wires at 51 ohm/um, but the trunk and spines run on the clock
+    # layers at twice the width
+    lassign $::env(CLOCK_WIRE_RC) resistance capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 
     # the platform leaves M8 and M9 without resistance
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10

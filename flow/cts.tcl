@@ -137,31 +137,41 @@ proc add_buffer {master name input x y} {
     return $output
 }
 
-# leaves: the registers of one gate-level cell, sorted along the longer side of their spread,
-# in runs of CTS_CLUSTER_SIZE, each on a leaf buffer at its centroid
-proc leaf_clusters {iterms} {
+# runs: the registers of one clock gate at a tap, halved across the longer side of their spread
+# until each part holds at most the region's run size, so that each run is compact; each run is
+# driven straight from its own gate-level cell
+proc runs_of {iterms size} {
+    if {[llength $iterms] <= $size} {
+        return [list $iterms]
+    }
     set xs [lmap iterm $iterms {lindex [centre $iterm] 0}]
     set ys [lmap iterm $iterms {lindex [centre $iterm] 1}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set sorted [lmap pair [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [centre $iterm] $axis]}]] {lindex $pair 0}]
-    set count [expr {int(ceil([llength $sorted] / double($::env(CTS_CLUSTER_SIZE))))}]
-    set size [expr {int(ceil([llength $sorted] / double($count)))}]
-    set clusters {}
-    for {set index 0} {$index < [llength $sorted]} {incr index $size} {
-        lappend clusters [lrange $sorted $index [expr {$index + $size - 1}]]
-    }
-    return $clusters
+    set count [expr {int(ceil([llength $sorted] / double($size)))}]
+    set first [expr {int(round([llength $sorted] * ceil($count / 2.0) / $count))}]
+    concat [runs_of [lrange $sorted 0 [expr {$first - 1}]] $size] [runs_of [lrange $sorted $first end] $size]
 }
 
-proc hang_leaves {clusters net name} {
-    set index 0
-    foreach cluster $clusters {
-        set leaf [add_buffer $::env(CTS_LEAF_BUFFER) ${name}_leaf$index $net {*}[centroid $cluster]]
-        foreach iterm $cluster {
-            $iterm disconnect
-            $iterm connect $leaf
-        }
-        incr index
+# the pair channels and the west strip have rows of about 2.4 um between the halos, too short for
+# the wide gates, so their runs take the narrow gate; the band, the motion channel and the east
+# strip take the wide one with longer runs
+set spine_names $::env(CTS_SPINE_NAMES)
+if {[llength $spine_names] != [llength $spines]} {
+    error "[llength $spines] spines found, but CTS_SPINE_NAMES names [llength $spine_names]"
+}
+proc gate_kind {tap} {
+    lassign $tap spine segment
+    if {$segment == $::segments || [lindex $::spine_names $spine] in $::env(CTS_WIDE_SPINES)} {
+        return [list $::env(CTS_WIDE_GATE) $::env(CTS_WIDE_RUN)]
+    }
+    return [list $::env(CTS_NARROW_GATE) $::env(CTS_NARROW_RUN)]
+}
+
+proc connect_run {run net} {
+    foreach iterm $run {
+        $iterm disconnect
+        $iterm connect $net
     }
 }
 
@@ -203,45 +213,13 @@ foreach gate $gates {
     dict set gate_groups $gate $groups
 }
 
-# trunk along the band from a root buffer at the clock pin: trunk buffers of up to
-# CTS_TRUNK_FANOUT spines each, midway between their outer spines, and CTS_SPINE_BUFFERS spine
-# buffers down each spine, each in the middle of the lengths that it drives
-lassign [[lindex [$clock_port getBTerms] 0] getFirstPinLocation] found pin_x pin_y
-set root_net [add_buffer $::env(CTS_ROOT_BUFFER) clock_root $clock_port [fed_x $pin_x] $band_y]
-set fanout $::env(CTS_TRUNK_FANOUT)
-set parts $::env(CTS_SPINE_BUFFERS)
-set part_length [expr {int(ceil(($segments + 1) / double($parts)))}]
-proc part_of {segment} {
-    expr {($::segments - $segment) / $::part_length}
-}
-proc segment_y {segment} {
-    expr {$segment == $::segments ? $::band_y : [$::core yMin] + ($segment + 0.5) * $::step}
-}
-set indices [lsearch -all [lrepeat [llength $spines] x] x]
-set trunks [expr {int(ceil([llength $spines] / double($fanout)))}]
-set per_trunk [expr {int(ceil([llength $spines] / double($trunks)))}]
-set spine_nets {}
-for {set trunk 0} {$trunk < $trunks} {incr trunk} {
-    set members [lrange $indices [expr {$trunk * $per_trunk}] [expr {($trunk + 1) * $per_trunk - 1}]]
-    set trunk_x [expr {([spine_x [lindex $members 0]] + [spine_x [lindex $members end]]) / 2}]
-    set trunk_net [add_buffer $::env(CTS_TRUNK_BUFFER) clock_trunk_$trunk $root_net [fed_x $trunk_x] $band_y]
-    foreach spine $members {
-        for {set part 0} {$part < $parts} {incr part} {
-            set ys [lmap segment [lsearch -all [lrepeat [expr {$segments + 1}] x] x] {
-                expr {[part_of $segment] == $part ? [segment_y $segment] : [continue]}
-            }]
-            set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-            dict set spine_nets $spine $part [add_buffer $::env(CTS_SPINE_BUFFER) clock_spine_${spine}_$part $trunk_net \
-                [fed_x [spine_x $spine]] $y]
-        }
-    }
-}
-
-# gate level: every clock gate of clk stands among its registers at their tap, copied for each
-# further tap and for each CTS_GATE_MAX_LEAVES leaves, and the ungated registers of a tap hang on
-# buffers at the same level, so that every register sees root, trunk, spine, gate level and leaf
+# gate level: every clock gate of clk is copied for each run of its registers at each tap, and
+# each copy stands at its run's centroid and drives it directly; the ungated registers of a tap
+# hang in runs on gates of the same master with the enable tied high, so that gated and ungated
+# neighbours see the same cell; every register sees root, trunk, spine and gate level
 set gate_level {}
-set max_leaves $::env(CTS_GATE_MAX_LEAVES)
+set tap_cells {}
+set tie_master [[ord::get_db] findMaster $::env(CTS_TIE_HIGH)]
 dict for {gate groups} $gate_groups {
     set enable [[$gate findITerm ENA] getNet]
     set test [[$gate findITerm SE] getNet]
@@ -250,40 +228,119 @@ dict for {gate groups} $gate_groups {
     set first 1
     dict for {tap iterms} $groups {
         lassign $tap spine segment
-        set clusters [leaf_clusters $iterms]
-        for {set index 0} {$index < [llength $clusters]} {incr index $max_leaves} {
-            set part [lrange $clusters $index [expr {$index + $max_leaves - 1}]]
+        lassign [gate_kind $tap] master size
+        set index 0
+        foreach run [runs_of $iterms $size] {
             if {$first} {
                 set cell $gate
+                $cell swapMaster [[ord::get_db] findMaster $master]
                 set net $original
                 set first 0
             } else {
                 set name "[$gate getName]_tap${spine}_${segment}_$index"
-                set cell [odb::dbInst_create $block [$gate getMaster] $name]
+                set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
                 [$cell findITerm ENA] connect $enable
                 [$cell findITerm SE] connect $test
                 set net [clock_net ${name}_net]
                 [$cell findITerm GCLK] connect $net
             }
-            [$cell findITerm CLK] connect [dict get $spine_nets $spine [part_of $segment]]
-            place $cell {*}[centroid [concat {*}$part]]
-            hang_leaves $part $net [$cell getName]
+            place $cell {*}[centroid $run]
+            connect_run $run $net
             lappend gate_level $net
+            dict lappend tap_cells $tap [$cell findITerm CLK]
+            incr index
         }
     }
 }
 dict for {tap iterms} $ungated {
     lassign $tap spine segment
-    set clusters [leaf_clusters $iterms]
-    for {set index 0} {$index < [llength $clusters]} {incr index $max_leaves} {
-        set part [lrange $clusters $index [expr {$index + $max_leaves - 1}]]
+    lassign [gate_kind $tap] master size
+    set index 0
+    foreach run [runs_of $iterms $size] {
         set name clock_free_${spine}_${segment}_$index
-        set net [add_buffer $::env(CTS_MATCH_BUFFER) $name [dict get $spine_nets $spine [part_of $segment]] {*}[centroid [concat {*}$part]]]
-        hang_leaves $part $net $name
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        lassign [centroid $run] x y
+        set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+        set high [odb::dbNet_create $block ${name}_enable]
+        [$tie findITerm H] connect $high
+        [$cell findITerm ENA] connect $high
+        [$cell findITerm SE] connect $high
+        place $tie $x $y
+        set net [clock_net ${name}_net]
+        [$cell findITerm GCLK] connect $net
+        place $cell $x $y
+        connect_run $run $net
         lappend gate_level $net
+        dict lappend tap_cells $tap [$cell findITerm CLK]
+        incr index
     }
 }
-puts "clock structure: [llength $spines] spines, [llength $gate_level] gate-level cells"
+
+# trunk from a root buffer at the clock pin: one trunk buffer for each group of CTS_TRUNK_GROUPS,
+# so that units that exchange data share the path down to their trunk buffer; each tap's
+# gate-level cells are parted into compact groups of at most CTS_SPINE_FANOUT, each on a spine
+# buffer at its centroid's height, and each trunk buffer stands at the centroid of its spine
+# buffers, since the branches of a trunk net that runs from the band to the foot of the channels
+# were up to 100 ps slower once routed than the ones near the band
+lassign [[lindex [$clock_port getBTerms] 0] getFirstPinLocation] found pin_x pin_y
+set root_net [add_buffer $::env(CTS_ROOT_BUFFER) clock_root $clock_port [fed_x $pin_x] $band_y]
+set trunk_nets {}
+set spine_level {}
+set grouped {}
+set trunk 0
+foreach group $::env(CTS_TRUNK_GROUPS) {
+    set members {}
+    foreach name [split $group ,] {
+        set spine [lsearch -exact $spine_names $name]
+        if {$spine < 0 || $spine in $grouped} {
+            error "trunk group $group: no spine $name, or one named twice"
+        }
+        lappend members $spine
+        lappend grouped $spine
+    }
+    set trunk_net [add_buffer $::env(CTS_TRUNK_BUFFER) clock_trunk_$trunk $root_net [spine_x [lindex $members 0]] $band_y]
+    set spine_buffers {}
+    foreach spine $members {
+        dict set trunk_nets $spine $trunk_net
+        for {set segment 0} {$segment <= $segments} {incr segment} {
+            if {![dict exists $tap_cells [list $spine $segment]]} {
+                continue
+            }
+            set index 0
+            foreach part [runs_of [dict get $tap_cells [list $spine $segment]] $::env(CTS_SPINE_FANOUT)] {
+                lassign [centroid $part] x y
+                if {$segment < $segments} {
+                    set x [spine_x $spine]
+                }
+                set net [add_buffer $::env(CTS_SPINE_BUFFER) clock_spine_${spine}_${segment}_$index $trunk_net [fed_x $x] $y]
+                foreach iterm $part {
+                    $iterm connect $net
+                }
+                lappend spine_level $net
+                lappend spine_buffers [list [fed_x $x] $y]
+                incr index
+            }
+        }
+    }
+    set xs [lmap point $spine_buffers {lindex $point 0}]
+    set ys [lmap point $spine_buffers {lindex $point 1}]
+    place [[$trunk_net getFirstOutput] getInst] [fed_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    incr trunk
+}
+if {[llength $grouped] != [llength $spines]} {
+    error "CTS_TRUNK_GROUPS leaves spines out: [lmap index [lsearch -all [lrepeat [llength $spines] x] x] {expr {$index in $grouped ? [continue] : [lindex $spine_names $index]}}]"
+}
+puts "clock structure: [llength $spines] spines on [llength $::env(CTS_TRUNK_GROUPS)] trunks, [llength $spine_level] spine buffers, [llength $gate_level] gate-level cells"
+foreach master [list $::env(CTS_NARROW_GATE) $::env(CTS_WIDE_GATE)] {
+    set count 0
+    foreach net $gate_level {
+        if {[[[[$net getFirstOutput] getInst] getMaster] getName] eq $master} {
+            incr count
+        }
+    }
+    puts "gate level: $count of $master"
+}
 
 # the ring clock: its ungated registers hang on a matched cell, as the core's do, and the tree
 # builder grows a tree below the root, each gate and that cell
@@ -305,7 +362,6 @@ foreach iterm $ring_free {
 set ring_level [concat $ring_gates [list $ring_free_net]]
 set ring_nets [concat [list $ring_clock] $ring_level]
 puts "ring clock: [llength $ring_gates] gates, [llength $ring_free] ungated registers"
-set_wire_rc -clock -layer M5
 clock_tree_synthesis \
     -clk_nets [lmap net $ring_nets {$net getName}] \
     -buf_list $::env(CTS_BUFFERS) \
@@ -316,83 +372,12 @@ clock_tree_synthesis \
 detailed_placement
 read_tree_timing placement
 
-# matched delay: the registers of each gate-level cell are timed at SS, and every cell whose
-# mean arrival lies more than CTS_BALANCE_TOLERANCE ps ahead of the latest one's gets delay
-# buffers in front, one for each CTS_DELAY_STEP ps of the gap, over a few rounds
-proc register_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set output [$inst findITerm Y]
-        if {$output ne "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            lappend pins {*}[register_pins [$output getNet]]
-        } else {
-            lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        }
-    }
-    return $pins
-}
-
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival]} {
-            error "no clock arrival at [get_full_name $pin]"
-        }
-        set sum [expr {$sum + $arrival}]
-    }
-    expr {$sum / [llength $pins]}
-}
-
-proc balance {label nets} {
-    set registers {}
-    foreach net $nets {
-        dict set registers [$net getName] [register_pins $net]
-    }
-    set delays 0
-    set target ""
-    for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
-        set means [dict map {name pins} $registers {mean_arrival $pins}]
-        set latest [lindex [lsort -real -stride 2 -index 1 $means] end-1]
-        if {$target eq ""} {
-            set target [dict get $means $latest]
-        }
-        set early [dict filter $means script {name mean} {expr {$target - $mean > $::env(CTS_BALANCE_TOLERANCE)}}]
-        puts [format "%s balance round %d: gate-level means %.1f to %.1f ps (latest %s), target %.1f ps, %d of %d early" \
-            $label $round [tcl::mathfunc::min {*}[dict values $means]] [dict get $means $latest] $latest $target \
-            [dict size $early] [dict size $means]]
-        if {[dict size $early] == 0} {
-            break
-        }
-
-        # a chain of delay buffers beside the gate-level cell, rounded down so that no net overtakes
-        # the target
-        dict for {name mean} $early {
-            set count [expr {int(($target - $mean) / $::env(CTS_DELAY_STEP))}]
-            if {$count == 0} {
-                continue
-            }
-            set cell [[[$::block findNet $name] getFirstOutput] getInst]
-            set input [get_pins "[$cell getName]/[expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]"]
-            lassign [$cell getLocation] x y
-            for {set index 0} {$index < $count} {incr index} {
-                insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $input \
-                    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-                    -buffer_name clock_delay -net_name clock_delay_net
-                incr delays
-            }
-        }
-        estimate_parasitics -placement
-    }
-    puts "$label matched delay: $delays buffers"
-}
-
-balance core $gate_level
-balance ring $ring_level
+# matched delay of the gate-level cells within each spine buffer's group, on the placement's
+# estimate; the spine buffers are matched on the global routes, since the routed trunk branches
+# differ from the estimate by up to 100 ps
+set refresh {estimate_parasitics -placement}
+balance core $gate_level $::env(CTS_GATE_PERCENTILE) 0 $::env(CTS_DELAY_CELLS) {} $refresh 1
+balance ring $ring_level 100 0 $::env(CTS_DELAY_CELLS) {} $refresh 0
 
 proc arrival {pin corner} {
     sta::with_output_to_variable text {
@@ -404,38 +389,12 @@ proc arrival {pin corner} {
     return [expr {($early + $late) / 2}]
 }
 
-# the SRAMs take clk ungated, so only nets that reach the port through buffers alone qualify
-proc ungated {net} {
-    while {[llength [$net getBTerms]] == 0} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            return 0
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}
-}
-
-# candidates are the nets of the root, the trunk, the spines and the delay buffers, ahead of the
-# gate level; an SRAM takes one of the spine of the channel that its pins face
-set candidates {}
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^clock_(root|trunk|spine|delay)} [[$driver getInst] getName]] || ![ungated $net]} {
-        continue
-    }
-    if {[catch {arrival [get_pins [[$driver getInst] getName]/Y] ss} at]} {
-        continue
-    }
-    lassign [[$driver getInst] getLocation] x y
-    lappend candidates [list $net $at $x $y]
-}
-puts "[llength $candidates] tree nets can clock the SRAMs"
-
-# each SRAM hangs on the tree net that brings its clock closest to MACRO_CLOCK_LEAD ahead of the
-# earliest register that launches into it, so that no launch register has less lead at FF
+# each SRAM takes its clock from the trunk net of its spine, above the spine buffer, or from the
+# root net where the trunk is too late, through delay cells and a driver for its clock pin in the
+# band above the pin, so that its clock leads the earliest register that launches into it by
+# about MACRO_CLOCK_LEAD at SS
 set lead $::env(MACRO_CLOCK_LEAD)
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set driver_master [[ord::get_db] findMaster $::env(CTS_MACRO_DRIVER)]
 dict for {macro old_net} $macros {
     if {$old_net eq "NULL" || [$old_net getName] ne "clk"} {
         error "[$macro getName] was clocked from [expr {$old_net eq "NULL" ? "nothing" : [$old_net getName]}], not clk"
@@ -451,40 +410,49 @@ dict for {macro old_net} $macros {
     set arrivals [lmap pin [lsort -unique $launch] {arrival [get_pins $pin] ss}]
     set target [expr {[tcl::mathfunc::min {*}$arrivals] - $lead}]
 
-    # a buffer in the band above the pin drives the SRAM clock, so the tap wire stays short
     set clock_pin [$macro findITerm clk]
     set box [$clock_pin getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {[[$macro getBBox] yMax] + $halo + round(0.5 * $dbu)}]
-    set buffer [odb::dbInst_create $block $buffer_master "${name}_clock_buffer"]
-    place $buffer $px $py
+    set driver [odb::dbInst_create $block $driver_master "${name}_clock_buffer"]
+    place $driver $px $py
     set macro_net [clock_net "${name}_clock_net"]
-    [$buffer findITerm Y] connect $macro_net
+    [$driver findITerm Y] connect $macro_net
     $clock_pin connect $macro_net
-    set input [$buffer findITerm A]
-
-    set best ""
-    foreach candidate $candidates {
-        lassign $candidate net at x y
-        if {$at > $target - 10 || $at < $target - 120 || [spine_at $x] != [spine_at $px]} {
-            continue
-        }
-        $input connect $net
+    foreach source [list [dict get $trunk_nets [spine_at $px]] $root_net] {
+        [$driver findITerm A] connect $source
         estimate_parasitics -placement
         set reached [arrival [get_pins $name/clk] ss]
-        $input disconnect
-        if {$best eq "" || abs($reached - $target) < abs([lindex $best 1] - $target)} {
-            set best [list $net $reached]
+        if {$reached <= $target} {
+            break
         }
+        [$driver findITerm A] disconnect
     }
-    if {$best eq ""} {
-        error "no tree net near $name arrives before [format %.1f $target] ps"
+    if {$reached > $target} {
+        error [format "%s: even the root net brings the clock at %.1f ps, after the target %.1f ps" $name $reached $target]
     }
-    lassign $best net reached
-    $input connect $net
-    puts [format "%s: %d launch registers at %.1f to %.1f ps, target %.1f ps, clock at %.1f ps from %s" $name \
-        [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target $reached [$net getName]]
+
+    # two passes, since the first chain's own wire and load move the arrival
+    set cells 0
+    for {set pass 0} {$pass < 2} {incr pass} {
+        incr cells [delay_chain $::env(CTS_DELAY_CELLS) [get_pins "${name}_clock_buffer/A"] [expr {$target - $reached}] $px $py clock_macro_delay]
+        estimate_parasitics -placement
+        set reached [arrival [get_pins $name/clk] ss]
+    }
+    puts [format "%s: %d launch registers at %.1f to %.1f ps, target %.1f ps, clock at %.1f ps from %s through %d delay cells" \
+        $name [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target $reached \
+        [$source getName] $cells]
 }
+
+# trunk and spine nets take the wider rule on the upper clock layers
+create_ndr -name clock_trunk -width $::env(CTS_TRUNK_WIDTH) -spacing $::env(CTS_TRUNK_SPACING)
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^clock_(root|trunk|spine)_?} [[$driver getInst] getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}
+
 detailed_placement
 estimate_parasitics -placement
 

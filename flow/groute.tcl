@@ -10,8 +10,19 @@ foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
 set congestion $::env(REPORT_DIR)/congestion.rpt
 global_route -congestion_report_file $congestion -allow_congestion -verbose
 
-# repair on the routes' parasitics, the routes following each change
+# matched delay of the spine buffers on the routes' parasitics, each round routed again
 read_tree_timing global_routing
+set spine_level {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_spine_* [$inst getName]]} {
+        lappend spine_level [[$inst findITerm Y] getNet]
+    }
+}
+balance spine $spine_level $::env(CTS_SPINE_PERCENTILE) 1 $::env(CTS_SPINE_DELAY_CELLS) \
+    {global_route -start_incremental} \
+    {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing} 0
+
+# repair on the routes' parasitics, the routes following each change
 report_stage global_route
 global_route -start_incremental
 repair_design

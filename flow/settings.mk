@@ -60,7 +60,10 @@ export SCAN_RING_CHAIN = 15
 
 # routing layers
 export SIGNAL_LAYERS = M2-M7
-export CLOCK_LAYERS = M4-M7
+export CLOCK_LAYERS = M6-M7
+# clock wire estimate per um (kohm, fF): the platform's M6 at twice the width, which the trunk and
+# spines take, so half its 11.9 ohm/um
+export CLOCK_WIRE_RC = 5.93e-3 1.76e-1
 export SUPPLY_LAYERS = M8 M9
 
 # placement
@@ -90,23 +93,41 @@ export SPARE_CLEARANCE_SITES = 3
 export SPARE_GROUP_WIDTH = 3.6
 export SPARE_ROUNDS = 4
 
-# clock tree: a root buffer at the pin, a trunk along the band, spine buffers down each channel
-# and strip, clock gates (copied per tap) and matched buffers at one level, then leaf buffers;
-# the ring clock keeps the tree builder's tree
-export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
-export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
-export CTS_TRUNK_FANOUT = 2
+# clock tree: a root buffer at the pin, one trunk buffer for each group of spines whose units
+# exchange data (the east strip alone, since its seven spine buffers on the fused pairs' trunk
+# left that trunk's far branches 30 ps late), spine buffers down each channel and strip, and
+# clock gates copied for each run of registers, which they drive directly; the ring clock keeps
+# the tree builder's tree with its ungated registers on one matched buffer
+export CTS_SPINE_NAMES = west raw0 raw1 raw2 motion fused0 fused1 east
+export CTS_TRUNK_GROUPS = west,raw0 raw1,raw2,motion fused0,fused1 east
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_SPINE_BUFFER = BUFx16f_ASAP7_75t_L
-export CTS_SPINE_BUFFERS = 2
+export CTS_SPINE_FANOUT = 20
 export CTS_SPINE_SEGMENTS = 3
 export CTS_GATE_MIN_SINKS = 1
-export CTS_GATE_MAX_LEAVES = 1
+export CTS_NARROW_GATE = ICGx5_ASAP7_75t_L
+export CTS_NARROW_RUN = 10
+# the wide regions could take the 2.592 um ICGx8DC, but its 5.75 fF clock pin, against 2.13 fF,
+# loaded the spines until their gates came up to 130 ps late (run r44)
+export CTS_WIDE_GATE = ICGx5_ASAP7_75t_L
+export CTS_WIDE_RUN = 16
+export CTS_WIDE_SPINES = motion east
+export CTS_TIE_HIGH = TIEHIx1_ASAP7_75t_L
 export CTS_MATCH_BUFFER = BUFx4_ASAP7_75t_L
-export CTS_LEAF_BUFFER = BUFx8_ASAP7_75t_L
-export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
-export CTS_DELAY_STEP = 20
-export CTS_BALANCE_TOLERANCE = 10
+# delay cells with their delay in ps at SS as placed: the gate-level cells are matched within
+# each spine buffer's group on the placement's estimate, the spine buffers on the global routes;
+# a delay cell at the end of a long trunk branch takes 25 to 35 ps whatever its size, because the
+# branch's slew sets it, so no finer step was found (run r49)
+export CTS_DELAY_CELLS = BUFx2_ASAP7_75t_L:26 BUFx3_ASAP7_75t_L:22
+export CTS_SPINE_DELAY_CELLS = BUFx4_ASAP7_75t_L:30 BUFx3_ASAP7_75t_L:26
+export CTS_BALANCE_TOLERANCE = 8
+export CTS_SPINE_PERCENTILE = 100
+export CTS_GATE_PERCENTILE = 90
 export CTS_BALANCE_ROUNDS = 3
+export CTS_MACRO_DRIVER = BUFx4_ASAP7_75t_L
+export CTS_TRUNK_WIDTH = *2
+export CTS_TRUNK_SPACING = *2
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30

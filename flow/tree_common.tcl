@@ -250,3 +250,136 @@ proc mend_route_violations {report} {
         detailed_route -output_drc $report -verbose 1
     }
 }
+
+# matched delay: the registers below each clock cell are timed at SS, and every cell whose mean
+# arrival lies more than CTS_BALANCE_TOLERANCE ps ahead of the target gets delay cells in front,
+# over a few rounds; the target is a percentile of the cells' means, or of the means of the cells
+# on the same driver, taken again each round, since a delay cell in front of a loaded input also
+# speeds up its neighbours
+proc register_pins {net {descend 0}} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        set gated [$inst findITerm GCLK]
+        if {$output ne "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            lappend pins {*}[register_pins [$output getNet]]
+        } elseif {$gated ne "NULL" && $descend} {
+            lappend pins {*}[register_pins [$gated getNet] 1]
+        } else {
+            lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            error "no clock arrival at [get_full_name $pin]"
+        }
+        set sum [expr {$sum + $arrival}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# delay cells, longest first, each with its delay at SS in ps: a gap takes the longest cells that
+# fit it and then the one that comes closest
+proc delay_chain {cells pin gap x y name} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set cells [lsort -real -decreasing -stride 2 -index 1 [concat {*}[lmap entry $cells {split $entry :}]]]
+    set count 0
+    foreach {master delay} $cells {
+        while {$gap >= $delay - $::env(CTS_BALANCE_TOLERANCE) / 2.0} {
+            insert_buffer -buffer_cell $master -load_pins $pin \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $name -net_name ${name}_net
+            set gap [expr {$gap - $delay}]
+            incr count
+        }
+    }
+    return $count
+}
+
+proc percentile {values share} {
+    set sorted [lsort -real $values]
+    lindex $sorted [expr {min([llength $sorted] - 1, int(floor($share / 100.0 * [llength $sorted])))}]
+}
+
+# gate-level means by the tree cell that drives each gate-level cell's clock input
+proc branch_of {name} {
+    set cell [[[[ord::get_db_block] findNet $name] getFirstOutput] getInst]
+    set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+    set driver [[$input getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match clock_delay* [[$driver getInst] getName]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    expr {$driver eq "NULL" ? "port" : [[$driver getInst] getName]}
+}
+
+proc report_branches {means} {
+    set branches {}
+    dict for {name mean} $means {
+        dict lappend branches [branch_of $name] $mean
+    }
+    foreach branch [lsort [dict keys $branches]] {
+        set values [dict get $branches $branch]
+        puts [format "branch %-24s %3d cells, means %.1f to %.1f ps" $branch [llength $values] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+}
+
+proc balance {label nets share descend cells before after grouped} {
+    set registers {}
+    foreach net $nets {
+        dict set registers [$net getName] [register_pins $net $descend]
+    }
+    set delays 0
+    for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+        set means [dict map {name pins} $registers {mean_arrival $pins}]
+        set latest [lindex [lsort -real -stride 2 -index 1 $means] end-1]
+        set target [percentile [dict values $means] $share]
+        set targets {}
+        if {$grouped} {
+            set groups {}
+            dict for {name mean} $means {
+                dict lappend groups [branch_of $name] $mean
+            }
+            dict for {name mean} $means {
+                dict set targets $name [percentile [dict get $groups [branch_of $name]] $share]
+            }
+        } else {
+            dict for {name mean} $means {
+                dict set targets $name $target
+            }
+        }
+        if {$round == 1} {
+            report_branches $means
+        }
+        set early [dict filter $means script {name mean} {expr {[dict get $targets $name] - $mean > $::env(CTS_BALANCE_TOLERANCE)}}]
+        set late [dict filter $means script {name mean} {expr {$mean - [dict get $targets $name] > $::env(CTS_BALANCE_TOLERANCE)}}]
+        puts [format "%s balance round %d: gate-level means %.1f to %.1f ps (latest %s), target %.1f ps, %d of %d early, %d late" \
+            $label $round [tcl::mathfunc::min {*}[dict values $means]] [dict get $means $latest] $latest $target \
+            [dict size $early] [dict size $means] [dict size $late]]
+        if {[dict size $early] == 0} {
+            break
+        }
+        eval $before
+        dict for {name mean} $early {
+            set cell [[[[ord::get_db_block] findNet $name] getFirstOutput] getInst]
+            set input [get_pins "[$cell getName]/[expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]"]
+            lassign [$cell getLocation] x y
+            incr delays [delay_chain $cells $input [expr {[dict get $targets $name] - $mean}] $x $y clock_delay]
+        }
+        eval $after
+    }
+    set means [dict map {name pins} $registers {mean_arrival $pins}]
+    puts [format "%s balance: %d delay cells, gate-level means %.1f to %.1f ps, mean of means %.1f ps" $label $delays \
+        [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+        [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]]
+}
