@@ -85,8 +85,8 @@ module dms_vresample (
 
     // saturation of each row, against its own frame's level
     // Each row's compare is registered at s10 and the three are ORed at s11,
-    // so that the compares reach the metal-only change's spare cells within
-    // the period.
+    // which keeps the bank select and the compares alone between s9 and s10
+    // at 833.3 ps.
     logic [10:0] saturation_level;
     logic [2:0]  s10_row_saturated;
     logic        s11_row_saturated;
