@@ -16,7 +16,10 @@ to T5. The plan of the metal-only saturation change of release 1.3 was read
 against the specification, the RTL of the resampler and motion detector, the
 ECO stage and the spare report, and added U1 to U3. G1 and G2 are the
 findings on the ECO stage of release 1.2 as handed off, for a change of
-function. Each
+function. The plan of revision B, whose core clock has one stage fewer below
+the gates, was read on the same terms and added B1 to B5, and W1 and W2 are
+the findings on the workload and the spare use of release 1.3 as handed off
+(Revision B). Each
 finding below gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run
 or layout run that covers it. Runs are the testbench's
@@ -374,7 +377,7 @@ or layout run that covers it. Runs are the testbench's
        copy, naming the copy's RTL and each run's case folder from the root.
        The testbench prints the throughput figures only for the run named
        exactly ``workload``, so that run keeps the released case, whose
-       level now lies above every binned sum, and make stops unless the
+       level was raised above every binned sum, and make stops unless the
        copy's model writes exactly that case.
      - the bench, rtl, coverage and mutant checks of r40 and r41 on the
        copy; CI's lock, design and bench checks of the copy
@@ -422,3 +425,90 @@ or layout run that covers it. Runs are the testbench's
        would pass 240 ps of slew, and the three compares are registered
        apart at s10 and ORed at s11.
      - r36 to r39 (runs/r36_r41_saturation_rows.rst), r40 and r41
+
+Revision B
+----------
+
+The clock of B1 to B5 was laid out six ways on ``dms`` (r44 to r49,
+runs/r44_r49_clock_attempts.rst). The fifth (r48) was released in both
+grades (r50 and r51). It takes the leaf stage out and improves on release
+1.2's tree in every clock aim, but it meets none of them, and the aims stay
+open in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - One stage fewer below the gates shortens the SRAMs' hold lead. The worst
+       path of ``dms``, into the odd macro of fused pair 1, has a lead of
+       29.8 ps and a hold slack of +16.1 ps at FF, which would fall to about
+       +6.6 ps with ICGx5 gates or -2.5 ps with ICGx8DC.
+     - Serious
+     - Each SRAM is clocked from its trunk net, above the spine buffers, or
+       from the root net where the trunk is too late, through delay cells of
+       its own and a BUFx4 driver for its pin, placed for a lead of 50 ps at
+       SS over its earliest launch register. No hold cell was needed on the
+       SRAM inputs.
+     - ``make check-macro-hold`` on r50 and r51
+   * - B2
+     - ICGx8DC and the other DC gates are 2.592 um wide and do not fit the
+       2.35 to 2.4 um rows of the pair channels and the west strip.
+     - Serious
+     - The gate master is a setting per region. r44 placed ICGx8DC in the
+       band, the motion channel and the east strip only, and their clock pin
+       of 5.75 fF (2.13 fF for ICGx1 to ICGx5) overloaded the spines: the east
+       strip's lower spine buffer reached 322 to 384 ps against 225 to 253 ps
+       in the pair channels. Every region now takes ICGx5, with runs of 10
+       registers in the narrow regions and 16 in the wide ones.
+     - r44; the sign-off placement check of r50 and r51
+   * - B3
+     - Without leaf buffers the ECO stage has no leaf net on which to clock
+       a used spare flop.
+     - Serious
+     - A used spare flop takes the output net of its rank's gate-level cell,
+       and the group's spare ICGx1 drives the group's flops directly where no
+       such net is within reach.
+     - ECO runs on revision B's dms base (see runs/)
+   * - B4
+     - Without leaf buffers an ungated run on a BUFx4 arrives late against
+       its gated neighbours. ``u_motion.s15_tag`` (ungated) launches about
+       32.9 ps late against ``s16_saturated`` and ``s17_weight`` (gated),
+       and a scan link from a gated to an ungated register loses about
+       14 ps of hold at FF.
+     - Minor
+     - Ungated runs hang on ``clock_free_*`` cells of the region's gate master
+       and run size, an ICGx5 whose enable and test enable are tied high.
+     - hold at FF in shift mode in the sign-off of r50 and r51
+   * - B5
+     - The 25 ps aim for launch-late skew between units sits at the derate
+       floor. Units that meet only at the root keep about 19 ps from the 5%
+       derates alone.
+     - Minor
+     - Trunks are grouped by data flow, with raw 1, raw 2 and motion under
+       one trunk buffer, and the east strip on a trunk of its own (r48). The
+       spine buffers are matched on the global routes and the gates within
+       their spine group. A step finer than about 25 ps was not found (r49),
+       and the aim stays open in ``signoff/pending``.
+     - ``make check-clocks`` on r44 to r51
+   * - W1
+     - The workload never reached its saturation level (1,800 before release
+       1.3, which no ``Lc`` of the workload reached, and 2,047 in release
+       1.3), so neither the throughput run nor the power activity exercised the
+       saturation logic.
+     - Medium
+     - The level is 1,800 again, and both grades' cases were regenerated
+       (commit 051c667).
+     - ``workload`` and the power check of r50 and r51
+   * - W2
+     - Release 1.3's mapping drew up to 35 of the 88 OAI22 spares and 22 of
+       the AOI22, and never drew the XNOR2, the XOR2 or the full adder.
+     - Minor
+     - Each group holds two AOI22x1, two OAI22x1, one XNOR2x1 and no XOR2x1,
+       keeps its FAx1 and stays at 22 cells (commit 6cd76b6).
+     - ``make check-spares`` on r50 and r51

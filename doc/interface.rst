@@ -111,8 +111,8 @@ field             bits       reset (core)    meaning
 black_level       [9:0]      64              subtracted from every raw pixel
 exposure_ratio    [17:10]    64 (8.0)        long over short exposure, U5.3
 saturation_level  [28:18]    1,900           long sum at which the weight is 0
-                                             (release 1.3: also any of the
-                                             three long rows at the site)
+                                             (``Lc``, or any of the three long
+                                             rows of the resampler at the site)
 motion_shift      [32:29]    2               right shift of the difference sum
 motion_table      [168:33]   255 - 16 k      entry k (0 to 16) at [33+8k +: 8],
                                              floored at 0

@@ -20,19 +20,16 @@ function                               specification
 ``binning``                            Binning
 ``resample_long``, ``resample_short``  Vertical resampler
 ``scale_short``, ``motion_weight``     Motion detector
+``rows_saturated``                     Motion detector, the long rows' flag
 ``blend``                              Blend
 ``fuse``                               Motion detector and blend of one site
 ``color_code``                         Color of a site
 ``demosaic``                           Pass 2, on one mirrored 5x5 window
 =====================================  =====================================
 
-The model of release 1.3 is the patched copy's (``eco/saturation_rows/rtl.patch``,
-written to ``build/eco/saturation_rows/`` by ``make eco-source``). It adds
-``rows_saturated``, which ``motion_weight`` and ``fuse`` take as a flag of the
-three mirrored long rows at the center site, each against the level of its
-own frame, and its generator adds the directed frames of that rule
-(doc/verification.rst, Release 1.3). ``model/`` holds the rule of the base
-layers.
+``motion_weight`` and ``fuse`` take the result of ``rows_saturated`` as a
+flag. It compares the three mirrored long rows at the center site only,
+each against the level of its own frame.
 
 The case generator (``model/generate_cases.py``) builds the testbench runs from
 fixed seeds, places their ring operations, decides which settings every
@@ -139,18 +136,24 @@ Runs
 =============  ================================================================
 run            content
 =============  ================================================================
-workload       a ring update with settings other than the reset values, then
-               one frame of 20 lines of 4,096 clusters with no idle cycle, so
+workload       a ring update with settings other than the reset values
+               (saturation level 1,800, which the scene reaches), then one
+               frame of 20 lines of 4,096 clusters with no idle cycle, so
                rows 0 to 15 leave, and at once four lines of a 2,048-wide
                frame, which cut rows 16 to 19 at column 2,047
 gaps           idle gaps of 0 to 3 cycles between lines and between frames,
-               back-to-back frames, and 8-row frames of widths 8 to 16
+               back-to-back frames, 8-row frames of widths 8 to 16, and
+               frames of 16 and 4 sites with single long sums of 1,918, 1,900
+               and 1,899 over a flat 1,000 in rows ``c-2``, ``c`` and ``c+2``
 frames         four 256 x 8 frames with no idle cycle between them, each with
-               its own settings, and four lines of a fifth frame
+               its own settings, two frames at levels 1,600 and 1,800 with
+               long sums between the two levels on both sides of their
+               boundary, and four lines of a last frame
 extremes       frames with every setting at its extremes (black level 0 and
                1,023, ratio 0 and 31.875, saturation level 0, 1 and 2,047,
                shift 0 and 15, tables of 0 and 255), all four Bayer phases,
-               and raw data at 0, at 1,023 and around the black level
+               raw data at 0, at 1,023 and around the black level, and frames
+               at level 2,047 with sums of 2,046 and at level 0
 ring           updates well before, 3 cycles before (either settings) and 32
                cycles after a start of frame, an operation 3 right behind an
                operation 1 while its transfer is open, and two updates during

@@ -120,8 +120,8 @@ Over the three same-color sites ``x-2``, ``x`` and ``x+2`` of center row ``c``
 *motion_shift* is 4 bits and *saturation_level* 11 bits. The weight ``w``
 (8 bits) is the share of the long sample.
 
-Release 1.3 also forces the weight to zero where any of the three long rows
-of the resampler reaches the level::
+The weight is also forced to zero where any of the three long rows of the
+resampler reaches the level::
 
     w     = 0 if L[c-2][x] >= saturation_level
                or L[c][x] >= saturation_level
@@ -132,9 +132,9 @@ at the center site ``x`` only, against the level of the sample's own frame.
 ``Lc`` is a weighted mean of these rows, so a clipped row can hide in it
 (``L[c-2]`` = 1,918 and ``L[c]`` = ``L[c+2]`` = 1,000 give ``Lc`` = 1,115,
 below a level of 1,900). ``Lc`` never exceeds the largest row, so the first
-rule is contained in the second, and both are built. ``rtl/`` holds the rule
-of the base layers (release 1.2), and the change is the patch
-``eco/saturation_rows/rtl.patch``, made on metal only.
+rule is contained in the second, and both are built. The three row compares
+are registered apart and ORed one stage later, which keeps the path into
+s10 short at 833.3 ps without adding a stage.
 
 Blend
 ~~~~~
@@ -245,13 +245,13 @@ s6     dms_bin             black level and pair sums; raw read launched
 s7     dms_raw_lines       macro access
 s8     dms_raw_lines       raw read registers beside the macros
 s9     dms_raw_lines       same-color rows of the five-row column, mirrored; write-back launched
-s10    dms_vresample       weighted terms, saturation flag of each row (release 1.3)
-s11    dms_vresample       Lc and Sc, OR of the row flags (release 1.3)
-s12    dms_motion          scaled short sample ``Ss`` of the entering column, horizontal window (column ``x+1`` arrives)
+s10    dms_vresample       weighted terms, compare of each long row with the level (``s10_row_saturated``)
+s11    dms_vresample       Lc and Sc, OR of the three row compares (``s11_row_saturated``)
+s12    dms_motion          scaled short sample ``Ss`` of the entering column, horizontal window (column ``x+1`` arrives), row flag delayed to s15 (``s12_row_saturated`` to ``s15_row_saturated``)
 s13    dms_motion          horizontal window of ``Lc`` and ``Ss`` (column ``x+2`` arrives)
 s14    dms_motion          mirrored sites ``x-2``, ``x``, ``x+2``
 s15    dms_motion          difference sum ``D``
-s16    dms_motion          shift and limit, table entries ``T[i]`` and ``T[i+1]`` of the row's bank, fraction and saturation flag (ORed with the row flag of s15 in release 1.3)
+s16    dms_motion          shift and limit, table entries ``T[i]`` and ``T[i+1]`` of the row's bank, fraction and saturation flag (``s16_saturated``, the compare of ``Lc[x]`` ORed with the row flag)
 s17    dms_motion          interpolation and saturation override
 s18    dms_blend           products; fused read launched
 s19    dms_blend           sum and rounding (fused macro access)
@@ -329,7 +329,7 @@ setting           bits    read by
 ================  ======  =============================================
 black_level       10      dms_bin (row ``g``)
 exposure_ratio    8       dms_motion, dms_blend (row ``c``)
-saturation_level  11      dms_motion, dms_vresample in release 1.3 (row ``c``)
+saturation_level  11      dms_vresample, dms_motion (row ``c``)
 motion_shift      4       dms_motion (row ``c``)
 motion_table      136     dms_motion (row ``c``)
 bayer_phase       2       dms_window onwards (row ``d``)

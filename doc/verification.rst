@@ -319,9 +319,9 @@ Runs
 
 Each run is one ``+test=NAME`` entry of the bench's plusargs, and the
 sign-off command adds ``+period_ns=0.8889`` after it. Times are wall-clock
-seconds of the Verilator build of ``tests/run_bench.sh``, with the transfer
-assertions and one simulation thread. All twelve runs together take about
-2.2 s.
+seconds of the Verilator build of ``tests/run_bench.sh`` on the RTL and cases
+of commit 051c667, with the transfer assertions and one simulation thread.
+All twelve runs together take about 2.2 s.
 
 The speed grade ``dms_1200`` runs the same twelve runs at ``P`` = 0.8333 ns.
 Except for ``workload``, it has cases of its own in
@@ -364,29 +364,33 @@ without the ring reset check.
 ==============  ========  =======  ====================================================
 run             cycles    seconds  content
 ==============  ========  =======  ====================================================
-workload        92,926    0.76     16 lines of 4,096 clusters with no idle cycle and four
+workload        92,926    0.60     16 lines of 4,096 clusters with no idle cycle and four
                                    more lines, one frame, with settings written through
                                    the ring before it, then at once four lines of a
                                    2,048-wide frame, which cut rows 16 to 19
-gaps            3,511     0.08     frames of 8 to 16 clusters with 0 to 3 idle cycles
+gaps            3,830     0.07     frames of 8 to 16 clusters with 0 to 3 idle cycles
                                    between lines and between frames, a 160-wide frame
                                    with one-cycle gaps and a 161-wide frame with gaps
                                    of 0, 0, 2 and 2 cycles, which fills the even
-                                   macros' write queues at high column addresses
-frames          10,256    0.16     five frames of 256 x 8 back to back, each with settings
-                                   of its own written during the frame before
-extremes        12,304    0.17     the same with extreme settings (black level 0 and
-                                   1,023, exposure ratio 0, 1 and 255, saturation 0 and
-                                   2,047, motion shift 0 and 15, every Bayer phase) and
-                                   extreme scenes
-ring            12,983    0.09     updates well before, just after and at a start of
+                                   macros' write queues at high column addresses, then
+                                   the row saturation frames of 16 and 4 sites
+frames          12,432    0.11     four frames of 256 x 8 back to back, each with settings
+                                   of its own written during the frame before, then
+                                   frames of 256 and 16 sites whose saturation levels
+                                   differ
+extremes        14,480    0.19     five such frames with extreme settings (black level 0
+                                   and 1,023, exposure ratio 0, 1 and 255, saturation 0
+                                   and 2,047, motion shift 0 and 15, every Bayer phase)
+                                   and extreme scenes, then row saturation frames of 256
+                                   and 16 sites at levels 2,047 and 0
+ring            12,983    0.17     updates well before, just after and at a start of
                                    frame, an update while a transfer is open, two updates
                                    during a core reset
 core_reset      3,721     0.09     a core reset in the middle of a line with rows still
                                    leaving, traffic inside the accept window, an SOF at
                                    ``E0 + 128``, and after a one-cycle reset an SOF at
                                    ``E0 + 127`` whose frame is dropped
-ring_reset      18,249    0.19     a ring reset in mid-traffic, an update after it, ring
+ring_reset      18,249    0.21     a ring reset in mid-traffic, an update after it, ring
                                    resets that start one, two and three edges after an
                                    update, the first two followed by a frame that keeps
                                    the old settings, ring resets that start five, six
@@ -396,13 +400,13 @@ ring_reset      18,249    0.19     a ring reset in mid-traffic, an update after 
 width_change    1,025     0.07     frames of 16, 24, 8, 16 and 24 clusters, so rows leave
                                    during lines of other widths, 24 to 8 with no idle
                                    cycle between the frames
-errors          5,569     0.08     every protocol error of the interface description, then
+errors          5,569     0.12     every protocol error of the interface description, then
                                    recovery
-stop            1,559     0.05     frames followed by 300 idle cycles, so the last four
+stop            1,559     0.08     frames followed by 300 idle cycles, so the last four
                                    rows stay inside until the next frame
-random          6,116     0.12     random widths (some odd), heights, gaps, errors, scenes
+random          6,116     0.13     random widths (some odd), heights, gaps, errors, scenes
                                    and settings, with a core reset
-reset_sweep     40,371    0.34     20 times an operation 1 and an operation 5 behind it,
+reset_sweep     40,371    0.33     20 times an operation 1 and an operation 5 behind it,
                                    a core reset of 1 to 40 cycles that starts 15 to 170
                                    cycles after the second update, and an 8 x 8 frame at
                                    ``E0 + 128`` that must run with the second update
@@ -653,21 +657,47 @@ inverted, in fused pair 1's odd port    port only for an odd column x and only f
                                         on all five together
 ======================================  ==============================================
 
+Revision B
+----------
+
+Revision B holds the row saturation rule in ``rtl/`` and ``model/`` (commit
+051c667). The directed frames that release 1.3 checked on its patched copy
+(next section) are now part of the released cases of ``gaps``, ``frames`` and
+``extremes`` in both grades, and every other case was regenerated with the
+rule. CI and ``make signoff`` apply no patch and check ``rtl/`` against the
+cases in ``tests/cases/`` alone.
+
+The workload's saturation level is 1,800 again. Its images reach that level,
+so the rule changes 18,216 of the workload's 92,926 expected words, and the
+throughput run and the power activity now exercise the saturation logic. The
+case is still shared by both grades.
+
+``tests/run_bench.sh`` on commit 051c667 passes all twelve runs of each grade
+with the transfer assertions (Runs gives the lengths at 0.8889 ns, and at
+0.8333 ns ``frames`` and ``extremes`` last 12,462 and 14,510 cycles).
+The sign-off command's coverage and mutant checks on commit 051c667 (``make
+signoff-function``, both grades) give 99.4% of lines (807 of 812) and 99.2% of
+branches (239 of 241), 28 of 30 mutants caught and 17 of 20 in control logic,
+with the same five survivors as before. That draw placed no mutant in the
+rule's own logic, and no probe with other seeds was run on revision B. The
+figures of the next section are those of the patched copy.
+
 Release 1.3
 -----------
 
-Release 1.3's rule (eco/saturation_rows) is verified on the patched copy that
-``make eco-source`` writes into ``build/eco/saturation_rows/``. The testbench
-is not patched. The copy's design files name each run's case folder from
-``tests/cases/`` (``+test=../../build/eco/saturation_rows/tests/cases/gaps``),
-so that the locked testbench reads the patched model's cases. The workload run
-keeps the root's case under the name ``workload``, because the testbench
-prints the throughput figures only for that exact name, and make stops unless
-the copy's model writes exactly the same case. The workload's level of 2,047
-lies above every binned sum, so the two rules agree on it.
+Release 1.3's rule (eco/saturation_rows, commit 4f50b95) was verified on the
+patched copy that ``make eco-source`` wrote into ``build/eco/saturation_rows/``.
+The testbench was not patched. The copy's design files named each run's case
+folder from ``tests/cases/``
+(``+test=../../build/eco/saturation_rows/tests/cases/gaps``), so that the
+locked testbench read the patched model's cases. The workload run kept the
+root's case under the name ``workload``, because the testbench prints the
+throughput figures only for that exact name, and make stopped unless the
+copy's model wrote exactly the same case. The workload's level was raised to
+2,047, above every binned sum, so that the two rules agreed on it.
 
-The patched generator adds the directed frames of the rule to three runs, so
-that the bench keeps its twelve runs:
+The patched generator added the directed frames of the rule to three runs, so
+that the bench kept its twelve runs:
 
 ==========  ==========================================================================
 Run         Frames added
@@ -684,18 +714,18 @@ frames      a 256-site frame at level 1,600 and a 16-site frame at level 1,800, 
 extremes    a frame at level 2,047 with sums of 2,046 and a frame at level 0
 ==========  ==========================================================================
 
-The released RTL fails 9 of the 12 runs on the copy's cases (all but
+The RTL of release 1.2 failed 9 of the 12 runs on the copy's cases (all but
 ``workload``, ``core_reset`` and ``stop``), and on cases whose expectations
-follow the old rule outside the new frames it still fails ``gaps`` and
-``frames``, at both grades; it passes ``extremes``, where the two rules agree.
-The patched RTL passes all 12 at both grades. The model's own tests check the
-rule, the example of the specification and wrong variants of the rule on every
-directed frame. In the sign-off runs of the change (r40, r41) coverage reached
-99.4% of lines and 99.2% of branches of the copy's RTL, and the mutant check
-caught 28 of 30 and 17 of 20. That draw placed no mutant in the new logic. Four
-further draws with ``--seed`` 2 to 5 on the copy of ``dms`` (not part of
-sign-off) placed one each there: the OR of the three row flags inverted, a
-level bit stuck at 1 in a compare, and ``s15_row_saturated`` and
+followed the old rule outside the new frames it still failed ``gaps`` and
+``frames``, at both grades. It passed ``extremes``, where the two rules agree.
+The patched RTL passed all 12 at both grades. The model's own tests checked
+the rule, the example of the specification and wrong variants of the rule on
+every directed frame. In the sign-off runs of the change (r40, r41) coverage
+reached 99.4% of lines and 99.2% of branches of the copy's RTL, and the mutant
+check caught 28 of 30 and 17 of 20. That draw placed no mutant in the new
+logic. Four further draws with ``--seed`` 2 to 5 on the copy of ``dms`` (not
+part of sign-off) placed one each there: the OR of the three row flags
+inverted, a level bit stuck at 1 in a compare, and ``s15_row_saturated`` and
 ``s12_row_saturated`` stuck at 1. Each was caught (by ``stop``, ``extremes``,
 ``stop`` and ``width_change``).
 

@@ -116,6 +116,11 @@ design file as ``design`` and the copy's netlist as ``files.synth``, with ``port
 ``make eco-signoff`` runs it, and ``make eco-signoff-checks`` runs ``make eco-checks`` with the
 four-state simulation of the copy's RTL, and the hold margin of 10 ps at FF from the run's report.
 
+Release 1.3's change (``eco/saturation_rows``, at commit 4f50b95) was the first change of function
+made this way. Its rule now stands in the RTL, so the tree holds no change of function, and its
+folder and sign-off configurations were removed. That release is built again from its commit with
+``make signoff`` (``GRADE=dms_1200`` for the other grade).
+
 Change list
 -----------
 
