@@ -14,44 +14,62 @@ outline, latency and throughput, and both name the macro ``dms``. Every view
 is written from the grade's own layout, so the GDS, netlist, parasitics,
 timing models and constraints differ between the grades, while the abstract
 keeps the same outline and pins. ``make handoff`` writes the views of
-release 1.3 for ``dms`` to ``build/handoff_saturation_rows/``, and ``make
-handoff GRADE=dms_1200`` those of ``dms_1200`` to
-``build/dms_1200/handoff_saturation_rows/``; ``HANDOFF_ECO=`` writes the
-base layers' views to ``build/handoff/`` instead. Every table whose figures
-depend on the layout gives them for both grades.
+``dms`` to ``build/handoff/``, and ``make handoff GRADE=dms_1200`` those of
+``dms_1200`` to ``build/dms_1200/handoff/``. Every table whose figures depend
+on the layout gives them for both grades.
 
-Release 1.3
+Release 2.0
 -----------
 
-Release 1.3 is the base layers of release 1.2 with one change of function made
-on the metal and via masks alone (the saturation rule over the resampler's
-rows, doc/specification.rst). Its views come from the change's layouts, runs
-r40 (``dms``) and r41 (``dms_1200``) at commit 4f50b95, and its Python model
-is the patched copy's (``dms_model.py`` among the views). Every base-layer
-cell, fill included, keeps its master and place, and the ports, pins, outline,
-abstract, supplies and latency are those of release 1.2. The chip that took
-release 1.2 takes 1.3 with new metal and via masks, a new netlist, SPEF,
-timing models and constraints. The figures below that the change moved, read
-from the sign-off runs of the change and its own checks:
+Release 2.0 (revision B, commit 1e3f13c) is a new mask set of both grades.
+Its function at the ports equals release 1.3's, with the saturation rule over
+the resampler's rows now in the RTL, and its ports, pins, pin layers, pin
+order, outline and supplies are release 1.3's: ``make check-lef-pins`` holds
+the hand-off LEF of each grade to the pin list of release 1.3
+(``flow/pins_release_1_3.tsv``). The chip that took release 1.3 takes 2.0 in
+its place with every mask new and renewed views: GDS, netlist, SPEF, timing
+models, constraints and the Python model. The views come from runs r52
+(``dms``) and r53 (``dms_1200``), the release builds of commit 1e3f13c from a
+clean checkout, which ended SIGNOFF PASS and passed ``signoff run
+--release``.
 
-==========================================  ==============  ==============
-figure                                      ``dms``, r40    ``dms_1200``,
-                                                            r41
-==========================================  ==============  ==============
-setup, func, SS                             +62.9 ps        +14.1 ps
-hold at FF, func and shift                  +12.5 ps        +11.4 ps
-hold into the SRAMs at FF                   +16.1 ps        +22.5 ps
-static IR drop VDD / VSS (estimate)         1.72 / 1.92%    2.14 / 1.99%
-power on the workload (estimate)            79.7 mW         85.5 mW
-spare cells in use                          177             207
-==========================================  ==============  ==============
+The core clock has one stage fewer (physical design notes, Clock structure),
+so the insertion delay that the timing models carry fell by about 25 ps at SS
+and the SRAM clocks now lead their launch registers by more. The top must
+deliver ``clk`` to the block's pin that much later than for release 1.3 to
+keep the same alignment with the front end and the tone mapper. The figures
+that changed for the chip, from the sign-off runs and the own checks:
 
-The block now takes at most 2.14% of the 3% (VDD, ``dms_1200``), which leaves
-the chip grid 0.86% on that rail. Hold at FF keeps the 10 ps that flat timing
-of the chip may take in both grades, with 1.4 ps to spare in ``dms_1200``.
-The rest of this page gives the base layers' figures (runs r29 to r32). The
-change touches no port path, and those figures were not read again on its
-layouts except where the table above gives them.
+==========================================  ==============  ==============  ===============
+figure                                      ``dms``, r52    ``dms_1200``,   release 1.3,
+                                                            r53             r40 / r41
+==========================================  ==============  ==============  ===============
+setup, func, SS                             +80.8 ps        +59.9 ps        +62.9 / +14.1
+hold at FF, func and shift                  +12.9 ps        +14.7 ps        +12.5 / +11.4
+hold into the SRAMs at FF                   +27.4 ps        +28.8 ps        +16.1 / +22.5
+``clk`` register mean insertion, SS (no     252.3 ps        251.1 ps        276.3 / 289.5
+OCV)
+``clk`` port register mean, SS (sign-off)   247.2 ps        245.5 ps        273.3 / 283.9
+static IR drop VDD / VSS (estimate)         2.09 / 2.06%    1.86 / 1.83%    1.72 / 1.92%,
+                                                                            2.14 / 1.99%
+power on the workload (estimate)            77.3 mW         82.4 mW         79.7 / 85.5
+clock network of the standard cells         12.4 mW         13.3 mW         14.6 / 15.9
+(estimate)
+==========================================  ==============  ==============  ===============
+
+Release 1.3's power figures are those of its own sign-off, on a workload whose
+saturation level lay above every sample (2,047). Its clock network figures
+were read from a power run of its layouts on revision B's workload (level
+1,800). The block takes at most 2.09% of the 3% (VDD, ``dms``), which leaves
+the chip grid 0.91% on that rail. Hold at FF keeps the 10 ps that flat timing
+of the chip may take in both grades.
+
+Revision B's clock arrival, SRAM lead and sign-off clock figures stand in the
+Clock section below. The other figures of this page, the port budgets, the
+reference pins and the hand-off checks, were read on release 1.2's base
+layers (runs r29 to r32), and the release builds r52 and r53 passed the same
+hand-off checks, which compare each model with its routed block, but those
+tables were not read again.
 
 Every figure below names the run that made it. Release 1.2 hands off the
 layouts of runs r31 (``dms``) and r32 (``dms_1200``), the release builds of
@@ -303,8 +321,10 @@ past the acceptance (specification, Worst-case transfer time).
 
 Each clock drives a separate tree from its north pin. In release 1.0 both
 trees were built by the tree builder. Since release 1.1 ``clk`` is built in
-both grades as a designed structure of root, trunk, spine, gate-level and leaf
-buffers. ``ring_clk`` has a small structure of its own. The tree builder grows
+both grades as a designed structure, since release 2.0 of root, trunk, spine
+buffers and gate-level cells that drive the registers directly (release 1.1
+to 1.3 had a leaf buffer behind each gate-level cell). ``ring_clk`` has a
+small structure of its own. The tree builder grows
 its trees below the root, below each of the ring's three clock gates and below
 one BUFx4 that drives the ring's eight ungated registers, and delay buffers
 bring these four gate-level cells to the latest of them within 14.2 ps in run
@@ -323,17 +343,22 @@ and are left out.
 clock     corner  grade (run)         insertion     registers,  register  SRAM macros
                                       min, max      mean        spread
 ========  ======  ==================  ============  ==========  ========  ============
-clk       SS      ``dms`` (r29)       195.7, 295.2  276.3       39.2      204.1, 221.3
-clk       SS      ``dms_1200`` (r30)  205.6, 310.7  289.5       35.8      214.6, 246.1
-clk       FF      ``dms`` (r29)       117.8, 186.3  169.7       30.1      122.7, 135.0
-clk       FF      ``dms_1200`` (r30)  124.6, 190.9  176.7       28.0      129.8, 149.1
-ring_clk  SS      ``dms`` (r29)       253.2, 290.9  277.1       28.9      none
-ring_clk  SS      ``dms_1200`` (r30)  225.6, 247.3  239.7       12.7      none
-ring_clk  FF      ``dms`` (r29)       145.4, 167.6  158.9       18.0      none
-ring_clk  FF      ``dms_1200`` (r30)  129.1, 141.5  138.4       7.7       none
+clk       SS      ``dms`` (r52)       144.3, 275.0  252.3       53.8      144.3, 197.0
+clk       SS      ``dms_1200`` (r53)  143.2, 273.4  251.1       44.3      143.2, 194.2
+clk       FF      ``dms`` (r52)       82.4, 188.5   168.4       46.8      82.4, 118.0
+clk       FF      ``dms_1200`` (r53)  82.0, 182.7   165.4       38.2      82.0, 116.8
+ring_clk  SS      ``dms`` (r52)       176.2, 198.1  185.6       21.9      none
+ring_clk  SS      ``dms_1200`` (r53)  222.1, 234.8  228.2       12.7      none
+ring_clk  FF      ``dms`` (r52)       100.4, 117.1  108.5       16.7      none
+ring_clk  FF      ``dms_1200`` (r53)  127.2, 135.7  131.7       8.5       none
+clk       SS      ``dms`` (r29)       204.1, 295.2  276.3       39.2      204.1, 221.3
+clk       SS      ``dms_1200`` (r30)  214.6, 310.7  289.5       35.8      214.6, 246.1
+clk       FF      ``dms`` (r29)       122.7, 186.3  169.7       30.1      122.7, 135.0
+clk       FF      ``dms_1200`` (r30)  129.8, 190.9  176.7       28.0      129.8, 149.1
 ========  ======  ==================  ============  ==========  ========  ============
 
-Figures are in ps. The insertion range runs from the earliest arrival at any
+Runs r29 and r30 are the base layers of releases 1.2 and 1.3, read again with
+the same script as r52 and r53. Figures are in ps. The insertion range runs from the earliest arrival at any
 sink to the latest, and the register spread is the latest register arrival
 less the earliest. The arrivals at the SRAM clock pins load the tree with the
 pin capacitance of the typical-only SRAM view, so they are estimates, and so
@@ -350,42 +375,54 @@ spread of 171.7 ps and 176.9 ps. The ring's registers now lie among the spare
 groups reserved for ``u_motion`` in the motion channel, further from the
 ``ring_clk`` pin than in release 1.1, so the ring's insertion at SS in
 ``dms`` rose from a register mean of 219.2 ps (run r27) to 277.1 ps (r29).
+In release 2.0 the ``ring_clk`` register spread is 21.9 ps (r52) and 12.7 ps
+(r53) at SS, and the ring's mean insertion in ``dms`` fell to 185.6 ps.
 
 The SRAM clocks are taken ahead of the registers that launch into them on
-purpose, by 50 ps at SS as the tree stage aims (physical design notes, Clock
-structure). The project's clock report gives the lead over the earliest launch
-register of each macro, and its macro hold check the hold slack at the SRAM
-inputs.
+purpose, by about 50 ps at SS as the tree stage aims (physical design notes,
+Clock structure). Since release 2.0 each SRAM is fed from its trunk or the
+root through delay cells of its own, and the spine buffers are matched on the
+global routes after that, which raised the registers' clocks and left the raw
+pairs' SRAMs up to 103 ps ahead at SS. The project's clock report gives the
+lead over the earliest launch register of each macro, and its macro hold check
+the hold slack at the SRAM inputs.
 
 ==================  ======  ===================  ===============
 grade (run)         corner  lead, smallest and   worst hold at
                             largest of the ten   the SRAM inputs
                             macros (ps)          (ps)
 ==================  ======  ===================  ===============
+``dms`` (r52)       SS      31.7 to 92.2
+``dms`` (r52)       FF      30.6 to 62.3         +27.4
+``dms_1200`` (r53)  SS      46.5 to 102.9
+``dms_1200`` (r53)  FF      36.4 to 72.0         +28.8
 ``dms`` (r29)       SS      53.6 to 59.5
 ``dms`` (r29)       FF      29.8 to 41.0         +16.1
 ``dms_1200`` (r30)  SS      37.9 to 65.6
 ``dms_1200`` (r30)  FF      15.1 to 40.9         +22.5
 ==================  ======  ===================  ===============
 
-At FF the SRAM clocks of the second fused pair (``u_fused_lines.u_pair1``)
-come closest to their launch registers in both grades, and the worst hold lies
-at its odd macro. In ``dms_1200`` that pair's clocks at SS came out 37.9 and
-41.7 ps ahead, short of the 50 ps aimed at. The sign-off command measures the skew of the
-registers on port paths against their mean arrival, from which the port
-budgets count.
+In release 2.0 the first fused pair's even macro has the smallest lead in
+both grades, and the worst hold lies at the fused pairs in ``dms`` and at the
+second fused pair's odd macro in ``dms_1200``. The sign-off command measures
+the skew of the registers on port paths against their mean arrival, from which
+the port budgets count.
 
 ============================  ==================  =======  =======  =======
 sign-off clock figure (ps)    grade (run)         SS       TT       FF
 ============================  ==================  =======  =======  =======
+clk mean arrival, port regs   ``dms`` (r52)       247.2    195.8    166.7
+clk mean arrival, port regs   ``dms_1200`` (r53)  245.5    193.2    163.3
+clk port register skew        ``dms`` (r52)       18.1     16.6     16.4
+clk port register skew        ``dms_1200`` (r53)  14.1     12.8     12.5
+ring_clk port register skew   ``dms`` (r52)       9.0      7.0      5.8
+ring_clk port register skew   ``dms_1200`` (r53)  5.9      3.1      2.7
+clock slew, worst pin         ``dms`` (r52)                36.0
+clock slew, worst pin         ``dms_1200`` (r53)           34.5
 clk mean arrival, port regs   ``dms`` (r29)       273.3    207.7    170.4
 clk mean arrival, port regs   ``dms_1200`` (r30)  283.9    214.7    175.5
 clk port register skew        ``dms`` (r29)       20.8     12.6     14.7
 clk port register skew        ``dms_1200`` (r30)  18.4     12.5     13.2
-ring_clk port register skew   ``dms`` (r29)       12.2     9.3      8.8
-ring_clk port register skew   ``dms_1200`` (r30)  7.6      2.8      1.9
-clock slew, worst pin         ``dms`` (r29)                30.1
-clock slew, worst pin         ``dms_1200`` (r30)           26.9
 ============================  ==================  =======  =======  =======
 
 The ``clk`` port register skew stays within its limit of 5% of the period

@@ -109,27 +109,28 @@ Clock structure
 ---------------
 
 The core clock is built as a fixed structure on the placed design, the same
-recipe in both grades (``flow/cts.tcl``). Every register of ``clk`` sees the
-same five stages from the pin: root, trunk, spine buffer, gate-level cell and
-leaf buffer. The settings are those under the clock tree in
-``flow/settings.mk``.
+recipe in both grades (``flow/cts.tcl``). Every register of ``clk`` sees four
+stages from the pin: root, trunk, spine buffer and gate-level cell. The
+gate-level cell drives its run of registers directly. The settings are those
+under the clock tree in ``flow/settings.mk``.
 
 =============  ==========================  ======================================================
 stage          cell (setting)              placed
 =============  ==========================  ======================================================
-root           BUFx16f                     in the band below the ``clk`` pin
+root           BUFx24                      in the band below the ``clk`` pin
                (``CTS_ROOT_BUFFER``)
-trunk          BUFx16f                     in the band, one for every ``CTS_TRUNK_FANOUT`` (2)
-               (``CTS_TRUNK_BUFFER``)      spines, midway between them
-spine          BUFx16f                     ``CTS_SPINE_BUFFERS`` (2) on each spine, each in the
-               (``CTS_SPINE_BUFFER``)      middle of the lengths that it drives
-gate level     clock gate or BUFx4         at the centroid of its registers, one for every
-               (``CTS_MATCH_BUFFER``)      ``CTS_GATE_MAX_LEAVES`` (1) leaf of a tap
-leaf           BUFx8                       at the centroid of a run of at most
-               (``CTS_LEAF_BUFFER``)       ``CTS_CLUSTER_SIZE`` (20) registers
-delay          BUFx2                       in front of a gate-level cell, one for every
-               (``CTS_DELAY_BUFFER``)      ``CTS_DELAY_STEP`` (20 ps) that it is early
-SRAM clock     BUFx4                       in the band above the macro's clock pin
+trunk          BUFx24                      one for each group of ``CTS_TRUNK_GROUPS``, at the
+               (``CTS_TRUNK_BUFFER``)      centroid of its spine buffers
+spine          BUFx16f                     one for every ``CTS_SPINE_FANOUT`` (20) gate-level
+               (``CTS_SPINE_BUFFER``)      cells of a tap, at their centroid's height
+gate level     ICGx5 (``CTS_NARROW_GATE``  at the centroid of a run of at most 10 registers in
+               and ``CTS_WIDE_GATE``)      the pair channels and the west strip and 16 in the
+                                           band, the motion channel and the east strip
+delay          BUFx2 or BUFx3 in front of  matched within a spine buffer's group on the
+               a gate, BUFx4 or BUFx3 in   placement, and between spine buffers on the global
+               front of a spine buffer     routes
+SRAM clock     BUFx4                       in the band above the macro's clock pin, fed from
+               (``CTS_MACRO_DRIVER``)      its trunk or the root through delay cells
 =============  ==========================  ======================================================
 
 The spines are found from the placed macros: the west strip, each channel
@@ -137,92 +138,84 @@ between two macros and the east strip, eight in all. Each spine is cut into
 ``CTS_SPINE_SEGMENTS`` (3) lengths below the band, and the band above the
 macros is a fourth length of every spine. A register's tap is its spine and
 length, where a register in the band belongs to the spine nearest it. The
-upper spine buffer drives the band and the upper length, the lower one the two
-lower lengths. The root, trunk and spine buffers stand midway between the
-nearest VDD and VSS straps of M9, found from the supply nets, because a
-BUFx16f draws its current through one rail row: 2.5 um from its VSS strap in
-the east strip it raised the VSS drop to 3.18% (run r20), and midway between
-the straps the drop is 2.09% at most (runs r29 and r30).
+root, trunk and spine buffers stand midway between the nearest VDD and VSS
+straps of M9, found from the supply nets, because a large buffer draws its
+current through one rail row (run r20 raised the VSS drop to 3.18% with a
+BUFx16f 2.5 um from its strap).
 
-Each of the 14 clock gates of ``clk`` is copied so that every tap that holds
-its registers has a gate of its own for every leaf buffer. A copy takes the
-gate's enable and test enable and stands among its registers. Every gate then
-drives one leaf, so the gates' delays differ little; with three leaves to a
-gate they spread by about 30 ps and routed setup came out 7 to 22 ps lower
-(runs r16 and r17). The ungated registers of a tap hang on BUFx4 buffers at
-the same level, one for every leaf buffer, which gives them a delay matched to
-the gate's where a tap straight on the spine would be shorter and earlier. The registers of a
-gate at a tap, and the ungated registers of a tap, are sorted along the longer
-side of their spread and cut into even runs, one for each leaf buffer.
+Each clock gate of ``clk`` is copied for every run of its registers at each
+tap, so that every copy drives a compact run directly. A tap's registers of
+one gate are halved across the longer side of their spread until each part
+holds at most the region's run size. The ungated registers of a tap hang in
+the same runs on ``clock_free_*`` cells, which are ICGx5 gates whose enable
+and test enable are tied high by a TIEHIx1 of their own, so that gated and
+ungated neighbours see the same cell and the same load. The pair channels'
+and the west strip's rows are 2.35 to 2.4 um wide between the halos, which
+the 2.592 um DC gates do not fit, so the master is a setting per region. The
+wide regions take ICGx5 too: ICGx8DC drove 20 registers about 10 ps faster,
+but its 5.75 fF clock pin, against 2.13 fF, loaded the spines until their
+gates came 130 ps late (run r44).
 
-The structure serves setup timing between units. The 5% derate applies to
-every part of the launch and capture clock paths below their common point, so
-two registers whose paths part at the root see nearly all of the insertion
-derated, while two that part below the spine buffer see only the last stages.
-Units in one tap therefore share their path down to the spine buffer, and
-gated and ungated registers see the same stages, so that a clock gate does not
-set its registers apart from their neighbours. A deep common point and a short
-insertion keep the skew that setup timing sees small.
+The trunks are grouped by data flow, so that units that exchange data share
+their path down to the trunk buffer and the 5% derates apply only below it:
+the west strip with raw 0, raw 1 with raw 2 and the motion channel, the two
+fused channels, and the east strip alone. With the east strip under the fused
+pairs' trunk, that trunk's 17 loads saw slow slews at its far branches, and
+its spine buffers came 30 ps late (run r47). The root, trunk and spine nets
+run on M6 and M7 (``CLOCK_LAYERS``) with twice the width and spacing
+(``CTS_TRUNK_WIDTH``, ``CTS_TRUNK_SPACING``). The clock wires are estimated
+at half M6's resistance for that rule (``CLOCK_WIRE_RC``).
+
+The gate-level cells are matched within their spine buffer's group at the
+tree stage: a cell whose registers' mean arrival at SS lies more than
+``CTS_BALANCE_TOLERANCE`` (8 ps) ahead of the group's 90th percentile gets
+delay cells in front, in up to ``CTS_BALANCE_ROUNDS`` (3) rounds. The spine
+buffers are matched to the latest one at the global routing stage, on the
+routes' parasitics, with the routes drawn again after each round, because the
+routed trunk branches differ from the placement's estimate by up to 100 ps
+(run r45). A delay cell at the end of a long trunk branch adds 25 to 35 ps
+whatever its size, since the branch's slew sets its delay, so no finer step
+was found (run r49).
+
+The SRAM clock pins are taken off ``clk`` before the structure is built. Each
+SRAM is then clocked through its own BUFx4 in the band above the macro, fed
+from the trunk net of its channel, above the spine buffers, or from the root
+net where the trunk is too late, through delay cells chosen so that the SRAM
+clock leads the earliest of the macro's launch registers by about
+``MACRO_CLOCK_LEAD`` (50 ps) at SS. The lead counts from the earliest
+register, because the hold at the SRAM inputs is set by the register with
+the least lead. It meets the SRAM's hold on its 520 inputs without hold
+cells. Every stage after the tree fails if a launch register is SLVT.
 
 The project's clock report (``make check-clocks``) gives these figures of the
 routed layouts at SS, as late arrivals with the 5% derate. The skew between
 units is taken on the worst setup path of each pair of units, less the
-pessimism removal:
+pessimism removal. The plan's aims are 250 ps, 25 ps and 25 ps, and none is
+met (``signoff/pending``):
 
-============================================  =============  ==============
-clock report at SS (ps)                       ``dms`` (r29)  ``dms_1200``
-                                                             (r30)
-============================================  =============  ==============
-``clk`` mean insertion                        290.1          304.0
-``clk`` spread over all registers             41.2           37.6
-largest ``clk`` spread within a region        36.6 (east)    35.5 (motion)
-largest skew between units (aim 25)           50.9           59.4
-``ring_clk`` mean insertion                   291.0          251.7
-``ring_clk`` spread                           30.4           13.3
-============================================  =============  ==============
+=============================================  ===========  ============  ===============
+clock report at SS (ps)                        ``dms``      ``dms_1200``  release 1.3
+                                               (r52)        (r53)         (r29 / r30)
+=============================================  ===========  ============  ===============
+``clk`` mean insertion (aim 250)               264.9        263.7         290.1 / 304.0
+``clk`` spread over all registers              56.5         46.5          41.2 / 37.6
+largest ``clk`` spread within a region (25)    35.3 band    36.1 band     36.6 / 35.5
+largest skew between units (aim 25)            54.2         41.2          50.9 / 59.4
+``ring_clk`` mean insertion                    194.8        239.6         291.0 / 251.7
+``ring_clk`` spread                            23.0         13.4          30.4 / 13.3
+=============================================  ===========  ============  ===============
 
-Once the structure stands, the registers of every gate-level cell are timed
-at SS. A cell whose registers' mean arrival lies more than
-``CTS_BALANCE_TOLERANCE`` (10 ps) ahead of the latest cell's gets delay
-buffers in front of it, rounded down so that no branch overtakes the latest.
-This is repeated up to ``CTS_BALANCE_ROUNDS`` (3) times against the latest
-mean of the first round. The early branches are delayed to meet the latest,
-since the latest could be made earlier only by a shorter wire, and its wire is
-set by how far its tap lies from the pin.
-
-The SRAM clock pins are taken off ``clk`` before the structure is built. Each
-SRAM is then clocked through its own BUFx4 above the macro, driven from the
-net of the spine of its channel (its spine buffer or a delay buffer ahead of
-a gate copy) that brings the SRAM clock closest to ``MACRO_CLOCK_LEAD`` (50
-ps) ahead of the earliest of the macro's launch registers at SS. The lead
-counts from the earliest register and not from their mean, because the hold
-at the SRAM inputs is set by the register with the least lead, and at FF a
-macro's least lead is only 40 to 75% of its SS value (runs r29 and r30). The
-lead meets the SRAM's hold on its 520 inputs without hold cells. Every stage
-after the tree fails if a launch register is SLVT.
+The worst pair of units is ``u_motion`` to ``u_blend`` in ``dms`` and ``u_in``
+to ``u_fused_lines`` in ``dms_1200``.
 
 ``ring_clk`` has its own small structure. Its eight ungated registers hang on
-one BUFx4 at their centroid, as the core's ungated registers do, and the tree
-builder grows a tree below the root, below that cell and below each of the
-ring's three clock gates, with the buffers of ``CTS_BUFFERS``, leaf clusters
-of ``CTS_CLUSTER_SIZE`` (20) within ``CTS_CLUSTER_DIAMETER`` (30 um) and a
-skew bound of ``CTS_MAX_SKEW`` (30 ps). The builder balances none of these
-nets against another, so the same matched delay as the core's then brings the
-four gate-level cells of the ring toward the latest one. Its last round found
-them within 14.2 ps of each other in run r29 and 9.5 ps in run r30. The
+one BUFx4 at their centroid (``CTS_MATCH_BUFFER``), and the tree builder grows
+a tree below the root, below that cell and below each of the ring's three
+clock gates, with the buffers of ``CTS_BUFFERS``, leaf clusters of
+``CTS_CLUSTER_SIZE`` (20) within ``CTS_CLUSTER_DIAMETER`` (30 um) and a skew
+bound of ``CTS_MAX_SKEW`` (30 ps). The same matched delay as the core's then
+brings the four gate-level cells of the ring toward the latest one. The
 ring's port registers must lie within 200 ps of each other in shift mode.
-Without the matched cell the ungated ones hung straight on the root, about
-160 ps ahead of the gated ones at SS (runs r22 and r23). With it the ring's
-port register skew at SS in shift mode is 12.2 ps in run r29 and 7.7 ps in
-run r30.
-
-The ring's registers lie further south in the motion channel than in release
-1.1 (mean y 107 um in run r29 against 123 um in run r27), among the reserve
-groups of ``u_motion`` (Spare cells). The builder's tree to them is longer.
-Its latest gate-level branch arrives at 316 ps at SS against 248 ps in r27,
-and the balance rounds bring the other three up to it. The mean ``ring_clk``
-insertion at SS in the clock report rose from 230.2 ps in r27 to 291.0 ps in
-r29, next to 290.1 ps of ``clk``.
 
 Spare cells
 -----------
@@ -235,23 +228,26 @@ Each group holds 22 LVT cells in a few neighbouring rows:
 cells                    per group  use
 =======================  =========  ===============================================
 INVx2                    2          polarity of a changed signal
-BUFx2, BUFx4, BUFx8      1 each     drive and split loads, and the BUFx8 as the leaf
-                                    buffer of the group's flops
+BUFx2, BUFx4, BUFx8      1 each     drive and split loads
 NAND2x1, NOR2x1          2 each     plain logic
-AOI22x1, OAI22x1         1 each     two-way selects and and-or terms
-XNOR2x1, XOR2x1          2, 1       compares, sums and parity
+AOI22x1, OAI22x1         2 each     two-way selects, and-or terms and compares
+XNOR2x1                  1          equality compares
 FAx1                     1          one bit of an adder in the arithmetic ranks
 HB2xp67, HB4xp67         1 each     hold delay
 SDFHx1                   2          added register bits, the base's scan flop, so
                                     they can join a chain
-ICGx1                    1          copy of a clock gate for the group's flops
+ICGx1                    1          copy of a clock gate that drives the group's
+                                    flops
 TIEHIx1, TIELOx1         1 each     the group's own tie nets
 =======================  =========  ===============================================
 
 Every spare is LVT, the base Vt of the netlist, because a metal-only change
 cannot swap a Vt and an unused spare leaks for the life of the part. The gate
-mix follows what a change of a few bits in a datapath rank takes, and the
-delay cells and buffers what a timing fix takes.
+mix follows what release 1.3's change of compares and selects drew: up to 35
+of 88 OAI22x1 and 22 AOI22x1 in a grade, and never an XNOR2x1, XOR2x1 or
+FAx1. Revision B doubles the AOI22x1 and OAI22x1, keeps one XNOR2x1, drops the
+XOR2x1 and keeps the full adder for an arithmetic change. The delay cells and
+buffers serve a timing fix.
 
 Every input of a spare is held on one of its group's tie nets, and every
 output is open. The flops and the clock gate have all their inputs low (clock,
