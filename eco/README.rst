@@ -25,7 +25,9 @@ the output. ``make eco-base-checksum RUN=rNN`` records the grade's present base 
 ``ECO_ROOT`` writes the result under another folder than the grade's flow folder.
 
 A change may make its lists with a script of its own, ``select.tcl``, which ``make eco-select
-ECO=NAME`` runs on the base's routed timing.
+ECO=NAME`` runs on the base's routed timing, so that the lists are made again for a rebuilt base.
+The scratch changes with spare flops share ``select_flops.tcl``, which finds the free spares, the
+registers of the core clock and the gate family of each.
 
 A change of function has ``rtl.patch`` instead of the two lists, and make derives the lists for
 each grade (next section).
@@ -107,9 +109,9 @@ netlist and the routed base. The script
    rank, and fails if a master runs short.
 
 Each new flop is clocked from a register of its own rank on the same gate, named in the change
-list's ``clock`` line. The flop at the end of the worst estimated path takes the latest leaf of
+list's ``clock`` line. The flop at the end of the worst estimated path takes the latest clock net of
 that gate within reach (``latest`` at the end of its line), because the derates leave the launch
-ranks' clocks later than the nearest leaf.
+ranks' clocks later than the nearest one.
 
 The sign-off configuration of a functional change (``signoff/GRADE_NAME.toml``) takes the copy's
 design file as ``design`` and the copy's netlist as ``files.synth``, with ``ports`` frozen too.
@@ -145,19 +147,31 @@ outputs open. The stage stops before any edit on an unknown action, instance, pi
 that is already used, a tie cell, a supply or tie net named as a design net, a new net that exists,
 or a dont_touch cell that is not a spare.
 
-``clock`` hangs the flop on the leaf net of its clock gate nearest to it, within
-``ECO_CLOCK_REACH`` (25 um). Every register of the core clock lies five cells below the root, and
-each copy of a clock gate drives one leaf buffer, so a flop on a gate's own output would be clocked
-about 45 ps early at SS and 25 ps early at FF, more than the
-16.1 ps (``dms``, r29) and 22.5 ps (``dms_1200``, r30) of hold into the SRAMs at FF.
-A flop whose output reaches an SRAM takes the leaf of that SRAM's earliest launch register instead.
-With no leaf of the gate within reach, the group's ``ICGx1`` copies the nearest copy of the gate
-(its clock net behind the delay buffers, its enable and test enable) and drives the group's
-``BUFx8`` as the leaf. The gate is that of the register named in the line's third field, else
-that of the register that the name map says the flop serves, when it exists in the base (a copy
-must load when its original loads), else the gate that most of the flop's rank hangs on. The rank
-is read from the name map (``u_motion.s15_weight`` gives ``u_motion.s15_*``), or the unit where no
-register of that rank exists, and serves the report of clock arrivals.
+``clock`` hangs the flop on the output net of the nearest gate-level cell of its gate's family,
+within ``ECO_CLOCK_REACH`` (25 um). A family is the set of copies of one clock gate
+(``GATE_tapSPINE_SEGMENT_INDEX``, with the first run on the original instance), or the
+``clock_free_SPINE_SEGMENT_INDEX`` cells of the ungated registers, which are clock gates of the
+same masters with both enables tied high. Each of these cells drives its run of registers
+directly, so a flop on its net lies as deep in the tree as its rank. A flop whose output reaches
+an SRAM takes the clock net of that SRAM's earliest launch register instead, because the hold into
+the SRAMs at FF leaves no room for a launch register clocked earlier than the others.
+
+The gate is that of the register named in the line's third field, else that of the register that
+the name map says the flop serves, when it exists in the base (a copy must load when its original
+loads), else the gate that most of the flop's rank hangs on. The rank is read from the name map
+(``u_motion.s15_weight`` gives ``u_motion.s15_*``), or the unit where no register of that rank
+exists.
+
+With no cell of the family within reach, the group's ``ICGx1`` is made a copy of the nearest one
+and drives the flop directly. Its clock input goes on that cell's clock input net, behind any
+``clock_delay`` cells, and its enable and test enable go on that cell's nets, or on the group's
+high tie for the ``clock_free`` family. A second flop of the same group and family shares the
+copy. The group's ``BUFx8`` stays free.
+
+The report gives each flop's clock arrival at SS and FF against the least, mean and greatest of
+its rank's, and also against the launch registers of the SRAM for a flop that launches into one.
+For a flop behind a spare clock gate it gives the delay from the gate's clock input to the flop
+at SS, beside the mean delay of the copied cell to its own registers.
 
 ``scan`` stitches all such flops as one run, latest clock first, into the link of a clock chain
 where they add the least wire. The ring's chain (15) takes none. The run takes the scan input of

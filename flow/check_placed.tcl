@@ -14,7 +14,7 @@ if {$found ne ""} {
 }
 
 # the only registers without a clock are unused spare flops, whose clock pin is on their group's
-# low tie until a metal-only change joins it to a leaf
+# low tie until a metal-only change joins it to a clock net
 sta::with_output_to_variable text {
     check_setup -verbose -no_clock
 }

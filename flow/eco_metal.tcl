@@ -343,26 +343,54 @@ foreach action {drive connect move tie} {
 }
 note "[dict size $made] nets made, $moved pins put on other nets"
 
-# clock of a used spare flop: the leaf net of its rank's gate nearest to it, or for a launch
-# register of an SRAM the leaf of that SRAM's earliest launch register, since the SRAM hold at FF
-# leaves no room for a flop clocked earlier than its rank
-proc leaf_of {register} {
+# clock of a used spare flop: the output net of its rank's gate-level cell nearest to it, or for a
+# launch register of an SRAM the net of that SRAM's earliest launch register, since the SRAM hold
+# at FF leaves no room for a flop clocked earlier than its rank. Gate-level cells drive their runs
+# of registers directly, so a flop on such a net has its rank's depth in the tree.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 50} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set next "NULL"
+        foreach pin {CLK A} {
+            if {[$inst findITerm $pin] ne "NULL"} {
+                set next [[$inst findITerm $pin] getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# the ring clock's gates are left out, since only flops of clk join a chain
+set gate_level_nets [dict create]
+proc gate_level_of {register} {
     set net [[$register findITerm CLK] getNet]
     if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
         return ""
     }
-    set leaf [[$net getFirstOutput] getInst]
-    if {[[$leaf getMaster] getName] ne $::env(CTS_LEAF_BUFFER)} {
-        return ""
+    set name [$net getName]
+    if {![dict exists $::gate_level_nets $name]} {
+        set cell [[$net getFirstOutput] getInst]
+        set found ""
+        if {[string match ICG* [[$cell getMaster] getName]] && [spare_group $cell] eq ""
+            && [clock_port [$cell findITerm CLK]] eq "clk"} {
+            set found [list $net $cell]
+        }
+        dict set ::gate_level_nets $name $found
     }
-    set driver [[[$leaf findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-        return ""
-    }
-    list $net $leaf [$driver getInst]
+    dict get $::gate_level_nets $name
 }
 
-# the copies of one clock gate, and the matched buffers of the ungated registers, form a family
+# the copies of one clock gate form a family, and so do the clock_free cells of the ungated registers
 proc family {gate} {
     set name [$gate getName]
     if {[string match clock_free_* $name]} {
@@ -398,9 +426,9 @@ proc rank_registers {served} {
     error "no register of the base matches $served"
 }
 
-# a flop at the end of the change's longest path may take the latest leaf of its gate within
-# reach, since the 5% derates leave the launch ranks' clocks later than the nearest leaf
-proc leaf_arrival {net} {
+# a flop at the end of the change's longest path may take the latest gate-level net of its family
+# within reach, since the 5% derates leave the launch ranks' clocks later than the nearest one
+proc net_arrival {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "CLK" && [is_register [$iterm getInst]]} {
             return [clock_arrival [[$iterm getInst] getName]/CLK ss]
@@ -419,12 +447,13 @@ proc clock_arrival {pin scene} {
     return $late
 }
 
+# the base's registers only, since a used spare flop has no clock yet
 proc launch_registers {macro} {
     set registers {}
     set inputs [get_pins "$macro/we_in $macro/ce_in $macro/addr_in* $macro/wd_in*"]
     foreach start [get_fanin -to $inputs -startpoints_only -flat] {
         set inst [$::block findInst [get_full_name [get_cells -of_objects $start]]]
-        if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+        if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL" && [spare_group $inst] eq ""} {
             lappend registers $inst
         }
     }
@@ -464,18 +493,20 @@ proc use_spare {inst served} {
     note "[$inst getName] taken for $served"
 }
 
-set leaves {}
+set gate_nets {}
 foreach inst [$block getInsts] {
     if {[is_register $inst]} {
-        set found [leaf_of $inst]
+        set found [gate_level_of $inst]
         if {$found ne ""} {
-            dict set leaves [[lindex $found 0] getName] [list {*}$found [family [lindex $found 2]]]
+            dict set gate_nets [[lindex $found 0] getName] [list {*}$found [family [lindex $found 1]]]
         }
     }
 }
+note "[dict size $gate_nets] gate-level nets of clk drive registers"
 
 set clocked [dict create]
-set spare_leaves [dict create]
+set spare_gates [dict create]
+set spare_models [dict create]
 foreach row $rows {
     lassign $row number action target
     if {$action ne "clock"} {
@@ -487,8 +518,10 @@ foreach row $rows {
     set macros [macro_loads $flop]
     if {[llength $macros]} {
         set earliest ""
+        set launch {}
         foreach macro $macros {
             foreach register [launch_registers $macro] {
+                lappend launch $register
                 set at [clock_arrival [$register getName]/CLK ss]
                 if {$earliest eq "" || $at < [lindex $earliest 1]} {
                     set earliest [list $register $at]
@@ -500,8 +533,8 @@ foreach row $rows {
         }
         set net [[[lindex $earliest 0] findITerm CLK] getNet]
         rewire [$flop findITerm CLK] $net
-        set how "leaf [$net getName] of [[lindex $earliest 0] getName], earliest launch register of [join $macros {, }]"
-        dict set clocked $target [list $pattern $registers $how]
+        set how "net [$net getName] of [[lindex $earliest 0] getName], earliest launch register of [join $macros {, }]"
+        dict set clocked $target [list $pattern $registers $how [list "sram launch" [lsort -unique $launch]]]
         note "$target launches into [join $macros {, }]: clocked from [$net getName]"
         continue
     }
@@ -515,34 +548,34 @@ foreach row $rows {
         error "$::env(ECO_CHANGES):$number: no register $model to take the clock of"
     }
     set gate ""
-    if {$own ne "NULL" && [leaf_of $own] ne ""} {
-        set gate [family [lindex [leaf_of $own] 2]]
+    if {$own ne "NULL" && [gate_level_of $own] ne ""} {
+        set gate [family [lindex [gate_level_of $own] 1]]
     } else {
         set counts [dict create]
         foreach register $registers {
-            set found [leaf_of $register]
+            set found [gate_level_of $register]
             if {$found ne ""} {
-                dict incr counts [family [lindex $found 2]]
+                dict incr counts [family [lindex $found 1]]
             }
         }
         if {[dict size $counts] == 0} {
-            error "no register of $pattern hangs on a leaf of the clock tree"
+            error "no register of $pattern hangs on a gate-level cell of clk"
         }
         set gate [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
     }
     set best ""
     set late ""
-    dict for {name leaf} $leaves {
-        lassign $leaf net buffer cell kind
+    dict for {name entry} $gate_nets {
+        lassign $entry net cell kind
         if {$kind ne $gate} {
             continue
         }
-        set gap [distance $flop $buffer]
+        set gap [distance $flop $cell]
         if {$best eq "" || $gap < [lindex $best 1]} {
             set best [list $net $gap $cell]
         }
         if {[lindex $row 4] eq "latest" && $gap <= $::env(ECO_CLOCK_REACH)} {
-            set at [leaf_arrival $net]
+            set at [net_arrival $net]
             if {$at ne "" && ($late eq "" || $at > [lindex $late 3])} {
                 set late [list $net $gap $cell $at]
             }
@@ -550,87 +583,55 @@ foreach row $rows {
     }
     if {$late ne ""} {
         set best [lrange $late 0 2]
-        note [format "%s takes the latest leaf of %s within reach, %.1f ps at SS" $target $gate [lindex $late 3]]
+        note [format "%s takes the latest gate-level net of %s within reach, %.1f ps at SS" $target $gate [lindex $late 3]]
     }
-    lassign $best net gap copy
+    lassign $best net gap nearest
     if {$gap <= $::env(ECO_CLOCK_REACH)} {
         rewire [$flop findITerm CLK] $net
-        set how [format "leaf %s of %s, %.1f um away" [$net getName] $gate $gap]
+        set how [format "net %s of %s, %.1f um away" [$net getName] [$nearest getName] $gap]
         dict set clocked $target [list $pattern $registers $how]
-        note [format "%s clocked from the leaf %s of %s, %.1f um away" $target [$net getName] $gate $gap]
+        note [format "%s clocked from %s of %s, %.1f um away" $target [$net getName] [$nearest getName] $gap]
         continue
     }
 
-    # no leaf within reach: the group's clock gate copies the nearest gate-level cell of the
-    # family, behind its delay buffers, and drives the group's leaf buffer
+    # nothing of the family within reach: the group's clock gate copies the nearest gate-level
+    # cell, behind its delay cells, and drives the group's used flops directly; the clock_free
+    # cells have both enables high, which the group's own tie gives
     set group [spare_group $flop]
-    if {[dict exists $spare_leaves "$gate $group"]} {
-        set net [dict get $spare_leaves "$gate $group"]
+    if {[dict exists $spare_gates "$gate $group"]} {
+        set net [dict get $spare_gates "$gate $group"]
         rewire [$flop findITerm CLK] $net
-        dict set clocked $target [list $pattern $registers "spare leaf [$net getName] of group $group"]
-        note "$target clocked from the spare leaf [$net getName]"
+        set how "spare gate net [$net getName] of group $group"
+        dict set clocked $target [list $pattern $registers $how {} [dict get $spare_models "$gate $group"]]
+        note "$target clocked from the spare gate net [$net getName]"
         continue
     }
-    set nearest ""
-    dict for {name leaf} $leaves {
-        lassign $leaf - - cell kind
-        if {$kind eq $gate && ($nearest eq "" || [distance $flop $cell] < [distance $flop $nearest])} {
-            set nearest $cell
-        }
-    }
     set gate_cell [free_spare $group ICGx1]
-    set leaf_cell [free_spare $group [lindex [split $::env(CTS_LEAF_BUFFER) _] 0]]
-    if {$gate_cell eq "" || $leaf_cell eq ""} {
-        error [format "%s: no leaf of %s within %s um (nearest %.1f um) and no free clock gate and leaf buffer in group %s" \
+    if {$gate_cell eq ""} {
+        error [format "%s: no gate-level cell of %s within %s um (nearest %.1f um) and no free clock gate in group %s" \
             $target $gate $::env(ECO_CLOCK_REACH) $gap $group]
     }
     use_spare $gate_cell "clock gate copy of $gate for $target"
-    use_spare $leaf_cell "clock leaf of $target"
-    if {[string match ICG* [[$nearest getMaster] getName]]} {
-        rewire [$gate_cell findITerm CLK] [[$nearest findITerm CLK] getNet]
+    rewire [$gate_cell findITerm CLK] [[$nearest findITerm CLK] getNet]
+    if {$gate eq "clock_free"} {
+        rewire [$gate_cell findITerm ENA] [tie_net $group high]
+        rewire [$gate_cell findITerm SE] [tie_net $group high]
+    } else {
         rewire [$gate_cell findITerm ENA] [[$nearest findITerm ENA] getNet]
         rewire [$gate_cell findITerm SE] [[$nearest findITerm SE] getNet]
-    } else {
-        rewire [$gate_cell findITerm CLK] [[$nearest findITerm A] getNet]
-        rewire [$gate_cell findITerm ENA] [tie_net $group high]
     }
-    set gated [new_net "[$gate_cell getName]_net" CLOCK]
-    rewire [$gate_cell findITerm GCLK] $gated
-    rewire [$leaf_cell findITerm A] $gated
-    set net [new_net "[$leaf_cell getName]_net" CLOCK]
-    rewire [$leaf_cell findITerm Y] $net
+    set net [new_net "[$gate_cell getName]_net" CLOCK]
+    rewire [$gate_cell findITerm GCLK] $net
     rewire [$flop findITerm CLK] $net
-    dict set spare_leaves "$gate $group" $net
-    set how "spare gate [$gate_cell getName] beside [$nearest getName], leaf [$leaf_cell getName]"
-    dict set clocked $target [list $pattern $registers $how]
-    note "$target clocked through [$gate_cell getName] and [$leaf_cell getName] from [$nearest getName]"
+    dict set spare_gates "$gate $group" $net
+    dict set spare_models "$gate $group" [list $gate_cell $nearest]
+    set how [format "spare gate %s as a copy of %s, %.1f um away" [$gate_cell getName] [$nearest getName] $gap]
+    dict set clocked $target [list $pattern $registers $how {} [list $gate_cell $nearest]]
+    note [format "%s clocked through %s, a copy of %s (%.1f um away)" $target [$gate_cell getName] [$nearest getName] $gap]
 }
 
 # scan: the used spare flops go in as one run at the link of a clk chain where they add the
 # least wire; the run takes the scan input that the link's second flop had, hold cells included
-proc clock_port {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 50} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set next "NULL"
-        foreach pin {CLK A} {
-            if {[$inst findITerm $pin] ne "NULL"} {
-                set next [[$inst findITerm $pin] getNet]
-                break
-            }
-        }
-        set net $next
-    }
-    return ""
-}
-
 set chains [dict create]
 set text [open $::env(ECO_CHAINS_IN)]
 set header [gets $text]
@@ -904,14 +905,27 @@ if {[dict size $clocked]} {
     puts $out "clock arrival of the used spare flops against their rank's registers, ps"
     puts $out [format "%-22s %-20s %6s %8s %8s %8s %8s" flop rank corner flop "rank min" "rank mean" "rank max"]
     dict for {name entry} $clocked {
-        lassign $entry pattern registers how
-        foreach scene {ss ff} {
-            set arrivals [lmap register $registers {clock_arrival [$register getName]/CLK $scene}]
-            puts $out [format "%-22s %-20s %6s %8.1f %8.1f %8.1f %8.1f" $name $pattern $scene \
-                [clock_arrival $name/CLK $scene] [tcl::mathfunc::min {*}$arrivals] \
-                [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+        lassign $entry pattern registers how groups model
+        foreach {label members} [list $pattern $registers {*}$groups] {
+            foreach scene {ss ff} {
+                set arrivals [lmap register $members {clock_arrival [$register getName]/CLK $scene}]
+                puts $out [format "%-22s %-20s %6s %8.1f %8.1f %8.1f %8.1f" $name $label $scene \
+                    [clock_arrival $name/CLK $scene] [tcl::mathfunc::min {*}$arrivals] \
+                    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+            }
         }
         puts $out "  $how"
+        if {$model ne ""} {
+            lassign $model gate_cell copied
+            set runs [lmap iterm [[[$copied findITerm GCLK] getNet] getITerms] {
+                expr {[[$iterm getMTerm] getName] eq "CLK" && [is_register [$iterm getInst]] ? [$iterm getInst] : [continue]}
+            }]
+            set arrivals [lmap register $runs {clock_arrival [$register getName]/CLK ss}]
+            puts $out [format "  CLK to CLK at SS: %.1f ps through %s, %.1f ps mean through %s to its %d registers" \
+                [expr {[clock_arrival $name/CLK ss] - [clock_arrival [$gate_cell getName]/CLK ss]}] [$gate_cell getName] \
+                [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [clock_arrival [$copied getName]/CLK ss]}] \
+                [$copied getName] [llength $runs]]
+        }
     }
 }
 close $out
