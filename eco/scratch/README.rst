@@ -29,3 +29,7 @@ On the ``dms`` base of run r29 the buffer is ``spare_52_BUFx8_0`` on ``_13909_``
 ps of setup slack, three loads moved), and the delay cell ``spare_04_HB4xp67_0`` in front of
 ``u_raw_lines.s7_forward_word0[11]`` (20.0 ps of hold at FF, 720.4 ps of setup). The run is r33
 in runs/.
+
+On the base of run r52 (release 2.0, ``dms``) the lists name ``spare_06_BUFx8_0`` on
+``_18050_`` (6 loads, 635.2 ps of setup slack, three loads moved) and ``spare_27_HB4xp67_0`` in
+front of the D pin of ``u_direction.s25_sites[14][7]`` (17.4 ps of hold at FF). The run is r54.

@@ -1,3 +1,3 @@
 # spare	serves
-spare_52_BUFx8_0	_13909_
-spare_04_HB4xp67_0	_17470_
+spare_06_BUFx8_0	_18050_
+spare_27_HB4xp67_0	_10372_

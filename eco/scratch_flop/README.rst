@@ -1,22 +1,24 @@
 Scratch change with a spare flop
 ================================
 
-This change tries the clock and scan handling of a used spare flop on the
-``dms`` base and is not released. It keeps the function: ``spare_36_SDFHx1_0``
-becomes a copy of ``u_window.s24_active``, whose synchronous reset lies in the
-logic of its D input, so the copy takes the same D net and matches its
-original from the first clock edge after reset. The copy drives two of the
-original's four loads (``_22755_/B`` and ``_36269_/A``), takes its clock from
-the leaf that clocks the original (the matched buffer of the ungated
-registers, ``clock_free_5_3_0_leaf0_net``), and joins scan chain 7 as a run of
-one flop, with the group's ``HB4xp67`` in front of the next flop for hold.
+This change tries the clock and scan handling of a used spare flop on the ``dms`` base and is not
+released. It keeps the function: a free ``SDFHx1`` becomes a copy of a register on the same D net
+and takes the loads of the original that lie nearest to it, half of them and at most three. The
+stage clocks the copy from the nearest gate-level cell of the original's gate family, within
+``ECO_CLOCK_REACH``, and stitches it into a clock chain.
 
-::
+``select.tcl`` picks the register and the spare by query on the base, so the lists are made again
+for a rebuilt base::
 
-   make eco ECO=scratch_flop
-   make eco-checks ECO=scratch_flop
-   signoff run signoff/dms_eco.toml -D eco=scratch_flop --only frozen,equiv,rtl,slack,corners,electrical,routing,drc,lvs,bench,placement,goals
+   make eco-select ECO=scratch_flop [ECO_BASE_DIR=FOLDER]
+   make eco ECO=scratch_flop [ECO_BASE_DIR=FOLDER]
+   signoff run signoff/dms_eco.toml -D eco=scratch_flop
 
-The run is r34 in runs/. Its first try took the leaf of the gate that most of
-the rank ``u_window.s24`` hangs on, which the copy's original does not use;
-the stage now takes the gate of the register that the flop copies.
+The register belongs to a named rank (``u_raw_lines.s9_*``), drives logic alone with at least four
+loads besides scan pins, and lies within 10 um of the spare. Its D pin and each load that the copy
+takes keep 150 ps of setup at SS and 25 ps of hold at FF, and a cell of its family lies within
+reach of the spare. The nearest such pair is taken.
+
+On the base of run r52 the copy is ``spare_18_SDFHx1_0`` of ``u_motion.s17_long[2]``, 1.3 um
+away, which takes 3 of its 7 loads and is clocked from ``u_motion.u_clock_gate.u_icg_tap4_1_2_net``,
+whose gate stands 2.0 um away. The run is r55.

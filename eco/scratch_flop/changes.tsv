@@ -1,9 +1,10 @@
 # action	pin or instance	net
-# a copy of u_window.s24_active, which has a synchronous reset in its D logic, takes two of its
-# four loads; the spare flop is clocked from a leaf and stitched into a clk chain
-connect	spare_36_SDFHx1_0/D	_22095_
-drive	spare_36_SDFHx1_0/QN	eco_flop_copy
-move	_22755_/B	eco_flop_copy
-move	_36269_/A	eco_flop_copy
-clock	spare_36_SDFHx1_0
-scan	spare_36_SDFHx1_0
+# a copy of u_motion.s17_long\[2\]$_DFF_P_ on the spare 1.3 um away takes 3 of its 7 loads; the nearest cell
+# of its gate family u_motion.u_clock_gate.u_icg is 2.0 um from the spare
+connect	spare_18_SDFHx1_0/D	net12217
+drive	spare_18_SDFHx1_0/QN	eco_flop_copy
+move	_27203_/A	eco_flop_copy
+move	_27205_/C2	eco_flop_copy
+move	_27186_/B	eco_flop_copy
+clock	spare_18_SDFHx1_0
+scan	spare_18_SDFHx1_0

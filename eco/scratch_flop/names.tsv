@@ -1,2 +1,2 @@
 # spare	serves
-spare_36_SDFHx1_0	u_window.s24_active$_SDFF_PP0_
+spare_18_SDFHx1_0	u_motion.s17_long\[2\]$_DFF_P_

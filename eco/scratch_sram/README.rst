@@ -1,0 +1,22 @@
+Scratch change with a spare flop launching into an SRAM
+=======================================================
+
+This change copies a launch register of an SRAM onto a spare flop, which then drives one of the
+SRAM's inputs, so that the copy is a launch register of that SRAM too. It is not released and
+keeps the function. The launch registers reach the SRAM pins from QN through an inverter and at
+times hold cells, so the copy takes the inverter in front of one pin and the original keeps its
+other loads. The stage clocks the copy from the clock net of the SRAM's earliest launch register
+at SS::
+
+   make eco-select ECO=scratch_sram [ECO_BASE_DIR=FOLDER]
+   make eco ECO=scratch_sram [ECO_BASE_DIR=FOLDER]
+   signoff run signoff/dms_eco.toml -D eco=scratch_sram
+
+``select.tcl`` takes a register on the same clock net as its SRAM's earliest launch register, so
+that the copy stays on its original's run, and the nearest free spare flop within 10 um. The
+register's D pin and the SRAM pin keep 150 ps of setup at SS and 25 ps of hold at FF.
+
+On the base of run r52 the copy is ``spare_13_SDFHx1_1`` of
+``u_raw_lines.port[4].u_port.write_data[21]``, 1.2 um away, which drives ``wd_in[21]`` of
+``u_raw_lines.u_pair2_even.u_macro`` through the inverter in front of it and is clocked from the
+net of that SRAM's earliest launch register, ``write_data[20]`` of the same port. The run is r57.
