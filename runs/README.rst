@@ -553,6 +553,126 @@ the table.
      - 0
      - 37,128
      - 48,644
+   * - r42 (dms, revision B, release 1.2's tree)
+     - 664807d
+     - GDS, whole sign-off, SIGNOFF PASS, own checks pass
+     - +65.4
+     - 0
+     - +14.4
+     - none short
+     - 0
+     - 35,216
+     - 48,644
+   * - r43 (dms_1200, revision B, release 1.2's tree)
+     - 664807d
+     - GDS, whole sign-off, SIGNOFF PASS, own checks pass
+     - +53.1
+     - 0
+     - +14.1
+     - none short
+     - 0
+     - 33,774
+     - 48,644
+   * - r44* (dms, ICGx8DC in the wide regions)
+     - 6cd76b6
+     - routed and repaired, clock report
+     - +34.3
+     - 0
+     - +14.4
+     - none short
+     - not run
+     - 37,660
+     - 48,644
+   * - r45* (dms, ICGx5, spine buffers a tap)
+     - 6cd76b6
+     - routed and repaired, clock report
+     - +46.8
+     - 0
+     - +14.3
+     - none short
+     - not run
+     - 31,817
+     - 48,644
+   * - r46* (dms, trunks at their spine buffers)
+     - 6cd76b6
+     - routed and repaired, clock report
+     - +54.1
+     - 0
+     - +14.8
+     - none short
+     - not run
+     - 31,625
+     - 48,644
+   * - r47* (dms, spine match on the global routes)
+     - 6cd76b6
+     - routed and repaired, clock report
+     - +53.4
+     - 0
+     - +15.3
+     - none short
+     - not run
+     - 30,916
+     - 48,644
+   * - r48* (dms and dms_1200, east trunk apart)
+     - 6cd76b6
+     - routed and repaired, clock report
+     - +72.3 / +49.0
+     - 0
+     - +14.8 / +14.9
+     - none short
+     - not run
+     - 30,566 / 31,120
+     - 48,644
+   * - r49* (dms, finer delay steps)
+     - 6cd76b6
+     - routed and repaired, clock report
+     - +48.6
+     - 0
+     - +14.4
+     - none short
+     - not run
+     - 31,369
+     - 48,644
+   * - r50 (dms, clean checkout)
+     - ec99a20
+     - GDS, whole sign-off, SIGNOFF PASS, own scan check failed (no ICGx5 model)
+     - +80.8
+     - 0
+     - +12.9
+     - none short
+     - 0
+     - 30,860
+     - 48,644
+   * - r51 (dms_1200, clean checkout)
+     - ec99a20
+     - GDS, whole sign-off, SIGNOFF PASS, own scan check failed (no ICGx5 model)
+     - +59.9
+     - 0
+     - +14.7
+     - none short
+     - 0
+     - 31,446
+     - 48,644
+   * - r52 (dms, release 2.0, clean checkout)
+     - 1e3f13c
+     - GDS, whole sign-off, SIGNOFF PASS, own checks pass, --release PASS
+     - +80.8
+     - 0
+     - +12.9
+     - none short
+     - 0
+     - 30,860
+     - 48,644
+   * - r53 (dms_1200, release 2.0, clean checkout)
+     - 1e3f13c
+     - GDS, whole sign-off, SIGNOFF PASS, own checks pass, --release PASS
+     - +59.9
+     - 0
+     - +14.7
+     - none short
+     - 0
+     - 31,446
+     - 48,644
 
 Records
 -------
@@ -603,10 +723,21 @@ Records
   on working copies of that commit with the script as the record describes.
   The sign-off output is in r40_signoff_excerpt.txt and
   r41_signoff_excerpt.txt.
+* r44_r49_clock_attempts.rst: revision B's clock with one stage fewer, six
+  layouts on ``dms`` (r48 also on ``dms_1200``) against release 1.2's tree on
+  revision B's RTL (r42, r43), and what limits the clock aims. Runs marked
+  with an asterisk ran in a working copy of commit 6cd76b6 with the flow that
+  the record describes; r46_clock_tree.patch holds the flow of r45 and r46.
+* r50_r53_release.rst: the release builds of revision B (release 2.0), the
+  first pair (r50, r51) whose scan shift check lacked a model of the new
+  gate master, and the release runs r52 and r53, with the figures against
+  release 1.3. The sign-off output is in r52_signoff_excerpt.txt,
+  r53_signoff_excerpt.txt, r52_release_excerpt.txt and
+  r53_release_excerpt.txt.
 * base_checksums.tsv: the SHA-256 of each grade's final DEF, which the ECO
   stage checks.
 * cloning.rst, stage_report.txt and spare_report.txt: written by ``make
   clone-record``, ``make check-stages`` and ``make check-spares`` with
-  ``RECORD=1`` on run r31 (grade ``dms``).
+  ``RECORD=1`` on run r52 (grade ``dms``).
 * dms_1200/cloning.rst, dms_1200/stage_report.txt and
-  dms_1200/spare_report.txt: the same for run r32.
+  dms_1200/spare_report.txt: the same for run r53.

@@ -11,11 +11,11 @@ r48, improved on release 1.2's tree in all three in both grades and is the struc
 release 2.0 (commit 0b172e9, release runs r50 and r51). The aims stand in
 ``signoff/pending``.
 
-The figures are those of ``make check-clocks`` on the repaired stage ``18_eco`` with the
-flow's own extraction, at SS with the late derate. The flow of r45 and r46 is kept as
-``runs/r46_clock_tree.patch`` (against commit 664807d), so that those attempts can be built
-again with ``git apply``. r47 and r49 differ from the released flow only in the trunk groups
-and the choice of delay cells that their sections name.
+The figures are those of ``make check-clocks`` on the repaired stage ``18_eco`` with the flow's
+own extraction, at SS with the late derate. The flow of r45 and r46 is kept as
+``runs/r46_clock_tree.patch`` (against commit 6cd76b6, in whose working copy r44 to r49 ran),
+so that those attempts can be built again with ``git apply``. r47 and r49 differ from the
+released flow only in the trunk groups and the choice of delay cells that their sections name.
 
 r44: strong gates in the wide regions
 -------------------------------------

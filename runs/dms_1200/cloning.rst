@@ -15,7 +15,7 @@ the original's data input, clock and scan enable, stands at the cluster's centro
 that cluster alone. The new nets were then repaired and the placement legalized. Slack is at
 SS with placement-estimated parasitics, on the legalized placement both before and after.
 
-Setup WNS went from 8.1 ps to 2.4 ps and TNS from 0.0 ps to 0.0 ps.
+Setup WNS went from -18.8 ps to -12.5 ps and TNS from -179.0 ps to -25.3 ps.
 
 Cloned registers
 ----------------
@@ -26,38 +26,40 @@ register, and input the worst setup slack at its data input, in picoseconds.
 ============================================================  ======  ======  =====  =====  ========  ============  ===========  ===========
 register                                                      risk    fanout  slack  input  copy      fanout after  slack after  input after
 ============================================================  ======  ======  =====  =====  ========  ============  ===========  ===========
-``u_fused_lines.port[0].u_port.even.queued[0]$_SDFFE_PP0P_``  other   57      194.8  373.2  clone0    30            554.2        288.6
-                                                                                            original  27            142.2        299.2
-``u_fused_lines.port[1].u_port.odd.waiting$_SDFF_PP0_``       other   80      185.9  440.1  clone0    18            588.2        282.3
-                                                                                            original  19            90.0         389.3
-                                                                                            clone2    43            442.3        366.0
-``u_fused_lines.port[2].u_port.even.queued[0]$_SDFFE_PP0P_``  other   65      23.1   458.2  original  25            2.4          264.4
-                                                                                            clone1    14            418.9        177.6
-                                                                                            clone2    26            427.2        183.4
-``u_motion.s15_tag$_SDFF_PP0_``                               frame   266     118.6  485.7  original  22            325.7        472.8
-                                                                                            clone1    32            250.7        359.2
-                                                                                            clone2    32            242.9        358.0
-                                                                                            clone3    30            268.0        358.2
-                                                                                            clone4    32            280.5        361.2
-                                                                                            clone5    48            353.9        379.6
-                                                                                            clone6    24            321.6        369.1
-                                                                                            clone7    46            356.1        365.2
-``u_window.s22_span_last$_SDFF_PP0_``                         column  117     76.3   559.4  clone0    33            263.9        388.2
-                                                                                            original  12            482.2        461.5
-                                                                                            clone2    46            324.8        397.9
-                                                                                            clone3    26            494.6        377.1
-``u_window.s23_left_distance[1]$_SDFF_PP0_``                  column  117     56.5   542.9  original  20            89.7         475.3
-                                                                                            clone1    25            521.0        378.4
-                                                                                            clone2    60            143.5        382.1
-                                                                                            clone3    12            593.1        372.4
-``u_window.s23_span_last$_SDFF_PP0_``                         column  285     127.1  413.8  clone0    30            448.1        278.2
-                                                                                            original  74            194.8        288.6
-                                                                                            clone2    40            466.2        340.5
-                                                                                            clone3    19            223.2        356.1
-                                                                                            clone4    22            598.0        245.3
-                                                                                            clone5    23            595.4        244.4
-                                                                                            clone6    25            584.2        244.6
-                                                                                            clone7    52            475.7        353.9
+``u_fused_lines.port[0].u_port.even.queued[0]$_SDFFE_PP0P_``  other   73      205.6  347.9  clone0    44            416.3        280.7
+                                                                                            clone1    17            500.1        289.0
+                                                                                            original  12            188.4        312.9
+``u_fused_lines.port[2].u_port.even.queued[0]$_SDFFE_PP0P_``  other   75      -18.8  382.0  original  33            -8.5         338.4
+                                                                                            clone1    10            425.6        189.0
+                                                                                            clone2    32            558.1        190.4
+``u_fused_lines.port[3].u_port.odd.waiting$_SDFF_PP0_``       other   56      196.6  355.9  original  29            87.6         335.1
+                                                                                            clone1    27            543.2        234.9
+``u_motion.s15_tag$_SDFF_PP0_``                               frame   266     140.9  482.8  original  22            217.3        436.3
+                                                                                            clone1    26            317.5        320.5
+                                                                                            clone2    18            365.1        322.8
+                                                                                            clone3    66            329.4        333.4
+                                                                                            clone4    22            338.9        318.5
+                                                                                            clone5    26            304.3        316.8
+                                                                                            clone6    24            298.6        315.8
+                                                                                            clone7    62            334.8        315.2
+``u_raw_lines.port[4].u_port.even.queued[0]$_SDFFE_PP0P_``    other   52      127.2  271.9  original  8             107.7        248.6
+                                                                                            clone1    44            474.3        144.0
+``u_window.s22_span_last$_SDFF_PP0_``                         column  101     215.2  443.7  original  15            413.1        331.4
+                                                                                            clone1    27            507.4        298.6
+                                                                                            clone2    39            331.2        306.4
+                                                                                            clone3    20            525.5        299.8
+``u_window.s23_left_distance[1]$_SDFF_PP0_``                  column  102     160.3  445.7  clone0    16            375.7        447.8
+                                                                                            clone1    18            509.9        346.4
+                                                                                            original  35            189.6        346.8
+                                                                                            clone3    33            482.3        345.2
+``u_window.s23_span_last$_SDFF_PP0_``                         column  309     218.9  424.4  clone0    39            467.1        356.1
+                                                                                            clone1    13            559.9        359.5
+                                                                                            original  66            174.4        354.7
+                                                                                            clone3    31            293.1        347.4
+                                                                                            clone4    31            514.9        353.6
+                                                                                            clone5    37            560.9        240.7
+                                                                                            clone6    48            460.9        277.0
+                                                                                            clone7    44            555.3        240.1
 ============================================================  ======  ======  =====  =====  ========  ============  ===========  ===========
 
 Not cloned
@@ -69,27 +71,26 @@ their data input is short of slack, they have no reset, or their tree also drive
 ==========================================================  ======  ======  =====  =====  ========
 register                                                    risk    fanout  slack  input  reason
 ==========================================================  ======  ======  =====  =====  ========
-``u_fused_lines.delayed_column[19][0]$_DFF_P_``             other   67      208.2  570.9  no reset
-``u_fused_lines.delayed_controls[20][3]$_DFF_P_``           other   65      273.7  700.2  slack
-``u_fused_lines.delayed_controls[20][5]$_DFF_P_``           other   65      171.4  687.7  no reset
-``u_fused_lines.port[3].u_port.odd.waiting$_SDFF_PP0_``     other   50      264.7  408.0  slack
-``u_fused_lines.s19_forwarded[0]$_DFF_P_``                  other   65      427.7  595.8  slack
-``u_fused_lines.s19_forwarded[1]$_DFF_P_``                  other   65      273.2  636.1  slack
-``u_motion.s13_left_distance[1]$_SDFF_PP0_``                column  56      352.0  427.6  slack
-``u_motion.s15_motion_shift[0]$_DFF_P_``                    other   37      39.9   588.9  no reset
-``u_motion.s15_motion_shift[1]$_DFF_P_``                    other   43      51.6   590.3  no reset
-``u_raw_lines.port[0].u_port.even.queued[0]$_SDFFE_PP0P_``  other   75      301.3  290.0  slack
-``u_raw_lines.port[1].u_port.odd.waiting$_SDFF_PP0_``       other   81      308.7  438.3  slack
-``u_raw_lines.port[2].u_port.even.queued[0]$_SDFFE_PP0P_``  other   73      305.8  368.1  slack
-``u_raw_lines.port[3].u_port.odd.waiting$_SDFF_PP0_``       other   81      386.6  357.7  slack
-``u_raw_lines.port[4].u_port.even.queued[0]$_SDFFE_PP0P_``  other   54      284.4  372.3  slack
-``u_raw_lines.port[5].u_port.odd.waiting$_SDFF_PP0_``       other   60      323.8  323.7  slack
-``u_raw_lines.s7_column[0]$_DFF_P_``                        column  92      226.0  591.2  slack
-``u_raw_lines.s7_forwarded[0]$_DFF_P_``                     other   67      253.4  704.2  slack
-``u_raw_lines.s7_forwarded[1]$_DFF_P_``                     other   67      232.0  663.7  slack
-``u_raw_lines.s7_forwarded[2]$_DFF_P_``                     other   45      428.8  458.2  slack
-``u_raw_lines.s8_edges[0]$_DFF_P_``                         other   45      196.1  691.6  no reset
-``u_raw_lines.s8_edges[2]$_DFF_P_``                         other   43      363.3  600.9  slack
+``u_fused_lines.delayed_column[19][0]$_DFF_P_``             other   67      195.6  695.4  no reset
+``u_fused_lines.delayed_controls[20][3]$_DFF_P_``           other   65      190.2  667.4  no reset
+``u_fused_lines.delayed_controls[20][5]$_DFF_P_``           other   65      243.1  698.2  slack
+``u_fused_lines.port[1].u_port.odd.waiting$_SDFF_PP0_``     other   79      254.8  363.8  slack
+``u_fused_lines.s19_forwarded[0]$_DFF_P_``                  other   65      412.2  634.2  slack
+``u_fused_lines.s19_forwarded[1]$_DFF_P_``                  other   65      186.2  610.9  no reset
+``u_motion.s13_left_distance[1]$_SDFF_PP0_``                column  53      343.8  374.4  slack
+``u_motion.s15_motion_shift[0]$_DFF_P_``                    other   37      83.2   571.0  no reset
+``u_motion.s15_motion_shift[1]$_DFF_P_``                    other   45      68.3   574.2  no reset
+``u_raw_lines.port[0].u_port.even.queued[0]$_SDFFE_PP0P_``  other   75      277.9  306.0  slack
+``u_raw_lines.port[1].u_port.odd.waiting$_SDFF_PP0_``       other   82      348.6  289.5  slack
+``u_raw_lines.port[2].u_port.even.queued[0]$_SDFFE_PP0P_``  other   76      231.7  316.5  slack
+``u_raw_lines.port[3].u_port.odd.waiting$_SDFF_PP0_``       other   81      265.4  352.7  slack
+``u_raw_lines.port[5].u_port.odd.waiting$_SDFF_PP0_``       other   59      293.6  349.2  slack
+``u_raw_lines.s7_column[0]$_DFF_P_``                        column  92      290.6  575.2  slack
+``u_raw_lines.s7_forwarded[0]$_DFF_P_``                     other   67      407.3  614.7  slack
+``u_raw_lines.s7_forwarded[1]$_DFF_P_``                     other   67      325.6  552.1  slack
+``u_raw_lines.s7_forwarded[2]$_DFF_P_``                     other   45      361.8  545.8  slack
+``u_raw_lines.s8_edges[0]$_DFF_P_``                         other   45      242.9  624.4  slack
+``u_raw_lines.s8_edges[2]$_DFF_P_``                         other   46      292.9  626.0  slack
 ==========================================================  ======  ======  =====  =====  ========
 
 Not checked here
