@@ -472,9 +472,13 @@ open in ``signoff/pending``.
        a used spare flop.
      - Serious
      - A used spare flop takes the output net of its rank's gate-level cell,
-       and the group's spare ICGx1 drives the group's flops directly where no
-       such net is within reach.
-     - ECO runs on revision B's dms base (see runs/)
+       and the group's spare ICGx1, a copy of the nearest gate-level cell of
+       the family, drives the group's flops directly where no such net is
+       within reach. A flop that launches into an SRAM takes the clock net of
+       that SRAM's earliest launch register.
+     - r54 to r57 on the base of r52: the buffer and delay cell, a flop within
+       reach, two flops through the spare gate, and a flop launching into an
+       SRAM (runs/r54_r57_eco_revision_b.rst)
    * - B4
      - Without leaf buffers an ungated run on a BUFx4 arrives late against
        its gated neighbours. ``u_motion.s15_tag`` (ungated) launches about

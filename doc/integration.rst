@@ -600,23 +600,23 @@ Spare cells and metal-only changes
 The base layers of both grades hold groups of spare cells, so that a later
 change can be made in the metal and via masks alone, on the base layers of
 this release. Each group holds 22 LVT cells: two each of INVx2, NAND2x1,
-NOR2x1, XNOR2x1 and the scan flop SDFHx1, one each of BUFx2, BUFx4, BUFx8,
-AOI22x1, OAI22x1, XOR2x1, FAx1, the delay cells HB2xp67 and HB4xp67 and the
-clock gate ICGx1, and a tie high and a tie low of its own (physical design
-notes, Spare cells). The spares are in the netlist and the GDS with every
+NOR2x1, AOI22x1, OAI22x1 and the scan flop SDFHx1, one each of BUFx2, BUFx4,
+BUFx8, XNOR2x1, FAx1, the delay cells HB2xp67 and HB4xp67 and the clock gate
+ICGx1, and a tie high and a tie low of its own (physical design notes, Spare
+cells). The spares are in the netlist and the GDS with every
 input tied and every output open. They have no timing arc to a port and only
 add leakage, which the power figures above include.
 
 ===================================================  =============  ==============
-figure                                               ``dms`` (r29)  ``dms_1200``
-                                                                    (r30)
+figure                                               ``dms`` (r52)  ``dms_1200``
+                                                                    (r53)
 ===================================================  =============  ==============
-groups                                               88             87
-spare cells                                          1,936          1,914
-of which spare flops                                 176            174
-placed cells, spares included                        34,534         37,128
-farthest register from a group                       21.3 um        21.1 um
-fewest groups within 40 um of a register of the      8              8
+groups                                               63             76
+spare cells                                          1,386          1,672
+of which spare flops                                 126            152
+placed cells, spares included                        30,860         31,446
+farthest register from a group                       21.3 um        21.3 um
+fewest groups within 40 um of a register of the      9              8
 reserved ranks
 ===================================================  =============  ==============
 
@@ -628,9 +628,9 @@ A metal-only change can:
   within 40 um.
 * add a buffer or delay cell beside any register of the block, for drive or
   for hold, since every register lies within 25 um of a group.
-* add register bits with spare flops, each clocked from the leaf of its
-  rank's clock gate, or through its group's clock gate and BUFx8, and
-  stitched into a ``clk`` chain.
+* add register bits with spare flops, each clocked from the output net of
+  its rank's gate-level cell, or through its group's clock gate copying that
+  cell, and stitched into a ``clk`` chain.
 
 It cannot:
 

@@ -351,10 +351,14 @@ the SHA-256 recorded for the grade in ``runs/base_checksums.tsv``
 It lifts ``dont_touch`` only from the spares that the list names, rewires them
 and routes only the nets whose pins changed, and it mends a router marker by
 routing its nets again, never by moving a cell. A used spare flop is clocked
-from the leaf net of its rank's clock gate nearest to it, so that it sees the
-clock with its neighbours, or through the group's ``ICGx1`` and ``BUFx8``
-where no such leaf lies within 25 um. It is stitched into the link of a
-``clk`` chain where it adds the least wire. The stage compares every cell's
+from the output net of its rank's gate-level cell nearest to it (a gate copy,
+or a ``clock_free_*`` cell for an ungated rank), so that it sees the clock with
+its neighbours, or, where no such cell lies within 25 um, through the group's
+``ICGx1``, which copies the nearest cell of the family (its clock input behind
+any delay cells, its enable and test enable) and drives the group's flops
+directly. A flop that launches into an SRAM takes the clock net of that SRAM's
+earliest launch register. Each flop is stitched into the link of a ``clk``
+chain where it adds the least wire. The stage compares every cell's
 master, place, orientation and status with the start and stops if one differs.
 The list's format and the outputs are in ``eco/README.rst``.
 
@@ -365,17 +369,20 @@ extracts the result again with sign-off's extractor for the own checks
 and outline against the start and allow no cell added, removed, resized or
 moved.
 
-The scratch change (``eco/scratch/``) proved the stage on the ``dms`` base of
-run r29 in run r33, which is not released. A spare BUFx8 takes three of the
-six loads of a net, and a spare HB4xp67 in front of the D pin of
-``u_raw_lines.s7_forward_word0[11]`` raises its hold at FF from 20.0 to
-59.2 ps. Its sign-off configuration also keeps ``logic`` frozen, and the
-frozen check and the own checks passed.
+Four scratch changes prove the stage on revision B's ``dms`` base (run r52),
+none of them released: a spare buffer and a delay cell (``eco/scratch/``), a
+spare flop clocked from a gate-level net within reach (``scratch_flop``), two
+spare flops through the group's spare clock gate (``scratch_gate``), and a
+spare flop that launches into an SRAM (``scratch_sram``). Each list is made by
+a query on the base (``make eco-select``), so that it follows a rebuilt base.
+The runs and their figures are in runs/r54_r57_eco_revision_b.rst.
 
 Functional change of release 1.3
 --------------------------------
 
-A change of function (``eco/saturation_rows/``) holds a patch of the RTL,
+Release 1.3's change of function, now the base rule of revision B, was made
+this way on release 1.2's base layers (``eco/saturation_rows/`` at commit
+4f50b95). A change of function holds a patch of the RTL,
 the model and the tests instead of a change list. ``make eco`` applies it to
 a copy, synthesizes the copy with the project's script at the grade's period
 and maps it onto the grade's spares with ``scripts/eco_map.py``, which writes
@@ -402,8 +409,9 @@ their OR in one cycle missed setup by 2.2 ps on spares, so the three compares
 are registered apart at s10 and ORed at s11, within the flag's six stages.
 The runs are in runs/r36_r41_saturation_rows.rst.
 
-Each new flop takes its clock from the leaf of a register of its own rank on
+Each new flop took its clock from the leaf of a register of its own rank on
 the same gate (``u_vresample``'s for s10 and s11, ``u_motion``'s for s12 to
-s15), and the most critical one the latest such leaf within reach. The eight
+s15), and the most critical one the latest such leaf within reach, on the leaf
+buffers of release 1.2's tree. The eight
 flops join a ``clk`` chain as one run, with a spare delay cell where a link
 holds less than 13 ps at FF.

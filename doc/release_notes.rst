@@ -1,6 +1,95 @@
 Release notes
 =============
 
+Version 2.0
+-----------
+
+Landrail-DMS 2.0 is revision B, a full mask set of both speed grades. It
+takes release 1.3's saturation rule into the RTL as the base rule, rebuilds
+the core clock with one stage fewer and renews the spare cells. Top ``dms``,
+``N_GREEN`` = 9, ports, pins and pin order, the frozen outline (270.108 x
+180.090 um), the macros' places, latency (31 cycles), throughput, settings
+map and locked limits are those of release 1.3, and the function at the ports
+equals release 1.3's, proven by the same cases. The hand-off abstract keeps
+release 1.3's pins, pin layers, shapes, order along each edge and outline
+(``make check-lef-pins``), so revision B drops into the chip in place of
+release 1.3 with new masks and renewed timing views. Release 2.0 is commit
+1e3f13c, and both grades were built from a clean checkout of it with ``make
+signoff SIGNOFF_FLAGS=--record`` and then judged again with ``signoff run
+--release`` on the same layout.
+
+* ``dms``, run r52: SIGNOFF PASS with 28 checks passed, and every own check
+  (stage spread, Vt mix, clock report, hold into the SRAMs, spare report, scan
+  shift, four-state reset, hold margin, LEF pins against release 1.3, power
+  split) and ``make handoff`` passed. ``signoff run --release`` on the same
+  layout also ended SIGNOFF PASS with 29 checks passed, the record check among
+  them.
+* ``dms_1200``, run r53: SIGNOFF PASS with 28 checks passed, and every own
+  check and ``make handoff`` passed. ``signoff run --release`` also ended
+  SIGNOFF PASS with 29 checks passed.
+
+=====================================  ======================  ==============  ==============
+figure                                 limit                   dms, r52        dms_1200, r53
+=====================================  ======================  ==============  ==============
+setup, func, SS with 5% OCV            no negative slack       +80.8 ps        +59.9 ps
+hold, func and shift, FF               10 ps kept for chip     +12.9 ps        +14.7 ps
+setup, shift, SS                       no negative slack       +683.8 ps       +629.1 ps
+static IR drop, VDD / VSS (estimate)   at most 3% per rail     2.09 / 2.06%    1.86 / 1.83%
+power on the workload (estimate)       none                    77.3 mW         82.4 mW
+clock network (estimate)               reported                12.4 mW         13.3 mW
+stage spread after routing             222.2 / 208.3 ps        130.3 ps        107.7 ps
+hold into the SRAMs at FF              no negative slack       +27.4 ps        +28.8 ps
+SLVT share                             at most 28%             10.85%          11.28%
+placed cells, spares counted           at most 56,000          30,860          31,446
+spare groups                           none set                63              76
+clock mean insertion at SS             plan's aim 250 ps       264.9 ps        263.7 ps
+largest clock spread in a region       plan's aim 25 ps        35.3 ps         36.1 ps
+launch-late skew between units         plan's aim 25 ps        54.2 ps         41.2 ps
+=====================================  ======================  ==============  ==============
+
+Changes
+~~~~~~~
+
+* The row saturation rule is in ``rtl/``, ``model/`` and ``tests/``
+  (commit 051c667, revision B's RTL freeze, with release 1.3's record as its
+  reason): the motion weight is zero where ``Lc`` or any of the three long
+  rows ``L[c-2]``, ``L[c]``, ``L[c+2]`` at the center site reaches the level
+  of the sample's own frame. The three row compares stay registered apart at
+  s10 and ORed at s11, with no stage added.
+* The workload's saturation level is 1,800 again, so the throughput run and
+  the power activity exercise the rule (18,216 of 92,926 expected words
+  change). Both grades' cases were regenerated.
+* The core clock has four stages from the pin instead of five. Each copy of a
+  clock gate (ICGx5) drives its run of 10 registers (16 in the band, the motion
+  channel and the east strip) directly, ungated runs hang on ICGx5 cells with
+  the enable tied high, the trunks are grouped by data flow under four BUFx24
+  trunk buffers, the spine buffers are matched on the global routes, the
+  trunk and spines run on M6 and M7 at twice the width and spacing, and each
+  SRAM is clocked from above the spine buffers through delay cells of its own
+  (physical design notes, Clock structure; runs r44 to r49).
+* Each spare group holds two AOI22x1 and two OAI22x1, one XNOR2x1 and no
+  XOR2x1, with the adder kept, still 22 cells.
+* The ECO stage clocks a used spare flop from its rank's gate-level net, and
+  the spare ICGx1 drives the group's flops directly.
+* ``eco/saturation_rows`` and its two sign-off configurations left the tree,
+  since the patch is now the RTL. Release 1.3 stays buildable from commit
+  4f50b95 (``git checkout 4f50b95 && make signoff``, ``GRADE=dms_1200`` for
+  the other grade).
+* ``make signoff`` also checks the hand-off LEF against release 1.3's pin
+  list and writes the power split of the clock network against the rest.
+
+Known limits
+~~~~~~~~~~~~
+
+None of the plan's three clock aims is met (``signoff/pending``): the mean
+insertion is 264.9 and 263.7 ps against 250 ps, the largest spread in a region
+35.3 and 36.1 ps against 25 ps, and the launch-late skew on the worst pair of
+units 54.2 and 41.2 ps against 25 ps. Each improves on release 1.3. The
+long trunk branches of the upper tree set the spread, and delay cells at their
+ends come in steps of about 25 to 35 ps (runs/r44_r49_clock_attempts.rst).
+The sign-off draw of mutants placed none in the rule's own logic. Release
+1.3's other limits stand, except that the workload exercises the rule again.
+
 Version 1.3
 -----------
 
