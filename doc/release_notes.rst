@@ -10,7 +10,8 @@ the core clock with one stage fewer and renews the spare cells. Top ``dms``,
 ``N_GREEN`` = 9, ports, pins and pin order, the frozen outline (270.108 x
 180.090 um), the macros' places, latency (31 cycles), throughput, settings
 map and locked limits are those of release 1.3, and the function at the ports
-equals release 1.3's, proven by the same cases. The hand-off abstract keeps
+equals release 1.3's: the RTL is release 1.3's patched copy, and its directed
+cases are now the released ones. The hand-off abstract keeps
 release 1.3's pins, pin layers, shapes, order along each edge and outline
 (``make check-lef-pins``), so revision B drops into the chip in place of
 release 1.3 with new masks and renewed timing views. Release 2.0 is commit
