@@ -679,8 +679,17 @@ The sign-off command's coverage and mutant checks on commit 051c667 (``make
 signoff-function``, both grades) give 99.4% of lines (807 of 812) and 99.2% of
 branches (239 of 241), 28 of 30 mutants caught and 17 of 20 in control logic,
 with the same five survivors as before. That draw placed no mutant in the
-rule's own logic, and no probe with other seeds was run on revision B. The
-figures of the next section are those of the patched copy.
+rule's own logic. A probe with the draws of ``--seed`` 2 to 5 (``signoff run
+signoff/dms.toml --only lock,design,bench,mutants --seed N``, not part of
+sign-off) placed one mutant in it in each draw, and all four were caught:
+``|s10_row_saturated`` inverted at s11 (by ``width_change``), bit 9 of the
+level stuck at 1 in the s10 compare (``extremes``), and ``s15_row_saturated``
+and ``s12_row_saturated`` stuck at 1 (``width_change``). Each probe draw
+passed the check's bars, and together they left 13 survivors outside the
+rule, in the line ports' write queues, the reset synchronizers, the settings
+bank gate, the fused lines' clock gate enable, the motion detector's east site
+select and the input's last column compare, for which no test has been
+written. The figures of the next section are those of the patched copy.
 
 Release 1.3
 -----------

@@ -149,10 +149,12 @@ runs/r53_release_excerpt.txt.
   the SRAM clocks are set, which raised the registers and left the raw pairs'
   SRAMs up to 103 ps ahead at SS, twice the 50 ps aimed at. Setup into the
   SRAMs is met.
-* **Mutants of the rule**: the sign-off draw placed no mutant in the
-  saturation rule's own logic, and no probe with other seeds was run on
-  revision B (release 1.3's probe of four seeds on the patched copy caught
-  all four).
+* **Mutants of the rule and probe survivors**: the sign-off draw placed no
+  mutant in the saturation rule's own logic; a probe with the draws of seeds
+  2 to 5 placed one there each and caught all four, but left 13 survivors
+  elsewhere (line port write queues, reset synchronizers, settings bank
+  gate, fused lines' clock gate enable, motion east site select, input last
+  column), for which no test has been written (doc/verification.rst).
 * **Hold margins**: the smallest hold at FF is +12.9 ps in `dms` (the removal
   of `rst_n` at the core reset synchronizer in shift mode; +14.4 ps register
   to register) and +14.7 ps in `dms_1200`, against the 10 ps kept for the
