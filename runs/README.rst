@@ -673,6 +673,46 @@ the table.
      - 0
      - 31,446
      - 48,644
+   * - r54* (dms, scratch buffer and delay cell on r52)
+     - 6028ca9
+     - metal-only ECO, 12 sign-off checks pass (--only), own checks pass
+     - +80.8
+     - 0
+     - +12.9
+     - none short
+     - 0
+     - 30,860
+     - 48,644
+   * - r55* (dms, spare flop within reach)
+     - 6028ca9
+     - metal-only ECO, 12 sign-off checks pass (--only), own checks pass
+     - +80.7
+     - 0
+     - +12.9
+     - none short
+     - 0
+     - 30,860
+     - 48,644
+   * - r56* (dms, two flops through the spare gate)
+     - 6028ca9
+     - metal-only ECO, 12 sign-off checks pass (--only), own checks pass
+     - +80.7
+     - 0
+     - +12.9
+     - none short
+     - 0
+     - 30,860
+     - 48,644
+   * - r57* (dms, spare flop launching into an SRAM)
+     - 6028ca9
+     - metal-only ECO, 12 sign-off checks pass (--only), own checks pass
+     - +80.8
+     - 0
+     - +11.4
+     - none short
+     - 0
+     - 30,860
+     - 48,644
 
 Records
 -------
@@ -734,8 +774,13 @@ Records
   release 1.3. The sign-off output is in r52_signoff_excerpt.txt,
   r53_signoff_excerpt.txt, r52_release_excerpt.txt and
   r53_release_excerpt.txt.
+* r54_r57_eco_revision_b.rst: the metal-only ECO stage on revision B's
+  ``dms`` base (r52), four scratch changes with their clock arrivals and
+  checks. Runs marked with an asterisk ran from the project folder on the
+  release base, with the stage and lists of commit 6028ca9.
 * base_checksums.tsv: the SHA-256 of each grade's final DEF, which the ECO
-  stage checks.
+  stage checks (release 2.0's since commit 2ce8ce3; release 1.2's stand in
+  the history of the file).
 * cloning.rst, stage_report.txt and spare_report.txt: written by ``make
   clone-record``, ``make check-stages`` and ``make check-spares`` with
   ``RECORD=1`` on run r52 (grade ``dms``).
