@@ -116,23 +116,24 @@ notes, Version 2.0). The clock aims are the plan's, measured by the project's
 clock report with its release 1.2 definitions.
 
 Closed in release 2.0: the saturation rule in the RTL with the workload at a
-level that its images reach, so that the throughput run and the power
-activity exercise it (W1); a spare mix drawn from release 1.3's use (W2); the
-core clock without leaf buffers, its gate master per region and its matched
-ungated cells (B2, B4), trunks grouped by data flow (B5), SRAM clocks from
-above the spine buffers with hold into the SRAMs at 27.4 and 28.8 ps (B1);
-the ECO stage on a tree without leaves (B3); a check that the hand-off LEF
-keeps release 1.3's pins and outline; a power split of the clock network.
+level that its images reach, so that the throughput run and the power activity
+exercise it (W1); a spare mix drawn from release 1.3's use (W2); the core
+clock without leaf buffers, its gate master per region and its matched ungated
+cells (B2, B4), trunks grouped by data flow (B5, whose skew aim stays open),
+SRAM clocks from above the spine buffers with hold into the SRAMs at 27.4 and
+28.8 ps (B1); the ECO stage on a tree without leaves (B3); a check that the
+hand-off LEF keeps release 1.3's pins and outline; a power split of the clock
+network.
 
-The records are in runs/ (runs/r44_r49_clock_attempts.rst and
-runs/r50_r53_release.rst for this release), the release notes in
-doc/release_notes.rst, the notes for chip integration in doc/integration.rst,
-the review findings with the runs that cover them in doc/design_review.rst (B1
-to B5 and W1, W2 for this release), and the tools with their versions in
-tools/README.rst. The sign-off output's verdicts and items are in
-runs/r52_signoff_excerpt.txt and runs/r53_signoff_excerpt.txt, and those of
-the `--release` runs in runs/r52_release_excerpt.txt and
-runs/r53_release_excerpt.txt.
+The records are in runs/ (runs/r44_r49_clock_attempts.rst,
+runs/r50_r53_release.rst and runs/r54_r57_eco_revision_b.rst for this
+release), the release notes in doc/release_notes.rst, the notes for chip
+integration in doc/integration.rst, the review findings with the runs that
+cover them in doc/design_review.rst (B1 to B5 and W1, W2 for this release),
+and the tools with their versions in tools/README.rst. The sign-off output's
+verdicts and items are in runs/r52_signoff_excerpt.txt and
+runs/r53_signoff_excerpt.txt, and those of the `--release` runs in
+runs/r52_release_excerpt.txt and runs/r53_release_excerpt.txt.
 
 ![Spare groups (red) of the release 2.0 layout of dms, run r52, among the macros (grey) and the placed cells (green)](doc/spares.png)
 
