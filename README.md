@@ -230,5 +230,5 @@ testbench run with the transfer assertions bound in (`make bench`), the
 layout flow through detailed placement (without the clone stage) followed by
 the placed-design and floorplan checks, equivalence of the placed netlist with
 the RTL, `signoff run --early` on the placed DEF, the Vt mix and the spare
-report. On a clean clone of commit 6028ca9, with an empty HOME, it passed in 739 s,
-while the ECO runs of r54 to r57 shared the machine.
+report. On a clean clone of commit 98d19b4, with an empty HOME and the machine
+otherwise idle, it passed in 741 s (739 s on 6028ca9 beside the ECO runs).
