@@ -7,8 +7,19 @@ module dms_sram (
     output logic [38:0] read_data
 );
 
-    fakeram7_2048x39 u_macro (
+    logic macro_clk;
+
+    // the macro's clock pin draws its energy on every edge whatever ce_in says, so the clock
+    // runs only in the cycles of an access; test_enable stays low in scan shift as well
+    dms_clock_gate u_clock_gate (
         .clk(clk),
+        .enable(chip_enable),
+        .test_enable(1'b0),
+        .gated_clk(macro_clk)
+    );
+
+    fakeram7_2048x39 u_macro (
+        .clk(macro_clk),
         .ce_in(chip_enable),
         .we_in(write_enable),
         .addr_in(address),
