@@ -9,15 +9,20 @@ set core [$block getCoreArea]
 set macro_master $::env(FP_MACRO_MASTER)
 set halo [expr {round($::env(FP_MACRO_HALO) * $dbu)}]
 
-# SRAM clock pins leave the clock before the tree; each is hung on it again at the end, ahead of
-# its launch registers
+# each SRAM's own clock gate leaves the clock before the tree and is hung on it again at the end,
+# ahead of its launch registers
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} {
         continue
     }
-    set clock_pin [$inst findITerm clk]
-    dict set macros $inst [$clock_pin getNet]
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "[$inst getName]: its clock pin is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set clock_pin [$gate findITerm CLK]
+    dict set macros $inst [list $gate [$clock_pin getNet]]
     $clock_pin disconnect
 }
 
@@ -379,70 +384,27 @@ set refresh {estimate_parasitics -placement}
 balance core $gate_level $::env(CTS_GATE_PERCENTILE) 0 $::env(CTS_DELAY_CELLS) {} $refresh 1
 balance ring $ring_level 100 0 $::env(CTS_DELAY_CELLS) {} $refresh 0
 
-proc arrival {pin corner} {
-    sta::with_output_to_variable text {
-        report_arrival -scene $corner -digits 3 $pin
-    }
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no clk arrival at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2}]
-}
-
-# each SRAM takes its clock from the trunk net of its spine, above the spine buffer, or from the
-# root net where the trunk is too late, through delay cells and a driver for its clock pin in the
-# band above the pin, so that its clock leads the earliest register that launches into it by
-# about MACRO_CLOCK_LEAD at SS
-set lead $::env(MACRO_CLOCK_LEAD)
-set driver_master [[ord::get_db] findMaster $::env(CTS_MACRO_DRIVER)]
-dict for {macro old_net} $macros {
+# each SRAM's clock gate stands in the band above the macro's clock pin and takes its clock from
+# the trunk of its spine through one buffer; the groute stage judges the source again after the
+# spine match. A trunk or root net that reaches a clock gate's pin counts as a leaf net, which the
+# global router takes onto the signal layers (40 to 50 ps later at the far trunks), so the buffer
+# keeps those nets on the clock layers
+set gate_master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)]
+dict for {macro entry} $macros {
+    lassign $entry gate old_net
     if {$old_net eq "NULL" || [$old_net getName] ne "clk"} {
-        error "[$macro getName] was clocked from [expr {$old_net eq "NULL" ? "nothing" : [$old_net getName]}], not clk"
+        error "[$gate getName] was clocked from [expr {$old_net eq "NULL" ? "nothing" : [$old_net getName]}], not clk"
     }
-    set name [$macro getName]
-    set launch {}
-    foreach start [get_fanin -to [get_pins "$name/we_in $name/ce_in $name/addr_in* $name/wd_in*"] -startpoints_only -flat] {
-        set register [$block findInst [get_full_name [get_cells -of_objects $start]]]
-        if {$register ne "NULL" && [$register findITerm CLK] ne "NULL"} {
-            lappend launch "[$register getName]/CLK"
-        }
-    }
-    set arrivals [lmap pin [lsort -unique $launch] {arrival [get_pins $pin] ss}]
-    set target [expr {[tcl::mathfunc::min {*}$arrivals] - $lead}]
-
-    set clock_pin [$macro findITerm clk]
-    set box [$clock_pin getBBox]
+    set box [[$macro findITerm clk] getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {[[$macro getBBox] yMax] + $halo + round(0.5 * $dbu)}]
-    set driver [odb::dbInst_create $block $driver_master "${name}_clock_buffer"]
-    place $driver $px $py
-    set macro_net [clock_net "${name}_clock_net"]
-    [$driver findITerm Y] connect $macro_net
-    $clock_pin connect $macro_net
-    foreach source [list [dict get $trunk_nets [spine_at $px]] $root_net] {
-        [$driver findITerm A] connect $source
-        estimate_parasitics -placement
-        set reached [arrival [get_pins $name/clk] ss]
-        if {$reached <= $target} {
-            break
-        }
-        [$driver findITerm A] disconnect
-    }
-    if {$reached > $target} {
-        error [format "%s: even the root net brings the clock at %.1f ps, after the target %.1f ps" $name $reached $target]
-    }
-
-    # two passes, since the first chain's own wire and load move the arrival
-    set cells 0
-    for {set pass 0} {$pass < 2} {incr pass} {
-        incr cells [delay_chain $::env(CTS_DELAY_CELLS) [get_pins "${name}_clock_buffer/A"] [expr {$target - $reached}] $px $py clock_macro_delay]
-        estimate_parasitics -placement
-        set reached [arrival [get_pins $name/clk] ss]
-    }
-    puts [format "%s: %d launch registers at %.1f to %.1f ps, target %.1f ps, clock at %.1f ps from %s through %d delay cells" \
-        $name [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target $reached \
-        [$source getName] $cells]
+    $gate swapMaster $gate_master
+    place $gate $px $py
+    set feed [add_buffer $::env(CTS_MACRO_FEED) "[$macro getName]_clock_feed" [dict get $trunk_nets [spine_at $px]] $px $py]
+    [$gate findITerm CLK] connect $feed
 }
+estimate_parasitics -placement
+macro_clock_sources $root_net $::env(MACRO_HOLD_MARGIN) {} {estimate_parasitics -placement}
 
 # trunk and spine nets take the wider rule on the upper clock layers
 create_ndr -name clock_trunk -width $::env(CTS_TRUNK_WIDTH) -spacing $::env(CTS_TRUNK_SPACING)

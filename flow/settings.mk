@@ -125,14 +125,18 @@ export CTS_BALANCE_TOLERANCE = 8
 export CTS_SPINE_PERCENTILE = 100
 export CTS_GATE_PERCENTILE = 90
 export CTS_BALANCE_ROUNDS = 3
-export CTS_MACRO_DRIVER = BUFx4_ASAP7_75t_L
+# each SRAM's clock gate drives the macro's 25 fF clock pin from the band above it
+export CTS_MACRO_GATE = ICGx5_ASAP7_75t_L
+export CTS_MACRO_FEED = BUFx2_ASAP7_75t_L
 export CTS_TRUNK_WIDTH = *2
 export CTS_TRUNK_SPACING = *2
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_MAX_SKEW = 30
-export MACRO_CLOCK_LEAD = 50
+# hold into the SRAMs at FF that the flow keeps before it takes a gate's clock from the root net
+# instead of its trunk; sign-off asks for 10 ps, and the routed block reads a few ps less
+export MACRO_HOLD_MARGIN = 15
 
 # timing repair behind the tree; setup keeps 30 ps in hand, because the spread of the clock
 # between the units' gated branches moves by about 25 ps from one placement to the next, and

@@ -383,3 +383,72 @@ proc balance {label nets share descend cells before after grouped} {
         [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
         [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]]
 }
+
+proc clock_arrival {pin corner} {
+    sta::with_output_to_variable text {
+        report_arrival -scene $corner -digits 3 $pin
+    }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no clk arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# the SRAM clock gates: each gate's feed buffer takes its clock from the trunk net that it hangs
+# on, or from the root net where hold into the macro at FF would keep less than the margin; no delay
+# cell is added, since a longer lead costs only setup into the macro, which keeps over 500 ps
+proc macro_clock_sources {root_net margin before after} {
+    set block [ord::get_db_block]
+    set ff [lindex [sta::scenes] end]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::env(FP_MACRO_MASTER)} {
+            lappend macros $inst
+        }
+    }
+    set moved 0
+    eval $before
+    foreach pass {judge report} {
+        foreach macro $macros {
+            set name [$macro getName]
+            set gate [[[[$macro findITerm clk] getNet] getFirstOutput] getInst]
+            set feed [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+            set source [[$feed findITerm A] getNet]
+            set inputs [get_pins "$name/we_in $name/ce_in $name/addr_in* $name/wd_in*"]
+            set paths [find_timing_paths -to $inputs -path_delay min -scenes [$ff name] -group_path_count 1]
+            if {[llength $paths] == 0} {
+                error "$name: no hold path into the macro"
+            }
+            set hold [expr {[[lindex $paths 0] slack] * 1e12}]
+            if {$pass eq "judge"} {
+                if {$hold < $margin && $source ne $root_net} {
+                    [$feed findITerm A] disconnect
+                    [$feed findITerm A] connect $root_net
+                    incr moved
+                }
+                continue
+            }
+            set launch {}
+            foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+                set register [$block findInst [get_full_name [get_cells -of_objects $start]]]
+                if {$register ne "NULL" && [$register findITerm CLK] ne "NULL"} {
+                    lappend launch [get_pins "[$register getName]/CLK"]
+                }
+            }
+            set leads {}
+            foreach corner {ss ff} {
+                set earliest [tcl::mathfunc::min {*}[lmap pin $launch {clock_arrival $pin $corner}]]
+                lappend leads [expr {$earliest - [clock_arrival [get_pins $name/clk] $corner]}]
+            }
+            puts [format "%s: gate %s on %s, %d launch registers, lead %.1f ps at SS and %.1f ps at FF, hold %.1f ps at FF" \
+                $name [$gate getName] [$source getName] [llength $launch] {*}$leads $hold]
+            if {$hold < $margin} {
+                puts "warning: $name keeps [format %.1f $hold] ps of hold at FF even on the root net"
+            }
+        }
+        if {$pass eq "judge"} {
+            eval $after
+        }
+    }
+    puts "SRAM clock gates: $moved moved to the root net"
+}

@@ -13,7 +13,7 @@ RECORD_DIR = runs$(if $(filter-out dms,$(GRADE)),/$(GRADE))
 STAGE_RANKS = bin:s6 vresample:s10 vresample:s11 motion:s15 motion:s16 motion:s17 blend:s18 blend:s19 \
 	direction:s25 direction:s26 green:s27 green:s28 chroma:s29 chroma:s30
 SLVT_MAX = 0.28
-MACRO_CLOCK_LEAD = 50
+MACRO_HOLD_FLOOR = 10
 
 include tools/sim.mk
 
@@ -45,7 +45,7 @@ check-clocks: | $(CHECK_DIR)
 	$(call check_report,report_clocks,CHECK_CORNER=ss CLOCK_TABLE=$(CHECK_DIR)/clocks_ss.tsv)
 	$(call check_report,report_clocks,CHECK_CORNER=ff CLOCK_TABLE=$(CHECK_DIR)/clocks_ff.tsv)
 	$(PYTHON) scripts/clock_report.py --table $(CHECK_DIR)/clocks_ss.tsv --table $(CHECK_DIR)/clocks_ff.tsv \
-	  --plan $(PLAN_JSON) --lead $(MACRO_CLOCK_LEAD) --skew-aim $(CLOCK_SKEW_AIM) $(if $(SPARE_USED),--names $(SPARE_USED)) \
+	  --plan $(PLAN_JSON) --hold-floor $(MACRO_HOLD_FLOOR) --skew-aim $(CLOCK_SKEW_AIM) $(if $(SPARE_USED),--names $(SPARE_USED)) \
 	  --report $(CHECK_DIR)/clocks.rpt
 
 # the SRAM clock lead at FF comes from the clock table that check-clocks writes
@@ -53,7 +53,7 @@ check-macro-hold: check-clocks | $(CHECK_DIR)
 	$(check_db)
 	$(call check_report,report_macro_hold,CHECK_CORNER=ff HOLD_TABLE=$(CHECK_DIR)/macro_hold.tsv)
 	$(PYTHON) scripts/macro_hold.py --table $(CHECK_DIR)/macro_hold.tsv --clocks $(CHECK_DIR)/clocks_ff.tsv \
-	  --report $(CHECK_DIR)/macro_hold.rpt
+	  --floor $(MACRO_HOLD_FLOOR) --report $(CHECK_DIR)/macro_hold.rpt
 
 # utilization by the plan's measure, from the flow's own region report
 check-regions: | $(CHECK_DIR)

@@ -92,7 +92,7 @@ def region_of(regions, x, y):
     return None
 
 
-def report(header, rows, regions, lead_target):
+def report(header, rows, regions, hold_floor):
     corner = header["corner"].upper()
     lines = [f"clock report of {header['stage']} at {corner} ({header['parasitics']})", ""]
     lines.append(f"{'clock':9s} {'region':8s} {'sinks':>6s} {'min ps':>8s} {'mean ps':>8s} {'max ps':>8s} {'skew ps':>8s}")
@@ -115,7 +115,7 @@ def report(header, rows, regions, lead_target):
                 continue
             lines.append(f"{clock:9s} {name:8s} {len(values):6d} {min(values):8.1f} {statistics.fmean(values):8.1f} "
                          f"{max(values):8.1f} {max(values) - min(values):8.1f}")
-    lines += ["", f"SRAM clock lead over the registers that launch into the macro (plan: about {lead_target:.0f} ps at SS)",
+    lines += ["", f"SRAM clock lead over the registers that launch into the macro (rule: hold into the macro at FF at least {hold_floor:.0f} ps, no ceiling)",
               f"{'macro':36s} {'clock ps':>9s} {'launches':>9s} {'earliest':>9s} {'mean':>8s} {'lead min':>9s} "
               f"{'lead mean':>10s}"]
     macros = [row for row in rows if row["kind"] == "macro"]
@@ -197,7 +197,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", action="append", required=True, help="table of flow/report_clocks.tcl, one a corner")
     parser.add_argument("--plan", required=True)
-    parser.add_argument("--lead", type=float, default=50.0, help="planned SRAM clock lead at SS in ps")
+    parser.add_argument("--hold-floor", type=float, default=10.0, help="least hold into the SRAMs at FF in ps, which sets the least lead")
     parser.add_argument("--skew-aim", type=float, default=25.0,
                         help="aimed largest launch-late skew between units at SS in ps, reported only")
     parser.add_argument("--names", help="spares put to use by a metal-only change: instance, tab, the register it serves")
@@ -215,7 +215,7 @@ def main():
             raise ReportError(f"{args.plan}: no region {', '.join(missing)}")
         for path in args.table:
             header, rows, paths = read_table(path)
-            lines += report(header, rows, regions, args.lead) + [""]
+            lines += report(header, rows, regions, args.hold_floor) + [""]
             if paths:
                 registers = {row["instance"] for row in rows if row["kind"] == "sink" and row["clock"] == "clk"}
                 for path_row in paths:

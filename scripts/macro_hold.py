@@ -94,6 +94,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", required=True, help="table written by flow/report_macro_hold.tcl")
     parser.add_argument("--clocks", required=True, help="clock table of flow/report_clocks.tcl at FF")
+    parser.add_argument("--floor", type=float, default=10.0, help="least hold slack at every macro input in ps")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -125,8 +126,8 @@ def main():
         where = f"{row['macro']}/{row['pin']}"
         if row["slack"] == "none":
             failures.append(f"{where}: a register reaches it but no hold path was timed")
-        elif isinstance(row["slack"], float) and row["slack"] < 0:
-            failures.append(f"{where}: hold slack {row['slack']:.1f} ps from {row['launch']}")
+        elif isinstance(row["slack"], float) and row["slack"] < args.floor:
+            failures.append(f"{where}: hold slack {row['slack']:.1f} ps from {row['launch']}, below {args.floor:.0f} ps")
         if row["vt"] == "SLVT":
             failures.append(f"{where}: launch register {row['launch']} is SLVT ({row['master']})")
     lines.append("")
