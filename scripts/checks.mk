@@ -168,3 +168,47 @@ CLONE_TABLE = $(FLOW_DIR)/9_clone.clones.tsv
 clone-record:
 	@test -f $(CLONE_TABLE) || { echo "FAIL: no $(CLONE_TABLE); run the cloning stage first"; exit 1; }
 	$(if $(RECORD),mkdir -p $(RECORD_DIR) &&) $(PYTHON) $(FLOW_ROOT)/clone_record.py --table $(CLONE_TABLE) $(if $(RECORD),--record $(RECORD_DIR)/cloning.rst)
+
+# unit clock gates against the ranks they serve, with the testbench and the case files of runs
+# with long idle stretches; CHECK_RTL takes the RTL from a copy, and a copy whose fused lines' gate
+# is held open must fail
+GATES_DIR = $(FLOW_DIR)/checks/gates
+GATES_RUNS = gaps stop errors random
+GATES_CASES = $(if $(filter-out dms,$(GRADE)),$(GRADE)/)
+GATES_OPEN_RTL = $(GATES_DIR)/open_gate
+CHECK_RTL ?= rtl
+gates_files = $(patsubst rtl/%,$(1)/%,$(RTL_FILES)) $(wildcard tb/models/*.sv) tb/fakeram7_2048x39.sv tb/dms_tb.sv \
+	tests/gates/dms_gate_checks.sv
+GATES_PERIOD_NS = $(shell $(PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+	$(GRADE_DESIGN.$(GRADE)))
+gates_run = $(call sim_run,$(call gates_files,$(2)),dms_tb,+test=$(GATES_CASES)$(1) +period_ns=$(GATES_PERIOD_NS))
+gates_passed = grep -q "^BENCH PASS" $(1) && grep -q "^gate checks: .* 0 errors" $(1) && ! grep -qi "error:" $(1)
+
+.PHONY: check-gates check-test-mode
+check-gates:
+	@mkdir -p $(GATES_DIR)
+	@for run in $(GATES_RUNS); do \
+	  $(call gates_run,$$run,$(CHECK_RTL)) > $(GATES_DIR)/$$run.log 2>&1; \
+	  if $(call gates_passed,$(GATES_DIR)/$$run.log); then grep "^gate checks" $(GATES_DIR)/$$run.log | sed "s/^/$$run: /"; \
+	  else echo "FAIL gates: $$run"; grep -m 10 "rror\|MISMATCH" $(GATES_DIR)/$$run.log; exit 1; fi; \
+	done
+	@rm -rf $(GATES_OPEN_RTL) && mkdir -p $(GATES_OPEN_RTL) && cp $(RTL_FILES) $(GATES_OPEN_RTL)/
+	@sed -i 's/\.enable(in_active | (|delayed_active/.enable(1 | in_active | (|delayed_active/' $(GATES_OPEN_RTL)/dms_fused_lines.sv
+	@grep -q "enable(1 | in_active" $(GATES_OPEN_RTL)/dms_fused_lines.sv || { echo "FAIL gates: no gate to hold open"; exit 1; }
+	@$(call gates_run,stop,$(GATES_OPEN_RTL)) > $(GATES_DIR)/open_gate.log 2>&1; \
+	  if $(call gates_passed,$(GATES_DIR)/open_gate.log); then echo "FAIL gates: the gate held open passed"; exit 1; \
+	  elif grep -q "u_fused_lines's gated clock pulses" $(GATES_DIR)/open_gate.log; then echo "gates: a gate held open fails as it must"; \
+	  else tail -20 $(GATES_DIR)/open_gate.log; exit 1; fi
+
+# the resets in test mode, at the ports; the run without the test-mode reset pulse must fail
+TEST_MODE_FILES = $(patsubst rtl/%,$(CHECK_RTL)/%,$(RTL_FILES)) $(wildcard tb/models/*.sv) tb/fakeram7_2048x39.sv tests/test_mode/dms_test_mode_tb.sv
+
+check-test-mode:
+	@mkdir -p $(GATES_DIR)
+	$(call sim_run,$(TEST_MODE_FILES),dms_test_mode_tb,) > $(GATES_DIR)/test_mode.log 2>&1 \
+	  || { grep -m 10 "FAIL\|FATAL\|rror" $(GATES_DIR)/test_mode.log; exit 1; }
+	@grep "^PASS" $(GATES_DIR)/test_mode.log
+	@if $(call sim_run,$(TEST_MODE_FILES),dms_test_mode_tb,+no_test_reset) > $(GATES_DIR)/test_mode_fault.log 2>&1; then \
+	  echo "FAIL test mode: the run without the reset pulse passed"; exit 1; \
+	  elif grep -q "^FAIL test mode: .* inside the accept window" $(GATES_DIR)/test_mode_fault.log; then \
+	  echo "test mode: the run without the reset pulse fails as it must"; else tail -20 $(GATES_DIR)/test_mode_fault.log; exit 1; fi
