@@ -57,7 +57,8 @@ $(eval $(call stage_hash,cts,detail,$(FLOW_ROOT)/cts.tcl $(FLOW_ROOT)/tree_commo
 $(eval $(call stage_hash,timing,cts,$(FLOW_ROOT)/timing.tcl $(FLOW_ROOT)/tree_common.tcl,SETUP_MARGIN HOLD_MARGIN RESET_DELAY_CELLS))
 $(eval $(call stage_hash,groute,timing,$(FLOW_ROOT)/groute.tcl $(FLOW_ROOT)/tree_common.tcl,ROUTE_ADJUSTMENTS SIGNAL_LAYERS CLOCK_LAYERS CTS_SPINE_DELAY_CELLS CTS_SPINE_PERCENTILE CTS_BALANCE_TOLERANCE CTS_BALANCE_ROUNDS MACRO_HOLD_MARGIN))
 $(eval $(call stage_hash,route,groute,$(FLOW_ROOT)/route.tcl $(FLOW_ROOT)/tree_common.tcl,ROUTE_SEED ROUTE_DRC_ROUNDS ROUTE_NUDGE_SITES))
-$(eval $(call stage_hash,fill,route,$(FLOW_ROOT)/fill.tcl,FILL_CELLS))
+$(eval $(call stage_hash,recover,route,$(FLOW_ROOT)/recover.tcl $(FLOW_ROOT)/recover_common.tcl $(FLOW_ROOT)/recover_check.tcl $(FLOW_ROOT)/recover_power.tcl $(FLOW_ROOT)/extract.tcl $(FLOW_ROOT)/tree_common.tcl scripts/recover_report.py,RECOVER_GUARD_BAND RECOVER_ROUTE_MARGIN RECOVER_HOLD_MARGIN RECOVER_HOLD_TOLERANCE RECOVER_SIZE_ROUNDS SPARE_PREFIX ROUTE_DRC_ROUNDS ROUTE_NUDGE_SITES))
+$(eval $(call stage_hash,fill,recover,$(FLOW_ROOT)/fill.tcl,FILL_CELLS))
 $(eval $(call stage_hash,eco,fill,$(FLOW_ROOT)/eco.tcl $(FLOW_ROOT)/extract.tcl $(FLOW_ROOT)/tree_common.tcl,ECO_HOLD_MARGIN ROUTE_DRC_ROUNDS ROUTE_NUDGE_SITES))
 $(eval $(call stage_hash,final,eco,$(FLOW_ROOT)/final.tcl,))
 $(eval $(call stage_hash,gds,final,$(FLOW_ROOT)/gds.py,))
@@ -141,8 +142,40 @@ $(FLOW_DIR)/15_groute.odb: $(STAMPS)/groute.hash $(FLOW_DIR)/14_timing.odb
 $(FLOW_DIR)/16_route.odb: $(STAMPS)/route.hash $(FLOW_DIR)/15_groute.odb
 	$(call timed,$(call pnr_stage,$(FLOW_DIR)/15_groute,$(basename $@),route),route)
 
-$(FLOW_DIR)/17_fill.odb: $(STAMPS)/fill.hash $(FLOW_DIR)/16_route.odb
-	$(call timed,$(call pnr_stage,$(FLOW_DIR)/16_route,$(basename $@),fill),fill)
+# power recovery, timed on the parasitics that the routed repair reads; the result is extracted
+# and timed again, and the report checks the rule on the slacks of both, first with one pin taken
+# under the band, which must fail; the activity only weighs the power record, so it stays out of
+# the stage hash
+RECOVER_ACTIVITY ?= $(wildcard $(GRADE_BUILD)/signoff/$(GRADE)/activity/activity.tcl)
+RECOVER_REPORT = $(PYTHON) scripts/recover_report.py --before $(REPORTS)/recover_before.tsv \
+	--after $(REPORTS)/recover_after.tsv --changes $(REPORTS)/recover_changes.tsv \
+	--power-before $(REPORTS)/recover_power_before.tsv --power-after $(REPORTS)/recover_power_after.tsv \
+	--band-share $(RECOVER_GUARD_BAND) --period $(CORE_PERIOD) --hold-margin $(RECOVER_HOLD_MARGIN) \
+	--hold-tolerance $(RECOVER_HOLD_TOLERANCE) --spare-prefix $(SPARE_PREFIX) --macro $(FP_MACRO_MASTER)
+recover_extract = EXTRACT_DEF=$(FLOW_DIR)/$(1).def EXTRACT_SPEF=$(FLOW_DIR)/$(2).spef \
+	$(VIEW_RUN) $(FLOW_ROOT)/extract.tcl > $(LOGS)/extract_$(2).log 2>&1
+recover_power = POWER_DEF=$(FLOW_DIR)/$(1).def POWER_SPEF=$(FLOW_DIR)/$(2).spef POWER_ACTIVITY=$(RECOVER_ACTIVITY) \
+	POWER_TABLE=$(REPORTS)/recover_power_$(3).tsv $(VIEW_RUN) $(FLOW_ROOT)/recover_power.tcl > $(LOGS)/recover_power_$(3).log 2>&1
+
+$(FLOW_DIR)/16_recover.odb: $(STAMPS)/recover.hash $(FLOW_DIR)/16_route.odb | $(REPORTS)
+	@rm -f $@ $(FLOW_DIR)/16_recover.def
+	$(call timed,$(call recover_extract,16_route,16_recover_in) \
+	  && STAGE_SPEF=$(FLOW_DIR)/16_recover_in.spef RECOVER_BEFORE=$(REPORTS)/recover_before.tsv \
+	  RECOVER_CHANGES=$(REPORTS)/recover_changes.tsv $(call pnr_stage,$(FLOW_DIR)/16_route,$(FLOW_DIR)/16_recover.new,recover),recover)
+	$(call timed,$(call recover_extract,16_recover.new,16_recover) \
+	  && STAGE_SPEF=$(FLOW_DIR)/16_recover.spef RECOVER_AFTER=$(REPORTS)/recover_after.tsv \
+	  $(call pnr_stage,$(FLOW_DIR)/16_recover.new,,recover_check) \
+	  && $(call recover_power,16_route,16_recover_in,before) && $(call recover_power,16_recover.new,16_recover,after),recover_check)
+	@if $(RECOVER_REPORT) --fault > $(LOGS)/recover_fault.log 2>&1; then echo "the recovery check passed a pin under the band"; exit 1; \
+	  elif grep -q "^FAIL recover: 1 pins above the band" $(LOGS)/recover_fault.log; then echo "the recovery check fails on a pin under the band, as it must"; \
+	  else cat $(LOGS)/recover_fault.log; exit 1; fi
+	$(RECOVER_REPORT) --report $(REPORTS)/recover.rpt > $(LOGS)/recover_report.log; status=$$?; \
+	  grep -e "^FAIL" -e "^PASS" $(LOGS)/recover_report.log; exit $$status
+	mv $(FLOW_DIR)/16_recover.new.def $(FLOW_DIR)/16_recover.def
+	mv $(FLOW_DIR)/16_recover.new.odb $@
+
+$(FLOW_DIR)/17_fill.odb: $(STAMPS)/fill.hash $(FLOW_DIR)/16_recover.odb
+	$(call timed,$(call pnr_stage,$(FLOW_DIR)/16_recover,$(basename $@),fill),fill)
 
 # the routed repair reads the open extractor that sign-off runs, because the flow's own read 16% less
 # coupling on the long clock wires down the channels and 13 ps more hold at FF than sign-off did
@@ -209,7 +242,7 @@ flow-signoff: $(FINAL_GDS)
 	$(SIGNOFF_RUN) signoff/$(GRADE).toml
 
 .PHONY: FORCE flow-synth flow-floorplan flow-macros flow-pins flow-taps flow-pdn flow-scan flow-place \
-	flow-spares flow-stitch flow-repair flow-clone flow-detail flow-cts flow-timing flow-groute flow-route flow-fill \
+	flow-spares flow-stitch flow-repair flow-clone flow-detail flow-cts flow-timing flow-groute flow-route flow-recover flow-fill \
 	flow-eco flow-final flow-gds flow-signoff flow-reports flow-check flow-equiv flow-early flow-ci flow-clean
 FORCE:
 
@@ -230,6 +263,7 @@ flow-cts: $(FLOW_DIR)/13_cts.odb
 flow-timing: $(FLOW_DIR)/14_timing.odb
 flow-groute: $(FLOW_DIR)/15_groute.odb
 flow-route: $(FLOW_DIR)/16_route.odb
+flow-recover: $(FLOW_DIR)/16_recover.odb
 flow-fill: $(FLOW_DIR)/17_fill.odb
 flow-eco: $(FLOW_DIR)/18_eco.odb
 flow-final: $(FINAL_DEF)

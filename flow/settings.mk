@@ -159,3 +159,13 @@ export ROUTE_NUDGE_SITES = 4
 
 # routed ECO
 export ECO_HOLD_MARGIN = 13
+
+# power recovery on the routed design: cells are downsized, and SLVT cells take their LVT twins,
+# only where every path through them keeps RECOVER_GUARD_BAND of the period at SS, the budget of a
+# later metal-only change; the cells keep RECOVER_ROUTE_MARGIN ps more for the nets that are routed
+# again, and every hold at FF that had RECOVER_HOLD_MARGIN ps keeps it
+export RECOVER_GUARD_BAND = 0.05
+export RECOVER_ROUTE_MARGIN = 5
+export RECOVER_HOLD_MARGIN = 10
+export RECOVER_HOLD_TOLERANCE = 0.5
+export RECOVER_SIZE_ROUNDS = 3
