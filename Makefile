@@ -3,6 +3,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan.mk
+include scripts/power.mk
 include flow/handoff.mk
 include flow/eco.mk
 
@@ -33,6 +34,8 @@ GRADE_DESIGN.dms_1200 = design_1200.json
 cases:
 	$(PYTHON) model/generate_cases.py
 	$(PYTHON) model/generate_cases.py --period-ns 0.8333 --out tests/cases/dms_1200
+	$(PYTHON) model/generate_cases.py --power
+	$(PYTHON) model/generate_cases.py --power --period-ns 0.8333 --out tests/cases/dms_1200
 
 bench:
 	BENCH_DESIGN=$(GRADE_DESIGN.$(GRADE)) BENCH_BUILD=$(GRADE_BUILD)/bench bash tests/run_bench.sh
@@ -52,7 +55,8 @@ signoff:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff-checks: final-checks check-scan check-xprop check-hold-margin check-lef-pins power-split
+signoff-checks: final-checks check-scan check-xprop check-gates check-test-mode check-hold-margin check-lef-pins power-split \
+	power-cases power-gating power-gating-fault
 
 # the hand-off views come first, so that the checks of the routed layout read its extracted SPEF
 final-checks:

@@ -63,6 +63,8 @@ SHARED_RUNS = ("workload",)
 
 RUNS = ("workload", "gaps", "frames", "extremes", "ring", "core_reset", "ring_reset",
         "width_change", "errors", "stop", "random", "reset_sweep")
+# cases of the power runs, which only the power harness runs, each with its window
+POWER_RUNS = ("usecase", "idle")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
@@ -389,6 +391,7 @@ class Run:
     expect: Dict[int, Optional[Settings]] = field(default_factory=dict)
     rng: random.Random = None
     directed: List[int] = field(default_factory=list)
+    window: Optional[Tuple[int, int]] = None
 
     @property
     def now(self) -> int:
@@ -975,11 +978,75 @@ def run_reset_sweep() -> Run:
     return run
 
 
+# power runs
+
+# The use case is 3,840 x 2,160 video at 120 frames per second on the CTA-861 raster of 2,250
+# lines, in which 90 blanking lines follow the 2,160 active ones. The line period is therefore a
+# frame's cycles over 2,250, and a frame of 24 active lines keeps one blanking line and the
+# blanking share of the real frame, which is 11.5% at 1.125 GHz and 17.1% at 1.2 GHz.
+USECASE_WIDTH = 3840
+USECASE_RATE_HZ = 120
+USECASE_RASTER_LINES = 2250
+USECASE_ACTIVE_LINES = 2160
+USECASE_ROWS = 24
+USECASE_FRAMES = 3
+
+# the idle window opens well behind the last macro write, which the pipeline (31 cycles) and the
+# line ports' write queues keep within a few dozen cycles of the last cluster
+IDLE_ROWS = 8
+IDLE_WIDTH = 256
+IDLE_MARGIN = 256
+IDLE_WINDOW = 4096
+
+
+def clock_hz() -> float:
+    """The grade's core clock, rounded to the MHz."""
+    return round(1e9 / period_ns, -6)
+
+
+def settings_loaded(run: Run) -> int:
+    """Loads the workload settings and returns the first cycle at which a frame takes them."""
+    update = run.update_from_edge(FIRST_SHIFT_EDGE, WORKLOAD_SETTINGS)
+    return update + APPLY_CYCLES + 60
+
+
+def run_usecase() -> Run:
+    run = new_run("usecase", 13)
+    run.idle_until(settings_loaded(run))
+    line_period = clock_hz() / USECASE_RATE_HZ / USECASE_RASTER_LINES
+    lines = USECASE_ROWS * USECASE_RASTER_LINES // USECASE_ACTIVE_LINES
+    start = run.now
+
+    # each line starts at the cycle nearest to its place in the raster
+    for frame in range(USECASE_FRAMES):
+        scene = Scene(run.rng, black=WORKLOAD_SETTINGS.black_level, ratio=9.0)
+        for row in range(USECASE_ROWS):
+            run.idle_until(start + round((frame * lines + row) * line_period))
+            at = run.clusters(scene.row(row, USECASE_WIDTH), sof=(row == 0))
+            if row == 0:
+                run.expect[at] = WORKLOAD_SETTINGS
+    run.idle_until(start + round(USECASE_FRAMES * lines * line_period))
+    run.window = (start, run.now - 1)
+    return run
+
+
+def run_idle() -> Run:
+    run = new_run("idle", 14)
+    run.idle_until(settings_loaded(run))
+    scene = Scene(run.rng, black=WORKLOAD_SETTINGS.black_level, ratio=9.0)
+    run.frame(scene, IDLE_WIDTH, rows=IDLE_ROWS, expect=WORKLOAD_SETTINGS)
+    run.idle(IDLE_MARGIN)
+    start = run.now
+    run.idle(IDLE_WINDOW)
+    run.window = (start, run.now - 1)
+    return run
+
+
 BUILDERS = {
     "workload": run_workload, "gaps": run_gaps, "frames": run_frames, "extremes": run_extremes,
     "ring": run_ring, "core_reset": run_core_reset, "ring_reset": run_ring_reset,
     "width_change": run_width_change, "errors": run_errors, "stop": run_stop, "random": run_random,
-    "reset_sweep": run_reset_sweep,
+    "reset_sweep": run_reset_sweep, "usecase": run_usecase, "idle": run_idle,
 }
 
 
@@ -994,15 +1061,19 @@ class Case:
     frames: int
     pixels: int
     known: int
+    window: Optional[Tuple[int, int]] = None
 
     def files(self) -> Dict[str, List[str]]:
         lines = lambda words, digits: [HEADER] + [f"{w:0{digits}x}" for w in words]
-        return {
+        files = {
             "stimulus.hex": lines(self.stimulus, 12),
             "expected.hex": lines(self.expected, 16),
             "ring.hex": lines(self.ring, 52),
             "run.txt": [str(len(self.stimulus))],
         }
+        if self.window:
+            files["window.txt"] = [HEADER, f"first {self.window[0]}", f"last {self.window[1]}"]
+        return files
 
     def summary(self) -> str:
         return (f"{self.name:13s} {len(self.stimulus):7d} cycles {self.frames:3d} frames "
@@ -1035,8 +1106,10 @@ def build(name: str, n_green: int = N_GREEN, period: float = CLK_NS) -> Case:
     outputs = DmsModel(n_green).run(run.cycles, settings)
     pixels = sum(o.valid for o in outputs)
     known = sum(1 for o in outputs if o.valid and o.known)
+    if run.window and run.window[1] != len(run.cycles) - 1:
+        raise ValueError(f"{name}: the window ends at cycle {run.window[1]}, the run at {len(run.cycles) - 1}")
     return Case(name, [c.word() for c in run.cycles], [o.word() for o in outputs],
-                [op.word() for op in schedule.ops], len(parse.frames), pixels, known)
+                [op.word() for op in schedule.ops], len(parse.frames), pixels, known, run.window)
 
 
 def write_case(case: Case, folder: str):
@@ -1049,11 +1122,13 @@ def write_case(case: Case, folder: str):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Generate the Landrail-DMS testbench cases.")
-    parser.add_argument("runs", nargs="*", default=list(RUNS), help="runs to build (default: all)")
+    parser.add_argument("runs", nargs="*", help="runs to build (default: all testbench runs)")
+    parser.add_argument("--power", action="store_true", help="build the power runs instead")
     parser.add_argument("--out", default=CASES, help="folder of the case folders")
     parser.add_argument("--n-green", type=int, default=N_GREEN)
     parser.add_argument("--period-ns", type=float, default=CLK_NS, help="core clock period")
     args = parser.parse_args(argv)
+    args.runs = args.runs or list(POWER_RUNS if args.power else RUNS)
     for name in args.runs:
         if name not in BUILDERS:
             parser.error(f"unknown run {name}")

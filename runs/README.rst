@@ -778,6 +778,10 @@ Records
   ``dms`` base (r52), four scratch changes with their clock arrivals and
   checks. Runs marked with an asterisk ran from the project folder on the
   release base, with the stage and lists of commit 6028ca9.
+* r58_power_baseline.rst: the power of the use case (4K120 with its blanking)
+  and of an idle block on release 2.0's layouts r52 and r53, the macro clock
+  edge check that fails on them, its trial on a copy with gated macro clocks,
+  and the workload against the sign-off's power.
 * base_checksums.tsv: the SHA-256 of each grade's final DEF, which the ECO
   stage checks (release 2.0's since commit 2ce8ce3; release 1.2's stand in
   the history of the file).

@@ -316,25 +316,18 @@ class Network:
 # split
 
 class Split:
-    def __init__(self, args):
-        for path in (args.table, args.def_path, args.activity, args.figures, args.power_script):
-            if not os.path.isfile(path) or not os.access(path, os.R_OK):
-                raise SplitError(f"cannot read {path}")
-        self.args = args
-        self.table = read_table(args.table)
-        self.activity = read_activity(args.activity)
-        with open(args.figures) as text:
-            self.signoff = json.load(text)
-        self.figures = self.signoff.get("figures", {})
-        for key in ("power_mw", "clock_power_mw"):
-            if not isinstance(self.figures.get(key), (int, float)):
-                raise SplitError(f"{args.figures} has no figure {key}")
-        libraries = liberty_files(args.power_script)
+    """Power of the table's instances by part: SRAM macros, clock cells, registers' clock pins and the rest."""
+
+    def __init__(self, table, design, activity, libraries, clock_slew_ps, drop_clock_net=False, source="activity"):
+        self.table = table
+        self.activity = activity
+        self.source = source
+        self.clock_slew_ps = clock_slew_ps
         self.library = read_liberty(libraries)
-        design = def_reader.Def(args.def_path)
+        def_path = design.path
 
         network = Network(design, self.library)
-        if args.fault == "drop_clock_net":
+        if drop_clock_net:
             network.dropped = network.first_net("clk")
         for port, domain in CLOCK_PORTS.items():
             network.trace(port, domain)
@@ -342,10 +335,10 @@ class Split:
 
         absent = sorted(set(self.table) - set(network.master))
         if absent:
-            raise SplitError(f"{len(absent)} instances of the table are not in {args.def_path}, such as {absent[0]}")
+            raise SplitError(f"{len(absent)} instances of the table are not in {def_path}, such as {absent[0]}")
         unlisted = sorted(set(network.master) - set(self.table))
         if unlisted:
-            raise SplitError(f"{len(unlisted)} components of {args.def_path} are not in the table, "
+            raise SplitError(f"{len(unlisted)} components of {def_path} are not in the table, "
                              f"such as {unlisted[0]}")
 
         self.clock_pins = read_clock_pins(libraries, {(network.master[instance], pin)
@@ -357,10 +350,31 @@ class Split:
         for instance, row in self.table.items():
             self.add(instance, *row)
 
+    @classmethod
+    def from_signoff(cls, args):
+        """The split of a sign-off power run, with the run's own figures."""
+        for path in (args.table, args.def_path, args.activity, args.figures, args.power_script):
+            if not os.path.isfile(path) or not os.access(path, os.R_OK):
+                raise SplitError(f"cannot read {path}")
+        table = read_table(args.table)
+        activity = read_activity(args.activity)
+        with open(args.figures) as text:
+            signoff = json.load(text)
+        figures = signoff.get("figures", {})
+        for key in ("power_mw", "clock_power_mw"):
+            if not isinstance(figures.get(key), (int, float)):
+                raise SplitError(f"{args.figures} has no figure {key}")
+        split = cls(table, def_reader.Def(args.def_path), activity, liberty_files(args.power_script),
+                    args.clock_slew_ps, args.fault == "drop_clock_net", args.activity)
+        split.args = args
+        split.signoff = signoff
+        split.figures = figures
+        return split
+
     def pin_activity(self, instance, pin):
         key = f"{instance.replace('/', '.')}.{pin}"
         if key not in self.activity:
-            raise SplitError(f"{self.args.activity} has no activity for {instance}/{pin}")
+            raise SplitError(f"{self.source} has no activity for {instance}/{pin}")
         return self.activity[key]
 
     def add(self, instance, cell, internal, switching, leakage, total):
@@ -374,7 +388,7 @@ class Split:
             domain, pin = network.registers[instance]
             model = self.clock_pins[(cell, pin)]
             density = self.pin_activity(instance, pin)[0]
-            energy = model.energy(self.args.clock_slew_ps, lambda name: self.pin_activity(instance, name)[1])
+            energy = model.energy(self.clock_slew_ps, lambda name: self.pin_activity(instance, name)[1])
             estimate = density * energy * FEMTOJOULE
             self.parts[f"{domain} pins"] += estimate
             self.parts["rest"] += power - estimate
@@ -511,7 +525,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        lines, failed = Split(args).report()
+        lines, failed = Split.from_signoff(args).report()
     except (OSError, ValueError, KeyError, SplitError, MapError) as error:
         print(f"FAIL power split: {error}")
         return 1

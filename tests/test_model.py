@@ -678,6 +678,64 @@ def test_committed_cases_are_current(tmp_path, design):
             assert filecmp.cmp(fresh, committed, shallow=False), f"{committed} is stale, run make cases"
 
 
+# the power runs, which only the power harness runs, with their windows
+
+POWER_GRADES = [("", 0.8889, 0.115), ("dms_1200", 0.8333, 0.171)]
+
+
+@pytest.mark.parametrize("folder, period, share", POWER_GRADES)
+def test_committed_power_cases_are_current(tmp_path, folder, period, share):
+    for name in generator.POWER_RUNS:
+        generator.write_case(generator.build(name, period=period), str(tmp_path))
+        for filename in ("stimulus.hex", "expected.hex", "ring.hex", "run.txt", "window.txt"):
+            fresh = tmp_path / name / filename
+            committed = os.path.join(generator.CASES, folder, name, filename)
+            assert os.path.exists(committed), f"{committed} missing, run make cases"
+            assert filecmp.cmp(fresh, committed, shallow=False), f"{committed} is stale, run make cases"
+
+
+def power_case(folder, name):
+    path = os.path.join(generator.CASES, folder, name)
+    words = model.read_hex(os.path.join(path, "stimulus.hex"))
+    with open(os.path.join(path, "window.txt")) as handle:
+        window = dict(line.split() for line in handle if not line.startswith("//"))
+    return [model.PortCycle.from_word(word) for word in words], int(window["first"]), int(window["last"])
+
+
+@pytest.mark.parametrize("folder, period, share", POWER_GRADES)
+def test_usecase_window_holds_whole_frames_with_the_blanking_of_4k120(folder, period, share):
+    cycles, first, last = power_case(folder, "usecase")
+    assert last == len(cycles) - 1
+    window = cycles[first:last + 1]
+    assert window[0].valid and window[0].sof
+    starts = [k for k, cycle in enumerate(window) if cycle.valid and cycle.sof]
+    assert len(starts) == generator.USECASE_FRAMES
+    frame = generator.USECASE_ROWS * generator.USECASE_WIDTH
+    assert sum(cycle.valid for cycle in window) == generator.USECASE_FRAMES * frame
+    blank = 1 - generator.USECASE_FRAMES * frame / len(window)
+    assert abs(blank - share) < 0.0005
+    lines = generator.USECASE_ROWS * generator.USECASE_RASTER_LINES // generator.USECASE_ACTIVE_LINES
+    line_period = round(1e9 / period, -6) / generator.USECASE_RATE_HZ / generator.USECASE_RASTER_LINES
+    assert abs(len(window) / generator.USECASE_FRAMES - lines * line_period) < 1
+    parse = model.parse_input(cycles)
+    assert [frame.start for frame in parse.frames] == [first + start for start in starts]
+
+
+@pytest.mark.parametrize("folder, period, share", POWER_GRADES)
+def test_idle_window_follows_the_last_cluster_and_the_last_ring_operation(folder, period, share):
+    cycles, first, last = power_case(folder, "idle")
+    assert last == len(cycles) - 1 and last - first + 1 >= 1000
+    last_cluster = max(k for k, cycle in enumerate(cycles) if cycle.valid)
+    assert first - last_cluster > generator.IDLE_MARGIN - 1
+    assert all(cycle.rst_n and not cycle.valid for cycle in cycles[last_cluster + 1:])
+    ops = generator.RingSchedule.from_file(os.path.join(generator.CASES, folder, "idle", "ring.hex")).ops
+    generator.period_ns = period
+    try:
+        assert generator.ring_end_cycle(type("Run", (), {"ops": ops})()) < first
+    finally:
+        generator.period_ns = generator.CLK_NS
+
+
 def test_workload_case_is_shared_by_both_grades():
     assert "workload" in generator.SHARED_RUNS
     designs = []

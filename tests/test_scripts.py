@@ -365,3 +365,178 @@ def test_spare_report_fails_on_what_it_cannot_read(tmp_path):
     status, text = spares(tmp_path, text=SPARE_DEF.replace("spare_00_", "keep_00_"))
     assert status == 1
     assert "FAIL spare report:" in text and "no spare cells" in text
+
+
+# macro clock edges, the gating check and its netlist copies
+
+MACRO_NETLIST = """module dms (clk, ce);
+ input clk;
+ input ce;
+ wire gated;
+ wire buffered;
+ wire \\u_raw.u_macro_clock_net ;
+ ICGx1_ASAP7_75t_L \\u_raw.u_gate  (.CLK(clk),
+    .ENA(ce),
+    .SE(1'b0),
+    .GCLK(\\u_raw.u_macro_clock_net ));
+ BUFx4_ASAP7_75t_L u_buffer (.A(clk),
+    .Y(buffered));
+ fakeram7_2048x39 \\u_raw.u_macro  (.ce_in(ce),
+    .clk(\\u_raw.u_macro_clock_net ));
+ fakeram7_2048x39 \\u_fused.u_macro  (.ce_in(ce),
+    .clk(buffered));
+endmodule
+"""
+
+MACRO_MODELS = """module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+endmodule
+module BUFx4_ASAP7_75t_L(A, Y);
+  input A;
+  output Y;
+endmodule
+module fakeram7_2048x39 (clk, ce_in);
+  input clk;
+  input ce_in;
+endmodule
+"""
+
+
+def macro_netlist(tmp_path):
+    (tmp_path / "dms.v").write_text(MACRO_NETLIST)
+    (tmp_path / "models.v").write_text(MACRO_MODELS)
+    return ["--netlist", str(tmp_path / "dms.v"), "--models", str(tmp_path / "models.v")]
+
+
+def test_tie_enable_ties_the_gate_on_a_macro_clock(tmp_path):
+    status, text = run("macro_clocks.py", "tie-enable", *macro_netlist(tmp_path), "--macro", "u_raw.u_macro",
+                       "--out", str(tmp_path / "tied.v"))
+    assert status == 0, text
+    tied = (tmp_path / "tied.v").read_text()
+    assert ".ENA(1'b1)" in tied and ".ENA(ce)" not in tied
+    assert tied.replace(".ENA(1'b1)", ".ENA(ce)") == MACRO_NETLIST
+
+
+def test_tie_enable_fails_on_a_macro_clock_without_a_gate(tmp_path):
+    status, text = run("macro_clocks.py", "tie-enable", *macro_netlist(tmp_path), "--macro", "u_fused.u_macro",
+                       "--out", str(tmp_path / "tied.v"))
+    assert status == 1
+    assert "FAIL macro clocks: the clock pin of u_fused.u_macro (net buffered) is driven by u_buffer " \
+           "(BUFx4_ASAP7_75t_L, pin Y), which is no clock gate" in text
+    assert not (tmp_path / "tied.v").exists()
+
+
+def test_gate_clocks_puts_a_gate_on_the_buffered_macro_clock(tmp_path):
+    gated = str(tmp_path / "gated.v")
+    status, text = run("macro_clocks.py", "gate-clocks", *macro_netlist(tmp_path), "--out", gated)
+    assert status == 1
+    assert "driven by \\u_raw.u_gate" not in text and "u_raw.u_gate (ICGx1_ASAP7_75t_L), which is no buffer" in text
+    netlist = MACRO_NETLIST.replace(" ICGx1_ASAP7_75t_L \\u_raw.u_gate", " BUFx4_ASAP7_75t_L \\u_raw.u_gate") \
+        .replace("(.CLK(clk),\n    .ENA(ce),\n    .SE(1'b0),\n    .GCLK(", "(.A(clk),\n    .Y(")
+    (tmp_path / "dms.v").write_text(netlist)
+    status, text = run("macro_clocks.py", "gate-clocks", "--netlist", str(tmp_path / "dms.v"), "--models",
+                       str(tmp_path / "models.v"), "--out", str(tmp_path / "gated.v"))
+    assert status == 0, text
+    gated = (tmp_path / "gated.v").read_text()
+    assert " ICGx1_ASAP7_75t_L u_buffer (.CLK(clk),\n    .ENA(ce),\n    .SE(1'b0),\n    .GCLK(buffered));" in gated
+    assert gated.count("ICGx1_ASAP7_75t_L") == 2
+
+
+def macro_table(tmp_path, rows):
+    path = tmp_path / "macros.tsv"
+    path.write_text("macro\twindow_cycles\tclock_edges\tenabled_cycles\twrite_cycles\n"
+                    + "".join("\t".join(str(field) for field in row) + "\n" for row in rows))
+    return str(path)
+
+
+def test_gating_check_fails_on_a_clock_edge_without_an_access(tmp_path):
+    status, text = run("macro_clocks.py", "check", "--table",
+                       macro_table(tmp_path, [("u_a", 100, 100, 12, 6), ("u_b", 100, 12, 12, 6)]), "--names", "idle")
+    assert status == 1
+    assert "FAIL gating check: 1 of 2 macro windows have clock edges without an access" in text
+    status, text = run("macro_clocks.py", "check", "--table", macro_table(tmp_path, [("u_b", 100, 12, 12, 6)]))
+    assert status == 0, text
+    status, text = run("macro_clocks.py", "check", "--table", macro_table(tmp_path, [("u_b", 100, "x", 12, 6)]))
+    assert status == 1
+    assert "macros.tsv:2: cannot read the row" in text
+
+
+def test_macro_table_fails_on_a_run_that_did_not_pass(tmp_path):
+    log = tmp_path / "sim.log"
+    probe = "MACRO dms_power_tb.bench.dut.u_raw.u_macro.power_probe 40 10 4\n"
+    log.write_text("power window: cycles 10 to 49\nBENCH PASS\npower window closed at 44.4 ns\n" + probe)
+    out = str(tmp_path / "macros.tsv")
+    status, text = run("macro_clocks.py", "table", "--log", str(log), "--first", "10", "--last", "49", "--out", out)
+    assert status == 0, text
+    assert open(out).read().splitlines()[1] == "u_raw.u_macro\t40\t40\t10\t4"
+    log.write_text("BENCH FAIL\n" + probe)
+    status, text = run("macro_clocks.py", "table", "--log", str(log), "--first", "10", "--last", "49", "--out", out)
+    assert status == 1 and "the testbench did not pass" in text
+    log.write_text("POWER FAIL the run ends at 50.000 ns, the window at 44.445 ns\nBENCH PASS\n" + probe)
+    status, text = run("macro_clocks.py", "table", "--log", str(log), "--first", "10", "--last", "49", "--out", out)
+    assert status == 1 and "the run ends at 50.000 ns" in text
+
+
+# activity from the power harness
+
+SAIF = """// Generated by the simulator
+(SAIFILE
+(SAIFVERSION "2.0")
+(DIRECTION "backward")
+(PROGRAM_NAME "sim")
+(DIVIDER / )
+(TIMESCALE 1ps)
+(DURATION 20000)
+ (INSTANCE dms_power_tb
+  (INSTANCE bench
+   (NET
+    (clk (T0 10000) (T1 10000) (TZ 0) (TX 0) (TB 0) (TC 40))
+   )
+   (INSTANCE dut
+    (NET
+     (clk (T0 15000) (T1 5000) (TZ 0) (TX 0) (TB 0) (TC 20))
+     (in_px\\[3\\] (T0 17500) (T1 2500) (TZ 0) (TX 0) (TB 0) (TC 4))
+     (u_a\\.tie_high (T0 10000) (T1 10000) (TZ 0) (TX 0) (TB 0) (TC 1))
+    )
+    (INSTANCE u_a\\.u_macro
+     (INSTANCE power_probe
+      (NET
+       (edges\\[0\\] (T0 10000) (T1 10000) (TZ 0) (TX 0) (TB 0) (TC 9))
+      )
+     )
+    )
+   )
+  )
+ )
+)
+"""
+
+
+def activity(tmp_path, text=SAIF, *extra):
+    (tmp_path / "window.saif").write_text(text)
+    out = tmp_path / "activity.tsv"
+    status, report = run("power_activity.py", "--saif", str(tmp_path / "window.saif"), "--scope",
+                         "dms_power_tb/bench/dut", "--first", "10", "--last", "19", "--period-ns", "1.0",
+                         "--out", str(out), *extra)
+    return status, report, out
+
+
+def test_activity_covers_the_window_of_the_block(tmp_path):
+    status, text, out = activity(tmp_path)
+    assert status == 0, text
+    assert "1 held high throughout" in text
+    assert out.read_text().splitlines() == ["clk\t2e+09\t0.5", "in_px[3]\t4e+08\t0.25", "u_a.tie_high\t0\t1"]
+
+
+def test_activity_fails_on_another_window_and_on_unknown_values(tmp_path):
+    status, text, _ = activity(tmp_path, SAIF.replace("(TC 20)", "(TC 26)"))
+    assert status == 1
+    assert "FAIL activity: clk toggles 26 times, 20 in the 10 cycles of the window" in text
+    status, text, _ = activity(tmp_path, SAIF.replace("(TX 0) (TB 0) (TC 4)", "(TX 100) (TB 0) (TC 4)"))
+    assert status == 1
+    assert "1 nets are unknown or floating within the window, such as in_px[3]" in text
+    status, text, _ = activity(tmp_path, SAIF.replace("(T1 2500)", "(T1 2500"))
+    assert status == 1
+    assert "FAIL activity:" in text
+    status, text, _ = activity(tmp_path, SAIF.replace("dut", "top"))
+    assert status == 1
+    assert "has no nets under dms_power_tb/bench/dut" in text

@@ -218,6 +218,8 @@ KLayout's Python module, Python 3 with pytest, and the tools named in
     make cases         # regenerate tests/cases of both grades from the model
     make handoff       # the hand-off views and the Python model in build/handoff/
     make eco ECO=NAME  # a metal-only change on the routed base (eco/README.rst); make eco-signoff eco-signoff-checks signs it off
+    make power-cases   # power of the use case and idle windows of a routed layout, in build/power/
+    make power-gating  # every SRAM clock edge within those windows must come with an access
 
 Each of these takes `GRADE=dms_1200` for the 1.2 GHz grade, which builds in
 `build/dms_1200/` and signs off with `signoff/dms_1200.toml`; the default grade
