@@ -129,6 +129,49 @@ proc reaches_sram {register} {
     return 0
 }
 
+# in a base that the recovery stage changed, the flop changes take registers whose paths run through
+# changed cells and lie nearest the guard band, so that the proof spends the recovered margin; the
+# pins that a change loads then keep the guard band rather than 150 ps
+set changed [dict create]
+if {[info exists ::env(RECOVER_CHANGES)] && $::env(RECOVER_CHANGES) ne ""} {
+    set text [open $::env(RECOVER_CHANGES)]
+    gets $text
+    while {[gets $text line] >= 0} {
+        dict set changed [lindex [split $line \t] 0] 1
+    }
+    close $text
+    if {[dict size $changed] == 0} {
+        error "no changes in $::env(RECOVER_CHANGES)"
+    }
+    set setup_spare [expr {$::env(RECOVER_GUARD_BAND) * [get_property [get_clocks clk] period]}]
+}
+
+proc touched {pins} {
+    if {[dict size $::changed] == 0} {
+        return 1
+    }
+    set scene [[lindex [sta::scenes] 0] name]
+    foreach pin $pins {
+        foreach end [find_timing_paths -to [get_pins $pin] -path_delay max -scenes $scene -group_path_count 1] {
+            foreach step [[$end path] pins] {
+                set name [get_full_name $step]
+                if {[string first / $name] > 0 && [dict exists $::changed [string range $name 0 [expr {[string last / $name] - 1}]]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# a candidate's key: its distance, or in a recovered base the least setup slack on its pins
+proc key {gap pins} {
+    if {[dict size $::changed] == 0} {
+        return $gap
+    }
+    tcl::mathfunc::min {*}[lmap pin $pins {slack $pin max}]
+}
+
 proc fits {pins} {
     foreach pin $pins {
         if {[slack $pin max] < $::setup_spare || [slack $pin min] < $::hold_spare} {

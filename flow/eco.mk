@@ -153,11 +153,15 @@ eco-function: eco-source
 eco-signoff-checks: eco-checks
 	$(MAKE) check-hold-margin HOLD_REPORT=build/signoff/$(GRADE)_$(ECO)/report.json
 
-# a change list made by a script of the ECO's own, from the base's routed timing
+# a change list made by a script of the ECO's own, from the base's routed timing and the base's
+# record of the recovery stage
+ECO_RECOVER_CHANGES ?= $(ECO_BASE_DIR)/reports/recover_changes.tsv
+
 eco-select: $(ECO_BASE_TARGET)
 	@test -f $(ECO_SOURCE)/select.tcl || { echo "FAIL: no $(ECO_SOURCE)/select.tcl"; exit 1; }
 	mkdir -p $(ECO_DIR)
 	EXTRACT_DEF=$(ECO_BASE).def EXTRACT_SPEF=$(ECO_DIR)/select.spef $(VIEW_RUN) $(FLOW_ROOT)/extract.tcl \
 	  > $(ECO_DIR)/select_extract.log 2>&1 || { tail -5 $(ECO_DIR)/select_extract.log; exit 1; }
 	STAGE_IN=$(ECO_BASE) STAGE_SPEF=$(ECO_DIR)/select.spef SELECT_CHANGES=$(ECO_SOURCE)/changes.tsv \
-	  SELECT_NAMES=$(ECO_SOURCE)/names.tsv $(PNR_RUN) $(ECO_SOURCE)/select.tcl | grep "^select:"
+	  SELECT_NAMES=$(ECO_SOURCE)/names.tsv RECOVER_CHANGES=$(ECO_RECOVER_CHANGES) \
+	  $(PNR_RUN) $(ECO_SOURCE)/select.tcl | grep "^select:"

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] .. select_flops.tcl]
 
 # a register of a named rank with at least four loads that a copy can take, and a gate-level cell
-# of its family within the stage's reach of the spare; the nearest such pair wins
+# of its family within the stage's reach of the spare; the nearest such pair wins, or in a recovered
+# base the one with the least setup slack
 set best ""
 foreach entry $registers {
     lassign $entry register family
@@ -14,21 +15,25 @@ foreach entry $registers {
     foreach spare $spare_flops {
         lassign $spare flop spot
         set gap [distance $at $spot]
-        if {$gap > $reach || ($best ne "" && $gap >= [lindex $best 0])} {
+        if {$gap > $reach} {
             continue
         }
         set nearest [family_gap $family $spot]
         set taken [nearest_loads $loads $spot]
-        if {$nearest <= $clock_reach && [fits [list $name/D {*}[lmap iterm $taken {pin_name $iterm}]]]
-            && ![reaches_sram $register]} {
-            set best [list $gap $register $flop $taken [llength $loads] $family $nearest]
+        set pins [list $name/D {*}[lmap iterm $taken {pin_name $iterm}]]
+        if {$nearest > $clock_reach || ![fits $pins] || [reaches_sram $register] || ![touched $pins]} {
+            continue
+        }
+        set rank [key $gap $pins]
+        if {$best eq "" || $rank < [lindex $best 0]} {
+            set best [list $rank $register $flop $taken [llength $loads] $family $nearest $gap]
         }
     }
 }
 if {$best eq ""} {
     error "no register near a free spare flop with its loads' slack to spare"
 }
-lassign $best gap register flop taken count family nearest
+lassign $best rank register flop taken count family nearest gap
 
 # change list and name map
 set copy eco_flop_copy

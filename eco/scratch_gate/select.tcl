@@ -39,15 +39,19 @@ dict for {key candidates} $near {
                 continue
             }
             set gap [expr {[distance [centre $register] [lindex $first 1]] + [distance [centre $partner] [lindex $second 1]]}]
-            if {$gap > 2 * $reach || ($best ne "" && $gap >= [lindex $best 0])} {
+            if {$gap > 2 * $reach} {
                 continue
             }
             set taken [nearest_loads $loads [lindex $first 1]]
             set partner_taken [nearest_loads $partner_loads [lindex $second 1]]
             set pins [list [$register getName]/D [$partner getName]/D {*}[lmap iterm [concat $taken $partner_taken] {pin_name $iterm}]]
-            if {[fits $pins] && ![reaches_sram $register] && ![reaches_sram $partner]} {
-                set best [list $gap $group $family [list [lindex $first 0] $register $taken] \
-                    [list [lindex $second 0] $partner $partner_taken]]
+            if {![fits $pins] || [reaches_sram $register] || [reaches_sram $partner] || ![touched $pins]} {
+                continue
+            }
+            set rank [key $gap $pins]
+            if {$best eq "" || $rank < [lindex $best 0]} {
+                set best [list $rank $group $family [list [lindex $first 0] $register $taken] \
+                    [list [lindex $second 0] $partner $partner_taken] $gap]
             }
         }
     }
@@ -55,7 +59,7 @@ dict for {key candidates} $near {
 if {$best eq ""} {
     error "no group with two free spare flops and its clock gate near two registers of one rank and gate"
 }
-lassign $best gap group family first second
+lassign $best rank group family first second gap
 set gate [dict get $spare_gates $group]
 
 # change list and name map; the stage adds the group's clock gate to the map itself

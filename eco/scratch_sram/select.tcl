@@ -77,11 +77,13 @@ foreach macro [$block getInsts] {
         foreach spare $spare_flops {
             lassign $spare flop spot
             set gap [distance $at $spot]
-            if {$gap > $reach || ($best ne "" && $gap >= [lindex $best 0])} {
+            set pins [list [$register getName]/D [pin_name $iterm]]
+            if {$gap > $reach || ![fits $pins] || ![touched $pins]} {
                 continue
             }
-            if {[fits [list [$register getName]/D [pin_name $iterm]]]} {
-                set best [list $gap $register $flop $load $iterm [lindex $earliest 0]]
+            set rank [key $gap $pins]
+            if {$best eq "" || $rank < [lindex $best 0]} {
+                set best [list $rank $register $flop $load $iterm [lindex $earliest 0] $gap]
             }
         }
     }
@@ -89,7 +91,7 @@ foreach macro [$block getInsts] {
 if {$best eq ""} {
     error "no launch register of an SRAM on its earliest register's clock net near a free spare flop"
 }
-lassign $best gap register flop load pin earliest
+lassign $best rank register flop load pin earliest gap
 
 # change list and name map
 set copy eco_sram_copy
