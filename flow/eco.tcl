@@ -10,6 +10,9 @@ report_stage before_eco
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set hold_margin $::env(ECO_HOLD_MARGIN)
+
+# the hold padding keeps the recovery's guard band of setup, the budget of a later metal-only change
+set guard_band [expr {$::env(RECOVER_GUARD_BAND) * [get_property [get_clocks clk] period]}]
 if {$setup < 0 || $hold < $hold_margin} {
     remove_fillers
     set places [instance_places]
@@ -18,7 +21,7 @@ if {$setup < 0 || $hold < $hold_margin} {
         repair_timing -setup
     }
     if {[sta::worst_slack -min] < $hold_margin} {
-        repair_hold $hold_margin
+        repair_hold $hold_margin $guard_band
     }
     detailed_placement
 

@@ -57,9 +57,9 @@ $(eval $(call stage_hash,cts,detail,$(FLOW_ROOT)/cts.tcl $(FLOW_ROOT)/tree_commo
 $(eval $(call stage_hash,timing,cts,$(FLOW_ROOT)/timing.tcl $(FLOW_ROOT)/tree_common.tcl,SETUP_MARGIN HOLD_MARGIN RESET_DELAY_CELLS))
 $(eval $(call stage_hash,groute,timing,$(FLOW_ROOT)/groute.tcl $(FLOW_ROOT)/tree_common.tcl,ROUTE_ADJUSTMENTS SIGNAL_LAYERS CLOCK_LAYERS CTS_SPINE_DELAY_CELLS CTS_SPINE_PERCENTILE CTS_BALANCE_TOLERANCE CTS_BALANCE_ROUNDS MACRO_HOLD_MARGIN))
 $(eval $(call stage_hash,route,groute,$(FLOW_ROOT)/route.tcl $(FLOW_ROOT)/tree_common.tcl,ROUTE_SEED ROUTE_DRC_ROUNDS ROUTE_NUDGE_SITES))
-$(eval $(call stage_hash,recover,route,$(FLOW_ROOT)/recover.tcl $(FLOW_ROOT)/recover_common.tcl $(FLOW_ROOT)/recover_check.tcl $(FLOW_ROOT)/recover_power.tcl $(FLOW_ROOT)/extract.tcl $(FLOW_ROOT)/tree_common.tcl scripts/recover_report.py,RECOVER_GUARD_BAND RECOVER_ROUTE_MARGIN RECOVER_HOLD_MARGIN RECOVER_HOLD_TOLERANCE RECOVER_SIZE_ROUNDS SPARE_PREFIX ROUTE_DRC_ROUNDS ROUTE_NUDGE_SITES))
+$(eval $(call stage_hash,recover,route,$(FLOW_ROOT)/recover.tcl $(FLOW_ROOT)/recover_common.tcl $(FLOW_ROOT)/recover_check.tcl $(FLOW_ROOT)/recover_power.tcl $(FLOW_ROOT)/extract.tcl $(FLOW_ROOT)/tree_common.tcl scripts/recover_report.py,RECOVER_GUARD_BAND RECOVER_ROUTE_MARGIN RECOVER_HOLD_MARGIN RECOVER_HOLD_RESERVE RECOVER_HOLD_TOLERANCE RECOVER_SIZE_ROUNDS SPARE_PREFIX ROUTE_DRC_ROUNDS ROUTE_NUDGE_SITES))
 $(eval $(call stage_hash,fill,recover,$(FLOW_ROOT)/fill.tcl,FILL_CELLS))
-$(eval $(call stage_hash,eco,fill,$(FLOW_ROOT)/eco.tcl $(FLOW_ROOT)/extract.tcl $(FLOW_ROOT)/tree_common.tcl,ECO_HOLD_MARGIN ROUTE_DRC_ROUNDS ROUTE_NUDGE_SITES))
+$(eval $(call stage_hash,eco,fill,$(FLOW_ROOT)/eco.tcl $(FLOW_ROOT)/extract.tcl $(FLOW_ROOT)/tree_common.tcl,ECO_HOLD_MARGIN RECOVER_GUARD_BAND ROUTE_DRC_ROUNDS ROUTE_NUDGE_SITES))
 $(eval $(call stage_hash,final,eco,$(FLOW_ROOT)/final.tcl,))
 $(eval $(call stage_hash,gds,final,$(FLOW_ROOT)/gds.py,))
 

@@ -106,11 +106,13 @@ export CTS_SPINE_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_SPINE_FANOUT = 20
 export CTS_SPINE_SEGMENTS = 3
 export CTS_GATE_MIN_SINKS = 1
-export CTS_NARROW_GATE = ICGx5_ASAP7_75t_L
+# the gates are the smallest masters that keep a run's slew near ICGx5's: against ICGx5 they take
+# 0.18 mW less of the clock cells on the workload, with the same matched delays
+export CTS_NARROW_GATE = ICGx3_ASAP7_75t_L
 export CTS_NARROW_RUN = 10
 # the wide regions could take the 2.592 um ICGx8DC, but its 5.75 fF clock pin, against 2.13 fF,
 # loaded the spines until their gates came up to 130 ps late (run r44)
-export CTS_WIDE_GATE = ICGx5_ASAP7_75t_L
+export CTS_WIDE_GATE = ICGx4_ASAP7_75t_L
 export CTS_WIDE_RUN = 16
 export CTS_WIDE_SPINES = motion east
 export CTS_TIE_HIGH = TIEHIx1_ASAP7_75t_L
@@ -163,9 +165,11 @@ export ECO_HOLD_MARGIN = 13
 # power recovery on the routed design: cells are downsized, and SLVT cells take their LVT twins,
 # only where every path through them keeps RECOVER_GUARD_BAND of the period at SS, the budget of a
 # later metal-only change; the cells keep RECOVER_ROUTE_MARGIN ps more for the nets that are routed
-# again, and every hold at FF that had RECOVER_HOLD_MARGIN ps keeps it
+# again, and a change that takes a hold at FF under RECOVER_HOLD_MARGIN is taken back; holds that the
+# rerouted nets' coupling moves are left to the routed repair
 export RECOVER_GUARD_BAND = 0.05
-export RECOVER_ROUTE_MARGIN = 5
+export RECOVER_ROUTE_MARGIN = 20
 export RECOVER_HOLD_MARGIN = 10
+export RECOVER_HOLD_RESERVE = 20
 export RECOVER_HOLD_TOLERANCE = 0.5
 export RECOVER_SIZE_ROUNDS = 3

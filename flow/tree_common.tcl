@@ -87,9 +87,9 @@ proc report_macro_hold {} {
 
 # hold repair may use the delay cells, which the bar on *xp* cells otherwise keeps out; with
 # buffers alone the scan paths take several cells each
-proc repair_hold {margin} {
+proc repair_hold {margin {setup_margin 0}} {
     unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
     bar_cells
 }
 
