@@ -256,8 +256,8 @@ proc changed {cell} {
     expr {[get_property $cell ref_name] ne $::start_master($cell)}
 }
 
-proc settle {kind} {
-    for {set round 1} {$round <= 3} {incr round} {
+proc settle {kind masters} {
+    for {set round 1} {$round <= 4} {incr round} {
         set failing [failing_pins]
         if {[llength $failing] == 0} {
             return
@@ -265,6 +265,8 @@ proc settle {kind} {
         set cells {}
         if {$round == 1} {
             set cells [get_cells -of_objects $failing]
+        } elseif {$round == 4} {
+            set cells [get_cells -quiet -of_objects [get_fanout -from $failing -flat]]
         } else {
             set fanin [get_fanin -to $failing -flat]
             set cells [get_cells -of_objects [get_pins -of_objects [get_nets -quiet -of_objects $fanin]]]
@@ -278,6 +280,17 @@ proc settle {kind} {
         }
         puts "recover: $kind pass, [llength $failing] pins fail, $taken changed cells taken back"
     }
+
+    # a pin that no change on or beside its paths explains takes the whole pass back
+    set failing [failing_pins]
+    if {[llength $failing]} {
+        puts "recover: $kind pass leaves [llength $failing] pins under the rule, such as [get_full_name [lindex $failing 0]], so the pass is taken back"
+        dict for {cell master} $masters {
+            if {[get_property $cell ref_name] ne $master} {
+                replace_cell $cell $master
+            }
+        }
+    }
     set failing [failing_pins]
     if {[llength $failing]} {
         error "recover: $kind pass leaves [llength $failing] pins under the rule, such as [get_full_name [lindex $failing 0]]"
@@ -285,6 +298,10 @@ proc settle {kind} {
 }
 
 proc pass {kind} {
+    set masters {}
+    foreach cell $::candidates {
+        dict set masters $cell [get_property $cell ref_name]
+    }
     set changes {}
     foreach cell $::candidates {
         set slack [through $cell]
@@ -300,7 +317,7 @@ proc pass {kind} {
     set changes [lsort -real -decreasing -index 3 $changes]
     set start [clock seconds]
     set accepted [try_changes [lmap change $changes {lrange $change 0 2}]]
-    settle $kind
+    settle $kind $masters
     set kept 0
     foreach change $accepted {
         lassign $change cell old new
