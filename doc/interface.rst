@@ -262,3 +262,15 @@ width change inside a frame        the rows are processed, but pixels whose
 Line widths may change from one frame to the next. A row that leaves during a
 line of another width is cut or padded as Pixel output says, and its values
 stay defined.
+
+Line-buffer clocks
+------------------
+
+The ten line-buffer macros are internal, but their clock activity sets the
+block's power in blanking and idle, and the project's gating check holds it
+to this rule. In every cycle, each macro's clock pin sees one rising edge when
+the macro's ``ce_in`` is high at that edge and none when it is low. Chip
+enable is high only in the macro's own reads and writes (specification, Line
+buffers), so no macro sees an edge in line or frame blanking, while no frame
+comes, or while the core is held in reset. The same holds
+in scan shift, where ``ce_in`` follows its register's scan bit.

@@ -305,6 +305,16 @@ including the writes that finish a line after its last cluster. A line of at
 least four clusters never reads a column before the previous line's write of
 that column is done, which is why shorter lines are dropped at the input.
 
+Each macro's clock passes through its own clock gate in ``dms_sram``. The
+gate's enable is the registered chip enable that drives the macro's
+``ce_in``, latched while ``clk`` is low, and its test enable is tied low. A
+macro therefore sees a rising edge of its clock exactly in the cycles of its
+own accesses, in the functional and the scan shift mode, and none in blanking
+or idle. The macro's view charges its clock pin energy on every edge whatever
+``ce_in`` says, so the gate saves that energy and changes nothing that the
+macro stores or returns. ``rd_out`` holds the last word read until the next
+access, and no register takes it outside the read's own pipeline stage.
+
 Columns at or beyond a line's width are neither read nor written during that
 line. Their words keep older rows, and a window that reaches them (only
 possible when widths change inside a frame) reads stale data. The reference
@@ -354,7 +364,8 @@ least one ring period.
 Every register bank with an enable is clocked through ``dms_clock_gate``, an
 integrated clock gate whose test enable is ``scan_en``. A unit's gate is open
 while any sample that it holds or receives belongs to a processed line, so the
-pipe drains after a line and the latency stays fixed.
+pipe drains after a line and the latency stays fixed. The macros' own gates
+(Line buffers) are the one exception to the test enable, which they keep low.
 
 The reset synchronizers keep an asynchronous reset and are not scanned. Every
 other register has a synchronous reset or none, because the kit's scan flops

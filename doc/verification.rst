@@ -657,6 +657,248 @@ inverted, in fused pair 1's odd port    port only for an odd column x and only f
                                         on all five together
 ======================================  ==============================================
 
+Revision C
+----------
+
+Revision C (commit e03d380, its RTL freeze) puts a clock gate in front of each
+SRAM macro in ``dms_sram``, enabled by the registered chip enable that drives
+``ce_in`` (specification, Line buffers). The function at the ports is
+unchanged, and ``tests/run_bench.sh`` passes all twelve runs of both grades
+on it with the cases of revision B.
+
+Macro clock edge check
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-cases`` runs the routed netlist of a layout in the simulator on
+the use case and idle windows (``tests/cases/usecase``, ``tests/cases/idle``
+and their ``dms_1200`` copies, which the sign-off bench does not run) through
+``tests/power/dms_power_tb.sv``, a wrapper of the locked testbench. A probe
+bound into the wrapper counts, for every macro, the rising edges of its clock
+pin, the cycles with ``ce_in`` high and the writes inside the window.
+``make power-gating`` fails if any macro sees an edge without an access in
+either window, and the figures fail if the idle window holds a macro write.
+``make power-gating-fault`` ties the enable of the gate in front of one
+macro's clock pin high in a copy of the netlist and must fail on that macro
+alone. On release 2.0's layouts (run r58) the check fails on all twenty macro
+windows of each grade, because those clocks run free. Its results on revision
+C are in the release record.
+
+Probe survivors
+~~~~~~~~~~~~~~~
+
+The probe draws of seeds 2 to 5 left 13 survivors on revision B, and the same
+13 on revision C. Each was made by hand in a copy of ``rtl/``, limited to the
+instance that the draw names, and run through ``tests/run_bench.sh``. All 13
+pass the twelve runs at the ports. Bank 0's gate without its reset term fails
+every run on ``bank0_load``, which the sign-off bench does not hold. None of
+them changes a port with the inputs that the interface allows, so no case was
+added, and two own checks were written for the two that show outside those
+inputs (Clock gate check, Test-mode reset check).
+
+Four survivors act only when a third write reaches a full write queue of an
+even port. That needs three lines of odd width with no idle cycle behind them,
+a protocol error. The interface leaves the columns whose writes wait at such an
+overrun undefined and does not say which write is dropped, so the reference
+model does not model the queue and no case overruns it. A read of an even port
+finds two writes waiting in 158 cycles of ``gaps``, 103 of ``errors`` and 4 of
+``random`` (each even port alike), and no run overruns a queue.
+
+A search over line schedules with a small model of one even port (reads at
+every cluster of its columns, write-backs three cycles later, the queue and
+forwarding as the line buffers specify) backs the arguments for the queue. It
+covered every schedule of 3 to 5 lines of 4 to 9 clusters with gaps of 0 to 3
+cycles (2,077,056 schedules, 2,016 of them overrun) and 200,000 random
+schedules of 3 to 6 lines of up to 199 clusters. It is no proof. The coverage
+check agrees: the only branches that no run reaches are the shift of a full
+queue (``dms_line_port.sv`` line 79) and the east select of a two-site span
+(``dms_motion.sv`` line 165).
+
+======================================  ==============================================  ==========================
+mutant (seed, number)                   why no run fails                                own check that sees it
+======================================  ==============================================  ==========================
+dms_reset_sync.sv:30, test_mode stuck   the same net as the sign-off survivor at        none, it is equivalent;
+at 0 at the core synchronizer's         line 41 (test_mode_n held high). In test mode   ``make check-test-mode``
+inverter (2, 10)                        the output is reset_n_in OR second_stage, and   passes on it
+                                        second_stage is cleared while reset_n_in is
+                                        low, so the output follows reset_n_in as in
+                                        the design
+dms_reset_sync.sv:35, reset_n_in stuck  test_mode is low in functional mode, so the     ``make check-test-mode``:
+at 1 at the core bypass gate (3, 14)    bypass gate is low either way. In test mode     32 pixels from a frame
+                                        the core's synchronized reset stays high and    inside the accept window
+                                        rst_n no longer resets the core                 after a reset pulse
+dms_settings.sv:121, bank 0's gate      bank 0 keeps its value through a core reset.    ``bank0_load`` in
+without the reset term (3, 104)         The frame tag resets to 1, so the first frame   ``make bench``, at cycle
+                                        accepted after a core reset loads bank 0 from   1 of every run of both
+                                                                                        grades
+                                        the staging registers before any existing row
+                                        reads it
+dms_in.sv:271, the row start compare    the compare is true only when row c ends at     none
+of c_at_last stuck at 0 (4, 4)          column 0. Rows have at least 4 sites, so only
+                                        a row that does not exist can (one that a core
+                                        reset cut after its first cluster, or tags not
+                                        written since power-up). Its pass 1 is written
+                                        to the fused lines and never read, because
+                                        every frame's span starts below it
+dms_motion.sv:189, bit 24 of tap 1 in   tap 1 (x-1) is the east site only when x = 1    none
+the east site (4, 20)                   is the last site of the span, so that x+2
+                                        reflects to -1 and is clamped to 0. That is a
+                                        span of two sites, and spans have at least 4
+dms_line_port.sv:75, the head's         at an overrun the data moves up and the         none
+address not moved at an overrun,        address does not, so the second write's data
+fused pair 1 even (4, 30)               lands in the oldest write's word and the
+                                        second write's word is not written. Both
+                                        columns wait at the overrun
+dms_line_port.sv:80, bit 5 of the       the second write of a full queue goes to its    none
+moved address stuck at 1, fused pair 0  word address with bit 5 set, 64 columns to
+even (4, 31)                            the east. The waiting writes are the last
+                                        columns of a line, so that word lies beyond
+                                        the line's width or bit 5 is already set. The
+                                        search found no schedule where the stray write
+                                        reaches a column that a later pixel reads as
+                                        defined
+dms_line_port.sv:75, the head's data    the second write's word gets the oldest         none
+not moved at an overrun, fused pair 1   write's data. Both columns wait at the
+even (4, 99)                            overrun
+dms_line_port.sv:136, write enable of   every read of that macro also writes the        none; a check that every
+raw pair 2's odd port stuck at 1        port's last write word into the word it reads.  macro write follows a read
+(4, 105)                                The read returns the old word, and the word's   of its address would
+                                        own write-back, three or four cycles later,
+                                        replaces the stray word before the next read
+                                        (a line of 4 clusters or more reads a word
+                                        again only after that write). A core reset in
+                                        between leaves it in rows that no longer exist
+dms_line_port.sv:81, bit 13 of the      the second write of a full queue is written     none
+moved data stuck at 1, raw pair 1 even  with bit 13 set. Its column waits at the
+(5, 20)                                 overrun
+dms_line_port.sv:75, read with write    the stuck condition reaches only the load of    none, it is equivalent
+stuck at 1 for the queue data, raw      the head's data while the queue is empty. That
+pair 1 even (5, 93)                     place is not read while it is empty, and every
+                                        edge that fills it also loads it
+dms_line_port.sv:75, the head's         when a second write joins a queue of one, the   none
+address replaced by the second place's  head's address is replaced by the second
+at every second write, fused pair 1     place's. The two are equal whenever that
+even (5, 104)                           happens. The head then came from a full queue
+                                        at an edge with no new write, where the second
+                                        place took that cycle's write address, the odd
+                                        column after the head's even column, in the
+                                        same word. The search found no schedule
+                                        without an overrun where they differ
+dms_fused_lines.sv:57, the fused        power only, the gated registers take the same   ``make check-gates``: fails
+lines' gate held open (5, 108)          values later anyway                             every run from its first
+                                                                                        cycle (249 errors in
+                                                                                        ``gaps``)
+======================================  ==============================================  ==========================
+
+The four survivors at an overrun become visible only if the specification
+names the write that an overrun drops. The RTL drops the oldest, and with that
+rule the model could expect the two newer writes and mark the oldest column
+unknown.
+
+Clock gate check
+~~~~~~~~~~~~~~~~
+
+``make check-gates`` runs the testbench in the simulator with
+``tests/gates/dms_gate_checks.sv`` bound into ``dms_tb``, over ``gaps``,
+``stop``, ``errors`` and ``random`` of the grade. At every core edge after the
+first reset it counts the pulses of each unit's gated clock and of the two
+settings banks' gated clocks, and the clock of every macro behind its own
+gate. A unit's gate may pulse only when a processed
+cluster (``in_active``) was at s5 in a window of cycles that covers the unit's
+ranks in the pipeline table, widened by one or two cycles for the control
+registers beside a stage. The input stage is judged against ``in_valid`` at the
+port, because it must see every cluster. The line ports' units may also pulse
+while a write waits, and the output stage during a core reset. A bank's gate
+may pulse only at a frame load of its tag or during a core reset.
+
+==============================  =================================  ============
+unit                            cycles before the edge with s5     also
+==============================  =================================  ============
+``u_in``                        0 to 5 (``in_valid``)
+``u_bin``                       0 to 2
+``u_raw_lines`` and its macros  0 to 5                             write waits
+``u_vresample``                 3 to 7
+``u_motion``                    5 to 13
+``u_blend``                     11 to 15
+``u_fused_lines`` and its       0 to 17                            write waits
+macros
+``u_window``                    15 to 20
+``u_direction``                 18 to 22
+``u_green``                     20 to 24
+``u_chroma``                    22 to 26
+``u_out``                       24 to 27                           core reset
+==============================  =================================  ============
+
+The target then runs ``stop`` on a copy of ``rtl/`` whose fused lines' gate
+enable is held high, and that run must fail on the fused lines. The check
+passes in both grades (``gaps`` judges 76,398 unit and macro clock pulses,
+``random`` 112,810) and takes about 4 s. A macro clock may still pulse in an
+active cycle in which its macro has no access. Counting those is left to the
+check of each macro's clock edges against its chip-enable cycles.
+
+Test-mode reset check
+~~~~~~~~~~~~~~~~~~~~~
+
+``make check-test-mode`` runs ``tests/test_mode/dms_test_mode_tb.sv`` in the
+simulator. The bench resets and opens the core in functional mode, raises
+``test_mode`` and pulses ``rst_n`` low for three cycles. A frame of 8 lines of
+8 clusters that starts 10 cycles later must give no output, because the pulse
+restarted the accept window, and a frame after the window must give its 32
+pixels. The ring is filled with ones and reset in test mode, and ``ring_sdo``
+must be low after the next ring edge. A second run without the pulse must
+fail on the first frame.
+
+Revision C probe
+~~~~~~~~~~~~~~~~
+
+The probe was run on revision C's RTL (commit e03d380) with the cases of
+revision B, which no survivor called for changing, as ``signoff run
+signoff/dms.toml --only lock,design,bench,mutants --seed N -j 4``. Every draw
+passed the check's bars and left the same survivors as on revision B.
+
+====  =============  ================  ==========  =========  ==========================
+seed  caught, all    caught, control   equivalent  set aside  survivors
+====  =============  ================  ==========  =========  ==========================
+2     29 of 30       20 of 20          2           0          10
+3     29 of 30       19 of 20          1           0          14, 104 (control)
+4     26 of 30       18 of 20          3           4          4, 20, 30, 31, 99 and 105
+                                                               (control)
+5     29 of 30       17 of 20          1           1          20, 93, 104 and 108
+                                                               (control)
+====  =============  ================  ==========  =========  ==========================
+
+Three mutants of the draws fall in the macros' new clock gates. The macro
+clock of raw pair 1's odd macro stuck at 0 (seed 5) and that of fused pair 0's
+odd macro stuck at 0 (seed 3) were caught. The enable of fused pair 1's even
+macro gate stuck at 1 (seed 4) changes only the macro's clock pin while it is
+idle, and the sign-off command set it aside and drew another.
+
+Sign-off draw on revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dms.toml --only lock,design,bench,coverage,mutants -j 4``
+on revision C's RTL and the released cases passed every check. Coverage is
+unchanged from revision B. The draw caught 28 of 30 mutants and 16 of 20 in
+control logic, one fewer than on revision B, and both bars are still met.
+
+==========================  ==============================  ==============================
+figure                      revision B (commit 051c667)     revision C (commit e03d380)
+==========================  ==============================  ==============================
+lines                       99.4% (807 of 812)              99.4% (807 of 812)
+branches                    99.2% (239 of 241)              99.2% (239 of 241)
+mutants, all                28 of 30                        28 of 30
+mutants, control            17 of 20                        16 of 20
+survivors                   0, 6, 93, 94, 98                0, 6, 93, 94, 97, 98
+==========================  ==============================  ==============================
+
+The five survivors of revision B stay, with the arguments above. Survivor 97
+is new. ``port_read | issue_queued`` stuck at 1 holds the chip enable of raw
+pair 0's odd port high in every cycle out of reset. The macro then reads its
+last address in every idle cycle, which no read register takes, and writes as
+before. On revision B the sign-off command set this mutant aside as a change of
+idle RAM pins. On revision C the chip enable also opens the macro's clock gate,
+and the mutant survives. It costs power only, and ``make check-gates`` fails
+every run on it from the first cycle after the reset (157 errors in ``gaps``).
+
 Revision B
 ----------
 
