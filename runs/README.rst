@@ -713,6 +713,106 @@ the table.
      - 0
      - 30,860
      - 48,644
+   * - r58* (dms and dms_1200, use case and idle power of r52 and r53)
+     - 73d618d
+     - power runs of the released layouts, gating check fails as expected
+     - +80.8 / +59.9
+     - 0
+     - +12.9 / +14.7
+     - none short
+     - 0
+     - 30,860 / 31,446
+     - 48,644
+   * - r59* (dms, SRAM gates on the root net)
+     - e03d380
+     - GDS; root net routed as a leaf net on M2 to M4
+     - +55.5 (flow)
+     - 0
+     - +15.0 (flow)
+     - none short
+     - not run
+     - 31,118
+     - 48,644
+   * - r60* (dms, SRAM gates behind a feed buffer)
+     - ccb62d2
+     - GDS, whole sign-off, SIGNOFF PASS (29)
+     - +67.3
+     - 0
+     - +14.5
+     - none short
+     - 0
+     - 30,660
+     - 48,644
+   * - r61* (dms, recovery on r52, hold judged in the stage)
+     - 73d618d
+     - recovery stage, its check fails on hold
+     - +48.6 (stage)
+     - 0
+     - -0.2 (stage)
+     - none short
+     - not run
+     - not kept
+     - 48,644
+   * - r62* (dms, recovery on r52, changed nets on M2 to M5)
+     - 73d618d
+     - recovery stage, stopped
+     - +1.4 (stage)
+     - 0
+     - -1.7 (stage)
+     - none short
+     - not run
+     - not kept
+     - 48,644
+   * - r63* (dms, recovery, holds left to the repair)
+     - working copy before fe8e5da
+     - GDS
+     - +19.3 (flow)
+     - 0
+     - +15.2 (flow)
+     - none short
+     - not run
+     - 29,973
+     - 48,644
+   * - r64* (dms, recovery keeps the fanin of padded ends)
+     - working copy before fe8e5da
+     - GDS
+     - +31.7 (flow)
+     - 0
+     - +14.3 (flow)
+     - none short
+     - not run
+     - 30,667
+     - 48,644
+   * - r65* (dms_1200, as r64)
+     - working copy before fe8e5da
+     - GDS, whole sign-off, SIGNOFF FAIL (electrical, record)
+     - +44.0
+     - 0
+     - +15.1
+     - none short
+     - 0
+     - 31,150
+     - 48,644
+   * - r66* (dms, band + 20 ps, ICGx3 and ICGx4)
+     - working copy before fe8e5da
+     - GDS
+     - +44.5 (flow)
+     - 0
+     - +15.0 (flow)
+     - none short
+     - not run
+     - 30,740
+     - 48,644
+   * - r67* (dms and dms_1200, untimed cells kept)
+     - fe8e5da
+     - GDS, --only electrical,slack: dms PASS, dms_1200 FAIL (electrical)
+     - +62.6 / +58.9
+     - 0
+     - +15.1 / +14.9
+     - none short
+     - not run
+     - 30,578 / 31,284
+     - 48,644
 
 Records
 -------
@@ -782,6 +882,12 @@ Records
   and of an idle block on release 2.0's layouts r52 and r53, the macro clock
   edge check that fails on them, its trial on a copy with gated macro clocks,
   and the workload against the sign-off's power.
+* r59_r67_revision_c.rst: revision C's SRAM clock gates (the root net routed as
+  a leaf net, then the feed buffer), the recovery stage's runs and rules (hold
+  left to the routed repair, the fanin of padded ends kept, the margin of 20
+  ps, untimed cells kept, the scan enable's slews after the tree) and the
+  three attempts at the workload aim. Runs marked with an asterisk ran in
+  working copies beside the project folder.
 * base_checksums.tsv: the SHA-256 of each grade's final DEF, which the ECO
   stage checks (release 2.0's since commit 2ce8ce3; release 1.2's stand in
   the history of the file).
