@@ -5,7 +5,7 @@ include tools/power.mk
 
 # a sign-off output folder of the layout: its database, DEF and typical parasitics, and for the
 # workload its own activity and power table
-POWER_LAYOUT ?= $(SIGNOFF_OUT)/$(GRADE)
+POWER_LAYOUT ?= build/signoff/$(GRADE)
 POWER_NETLIST ?= $(FINAL_NETLIST)
 POWER_DIR ?= $(GRADE_BUILD)/power
 POWER_CASES = usecase idle
