@@ -516,3 +516,105 @@ open in ``signoff/pending``.
      - Each group holds two AOI22x1, two OAI22x1, one XNOR2x1 and no XOR2x1,
        keeps its FAx1 and stays at 22 cells (commit 6cd76b6).
      - ``make check-spares`` on r50 and r51
+
+Revision C
+----------
+
+Revision C gates each SRAM's clock with its registered chip enable and adds
+a power recovery stage after routing. The review of its plan traced the
+macro gate through reads, queued writes, reads served from a queue, the
+writes after a line's end, resets and scan shift, and worked the power aims
+and the recovery's margin against the kit's views and the release records.
+The review of release 2.0 (X1 to X4) was taken up in the same revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The gates alone save the view's clock energy in the 11.53% of
+       cycles without an access at 4K120, 3.49 mW in ``dms``, which is 4.6%
+       of a use case total that holds the specification's 25 mW of macro
+       power. A whole-run average also counts the bench's 2,774 cycles of
+       reset and settings load.
+     - Serious
+     - Each figure is averaged over its own window, the use case from the
+       first accepted start of frame through whole frames with their
+       blanking, and the aim is set on the power that the views give.
+     - r58 (release 2.0) and the power runs of r68 and r69
+   * - C2
+     - A run of reset, settings load, one frame and 1,000 idle cycles gives
+       the macros 25.4 mW against 31.55 mW, only 20% lower, so a whole-run
+       average cannot show idle power.
+     - Serious
+     - Idle is averaged over at least 1,000 cycles after the last macro
+       write, and its aim is no macro clock edge there.
+     - ``make power-gating`` on r58, r68 and r69
+   * - C3
+     - A 20 ps recovery guard band leaves the worst ranks near 20 ps, while
+       release 1.3's metal-only change used 21 ps in ``dms`` and 39 ps in
+       ``dms_1200``.
+     - Serious
+     - The guard band is 5% of the period (44.4 and 41.7 ps), cells on paths
+       below it stay as routed, and the ECO proof's flop changes are chosen
+       on ranks that the recovery touched, nearest the band.
+     - recovery records of r68 and r69, ECO proof r70 to r73
+   * - C4
+     - Trimming the raw pairs' SRAM leads to 50 ps would add 42 to 53 ps of
+       delay cells each, which toggle in idle and cut hold into those
+       macros at FF from about 60 to about 28 ps.
+     - Minor
+     - The lead has a floor, hold into every macro at FF of at least 10 ps,
+       and no ceiling. No delay cell shortens a lead.
+     - ``make check-macro-hold`` on r68 and r69
+   * - C5
+     - SLVT to LVT swaps save about 0.04 mW at the typical corner, 4% of the
+       standard-cell aim.
+     - Minor
+     - The gain is planned from lower drives and the gate masters, and the
+       swaps are judged by leakage at SS.
+     - recovery records of r68 and r69
+   * - C6
+     - The macro gate's master needs a simulation model in the scan shift
+       and edge count checks, as ICGx5 did in r50 and r51. The macro has a
+       typical view only.
+     - Minor
+     - The masters of the tree's gates (ICGx3, ICGx4, ICGx5) have models in
+       ``tests/scan/models/``, and leakage at SS covers the standard cells
+       alone.
+     - ``make check-scan`` and ``make power-gating`` on r68 and r69
+   * - X1
+     - The integration notes gave release 1.2's runs for the port timing,
+       power and IR drop tables, while the hand-off views were release
+       2.0's.
+     - Medium
+     - Every table of the integration notes comes from the release runs of
+       the views that the chip gets.
+     - r68 and r69
+   * - X2
+     - The mutant probe of seeds 2 to 5 left 13 survivors with no better
+       test.
+     - Medium
+     - No legal input makes any of them visible at the ports. Two own
+       checks were added (``make check-gates``, ``make check-test-mode``),
+       and each sees one of them. The transfer assertions see a third, two
+       are equivalent to the design, and the other eight are argued and
+       stay listed. The probe on revision C's RTL leaves the same 13.
+     - probe of seeds 2 to 5 on commit e03d380 (doc/verification.rst)
+   * - X3
+     - The physical design notes still aimed the SRAM lead at 50 ps.
+     - Minor
+     - The notes state revision C's rule and the measured leads.
+     - r68 and r69
+   * - X4
+     - ``dms``'s worst setup path ran across the clock report's worst pair
+       of units.
+     - Minor
+     - The release record gives revision C's worst path and worst pair and
+       says whether they are the same.
+     - r68 and r69

@@ -123,14 +123,16 @@ trunk          BUFx24                      one for each group of ``CTS_TRUNK_GRO
                (``CTS_TRUNK_BUFFER``)      centroid of its spine buffers
 spine          BUFx16f                     one for every ``CTS_SPINE_FANOUT`` (20) gate-level
                (``CTS_SPINE_BUFFER``)      cells of a tap, at their centroid's height
-gate level     ICGx5 (``CTS_NARROW_GATE``  at the centroid of a run of at most 10 registers in
-               and ``CTS_WIDE_GATE``)      the pair channels and the west strip and 16 in the
+gate level     ICGx3 or ICGx4              at the centroid of a run of at most 10 registers in
+               (``CTS_NARROW_GATE``,       the pair channels and the west strip (ICGx3) and 16
+               ``CTS_WIDE_GATE``)          (ICGx4) in the
                                            band, the motion channel and the east strip
 delay          BUFx2 or BUFx3 in front of  matched within a spine buffer's group on the
                a gate, BUFx4 or BUFx3 in   placement, and between spine buffers on the global
                front of a spine buffer     routes
-SRAM clock     BUFx4                       in the band above the macro's clock pin, fed from
-               (``CTS_MACRO_DRIVER``)      its trunk or the root through delay cells
+SRAM clock     ICGx5 (``CTS_MACRO_GATE``)  the macro's own clock gate, in the band above its
+gate           behind one BUFx2            clock pin, fed through the buffer from its trunk
+               (``CTS_MACRO_FEED``)        or the root
 =============  ==========================  ======================================================
 
 The spines are found from the placed macros: the west strip, each channel
@@ -177,15 +179,34 @@ routed trunk branches differ from the placement's estimate by up to 100 ps
 whatever its size, since the branch's slew sets its delay, so no finer step
 was found (run r49).
 
-The SRAM clock pins are taken off ``clk`` before the structure is built. Each
-SRAM is then clocked through its own BUFx4 in the band above the macro, fed
-from the trunk net of its channel, above the spine buffers, or from the root
-net where the trunk is too late, through delay cells chosen so that the SRAM
-clock leads the earliest of the macro's launch registers by about
-``MACRO_CLOCK_LEAD`` (50 ps) at SS. The lead counts from the earliest
-register, because the hold at the SRAM inputs is set by the register with
-the least lead. It meets the SRAM's hold on its 520 inputs without hold
-cells. Every stage after the tree fails if a launch register is SLVT.
+Each SRAM's clock comes from its own clock gate in ``dms_sram``, enabled by
+the registered chip enable (specification, Line buffers). The gates' clock
+inputs are taken off ``clk`` before the structure is built. Each gate is then
+moved into the band above its macro's clock pin, sized up to ICGx5 for the
+25 fF pin, and fed through one BUFx2 from the trunk net of its channel, above
+the spine buffers, or from the root net where hold into the macro at FF would
+keep less than ``MACRO_HOLD_MARGIN`` (15 ps in the flow). The feed buffer keeps
+the trunk and root nets free of clock gate pins. The global router takes a net
+that reaches a clock gate's pin as a leaf net and routes it on the signal
+layers, and in a first layout without the buffer the root net ran on M2 to M4
+and the far trunks came 40 to 50 ps late. The source is chosen at the tree
+stage and judged again at the global routing stage, once the spine match has
+set the registers' arrivals.
+
+The lead of an SRAM clock over the earliest register that launches into the
+macro has a floor and no ceiling. The floor is hold into every macro input at
+FF of at least 10 ps, which the project's macro hold check applies. A longer
+lead costs only setup into the macro, which keeps over 500 ps, so no delay
+cell is added to shorten it, since such a cell would cost hold, area and power
+in idle ahead of the gate. In runs r68 and r69 the leads at SS are 57.5 to
+96.7 ps (``dms``) and 69.5 to 98.8 ps (``dms_1200``), and hold into the
+macros at FF is 27.3 and 30.2 ps at the least. The lead counts from the earliest register, because
+the hold at the SRAM inputs is set by the register with the least lead. It
+meets the SRAM's hold on its 520 inputs without hold cells. Every stage after
+the tree fails if a launch register is SLVT. The gate's enable leaves the chip
+enable register and is timed to the gate's clock pin, which leads the
+registers by the same lead. In run r68 the ten enables keep 420 to 583 ps of
+setup at SS and 103 to 181 ps of hold at FF in the flow's timing.
 
 The project's clock report (``make check-clocks``) gives these figures of the
 routed layouts at SS, as late arrivals with the 5% derate. The skew between
@@ -194,19 +215,23 @@ pessimism removal. The plan's aims are 250 ps, 25 ps and 25 ps, and none is
 met (``signoff/pending``):
 
 =============================================  ===========  ============  ===============
-clock report at SS (ps)                        ``dms``      ``dms_1200``  release 1.3
-                                               (r52)        (r53)         (r29 / r30)
+clock report at SS (ps)                        ``dms``      ``dms_1200``  release 2.0
+                                               (r68)        (r69)         (r52 / r53)
 =============================================  ===========  ============  ===============
-``clk`` mean insertion (aim 250)               264.9        263.7         290.1 / 304.0
-``clk`` spread over all registers              56.5         46.5          41.2 / 37.6
-largest ``clk`` spread within a region (25)    35.3 band    36.1 band     36.6 / 35.5
-largest skew between units (aim 25)            54.2         41.2          50.9 / 59.4
-``ring_clk`` mean insertion                    194.8        239.6         291.0 / 251.7
-``ring_clk`` spread                            23.0         13.4          30.4 / 13.3
+``clk`` mean insertion (aim 250)               253.4        268.8         264.9 / 263.7
+``clk`` spread over all registers              61.7         48.6          56.5 / 46.5
+largest ``clk`` spread within a region (25)    49.5 band    40.0 band     35.3 / 36.1
+largest skew between units (aim 25)            60.3         44.6          54.2 / 41.2
+``ring_clk`` mean insertion                    209.3        254.8         194.8 / 239.6
+``ring_clk`` spread                            7.6          17.7          23.0 / 13.4
 =============================================  ===========  ============  ===============
 
-The worst pair of units is ``u_motion`` to ``u_blend`` in ``dms`` and ``u_in``
-to ``u_fused_lines`` in ``dms_1200``.
+The worst pair of units is ``u_fused_lines`` to ``u_window`` in ``dms`` and
+``u_raw_lines`` to ``u_vresample`` in ``dms_1200`` (release 2.0: ``u_motion``
+to ``u_blend`` and ``u_in`` to ``u_fused_lines``). Revision C's gate masters,
+the SRAM gates' feed buffers and the recovery stage's reroute all moved the
+tree against release 2.0, and their shares in the larger spread of ``dms``
+were not traced apart.
 
 ``ring_clk`` has its own small structure. Its eight ungated registers hang on
 one BUFx4 at their centroid (``CTS_MATCH_BUFFER``), and the tree builder grows
@@ -216,6 +241,32 @@ clock gates, with the buffers of ``CTS_BUFFERS``, leaf clusters of
 bound of ``CTS_MAX_SKEW`` (30 ps). The same matched delay as the core's then
 brings the four gate-level cells of the ring toward the latest one. The
 ring's port registers must lie within 200 ps of each other in shift mode.
+
+Power recovery
+--------------
+
+Revision C spends part of the setup slack that routing leaves on power. The recovery stage runs
+between routing and fill (``flow/recover.tcl``, flow notes, Power recovery). It times the routed
+layout at SS and FF on the open extractor's parasitics, as the routed repair does, and changes a
+cell only where every path through it keeps the guard band and 20 ps besides. The guard band is 5%
+of the period (44.4 ps in ``dms``, 41.7 ps in ``dms_1200``). It is the budget of a later metal-only
+change: release 1.3's change used 21 ps of the ``dms`` base's slack and 39 ps of ``dms_1200``'s,
+and a spare x1 gate with 40 um of wire costs 60 to 90 ps, so paths below the band stay as routed.
+The 20 ps cover the nets that are routed again and the routed repair after the stage, which moved
+the worst setup by 10 to 15 ps in the first layouts of revision C.
+
+The stage first offers every SLVT cell its LVT twin and then every cell the next lower drive of its
+function, never a larger outline. Clock cells, macros, spares, ties, ``dont_touch`` cells, cells
+with no timed path (the scan enable's tree) and every cell in the fanin of an end whose hold at FF
+lies under 20 ps stay as they are. The last rule keeps setup for the hold pads of the routed
+repair, each of which costs 25 to 30 ps at SS. A change that takes a hold at FF under 10 ps is taken
+back, and the holds that the rerouted nets move are padded by the routed repair.
+
+The Vt swaps lower the leakage at SS, where SLVT leaks most, and change little at the typical
+corner, so the gain on the workload comes from the lower drives. The gate-level clock gates of
+revision C are ICGx3 in the pair channels and the west strip and ICGx4 elsewhere, where revision B
+used ICGx5, which takes 0.18 mW less of the clock cells on the workload with the same matched
+delays.
 
 Spare cells
 -----------

@@ -15,7 +15,7 @@ the original's data input, clock and scan enable, stands at the cluster's centro
 that cluster alone. The new nets were then repaired and the placement legalized. Slack is at
 SS with placement-estimated parasitics, on the legalized placement both before and after.
 
-Setup WNS went from -10.5 ps to -10.5 ps and TNS from -19.4 ps to -19.4 ps.
+Setup WNS went from 6.7 ps to 6.7 ps and TNS from 0.0 ps to 0.0 ps.
 
 Cloned registers
 ----------------
@@ -26,20 +26,20 @@ register, and input the worst setup slack at its data input, in picoseconds.
 ============================================================  ======  ======  =====  =====  ========  ============  ===========  ===========
 register                                                      risk    fanout  slack  input  copy      fanout after  slack after  input after
 ============================================================  ======  ======  =====  =====  ========  ============  ===========  ===========
-``u_fused_lines.port[0].u_port.even.queued[0]$_SDFFE_PP0P_``  other   58      164.8  405.7  clone0    47            557.9        321.8
-                                                                                            original  11            191.6        349.6
-``u_window.s23_left_distance[1]$_SDFF_PP0_``                  column  126     208.7  460.7  original  33            123.1        435.6
-                                                                                            clone1    13            523.1        331.2
-                                                                                            clone2    37            556.6        322.0
-                                                                                            clone3    43            537.8        320.1
-``u_window.s23_span_last$_SDFF_PP0_``                         column  298     200.6  497.8  clone0    22            450.6        452.1
-                                                                                            clone1    14            493.2        453.0
-                                                                                            original  65            173.6        455.4
-                                                                                            clone3    16            521.8        350.3
-                                                                                            clone4    22            457.2        349.3
-                                                                                            clone5    70            499.9        336.2
-                                                                                            clone6    43            392.1        342.1
-                                                                                            clone7    46            386.2        339.0
+``u_fused_lines.port[0].u_port.even.queued[0]$_SDFFE_PP0P_``  other   54      191.2  430.6  clone0    44            494.0        333.8
+                                                                                            original  10            196.3        367.2
+``u_fused_lines.port[2].u_port.even.queued[0]$_SDFFE_PP0P_``  other   50      211.4  380.6  original  15            128.3        364.0
+                                                                                            clone1    35            554.9        252.2
+``u_raw_lines.port[4].u_port.even.queued[0]$_SDFFE_PP0P_``    other   53      164.5  426.4  clone0    44            542.1        271.5
+                                                                                            original  9             178.5        394.5
+``u_window.s23_span_last$_SDFF_PP0_``                         column  312     194.6  534.5  clone0    36            528.9        489.7
+                                                                                            original  32            534.6        487.7
+                                                                                            clone2    65            467.8        383.0
+                                                                                            clone3    32            153.3        478.0
+                                                                                            clone4    25            553.5        379.2
+                                                                                            clone5    46            478.9        380.3
+                                                                                            clone6    38            500.3        379.4
+                                                                                            clone7    38            487.2        379.6
 ============================================================  ======  ======  =====  =====  ========  ============  ===========  ===========
 
 Not cloned
@@ -48,35 +48,34 @@ Not cloned
 These registers have the fanout but were left alone, because their slack is above the margin,
 their data input is short of slack, they have no reset, or their tree also drives a port.
 
-============================================================  ======  ======  =====  =====  ========
-register                                                      risk    fanout  slack  input  reason
-============================================================  ======  ======  =====  =====  ========
-``u_fused_lines.delayed_column[19][0]$_DFF_P_``               other   67      349.7  666.1  slack
-``u_fused_lines.delayed_controls[20][3]$_DFF_P_``             other   65      295.7  726.9  slack
-``u_fused_lines.delayed_controls[20][5]$_DFF_P_``             other   65      255.9  759.4  slack
-``u_fused_lines.port[1].u_port.odd.waiting$_SDFF_PP0_``       other   79      383.9  375.7  slack
-``u_fused_lines.port[2].u_port.even.queued[0]$_SDFFE_PP0P_``  other   64      295.9  401.0  slack
-``u_fused_lines.port[3].u_port.odd.waiting$_SDFF_PP0_``       other   79      403.0  392.6  slack
-``u_fused_lines.s19_forwarded[0]$_DFF_P_``                    other   65      347.0  706.9  slack
-``u_fused_lines.s19_forwarded[1]$_DFF_P_``                    other   65      243.0  719.6  slack
-``u_motion.s13_left_distance[1]$_SDFF_PP0_``                  column  59      387.4  504.5  slack
-``u_motion.s15_motion_shift[0]$_DFF_P_``                      other   36      96.9   641.0  no reset
-``u_motion.s15_motion_shift[1]$_DFF_P_``                      other   49      119.5  639.1  no reset
-``u_motion.s15_tag$_SDFF_PP0_``                               frame   266     290.7  550.8  slack
-``u_raw_lines.port[0].u_port.even.queued[0]$_SDFFE_PP0P_``    other   73      242.1  431.8  slack
-``u_raw_lines.port[1].u_port.odd.waiting$_SDFF_PP0_``         other   82      344.8  406.2  slack
-``u_raw_lines.port[2].u_port.even.queued[0]$_SDFFE_PP0P_``    other   65      349.1  298.6  slack
-``u_raw_lines.port[3].u_port.odd.waiting$_SDFF_PP0_``         other   81      327.6  408.3  slack
-``u_raw_lines.port[4].u_port.even.queued[0]$_SDFFE_PP0P_``    other   50      270.2  420.4  slack
-``u_raw_lines.port[5].u_port.odd.waiting$_SDFF_PP0_``         other   59      359.0  388.0  slack
-``u_raw_lines.s7_column[0]$_DFF_P_``                          column  92      224.7  716.1  slack
-``u_raw_lines.s7_forwarded[0]$_DFF_P_``                       other   67      405.1  580.5  slack
-``u_raw_lines.s7_forwarded[1]$_DFF_P_``                       other   67      391.3  680.1  slack
-``u_raw_lines.s7_forwarded[2]$_DFF_P_``                       other   45      409.7  757.0  slack
-``u_raw_lines.s8_edges[0]$_DFF_P_``                           other   46      251.9  715.1  slack
-``u_raw_lines.s8_edges[2]$_DFF_P_``                           other   46      431.5  704.5  slack
-``u_window.s22_span_last$_SDFF_PP0_``                         column  99      428.0  481.6  slack
-============================================================  ======  ======  =====  =====  ========
+==========================================================  ======  ======  =====  =====  ========
+register                                                    risk    fanout  slack  input  reason
+==========================================================  ======  ======  =====  =====  ========
+``u_fused_lines.delayed_column[19][0]$_DFF_P_``             other   67      334.5  691.1  slack
+``u_fused_lines.delayed_controls[20][3]$_DFF_P_``           other   65      276.9  720.1  slack
+``u_fused_lines.delayed_controls[20][5]$_DFF_P_``           other   65      330.3  707.0  slack
+``u_fused_lines.port[1].u_port.odd.waiting$_SDFF_PP0_``     other   57      311.2  460.6  slack
+``u_fused_lines.port[3].u_port.odd.waiting$_SDFF_PP0_``     other   51      376.3  448.1  slack
+``u_fused_lines.s19_forwarded[0]$_DFF_P_``                  other   65      296.1  723.4  slack
+``u_fused_lines.s19_forwarded[1]$_DFF_P_``                  other   65      199.6  663.5  no reset
+``u_motion.s13_left_distance[1]$_SDFF_PP0_``                column  58      441.2  432.6  slack
+``u_motion.s15_motion_shift[0]$_DFF_P_``                    other   36      136.7  648.8  no reset
+``u_motion.s15_motion_shift[1]$_DFF_P_``                    other   49      142.6  649.9  no reset
+``u_motion.s15_tag$_SDFF_PP0_``                             frame   266     271.3  533.2  slack
+``u_raw_lines.port[0].u_port.even.queued[0]$_SDFFE_PP0P_``  other   63      241.8  300.1  slack
+``u_raw_lines.port[1].u_port.odd.waiting$_SDFF_PP0_``       other   81      425.5  364.7  slack
+``u_raw_lines.port[2].u_port.even.queued[0]$_SDFFE_PP0P_``  other   75      269.8  424.6  slack
+``u_raw_lines.port[3].u_port.odd.waiting$_SDFF_PP0_``       other   81      355.5  398.9  slack
+``u_raw_lines.port[5].u_port.odd.waiting$_SDFF_PP0_``       other   59      341.8  374.5  slack
+``u_raw_lines.s7_column[0]$_DFF_P_``                        column  92      287.5  650.8  slack
+``u_raw_lines.s7_forwarded[0]$_DFF_P_``                     other   67      377.7  646.0  slack
+``u_raw_lines.s7_forwarded[1]$_DFF_P_``                     other   67      422.9  652.0  slack
+``u_raw_lines.s7_forwarded[2]$_DFF_P_``                     other   45      270.8  747.1  slack
+``u_raw_lines.s8_edges[0]$_DFF_P_``                         other   46      360.7  686.8  slack
+``u_raw_lines.s8_edges[2]$_DFF_P_``                         other   46      416.4  614.6  slack
+``u_window.s22_span_last$_SDFF_PP0_``                       column  100     277.5  567.0  slack
+``u_window.s23_left_distance[1]$_SDFF_PP0_``                column  124     248.3  550.4  slack
+==========================================================  ======  ======  =====  =====  ========
 
 Not checked here
 ----------------
