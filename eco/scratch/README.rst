@@ -30,6 +30,7 @@ ps of setup slack, three loads moved), and the delay cell ``spare_04_HB4xp67_0``
 ``u_raw_lines.s7_forward_word0[11]`` (20.0 ps of hold at FF, 720.4 ps of setup). The run is r33
 in runs/.
 
-On the base of run r52 (release 2.0, ``dms``) the lists name ``spare_06_BUFx8_0`` on
-``_18050_`` (6 loads, 635.2 ps of setup slack, three loads moved) and ``spare_27_HB4xp67_0`` in
-front of the D pin of ``u_direction.s25_sites[14][7]`` (17.4 ps of hold at FF). The run is r54.
+On the base of run r68 (release 3.0, ``dms``) the lists name ``spare_50_BUFx4_0`` on three of
+the six loads of ``_18581_`` (653.6 ps of setup at SS) and ``spare_12_HB4xp67_0`` in front of the
+D pin of ``u_raw_lines.s7_forward_word2[7]`` (17.7 ps of hold at FF). The run is r70. On release
+2.0's base (r52) they named ``spare_06_BUFx8_0`` and ``spare_27_HB4xp67_0`` (run r54).

@@ -1,3 +1,3 @@
 # spare	serves
-spare_06_BUFx8_0	_18050_
-spare_27_HB4xp67_0	_10372_
+spare_50_BUFx4_0	_18581_
+spare_12_HB4xp67_0	_17679_

@@ -19,6 +19,14 @@ loads besides scan pins, and lies within 10 um of the spare. Its D pin and each 
 takes keep 150 ps of setup at SS and 25 ps of hold at FF, and a cell of its family lies within
 reach of the spare. The nearest such pair is taken.
 
-On the base of run r52 the copy is ``spare_18_SDFHx1_0`` of ``u_motion.s17_long[2]``, 1.3 um
-away, which takes 3 of its 7 loads and is clocked from ``u_motion.u_clock_gate.u_icg_tap4_1_2_net``,
-whose gate stands 2.0 um away. The run is r55.
+In a base that the recovery stage changed (``reports/recover_changes.tsv`` of the base's flow
+folder, ``ECO_RECOVER_CHANGES``), only registers whose worst setup paths to the pins that the change
+loads run through a changed cell are taken, those pins keep the guard band (5% of the period)
+instead of 150 ps, and the candidate with the least setup slack is taken instead of the nearest, so
+that the change spends the margin that recovery left.
+
+On the base of run r68 (release 3.0) the copy is ``spare_34_SDFHx1_0`` of
+``u_motion.s14_short_scaled[2][0]``, 3.7 um away, which takes 2 of its 5 loads, one of them with
+45.7 ps of setup, and is clocked from ``u_motion.u_clock_gate.u_icg_tap2_3_7_net``, whose gate
+stands 1.9 um away. The run is r71. On release 2.0's base (r52) it was ``spare_18_SDFHx1_0`` of
+``u_motion.s17_long[2]`` (run r55).

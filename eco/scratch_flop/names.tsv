@@ -1,2 +1,2 @@
 # spare	serves
-spare_18_SDFHx1_0	u_motion.s17_long\[2\]$_DFF_P_
+spare_34_SDFHx1_0	u_motion.s14_short_scaled\[2\]\[0\]$_DFF_P_

@@ -18,6 +18,14 @@ and that gate drives both flops directly::
 all. Their D pins and the loads that the copies take keep 150 ps of setup at SS and 25 ps of hold
 at FF.
 
-On the base of run r52 group 19 copies ``u_motion.s15_difference_sum[2]`` and ``[4]``, and
-``spare_19_ICGx1_0`` becomes a copy of ``u_motion.u_clock_gate.u_icg_tap4_2_7``, 3.1 um away. The
-run is r56.
+In a base that the recovery stage changed (``reports/recover_changes.tsv`` of the base's flow
+folder, ``ECO_RECOVER_CHANGES``), only registers whose worst setup paths to the pins that the change
+loads run through a changed cell are taken, those pins keep the guard band (5% of the period)
+instead of 150 ps, and the candidate with the least setup slack is taken instead of the nearest, so
+that the change spends the margin that recovery left.
+
+On the base of run r68 (release 3.0, with ``ECO_CLOCK_REACH=1``) group 31 copies
+``u_window.s24_sites[2][1]`` and ``[5][1]`` through ``spare_31_ICGx1_0``, a copy of
+``u_window.u_clock_gate.u_icg_tap7_2_8`` 2.6 um away, and the stage takes the group's HB4 for the
+scan hold of the next base flop. The run is r72. On release 2.0's base (r52) group 19 copied
+``u_motion.s15_difference_sum[2]`` and ``[4]`` (run r56).

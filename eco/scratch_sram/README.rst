@@ -16,7 +16,14 @@ at SS::
 that the copy stays on its original's run, and the nearest free spare flop within 10 um. The
 register's D pin and the SRAM pin keep 150 ps of setup at SS and 25 ps of hold at FF.
 
-On the base of run r52 the copy is ``spare_13_SDFHx1_1`` of
-``u_raw_lines.port[4].u_port.write_data[21]``, 1.2 um away, which drives ``wd_in[21]`` of
-``u_raw_lines.u_pair2_even.u_macro`` through the inverter in front of it and is clocked from the
-net of that SRAM's earliest launch register, ``write_data[20]`` of the same port. The run is r57.
+In a base that the recovery stage changed (``reports/recover_changes.tsv`` of the base's flow
+folder, ``ECO_RECOVER_CHANGES``), only registers whose worst setup paths to the pins that the change
+loads run through a changed cell are taken, those pins keep the guard band (5% of the period)
+instead of 150 ps, and the candidate with the least setup slack is taken instead of the nearest, so
+that the change spends the margin that recovery left.
+
+On the base of run r68 (release 3.0) the copy is ``spare_44_SDFHx1_0`` of
+``u_raw_lines.port[4].u_port.write_enable``, 1.1 um away, which drives ``we_in`` of
+``u_raw_lines.u_pair2_even.u_macro`` through the inverter in front of it, on the clock net of that
+SRAM's earliest launch register, the original itself. The run is r73. On release 2.0's base (r52)
+it was ``spare_13_SDFHx1_1`` (run r57).

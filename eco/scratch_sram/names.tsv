@@ -1,2 +1,2 @@
 # spare	serves
-spare_13_SDFHx1_1	u_raw_lines.port\[4\].u_port.write_data\[21\]$_DFFE_PP_
+spare_44_SDFHx1_0	u_raw_lines.port\[4\].u_port.write_enable$_SDFF_PP0_
