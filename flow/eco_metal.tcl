@@ -344,9 +344,10 @@ foreach action {drive connect move tie} {
 note "[dict size $made] nets made, $moved pins put on other nets"
 
 # clock of a used spare flop: the output net of its rank's gate-level cell nearest to it, or for a
-# launch register of an SRAM the net of that SRAM's earliest launch register, since the SRAM hold
-# at FF leaves no room for a flop clocked earlier than its rank. Gate-level cells drive their runs
-# of registers directly, so a flop on such a net has its rank's depth in the tree.
+# launch register of an SRAM the net of that SRAM's earliest launch register of the same gate
+# family, since the SRAM hold at FF leaves no room for a flop clocked earlier than its rank.
+# Gate-level cells drive their runs of registers directly, so a flop on such a net has its rank's
+# depth in the tree.
 proc clock_port {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 50} {incr depth} {
@@ -515,29 +516,6 @@ foreach row $rows {
     set flop [dict get $used $target]
     set served [dict get $names $target]
     lassign [rank_registers $served] pattern registers
-    set macros [macro_loads $flop]
-    if {[llength $macros]} {
-        set earliest ""
-        set launch {}
-        foreach macro $macros {
-            foreach register [launch_registers $macro] {
-                lappend launch $register
-                set at [clock_arrival [$register getName]/CLK ss]
-                if {$earliest eq "" || $at < [lindex $earliest 1]} {
-                    set earliest [list $register $at]
-                }
-            }
-        }
-        if {$earliest eq ""} {
-            error "no launch register of [join $macros {, }] to take the clock of $target from"
-        }
-        set net [[[lindex $earliest 0] findITerm CLK] getNet]
-        rewire [$flop findITerm CLK] $net
-        set how "net [$net getName] of [[lindex $earliest 0] getName], earliest launch register of [join $macros {, }]"
-        dict set clocked $target [list $pattern $registers $how [list "sram launch" [lsort -unique $launch]]]
-        note "$target launches into [join $macros {, }]: clocked from [$net getName]"
-        continue
-    }
 
     # the gate is that of the register named on the line, else of the register that the flop
     # copies, else the one that most of its rank hangs on; a copy on another gate of its rank would
@@ -562,6 +540,34 @@ foreach row $rows {
             error "no register of $pattern hangs on a gate-level cell of clk"
         }
         set gate [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+    }
+
+    set macros [macro_loads $flop]
+    if {[llength $macros]} {
+        set earliest ""
+        set launch {}
+        foreach macro $macros {
+            foreach register [launch_registers $macro] {
+                lappend launch $register
+                set found [gate_level_of $register]
+                if {$found eq "" || [family [lindex $found 1]] ne $gate} {
+                    continue
+                }
+                set at [clock_arrival [$register getName]/CLK ss]
+                if {$earliest eq "" || $at < [lindex $earliest 1]} {
+                    set earliest [list $register $at]
+                }
+            }
+        }
+        if {$earliest eq ""} {
+            error "no launch register of [join $macros {, }] on the gate family $gate to take the clock of $target from"
+        }
+        set net [[[lindex $earliest 0] findITerm CLK] getNet]
+        rewire [$flop findITerm CLK] $net
+        set how "net [$net getName] of [[lindex $earliest 0] getName], earliest launch register of [join $macros {, }] on $gate"
+        dict set clocked $target [list $pattern $registers $how [list "sram launch" [lsort -unique $launch]]]
+        note "$target launches into [join $macros {, }]: clocked from [$net getName]"
+        continue
     }
     set best ""
     set late ""

@@ -6,7 +6,8 @@ SRAM's inputs, so that the copy is a launch register of that SRAM too. It is not
 keeps the function. The launch registers reach the SRAM pins from QN through an inverter and at
 times hold cells, so the copy takes the inverter in front of one pin and the original keeps its
 other loads. The stage clocks the copy from the clock net of the SRAM's earliest launch register
-at SS::
+at SS among those of its original's gate family, since a copy on another gate would load while
+its original holds::
 
    make eco-select ECO=scratch_sram [ECO_BASE_DIR=FOLDER]
    make eco ECO=scratch_sram [ECO_BASE_DIR=FOLDER]
@@ -24,6 +25,8 @@ that the change spends the margin that recovery left.
 
 On the base of run r68 (release 3.0) the copy is ``spare_44_SDFHx1_0`` of
 ``u_raw_lines.port[4].u_port.write_enable``, 1.1 um away, which drives ``we_in`` of
-``u_raw_lines.u_pair2_even.u_macro`` through the inverter in front of it, on the clock net of that
-SRAM's earliest launch register, the original itself. The run is r73. On release 2.0's base (r52)
-it was ``spare_13_SDFHx1_1`` (run r57).
+``u_raw_lines.u_pair2_even.u_macro`` through the inverter in front of it. The original hangs on a
+free clock cell (``clock_free_3_2_0``), not on its unit's gate, so the stage clocks the copy from
+the earliest launch register of that SRAM among the free cells' registers, ``chip_enable`` of the
+same port on ``clock_free_3_3_0_net``. The run is r73. On release 2.0's base (r52) it
+was ``spare_13_SDFHx1_1`` (run r57).
