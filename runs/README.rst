@@ -813,6 +813,96 @@ the table.
      - not run
      - 30,578 / 31,284
      - 48,644
+   * - r68 (dms, release 3.0, clean checkout)
+     - 2f94031, checks and --release at 9221f40
+     - GDS, whole sign-off, SIGNOFF PASS, own checks pass (scan shift at 9221f40) but the power runs, not ended (build folder lost), --release PASS
+     - +54.6
+     - 0
+     - +14.8
+     - none short
+     - 0
+     - 30,903
+     - 48,644
+   * - r69 (dms_1200, release 3.0, clean checkout)
+     - 2f94031, checks and --release at 9221f40
+     - GDS, whole sign-off, SIGNOFF PASS, own checks pass but the power runs (scan shift at 9221f40), --release not ended (machine shut down, build folder lost)
+     - +58.9
+     - 0
+     - +14.9
+     - none short
+     - 0
+     - 31,614
+     - 48,644
+   * - r70* (dms, scratch buffer and delay cell on r68)
+     - 551a9e0 lists, 03c0e15 checksums
+     - metal-only ECO, 12 sign-off checks pass (--only), own checks pass
+     - +54.6
+     - 0
+     - +14.8
+     - none short
+     - 0
+     - 30,903
+     - 48,644
+   * - r71* (dms, spare flop on a recovered rank)
+     - 551a9e0 lists, 03c0e15 checksums
+     - metal-only ECO, 12 sign-off checks pass (--only), own checks pass
+     - +54.6
+     - 0
+     - +14.8
+     - none short
+     - 0
+     - 30,903
+     - 48,644
+   * - r72* (dms, two flops through the spare gate)
+     - 551a9e0 lists, 03c0e15 checksums
+     - metal-only ECO, 12 sign-off checks pass (--only), own checks pass
+     - +55.3
+     - 0
+     - +14.8
+     - none short
+     - 0
+     - 30,903
+     - 48,644
+   * - r73a* (dms, spare flop launching into a gated SRAM, first try on r74's build)
+     - 551a9e0 lists, 71b25ed stage
+     - metal-only ECO, 10 of 12 sign-off checks pass (--only); equiv fails on ``we_in`` of the copy's SRAM, clocks on the copy's clock slew (61.9 ps)
+     - +54.6
+     - 0
+     - +14.1
+     - none short
+     - 0
+     - 30,903
+     - 48,644
+   * - r73* (dms, the same with the copy on its original's gate family)
+     - 551a9e0 lists, 2fc076b stage
+     - metal-only ECO, 12 sign-off checks pass (--only), own checks pass
+     - +54.6
+     - 0
+     - +12.2
+     - none short
+     - 0
+     - 30,903
+     - 48,644
+   * - r74 (dms, release 3.0 build, clean checkout)
+     - 9221f40
+     - GDS, whole sign-off, SIGNOFF PASS, every own check and the power runs pass, --release PASS
+     - +54.6
+     - 0
+     - +14.8
+     - none short
+     - 0
+     - 30,903
+     - 48,644
+   * - r75 (dms_1200, release 3.0 build, clean checkout)
+     - 9221f40
+     - GDS, whole sign-off, SIGNOFF PASS, every own check and the power runs pass, --release PASS
+     - +58.9
+     - 0
+     - +14.9
+     - none short
+     - 0
+     - 31,614
+     - 48,644
 
 Records
 -------
@@ -888,11 +978,24 @@ Records
   ps, untimed cells kept, the scan enable's slews after the tree) and the
   three attempts at the workload aim. Runs marked with an asterisk ran in
   working copies beside the project folder.
+* r68_r69_release.rst: the release builds of revision C (release 3.0), the
+  scan shift check and the power runs run again at 9221f40, the figures
+  against release 2.0, the worst paths and pairs, the SRAM gates' leads, the
+  recovery record and the use case and idle power. The sign-off output is in
+  r68_signoff_excerpt.txt, r69_signoff_excerpt.txt, r68_release_excerpt.txt
+  and r69_release_excerpt.txt.
+* r70_r73_eco_revision_c.rst: the ECO stage on revision C's ``dms`` base
+  (r68), four scratch changes, the flop changes on ranks that the recovery
+  stage touched nearest its guard band, and r73's first try.
+* r74_r75_release.rst: both grades of release 3.0 built again from one
+  commit, 9221f40, with the power of the use case and idle. The sign-off
+  output is in r74_signoff_excerpt.txt, r75_signoff_excerpt.txt,
+  r74_release_excerpt.txt and r75_release_excerpt.txt.
 * base_checksums.tsv: the SHA-256 of each grade's final DEF, which the ECO
-  stage checks (release 2.0's since commit 2ce8ce3; release 1.2's stand in
-  the history of the file).
+  stage checks (release 3.0's since commit 03c0e15; release 2.0's and 1.2's
+  stand in the history of the file).
 * cloning.rst, stage_report.txt and spare_report.txt: written by ``make
   clone-record``, ``make check-stages`` and ``make check-spares`` with
-  ``RECORD=1`` on run r52 (grade ``dms``).
+  ``RECORD=1`` on run r68 (grade ``dms``).
 * dms_1200/cloning.rst, dms_1200/stage_report.txt and
-  dms_1200/spare_report.txt: the same for run r53.
+  dms_1200/spare_report.txt: the same for run r69.
