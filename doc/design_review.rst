@@ -546,7 +546,7 @@ The review of release 2.0 (X1 to X4) was taken up in the same revision.
      - Each figure is averaged over its own window, the use case from the
        first accepted start of frame through whole frames with their
        blanking, and the aim is set on the power that the views give.
-     - r58 (release 2.0) and the power runs of r68 and r69
+     - r58 (release 2.0) and the power runs of r74 and r75
    * - C2
      - A run of reset, settings load, one frame and 1,000 idle cycles gives
        the macros 25.4 mW against 31.55 mW, only 20% lower, so a whole-run
@@ -554,7 +554,7 @@ The review of release 2.0 (X1 to X4) was taken up in the same revision.
      - Serious
      - Idle is averaged over at least 1,000 cycles after the last macro
        write, and its aim is no macro clock edge there.
-     - ``make power-gating`` on r58, r68 and r69
+     - ``make power-gating`` on r58, r74 and r75
    * - C3
      - A 20 ps recovery guard band leaves the worst ranks near 20 ps, while
        release 1.3's metal-only change used 21 ps in ``dms`` and 39 ps in
@@ -587,7 +587,7 @@ The review of release 2.0 (X1 to X4) was taken up in the same revision.
      - The masters of the tree's gates (ICGx3, ICGx4, ICGx5) have models in
        ``tests/scan/models/``, and leakage at SS covers the standard cells
        alone.
-     - ``make check-scan`` and ``make power-gating`` on r68 and r69
+     - ``make check-scan`` on r68 and r69, ``make power-gating`` on r74 and r75
    * - X1
      - The integration notes gave release 1.2's runs for the port timing,
        power and IR drop tables, while the hand-off views were release
@@ -595,7 +595,7 @@ The review of release 2.0 (X1 to X4) was taken up in the same revision.
      - Medium
      - Every table of the integration notes comes from the release runs of
        the views that the chip gets.
-     - r68 and r69
+     - r74 and r75 (the layouts of r68 and r69)
    * - X2
      - The mutant probe of seeds 2 to 5 left 13 survivors with no better
        test.

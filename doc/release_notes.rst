@@ -1,6 +1,125 @@
 Release notes
 =============
 
+Version 3.0
+-----------
+
+Landrail-DMS 3.0 is revision C, a full mask set of both speed grades that
+brings the block's power down where the power split of release 2.0 showed it
+goes. Each SRAM macro's clock now passes through its own clock gate, enabled
+by the registered chip enable, so a macro sees a clock edge only in the
+cycles of its own accesses and none in blanking or idle. A recovery stage
+after routing lowers the drive of cells whose paths keep more than a guard
+band of 5% of the period, and the clock tree's gates are one or two sizes
+smaller. Top ``dms``, ``N_GREEN`` = 9, ports, pins and pin order, the frozen
+outline, the macros' places, latency (31 cycles), throughput, settings map and
+locked limits are release 2.0's, and the function at the ports equals release
+2.0's on the same cases. The hand-off LEF keeps release 1.3's pins and outline
+(``make check-lef-pins``), so revision C drops into the chip in place of
+revision B with new masks and renewed views. Release 3.0 is commit 9221f40.
+
+Both grades were built from a clean checkout of commit 9221f40 with ``make
+signoff SIGNOFF_FLAGS=--record`` (``GRADE=dms_1200`` for the second), and
+``signoff run --release`` followed on the same layouts. Their final DEFs are
+byte for byte those of runs r68 and r69, the first builds of the same layout
+code at commit 2f94031, and the hand-off GDS is streamed from them.
+
+* ``dms``, run r74: SIGNOFF PASS with 28 checks passed, every own check
+  passed, and ``--release`` SIGNOFF PASS with 29 checks passed (1,240 s).
+* ``dms_1200``, run r75: SIGNOFF PASS with 28 checks passed, every own check
+  passed, and ``--release`` SIGNOFF PASS with 29 checks passed (828 s).
+
+=====================================  ======================  ==============  ==============  ===============
+figure                                 limit                   dms, r74        dms_1200, r75   2.0, r52 / r53
+=====================================  ======================  ==============  ==============  ===============
+setup, func, SS with 5% OCV            no negative slack       +54.6 ps        +58.9 ps        +80.8 / +59.9
+hold, func and shift, FF               10 ps kept for chip     +14.8 ps        +14.9 ps        +12.9 / +14.7
+setup, shift, SS                       no negative slack       +667.6 ps       +601.2 ps       +683.8 / +629.1
+static IR drop, VDD / VSS (estimate)   at most 3% per rail     1.67 / 1.80%    1.70 / 2.61%    2.09 / 2.06,
+                                                                                               1.86 / 1.83%
+power on the workload (estimate)       none                    75.6 mW         81.0 mW         77.3 / 82.4 mW
+standard cells on the workload         plan: 5% less           19.82 mW        21.49 mW        20.60 / 21.90
+clock network (estimate)               reported                12.1 mW         13.1 mW         12.4 / 13.3 mW
+stage spread after routing             222.2 / 208.3 ps        101.7 ps        111.2 ps        130.3 / 107.7
+hold into the SRAMs at FF              at least 10 ps          +27.3 ps        +30.2 ps        +27.4 / +28.8
+SLVT share                             at most 28%             7.40%           5.31%           10.85 / 11.28%
+placed cells, spares counted           at most 56,000          30,903          31,614          30,860 / 31,446
+spare groups                           none set                71              71              63 / 76
+clock mean insertion at SS             plan's aim 250 ps       253.4 ps        268.8 ps        264.9 / 263.7
+largest clock spread in a region       plan's aim 25 ps        49.5 ps         40.0 ps         35.3 / 36.1
+launch-late skew between units         plan's aim 25 ps        60.3 ps         44.6 ps         54.2 / 41.2
+=====================================  ======================  ==============  ==============  ===============
+
+Use case and idle power (estimates, the macros' views are typical only):
+
+==================================  ===============  ===============  ===============  ===============
+figure (mW)                         ``dms`` use      ``dms`` idle     ``dms_1200``     ``dms_1200``
+                                    case                              use case         idle
+==================================  ===============  ===============  ===============  ===============
+total, with the macro constant      72.45 (76.74)    28.96 (59.48)    74.72 (80.61)    30.91 (63.41)
+total that the views give           47.45 (51.74)    3.96 (34.48)     48.02 (53.91)    4.21 (36.71)
+SRAM macros, their view             28.19 (31.68)    1.29 (31.55)     28.19 (33.70)    1.29 (33.57)
+standard cells                      19.25 (20.06)    2.68 (2.92)      19.82 (20.21)    2.92 (3.14)
+standard-cell leakage at SS 100 C   0.40 (0.47)      0.40 (0.47)      0.39 (0.48)      0.39 (0.48)
+==================================  ===============  ===============  ===============  ===============
+
+The figures are runs r74 and r75, with release 2.0's (run r58, same windows)
+in parentheses. The power that the views give is 8.3% lower in the use case
+of ``dms`` and 10.9% lower in that of ``dms_1200``, against the plan's aim of
+5%, and idle no macro sees a clock edge, so the ten macros draw their leakage
+alone.
+
+Changes
+~~~~~~~
+
+* ``dms_sram`` puts a clock gate (``dms_clock_gate``) in front of its macro,
+  enabled by the registered chip enable that drives ``ce_in``, with its test
+  enable low (commit e03d380, revision C's RTL freeze). In the layout the gate
+  takes the place of release 2.0's BUFx4 driver in the band above the macro's
+  clock pin as an ICGx5, fed through one BUFx2 from the root net, so that the
+  trunk and root nets keep no clock gate pin and stay on the clock layers.
+  The source is judged again after the spine match on hold into the macro at
+  FF, and no delay cell shortens a lead.
+* ``make power-cases`` and ``make power-gating`` measure the power of the use
+  case (4K120 with its blanking) and of idle, each over its own window, and
+  count every macro's clock edges against its accesses. Both run in ``make
+  signoff``, with their faults.
+* The recovery stage (``flow/recover.tcl``) runs between routing and fill. It
+  keeps the guard band and 20 ps on every path through a changed cell, keeps
+  the fanin of ends that the routed repair will pad, and leaves untimed cells,
+  the clock network, spares and ties as they are. ``dms`` took 1,177 lower
+  drives (its Vt pass was taken back as a whole, because 16 pins failed that
+  no change explained), ``dms_1200`` 1,672 Vt swaps, 1,211 lower drives and
+  266 of both.
+* The gate-level clock gates are ICGx3 in the pair channels and the west strip
+  and ICGx4 elsewhere, instead of ICGx5.
+* ``timing.tcl`` repairs the scan enable's slews with its case analysis
+  lifted, since the tree stage adds the clock gates' copies to those nets.
+* ``make check-gates`` and ``make check-test-mode`` see two of the mutant
+  probe's survivors (a unit clock gate held open, the core reset bypass in
+  test mode).
+
+Known limits
+~~~~~~~~~~~~
+
+The standard cells on the workload are 3.8% lower in ``dms`` (19.82 against
+20.60 mW) and 1.9% lower in ``dms_1200`` (21.49 against 21.90 mW), short of
+the plan's 5% after three attempts (runs/r59_r67_revision_c.rst), and the aim
+stands in ``signoff/pending``. The registers' clock pins and the clock cells
+carry about 61% of that power, and the recovery stage may change neither.
+The three clock aims stay missed (``signoff/pending``). The mean insertion of
+``dms`` comes within 3.4 ps of its aim, but the largest spread within a region
+(the band) and the skew between units are larger than release 2.0's. That was
+not traced apart between the smaller gate masters, the SRAM gates' feed
+buffers and the reroute of the recovery stage.
+The static VSS drop of ``dms_1200`` rose to 2.61% at the east edge, within
+the 3% but above release 2.0's 1.83%.
+
+Commit 2fc076b, after the release commit, makes the ECO stage clock a copy of
+an SRAM's launch register from a register of its original's own gate family.
+The proof of the stage on revision C's base found the case (run r73), and no
+base layer depends on the change.
+
 Version 2.0
 -----------
 
