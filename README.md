@@ -13,129 +13,141 @@ take effect at start of frame. The block comes in two speed grades from the
 same sources: `dms` with the core clock at 1.125 GHz and `dms_1200` at 1.2
 GHz, with the same RTL, pins, outline, latency and throughput.
 
-![Routed layout of the 1.125 GHz grade, release 2.0, run r52](doc/layout.png)
+![Routed layout of the 1.125 GHz grade, release 3.0, runs r68 and r74](doc/layout.png)
 
-![Spare groups (red) of the same layout, among the macros (grey) and the placed cells (green)](doc/spares.png)
 
 ## Status
 
-**Release 2.0** is revision B of both grades, commit 1e3f13c. It takes release
-1.3's saturation rule (the motion weight is zero where any of the three long
-rows of the resampler reaches the saturation level) into the RTL as the base
-rule, rebuilds the core clock with one stage fewer and renews the spare
-cells. Ports, pins and pin order, the outline, the macros' places, latency
-(31 cycles), throughput and the settings map are release 1.3's, and the
-hand-off LEF is checked against release 1.3's pin list, so revision B drops
-into the chip in place of release 1.3 with new masks and renewed views. Each
-grade was built from a clean checkout of 1e3f13c, in a folder beside the
-project's, with `make signoff SIGNOFF_FLAGS=--record` (`GRADE=dms_1200` for
-the second), then judged again with `signoff run --release` on the same
-layout:
+**Release 3.0** is revision C of both grades, commit 9221f40. Each SRAM
+macro's clock passes through its own clock gate, enabled by the registered
+chip enable, so that a macro sees a clock edge only in its own accesses; a
+recovery stage after routing lowers the drive of cells on paths that keep
+more than a guard band of 5% of the period; and the clock tree's gates are
+ICGx3 and ICGx4 instead of ICGx5. Ports, pins and pin order, the outline, the
+macros' places, latency (31 cycles), throughput and the settings map are
+release 2.0's, the function at the ports equals release 2.0's on the same
+cases, and the hand-off LEF is checked against release 1.3's pin list, so
+revision C drops into the chip in place of revision B with new masks and
+renewed views.
 
-* **`dms` (1.125 GHz)**, run r52: `make flow-gds` (502 s), then `make signoff
-  SIGNOFF_FLAGS=--record` (1,292 s) ended **SIGNOFF PASS** (28 checks), and
-  every own check and `make handoff` passed. `signoff run --release` on the
-  same layout also ended **SIGNOFF PASS**, with 29 checks passed, the record
-  check among them (824 s).
-* **`dms_1200` (1.2 GHz)**, run r53: `make flow-gds` (507 s), then `make
-  signoff` (1,112 s) ended **SIGNOFF PASS** (28 checks), and every own check
-  and `make handoff` passed. `signoff run --release` also ended **SIGNOFF
-  PASS**, with 29 checks passed (852 s).
+Both grades were built from a clean checkout of commit 9221f40, each in a
+folder beside the project's, with `make signoff SIGNOFF_FLAGS=--record`
+(`GRADE=dms_1200` for the second), and `signoff run --release` followed on the
+same layouts:
 
-Both final DEFs are byte for byte those of the first release builds r50 and
-r51 (commit ec99a20, whose scan shift check lacked a model of the new gate
-master) and of the development build r48, and their SHA-256 now stands in
-runs/base_checksums.tsv. The metal-only ECO stage is proven on the `dms`
-base by four scratch changes, runs r54 to r57 (runs/r54_r57_eco_revision_b.rst).
-The commits after 1e3f13c add records, documents, the ECO stage's rule for a
-tree without leaf buffers and the scratch changes; none of them changes a
-layout or an input of the base's sign-off.
+* **`dms` (1.125 GHz)**, run r74: `make signoff` ended **SIGNOFF PASS** (28
+  checks), and every own check, the power runs of the use case and idle, the
+  gating check and `make handoff` passed. `signoff run --release` ended
+  **SIGNOFF PASS**, 29 checks passed with the record check (1,240 s).
+* **`dms_1200` (1.2 GHz)**, run r75: **SIGNOFF PASS** (28 checks), and every
+  own check, the power runs, the gating check and `make handoff` passed.
+  `signoff run --release` ended **SIGNOFF PASS**, 29 checks passed with the
+  record check (828 s).
 
-**Not signed off against the plan's clock aims**: the new clock improves on
-release 1.3 in all three aims but meets none of them (mean insertion 264.9
-and 263.7 ps against 250 ps, spread within a region 35.3 and 36.1 ps against
-25 ps, launch-late skew between units 54.2 and 41.2 ps against 25 ps). Six
-layouts tried the structure (runs/r44_r49_clock_attempts.rst), and the aims
-stand in `signoff/pending` with their best figures and what limits them.
-These are the plan's aims, not limits of the specification, and the sign-off
-command does not judge them.
+Their final DEFs are byte for byte those of runs r68 and r69, the first builds
+of the same layout code at commit 2f94031, whose SHA-256 stands in
+runs/base_checksums.tsv, and the sign-off command gave the same figures. The
+metal-only ECO stage is proven on the `dms` base by four scratch changes, runs
+r70 to r73 (runs/r70_r73_eco_revision_c.rst).
 
-Release 1.3 (release 1.2's base layers with the saturation change on metal)
-stays buildable from its commit: `git checkout 4f50b95 && make signoff`
-(`GRADE=dms_1200` for the other grade).
+**Power.** The plan's aims for revision C are measured by the project's own
+power runs over each case's own window, against release 2.0's layouts on the
+same windows (run r58). The macro figures rest on the kit's typical-only SRAM
+view and are estimates.
 
-**RTL freeze** of revision B is commit 051c667, which takes the rule into
-`rtl/`, `model/` and `tests/` with release 1.3's record
-(runs/r36_r41_saturation_rows.rst) as its reason. The outline is the frozen
-**270.108 um x 180.090 um = 48,643.7 um2**.
+| aim of the plan, against release 2.0 on the same window | `dms` 3.0, r74 | `dms_1200` 3.0, r75 | release 2.0, r58 (`dms` / `dms_1200`) | state |
+|---|---|---|---|---|
+| use case (4K120): power that the views give at least 5% lower | 47.45 mW (-8.3%) | 48.02 mW (-10.9%) | 51.74 / 53.91 mW | met |
+| use case: total with the specification's 2.5 / 2.67 mW per macro | 72.45 mW | 74.72 mW | 76.74 / 80.61 mW | reported |
+| idle: no macro clock edge, macros at their leakage (1.29 mW) | 0 edges, 1.29 mW | 0 edges, 1.29 mW | 4,096 edges per macro, 31.55 / 33.57 mW | met |
+| idle: total that the views give | 3.96 mW | 4.21 mW | 34.48 / 36.71 mW | reported |
+| workload (sign-off's run): standard cells at least 5% lower | 19.82 mW (-3.8%) | 21.49 mW (-1.9%) | 20.60 / 21.90 mW (r52 / r53) | missed, pending |
 
-| target (specification) | limit, `dms` / `dms_1200` | `dms` 2.0, r52 | `dms_1200` 2.0, r53 | release 1.3, r40 / r41 |
+The use case and idle figures come from `make power-cases` and `make
+power-gating` in runs r74 and r75, the workload figures from their sign-off
+(the same as r68's and r69's), and the release 2.0 figures from run r58 on the
+layouts of r52 and r53 (runs/r74_r75_release.rst, runs/r58_power_baseline.rst).
+
+The workload aim is missed after three attempts and stands in
+`signoff/pending` with its best figures; the registers' clock pins and the
+clock cells carry about 61% of the standard cells' power on the workload, and
+the recovery stage may change neither (runs/r59_r67_revision_c.rst).
+
+**Not signed off against the plan's clock aims**: mean insertion 253.4 and
+268.8 ps against 250 ps, spread within a region 49.5 and 40.0 ps against 25
+ps, launch-late skew between units 60.3 and 44.6 ps against 25 ps. These are
+the plan's aims, not limits of the specification, and the sign-off command
+does not judge them; they stand in `signoff/pending`.
+
+Release 2.0 (revision B) stays buildable from its commit: `git checkout
+1e3f13c && make signoff` (`GRADE=dms_1200` for the other grade). Release 1.3
+builds from `git checkout 4f50b95 && make signoff`.
+
+**RTL freeze** of revision C is commit e03d380, which gates each SRAM's clock
+with the review of release 2.0's power split as its reason. The outline is
+the frozen **270.108 um x 180.090 um = 48,643.7 um2**.
+
+| target (specification) | limit, `dms` / `dms_1200` | `dms` 3.0, r74 | `dms_1200` 3.0, r75 | release 2.0, r52 / r53 |
 |---|---|---|---|---|
 | core clock | 888.9 ps / 833.3 ps | constrained | constrained | constrained |
 | throughput | 1 pixel per cycle | 1.0 | 1.0 | 1.0 |
 | latency, every pixel and setting | fixed, at most 44 (31 locked) | 31 | 31 | 31 |
-| placed setup before the tree, the layout's placement | 5% of the period (-44.4 / -41.7 ps) | +2.9 ps | +19.6 ps | +3.8 ps / +3.5 ps |
-| placed setup before the tree, CI's placement | as above | +26.4 ps | +29.6 ps | +33.0 ps / +27.2 ps |
-| setup, func, SS with 5% OCV | no negative slack | +80.8 ps | +59.9 ps | +62.9 ps / +14.1 ps |
-| hold, func, FF | no negative slack (10 ps kept for the chip) | +14.4 ps | +14.7 ps | +12.5 ps / +11.4 ps |
-| setup and hold, shift (4 ns) | no negative slack | +683.8 / +12.9 ps (removal at the core reset synchronizer) | +629.1 / +14.7 ps | +691.5 / +12.5 ps and +654.8 / +11.4 ps |
+| setup, func, SS with 5% OCV | no negative slack | +54.6 ps | +58.9 ps | +80.8 ps / +59.9 ps |
+| hold, func, FF | no negative slack (10 ps kept for the chip) | +14.8 ps | +15.1 ps | +14.4 ps / +14.7 ps |
+| setup and hold, shift (4 ns) | no negative slack | +667.6 / +14.8 ps | +601.2 / +14.9 ps | +683.8 / +12.9 ps and +629.1 / +14.7 ps |
 | input and output delay | 355 ps in, 400 ps out | constrained, met | constrained, met | constrained, met |
-| SLVT share, spares counted | at most 28% of cells | 10.85% | 11.28% | 8.70% / 10.61% |
-| SLVT share without spares | as above | 11.36% | 11.91% | 9.22% / 11.19% |
-| static IR drop (estimate) | at most 3% per rail | VDD 2.09%, VSS 2.06% | VDD 1.86%, VSS 1.83% | VDD 1.72%, VSS 1.92% and VDD 2.14%, VSS 1.99% |
-| power on the workload (estimate) | none | 77.3 mW | 82.4 mW | 79.7 mW / 85.5 mW (workload at level 2,047) |
-| clock network share of the standard cells (estimate) | reported | 12.4 of 20.6 mW | 13.3 of 21.9 mW | 14.6 / 15.9 mW on revision B's workload |
+| SLVT share, spares counted | at most 28% of cells | 7.40% | 5.31% | 10.85% / 11.28% |
+| static IR drop (estimate) | at most 3% per rail | VDD 1.67%, VSS 1.80% | VDD 1.70%, VSS 2.61% | VDD 2.09%, VSS 2.06% and VDD 1.86%, VSS 1.83% |
+| power on the workload (estimate) | none | 75.6 mW | 81.0 mW | 77.3 mW / 82.4 mW |
+| standard cells on the workload | plan: 5% less than 2.0 | 19.82 mW (-3.8%) | 21.49 mW (-1.9%) | 20.60 / 21.90 mW |
+| clock network of the standard cells (estimate) | reported | 12.1 of 19.8 mW | 13.1 of 21.5 mW | 12.4 of 20.6 / 13.3 of 21.9 mW |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| stage balance after routing | spread at most 222.2 / 208.3 ps | 130.3 ps | 107.7 ps | 113.1 ps / 106.4 ps |
-| cloned registers recorded | fanout, slack before and after | runs/cloning.rst | runs/dms_1200/cloning.rst | release 1.2's |
+| stage balance after routing | spread at most 222.2 / 208.3 ps | 101.7 ps | 111.2 ps | 130.3 ps / 107.7 ps |
+| cloned registers recorded | fanout, slack before and after | runs/cloning.rst | runs/dms_1200/cloning.rst | release 2.0's |
 | full scan, 16 chains | every chain shifts | 16 of 16 | 16 of 16 | 16 of 16 |
 | coverage | 90% lines and branches | 99.4% / 99.2% | 99.4% / 99.2% | 99.4% / 99.2% |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 17 of 20 |
 | RTL comparison | every item | passes | passes | passes |
-| outline and pins | frozen 270.108 x 180.090 um, release 1.3's pins | as frozen, LEF equals release 1.3's | as frozen, LEF equals release 1.3's | as frozen |
-| placed cells, spares counted | at most 56,000 | 30,860 | 31,446 | 34,534 / 37,128 |
-| placed cells without spares | as above | 29,474 | 29,774 | 32,598 / 35,214 |
-| routed cells over the placeable core | none (53% before placement) | 66.3% | 67.0% | 69.53% / 71.61% |
-| spare groups and cells | plan: about 55 groups of 22 | 63, 1,386 | 76, 1,672 | 88, 1,936 / 87, 1,914 |
-| register to the nearest spare group | at most 25 um | 21.3 um | 21.3 um | 21.3 um / 21.1 um |
-| spare groups within 40 um of the next change's ranks | at least 8 | 9 | 8 | 8 |
+| outline and pins | frozen 270.108 x 180.090 um, release 1.3's pins | as frozen, LEF equals release 1.3's | as frozen, LEF equals release 1.3's | as frozen, LEF equals release 1.3's |
+| placed cells, spares counted | at most 56,000 | 30,903 | 31,614 | 30,860 / 31,446 |
+| spare groups and cells | plan: about 55 groups of 22 | 71, 1,562 | 71, 1,562 | 63, 1,386 / 76, 1,672 |
+| register to the nearest spare group | at most 25 um | 21.3 um | 21.2 um | 21.3 um / 21.3 um |
 | DRC (deck's window draw) and LVS | clean | clean | clean | clean |
-| clock: mean register insertion at SS | plan's aim 250 ps, missed | 264.9 ps | 263.7 ps | 290.1 ps / 304.0 ps |
-| clock: largest register spread in a region at SS | plan's aim 25 ps, missed | 35.3 ps (band) | 36.1 ps (band) | 36.6 ps (east) / 35.5 ps (motion) |
-| clock: launch-late skew between units, worst pair | plan's aim 25 ps, missed | 54.2 ps (`u_motion` to `u_blend`) | 41.2 ps (`u_in` to `u_fused_lines`) | 41.9 ps / 61.2 ps |
-| hold into the SRAMs at FF, smallest slack and lead | no negative slack | 27.4 ps, lead 30.6 ps | 28.8 ps, lead 36.4 ps | 16.1 ps, lead 29.8 ps and 22.5 ps, lead 15.1 ps |
+| hold into the SRAMs at FF, smallest slack | at least 10 ps (revision C's rule) | 27.3 ps | 30.2 ps | 27.4 ps / 28.8 ps |
+| SRAM clock lead at SS, smallest to largest | no ceiling | 57.5 to 96.7 ps | 69.5 to 98.8 ps | up to 103 ps |
+| clock: mean register insertion at SS | plan's aim 250 ps, missed | 253.4 ps | 268.8 ps | 264.9 ps / 263.7 ps |
+| clock: largest register spread in a region at SS | plan's aim 25 ps, missed | 49.5 ps (band) | 40.0 ps (band) | 35.3 ps / 36.1 ps (band) |
+| clock: launch-late skew between units, worst pair | plan's aim 25 ps, missed | 60.3 ps (`u_fused_lines` to `u_window`) | 44.6 ps (`u_raw_lines` to `u_vresample`) | 54.2 ps / 41.2 ps |
+| worst setup path | reported | `u_window.s24_sites[5][1]` to `u_direction.s25_green_v[16]` | `u_motion.s17_long[10]` to `u_blend.s18_long_product[18]` | `u_motion.s17_weight[2]` to `u_blend.s18_short_product[17]` (r52) |
 
-Every figure of the r52 and r53 columns comes from that run at commit 1e3f13c:
-the sign-off command's figures from its whole run, the own figures from `make
-signoff`'s checks on the same layout, and the placed setup from the flow's
-placement stage of the same build. CI's placed setup is from `.ci/run` on a
-clean clone of commit 11234c0, whose placement inputs equal 1e3f13c's. The
-release 1.3 column is r40 and r41 at commit 4f50b95; its clock network figures
-come from a power run of those layouts on revision B's workload (release
-notes, Version 2.0). The clock aims are the plan's, measured by the project's
-clock report with its release 1.2 definitions.
+Every figure of the r74 and r75 columns comes from that run: the sign-off
+command's figures from its whole run, the own figures from `make signoff`'s
+checks on the same layout, and the power of the use case and idle from `make
+power-cases` in it. The release 2.0 column is r52 and r53 at commit
+1e3f13c. The worst setup path of `dms` no longer runs across the clock
+report's worst pair of units: the path is `u_window` to `u_direction`, the
+pair `u_fused_lines` to `u_window`. In `dms_1200` the worst path runs from
+`u_motion` to `u_blend` and the worst pair is `u_raw_lines` to `u_vresample`.
 
-Closed in release 2.0: the saturation rule in the RTL with the workload at a
-level that its images reach, so that the throughput run and the power activity
-exercise it (W1); a spare mix drawn from release 1.3's use (W2); the core
-clock without leaf buffers, its gate master per region and its matched ungated
-cells (B2, B4), trunks grouped by data flow (B5, whose skew aim stays open),
-SRAM clocks from above the spine buffers with hold into the SRAMs at 27.4 and
-28.8 ps (B1); the ECO stage on a tree without leaves (B3); a check that the
-hand-off LEF keeps release 1.3's pins and outline; a power split of the clock
-network.
+Closed in release 3.0: the SRAM clock gates with a check that counts every
+macro's clock edges against its accesses (C2, C6); use case and idle power
+over their own windows (C1, C2); the recovery stage with its guard band of 5%
+(C3, C5); the SRAM lead's floor and no ceiling (C4, X3); the integration
+notes' tables from the release runs of the views (X1); the probe survivors'
+tests and arguments (X2); the worst path against the worst pair (X4).
 
-The records are in runs/ (runs/r44_r49_clock_attempts.rst,
-runs/r50_r53_release.rst and runs/r54_r57_eco_revision_b.rst for this
+The records are in runs/ (runs/r58_power_baseline.rst,
+runs/r59_r67_revision_c.rst, runs/r68_r69_release.rst,
+runs/r70_r73_eco_revision_c.rst and runs/r74_r75_release.rst for this
 release), the release notes in doc/release_notes.rst, the notes for chip
 integration in doc/integration.rst, the review findings with the runs that
-cover them in doc/design_review.rst (B1 to B5 and W1, W2 for this release),
+cover them in doc/design_review.rst (C1 to C6 and X1 to X4 for this release),
 and the tools with their versions in tools/README.rst. The sign-off output's
-verdicts and items are in runs/r52_signoff_excerpt.txt and
-runs/r53_signoff_excerpt.txt, and those of the `--release` runs in
-runs/r52_release_excerpt.txt and runs/r53_release_excerpt.txt.
+verdicts and items are in runs/r74_signoff_excerpt.txt and
+runs/r75_signoff_excerpt.txt, and those of the `--release` runs in
+runs/r74_release_excerpt.txt and runs/r75_release_excerpt.txt.
 
-![Spare groups (red) of the release 2.0 layout of dms, run r52, among the macros (grey) and the placed cells (green)](doc/spares.png)
+![Spare groups (red) of the release 3.0 layout of dms, runs r68 and r74, among the macros (grey) and the placed cells (green)](doc/spares.png)
 
 ## Open items
 
@@ -146,21 +158,22 @@ runs/r52_release_excerpt.txt and runs/r53_release_excerpt.txt.
   and the 5% derates leave about 19 ps for units on different trunks. A trunk
   with repeaters down the channels and delay steps made of wire were not
   tried.
-* **SRAM leads**: the spine buffers are matched on the global routes after
-  the SRAM clocks are set, which raised the registers and left the raw pairs'
-  SRAMs up to 103 ps ahead at SS, twice the 50 ps aimed at. Setup into the
-  SRAMs is met.
-* **Mutants of the rule and probe survivors**: the sign-off draw placed no
-  mutant in the saturation rule's own logic; a probe with the draws of seeds
-  2 to 5 placed one there each and caught all four, but left 13 survivors
-  elsewhere (line port write queues, reset synchronizers, settings bank
-  gate, fused lines' clock gate enable, motion east site select, input last
-  column), for which no test has been written (doc/verification.rst).
-* **Hold margins**: the smallest hold at FF is +12.9 ps in `dms` (the removal
-  of `rst_n` at the core reset synchronizer in shift mode; +14.4 ps register
-  to register) and +14.7 ps in `dms_1200`, against the 10 ps kept for the
-  chip.
-* **Spare count above the plan**: 63 and 76 groups instead of about 55.
+* **Workload power aim** (`signoff/pending`): the standard cells on the
+  workload are 3.8% (`dms`) and 1.9% (`dms_1200`) lower than release 2.0's,
+  short of the plan's 5% after three attempts.
+* **Recovery in `dms`**: the recovery stage's Vt pass was taken back as a
+  whole in `dms`, because 16 pins failed its check that no change explained;
+  only its lower drives stand there.
+* **Probe survivors**: the mutant probe of seeds 2 to 5 leaves 13 survivors
+  on revision C as on revision B. No input that the interface allows makes
+  one visible at the ports. `make check-gates` and `make check-test-mode` see
+  two, the transfer assertions a third, two are equivalent to the design, and
+  eight are argued in doc/verification.rst and stay listed, none proved.
+* **Hold margins**: the smallest hold at FF is +14.8 ps in `dms` (both modes)
+  and +14.9 ps in `dms_1200` (shift; +15.1 ps functional), against the 10 ps
+  kept for the chip.
+* **Spare count above the plan**: 71 groups in each grade instead of about
+  55.
 * **Ring clock**: the ring's reset synchronizer is clocked with the rest of
   the ring, and its removal in shift mode at FF is the block's smallest
   removal slack.
@@ -170,9 +183,14 @@ runs/r52_release_excerpt.txt and runs/r53_release_excerpt.txt.
   judged on the flow's.
 * **DRC windows**: the deck checks 107 of the die's 532 windows per draw;
   windows that no draw reached are unchecked.
-* **Surviving mutants**: five survivors of the sign-off mutant check are each
-  argued invisible at the ports and to the transfer assertions, none proved
+* **Surviving mutants**: six survivors of the sign-off mutant check are each
+  argued invisible at the ports and to the transfer assertions, none proved;
+  `make check-gates` fails on the new one, a raw port's chip enable held high
   (doc/verification.rst).
+* **ECO stage on `dms_1200`**: the metal-only stage is proven again on
+  revision C's `dms` base only.
+* **IR drop of `dms_1200`**: the static VSS drop rose to 2.61% at the east
+  edge, within the 3% but above release 2.0's 1.83%.
 * **Transfer assertions outside the sign-off bench**: the sign-off command
   refuses a bench that reaches inside the design, so the assertions on the
   settings transfer run in `make bench` (and `make ci`) only. The testbench
@@ -232,5 +250,7 @@ testbench run with the transfer assertions bound in (`make bench`), the
 layout flow through detailed placement (without the clone stage) followed by
 the placed-design and floorplan checks, equivalence of the placed netlist with
 the RTL, `signoff run --early` on the placed DEF, the Vt mix and the spare
-report. On a clean clone of commit 98d19b4, with an empty HOME and the machine
-otherwise idle, it passed in 741 s (739 s on 6028ca9 beside the ECO runs).
+report. On a clean clone of commit 401b119, with an empty HOME, it passed in
+1,408 s while the release runs of both grades shared the machine (load
+average about 20 on 15 cores); on 98d19b4 with the machine otherwise idle it
+passed in 741 s.
