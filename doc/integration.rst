@@ -18,76 +18,74 @@ keeps the same outline and pins. ``make handoff`` writes the views of
 ``dms_1200`` to ``build/dms_1200/handoff/``. Every table whose figures depend
 on the layout gives them for both grades.
 
-Release 2.0
+Release 3.0
 -----------
 
-Release 2.0 (revision B, commit 1e3f13c) is a new mask set of both grades.
-Its function at the ports equals release 1.3's, with the saturation rule over
-the resampler's rows now in the RTL, and its ports, pins, pin layers, pin
-order, outline and supplies are release 1.3's: ``make check-lef-pins`` holds
-the hand-off LEF of each grade to the pin list of release 1.3
-(``flow/pins_release_1_3.tsv``). The chip that took release 1.3 takes 2.0 in
-its place with every mask new and renewed views: GDS, netlist, SPEF, timing
-models, constraints and the Python model. The views come from runs r52
-(``dms``) and r53 (``dms_1200``), the release builds of commit 1e3f13c from a
-clean checkout, which ended SIGNOFF PASS and passed ``signoff run
---release``.
+Release 3.0 (revision C, commit 9221f40) is a new mask set of both grades,
+and it drops into the chip in place of revision B. Its ports, pins, pin
+layers, pin order, outline, supplies, latency (31 cycles) and function at the
+ports are those of release 2.0. ``make check-lef-pins`` holds the hand-off LEF
+of each grade to the pin list of release 1.3 (``flow/pins_release_1_3.tsv``),
+and it passed in both release runs. Every mask is new, and so is every view:
+GDS, netlist, SPEF, timing models, constraints and the Python model. The
+views come from runs r74 (``dms``) and r75 (``dms_1200``).
 
-The core clock has one stage fewer (physical design notes, Clock structure),
-so the insertion delay that the timing models carry fell by about 25 ps at SS
-and the SRAM clocks now lead their launch registers by more. The top must
-deliver ``clk`` to the block's pin that much later than for release 1.3 to
-keep the same alignment with the front end and the tone mapper. The figures
-that changed for the chip, from the sign-off runs and the own checks:
+Three changes reach the chip. Each SRAM macro's clock passes through a clock
+gate of its own, enabled by the registered chip enable, so a macro sees a
+clock edge only in the cycles of its own accesses. A recovery stage after
+routing downsizes cells and puts SLVT cells back to LVT, but only on paths
+that keep more than a guard band of 5% of the period at SS. The clock tree's
+gate-level cells are ICGx3 and ICGx4 instead of ICGx5. The registers' mean
+insertion delay at SS fell by 10.9 ps in ``dms`` and rose by 4.9 ps in
+``dms_1200``, so the top must deliver ``clk`` to the block's pin that much
+later or earlier than for release 2.0 to keep the same alignment with the
+front end and the tone mapper. The figures that changed for the chip, from
+the sign-off runs, the own checks and the power runs:
 
 ==========================================  ==============  ==============  ===============
-figure                                      ``dms``, r52    ``dms_1200``,   release 1.3,
-                                                            r53             r40 / r41
+figure                                      ``dms``, r74    ``dms_1200``,   release 2.0,
+                                                            r75             r52 / r53
 ==========================================  ==============  ==============  ===============
-setup, func, SS                             +80.8 ps        +59.9 ps        +62.9 / +14.1
-hold at FF, func and shift                  +12.9 ps        +14.7 ps        +12.5 / +11.4
-hold into the SRAMs at FF                   +27.4 ps        +28.8 ps        +16.1 / +22.5
-``clk`` register mean insertion, SS (no     252.3 ps        251.1 ps        276.3 / 289.5
+setup, func, SS                             +54.6 ps        +58.9 ps        +80.8 / +59.9
+hold at FF, func and shift                  +14.8 ps        +14.9 ps        +12.9 / +14.7
+hold into the SRAMs at FF                   +27.3 ps        +30.2 ps        +27.4 / +28.8
+``clk`` register mean insertion, SS (no     241.4 ps        256.0 ps        252.3 / 251.1
 OCV)
-``clk`` port register mean, SS (sign-off)   247.2 ps        245.5 ps        273.3 / 283.9
-static IR drop VDD / VSS (estimate)         2.09 / 2.06%    1.86 / 1.83%    1.72 / 1.92%,
-                                                                            2.14 / 1.99%
-power on the workload (estimate)            77.3 mW         82.4 mW         79.7 / 85.5
-clock network of the standard cells         12.4 mW         13.3 mW         14.6 / 15.9
+``clk`` port register mean, SS (sign-off)   236.4 ps        249.9 ps        247.2 / 245.5
+static IR drop VDD / VSS (estimate)         1.67 / 1.80%    1.70 / 2.61%    2.09 / 2.06%,
+                                                                            1.86 / 1.83%
+power on the workload (estimate)            75.6 mW         81.0 mW         77.3 / 82.4
+clock network of the standard cells         12.1 mW         13.1 mW         12.4 / 13.3
 (estimate)
+power in the use case (estimate)            72.4 mW         74.7 mW         76.7 / 80.6 (r58)
+power in idle (estimate)                    29.0 mW         30.9 mW         59.5 / 63.4 (r58)
 ==========================================  ==============  ==============  ===============
 
-Release 1.3's power figures are those of its own sign-off, on a workload whose
-saturation level lay above every sample (2,047). Its clock network figures
-were read from a power run of its layouts on revision B's workload (level
-1,800). The block takes at most 2.09% of the 3% (VDD, ``dms``), which leaves
-the chip grid 0.91% on that rail. Hold at FF keeps the 10 ps that flat timing
-of the chip may take in both grades.
+Release 2.0's use case and idle figures come from run r58 on the layouts of
+r52 and r53 (Use case and idle). The block now takes up to 2.61% of the 3% on
+VSS in ``dms_1200``, which leaves the chip grid 0.39% on that rail (Power and
+IR drop). Hold at FF keeps the 10 ps that flat timing of the chip may take in
+both grades.
 
-Revision B's clock arrival, SRAM lead and sign-off clock figures stand in the
-Clock section below. The other figures of this page, the port budgets, the
-reference pins and the hand-off checks, were read on release 1.2's base
-layers (runs r29 to r32), and the release builds r52 and r53 passed the same
-hand-off checks, which compare each model with its routed block, but those
-tables were not read again.
-
-Every figure below names the run that made it. Release 1.2 hands off the
-layouts of runs r31 (``dms``) and r32 (``dms_1200``), the release builds of
-commit 9040b92 from a clean checkout. Their final DEFs are byte for byte
-those of the first builds r29 and r30 in the project folder, from whose
-outputs the figures below were read. Both layouts hold spare cells for
-metal-only changes (Spare cells and metal-only changes), so none of release
-1.1's layout figures (runs r27 and r28) carries over. Runs r31 and r32 ended
-SIGNOFF PASS with 28 checks passed, and ``signoff run --release`` on the same
-layouts passed the record check as well. Figures that rest on the kit's
-typical-only SRAM views are marked as estimates.
+Runs r74 and r75 are the release builds of commit 9221f40, each from a clean
+checkout with ``make signoff SIGNOFF_FLAGS=--record`` (``GRADE=dms_1200`` for
+r75). They rebuild the layouts of runs r68 and r69, which commit 2f94031 made
+from the same layout inputs, byte for byte, and the SHA-256 of each final DEF
+equals the one in ``runs/base_checksums.tsv``. Both ended SIGNOFF PASS with 28
+checks passed, and every own check and ``make handoff`` passed on the same
+layouts. ``signoff run --release`` on them ended SIGNOFF PASS with 29 checks
+passed, the record check among them. Every figure below names the run that
+made it. Those of r74 and r75 were read from the runs' own outputs, which are
+the sign-off report, the own checks' reports, the hand-off views with their
+checks, and the power runs. Figures that rest on the kit's typical-only SRAM
+views are marked as estimates.
 
 The layout flow clones only registers that have a reset. A copy of a register
 without a reset can power up apart from its original and stay apart until the
 unit's clock gate first opens. In run r22, an earlier layout of ``dms`` built
 from commit 672d95a, ``u_raw_lines.s8_word1`` took a clone of
 ``s7_forwarded[1]``, which has no reset, and the random simulation of the final
-netlist against the RTL found 15 differences in it. Runs r29 and r30 pass
+netlist against the RTL found 15 differences in it. Runs r74 and r75 pass
 that comparison.
 
 Hand-off views
@@ -140,37 +138,38 @@ the mean at both corners. A reference pin follows the register's arrival at
 every corner, whereas a number would hold at one corner only. Read back on the
 routed block at SS and FF, the hand-off constraints must give the same slack
 as the project's own at every port, every crossing and the whole block
-(Checks of the views). In runs r29 and r30 they differ by 0.00 ps on all 548
+(Checks of the views). In runs r74 and r75 they differ by 0.00 ps on all 548
 slacks of the functional mode and 552 of the shift mode.
 
 Timers differ in which arrival of the reference register they take for an
 output delay. In a trial build before release 1.1, not a recorded run,
 OpenSTA gave output figures 10 to 30 ps higher at SS than the timer that wrote
 the file, while inputs and crossings agreed within 0.2 ps. The checks of runs
-r29 and r30 do not repeat that comparison. Sign-off reads the project's
+r74 and r75 do not repeat that comparison. Sign-off reads the project's
 constraints one corner at a time and counts from the register nearest that
 corner's mean, so its figures differ from those of the session that writes
 the hand-off constraints. The table gives both at the whole block and at the
 output that sign-off finds worst.
 
-==================  ===============  ==================  ========  ===========
-slack (ps)          where            grade (run)         sign-off  hand-off
-                                                                   constraints
-==================  ===============  ==================  ========  ===========
-setup at SS         whole block      ``dms`` (r29)       +84.3     +74.5
-setup at SS         whole block      ``dms_1200`` (r30)  +53.5     +37.6
-hold at FF          whole block      ``dms`` (r29)       +13.2     +13.5
-hold at FF          whole block      ``dms_1200`` (r30)  +15.0     +15.1
-output setup at SS  ``out_valid``    ``dms`` (r29)       +213.2    +178.9
-output setup at SS  ``out_valid``    ``dms_1200`` (r30)  +211.6    +171.2
-output hold at FF   ``out_r[14]``    ``dms`` (r29)       +47.2     +23.2
-output hold at FF   ``scan_out[1]``  ``dms_1200`` (r30)  +48.3     +37.6
-==================  ===============  ==================  ========  ===========
+==================  ==================  ==================  ========  ===========
+slack (ps)          where               grade (run)         sign-off  hand-off
+                                                                      constraints
+==================  ==================  ==================  ========  ===========
+setup at SS         whole block         ``dms`` (r74)       +54.6     +36.7
+setup at SS         whole block         ``dms_1200`` (r75)  +58.9     +43.2
+hold at FF          whole block         ``dms`` (r74)       +14.8     +15.2
+hold at FF          whole block         ``dms_1200`` (r75)  +15.1     +15.2
+output setup at SS  ``out_valid``       ``dms`` (r74)       +242.5    +202.9
+output setup at SS  ``out_eol``         ``dms_1200`` (r75)  +157.3    +142.7
+output hold at FF   ``out_r[11]``       ``dms`` (r74)       +36.5     +17.1
+output hold at FF   ``scan_out[15]``    ``dms_1200`` (r75)  +47.9     +33.4
+==================  ==================  ==================  ========  ===========
 
-In these figures the hand-off constraints give the lower setup slack and the
-lower output hold slack, by up to 40.4 ps at the outputs, and the whole
-block's hold within 0.3 ps of sign-off. At the outputs they are therefore the
-more pessimistic of the two.
+In these figures the hand-off constraints give the lower setup slack, by up
+to 17.9 ps at the whole block and 39.6 ps at the outputs, and the lower output
+hold slack, by up to 19.4 ps, while the whole block's hold lies within 0.5 ps
+of sign-off. At the outputs they are therefore the more pessimistic of the
+two.
 
 Outline
 -------
@@ -184,10 +183,10 @@ edge toward the tone mapper.
 =================  ======================  ========
 item               value                   runs
 =================  ======================  ========
-die                270.108 x 180.090 um    r29, r30
-area               48,643.7 um2            r29, r30
-origin             (0, 0), lower left      r29, r30
-core inset         1.08 um on every side   r29, r30
+die                270.108 x 180.090 um    r74, r75
+area               48,643.7 um2            r74, r75
+origin             (0, 0), lower left      r74, r75
+core inset         1.08 um on every side   r74, r75
 =================  ======================  ========
 
 Pins
@@ -196,7 +195,7 @@ Pins
 Every signal pin is a shape 0.084 um deep and 0.024 um wide on the die edge,
 0.96 um from its neighbours within a group. The LEF gives the exact
 positions, and the table below gives their spans, which are the same in runs
-r29 and r30.
+r74 and r75.
 
 =====================================  =====  =====  ==============================
 pins                                   edge   layer  span (um)
@@ -242,8 +241,8 @@ stacks down to the M1 rails in every channel and strip.
 =====  =====  ======  =====================================  =================  ========
 net    layer  straps  widths                                 extent (y, um)     runs
 =====  =====  ======  =====================================  =================  ========
-VDD    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.071 to 179.050   r29, r30
-VSS    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.040 to 179.019   r29, r30
+VDD    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.071 to 179.050   r74, r75
+VSS    M9     28      22 of 1.6 um, 5 of 0.72, 1 of 0.736    1.040 to 179.019   r74, r75
 =====  =====  ======  =====================================  =================  ========
 
 Power and IR drop
@@ -251,20 +250,20 @@ Power and IR drop
 
 The power is that of the final netlist with its parasitics on the testbench's
 ``workload`` run (sustained full-width lines) at the grade's core period, at
-the typical corner (0.7 V), as the sign-off command measures it. The run
-lasts 82.6 us at 888.9 ps and 77.4 us at 833.3 ps. The SRAM power comes from
-the kit's typical-only macro view plus the power per macro that the
-specification adds for IR drop, 2.5 mW at 1.125 GHz and 2.67 mW at 1.2 GHz,
-so the total, the rail current and the drop are estimates.
+the typical corner (0.7 V), as the sign-off command measures it. The run lasts
+82.6 us at 888.9 ps (r74) and 77.4 us at 833.3 ps (r75). The SRAM power comes
+from the kit's typical-only macro view plus the power per macro that the
+specification adds for IR drop, 2.5 mW at 1.125 GHz and 2.67 mW at 1.2 GHz, so
+the total, the rail current and the drop are estimates.
 
 ===========================================  =============  ==============
-figure                                       ``dms`` (r29)  ``dms_1200``
-                                                            (r30)
+figure                                       ``dms`` (r74)  ``dms_1200``
+                                                            (r75)
 ===========================================  =============  ==============
-total power (estimate)                       79.56 mW       85.35 mW
-of which SRAM macros (estimate)              56.74 mW       60.48 mW
-of which standard cells                      22.82 mW       24.87 mW
-current on VDD, and back on VSS (estimate)   114 mA         122 mA
+total power (estimate)                       75.64 mW       80.99 mW
+of which SRAM macros (estimate)              55.83 mW       59.50 mW
+of which standard cells                      19.82 mW       21.49 mW
+current on VDD, and back on VSS (estimate)   108 mA         116 mA
 ===========================================  =============  ==============
 
 The rail current is the total power over the 0.7 V supply. Both copies of the
@@ -281,31 +280,91 @@ the block's M9 pins, with both blocks drawing their current.
 rail   grade (run)         block drop       worst point   share of  left for the
                            (estimate)       x, y (um)     the 3%    chip grid
 =====  ==================  ===============  ============  ========  ============
-VDD    ``dms`` (r29)       1.70% (11.9 mV)  102.5, 174.7  57%       1.30%
+VDD    ``dms`` (r74)       1.67% (11.7 mV)  91.2, 175.2   56%       1.33%
+                                                                    (9.3 mV)
+VDD    ``dms_1200`` (r75)  1.70% (11.9 mV)  91.3, 174.2   57%       1.30%
                                                                     (9.1 mV)
-VDD    ``dms_1200`` (r30)  2.09% (14.7 mV)  101.8, 174.7  70%       0.91%
-                                                                    (6.3 mV)
-VSS    ``dms`` (r29)       1.92% (13.4 mV)  268.8, 15.1   64%       1.08%
-                                                                    (7.6 mV)
-VSS    ``dms_1200`` (r30)  1.99% (13.9 mV)  268.4, 57.2   66%       1.01%
-                                                                    (7.1 mV)
+VSS    ``dms`` (r74)       1.80% (12.6 mV)  268.2, 160.4  60%       1.20%
+                                                                    (8.4 mV)
+VSS    ``dms_1200`` (r75)  2.61% (18.3 mV)  268.8, 99.4   87%       0.39%
+                                                                    (2.7 mV)
 =====  ==================  ===============  ============  ========  ============
 
-The block takes at most 1.92% of the 3% on either rail in ``dms`` (VSS) and
-2.09% in ``dms_1200`` (VDD). A chip that may take either grade must hold its
-own drop to 0.91% (6.3 mV) on VDD and 1.01% (7.1 mV) on VSS, with both blocks
+The block takes at most 1.80% of the 3% on either rail in ``dms`` (VSS) and
+2.61% in ``dms_1200`` (VSS). A chip that may take either grade must hold its
+own drop to 1.30% (9.1 mV) on VDD and 0.39% (2.7 mV) on VSS, with both blocks
 drawing their current, and no chip grid has yet been shown to do so. The
-split is therefore an open item of the chip integration. In release 1.0 the
-block took at most 1.97% (VSS, run r9), and the notes gave the block 2.0% and
-the chip grid 1.0%. ``dms`` keeps within that split on both rails, while
-``dms_1200`` exceeds the block's 2.0% on VDD by 0.09%.
+split is therefore an open item of the chip integration. In release 2.0 the
+block took at most 2.09% (VDD, run r52) and 1.86% in ``dms_1200`` (VDD, run
+r53), so the VSS drop of ``dms_1200`` is the one that grew, by 0.78% against
+r53.
 
-The worst VDD drop lies in the north band at x 102 um in both grades, at a
-logic cell (``_34117_``, AO32x1, in ``dms`` and ``_29978_``, AO221x1, in
-``dms_1200``). The worst VSS drop lies on the east edge in both grades, at an
-inverter (``_22259_``, INVx2) near the south end of the edge in ``dms`` and
-at an XOR2x1 (``_35749_``) below the east pins in ``dms_1200``. The chip grid
-should therefore feed the straps at the east end of the block well.
+The worst VDD drop lies in the north band at x 91 um in both grades, beside
+the spine buffer ``clock_spine_2_3_1`` (BUFx16f), at an SLVT inverter
+(``_29874_``, INVx2) in ``dms`` and at an OA332x1 (``_30656_``) in
+``dms_1200``. The worst VSS drop lies on the east edge in both grades, at the
+scan flop ``u_window.s24_sites[11][11]`` (SDFHx1) at y 160.4 um, north of the
+east pins, in ``dms`` and at an INVx1 (``_22221_``) at y 99.4 um, among the
+east pins, in ``dms_1200``. The chip grid should therefore feed the straps at
+the east end of the block well.
+
+Use case and idle
+~~~~~~~~~~~~~~~~~
+
+The workload leaves only 3% of its cycles idle. For the chip's budget, ``make
+power-cases`` gives the power of the use case, 4K video at 120 frames per
+second with its blanking, and of an idle block with both clocks running, each
+over a window of its own. The final netlist runs each case in the simulator,
+and the window's activity goes into a power run on the sign-off's database and
+typical parasitics, with a second run at SS for the leakage. The use case
+window holds three frames of 24 lines of 3,840 sites on the line period of the
+4K120 raster, with one blanking line behind each frame, and lasts 312,500
+cycles in ``dms`` (11.53% blank) and 333,333 in ``dms_1200`` (17.06%). The
+idle window holds 4,096 cycles without a cluster or a ring operation. Release
+2.0's figures come from run r58 on the layouts of r52 and r53 over the same
+windows (mW):
+
+===============================================  ========  ========  ========  ========
+``dms``                                          use case  use case  idle      idle
+                                                 r74       r58       r74       r58
+===============================================  ========  ========  ========  ========
+total, with the specification's macro power      72.445    76.736    28.964    59.475
+(estimate)
+macro power of the specification, 10 x 2.5 mW    25.000    25.000    25.000    25.000
+total that the views give (estimate)             47.445    51.736    3.964     34.475
+SRAM macros, their view (estimate)               28.193    31.681    1.289     31.551
+standard cells                                   19.252    20.056    2.675     2.924
+leakage of the standard cells, TT 25 C           0.053     0.066     0.072     0.093
+leakage of the SRAM macros, TT 25 C (estimate)   1.289     1.289     1.289     1.289
+leakage of the standard cells, SS 100 C          0.399     0.471     0.399     0.471
+===============================================  ========  ========  ========  ========
+
+===============================================  ========  ========  ========  ========
+``dms_1200``                                     use case  use case  idle      idle
+                                                 r75       r58       r75       r58
+===============================================  ========  ========  ========  ========
+total, with the specification's macro power      74.716    80.612    30.911    63.414
+(estimate)
+macro power of the specification, 10 x 2.67 mW   26.700    26.700    26.700    26.700
+total that the views give (estimate)             48.016    53.912    4.211     36.714
+SRAM macros, their view (estimate)               28.194    33.700    1.289     33.570
+standard cells                                   19.822    20.212    2.922     3.144
+leakage of the standard cells, TT 25 C           0.052     0.068     0.069     0.092
+leakage of the SRAM macros, TT 25 C (estimate)   1.289     1.289     1.289     1.289
+leakage of the standard cells, SS 100 C          0.394     0.477     0.394     0.477
+===============================================  ========  ========  ========  ========
+
+The macros' figures, and with them every total, rest on the kit's typical-only
+SRAM view and are estimates. The specification's constant stays in the total
+whatever the macros do, as in the sign-off power. The SRAM view has no slow
+corner, so the leakage at SS covers the standard cells alone. Release 2.0's
+macro clocks ran free, and the view charged every macro on both clock edges in
+idle as in the use case. In release 3.0 ``make power-gating`` passed in r74
+and r75, counting every macro's clock edges against its accesses in both
+windows. Each macro saw as many clock edges in the use case as it had enabled
+cycles (276,480), and in idle no macro sees a clock edge, so the macros' view
+gives their leakage alone. A copy of the netlist with one macro's gate tied
+open failed that check, as it must, in both runs.
 
 Clocks
 ------
@@ -322,118 +381,114 @@ past the acceptance (specification, Worst-case transfer time).
 Each clock drives a separate tree from its north pin. In release 1.0 both
 trees were built by the tree builder. Since release 1.1 ``clk`` is built in
 both grades as a designed structure, since release 2.0 of root, trunk, spine
-buffers and gate-level cells that drive the registers directly (release 1.1
-to 1.3 had a leaf buffer behind each gate-level cell). ``ring_clk`` has a
-small structure of its own. The tree builder grows
-its trees below the root, below each of the ring's three clock gates and below
-one BUFx4 that drives the ring's eight ungated registers, and delay buffers
-bring these four gate-level cells to the latest of them within 14.2 ps in run
-r29 and 9.5 ps in run r30, as in ``clk`` (physical design notes, Clock
-structure). The models carry the tree as its insertion delay, so the top must
-time them with propagated clocks, and its tree must deliver ``clk`` to the
-block's pin early enough that the block's registers see it together with the
-front end's and the tone mapper's.
+buffers and gate-level cells that drive the registers directly, and in
+release 3.0 the gate-level cells are ICGx3 and ICGx4 and each SRAM clock has
+a gate of its own. ``ring_clk`` has a small structure of its own. The tree
+builder grows its trees below the root, below each of the ring's three clock
+gates and below one BUFx4 that drives the ring's eight ungated registers, and
+delay buffers bring these four gate-level cells to the latest of them, within
+4.3 ps in run r74 and 17.1 ps in run r75 on the tree stage's estimate
+(physical design notes, Clock structure). The models carry the tree as its
+insertion delay, so the top must time them with propagated clocks, and its
+tree must deliver ``clk`` to the block's pin early enough that the block's
+registers see it together with the front end's and the tone mapper's.
 
 The table gives the clock arrival at the block's register and macro clock
 pins, counted from the edge at the clock pin with a BUFx2 driving it, without
 OCV derates (as the models give it). Clock gates are inner nodes of the tree
-and are left out.
+and are left out, the SRAM clock gates among them.
 
 ========  ======  ==================  ============  ==========  ========  ============
 clock     corner  grade (run)         insertion     registers,  register  SRAM macros
                                       min, max      mean        spread
 ========  ======  ==================  ============  ==========  ========  ============
+clk       SS      ``dms`` (r74)       133.5, 271.7  241.4       58.7      140.4, 171.1
+clk       SS      ``dms_1200`` (r75)  133.9, 276.2  256.0       46.2      140.8, 174.2
+clk       FF      ``dms`` (r74)       76.6, 191.9   159.1       55.6      79.9, 108.2
+clk       FF      ``dms_1200`` (r75)  77.0, 191.3   167.7       48.0      80.3, 111.1
+ring_clk  SS      ``dms`` (r74)       186.2, 202.7  199.4       7.2       none
+ring_clk  SS      ``dms_1200`` (r75)  220.3, 250.7  242.7       16.8      none
+ring_clk  FF      ``dms`` (r74)       106.6, 119.4  115.0       8.5       none
+ring_clk  FF      ``dms_1200`` (r75)  124.9, 144.4  138.0       13.5      none
 clk       SS      ``dms`` (r52)       144.3, 275.0  252.3       53.8      144.3, 197.0
 clk       SS      ``dms_1200`` (r53)  143.2, 273.4  251.1       44.3      143.2, 194.2
-clk       FF      ``dms`` (r52)       82.4, 188.5   168.4       46.8      82.4, 118.0
-clk       FF      ``dms_1200`` (r53)  82.0, 182.7   165.4       38.2      82.0, 116.8
-ring_clk  SS      ``dms`` (r52)       176.2, 198.1  185.6       21.9      none
-ring_clk  SS      ``dms_1200`` (r53)  222.1, 234.8  228.2       12.7      none
-ring_clk  FF      ``dms`` (r52)       100.4, 117.1  108.5       16.7      none
-ring_clk  FF      ``dms_1200`` (r53)  127.2, 135.7  131.7       8.5       none
-clk       SS      ``dms`` (r29)       204.1, 295.2  276.3       39.2      204.1, 221.3
-clk       SS      ``dms_1200`` (r30)  214.6, 310.7  289.5       35.8      214.6, 246.1
-clk       FF      ``dms`` (r29)       122.7, 186.3  169.7       30.1      122.7, 135.0
-clk       FF      ``dms_1200`` (r30)  129.8, 190.9  176.7       28.0      129.8, 149.1
 ========  ======  ==================  ============  ==========  ========  ============
 
-Runs r29 and r30 are the base layers of releases 1.2 and 1.3, read again with
-the same script as r52 and r53. Figures are in ps. The insertion range runs from the earliest arrival at any
+Runs r52 and r53 are release 2.0's layouts, read with the same script.
+Figures are in ps. The insertion range runs from the earliest arrival at any
 sink to the latest, and the register spread is the latest register arrival
-less the earliest. The arrivals at the SRAM clock pins load the tree with the
-pin capacitance of the typical-only SRAM view, so they are estimates, and so
-is the earliest ``clk`` insertion, which is at an SRAM.
+less the earliest. The SRAM column gives the late arrival at the macros'
+clock pins. The arrivals at the SRAM clock pins load the tree with the pin
+capacitance of the typical-only SRAM view, so they are estimates, and so is
+the earliest ``clk`` insertion, which is the early arrival at
+``u_raw_lines.u_pair2_odd.u_macro`` in both grades, about 7 ps ahead of its
+late one.
 
 The eight ungated ``ring_clk`` registers are the two stages of the ring reset
 synchronizer, the ring's request synchronizer, ``u_ring.acknowledge``,
 ``holding_loaded``, ``new_data`` and ``pending_full``. On the matched BUFx4
 they see the clock together with the gated ring registers, and the
-``ring_clk`` register spread is 28.9 ps at SS in r29 and 12.7 ps in r30
-(14.7 ps in release 1.0). In runs r22 and r23 these registers hung straight
-on the root and saw the clock about 160 ps ahead of the others, which gave a
-spread of 171.7 ps and 176.9 ps. The ring's registers now lie among the spare
-groups reserved for ``u_motion`` in the motion channel, further from the
-``ring_clk`` pin than in release 1.1, so the ring's insertion at SS in
-``dms`` rose from a register mean of 219.2 ps (run r27) to 277.1 ps (r29).
-In release 2.0 the ``ring_clk`` register spread is 21.9 ps (r52) and 12.7 ps
-(r53) at SS, and the ring's mean insertion in ``dms`` fell to 185.6 ps.
+``ring_clk`` register spread at SS is 7.2 ps in r74 and 16.8 ps in r75
+(21.9 ps and 12.7 ps in release 2.0, runs r52 and r53). In runs r22 and r23
+these registers hung straight on the root and saw the clock about 160 ps
+ahead of the others, which gave a spread of 171.7 ps and 176.9 ps.
 
-The SRAM clocks are taken ahead of the registers that launch into them on
-purpose, by about 50 ps at SS as the tree stage aims (physical design notes,
-Clock structure). Since release 2.0 each SRAM is fed from its trunk or the
-root through delay cells of its own, and the spine buffers are matched on the
-global routes after that, which raised the registers' clocks and left the raw
-pairs' SRAMs up to 103 ps ahead at SS. The project's clock report gives the
-lead over the earliest launch register of each macro, and its macro hold check
-the hold slack at the SRAM inputs.
+Each SRAM clock passes through the macro's own clock gate (ICGx5), which
+stands in the band above the macro's clock pin and is fed through one BUFx2
+from the root net, in all ten macros of both grades (runs r74 and r75). The
+gate opens on the registered chip enable, so the macro's clock pin sees an
+edge only in the cycles of its accesses, and a top that probes the macro
+clocks must expect the gaps. The SRAM clocks lead the registers that launch
+into them. The lead has a floor, hold into every macro input at FF of at
+least 10 ps, and no ceiling, because a longer lead costs only setup into the
+macro, which keeps over 500 ps (physical design notes, Clock structure). The
+project's clock report gives the lead over the earliest launch register of
+each macro, and its macro hold check the hold slack at the SRAM inputs.
 
 ==================  ======  ===================  ===============
 grade (run)         corner  lead, smallest and   worst hold at
                             largest of the ten   the SRAM inputs
                             macros (ps)          (ps)
 ==================  ======  ===================  ===============
+``dms`` (r74)       SS      57.5 to 96.7
+``dms`` (r74)       FF      40.6 to 82.0         +27.3
+``dms_1200`` (r75)  SS      69.5 to 98.8
+``dms_1200`` (r75)  FF      43.9 to 69.3         +30.2
 ``dms`` (r52)       SS      31.7 to 92.2
 ``dms`` (r52)       FF      30.6 to 62.3         +27.4
 ``dms_1200`` (r53)  SS      46.5 to 102.9
 ``dms_1200`` (r53)  FF      36.4 to 72.0         +28.8
-``dms`` (r29)       SS      53.6 to 59.5
-``dms`` (r29)       FF      29.8 to 41.0         +16.1
-``dms_1200`` (r30)  SS      37.9 to 65.6
-``dms_1200`` (r30)  FF      15.1 to 40.9         +22.5
 ==================  ======  ===================  ===============
 
-In release 2.0 the first fused pair's even macro has the smallest lead in
-both grades, and the worst hold lies at the fused pairs in ``dms`` and at the
-second fused pair's odd macro in ``dms_1200``. The sign-off command measures
-the skew of the registers on port paths against their mean arrival, from which
-the port budgets count.
+In release 3.0 ``u_fused_lines.u_pair1_even`` has the smallest lead at SS in
+both grades, and the worst hold lies at ``u_raw_lines.u_pair1_odd`` in
+``dms`` and at ``u_fused_lines.u_pair0_even`` in ``dms_1200``. The sign-off
+command measures the skew of the registers on port paths against their mean
+arrival, from which the port budgets count.
 
 ============================  ==================  =======  =======  =======
 sign-off clock figure (ps)    grade (run)         SS       TT       FF
 ============================  ==================  =======  =======  =======
+clk mean arrival, port regs   ``dms`` (r74)       236.4    186.0    157.5
+clk mean arrival, port regs   ``dms_1200`` (r75)  249.9    196.1    165.4
+clk port register skew        ``dms`` (r74)       21.0     19.5     21.0
+clk port register skew        ``dms_1200`` (r75)  18.4     17.4     16.5
+ring_clk port register skew   ``dms`` (r74)       4.7      5.1      5.1
+ring_clk port register skew   ``dms_1200`` (r75)  7.3      5.6      4.6
+clock slew, worst pin         ``dms`` (r74)                31.5
+clock slew, worst pin         ``dms_1200`` (r75)           31.5
 clk mean arrival, port regs   ``dms`` (r52)       247.2    195.8    166.7
 clk mean arrival, port regs   ``dms_1200`` (r53)  245.5    193.2    163.3
-clk port register skew        ``dms`` (r52)       18.1     16.6     16.4
-clk port register skew        ``dms_1200`` (r53)  14.1     12.8     12.5
-ring_clk port register skew   ``dms`` (r52)       9.0      7.0      5.8
-ring_clk port register skew   ``dms_1200`` (r53)  5.9      3.1      2.7
-clock slew, worst pin         ``dms`` (r52)                36.0
-clock slew, worst pin         ``dms_1200`` (r53)           34.5
-clk mean arrival, port regs   ``dms`` (r29)       273.3    207.7    170.4
-clk mean arrival, port regs   ``dms_1200`` (r30)  283.9    214.7    175.5
-clk port register skew        ``dms`` (r29)       20.8     12.6     14.7
-clk port register skew        ``dms_1200`` (r30)  18.4     12.5     13.2
 ============================  ==================  =======  =======  =======
 
 The ``clk`` port register skew stays within its limit of 5% of the period
 (44.4 ps in ``dms`` and 41.7 ps in ``dms_1200``), and the ``ring_clk`` one
 within 500 ps. The sign-off command's clock skew figure, the widest spread of
-one clock's register arrivals at one corner, is 46.7 ps in r29, at SS, and
-36.4 ps in r30, at FF (47.0 ps in release 1.0), and ``clk`` sets it in both.
-In runs r22 and r23 the early ungated ``ring_clk`` registers set it at
-169.6 ps and 177.7 ps, and the ``ring_clk`` port register skew at SS was
-159.4 ps and 164.3 ps. The matched BUFx4 brings both down to the figures
-above.
+one clock's register arrivals at one corner, is 63.4 ps in r74, at SS, and
+51.5 ps in r75, at FF, and ``clk`` sets it in both. In runs r22 and r23 the
+early ungated ``ring_clk`` registers set it at 169.6 ps and 177.7 ps, and the
+``ring_clk`` port register skew at SS was 159.4 ps and 164.3 ps. The matched
+BUFx4 brings both down to the figures above.
 
 Resets
 ------
@@ -463,8 +518,8 @@ The first frame after a core reset must start with ``in_sof`` no earlier than
 each release passes through a synchronizer. Inside the block the constraints
 bound the wire from ``rst_n`` to its synchronizer to half a core period
 (444 ps in ``dms``, 417 ps in ``dms_1200``) and from ``ring_rst_n`` to 5 ns.
-The sign-off command gives the release a recovery slack of +285 ps at SS in
-run r29 and +273 ps in run r30.
+The sign-off command gives the release a recovery slack of +304 ps at SS in
+run r74 and +282 ps in run r75.
 
 Configuration ring
 ------------------
@@ -515,35 +570,35 @@ see the clock later.
 =====================  ==================  ========  =========  ========  =========
 inputs (ps)            grade (run)         setup SS  hold SS    setup FF  hold FF
 =====================  ==================  ========  =========  ========  =========
-``in_*``               ``dms`` (r29)       73.9      180.5      28.1      118.5
-``in_*``               ``dms_1200`` (r30)  0.7       189.6      -9.3      123.8
-ring inputs            ``dms`` (r29)       59.7      171.2      31.7      101.0
-ring inputs            ``dms_1200`` (r30)  48.6      144.2      25.8      90.2
-``scan_in[14:0]``      ``dms`` (r29)       -50.5     185.0      -49.9     118.6
-``scan_in[14:0]``      ``dms_1200`` (r30)  -29.4     199.9      -40.3     125.0
-``scan_in[15]``        ``dms`` (r29)       -46.6     138.6      -39.7     90.6
-``scan_in[15]``        ``dms_1200`` (r30)  -35.5     122.2      -37.4     79.8
+``in_*``               ``dms`` (r74)       84.2      135.9      37.1      103.8
+``in_*``               ``dms_1200`` (r75)  95.3      161.5      31.0      114.1
+ring inputs            ``dms`` (r74)       56.2      119.3      29.5      76.9
+ring inputs            ``dms_1200`` (r75)  18.0      165.5      8.7       99.9
+``scan_in[14:0]``      ``dms`` (r74)       39.6      136.4      -16.6     103.2
+``scan_in[14:0]``      ``dms_1200`` (r75)  0.3       159.4      -37.3     113.5
+``scan_in[15]``        ``dms`` (r74)       -11.8     92.0       -19.8     59.6
+``scan_in[15]``        ``dms_1200`` (r75)  -23.2     116.3      -28.7     73.9
 =====================  ==================  ========  =========  ========  =========
 
 =====================  ==================  ===============  ===============
 outputs (ps)           grade (run)         clock to output  clock to output
                                            at SS            at FF
 =====================  ==================  ===============  ===============
-``out_*``              ``dms`` (r29)       321.2 to 544.8   200.6 to 306.8
-``out_*``              ``dms_1200`` (r30)  346.6 to 501.8   214.1 to 282.7
-``ring_sdo``           ``dms`` (r29)       406.5 to 480.9   231.8 to 265.3
-``ring_sdo``           ``dms_1200`` (r30)  389.6 to 453.9   229.0 to 261.0
-``scan_out[14:0]``     ``dms`` (r29)       370.6 to 478.8   213.7 to 268.7
-``scan_out[14:0]``     ``dms_1200`` (r30)  375.3 to 502.8   217.7 to 281.7
-``scan_out[15]``       ``dms`` (r29)       384.6 to 447.6   215.8 to 247.6
-``scan_out[15]``       ``dms_1200`` (r30)  340.3 to 393.0   191.5 to 218.3
+``out_*``              ``dms`` (r74)       301.2 to 483.9   187.3 to 296.2
+``out_*``              ``dms_1200`` (r75)  344.6 to 514.8   211.9 to 302.7
+``ring_sdo``           ``dms`` (r74)       440.8 to 504.3   249.2 to 284.1
+``ring_sdo``           ``dms_1200`` (r75)  413.2 to 488.5   235.8 to 269.8
+``scan_out[14:0]``     ``dms`` (r74)       325.6 to 441.8   202.2 to 268.8
+``scan_out[14:0]``     ``dms_1200`` (r75)  337.7 to 456.5   210.5 to 273.0
+``scan_out[15]``       ``dms`` (r74)       300.2 to 346.7   166.0 to 190.4
+``scan_out[15]``       ``dms_1200`` (r75)  334.5 to 386.2   183.8 to 210.5
 =====================  ==================  ===============  ===============
 
 Against the budgets, the sign-off command gives the outputs a setup slack of
-+213.2 ps at SS (``out_valid``) and a hold slack of +47.2 ps at FF
-(``out_r[14]``) in run r29, and +211.6 ps (``out_valid``) and +48.3 ps
-(``scan_out[1]``) in run r30. The inputs' hold times of up to 185 ps in
-``dms`` and 200 ps in ``dms_1200`` are met because the budgets count from the
++242.5 ps at SS (``out_valid``) and a hold slack of +36.5 ps at FF
+(``out_r[11]``) in run r74, and +157.3 ps (``out_eol``) and +47.9 ps
+(``scan_out[15]``) in run r75. The inputs' hold times of up to 136 ps in
+``dms`` and 165 ps in ``dms_1200`` are met because the budgets count from the
 mean register arrival. A top that launches the pixel inputs from registers
 clocked well before the block's registers will miss hold, so the tree of the
 front end and the tone mapper must be balanced to the block's insertion delay.
@@ -551,8 +606,8 @@ front end and the tone mapper must be balanced to the block's insertion delay.
 Note that the models' setup and hold times already carry the block's 5%
 derates, while their clock to output does not and takes the derates that the
 top sets. A top that times the models without the specification's 5% cell
-derates sees every clock to output about 5% too early (about 27 ps at SS on
-``out_*`` in run r29 and 25 ps in run r30). ``rst_n`` and ``ring_rst_n``
+derates sees every clock to output about 5% too early (about 24 ps at SS on
+``out_*`` in run r74 and 26 ps in run r75). ``rst_n`` and ``ring_rst_n``
 have a setup arc in the models for their release bound and no hold arc.
 ``scan_en`` and ``test_mode`` have no arcs, because the functional mode holds
 them low.
@@ -573,11 +628,11 @@ chain list.
 =================================  ==================  ========  =======  ========
 chains                             grade (run)         domain    length   output
 =================================  ==================  ========  =======  ========
-1, 3, 5, 7, 9, 11 and 13           ``dms`` (r29)       clk       409      inverted
-0, 2, 4, 6, 8, 10, 12 and 14       ``dms`` (r29)       clk       408      as in
-0 to 2, 4 to 10, 12 to 14          ``dms_1200`` (r30)  clk       409      inverted
-3 and 11                           ``dms_1200`` (r30)  clk       408      as in
-15                                 both (r29, r30)     ring_clk  519      inverted
+1, 3, 6, 8, 11 and 13              ``dms`` (r74)       clk       409      inverted
+0, 2, 4, 5, 7, 9, 10, 12 and 14    ``dms`` (r74)       clk       408      as in
+0 to 6 and 8 to 14                 ``dms_1200`` (r75)  clk       409      inverted
+7                                  ``dms_1200`` (r75)  clk       408      as in
+15                                 both (r74, r75)     ring_clk  519      inverted
 =================================  ==================  ========  =======  ========
 
 The models leave the shift mode out. The top times it with the block's netlist
@@ -588,11 +643,12 @@ libraries of one corner in each session, at SS and at FF. Sign-off times the
 shift mode against ``dms_shift.sdc``, which gives every port 2 ns outside the
 block on each side, so a top that keeps its scan wiring and tester paths
 inside these 2 ns needs no more from the block. The sign-off command gives the
-shift mode a setup slack of +691.5 ps at SS and a hold slack of +13.2 ps at FF
-in run r29, and +654.8 ps and +15.0 ps in run r30. The removal of the ring
-reset at its synchronizer keeps +27.1 ps at FF in r29 and +32.7 ps in r30. The
-hold margin inside the block is thin in both modes, so flat timing at the top
-with the chip's clock tree is where it is confirmed.
+shift mode a setup slack of +667.6 ps at SS and a hold slack of +14.8 ps at FF
+in run r74, and +601.2 ps and +14.9 ps in run r75, where the smallest shift
+hold runs from ``ring_rst_n`` to ``u_ring.new_data``. The removal of the ring
+reset at its synchronizer keeps +34.9 ps at FF in r74 and +28.1 ps in r75.
+The hold margin inside the block is thin in both modes, so flat timing at the
+top with the chip's clock tree is where it is confirmed.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -608,15 +664,15 @@ input tied and every output open. They have no timing arc to a port and only
 add leakage, which the power figures above include.
 
 ===================================================  =============  ==============
-figure                                               ``dms`` (r52)  ``dms_1200``
-                                                                    (r53)
+figure                                               ``dms`` (r74)  ``dms_1200``
+                                                                    (r75)
 ===================================================  =============  ==============
-groups                                               63             76
-spare cells                                          1,386          1,672
-of which spare flops                                 126            152
-placed cells, spares included                        30,860         31,446
-farthest register from a group                       21.3 um        21.3 um
-fewest groups within 40 um of a register of the      9              8
+groups                                               71             71
+spare cells                                          1,562          1,562
+of which spare flops                                 142            142
+placed cells, spares included                        30,903         31,614
+farthest register from a group                       21.3 um        21.2 um
+fewest groups within 40 um of a register of the      8              8
 reserved ranks
 ===================================================  =============  ==============
 
@@ -645,19 +701,21 @@ as handed off, while its GDS, netlist, parasitics and timing models change,
 and a change that uses spare flops lengthens one ``clk`` chain.
 
 Each grade's hand-off GDS is streamed from the final DEF of its run, whose
-SHA-256 is recorded in ``runs/base_checksums.tsv``. ``make eco`` stops when
-the base of a change has another checksum, unless the change is run as not
-proven, and the sign-off report of a run lists the checksum of the DEF that it
-signed off. The start of a change can therefore be checked against the GDS
-that the chip took. The GDS's own checksum differs between two streams of the
-same DEF, because a GDS holds the time it was written.
+SHA-256 is recorded in ``runs/base_checksums.tsv``. The release runs r74 and
+r75 rebuilt the final DEFs of runs r68 and r69 byte for byte, so one checksum
+serves each pair. ``make eco`` stops when the base of a change has another
+checksum, unless the change is run as not proven, and the sign-off report of
+a run lists the checksum of the DEF that it signed off. The start of a change
+can therefore be checked against the GDS that the chip took. The GDS's own
+checksum differs between two streams of the same DEF, because a GDS holds the
+time it was written.
 
-==================  ================================================================
-grade (run)         SHA-256 of ``final/dms.def``
-==================  ================================================================
-``dms`` (r29)       27fee0653fe93f241f997fc5ae3f2d7b6c8a1f6aad16937991293d076b49af16
-``dms_1200`` (r30)  2a3a385fd56c0ef08ff7df94804813e2f09c9a4c8b410add0bd8261bb1935ebd
-==================  ================================================================
+=======================  ================================================================
+grade (runs)             SHA-256 of ``final/dms.def``
+=======================  ================================================================
+``dms`` (r68, r74)       a61dad83aa1f810f3590b33c43915bcbd88dbc8dc40fb07b0793c23c15432273
+``dms_1200`` (r69, r75)  1298d104823c43856613ee505bd553977d3c88686f438459ab772ec171d10cff
+=======================  ================================================================
 
 Reference model
 ---------------
@@ -717,8 +775,9 @@ Checks of the views
 -------------------
 
 ``make handoff`` runs the checks below on every run, and each check must also
-fail on a bad copy of its view. Once the layout exists, the whole target takes
-about 100 s (runs r29 and r30).
+fail on a bad copy of its view. Once the layout exists, the whole target took
+266 s in run r74 and 204 s in run r75, each with the other grade's run sharing
+the machine.
 
 ===========  ================================================  ===================================
 view         compared                                          bad copy that must fail
@@ -759,16 +818,15 @@ every output group and of ``out_valid``, ``out_r[0]`` and ``ring_sdo``, and
 the earliest and latest insertion delay of both clocks, 32 figures at each
 corner. The tolerance is 3 ps. A model differs from the routed block only
 where the top's slew or load falls between the points of its tables, which at
-the specification's driver and load gave at most 0.66 ps in run r29, on the
-latest ``clk`` insertion delay at SS, and 1.21 ps in run r30, on the earliest
-clock to output of ``out_valid`` at SS. Leaving out the 5% derates moved a
-clock to output by 18 ps or more at SS and 9.6 ps or more at FF in the views
-before release 1.1, which runs r29 and r30 do not measure. The FF model read
-at SS moves every figure by 6.6 ps or more in r30, and every figure but two by
-5.3 ps or more in r29. The two are the setup of ``ring_sdi`` (0.5 ps) and of
-``scan_in`` (3.2 ps). A model of the wrong corner therefore still fails on
-nearly every figure, while interpolation stays at 1.2 ps or less, and the
-3 ps tolerance stays below the 8 ps hold uncertainty.
+the specification's driver and load gave at most 0.78 ps in both runs r74 and
+r75, on the latest ``clk`` insertion delay at SS. Leaving out the 5% derates
+moved a clock to output by 18 ps or more at SS and 9.6 ps or more at FF in
+the views before release 1.1, which runs r74 and r75 do not measure. The FF
+model read at SS moves every figure by 10.2 ps or more in r74 and by 7.7 ps
+or more in r75, the least in both on the setup time of ``scan_in[15]``. A
+model of the wrong corner therefore fails on every figure, while
+interpolation stays under 0.8 ps, and the 3 ps tolerance stays below the 8 ps
+hold uncertainty.
 
 Signal wires are taken along their centre lines and supply wires with their
 width. Not compared: the obstructions on the cut layers, the supply pins'
