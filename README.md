@@ -190,7 +190,9 @@ runs/r74_release_excerpt.txt and runs/r75_release_excerpt.txt.
 * **ECO stage on `dms_1200`**: the metal-only stage is proven again on
   revision C's `dms` base only.
 * **IR drop of `dms_1200`**: the static VSS drop rose to 2.61% at the east
-  edge, within the 3% but above release 2.0's 1.83%.
+  edge, within the 3% but above release 2.0's 1.83%, which leaves a chip
+  grid that may take either grade 0.39% of the 3% on VSS (doc/integration.rst,
+  Power and IR drop). The cause was not traced.
 * **Transfer assertions outside the sign-off bench**: the sign-off command
   refuses a bench that reaches inside the design, so the assertions on the
   settings transfer run in `make bench` (and `make ci`) only. The testbench
