@@ -252,7 +252,6 @@ testbench run with the transfer assertions bound in (`make bench`), the
 layout flow through detailed placement (without the clone stage) followed by
 the placed-design and floorplan checks, equivalence of the placed netlist with
 the RTL, `signoff run --early` on the placed DEF, the Vt mix and the spare
-report. On a clean clone of commit 401b119, with an empty HOME, it passed in
-1,408 s while the release runs of both grades shared the machine (load
-average about 20 on 15 cores); on 98d19b4 with the machine otherwise idle it
-passed in 741 s.
+report. On a clean clone of commit b948dd2, with an empty HOME and the
+machine otherwise idle, it passed in 787 s (1,408 s on 401b119 while the
+release runs of both grades shared the machine).
