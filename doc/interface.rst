@@ -259,6 +259,11 @@ width change inside a frame        the rows are processed, but pixels whose
                                    sideband is defined
 =================================  ============================================
 
+In the derivative ``dms_w`` (specification, Line buffers of the derivative
+dms_w) no line-buffer write is lost, so odd lines keep defined values with
+any number of idle cycles between them. Every other outcome in the table
+holds for it unchanged.
+
 Line widths may change from one frame to the next. A row that leaves during a
 line of another width is cut or padded as Pixel output says, and its values
 stay defined.

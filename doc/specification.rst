@@ -320,6 +320,145 @@ line. Their words keep older rows, and a window that reaches them (only
 possible when widths change inside a frame) reads stale data. The reference
 model marks such pixels as unknown.
 
+Line buffers of the derivative dms_w
+------------------------------------
+
+The derivative ``dms_w`` keeps every unit, rank and port of ``dms`` except
+the two line-buffer units, ``dms_w_raw_lines`` and ``dms_w_fused_lines``. Its
+ten fakeram7_256x256 macros (256 words of 256 bits) sit behind the wrapper
+``dms_w_sram``, which holds the same macro clock gate as ``dms_sram``. A
+macro word holds consecutive sites of one row, and each row is stored in a
+*slot*. Row ``y`` is written into the slot of row ``y-4``, so the slots
+rotate with the rows and the row held by a slot follows from a two-bit slot
+count that advances at the first site of every processed line and is
+cleared by a core reset.
+
+=====================  ============================  =========================
+macros                 word                          slots
+=====================  ============================  =========================
+raw R0 to R5           11 sites of L and S, 22 bits  four slots of 373 words
+                       a site, bits 241:0
+fused F0 to F3         16 sites of F, 16 bits a      one slot a macro, 256
+                       site                          words
+=====================  ============================  =========================
+
+Site ``x`` of a row lies in word ``x / 11`` at bits ``22 (x mod 11)`` and up
+(S above L) in the raw slots, and in word ``x >> 4`` at bits ``16 (x mod 16)``
+and up in the fused slots. A line of 4,096 sites takes 373 raw words and 256
+fused words.
+
+================  ==========================================================
+raw word ``w``    macro and address in slot ``s``
+================  ==========================================================
+0 to 255          R\ ``s``, address ``w``
+256 to 372        R4 for slots 0 and 1, R5 for slots 2 and 3, address
+                  ``w - 256``, plus 117 for slots 1 and 3
+================  ==========================================================
+
+The unused ``wd_in`` pins 255:242 of each raw macro are tied low. ``rd_out``
+is captured in a 256-bit read register beside the macro with no logic in
+between, and ``wd_in`` is driven by a write register beside the macro, so
+only site lanes leave a macro's channel: 22 bits a raw macro, 16 a fused
+macro, and the new row's lanes. The read register has a clock gate that opens
+only in the cycle after a read of its macro, and each site slice of the write
+register has a gate that opens only for that site's load.
+
+Raw lines
+~~~~~~~~~
+
+Pass 1 reads only the same-color rows ``y-4`` and ``y-2`` and takes row ``y``
+from binning, so rows ``y-1`` and ``y-3`` are stored and not read. Slots
+``s`` and ``s+2`` (modulo 4) hold rows ``y-4`` and ``y-2`` and have the same
+parity, so below word 256 the two macros of that parity are read, and from
+word 256 on R4 and R5 are read at the same address. The site counter and the
+word counter of the entering column restart at the first site of each line.
+
+=====  =================================================================
+rank   raw line work
+=====  =================================================================
+s5     read of the next word of rows ``y-4`` and ``y-2`` requested at
+       its first site
+s6     address launched
+s7     macro access
+s8     read registers, site lane of each macro, slot to row selection;
+       site of row ``y`` loaded into its write slice; write launched with
+       the last site of a word or of the line
+s9     mirrored rows ``c-2``, ``c``, ``c+2``; macro access of the write
+=====  =================================================================
+
+Row ``y`` is written into the macro that holds its own slot. In a line, the
+read of word ``w+1`` (rank s7 of site ``11w+11``) and the write of word ``w``
+(rank s9 of site ``11w+10``) reach the macro two cycles apart. The next line
+reads slots ``s+1`` and ``s+3``, which lie in other macros than slot ``s``
+both below and above word 256, and its own first write comes at least four
+cycles after its first site. A raw write therefore never meets a read and
+never waits, and a line of at least 4 sites never reads a word before the
+write that it needs.
+
+Fused lines
+~~~~~~~~~~~
+
+Pass 2 reads fused rows ``j-1`` to ``j-4`` from the four macros, the macro of
+row ``j-k`` being that of slot ``j-k``, and takes row ``j`` from the blend.
+Every macro is read at the first site of each word, and row ``j`` is written
+into the macro of row ``j-4``, after that row's word has been read.
+
+=====  =================================================================
+rank   fused line work
+=====  =================================================================
+s17    read of the next word requested at its first site, with its
+       source decided (macro or write register)
+s18    address launched
+s19    macro access; site of row ``j`` loaded into its write slice;
+       write launched with the last site of a word or of the line
+s20    read registers, site lane of each macro, slot to row selection;
+       macro access of the write
+s21    mirrored five-row column
+=====  =================================================================
+
+The write of a word reaches the macro in the same cycle as the read
+requested for a site that enters two cycles after the word's last site.
+Within a line that cycle carries no read. The next line's first read meets
+the write of the last word when one idle cycle follows the line, and the
+write of word ``k`` when a line of ``16k+17`` sites is followed by no idle
+cycle. Unless that read takes its word from the write register (below), the
+read wins, and the write waits one cycle in its register and goes to the
+macro in the next cycle, where no read can follow because the first sites of
+two lines are at least four cycles apart. At most one write waits per macro.
+
+A read requested while the same macro still has sites of that word on their
+way to it (row ``j``'s sites in ranks s18 and s19, or a waiting write of the
+same address) is not sent to the macro. Its sites are taken from the write
+register on the 16-bit lanes for the whole word, since the macro would return
+the older row. This happens only at the first site of a line that follows a
+line of at most 16 sites by no or one idle cycle, or a line of 17 sites by no
+idle cycle, and always for word 0 of the previous row. That row writes no
+later word 0, and the next line writes another macro, so the write register
+keeps the word for as long as the read needs it.
+
+Site 0 of a word has two slices, chosen by the word's parity, and ``wd_in``
+15:0 takes the slice of the word being written. The only case in which a
+site reaches a write register whose word waits is a line of ``16k+17`` sites
+(``k >= 1``) followed by no idle cycle: word ``k`` waits for the next line's
+first read, and site ``16k+16`` arrives in that cycle as site 0 of word
+``k+1``. It lands in the other slice, the waiting word goes to the macro
+unchanged, and word ``k+1`` follows in the next cycle. With ``k = 0`` no
+write waits, but the word 0 that the next line takes from the write register
+keeps its site 0 in the same way. No other site ever
+arrives while its word waits, because the waiting word is then the last one of
+its row.
+
+A full line costs 2 reads and 1 write per 11 sites in the raw macros and 4
+reads and 1 write per 16 sites in the fused macros, 0.59 accesses a cycle
+over the ten macros, against 8.8 in ``dms``.
+
+The last word of a line is written whole, so the sites beyond the line's
+width in that word take values from an earlier word of the same row, and
+words beyond it keep the row that the slot held four lines before. As in
+``dms`` a window that reaches columns at or beyond a narrower row's width
+(only possible when widths change inside a frame) reads stale data, which the
+reference model marks as unknown.
+
 Settings and frame tags
 -----------------------
 
