@@ -36,6 +36,7 @@ cases:
 	$(PYTHON) model/generate_cases.py --period-ns 0.8333 --out tests/cases/dms_1200
 	$(PYTHON) model/generate_cases.py --power
 	$(PYTHON) model/generate_cases.py --power --period-ns 0.8333 --out tests/cases/dms_1200
+	$(PYTHON) model/generate_cases.py --wide
 
 bench:
 	BENCH_DESIGN=$(GRADE_DESIGN.$(GRADE)) BENCH_BUILD=$(GRADE_BUILD)/bench bash tests/run_bench.sh

@@ -65,6 +65,8 @@ RUNS = ("workload", "gaps", "frames", "extremes", "ring", "core_reset", "ring_re
         "width_change", "errors", "stop", "random", "reset_sweep")
 # cases of the power runs, which only the power harness runs, each with its window
 POWER_RUNS = ("usecase", "idle")
+# cases of the derivative dms_w, which only its configuration runs
+WIDE_RUNS = ("wide_long_lines", "wide_gaps", "wide_short_lines", "wide_odd_lines")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
@@ -1042,11 +1044,92 @@ def run_idle() -> Run:
     return run
 
 
+# derivative runs
+
+# The derivative's raw rows lie in words of 11 sites and its fused rows in words of 16, in row
+# slots that rotate with the rows, and it loses no line-buffer write at any width or gap
+# (specification, Line buffers of the derivative dms_w). These runs therefore compare odd widths
+# in full, which revision C's write queues do not allow, and serve dms_w only. Each frame keeps
+# one width, so every pixel is known.
+WIDE_LONG_WIDTH = 3840
+WIDE_GAPS_WIDTH = 12
+WIDE_GAPS_ROWS = 16
+WIDE_SHORT_GAPS = ((0,), (1,), (0, 1), (1, 1, 0), (0, 0, 1))
+WIDE_ODD_WIDTHS = tuple(16 * k + 17 for k in (0, 1, 2, 60))
+SCENE_KINDS = ("natural", "random")
+
+
+def every_pair(values: Sequence[int]) -> List[int]:
+    """Values in which each one follows each one, itself included."""
+    return [value for pair in itertools.product(values, repeat=2) for value in pair]
+
+
+def run_wide_long_lines() -> Run:
+    run = new_run("wide_long_lines", 15)
+    run.idle_until(RESET_CYCLES + ACCEPT_DELAY)
+
+    # 20 lines with no idle cycle, so each of the four row slots takes five rows
+    for kind in SCENE_KINDS:
+        run.frame(Scene(run.rng, kind=kind), WIDE_LONG_WIDTH, expect=DEFAULT_SETTINGS)
+    run.frame(Scene(run.rng), WIDE_LONG_WIDTH, rows=4)
+    run.finish()
+    return run
+
+
+def run_wide_gaps() -> Run:
+    run = new_run("wide_gaps", 16)
+    run.idle_until(RESET_CYCLES + ACCEPT_DELAY)
+
+    # every order of the four gaps, then every gap behind every gap
+    gaps = [gap for order in itertools.permutations(range(4)) for gap in order]
+    gaps += every_pair(range(4))
+    rows = WIDE_GAPS_ROWS
+    for frame in range(len(gaps) // rows):
+        chosen = gaps[frame * rows:(frame + 1) * rows]
+        scene = Scene(run.rng, kind=SCENE_KINDS[frame % 2])
+        run.frame(scene, WIDE_GAPS_WIDTH, rows=rows, gaps=chosen, expect=DEFAULT_SETTINGS)
+        run.idle(chosen[-1])
+    run.frame(Scene(run.rng), WIDE_GAPS_WIDTH, rows=4)
+    run.finish()
+    return run
+
+
+def run_wide_short_lines() -> Run:
+    run = new_run("wide_short_lines", 17)
+    run.idle_until(RESET_CYCLES + ACCEPT_DELAY)
+
+    # every width of 4 to 7 behind every width, with gaps of 0 and 1 inside and between frames
+    for k, width in enumerate(every_pair(range(4, 8))):
+        scene = Scene(run.rng, kind=SCENE_KINDS[k % 2])
+        run.frame(scene, width, gaps=WIDE_SHORT_GAPS[k % len(WIDE_SHORT_GAPS)], expect=DEFAULT_SETTINGS)
+        run.idle(k % 2)
+    run.frame(Scene(run.rng), 4, rows=4)
+    run.finish()
+    return run
+
+
+def run_wide_odd_lines() -> Run:
+    run = new_run("wide_odd_lines", 18)
+    run.idle_until(RESET_CYCLES + ACCEPT_DELAY)
+
+    # one site past a fused word, with no idle cycle between lines and then with one
+    for gap in (0, 1):
+        for k, width in enumerate(WIDE_ODD_WIDTHS):
+            scene = Scene(run.rng, kind=SCENE_KINDS[k % 2])
+            run.frame(scene, width, gaps=(gap,), expect=DEFAULT_SETTINGS)
+            run.idle(gap)
+    run.frame(Scene(run.rng), WIDE_ODD_WIDTHS[0], rows=4)
+    run.finish()
+    return run
+
+
 BUILDERS = {
     "workload": run_workload, "gaps": run_gaps, "frames": run_frames, "extremes": run_extremes,
     "ring": run_ring, "core_reset": run_core_reset, "ring_reset": run_ring_reset,
     "width_change": run_width_change, "errors": run_errors, "stop": run_stop, "random": run_random,
     "reset_sweep": run_reset_sweep, "usecase": run_usecase, "idle": run_idle,
+    "wide_long_lines": run_wide_long_lines, "wide_gaps": run_wide_gaps,
+    "wide_short_lines": run_wide_short_lines, "wide_odd_lines": run_wide_odd_lines,
 }
 
 
@@ -1106,6 +1189,8 @@ def build(name: str, n_green: int = N_GREEN, period: float = CLK_NS) -> Case:
     outputs = DmsModel(n_green).run(run.cycles, settings)
     pixels = sum(o.valid for o in outputs)
     known = sum(1 for o in outputs if o.valid and o.known)
+    if name in WIDE_RUNS and known != pixels:
+        raise ValueError(f"{name}: {pixels - known} of {pixels} output pixels are unknown")
     if run.window and run.window[1] != len(run.cycles) - 1:
         raise ValueError(f"{name}: the window ends at cycle {run.window[1]}, the run at {len(run.cycles) - 1}")
     return Case(name, [c.word() for c in run.cycles], [o.word() for o in outputs],
@@ -1124,11 +1209,14 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Generate the Landrail-DMS testbench cases.")
     parser.add_argument("runs", nargs="*", help="runs to build (default: all testbench runs)")
     parser.add_argument("--power", action="store_true", help="build the power runs instead")
+    parser.add_argument("--wide", action="store_true", help="build the runs of the derivative dms_w instead")
     parser.add_argument("--out", default=CASES, help="folder of the case folders")
     parser.add_argument("--n-green", type=int, default=N_GREEN)
     parser.add_argument("--period-ns", type=float, default=CLK_NS, help="core clock period")
     args = parser.parse_args(argv)
-    args.runs = args.runs or list(POWER_RUNS if args.power else RUNS)
+    if args.power and args.wide:
+        parser.error("--power and --wide exclude each other")
+    args.runs = args.runs or list(POWER_RUNS if args.power else WIDE_RUNS if args.wide else RUNS)
     for name in args.runs:
         if name not in BUILDERS:
             parser.error(f"unknown run {name}")

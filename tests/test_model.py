@@ -1,4 +1,5 @@
 import filecmp
+import itertools
 import json
 import os
 import re
@@ -661,7 +662,7 @@ def test_ring_words():
 
 # committed cases of each speed grade, at its design's core period
 
-@pytest.mark.parametrize("design", ["design.json", "design_1200.json"])
+@pytest.mark.parametrize("design", ["design.json", "design_1200.json", "design_w.json"])
 def test_committed_cases_are_current(tmp_path, design):
     with open(os.path.join(ROOT, design)) as handle:
         config = json.load(handle)
@@ -676,6 +677,68 @@ def test_committed_cases_are_current(tmp_path, design):
             committed = os.path.join(generator.CASES, test, filename)
             assert os.path.exists(committed), f"{committed} missing, run make cases"
             assert filecmp.cmp(fresh, committed, shallow=False), f"{committed} is stale, run make cases"
+
+
+# the derivative's own runs, at its design's core period
+
+def test_committed_wide_cases_are_current(tmp_path):
+    with open(os.path.join(ROOT, "design_w.json")) as handle:
+        period = json.load(handle)["clocks"][0]["period_ns"]
+    for name in generator.WIDE_RUNS:
+        generator.write_case(generator.build(name, period=period), str(tmp_path))
+        for filename in ("stimulus.hex", "expected.hex", "ring.hex", "run.txt"):
+            fresh = tmp_path / name / filename
+            committed = os.path.join(generator.CASES, name, filename)
+            assert os.path.exists(committed), f"{committed} missing, run make cases"
+            assert filecmp.cmp(fresh, committed, shallow=False), f"{committed} is stale, run make cases"
+
+
+@lru_cache(maxsize=None)
+def wide_lines(name):
+    """Width, idle cycles behind and frame start of every processed line of a derivative case."""
+    words = model.read_hex(os.path.join(generator.CASES, name, "stimulus.hex"))
+    cycles = [model.PortCycle.from_word(word) for word in words]
+    parse = model.parse_input(cycles)
+    rows = [line for line in parse.lines if line.row is not None]
+    assert all(not line.dropped for line in parse.lines)
+    lines = []
+    for line, following in zip(rows, rows[1:] + [None]):
+        gap = None if following is None else following.start - line.start - line.width
+        lines.append((line.width, gap, line.frame.first_row == line.row))
+    return tuple(lines)
+
+
+def test_wide_long_lines_pass_every_row_slot_twice_with_no_idle_cycle():
+    lines = wide_lines("wide_long_lines")
+    assert len(lines) >= 12 and all(width == 3840 for width, _, _ in lines)
+    assert all(gap == 0 for _, gap, _ in lines[:-1])
+    starts = [k for k, (_, _, first) in enumerate(lines) if first]
+    assert max(later - earlier for earlier, later in zip(starts, starts[1:])) >= 8
+
+
+def test_wide_gaps_take_every_order_of_0_to_3_idle_cycles():
+    lines = wide_lines("wide_gaps")
+    assert all(width == 12 for width, _, _ in lines)
+    gaps = [gap for _, gap, _ in lines[:-1]]
+    assert all(gaps.count(gap) >= 8 for gap in range(4))
+    windows = lambda size: {tuple(gaps[k:k + size]) for k in range(len(gaps) - size + 1)}
+    assert set(itertools.permutations(range(4))) <= windows(4)
+    assert set(itertools.product(range(4), repeat=2)) <= windows(2)
+
+
+def test_wide_short_lines_take_4_to_7_sites_with_gaps_of_0_and_1():
+    lines = wide_lines("wide_short_lines")
+    pairs = {(width, gap) for width, gap, _ in lines[:-1]}
+    assert pairs == {(width, gap) for width in range(4, 8) for gap in (0, 1)}
+
+
+def test_wide_odd_lines_end_one_site_into_a_fused_word():
+    lines = wide_lines("wide_odd_lines")
+    widths = {width for width, _, _ in lines}
+    assert all(width % 16 == 1 and width > 16 for width in widths)
+    assert {0, 1, 2} <= {(width - 17) // 16 for width in widths} and max(widths) > 16 * 50
+    pairs = {(width, gap) for width, gap, _ in lines[:-1]}
+    assert pairs >= {(width, gap) for width in widths for gap in (0, 1)}
 
 
 # the power runs, which only the power harness runs, with their windows
@@ -763,8 +826,9 @@ def test_workload_case_is_shared_by_both_grades():
         assert len(edges) == 1
 
 
-def test_cases_follow_the_top_parameter():
-    with open(os.path.join(os.path.dirname(generator.CASES), "..", "rtl", "dms.sv")) as handle:
+@pytest.mark.parametrize("top", ["dms.sv", "dms_w.sv"])
+def test_cases_follow_the_top_parameter(top):
+    with open(os.path.join(os.path.dirname(generator.CASES), "..", "rtl", top)) as handle:
         default = re.search(r"parameter int N_GREEN = (\d+)", handle.read())
     assert default and int(default.group(1)) == generator.N_GREEN
 
