@@ -693,6 +693,18 @@ def test_committed_wide_cases_are_current(tmp_path):
             assert filecmp.cmp(fresh, committed, shallow=False), f"{committed} is stale, run make cases"
 
 
+def test_derivative_configuration_runs_the_wide_cases_on_its_own_bench():
+    import tomllib
+    with open(os.path.join(ROOT, "signoff", "dms_w.toml"), "rb") as handle:
+        benches = tomllib.load(handle).get("extra_bench", [])
+    with open(os.path.join(ROOT, "design_w.json")) as handle:
+        bench = json.load(handle)["bench"]
+    assert len(benches) == 1
+    assert benches[0]["top"] == bench["top"] and benches[0]["files"] == bench["files"]
+    tests = [entry.split("=", 1)[1] for entry in benches[0]["plusargs"]]
+    assert sorted(tests) == sorted(generator.WIDE_RUNS)
+
+
 @lru_cache(maxsize=None)
 def wide_lines(name):
     """Width, idle cycles behind and frame start of every processed line of a derivative case."""
