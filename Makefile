@@ -27,9 +27,10 @@ model-test:
 	$(PYTHON) -m pytest -q tests
 
 # each grade's cases come from the model at its own core period, since the ratio of the core and
-# ring clocks decides which frame an update reaches
+# ring clocks decides which frame an update reaches; dms_w runs at dms's period and adds its own
 GRADE_DESIGN.dms = design.json
 GRADE_DESIGN.dms_1200 = design_1200.json
+GRADE_DESIGN.dms_w = design_w.json
 
 cases:
 	$(PYTHON) model/generate_cases.py
@@ -38,8 +39,10 @@ cases:
 	$(PYTHON) model/generate_cases.py --power --period-ns 0.8333 --out tests/cases/dms_1200
 	$(PYTHON) model/generate_cases.py --wide
 
+# the configuration's second benches add the cases that the design file has no room for
 bench:
-	BENCH_DESIGN=$(GRADE_DESIGN.$(GRADE)) BENCH_BUILD=$(GRADE_BUILD)/bench bash tests/run_bench.sh
+	BENCH_DESIGN=$(GRADE_DESIGN.$(GRADE)) BENCH_CONFIG=$(SIGNOFF_CONFIG) BENCH_BUILD=$(GRADE_BUILD)/bench \
+	  bash tests/run_bench.sh
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function

@@ -3,6 +3,7 @@
 GRADE ?= dms
 GRADE_PERIOD.dms = 888.9
 GRADE_PERIOD.dms_1200 = 833.3
+GRADE_PERIOD.dms_w = 888.9
 export CORE_PERIOD = $(or $(GRADE_PERIOD.$(GRADE)),$(error no core period for the grade $(GRADE)))
 GRADE_BUILD = build$(if $(filter-out dms,$(GRADE)),/$(GRADE))
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # usage: tests/run_bench.sh [RUN ...]   (default: every run of the design file)
 # BENCH_DESIGN=FILE reads the sources, runs and core period from another design
-# file (default design.json), BENCH_RTL=DIR takes the RTL from a copy,
-# BENCH_BUILD=DIR builds there, and BENCH_OPTIONS adds Verilator options such
-# as +define+NAME=VALUE
+# file (default design.json), BENCH_CONFIG=FILE adds the runs of the second
+# benches in that sign-off configuration, BENCH_RTL=DIR takes the RTL from a
+# copy, BENCH_BUILD=DIR builds there, and BENCH_OPTIONS adds Verilator options
+# such as +define+NAME=VALUE
 set -u
 cd "$(dirname "$0")/.."
 
@@ -58,6 +59,38 @@ plusargs=$(read_design plusargs)
 if [ -z "$plusargs" ]; then
   plusargs=$(printf '+test=%s\n' workload gaps frames extremes ring core_reset ring_reset \
     width_change errors stop random)
+fi
+
+# A design file holds at most twelve runs, so a grade's further cases stand in its configuration
+# as a second bench. The testbench is built once, so such a bench must name the same top and files.
+if [ -n "${BENCH_CONFIG:-}" ]; then
+  if [ ! -f "$BENCH_CONFIG" ]; then
+    echo "configuration $BENCH_CONFIG not found"
+    exit 1
+  fi
+  if ! extra=$(python3 -c '
+import json, sys, tomllib
+
+def benches(path):
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    found = []
+    names = config.get("include", [])
+    for name in [names] if isinstance(names, str) else names:
+        found += benches(name)
+    return found + config.get("extra_bench", [])
+
+bench = json.load(open(sys.argv[2]))["bench"]
+for extra in benches(sys.argv[1]):
+    if extra["top"] != bench["top"] or extra["files"] != bench["files"]:
+        sys.exit(f"a second bench in {sys.argv[1]} differs from the bench of {sys.argv[2]}")
+    print("\n".join(extra["plusargs"]))
+' "$BENCH_CONFIG" "$design" 2>&1); then
+    echo "$extra"
+    echo "no runs read from $BENCH_CONFIG"
+    exit 1
+  fi
+  [ -n "$extra" ] && plusargs=$(printf '%s\n%s' "$plusargs" "$extra")
 fi
 
 # named runs are taken from the design's own entries, so that a grade keeps its case folder
