@@ -56,6 +56,13 @@ speed grade ``dms_1200`` has its own cases, built at 0.8333 ns into
 
     python3 model/generate_cases.py --period-ns 0.8333 --out tests/cases/dms_1200
 
+``--wide`` builds the four runs of the derivative ``dms_w`` instead, at its
+period of 0.8889 ns, into ``tests/cases/wide_*/``. Each of their frames keeps
+one width, and the generator stops when any output pixel of them is unknown.
+``make cases`` rebuilds them too::
+
+    python3 model/generate_cases.py --wide
+
 The model alone runs on a stimulus file, optionally with the ring file that
 decides the frame settings. Its command line takes the top's default,
 ``--n-green 9``, like the committed cases::
@@ -66,7 +73,8 @@ decides the frame settings. Its command line takes the top's default,
 The model's tests are run with ``python3 -m pytest tests/test_model.py`` and
 take about 15 s. One of them rebuilds every run of both grades, at the core
 period of each grade's design file, and fails when a committed case file
-differs. Another fails when the two copies of the ``workload`` case differ,
+differs. The derivative's runs are rebuilt and compared in the same way, and
+their line widths and gaps are checked against what each run is for. Another fails when the two copies of the ``workload`` case differ,
 or when its ring operations take other ring edges at either period. The cases
 must be regenerated and committed with every change of the model or the
 generator.

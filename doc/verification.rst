@@ -27,6 +27,7 @@ file                                content
 ``tb/dms_tb.sv``                    testbench top ``dms_tb``
 ``tb/dms_transfer_checks.sv``       transfer assertions, bound into the RTL
 ``tb/fakeram7_2048x39.sv``          behavioural model of the SRAM macro
+``sim/fakeram7_256x256.sv``         behavioural model of the derivative's SRAM macro
 ``tb/models/ICGx1_ASAP7_75t_L.sv``  simulation model of the clock gate cell
 ``tests/cases/<run>/``              ``stimulus.hex``, ``expected.hex``, ``ring.hex``
 ``tests/run_bench.sh``              builds the testbench and runs every run
@@ -980,6 +981,100 @@ inverted, a level bit stuck at 1 in a compare, and ``s15_row_saturated`` and
 ``s12_row_saturated`` stuck at 1. Each was caught (by ``stop``, ``extremes``,
 ``stop`` and ``width_change``).
 
+Derivative dms_w
+----------------
+
+The derivative ``dms_w`` has revision C's ports and function with line
+memories of ten fakeram7_256x256 macros, and runs the same testbench with the
+transfer assertions. Its SRAM model, ``sim/fakeram7_256x256.sv``, is written
+from the kit's Liberty and LEF and follows the rules of the 2048x39 model
+above. It is the project's own because the kit's behavioural model ORs
+``wd_in`` into the stored word and its SystemVerilog view is an empty black
+box. ``signoff/dms_w.toml`` names it as the macro's model, so the gate-level
+runs take it too.
+
+``design_w.json`` holds the twelve runs of ``design.json`` on the same cases,
+at 0.8889 ns. The derivative keeps its raw rows in words of 11 sites and its
+fused rows in words of 16, in four row slots that rotate with the rows, and
+four cases of its own aim at the word and slot boundaries. A design file may
+hold at most twelve runs, so ``signoff/dms_w.toml`` lists them as a second
+bench (``[[extra_bench]]``) of the same top and files. The sign-off command
+runs that bench in its coverage and mutant checks, but not in its bench check
+and not at a release. ``tests/run_bench.sh`` adds its runs when
+``BENCH_CONFIG`` names the configuration, so ``make bench GRADE=dms_w`` runs
+all sixteen. The model writes the four cases with ``--wide``.
+
+================  ========  =======  ====================================================
+run               cycles    seconds  content
+================  ========  =======  ====================================================
+wide_long_lines   77,068    1.32     two frames of 8 lines and four more lines, all of
+                                     3,840 sites with no idle cycle, so each row slot
+                                     takes five rows and the raw words beyond 256 are
+                                     used
+wide_gaps         2,044     0.13     eight frames of 16 lines of 12 sites, with gaps of 0
+                                     to 3 cycles in every order of the four and every
+                                     gap behind every gap
+wide_short_lines  1,817     0.09     32 frames of 4 to 7 sites, each width behind each
+                                     width, with gaps of 0 and 1 cycles inside and
+                                     between frames
+wide_odd_lines    17,584    0.34     frames of 17, 33, 49 and 977 sites, one site into a
+                                     fused word, with no idle cycle between lines, then
+                                     the same with one
+================  ========  =======  ====================================================
+
+Each frame keeps one width, so every output pixel of these cases is known and
+compared. Odd widths are compared in full, because the derivative loses no
+line-buffer write at any width or gap (specification, Line buffers of the
+derivative dms_w). Revision C does lose writes there, as the interface's
+protocol errors allow, and fails ``wide_odd_lines`` from cycle 334 (row 0,
+column 7). The other three cases pass on revision C.
+
+On the RTL of commit 3ce792d every one of the sixteen runs passes with the
+transfer assertions. The sign-off command's bench passes its twelve runs, and
+its coverage check, which runs all sixteen, reaches 99.8% of the lines and
+99.6% of the branches. The only point missed is the branch of
+``dms_motion.sv`` at line 165.
+
+Copies of the derivative's line units with one change each show which runs
+see the faults that the cases aim at. None of these copies is kept.
+
+======================================  ====================================================
+change                                  runs that fail
+======================================  ====================================================
+no fused read served from the write     every run but ``workload`` and
+word                                    ``wide_long_lines``
+read of a word at s19 not served from   ``gaps``, ``ring``, ``errors``, ``stop``,
+the write word                          ``random``, ``wide_gaps``, ``wide_short_lines``,
+                                        ``wide_odd_lines``
+a fused write that meets a read is      ``gaps``, ``width_change``, ``random``,
+dropped instead of waiting              ``wide_odd_lines``
+one site 0 slice for every fused word   ``gaps``, ``wide_odd_lines``
+raw words beyond 256 placed by the      ``workload``, ``wide_long_lines``
+slot's upper bit
+======================================  ====================================================
+
+The fused read is also served from the write word when the word is at s18 or
+waits in the write register. Taking either term out alone fails no run. In
+the sixteen runs the s18 term is never true without the s19 term, and no read
+comes while a write waits.
+
+The SRAM model was seen to fail once, with a write that ORs ``wd_in`` into the
+stored word as the kit's model does. All sixteen runs fail with
+``tests/run_bench.sh``, and the twelve of the sign-off command's bench fail
+there too. The first mismatch of each run lies in the first row whose window
+reads a slot that was written a second time:
+
+==================  =======  ================  ==========================================
+run                 cycle    pixel             got and expected
+==================  =======  ================  ==========================================
+workload            27,382   row 2, column 1   blue 054e for 0574
+gaps                314      row 2, column 0   green 0181 for 0503, blue 01d8 for 055a
+wide_long_lines     23,301   row 2, column 2   green 0277 for 02ab, blue 036e for 03bd
+wide_gaps           340      row 2, column 2   blue 01dc for 01f5
+wide_short_lines    287      row 3, column 0   red 017f for 01d9
+wide_odd_lines      361      row 2, column 0   blue 037b for 04b1
+==================  =======  ================  ==========================================
+
 What is not covered
 -------------------
 
@@ -1011,6 +1106,9 @@ What is not covered
   ``tests/run_bench.sh``, through the link described in Runs. The sign-off
   command's bench runs ``dms_1200/ring_reset`` without it.
 * Only the default ``N_GREEN`` (9) is simulated.
+* The sign-off command's bench check does not run the derivative's four own
+  cases, and a release does not count them. They run in
+  ``tests/run_bench.sh`` and in the command's coverage and mutant checks.
 * The core's wait for the acknowledge to fall after a core reset is seen by
   ``request_rise`` alone. At the ports an acknowledge synchronizer that resets
   low passes every run (see Checks seen to fail).
@@ -1041,12 +1139,14 @@ runs, and its exit status is non-zero when any run fails::
     tests/run_bench.sh ring_reset errors
     BENCH_DESIGN=design_1200.json BENCH_BUILD=build/dms_1200/bench tests/run_bench.sh
 
-Four variables change the build. ``BENCH_DESIGN`` reads the sources, runs and
-period from another design file than ``design.json``, ``BENCH_RTL`` takes the
-RTL files from a copy of ``rtl/``, ``BENCH_BUILD`` puts the build and the logs
-in another folder, and ``BENCH_OPTIONS`` adds Verilator options, such as the
-define of Transfer assertions. ``make bench`` sets the first and third for
-the grade that ``GRADE`` selects.
+Five variables change the build. ``BENCH_DESIGN`` reads the sources, runs and
+period from another design file than ``design.json``, ``BENCH_CONFIG`` adds
+the runs of the second benches of a sign-off configuration, which must name
+the design's bench top and files, ``BENCH_RTL`` takes the RTL files from a
+copy of ``rtl/``, ``BENCH_BUILD`` puts the build and the logs in another
+folder, and ``BENCH_OPTIONS`` adds Verilator options, such as the define of
+Transfer assertions. ``make bench`` sets the design file, the configuration
+and the build folder for the grade that ``GRADE`` selects.
 
 The sign-off command runs the same runs without the transfer assertions with
 ``signoff run signoff/dms.toml --only design,bench``, or
