@@ -426,13 +426,15 @@ read wins, and the write waits one cycle in its register and goes to the
 macro in the next cycle, where no read can follow because the first sites of
 two lines are at least four cycles apart. At most one write waits per macro.
 
-A read requested while the same macro still has sites of that word on their
-way to it (row ``j``'s sites in ranks s18 and s19, or a waiting write of the
-same address) is not sent to the macro. Its sites are taken from the write
+A read requested while a site of the same word of row ``j`` is in rank s19
+is not sent to the macro. Its sites are taken from the write
 register on the 16-bit lanes for the whole word, since the macro would return
 the older row. This happens only at the first site of a line that follows a
 line of at most 16 sites by no or one idle cycle, or a line of 17 sites by no
-idle cycle, and always for word 0 of the previous row. That row writes no
+idle cycle, and always for word 0 of the previous row. Lines have at least 4
+sites, so in each of these cases rank s19 holds a site of that word when the
+read is requested, and a waiting write is never the word that a read asks
+for. That row writes no
 later word 0, and the next line writes another macro, so the write register
 keeps the word for as long as the read needs it.
 

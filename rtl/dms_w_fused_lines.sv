@@ -100,14 +100,12 @@ module dms_w_fused_lines (
     // reads, one word of 16 sites from every macro
     logic       read_request;
     logic [7:0] read_word_address;
-    logic [7:0] s18_word_address;
     logic [7:0] s19_word_address;
     logic       s20_parity;
     logic [3:0] s20_site;
 
     assign read_request = delayed_active[17] & (delayed_column[17][3:0] == 4'd0);
     assign read_word_address = delayed_column[17][11:4];
-    assign s18_word_address = delayed_column[18][11:4];
     assign s19_word_address = delayed_column[19][11:4];
     assign s20_parity = delayed_column[20][4];
     assign s20_site = delayed_column[20][3:0];
@@ -160,11 +158,11 @@ module dms_w_fused_lines (
         logic [255:16] write_word;
         logic [15:0]  first_site [2];
 
-        // a read of a word whose sites have not all reached the macro takes them from the write
-        // word instead, so the macro never returns a word older than its write
-        assign bypass[m] = (delayed_active[18] & (s18_slot == 2'(m)) & (s18_word_address == read_word_address))
-                         | (fused_active & (s19_slot == 2'(m)) & (s19_word_address == read_word_address))
-                         | (waiting[m] & (waiting_address == read_word_address));
+        // a read of a word whose last sites have not reached the macro takes them from the write
+        // word instead, so the macro never returns a word older than its write. only word 0 of the
+        // previous row can be caught so, and its rank s19 always holds one of its sites then,
+        // because lines have at least four sites
+        assign bypass[m] = fused_active & (s19_slot == 2'(m)) & (s19_word_address == read_word_address);
 
         // a read wins, and a write that meets it waits one cycle, because reads are never
         // two cycles apart on one macro and at most one write can wait
