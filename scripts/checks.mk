@@ -17,6 +17,9 @@ MACRO_HOLD_FLOOR = 10
 
 include tools/sim.mk
 
+# simulation model of the grade's SRAM macro; the kit's 2048x39 model is the locked one in tb/
+MACRO_MODEL = $(if $(filter fakeram7_2048x39,$(FP_MACRO_MASTER)),tb/fakeram7_2048x39.sv,sim/$(FP_MACRO_MASTER).sv)
+
 .PHONY: checks check-stages check-vt check-clocks check-macro-hold check-regions check-scripts check-xprop check-hold-margin \
 	check-lef-pins lef-pin-list clone-record
 
@@ -94,7 +97,7 @@ check-scripts:
 
 # four-state run of the RTL; the same bench without any reset must fail
 XPROP_DIR = $(FLOW_DIR)/checks/xprop
-XPROP_FILES = $(RTL_FILES) $(wildcard tb/models/*.sv) tb/fakeram7_2048x39.sv tests/xprop/dms_xprop_tb.sv
+XPROP_FILES = $(RTL_FILES) $(wildcard tb/models/*.sv) $(MACRO_MODEL) tests/xprop/dms_xprop_tb.sv
 
 # hold at FF that the block keeps for the chip's flat timing, read from a whole sign-off run
 HOLD_CHIP_MARGIN = 10
@@ -174,11 +177,16 @@ clone-record:
 # is held open must fail
 GATES_DIR = $(FLOW_DIR)/checks/gates
 GATES_RUNS = gaps stop errors random
-GATES_CASES = $(if $(filter-out dms,$(GRADE)),$(GRADE)/)
+# the derivative runs at dms's period and shares its cases
+CASES_FOLDER = $(if $(filter dms_1200,$(GRADE)),$(GRADE)/)
+GATES_CASES = $(CASES_FOLDER)
 GATES_OPEN_RTL = $(GATES_DIR)/open_gate
 CHECK_RTL ?= rtl
-gates_files = $(patsubst rtl/%,$(1)/%,$(RTL_FILES)) $(wildcard tb/models/*.sv) tb/fakeram7_2048x39.sv tb/dms_tb.sv \
-	tests/gates/dms_gate_checks.sv
+# the derivative's line units have gates and macros of their own
+GATES_CHECKS = tests/gates/$(if $(filter dms_w,$(GRADE)),dms_w,dms)_gate_checks.sv
+GATES_FUSED_LINES = $(if $(filter dms_w,$(GRADE)),dms_w_fused_lines,dms_fused_lines).sv
+gates_files = $(patsubst rtl/%,$(1)/%,$(RTL_FILES)) $(wildcard tb/models/*.sv) $(MACRO_MODEL) tb/dms_tb.sv \
+	$(GATES_CHECKS)
 GATES_PERIOD_NS = $(shell $(PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
 	$(GRADE_DESIGN.$(GRADE)))
 gates_run = $(call sim_run,$(call gates_files,$(2)),dms_tb,+test=$(GATES_CASES)$(1) +period_ns=$(GATES_PERIOD_NS))
@@ -193,15 +201,15 @@ check-gates:
 	  else echo "FAIL gates: $$run"; grep -m 10 "rror\|MISMATCH" $(GATES_DIR)/$$run.log; exit 1; fi; \
 	done
 	@rm -rf $(GATES_OPEN_RTL) && mkdir -p $(GATES_OPEN_RTL) && cp $(RTL_FILES) $(GATES_OPEN_RTL)/
-	@sed -i 's/\.enable(in_active | (|delayed_active/.enable(1 | in_active | (|delayed_active/' $(GATES_OPEN_RTL)/dms_fused_lines.sv
-	@grep -q "enable(1 | in_active" $(GATES_OPEN_RTL)/dms_fused_lines.sv || { echo "FAIL gates: no gate to hold open"; exit 1; }
+	@sed -i 's/\.enable(in_active | (|delayed_active/.enable(1 | in_active | (|delayed_active/' $(GATES_OPEN_RTL)/$(GATES_FUSED_LINES)
+	@grep -q "enable(1 | in_active" $(GATES_OPEN_RTL)/$(GATES_FUSED_LINES) || { echo "FAIL gates: no gate to hold open"; exit 1; }
 	@$(call gates_run,stop,$(GATES_OPEN_RTL)) > $(GATES_DIR)/open_gate.log 2>&1; \
 	  if $(call gates_passed,$(GATES_DIR)/open_gate.log); then echo "FAIL gates: the gate held open passed"; exit 1; \
 	  elif grep -q "u_fused_lines's gated clock pulses" $(GATES_DIR)/open_gate.log; then echo "gates: a gate held open fails as it must"; \
 	  else tail -20 $(GATES_DIR)/open_gate.log; exit 1; fi
 
 # the resets in test mode, at the ports; the run without the test-mode reset pulse must fail
-TEST_MODE_FILES = $(patsubst rtl/%,$(CHECK_RTL)/%,$(RTL_FILES)) $(wildcard tb/models/*.sv) tb/fakeram7_2048x39.sv tests/test_mode/dms_test_mode_tb.sv
+TEST_MODE_FILES = $(patsubst rtl/%,$(CHECK_RTL)/%,$(RTL_FILES)) $(wildcard tb/models/*.sv) $(MACRO_MODEL) tests/test_mode/dms_test_mode_tb.sv
 
 check-test-mode:
 	@mkdir -p $(GATES_DIR)

@@ -9,8 +9,8 @@ POWER_LAYOUT ?= build/signoff/$(GRADE)
 POWER_NETLIST ?= $(FINAL_NETLIST)
 POWER_DIR ?= $(GRADE_BUILD)/power
 POWER_CASES = usecase idle
-POWER_CASE_DIR = tests/cases$(if $(filter-out dms,$(GRADE)),/$(GRADE))
-power_test = $(if $(filter-out dms,$(GRADE)),$(GRADE)/)$(1)
+POWER_CASE_DIR = tests/cases/$(CASES_FOLDER)
+power_test = $(CASES_FOLDER)$(1)
 power_window = $(shell sed -n 's/^$(2) //p' $(POWER_CASE_DIR)/$(1)/window.txt)
 POWER_PERIOD_NS = $(shell awk 'BEGIN { print $(CORE_PERIOD) / 1000 }')
 POWER_MACRO_MW = $(shell $(PYTHON) -c 'import sys, tomllib; \
@@ -24,8 +24,8 @@ POWER_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, 
 
 # cell models as the scan check builds them, with the clock gates' own models
 POWER_MODELS = $(POWER_DIR)/models/cells.v $(POWER_DIR)/models/physical.v tb/models/ICGx1_ASAP7_75t_L.sv \
-	tests/scan/models/icg_masters.sv tb/fakeram7_2048x39.sv
-POWER_BENCH = tb/dms_tb.sv tests/power/dms_power_tb.sv
+	tests/scan/models/icg_masters.sv $(MACRO_MODEL)
+POWER_BENCH = tb/dms_tb.sv tests/power/dms_power_tb.sv tests/power/bind_$(FP_MACRO_MASTER).sv
 POWER_SCOPE = dms_power_tb/bench/dut
 
 # each step's wall time in seconds goes to times.tsv

@@ -17,7 +17,7 @@ SCAN_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 SCAN_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SCAN_MODELS = $(SCAN_DIR)/cells.v $(SCAN_DIR)/physical.v tb/models/ICGx1_ASAP7_75t_L.sv \
-	tests/scan/models/icg_masters.sv tb/fakeram7_2048x39.sv
+	tests/scan/models/icg_masters.sv $(MACRO_MODEL)
 SCAN_TB = tests/scan/dms_scan_tb.sv
 
 .PHONY: check-scan

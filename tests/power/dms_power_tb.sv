@@ -116,5 +116,3 @@ module dms_power_macro_probe (
     $display("MACRO %m %0d %0d %0d", clock_edges, enabled_cycles, write_cycles);
 
 endmodule
-
-bind fakeram7_2048x39 dms_power_macro_probe power_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
