@@ -15,7 +15,7 @@ foreach vt {LVT SLVT} {
     }
     read_liberty [glob [file join $libs asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]]
 }
-read_liberty [file join $libs fakeram7_2048x39.lib]
+read_liberty [file join $libs $env(FP_MACRO_MASTER).lib]
 
 # barred cells
 # DFFHQx4 has no scan twin, SDF flops come in only by the scan swap, and no SLVT register
