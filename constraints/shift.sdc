@@ -24,8 +24,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # the SRAM has only a typical view
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -9,7 +9,7 @@ proc read_libraries {} {
         }
         read_liberty [file join $libs asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
     }
-    read_liberty [file join $libs fakeram7_2048x39.lib]
+    read_liberty [file join $libs $::env(FP_MACRO_MASTER).lib]
 }
 
 proc read_layouts {} {
@@ -17,7 +17,7 @@ proc read_layouts {} {
     read_lef [file join $lefs asap7_tech_1x_201209.lef]
     read_lef [file join $lefs asap7sc7p5t_28_L_1x_220121a.lef]
     read_lef [file join $lefs asap7sc7p5t_28_SL_1x_220121a.lef]
-    read_lef [file join $lefs fakeram7_2048x39.lef]
+    read_lef [file join $lefs $::env(FP_MACRO_MASTER).lef]
 }
 
 proc load_stage {} {

@@ -7,8 +7,7 @@ import sys
 
 import klayout.db as db
 
-LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram7_2048x39.lef"]
+LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]
 CELL_GDS = ["asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"]
 
 
@@ -25,7 +24,8 @@ def main():
     technology.load(os.path.join(args.platform, "KLayout", "asap7.lyt"))
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = [os.path.join(args.platform, "lef", name) for name in LEFS]
+    names = LEFS + [os.environ["FP_MACRO_MASTER"] + ".lef"]
+    config.lef_files = [os.path.join(args.platform, "lef", name) for name in names]
     config.read_lef_with_def = False
 
     layout = db.Layout()

@@ -11,7 +11,7 @@ foreach vt {LVT SLVT} {
     }
     read_liberty [file join $libs asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
 }
-read_liberty [file join $libs fakeram7_2048x39.lib]
+read_liberty [file join $libs $::env(FP_MACRO_MASTER).lib]
 
 read_db $::env(STAGE_IN).odb
 

@@ -3,7 +3,7 @@ set lefs [file join $platform lef]
 read_lef [file join $lefs asap7_tech_1x_201209.lef]
 read_lef [file join $lefs asap7sc7p5t_28_L_1x_220121a.lef]
 read_lef [file join $lefs asap7sc7p5t_28_SL_1x_220121a.lef]
-read_lef [file join $lefs fakeram7_2048x39.lef]
+read_lef [file join $lefs $::env(FP_MACRO_MASTER).lef]
 
 # workload power at the typical corner, leakage at SS (100 C)
 define_corners tt ss
@@ -15,7 +15,7 @@ foreach {corner tag} {tt TT ss SS} {
         }
         read_liberty -corner $corner [file join $libs asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib]
     }
-    read_liberty -corner $corner [file join $libs fakeram7_2048x39.lib]
+    read_liberty -corner $corner [file join $libs $::env(FP_MACRO_MASTER).lib]
 }
 read_def $::env(POWER_DEF)
 foreach corner {tt ss} {

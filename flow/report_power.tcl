@@ -12,7 +12,7 @@ foreach vt {RVT LVT SLVT} {
 }
 
 # the SRAM has a typical view alone, which the slow corner's run also reads to link the macros
-read_liberty [file join $nldm fakeram7_2048x39.lib]
+read_liberty [file join $nldm $::env(FP_MACRO_MASTER).lib]
 read_db $::env(POWER_ODB)
 if {$::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)

@@ -11,7 +11,7 @@ proc read_corners {} {
             }
             read_liberty -corner $corner [file join $libs asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib]
         }
-        read_liberty -corner $corner [file join $libs fakeram7_2048x39.lib]
+        read_liberty -corner $corner [file join $libs $::env(FP_MACRO_MASTER).lib]
     }
 }
 
