@@ -10,7 +10,9 @@ LOGS = $(FLOW_DIR)/logs
 REPORTS = $(FLOW_DIR)/reports
 PYTHON ?= python3
 
-DESIGN_JSON ?= design.json
+# the wide-word derivative has design files of its own; both speed grades of dms share one
+GRADE_DESIGN_JSON.dms_w = design_w.json
+DESIGN_JSON ?= $(or $(GRADE_DESIGN_JSON.$(GRADE)),design.json)
 design_field = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d[sys.argv[2]] or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
 export RTL_FILES := $(call design_field,files)
 export RTL_INCLUDES := $(call design_field,inc)
@@ -41,11 +43,11 @@ $(STAMPS)/$(1).hash: $(if $(2),$(STAMPS)/$(2).hash) FORCE | $(STAMPS)
 endef
 
 $(eval $(call stage_hash,synth,,$(RTL_FILES) $(DESIGN_JSON) $(TOOLS_DIR)synth.tcl $(SYNTH_SDC),DESIGN_TOP RTL_INCLUDES THREADS CORE_PERIOD FP_MACRO_MASTER))
-$(eval $(call stage_hash,floorplan,synth,$(FLOW_ROOT)/floorplan.py $(FLOW_ROOT)/lef.py $(FLOW_ROOT)/common.tcl $(FLOW_ROOT)/floorplan.tcl,FP_UTILIZATION FP_DIE_HEIGHT FP_ASPECT FP_CORE_MARGIN FP_MACRO_MASTER FP_MACRO_HALO FP_PAIR_GAP FP_REGION_WEIGHTS FP_MIN_BAND TAP_MASTER TAP_DISTANCE SCAN_MAP PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_STRAP_PITCH PDN_STRAP_MIN_SPACING PDN_MACRO_STRAPS))
+$(eval $(call stage_hash,floorplan,synth,$(FLOW_ROOT)/floorplan.py $(FLOW_ROOT)/lef.py $(FLOW_ROOT)/common.tcl $(FLOW_ROOT)/floorplan.tcl,FP_UTILIZATION FP_DIE_HEIGHT FP_ASPECT FP_CORE_MARGIN FP_KIND FP_MACRO_MASTER FP_COLUMNS FP_COLUMN_ORIENTS FP_MACRO_HALO FP_PAIR_GAP FP_REGION_WEIGHTS FP_MIN_BAND TAP_MASTER TAP_DISTANCE SCAN_MAP PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_STRAP_PITCH PDN_STRAP_MIN_SPACING PDN_MACRO_STRAPS))
 $(eval $(call stage_hash,macros,floorplan,$(FLOW_ROOT)/macros.tcl,))
 $(eval $(call stage_hash,pins,macros,$(FLOW_ROOT)/pins.py $(FLOW_ROOT)/pins.tcl,PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PITCH))
 $(eval $(call stage_hash,taps,pins,$(FLOW_ROOT)/taps.tcl,TAP_MASTER TAP_DISTANCE TIE_SEPARATION))
-$(eval $(call stage_hash,pdn,taps,$(FLOW_ROOT)/pdn.tcl,PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_M8_PITCH PDN_CUT_PITCH PDN_V1_TRACK_OFFSET PDN_V1_END_KEEPOUT PDN_M2_END_CAP SUPPLY_LAYERS))
+$(eval $(call stage_hash,pdn,taps,$(FLOW_ROOT)/pdn.tcl,PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_M8_PITCH PDN_CUT_PITCH PDN_V1_TRACK_OFFSET PDN_V1_END_KEEPOUT PDN_M2_END_CAP PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET SUPPLY_LAYERS))
 $(eval $(call stage_hash,scan,pdn,$(FLOW_ROOT)/scan_swap.tcl,SCAN_MAP))
 $(eval $(call stage_hash,place,scan,$(FLOW_ROOT)/place.tcl $(SYNTH_SDC),PLACE_DENSITY PLACE_SEED SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_RC))
 $(eval $(call stage_hash,spares,clone,$(FLOW_ROOT)/spares.tcl,SPARE_PREFIX SPARE_CELLS SPARE_TIE_HIGH SPARE_TIE_LOW SPARE_REGION_GROUPS SPARE_BAND_GROUPS SPARE_COVER SPARE_RESERVE_RANKS SPARE_RESERVE_GROUPS SPARE_RESERVE_DISTANCE SPARE_CLEARANCE_SITES SPARE_GROUP_WIDTH SPARE_ROUNDS PLACE_DENSITY PLACE_SEED))

@@ -17,10 +17,20 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $::env(PDN_RAIL_WIDTH) -followpins
 
 # the macros cut every rail, so each channel, strip and macro gets its own pair of M9 straps
+set reach {}
+if {[info exists floorplan_kind] && $floorplan_kind eq "rows"} {
+    # The macro columns run the core's full height, and an M8 strap over a channel would stop the
+    # stacks of the other net's rails beneath it. A ring of M8 and M9 in the die's margin, where no
+    # row lies, joins the straps of every channel and macro instead, and the straps run out to it.
+    add_pdn_ring -grid core -layers {M8 M9} -widths $::env(PDN_RING_WIDTH) -spacings $::env(PDN_RING_SPACING) \
+        -core_offsets $::env(PDN_RING_OFFSET)
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_CUT_PITCH)
+    set reach -extend_to_core_ring
+}
 foreach strap $straps {
     lassign $strap start width spacing
     add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing \
-        -pitch $core_width -offset [expr {$start - [lindex $core_area 0]}] -number_of_straps 1
+        -pitch $core_width -offset [expr {$start - [lindex $core_area 0]}] -number_of_straps 1 {*}$reach
 }
 # the stacks keep their M7 at its least width, since M7 may be at most 0.64 um wide across, and
 # their cuts at 114 nm, since the default arrays set V6 closer than its 45 nm spacing

@@ -96,7 +96,8 @@ def main():
     lines.append("")
     lines.append(f"{'region':8s} {'box um':>28s} {'placeable um2':>14s} {'cells um2':>10s} {'util %':>7s}")
     total_cells = total_free = 0.0
-    for name in ORDER:
+    order = ORDER if set(ORDER) <= set(plan["regions"]) else list(plan["regions"])
+    for name in order:
         box = plan["regions"][name]
         free = (box[2] - box[0]) * (box[3] - box[1]) - sum(overlap(box, g) for g in grown)
         area = sum(overlap(box, (x, y, x + w, y + h)) for x, y, w, h, _ in cells)

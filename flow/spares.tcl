@@ -92,7 +92,17 @@ foreach column [concat $columns [list [list $core_right $core_right]]] {
     }
     set left [expr {max($left, $end)}]
 }
-lappend regions [list band $core_left $macro_top $core_right $core_top]
+
+# the wide-word derivative's macro columns run the core's full height and leave no band
+set band_rows 0
+foreach row $rows {
+    if {[lindex $row 3] >= $macro_top - 1e-3} {
+        incr band_rows
+    }
+}
+if {$band_rows} {
+    lappend regions [list band $core_left $macro_top $core_right $core_top]
+}
 foreach region $regions {
     lassign $region name x0 y0 x1 y1
     puts [format "spares: region %-9s x %7.2f to %7.2f, y %7.2f to %7.2f" $name $x0 $x1 $y0 $y1]

@@ -1,0 +1,18 @@
+# floorplan of the wide-word derivative: ten 256x256 macros in two rows of five columns that abut
+# north to south, raw lines in the three western columns and fused lines in the two eastern ones;
+# each column names its south and then its north macro, and R0 faces its pins west, MY east
+export FP_KIND = rows
+export FP_MACRO_MASTER = fakeram7_256x256
+export FP_COLUMNS = raw0,raw1 raw2,raw3 raw4,raw5 fused0,fused1 fused2,fused3
+export FP_COLUMN_ORIENTS = R0 R0 R0 R0 R0
+# the gaps west to east: the west strip, the four channels between columns and the east strip
+export FP_REGION_WEIGHTS = west:1 ch1:1 ch2:1 ch3:2 ch4:1 east:3
+# no outline is frozen before the derivative's RTL freeze, so the die is solved for the target
+export FP_DIE_HEIGHT =
+
+# power grid: the ring in the die's 1.08 um margin that joins the channels' and macros' straps,
+# 40 nm inside the die edge and 0.2 um outside the core, so the rails' stacks at the core's edge
+# keep their spacing to it
+export PDN_RING_WIDTH = 0.36
+export PDN_RING_SPACING = 0.12
+export PDN_RING_OFFSET = 0.2
