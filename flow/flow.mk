@@ -210,6 +210,15 @@ $(REPORTS)/regions.rpt: $(DETAIL_ODB) $(FLOW_ROOT)/report_regions.py | $(REPORTS
 $(REPORTS)/layout.png: $(DETAIL_ODB) | $(REPORTS)
 	IMAGE_DEF=$(DETAIL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=1600 $(VIEW_RUN) $(FLOW_ROOT)/images.tcl > $(LOGS)/images.log 2>&1
 
+# global route of the placed design: congestion, the macro buses' lengths
+$(REPORTS)/place_congestion.rpt: $(DETAIL_ODB) | $(REPORTS)
+	STAGE_IN=$(basename $(DETAIL_ODB)) REPORT_DIR=$(REPORTS) $(PNR_RUN) -log $(LOGS)/report_congestion.log \
+	  $(FLOW_ROOT)/report_congestion.tcl > /dev/null
+	@grep -e "GRT-9038\] Overflow:" -e "GRT-9011" -e "GRT-0018" $(LOGS)/report_congestion.log | tail -3
+	$(PYTHON) $(FLOW_ROOT)/report_congestion.py --segments $(REPORTS)/place_routes.txt --def $(DETAIL_DEF) \
+	  --plan $(PLAN_JSON) --adjustments "$(ROUTE_ADJUSTMENTS)" --bus-nets $(REPORTS)/bus_nets.tsv \
+	  --bus-lengths $(REPORTS)/bus_length.tsv --report $(REPORTS)/place_routes.rpt --image $(REPORTS)/congestion.png
+
 # checks for continuous integration
 CHECK_CASE = tests/cases/floorplan_bad
 
@@ -237,6 +246,8 @@ flow-early: $(DETAIL_ODB)
 flow-reports: $(REPORTS)/timing.rpt $(REPORTS)/regions.rpt $(REPORTS)/layout.png
 	@cat $(LOGS)/times.tsv
 
+flow-congestion: $(REPORTS)/place_congestion.rpt
+
 flow-ci: flow-check flow-equiv flow-early
 
 # whole sign-off of the final layout; the grade's configuration names its flow folder's outputs
@@ -245,7 +256,7 @@ flow-signoff: $(FINAL_GDS)
 
 .PHONY: FORCE flow-synth flow-floorplan flow-macros flow-pins flow-taps flow-pdn flow-scan flow-place \
 	flow-spares flow-stitch flow-repair flow-clone flow-detail flow-cts flow-timing flow-groute flow-route flow-recover flow-fill \
-	flow-eco flow-final flow-gds flow-signoff flow-reports flow-check flow-equiv flow-early flow-ci flow-clean
+	flow-eco flow-final flow-gds flow-signoff flow-reports flow-congestion flow-check flow-equiv flow-early flow-ci flow-clean
 FORCE:
 
 flow-synth: $(SYNTH_NETLIST)
