@@ -191,12 +191,10 @@ class RowsPlan:
         return (1 if index == 0 or index == len(self.columns) else 2) * self.halo
 
     def check_weights(self, region_weights):
+        """A gap that macro pins face needs rows; one between two backs may have none."""
         for index, name in enumerate(self.gap_names):
-            outer = index in (0, len(self.columns))
             if self.faced(index) and region_weights[name] <= 0:
                 raise SystemExit(f"gap {name} faces macro pins and needs a weight")
-            if not self.faced(index) and not outer and region_weights[name] > 0:
-                raise SystemExit(f"gap {name} lies between two macro backs, which stand back to back")
 
     def fixed_width(self, region_weights):
         """Core width taken by the macro columns, back-to-back gaps and the halos of every channel."""
