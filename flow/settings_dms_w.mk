@@ -4,9 +4,13 @@
 export FP_KIND = rows
 export FP_MACRO_MASTER = fakeram7_256x256
 export FP_COLUMNS = raw0,raw1 raw2,raw3 raw4,raw5 fused0,fused1 fused2,fused3
-export FP_COLUMN_ORIENTS = R0 R0 R0 MY MY
-# the gaps west to east: the west strip, the four channels between columns and the east strip
-export FP_REGION_WEIGHTS = west:1 ch1:1 ch2:1 ch3:2 ch4:1 east:3
+# the raw columns face west, each toward a channel of its own, and the fused columns face each other
+# across ch4: at global route of the placement that left less overflow, fewer hot gcells and shorter
+# buses than fused columns that face west or east (runs w1 to w3)
+export FP_COLUMN_ORIENTS = R0 R0 R0 MY R0
+# the gaps west to east: the west strip, the four channels between columns and the east strip, by
+# the placed logic of each in run w2
+export FP_REGION_WEIGHTS = west:1 ch1:1 ch2:1 ch3:2 ch4:1.75 east:2.25
 # no outline is frozen before the derivative's RTL freeze, so the die is solved for the target
 export FP_DIE_HEIGHT =
 
