@@ -20,6 +20,3 @@ export FP_DIE_HEIGHT =
 export PDN_RING_WIDTH = 0.36
 export PDN_RING_SPACING = 0.12
 export PDN_RING_OFFSET = 0.2
-
-# placement: each macro's word registers stay in a strip this wide beside its pins
-export FP_BUS_REGION_WIDTH = 5.0
