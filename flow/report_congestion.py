@@ -11,7 +11,6 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import def_reader  # noqa: E402
-import lef  # noqa: E402
 from report_regions import png  # noqa: E402
 
 # routing direction, track pitch in um (M2 has seven tracks in a 0.27 um row) and the layers that
@@ -80,13 +79,8 @@ def main():
         plan = json.load(text)
     design = def_reader.Def(args.def_path)
     unit = design.units
-    sizes, classes = lef.read_sizes(lef.platform_lefs(os.environ["PLATFORM_DIR"]))
-    macros = []
-    for component in design.components:
-        if classes.get(component.master, "").startswith("BLOCK"):
-            width, height = sizes[component.master]
-            x, y = component.x / unit, component.y / unit
-            macros.append((x, y, x + width, y + height))
+    width, height = plan["macro_size"]
+    macros = [(m["x"], m["y"], m["x"] + width, m["y"] + height) for m in plan["macros"]]
 
     routes = read_segments(args.segments)
     points = sorted({s[0] for r in routes.values() for s in r} | {s[3] for r in routes.values() for s in r})
