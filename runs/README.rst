@@ -903,6 +903,46 @@ the table.
      - 0
      - 31,614
      - 48,644
+   * - w1 (dms_w, every column faces west)
+     - f37e103
+     - detailed placement, global route
+     - +8.8
+     - 0
+     - +4.0
+     - 3 edges at global route of the placement
+     - not routed
+     - 29,725
+     - 43,534
+   * - w2 (dms_w, fused columns face east)
+     - a9e55c2
+     - detailed placement, global route
+     - +15.2
+     - 0
+     - +4.5
+     - 18 edges at global route of the placement
+     - not routed
+     - 29,193
+     - 43,534
+   * - w3 (dms_w, fused columns paired across ch4)
+     - c1e0377
+     - detailed placement, global route
+     - +16.0
+     - 0
+     - +4.4
+     - 15 edges at global route of the placement
+     - not routed
+     - 29,039
+     - 43,534
+   * - w4 (dms_w, as w3 with word registers held at the pins, taken back)
+     - f03acab
+     - detailed placement, global route
+     - -140.0
+     - -2,580.7
+     - +5.0
+     - 10 edges at global route of the placement
+     - not routed
+     - 29,480
+     - 43,534
 
 Records
 -------
@@ -991,6 +1031,10 @@ Records
   commit, 9221f40, with the power of the use case and idle. The sign-off
   output is in r74_signoff_excerpt.txt, r75_signoff_excerpt.txt,
   r74_release_excerpt.txt and r75_release_excerpt.txt.
+* w1_w4_first_placement.rst: the first placements of the wide-word derivative
+  ``dms_w``, its cell area against the plan, the outline and the grid's ring,
+  the column pairings judged on the global route's congestion maps and bus
+  lengths, and the bus strips that were taken back.
 * base_checksums.tsv: the SHA-256 of each grade's final DEF, which the ECO
   stage checks (release 3.0's since commit 03c0e15; release 2.0's and 1.2's
   stand in the history of the file).
