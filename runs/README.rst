@@ -904,7 +904,7 @@ the table.
      - 31,614
      - 48,644
    * - w1 (dms_w, every column faces west)
-     - f37e103
+     - 3e29e6a
      - detailed placement, global route
      - +8.8
      - 0
@@ -914,7 +914,7 @@ the table.
      - 29,725
      - 43,534
    * - w2 (dms_w, fused columns face east)
-     - a9e55c2
+     - 4f37911
      - detailed placement, global route
      - +15.2
      - 0
@@ -924,7 +924,7 @@ the table.
      - 29,193
      - 43,534
    * - w3 (dms_w, fused columns paired across ch4)
-     - c1e0377
+     - fed2f87
      - detailed placement, global route
      - +16.0
      - 0
@@ -934,7 +934,7 @@ the table.
      - 29,039
      - 43,534
    * - w4 (dms_w, as w3 with word registers held at the pins, taken back)
-     - f03acab
+     - a38f188
      - detailed placement, global route
      - -140.0
      - -2,580.7

@@ -52,7 +52,7 @@ lengths come from ``flow/report_congestion.py`` on the router's own segments, wi
 each gcell counted from the layer pitches less the adjustments and M2 to M4 taken away over the
 macros.
 
-w1 (commit f37e103) faced every column west, so that each column's pins meet a channel of its
+w1 (commit 3e29e6a) faced every column west, so that each column's pins meet a channel of its
 own and the east strip holds the demosaic alone. The buses of the raw macros stayed at their pins,
 but the fused macros' read words go east to the window, and 140 of fused 3's read registers were
 placed in the east strip, 35 um from their pins across the macro. Their 256 wires are the hot band
@@ -60,7 +60,7 @@ over the fifth column at mid height, the tightest gcell of the run (93% at 219, 
 
 .. image:: w1_congestion.png
 
-w2 (a9e55c2) faced the two fused columns east. The fused write buses' 90th percentile fell from 37
+w2 (4f37911) faced the two fused columns east. The fused write buses' 90th percentile fell from 37
 to 39 um in three of the four macros to 5 to 15 um, and fused 2 and 3's read buses' from 44 and 46
 um to 15 and 18 um. Of fused 0 and 1, 30 and 55 read registers still sit behind their column in the
 motion channel, beside site multiplexers whose select buffers were placed there. The pins of fused
@@ -68,7 +68,7 @@ motion channel, beside site multiplexers whose select buffers were placed there.
 
 .. image:: w2_congestion.png
 
-w3 (c1e0377) faced the fused columns each other across ch4, widened to 1.75 shares, and left the
+w3 (fed2f87) faced the fused columns each other across ch4, widened to 1.75 shares, and left the
 east strip without pins, with the widths following w2's placed area. Against w2, overflow fell
 from 18 to 15 gcell edges, ch4's gcells over 90% from 3.6% to 2.1%, the wire length by 4.4% and
 the bus nets over 10 um from 895 to 796, at the cost of a tighter gcell (91% against 85%) at the
@@ -105,7 +105,7 @@ registers, +474.1 ps into ``wd_in`` and +562.9 ps into the address and controls.
 
 .. image:: w3_layout.png
 
-w4 (f03acab, taken back by ec2b17f) held each macro's word registers and its ``wd_in`` drivers in
+w4 (a38f188, taken back by 9231dbe) held each macro's word registers and its ``wd_in`` drivers in
 a 5 um strip beside its pins. The longest bus net fell from 58.7 to 37.1 um and the fused read
 buses' 90th percentile to 14 to 16 um, but the fused column select, which picks each macro's site
 lane from its read or write word and rotates the four macros' lanes into rows in one cycle, then
@@ -126,6 +126,10 @@ route with 15 gcell edges over the adjusted capacity, all on M3 with free tracks
 were not widened further. The bus median is 5.7 um, but 796 nets exceed 10 um. The longest are
 fused 0 and 1's read bits behind their column and raw bits displaced along the channel, and
 holding them at the pins costs the fused column select 156 ps.
+
+The same flow on the RTL of 5343ca4, which takes two terms out of the fused read source, gave
+5,485.5 um2 (48.59%), placed setup of +41.0 ps, 19 gcell edges of overflow with 84% in the tightest
+gcell, 1.2% of ch4's gcells over 90% and 860 bus nets over 10 um, so the pairing of w3 holds there.
 
 Not checked: no clock tree, routing or sign-off was run, the static drop of the ring grid was not
 computed, and the maps approximate the router's capacity from the track pitches.
