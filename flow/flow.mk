@@ -10,7 +10,9 @@ LOGS = $(FLOW_DIR)/logs
 REPORTS = $(FLOW_DIR)/reports
 PYTHON ?= python3
 
-DESIGN_JSON ?= design.json
+# the wide-word derivative has design files of its own; both speed grades of dms share one
+GRADE_DESIGN_JSON.dms_w = design_w.json
+DESIGN_JSON ?= $(or $(GRADE_DESIGN_JSON.$(GRADE)),design.json)
 design_field = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d[sys.argv[2]] or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
 export RTL_FILES := $(call design_field,files)
 export RTL_INCLUDES := $(call design_field,inc)
@@ -40,12 +42,12 @@ $(STAMPS)/$(1).hash: $(if $(2),$(STAMPS)/$(2).hash) FORCE | $(STAMPS)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage_hash,synth,,$(RTL_FILES) $(DESIGN_JSON) $(TOOLS_DIR)synth.tcl $(SYNTH_SDC),DESIGN_TOP RTL_INCLUDES THREADS CORE_PERIOD))
-$(eval $(call stage_hash,floorplan,synth,$(FLOW_ROOT)/floorplan.py $(FLOW_ROOT)/lef.py $(FLOW_ROOT)/common.tcl $(FLOW_ROOT)/floorplan.tcl,FP_UTILIZATION FP_DIE_HEIGHT FP_ASPECT FP_CORE_MARGIN FP_MACRO_MASTER FP_MACRO_HALO FP_PAIR_GAP FP_REGION_WEIGHTS FP_MIN_BAND TAP_MASTER TAP_DISTANCE SCAN_MAP PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_STRAP_PITCH PDN_STRAP_MIN_SPACING PDN_MACRO_STRAPS))
+$(eval $(call stage_hash,synth,,$(RTL_FILES) $(DESIGN_JSON) $(TOOLS_DIR)synth.tcl $(SYNTH_SDC),DESIGN_TOP RTL_INCLUDES THREADS CORE_PERIOD FP_MACRO_MASTER))
+$(eval $(call stage_hash,floorplan,synth,$(FLOW_ROOT)/floorplan.py $(FLOW_ROOT)/lef.py $(FLOW_ROOT)/common.tcl $(FLOW_ROOT)/floorplan.tcl,FP_UTILIZATION FP_DIE_HEIGHT FP_ASPECT FP_CORE_MARGIN FP_KIND FP_MACRO_MASTER FP_COLUMNS FP_COLUMN_ORIENTS FP_MACRO_HALO FP_PAIR_GAP FP_REGION_WEIGHTS FP_MIN_BAND TAP_MASTER TAP_DISTANCE SCAN_MAP PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_STRAP_PITCH PDN_STRAP_MIN_SPACING PDN_MACRO_STRAPS))
 $(eval $(call stage_hash,macros,floorplan,$(FLOW_ROOT)/macros.tcl,))
 $(eval $(call stage_hash,pins,macros,$(FLOW_ROOT)/pins.py $(FLOW_ROOT)/pins.tcl,PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PITCH))
 $(eval $(call stage_hash,taps,pins,$(FLOW_ROOT)/taps.tcl,TAP_MASTER TAP_DISTANCE TIE_SEPARATION))
-$(eval $(call stage_hash,pdn,taps,$(FLOW_ROOT)/pdn.tcl,PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_M8_PITCH PDN_CUT_PITCH PDN_V1_TRACK_OFFSET PDN_V1_END_KEEPOUT PDN_M2_END_CAP SUPPLY_LAYERS))
+$(eval $(call stage_hash,pdn,taps,$(FLOW_ROOT)/pdn.tcl,PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_M8_PITCH PDN_CUT_PITCH PDN_V1_TRACK_OFFSET PDN_V1_END_KEEPOUT PDN_M2_END_CAP PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET SUPPLY_LAYERS))
 $(eval $(call stage_hash,scan,pdn,$(FLOW_ROOT)/scan_swap.tcl,SCAN_MAP))
 $(eval $(call stage_hash,place,scan,$(FLOW_ROOT)/place.tcl $(SYNTH_SDC),PLACE_DENSITY PLACE_SEED SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_RC))
 $(eval $(call stage_hash,spares,clone,$(FLOW_ROOT)/spares.tcl,SPARE_PREFIX SPARE_CELLS SPARE_TIE_HIGH SPARE_TIE_LOW SPARE_REGION_GROUPS SPARE_BAND_GROUPS SPARE_COVER SPARE_RESERVE_RANKS SPARE_RESERVE_GROUPS SPARE_RESERVE_DISTANCE SPARE_CLEARANCE_SITES SPARE_GROUP_WIDTH SPARE_ROUNDS PLACE_DENSITY PLACE_SEED))
@@ -208,6 +210,15 @@ $(REPORTS)/regions.rpt: $(DETAIL_ODB) $(FLOW_ROOT)/report_regions.py | $(REPORTS
 $(REPORTS)/layout.png: $(DETAIL_ODB) | $(REPORTS)
 	IMAGE_DEF=$(DETAIL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=1600 $(VIEW_RUN) $(FLOW_ROOT)/images.tcl > $(LOGS)/images.log 2>&1
 
+# global route of the placed design: congestion, the macro buses' lengths
+$(REPORTS)/place_congestion.rpt: $(DETAIL_ODB) | $(REPORTS)
+	STAGE_IN=$(basename $(DETAIL_ODB)) REPORT_DIR=$(REPORTS) $(PNR_RUN) -log $(LOGS)/report_congestion.log \
+	  $(FLOW_ROOT)/report_congestion.tcl > /dev/null
+	@grep -e "GRT-9038\] Overflow:" -e "GRT-9011" -e "GRT-0018" $(LOGS)/report_congestion.log | tail -3
+	$(PYTHON) $(FLOW_ROOT)/report_congestion.py --segments $(REPORTS)/place_routes.txt --def $(DETAIL_DEF) \
+	  --plan $(PLAN_JSON) --adjustments "$(ROUTE_ADJUSTMENTS)" --bus-nets $(REPORTS)/bus_nets.tsv \
+	  --bus-lengths $(REPORTS)/bus_length.tsv --report $(REPORTS)/place_routes.rpt --image $(REPORTS)/congestion.png
+
 # checks for continuous integration
 CHECK_CASE = tests/cases/floorplan_bad
 
@@ -235,6 +246,8 @@ flow-early: $(DETAIL_ODB)
 flow-reports: $(REPORTS)/timing.rpt $(REPORTS)/regions.rpt $(REPORTS)/layout.png
 	@cat $(LOGS)/times.tsv
 
+flow-congestion: $(REPORTS)/place_congestion.rpt
+
 flow-ci: flow-check flow-equiv flow-early
 
 # whole sign-off of the final layout; the grade's configuration names its flow folder's outputs
@@ -243,7 +256,7 @@ flow-signoff: $(FINAL_GDS)
 
 .PHONY: FORCE flow-synth flow-floorplan flow-macros flow-pins flow-taps flow-pdn flow-scan flow-place \
 	flow-spares flow-stitch flow-repair flow-clone flow-detail flow-cts flow-timing flow-groute flow-route flow-recover flow-fill \
-	flow-eco flow-final flow-gds flow-signoff flow-reports flow-check flow-equiv flow-early flow-ci flow-clean
+	flow-eco flow-final flow-gds flow-signoff flow-reports flow-congestion flow-check flow-equiv flow-early flow-ci flow-clean
 FORCE:
 
 flow-synth: $(SYNTH_NETLIST)
