@@ -2,6 +2,9 @@ include = ["signoff/dms.limits.toml", "signoff/implementation.toml"]
 design = "design.json"
 patience = 3
 
+[[macro]]
+name = "fakeram7_2048x39"
+
 [files]
 synth = "build/flow/1_synth/dms.v"
 def = "build/flow/final/dms.def"

@@ -2,6 +2,9 @@ include = ["signoff/dms_1200.limits.toml", "signoff/implementation.toml"]
 design = "design_1200.json"
 patience = 3
 
+[[macro]]
+name = "fakeram7_2048x39"
+
 [files]
 synth = "build/dms_1200/flow/1_synth/dms.v"
 def = "build/dms_1200/flow/final/dms.def"

@@ -3,6 +3,9 @@ design = "design.json"
 patience = 3
 
 # the folder that holds eco/scratch and the base's flow folder
+[[macro]]
+name = "fakeram7_2048x39"
+
 [vars]
 eco = "scratch"
 root = "build/flow"

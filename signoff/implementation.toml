@@ -1,8 +1,5 @@
-# the implementation's part of every speed grade's configuration: macros, inserted scan, crossings
-# and the scan ports' budgets in func
-
-[[macro]]
-name = "fakeram7_2048x39"
+# the implementation's part of every level's configuration: inserted scan, crossings and the scan
+# ports' budgets in func; each level names its own macros
 
 [[inserted]]
 hold = { scan_en = 0 }
