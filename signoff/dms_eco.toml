@@ -2,10 +2,10 @@ include = ["signoff/dms.limits.toml", "signoff/implementation.toml"]
 design = "design.json"
 patience = 3
 
-# the ECO's name, the folder that holds eco/NAME, and the base's flow folder; -D eco=NAME
 [[macro]]
 name = "fakeram7_2048x39"
 
+# the ECO's name, the folder that holds eco/NAME, and the base's flow folder; -D eco=NAME
 [vars]
 eco = "scratch"
 root = "build/flow"

@@ -2,10 +2,10 @@ include = ["signoff/dms.limits.toml", "signoff/implementation.toml"]
 design = "design.json"
 patience = 3
 
-# the folder that holds eco/scratch and the base's flow folder
 [[macro]]
 name = "fakeram7_2048x39"
 
+# the folder that holds eco/scratch and the base's flow folder
 [vars]
 eco = "scratch"
 root = "build/flow"
