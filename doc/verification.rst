@@ -1053,10 +1053,32 @@ raw words beyond 256 placed by the      ``workload``, ``wide_long_lines``
 slot's upper bit
 ======================================  ====================================================
 
-The fused read is also served from the write word when the word is at s18 or
-waits in the write register. Taking either term out alone fails no run. In
-the sixteen runs the s18 term is never true without the s19 term, and no read
-comes while a write waits.
+The RTL of commit 3ce792d also served the fused read from the write word
+when the word was at s18 or waited in the write register. Taking either term
+out alone failed no run, and neither can act on a legal input: a line has at
+least four sites, so s19 holds a site of the same word whenever s18 does, and
+the only waiting write is never word 0 of the previous row. Commit 5343ca4
+took both terms out, and the specification says why.
+
+The sign-off command's function checks ran on the RTL of commit 5343ca4
+(``signoff run signoff/dms_w.toml --only lock,design,bench,coverage,mutants
+--out build/dms_w/signoff/function``, at commit 08276b1). Bench, coverage
+(99.8% of lines, 99.6% of branches) and mutants passed. The mutant draw caught
+96.7% of all mutants and 90.0% of those in control logic and left three
+survivors, none in the derivative's own units:
+
+======================================  ==============================================
+survivor                                seen by, or why no run fails
+======================================  ==============================================
+7, dms_reset_sync.sv:41, the inverted   the same net and argument as revision C's
+test_mode stuck high at the             sign-off survivor above; no run and no own
+synchronized gate                       check sees it
+92, dms_motion.sv:82, ``s13_active``    ``make check-gates GRADE=dms_w`` fails on a
+stuck at 1 in the motion gate's enable  copy of the RTL with this change (gaps, 258
+                                        pulses with no sample in the unit's ranks)
+93, dms_settings.sv:87, bit 1 of the    the same argument as revision C's sign-off
+state code after new data               survivor above
+======================================  ==============================================
 
 The SRAM model was seen to fail once, with a write that ORs ``wd_in`` into the
 stored word as the kit's model does. All sixteen runs fail with
