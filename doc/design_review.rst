@@ -618,3 +618,70 @@ The review of release 2.0 (X1 to X4) was taken up in the same revision.
      - The release record gives revision C's worst path and worst pair and
        says whether they are the same.
      - r68 and r69
+
+Derivative dms_w
+----------------
+
+The derivative ``dms_w`` holds the same four raw and four fused lines in ten
+fakeram7_256x256 macros, each accessed about once per word of 11 or 16 sites.
+The review of its plan worked lines through the slot mapping and the word
+registers cycle by cycle and recomputed the outline, the cell area and the
+access counts from the kit's views. The review of release 3.0 (Y1 to Y5) was
+taken up with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With row ``y`` in slot 0 under a linear mapping of 373 words a slot,
+       lines of 3,840 sites back to back put a finished raw word's write on
+       the cycle of the next line's read of the same macro, and the next
+       row's first site then replaced the waiting word's first slice.
+     - Serious
+     - Pass 1 reads only rows ``y-2`` and ``y-4``. Words 0 to 255 of slot
+       ``s`` lie in R\ ``s``, words 256 to 372 of slots 0 and 1 in R4 and of
+       slots 2 and 3 in R5, so no raw write ever waits. A fused write that
+       meets a read waits a cycle, and site 0 of a fused word has a slice for
+       each word parity, so no site overwrites a waiting word
+       (specification, Line buffers of the derivative dms_w).
+     - ``wide_long_lines``, ``wide_gaps``, ``wide_short_lines``,
+       ``wide_odd_lines`` on dms_w (doc/verification.rst)
+   * - D2
+     - The plan kept the released height and took the width from 53%, an
+       aspect of 1.37 against the requirements' 3:2.
+     - Serious
+     - The outline is 3:2 with the two macro rows against the core's north
+       and south edges. A netlist too small for 53% takes the least 3:2
+       rectangle that holds the rows, and its utilization stands against
+       53% in signoff/pending with the netlist's area.
+     - runs w1 to w4 and the outline record of the RTL freeze
+   * - D3
+     - The outline estimate counted the core as the die and left out part
+       of the scan flops' and multiplexers' area.
+     - Medium
+     - The die is the core plus 1.08 um on every side, and the estimate
+       counts scan flops and every multiplexer (5,940 um2).
+     - runs w1 to w4 (5,518 um2 at the first synthesis)
+   * - D4
+     - The kit's 256x256 model ORs the write data into the stored word, and
+       its SystemVerilog view is an empty black box.
+     - Minor
+     - The project's own plain-write model, ``sim/fakeram7_256x256.sv``,
+       written from the Liberty and LEF. An OR-write copy fails every run.
+     - every bench run on dms_w
+   * - D5
+     - The macro has 523 signal pins, not 521. A bypass on the 256-bit buses
+       would run 256 wires along the channel, since bit ``k``'s ``wd_in``
+       lies 39.7 um above its ``rd_out``. The short-line cases left out the
+       lines of 4 to 7 sites.
+     - Minor
+     - The fused bypass is taken on the 16-bit lanes, the 14 unused
+       ``wd_in`` pins of each raw macro are tied low, and the cases hold
+       lines of 4 to 7 sites.
+     - ``wide_short_lines``, and the congestion maps of runs w1 to w4
