@@ -991,6 +991,9 @@ Records
   commit, 9221f40, with the power of the use case and idle. The sign-off
   output is in r74_signoff_excerpt.txt, r75_signoff_excerpt.txt,
   r74_release_excerpt.txt and r75_release_excerpt.txt.
+* y2_vss_drop.rst: the cause of ``dms_1200``'s static VSS drop in release 3.0
+  (r75), two clock buffers of the east strip on one rail, with a trial on a
+  copy of r75's layout and the picture y2_vss_map.png.
 * base_checksums.tsv: the SHA-256 of each grade's final DEF, which the ECO
   stage checks (release 3.0's since commit 03c0e15; release 2.0's and 1.2's
   stand in the history of the file).
