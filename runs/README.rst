@@ -903,6 +903,36 @@ the table.
      - 0
      - 31,614
      - 48,644
+   * - r78* (dms, recovery stage traced on r74's routed base)
+     - f34d40f and runs/r78_recover_trace.patch
+     - recovery stage to the end of its Vt pass at 4 threads; 16 pins left, pass taken back as released
+     - +53.4 (stage)
+     - 0
+     - -31.0 (stage)
+     - not rerouted
+     - not run
+     - not kept
+     - 48,644
+   * - r78a* (dms, as r78, round 4 of the check on the side cones)
+     - f34d40f and runs/r78_recover_trace.patch
+     - recovery stage and its check (passes), fill and routed repair at 4 threads
+     - +40.5 (flow)
+     - 0
+     - +15.2 (flow)
+     - not read
+     - not run
+     - 30,558
+     - 48,644
+   * - r78b* (dms, as r78, setup tolerance of 0.5 ps in the check)
+     - f34d40f and runs/r78_recover_trace.patch
+     - recovery stage and its check (passes), fill and routed repair at 4 threads
+     - +39.1 (flow)
+     - 0
+     - +15.0 (flow)
+     - not read
+     - not run
+     - 30,555
+     - 48,644
 
 Records
 -------
@@ -994,6 +1024,11 @@ Records
 * y2_vss_drop.rst: the cause of ``dms_1200``'s static VSS drop in release 3.0
   (r75), two clock buffers of the east strip on one rail, with a trial on a
   copy of r75's layout and the picture y2_vss_map.png.
+* y3_vt_pass.rst: runs r78 to r78b, the recovery stage of ``dms`` traced on
+  r74's routed base, the 16 pins that took its Vt pass back (slews through side
+  inputs that no round of its check reaches), and the check with the side
+  cones (r78a) or a setup tolerance (r78b). Runs marked with an asterisk ran in
+  a clone beside the project folder with r78_recover_trace.patch applied.
 * base_checksums.tsv: the SHA-256 of each grade's final DEF, which the ECO
   stage checks (release 3.0's since commit 03c0e15; release 2.0's and 1.2's
   stand in the history of the file).
