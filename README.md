@@ -163,7 +163,10 @@ runs/r74_release_excerpt.txt and runs/r75_release_excerpt.txt.
   short of the plan's 5% after three attempts.
 * **Recovery in `dms`**: the recovery stage's Vt pass was taken back as a
   whole in `dms`, because 16 pins failed its check that no change explained;
-  only its lower drives stand there.
+  only its lower drives stand there. The pins lost 0.194 ps through the slews
+  of side inputs further down their paths, which no round of the check takes
+  back; a round on those side cones keeps 1,246 swaps on the same base and
+  passes the stage's check (runs r78 to r78b, runs/y3_vt_pass.rst).
 * **Probe survivors**: the mutant probe of seeds 2 to 5 leaves 13 survivors
   on revision C as on revision B. No input that the interface allows makes
   one visible at the ports. `make check-gates` and `make check-test-mode` see
@@ -192,7 +195,9 @@ runs/r74_release_excerpt.txt and runs/r75_release_excerpt.txt.
 * **IR drop of `dms_1200`**: the static VSS drop rose to 2.61% at the east
   edge, within the 3% but above release 2.0's 1.83%, which leaves a chip
   grid that may take either grade 0.39% of the 3% on VSS (doc/integration.rst,
-  Power and IR drop). The cause was not traced.
+  Power and IR drop). The grid is not at fault: the tree stage left the east
+  trunk buffer and a spine buffer on one VSS rail east of the strip's VSS
+  strap, and apart they read 1.99% (runs/y2_vss_drop.rst).
 * **Transfer assertions outside the sign-off bench**: the sign-off command
   refuses a bench that reaches inside the design, so the assertions on the
   settings transfer run in `make bench` (and `make ci`) only. The testbench
