@@ -14,6 +14,10 @@ foreach vt {RVT LVT SLVT} {
 # the SRAM has a typical view alone, which the slow corner's run also reads to link the macros
 read_liberty [file join $nldm $::env(FP_MACRO_MASTER).lib]
 read_db $::env(POWER_ODB)
+if {[info exists ::env(POWER_SWAP)] && $::env(POWER_SWAP) ne ""} {
+    source [file join [file dirname [info script]] gate_swap.tcl]
+    swap_gates $::env(POWER_SWAP)
+}
 if {$::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)
 }

@@ -58,6 +58,24 @@ check-macro-hold: check-clocks | $(CHECK_DIR)
 	$(PYTHON) scripts/macro_hold.py --table $(CHECK_DIR)/macro_hold.tsv --clocks $(CHECK_DIR)/clocks_ff.tsv \
 	  --floor $(MACRO_HOLD_FLOOR) --report $(CHECK_DIR)/macro_hold.rpt
 
+# worst setup paths of a layout with their whole clock paths, each clock stage with its delay; the
+# PATHS_ settings of report_paths.tcl pass through, so that one factor of the timing can be changed at
+# a time, and PATHS_RUN can name the router's binary instead of OpenROAD's
+PATHS_DIR ?= $(FLOW_DIR)/paths
+PATHS_NAME ?= final
+PATHS_DEF ?= $(FINAL_DEF)
+PATHS_SPEF ?= $(GRADE_BUILD)/signoff/$(GRADE)/parasitics/SS.spef
+PATHS_RUN ?= $(VIEW_RUN)
+paths = $(PATHS_DIR)/$(PATHS_NAME)
+
+.PHONY: report-paths
+report-paths:
+	@mkdir -p $(PATHS_DIR)
+	PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(PATHS_SPEF) PATHS_TABLE=$(paths).tsv PATHS_REPORT=$(paths).rpt \
+	  $(PATHS_RUN) $(FLOW_ROOT)/report_paths.tcl > $(paths).log 2>&1 || { grep -h "FAIL\|Error" $(paths).log; exit 1; }
+	$(PYTHON) scripts/clock_stages.py --report $(paths).rpt --table $(paths)_stages.tsv > $(paths)_stages.txt
+	@grep "^worst setup" $(paths).log
+
 # utilization by the plan's measure, from the flow's own region report
 check-regions: | $(CHECK_DIR)
 	$(check_db)

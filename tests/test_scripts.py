@@ -540,3 +540,22 @@ def test_activity_fails_on_another_window_and_on_unknown_values(tmp_path):
     status, text, _ = activity(tmp_path, SAIF.replace("dut", "top"))
     assert status == 1
     assert "has no nets under dms_power_tb/bench/dut" in text
+
+
+# clock stages
+
+def test_clock_stages_splits_the_clock_path_at_its_last_shared_stage(tmp_path):
+    table = tmp_path / "stages.tsv"
+    status, text = run("clock_stages.py", "--report", case("clock_stages", "worst.rpt"), "--table", str(table))
+    assert status == 0, text
+    assert "clock_spine_7_2_0" in text and "   53.0     43.9" in text
+    assert "launch-late skew 14.5, data path 777.1, setup 15.9, uncertainty 26.7 ps" in text
+    row = table.read_text().splitlines()[1].split("\t")
+    assert row[2:10] == ["54.6", "259.3", "214.0", "30.8", "14.5", "777.1", "15.9", "26.7"]
+    assert row[10:] == ["clock_spine_7_2_0", "ICGx4_ASAP7_75t_L", "49.6", "ICGx4_ASAP7_75t_L", "36.7"]
+
+
+def test_clock_stages_fails_on_a_path_without_its_capture_clock():
+    status, text = run("clock_stages.py", "--report", case("clock_stages", "cut.rpt"))
+    assert status == 1
+    assert "cannot read the path to u_direction.s25_green_v[16]$_DFF_P_" in text
