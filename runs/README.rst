@@ -1073,6 +1073,10 @@ Records
   inputs that no round of its check reaches), and the check with the side
   cones (r78a) or a setup tolerance (r78b). Runs marked with an asterisk ran in
   a clone beside the project folder with r78_recover_trace.patch applied.
+* y5_flow_against_signoff.rst: the flow's final timing of r74's layout
+  against the sign-off's, one factor at a time (timer, parasitics, corners,
+  libraries, session settings), and the parasitics that the recovery and ECO
+  stages judge on. Its endpoints are those of y5_endpoints.txt.
 * base_checksums.tsv: the SHA-256 of each grade's final DEF, which the ECO
   stage checks (release 3.0's since commit 03c0e15; release 2.0's and 1.2's
   stand in the history of the file).
