@@ -903,6 +903,16 @@ the table.
      - 0
      - 31,614
      - 48,644
+   * - r77 (dms, release 2.0 rebuilt, DEF equal to r52's)
+     - 1e3f13c
+     - GDS, sign-off --only timing, SIGNOFF PARTIAL, 8 checks pass
+     - +80.8
+     - 0
+     - +12.9
+     - not read
+     - not run
+     - as r52 (same DEF)
+     - 48,644
    * - w1 (dms_w, every column faces west)
      - 3e29e6a
      - detailed placement, global route
@@ -1065,6 +1075,13 @@ Records
   ``dms_w``, its cell area against the plan, the outline and the grid's ring,
   the column pairings judged on the global route's congestion maps and bus
   lengths, and the bus strips that were taken back.
+* y1_clock_causes.rst: run r77, release 2.0's ``dms`` built again with r52's
+  DEF, and the setup of ``dms`` from release 2.0 to 3.0 by clock stage: the
+  worst paths of r77 and r74 with every clock buffer and gate, what-ifs of
+  the gate masters on the same wires, and the setup that each change traded
+  for power. It times the register pairs of y1_paths.txt and the gate
+  masters of y1_gates_icgx5.txt, y1_gates_icgx3_icgx4.txt and
+  y1_gates_icgx2_icgx3.txt.
 * y2_vss_drop.rst: the cause of ``dms_1200``'s static VSS drop in release 3.0
   (r75), two clock buffers of the east strip on one rail, with a trial on a
   copy of r75's layout and the picture y2_vss_map.png.
