@@ -685,3 +685,48 @@ taken up with it.
        ``wd_in`` pins of each raw macro are tied low, and the cases hold
        lines of 4 to 7 sites.
      - ``wide_short_lines``, and the congestion maps of runs w1 to w4
+   * - Y1
+     - ``dms``'s sign-off setup fell from +80.8 ps (r52) to +54.6 ps (r68,
+       r74) while the recovery stage moved its worst path by 0.5 ps, and the
+       loss was put down to the SRAM gates' feed buffers and the smaller
+       gate masters.
+     - Medium
+     - Timed by clock stage on both layouts, the loss lies in the worst
+       pair's data path, which the repair on the global routes left 49.8 ps
+       longer. The feed buffers sit on the root net and cancel out, and the
+       gate masters cost 0.8 to 1.1 ps for 0.17 mW, about 4.7 ps per mW.
+       The derivative keeps ICGx3 in the narrow regions and ICGx4 in the
+       wide ones.
+     - r77 (release 2.0 rebuilt, DEF equal to r52's) and r74,
+       runs/y1_clock_causes.rst
+   * - Y2
+     - ``dms_1200``'s static VSS drop rose to 2.61% (1.83% in r53) with the
+       grid unchanged.
+     - Minor
+     - The grid is not at fault. The tree stage left the east trunk buffer
+       and the middle east spine buffer on one VSS rail east of the strip's
+       only VSS strap, and the same analysis with the trunk buffer two rows
+       north reads 1.99%. The tree stage should keep the large clock buffers
+       off one rail within a strap span. It stays an open item of release
+       3.0.
+     - r75 and r74, runs/y2_vss_drop.rst
+   * - Y3
+     - ``dms``'s Vt pass was taken back for 16 failing pins that no change
+       on or beside their paths explained.
+     - Minor
+     - The pins lost 0.194 ps through the slews of swapped side inputs
+       further down their paths, which no round of the stage's check takes
+       back. A round on those side cones keeps 1,246 of 2,001 swaps and
+       passes the stage's check. The stage is unchanged in the released
+       grades.
+     - r78 to r78b, runs/y3_vt_pass.rst
+   * - Y5
+     - ``dms``'s final setup is +36.7 ps in the flow's timing and +54.6 ps at
+       sign-off on the same layout, and the recovery stage's guard band is
+       judged in the flow's timing.
+     - Minor
+     - The router's own extraction after the ECO round makes 17.1 ps of the
+       gap and its timer 0.8 ps. Corners, libraries, derates, uncertainty
+       and clock propagation are the same. The recovery stage already
+       judges its guard band on the sign-off's extraction.
+     - r74, runs/y5_flow_against_signoff.rst
