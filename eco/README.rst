@@ -5,7 +5,9 @@ The base layers of each grade hold groups of about 22 LVT spare cells, placed by
 after global placement and fixed. A change after release is made on that routed base by rewiring
 spares, so that only the metal and via masks change. Each change has a folder here, named after
 the change, with its change list, its name map and, for a functional change, ``rtl.patch``. The
-stage script is ``flow/eco_metal.tcl`` and the make targets are in ``flow/eco.mk``.
+lists of ``dms_1200`` stand in the subfolder ``dms_1200/`` of the change's folder, since each
+grade's base has spares and nets of its own names. The stage script is ``flow/eco_metal.tcl`` and
+the make targets are in ``flow/eco.mk``.
 
 Running
 -------
@@ -26,6 +28,7 @@ the output. ``make eco-base-checksum RUN=rNN`` records the grade's present base 
 
 A change may make its lists with a script of its own, ``select.tcl``, which ``make eco-select
 ECO=NAME`` runs on the base's routed timing, so that the lists are made again for a rebuilt base.
+The lists go where ``make eco`` reads them for the grade.
 The scratch changes with spare flops share ``select_flops.tcl``, which finds the free spares, the
 registers of the core clock and the gate family of each.
 

@@ -19,11 +19,13 @@ ECO_BASE_TARGET = $(if $(filter $(abspath $(FLOW_DIR)),$(abspath $(ECO_BASE_DIR)
 .PHONY: eco eco-checks eco-select eco-base-checksum eco-signoff eco-signoff-checks eco-function
 
 # a functional change (eco/NAME/rtl.patch) takes its change list and name map from the mapping
-# onto the grade's spares; any other change commits its own
+# onto the grade's spares; any other change commits its own, those of dms in eco/NAME and those
+# of another grade in eco/NAME/GRADE, because the spares' and nets' names differ by grade
 ECO_PATCH = $(wildcard $(ECO_SOURCE)/rtl.patch)
 ECO_MAP_DIR = $(ECO_ROOT)/eco_map/$(ECO)
-ECO_CHANGES = $(if $(ECO_PATCH),$(ECO_MAP_DIR),$(ECO_SOURCE))/changes.tsv
-ECO_NAMES = $(if $(ECO_PATCH),$(ECO_MAP_DIR),$(ECO_SOURCE))/names.tsv
+ECO_LISTS = $(ECO_SOURCE)$(if $(filter-out dms,$(GRADE)),/$(GRADE))
+ECO_CHANGES = $(if $(ECO_PATCH),$(ECO_MAP_DIR),$(ECO_LISTS))/changes.tsv
+ECO_NAMES = $(if $(ECO_PATCH),$(ECO_MAP_DIR),$(ECO_LISTS))/names.tsv
 
 eco: $(ECO_BASE_TARGET) $(if $(ECO_PATCH),eco-map)
 	@test -n "$(ECO)" || { echo "FAIL eco: give ECO=NAME, a folder under eco/"; exit 1; }
@@ -159,9 +161,9 @@ ECO_RECOVER_CHANGES ?= $(ECO_BASE_DIR)/reports/recover_changes.tsv
 
 eco-select: $(ECO_BASE_TARGET)
 	@test -f $(ECO_SOURCE)/select.tcl || { echo "FAIL: no $(ECO_SOURCE)/select.tcl"; exit 1; }
-	mkdir -p $(ECO_DIR)
+	mkdir -p $(ECO_DIR) $(ECO_LISTS)
 	EXTRACT_DEF=$(ECO_BASE).def EXTRACT_SPEF=$(ECO_DIR)/select.spef $(VIEW_RUN) $(FLOW_ROOT)/extract.tcl \
 	  > $(ECO_DIR)/select_extract.log 2>&1 || { tail -5 $(ECO_DIR)/select_extract.log; exit 1; }
-	STAGE_IN=$(ECO_BASE) STAGE_SPEF=$(ECO_DIR)/select.spef SELECT_CHANGES=$(ECO_SOURCE)/changes.tsv \
-	  SELECT_NAMES=$(ECO_SOURCE)/names.tsv RECOVER_CHANGES=$(ECO_RECOVER_CHANGES) \
+	STAGE_IN=$(ECO_BASE) STAGE_SPEF=$(ECO_DIR)/select.spef SELECT_CHANGES=$(ECO_CHANGES) \
+	  SELECT_NAMES=$(ECO_NAMES) RECOVER_CHANGES=$(ECO_RECOVER_CHANGES) \
 	  $(PNR_RUN) $(ECO_SOURCE)/select.tcl | grep "^select:"
