@@ -100,8 +100,38 @@ foreach inst [$block getInsts] {
     dict set families [family $cell] [$cell getName] [centre $cell]
 }
 
+# a buffer or delay cell that hold repair put on a scan link carries the chain, so a copy that
+# took it would cut its original out of the chain
+proc feeds_scan {iterm} {
+    set inst [$iterm getInst]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {![regexp {^(HB|BUF)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set next {}
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            if {[[$load getMTerm] getName] eq "SI"} {
+                return 1
+            }
+            lappend next [$load getInst]
+        }
+        if {[llength $next] != 1} {
+            return 0
+        }
+        set inst [lindex $next 0]
+    }
+    return 0
+}
+
 # loads of a register's QN that a copy can take: none where it drives a port or an SRAM, and
-# never a scan pin, which the chain order holds
+# never a scan pin or a scan link's buffer, which the chain order holds
 proc logic_loads {register} {
     set output [[$register findITerm QN] getNet]
     if {$output eq "NULL" || [$output isDoNotTouch] || [llength [$output getBTerms]]} {
@@ -112,7 +142,7 @@ proc logic_loads {register} {
         if {[[[$iterm getInst] getMaster] isBlock]} {
             return {}
         }
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SI SE}} {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SI SE} && ![feeds_scan $iterm]} {
             lappend loads $iterm
         }
     }

@@ -15,9 +15,9 @@ for a rebuilt base::
    signoff run signoff/dms_eco.toml -D eco=scratch_flop
 
 The register belongs to a named rank (``u_raw_lines.s9_*``), drives logic alone with at least four
-loads besides scan pins, and lies within 10 um of the spare. Its D pin and each load that the copy
-takes keep 150 ps of setup at SS and 25 ps of hold at FF, and a cell of its family lies within
-reach of the spare. The nearest such pair is taken.
+loads besides scan pins and the hold cells of scan links, and lies within 10 um of the spare. Its D
+pin and each load that the copy takes keep 150 ps of setup at SS and 25 ps of hold at FF, and a
+cell of its family lies within reach of the spare. The nearest such pair is taken.
 
 In a base that the recovery stage changed (``reports/recover_changes.tsv`` of the base's flow
 folder, ``ECO_RECOVER_CHANGES``), only registers whose worst setup paths to the pins that the change
