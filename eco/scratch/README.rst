@@ -34,3 +34,8 @@ On the base of run r68 (release 3.0, ``dms``) the lists name ``spare_50_BUFx4_0`
 the six loads of ``_18581_`` (653.6 ps of setup at SS) and ``spare_12_HB4xp67_0`` in front of the
 D pin of ``u_raw_lines.s7_forward_word2[7]`` (17.7 ps of hold at FF). The run is r70. On release
 2.0's base (r52) they named ``spare_06_BUFx8_0`` and ``spare_27_HB4xp67_0`` (run r54).
+
+On the base of run r75 (release 3.0, ``dms_1200``) the lists in ``dms_1200/`` name
+``spare_38_BUFx8_0`` on three of the six loads of ``_11510_`` (587.5 ps of setup at SS) and
+``spare_61_HB4xp67_0`` in front of the D pin of ``u_in.s4_position[2]`` (16.9 ps of hold at FF).
+The run is r76.

@@ -30,3 +30,8 @@ On the base of run r68 (release 3.0) the copy is ``spare_34_SDFHx1_0`` of
 45.7 ps of setup, and is clocked from ``u_motion.u_clock_gate.u_icg_tap2_3_7_net``, whose gate
 stands 1.9 um away. The run is r71. On release 2.0's base (r52) it was ``spare_18_SDFHx1_0`` of
 ``u_motion.s17_long[2]`` (run r55).
+
+On the base of run r75 (release 3.0, ``dms_1200``) the lists in ``dms_1200/`` copy the same
+register, ``u_motion.s14_short_scaled[2][0]``, onto ``spare_34_SDFHx1_0`` 4.5 um away, which takes 2
+of its 5 loads (``_29814_/A2`` and ``_29876_/A``, 74.5 and 71.3 ps of setup at SS) and is clocked
+from ``u_motion.u_clock_gate.u_icg_tap2_3_7_net``, whose gate stands 2.1 um away. The run is r76.

@@ -29,3 +29,8 @@ On the base of run r68 (release 3.0, with ``ECO_CLOCK_REACH=1``) group 31 copies
 ``u_window.u_clock_gate.u_icg_tap7_2_8`` 2.6 um away, and the stage takes the group's HB4 for the
 scan hold of the next base flop. The run is r72. On release 2.0's base (r52) group 19 copied
 ``u_motion.s15_difference_sum[2]`` and ``[4]`` (run r56).
+
+On the base of run r75 (release 3.0, ``dms_1200``, with ``ECO_CLOCK_REACH=1``) the lists in
+``dms_1200/`` copy ``u_motion.s15_difference_sum[10]`` and ``[16]`` in group 55 through
+``spare_55_ICGx1_0``, a copy of ``u_motion.u_clock_gate.u_icg_tap2_3_9`` 4.1 um away, and the stage
+takes the group's HB4 for the scan hold of the next base flop. The run is r76.

@@ -30,3 +30,10 @@ free clock cell (``clock_free_3_2_0``), not on its unit's gate, so the stage clo
 the earliest launch register of that SRAM among the free cells' registers, ``chip_enable`` of the
 same port on ``clock_free_3_3_0_net``. The run is r73. On release 2.0's base (r52) it
 was ``spare_13_SDFHx1_1`` (run r57).
+
+On the base of run r75 (release 3.0, ``dms_1200``) the lists in ``dms_1200/`` copy
+``u_raw_lines.port[2].u_port.write_data[7]`` onto ``spare_54_SDFHx1_0``, 1.2 um away, which drives
+``wd_in[7]`` of ``u_raw_lines.u_pair1_even.u_macro`` through the inverter in front of it. The
+original hangs on the unit's gate copy ``u_raw_lines.u_clock_gate.u_icg_tap2_1_5``, the net of that
+SRAM's earliest launch register (``write_data[14]`` of the same port), so the copy takes that net.
+The run is r76.
