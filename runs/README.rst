@@ -982,6 +982,25 @@ the table.
      - not read
      - not run
      - 30,555
+   * - r76a* (dms_1200, spare flop's first try, a scan link's hold cell taken)
+     - f34d40f with the first flop list of its record
+     - metal-only ECO, 12 sign-off checks pass (--only), own scan shift check fails on chain 4
+     - +53.2
+     - 0
+     - +14.9
+     - none short
+     - 0
+     - 31,614
+     - 48,644
+   * - r76* (dms_1200, the four scratch changes on r75: buffer and delay cell, spare flop, two flops through the spare gate, spare flop into an SRAM)
+     - f34d40f with the lists and selection of its record
+     - metal-only ECO, 12 sign-off checks pass (--only) and own checks pass in each
+     - +58.9 / +58.9 / +5.3 / +58.9
+     - 0
+     - +14.9 / +14.9 / +15.1 / +14.9
+     - none short
+     - 0
+     - 31,614
      - 48,644
 
 Records
@@ -1094,6 +1113,12 @@ Records
   against the sign-off's, one factor at a time (timer, parasitics, corners,
   libraries, session settings), and the parasitics that the recovery and ECO
   stages judge on. Its endpoints are those of y5_endpoints.txt.
+* r76_eco_dms_1200.rst: the ECO stage on revision C's ``dms_1200`` base
+  (r75), four scratch changes chosen on its recovery record, the flop
+  change's first try (r76a), which took a scan link's hold cell, and the gate
+  change whose copies are clocked ahead of their rank. Runs marked with an
+  asterisk ran in a clone beside the project folder on a copy of r75's build
+  folder. The sign-off output is in r76_signoff_excerpt.txt.
 * base_checksums.tsv: the SHA-256 of each grade's final DEF, which the ECO
   stage checks (release 3.0's since commit 03c0e15; release 2.0's and 1.2's
   stand in the history of the file).
