@@ -563,7 +563,7 @@ The review of release 2.0 (X1 to X4) was taken up in the same revision.
      - The guard band is 5% of the period (44.4 and 41.7 ps), cells on paths
        below it stay as routed, and the ECO proof's flop changes are chosen
        on ranks that the recovery touched, nearest the band.
-     - recovery records of r68 and r69, ECO proof r70 to r73
+     - recovery records of r68 and r69, ECO proofs r70 to r73 and r76
    * - C4
      - Trimming the raw pairs' SRAM leads to 50 ps would add 42 to 53 ps of
        delay cells each, which toggle in idle and cut hold into those

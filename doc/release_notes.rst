@@ -118,7 +118,10 @@ the 3% but above release 2.0's 1.83%.
 Commit 2fc076b, after the release commit, makes the ECO stage clock a copy of
 an SRAM's launch register from a register of its original's own gate family.
 The proof of the stage on revision C's base found the case (run r73), and no
-base layer depends on the change.
+base layer depends on the change. Two later changes keep each grade's ECO
+lists apart and keep scan links' hold cells out of the loads that a scratch
+copy takes. Run r76 proves the stage with them on the ``dms_1200`` base, and
+no base layer depends on either.
 
 Version 2.0
 -----------

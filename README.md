@@ -48,7 +48,8 @@ Their final DEFs are byte for byte those of runs r68 and r69, the first builds
 of the same layout code at commit 2f94031, whose SHA-256 stands in
 runs/base_checksums.tsv, and the sign-off command gave the same figures. The
 metal-only ECO stage is proven on the `dms` base by four scratch changes, runs
-r70 to r73 (runs/r70_r73_eco_revision_c.rst).
+r70 to r73 (runs/r70_r73_eco_revision_c.rst), and on the `dms_1200` base of
+r75 by the same four, run r76 (its record in runs/).
 
 **Power.** The plan's aims for revision C are measured by the project's own
 power runs over each case's own window, against release 2.0's layouts on the
@@ -190,8 +191,10 @@ runs/r74_release_excerpt.txt and runs/r75_release_excerpt.txt.
   argued invisible at the ports and to the transfer assertions, none proved;
   `make check-gates` fails on the new one, a raw port's chip enable held high
   (doc/verification.rst).
-* **ECO stage on `dms_1200`**: the metal-only stage is proven again on
-  revision C's `dms` base only.
+* **Spare gate in the ECO proof of `dms_1200`**: the gate change of run r76
+  passes sign-off with +5.3 ps of setup at SS at one copy's D pin. The spare
+  ICGx1 clocks the copies 24 ps ahead of that copy's original, and the
+  selection judges a copy's D pin on its original's clock.
 * **IR drop of `dms_1200`**: the static VSS drop rose to 2.61% at the east
   edge, within the 3% but above release 2.0's 1.83%, which leaves a chip
   grid that may take either grade 0.39% of the 3% on VSS (doc/integration.rst,
