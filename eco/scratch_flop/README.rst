@@ -15,9 +15,9 @@ for a rebuilt base::
    signoff run signoff/dms_eco.toml -D eco=scratch_flop
 
 The register belongs to a named rank (``u_raw_lines.s9_*``), drives logic alone with at least four
-loads besides scan pins, and lies within 10 um of the spare. Its D pin and each load that the copy
-takes keep 150 ps of setup at SS and 25 ps of hold at FF, and a cell of its family lies within
-reach of the spare. The nearest such pair is taken.
+loads besides scan pins and the hold cells of scan links, and lies within 10 um of the spare. Its D
+pin and each load that the copy takes keep 150 ps of setup at SS and 25 ps of hold at FF, and a
+cell of its family lies within reach of the spare. The nearest such pair is taken.
 
 In a base that the recovery stage changed (``reports/recover_changes.tsv`` of the base's flow
 folder, ``ECO_RECOVER_CHANGES``), only registers whose worst setup paths to the pins that the change
@@ -30,3 +30,8 @@ On the base of run r68 (release 3.0) the copy is ``spare_34_SDFHx1_0`` of
 45.7 ps of setup, and is clocked from ``u_motion.u_clock_gate.u_icg_tap2_3_7_net``, whose gate
 stands 1.9 um away. The run is r71. On release 2.0's base (r52) it was ``spare_18_SDFHx1_0`` of
 ``u_motion.s17_long[2]`` (run r55).
+
+On the base of run r75 (release 3.0, ``dms_1200``) the lists in ``dms_1200/`` copy the same
+register, ``u_motion.s14_short_scaled[2][0]``, onto ``spare_34_SDFHx1_0`` 4.5 um away, which takes 2
+of its 5 loads (``_29814_/A2`` and ``_29876_/A``, 74.5 and 71.3 ps of setup at SS) and is clocked
+from ``u_motion.u_clock_gate.u_icg_tap2_3_7_net``, whose gate stands 2.1 um away. The run is r76.
