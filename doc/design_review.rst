@@ -720,6 +720,16 @@ taken up with it.
        passes the stage's check. The stage is unchanged in the released
        grades.
      - r78 to r78b, runs/y3_vt_pass.rst
+   * - Y4
+     - The metal-only ECO stage was proven on revision C's ``dms`` base only.
+     - Minor
+     - The same four scratch changes, chosen by the same rules on
+       ``dms_1200``'s base, pass their sign-off and own checks with the base
+       frozen. Setup at SS keeps +58.9 ps in three and +5.3 ps after the
+       spare gate, whose copies come 16 ps ahead of their rank. The flop
+       selection now leaves scan links' hold buffers out of a copy's loads,
+       which had cut a chain in the first try.
+     - r76 and r76a, runs/r76_eco_dms_1200.rst
    * - Y5
      - ``dms``'s final setup is +36.7 ps in the flow's timing and +54.6 ps at
        sign-off on the same layout, and the recovery stage's guard band is
