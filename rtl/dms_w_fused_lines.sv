@@ -274,8 +274,10 @@ module dms_w_fused_lines (
             end
         end
 
-        assign write_lane[m] = (s20_site == 4'd0) ? first_site[s20_parity]
-                                                  : write_word[LANE * s20_site +: LANE];
+        logic [255:0] write_lanes;
+
+        assign write_lanes = {write_word, first_site[s20_parity]};
+        assign write_lane[m] = write_lanes[LANE * s20_site +: LANE];
     end
 
     // slots to rows, row j-k lies in the macro of slot j-k

@@ -246,7 +246,12 @@ module dms_w_raw_lines (
             read_word <= read_data[241:0];
         end
 
-        assign read_lane[m] = read_word[LANE * s8_site +: LANE];
+        // the site count never passes 10, and the unused lanes read zero so that no select
+        // reaches past the word
+        logic [16*LANE-1:0] read_lanes;
+
+        assign read_lanes = {{((16 - SITES) * LANE){1'b0}}, read_word};
+        assign read_lane[m] = read_lanes[LANE * s8_site +: LANE];
 
         // write word, one gated slice per site
         for (genvar k = 0; k < SITES; k++) begin : slice
