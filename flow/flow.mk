@@ -227,8 +227,8 @@ flow-check: $(DETAIL_ODB)
 	  || { grep -A40 "check failed" $(LOGS)/check_placed.log; exit 1; }
 	@tail -1 $(LOGS)/check_placed.log
 	$(PYTHON) scripts/check_floorplan.py --def $(DETAIL_DEF) --floorplan-def $(FLOW_DIR)/7_scan.def \
-	  --settings $(FLOW_ROOT)/settings.mk
-	@if $(PYTHON) scripts/check_floorplan.py --def $(CHECK_CASE)/bad.def --settings $(FLOW_ROOT)/settings.mk \
+	  --settings $(FLOW_ROOT)/settings.mk --grade $(GRADE)
+	@if $(PYTHON) scripts/check_floorplan.py --def $(CHECK_CASE)/bad.def --settings $(FLOW_ROOT)/settings.mk --grade $(GRADE) \
 	  > $(LOGS)/check_bad.log 2>&1; then echo "the bad floorplan case passed"; exit 1; \
 	  elif grep -q "^FAIL" $(LOGS)/check_bad.log; then echo "the bad floorplan case fails as it must"; \
 	  else cat $(LOGS)/check_bad.log; exit 1; fi

@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
@@ -15,18 +16,25 @@ MACRO_NAME = re.compile(r"u_(raw|fused)_lines\W+u_pair(\d)_(even|odd)\W+u_macro$
 WEST = re.compile(r"^in_(valid|sof|eol|px\[\d+\])$")
 EAST = re.compile(r"^out_(valid|sof|eol|[rgb]\[\d+\])$")
 NORTH = re.compile(r"^(clk|rst_n|ring_(clk|rst_n|sdi|shift|update|sdo)|scan_en|test_mode|scan_(in|out)\[\d+\])$")
-SETTING = re.compile(r"^\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$")
 EPSILON = 0.0015
 M4_PITCH = 0.048
 
 
-def read_settings(path):
-    values = {}
-    with open(path) as text:
-        for line in text:
-            match = SETTING.match(line)
-            if match:
-                values[match.group(1)] = match.group(2)
+def read_settings(path, grade):
+    # make reads the file, so that a grade's own include and the conditionals count as they do in the flow
+    query = "$(foreach name,$(.VARIABLES),$(if $(findstring file,$(origin $(name))),$(info $(name)=$($(name)))))\n" \
+            "settings:\n\t@:\n"
+    environment = {name: os.environ[name] for name in ("PATH", "FLOW_HOME") if name in os.environ}
+    command = ["make", "--no-print-directory", "-s", "-f", path, "-f", "-", f"GRADE={grade}", "settings"]
+    result = subprocess.run(command, input=query, capture_output=True, text=True, env=environment)
+    if result.returncode != 0:
+        raise SystemExit(f"make could not read {path} for {grade}: {result.stderr.strip()}")
+    values = {"GRADE": grade}
+    for line in result.stdout.splitlines():
+        name, equals, value = line.partition("=")
+        if not equals or not name or name != name.strip():
+            raise SystemExit(f"unreadable line from make: {line}")
+        values[name] = value.strip()
     return values
 
 
@@ -57,12 +65,13 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="DEF after detailed placement")
     parser.add_argument("--floorplan-def", help="DEF of the netlist entering placement, for utilization")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--grade", required=True, help="the grade whose settings make reads")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
     args = parser.parse_args()
     if not args.platform:
         raise SystemExit("no platform folder: give --platform or PLATFORM_DIR")
 
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings, args.grade)
     needed = ["FP_UTILIZATION", "FP_UTILIZATION_TOLERANCE", "FP_ASPECT", "FP_MACRO_MASTER", "FP_MACRO_HALO",
               "FP_PAIR_GAP", "SIGNAL_LAYERS", "CLOCK_LAYERS", "SUPPLY_LAYERS", "SCAN_CHAINS", "SCAN_MAP"]
     missing = [name for name in needed if name not in settings]

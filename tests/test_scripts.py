@@ -58,6 +58,38 @@ def test_stage_report_fails_without_a_table(tmp_path):
     assert text.startswith("FAIL")
 
 
+# floorplan check
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+PLATFORM = os.environ.get("PLATFORM_DIR", os.path.join(FLOW_HOME, "platforms", "asap7"))
+
+
+def floorplan(*arguments):
+    return run("check_floorplan.py", "--settings", os.path.join(ROOT, "flow", "settings.mk"),
+               "--platform", PLATFORM, *arguments)
+
+
+def test_floorplan_settings_follow_the_grade():
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import check_floorplan
+    settings = os.path.join(ROOT, "flow", "settings.mk")
+    derivative = check_floorplan.read_settings(settings, "dms_w")
+    assert derivative["FP_KIND"] == "rows"
+    assert derivative["FP_MACRO_MASTER"] == "fakeram7_256x256"
+    assert derivative["FP_DIE_HEIGHT"] == ""
+    release = check_floorplan.read_settings(settings, "dms_1200")
+    assert "FP_KIND" not in release
+    assert release["FP_MACRO_MASTER"] == "fakeram7_2048x39"
+    assert release["FP_DIE_HEIGHT"] == "180.09"
+    assert release["CORE_PERIOD"] == "833.3"
+
+
+def test_floorplan_check_fails_on_an_unknown_grade():
+    status, text = floorplan("--def", case("floorplan_bad", "bad.def"), "--grade", "dms_x")
+    assert status == 1
+    assert "no core period for the grade dms_x" in text
+
+
 # Vt mix
 
 def test_vt_mix_fails_above_the_slvt_limit():
