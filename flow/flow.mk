@@ -219,8 +219,9 @@ $(REPORTS)/place_congestion.rpt: $(DETAIL_ODB) | $(REPORTS)
 	  --plan $(PLAN_JSON) --adjustments "$(ROUTE_ADJUSTMENTS)" --bus-nets $(REPORTS)/bus_nets.tsv \
 	  --bus-lengths $(REPORTS)/bus_length.tsv --report $(REPORTS)/place_routes.rpt --image $(REPORTS)/congestion.png
 
-# checks for continuous integration
-CHECK_CASE = tests/cases/floorplan_bad
+# checks for continuous integration; the derivative's rows have a bad case of their own
+CHECK_CASE.dms_w = tests/cases/floorplan_bad_rows
+CHECK_CASE = $(or $(CHECK_CASE.$(GRADE)),tests/cases/floorplan_bad)
 
 flow-check: $(DETAIL_ODB)
 	STAGE_IN=$(FLOW_DIR)/9_spares $(PNR_RUN) -log $(LOGS)/check_placed.log $(FLOW_ROOT)/check_placed.tcl > /dev/null \

@@ -2,6 +2,7 @@
 """Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -13,6 +14,8 @@ import lef  # noqa: E402
 
 PAIRS = ["raw0", "raw1", "raw2", "fused0", "fused1"]
 MACRO_NAME = re.compile(r"u_(raw|fused)_lines\W+u_pair(\d)_(even|odd)\W+u_macro$")
+ROW_MACRO_NAME = re.compile(r"^u_(raw|fused)_lines\.macro\[(\d+)\]\.u_sram\.u_macro$")
+DEF_ORIENT = {"R0": "N", "MY": "FN"}
 WEST = re.compile(r"^in_(valid|sof|eol|px\[\d+\])$")
 EAST = re.compile(r"^out_(valid|sof|eol|[rgb]\[\d+\])$")
 NORTH = re.compile(r"^(clk|rst_n|ring_(clk|rst_n|sdi|shift|update|sdo)|scan_en|test_mode|scan_(in|out)\[\d+\])$")
@@ -38,6 +41,41 @@ def read_settings(path, grade):
     return values
 
 
+def pin_edge(paths, master):
+    """The edge of the macro that holds every signal pin in R0, west or east."""
+    inside = False
+    pin = None
+    edges = set()
+    width = None
+    for path in paths:
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    inside = words[1] == master
+                elif not inside:
+                    continue
+                elif words[0] == "SIZE":
+                    width = float(words[1])
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "RECT" and pin is not None and pin not in ("VDD", "VSS"):
+                    edges.add((float(words[1]), float(words[3])))
+                elif words[0] == "END" and len(words) > 1 and words[1] == master:
+                    inside = False
+    if width is None or not edges:
+        raise SystemExit(f"no size or signal pins for {master} in the LEF")
+    if all(low <= EPSILON for low, _ in edges):
+        return "west"
+    if all(high >= width - EPSILON for _, high in edges):
+        return "east"
+    raise SystemExit(f"the signal pins of {master} are not on one side edge")
+
+
 def layer_number(name):
     match = re.fullmatch(r"M(\d+)", name)
     if not match:
@@ -60,43 +98,9 @@ class Check:
         return condition
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_path", required=True, help="DEF after detailed placement")
-    parser.add_argument("--floorplan-def", help="DEF of the netlist entering placement, for utilization")
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--grade", required=True, help="the grade whose settings make reads")
-    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
-    args = parser.parse_args()
-    if not args.platform:
-        raise SystemExit("no platform folder: give --platform or PLATFORM_DIR")
-
-    settings = read_settings(args.settings, args.grade)
-    needed = ["FP_UTILIZATION", "FP_UTILIZATION_TOLERANCE", "FP_ASPECT", "FP_MACRO_MASTER", "FP_MACRO_HALO",
-              "FP_PAIR_GAP", "SIGNAL_LAYERS", "CLOCK_LAYERS", "SUPPLY_LAYERS", "SCAN_CHAINS", "SCAN_MAP"]
-    missing = [name for name in needed if name not in settings]
-    if missing:
-        raise SystemExit(f"settings missing from {args.settings}: {missing}")
-
-    sizes, classes = lef.read_sizes(lef.platform_lefs(args.platform))
-    design = def_reader.Def(args.def_path)
+def check_pairs(design, settings, sizes, core, check):
+    """Macros of the release: count, slots, order, orientation, south edge, channels."""
     unit = design.units
-    check = Check()
-
-    die = [v / unit for v in design.die]
-    width, height = die[2] - die[0], die[3] - die[1]
-    aspect = float(settings["FP_ASPECT"])
-    check.expect(abs(width / height - aspect) <= 0.01 * aspect,
-                 f"outline {width:.2f} x {height:.2f} um is not {aspect}:1 with the long side east-west")
-
-    rows = [(r[2] / unit, r[3] / unit) for r in design.rows]
-    check.expect(rows, "no rows in the DEF")
-    site_w, row_h = lef.read_site(lef.platform_lefs(args.platform), design.rows[0][1]) if rows else (0, 0)
-    row_boxes = [(r[2] / unit, r[3] / unit, r[2] / unit + r[5] * site_w, r[3] / unit + row_h) for r in design.rows]
-    core = (min(b[0] for b in row_boxes), min(b[1] for b in row_boxes),
-            max(b[2] for b in row_boxes), max(b[3] for b in row_boxes)) if rows else die
-
-    # macros: count, slots, order, orientation, south edge, channels
     master = settings["FP_MACRO_MASTER"]
     halo = float(settings["FP_MACRO_HALO"])
     gap = float(settings["FP_PAIR_GAP"])
@@ -139,6 +143,138 @@ def main():
                 check.expect(space > max(channels.values()), "the channel between raw2 and fused0 is not the widest")
             else:
                 check.expect(abs(space - gap) <= 0.06, f"pairs {first} and {second} are {space:.3f} um apart, not back to back")
+    return boxes
+
+
+def check_rows(design, settings, sizes, core, row_h, row_boxes, paths, check):
+    """Macros in two rows of columns: slots, column order, orientation, rows, the channels that their pins face."""
+    unit = design.units
+    master = settings["FP_MACRO_MASTER"]
+    macro_w, macro_h = sizes[master]
+    columns = [column.split(",") for column in settings["FP_COLUMNS"].split()]
+    orients = settings["FP_COLUMN_ORIENTS"].split()
+    if len(orients) != len(columns) or any(o not in DEF_ORIENT for o in orients) or any(len(c) != 2 for c in columns):
+        raise SystemExit("FP_COLUMNS must name a south and a north macro a column, FP_COLUMN_ORIENTS R0 or MY for each")
+    macros = {}
+    for component in design.components:
+        if component.master != master:
+            continue
+        match = ROW_MACRO_NAME.match(component.name.replace("\\", ""))
+        if not check.expect(match, f"macro {component.name} has no slot"):
+            continue
+        slot = f"{match.group(1)}{match.group(2)}"
+        check.expect(slot not in macros, f"two macros in slot {slot}")
+        check.expect(component.status in ("FIXED", "FIRM", "PLACED", "COVER"), f"macro {slot} is not placed")
+        macros[slot] = component
+    order = [slot for column in columns for slot in column]
+    check.expect(sorted(macros) == sorted(order), f"macros found {sorted(macros)}, expected {order}")
+
+    # rows and columns
+    boxes = {}
+    for index, (column, orient) in enumerate(zip(columns, orients)):
+        for slot in column:
+            component = macros.get(slot)
+            if component is None or component.x is None:
+                continue
+            x, y = component.x / unit, component.y / unit
+            boxes[slot] = (x, y, x + macro_w, y + macro_h)
+            check.expect(component.orient == DEF_ORIENT[orient],
+                         f"macro {slot} is {component.orient}, not {DEF_ORIENT[orient]}, "
+                         f"which FP_COLUMN_ORIENTS gives column {index + 1} ({orient})")
+        if column[0] not in boxes or column[1] not in boxes:
+            continue
+        south, north = boxes[column[0]], boxes[column[1]]
+        check.expect(abs(south[0] - north[0]) <= EPSILON, f"macros {column[0]} and {column[1]} are not in one column")
+        check.expect(-EPSILON <= south[1] - core[1] <= M4_PITCH + EPSILON,
+                     f"macro {column[0]} is not in the south row on the core's south edge")
+        # the rows abut unless that leaves a whole row free above them; the north row then stands against the core's
+        # north edge, on the M4 grid
+        if core[3] - (south[3] + macro_h) <= row_h + EPSILON:
+            check.expect(abs(north[1] - south[3]) <= EPSILON and north[3] <= core[3] + EPSILON,
+                         f"macro {column[1]} is not in the north row, abutting {column[0]}")
+        else:
+            check.expect(-EPSILON <= core[3] - north[3] <= M4_PITCH + EPSILON,
+                         f"macro {column[1]} is not in the north row on the core's north edge")
+    starts = [boxes[column[0]][0] for column in columns if column[0] in boxes]
+    if len(starts) == len(columns):
+        check.expect(all(b >= a + macro_w - EPSILON for a, b in zip(starts, starts[1:])),
+                     "macro columns are not west to east in the order of FP_COLUMNS")
+
+    # every macro's pins face a channel with rows from the core's south edge to its north edge
+    edge = pin_edge(paths, master)
+    slots = round((core[3] - core[1]) / row_h) if row_h else 0
+    for slot, component in macros.items():
+        if slot not in boxes:
+            continue
+        box = boxes[slot]
+        flipped = component.orient in ("FN", "S")
+        if component.orient not in ("N", "FN", "S", "FS"):
+            check.failures.append(f"macro {slot} is {component.orient}, so its pins face no channel")
+            continue
+        side = {"west": "east", "east": "west"}[edge] if flipped else edge
+        beside = [b for b in boxes.values() if b[1] < box[3] and box[1] < b[3]]
+        if side == "west":
+            channel = (max((b[2] for b in beside if b[2] <= box[0] + EPSILON), default=core[0]), box[0])
+        else:
+            channel = (box[2], min((b[0] for b in beside if b[0] >= box[2] - EPSILON), default=core[2]))
+        filled = {round((b[1] - core[1]) / row_h) for b in row_boxes
+                  if min(b[2], channel[1]) - max(b[0], channel[0]) > EPSILON}
+        check.expect(filled >= set(range(slots)),
+                     f"macro {slot} faces {side} into {channel[0]:.3f} to {channel[1]:.3f} um, which has rows in "
+                     f"{len(filled & set(range(slots)))} of the core's {slots}")
+    abut = bool(boxes) and max(b[1] for b in boxes.values()) - min(b[1] for b in boxes.values()) <= macro_h + EPSILON
+    return boxes, abut
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF after detailed placement")
+    parser.add_argument("--floorplan-def", help="DEF of the netlist entering placement, for utilization")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--grade", required=True, help="the grade whose settings make reads")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
+    args = parser.parse_args()
+    if not args.platform:
+        raise SystemExit("no platform folder: give --platform or PLATFORM_DIR")
+
+    settings = read_settings(args.settings, args.grade)
+    needed = ["FP_UTILIZATION", "FP_UTILIZATION_TOLERANCE", "FP_ASPECT", "FP_MACRO_MASTER", "FP_MACRO_HALO",
+              "FP_PAIR_GAP", "SIGNAL_LAYERS", "CLOCK_LAYERS", "SUPPLY_LAYERS", "SCAN_CHAINS", "SCAN_MAP"]
+    if settings.get("FP_KIND") == "rows":
+        needed += ["FP_COLUMNS", "FP_COLUMN_ORIENTS"]
+    missing = [name for name in needed if name not in settings]
+    if missing:
+        raise SystemExit(f"settings missing from {args.settings}: {missing}")
+
+    sizes, classes = lef.read_sizes(lef.platform_lefs(args.platform))
+    design = def_reader.Def(args.def_path)
+    unit = design.units
+    check = Check()
+
+    die = [v / unit for v in design.die]
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = float(settings["FP_ASPECT"])
+    check.expect(abs(width / height - aspect) <= 0.01 * aspect,
+                 f"outline {width:.2f} x {height:.2f} um is not {aspect}:1 with the long side east-west")
+
+    rows = [(r[2] / unit, r[3] / unit) for r in design.rows]
+    check.expect(rows, "no rows in the DEF")
+    site_w, row_h = lef.read_site(lef.platform_lefs(args.platform), design.rows[0][1]) if rows else (0, 0)
+    row_boxes = [(r[2] / unit, r[3] / unit, r[2] / unit + r[5] * site_w, r[3] / unit + row_h) for r in design.rows]
+    core = (min(b[0] for b in row_boxes), min(b[1] for b in row_boxes),
+            max(b[2] for b in row_boxes), max(b[3] for b in row_boxes)) if rows else die
+
+    # macros by the kind of floorplan
+    floorplan_kind = settings.get("FP_KIND", "pairs")
+    halo = float(settings["FP_MACRO_HALO"])
+    macro_h = sizes[settings["FP_MACRO_MASTER"]][1]
+    if floorplan_kind == "rows":
+        paths = lef.platform_lefs(args.platform)
+        boxes, abut = check_rows(design, settings, sizes, core, row_h, row_boxes, paths, check)
+    elif floorplan_kind == "pairs":
+        boxes = check_pairs(design, settings, sizes, core, check)
+    else:
+        raise SystemExit(f"unknown floorplan kind {floorplan_kind}")
 
     # keep-outs: no row and no cell centre inside a macro halo
     grown = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
@@ -180,14 +316,28 @@ def main():
             merged[-1][1] = max(merged[-1][1], high)
         else:
             merged.append([low, high])
-    blocked_height = min(macro_h + halo, core[3] - core[1])
+    if floorplan_kind == "rows":
+        # as the plan counts it: abutting rows block the full core height, since no row fits above them
+        blocked_height = core[3] - core[1] if abut else min(core[3] - core[1], 2 * macro_h + 2 * halo)
+    else:
+        blocked_height = min(macro_h + halo, core[3] - core[1])
     blocked = sum(min(high, core[2]) - max(low, core[0]) for low, high in merged) * blocked_height
     placeable = (core[2] - core[0]) * (core[3] - core[1]) - blocked
     utilization = cell_area / placeable if placeable > 0 else float("inf")
     target = float(settings["FP_UTILIZATION"])
     tolerance = float(settings["FP_UTILIZATION_TOLERANCE"])
-    check.expect(abs(utilization - target) <= tolerance,
-                 f"utilization {100 * utilization:.2f}% is not {100 * target:.0f}% within {100 * tolerance:.0f} points")
+    if floorplan_kind == "rows" and utilization < target - tolerance:
+        # a netlist too small for the target is placed in the least outline that holds the rows, and only reported
+        bottom = math.ceil(core[1] / M4_PITCH - 1e-9) * M4_PITCH - core[1]
+        least = math.ceil((bottom + 2 * macro_h) / row_h - 1e-9) * row_h
+        check.expect(abut and abs(core[3] - core[1] - least) <= EPSILON,
+                     f"utilization {100 * utilization:.2f}% is under {100 * target:.0f}%, but the core is "
+                     f"{core[3] - core[1]:.3f} um high and not the least that holds the rows ({least:.3f} um)")
+        check.notes.append(f"utilization {100 * utilization:.2f}% against {100 * target:.0f}%, "
+                           f"in the least outline that holds the rows")
+    else:
+        check.expect(abs(utilization - target) <= tolerance,
+                     f"utilization {100 * utilization:.2f}% is not {100 * target:.0f}% within {100 * tolerance:.0f} points")
 
     # pin sides
     middle = (die[0] + die[2]) / 2

@@ -90,6 +90,22 @@ def test_floorplan_check_fails_on_an_unknown_grade():
     assert "no core period for the grade dms_x" in text
 
 
+def test_floorplan_check_fails_on_the_planted_faults_of_the_rows():
+    status, text = floorplan("--def", case("floorplan_bad_rows", "bad.def"), "--grade", "dms_w")
+    assert status == 1
+    assert "FAIL macro raw3 is not in the north row, abutting raw2" in text
+    assert "FAIL macro fused2 is FN, not N, which FP_COLUMN_ORIENTS gives column 5 (R0)" in text
+    assert "FAIL macro raw4 faces west into 88.492 to 99.954 um, which has rows in 312 of the core's 623" in text
+    assert "FAIL macro raw5 faces west" in text
+    assert "floorplan check: 4 failed" in text
+
+
+def test_floorplan_check_fails_on_the_rows_under_the_release_settings():
+    status, text = floorplan("--def", case("floorplan_bad_rows", "bad.def"), "--grade", "dms")
+    assert status == 1
+    assert "FAIL macros found []" in text
+
+
 # Vt mix
 
 def test_vt_mix_fails_above_the_slvt_limit():
