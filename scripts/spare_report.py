@@ -153,8 +153,13 @@ def size_of(component, sizes):
     return width, height
 
 
+def region_names(plan):
+    """The release's regions in their order, else the plan's own, as the region report takes them."""
+    return ORDER if set(ORDER) <= set(plan["regions"]) else list(plan["regions"])
+
+
 def region_of(plan, x, y):
-    for name in ORDER:
+    for name in region_names(plan):
         x0, y0, x1, y1 = plan["regions"][name]
         if x0 - REGION_MARGIN <= x <= x1 + REGION_MARGIN and y0 - REGION_MARGIN <= y <= y1 + REGION_MARGIN:
             return name
@@ -471,7 +476,7 @@ def report(args, design, plan, sizes, classes, pins, site_width, content, used, 
         cell_boxes.append(((x, y, x + width, y + height), is_spare))
     placeable = 0.0
     area = {True: 0.0, False: 0.0}
-    for name in ORDER:
+    for name in region_names(plan):
         box = plan["regions"][name]
         placeable += (box[2] - box[0]) * (box[3] - box[1]) - sum(overlap(box, g) for g in grown)
         for cell, is_spare in cell_boxes:
