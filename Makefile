@@ -14,14 +14,16 @@ SIGNOFF_OUT = $(GRADE_BUILD)/signoff
 
 all: flow-detail flow-reports
 
-# checks run on every landing, for each speed grade; the placement runs without the clone stage, because register
-# copies leave the equivalence check undecided, and the whole sign-off proves the cloned netlist;
+# checks run on every landing, for each speed grade and the derivative; the placement runs without the clone stage,
+# because register copies leave the equivalence check undecided, and the whole sign-off proves the cloned netlist;
 # bench adds the transfer assertions, which the sign-off bench must not hold
 ci: model-test check-xprop check-gates check-test-mode
 	$(MAKE) signoff-function bench
 	$(MAKE) signoff-function bench GRADE=dms_1200
+	$(MAKE) signoff-function bench GRADE=dms_w
 	$(MAKE) flow-ci check-vt check-spares CLONE_SCRIPT=
 	$(MAKE) flow-ci check-vt check-spares CLONE_SCRIPT= GRADE=dms_1200
+	$(MAKE) flow-ci check-vt check-spares CLONE_SCRIPT= GRADE=dms_w
 
 model-test:
 	$(PYTHON) -m pytest -q tests
