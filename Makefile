@@ -17,13 +17,27 @@ all: flow-detail flow-reports
 # checks run on every landing, for each speed grade and the derivative; the placement runs without the clone stage,
 # because register copies leave the equivalence check undecided, and the whole sign-off proves the cloned netlist;
 # bench adds the transfer assertions, which the sign-off bench must not hold
-ci: model-test check-xprop check-gates check-test-mode
-	$(MAKE) signoff-function bench
-	$(MAKE) signoff-function bench GRADE=dms_1200
-	$(MAKE) signoff-function bench GRADE=dms_w
-	$(MAKE) flow-ci check-vt check-spares CLONE_SCRIPT=
-	$(MAKE) flow-ci check-vt check-spares CLONE_SCRIPT= GRADE=dms_1200
-	$(MAKE) flow-ci check-vt check-spares CLONE_SCRIPT= GRADE=dms_w
+CI_GRADES = dms dms_1200 dms_w
+CI_FUNCTION = $(addprefix ci-function-,$(CI_GRADES))
+CI_FLOW = $(addprefix ci-flow-,$(CI_GRADES))
+CI_LINES = ci-tests $(CI_FUNCTION) $(CI_FLOW)
+
+.PHONY: $(CI_LINES)
+
+# the lines write to folders of their own, so they run side by side, each flow at its own THREADS;
+# -k lets every line finish and report, and -O keeps each target's output together
+ci:
+	$(MAKE) -k -O -j $(words $(CI_LINES)) $(CI_LINES)
+
+ci-tests: model-test check-xprop check-gates check-test-mode
+
+$(CI_FUNCTION): ci-function-%:
+	$(MAKE) signoff-function bench GRADE=$*
+
+# the checks of the placement read its DEF, so they wait for the flow
+$(CI_FLOW): ci-flow-%:
+	$(MAKE) flow-ci CLONE_SCRIPT= GRADE=$*
+	$(MAKE) check-vt check-spares CLONE_SCRIPT= GRADE=$*
 
 model-test:
 	$(PYTHON) -m pytest -q tests
