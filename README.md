@@ -255,11 +255,13 @@ Each of these takes `GRADE=dms_1200` for the 1.2 GHz grade, which builds in
 grade's figures to runs/signoff.csv.
 
 `make ci` runs the model and script tests and the four-state reset check, and
-for each grade `signoff run --only lock,design,bench,coverage,mutants`, every
-testbench run with the transfer assertions bound in (`make bench`), the
-layout flow through detailed placement (without the clone stage) followed by
-the placed-design and floorplan checks, equivalence of the placed netlist with
-the RTL, `signoff run --early` on the placed DEF, the Vt mix and the spare
-report. On a clean clone of commit b948dd2, with an empty HOME and the
-machine otherwise idle, it passed in 787 s (1,408 s on 401b119 while the
-release runs of both grades shared the machine).
+for `dms`, `dms_1200` and the derivative `dms_w`
+`signoff run --only lock,design,bench,coverage,mutants`, every testbench run
+with the transfer assertions bound in (`make bench`), the layout flow through
+detailed placement (without the clone stage) followed by the placed-design and
+floorplan checks, equivalence of the placed netlist with the RTL,
+`signoff run --early` on the placed DEF, the Vt mix and the spare report. The
+tests, each grade's function checks and each grade's flow run as seven make
+jobs side by side, and on a clean clone of commit a2d7bc4 with an empty HOME
+it passed in 659 s at a one-minute load of 3 to 63 from its own jobs and other
+runs (1,500 s with the lines in series).
