@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] tree_common.tcl]
 load_corners_stage
 read_timing
 bar_cells
+source $::env(PLAN_TCL)
+set rows [expr {[info exists floorplan_kind] && $floorplan_kind eq "rows"}]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -36,6 +38,12 @@ foreach inst [dict keys $macros] {
     set band_bottom [expr {max($band_bottom, [$box yMax] + $halo)}]
 }
 set band_y [expr {($band_bottom + [$core yMax]) / 2}]
+# the wide-word derivative's macro columns fill the core's height and leave no band: its channels
+# are cut into lengths over the full height, and the root stands at the top of the core
+if {$rows} {
+    set band_bottom [$core yMax]
+    set band_y [expr {[$core yMax] - $dbu}]
+}
 set spines {}
 set left [$core xMin]
 foreach edge [concat [lsort -integer -index 0 $edges] [list [list [$core xMax] [$core xMax]]]] {
@@ -110,6 +118,37 @@ proc spine_at {x} {
     return $spine
 }
 
+# without a band, every clock buffer stands in a row of one spine, between that spine's own VDD
+# and VSS straps; the nearest straps of all can lie over a macro beside a narrow channel
+proc spine_near {x members} {
+    set best [lindex $members 0]
+    set distance inf
+    foreach spine $members {
+        lassign [lindex $::spines $spine] low high
+        set gap [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
+        if {$gap < $distance} {
+            set distance $gap
+            set best $spine
+        }
+    }
+    return $best
+}
+
+proc clock_x {x {members {}}} {
+    if {!$::rows} {
+        return [fed_x $x]
+    }
+    set spine [spine_near $x [expr {[llength $members] ? $members : [lsearch -all [lrepeat [llength $::spines] x] x]}]]
+    lassign [lindex $::spines $spine] low high
+    set x [expr {min(max($x, $low), $high)}]
+    set power [lmap strap $::power_straps {expr {$strap > $low && $strap < $high ? $strap : [continue]}}]
+    set ground [lmap strap $::ground_straps {expr {$strap > $low && $strap < $high ? $strap : [continue]}}]
+    if {[llength $power] == 0 || [llength $ground] == 0} {
+        return $x
+    }
+    expr {([nearest $power $x] + [nearest $ground $x]) / 2}
+}
+
 proc tap_of {iterm} {
     lassign [centre $iterm] x y
     set segment [expr {$y >= $::band_bottom ? $::segments : min(int(($y - [$::core yMin]) / $::step), $::segments - 1)}]
@@ -164,6 +203,16 @@ proc runs_of {iterms size} {
 set spine_names $::env(CTS_SPINE_NAMES)
 if {[llength $spine_names] != [llength $spines]} {
     error "[llength $spines] spines found, but CTS_SPINE_NAMES names [llength $spine_names]"
+}
+if {$rows} {
+    set plan [open [file join [file dirname $::env(PLAN_TCL)] plan.json]]
+    if {![regexp {"channels":\s*\[([^\]]*)\]} [read $plan] -> channels]} {
+        error "the plan names no channels"
+    }
+    close $plan
+    if {[regexp -all -inline {[^\s",]+} $channels] ne $spine_names} {
+        error "CTS_SPINE_NAMES ($spine_names) differs from the plan's channels ($channels)"
+    }
 }
 proc gate_kind {tap} {
     lassign $tap spine segment
@@ -288,7 +337,7 @@ dict for {tap iterms} $ungated {
 # buffers, since the branches of a trunk net that runs from the band to the foot of the channels
 # were up to 100 ps slower once routed than the ones near the band
 lassign [[lindex [$clock_port getBTerms] 0] getFirstPinLocation] found pin_x pin_y
-set root_net [add_buffer $::env(CTS_ROOT_BUFFER) clock_root $clock_port [fed_x $pin_x] $band_y]
+set root_net [add_buffer $::env(CTS_ROOT_BUFFER) clock_root $clock_port [clock_x $pin_x] $band_y]
 set trunk_nets {}
 set spine_level {}
 set grouped {}
@@ -317,19 +366,19 @@ foreach group $::env(CTS_TRUNK_GROUPS) {
                 if {$segment < $segments} {
                     set x [spine_x $spine]
                 }
-                set net [add_buffer $::env(CTS_SPINE_BUFFER) clock_spine_${spine}_${segment}_$index $trunk_net [fed_x $x] $y]
+                set net [add_buffer $::env(CTS_SPINE_BUFFER) clock_spine_${spine}_${segment}_$index $trunk_net [clock_x $x [list $spine]] $y]
                 foreach iterm $part {
                     $iterm connect $net
                 }
                 lappend spine_level $net
-                lappend spine_buffers [list [fed_x $x] $y]
+                lappend spine_buffers [list [clock_x $x [list $spine]] $y]
                 incr index
             }
         }
     }
     set xs [lmap point $spine_buffers {lindex $point 0}]
     set ys [lmap point $spine_buffers {lindex $point 1}]
-    place [[$trunk_net getFirstOutput] getInst] [fed_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+    place [[$trunk_net getFirstOutput] getInst] [clock_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $members] \
         [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     incr trunk
 }
@@ -384,11 +433,11 @@ set refresh {estimate_parasitics -placement}
 balance core $gate_level $::env(CTS_GATE_PERCENTILE) 0 $::env(CTS_DELAY_CELLS) {} $refresh 1
 balance ring $ring_level 100 0 $::env(CTS_DELAY_CELLS) {} $refresh 0
 
-# each SRAM's clock gate stands in the band above the macro's clock pin and takes its clock from
-# the trunk of its spine through one buffer; the groute stage judges the source again after the
-# spine match. A trunk or root net that reaches a clock gate's pin counts as a leaf net, which the
-# global router takes onto the signal layers (40 to 50 ps later at the far trunks), so the buffer
-# keeps those nets on the clock layers
+# each SRAM's clock gate stands in the band above the macro's clock pin, or beside the pin where
+# there is no band, and takes its clock from the trunk of its spine through one buffer; the groute
+# stage judges the source again after the spine match. A trunk or root net that reaches a clock
+# gate's pin counts as a leaf net, which the global router takes onto the signal layers (40 to 50
+# ps later at the far trunks), so the buffer keeps those nets on the clock layers
 set gate_master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)]
 dict for {macro entry} $macros {
     lassign $entry gate old_net
@@ -398,6 +447,13 @@ dict for {macro entry} $macros {
     set box [[$macro findITerm clk] getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {[[$macro getBBox] yMax] + $halo + round(0.5 * $dbu)}]
+    if {$rows} {
+        # beside the pin, in the channel that the macro's pins face
+        set outline [$macro getBBox]
+        set side [expr {$px - [$outline xMin] < [$outline xMax] - $px ? -1 : 1}]
+        set px [expr {$px + $side * ($halo + round(0.5 * $dbu)) + ($side < 0 ? -[$gate_master getWidth] : 0)}]
+        set py [expr {min(([$box yMin] + [$box yMax]) / 2, $band_y)}]
+    }
     $gate swapMaster $gate_master
     place $gate $px $py
     set feed [add_buffer $::env(CTS_MACRO_FEED) "[$macro getName]_clock_feed" [dict get $trunk_nets [spine_at $px]] $px $py]

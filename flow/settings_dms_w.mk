@@ -20,3 +20,15 @@ export FP_DIE_HEIGHT =
 export PDN_RING_WIDTH = 0.36
 export PDN_RING_SPACING = 0.12
 export PDN_RING_OFFSET = 0.2
+
+# clock tree: no band runs along the north edge, so the root stands at the top of ch3 below the clk
+# pin, the root net runs over the macros on M6 and M7 to the trunk buffers, and the spines run down
+# the channels. Each channel has a trunk of its own: with the west strip and ch1 on one trunk, and
+# ch2 and ch3 on another, a BUFx24 drove 15 to 18 spine buffers across a macro column and their
+# means spread over 31 and 46 ps at global route, against 8 ps on the single-channel trunks. Each
+# channel holds one step of the data flow (binning and the first raw column, the other two raw
+# columns, motion and blend, the fused lines, the demosaic).
+export CTS_SPINE_NAMES = west ch1 ch2 ch3 ch4 east
+export CTS_TRUNK_GROUPS = west ch1 ch2 ch3 ch4 east
+# every channel here is 7.5 um wide or more between the halos; the three wide ones take the wide gate
+export CTS_WIDE_SPINES = ch3 ch4 east
