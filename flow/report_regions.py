@@ -15,6 +15,11 @@ import lef  # noqa: E402
 ORDER = ["west", "raw0", "raw1", "raw2", "motion", "fused0", "fused1", "east", "band"]
 
 
+# the release floorplan's regions west to east, or a two-row plan's own in its order
+def region_order(plan):
+    return list(plan["regions"]) if plan.get("kind") == "rows" else ORDER
+
+
 def overlap(a, b):
     width = min(a[2], b[2]) - max(a[0], b[0])
     height = min(a[3], b[3]) - max(a[1], b[1])
@@ -96,8 +101,7 @@ def main():
     lines.append("")
     lines.append(f"{'region':8s} {'box um':>28s} {'placeable um2':>14s} {'cells um2':>10s} {'util %':>7s}")
     total_cells = total_free = 0.0
-    order = ORDER if set(ORDER) <= set(plan["regions"]) else list(plan["regions"])
-    for name in order:
+    for name in region_order(plan):
         box = plan["regions"][name]
         free = (box[2] - box[0]) * (box[3] - box[1]) - sum(overlap(box, g) for g in grown)
         area = sum(overlap(box, (x, y, x + w, y + h)) for x, y, w, h, _ in cells)

@@ -38,7 +38,7 @@ check-stages: | $(CHECK_DIR)
 
 check-vt:
 	$(check_db)
-	$(PYTHON) scripts/vt_mix.py --def $(CHECK_DB).def --slvt-max $(SLVT_MAX)
+	$(PYTHON) scripts/vt_mix.py --def $(CHECK_DB).def --slvt-max $(SLVT_MAX) --macro $(FP_MACRO_MASTER)
 
 # largest launch-late skew between units at SS, an aim that is reported and never failed
 CLOCK_SKEW_AIM = 25

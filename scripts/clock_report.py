@@ -84,31 +84,36 @@ def read_table(path):
     return header, rows, paths
 
 
-def region_of(regions, x, y):
-    for name in ORDER:
-        x0, y0, x1, y1 = regions[name]
+# the release floorplan's regions west to east, or a two-row plan's own in its order
+def region_order(plan):
+    return list(plan["regions"]) if plan.get("kind") == "rows" else ORDER
+
+
+def region_of(plan, x, y):
+    for name in region_order(plan):
+        x0, y0, x1, y1 = plan["regions"][name]
         if x0 <= x < x1 and y0 <= y < y1:
             return name
     return None
 
 
-def report(header, rows, regions, hold_floor):
+def report(header, rows, plan, hold_floor):
     corner = header["corner"].upper()
     lines = [f"clock report of {header['stage']} at {corner} ({header['parasitics']})", ""]
     lines.append(f"{'clock':9s} {'region':8s} {'sinks':>6s} {'min ps':>8s} {'mean ps':>8s} {'max ps':>8s} {'skew ps':>8s}")
     for clock in CLOCKS:
-        by_region = {name: [] for name in ORDER}
+        by_region = {name: [] for name in region_order(plan)}
         for row in rows:
             if row["kind"] != "sink" or row["clock"] != clock:
                 continue
-            name = region_of(regions, row["x"], row["y"])
+            name = region_of(plan, row["x"], row["y"])
             if name is None:
                 raise ReportError(f"{row['instance']} at ({row['x']}, {row['y']}) lies in no region of the plan")
             by_region[name].append(row["arrival"])
         every = [value for values in by_region.values() for value in values]
         if not every:
             raise ReportError(f"clock {clock} has no sinks")
-        for name in ORDER + ["all"]:
+        for name in region_order(plan) + ["all"]:
             values = every if name == "all" else by_region[name]
             if not values:
                 lines.append(f"{clock:9s} {name:8s} {0:6d} {'-':>8s} {'-':>8s} {'-':>8s} {'-':>8s}")
@@ -209,13 +214,13 @@ def main():
         if args.names:
             SERVED.update(read_served(args.names))
         with open(args.plan) as text:
-            regions = json.load(text)["regions"]
-        missing = [name for name in ORDER if name not in regions]
+            plan = json.load(text)
+        missing = [name for name in region_order(plan) if name not in plan["regions"]]
         if missing:
             raise ReportError(f"{args.plan}: no region {', '.join(missing)}")
         for path in args.table:
             header, rows, paths = read_table(path)
-            lines += report(header, rows, regions, args.hold_floor) + [""]
+            lines += report(header, rows, plan, args.hold_floor) + [""]
             if paths:
                 registers = {row["instance"] for row in rows if row["kind"] == "sink" and row["clock"] == "clk"}
                 for path_row in paths:

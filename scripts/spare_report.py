@@ -13,7 +13,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "flow"))
 import def_reader  # noqa: E402
 import lef  # noqa: E402
-from report_regions import ORDER, overlap  # noqa: E402
+from report_regions import overlap, region_order  # noqa: E402
 from vt_mix import FLAVOURS, PHYSICAL, SUFFIX  # noqa: E402
 
 PIN = re.compile(r"^\s*PIN\s+(\S+)")
@@ -154,7 +154,7 @@ def size_of(component, sizes):
 
 
 def region_of(plan, x, y):
-    for name in ORDER:
+    for name in region_order(plan):
         x0, y0, x1, y1 = plan["regions"][name]
         if x0 - REGION_MARGIN <= x <= x1 + REGION_MARGIN and y0 - REGION_MARGIN <= y <= y1 + REGION_MARGIN:
             return name
@@ -471,7 +471,7 @@ def report(args, design, plan, sizes, classes, pins, site_width, content, used, 
         cell_boxes.append(((x, y, x + width, y + height), is_spare))
     placeable = 0.0
     area = {True: 0.0, False: 0.0}
-    for name in ORDER:
+    for name in region_order(plan):
         box = plan["regions"][name]
         placeable += (box[2] - box[0]) * (box[3] - box[1]) - sum(overlap(box, g) for g in grown)
         for cell, is_spare in cell_boxes:
