@@ -74,8 +74,9 @@ $(HANDOFF_GDS): $(HANDOFF_STAGE).gds | $(HANDOFF_DIR)
 $(HANDOFF_DIR)/dms_model.py: $(HANDOFF_PYTHON_MODEL) | $(HANDOFF_DIR)
 	cp $< $@
 
-# the checks read the RTL's ports, the layout the views came from and the kit's LEFs
-HANDOFF_RTL = $(filter %/$(DESIGN_TOP).sv,$(RTL_FILES))
+# the checks read the RTL's ports, the layout the views came from and the kit's LEFs; the
+# derivative's top module stands in a file named for the grade
+HANDOFF_RTL = $(or $(filter %/$(GRADE).sv,$(RTL_FILES)),$(filter %/$(DESIGN_TOP).sv,$(RTL_FILES)))
 HANDOFF_LIBRARY = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef $(FP_MACRO_MASTER).lef)
 CHECK_ABSTRACT = $(PYTHON) scripts/check_abstract.py --rtl $(HANDOFF_RTL) --top $(DESIGN_TOP) \

@@ -156,8 +156,13 @@ def wire_boxes(text, vias, half_width):
     if len(points) == 1:
         x, y = points[0]
         boxes.append((layer, (x - width, y - width, x + width, y + width)))
+    # a special wire ends flush with its last point, as OpenROAD writes it and KLayout streams it,
+    # so its width widens it across and not along
     for (x0, y0), (x1, y1) in zip(points, points[1:]):
-        boxes.append((layer, (min(x0, x1) - width, min(y0, y1) - width, max(x0, x1) + width, max(y0, y1) + width)))
+        across_x = width if x0 == x1 else 0
+        across_y = width if y0 == y1 else 0
+        boxes.append((layer, (min(x0, x1) - across_x, min(y0, y1) - across_y, max(x0, x1) + across_x,
+                              max(y0, y1) + across_y)))
     tail = words[-1]
     if tail in vias:
         x, y = points[-1]
