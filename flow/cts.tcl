@@ -43,6 +43,7 @@ set band_y [expr {($band_bottom + [$core yMax]) / 2}]
 if {$rows} {
     set band_bottom [$core yMax]
     set band_y [expr {[$core yMax] - $dbu}]
+    set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 }
 set spines {}
 set left [$core xMin]
@@ -338,6 +339,15 @@ dict for {tap iterms} $ungated {
 # were up to 100 ps slower once routed than the ones near the band
 lassign [[lindex [$clock_port getBTerms] 0] getFirstPinLocation] found pin_x pin_y
 set root_net [add_buffer $::env(CTS_ROOT_BUFFER) clock_root $clock_port [clock_x $pin_x] $band_y]
+set root_nets [list $root_net]
+# without a band the root's loads lie in two rows, the trunk buffers and the south macros' gates at
+# mid-height and the north macros' gates at the top; on one net its far branches reached 368 ps of
+# slew against the limit of 320 ps (run r80), so a second root buffer at mid-height below the first
+# drives the trunks, and each macro's gate takes the root buffer at its own height
+if {$rows} {
+    set root_net [add_buffer $::env(CTS_ROOT_BUFFER) clock_root_middle $root_net [clock_x $pin_x] $middle_y]
+    lappend root_nets $root_net
+}
 set trunk_nets {}
 set spine_level {}
 set grouped {}
@@ -456,11 +466,15 @@ dict for {macro entry} $macros {
     }
     $gate swapMaster $gate_master
     place $gate $px $py
-    set feed [add_buffer $::env(CTS_MACRO_FEED) "[$macro getName]_clock_feed" [dict get $trunk_nets [spine_at $px]] $px $py]
+    set source [dict get $trunk_nets [spine_at $px]]
+    if {$rows} {
+        set source [lindex $root_nets [expr {abs($py - $band_y) < abs($py - $middle_y) ? 0 : 1}]]
+    }
+    set feed [add_buffer $::env(CTS_MACRO_FEED) "[$macro getName]_clock_feed" $source $px $py]
     [$gate findITerm CLK] connect $feed
 }
 estimate_parasitics -placement
-macro_clock_sources $root_net $::env(MACRO_HOLD_MARGIN) {} {estimate_parasitics -placement}
+macro_clock_sources $root_nets $::env(MACRO_HOLD_MARGIN) {} {estimate_parasitics -placement}
 
 # trunk and spine nets take the wider rule on the upper clock layers
 create_ndr -name clock_trunk -width $::env(CTS_TRUNK_WIDTH) -spacing $::env(CTS_TRUNK_SPACING)

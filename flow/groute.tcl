@@ -23,8 +23,14 @@ balance spine $spine_level $::env(CTS_SPINE_PERCENTILE) 1 $::env(CTS_SPINE_DELAY
     {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing} 0
 
 # the SRAM clocks are judged once the spine match has set the registers' arrivals
-set root [[[[ord::get_db_block] findInst clock_root] findITerm Y] getNet]
-macro_clock_sources $root $::env(MACRO_HOLD_MARGIN) {global_route -start_incremental} \
+set roots {}
+foreach name {clock_root clock_root_middle} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} {
+        lappend roots [[$inst findITerm Y] getNet]
+    }
+}
+macro_clock_sources $roots $::env(MACRO_HOLD_MARGIN) {global_route -start_incremental} \
     {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}
 
 # repair on the routes' parasitics, the routes following each change

@@ -394,10 +394,17 @@ proc clock_arrival {pin corner} {
     return [expr {($early + $late) / 2}]
 }
 
+proc distance {net inst} {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    lassign [$inst getLocation] other_x other_y
+    expr {abs($x - $other_x) + abs($y - $other_y)}
+}
+
 # the SRAM clock gates: each gate's feed buffer takes its clock from the trunk net that it hangs
 # on, or from the root net where hold into the macro at FF would keep less than the margin; no delay
-# cell is added, since a longer lead costs only setup into the macro, which keeps over 500 ps
-proc macro_clock_sources {root_net margin before after} {
+# cell is added, since a longer lead costs only setup into the macro, which keeps over 500 ps. Of
+# several root nets a feed takes the one whose buffer stands nearest it.
+proc macro_clock_sources {root_nets margin before after} {
     set block [ord::get_db_block]
     set ff [lindex [sta::scenes] end]
     set macros {}
@@ -421,6 +428,12 @@ proc macro_clock_sources {root_net margin before after} {
             }
             set hold [expr {[[lindex $paths 0] slack] * 1e12}]
             if {$pass eq "judge"} {
+                set root_net [lindex $root_nets 0]
+                foreach net [lrange $root_nets 1 end] {
+                    if {[distance $net $feed] < [distance $root_net $feed]} {
+                        set root_net $net
+                    }
+                }
                 if {$hold < $margin && $source ne $root_net} {
                     [$feed findITerm A] disconnect
                     [$feed findITerm A] connect $root_net
