@@ -164,10 +164,12 @@ class Plan:
 
 
 class RowsPlan:
-    """Two rows of macros in columns that abut north to south, each column's pins facing a channel."""
+    """Two rows of macros in columns, the north row FP_ROW_GAP above the south one, each column's
+    pins facing a channel."""
 
-    def __init__(self, macro_size, site, halo, gap, margin, aspect, columns, orients, gap_names):
+    def __init__(self, macro_size, site, halo, gap, margin, aspect, columns, orients, gap_names, row_gap):
         self.macro_w, self.macro_h = macro_size
+        self.row_gap = row_gap
         self.site_w, self.row_h = site
         self.halo = halo
         self.gap = gap
@@ -180,6 +182,8 @@ class RowsPlan:
             raise SystemExit(f"FP_REGION_WEIGHTS must name {len(columns) + 1} gaps, west to east")
         if len(orients) != len(columns) or any(o not in ("R0", "MY") for o in orients):
             raise SystemExit("FP_COLUMN_ORIENTS must give R0 or MY for every column")
+        if abs(row_gap / M4_PITCH - round(row_gap / M4_PITCH)) > 1e-6:
+            raise SystemExit("FP_ROW_GAP must be a multiple of the M4 pitch")
 
     def faced(self, index):
         """Whether a macro column's pins face gap index (gap k lies west of column k)."""
@@ -206,7 +210,7 @@ class RowsPlan:
     def min_core_height(self):
         # the south row stands on the first multiple of the M4 pitch above the core edge
         bottom = math.ceil(self.margin / M4_PITCH - 1e-9) * M4_PITCH - self.margin
-        return math.ceil((bottom + 2 * self.macro_h) / self.row_h - 1e-9) * self.row_h
+        return math.ceil((bottom + 2 * self.macro_h + self.row_gap) / self.row_h - 1e-9) * self.row_h
 
     def min_die_height(self):
         return self.min_core_height() + 2 * self.margin
@@ -227,9 +231,10 @@ class RowsPlan:
 
         # the SRAM pins are 24 nm tall on M4, so they must lie on M4 tracks to be reached; their
         # centres sit 12 nm above a multiple of the pitch, as the tracks do, so y is a multiple too,
-        # and 84 um is one as well, so the north row abuts the south one on the same grid
+        # and 84 um is one as well, so the north row stands FP_ROW_GAP above the south one on the
+        # same grid
         bottom = round(math.ceil(core[1] / M4_PITCH - 1e-9) * M4_PITCH, 4)
-        north = round(bottom + self.macro_h, 4)
+        north = round(bottom + self.macro_h + self.row_gap, 4)
         top_room = core[3] - (north + self.macro_h)
         if top_room > self.row_h:
             north = round(math.floor((core[3] - self.macro_h) / M4_PITCH + 1e-9) * M4_PITCH, 4)
@@ -345,7 +350,8 @@ def main():
     if kind == "rows":
         region_names = [word.split(":")[0] for word in setting("FP_REGION_WEIGHTS").split()]
         region_weights = weights(None)
-        plan = RowsPlan(*shape, columns, setting("FP_COLUMN_ORIENTS").split(), region_names)
+        plan = RowsPlan(*shape, columns, setting("FP_COLUMN_ORIENTS").split(), region_names,
+                        float(os.environ.get("FP_ROW_GAP") or 0))
         plan.check_weights(region_weights)
     else:
         region_names = REGIONS

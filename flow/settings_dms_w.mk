@@ -8,6 +8,10 @@ export FP_COLUMNS = raw0,raw1 raw2,raw3 raw4,raw5 fused0,fused1 fused2,fused3
 # across ch4: at global route of the placement that left less overflow, fewer hot gcells and shorter
 # buses than fused columns that face west or east (runs w1 to w3)
 export FP_COLUMN_ORIENTS = R0 R0 R0 MY R0
+# the north row stands two M4 pitches above the south one, because the kit keeps wide metal 72 nm
+# from any metal: where the rows abutted, the north macro's lowest pin (rd_out[0]) lay 48 nm from
+# the south macro's M4 obstruction (run r80), and one pitch apart the two obstructions did (r81a)
+export FP_ROW_GAP = 0.096
 # the gaps west to east: the west strip, the four channels between columns and the east strip, by
 # the placed logic of each in run w2
 export FP_REGION_WEIGHTS = west:1 ch1:1 ch2:1 ch3:2 ch4:1.75 east:2.25
