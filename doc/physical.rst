@@ -466,3 +466,100 @@ s15), and the most critical one the latest such leaf within reach, on the leaf
 buffers of release 1.2's tree. The eight
 flops join a ``clk`` chain as one run, with a spare delay cell where a link
 holds less than 13 ps at FF.
+
+Wide-word derivative
+--------------------
+
+``dms_w`` keeps the block's ports, pin order, clocks and modes, and holds its
+line memories in ten fakeram7_256x256 macros (33.25 x 84.0 um) instead of the
+release's 2048x39 ones. Its settings are those of the release but for the
+floorplan and clock settings in ``flow/settings_dms_w.mk``.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The macros stand in two rows of five columns, raw R0 to R5 in the three
+western columns and fused F0 to F3 in the two eastern ones, each column
+holding its even macro in the south row and its odd one in the north row. The
+raw columns face their pins west (R0), the first fused column east (MY) and
+the second west, so the two fused columns face each other across ch4. The
+south row stands 24 nm above the core's edge so that the macro pins lie on M4
+tracks, and the north row 96 nm above the south one (``FP_ROW_GAP``), because
+the kit keeps wide metal 72 nm from any metal and the macros' M4 obstructions
+cover their whole outline. The rows take 168.12 um of the core's 623 rows
+(168.21 um).
+
+The netlist is too small for 53% in any outline that holds the rows, so the
+die is the least 3:2 rectangle that does, 255.528 x 170.370 um (43,534 um2),
+with the core 1.08 um inside it. By the plan's measure the netlist holds
+5,485.5 um2 (4,516.1 um2 of cells, 751.4 um2 that the scan swap adds and
+218.0 um2 of taps) over 11,289.9 um2 of placeable core, 48.59%. The macros
+take 27,930 um2, 64% of the die.
+
+The width between the columns is shared by the weights of
+``FP_REGION_WEIGHTS``, which follow the placed logic of each region (the
+widths include the halos):
+
+=======  ==========  ===========================================================
+region   width (um)  logic
+=======  ==========  ===========================================================
+west     9.45        binning, part of the input unit, the first raw column's registers
+ch1      11.46       the second raw column's registers
+ch2      11.46       the third raw column's registers
+ch3      18.91       motion, blend, ring, settings, the rest of the input unit
+ch4      17.02       the fused lines' registers
+east     18.81       window, demosaic and output registers
+=======  ==========  ===========================================================
+
+Power grid
+~~~~~~~~~~
+
+Each region has its own pair of M9 straps and each macro column two pairs,
+with via stacks down to the rails as in the release. No band joins the
+channels, and an M8 strap over a channel would stop the stacks of the other
+net's rails, so a ring of M8 and M9 in the die's margin joins every strap
+(``PDN_RING_WIDTH`` 0.36 um, ``PDN_RING_SPACING`` 0.12 um, 0.2 um outside the
+core, its outer edge 40 nm inside the die). The straps run out to the ring.
+The whole sign-off of run r80 read a static drop of 2.89% on VDD and 2.73% on
+VSS against the limit of 3%.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The derivative builds the release's structure without the band. The root
+BUFx24 stands 1 um below the core's top in ch3, the channel nearest the
+``clk`` pin, and a second root BUFx24 (``clock_root_middle``) stands at
+mid-height below it. The middle root drives one trunk BUFx24 for each
+channel, at the centroid of its spine buffers, over the macros on M6 and M7.
+Each channel is cut into three lengths of the full core height, and its spine
+buffers stand between the channel's own VDD and VSS straps. The gate level
+takes ICGx3 with runs of 10 in the west strip, ch1 and ch2, and ICGx4 with
+runs of 16 in ch3, ch4 and the east strip, whose rows are 13 um wide or more.
+
+=============  ===================  =========================================================
+stage          cell                 placed
+=============  ===================  =========================================================
+root           BUFx24               1 um below the core's top in ch3, below the ``clk`` pin
+middle root    BUFx24               at mid-height in ch3, below the root
+trunk          BUFx24               one for each channel, at the centroid of its spine buffers
+spine          BUFx16f              one for every 20 gate-level cells of a length
+gate level     ICGx3 or ICGx4       at the centroid of its run
+SRAM clock     ICGx5 behind one     beside the macro's clock pin in the channel that the pins
+gate           BUFx2                face, fed from the root buffer at its own height
+=============  ===================  =========================================================
+
+Every channel has a trunk of its own. With the west strip and ch1 on one
+trunk and ch2 with ch3 on another, as the release groups its trunks by data
+flow, a BUFx24 drove 15 to 18 spine buffers across a macro column and their
+means spread over 31 and 46 ps at global route (run w5 in
+runs/r80_first_full_pass.rst). Each channel holds one step of the data flow
+anyway.
+
+Each macro's clock pin lies at the top of its pin edge, so the north row's
+pins stand at the core's top and the south row's at mid-height. The north
+gates take the root's net and the south gates the middle root's, each through
+its BUFx2. With all the loads on one root net in run r80, its far branches
+reached 368 ps of slew against the limit of 320 ps. The south macros' lead
+over their launch registers is short, because their gates and the trunk
+buffers hang at the same height on one net, so the timing stage pads some of
+their inputs to keep hold at FF above 10 ps.
