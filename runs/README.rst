@@ -1002,6 +1002,46 @@ the table.
      - 0
      - 31,614
      - 48,644
+   * - w5 (dms_w, trunks grouped by data flow as in dms, to global route)
+     - a2c88da with the trunk groups of its message
+     - tree, timing repair, global route
+     - +57.6 (flow)
+     - 0
+     - +7.7 (flow)
+     - none short
+     - not routed
+     - 37,310
+     - 43,534
+   * - r80 (dms_w, first full pass)
+     - a2c88da
+     - GDS, whole sign-off, SIGNOFF FAIL on electrical, routing and record; own checks pass
+     - +50.9
+     - 0
+     - +13.4
+     - none short
+     - 0
+     - 41,795
+     - 43,534
+   * - r81a (dms_w, root split, north row one M4 pitch up, stopped)
+     - 355c92b with FP_ROW_GAP = 0.048
+     - detailed routing, 5 router markers
+     - +66.3 (flow)
+     - 0
+     - -4.7 (flow, before the routed repair)
+     - none short
+     - not run
+     - 33,681 (flow)
+     - 43,534
+   * - r81 (dms_w, root split, north row two M4 pitches up)
+     - 3e36b99
+     - GDS, partial sign-off, every check run passes but the drop (VSS 3.35%)
+     - +63.4
+     - 0
+     - +14.6
+     - none short
+     - 0
+     - 37,649 (flow)
+     - 43,534
 
 Records
 -------
@@ -1094,6 +1134,12 @@ Records
   ``dms_w``, its cell area against the plan, the outline and the grid's ring,
   the column pairings judged on the global route's congestion maps and bus
   lengths, and the bus strips that were taken back.
+* r80_first_full_pass.rst: the first full pass of the wide-word derivative
+  ``dms_w``, its clock structure without a band (w5 against r80), the whole
+  sign-off of r80 by class, the own checks that were made to read the
+  two-row plan, the split root and the row gap (r81a, r81) and the drop that
+  r81 still misses. The sign-off output is in r80_signoff_excerpt.txt and
+  the layout of r80 in r80_layout.png.
 * y1_clock_causes.rst: run r77, release 2.0's ``dms`` built again with r52's
   DEF, and the setup of ``dms`` from release 2.0 to 3.0 by clock stage: the
   worst paths of r77 and r74 with every clock buffer and gate, what-ifs of

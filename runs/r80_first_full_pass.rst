@@ -1,0 +1,228 @@
+Runs r80 and r81: first full pass of the wide-word derivative
+=============================================================
+
+Run r80 took the placement of run w3 on the RTL of 5343ca4 (placed setup +41.0 ps) through the
+clock tree, timing repair, global and detailed routing, the recovery stage, fill, the routed
+repair, the final stage and the GDS, with ``make flow-gds GRADE=dms_w`` at 8 threads, and then
+through one whole sign-off, ``signoff run signoff/dms_w.toml --out build/dms_w/signoff/first``
+(2,087 s). The layout is that of commit 86e300e. Run r81 carries the fixes of the two classes
+that failed. Slack is the flow's own at SS and FF unless the sign-off is named.
+
+Clock structure
+---------------
+
+The release's structure needs the band along the north edge for its root, trunk buffers and SRAM
+gates, and dms_w has none: its macro columns fill the core's height. ``flow/cts.tcl`` therefore
+takes the plan's kind, and for the two-row plan it stands the root 1 um below the core's top in
+ch3, the channel nearest the ``clk`` pin (x 127.26 um, over the third raw column), cuts each
+channel into three lengths of the full height, places every clock buffer between its own
+channel's VDD and VSS straps and each SRAM's gate beside its clock pin in the channel that the
+pins face. The spine names must equal the plan's channels. The release's grades take the same
+steps as before.
+
+Run w5 (not routed) first grouped the trunks by data flow as in ``dms``: the west strip with ch1,
+ch2 with ch3, and ch4 and the east strip alone. At global route the two shared trunks drove 18 and
+15 spine buffers across a macro column, and their branches spread over 46 and 31 ps against 8 ps
+on the single-channel trunks. r80 gives every channel its own trunk:
+
+======================================  ==============  ==============
+figure at the groute stage              w5, 4 trunks    r80, 6 trunks
+======================================  ==============  ==============
+spine means before the match (ps)       282.4 to 365.7  292.7 to 336.9
+spine match delay cells                 87              28
+mean of the spine means after (ps)      352.5           326.9
+hold cells inserted at the stage        3,379           3,475
+setup at the end of the stage (ps)      +57.6           +36.5
+======================================  ==============  ==============
+
+Timing through r80
+------------------
+
+==================================  =======  ======  =======  =======
+stage                               WNS      TNS     hold     cells
+==================================  =======  ======  =======  =======
+detailed placement (w3)             +41.0    0       +4.1     28,686
+tree                                -187.1   -5,243  -39.5    29,494
+timing repair                       +49.6    0       +14.0    34,142
+global route, before its repair     +44.7    0       -15.1    34,170
+global route, repaired              +36.5    0       +7.4     37,645
+routed, extracted                   +37.8    0       +6.2     37,645
+after recovery                      +50.7    0       +2.8     37,645
+after the routed repair             +37.7    0       +13.6    41,505
+sign-off, SS and FF                 +50.9            +13.4
+==================================  =======  ======  =======  =======
+
+At the tree stage of w5 the worst path was ``in_valid`` reaching 30 copies of the input unit's
+clock gate through one INVx1 (727 ps of slew), which the timing stage buffers. Global routing left no edge
+short of tracks; 30 gcell edges were over the adjusted capacity with free tracks left. The worst
+setup path at sign-off is ``u_window.s24_sites[8][2]`` to ``u_direction.s25_gradient_v[15]``
+(+50.9 ps), the slowest stage of the stage report (s25, 793.4 ps), and the worst hold at FF a
+scan path, ``u_motion.s13_short_scaled_west2[3]`` to the SI pin of
+``u_raw_lines.macro[4].slice[7].sample[14]`` (+13.4 ps).
+
+The recovery stage changed 1,281 cells (603 Vt swaps, 624 lower drives, 54 both) and kept 1,169
+ends under 20 ps of hold at FF with their 5,175 fanin cells. Hold cells came in three rounds,
+4,428 at the timing stage, 3,475 at the groute stage for 74 ends that missed, and 3,860 in the
+routed repair, which pads every end under 13 ps. Of the first round, 1,085 sit on the inputs of
+the five south macros.
+
+Sign-off of r80
+---------------
+
+``SIGNOFF FAIL``, 26 checks passed (runs/r80_signoff_excerpt.txt). By class:
+
+=============================  ======  ==================================================================
+class                          result  figures
+=============================  ======  ==================================================================
+setup and hold, func           pass    setup +50.9 / +215.0 / +285.2 ps at SS / TT / FF, hold +20.9 /
+                                       +22.9 / +13.4 ps
+setup and hold, shift          pass    setup +704.5 ps at SS, hold +13.4 ps and removal +20.4 ps at FF
+slew                           fail    6 pins over 320 ps in every mode and corner, worst
+                                       ``clock_trunk_0/A`` 368 ps at SS and 378 ps at FF and the feed of
+                                       raw macro 0, all on the root net
+capacitance, fanout            pass    worst 8.3 fF against 23.0 fF; neither Liberty nor the SDC limits
+                                       fanout
+ports                          pass    port skew 18.1 ps against 44.4 ps, every port buffered
+placement, size                pass    25,997 of 72,000 planned cells
+routing                        fail    5 M4 spacing markers, one at every column where the north macro's
+                                       ``rd_out[0]`` meets the south macro's obstruction (y 85.128 um)
+antennas                       n/a     the kit has no antenna rules
+DRC                            pass    258 rules on 94 of 468 windows, the SRAM a black box
+LVS                            pass    metal and vias traced to the cells' pins, no device extraction
+power grid, IR drop            pass    grid 7 of 7, static drop VDD 2.89%, VSS 2.73% against 3%
+equivalence (equiv, rtl)       pass    scan_en held at 0; 143 of 33,929 points rest on random cycles
+crossings                      pass    6 of 6
+bench, gatesim, mutants        pass    bench 16 of 16, gatesim 24 of 24
+clocks, constrained, sdc       pass    clock-pin slew 37.3 ps at TT against 60 ps
+record                         error   no row for dms_w in runs/signoff.csv, since the run was not
+                                       recorded
+=============================  ======  ==================================================================
+
+Own checks of r80
+-----------------
+
+``make final-checks GRADE=dms_w`` and ``make check-scan GRADE=dms_w`` passed on the routed layout
+once their scripts read the derivative: the clock and spare reports took the release's region
+names (74f1983), the Vt count stopped on the 256x256 master (74f1983), and the hand-off checks
+looked for ``rtl/dms.sv`` and read each M9 strap end of the margin ring 0.8 um past the die
+(ab55099). Every fault case failed as it must: the three bad abstracts, the turned netlist port,
+the FF model read at SS, the three bad constraint files, the open spare input and the spare on
+``clk``, and the cut scan chain.
+
+==========================  ======  ==================================================================
+check                       result  figures
+==========================  ======  ==================================================================
+handoff (final-checks)      pass    abstract, netlist, models within 0.88 ps, 548 and 552 constraint
+                                    slacks within 0.00 ps
+check-stages                pass    spread 105.1 ps against 222.2 ps, slowest direction s25
+check-vt                    pass    SLVT 2.22% of 41,795 cells
+check-clocks                pass    figures below
+check-macro-hold            pass    smallest hold 14.9 ps (raw macro 4), every launch register LVT
+check-regions               pass    60.8% over the plan's regions with the routed cells
+check-spares                pass    56 groups, farthest register 21.3 um, the reserve met
+check-scan                  pass    16 chains, 782 shifts, longest chain 654
+==========================  ======  ==================================================================
+
+The clock report on the hand-off SPEF at SS:
+
+==========================================  ======================================
+figure (ps)                                 r80
+==========================================  ======================================
+``clk`` mean insertion                      330.6
+``clk`` spread over all registers           42.6
+largest spread within a region              29.9 (ch4)
+largest skew between units                  61.1 (``u_raw_lines`` to ``u_vresample``)
+``ring_clk`` mean insertion, spread         196.3, 18.0
+==========================================  ======================================
+
+Each SRAM's lead over its earliest launch register and its hold at FF:
+
+=======================  ========  ========  ========
+macro                    lead SS   lead FF   hold FF
+=======================  ========  ========  ========
+raw 0 (south)            43.1      31.8      17.7
+raw 1 (north)            179.2     158.1     109.5
+raw 2 (south)            48.8      36.2      19.0
+raw 3 (north)            179.4     157.8     109.5
+raw 4 (south)            41.3      33.3      14.9
+raw 5 (north)            174.5     151.1     107.8
+fused 0 (south)          67.7      47.8      22.0
+fused 1 (north)          132.5     103.6     71.4
+fused 2 (south)          74.1      49.2      23.5
+fused 3 (north)          127.8     99.0      62.9
+=======================  ========  ========  ========
+
+Every gate took the root net. The south macros' clock pins lie at mid-height, as the trunk
+buffers do, so their lead over registers fed through the trunks is short, and at the tree stage
+their hold at FF was -6.1 to +7.1 ps before the timing stage padded their inputs.
+
+Causes and fixes
+----------------
+
+* Slew: the root net reached six trunk buffers at mid-height, five gates at the top and five at
+  mid-height over the whole die. Its far branches read 103 to 125 ps of wire delay at FF, and the
+  router kept the wide rule's wires at the least width. In r81 a second root buffer,
+  ``clock_root_middle``, stands at mid-height in ch3 below the first and drives the trunks and the
+  south macros' gates along the middle of the die, while the top one drives the north gates along
+  the top.
+* Routing: the kit keeps metal 72 nm from wide metal, and with the rows abutting, the north
+  macro's lowest pin lay 48 nm from the south macro's M4 obstruction. Run r81a raised the north row
+  by one M4 pitch, and the router then marked the two obstructions, 48 nm apart. r81 raises it by
+  two pitches (``FP_ROW_GAP``, 96 nm), which the core's 623 rows still hold, so the die stays
+  255.528 x 170.370 um and the plan's utilization 48.59%.
+
+r81a stopped after routing with the five markers between the obstructions. Its clock already
+showed the split root: the spine match took 8 delay cells to a mean of 276.4 ps, and the groute
+stage added 67 hold cells instead of 3,475.
+
+Run r81
+-------
+
+r81 ran the flow again from the floorplan at commit 3e36b99, since the row gap moves the north
+macros and so every stage after it (placed setup +23.6 ps against w3's +41.0 ps). Detailed
+routing ended with no marker. A partial sign-off (``--only
+electrical,routing,slack,clocks,placement,grid,ir,drc``) passed every check but the drop:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 279 s
+    PASS  slack        45 of 45 items passed, 284 s
+    PASS  routing      6 of 6 items passed, 484 s
+    PASS  drc          3 of 3 items passed, 948 s
+    FAIL  ir           1 of 2 items passed, 981 s
+            fail drop/VSS: 3.3531 % (at most 3), 23.5 mV at u_green.u_clock_gate.u_icg_tap5_2_16 (253.773, 150.66)
+    PASS  clocks       16 of 16 items passed, 986 s
+
+==========================================  ==================  ==================
+figure                                      r80                 r81
+==========================================  ==================  ==================
+setup, func, SS (sign-off)                  +50.9 ps            +63.4 ps
+hold, func, FF (sign-off)                   +13.4 ps            +14.6 ps
+worst slew (sign-off)                       378 ps at FF        306.9 ps at SS
+router markers                              5                   0
+static drop VDD / VSS (sign-off)            2.89 / 2.73%        2.93 / 3.35%
+spine match delay cells                     28                  8
+hold cells (timing, groute, routed repair)  4,428, 3,475,       3,896, 79, 3,968
+                                            3,860
+cells of the final stage                    41,505              37,649
+``clk`` mean insertion at SS                330.6 ps            267.4 ps
+``clk`` spread, largest in a region         42.6, 29.9 ps       38.3, 27.5 ps
+largest skew between units                  61.1 ps             45.5 ps
+smallest lead at FF, smallest macro hold    31.8, 14.9 ps       26.5, 18.8 ps
+==========================================  ==================  ==================
+
+r81's clock figures come from ``make check-macro-hold`` on the partial sign-off's SS extraction,
+since its own checks were not run. Its worst setup path at sign-off runs inside the raw lines,
+``u_raw_lines.s8_site[1]`` to ``u_raw_lines.s9_rows[8]`` (+63.4 ps), and its smallest hold at FF
+is a scan path between two fused read registers (+14.6 ps). The south macros' inputs still take
+hold cells, 777 at the timing stage and 956 in the final layout, since their gates and the trunk
+buffers hang on the same middle root net. The drop exceeds the limit at the east strip's east
+edge, where r80 also read its largest drop on VSS (2.73% at 253.665, 151.74 um).
+
+What was not run
+----------------
+
+``--release`` and the record run, the power runs of the use case and idle, the power split, the
+gating check, ``check-hold-margin``, ``check-lef-pins`` and the metal-only ECO stage were not run
+on dms_w. ``flow-check`` was not run, since ``scripts/check_floorplan.py`` knows only the release's
+pairs. The whole sign-off ran once, on r80.
