@@ -8,6 +8,10 @@ export FP_COLUMNS = raw0,raw1 raw2,raw3 raw4,raw5 fused0,fused1 fused2,fused3
 # across ch4: at global route of the placement that left less overflow, fewer hot gcells and shorter
 # buses than fused columns that face west or east (runs w1 to w3)
 export FP_COLUMN_ORIENTS = R0 R0 R0 MY R0
+# the north row stands two M4 pitches above the south one, because the kit keeps wide metal 72 nm
+# from any metal: where the rows abutted, the north macro's lowest pin (rd_out[0]) lay 48 nm from
+# the south macro's M4 obstruction (run r80), and one pitch apart the two obstructions did (r81a)
+export FP_ROW_GAP = 0.096
 # the gaps west to east: the west strip, the four channels between columns and the east strip, by
 # the placed logic of each in run w2
 export FP_REGION_WEIGHTS = west:1 ch1:1 ch2:1 ch3:2 ch4:1.75 east:2.25
@@ -20,3 +24,15 @@ export FP_DIE_HEIGHT =
 export PDN_RING_WIDTH = 0.36
 export PDN_RING_SPACING = 0.12
 export PDN_RING_OFFSET = 0.2
+
+# clock tree: no band runs along the north edge, so the root stands at the top of ch3 below the clk
+# pin, the root net runs over the macros on M6 and M7 to the trunk buffers, and the spines run down
+# the channels. Each channel has a trunk of its own: with the west strip and ch1 on one trunk, and
+# ch2 and ch3 on another, a BUFx24 drove 15 to 18 spine buffers across a macro column and their
+# means spread over 31 and 46 ps at global route, against 8 ps on the single-channel trunks. Each
+# channel holds one step of the data flow (binning and the first raw column, the other two raw
+# columns, motion and blend, the fused lines, the demosaic).
+export CTS_SPINE_NAMES = west ch1 ch2 ch3 ch4 east
+export CTS_TRUNK_GROUPS = west ch1 ch2 ch3 ch4 east
+# every channel here is 7.5 um wide or more between the halos; the three wide ones take the wide gate
+export CTS_WIDE_SPINES = ch3 ch4 east
