@@ -6,7 +6,7 @@ import argparse
 import re
 import sys
 
-MACRO_MASTER = "fakeram7_2048x39"
+DEFAULT_MASTER = "fakeram7_2048x39"
 COLUMNS = ["macro", "window_cycles", "clock_edges", "enabled_cycles", "write_cycles"]
 PROBE = re.compile(r"^MACRO (.+) (\d+) (\d+) (\d+)$")
 PROBE_SCOPE = re.compile(r"^.*?\.dut\.(.+)\.power_probe$")
@@ -94,7 +94,8 @@ def port_directions(paths):
 class Netlist:
     """Instances of a flat netlist, their connections and the span of each statement in the text."""
 
-    def __init__(self, path, directions):
+    def __init__(self, path, directions, master=DEFAULT_MASTER):
+        self.master = master
         with open(path) as text:
             self.text = text.read()
         self.directions = directions
@@ -109,7 +110,7 @@ class Netlist:
             start = end.end()
 
     def macros(self):
-        return sorted(name for name, (master, _, _, _) in self.instances.items() if master == MACRO_MASTER)
+        return sorted(name for name, (master, _, _, _) in self.instances.items() if master == self.master)
 
     def driver(self, net):
         found = []
@@ -124,7 +125,7 @@ class Netlist:
         return found[0]
 
     def clock_driver(self, macro):
-        if macro not in self.instances or self.instances[macro][0] != MACRO_MASTER:
+        if macro not in self.instances or self.instances[macro][0] != self.master:
             raise ClockError(f"the netlist has no macro {macro}")
         net = self.instances[macro][1].get("clk")
         if not net:
@@ -149,11 +150,11 @@ def escaped(name):
 
 
 def tie_enable(args):
-    netlist = Netlist(args.netlist, port_directions(args.models))
+    netlist = Netlist(args.netlist, port_directions(args.models), args.master)
     macros = netlist.macros()
     macro = args.macro or (macros[0] if macros else None)
     if not macro:
-        raise ClockError(f"{args.netlist} has no {MACRO_MASTER}")
+        raise ClockError(f"{args.netlist} has no {args.master}")
     net, (gate, master, pin) = netlist.clock_driver(macro)
     if not master.startswith("ICG") or pin != "GCLK":
         raise ClockError(f"the clock pin of {macro} (net {net}) is driven by {gate} ({master}, pin {pin}), "
@@ -169,7 +170,7 @@ def tie_enable(args):
 
 
 def gate_clocks(args):
-    netlist = Netlist(args.netlist, port_directions(args.models))
+    netlist = Netlist(args.netlist, port_directions(args.models), args.master)
     changes = {}
     for macro in netlist.macros():
         net, (driver, master, pin) = netlist.clock_driver(macro)
@@ -181,7 +182,7 @@ def gate_clocks(args):
         changes[driver] = (f"\n {args.gate} {escaped(driver)} (.CLK({escaped(connections[inputs[0]])}),\n"
                            f"    .ENA({escaped(enable)}),\n    .SE(1'b0),\n    .GCLK({escaped(net)}))")
     if not changes:
-        raise ClockError(f"{args.netlist} has no {MACRO_MASTER}")
+        raise ClockError(f"{args.netlist} has no {args.master}")
     netlist.rewrite(changes, args.out)
     print(f"{len(changes)} macro clock buffers replaced by {args.gate}, enabled by the macro's ce_in, "
           f"in {args.out}")
@@ -227,6 +228,7 @@ def main():
         command.add_argument("--netlist", required=True)
         command.add_argument("--models", action="append", required=True, help="models that give the cells' ports")
         command.add_argument("--out", required=True)
+        command.add_argument("--master", default=DEFAULT_MASTER, help="the macros' master")
     tie.add_argument("--macro", help="macro instance, the first by name when left out")
     gate.add_argument("--gate", default="ICGx1_ASAP7_75t_L")
     args = parser.parse_args()

@@ -126,7 +126,7 @@ POWER_FAULT_DIR = $(POWER_DIR)/fault
 power-gating-fault: POWER_TIMES = $(POWER_FAULT_DIR)/times.tsv
 power-gating-fault: power-models
 	@mkdir -p $(POWER_FAULT_DIR)
-	$(PYTHON) scripts/macro_clocks.py tie-enable --netlist $(POWER_FAULT_NETLIST) --models $(POWER_DIR)/models/cells.v \
+	$(PYTHON) scripts/macro_clocks.py tie-enable --master $(FP_MACRO_MASTER) --netlist $(POWER_FAULT_NETLIST) --models $(POWER_DIR)/models/cells.v \
 	  $(addprefix --models ,$(filter %.sv,$(POWER_MODELS))) --out $(POWER_FAULT_DIR)/tied.v
 	$(call power_build,$(POWER_FAULT_DIR)/sim,$(POWER_FAULT_DIR)/tied.v)
 	$(call power_sim,$(POWER_FAULT_DIR)/idle,$(POWER_FAULT_DIR)/sim,idle)
@@ -144,7 +144,7 @@ POWER_TRIAL_DIR = $(POWER_DIR)/trial
 power-gating-trial: POWER_TIMES = $(POWER_TRIAL_DIR)/times.tsv
 power-gating-trial: power-models
 	@mkdir -p $(POWER_TRIAL_DIR)
-	$(PYTHON) scripts/macro_clocks.py gate-clocks --netlist $(POWER_NETLIST) --models $(POWER_DIR)/models/cells.v \
+	$(PYTHON) scripts/macro_clocks.py gate-clocks --master $(FP_MACRO_MASTER) --netlist $(POWER_NETLIST) --models $(POWER_DIR)/models/cells.v \
 	  $(addprefix --models ,$(filter %.sv,$(POWER_MODELS))) --out $(POWER_TRIAL_DIR)/gated.v
 	$(call power_build,$(POWER_TRIAL_DIR)/sim,$(POWER_TRIAL_DIR)/gated.v)
 	$(call power_sim,$(POWER_TRIAL_DIR)/usecase,$(POWER_TRIAL_DIR)/sim,usecase)
