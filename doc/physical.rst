@@ -491,10 +491,13 @@ cover their whole outline. The rows take 168.12 um of the core's 623 rows
 
 The netlist is too small for 53% in any outline that holds the rows, so the
 die is the least 3:2 rectangle that does, 255.528 x 170.370 um (43,534 um2),
-with the core 1.08 um inside it. By the plan's measure the netlist holds
-5,485.5 um2 (4,516.1 um2 of cells, 751.4 um2 that the scan swap adds and
-218.0 um2 of taps) over 11,289.9 um2 of placeable core, 48.59%. The macros
-take 27,930 um2, 64% of the die.
+with the core 1.08 um inside it. The outline was frozen at the derivative's
+RTL freeze (commit 05a9347, ``FP_DIE_HEIGHT`` 170.37), 10.5% less than the
+release's 48,643.7 um2. At the freeze, by the plan's measure, the netlist
+holds 5,498.7 um2 (4,529.3 um2 of cells, 751.4 um2 that the scan swap adds and
+218.0 um2 of taps) over 11,289.9 um2 of placeable core, 48.70% against the
+53% of the requirements, which no added cell may reach. The macros take
+27,930 um2, 64% of the die.
 
 The width between the columns is shared by the weights of
 ``FP_REGION_WEIGHTS``, which follow the placed logic of each region (the

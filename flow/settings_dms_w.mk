@@ -15,8 +15,9 @@ export FP_ROW_GAP = 0.096
 # the gaps west to east: the west strip, the four channels between columns and the east strip, by
 # the placed logic of each in run w2
 export FP_REGION_WEIGHTS = west:1 ch1:1 ch2:1 ch3:2 ch4:1.75 east:2.25
-# no outline is frozen before the derivative's RTL freeze, so the die is solved for the target
-export FP_DIE_HEIGHT =
+# outline frozen at the derivative's RTL freeze (die 255.528 x 170.370 um, the least 3:2 outline
+# that holds the rows); later netlists are placed in it and report the utilization that it gives them
+export FP_DIE_HEIGHT = 170.37
 
 # power grid: the ring in the die's 1.08 um margin that joins the channels' and macros' straps,
 # 40 nm inside the die edge and 0.2 um outside the core, so the rails' stacks at the core's edge

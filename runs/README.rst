@@ -982,6 +982,7 @@ the table.
      - not read
      - not run
      - 30,555
+     - 48,644
    * - r76a* (dms_1200, spare flop's first try, a scan link's hold cell taken)
      - f34d40f with the first flop list of its record
      - metal-only ECO, 12 sign-off checks pass (--only), own scan shift check fails on chain 4
@@ -1140,6 +1141,9 @@ Records
   two-row plan, the split root and the row gap (r81a, r81) and the drop that
   r81 still misses. The sign-off output is in r80_signoff_excerpt.txt and
   the layout of r80 in r80_layout.png.
+* dms_w_rtl_freeze.rst: the derivative's RTL freeze at 05a9347 and its
+  outline, with the netlist's area by the plan's measure against the 53% of
+  the requirements.
 * y1_clock_causes.rst: run r77, release 2.0's ``dms`` built again with r52's
   DEF, and the setup of ``dms`` from release 2.0 to 3.0 by clock stage: the
   worst paths of r77 and r74 with every clock buffer and gate, what-ifs of

@@ -5,7 +5,7 @@ Run r80 took the placement of run w3 on the RTL of 5343ca4 (placed setup +41.0 p
 clock tree, timing repair, global and detailed routing, the recovery stage, fill, the routed
 repair, the final stage and the GDS, with ``make flow-gds GRADE=dms_w`` at 8 threads, and then
 through one whole sign-off, ``signoff run signoff/dms_w.toml --out build/dms_w/signoff/first``
-(2,087 s). The layout is that of commit 86e300e. Run r81 carries the fixes of the two classes
+(2,087 s). The layout is that of commit a2c88da. Run r81 carries the fixes of the two classes
 that failed. Slack is the flow's own at SS and FF unless the sign-off is named.
 
 Clock structure
@@ -103,9 +103,9 @@ Own checks of r80
 
 ``make final-checks GRADE=dms_w`` and ``make check-scan GRADE=dms_w`` passed on the routed layout
 once their scripts read the derivative: the clock and spare reports took the release's region
-names (74f1983), the Vt count stopped on the 256x256 master (74f1983), and the hand-off checks
+names (1de8fbc), the Vt count stopped on the 256x256 master (1de8fbc), and the hand-off checks
 looked for ``rtl/dms.sv`` and read each M9 strap end of the margin ring 0.8 um past the die
-(ab55099). Every fault case failed as it must: the three bad abstracts, the turned netlist port,
+(8d36a38). Every fault case failed as it must: the three bad abstracts, the turned netlist port,
 the FF model read at SS, the three bad constraint files, the open spare input and the spare on
 ``clk``, and the cut scan chain.
 
