@@ -1141,6 +1141,9 @@ Records
   two-row plan, the split root and the row gap (r81a, r81) and the drop that
   r81 still misses. The sign-off output is in r80_signoff_excerpt.txt and
   the layout of r80 in r80_layout.png.
+* r80_power.rst: the use case and idle power of r80 against r74 on the
+  same windows, the gating check and its tied-open copy, and the workload
+  against the sign-off's power.
 * dms_w_rtl_freeze.rst: the derivative's RTL freeze at 05a9347 and its
   outline, with the netlist's area by the plan's measure against the 53% of
   the requirements.
