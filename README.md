@@ -150,6 +150,61 @@ runs/r74_release_excerpt.txt and runs/r75_release_excerpt.txt.
 
 ![Spare groups (red) of the release 3.0 layout of dms, runs r68 and r74, among the macros (grey) and the placed cells (green)](doc/spares.png)
 
+## Derivative dms_w (release 4.0, in progress)
+
+Release 3.0 stays the release. The derivative `dms_w` is the same pipe, with
+revision C's ports, pin order, function, latency (31 cycles), throughput,
+settings map, clocks and modes, whose four raw and four fused lines sit in
+ten fakeram7_256x256 macros accessed about once per word of 11 or 16 sites
+(doc/specification.rst, Line buffers of the derivative dms_w). It builds with
+`GRADE=dms_w` from `design_w.json` into `build/dms_w/` and signs off with
+`signoff/dms_w.toml`. Its RTL is frozen at commit 05a9347.
+
+Its outline follows the requirements' rule: the 3:2 die at 53% of the plan's
+measure, here the least 3:2 rectangle that holds the two macro rows, because
+the netlist (5,498.7 um2 at the freeze) fills 48.70% of it. The die is
+**255.528 um x 170.370 um = 43,534.3 um2**, 10.5% less than release 3.0's,
+and its utilization stands against 53% in `signoff/pending`
+(runs/dms_w_rtl_freeze.rst).
+
+The figures below are those of run r80, the layout of commit a2c88da on the
+RTL of 5343ca4, which differs from the frozen RTL in two lane selects
+(runs/r80_first_full_pass.rst, runs/r80_power.rst).
+
+| figure | `dms_w`, first full pass r80 | `dms` 3.0, r74 | plan's aim |
+|---|---|---|---|
+| whole sign-off | SIGNOFF FAIL: slew on the root net, 5 router markers, no record row | SIGNOFF PASS | |
+| setup / hold, func, sign-off | +50.9 ps / +13.4 ps | +54.6 / +14.8 ps | |
+| static IR drop | VDD 2.89%, VSS 2.73% | 1.67%, 1.80% | at most 3% |
+| placed cells | 41,795 | 30,903 | at most 72,000 |
+| use case: power that the views give | 20.44 mW (-56.9%) | 47.45 mW | at least 40% lower |
+| idle: macro clock edges, views' total | 0, 4.76 mW | 0, 3.96 mW | no edge |
+| workload, sign-off's total | 45.97 mW (-39.2%) | 75.65 mW | at least 25% lower |
+| smallest hold into a macro at FF | 14.9 ps | 27.3 ps | at least 10 ps |
+
+Closed for the derivative at commit 05a9347 and the records of runs w1 to w5,
+r80, r81 and the freeze: its RTL, SRAM model and cases, every testbench run
+on it with coverage of 99.8% of lines and a mutant draw of 96.7% (three
+survivors, all in revision C's units), the floorplan judged at global route
+from the congestion maps and bus lengths, placed timing within 5% of the
+period, the first full pass with the whole sign-off and the own checks, the
+use case and idle power, the RTL freeze and the outline, and the review
+findings D1 to D5. CI runs its function checks and its flow through
+placement with the equivalence proof.
+
+Open for the derivative, for its closure: r80 fails on the root net's slew,
+on five router markers where the macro rows abut, and on its record. Run r81
+cures the first two (a second root buffer at mid-height, the north row 96 nm
+up) and passes every check of its partial sign-off but the VSS drop, 3.35%
+against 3% at the east strip's edge (runs/r80_first_full_pass.rst). No
+layout of the frozen RTL has run a whole sign-off, and none of the
+derivative is signed off. The 256-bit buses keep a median of 5.7 um but up
+to 58.7 um (runs/w1_w4_first_placement.rst). The clock in idle draws 0.80 mW
+more than `dms`'s. Its metal-only ECO stage, the record run and
+`--release` follow with its closure.
+
+![Routed layout of the derivative dms_w, first full pass r80](runs/r80_layout.png)
+
 ## Open items
 
 * **Clock aims** (`signoff/pending`): mean insertion, spread within a region
