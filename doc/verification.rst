@@ -1065,7 +1065,9 @@ The sign-off command's function checks ran on the RTL of commit 5343ca4
 --out build/dms_w/signoff/function``, at commit 08276b1). Bench, coverage
 (99.8% of lines, 99.6% of branches) and mutants passed. The mutant draw caught
 96.7% of all mutants and 90.0% of those in control logic and left three
-survivors, none in the derivative's own units:
+survivors, none in the derivative's own units. The same checks on the frozen
+RTL of commit 05a9347, whose lane selects no longer reach past their words,
+gave the same figures and survivors:
 
 ======================================  ==============================================
 survivor                                seen by, or why no run fails
