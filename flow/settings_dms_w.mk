@@ -25,15 +25,24 @@ export FP_DIE_HEIGHT = 170.37
 export PDN_RING_WIDTH = 0.36
 export PDN_RING_SPACING = 0.12
 export PDN_RING_OFFSET = 0.2
+# two strap pairs in the east strip: with one pair at its centre the static drop on VSS reached
+# 3.35% against 3% at the strip's east edge, 5.4 um from the pair (run r81); a pitch of 8 um gives
+# the 16.8 um strip two pairs and leaves each narrower region its one
+export PDN_STRAP_PITCH = 8.0
 
 # clock tree: no band runs along the north edge, so the root stands at the top of ch3 below the clk
-# pin, the root net runs over the macros on M6 and M7 to the trunk buffers, and the spines run down
-# the channels. Each channel has a trunk of its own: with the west strip and ch1 on one trunk, and
-# ch2 and ch3 on another, a BUFx24 drove 15 to 18 spine buffers across a macro column and their
-# means spread over 31 and 46 ps at global route, against 8 ps on the single-channel trunks. Each
-# channel holds one step of the data flow (binning and the first raw column, the other two raw
-# columns, motion and blend, the fused lines, the demosaic).
+# pin, a second root buffer at mid-height below it drives the trunk buffers over the macros on M6
+# and M7, and the spines run down the channels. Each channel has a trunk of its own: with the west
+# strip and ch1 on one trunk, and ch2 and ch3 on another, a BUFx24 drove 15 to 18 spine buffers
+# across a macro column and their means spread over 31 and 46 ps at global route, against 8 ps on
+# the single-channel trunks. Each channel holds one step of the data flow (binning and the first
+# raw column, the other two raw columns, motion and blend, the fused lines, the demosaic).
 export CTS_SPINE_NAMES = west ch1 ch2 ch3 ch4 east
 export CTS_TRUNK_GROUPS = west ch1 ch2 ch3 ch4 east
 # every channel here is 7.5 um wide or more between the halos; the three wide ones take the wide gate
 export CTS_WIDE_SPINES = ch3 ch4 east
+
+# power recovery: the nets that the stage routes again moved its worst setup by 23.8 ps, from 64.5 ps
+# in the stage to 40.7 ps once extracted, on a path of eleven changed cells in the raw lines (run
+# r82a), so the cells keep 30 ps for the reroute instead of 20
+export RECOVER_ROUTE_MARGIN = 30
