@@ -175,7 +175,8 @@ export RECOVER_HOLD_RESERVE = 20
 export RECOVER_HOLD_TOLERANCE = 0.5
 export RECOVER_SIZE_ROUNDS = 3
 
-# the wide-word derivative keeps the settings above except for its own floorplan
+# the wide-word derivative keeps the settings above except for its own floorplan, grid, clock tree
+# and recovery margin
 ifeq ($(GRADE),dms_w)
 include $(dir $(lastword $(MAKEFILE_LIST)))settings_dms_w.mk
 endif
