@@ -517,14 +517,19 @@ east     18.81       window, demosaic and output registers
 Power grid
 ~~~~~~~~~~
 
-Each region has its own pair of M9 straps and each macro column two pairs,
-with via stacks down to the rails as in the release. No band joins the
+Each region has its own pair of M9 straps, the 16.8 um east strip two
+(``PDN_STRAP_PITCH`` of 8 um), and each macro column two pairs, with via
+stacks down to the rails as in the release. No band joins the
 channels, and an M8 strap over a channel would stop the stacks of the other
 net's rails, so a ring of M8 and M9 in the die's margin joins every strap
 (``PDN_RING_WIDTH`` 0.36 um, ``PDN_RING_SPACING`` 0.12 um, 0.2 um outside the
 core, its outer edge 40 nm inside the die). The straps run out to the ring.
-The whole sign-off of run r80 read a static drop of 2.89% on VDD and 2.73% on
-VSS against the limit of 3%.
+
+The static drop is close to its limit of 3%. With one pair in the east strip,
+run r81 read 3.35% on VSS at the strip's east edge. With two, run r82 read
+2.02% on VDD and 3.34% on VSS, in ch3 at mid-height, where the trunk buffer of
+ch3 and a BUFx10 of the repair share one VSS rail east of the channel's VSS
+strap (runs/r80_first_full_pass.rst).
 
 Clock structure
 ~~~~~~~~~~~~~~~

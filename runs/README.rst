@@ -1043,6 +1043,26 @@ the table.
      - 0
      - 37,649 (flow)
      - 43,534
+   * - r82a (dms_w, two strap pairs in the east strip, stopped)
+     - 3e36b99 with PDN_STRAP_PITCH = 8.0 for dms_w
+     - recovery stage, its check fails (40 pins fall under the band, worst 40.7 ps)
+     - +71.5 (flow, routed)
+     - 0
+     - -3.9 (flow, before the routed repair)
+     - none short
+     - 0 router markers
+     - 33,682 (flow)
+     - 43,534
+   * - r82 (dms_w, as r82a, 30 ps of recovery margin for the reroute)
+     - 3e36b99 with the dms_w settings of 5ff0445
+     - GDS, partial sign-off, every check run passes but the drop (VSS 3.34%)
+     - +73.4
+     - 0
+     - +14.6
+     - none short
+     - 0
+     - 37,630 (flow)
+     - 43,534
 
 Records
 -------
@@ -1138,9 +1158,11 @@ Records
 * r80_first_full_pass.rst: the first full pass of the wide-word derivative
   ``dms_w``, its clock structure without a band (w5 against r80), the whole
   sign-off of r80 by class, the own checks that were made to read the
-  two-row plan, the split root and the row gap (r81a, r81) and the drop that
-  r81 still misses. The sign-off output is in r80_signoff_excerpt.txt and
-  the layout of r80 in r80_layout.png.
+  two-row plan, the split root and the row gap (r81a, r81), the east strip's
+  second strap pair and the recovery margin (r82a, r82), the drop that r82
+  still misses, and both release grades built again byte for byte. The
+  sign-off output is in r80_signoff_excerpt.txt and the layout of r80 in
+  r80_layout.png.
 * r80_power.rst: the use case and idle power of r80 against r74 on the
   same windows, the gating check and its tied-open copy, and the workload
   against the sign-off's power.

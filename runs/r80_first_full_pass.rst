@@ -1,12 +1,13 @@
-Runs r80 and r81: first full pass of the wide-word derivative
-=============================================================
+Runs r80 to r82: first full pass of the wide-word derivative
+============================================================
 
 Run r80 took the placement of run w3 on the RTL of 5343ca4 (placed setup +41.0 ps) through the
 clock tree, timing repair, global and detailed routing, the recovery stage, fill, the routed
 repair, the final stage and the GDS, with ``make flow-gds GRADE=dms_w`` at 8 threads, and then
 through one whole sign-off, ``signoff run signoff/dms_w.toml --out build/dms_w/signoff/first``
-(2,087 s). The layout is that of commit a2c88da. Run r81 carries the fixes of the two classes
-that failed. Slack is the flow's own at SS and FF unless the sign-off is named.
+(2,087 s). The layout is that of commit a2c88da. Runs r81 and r82 carry the fixes of the classes
+that failed and of the drop that r81 then missed. Slack is the flow's own at SS and FF unless the
+sign-off is named.
 
 Clock structure
 ---------------
@@ -53,11 +54,11 @@ sign-off, SS and FF                 +50.9            +13.4
 ==================================  =======  ======  =======  =======
 
 At the tree stage of w5 the worst path was ``in_valid`` reaching 30 copies of the input unit's
-clock gate through one INVx1 (727 ps of slew), which the timing stage buffers. Global routing left no edge
-short of tracks; 30 gcell edges were over the adjusted capacity with free tracks left. The worst
-setup path at sign-off is ``u_window.s24_sites[8][2]`` to ``u_direction.s25_gradient_v[15]``
-(+50.9 ps), the slowest stage of the stage report (s25, 793.4 ps), and the worst hold at FF a
-scan path, ``u_motion.s13_short_scaled_west2[3]`` to the SI pin of
+clock gate through one INVx1 (727 ps of slew), which the timing stage buffers. Global routing left
+no edge short of tracks; 30 gcell edges were over the adjusted capacity with free tracks left. The
+worst setup path at sign-off is ``u_window.s24_sites[8][2]`` to ``u_direction.s25_gradient_v[15]``
+(+50.9 ps), the slowest stage of the stage report (s25, 793.4 ps), and the worst hold at FF a scan
+path, ``u_motion.s13_short_scaled_west2[3]`` to the SI pin of
 ``u_raw_lines.macro[4].slice[7].sample[14]`` (+13.4 ps).
 
 The recovery stage changed 1,281 cells (603 Vt swaps, 624 lower drives, 54 both) and kept 1,169
@@ -123,38 +124,41 @@ check-spares                pass    56 groups, farthest register 21.3 um, the re
 check-scan                  pass    16 chains, 782 shifts, longest chain 654
 ==========================  ======  ==================================================================
 
-The clock report on the hand-off SPEF at SS:
+The clock report on the hand-off SPEF at SS, with r82's from the same checks (below):
 
-==========================================  ======================================
-figure (ps)                                 r80
-==========================================  ======================================
-``clk`` mean insertion                      330.6
-``clk`` spread over all registers           42.6
-largest spread within a region              29.9 (ch4)
-largest skew between units                  61.1 (``u_raw_lines`` to ``u_vresample``)
-``ring_clk`` mean insertion, spread         196.3, 18.0
-==========================================  ======================================
+==========================================  =======================  =======================
+figure (ps)                                 r80                      r82
+==========================================  =======================  =======================
+``clk`` mean insertion                      330.6                    260.9
+``clk`` spread over all registers           42.6                     40.0
+largest spread within a region              29.9 (ch4)               28.1 (ch2)
+largest skew between units                  61.1 (``u_raw_lines``    44.2 (the same pair)
+                                            to ``u_vresample``)
+``ring_clk`` mean insertion, spread         196.3, 18.0              210.5, 9.6
+==========================================  =======================  =======================
 
-Each SRAM's lead over its earliest launch register and its hold at FF:
+Each SRAM's lead over its earliest launch register and its hold at FF, in ps:
 
-=======================  ========  ========  ========
-macro                    lead SS   lead FF   hold FF
-=======================  ========  ========  ========
-raw 0 (south)            43.1      31.8      17.7
-raw 1 (north)            179.2     158.1     109.5
-raw 2 (south)            48.8      36.2      19.0
-raw 3 (north)            179.4     157.8     109.5
-raw 4 (south)            41.3      33.3      14.9
-raw 5 (north)            174.5     151.1     107.8
-fused 0 (south)          67.7      47.8      22.0
-fused 1 (north)          132.5     103.6     71.4
-fused 2 (south)          74.1      49.2      23.5
-fused 3 (north)          127.8     99.0      62.9
-=======================  ========  ========  ========
+=======================  =======  =======  =======  =======  =======  =======
+macro                    r80 SS   r80 FF   r80      r82 SS   r82 FF   r82
+                         lead     lead     hold     lead     lead     hold
+=======================  =======  =======  =======  =======  =======  =======
+raw 0 (south)            43.1     31.8     17.7     38.4     26.8     20.7
+raw 1 (north)            179.2    158.1    109.5    107.0    79.6     48.2
+raw 2 (south)            48.8     36.2     19.0     40.5     30.2     19.8
+raw 3 (north)            179.4    157.8    109.5    107.7    81.2     45.2
+raw 4 (south)            41.3     33.3     14.9     39.7     30.3     20.3
+raw 5 (north)            174.5    151.1    107.8    95.9     72.0     43.1
+fused 0 (south)          67.7     47.8     22.0     41.1     28.9     20.5
+fused 1 (north)          132.5    103.6    71.4     108.8    73.6     48.8
+fused 2 (south)          74.1     49.2     23.5     41.3     31.0     21.4
+fused 3 (north)          127.8    99.0     62.9     109.0    79.3     54.9
+=======================  =======  =======  =======  =======  =======  =======
 
-Every gate took the root net. The south macros' clock pins lie at mid-height, as the trunk
-buffers do, so their lead over registers fed through the trunks is short, and at the tree stage
-their hold at FF was -6.1 to +7.1 ps before the timing stage padded their inputs.
+Every gate of r80 took the root net, and in r82 each takes the root buffer at its height. The south
+macros' clock pins lie at mid-height, as the trunk buffers do, so their lead over registers fed
+through the trunks is short, and at the tree stage their hold at FF was -6.1 to +7.1 ps before the
+timing stage padded their inputs.
 
 Causes and fixes
 ----------------
@@ -219,10 +223,61 @@ hold cells, 777 at the timing stage and 956 in the final layout, since their gat
 buffers hang on the same middle root net. The drop exceeds the limit at the east strip's east
 edge, where r80 also read its largest drop on VSS (2.73% at 253.665, 151.74 um).
 
+Runs r82a and r82
+-----------------
+
+r82a ran from the floorplan with two strap pairs in the east strip (``PDN_STRAP_PITCH`` 8 um in
+place of 20, which gives the 16.8 um strip two pairs and every narrower region its one). Its
+placement came out as r81's (placed setup +23.6 ps, 28,576 cells), routing ended with no marker,
+and it stopped at the recovery stage's own check: 40 pins above the band fell under it, worst 40.7
+ps. The stage had judged its worst setup at 64.5 ps, and once the 2,401 nets that it routed again
+were extracted, a path of eleven changed cells in the raw lines (``u_raw_lines.s8_site[3]`` to
+``u_raw_lines.s9_rows[45]``, 178.3 ps before the stage) read 40.7 ps, 23.8 ps under the stage's
+worst and more than the 20 ps that ``RECOVER_ROUTE_MARGIN`` keeps. r82 keeps 30 ps for dms_w and ran from the recovery stage on
+(3e36b99 with the settings of 5ff0445, on the RTL before the derivative's freeze): the stage
+changed 2,676 cells and its check passed, with setup +69.9 ps after it and +54.5 ps after the
+routed repair in the flow's timing. The same partial sign-off as r81's:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 247 s
+    PASS  slack        45 of 45 items passed, 248 s
+    PASS  routing      6 of 6 items passed, 363 s
+    FAIL  ir           1 of 2 items passed, 679 s
+            fail drop/VSS: 3.344 % (at most 3), 23.4 mV at rebuffer2867 (149.58, 84.24)
+
+Setup at SS is +73.4 ps (``u_direction.s26_sites[1][0]`` to ``u_green.s27_sum_diagonal[15]``) and
+hold at FF +14.6 ps, the worst slew 317.8 ps at a logic input against 320 ps. VDD's drop fell from
+2.93% to 2.02% and the east strip no longer holds the worst VSS node, which now lies in ch3 at
+mid-height. There ``clock_trunk_3`` (BUFx24, at 143.262, 84.240 um) and the repair's BUFx10
+``rebuffer2867`` (149.202, 83.970 um) share the VSS rail at y = 84.24 um east of ch3's VSS strap,
+the case of two large buffers on one rail that the record of finding Y2 (Static VSS drop of
+dms_1200 in release 3.0) describes. Its fix, no two root, trunk or spine buffers on one rail
+within a strap span, would not part a trunk buffer from a repair buffer, so the next run should
+keep every large buffer off the rail of a trunk or root buffer, or give ch3 and ch4 a second strap
+pair as the east strip has.
+
+``make final-checks GRADE=dms_w`` and ``make check-scan GRADE=dms_w`` passed on r82 as on r80,
+each fault case failing as it must: stage spread 80.7 ps (slowest ``u_motion`` s15, 770.9 ps),
+SLVT 2.74% of 37,918 placed cells, every register within 21.2 um of a spare group, the smallest
+hold into a macro 19.8 ps (raw macro 2), 16 chains and 782 shifts.
+
+The release's grades
+--------------------
+
+The changes to the clock stage, the groute stage, the floorplan script and the stage hashes leave
+the release's grades on their former steps. At commit 3e36b99, ``make flow-gds`` and ``make
+flow-gds GRADE=dms_1200`` built both from synthesis in the same build folder, one after the other,
+and their final DEFs have the SHA-256 of runs/base_checksums.tsv (a61dad83... for ``dms``,
+1298d104... for ``dms_1200``).
+
 What was not run
 ----------------
 
-``--release`` and the record run, the power runs of the use case and idle, the power split, the
-gating check, ``check-hold-margin``, ``check-lef-pins`` and the metal-only ECO stage were not run
-on dms_w. ``flow-check`` was not run, since ``scripts/check_floorplan.py`` knows only the release's
-pairs. The whole sign-off ran once, on r80.
+The whole sign-off ran once, on r80. r81 and r82 had the partial run above, so their function,
+equivalence, LVS, power and constraint checks were not run, and r81's own checks were limited to
+``check-macro-hold`` with ``check-clocks``. ``--release`` and the record run, the power runs of the
+use case and idle, the power split, the gating check, ``check-hold-margin``, ``check-lef-pins`` and
+the metal-only ECO stage were not run on dms_w. ``flow-check`` was not run, since
+``scripts/check_floorplan.py`` knows only the release's pairs. The drop of r82 stands, and no fix of
+it was tried.
