@@ -276,8 +276,9 @@ What was not run
 
 The whole sign-off ran once, on r80. r81 and r82 had the partial run above, so their function,
 equivalence, LVS, power and constraint checks were not run, and r81's own checks were limited to
-``check-macro-hold`` with ``check-clocks``. ``--release`` and the record run, the power runs of the
-use case and idle, the power split, the gating check, ``check-hold-margin``, ``check-lef-pins`` and
-the metal-only ECO stage were not run on dms_w. ``flow-check`` was not run, since
-``scripts/check_floorplan.py`` knows only the release's pairs. The drop of r82 stands, and no fix of
+``check-macro-hold`` with ``check-clocks``. The use case and idle power, the gating check and its
+tied-open copy ran on r80 (runs/r80_power.rst), and the floorplan check of ``flow-check`` reads the
+two-row plan since it was extended for CI. ``--release``, the record run, the power split,
+``check-hold-margin``, ``check-lef-pins`` (whose pin list is release 1.3's outline) and the
+metal-only ECO stage were not run on dms_w. The drop of r82 stands, and no fix of
 it was tried.
