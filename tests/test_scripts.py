@@ -76,7 +76,7 @@ def test_floorplan_settings_follow_the_grade():
     derivative = check_floorplan.read_settings(settings, "dms_w")
     assert derivative["FP_KIND"] == "rows"
     assert derivative["FP_MACRO_MASTER"] == "fakeram7_256x256"
-    assert derivative["FP_DIE_HEIGHT"] == ""
+    assert derivative["FP_DIE_HEIGHT"] == "170.37"
     release = check_floorplan.read_settings(settings, "dms_1200")
     assert "FP_KIND" not in release
     assert release["FP_MACRO_MASTER"] == "fakeram7_2048x39"
