@@ -25,10 +25,12 @@ export FP_DIE_HEIGHT = 170.37
 export PDN_RING_WIDTH = 0.36
 export PDN_RING_SPACING = 0.12
 export PDN_RING_OFFSET = 0.2
-# two strap pairs in the east strip: with one pair at its centre the static drop on VSS reached
-# 3.35% against 3% at the strip's east edge, 5.4 um from the pair (run r81); a pitch of 8 um gives
-# the 16.8 um strip two pairs and leaves each narrower region its one
-export PDN_STRAP_PITCH = 8.0
+# two strap pairs in the east strip and in ch3: with one pair at its centre the static drop on VSS
+# reached 3.35% against 3% at the east strip's east edge, 5.4 um from the pair (run r81), and with
+# two there 3.34% in ch3, where a trunk buffer and a repair buffer shared one rail 4 um east of its
+# VSS strap (r82); a pitch of 7 um gives the 16.8 um east strip and the 14.9 um ch3 two pairs each
+# and leaves each narrower region its one
+export PDN_STRAP_PITCH = 7.0
 
 # clock tree: no band runs along the north edge, so the root stands at the top of ch3 below the clk
 # pin, a second root buffer at mid-height below it drives the trunk buffers over the macros on M6
