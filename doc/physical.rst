@@ -517,19 +517,21 @@ east     18.81       window, demosaic and output registers
 Power grid
 ~~~~~~~~~~
 
-Each region has its own pair of M9 straps, the 16.8 um east strip two
-(``PDN_STRAP_PITCH`` of 8 um), and each macro column two pairs, with via
-stacks down to the rails as in the release. No band joins the
+Each region has its own pair of M9 straps, the 16.8 um east strip and the
+14.9 um ch3 two (``PDN_STRAP_PITCH`` of 7 um), and each macro column two
+pairs, with via stacks down to the rails as in the release. No band joins the
 channels, and an M8 strap over a channel would stop the stacks of the other
 net's rails, so a ring of M8 and M9 in the die's margin joins every strap
 (``PDN_RING_WIDTH`` 0.36 um, ``PDN_RING_SPACING`` 0.12 um, 0.2 um outside the
 core, its outer edge 40 nm inside the die). The straps run out to the ring.
 
-The static drop is close to its limit of 3%. With one pair in the east strip,
-run r81 read 3.35% on VSS at the strip's east edge. With two, run r82 read
-2.02% on VDD and 3.34% on VSS, in ch3 at mid-height, where the trunk buffer of
-ch3 and a BUFx10 of the repair share one VSS rail east of the channel's VSS
-strap (runs/r80_first_full_pass.rst).
+A large buffer far from its rail's strap sets the static drop, because the
+macros cut every rail and each rail of a channel is fed from its straps'
+stacks alone. With one pair in the east strip, run r81 read 3.35% on VSS at
+the strip's east edge, and with two there, run r82 read 3.34% in ch3, where
+the trunk buffer of ch3 and a BUFx10 of the repair shared one VSS rail 4 um
+east of the channel's VSS strap. With two pairs in both, run r83 read 1.38%
+on VDD and 1.71% on VSS against the limit of 3% (runs/r80_first_full_pass.rst).
 
 Clock structure
 ~~~~~~~~~~~~~~~

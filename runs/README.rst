@@ -1063,6 +1063,16 @@ the table.
      - 0
      - 37,630 (flow)
      - 43,534
+   * - r83 (dms_w, frozen RTL, two strap pairs in ch3 too)
+     - 9bf0803
+     - GDS, partial sign-off, every check run passes; own checks pass
+     - +67.4
+     - 0
+     - +14.4
+     - none short
+     - 0
+     - 38,514
+     - 43,534
 
 Records
 -------
@@ -1159,8 +1169,9 @@ Records
   ``dms_w``, its clock structure without a band (w5 against r80), the whole
   sign-off of r80 by class, the own checks that were made to read the
   two-row plan, the split root and the row gap (r81a, r81), the east strip's
-  second strap pair and the recovery margin (r82a, r82), the drop that r82
-  still misses, and both release grades built again byte for byte. The
+  second strap pair and the recovery margin (r82a, r82), ch3's second pair
+  on the frozen RTL (r83), whose partial sign-off passes, and both release
+  grades built again byte for byte. The
   sign-off output is in r80_signoff_excerpt.txt and the layout of r80 in
   r80_layout.png.
 * r80_power.rst: the use case and idle power of r80 against r74 on the

@@ -1,13 +1,13 @@
-Runs r80 to r82: first full pass of the wide-word derivative
+Runs r80 to r83: first full pass of the wide-word derivative
 ============================================================
 
 Run r80 took the placement of run w3 on the RTL of 5343ca4 (placed setup +41.0 ps) through the
 clock tree, timing repair, global and detailed routing, the recovery stage, fill, the routed
 repair, the final stage and the GDS, with ``make flow-gds GRADE=dms_w`` at 8 threads, and then
 through one whole sign-off, ``signoff run signoff/dms_w.toml --out build/dms_w/signoff/first``
-(2,087 s). The layout is that of commit a2c88da. Runs r81 and r82 carry the fixes of the classes
-that failed and of the drop that r81 then missed. Slack is the flow's own at SS and FF unless the
-sign-off is named.
+(2,087 s). The layout is that of commit a2c88da. Runs r81 to r83 carry the fixes of the classes
+that failed and of the drop that r81 and r82 then missed. Slack is the flow's own at SS and FF
+unless the sign-off is named.
 
 Clock structure
 ---------------
@@ -253,14 +253,58 @@ mid-height. There ``clock_trunk_3`` (BUFx24, at 143.262, 84.240 um) and the repa
 ``rebuffer2867`` (149.202, 83.970 um) share the VSS rail at y = 84.24 um east of ch3's VSS strap,
 the case of two large buffers on one rail that the record of finding Y2 (Static VSS drop of
 dms_1200 in release 3.0) describes. Its fix, no two root, trunk or spine buffers on one rail
-within a strap span, would not part a trunk buffer from a repair buffer, so the next run should
-keep every large buffer off the rail of a trunk or root buffer, or give ch3 and ch4 a second strap
-pair as the east strip has.
+within a strap span, would not part a trunk buffer from a repair buffer, so r83 gives ch3 a second
+strap pair as the east strip has.
 
 ``make final-checks GRADE=dms_w`` and ``make check-scan GRADE=dms_w`` passed on r82 as on r80,
 each fault case failing as it must: stage spread 80.7 ps (slowest ``u_motion`` s15, 770.9 ps),
 SLVT 2.74% of 37,918 placed cells, every register within 21.2 um of a spare group, the smallest
 hold into a macro 19.8 ps (raw macro 2), 16 chains and 782 shifts.
+
+Run r83
+-------
+
+r83 ran the whole flow at commit 9bf0803, on the frozen RTL of 05a9347 (48.70% by the plan's
+measure in the frozen outline) with ``PDN_STRAP_PITCH`` of 7 um, which gives ch3 (14.9 um) a second
+pair as well. Placement ended at -5.8 ps of setup (TNS -10.6 ps) on the new netlist, the timing
+stage took it to +37.2 ps and the groute stage to +64.5 ps, routing ended with no marker, and the
+recovery stage changed 2,940 cells and passed its check. The groute stage padded 66 cells for 70
+ends that missed and then 1,000 for one, since the repair pads the ends that meet narrowly too.
+The partial sign-off (``--only electrical,routing,slack,grid,ir``) passed every check:
+
+::
+
+    PASS  grid         7 of 7 items passed, 76 s
+    PASS  electrical   13 of 13 items passed, 329 s
+    PASS  slack        45 of 45 items passed, 331 s
+    PASS  routing      6 of 6 items passed, 409 s
+    PASS  ir           2 of 2 items passed, 616 s
+    SIGNOFF PARTIAL dms_w (not signed off): 5 passed; not run: lock, design, bench, ...
+
+Setup at SS is +67.4 ps (``u_window.s24_sites[2][10]`` to ``u_direction.s25_gradient_v[15]``), hold
+at FF +14.4 ps (a scan path inside the blend), the worst slew 311.1 ps, and the static drop 1.38% on
+VDD and 1.71% on VSS, whose worst node lies in ch4 (200.124, 82.08 um). ``make final-checks`` and
+``make check-scan`` passed with every fault case failing as it must: stage spread 91.8 ps (slowest
+``u_motion`` s15, 769.7 ps), SLVT 2.66% of 38,514 placed cells, 62 spare groups with every register
+within 21.4 um, and 16 chains of 10,308 flops over 781 shifts. Its clock at SS has a mean insertion
+of 265.9 ps, a spread of 36.0 ps, 27.9 ps at the most within a region (ch2) and 36.7 ps of skew on
+the worst pair of units (``u_core_reset_sync`` to ``u_fused_lines``), and ``ring_clk`` 221.4 ps with
+a spread of 26.4 ps.
+
+=======================  =======  =======  =======
+macro                    lead SS  lead FF  hold FF
+=======================  =======  =======  =======
+raw 0 (south)            38.0     26.9     18.3
+raw 1 (north)            111.6    85.5     52.5
+raw 2 (south)            41.1     32.1     22.8
+raw 3 (north)            110.4    83.9     52.0
+raw 4 (south)            50.2     36.8     22.6
+raw 5 (north)            104.6    75.9     42.7
+fused 0 (south)          42.2     25.6     21.4
+fused 1 (north)          118.1    87.0     58.3
+fused 2 (south)          40.8     32.2     21.3
+fused 3 (north)          115.2    83.4     58.0
+=======================  =======  =======  =======
 
 The release's grades
 --------------------
@@ -274,11 +318,12 @@ and their final DEFs have the SHA-256 of runs/base_checksums.tsv (a61dad83... fo
 What was not run
 ----------------
 
-The whole sign-off ran once, on r80. r81 and r82 had the partial run above, so their function,
-equivalence, LVS, power and constraint checks were not run, and r81's own checks were limited to
+The whole sign-off ran once, on r80. r81, r82 and r83 had the partial runs above, so their
+function, equivalence, LVS, power and constraint checks were not run, r83's DRC and clock checks
+neither, and r81's own checks were limited to
 ``check-macro-hold`` with ``check-clocks``. The use case and idle power, the gating check and its
 tied-open copy ran on r80 (runs/r80_power.rst), and the floorplan check of ``flow-check`` reads the
 two-row plan since it was extended for CI. ``--release``, the record run, the power split,
 ``check-hold-margin``, ``check-lef-pins`` (whose pin list is release 1.3's outline) and the
-metal-only ECO stage were not run on dms_w. The drop of r82 stands, and no fix of
-it was tried.
+metal-only ECO stage were not run on dms_w. The release's grades were not built again after
+r83's grid change, which only dms_w's settings make.
