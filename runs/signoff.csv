@@ -31,3 +31,19 @@ dms_1200,setup_slack_ns,0.058907
 dms_1200,synth_cells,20848
 dms_1200,timed_endpoints,28602
 dms_1200,wire_length_um,273658
+dms_w,bench_cycles,92926
+dms_w,bench_latency_cycles,31
+dms_w,bench_pixels_per_cycle,1
+dms_w,cell_area_um2,6419.49
+dms_w,core_area_um2,42619
+dms_w,die_area_um2,43534.3
+dms_w,excepted_endpoints,712
+dms_w,exceptions,28
+dms_w,hold_slack_ns,0.014443
+dms_w,max_delays_ns,6.3329
+dms_w,period_ns,0.8889
+dms_w,power_mw,45.9936
+dms_w,setup_slack_ns,0.067379
+dms_w,synth_cells,26057
+dms_w,timed_endpoints,48192
+dms_w,wire_length_um,294770
