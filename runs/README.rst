@@ -1073,6 +1073,26 @@ the table.
      - 0
      - 38,514
      - 43,534
+   * - r84 (dms_w, frozen RTL, clean clone)
+     - f6cce8a
+     - GDS, whole sign-off, SIGNOFF FAIL on the record alone (28 passed); own checks pass
+     - +73.2
+     - 0
+     - +14.5
+     - none short
+     - 0
+     - 38,423
+     - 43,534
+   * - r85 (dms_w, frozen RTL, the clone of r84 at 05196f1, DEF equal to r83's)
+     - 05196f1
+     - GDS, whole sign-off with --record, SIGNOFF PASS (28 checks)
+     - +67.4
+     - 0
+     - +14.4
+     - none short
+     - 0
+     - 38,514
+     - 43,534
 
 Records
 -------
@@ -1165,15 +1185,16 @@ Records
   ``dms_w``, its cell area against the plan, the outline and the grid's ring,
   the column pairings judged on the global route's congestion maps and bus
   lengths, and the bus strips that were taken back.
-* r80_first_full_pass.rst: the first full pass of the wide-word derivative
+* r80_first_full_pass.rst: runs r80 to r85, the first full pass of the wide-word derivative
   ``dms_w``, its clock structure without a band (w5 against r80), the whole
   sign-off of r80 by class, the own checks that were made to read the
   two-row plan, the split root and the row gap (r81a, r81), the east strip's
   second strap pair and the recovery margin (r82a, r82), ch3's second pair
-  on the frozen RTL (r83), whose partial sign-off passes, and both release
-  grades built again byte for byte. The
-  sign-off output is in r80_signoff_excerpt.txt and the layout of r80 in
-  r80_layout.png.
+  on the frozen RTL (r83), whose partial sign-off passes, the whole
+  sign-offs of the frozen RTL (r84, and r85 with SIGNOFF PASS), and both
+  release grades built again byte for byte. The sign-off output is in
+  r80_signoff_excerpt.txt, r84_signoff_excerpt.txt and
+  r85_signoff_excerpt.txt, and the layout of r80 in r80_layout.png.
 * r80_power.rst: the use case and idle power of r80 against r74 on the
   same windows, the gating check and its tied-open copy, and the workload
   against the sign-off's power.

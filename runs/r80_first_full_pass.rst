@@ -1,4 +1,4 @@
-Runs r80 to r83: first full pass of the wide-word derivative
+Runs r80 to r85: first full pass of the wide-word derivative
 ============================================================
 
 Run r80 took the placement of run w3 on the RTL of 5343ca4 (placed setup +41.0 ps) through the
@@ -306,6 +306,49 @@ fused 2 (south)          40.8     32.2     21.3
 fused 3 (north)          115.2    83.4     58.0
 =======================  =======  =======  =======
 
+Runs r84 and r85: whole sign-offs of the frozen RTL
+---------------------------------------------------
+
+Both ran in a clean clone of main beside the project's folder, at 8 threads. r84 built commit
+f6cce8a (the frozen RTL and outline, the east strip's second strap pair, a strap pitch of 8 um)
+from synthesis, ``make flow-gds GRADE=dms_w`` in 710 s, and ran the whole sign-off
+(``signoff run signoff/dms_w.toml``, 995 s). The same clone was then pulled to 05196f1, which adds
+ch3's second pair (pitch 7 um), and ``make flow-gds`` reran the stages whose inputs had changed
+(751 s). Its final DEF is byte for byte r83's (SHA-256 dfa3c532...). r85 is the whole sign-off of
+that layout with ``--record``, which wrote the derivative's rows of runs/signoff.csv:
+
+::
+
+    SIGNOFF FAIL dms_w (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults   (r84)
+    SIGNOFF PASS dms_w: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record                           (r85)
+
+r84 failed on the record alone, since runs/signoff.csv held no row for dms_w. Its excerpt is
+runs/r84_signoff_excerpt.txt and r85's runs/r85_signoff_excerpt.txt.
+
+==========================================  ==================  ==================
+figure (sign-off)                           r84 (f6cce8a)       r85 (05196f1)
+==========================================  ==================  ==================
+setup, func, SS / TT / FF                   +73.2 / +241.2 /    +67.4 / +218.4 /
+                                            +308.1 ps           +286.3 ps
+hold, func, FF                              +14.5 ps            +14.4 ps
+setup / hold, shift                         +684.7 / +14.5 ps   +690.2 / +14.4 ps
+static drop, worst rail                     2.29%               1.71% (VSS), VDD 1.38%
+clock-pin slew at TT                        38.0 ps             37.5 ps
+router markers, DRC                         0, 0                0, 0
+placed cells                                38,423              38,514
+power on the workload, with 25 mW of        46.00 mW            45.99 mW
+macro power
+coverage, mutants                           99.8%, 96.7%        99.8%, 96.7%
+==========================================  ==================  ==================
+
+The own checks of r84 (``make final-checks check-scan GRADE=dms_w``) passed with every fault case
+failing as it must: the hand-off abstract, netlist, models (within 1.11 ps) and constraints (548 and
+552 slacks within 0.00 ps), stage spread 80.2 ps (slowest ``u_motion`` s15, 765.3 ps), SLVT 3.44%,
+the clock report, hold into every macro at FF at 20.3 ps or more, the region report, 62 spare
+groups with every register within 21.4 um, and 16 chains over 781 shifts. The worst pair of units
+at SS, ``u_raw_lines`` to ``u_vresample``, has 41.1 ps of launch-late skew against the plan's
+25 ps. r85's layout is r83's, whose own checks are given above.
+
 The release's grades
 --------------------
 
@@ -313,17 +356,17 @@ The changes to the clock stage, the groute stage, the floorplan script and the s
 the release's grades on their former steps. At commit 3e36b99, ``make flow-gds`` and ``make
 flow-gds GRADE=dms_1200`` built both from synthesis in the same build folder, one after the other,
 and their final DEFs have the SHA-256 of runs/base_checksums.tsv (a61dad83... for ``dms``,
-1298d104... for ``dms_1200``).
+1298d104... for ``dms_1200``). A clean clone of 5b27412, whose scripts the release's grades read
+as they stand at 05196f1 (later commits change only the derivative's settings and records), built
+both again with ``make flow-final`` and gave the same two checksums.
 
 What was not run
 ----------------
 
-The whole sign-off ran once, on r80. r81, r82 and r83 had the partial runs above, so their
-function, equivalence, LVS, power and constraint checks were not run, r83's DRC and clock checks
-neither, and r81's own checks were limited to
-``check-macro-hold`` with ``check-clocks``. The use case and idle power, the gating check and its
-tied-open copy ran on r80 (runs/r80_power.rst), and the floorplan check of ``flow-check`` reads the
-two-row plan since it was extended for CI. ``--release``, the record run, the power split,
-``check-hold-margin``, ``check-lef-pins`` (whose pin list is release 1.3's outline) and the
-metal-only ECO stage were not run on dms_w. The release's grades were not built again after
-r83's grid change, which only dms_w's settings make.
+Whole sign-offs ran on r80, r84 and r85. r81, r82 and r83 had the partial runs above, so their
+function, equivalence, LVS, power and constraint checks were not run, and r81's own checks were
+limited to ``check-macro-hold`` with ``check-clocks``. The use case and idle power, the gating check
+and its tied-open copy ran on r80 only (runs/r80_power.rst), not on the frozen RTL's layouts. The
+floorplan check of ``flow-check`` reads the two-row plan since it was extended for CI.
+``--release``, the power split, ``check-hold-margin``, ``check-lef-pins`` (whose pin list holds
+release 1.3's outline) and the metal-only ECO stage were not run on dms_w.
