@@ -167,41 +167,51 @@ the netlist (5,498.7 um2 at the freeze) fills 48.70% of it. The die is
 and its utilization stands against 53% in `signoff/pending`
 (runs/dms_w_rtl_freeze.rst).
 
-The figures below are those of run r80, the layout of commit a2c88da on the
-RTL of 5343ca4, which differs from the frozen RTL in two lane selects
-(runs/r80_first_full_pass.rst, runs/r80_power.rst).
+The first full pass, r80 (layout of commit a2c88da, RTL of 5343ca4), ran the
+whole sign-off and ended SIGNOFF FAIL on the root net's slew, five router
+markers where the macro rows abut, and its record. Runs r81 to r83 cured them
+(a second root buffer at mid-height, the north row 96 nm up, second strap
+pairs in the east strip and ch3, 30 ps of the recovery stage's margin for its
+reroute). On the frozen RTL, run r85 (a clean clone of commit 05196f1 whose
+build reran the stages changed since r84) ended **SIGNOFF PASS** with 28
+checks and `--record`, and its own layout checks (those of its equal layout
+r83) pass. The figures below are r85's, with the power of r80
+(runs/r80_first_full_pass.rst, runs/r80_power.rst, runs/dms_w_rtl_freeze.rst).
 
-| figure | `dms_w`, first full pass r80 | `dms` 3.0, r74 | plan's aim |
+| figure | `dms_w`, r85 (power r80) | `dms` 3.0, r74 | plan's aim or limit |
 |---|---|---|---|
-| whole sign-off | SIGNOFF FAIL: slew on the root net, 5 router markers, no record row | SIGNOFF PASS | |
-| setup / hold, func, sign-off | +50.9 ps / +13.4 ps | +54.6 / +14.8 ps | |
-| static IR drop | VDD 2.89%, VSS 2.73% | 1.67%, 1.80% | at most 3% |
-| placed cells | 41,795 | 30,903 | at most 72,000 |
-| use case: power that the views give | 20.44 mW (-56.9%) | 47.45 mW | at least 40% lower |
-| idle: macro clock edges, views' total | 0, 4.76 mW | 0, 3.96 mW | no edge |
-| workload, sign-off's total | 45.97 mW (-39.2%) | 75.65 mW | at least 25% lower |
-| smallest hold into a macro at FF | 14.9 ps | 27.3 ps | at least 10 ps |
+| whole sign-off | SIGNOFF PASS, 28 checks | SIGNOFF PASS | |
+| setup / hold, func, sign-off | +67.4 ps / +14.4 ps | +54.6 / +14.8 ps | no negative slack |
+| setup / hold, shift | +690.2 / +14.4 ps | +667.6 / +14.8 ps | no negative slack |
+| static IR drop | VDD 1.38%, VSS 1.71% | 1.67%, 1.80% | at most 3% |
+| placed cells | 38,514 | 30,903 | at most 72,000 |
+| die | 43,534.3 um2 (-10.5%) | 48,643.7 um2 | at least 8% smaller |
+| workload, sign-off's total | 45.99 mW (-39.2%) | 75.65 mW | at least 25% lower |
+| use case: power that the views give (r80) | 20.44 mW (-56.9%) | 47.45 mW | at least 40% lower |
+| idle: macro clock edges, views' total (r80) | 0, 4.76 mW | 0, 3.96 mW | no edge |
+| smallest hold into a macro at FF | 18.3 ps | 27.3 ps | at least 10 ps |
+| coverage, mutants | 99.8% of lines, 96.7% (90.0% control) | 99.4%, 28 of 30 | 90%, the sign-off's bars |
 
-Closed for the derivative at commit 05a9347 and the records of runs w1 to w5,
-r80, r81 and the freeze: its RTL, SRAM model and cases, every testbench run
-on it with coverage of 99.8% of lines and a mutant draw of 96.7% (three
-survivors, all in revision C's units), the floorplan judged at global route
-from the congestion maps and bus lengths, placed timing within 5% of the
-period, the first full pass with the whole sign-off and the own checks, the
-use case and idle power, the RTL freeze and the outline, and the review
-findings D1 to D5. CI runs its function checks and its flow through
-placement with the equivalence proof.
+Closed for the derivative: its RTL, SRAM model and cases, every testbench run
+on it with the coverage and mutant draw above (three survivors, all in
+revision C's units), the floorplan judged at global route from the
+congestion maps and bus lengths (runs w1 to w4), placed timing within 5% of
+the period, the first full pass with the whole sign-off, the own checks, the
+use case and idle power and the gating check, the RTL freeze and the outline,
+a whole sign-off of the frozen RTL that passes, and the review findings D1 to
+D5. CI runs its function checks and its flow through placement with the
+equivalence proof. `dms` and `dms_1200` still build to release 3.0's DEFs.
 
-Open for the derivative, for its closure: r80 fails on the root net's slew,
-on five router markers where the macro rows abut, and on its record. Run r81
-cures the first two (a second root buffer at mid-height, the north row 96 nm
-up) and passes every check of its partial sign-off but the VSS drop, 3.35%
-against 3% at the east strip's edge (runs/r80_first_full_pass.rst). No
-layout of the frozen RTL has run a whole sign-off, and none of the
-derivative is signed off. The 256-bit buses keep a median of 5.7 um but up
-to 58.7 um (runs/w1_w4_first_placement.rst). The clock in idle draws 0.80 mW
-more than `dms`'s. Its metal-only ECO stage, the record run and
-`--release` follow with its closure.
+Open for the derivative, for its closure: the use case and idle power and the
+gating check ran on r80 only, not on the frozen RTL's layout; the clock in
+idle draws 0.80 mW more than `dms`'s on r80; the 256-bit buses keep a median
+of 5.7 um but reach 58.7 um (runs/w1_w4_first_placement.rst); the south
+macros' inputs take 800 to 950 hold cells because their gates hang at the
+trunk buffers' height; the clock aims of the plan are missed as in `dms`
+(41.1 ps of skew on the worst pair in r84); `--release`, the metal-only ECO
+stage, the power split and `check-lef-pins`
+(whose pin list holds release 1.3's outline, not the derivative's) were not
+run on it, so `make signoff GRADE=dms_w` is not yet one passing run.
 
 ![Routed layout of the derivative dms_w, first full pass r80](runs/r80_layout.png)
 
