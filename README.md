@@ -202,16 +202,21 @@ a whole sign-off of the frozen RTL that passes, and the review findings D1 to
 D5. CI runs its function checks and its flow through placement with the
 equivalence proof. `dms` and `dms_1200` still build to release 3.0's DEFs.
 
-Open for the derivative, for its closure: the use case and idle power and the
-gating check ran on r80 only, not on the frozen RTL's layout; the clock in
-idle draws 0.80 mW more than `dms`'s on r80; the 256-bit buses keep a median
-of 5.7 um but reach 58.7 um (runs/w1_w4_first_placement.rst); the south
-macros' inputs take 800 to 950 hold cells because their gates hang at the
-trunk buffers' height; the clock aims of the plan are missed as in `dms`
-(41.1 ps of skew on the worst pair in r84); `--release`, the metal-only ECO
-stage, the power split and `check-lef-pins`
-(whose pin list holds release 1.3's outline, not the derivative's) were not
-run on it, so `make signoff GRADE=dms_w` is not yet one passing run.
+Open for the derivative, for its closure:
+
+* The use case and idle power and the gating check ran on r80 only, not on
+  the frozen RTL's layout. On r80 the clock in idle draws 0.80 mW more than
+  `dms`'s.
+* The 256-bit buses keep a median of 5.7 um but reach 58.7 um
+  (runs/w1_w4_first_placement.rst).
+* The south macros' inputs take 800 to 950 hold cells, because their gates
+  hang at the trunk buffers' height.
+* The plan's clock aims are missed as in `dms` (41.1 ps of launch-late skew
+  on the worst pair of units in r84).
+* `--release`, the metal-only ECO stage, the power split and
+  `check-lef-pins` (whose pin list holds release 1.3's outline, not the
+  derivative's) were not run on it, so `make signoff GRADE=dms_w` is not yet
+  one passing run.
 
 ![Routed layout of the derivative dms_w, first full pass r80](runs/r80_layout.png)
 
