@@ -152,6 +152,7 @@ def check_rows(design, settings, sizes, core, row_h, row_boxes, paths, check):
     master = settings["FP_MACRO_MASTER"]
     macro_w, macro_h = sizes[master]
     columns = [column.split(",") for column in settings["FP_COLUMNS"].split()]
+    row_gap = float(settings.get("FP_ROW_GAP") or 0)
     orients = settings["FP_COLUMN_ORIENTS"].split()
     if len(orients) != len(columns) or any(o not in DEF_ORIENT for o in orients) or any(len(c) != 2 for c in columns):
         raise SystemExit("FP_COLUMNS must name a south and a north macro a column, FP_COLUMN_ORIENTS R0 or MY for each")
@@ -187,11 +188,11 @@ def check_rows(design, settings, sizes, core, row_h, row_boxes, paths, check):
         check.expect(abs(south[0] - north[0]) <= EPSILON, f"macros {column[0]} and {column[1]} are not in one column")
         check.expect(-EPSILON <= south[1] - core[1] <= M4_PITCH + EPSILON,
                      f"macro {column[0]} is not in the south row on the core's south edge")
-        # the rows abut unless that leaves a whole row free above them; the north row then stands against the core's
-        # north edge, on the M4 grid
-        if core[3] - (south[3] + macro_h) <= row_h + EPSILON:
-            check.expect(abs(north[1] - south[3]) <= EPSILON and north[3] <= core[3] + EPSILON,
-                         f"macro {column[1]} is not in the north row, abutting {column[0]}")
+        # the rows abut, or stand FP_ROW_GAP apart, unless that leaves a whole row free above them; the north row
+        # then stands against the core's north edge, on the M4 grid
+        if core[3] - (south[3] + row_gap + macro_h) <= row_h + EPSILON:
+            check.expect(abs(north[1] - south[3] - row_gap) <= EPSILON and north[3] <= core[3] + EPSILON,
+                         f"macro {column[1]} is not in the north row, {row_gap:.3f} um above {column[0]}")
         else:
             check.expect(-EPSILON <= core[3] - north[3] <= M4_PITCH + EPSILON,
                          f"macro {column[1]} is not in the north row on the core's north edge")
@@ -222,7 +223,8 @@ def check_rows(design, settings, sizes, core, row_h, row_boxes, paths, check):
         check.expect(filled >= set(range(slots)),
                      f"macro {slot} faces {side} into {channel[0]:.3f} to {channel[1]:.3f} um, which has rows in "
                      f"{len(filled & set(range(slots)))} of the core's {slots}")
-    abut = bool(boxes) and max(b[1] for b in boxes.values()) - min(b[1] for b in boxes.values()) <= macro_h + EPSILON
+    row_gap = float(settings.get("FP_ROW_GAP") or 0)
+    abut = bool(boxes) and max(b[1] for b in boxes.values()) - min(b[1] for b in boxes.values()) <= macro_h + row_gap + EPSILON
     return boxes, abut
 
 
@@ -329,7 +331,7 @@ def main():
     if floorplan_kind == "rows" and utilization < target - tolerance:
         # a netlist too small for the target is placed in the least outline that holds the rows, and only reported
         bottom = math.ceil(core[1] / M4_PITCH - 1e-9) * M4_PITCH - core[1]
-        least = math.ceil((bottom + 2 * macro_h) / row_h - 1e-9) * row_h
+        least = math.ceil((bottom + 2 * macro_h + float(settings.get("FP_ROW_GAP") or 0)) / row_h - 1e-9) * row_h
         check.expect(abut and abs(core[3] - core[1] - least) <= EPSILON,
                      f"utilization {100 * utilization:.2f}% is under {100 * target:.0f}%, but the core is "
                      f"{core[3] - core[1]:.3f} um high and not the least that holds the rows ({least:.3f} um)")

@@ -93,7 +93,7 @@ def test_floorplan_check_fails_on_an_unknown_grade():
 def test_floorplan_check_fails_on_the_planted_faults_of_the_rows():
     status, text = floorplan("--def", case("floorplan_bad_rows", "bad.def"), "--grade", "dms_w")
     assert status == 1
-    assert "FAIL macro raw3 is not in the north row, abutting raw2" in text
+    assert "FAIL macro raw3 is not in the north row, 0.096 um above raw2" in text
     assert "FAIL macro fused2 is FN, not N, which FP_COLUMN_ORIENTS gives column 5 (R0)" in text
     assert "FAIL macro raw4 faces west into 88.492 to 99.954 um, which has rows in 312 of the core's 623" in text
     assert "FAIL macro raw5 faces west" in text
