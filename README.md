@@ -313,15 +313,16 @@ KLayout's Python module, Python 3 with pytest, and the tools named in
     make ci            # the test command run by CI
     make signoff       # from a clean checkout to GDS, the whole sign-off, the own checks and the hand-off views
     make bench         # every testbench run in the simulator
-    make cases         # regenerate tests/cases of both grades from the model
+    make cases         # regenerate tests/cases of both grades and the derivative's from the model
     make handoff       # the hand-off views and the Python model in build/handoff/
     make eco ECO=NAME  # a metal-only change on the routed base (eco/README.rst); make eco-signoff eco-signoff-checks signs it off
     make power-cases   # power of the use case and idle windows of a routed layout, in build/power/
     make power-gating  # every SRAM clock edge within those windows must come with an access
 
 Each of these takes `GRADE=dms_1200` for the 1.2 GHz grade, which builds in
-`build/dms_1200/` and signs off with `signoff/dms_1200.toml`; the default grade
-`dms` builds in `build/`. `make signoff SIGNOFF_FLAGS=--record` also writes the
+`build/dms_1200/` and signs off with `signoff/dms_1200.toml`, and `GRADE=dms_w`
+for the derivative, in `build/dms_w/` with `signoff/dms_w.toml`. The default
+grade `dms` builds in `build/`. `make signoff SIGNOFF_FLAGS=--record` also writes the
 grade's figures to runs/signoff.csv.
 
 `make ci` runs the model and script tests and the four-state reset check, and
@@ -332,6 +333,7 @@ detailed placement (without the clone stage) followed by the placed-design and
 floorplan checks, equivalence of the placed netlist with the RTL,
 `signoff run --early` on the placed DEF, the Vt mix and the spare report. The
 tests, each grade's function checks and each grade's flow run as seven make
-jobs side by side, and on a clean clone of commit a2d7bc4 with an empty HOME
-it passed in 659 s at a one-minute load of 3 to 63 from its own jobs and other
-runs (1,500 s with the lines in series).
+jobs side by side. On a clean clone of commit e62d659 with an empty HOME and
+no other run on the machine it passed in 493 s, its own jobs raising the
+one-minute load to about 42 on 15 cores (1,500 s with the lines in series,
+on an earlier commit beside other runs).
