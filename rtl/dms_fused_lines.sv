@@ -50,7 +50,8 @@ module dms_fused_lines (
     end
 
     // clock gate
-    logic gated_clk;
+    logic       gated_clk;
+    logic [3:0] queue_busy;
 
     dms_clock_gate u_clock_gate (
         .clk(clk),
@@ -79,7 +80,6 @@ module dms_fused_lines (
     logic [31:0] write_word [2];
     logic [3:0]  chip_enable;
     logic [3:0]  write_enable;
-    logic [3:0]  queue_busy;
     logic [1:0]  forwarded;
     logic [31:0] forward_data [2];
     logic [10:0] address [4];

@@ -25,6 +25,7 @@ module dms_raw_lines (
     logic       s7_active;
     logic       s8_active;
     logic       s9_active;
+    logic [5:0] queue_busy;
 
     // clock gate
     logic gated_clk;
@@ -104,7 +105,6 @@ module dms_raw_lines (
     logic [38:0] write_word [3];
     logic [5:0]  chip_enable;
     logic [5:0]  write_enable;
-    logic [5:0]  queue_busy;
     logic [2:0]  forwarded;
     logic [32:0] forward_data [3];
     logic [10:0] address [6];
