@@ -29,7 +29,7 @@ CI_LINES = ci-tests $(CI_FUNCTION) $(CI_FLOW)
 ci:
 	$(MAKE) -k -O -j $(words $(CI_LINES)) $(CI_LINES)
 
-ci-tests: model-test check-xprop check-gates check-test-mode
+ci-tests: model-test check-declarations check-xprop check-gates check-test-mode
 
 $(CI_FUNCTION): ci-function-%:
 	$(MAKE) signoff-function bench GRADE=$*

@@ -1182,6 +1182,17 @@ there with the assertions, and the failures of the RTL before the full mark's
 synchronizer in ``ring_reset`` and of the other four designs that the
 assertions catch, in ``ring``, come at the same cycles as in Verilator.
 
+RTL read in order
+-----------------
+
+``make check-declarations`` reads the RTL of ``dms``, ``dms_1200`` and ``dms_w`` with Yosys's
+SystemVerilog front end (``read_slang``), which refuses a name used before its declaration
+(IEEE 1800-2017, section 6.5), as chip integration's lint and synthesis tools may. The simulator and
+the team's synthesis accept such code. The bench's cell and macro models stand in for the kit's
+views. The check fails on any error of the front end, and it must also refuse
+``tests/cases/declaration_bad/late_declaration.sv``, which names a register in a port connection
+ahead of its declaration. CI runs it with the model tests.
+
 Scan shift simulation
 ---------------------
 

@@ -173,6 +173,28 @@ check-xprop:
 	  elif grep -q "ERROR.*out_valid x" $(XPROP_DIR)/no_reset.log; then echo "the run without a reset fails as it must"; \
 	  else tail -20 $(XPROP_DIR)/no_reset.log; exit 1; fi
 
+# every grade's RTL read by a front end that holds to declaration before use (IEEE 1800-2017,
+# 6.5), which the simulator and synthesis do not enforce; the bench's cell and macro models stand
+# in for the kit's views
+RTL_READER = yosys -p
+READ_DIR = build/read
+read_rtl = $(RTL_READER) 'read_slang $(wildcard tb/models/*.sv) $(MACRO_MODEL) $(1) --top $(2)'
+
+.PHONY: check-declarations check-declarations-grade
+
+check-declarations:
+	@mkdir -p $(READ_DIR)
+	@for grade in $(CI_GRADES); do $(MAKE) --no-print-directory check-declarations-grade GRADE=$$grade || exit 1; done
+	@if $(call read_rtl,rtl/dms_clock_gate.sv tests/cases/declaration_bad/late_declaration.sv,late_declaration) \
+	  > $(READ_DIR)/bad.log 2>&1; then echo "FAIL declarations: the bad case was read"; exit 1; \
+	  elif grep -q "used before its declaration" $(READ_DIR)/bad.log; then echo "the bad case fails as it must"; \
+	  else cat $(READ_DIR)/bad.log; exit 1; fi
+
+check-declarations-grade:
+	@$(call read_rtl,$(RTL_FILES),$(DESIGN_TOP)) > $(READ_DIR)/$(GRADE).log 2>&1 \
+	  || { grep "error:" $(READ_DIR)/$(GRADE).log; echo "FAIL declarations: $(GRADE)"; exit 1; }
+	@echo "$(GRADE): $(words $(RTL_FILES)) RTL files read with every name declared before use"
+
 # cloning of high-fanout registers: fanout counted through buffers and inverters, slack at SS
 # with placement estimates, which leave out the tree and the routing, so a quarter of the period
 # counts as near failing; copies spread over the die took 100 to 250 ps from the shared data

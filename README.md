@@ -325,7 +325,8 @@ for the derivative, in `build/dms_w/` with `signoff/dms_w.toml`. The default
 grade `dms` builds in `build/`. `make signoff SIGNOFF_FLAGS=--record` also writes the
 grade's figures to runs/signoff.csv.
 
-`make ci` runs the model and script tests and the four-state reset check, and
+`make ci` runs the model and script tests, the RTL of every grade read with
+every name declared before use, the four-state reset check, and
 for `dms`, `dms_1200` and the derivative `dms_w`
 `signoff run --only lock,design,bench,coverage,mutants`, every testbench run
 with the transfer assertions bound in (`make bench`), the layout flow through
