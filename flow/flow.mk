@@ -241,6 +241,10 @@ $(DETAIL_NETLIST): $(DETAIL_ODB)
 flow-equiv: $(DETAIL_NETLIST)
 	$(call equiv_run,$(FLOW_DIR)/equiv,$<)
 
+# the RTL against a netlist made elsewhere, such as a release's: make flow-equiv-netlist EQUIV_NETLIST=FILE
+flow-equiv-netlist: $(SYNTH_NETLIST)
+	$(call equiv_run,$(FLOW_DIR)/equiv_netlist,$(or $(EQUIV_NETLIST),$(error give EQUIV_NETLIST)))
+
 flow-early: $(DETAIL_ODB)
 	$(SIGNOFF_EARLY) $(DETAIL_DEF)
 
@@ -257,7 +261,7 @@ flow-signoff: $(FINAL_GDS)
 
 .PHONY: FORCE flow-synth flow-floorplan flow-macros flow-pins flow-taps flow-pdn flow-scan flow-place \
 	flow-spares flow-stitch flow-repair flow-clone flow-detail flow-cts flow-timing flow-groute flow-route flow-recover flow-fill \
-	flow-eco flow-final flow-gds flow-signoff flow-reports flow-congestion flow-check flow-equiv flow-early flow-ci flow-clean
+	flow-eco flow-final flow-gds flow-signoff flow-reports flow-congestion flow-check flow-equiv flow-equiv-netlist flow-early flow-ci flow-clean
 FORCE:
 
 flow-synth: $(SYNTH_NETLIST)
