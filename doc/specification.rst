@@ -231,8 +231,11 @@ Pipeline
 The latency is 31 cycles: the output pixel of the cluster that is on the input
 port in cycle ``t`` is on the output port in cycle ``t+31``, where ``d = g-4``
 and ``g`` is the cluster's line. Register rank ``sN`` holds a cluster's data
-``N`` cycles after it was sampled. Arithmetic stage registers are named
-``sN_*`` inside their unit, so the stage report finds them as
+``N`` cycles after it was sampled. The arithmetic stages are the ranks whose
+registers take a sum, difference, product or compare of pixel data: s6, s10
+to s12, s14 to s19 and s25 to s30. Rank s14 is one of them because the
+unregistered exposure product is the east tap of its mirror. Their registers
+are named ``sN_*`` inside their unit, so the stage report finds them as
 ``u_unit.sN_*``.
 
 =====  ==================  =====================================================

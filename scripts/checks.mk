@@ -9,9 +9,10 @@ RECORD ?=
 # the records of the grade dms stand in runs/, every other grade's in a folder of its own there
 RECORD_DIR = runs$(if $(filter-out dms,$(GRADE)),/$(GRADE))
 
-# arithmetic stages: ranks whose registers take the result of arithmetic
-STAGE_RANKS = bin:s6 vresample:s10 vresample:s11 motion:s15 motion:s16 motion:s17 blend:s18 blend:s19 \
-	direction:s25 direction:s26 green:s27 green:s28 chroma:s29 chroma:s30
+# arithmetic stages: ranks whose registers take a sum, difference, product or compare of pixel data;
+# s14 counts because the unregistered exposure product is the mirror's east tap
+STAGE_RANKS = bin:s6 vresample:s10 vresample:s11 motion:s12 motion:s14 motion:s15 motion:s16 motion:s17 \
+	blend:s18 blend:s19 direction:s25 direction:s26 green:s27 green:s28 chroma:s29 chroma:s30
 SLVT_MAX = 0.28
 MACRO_HOLD_FLOOR = 10
 
