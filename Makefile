@@ -81,5 +81,5 @@ signoff-checks: final-checks check-scan check-xprop check-gates check-test-mode 
 # the hand-off views come first, so that the checks of the routed layout read its extracted SPEF
 final-checks:
 	$(MAKE) handoff
-	$(MAKE) -k check-stages check-vt check-clocks check-macro-hold check-regions check-spares CHECK_STAGE=final/dms \
+	$(MAKE) -k check-stages check-reset-edges check-vt check-clocks check-macro-hold check-regions check-spares CHECK_STAGE=final/dms \
 	  CHECK_SPEF=$(GRADE_BUILD)/handoff/dms_SS.spef

@@ -21,7 +21,7 @@ include tools/sim.mk
 # simulation model of the grade's SRAM macro; the kit's 2048x39 model is the locked one in tb/
 MACRO_MODEL = $(if $(filter fakeram7_2048x39,$(FP_MACRO_MASTER)),tb/fakeram7_2048x39.sv,sim/$(FP_MACRO_MASTER).sv)
 
-.PHONY: checks check-stages check-vt check-clocks check-macro-hold check-regions check-scripts check-xprop check-hold-margin \
+.PHONY: checks check-stages check-reset-edges check-vt check-clocks check-macro-hold check-regions check-scripts check-xprop check-hold-margin \
 	check-lef-pins lef-pin-list clone-record
 
 $(CHECK_DIR):
@@ -36,6 +36,19 @@ check-stages: | $(CHECK_DIR)
 	$(call check_report,report_stages,STAGE_RANKS="$(STAGE_RANKS)" STAGE_TABLE=$(CHECK_DIR)/stages.tsv STAGE_NAMES=$(SPARE_USED))
 	$(if $(RECORD),mkdir -p $(RECORD_DIR) &&) $(PYTHON) scripts/stage_report.py --table $(CHECK_DIR)/stages.tsv --stages "$(STAGE_RANKS)" \
 	  $(if $(RECORD),--record $(RECORD_DIR)/stage_report.txt)
+
+# outputs low from the second edge after a reset falls, as the interface gives, by the routed
+# timing at SS; the claim of the first edge must fail
+check-reset-edges: | $(CHECK_DIR)
+	$(check_db)
+	$(call check_report,report_reset_edges,RESET_TABLE=$(CHECK_DIR)/reset_edges.tsv)
+	@grep -v "^#" $(CHECK_DIR)/reset_edges.tsv | column -t -s "$$(printf '\t')"
+	@grep -h "^PASS" $(CHECK_DIR)/report_reset_edges.log
+	@if STAGE_IN=$(CHECK_DB) STAGE_SPEF=$(CHECK_SPEF) RESET_EDGE=1 RESET_TABLE=$(CHECK_DIR)/reset_first_edge.tsv \
+	  $(PNR_RUN) -log $(CHECK_DIR)/reset_first_edge.log $(FLOW_ROOT)/report_reset_edges.tcl > /dev/null 2>&1; then \
+	  echo "FAIL reset edges: the first edge passed"; exit 1; \
+	  elif grep -q "FAIL reset edges: outputs not low at edge 1" $(CHECK_DIR)/reset_first_edge.log; then \
+	  echo "the first edge fails as it must"; else tail -5 $(CHECK_DIR)/reset_first_edge.log; exit 1; fi
 
 check-vt:
 	$(check_db)
