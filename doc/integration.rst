@@ -496,30 +496,44 @@ Resets
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain, so the block needs no reset
 sequencing. Either may be asserted at any time, also while the other domain
-runs. In test mode the synchronized resets follow the reset pins.
+runs. In test mode the synchronized resets follow the reset pins, and each
+release takes two edges less than the table gives.
 
 ==============  ========  ==================================================
 reset           domain    first accepted cycle after the release
 ==============  ========  ==================================================
 ``rst_n``       clk       the pixel port accepts the cluster sampled at edge
-                          ``E0 + 128``, where ``E0`` is the first rising edge
-                          of ``clk`` at which ``rst_n`` is sampled high
+                          ``E0 + 128`` (``E0 + 126`` in test mode), where
+                          ``E0`` is the first rising edge of ``clk`` at which
+                          ``rst_n`` is sampled high
 ``ring_rst_n``  ring_clk  ``ring_shift`` and ``ring_update`` take effect from
-                          edge ``R0 + 2``, where ``R0`` is the first rising
-                          edge of ``ring_clk`` at which ``ring_rst_n`` is
-                          sampled high
+                          edge ``R0 + 2`` (``R0`` in test mode), where ``R0``
+                          is the first rising edge of ``ring_clk`` at which
+                          ``ring_rst_n`` is sampled high
 ==============  ========  ==================================================
 
 What each reset alone clears, and what it leaves, is in the interface
 description (Resets).
 
 The first frame after a core reset must start with ``in_sof`` no earlier than
-``E0 + 128``. The top may drive both resets from any clock or none, because
+``E0 + 128`` (``E0 + 126`` in test mode). The top may drive both resets from any clock or none, because
 each release passes through a synchronizer. Inside the block the constraints
 bound the wire from ``rst_n`` to its synchronizer to half a core period
 (444 ps in ``dms``, 417 ps in ``dms_1200``) and from ``ring_rst_n`` to 5 ns.
 The sign-off command gives the release a recovery slack of +304 ps at SS in
 run r74 and +282 ps in run r75.
+
+A reset is asserted asynchronously only at the clear pins of its synchronizer
+and reaches every other register through its synchronous reset. The outputs
+are therefore undefined at the first rising edge after the reset port falls,
+and they are low from the second edge when the fall, taken at one clock edge
+at the port, reaches the output registers and their clock gates through the
+clear pins before the next edge. ``make check-reset-edges`` times that path at
+SS with the derates on the routed layout, and fails if it misses or if the
+first edge passes. In runs r86 to r88 its slack is +232.1 ps in ``dms``,
++347.6 ps in ``dms_1200`` and +104.9 ps in ``dms_w``, and above 9 ns for
+``ring_sdo``, so every output is low from the second edge. Had it missed,
+the half-period bound on the clear pins would still give the third.
 
 Configuration ring
 ------------------

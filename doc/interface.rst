@@ -46,7 +46,9 @@ its cluster with ``in_eol``. Lines have an even length from 8 to 4,096
 clusters, every line of a stream has the same length, and a frame starts with
 a line whose first cluster has ``in_sof`` and has at least 8 rows. Any number
 of idle cycles, zero included, may lie between lines and between frames. There
-is no back-pressure.
+is no back-pressure. ``clk`` may stop while the port is idle. The block keeps
+its rows and settings, and the core cycles of When an update takes effect are
+edges of ``clk``.
 
 The input stage reads the port as follows. Only cycles in which the port
 accepts (see Resets) count, and a cycle that does not count is taken as idle.
@@ -55,7 +57,8 @@ accepts (see Resets) count, and a cycle that does not count is taken as idle.
    ``in_sof`` is read at that first cluster only.
 #. The line closes after its cluster with ``in_eol``, after its 4,096th
    cluster, or before the first idle cycle while it is open.
-#. A line of fewer than 4 clusters is dropped.
+#. A line of fewer than 4 clusters is dropped, and its ``in_sof`` has no
+   effect.
 #. A line whose first cluster has ``in_sof`` starts a frame when no frame is
    open or the open frame has at least 8 rows. Otherwise its ``in_sof`` is
    ignored.
@@ -137,16 +140,21 @@ at that rate they hold at both core periods, 888.9 ps and 833.3 ps:
   the rising edge that samples the frame's first cluster applies to that frame,
   provided no transfer was open when it came.
 * An update that comes while a transfer is open applies when it comes at least
-  512 core cycles before that edge.
+  512 core cycles before that edge. An update comes while a transfer is open
+  when its ``ring_update`` edge comes within 300 core cycles after another
+  update's, after ``E0`` or after ``R0`` (Resets).
 * An update whose ``ring_update`` edge comes after that edge never applies to
   that frame.
 * The first frame that is accepted after a core reset runs with the newest
-  update whose ``ring_update`` edge came before ``rst_n`` fell and that no
-  ring reset has cleared since, or with the reset values when there is none.
-  This holds for a reset of any length and at any point of a transfer,
-  because the core waits for the acknowledge to fall before it requests
-  again, and an update that waited behind the old transfer moves into the
-  holding registers before the new one opens.
+  update whose ``ring_update`` edge came before ``E0`` and that no ring reset
+  has cleared since, or with the reset values when there is none. This holds
+  for a reset of any length and at any point of a transfer. The core's
+  request is low while it is in reset, so the ring drops its acknowledge and
+  moves the pending rank into the holding registers, and the fetch after
+  ``E0`` loads them before the port accepts its first cluster. The core waits
+  for the acknowledge to fall before it requests again, so an update that
+  waited behind an old transfer moves into the holding registers before the
+  new one opens.
 
 Between these bounds the frame gets either the new or the old settings, and
 never a mix.
@@ -156,14 +164,19 @@ Resets
 
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer in their own domain. In test mode (``test_mode`` high) the
-synchronized resets follow the reset ports directly.
+synchronized resets follow the reset ports directly, so the release takes two
+edges less: the port accepts the cluster sampled at edge ``E0 + 126``, and
+``ring_shift`` and ``ring_update`` take effect from edge ``R0``.
 
 Core reset
 ~~~~~~~~~~
 
-From the first rising edge of ``clk`` after ``rst_n`` falls, ``out_valid``,
-``out_sof``, ``out_eol`` and the channels are low, and the port accepts
-nothing. A core reset alone:
+At the first rising edge of ``clk`` after ``rst_n`` falls, ``out_valid``,
+``out_sof``, ``out_eol`` and the channels are undefined. From the second edge
+on they are low and the port accepts nothing. The reset is asserted
+asynchronously only at the synchronizer and reaches the output registers
+through their synchronous resets, and the routed timing of every grade brings
+it there by the second edge (integration notes, Resets). A core reset alone:
 
 * forgets every row, so no row exists and no frame is open;
 * returns the staging registers and both settings banks to their reset values;
@@ -173,7 +186,7 @@ nothing. A core reset alone:
 The line buffers keep their contents, which are never read before they are
 written again. Let ``E0`` be the first rising edge of ``clk`` at which
 ``rst_n`` is sampled high. The first cluster that the port accepts is the one
-sampled at edge ``E0 + 128``. Clusters sampled at earlier edges are taken as
+sampled at edge ``E0 + 128`` (``E0 + 126`` in test mode). Clusters sampled at earlier edges are taken as
 idle cycles, so a line in progress at that edge opens there, and is dropped
 unless that cluster carries ``in_sof``. The first output pixel of the first
 accepted frame's row 0 leaves 31 cycles after the first cluster of that
@@ -183,24 +196,26 @@ Ring reset
 ~~~~~~~~~~
 
 A ring reset alone clears the ring and the pending rank, marks the holding
-registers as empty without clearing them, and drops the acknowledge. The core's staging registers and settings banks keep their
-values. The core loads the staging registers only from holding registers
-marked full, and it reads that mark and the acknowledge through synchronizers
-of its own, so a transfer that is open when the ring reset comes loads either
-the whole of the holding registers or nothing. The next accepted start of
-frame therefore runs with either that transfer's update or the last settings
-that the core loaded before it, never with a mix of the two and never with
-cleared registers. An update whose acknowledge had not risen when the ring
-reset came never applies, and one that the core had loaded stays. A ring
-reset with ``ring_rst_n`` low at one of the first two ``ring_clk`` rising
-edges after an update's ``ring_update`` edge always comes before that
-acknowledge, so that update is lost. The acknowledge can rise at the second
-edge when the core's request for an earlier update is already on its way, so
-a ring reset at the third edge may leave the update loaded. Let ``R0`` be the first rising edge of ``ring_clk`` at which
-``ring_rst_n`` is sampled high.
-``ring_shift`` and ``ring_update`` are ignored at every edge before ``R0 + 2``
-and take effect from that edge on. ``ring_sdo`` is low from the first rising
-edge of ``ring_clk`` after ``ring_rst_n`` falls until the ring shifts again.
+registers as empty without clearing them, and drops the acknowledge. The
+core's staging registers and settings banks keep their values. The core loads
+the staging registers only from holding registers marked full, and it reads
+that mark and the acknowledge through synchronizers of its own, so a transfer
+that is open when the ring reset comes loads either the whole of the holding
+registers or nothing. The next accepted start of frame therefore runs with
+either that transfer's update or the last settings that the core loaded before
+it, never with a mix of the two and never with cleared registers. An update
+whose acknowledge had not risen when the ring reset came never applies, and
+one that the core had loaded stays. A ring reset with ``ring_rst_n`` low at
+one of the first two ``ring_clk`` rising edges after an update's
+``ring_update`` edge always comes before that acknowledge, so that update is
+lost. The acknowledge can rise at the second edge when the core's request for
+an earlier update is already on its way, so a ring reset at the third edge may
+leave the update loaded. Let ``R0`` be the first rising edge of ``ring_clk``
+at which ``ring_rst_n`` is sampled high. ``ring_shift`` and ``ring_update``
+are ignored at every edge before ``R0 + 2`` and take effect from that edge on
+(from ``R0`` in test mode). ``ring_sdo`` is undefined at the first rising edge
+of ``ring_clk`` after ``ring_rst_n`` falls, and low from the second until the
+ring shifts again.
 
 Requests that meet
 ------------------
@@ -235,9 +250,10 @@ them. The design recovers at the next start of frame that is accepted.
 =================================  ============================================
 error                              outcome
 =================================  ============================================
-gap inside a line                  the line ends at the cluster before the gap;
-                                   the clusters after it open a new line with
-                                   no start of frame
+gap inside a line                  the line ends at the cluster before the gap,
+                                   and the clusters after it open a new line
+                                   whose ``in_sof`` is read at its first
+                                   cluster
 odd line length                    processed as an ordinary row; odd
                                    lines with too few idle cycles between
                                    them (specification, Line buffers) can

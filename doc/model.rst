@@ -254,13 +254,6 @@ Readings of the specification
 
 The model reads the points that the specification leaves open as follows.
 
-* Two updates during a long core reset. The interface applies an update that
-  arrives while a transfer is open only when it comes at least 512 cycles
-  before the frame, so a core reset must not hold a transfer open. A ring that
-  kept its transfer open until the core took the holding registers would load
-  the second update about 100 cycles after the fetch, which is later than
-  ``E0 + 128``. The ring run expects the second update in the first frame
-  after the reset.
 * A line that is open when ``rst_n`` falls ends there. Its pixels appear until
   the reset silences the outputs, and only columns far from the cut do, so the
   outcome does not depend on this reading.
