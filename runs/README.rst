@@ -1093,6 +1093,36 @@ the table.
      - 0
      - 38,514
      - 43,534
+   * - r86 (dms, release 3.0's DEF rebuilt after the declaration fix, clean clone)
+     - df4f2f9
+     - GDS, whole sign-off with --record, SIGNOFF PASS (28 checks), every own check and the power runs pass
+     - +54.6
+     - 0
+     - +14.8
+     - none short
+     - 0
+     - 30,903
+     - 48,644
+   * - r87 (dms_1200, release 3.0's DEF rebuilt after the declaration fix, clean clone)
+     - df4f2f9
+     - GDS, whole sign-off with --record, SIGNOFF PASS (28 checks), every own check and the power runs pass
+     - +58.9
+     - 0
+     - +15.1
+     - none short
+     - 0
+     - 31,614
+     - 48,644
+   * - r88 (dms_w, r85's DEF rebuilt, clone of r86)
+     - df4f2f9
+     - GDS and hand-off SPEF, stage report and reset edge check only
+     - (r85) +67.4
+     - 0
+     - (r85) +14.4
+     - none short
+     - (r85) 0
+     - 38,514
+     - 43,534
 
 Records
 -------
@@ -1195,6 +1225,11 @@ Records
   release grades built again byte for byte. The sign-off output is in
   r80_signoff_excerpt.txt, r84_signoff_excerpt.txt and
   r85_signoff_excerpt.txt, and the layout of r80 in r80_layout.png.
+* r86_r88_declarations.rst: runs r86 to r88, both grades and the derivative
+  rebuilt after the declaration order fix of the line-buffer units, with
+  DEFs byte for byte the released ones, the stage report with the exposure
+  multiply's ranks s12 and s14, and the reset edge check. The sign-off
+  output is in r86_signoff_excerpt.txt and r87_signoff_excerpt.txt.
 * r80_power.rst: the use case and idle power of r80 against r74 on the
   same windows, the gating check and its tied-open copy, and the workload
   against the sign-off's power.

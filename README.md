@@ -84,6 +84,21 @@ Release 2.0 (revision B) stays buildable from its commit: `git checkout
 1e3f13c && make signoff` (`GRADE=dms_1200` for the other grade). Release 1.3
 builds from `git checkout 4f50b95 && make signoff`.
 
+**Declaration order.** Commit cd7fe98 declares `queue_busy` in the two
+line-buffer units before the clock gate whose enable reads it, as IEEE
+1800-2017 section 6.5 asks, and CI now reads the RTL of every grade with a
+front end that refuses a name used before its declaration. The synthesized
+netlists of both grades are byte for byte release 3.0's, and the equivalence
+checker proves the present RTL equal to them. Runs r86 (`dms`) and r87
+(`dms_1200`) built both grades again from a clean clone of commit df4f2f9
+with `make signoff SIGNOFF_FLAGS=--record`: both final DEFs equal release
+3.0's, the sign-off command ended **SIGNOFF PASS** (28 checks) with r74's and
+r75's figures, and every own check, the power runs and `make handoff` passed.
+The stage report now has the exposure multiply's ranks, motion s12 and s14,
+among its 16 rows, and the spread stays 101.7 and 111.2 ps. `make
+check-reset-edges` shows the outputs low from the second edge after a reset
+falls in every grade (runs/r86_r88_declarations.rst).
+
 **RTL freeze** of revision C is commit e03d380, which gates each SRAM's clock
 with the review of release 2.0's power split as its reason. The outline is
 the frozen **270.108 um x 180.090 um = 48,643.7 um2**.
@@ -103,7 +118,7 @@ the frozen **270.108 um x 180.090 um = 48,643.7 um2**.
 | standard cells on the workload | plan: 5% less than 2.0 | 19.82 mW (-3.8%) | 21.49 mW (-1.9%) | 20.60 / 21.90 mW |
 | clock network of the standard cells (estimate) | reported | 12.1 of 19.8 mW | 13.1 of 21.5 mW | 12.4 of 20.6 / 13.3 of 21.9 mW |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| stage balance after routing | spread at most 222.2 / 208.3 ps | 101.7 ps | 111.2 ps | 130.3 ps / 107.7 ps |
+| stage balance after routing | spread at most 222.2 / 208.3 ps | 101.7 ps (16 stages in r86) | 111.2 ps (16 stages in r87) | 130.3 ps / 107.7 ps (14 stages) |
 | cloned registers recorded | fanout, slack before and after | runs/cloning.rst | runs/dms_1200/cloning.rst | release 2.0's |
 | full scan, 16 chains | every chain shifts | 16 of 16 | 16 of 16 | 16 of 16 |
 | coverage | 90% lines and branches | 99.4% / 99.2% | 99.4% / 99.2% | 99.4% / 99.2% |
@@ -190,6 +205,7 @@ r83) pass. The figures below are r85's, with the power of r80
 | use case: power that the views give (r80) | 20.44 mW (-56.9%) | 47.45 mW | at least 40% lower |
 | idle: macro clock edges, views' total (r80) | 0, 4.76 mW | 0, 3.96 mW | no edge |
 | smallest hold into a macro at FF | 18.3 ps | 27.3 ps | at least 10 ps |
+| stage balance, 16 stages (r88, r86) | spread 91.8 ps | 101.7 ps | at most 222.2 ps |
 | coverage, mutants | 99.8% of lines, 96.7% (90.0% control) | 99.4%, 28 of 30 | 90%, the sign-off's bars |
 
 Closed for the derivative: its RTL, SRAM model and cases, every testbench run
@@ -334,7 +350,7 @@ detailed placement (without the clone stage) followed by the placed-design and
 floorplan checks, equivalence of the placed netlist with the RTL,
 `signoff run --early` on the placed DEF, the Vt mix and the spare report. The
 tests, each grade's function checks and each grade's flow run as seven make
-jobs side by side. On a clean clone of commit e62d659 with an empty HOME and
-no other run on the machine it passed in 493 s, its own jobs raising the
-one-minute load to about 42 on 15 cores (1,500 s with the lines in series,
-on an earlier commit beside other runs).
+jobs side by side. On a clean clone of commit 22ce419 with an empty HOME it
+passed in 296 s, beside one simulation of r87's power runs (493 s on commit
+e62d659 with no other run, its own jobs raising the one-minute load to about
+42 on 15 cores).
