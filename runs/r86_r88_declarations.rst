@@ -13,7 +13,9 @@ The change of declaration order changes no logic. Synthesis of both grades gives
 byte for byte those of the RTL before cd7fe98 (SHA-256 ``7f86c640...`` for ``dms`` and
 ``f1578d82...`` for ``dms_1200``), and ``make flow-equiv-netlist`` proves the present RTL equal to
 each of those netlists. The same target fails on a copy of the ``dms`` netlist in which one AND gate
-of the core reset synchronizer is an OR gate.
+of the core reset synchronizer is an OR gate. Since the rebuilt DEFs below are the released ones,
+the sign-off command's equivalence check in r86 and r87 (6 of 6 items each) also proves the
+released routed netlists equal to the present RTL.
 
 Runs
 ----
