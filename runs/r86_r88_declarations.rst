@@ -14,8 +14,9 @@ byte for byte those of the RTL before cd7fe98 (SHA-256 ``7f86c640...`` for ``dms
 ``f1578d82...`` for ``dms_1200``), and ``make flow-equiv-netlist`` proves the present RTL equal to
 each of those netlists. The same target fails on a copy of the ``dms`` netlist in which one AND gate
 of the core reset synchronizer is an OR gate. Since the rebuilt DEFs below are the released ones,
-the sign-off command's equivalence check in r86 and r87 (6 of 6 items each) also proves the
-released routed netlists equal to the present RTL.
+the sign-off command's checks in r86 and r87 also tie the released routed netlists to the present
+RTL: its equivalence check proves each routed netlist equal to the synthesized one (6 of 6 items),
+and its RTL check passes the synthesized netlist against the RTL (7 of 7 items).
 
 Runs
 ----
