@@ -16,7 +16,9 @@ each of those netlists. The same target fails on a copy of the ``dms`` netlist i
 of the core reset synchronizer is an OR gate. Since the rebuilt DEFs below are the released ones,
 the sign-off command's checks in r86 and r87 also tie the released routed netlists to the present
 RTL: its equivalence check proves each routed netlist equal to the synthesized one (6 of 6 items),
-and its RTL check passes the synthesized netlist against the RTL (7 of 7 items).
+and its RTL check passes the synthesized netlist against the RTL (7 of 7 items), with 80 of its
+20,779 compare points in ``dms`` resting on 64 random runs rather than a proof. The proof of the
+whole netlist is ``make flow-equiv-netlist`` above.
 
 Runs
 ----
